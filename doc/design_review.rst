@@ -1,0 +1,159 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through the plan
+and reported the faults they could show. Each row below gives the failing
+case, its severity, the fix that went into the plan and the specification,
+and the test or run that covers it. A row whose cover is not built yet says
+so. The second table holds the cases of a later review round of the plan.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Handoff from one snapshot. The rate from 20 segment frequencies spreads
+       about 27 Hz/s at 35 dB-Hz and a full search takes seconds, so PRN 7 at
+       +31,337 Hz and -420 Hz/s is handed off about 60 Hz off.
+     - Handoff from three snapshots with refine jobs (specification, Handoff).
+       The rate comes from the frequency change between epochs.
+     - model run ``handoff`` (runs/model); top-level run not built yet
+   * - R2
+     - high
+     - A peak in an edge column of a window interpolates against an empty guard
+       neighbour, so a signal half-way between two windows at a = 0 is
+       reported 18.5 Hz off in both.
+     - Candidates only from covered columns whose two neighbours are covered;
+       the window steps by 18 - 2w columns.
+     - model run ``window_boundary`` (runs/model)
+   * - R3
+     - medium
+     - With the reference epoch at the last sample, every track offset rounds
+       to zero for \|a\| below 64 Hz/s, so the peak is labelled 6.4 Hz off.
+     - Reference epoch at the snapshot centre, symmetric offsets.
+     - model run ``rate_bias`` (runs/model)
+   * - R4
+     - high
+     - The accumulator is cleared only by the scan, so a job stopped at segment
+       15 and restarted adds onto old sums, and silicon macros power up with
+       arbitrary data while EBRs start at zero.
+     - Clear all 64 banks at job start, at stop and after a core reset; no
+       update before the clear ends; simulation macros start random.
+     - top-level tests ``stop_restart`` and ``reset_core``; accumulator unit
+       test with random initial contents
+   * - R5
+     - high
+     - A reset of one domain alone corrupts a crossing FIFO: an sram reset
+       mid-pass moves the read pointer back and six requests are served twice.
+     - Crossing FIFOs held in reset while either side is, full and empty held
+       until both are out; a defined outcome for each domain's reset.
+     - infrastructure unit test of the FIFO with each side reset alone;
+       top-level tests ``reset_sram``, ``reset_usb``, ``reset_adc``
+   * - R6
+     - medium
+     - At a pass boundary the scan needs 16,384 cycles, so with gap-free passes
+       it either clears cells already updated by the next pass or idles the
+       lanes about 4 %.
+     - The scan follows the last segment's update front row by row; next-pass
+       updates are held at their own lane's input until their row is cleared.
+     - Murphi model of the accumulator pipeline; accumulator unit test
+       (interlock check); full-pass stall share not yet measured
+   * - R7
+     - medium
+     - A lane trailing across a PRN change multiplies its last blocks by the
+       next PRN's replica when the store switches on one global select.
+     - Every block carries its replica buffer select.
+     - top-level test ``two_prn`` with stalls
+   * - R8
+     - medium
+     - A 90 us loss threshold meets 100 us, yet a 60 us stop loses 123 samples
+       unflagged.
+     - Threshold of 48 core cycles, just above the longest legal toggle
+       interval (specification, Clock monitor).
+     - not built yet (capture); planned in the test plan
+   * - R9
+     - high
+     - An ECP5 I/O cell has one clock for its input, output and tristate
+       registers, so DQ capture on a phase-shifted clock cannot be packed, and
+       an edge-aligned forwarded clock leaves 0.3 ns of address hold.
+     - Every DQ register on clk_sram, the forwarded clock from a PLL output
+       leading by about 90 degrees, one idle cycle at read-to-write turnaround.
+     - CI pack check of the I/O registers; SRAM budget in the I/O timing
+       document; SRAM controller unit test of the turnaround cycle
+   * - R10
+     - medium
+     - Horner rotations written as constant multiplies map onto 80
+       MULT18X18D, for 184 of 156.
+     - Shift-and-add rotations; CI fails above 140 MULT18X18D.
+     - CI resource check, seen to fail on 141 in the flow self-test
+   * - R11
+     - low
+     - The SRAM needs 66 signals and the USB bridge 26, not 65 and 25.
+     - Counts corrected.
+     - pin generator checks against the package database
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A full search of one PRN with rates 0, +-250 and +-500 Hz/s takes 1,295
+       passes (10.8 s), so a second snapshot taken after it is 10.8 s away.
+       Extrapolated with a 27 Hz/s rate spread the Doppler is 290 Hz off, and
+       a single refine window (+-175 Hz at 500 Hz/s) usually misses the signal.
+     - Slot 1 is captured about 1 s after slot 0, while slot 0 is searched. The
+       refine on slot 1 gives the rate from a 1 s baseline, and a third
+       snapshot refined with that rate gives the handoff.
+     - model run ``handoff`` with 1 s and 10.8 s spacings
+   * - S2
+     - high
+     - An sram reset while capture runs loses the samples queued in the
+       crossing FIFO, yet the snapshot completes as valid and later searches
+       return weak or wrong candidates.
+     - An sram reset ends a capture in progress and marks its snapshot
+       invalid; the next capture starts at the slot's first word.
+     - not built yet (capture); rule in the specification, test in the test
+       plan
+   * - S3
+     - high
+     - A loss threshold of 16 core cycles passes every prototype test, but at
+       the silicon clock (196.608 MHz) a healthy ADC clock toggles only every
+       24 cycles, so silicon reports the clock lost all the time.
+     - The threshold (48 cycles) is derived at the silicon clock from the
+       slowest legal ADC clock and checked against 100 us at 49.152 MHz.
+     - not built yet (capture); both clock ratios in the test plan
+   * - S4
+     - medium
+     - A usb reset with three whole candidate records queued and a fourth in
+       flight loses all four, while the counter rises by one.
+     - Candidate records stay in a core-side buffer until the usb side
+       acknowledges them and are sent again after a usb reset.
+     - infrastructure unit test of the bridge; top-level test ``reset_usb``
+   * - S5
+     - high
+     - Snapshots carry no time, so firmware cannot extrapolate the Doppler to
+       the handoff (15 Hz error from a 10 ms software delay at 1,500 Hz/s) or
+       place the code delay.
+     - An ADC sample counter latched at each snapshot's first sample, readable
+       with a valid bit, marked invalid after a clock loss or adc reset.
+     - not built yet (capture); registers SLOT0_STAMP and SLOT1_STAMP are
+       specified

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Summarize nextpnr-ecp5 reports of several seeds and judge timing closure."""
+import argparse
+import json
+import sys
+
+CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL"]
+
+
+def load(path):
+    with open(path) as f:
+        report = json.load(f)
+    if "fmax" not in report or "utilization" not in report:
+        raise ValueError(f"{path}: no fmax or utilization section")
+    if not report["fmax"]:
+        raise ValueError(f"{path}: no clock was timed")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--committed", required=True, help="seed of the committed build")
+    parser.add_argument("--expect-clocks", type=int, default=0, help="fail if fewer clocks were timed")
+    parser.add_argument("reports", nargs="+", help="SEED=report.json")
+    parser.add_argument("--out", help="Markdown summary")
+    args = parser.parse_args()
+
+    results = {}
+    lines = []
+    for item in args.reports:
+        seed, _, path = item.partition("=")
+        try:
+            report = load(path)
+        except (OSError, ValueError) as error:
+            lines.append(f"seed {seed}: no report ({error})")
+            results[seed] = False
+            continue
+        met = True
+        if len(report["fmax"]) < args.expect_clocks:
+            lines.append(f"seed {seed}: only {len(report['fmax'])} clocks timed, expected {args.expect_clocks}")
+            met = False
+        lines.append(f"\nSeed {seed}\n\n| Clock | Achieved MHz | Target MHz | Slack ns | State |\n|---|---|---|---|---|")
+        for clock, figures in sorted(report["fmax"].items()):
+            achieved, target = figures["achieved"], figures["constraint"]
+            slack = 1000.0 / target - 1000.0 / achieved
+            state = "met" if achieved >= target else "MISSED"
+            met &= achieved >= target
+            lines.append(f"| {clock} | {achieved:.2f} | {target:.3f} | {slack:.2f} | {state} |")
+        use = report["utilization"]
+        lines.append("\n| Cell | Used | Available |\n|---|---|---|")
+        for cell in CELLS:
+            if cell in use:
+                lines.append(f"| {cell} | {use[cell]['used']} | {use[cell]['available']} |")
+        results[seed] = met
+
+    committed = results.get(args.committed, False)
+    others = [seed for seed, met in results.items() if seed != args.committed and met]
+    verdict = committed and bool(others)
+    lines.append("")
+    lines.append(f"Committed seed {args.committed}: {'met' if committed else 'not met'}; "
+                 f"other seeds met: {', '.join(others) if others else 'none'}; "
+                 f"closure {'PASS' if verdict else 'FAIL'}")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.out:
+        with open(args.out, "w") as f:
+            f.write(text)
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

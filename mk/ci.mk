@@ -1,0 +1,10 @@
+# The CI entry point and the planted faults
+
+.PHONY: ci mutants constraints-check
+
+ci:
+	$(PYTHON) flow/ci.py
+
+mutants:
+	mkdir -p $(BUILD)/mutants
+	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
