@@ -138,8 +138,9 @@ Offset  Field               Bits
 Writes to JOB_CONFIG, PRN_MASK, SCALE, SCALE2, SIG_LANE, ALPHA_LANE and the
 rate table while BUSY is set are ignored and set CFG_WRITE_IGNORED, which
 START clears. The running job therefore always uses the values it started
-with. START while busy is ignored and sets ERROR 4 in the status of the
-running job only when it ends. STOP while idle does nothing.
+with. START while busy is ignored and sets ERROR 4, and the running job goes
+on. STOP lets the passes already issued finish and ends the job with ABORTED,
+within one pass and the flush (about 9 ms). STOP while idle does nothing.
 
 USB bridge records
 ------------------
@@ -171,8 +172,8 @@ Word  Content
 Job-end record, 6 words: 0xA5C2, sequence number, ``{JOB_ID, STATUS[7:0]}``,
 passes 31:16, passes 15:0, checksum.
 
-Sequence numbers count records from the core reset, so a record sent again
-after a usb reset has its old number. Records carry nothing that depends on
+Sequence numbers count records from the last core reset or job abort by an
+sram reset, so a record sent again after a usb reset has its old number. Records carry nothing that depends on
 timing, so a job's records are the same for every stall pattern and clock
 ratio.
 

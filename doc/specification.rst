@@ -369,6 +369,26 @@ best are kept, ties to the earlier pass, and sent as candidate records, rank 0
 first, after the PRN's last pass. The reference-epoch Doppler of a candidate
 is ``F_0 + (col - 10.5 + frac / 256) x 25 Hz`` and its delay is row samples.
 
+Job control
+-----------
+
+START checks the job before anything runs. A job with RATE_COUNT of 0 or
+above 16, an empty PRN_MASK, an entry with NWIN = 0, or an entry whose column
+walk exceeds the six guard columns (``|KCOL| x 19 + 32,768 >= 7 x 65,536``)
+ends at once with ERROR 3, and a job on a slot that is not valid ends with
+ERROR 1. Otherwise the accumulator is cleared, lane 0 runs the replica block
+of the first PRN, and the passes follow in the order of the Search job
+section. Lane 1 takes no pass of a new PRN before the replica is written.
+
+STOP lets the passes already issued to the lanes finish, issues no more, and
+ends the job with ABORTED. It takes at most one pass and the flush, about
+9 ms. An sram reset during a job cannot wait like that, because the SRAM
+reads in flight are lost, so it aborts the job at once: the sequencer holds
+the lanes, the accumulator and the peak search in reset for a few cycles
+together with the sram domain, the accumulator clears itself after that
+reset, and the job ends with ERROR 2. The job-end record is sent in both
+cases. A new START is accepted as soon as BUSY is low.
+
 Capture
 -------
 
@@ -416,6 +436,48 @@ f_2, and the handoff uses ``f_2 + a_2 (t - T2 - 0.1 s)`` with
 ``a_2 = (f_2 - f_1) / (T2 - T1)``. The snapshot time stamps give T0, T1 and T2
 in ADC samples. The handoff error is the interpolation error of f_2 plus the
 rate error times the refine latency.
+
+Sizes and margins
+-----------------
+
+SRAM load
+~~~~~~~~~
+
+Each lane takes one sample per core cycle, so the two lanes read
+2 x 49.152 M samples/s x 2 bytes = 196.6 MB/s, and capture writes
+2.048 M samples/s x 2 bytes = 4.1 MB/s. The total of 200.7 MB/s is 73 % of the
+275.3 MB/s usable at 70 % efficiency (393.2 MB/s raw, 98.304 MHz x 4 data
+bytes). In SRAM cycles the lanes need 49.152 M words/s and capture
+1.024 M words/s, 51.0 % of 98.304 M cycles/s. Capture writes in bursts of
+eight words, and each burst costs one idle turnaround cycle, 0.13 % more.
+
+Accumulator rate
+~~~~~~~~~~~~~~~~
+
+Each lane makes 20,480 updates per 20,480-cycle segment, so the accumulator
+absorbs two per cycle. Within one segment the lanes' columns are disjoint and
+a row's 32 columns sit in 32 different banks, so two updates of the same
+segment never meet in a bank whatever the lanes' skew. They can meet only
+when the lanes are in different segments whose column offsets overlap, or
+against the scan. The scan is active for about 16,400 cycles a pass and uses
+four of 64 banks, and an update hits one of them with a probability of
+1/2 x 4/32, so the expected cost is about 2 x 16,384 / 16 = 2,048 stall
+cycles a pass (0.5 %). The interlock holds next-pass updates only for the few
+rows the scan trails the front. The total stays well inside the 5 % budget;
+the full-pass measurement is in the run records.
+
+Clock loss
+~~~~~~~~~~
+
+See Clock monitor: 48 core cycles, above 27.2 cycles at the silicon clock and
+0.98 us at the prototype's clock, against the 100 us limit.
+
+Trace
+~~~~~
+
+The trace drains at 24 MB/s over the 16-bit bridge, whose raw rate is
+66.67 MHz x 2 bytes = 133 MB/s, so 18 % of the bridge. Candidate records go
+first. The trace unit is not built yet.
 
 Clocks and resets
 -----------------
