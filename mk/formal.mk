@@ -1,0 +1,17 @@
+# Murphi models of the accumulator pipeline and the snapshot slot handover (outside CI)
+
+FORMAL_BUILD := $(BUILD)/formal
+FORMAL_MODELS := formal/accum_pipeline.m formal/slot_protocol.m
+
+.PHONY: model model-mutants formal-traces
+
+model: $(FORMAL_MODELS) formal/models.txt
+	formal/run_model.sh formal/models.txt $(FORMAL_BUILD)
+
+model-mutants: $(FORMAL_MODELS) formal/mutants.txt
+	formal/run_model.sh formal/mutants.txt $(FORMAL_BUILD)/mutants
+
+# one line per step of every counterexample left by model-mutants
+formal-traces:
+	@for log in $(FORMAL_BUILD)/mutants/*_m*.log; do \
+	  echo "== $$log"; $(PYTHON) formal/trace_table.py $$log || true; done
