@@ -84,7 +84,8 @@ Address  Name              Access  Reset       Fields
                                                (domain held in reset while the bit is 1)
 0x003    STATUS            RO      0           0 BUSY, 1 DONE, 2 ABORTED, 7:4 ERROR, 8 SLOT0_VALID,
                                                9 SLOT1_VALID, 10 ADC_CLOCK_LOST, 11 CAPTURE_ACTIVE,
-                                               12 CFG_WRITE_IGNORED, 13 ACC_CLEARING
+                                               12 CFG_WRITE_IGNORED, 13 ACC_CLEARING,
+                                               14 CAPTURE_REFUSED
 0x004    IRQ_STATUS        W1C     0           0 job done, 1 ADC clock lost, 2 capture done, 3 error
 0x005    IRQ_ENABLE        RW      0           same bits; irq_n is low while any enabled bit is set
 0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 19:16 RATE_COUNT
@@ -188,10 +189,9 @@ two lanes on one bank, same cycle       lane 0 first, lane 1 one cycle later
 scan and an update on one bank          the scan goes first
 next pass's update before its row is    held at that lane's input until the row is cleared
 cleared
-capture and search on one slot          the search reads whatever is in the slot; firmware
-                                        must not capture into the slot being searched; the
-                                        slot's valid bit is cleared when a capture into it
-                                        starts
+capture and search on one slot          a capture start into the slot being searched is
+                                        refused (CAPTURE_REFUSED); a job on a slot that is
+                                        not valid ends with ERROR 1
 capture and lanes on the SRAM           capture first
 register write during a running job     ignored, CFG_WRITE_IGNORED set
 long USB backpressure                   the lanes stall once the record buffer is full;

@@ -311,10 +311,14 @@ a segment), so 20 x 8191 = 163,820 never saturates after a clear.
 
 Cell (row r, column c) is in bank ``{r[0], c[4:0]}`` at index ``r[10:1]``. Two
 updates of one segment at the same row never share a bank. Each bank is a
-1024 x 18 1R1W macro with a read-modify-write pipeline. An update to a cell
-whose previous update is still in the pipeline gets the forwarded sum. When
-two updates want one bank in one cycle, lane 0 goes first and lane 1 waits
-one cycle. The scan has priority over both lanes.
+1024 x 18 1R1W macro with a three-stage read-modify-write pipeline: read
+issue, add (the read data arrives), write. An update to a cell whose previous
+update is still in the pipeline gets the forwarded sum. One forwarding path,
+from the write stage to the add stage, is enough only because the macro
+returns the new data when a cell is read in the cycle it is written. When two
+updates want one bank in one cycle, lane 0 goes first and lane 1 waits one
+cycle. The scan has priority over both lanes. Each lane's input has a skid
+buffer of two entries, so its ready can come from a flop.
 
 The result of a pass is the set of cell sums, which does not depend on the
 order of the updates, so it does not depend on stalls or clock ratio.
@@ -331,13 +335,24 @@ Scan and pass-boundary interlock
 The scan of pass n reads and clears every row, four banks per cycle (8 cycles
 per row, columns ascending), and follows the update front of segment 19 row by
 row. Lane L visits the rows of its last segment in ascending order from its
-start row ``s_L = dd_19 mod 2048``. The scan starts at the later of the two
-start rows (in the circular sense, the two differ by at most one row), and
-scans the p-th row once both lanes have completely written their p-th row
-from that start. The next pass's first updates arrive while the scan runs. An
-update of pass n+1 to row r is held at the lane's own input, before the shared
-crossbar, until the scan of pass n has cleared row r, so it never blocks the
-other lane. The scan cycles count in the 5 % stall budget.
+start row ``s_L``, the row of its first segment-19 update, and ``w_L`` counts
+the rows of its last segment that it has completely written (after the
+read-modify-write). The scan starts once both lanes have sent their first
+segment-19 update, at the later of the two start rows in the circular sense,
+and it may read row r only when ``(r - s_L) mod 2048 < w_L`` for both lanes.
+A row counts as cleared once the scan has issued the read of its last cell.
+
+The next pass's first updates arrive while the scan runs. An update of pass
+n+1 to row r is held at its lane's own input, before the shared crossbar,
+until the scan of pass n has cleared row r. It may issue from the next cycle
+on and then gets the zero by forwarding. A held update takes no part in bank
+arbitration, because otherwise it can block the scan it waits for. A pass has
+at least two segments, so one set of per-lane row counters is enough. The
+scan cycles count in the 5 % stall budget.
+
+The model checking of this pipeline (``doc/protocol_models.rst``) found these
+rules necessary: each was broken on purpose in the model and the break was
+caught.
 
 Peak search
 -----------
@@ -421,6 +436,20 @@ healthy clock toggles every 6.1 cycles. A lost clock marks the snapshot being
 captured invalid. An sram reset during capture also ends the capture and
 marks its snapshot invalid, because the samples queued in the crossing FIFO
 are lost. The next capture starts at the slot's first word.
+
+Slot rules
+~~~~~~~~~~
+
+A capture start clears the slot's valid bit, and capture done is reported
+(valid set, IRQ) only after the SRAM controller has written the last word.
+Any clock loss, adc reset or sram reset between the capture start and the
+last sample fails the capture. After the last sample only an sram reset can
+fail it, until done is reported. A capture start into the slot that the
+running job searches is refused and sets STATUS bit 14 (CAPTURE_REFUSED). A
+capture start while the clock is lost is accepted, and ADC_CLOCK_LOST follows
+the monitor without blocking a capture. The valid bits of completed snapshots
+survive an sram reset. The model checking of the slot protocol found each of
+these rules necessary.
 
 Handoff
 -------
