@@ -19,8 +19,7 @@ adc_clk            1      in       LVCMOS18    8.192 MHz ADC clock (PCLK pin)
 adc_i              8      in       LVCMOS18    I sample, two's complement
 adc_q              8      in       LVCMOS18    Q sample, two's complement
 adc_ovr            2      in       LVCMOS18    overrange flags (I, Q)
-sram_clk           1      out      SSTL25/    forwarded SRAM clock (ODDR)
-                                   LVCMOS25
+sram_clk           1      out      LVCMOS25    forwarded SRAM clock (ODDR)
 sram_a             19     out      LVCMOS25    word address
 sram_dq            36     inout    LVCMOS25    data
 sram_ce_n          1      out      LVCMOS25    chip enable

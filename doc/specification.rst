@@ -75,7 +75,7 @@ Search job
 A job searches the PRNs set in ``PRN_MASK`` in ascending order. For each PRN
 it runs the rate entries 0 to ``RATE_COUNT - 1`` in order, and for each rate
 entry the windows 0 to ``NWIN - 1``. One (PRN, rate, window) is a pass. Both
-lanes work on the same pass: lane L covers the coarse cell centred on
+lanes work on the same pass: lane L covers the coarse cell centred on::
 
     F_L = F0 + w x FSTEP + L x 2^35
 
@@ -99,13 +99,13 @@ KCOL        32       column coefficient, signed Q16 columns
 ==========  =======  ===============================================================
 
 Two global registers give the lane 1 offsets ``SIG_LANE`` and ``ALPHA_LANE``.
-For window w and lane L:
+For window w and lane L::
 
     sigma_L = SIG0 + w x SIGSTEP + L x SIG_LANE
     alpha_L = ALPHA0 + w x ASTEP + L x ALPHA_LANE
 
 The physical meaning, with f_L the lane centre frequency in Hz, a the rate
-in Hz/s and f_L1 = 1575.42 MHz, is
+in Hz/s and f_L1 = 1575.42 MHz, is::
 
     sigma_L = round(-(fs/f_L1) x f_L x 0.5 ms x 2^16)
     alpha_L = round(-(fs/f_L1) x f_L x 5 ms x 2^16)
@@ -125,7 +125,7 @@ track by at most 125 x 0.095 = 11.9 Hz, under half a fine cell, and the
 dechirp error inside a segment is pi x 125 x (5 ms)^2 = 0.01 rad.
 
 For rate a the largest column walk is ``w = max_m |dcol_m|`` (see the
-back-end generator), at most 6 for |a| <= 1,578 Hz/s. Column c of the window
+back-end generator), at most 6 for ``|a| <= 1,578 Hz/s``. Column c of the window
 stands for the reference-epoch frequency ``F_0 + (c - 10.5) x 25 Hz``, where
 F_0 is lane 0's centre. A column is covered when every segment landed on it,
 and candidates come only from covered columns whose two neighbours are
@@ -142,7 +142,7 @@ Block reading and stretch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For segment m and block j (0 to 9) the lane reads 2048 consecutive samples
-from snapshot position
+from snapshot position::
 
     x0 = clamp(20,480 m + 2048 j + slip_j, 0, 407,552)
 
@@ -164,7 +164,7 @@ the segment centre.
 With ``p = phase[47:38]``, ``c = round(127 cos(2 pi p / 1024))`` and
 ``s = round(127 sin(2 pi p / 1024))`` (the table is generated, see
 ``model/src/tables.cpp`` and ``rtl/core/acq_tables.vh``), the sample
-(I, Q) becomes
+(I, Q) becomes::
 
     re = sat10(rnd(I c + Q s, 7))
     im = sat10(rnd(Q c - I s, 7))
@@ -176,7 +176,7 @@ A radix-2 decimation-in-frequency FFT of 2048 points with 10-bit data,
 eleven stages s = 0..10, in natural input order. The twiddle table holds
 ``TW[e] = (round(1024 cos(2 pi e / 2048)), round(-1024 sin(2 pi e / 2048)))``
 for e = 0..1023, 12-bit signed. In stage s with ``h = 1024 >> s``, every
-index i with bit h clear is paired with i + h:
+index i with bit h clear is paired with i + h::
 
     a = x[i], b = x[i + h], g = i & (h - 1), W = TW[g << s]
     sum  = a + b,  diff = a - b
@@ -195,7 +195,7 @@ Replica multiply
 ~~~~~~~~~~~~~~~~
 
 The replica store holds ``S[i]`` in the same stream order (see Replica
-generation). The product, in stream order, is
+generation). The product, in stream order, is::
 
     P[i] = (sat10(rnd(xr sr - xi si, MSHIFT)), sat10(rnd(xr si + xi sr, MSHIFT)))
 
@@ -204,7 +204,7 @@ Inverse transform
 
 A radix-2 decimation-in-time inverse FFT on the bit-reversed stream, stages
 s = 0..10, ``h = 1 << s``. For i with bit h clear, ``g = i & (h - 1)`` and
-``V = conj(TW[g << (10 - s)])``:
+``V = conj(TW[g << (10 - s)])``::
 
     a = y[i], b = cmul10(y[i + h], V)
     sum = a + b, diff = a - b
@@ -224,7 +224,7 @@ by the fine-Doppler stage in delay-major order t = 10 d + j. The read of
 segment m and the write of segment m+1 with the same t use the same address,
 so the store is transposed in place. In cycle t of segment m (the write of
 segment m's correlation t and the read of segment m-1's value t) the address
-is
+is::
 
     A_m(t) = (t x 2048^m) mod 20,479 for t < 20,479,   A_m(20,479) = 20,479
 
@@ -250,12 +250,14 @@ re     779    873    946    996    1021   1021   996    946    873    779
 im     -665   -535   -392   -239   -80    80     239    392    535    665
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
+The recursion is::
+
     y = 0
     for j in 0..9:
         y = (rnd(yr rr - yi ri, 10) + c_j.re, rnd(yr ri + yi rr, 10) + c_j.im)
     Y_k = y
 
-y is 14-bit signed and cannot overflow (|y| <= 10 x 256 x 1.0005). Fine cell k
+y is 14-bit signed and cannot overflow (``|y| <= 10 x 256 x 1.0005``). Fine cell k
 is the frequency ``F_L + (k - 4.5) x 25 Hz`` in segment time. The rotations
 are written as shift-and-add in the RTL. The stage emits one (delay, cell)
 per cycle in delay-major order, k ascending.
