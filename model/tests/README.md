@@ -1,0 +1,44 @@
+# Reference model unit tests
+
+`make model-test` builds the model library, then `build/modeltest/model_test`,
+and runs it with a two-minute limit. Every test prints one `PASS` or `FAIL`
+line, a failing one with its first mismatch and the number of failed checks,
+and the run ends with `N passed, M failed`. The exit status is 1 when any
+test fails. `model_test -v` lists up to twenty mismatches per failing test,
+and `model_test NAME` runs one test.
+
+The tests use only `acq_model.h`. The expected values are typed in from hand
+working or come from `spec_reference.cpp`, a second and plain implementation
+of the specification's formulas (rounding, tables, mixer, both transforms,
+the Horner bank, trajectories, peak search, the G1/G2 code generator and a
+signal synthesis). The code generator is itself checked against the first ten
+chips of every PRN in the code phase table of IS-GPS-200 before it judges the
+model. Random data come from fixed seeds, so a run is repeatable.
+
+## Tolerances
+
+Most checks are bit-exact. Where a result is compared with exact arithmetic
+the bound is stated in the test, and these are the ones that matter:
+
+| Check | Bound | Why |
+|---|---|---|
+| forward 0x2AA then inverse 0x555, inputs within +-60 | 32 LSB at outputs 0 to 7, 16 LSB elsewhere, 2 LSB rms, 1 LSB mean | add-half rounding biases every scaled stage upward, and the forward bias collects at the first outputs (about 28 LSB seen) |
+| Horner bank against the exact sum | 18 LSB per cell | nine roundings of half an LSB plus the error of the 10-bit rotation constants |
+| window coefficients against the physical sigma and alpha | 0.1 sample of walk at the segment ends | integer window steps make the coefficients linear in the window index, so rounding errors add up over the windows |
+| reported Doppler in the end-to-end runs | 12.5 Hz | half a fine cell |
+
+## Signals
+
+The end-to-end tests build their snapshots with `spec::synthesize`, not with
+the model's generator. A signal of complex amplitude 2 LSB in 16 LSB noise is
+about 42 dB-Hz. The jobs set PSHIFT to 10, because at the reset value of 5
+such a signal already clips every update near the peak at 8,191. The
+accumulator then holds a plateau of 163,820 and the peak search's tie rule
+reports the wrong cell (1,299.5 Hz for a signal at 1,337 Hz).
+
+## Self-check
+
+`make modeltest-selfcheck` plants two wrong expected values in a copy of the
+test source under `build/modeltest/broken` (the first chips of PRN 1 and the
+223 windows at a = 0) and passes only if the copy reports both and exits with
+status 1.
