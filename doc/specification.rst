@@ -374,8 +374,9 @@ frac             offset of the peak from the cell centre, 1/256 cell, see below
 ===============  ====================================================================
 
 With ``vm`` and ``vp`` the cells left and right of best in its row,
-``num = vp - vm`` and ``den = 2 (2 best - vm - vp)``. If den = 0 the offset is
-0, otherwise ``frac = sign(num) x min(128, floor(|num| x 256 / den))``. One
+``num = vp - vm`` and ``den = 2 (2 best - vm - vp)``. If den <= 0 the offset
+is 0 (den is negative when a neighbour outside the candidate columns is larger
+than best), otherwise ``frac = sign(num) x min(128, floor(|num| x 256 / den))``. One
 sequential divider serves ratio and frac.
 
 Candidates
