@@ -65,7 +65,9 @@ Byte        Content
 3..6        read: data 31:24 .. 7:0
 ==========  ============================================================
 
-Further groups of four bytes in the same frame go to the next addresses. A
+MISO changes right after the slave has seen the SCK rising edge on which the
+master sampled the previous bit, so each bit is stable for almost a whole SCK
+period before the master samples it. Further groups of four bytes in the same frame go to the next addresses. A
 write takes effect when its last byte is complete. A frame cut short leaves
 the partial word unwritten. Read data is sampled when the address is
 complete (at the turnaround byte).
@@ -84,10 +86,10 @@ Address  Name              Access  Reset       Fields
 0x003    STATUS            RO      0           0 BUSY, 1 DONE, 2 ABORTED, 7:4 ERROR, 8 SLOT0_VALID,
                                                9 SLOT1_VALID, 10 ADC_CLOCK_LOST, 11 CAPTURE_ACTIVE,
                                                12 CFG_WRITE_IGNORED, 13 ACC_CLEARING,
-                                               14 CAPTURE_REFUSED
+                                               14 CAPTURE_REFUSED, 15 START_IGNORED
 0x004    IRQ_STATUS        W1C     0           0 job done, 1 ADC clock lost, 2 capture done, 3 error
 0x005    IRQ_ENABLE        RW      0           same bits; irq_n is low while any enabled bit is set
-0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 19:16 RATE_COUNT
+0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 20:16 RATE_COUNT
 0x009    PRN_MASK          RW      0           bit p-1 searches PRN p
 0x00A    SCALE             RW      0x02AA0124  10:0 FSCALE, 26:16 ISCALE
 0x00B    SCALE2            RW      0x05090155  10:0 RSCALE, 19:16 MSHIFT, 28:24 PSHIFT
@@ -96,6 +98,7 @@ Address  Name              Access  Reset       Fields
 0x010    CAPTURE_CTRL      RW      0           0 ARM (write 1), 1 SLOT (not built yet)
 0x011    IF_FREQ           RW      0           IF NCO step, 2^-32 cycle per ADC sample
 0x012    CAP_SHIFT         RW      4           3:0 decimator output shift
+0x013    LOSS_CYCLES       RW      48          7:0 clock-loss threshold in core cycles
 0x014    SLOT0_STAMP_LO    RO      0           ADC sample count at slot 0's first sample
 0x015    SLOT0_STAMP_HI    RO      0           15:0 count 47:32, 31 valid
 0x016    SLOT1_STAMP_LO    RO      0
@@ -112,8 +115,8 @@ Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ====================================================
 
 ERROR codes: 0 none, 1 slot not valid, 2 sram reset during the job, 3 bad
-job (RATE_COUNT = 0 or above 16, an entry with NWIN = 0, or an empty
-PRN_MASK), 4 START while busy.
+job (RATE_COUNT = 0 or above 16, an entry with NWIN = 0, an entry whose
+column walk exceeds the guard columns, or an empty PRN_MASK).
 
 Rate table entry r (word offset within the entry):
 
@@ -138,9 +141,24 @@ Offset  Field               Bits
 Writes to JOB_CONFIG, PRN_MASK, SCALE, SCALE2, SIG_LANE, ALPHA_LANE and the
 rate table while BUSY is set are ignored and set CFG_WRITE_IGNORED, which
 START clears. The running job therefore always uses the values it started
-with. START while busy is ignored and sets ERROR 4, and the running job goes
-on. STOP lets the passes already issued finish and ends the job with ABORTED,
-within one pass and the flush (about 9 ms). STOP while idle does nothing.
+with.
+
+=======================================  ===============================================
+Command                                  Outcome
+=======================================  ===============================================
+START while BUSY or while RST_CORE is 1  ignored, START_IGNORED set (cleared by the next
+                                         accepted START)
+START and STOP in one write while idle   the job runs in full (STOP applies only to a
+                                         job already running)
+STOP while running                       the passes already issued finish, the records
+                                         of the current PRN's finished passes are sent,
+                                         and the job ends with ABORTED, within one pass
+                                         and the flush (about 9 ms)
+STOP while idle                          nothing
+=======================================  ===============================================
+
+Every job end, normal, aborted or failed, clears BUSY, sets DONE and raises
+the job-done IRQ.
 
 USB bridge records
 ------------------
@@ -149,6 +167,14 @@ The bridge is a 245-style synchronous FIFO. On every rising edge of usb_clk
 with ``usb_txe_n`` low and a word ready, the subsystem drives ``usb_d`` and
 ``usb_wr_n`` low. A record is a sequence of 16-bit words, the last of which
 makes the 16-bit sum of the record zero.
+
+Because usb_txe_n passes an input register and the data an output register,
+the subsystem sees the bridge fill two clocks late. A word driven at edge e
+counts as accepted only if usb_txe_n, captured at edge e + 1, was low, and up
+to two words driven after the bridge filled are driven again. Every record,
+candidate and job-end alike, stays in the subsystem's buffer until all its
+words are accepted. A record cut by a usb reset is sent again whole under the
+same sequence number, and the host drops a record that fails its checksum.
 
 Candidate record, 12 words:
 
@@ -170,7 +196,8 @@ Word  Content
 ====  =======================================================
 
 Job-end record, 6 words: 0xA5C2, sequence number, ``{JOB_ID, STATUS[7:0]}``,
-passes 31:16, passes 15:0, checksum.
+passes 31:16, passes 15:0, checksum. The status byte is taken at the job's end,
+so BUSY is 0 and DONE is 1 in it.
 
 Sequence numbers count records from the last core reset or job abort by an
 sram reset, so a record sent again after a usb reset has its old number. Records carry nothing that depends on

@@ -222,11 +222,16 @@ The store holds one segment, 20,480 words of 18 bits (corr re in 8:0, im in
 17:9). Correlations are written in production order t = 2048 j + d and read
 by the fine-Doppler stage in delay-major order t = 10 d + j. The read of
 segment m and the write of segment m+1 with the same t use the same address,
-so the store is transposed in place. In cycle t of segment m (the write of
-segment m's correlation t and the read of segment m-1's value t) the address
-is::
+so the store is transposed in place. For order index t of segment m (the
+write of segment m's correlation t and the read of segment m-1's value t) the
+address is::
 
     A_m(t) = (t x 2048^m) mod 20,479 for t < 20,479,   A_m(20,479) = 20,479
+
+The macro returns the new data when a cell is read in the cycle it is
+written, so the read of ``A_m(t)`` is issued in one cycle and the write to the
+same address one cycle later. Consecutive addresses always differ (also
+across a segment boundary, 20,479 then 0), so the two never collide.
 
 The RTL keeps the stride ``S_m = 2048^m mod 20,479`` and steps
 ``A += S_m`` modulo 20,479. The segment count m runs on across passes and is
@@ -298,7 +303,9 @@ gives chip b_c, c = 0..1022, and sample n of the block is
 ``(b_(floor(n x 1023 / 2048)) ? -127 : +127, 0)``. The block passes through
 the forward transform with ``RSCALE`` in place of FSCALE, and the replica
 store writes ``S[i] = (xr, sat10(-xi))`` into the buffer that is not in use.
-Every data block carries the buffer select it was issued with, so a lane that
+Each lane reads every cycle, so each lane has its own copy of the two
+buffers and lane 0's writes go to both copies. Every data block carries the
+buffer select it was issued with, so a lane that
 trails across a PRN change uses its own PRN's spectrum. Lane 1 does not start
 a block of the new PRN before the replica is complete.
 
@@ -404,7 +411,16 @@ ends the job with ABORTED. It takes at most one pass and the flush, about
 reads in flight are lost, so it aborts the job at once: the sequencer holds
 the lanes, the accumulator and the peak search in reset for a few cycles
 together with the sram domain, the accumulator clears itself after that
-reset, and the job ends with ERROR 2. The job-end record is sent in both
+reset, and the job ends with ERROR 2. A record that the peak search had only
+partly written into the USB bridge's buffer is dropped there (the buffer's
+write pointer returns to the last record boundary), so the host never sees a
+cut record.
+
+The descriptor of pass n+1, or the end-of-job flush, is issued without
+waiting for pass n's scan or result, because segment 19 of pass n leaves the
+segment store only while the next segment is written. The peak search holds
+the results of two PRNs, and record backpressure may hold back descriptors
+only from pass n+2 on. The job-end record is sent in both
 cases. A new START is accepted as soon as BUSY is low.
 
 Capture
@@ -429,13 +445,15 @@ Clock monitor
 ~~~~~~~~~~~~~
 
 The ADC clock toggles a bit every cycle. The core side synchronizes it and
-counts core cycles since the last change. A count of ``LOSS_CYCLES = 48``
-flags the clock as lost. The count is derived at the silicon clock, where it
+counts core cycles since the last change. A count of ``LOSS_CYCLES``
+(register, reset value 48) flags the clock as lost. The count is derived at the silicon clock, where it
 is tightest: at 196.608 MHz the slowest legal ADC clock (8.192 MHz - 1 %,
 8.11 MHz, a toggle every 123.3 ns or 24.2 cycles) plus three cycles of
 synchronizer uncertainty needs more than 27.2 cycles. At 49.152 MHz the same
 48 cycles are 0.98 us, far below the 100 us the specification allows, and a
-healthy clock toggles every 6.1 cycles. A lost clock marks the snapshot being
+healthy clock toggles every 6.1 cycles. Firmware that wants the prototype to
+flag the same stop lengths as silicon in real time sets LOSS_CYCLES to 12
+(the prototype's healthy worst case is 6.1 + 3 = 9.1 cycles). A lost clock marks the snapshot being
 captured invalid. An sram reset during capture also ends the capture and
 marks its snapshot invalid, because the samples queued in the crossing FIFO
 are lost. The next capture starts at the slot's first word.
@@ -457,17 +475,27 @@ these rules necessary.
 Handoff
 -------
 
-A single snapshot cannot give the rate well enough for the handoff, so the
-handoff uses three snapshots. Slot 0 is captured at T0, and slot 1 at about
-T0 + 1 s while slot 0 is being searched. After the full search of slot 0
-gives a candidate (f_0, a_0), a refine job on slot 1 searches a few windows
-about the Doppler extrapolated to slot 1's epoch, with rates about a_0, and
-the rate estimate becomes ``(f_1 - f_0) / (T1 - T0)``. A fresh snapshot is
-then captured into slot 0 at T2, a refine job with the improved rate gives
-f_2, and the handoff uses ``f_2 + a_2 (t - T2 - 0.1 s)`` with
-``a_2 = (f_2 - f_1) / (T2 - T1)``. The snapshot time stamps give T0, T1 and T2
-in ADC samples. The handoff error is the interpolation error of f_2 plus the
-rate error times the refine latency.
+A single snapshot cannot give the rate well enough for the handoff, and a
+rate averaged over a long baseline is biased by the Doppler jerk, so the
+handoff uses two pairs of snapshots 1 s apart.
+
+1. Slot 0 is captured at T0 and searched in full, which gives a candidate
+   (f_0, a_0). Slot 1 is captured at T1 = T0 + 1 s while slot 0 is searched.
+2. A refine job on slot 1 searches the windows that cover the Doppler
+   extrapolated to T1 (f_0 + a_0 (T1 - T0), +-125 Hz for the rate step) at the
+   rate hypotheses next to a_0, which gives f_1 and the rate
+   ``a_01 = (f_1 - f_0) / (T1 - T0)``.
+3. Just before the handoff, slot 0 is captured at T2 and refined about
+   ``f_1 + a_01 (T2 - T1)``, and slot 1 at T3 = T2 + 1 s and refined about
+   ``f_2 + a_01 (T3 - T2)``. The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
+   with ``a_23 = (f_3 - f_2) / (T3 - T2)``.
+
+The snapshot time stamps give every T in ADC samples. The handoff error is the
+interpolation error of f_3, plus the rate error of a_23 (the two
+interpolation errors over 1 s) times the refine latency, plus the jerk J
+times half the 1 s baseline plus the latency. With the latency at about
+0.2 s and J at 0.86 Hz/s^2 (a launch vehicle going from 1.5 g to 4 g in
+150 s) the jerk term is 0.6 Hz. The figures are in the model's handoff run.
 
 Sizes and margins
 -----------------
@@ -535,14 +563,22 @@ port working.
 Reset      What it does alone
 =========  ============================================================================
 core       aborts a running job, resets lanes, accumulator, peak search and sequencer;
-           the accumulator is cleared before the next job
+           the accumulator is cleared before the next job; a capture in progress
+           fails (snapshot invalid), because the ADC FIFO stops taking samples
 sram       aborts a running job (status error 2) and ends a capture in progress
            (snapshot invalid); the SRAM controller and its FIFOs restart empty
 adc        ends a capture in progress (snapshot invalid), stamp invalid
-usb        drops the word stream in flight; candidate records not yet acknowledged
-           by the usb side are sent again, and trace records that were lost are
-           counted in ``USB_DROPPED``
+usb        drops the word stream in flight; every record not yet acknowledged is
+           sent again from its start; trace records that were lost are counted
+           in ``USB_DROPPED``. The core side ignores the acknowledgement counter
+           while the usb reset lasts and takes it as 0 afterwards
 =========  ============================================================================
+
+The clock divider of the control phase is reset only by the pin and PLL
+lock, like the register file, so a core reset never stops the register port.
+The SRAM controller keeps one request queue per lane and one for capture,
+and it issues a lane's burst only when that lane's read-data FIFO has room
+for it, so one stalled lane never blocks the other or capture.
 
 A crossing FIFO is reset while either side is in reset, and it shows full on
 its write side and empty on its read side until both sides are out of reset.
@@ -561,6 +597,10 @@ sram to core            asynchronous FIFO per lane (read data)
 core to usb             asynchronous FIFO (record words)
 usb to core             Gray counter of acknowledged records, two flops
 pins to core            two-flop synchronizers (SPI, reset pin)
+core to adc             toggle (capture start), not built yet
+sram to core            toggle (capture done, last word written), not built yet
+adc to core             request and acknowledge on a held register (sample
+                        counter and slot stamps), not built yet
 any to any              reset synchronizers of each domain
 ======================  =================================================
 
