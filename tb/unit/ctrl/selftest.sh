@@ -1,0 +1,67 @@
+#!/bin/sh
+# Plants one bug per run in a copy of the RTL and expects the unit tests to catch it.
+# Usage: selftest.sh BUILD_DIR
+set -u
+build=$1
+mkdir -p "$build"
+caught=0
+missed=0
+
+tb=tb/unit/ctrl
+cells="rtl/core/acq_reset_sync.v rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_sram_1r1w.v"
+ctrl_rtl="rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.v rtl/core/acq_ctl_count.v
+  rtl/core/acq_ctl_fifo.v rtl/core/acq_sequencer.v rtl/core/acq_replica.v"
+
+# name, file, sed expression, testbench
+plant() {
+    name=$1 file=$2 expr=$3 bench=$4
+    dir=$build/$name
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    sed "$expr" "$file" > "$dir/$(basename "$file")"
+    if cmp -s "$file" "$dir/$(basename "$file")"; then
+        echo "MISSED $name: the bug did not apply"
+        missed=$((missed + 1))
+        return
+    fi
+    swap() {
+        for f in "$@"; do
+            if [ "$f" = "$file" ]; then echo "$dir/$(basename "$f")"; else echo "$f"; fi
+        done
+    }
+    case $bench in
+        ca)      sources="$tb/tb_ca_code.sv $(swap rtl/core/acq_ca_code.v)" ;;
+        replica) sources="$tb/tb_replica.sv $(swap rtl/core/acq_replica.v rtl/fpga/acq_sram_1r1w.v)" ;;
+        ctrl)    sources="$tb/tb_ctrl.sv $(swap $ctrl_rtl $cells) $tb/models/*.v" ;;
+    esac
+    if ! iverilog -g2012 -Irtl/core -o "$dir/sim" $sources > "$dir/build.log" 2>&1; then
+        echo "caught $name: does not build"
+        caught=$((caught + 1))
+        return
+    fi
+    timeout 150 vvp -n "$dir/sim" > "$dir/run.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || ! grep -Eq '^[0-9]+ passed, 0 failed$' "$dir/run.log"; then
+        echo "caught $name: $(grep -E '^[0-9]+ passed' "$dir/run.log" || echo "exit status $status")"
+        caught=$((caught + 1))
+    else
+        echo "MISSED $name"
+        missed=$((missed + 1))
+    fi
+}
+
+plant ca_tap rtl/core/acq_ca_code.v 's/6.d7:  begin sel_a = 4.d1; sel_b = 4.d8;/6'"'"'d7:  begin sel_a = 4'"'"'d1; sel_b = 4'"'"'d9;/' ca
+plant replica_lane rtl/core/acq_replica.v 's/rep_rbuf\[lane\]/rep_rbuf[0]/' replica
+plant spi_prefetch rtl/core/acq_ctl_spi.v 's/rd_addr   <= addr + 12.d1;/rd_addr   <= addr;/' ctrl
+plant busy_writes rtl/core/acq_spi_regs.v 's/wire wr_allow  = ~wr_config | ~busy;/wire wr_allow  = 1'"'"'b1;/' ctrl
+plant lane1_sigma rtl/core/acq_sequencer.v 's/sigma + cfg_sig_lane/sigma/' ctrl
+plant replica_gate rtl/core/acq_sequencer.v 's/(~head1_first | (rep_tokens != 6.d0))/1'"'"'b1/' ctrl
+plant stop_catch_up rtl/core/acq_sequencer.v 's/(~stopping | (taken1 < taken_max))/~stopping/' ctrl
+plant start_in_reset rtl/core/acq_spi_regs.v 's/start_write \& ~busy \& ~rst_bits\[0\] \& ~wr_data\[8\]/start_write \& ~busy/' ctrl
+plant sweep_read rtl/core/acq_spi_regs.v 's/tbl_unswept <= sweeping \& (tbl_raddr >= sweep\[7:0\]);/tbl_unswept <= 1'"'"'b0;/' ctrl
+plant miso_release rtl/core/acq_ctl_spi.v 's/assign spi_miso_oe = active \& ~spi_cs_n;/assign spi_miso_oe = active;/' ctrl
+plant abort_boundary rtl/core/acq_core.v 's/else if (!rec_open \&\& !rec_move)/else/' ctrl
+plant kcol_sign rtl/core/acq_sequencer.v 's/wire \[31:0\] kcol_abs  = tbl_rdata\[31\] ? (~tbl_rdata + 32.d1) : tbl_rdata;/wire [31:0] kcol_abs  = tbl_rdata;/' ctrl
+
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]

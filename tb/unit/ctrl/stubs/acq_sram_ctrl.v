@@ -1,0 +1,44 @@
+// Port stub of the SRAM controller for linting acq_core
+module acq_sram_ctrl (
+    input         clk_core,
+    input         rst_core_n,
+    input         clk_sram,
+    input         rst_sram_n,
+    input  [1:0]  rq_valid,
+    output [1:0]  rq_ready,
+    input  [37:0] rq_word,
+    input  [21:0] rq_len,
+    output [1:0]  rd_valid,
+    input  [1:0]  rd_ready,
+    output [71:0] rd_data,
+    input         cw_valid,
+    output        cw_ready,
+    input  [18:0] cw_word,
+    input  [35:0] cw_data,
+    output [18:0] sram_a_d,
+    output        sram_we_n_d,
+    output        sram_ce_n_d,
+    output        sram_adv_d,
+    output [3:0]  sram_bw_n_d,
+    output        sram_oe_n_d,
+    output [35:0] sram_dq_o_d,
+    output        sram_dq_oe_d,
+    input  [35:0] sram_dq_i_q
+);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{clk_core, rst_core_n, clk_sram, rst_sram_n, rq_valid, rq_word, rq_len, rd_ready,
+                    cw_valid, cw_word, cw_data, sram_dq_i_q};
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign rq_ready     = 2'b00;
+    assign rd_valid     = 2'b00;
+    assign rd_data      = 72'd0;
+    assign cw_ready     = 1'b0;
+    assign sram_a_d     = 19'd0;
+    assign sram_we_n_d  = 1'b1;
+    assign sram_ce_n_d  = 1'b1;
+    assign sram_adv_d   = 1'b0;
+    assign sram_bw_n_d  = 4'hF;
+    assign sram_oe_n_d  = 1'b1;
+    assign sram_dq_o_d  = 36'd0;
+    assign sram_dq_oe_d = 1'b0;
+endmodule

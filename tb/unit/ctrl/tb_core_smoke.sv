@@ -1,0 +1,264 @@
+// acq_core with the real units: register port, sequencer, peak search and
+// bridge wiring, through a bad job, a stopped job, an sram reset and a
+// one-pass job
+`timescale 1ps/1ps
+module tb_core_smoke;
+
+    localparam CORE_HALF = 10173;
+    localparam SRAM_HALF = 5086;
+    localparam ADC_HALF  = 61035;
+    localparam USB_HALF  = 7500;
+    localparam SPI_HALF  = 81400;
+
+    reg clk_core = 1'b0;
+    reg clk_sram = 1'b0;
+    reg clk_adc  = 1'b0;
+    reg clk_usb  = 1'b0;
+    always #(CORE_HALF) clk_core = ~clk_core;
+    always #(SRAM_HALF) clk_sram = ~clk_sram;
+    always #(ADC_HALF)  clk_adc  = ~clk_adc;
+    always #(USB_HALF)  clk_usb  = ~clk_usb;
+
+    reg rst_async_n = 1'b0;
+    reg spi_sck = 1'b0;
+    reg spi_cs_n = 1'b1;
+    reg spi_mosi = 1'b0;
+    wire spi_miso, spi_miso_oe, irq_n;
+
+    wire [18:0] sram_a_d;
+    wire        sram_we_n_d, sram_ce_n_d, sram_adv_d, sram_oe_n_d, sram_dq_oe_d;
+    wire [3:0]  sram_bw_n_d;
+    wire [35:0] sram_dq_o_d;
+    wire [15:0] usb_d_o_d;
+    wire        usb_d_oe_d, usb_wr_n_d, usb_rst_n;
+
+    // SRAM that returns a fixed pattern five clk_sram cycles after each read
+    reg  [35:0] sram_dq_i_q = 36'd0;
+
+    acq_core dut (
+        .clk_core     (clk_core),
+        .clk_sram     (clk_sram),
+        .clk_adc      (clk_adc),
+        .clk_usb      (clk_usb),
+        .rst_async_n  (rst_async_n),
+        .sram_a_d     (sram_a_d),
+        .sram_we_n_d  (sram_we_n_d),
+        .sram_ce_n_d  (sram_ce_n_d),
+        .sram_adv_d   (sram_adv_d),
+        .sram_bw_n_d  (sram_bw_n_d),
+        .sram_oe_n_d  (sram_oe_n_d),
+        .sram_dq_o_d  (sram_dq_o_d),
+        .sram_dq_oe_d (sram_dq_oe_d),
+        .sram_dq_i_q  (sram_dq_i_q),
+        .adc_i_q      (8'd0),
+        .adc_q_q      (8'd0),
+        .adc_ovr_q    (2'd0),
+        .usb_d_o_d    (usb_d_o_d),
+        .usb_d_oe_d   (usb_d_oe_d),
+        .usb_wr_n_d   (usb_wr_n_d),
+        .usb_txe_n_q  (1'b0),
+        .usb_rxf_n_q  (1'b1),
+        .usb_rst_n    (usb_rst_n),
+        .spi_sck      (spi_sck),
+        .spi_cs_n     (spi_cs_n),
+        .spi_mosi     (spi_mosi),
+        .spi_miso     (spi_miso),
+        .spi_miso_oe  (spi_miso_oe),
+        .irq_n        (irq_n)
+    );
+
+    always @(posedge clk_sram)
+        sram_dq_i_q <= {4'd0, sram_a_d[7:0], 8'h11, sram_a_d[15:8], 8'hF3};
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task check_eq(input [63:0] got, input [63:0] want, input [8*64-1:0] what);
+        begin
+            if (got === want)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL at %0t ns: %0s: got %h, want %h", $time / 1000, what, got, want);
+            end
+        end
+    endtask
+
+    // Words written to the bridge
+    reg [15:0] usb_words [0:255];
+    integer    usb_count = 0;
+    always @(posedge clk_usb)
+        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d) begin
+            usb_words[usb_count & 255] <= usb_d_o_d;
+            usb_count <= usb_count + 1;
+        end
+
+    // SPI master, mode 0
+    reg [7:0] tx [0:7];
+    reg [7:0] rx [0:7];
+
+    task spi_frame(input integer nbits);
+        integer i;
+        begin
+            spi_cs_n = 1'b0;
+            for (i = 0; i < nbits; i = i + 1) begin
+                spi_mosi = tx[i / 8][7 - i % 8];
+                #(SPI_HALF);
+                rx[i / 8][7 - i % 8] = spi_miso;
+                spi_sck = 1'b1;
+                #(SPI_HALF);
+                spi_sck = 1'b0;
+            end
+            #(SPI_HALF);
+            spi_cs_n = 1'b1;
+            #(2 * SPI_HALF);
+        end
+    endtask
+
+    task spi_write(input [11:0] addr, input [31:0] data);
+        begin
+            tx[0] = {4'h0, addr[11:8]};
+            tx[1] = addr[7:0];
+            {tx[2], tx[3], tx[4], tx[5]} = data;
+            spi_frame(48);
+        end
+    endtask
+
+    reg [31:0] value;
+
+    task spi_read(input [11:0] addr);
+        begin
+            tx[0] = {4'h8, addr[11:8]};
+            tx[1] = addr[7:0];
+            tx[2] = 8'h00;
+            {tx[3], tx[4], tx[5], tx[6]} = 32'd0;
+            spi_frame(56);
+            value = {rx[3], rx[4], rx[5], rx[6]};
+        end
+    endtask
+
+    task wait_core(input integer n);
+        begin
+            repeat (n) @(posedge clk_core);
+        end
+    endtask
+
+    task wait_done(input integer max_polls);
+        integer n;
+        begin
+            n = 0;
+            spi_read(12'h003);
+            while (value[0] && n < max_polls) begin
+                wait_core(5000);
+                spi_read(12'h003);
+                n = n + 1;
+            end
+        end
+    endtask
+
+    // Job-end record at usb word index first
+    task check_job_end(input integer first, input [15:0] job_status, input [31:0] passes,
+                       input [8*32-1:0] what);
+        reg [15:0] sum;
+        integer k;
+        begin
+            check_eq(usb_words[first & 255], 16'hA5C2, {what, ": job-end record"});
+            check_eq(usb_words[(first + 2) & 255], job_status, {what, ": job and status"});
+            check_eq({usb_words[(first + 3) & 255], usb_words[(first + 4) & 255]}, passes, {what, ": passes"});
+            sum = 16'd0;
+            for (k = 0; k < 6; k = k + 1)
+                sum = sum + usb_words[(first + k) & 255];
+            check_eq(sum, 16'd0, {what, ": checksum"});
+        end
+    endtask
+
+    integer words_before;
+
+    initial begin
+        #(100_000);
+        rst_async_n = 1'b1;
+        wait_core(2000);
+
+        spi_read(12'h000);
+        check_eq(value, 32'h4143_5131, "ID");
+        spi_read(12'h003);
+        check_eq(value, 32'h0000_0300, "STATUS after the power-up clear");
+
+        // Bad job: the job-end record comes out of the bridge
+        spi_write(12'h005, 32'h1);
+        spi_write(12'h008, 32'h0000_3C00);
+        spi_write(12'h009, 32'h0000_0001);
+        words_before = usb_count;
+        spi_write(12'h002, 32'h1);
+        wait_done(50);
+        check_eq(value, 32'h0000_0332, "ERROR 3");
+        wait_core(200);
+        check_eq(usb_count - words_before, 6, "one record for a bad job");
+        check_job_end(words_before, 16'h3C32, 32'd0, "bad job");
+        check_eq(irq_n, 1'b0, "job-done interrupt");
+        spi_write(12'h004, 32'hF);
+
+        // One PRN, one rate, one window at a = 0
+        spi_write(12'h100, 32'd1);
+        spi_write(12'h101, 32'h0);
+        spi_write(12'h102, 32'h0);
+        spi_write(12'h008, 32'h0001_3D00);
+        spi_write(12'h009, 32'h0000_0040);
+
+        // Stopped a little way into the pass, which still finishes
+        words_before = usb_count;
+        spi_write(12'h002, 32'h1);
+        wait_core(60000);
+        spi_read(12'h003);
+        check_eq(value & 32'h1, 32'h1, "busy in the pass");
+        spi_write(12'h002, 32'h2);
+        wait_done(400);
+        check_eq(value, 32'h0000_0306, "ABORTED");
+        spi_read(12'h020);
+        check_eq(value, 32'd1, "PASS_COUNT after STOP");
+        wait_core(200);
+        check_eq(usb_count - words_before, 18, "candidate and job-end records after STOP");
+        check_eq(usb_words[words_before & 255], 16'hA5C1, "candidate record after STOP");
+        check_job_end(words_before + 12, 16'h3D06, 32'd1, "stopped job");
+        spi_write(12'h004, 32'hF);
+
+        // sram reset a little way into the pass
+        words_before = usb_count;
+        spi_write(12'h002, 32'h1);
+        wait_core(60000);
+        spi_write(12'h002, 32'h200);
+        wait_done(50);
+        check_eq(value, 32'h0000_0322, "ERROR 2");
+        spi_write(12'h002, 32'h0);
+        wait_core(200);
+        check_eq(usb_count - words_before, 6, "one record after an sram reset");
+        check_job_end(words_before, 16'h3D22, 32'd0, "sram reset");
+        spi_write(12'h004, 32'hF);
+
+        // The same job to its end
+        words_before = usb_count;
+        spi_write(12'h002, 32'h1);
+        wait_done(400);
+        check_eq(value, 32'h0000_0302, "DONE");
+        spi_read(12'h020);
+        check_eq(value, 32'd1, "PASS_COUNT");
+        wait_core(200);
+        check_eq(usb_count - words_before, 18, "candidate and job-end records");
+        check_eq(usb_words[words_before & 255], 16'hA5C1, "candidate record");
+        check_eq(usb_words[(words_before + 2) & 255], 16'h3D07, "candidate job and PRN");
+        check_job_end(words_before + 12, 16'h3D02, 32'd1, "full job");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1, "smoke test failed");
+        $finish;
+    end
+
+    initial begin
+        #(200_000_000_000);
+        $display("FAIL: time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "time-out");
+    end
+
+endmodule
