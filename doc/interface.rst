@@ -92,7 +92,7 @@ Address  Name              Access  Reset       Fields
 0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 20:16 RATE_COUNT
 0x009    PRN_MASK          RW      0           bit p-1 searches PRN p
 0x00A    SCALE             RW      0x02AA0124  10:0 FSCALE, 26:16 ISCALE
-0x00B    SCALE2            RW      0x05090155  10:0 RSCALE, 19:16 MSHIFT, 28:24 PSHIFT
+0x00B    SCALE2            RW      0x0A080555  10:0 RSCALE, 19:16 MSHIFT, 28:24 PSHIFT
 0x00C    SIG_LANE          RW      0           lane 1 slip coefficient offset (signed Q16)
 0x00D    ALPHA_LANE        RW      0           lane 1 delay coefficient offset (signed Q16)
 0x010    CAPTURE_CTRL      RW      0           0 ARM (write 1), 1 SLOT (not built yet)
