@@ -7,8 +7,6 @@ set top $::env(SYNTH_TOP)
 foreach file $::env(SYNTH_FILES) {
     read_verilog -I rtl/core $file
 }
-hierarchy -check -top $top
-
 synth_ecp5 -top $top -nowidelut -json $out/$top.json
 tee -q -o $out/stat.json stat -json
 tee -q -o $out/stat.txt stat
