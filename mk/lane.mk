@@ -1,0 +1,102 @@
+# Hypothesis lane: tables, lint, unit and lane tests, out-of-context timing
+
+LANE_BUILD ?= $(BUILD)/lane
+LANE_RTL_DIR ?= rtl/core
+LANE_TB := tb/unit/lane
+LANE_VERILATOR ?= verilator
+LANE_CXXFLAGS := -O2 -std=c++17
+LANE_JOBS ?= 2
+
+LANE_UNITS := acq_trajgen.v acq_segment_store.v acq_horner_bank.v
+LANE_RTL := $(addprefix $(LANE_RTL_DIR)/,acq_lane.v acq_lane_frontend.v acq_lane_fifo.v acq_lane_enable.v $(LANE_UNITS))
+LANE_INCLUDES := -I$(LANE_RTL_DIR) -Irtl/core -I$(LANE_TB)
+
+# Other units' files once they exist, the testbench stand-ins until then
+# (LANE_STANDINS=1 forces the stand-ins)
+ifeq ($(LANE_STANDINS),1)
+lane_pick = $(2)
+else
+lane_pick = $(firstword $(wildcard $(1)) $(2))
+endif
+LANE_FFT := $(call lane_pick,rtl/core/acq_fft_dif.v,$(LANE_TB)/acq_fft_dif.sv)
+LANE_IFFT := $(call lane_pick,rtl/core/acq_ifft_dit.v,$(LANE_TB)/acq_ifft_dit.sv)
+LANE_CA := $(call lane_pick,rtl/core/acq_ca_code.v,$(LANE_TB)/acq_ca_code.v)
+LANE_CELLS := $(call lane_pick,rtl/fpga/acq_sram_1r1w.v,$(LANE_TB)/acq_sram_1r1w.v) \
+              $(call lane_pick,rtl/fpga/acq_icg.v,$(LANE_TB)/acq_icg.v)
+LANE_FFT_EXTRA := $(if $(filter rtl/%,$(LANE_FFT)),$(wildcard rtl/core/acq_fft_*.v))
+LANE_SIM_FILES := $(LANE_RTL) $(sort $(LANE_FFT) $(LANE_IFFT) $(LANE_FFT_EXTRA)) $(LANE_CA) $(LANE_CELLS)
+LANE_VARIANT := $(if $(filter 1,$(LANE_STANDINS)),standin,real)
+
+LANE_MODEL_LIB := $(BUILD)/model/libacqmodel.a
+LANE_SIGGEN := $(BUILD)/model/siggen
+LANE_SNAPSHOT := $(LANE_BUILD)/lane_signal.snap
+
+.PHONY: lane-test lane-lint lane-tables lane-units lane-mutants lane-ooc
+
+# Generated table must match its generator
+lane-tables:
+	@mkdir -p $(LANE_BUILD)
+	$(PYTHON) flow/gen_tables.py $(LANE_BUILD)/acq_tables.vh
+	diff -u $(LANE_RTL_DIR)/acq_tables.vh $(LANE_BUILD)/acq_tables.vh
+
+# Other units' files are linted by their owners, so the lane is linted against the stand-ins
+LANE_LINT_FILES := $(LANE_RTL) $(addprefix $(LANE_TB)/,acq_fft_dif.sv acq_ifft_dit.sv acq_ca_code.v acq_sram_1r1w.v acq_icg.v)
+
+lane-lint:
+	$(LANE_VERILATOR) --lint-only -Wall $(LANE_INCLUDES) --top-module acq_lane $(LANE_LINT_FILES)
+	$(LANE_VERILATOR) --lint-only -Wall $(LANE_INCLUDES) --top-module acq_lane -GLANE=1 $(LANE_LINT_FILES)
+
+# Sub-units
+$(LANE_BUILD)/units/Vtb_lane_units: $(LANE_RTL) $(LANE_TB)/tb_lane_units.v $(LANE_TB)/lane_units_main.cpp $(LANE_CELLS) $(LANE_RTL_DIR)/acq_tables.vh
+	@mkdir -p $(LANE_BUILD)/units
+	$(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	    --top-module tb_lane_units -CFLAGS "$(LANE_CXXFLAGS)" --Mdir $(LANE_BUILD)/units \
+	    $(LANE_TB)/tb_lane_units.v $(addprefix $(LANE_RTL_DIR)/,$(LANE_UNITS)) $(LANE_CELLS) $(abspath $(LANE_TB)/lane_units_main.cpp) >$(LANE_BUILD)/units/build.log
+
+lane-units: $(LANE_BUILD)/units/Vtb_lane_units
+	$(LANE_BUILD)/units/Vtb_lane_units
+
+# Whole lane against the reference model, one build per lane index
+LANE_BINARY = $(LANE_BUILD)/lane$(1)-$(LANE_VARIANT)/Vacq_lane
+
+$(LANE_BUILD)/lane%-$(LANE_VARIANT)/Vacq_lane: $(LANE_SIM_FILES) $(LANE_TB)/lane_main.cpp $(LANE_TB)/lane_transform_model.svh $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	    --top-module acq_lane -GLANE=$* -CFLAGS "$(LANE_CXXFLAGS) -DLANE_INDEX=$* -I$(abspath model/include)" \
+	    -LDFLAGS "$(abspath $(LANE_MODEL_LIB))" --Mdir $(dir $@) \
+	    $(LANE_SIM_FILES) $(abspath $(LANE_TB)/lane_main.cpp) >$(dir $@)build.log
+
+$(LANE_SNAPSHOT): tests/cases/lane_signal.case $(LANE_SIGGEN)
+	@mkdir -p $(LANE_BUILD)
+	$(LANE_SIGGEN) $< $@
+
+lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) $(call LANE_BINARY,1) $(LANE_SNAPSHOT)
+	@status=0; \
+	$(LANE_BUILD)/units/Vtb_lane_units >$(LANE_BUILD)/units.log 2>&1 || status=1; \
+	cat $(LANE_BUILD)/units.log; \
+	for lane in 0 1; do \
+	    echo "lane $$lane"; \
+	    timeout 120 $(LANE_BUILD)/lane$$lane-$(LANE_VARIANT)/Vacq_lane $(LANE_SNAPSHOT) >$(LANE_BUILD)/lane$$lane.log 2>&1 || status=1; \
+	    cat $(LANE_BUILD)/lane$$lane.log; \
+	done; \
+	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/units.log $(LANE_BUILD)/lane0.log $(LANE_BUILD)/lane1.log || status=1; \
+	exit $$status
+
+# Planted faults, each must make lane-test fail (outside CI, about ten minutes)
+lane-mutants: $(LANE_MODEL_LIB) $(LANE_SIGGEN)
+	$(PYTHON) $(LANE_TB)/lane_mutants.py $(BUILD)/lane/mutants
+
+# Out-of-context timing of one lane at 65 MHz, a third above the core clock
+LANE_OOC := $(LANE_BUILD)/ooc
+LANE_OOC_FILES := $(LANE_RTL) rtl/core/acq_fft_dif.v rtl/core/acq_ifft_dit.v $(wildcard rtl/core/acq_fft_*.v) \
+                  rtl/core/acq_ca_code.v rtl/fpga/acq_sram_1r1w.v rtl/fpga/acq_icg.v
+LANE_OOC_SEED ?= 1
+
+lane-ooc:
+	@mkdir -p $(LANE_OOC)
+	yosys -q -l $(LANE_OOC)/synth.log -p "read_verilog -DSYNTHESIS -Irtl/core $(sort $(LANE_OOC_FILES)); \
+	    hierarchy -check -top acq_lane -chparam LANE 0; \
+	    synth_ecp5 -top acq_lane -json $(LANE_OOC)/acq_lane.json; \
+	    tee -q -o $(LANE_OOC)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 65 --seed $(LANE_OOC_SEED) \
+	    --json $(LANE_OOC)/acq_lane.json --report $(LANE_OOC)/report.json -l $(LANE_OOC)/pnr.log

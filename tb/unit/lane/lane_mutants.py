@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Plant known faults in copies of the lane RTL and check that lane-test catches each one."""
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+FILES = ["acq_lane.v", "acq_lane_frontend.v", "acq_lane_fifo.v", "acq_lane_enable.v", "acq_trajgen.v",
+         "acq_segment_store.v", "acq_horner_bank.v", "acq_tables.vh"]
+
+# (name, file, original text, faulty text)
+MUTANTS = [
+    ("rotation digits", "acq_horner_bank.v",
+     "if (n % 4 == 1) begin", "if (n % 4 == 3) begin"),
+    ("stride never advances", "acq_segment_store.v",
+     "stride <= started ? stride_next : 15'd1;", "stride <= 15'd1;"),
+    ("trajgen adds the top difference", "acq_trajgen.v",
+     "state[i] <= state[i] + state[i+1];", "state[i] <= state[i] + state[ORDER];"),
+    ("odd block start read from the even half", "acq_lane_frontend.v",
+     "odd_first ? rd_data[31:16] : rd_data[15:0]", "rd_data[15:0]"),
+    ("gate ignores the skid buffer", "acq_lane.v",
+     "wire enable_next = input_ready && output_room;", "wire enable_next = input_ready;"),
+    ("first segment of a job sends updates", "acq_lane.v",
+     "read_valid <= write_valid;", "read_valid <= 1'b1;"),
+    ("mixer table entry", "acq_tables.vh",
+     "10'd1: acq_sincos = 16'h017f;", "10'd1: acq_sincos = 16'h017e;"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("workdir")
+    parser.add_argument("--only", type=int, help="run one mutant by index")
+    args = parser.parse_args()
+
+    caught = missed = 0
+    for index, (name, path, original, faulty) in enumerate(MUTANTS):
+        if args.only is not None and index != args.only:
+            continue
+        rtl = os.path.join(args.workdir, f"mutant{index}", "rtl")
+        build = os.path.join(args.workdir, f"mutant{index}", "build")
+        os.makedirs(rtl, exist_ok=True)
+        for file in FILES:
+            shutil.copy(os.path.join("rtl/core", file), rtl)
+        target = os.path.join(rtl, path)
+        text = open(target).read()
+        if text.count(original) != 1:
+            print(f"mutant {index} ({name}): original text not found once in {path}")
+            missed += 1
+            continue
+        open(target, "w").write(text.replace(original, faulty))
+        result = subprocess.run(["make", "lane-test", f"LANE_RTL_DIR={rtl}", f"LANE_BUILD={build}"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL") or "passed," in line]
+        if result.returncode != 0:
+            caught += 1
+            print(f"mutant {index} ({name}): caught")
+        else:
+            missed += 1
+            print(f"mutant {index} ({name}): MISSED")
+        for line in lines[:4] + lines[-1:]:
+            print(f"  {line}")
+    print(f"{caught} passed, {missed} failed")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()
