@@ -1,0 +1,29 @@
+// Synthetic GPS C/A snapshots at 2.048 Msps complex baseband
+#pragma once
+
+#include "acq_model.h"
+
+namespace acq {
+
+struct SignalSpec {
+    int prn = 1;
+    double delay = 0;        // samples, code start in the block at the reference epoch
+    double doppler = 0;      // Hz at the reference epoch
+    double rate = 0;         // Hz/s
+    double cn0 = 45;         // dB-Hz against noise_reference
+    double amplitude = -1;   // LSB, overrides cn0 when set
+    double phase = 0;        // carrier phase at the reference epoch, cycles
+    double jerk = 0;         // Hz/s^2
+};
+
+struct SignalConfig {
+    uint64_t seed = 1;
+    double noise_sigma = 16;        // LSB per component after the front-end gain
+    double noise_reference = -1;    // sigma that C/N0 refers to, noise_sigma when unset
+    std::vector<SignalSpec> signals;
+};
+
+double signal_amplitude(const SignalSpec& s, const SignalConfig& config);
+Snapshot generate_snapshot(const SignalConfig& config);
+
+}  // namespace acq

@@ -1,0 +1,66 @@
+// Synthetic GPS C/A snapshots
+#include "siggen.h"
+
+#include <cmath>
+#include <random>
+
+namespace acq {
+
+namespace {
+
+constexpr double kPi = 3.14159265358979323846;
+constexpr double kReferenceEpoch = 0.1;
+
+}  // namespace
+
+double signal_amplitude(const SignalSpec& s, const SignalConfig& config) {
+    if (s.amplitude >= 0)
+        return s.amplitude;
+    double sigma = config.noise_reference > 0 ? config.noise_reference : config.noise_sigma;
+
+    // C/N0 = A^2 / N0 with N0 = 2 sigma^2 / fs for complex noise
+    return sigma * std::sqrt(2.0 * std::pow(10.0, s.cn0 / 10.0) / kSampleRate);
+}
+
+Snapshot generate_snapshot(const SignalConfig& config) {
+    std::vector<double> re(kSnapshotSamples, 0.0), im(kSnapshotSamples, 0.0);
+
+    // Signals, sampled from the continuous-time model
+    for (const SignalSpec& s : config.signals) {
+        std::array<uint8_t, 1023> chips = ca_code(s.prn);
+        double amplitude = signal_amplitude(s, config);
+        for (int n = 0; n < kSnapshotSamples; ++n) {
+            double dt = n / kSampleRate - kReferenceEpoch;
+            double carrier = s.doppler * dt + s.rate * dt * dt / 2 + s.jerk * dt * dt * dt / 6;
+            double code = kChipRate * (dt - s.delay / kSampleRate + carrier / kCarrierL1);
+            long chip = long(std::floor(code)) % 1023;
+            if (chip < 0)
+                chip += 1023;
+            double value = chips[chip] ? -amplitude : amplitude;
+            double angle = 2.0 * kPi * (s.phase + carrier - std::floor(s.phase + carrier));
+            re[n] += value * std::cos(angle);
+            im[n] += value * std::sin(angle);
+        }
+    }
+
+    // Noise, Box-Muller on a standard engine so runs repeat on every host
+    std::mt19937_64 engine(config.seed);
+    const double scale = 1.0 / 18446744073709551616.0;
+    for (int n = 0; n < kSnapshotSamples && config.noise_sigma > 0; ++n) {
+        double u1 = (double(engine() >> 11) + 0.5) * (scale * 2048.0);
+        double u2 = double(engine() >> 11) * (scale * 2048.0);
+        double radius = config.noise_sigma * std::sqrt(-2.0 * std::log(u1));
+        re[n] += radius * std::cos(2.0 * kPi * u2);
+        im[n] += radius * std::sin(2.0 * kPi * u2);
+    }
+
+    // 8-bit quantizer with saturation
+    Snapshot snap(kSnapshotSamples);
+    for (int n = 0; n < kSnapshotSamples; ++n) {
+        snap[n].i = int8_t(std::lround(std::fmin(127.0, std::fmax(-128.0, std::nearbyint(re[n])))));
+        snap[n].q = int8_t(std::lround(std::fmin(127.0, std::fmax(-128.0, std::nearbyint(im[n])))));
+    }
+    return snap;
+}
+
+}  // namespace acq

@@ -1,0 +1,139 @@
+# Reference model
+
+The reference model is the bit-exact definition of every result of the
+acquisition subsystem. Each stage of the specification is a plain function in
+`model/include/acq_model.h` (namespace `acq`), and `run_job` chains them into
+a whole search job: both lanes, all segments, the trajectories, the
+accumulator, the peak search and the candidate sort. It returns the record
+words that the USB bridge must send and calls back after every pass with the
+accumulator grid (2048 rows by 32 columns) and the pass result, so a
+testbench can compare the accumulator bit for bit. `lane_segment` gives one
+lane's updates of one segment in emission order for lane-level tests.
+
+`run_job_float` is the floating-point twin. It reads the same blocks, uses the
+same grid, track and peak search, and computes everything else in double
+precision without rounding or saturation. It is used to measure the
+fixed-point loss.
+
+The library also holds the signal generator (`model/include/siggen.h`) and
+the case file parser (`model/include/jobfile.h`), so a testbench can read a
+case file and build its snapshot without the tools.
+
+The sine, cosine and twiddle tables are generated at start-up in
+`model/src/tables.cpp` from the formulas of the specification.
+
+## Build
+
+```
+make refmodel
+```
+
+builds `build/model/libacqmodel.a` and the tools `build/model/acqmodel` and
+`build/model/siggen` with `g++ -O2 -std=c++17`. `make model-cases` generates
+the snapshots of `tests/cases/*.case` into `build/model/cases/`. Snapshots are
+never committed.
+
+`make model-runs` builds `build/model/acqruns` and runs the model experiments
+on three threads (about 20 minutes), outside CI. Each run prints its figures
+to `build/model/runs/NAME.txt` and ends with a `N passed, M failed` line, and
+the records are in `runs/model/`.
+
+| Run | Checks |
+|---|---|
+| `signs` | track coefficient signs at +-45 kHz and +-1,500 Hz/s |
+| `speed` | time of one full pass |
+| `scaling` | loss of candidate SCALE and SCALE2 values, 30 to 50 dB-Hz |
+| `loss` | fixed-point loss of the recommended values, at most 1 dB |
+| `handoff` | handoff error of the two-pair procedure with jerk, at most 12.5 Hz |
+| `boundary` | reported Doppler across a window boundary |
+| `ratebias` | reported Doppler bias over the rate span |
+
+`build/model/acqruns --threads 3 RUN OUTDIR [TRIALS]` runs one of them.
+
+## Tools
+
+```
+build/model/siggen [-e LINE]... CASEFILE SNAPSHOT
+build/model/acqmodel [options] SNAPSHOT JOBFILE
+```
+
+`siggen` writes a snapshot from the `seed`, `noise_sigma` and `signal` lines
+of a case file and ignores the job lines. `acqmodel` runs the job lines on a
+snapshot. A case file is therefore both the signal description and the job
+file. Both tools take extra lines with `-e`, read after the file, and fail
+with the file name and line number on anything they do not understand.
+
+| acqmodel option | Effect |
+|---|---|
+| `-c FILE` | candidate list, one line each (default stdout) |
+| `-r FILE` | record words in hex, one record a line (default stdout) |
+| `-g N FILE` | accumulator grid of pass N (from 0), 2048 x 32 uint32 little-endian, row-major |
+| `--float` | also list the float twin's candidates |
+| `--time` | run time on stderr |
+
+A candidate line reads
+
+```
+prn 5 rank 0 rate 0 window 0 row 731 col 12 frac 125 best 52456 next 699 ratio 19211 doppler 1337.207
+```
+
+where `doppler` is the reference-epoch Doppler in Hz.
+
+## Snapshot file
+
+A snapshot file holds 409,600 samples as pairs of signed bytes (I then Q), in
+sample order, 819,200 bytes with no header.
+
+## Case and job file
+
+One setting per line, `#` starts a comment. Unknown keys are errors.
+
+| Key | Values | Default |
+|---|---|---|
+| `seed` | noise seed | 1 |
+| `noise_sigma` | noise per component in LSB, after the front-end gain | 16 |
+| `noise_reference` | the sigma that C/N0 refers to, when noise_sigma is 0 | noise_sigma |
+| `signal` | `prn=P delay=D doppler=F rate=A cn0=C [amplitude=L] [phase=X] [jerk=J]` | |
+| `job_id`, `slot` | integers | 0 |
+| `prns` | list of PRNs, adds to the mask | |
+| `prn_mask` | PRN_MASK as an integer | 0 |
+| `rate` | `A F_LO F_HI`: rate in Hz/s and span in Hz, through `make_rate_entry` | |
+| `rate_entry` | `NWIN F0 FSTEP CHIRP SIG0 SIGSTEP ALPHA0 ASTEP BETA KCOL` as integers | |
+| `scale`, `scale2` | SCALE and SCALE2 register values | 0x02AA0124, 0x05090155 |
+| `fscale`, `iscale`, `rscale`, `mshift`, `pshift` | single fields | from the reset values |
+| `sig_lane`, `alpha_lane` | lane 1 offsets | -11, -106 (`lane_offsets`) |
+| `flags` | candidate record flags | 0 |
+| `slot_valid` | 0 makes the job end with ERROR 1 | 1 |
+
+Rate lines are taken in order as entries 0, 1 and so on. Integers may be
+decimal or 0x-prefixed hex.
+
+In a `signal` line, `delay` is the sample of the block at the reference epoch
+(100 ms into the snapshot) at which the code period starts, `doppler` is the
+Doppler at that epoch, `rate` its rate of change and `jerk` the rate's rate
+of change. `cn0` sets the amplitude
+from `noise_sigma` (complex noise of power 2 sigma^2 over 2.048 MHz), and
+`amplitude` gives it in LSB directly. `phase` is the carrier phase at the
+epoch in cycles.
+
+## Signal generator
+
+`siggen` samples the continuous-time signal at 2.048 Msps. The carrier phase
+is `phase + f (t - t_ref) + a (t - t_ref)^2 / 2 + J (t - t_ref)^3 / 6`
+cycles, and the code phase runs at 1.023 MHz scaled by
+`1 + f(t) / 1575.42 MHz`, so the code Doppler follows the carrier exactly.
+There are no navigation data bits and no front-end filter. Gaussian noise
+comes from `std::mt19937_64` through a Box-Muller transform, so a seed gives
+the same snapshot on every host. The sum is rounded to the nearest integer
+and saturated to 8 bits.
+
+The default noise of 16 LSB per component is what a front end with its AGC
+set for the 8-bit capture gives (about 8 sigma to full scale). A signal at
+45 dB-Hz then has an amplitude of 2.8 LSB.
+
+## Decisions where the specification is silent
+
+* A job that is both bad (ERROR 3) and on a slot that is not valid ends with
+  ERROR 3. Either way the job-end record follows at once with 0 passes.
+* The per-lane sigma and alpha are wrapped to 32 bits, F_L to 48 bits, and
+  the trajectory products to 40 bits before rounding.
