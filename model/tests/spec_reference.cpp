@@ -229,7 +229,7 @@ Peak peak_search(const uint32_t* grid, int dmax, int dmin)
     int64_t vp = grid[peak.row * 32 + peak.col + 1];
     int64_t num = vp - vm;
     int64_t den = 2 * (2 * peak.best - vm - vp);
-    if (den != 0) {
+    if (den > 0) {
         int64_t magnitude = std::min<int64_t>(128, std::llabs(num) * 256 / den);
         peak.frac = num < 0 ? -magnitude : magnitude;
     }
