@@ -98,7 +98,8 @@ BETA        32       quadratic delay coefficient, signed Q16 samples
 KCOL        32       column coefficient, signed Q16 columns
 ==========  =======  ===============================================================
 
-Two global registers give the lane 1 offsets ``SIG_LANE`` and ``ALPHA_LANE``.
+Two global registers give the lane 1 offsets ``SIG_LANE`` and ``ALPHA_LANE``
+(for the 250 Hz lane spacing, -11 and -106).
 For window w and lane L::
 
     sigma_L = SIG0 + w x SIGSTEP + L x SIG_LANE
@@ -481,13 +482,15 @@ handoff uses two pairs of snapshots 1 s apart.
 
 1. Slot 0 is captured at T0 and searched in full, which gives a candidate
    (f_0, a_0). Slot 1 is captured at T1 = T0 + 1 s while slot 0 is searched.
-2. A refine job on slot 1 searches the windows that cover the Doppler
-   extrapolated to T1 (f_0 + a_0 (T1 - T0), +-125 Hz for the rate step) at the
-   rate hypotheses next to a_0, which gives f_1 and the rate
-   ``a_01 = (f_1 - f_0) / (T1 - T0)``.
+2. A refine job on slot 1 uses the rate entries a_0 - 250, a_0 and
+   a_0 + 250 Hz/s, each with the windows that cover its own extrapolation
+   ``f_0 + r (T1 - T0) +- 125 Hz``, which gives f_1 and the rate
+   ``a_01 = (f_1 - f_0) / (T1 - T0)``. Centring every entry on a_0's
+   extrapolation fails when the full search picked the neighbouring rate.
 3. Just before the handoff, slot 0 is captured at T2 and refined about
    ``f_1 + a_01 (T2 - T1)``, and slot 1 at T3 = T2 + 1 s and refined about
-   ``f_2 + a_01 (T3 - T2)``. The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
+   ``f_2 + a_01 (T3 - T2)``, with windows covering +-250 Hz and +-125 Hz
+   about those predictions at the rate a_01. The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
    with ``a_23 = (f_3 - f_2) / (T3 - T2)``.
 
 The snapshot time stamps give every T in ADC samples. The handoff error is the
@@ -495,7 +498,10 @@ interpolation error of f_3, plus the rate error of a_23 (the two
 interpolation errors over 1 s) times the refine latency, plus the jerk J
 times half the 1 s baseline plus the latency. With the latency at about
 0.2 s and J at 0.86 Hz/s^2 (a launch vehicle going from 1.5 g to 4 g in
-150 s) the jerk term is 0.6 Hz. The figures are in the model's handoff run.
+150 s) the jerk term is 0.6 Hz. The model's handoff run (100 trials per
+case, Doppler in +-50 kHz, rate in +-1,500 Hz/s, jerk +-0.86 Hz/s^2, pairs 1 s
+and 10.8 s apart) gives a worst handoff error of 4.9 Hz at 40 dB-Hz and 8.5 Hz
+at 35 dB-Hz, against the 12.5 Hz limit.
 
 Sizes and margins
 -----------------
