@@ -157,3 +157,114 @@ Second round
        with a valid bit, marked invalid after a clock loss or adc reset.
      - not built yet (capture); registers SLOT0_STAMP and SLOT1_STAMP are
        specified
+
+Review of the specification
+---------------------------
+
+The specification that turned the plan into bit-level rules was reviewed in
+the same way, by a reviewer who read only the requirements and the three
+design documents. Every finding below was worked through with numbers and
+led to a change of the specification or the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - Both lanes read the replica store every cycle, and after a PRN change
+       lane 1 trails by about 2,050 cycles, so a single read port halves both
+       lanes' throughput.
+     - One copy of the two buffers per lane; lane 0 writes both.
+     - control unit test of the replica store; top-level ``two_prn``
+   * - V2
+     - high
+     - With registered I/O the subsystem sees TXE# two clocks late, so up to
+       two words driven after the bridge fills are lost.
+     - A word counts as accepted only if TXE# captured one clock later was low;
+       rejected words are driven again; records are kept until every word is
+       accepted.
+     - infrastructure unit test of the bridge with random and long TXE#
+       backpressure
+   * - V3
+     - medium
+     - A core reset during capture stops the ADC FIFO for its length, yet the
+       snapshot could still be reported valid with a hole.
+     - A core reset fails a capture in progress.
+     - capture unit test
+   * - V4
+     - medium
+     - Read literally, the segment store read and write of one address in one
+       cycle return the new data from the 1R1W macro.
+     - The read is issued one cycle before the write of the same address.
+     - lane unit test against the model
+   * - V5
+     - medium
+     - If the descriptor of pass n+1 waited for pass n's result, pass n's last
+       segment would never leave the segment store.
+     - Descriptors are issued without waiting for the previous pass's scan;
+       record backpressure holds back only pass n+2 and later.
+     - top-level ``two_prn`` (two windows per PRN) and long USB backpressure
+   * - V6
+     - medium
+     - One shared request FIFO lets a lane held by the interlock block the
+       other lane and capture (a deadlock at the pass boundary).
+     - One request queue per lane and one for capture; a lane's burst is issued
+       only when its read FIFO has room.
+     - infrastructure unit test of the SRAM controller
+   * - V7
+     - medium
+     - If the control-phase divider took the core reset, RST_CORE would stop
+       the register port that must release it.
+     - The divider is reset only by the pin and PLL lock.
+     - control unit test of a core reset with the register port in use
+   * - V8
+     - medium
+     - An sram-reset abort could cut a candidate record half-way into the
+       bridge.
+     - The abort waits for a record boundary on the peak search's output.
+     - control unit test (abort at a record boundary)
+   * - V9
+     - medium
+     - A usb reset takes the acknowledgement Gray counter from 5 to 0 in one
+       step, so the core can see a false value and free records never sent.
+     - The core ignores the counter while the usb reset lasts and takes it as
+       0 afterwards; every unacknowledged record is sent again.
+     - infrastructure unit test of a usb reset in mid-record
+   * - V10
+     - medium
+     - A rate averaged over a search-long baseline is biased by the jerk
+       (88 Hz for a launch vehicle at 0.86 Hz/s^2).
+     - The handoff rate comes from two snapshots 1 s apart taken just before
+       the handoff.
+     - model run ``handoff`` with jerk
+   * - V11
+     - medium
+     - MISO changed on the detected SCK falling edge arrives after the
+       master's next rising edge at 6.144 MHz.
+     - MISO changes right after the detected rising edge.
+     - control unit test at SCK = core / 8
+   * - V12
+     - medium
+     - START while busy, START with STOP, START in reset, STOP mid-PRN, the
+       status byte and the RATE_COUNT width each had two readings.
+     - Each outcome is in the interface's command table; RATE_COUNT is 5 bits.
+     - control unit test
+   * - V13
+     - low
+     - The sample counter, the slot stamps and the capture start and done
+       signals cross domains but were not listed.
+     - Listed, with a handshake on a held register for the counter.
+     - capture unit test
+   * - V14
+     - low
+     - The same 48-cycle loss threshold flags 0.98 us stops in the prototype
+       but 0.24 us stops in silicon.
+     - LOSS_CYCLES is a register; 12 gives the prototype silicon's real-time
+       behaviour.
+     - capture unit test at both clock ratios
