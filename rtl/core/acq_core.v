@@ -4,9 +4,10 @@
 // PLL lock, the domain's software reset bit and, for the datapath and the
 // sram domain, the sequencer's abort. The register file, the SPI slave and
 // the clock divider see only the pin reset, so the register port stays usable
-// through every software reset. The capture path is not built yet: its SRAM
-// write port is tied off and every slot reads as valid.
-module acq_core (
+// through every software reset.
+module acq_core #(
+    parameter [17:0] CAPTURE_WORDS = 18'd204800
+) (
     input         clk_core,
     input         clk_sram,
     input         clk_adc,
@@ -46,9 +47,7 @@ module acq_core (
     output        irq_n
 );
 
-    // Capture path inputs, unused until capture is built
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [17:0] adc_unused = {adc_i_q, adc_q_q, adc_ovr_q};
     wire        rxf_unused = usb_rxf_n_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -76,10 +75,7 @@ module acq_core (
     acq_reset_sync u_rst_usb  (.clk(clk_usb), .rst_async_n(rst_async_n & ~rst_usb_bit),
                                .rst_n(rst_usb_n));
 
-    // The adc reset is ready for the capture path
-    /* verilator lint_off UNUSEDSIGNAL */
     wire rst_adc_n;
-    /* verilator lint_on UNUSEDSIGNAL */
     acq_reset_sync u_rst_adc  (.clk(clk_adc), .rst_async_n(rst_async_n & ~rst_adc_bit),
                                .rst_n(rst_adc_n));
 
@@ -106,13 +102,20 @@ module acq_core (
     wire [7:0]  tbl_addr;
     wire [31:0] tbl_rdata;
 
-    // Capture configuration, unused until capture is built
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Capture configuration and status
     wire        cap_arm, cap_slot;
     wire [31:0] cap_if_freq;
     wire [3:0]  cap_shift;
     wire [7:0]  cap_loss_cycles;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire        adc_clock_lost, capture_active, capture_refused;
+    wire [1:0]  stamp_valid;
+    wire [47:0] slot0_stamp, slot1_stamp;
+    wire        sample_count_valid;
+    wire [47:0] sample_count;
+    wire        adc_lost_event, capture_done_event;
+    wire        cw_valid, cw_ready;
+    wire [18:0] cw_word;
+    wire [35:0] cw_data;
 
     // Sequencer status
     wire        seq_busy, seq_done, seq_aborted, job_end;
@@ -122,8 +125,7 @@ module acq_core (
     wire        abort_req;
     wire        abort_ack;
 
-    // Slots read as valid until the capture path exists
-    wire [1:0]  slot_valid = 2'b11;
+    wire [1:0]  slot_valid;
 
     // Lanes
     wire [1:0]  pd_valid, pd_ready, pd_tag, pd_rbuf;
@@ -213,16 +215,16 @@ module acq_core (
         .seq_job_end        (job_end),
         .acc_clearing       (clearing),
         .slot_valid         (slot_valid),
-        .adc_clock_lost     (1'b0),
-        .capture_active     (1'b0),
-        .capture_refused    (1'b0),
-        .stamp_valid        (2'b00),
-        .slot0_stamp        (48'd0),
-        .slot1_stamp        (48'd0),
-        .sample_count_valid (1'b0),
-        .sample_count       (48'd0),
-        .adc_lost_event     (1'b0),
-        .capture_done_event (1'b0),
+        .adc_clock_lost     (adc_clock_lost),
+        .capture_active     (capture_active),
+        .capture_refused    (capture_refused),
+        .stamp_valid        (stamp_valid),
+        .slot0_stamp        (slot0_stamp),
+        .slot1_stamp        (slot1_stamp),
+        .sample_count_valid (sample_count_valid),
+        .sample_count       (sample_count),
+        .adc_lost_event     (adc_lost_event),
+        .capture_done_event (capture_done_event),
         .stall_lane0        (stall_l0),
         .stall_lane1        (stall_l1),
         .track_drop         (track_drop),
@@ -416,10 +418,51 @@ module acq_core (
         .rep_rdata (rep_rdata)
     );
 
-    // SRAM controller, capture port tied off
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire cw_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Capture path
+    acq_capture #(.WORDS(CAPTURE_WORDS)) u_capture (
+        .clk_adc            (clk_adc),
+        .rst_adc_n          (rst_adc_n),
+        .rst_async_n        (rst_async_n),
+        .adc_i              (adc_i_q),
+        .adc_q              (adc_q_q),
+        .adc_ovr            (adc_ovr_q),
+        .clk_core           (clk_core),
+        .rst_regs_n         (rst_regs_n),
+        .rst_core_n         (rst_core_n),
+        .ctl_phase          (ctl_phase),
+        .core_reset         (rst_core_bit),
+        .adc_reset          (rst_adc_bit),
+        .sram_reset         (rst_sram_bit | dp_abort),
+        .arm                (cap_arm),
+        .arm_slot           (cap_slot),
+        .if_freq            (cap_if_freq),
+        .cap_shift          (cap_shift),
+        .loss_cycles        (cap_loss_cycles),
+        .search_busy        (seq_busy | start),
+        .search_slot        (cfg_slot),
+        .cw_valid           (cw_valid),
+        .cw_ready           (cw_ready),
+        .cw_word            (cw_word),
+        .cw_data            (cw_data),
+        .clk_sram           (clk_sram),
+        .rst_sram_n         (rst_sram_n),
+        .sram_we_n_d        (sram_we_n_d),
+        .sram_ce_n_d        (sram_ce_n_d),
+        .sram_a_d           (sram_a_d),
+        .slot_valid         (slot_valid),
+        .clock_lost         (adc_clock_lost),
+        .capture_active     (capture_active),
+        .capture_refused    (capture_refused),
+        .stamp_valid        (stamp_valid),
+        .slot0_stamp        (slot0_stamp),
+        .slot1_stamp        (slot1_stamp),
+        .sample_count_valid (sample_count_valid),
+        .sample_count       (sample_count),
+        .lost_event         (adc_lost_event),
+        .done_event         (capture_done_event)
+    );
+
+    // SRAM controller
     acq_sram_ctrl u_sram_ctrl (
         .clk_core     (clk_core),
         .rst_core_n   (rst_dp_n),
@@ -432,10 +475,10 @@ module acq_core (
         .rd_valid     (rd_valid),
         .rd_ready     (rd_ready),
         .rd_data      (rd_data),
-        .cw_valid     (1'b0),
+        .cw_valid     (cw_valid),
         .cw_ready     (cw_ready),
-        .cw_word      (19'd0),
-        .cw_data      (36'd0),
+        .cw_word      (cw_word),
+        .cw_data      (cw_data),
         .sram_a_d     (sram_a_d),
         .sram_we_n_d  (sram_we_n_d),
         .sram_ce_n_d  (sram_ce_n_d),
