@@ -95,7 +95,7 @@ Address  Name              Access  Reset       Fields
 0x00B    SCALE2            RW      0x0A080555  10:0 RSCALE, 19:16 MSHIFT, 28:24 PSHIFT
 0x00C    SIG_LANE          RW      0           lane 1 slip coefficient offset (signed Q16)
 0x00D    ALPHA_LANE        RW      0           lane 1 delay coefficient offset (signed Q16)
-0x010    CAPTURE_CTRL      RW      0           0 ARM (write 1), 1 SLOT (not built yet)
+0x010    CAPTURE_CTRL      RW      0           0 ARM (write 1), 1 SLOT
 0x011    IF_FREQ           RW      0           IF NCO step, 2^-32 cycle per ADC sample
 0x012    CAP_SHIFT         RW      4           3:0 decimator output shift
 0x013    LOSS_CYCLES       RW      48          7:0 clock-loss threshold in core cycles

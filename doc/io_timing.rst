@@ -13,28 +13,25 @@ Assumed figures
 
 All times are in ns.
 
-=====================================================  =========  =========
-Figure                                                 Min        Max
-=====================================================  =========  =========
-FPGA output register clock to pad, PLL clock            1.5        4.5
-(also the ODDR and the tristate register) (assumed)
-Difference of that delay between two I/O cells on       --         0.6
-the same PLL, output phase error included (assumed)
-FPGA input register setup / hold, PLL clock (assumed)   0.6 / 0.8  --
-Clock insertion from a PCLK pin to an I/O cell, not     3.0        5.0
-compensated by a PLL (adc_clk, usb_clk) (assumed)
-Board trace, any signal (assumed)                       0.5        0.5
-Trace mismatch within the SRAM bus (assumed)            --         0.1
-SRAM clock to data valid tCO (assumed)                  --         3.2
-SRAM data hold after clock tDOH (assumed)               1.0        --
-SRAM clock to low-Z tCLZ / to high-Z tCHZ (assumed)     1.0        3.0
-SRAM input setup tS / hold tH (assumed)                 1.4 / 0.4  --
-ADC data delay after its launching clock edge           1.0        8.0
-(assumed)
-USB bridge TXE# delay after its clock (assumed)         1.0        7.0
-USB bridge input setup / hold, WR# D BE (assumed)       1.0 / 0.0  --
-=====================================================  =========  =========
+================================================================  =========  =====
+Figure                                                            Min        Max
+================================================================  =========  =====
+FPGA output, ODDR and tristate register, clock to pad (assumed)   1.5        4.5
+Clock-to-pad difference between two I/O cells (assumed)           --         0.6
+FPGA input register setup / hold (assumed)                        0.6 / 0.8  --
+PCLK pin to I/O cell clock insertion, no PLL (assumed)            3.0        5.0
+Board trace (assumed)                                             0.5        0.5
+Trace mismatch within the SRAM bus (assumed)                      --         0.1
+SRAM clock to data valid tCO (assumed)                            --         3.2
+SRAM data hold after clock tDOH (assumed)                         1.0        --
+SRAM clock to low-Z tCLZ, to high-Z tCHZ (assumed)                1.0        3.0
+SRAM input setup tS / hold tH (assumed)                           1.4 / 0.4  --
+ADC data delay after its launching clock edge (assumed)           1.0        8.0
+USB bridge TXE# delay after its clock (assumed)                   1.0        7.0
+USB bridge setup / hold for WR#, D and BE (assumed)               1.0 / 0.0  --
+================================================================  =========  =====
 
+The I/O cell difference includes the phase error between the PLL outputs.
 The SRAM figures are those of a 200 MHz grade pipelined NoBL part run at
 98.304 MHz.
 
@@ -49,16 +46,14 @@ therefore comes 3T/4 = 7.630 ns after the ``clk_sram`` edge that launched the
 command, plus the ODDR's clock-to-out, which cancels against the output
 registers' clock-to-out up to the cell-to-cell difference.
 
-=====================================  ========================================  ========
-Path                                   Budget                                    Slack
-=====================================  ========================================  ========
-address, control, write data: setup    3T/4 - 0.6 - 0.1 - tS                     5.53
-address, control, write data: hold     T/4 - 0.6 - 0.1 - tH                      1.44
-read data at the input register: setup 4T - (3T/4 + 4.5 + 0.5 + 2T + tCO + 0.5)  3.42
-                                       - 0.6
-read data at the input register: hold  (3T/4 + 1.5 + 0.5 + 3T + tDOH + 0.5)      0.16
-                                       - 4T - 0.8
-=====================================  ========================================  ========
+================================  ================================================  =====
+Path                              Budget                                            Slack
+================================  ================================================  =====
+address, control, data: setup     3T/4 - 0.6 - 0.1 - tS                             5.53
+address, control, data: hold      T/4 - 0.6 - 0.1 - tH                              1.44
+read data at the FPGA: setup      4T - (3T/4 + 4.5 + 0.5 + 2T + tCO + 0.5) - 0.6    3.42
+read data at the FPGA: hold       (3T/4 + 1.5 + 0.5 + 3T + tDOH + 0.5) - 4T - 0.8   0.16
+================================  ================================================  =====
 
 An edge-aligned forwarded clock would leave T/4 less hold at the SRAM, which
 is why the phase sits on the forwarded clock. The ECP5 I/O cell has one clock

@@ -427,35 +427,46 @@ cases. A new START is accepted as soon as BUSY is low.
 Capture
 -------
 
-The capture path is specified here and not built yet.
-
 The ADC delivers I and Q (signed 8-bit) and two overrange flags at
-8.192 Msps. The IF NCO (32-bit phase, ``IF_FREQ`` per sample, table index
-phase[31:22]) mixes ``(I, Q)`` to baseband with the same 127-amplitude table
-and the same rounding as the lane mixer, to 10 bits. The decimate-by-4 filter
-is a second-order CIC with taps 1 2 3 4 3 2 1, followed by
-``sat8(rnd(sum, CAP_SHIFT))``.
+8.192 Msps. The samples cross to the core through an 8-entry FIFO. The IF NCO
+(32-bit phase, ``IF_FREQ`` per sample, table index phase[31:22], phase 0 at
+the snapshot's first ADC sample) mixes ``(I, Q)`` to baseband with the same
+127-amplitude table and the same rounding as the lane mixer, to 10 bits. The
+decimate-by-4 filter is a second-order CIC with taps 1 2 3 4 3 2 1: snapshot
+sample x is made from ADC samples 4x to 4x + 6, so a snapshot takes
+1,638,403 ADC samples, and the result is ``sat8(rnd(sum, CAP_SHIFT))``. A
+snapshot sample's overrange flag is the OR of both ADC flags over its seven
+taps. IF_FREQ and CAP_SHIFT are taken when the capture is armed.
 
 The snapshot is written from the slot's first word. An ADC sample counter
-(48 bits, adc domain) runs while the ADC clock runs, and its value at the
-snapshot's first sample is latched as the slot's time stamp, readable from
-registers with a valid bit. The stamp is marked invalid after a clock loss or
-an adc reset, until the next capture.
+(48 bits, adc domain, 0 at the first sample after an adc reset) runs while
+the ADC clock runs, and its value at the snapshot's first sample is latched
+as the slot's time stamp. The stamp's valid bit is set at capture done, and
+both stamps become invalid at a clock loss or an adc reset. SAMPLE_COUNT
+lags the ADC-side counter by up to six samples. A sample refused by a full
+ADC FIFO fails a running capture.
+
+ARM is refused and sets CAPTURE_REFUSED when a capture is already active,
+when the slot is the one being searched, or while a software reset or an
+abort is asserted. The capture-done IRQ is raised at every capture end, and
+SLOTn_VALID gives the outcome. The slot valid bits, the stamps,
+CAPTURE_REFUSED and the clock monitor are reset only by the pin, so completed
+snapshots survive core, sram and adc resets.
 
 Clock monitor
 ~~~~~~~~~~~~~
 
 The ADC clock toggles a bit every cycle. The core side synchronizes it and
 counts core cycles since the last change. A count of ``LOSS_CYCLES``
-(register, reset value 48) flags the clock as lost. The count is derived at the silicon clock, where it
-is tightest: at 196.608 MHz the slowest legal ADC clock (8.192 MHz - 1 %,
+(register, reset value 48) flags the clock as lost. The count is derived at
+the silicon clock, where it is tightest: at 196.608 MHz the slowest legal ADC clock (8.192 MHz - 1 %,
 8.11 MHz, a toggle every 123.3 ns or 24.2 cycles) plus three cycles of
 synchronizer uncertainty needs more than 27.2 cycles. At 49.152 MHz the same
 48 cycles are 0.98 us, far below the 100 us the specification allows, and a
 healthy clock toggles every 6.1 cycles. Firmware that wants the prototype to
 flag the same stop lengths as silicon in real time sets LOSS_CYCLES to 12
-(the prototype's healthy worst case is 6.1 + 3 = 9.1 cycles). A lost clock marks the snapshot being
-captured invalid. An sram reset during capture also ends the capture and
+(the prototype's healthy worst case is 6.1 + 3 = 9.1 cycles). A lost clock
+marks the snapshot being captured invalid. An sram reset during capture also ends the capture and
 marks its snapshot invalid, because the samples queued in the crossing FIFO
 are lost. The next capture starts at the slot's first word.
 
@@ -471,7 +482,14 @@ running job searches is refused and sets STATUS bit 14 (CAPTURE_REFUSED). A
 capture start while the clock is lost is accepted, and ADC_CLOCK_LOST follows
 the monitor without blocking a capture. The valid bits of completed snapshots
 survive an sram reset. The model checking of the slot protocol found each of
-these rules necessary.
+these rules necessary. A core reset fails a capture at any point before
+done, because it flushes the capture FIFO.
+
+Capture start crosses to the adc domain as a 2-bit Gray count rather than a
+toggle, because two starts accepted while the ADC clock is stopped would
+cancel a toggle. Capture done is taken from the SRAM controller's write of the
+last word and crosses back as a toggle, four SRAM cycles after the write
+command, when the SRAM has taken the data.
 
 Handoff
 -------
@@ -603,10 +621,10 @@ sram to core            asynchronous FIFO per lane (read data)
 core to usb             asynchronous FIFO (record words)
 usb to core             Gray counter of acknowledged records, two flops
 pins to core            two-flop synchronizers (SPI, reset pin)
-core to adc             toggle (capture start), not built yet
-sram to core            toggle (capture done, last word written), not built yet
+core to adc             2-bit Gray count (capture start)
+sram to core            toggle (capture done, last word written)
 adc to core             request and acknowledge on a held register (sample
-                        counter and slot stamps), not built yet
+                        counter and slot stamps)
 any to any              reset synchronizers of each domain
 ======================  =================================================
 
