@@ -5,8 +5,8 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through the plan
 and reported the faults they could show. Each row below gives the failing
 case, its severity, the fix that went into the plan and the specification,
-and the test or run that covers it. A row whose cover is not built yet says
-so. The second table holds the cases of a later review round of the plan.
+and the test or run that covers it. The second table holds the cases of a later review round of the plan,
+and the third the review of the specification.
 
 First round
 -----------
@@ -80,7 +80,8 @@ First round
        unflagged.
      - Threshold of 48 core cycles, just above the longest legal toggle
        interval (specification, Clock monitor).
-     - not built yet (capture); planned in the test plan
+     - capture unit test: stops of 46.5 and 50.5 core cycles, 150 ns, 2 us
+       and 20 us at both drift extremes
    * - R9
      - high
      - An ECP5 I/O cell has one clock for its input, output and tristate
@@ -131,8 +132,8 @@ Second round
        return weak or wrong candidates.
      - An sram reset ends a capture in progress and marks its snapshot
        invalid; the next capture starts at the slot's first word.
-     - not built yet (capture); rule in the specification, test in the test
-       plan
+     - capture unit test: sram reset mid-capture, then a capture from the
+       slot's first word
    * - S3
      - high
      - A loss threshold of 16 core cycles passes every prototype test, but at
@@ -140,7 +141,8 @@ Second round
        24 cycles, so silicon reports the clock lost all the time.
      - The threshold (48 cycles) is derived at the silicon clock from the
        slowest legal ADC clock and checked against 100 us at 49.152 MHz.
-     - not built yet (capture); both clock ratios in the test plan
+     - capture unit test at 49.152 and 196.608 MHz core with +-1 % ADC drift,
+       no false alarm
    * - S4
      - medium
      - A usb reset with three whole candidate records queued and a fourth in
@@ -155,8 +157,8 @@ Second round
        place the code delay.
      - An ADC sample counter latched at each snapshot's first sample, readable
        with a valid bit, marked invalid after a clock loss or adc reset.
-     - not built yet (capture); registers SLOT0_STAMP and SLOT1_STAMP are
-       specified
+     - capture unit test: stamps against the sample count, invalid after
+       a clock loss and an adc reset
 
 Review of the specification
 ---------------------------
