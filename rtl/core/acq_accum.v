@@ -379,6 +379,14 @@ module acq_accum (
         p3_hot1  <= p2_hot1;
     end
 
+    // Scan ops follow the same stages
+    reg         sp1_valid, sp2_valid, sp3_valid;
+    reg  [10:0] sp1_row, sp2_row, sp3_row;
+    reg  [2:0]  sp1_group, sp2_group, sp3_group;
+    reg  [1:0]  sp1_flags, sp2_flags, sp3_flags;
+    reg  [63:0] sp3_hot;
+    reg  [9:0]  sp3_index;
+
     generate
         for (bank = 0; bank < 64; bank = bank + 1) begin : decode
             localparam [5:0] ID = bank;
@@ -389,14 +397,6 @@ module acq_accum (
             end
         end
     endgenerate
-
-    // Scan ops follow the same stages
-    reg         sp1_valid, sp2_valid, sp3_valid;
-    reg  [10:0] sp1_row, sp2_row, sp3_row;
-    reg  [2:0]  sp1_group, sp2_group, sp3_group;
-    reg  [1:0]  sp1_flags, sp2_flags, sp3_flags;
-    reg  [63:0] sp3_hot;
-    reg  [9:0]  sp3_index;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -9,7 +9,9 @@
 // of a job. The issuer holds a pass's parameters until the sampler has taken
 // the pass's last record, so a one-block replica pass cannot be overtaken.
 module acq_lane_frontend #(
-    parameter LANE = 0
+    parameter LANE = 0,
+    // Tag: {kind, pass tag, segment, block, replica buffer, dd, dcol, iscale, mshift}
+    parameter TAGW = 2 + 1 + 5 + 4 + 1 + 11 + 8 + 11 + 4
 ) (
     input             clk,
     input             rst_n,
@@ -64,8 +66,6 @@ module acq_lane_frontend #(
     localparam [1:0] KIND_FLUSH = 2'd2;
     localparam [1:0] KIND_PAD = 2'd3;
 
-    // Tag: {kind, pass tag, segment, block, replica buffer, dd, dcol, iscale, mshift}
-    localparam TAGW = 2 + 1 + 5 + 4 + 1 + 11 + 8 + 11 + 4;
 
     // Prefetched descriptor
     reg        next_valid;
