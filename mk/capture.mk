@@ -7,11 +7,6 @@ CAPTURE_RTL := rtl/core/acq_capture.v rtl/core/acq_cap_adc.v rtl/core/acq_cap_fi
 CAPTURE_TIMEOUT := 170
 CAPTURE_FULL_TIMEOUT := 900
 
-# acq_core now instantiates the capture path, so the control testbench needs
-# its files too
-$(BUILD)/control/tb_ctrl: rtl/core/acq_capture.v rtl/core/acq_cap_adc.v rtl/core/acq_cap_filter.v \
-  rtl/core/acq_cap_done.v rtl/core/acq_async_fifo.v rtl/core/acq_sync2.v
-
 .PHONY: capture-test capture-lint capture-ooc
 unit: capture-test
 test: capture-test

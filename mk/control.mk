@@ -7,7 +7,9 @@ CONTROL_RUN_LIMIT := 150
 
 CONTROL_RTL := rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.v \
   rtl/core/acq_ctl_count.v rtl/core/acq_ctl_fifo.v rtl/core/acq_sequencer.v \
-  rtl/core/acq_replica.v
+  rtl/core/acq_replica.v rtl/core/acq_capture.v rtl/core/acq_cap_adc.v \
+  rtl/core/acq_cap_filter.v rtl/core/acq_cap_done.v rtl/core/acq_async_fifo.v \
+  rtl/core/acq_sync2.v
 CONTROL_CELLS := rtl/core/acq_reset_sync.v rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_sram_1r1w.v
 CONTROL_MODELS := $(wildcard $(CONTROL_TB)/models/*.v)
 
@@ -28,9 +30,10 @@ $(CONTROL_BUILD)/tb_replica: $(CONTROL_TB)/tb_replica.sv rtl/core/acq_replica.v 
 	@mkdir -p $(@D)
 	$(CONTROL_IVERILOG) -o $@ $^
 
-$(CONTROL_BUILD)/tb_ctrl: $(CONTROL_TB)/tb_ctrl.sv $(CONTROL_RTL) $(CONTROL_CELLS) $(CONTROL_MODELS)
+$(CONTROL_BUILD)/tb_ctrl: $(CONTROL_TB)/tb_ctrl.sv $(CONTROL_RTL) $(CONTROL_CELLS) $(CONTROL_MODELS) \
+  rtl/core/acq_tables.vh
 	@mkdir -p $(@D)
-	$(CONTROL_IVERILOG) -o $@ $^
+	$(CONTROL_IVERILOG) -o $@ $(filter-out %.vh,$^)
 
 # A run passes only if vvp exits 0 and its result line shows no failure
 define control_run
@@ -60,10 +63,10 @@ $(CONTROL_BUILD)/ctrl_core8.pass: $(CONTROL_BUILD)/tb_ctrl
 CONTROL_SMOKE_RTL := $(wildcard rtl/core/*.v) rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_icg.v \
   rtl/fpga/acq_sram_1r1w.v rtl/fpga/acq_sram_1rw.v
 
-$(CONTROL_BUILD)/smoke/tb_core_smoke: $(CONTROL_TB)/tb_core_smoke.sv $(CONTROL_SMOKE_RTL)
+$(CONTROL_BUILD)/smoke/tb_core_smoke: $(CONTROL_TB)/tb_core_smoke.sv $(CONTROL_SMOKE_RTL) rtl/core/acq_tables.vh
 	@mkdir -p $(@D)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl/core \
-	  --top-module tb_core_smoke -Mdir $(@D) -o tb_core_smoke $^ > $(@D)/build.log 2>&1 \
+	  --top-module tb_core_smoke -Mdir $(@D) -o tb_core_smoke $(filter-out %.vh,$^) > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
 control-smoke: $(CONTROL_BUILD)/smoke/tb_core_smoke
@@ -86,4 +89,4 @@ control-lint-units:
 
 # Planted bugs that the unit tests must catch
 control-selftest:
-	sh $(CONTROL_TB)/selftest.sh $(CONTROL_BUILD)/selftest
+	sh $(CONTROL_TB)/selftest.sh $(CONTROL_BUILD)/selftest "$(CONTROL_RTL) $(CONTROL_CELLS)"

@@ -275,9 +275,9 @@ module acq_spi_regs (
             cfg_prn_mask   <= 32'd0;
             cfg_fscale     <= 11'h124;
             cfg_iscale     <= 11'h2AA;
-            cfg_rscale     <= 11'h155;
-            cfg_mshift     <= 4'd9;
-            cfg_pshift     <= 5'd5;
+            cfg_rscale     <= 11'h555;
+            cfg_mshift     <= 4'd8;
+            cfg_pshift     <= 5'd10;
             cfg_sig_lane   <= 32'd0;
             cfg_alpha_lane <= 32'd0;
             cap_arm        <= 1'b0;

@@ -1,16 +1,19 @@
 #!/bin/sh
 # Plants one bug per run in a copy of the RTL and expects the unit tests to catch it.
-# Usage: selftest.sh BUILD_DIR
+# Usage: selftest.sh BUILD_DIR "CONTROL_SOURCES"
 set -u
+if [ $# -ne 2 ] || [ -z "$2" ]; then
+    echo "usage: selftest.sh BUILD_DIR \"CONTROL_SOURCES\""
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 build=$1
+ctrl_rtl=$2
 mkdir -p "$build"
 caught=0
 missed=0
 
 tb=tb/unit/ctrl
-cells="rtl/core/acq_reset_sync.v rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_sram_1r1w.v"
-ctrl_rtl="rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.v rtl/core/acq_ctl_count.v
-  rtl/core/acq_ctl_fifo.v rtl/core/acq_sequencer.v rtl/core/acq_replica.v"
 
 # name, file, sed expression, testbench
 plant() {
@@ -32,7 +35,7 @@ plant() {
     case $bench in
         ca)      sources="$tb/tb_ca_code.sv $(swap rtl/core/acq_ca_code.v)" ;;
         replica) sources="$tb/tb_replica.sv $(swap rtl/core/acq_replica.v rtl/fpga/acq_sram_1r1w.v)" ;;
-        ctrl)    sources="$tb/tb_ctrl.sv $(swap $ctrl_rtl $cells) $tb/models/*.v" ;;
+        ctrl)    sources="$tb/tb_ctrl.sv $(swap $ctrl_rtl) $tb/models/*.v" ;;
     esac
     if ! iverilog -g2012 -Irtl/core -o "$dir/sim" $sources > "$dir/build.log" 2>&1; then
         echo "caught $name: does not build"
@@ -50,6 +53,23 @@ plant() {
     fi
 }
 
+# The unplanted sources must build and pass, or a plant that breaks the build
+# would count as caught
+base=$build/baseline
+mkdir -p "$base"
+if ! iverilog -g2012 -Irtl/core -o "$base/sim" $tb/tb_ctrl.sv $ctrl_rtl $tb/models/*.v > "$base/build.log" 2>&1; then
+    echo "baseline: control testbench does not build"
+    cat "$base/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+if ! timeout 150 vvp -n "$base/sim" > "$base/run.log" 2>&1 || ! grep -Eq '^[0-9]+ passed, 0 failed$' "$base/run.log"; then
+    echo "baseline: control testbench fails without a planted bug"
+    tail -5 "$base/run.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
 plant ca_tap rtl/core/acq_ca_code.v 's/6.d7:  begin sel_a = 4.d1; sel_b = 4.d8;/6'"'"'d7:  begin sel_a = 4'"'"'d1; sel_b = 4'"'"'d9;/' ca
 plant replica_lane rtl/core/acq_replica.v 's/rep_rbuf\[lane\]/rep_rbuf[0]/' replica
 plant spi_prefetch rtl/core/acq_ctl_spi.v 's/rd_addr   <= addr + 12.d1;/rd_addr   <= addr;/' ctrl
@@ -61,6 +81,10 @@ plant start_in_reset rtl/core/acq_spi_regs.v 's/start_write \& ~busy \& ~rst_bit
 plant sweep_read rtl/core/acq_spi_regs.v 's/tbl_unswept <= sweeping \& (tbl_raddr >= sweep\[7:0\]);/tbl_unswept <= 1'"'"'b0;/' ctrl
 plant miso_release rtl/core/acq_ctl_spi.v 's/assign spi_miso_oe = active \& ~spi_cs_n;/assign spi_miso_oe = active;/' ctrl
 plant abort_boundary rtl/core/acq_core.v 's/else if (!rec_open \&\& !rec_move)/else/' ctrl
+plant slot_check rtl/core/acq_sequencer.v 's/end else if (!slot_valid\[cfg_slot\]) begin/end else if (1'"'"'b0) begin/' ctrl
+plant scale2_reset rtl/core/acq_spi_regs.v 's/cfg_pshift     <= 5.d10;/cfg_pshift     <= 5'"'"'d5;/' ctrl
+plant search_refusal rtl/core/acq_core.v 's/\.search_busy        (seq_busy | start)/.search_busy        (1'"'"'b0)/' ctrl
+plant sample_count_latch rtl/core/acq_spi_regs.v 's/count_latch <= {sample_count_valid, sample_count};/count_latch <= {sample_count_valid, 48'"'"'d0};/' ctrl
 plant kcol_sign rtl/core/acq_sequencer.v 's/wire \[31:0\] kcol_abs  = tbl_rdata\[31\] ? (~tbl_rdata + 32.d1) : tbl_rdata;/wire [31:0] kcol_abs  = tbl_rdata;/' ctrl
 
 echo "$caught passed, $missed failed"

@@ -1,6 +1,6 @@
 // acq_core with the real units: register port, sequencer, peak search and
-// bridge wiring, through a bad job, a stopped job, an sram reset and a
-// one-pass job
+// bridge wiring, through a bad job, a job on an invalid slot, a stopped job,
+// an sram reset and a one-pass job
 `timescale 1ps/1ps
 module tb_core_smoke;
 
@@ -182,7 +182,7 @@ module tb_core_smoke;
         spi_read(12'h000);
         check_eq(value, 32'h4143_5131, "ID");
         spi_read(12'h003);
-        check_eq(value, 32'h0000_0300, "STATUS after the power-up clear");
+        check_eq(value, 32'h0000_0000, "STATUS after the power-up clear");
 
         // Bad job: the job-end record comes out of the bridge
         spi_write(12'h005, 32'h1);
@@ -191,7 +191,7 @@ module tb_core_smoke;
         words_before = usb_count;
         spi_write(12'h002, 32'h1);
         wait_done(50);
-        check_eq(value, 32'h0000_0332, "ERROR 3");
+        check_eq(value, 32'h0000_0032, "ERROR 3");
         wait_core(200);
         check_eq(usb_count - words_before, 6, "one record for a bad job");
         check_job_end(words_before, 16'h3C32, 32'd0, "bad job");
@@ -205,6 +205,19 @@ module tb_core_smoke;
         spi_write(12'h008, 32'h0001_3D00);
         spi_write(12'h009, 32'h0000_0040);
 
+        // Slot 0 holds no snapshot yet
+        words_before = usb_count;
+        spi_write(12'h002, 32'h1);
+        wait_done(50);
+        check_eq(value, 32'h0000_0012, "ERROR 1");
+        wait_core(200);
+        check_eq(usb_count - words_before, 6, "one record for a job on an invalid slot");
+        check_job_end(words_before, 16'h3D12, 32'd0, "invalid slot");
+        spi_write(12'h004, 32'hF);
+
+        // The remaining jobs search slot 0 as if a capture had filled it
+        force dut.slot_valid = 2'b01;
+
         // Stopped a little way into the pass, which still finishes
         words_before = usb_count;
         spi_write(12'h002, 32'h1);
@@ -213,7 +226,7 @@ module tb_core_smoke;
         check_eq(value & 32'h1, 32'h1, "busy in the pass");
         spi_write(12'h002, 32'h2);
         wait_done(400);
-        check_eq(value, 32'h0000_0306, "ABORTED");
+        check_eq(value, 32'h0000_0106, "ABORTED");
         spi_read(12'h020);
         check_eq(value, 32'd1, "PASS_COUNT after STOP");
         wait_core(200);
@@ -228,7 +241,7 @@ module tb_core_smoke;
         wait_core(60000);
         spi_write(12'h002, 32'h200);
         wait_done(50);
-        check_eq(value, 32'h0000_0322, "ERROR 2");
+        check_eq(value, 32'h0000_0122, "ERROR 2");
         spi_write(12'h002, 32'h0);
         wait_core(200);
         check_eq(usb_count - words_before, 6, "one record after an sram reset");
@@ -239,7 +252,7 @@ module tb_core_smoke;
         words_before = usb_count;
         spi_write(12'h002, 32'h1);
         wait_done(400);
-        check_eq(value, 32'h0000_0302, "DONE");
+        check_eq(value, 32'h0000_0102, "DONE");
         spi_read(12'h020);
         check_eq(value, 32'd1, "PASS_COUNT");
         wait_core(200);
@@ -247,6 +260,7 @@ module tb_core_smoke;
         check_eq(usb_words[words_before & 255], 16'hA5C1, "candidate record");
         check_eq(usb_words[(words_before + 2) & 255], 16'h3D07, "candidate job and PRN");
         check_job_end(words_before + 12, 16'h3D02, 32'd1, "full job");
+        release dut.slot_valid;
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -1,5 +1,6 @@
 // acq_core with behavioural lanes, accumulator, peak search, SRAM controller
-// and bridge: SPI register port, register file, sequencer and resets
+// and bridge, and the real capture path: SPI register port, register file,
+// sequencer and resets
 `timescale 1ps/1ps
 module tb_ctrl;
 
@@ -128,6 +129,14 @@ module tb_ctrl;
         else if (dut.u_regs.u_spi.wr_pend && dut.ctl_phase)
             spi_writes_posted = spi_writes_posted + 1;
 
+    // ADC samples since the adc reset ended, the reference for SAMPLE_COUNT
+    integer adc_samples = 0;
+    always @(posedge clk_adc)
+        if (!dut.rst_adc_n)
+            adc_samples = 0;
+        else
+            adc_samples = adc_samples + 1;
+
     // START forced into the first control cycle after the core reset ends
     reg start_after_core_reset = 1'b0;
     reg first_phase;
@@ -230,6 +239,19 @@ module tb_ctrl;
         begin
             spi_read(addr, value);
             check_eq(value, want, what);
+        end
+    endtask
+
+    // SAMPLE_COUNT runs with the ADC clock. The low word latches the count
+    // during its own frame, a few samples late, and the high word reads the
+    // latched valid bit and count 47:32.
+    task expect_sample_count(input [8*72-1:0] what);
+        integer count_start;
+        begin
+            count_start = adc_samples;
+            spi_read(12'h018, value);
+            check(value + 8 >= count_start && value <= adc_samples, {what, ": SAMPLE_COUNT_LO"});
+            expect_reg(12'h019, 32'h8000_0000, {what, ": SAMPLE_COUNT_HI"});
         end
     endtask
 
@@ -461,13 +483,13 @@ module tb_ctrl;
         nregs = 0;
         add_reg(12'h000, 32'h4143_5131, 32'h0);
         add_reg(12'h001, 32'h0001_0000, 32'h0);
-        add_reg(12'h003, 32'h0000_0300, 32'h0);
+        add_reg(12'h003, 32'h0,         32'h0);
         add_reg(12'h004, 32'h0,         32'h0);
         add_reg(12'h005, 32'h0,         32'h0000_000F);
         add_reg(12'h008, 32'h0001_0000, 32'h001F_FF01);
         add_reg(12'h009, 32'h0,         32'hFFFF_FFFF);
         add_reg(12'h00A, 32'h02AA_0124, 32'h07FF_07FF);
-        add_reg(12'h00B, 32'h0509_0155, 32'h1F0F_07FF);
+        add_reg(12'h00B, 32'h0A08_0555, 32'h1F0F_07FF);
         add_reg(12'h00C, 32'h0,         32'hFFFF_FFFF);
         add_reg(12'h00D, 32'h0,         32'hFFFF_FFFF);
         add_reg(12'h010, 32'h0,         32'h0000_0002);
@@ -512,7 +534,10 @@ module tb_ctrl;
         // Reset values, after the accumulator's power-up clear
         wait_clear_done;
         for (i = 0; i < nregs; i = i + 1)
-            expect_reg(addrs[i], resets[i], "reset value");
+            if (addrs[i] == 12'h018)
+                expect_sample_count("reset value");
+            else if (addrs[i] != 12'h019)
+                expect_reg(addrs[i], resets[i], "reset value");
         expect_reg(12'h002, 32'h0, "CONTROL reset value");
         spi_burst_read(12'h100, 256);
         n = 0;
@@ -527,10 +552,18 @@ module tb_ctrl;
             for (i = 0; i < nregs; i = i + 1)
                 if (addrs[i] != 12'h004)
                     spi_write(addrs[i], pattern);
+            // Both patterns set ARM. The first starts a capture into slot 1,
+            // and the second, for slot 0, is refused while it runs.
             for (i = 0; i < nregs; i = i + 1)
-                if (addrs[i] != 12'h004)
+                if (addrs[i] == 12'h003)
+                    expect_reg(addrs[i], k == 0 ? 32'h0000_0800 : 32'h0000_4800, "access type");
+                else if (addrs[i] == 12'h018)
+                    expect_sample_count("access type");
+                else if (addrs[i] != 12'h004 && addrs[i] != 12'h019)
                     expect_reg(addrs[i], (pattern & rwmask[i]) | (resets[i] & ~rwmask[i]), "access type");
         end
+        check(dut.u_capture.capture_active === 1'b1 && dut.u_capture.slot === 1'b1,
+              "ARM starts a capture into slot 1");
         for (i = 0; i < nregs; i = i + 1)
             if (rwmask[i] != 0)
                 spi_write(addrs[i], resets[i]);
@@ -544,10 +577,24 @@ module tb_ctrl;
         expect_reg(12'h000, 32'h4143_5131, "register port works with every domain in reset");
         spi_write(12'h002, 32'h0000_0000);
         wait_clear_done;
+
+        // The domain resets failed the capture. An accepted ARM clears
+        // CAPTURE_REFUSED, and an adc reset fails that capture too.
+        expect_reg(12'h003, 32'h0000_4000, "domain resets fail the capture");
+        expect_reg(12'h004, 32'h0000_0004, "capture-done interrupt for a failed capture");
+        spi_write(12'h004, 32'h0000_0004);
+        spi_write(12'h010, 32'h0000_0001);
+        expect_reg(12'h003, 32'h0000_0800, "ARM taken, CAPTURE_REFUSED cleared");
+        spi_write(12'h002, 32'h0000_0400);
+        spi_write(12'h002, 32'h0000_0000);
+        expect_reg(12'h003, 32'h0000_0000, "adc reset fails the capture, slot 0 invalid");
+        expect_reg(12'h004, 32'h0000_0004, "capture-done interrupt after the adc reset");
+        spi_write(12'h004, 32'h0000_0004);
+
         spi_write(12'h002, 32'h0000_0003);
         expect_reg(12'h002, 32'h0, "START and STOP read 0");
         wait_idle(100);
-        expect_reg(12'h003, 32'h0000_0332, "STOP with START from idle is ignored");
+        expect_reg(12'h003, 32'h0000_0032, "STOP with START from idle is ignored");
         expect_reg(12'h004, 32'h0000_0009, "IRQ_STATUS after an error job");
         spi_write(12'h004, 32'h0000_0001);
         expect_reg(12'h004, 32'h0000_0008, "IRQ_STATUS write 1 clears");
@@ -616,11 +663,36 @@ module tb_ctrl;
         write_entry(1);
         spi_write(12'h009, 32'h0001_0004);
         spi_write(12'h00A, 32'h02AA_0124);
-        spi_write(12'h00B, 32'h0509_0155);
+        spi_write(12'h00B, 32'h0A08_0555);
         spi_write(12'h00C, sig_lane);
         spi_write(12'h00D, alpha_lane);
         spi_write(12'h008, 32'h0002_5A01);
         spi_write(12'h005, 32'h0000_0001);
+
+        // A good job on slot 1, which no capture has filled: ERROR 1 and a
+        // job-end record with no passes
+        lanes_before = dut.lanes[0].u_lane.count + dut.lanes[1].u_lane.count;
+        clears_before = dut.u_accum.clear_starts;
+        peak_before = dut.u_peak.count;
+        records_before = dut.u_usb.records;
+        spi_write(12'h002, 32'h0000_0001);
+        wait_idle(100);
+        expect_reg(12'h003, 32'h0000_0012, "ERROR 1 for a slot never captured");
+        check(dut.u_peak.log_kind[peak_before] === 1'b1 && dut.u_peak.log_status[peak_before] === 8'h12 &&
+              dut.u_peak.log_passes[peak_before] === 32'd0 && dut.u_peak.log_job[peak_before] === 8'h5A,
+              "job-end entry of a job on an invalid slot");
+        check_eq(dut.u_peak.count - peak_before, 1, "no pass info for a job on an invalid slot");
+        wait_core(200);
+        check_eq(dut.u_usb.records - records_before, 1, "job-end record for a job on an invalid slot");
+        check_eq(dut.lanes[0].u_lane.count + dut.lanes[1].u_lane.count, lanes_before,
+                 "no descriptors for a job on an invalid slot");
+        check_eq(dut.u_accum.clear_starts, clears_before, "no clear for a job on an invalid slot");
+        expect_reg(12'h020, 32'd0, "PASS_COUNT of a job on an invalid slot");
+        expect_reg(12'h004, 32'h9, "error interrupt for a job on an invalid slot");
+        spi_write(12'h004, 32'hF);
+
+        // The job tests search slots that a capture would have filled
+        force dut.slot_valid = 2'b11;
         dut.lanes[0].u_lane.drops_per_pass = 2;
         dut.lanes[1].u_lane.drops_per_pass = 3;
         mark_logs;
@@ -687,7 +759,7 @@ module tb_ctrl;
         spi_write(12'h011, 32'h1234_5678);
         expect_reg(12'h009, 32'h0001_0004, "PRN_MASK write ignored while busy");
         expect_reg(12'h00A, 32'h02AA_0124, "SCALE write ignored while busy");
-        expect_reg(12'h00B, 32'h0509_0155, "SCALE2 write ignored while busy");
+        expect_reg(12'h00B, 32'h0A08_0555, "SCALE2 write ignored while busy");
         expect_reg(12'h00C, sig_lane, "SIG_LANE write ignored while busy");
         expect_reg(12'h00D, alpha_lane, "ALPHA_LANE write ignored while busy");
         expect_reg(12'h008, 32'h0001_3300, "JOB_CONFIG write ignored while busy");
@@ -716,6 +788,31 @@ module tb_ctrl;
         wait_idle(400);
         expect_reg(12'h003, 32'h0000_0302, "START clears CFG_WRITE_IGNORED and START_IGNORED");
         check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "rerun");
+
+        // ---------------------------------------------------------------
+        // ARM during a job: refused into the searched slot, taken into the
+        // other one, which an adc reset then fails
+        dut.lanes[0].u_lane.pass_cycles = 900;
+        dut.lanes[1].u_lane.pass_cycles = 900;
+        mark_logs;
+        spi_write(12'h002, 32'h0000_0001);
+        spi_write(12'h010, 32'h0000_0003);
+        spi_read(12'h003, value);
+        check_eq(value & ~32'h2000, 32'h0000_4301, "ARM into the searched slot refused");
+        check(dut.u_capture.capture_active === 1'b0, "no capture into the searched slot");
+        spi_write(12'h010, 32'h0000_0001);
+        expect_reg(12'h003, 32'h0000_0B01, "ARM into the other slot taken");
+        check(dut.u_capture.capture_active === 1'b1 && dut.u_capture.slot === 1'b0,
+              "capture into slot 0 during the job");
+        wait_idle(400);
+        check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "capture during a job");
+        spi_write(12'h002, 32'h0000_0400);
+        spi_write(12'h002, 32'h0000_0000);
+        expect_reg(12'h003, 32'h0000_0302, "adc reset fails the capture");
+        expect_reg(12'h004, 32'h5, "job-done and capture-done interrupts");
+        spi_write(12'h004, 32'hF);
+        dut.lanes[0].u_lane.pass_cycles = 60;
+        dut.lanes[1].u_lane.pass_cycles = 60;
 
         // ---------------------------------------------------------------
         // Bad jobs end with ERROR 3 and touch nothing
@@ -757,7 +854,7 @@ module tb_ctrl;
         spi_write(12'h002, 32'h1);
         wait_idle(100);
         expect_reg(12'h003, 32'h0000_0112, "ERROR 1 for slot 1 not valid");
-        release dut.slot_valid;
+        force dut.slot_valid = 2'b11;
         check_eq(dut.lanes[0].u_lane.count + dut.lanes[1].u_lane.count, lanes_before, "no descriptors for bad jobs");
         check_eq(dut.u_accum.clear_starts, clears_before, "no clear for bad jobs");
         expect_reg(12'h004, 32'h9, "error interrupt for bad jobs");
@@ -919,6 +1016,8 @@ module tb_ctrl;
         check(dut.u_sequencer.busy === 1'b1, "START taken in the first cycle after core reset");
         wait_idle(400);
         check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "after core reset");
+
+        release dut.slot_valid;
 
         // ---------------------------------------------------------------
         // Pin reset in the middle of a write frame: the frame is ignored

@@ -1,4 +1,5 @@
-// Behavioural SRAM controller for the control tests: idle, counts its resets
+// Behavioural SRAM controller for the control tests: serves no lane, drops
+// capture words and counts its resets
 module acq_sram_ctrl (
     input         clk_core,
     input         rst_core_n,
@@ -35,7 +36,9 @@ module acq_sram_ctrl (
     assign rq_ready     = 2'b00;
     assign rd_valid     = 2'b00;
     assign rd_data      = 72'd0;
-    assign cw_ready     = 1'b0;
+    // Capture words are taken and dropped, and no write reaches the pads, so a
+    // capture never reports done. It then stays active until a reset fails it.
+    assign cw_ready     = rst_core_n & rst_sram_n;
     assign sram_a_d     = 19'd0;
     assign sram_we_n_d  = 1'b1;
     assign sram_ce_n_d  = 1'b1;
