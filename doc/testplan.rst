@@ -306,7 +306,9 @@ a second binary with line coverage, runs the full set with it and reports the
 RTL line coverage against the 90 % release target.
 
 On the shared build machine, with two tests at a time, the testbench runs
-5,000 to 8,000 core cycles per second (11,600 with one test alone), so a
+5,500 to 9,500 core cycles per second (10,500 with one test alone), so a
 200 ms pass with its replica block, clear and flush (about 453,000 core
-cycles) takes 60 to 90 s. The smoke set takes about 4 minutes including the
-75 s build, and the full set about 11 minutes.
+cycles) takes 60 to 90 s. The smoke set takes about 2.5 minutes, plus 75 s
+when the testbench has to be verilated again, and the full set about
+12 minutes. The coverage run of the full set took 20 minutes and measured
+95.9 % of the hand-written RTL lines.

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Runs the top-level tests, two at a time, and prints one summary line."""
+
+import argparse
+import concurrent.futures
+import filecmp
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+SINGLE = "tests/cases/single_pass.case"
+
+# Second stall pattern: another TXE seed and another SRAM-to-core clock ratio
+STALL = ["+txe_seed=977", "+sram_seed=31", "+verilator+seed+5", "+sram_period_ps=11400"]
+
+# name, sets, plusargs, time-out in seconds
+TESTS = [
+    ("selftest", "smoke full", ["+test=selftest"], 300),
+    ("single_pass", "smoke full", ["+test=job", "+case=" + SINGLE, "+dump={out}/single_pass"], 1800),
+    ("registers", "smoke full", ["+test=registers"], 900),
+    ("errors", "smoke full", ["+test=errors"], 1800),
+    ("reset_core", "smoke", ["+test=reset", "+domain=core"], 900),
+    ("reset_sram", "smoke", ["+test=reset", "+domain=sram"], 900),
+    ("reset_adc", "smoke", ["+test=reset", "+domain=adc"], 900),
+    ("reset_usb", "smoke", ["+test=reset", "+domain=usb"], 900),
+    ("single_pass_stall", "full", ["+test=job", "+case=" + SINGLE, "+dump={out}/single_pass_stall"] + STALL, 1800),
+    ("reset_core_full", "full", ["+test=reset", "+domain=core", "+full=1"], 1800),
+    ("reset_sram_full", "full", ["+test=reset", "+domain=sram", "+full=1"], 1800),
+    ("reset_adc_full", "full", ["+test=reset", "+domain=adc", "+full=1"], 1800),
+    ("reset_usb_full", "full", ["+test=reset", "+domain=usb", "+full=1"], 1800),
+    ("stop", "full", ["+test=stop"], 2400),
+    ("capture_search", "full", ["+test=capture_search"], 1800),
+    ("usb_record", "full", ["+test=usb_record"], 1800),
+    ("rate_track", "full", ["+test=job", "+case=tests/cases/rate_track.case"], 1800),
+    ("two_prn", "full", ["+test=job", "+case=tests/cases/two_prn.case", "+expect_skew=1"] + STALL, 3600),
+]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+RATE = re.compile(r"\(([0-9]+) core cycles/s\)")
+
+
+def run(binary, out, name, plusargs, timeout, coverage):
+    log_path = os.path.join(out, name + ".log")
+    args = [binary] + [a.format(out=out) for a in plusargs]
+    if coverage:
+        args.append("+coverage_file=%s/%s.dat" % (out, name))
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        log.write(" ".join(args) + "\n")
+        log.flush()
+        try:
+            code = subprocess.run(args, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return name, False, "time-out after %d s" % timeout, time.monotonic() - start, None
+    seconds = time.monotonic() - start
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    summary = [SUMMARY.match(line) for line in lines]
+    summary = [m for m in summary if m]
+    rate = None
+    for line in lines:
+        m = RATE.search(line)
+        if m:
+            rate = int(m.group(1))
+    if not summary:
+        return name, False, "no summary line, exit code %d" % code, seconds, rate
+    passed, failed = int(summary[-1].group(1)), int(summary[-1].group(2))
+    ok = code == 0 and failed == 0 and passed > 0
+    return name, ok, "%d checks passed, %d failed, exit code %d" % (passed, failed, code), seconds, rate
+
+
+def same_results(out, first, second):
+    """Records and every pass grid of two runs are identical."""
+    a, b = os.path.join(out, first), os.path.join(out, second)
+    if not (os.path.isdir(a) and os.path.isdir(b)):
+        return False, "results of %s or %s missing" % (first, second)
+    files = sorted(set(os.listdir(a)) | set(os.listdir(b)))
+    grids = [f for f in files if f.startswith("grid_")]
+    if "records.txt" not in files or not grids:
+        return False, "records or grids missing"
+    for f in files:
+        if not (os.path.exists(os.path.join(a, f)) and os.path.exists(os.path.join(b, f))):
+            return False, "%s only in one run" % f
+        if not filecmp.cmp(os.path.join(a, f), os.path.join(b, f), shallow=False):
+            return False, "%s differs" % f
+    return True, "records and %d grids identical" % len(grids)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bin", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--set", default="smoke", choices=["smoke", "full"])
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--timeout", type=int, help="time-out of every test in seconds")
+    parser.add_argument("--coverage", action="store_true", help="write line coverage of every test")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for name, _, _, _ in TESTS:
+        shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
+        for suffix in (".log", ".dat"):
+            if os.path.exists(os.path.join(args.out, name + suffix)):
+                os.remove(os.path.join(args.out, name + suffix))
+    chosen = [t for t in TESTS if args.set in t[1].split() and (not args.only or t[0] in args.only)]
+    passed = failed = 0
+    if not os.access(args.bin, os.X_OK):
+        print("FAIL testbench binary %s missing" % args.bin)
+        print("0 passed, 1 failed")
+        return 1
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run, args.bin, args.out, name, plusargs, args.timeout or timeout, args.coverage)
+                   for name, _, plusargs, timeout in chosen]
+        for future in concurrent.futures.as_completed(futures):
+            name, ok, text, seconds, rate = future.result()
+            results[name] = ok
+            speed = ", %d core cycles/s" % rate if rate else ""
+            print("%s %s: %s (%.0f s%s)" % ("PASS" if ok else "FAIL", name, text, seconds, speed))
+            sys.stdout.flush()
+            passed += ok
+            failed += not ok
+
+    if "single_pass_stall" in results:
+        ok, text = same_results(args.out, "single_pass", "single_pass_stall")
+        print("%s stall_identity: %s" % ("PASS" if ok else "FAIL", text))
+        passed += ok
+        failed += not ok
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

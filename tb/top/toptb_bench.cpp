@@ -1,0 +1,649 @@
+// Top-level testbench: simulation control, pin models and checks
+#include "toptb_bench.h"
+
+#include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
+#include "verilated.h"
+
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <fstream>
+#include <stdexcept>
+#include <sys/stat.h>
+
+namespace toptb {
+
+Bench* bench = nullptr;
+
+namespace {
+
+std::string format(const char* fmt, ...) {
+    char text[512];
+    va_list args;
+    va_start(args, fmt);
+    std::vsnprintf(text, sizeof text, fmt, args);
+    va_end(args);
+    return text;
+}
+
+uint16_t word_sum(const std::vector<uint16_t>& words) {
+    uint16_t sum = 0;
+    for (uint16_t w : words)
+        sum = uint16_t(sum + w);
+    return sum;
+}
+
+}  // namespace
+
+// USB monitor
+
+void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
+    ++words;
+    if (trace)
+        std::printf("%.3f us: usb word 0x%04x\n", time_ps * 1e-6, data);
+    if (release_ps && !first_word_after_release_ps)
+        first_word_after_release_ps = time_ps;
+    if (in_reset) {
+        ++words_in_reset;
+        errors.push_back(format("word 0x%04x written while the bridge is in reset", data));
+    }
+    if (be != 3)
+        errors.push_back(format("usb_be = %d on a write, expected 3", be));
+    if (partial_.empty() && data != 0xA5C1 && data != 0xA5C2) {
+        errors.push_back(format("word 0x%04x outside a record at %.3f us", data, time_ps * 1e-6));
+        return;
+    }
+    partial_.push_back(data);
+    size_t length = partial_[0] == 0xA5C1 ? 12 : 6;
+    if (partial_.size() == length)
+        complete(time_ps);
+}
+
+void UsbMonitor::complete(uint64_t time_ps) {
+    std::vector<uint16_t> words_of_record;
+    words_of_record.swap(partial_);
+    const std::vector<uint16_t>& w = words_of_record;
+    uint16_t sequence = w[1];
+
+    if (word_sum(w) != 0)
+        errors.push_back(format("record %u: checksum leaves 0x%04x", sequence, word_sum(w)));
+    if (w[0] == 0xA5C1) {
+        int prn = w[2] & 0x3F;
+        int frac = int(w[6] & 0x1FF);
+        if (frac & 0x100)
+            frac -= 0x200;
+        if (w[2] & 0xC0)
+            errors.push_back(format("record %u: word 2 bits 7:6 set", sequence));
+        if (prn < 1 || prn > 32)
+            errors.push_back(format("record %u: PRN %d out of range", sequence, prn));
+        if ((w[3] >> 12) > 3)
+            errors.push_back(format("record %u: rank %d above 3", sequence, w[3] >> 12));
+        if (w[5] & 0xF800)
+            errors.push_back(format("record %u: word 5 bits 15:11 set", sequence));
+        if (frac < -128 || frac > 128)
+            errors.push_back(format("record %u: frac %d outside -128..128", sequence, frac));
+        if (w[7] & 0xFCFC)
+            errors.push_back(format("record %u: word 7 reserved bits set (0x%04x)", sequence, w[7]));
+    }
+
+    auto earlier = seen_.find(sequence);
+    if (earlier != seen_.end()) {
+        if (earlier->second != w)
+            errors.push_back(format("record %u sent again with different contents", sequence));
+        ++duplicates;
+        return;
+    }
+    if (sequence != uint16_t(next_sequence_))
+        errors.push_back(format("record sequence %u, expected %u", sequence, unsigned(uint16_t(next_sequence_))));
+    seen_[sequence] = w;
+    next_sequence_ = sequence + 1;
+    records.push_back({sequence, w, time_ps});
+}
+
+void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
+    if (!asserted && in_reset) {
+        release_ps = time_ps;
+        first_word_after_release_ps = 0;
+    }
+    if (asserted && !partial_.empty()) {
+        ++partial_dropped;
+        partial_.clear();
+    }
+    in_reset = asserted;
+}
+
+void UsbMonitor::restart_sequence() {
+    seen_.clear();
+    next_sequence_ = 0;
+}
+
+// usb_clk and usb_txe_n
+
+void UsbBridgeTiming::configure(uint64_t seed, int drift_ppm, int drift_period_us) {
+    random_.seed(seed);
+    random_on_ = seed != 0;
+    drift_ = drift_ppm * 1e-6;
+    drift_period_ps_ = drift_period_us * 1e6;
+    phase_ = std::uniform_real_distribution<double>(0, 2 * M_PI)(random_);
+}
+
+int UsbBridgeTiming::half_period_ps(uint64_t now_ps) {
+    double period = 15000.0 * (1.0 + drift_ * std::sin(2 * M_PI * double(now_ps) / drift_period_ps_ + phase_));
+    return int(std::lround(period / 2));
+}
+
+int UsbBridgeTiming::txe_n(bool in_reset) {
+    ++cycles;
+    if (in_reset || force_busy) {
+        ++busy_cycles;
+        return 1;
+    }
+    if (force_ready || !random_on_)
+        return 0;
+    if (run_left_ == 0) {
+        busy_ = !busy_;
+        std::uniform_int_distribution<int> one_in(0, 255);
+        if (busy_ && one_in(random_) == 0)
+            run_left_ = std::uniform_int_distribution<uint64_t>(2000, 20000)(random_);
+        else if (busy_)
+            run_left_ = 1 + std::geometric_distribution<uint64_t>(1.0 / 6)(random_);
+        else
+            run_left_ = 1 + std::geometric_distribution<uint64_t>(1.0 / 40)(random_);
+        busy_run_ = 0;
+    }
+    --run_left_;
+    if (busy_) {
+        ++busy_cycles;
+        if (++busy_run_ > longest_busy)
+            longest_busy = busy_run_;
+    }
+    return busy_ ? 1 : 0;
+}
+
+// Scan monitor
+
+void ScanMonitor::word(int row, int col, uint64_t low, uint32_t high, bool first, bool last, int dmax,
+                       int dmin, uint64_t cycle) {
+    if (first) {
+        if (open_)
+            errors.push_back(format("s_first at cycle %llu inside an open pass", (unsigned long long)cycle));
+        current_ = ScanPass();
+        current_.grid.assign(acq::kRows * acq::kColumns, kUnscanned);
+        open_ = true;
+    }
+    if (!open_) {
+        if (errors.size() < 20)
+            errors.push_back(format("scan word at cycle %llu outside a pass", (unsigned long long)cycle));
+        return;
+    }
+    unsigned __int128 cells = (unsigned __int128)low | ((unsigned __int128)(high & 0xFF) << 64);
+    for (int k = 0; k < 4; ++k) {
+        int c = col + k;
+        if (c >= acq::kColumns || row >= acq::kRows) {
+            errors.push_back(format("scan word row %d column %d out of the window", row, c));
+            continue;
+        }
+        uint32_t& cell = current_.grid[row * acq::kColumns + c];
+        if (cell != kUnscanned)
+            ++current_.rewritten;
+        cell = uint32_t(cells >> (18 * k)) & 0x3FFFF;
+    }
+    ++current_.words;
+    if (last) {
+        current_.dmax = dmax;
+        current_.dmin = dmin;
+        current_.end_cycle = cycle;
+        passes.push_back(std::move(current_));
+        open_ = false;
+    }
+}
+
+// Bench
+
+Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
+    bench = this;
+    context->commandArgs(argc, argv);
+    context->timeunit(-12);
+    context->timeprecision(-12);
+    top.reset(new Vtb_top(context.get(), "TOP"));
+
+    std::mt19937_64 fill(uint64_t(option_int("sram_seed", 7)));
+    sram.resize(1u << 19);
+    for (uint64_t& word : sram)
+        word = fill() & 0xFFFFFFFFFull;
+
+    bridge.configure(uint64_t(option_int("txe_seed", 1)), int(option_int("usb_drift_ppm", 3000)),
+                     int(option_int("usb_drift_period_us", 150)));
+    usb.trace = option_int("usb_trace", 0) != 0;
+    long long spi_khz = option_int("spi_khz", 6144);
+    spi_half_ps = uint64_t(std::ceil(1e9 / (2.0 * double(spi_khz))));
+    spi_gap_ps = 4 * spi_half_ps;
+
+    top->rst_n_pin = 0;
+    top->spi_sck = 0;
+    top->spi_cs_n = 1;
+    top->spi_mosi = 0;
+    top->mark_slot_valid = 0;
+    top->eval();
+}
+
+Bench::~Bench() {
+    top->final();
+    bench = nullptr;
+}
+
+std::string Bench::option(const std::string& name, const std::string& fallback) const {
+    std::string match = context->commandArgsPlusMatch((name + "=").c_str());
+    if (match.empty())
+        return fallback;
+    return match.substr(name.size() + 2);
+}
+
+long long Bench::option_int(const std::string& name, long long fallback) const {
+    std::string text = option(name);
+    if (text.empty())
+        return fallback;
+    return std::stoll(text, nullptr, 0);
+}
+
+void Bench::check(bool ok, const std::string& what) {
+    if (ok)
+        ++passed;
+    else
+        ++failed;
+    std::printf("%s: %s\n", quiet ? (ok ? "selftest pass" : "selftest fail") : ok ? "PASS" : "FAIL", what.c_str());
+    std::fflush(stdout);
+}
+
+uint64_t Bench::now() const { return context->time(); }
+
+void Bench::run_until(uint64_t t) {
+    while (!context->gotFinish()) {
+        if (!top->eventsPending())
+            throw std::runtime_error("simulation has no pending events");
+        uint64_t next = top->nextTimeSlot();
+        if (next > t)
+            break;
+        context->time(next);
+        top->eval();
+    }
+    if (context->gotFinish())
+        throw std::runtime_error("$finish called by the design");
+    if (t > context->time())
+        context->time(t);
+}
+
+void Bench::run_ps(uint64_t ps) { run_until(now() + ps); }
+
+bool Bench::wait_for(const std::function<bool()>& condition, uint64_t timeout_ps, uint64_t poll_ps) {
+    uint64_t end = now() + timeout_ps;
+    while (!condition()) {
+        if (now() >= end)
+            return false;
+        run_ps(poll_ps);
+    }
+    return true;
+}
+
+void Bench::board_reset() {
+    top->rst_n_pin = 0;
+    top->eval();
+    run_ps(2000000);
+    top->rst_n_pin = 1;
+    top->eval();
+    run_ps(option_int("lock_wait_ps", 30000000));
+}
+
+bool Bench::irq() const { return top->irq_n == 0; }
+
+void Bench::drive_spi(int sck, int cs_n, int mosi) {
+    top->spi_sck = sck;
+    top->spi_cs_n = cs_n;
+    top->spi_mosi = mosi;
+    top->eval();
+}
+
+std::vector<uint8_t> Bench::spi_frame(const std::vector<uint8_t>& out) {
+    std::vector<uint8_t> in(out.size(), 0);
+    size_t bits = out.size() * 8;
+    auto bit_of = [&](size_t i) { return (out[i / 8] >> (7 - i % 8)) & 1; };
+    drive_spi(0, 0, bit_of(0));
+    run_ps(spi_half_ps);
+    for (size_t i = 0; i < bits; ++i) {
+        int miso = top->spi_miso & 1;
+        in[i / 8] = uint8_t(in[i / 8] | (miso << (7 - i % 8)));
+        drive_spi(1, 0, bit_of(i));
+        run_ps(spi_half_ps);
+        drive_spi(0, 0, i + 1 < bits ? bit_of(i + 1) : 0);
+        run_ps(spi_half_ps);
+    }
+    drive_spi(0, 1, 0);
+    run_ps(spi_gap_ps);
+    return in;
+}
+
+void Bench::write(uint32_t address, uint32_t value) {
+    write_burst(address, {value});
+    if (address == kControl)
+        std::printf("%.3f us: CONTROL <- 0x%08x\n", now() * 1e-6, value);
+}
+
+void Bench::write_burst(uint32_t address, const std::vector<uint32_t>& values) {
+    std::vector<uint8_t> out = {uint8_t((address >> 8) & 0xF), uint8_t(address & 0xFF)};
+    for (uint32_t v : values)
+        for (int shift = 24; shift >= 0; shift -= 8)
+            out.push_back(uint8_t(v >> shift));
+    spi_frame(out);
+}
+
+uint32_t Bench::read(uint32_t address) {
+    std::vector<uint8_t> in =
+        spi_frame({uint8_t(0x80 | ((address >> 8) & 0xF)), uint8_t(address & 0xFF), 0, 0, 0, 0, 0});
+    return (uint32_t(in[3]) << 24) | (uint32_t(in[4]) << 16) | (uint32_t(in[5]) << 8) | in[6];
+}
+
+double Bench::core_period_ps() const { return 1e12 / 49.152e6; }
+
+void Bench::preload(int slot, const acq::Snapshot& snap) {
+    for (int x = 0; x < acq::kSnapshotSamples; ++x) {
+        uint32_t sample_address = uint32_t(slot) * 524288u + uint32_t(x);
+        uint64_t& word = sram[sample_address >> 1];
+        uint64_t half = uint64_t(uint8_t(snap[x].i)) | (uint64_t(uint8_t(snap[x].q)) << 8);
+        if (sample_address & 1)
+            word = (word & 0xFFFFull) | (half << 16);
+        else
+            word = (word & 0xFFFF0000ull) | half;
+    }
+}
+
+bool Bench::mark_valid(int slot) {
+    uint32_t valid = slot ? 0x200u : 0x100u;
+    top->mark_slot_valid = uint8_t(1u << (slot & 1));
+    top->eval();
+    run_ps(100000);
+    top->mark_slot_valid = 0;
+    top->eval();
+    bool done = (read(kStatus) & valid) != 0;
+    check(done, format("backdoor sets SLOT%d_VALID", slot & 1));
+    return done;
+}
+
+acq::CaseFile Bench::load_case(const std::string& path, const std::vector<std::string>& extra) {
+    return acq::read_case(path, extra);
+}
+
+acq::Snapshot Bench::snapshot(const acq::CaseFile& file) { return acq::generate_snapshot(file.signal); }
+
+Expected Bench::expect(const acq::JobConfig& job, const acq::Snapshot& snap, uint16_t first_sequence) {
+    Expected expected;
+    expected.job = acq::run_job(
+        job, snap,
+        [&](const acq::PassInfo& info, const uint32_t* grid, const acq::PassResult& result) {
+            expected.passes.push_back({info, result, std::vector<uint32_t>(grid, grid + acq::kRows * acq::kColumns)});
+        },
+        first_sequence);
+    const std::vector<uint16_t>& words = expected.job.records;
+    for (size_t i = 0; i < words.size();) {
+        size_t length = words[i] == 0xA5C1 ? 12 : 6;
+        expected.records.emplace_back(words.begin() + i, words.begin() + std::min(words.size(), i + length));
+        i += length;
+    }
+    return expected;
+}
+
+void Bench::program(const acq::JobConfig& job) {
+    write(kJobConfig, uint32_t(job.slot & 1) | (uint32_t(job.job_id & 0xFF) << 8) |
+                          (uint32_t(job.rates.size() & 0x1F) << 16));
+    write(kPrnMask, job.prn_mask);
+    write(kScale, (job.fscale & 0x7FF) | ((job.iscale & 0x7FF) << 16));
+    write(kScale2, (job.rscale & 0x7FF) | (uint32_t(job.mshift & 0xF) << 16) | (uint32_t(job.pshift & 0x1F) << 24));
+    write(kSigLane, uint32_t(job.sig_lane));
+    write(kAlphaLane, uint32_t(job.alpha_lane));
+    for (size_t r = 0; r < job.rates.size() && r < 16; ++r) {
+        const acq::RateEntry& e = job.rates[r];
+        write_burst(kRateTable + 16 * uint32_t(r),
+                    {uint32_t(e.nwin) & 0xFFF, uint32_t(e.f0), uint32_t(uint64_t(e.f0) >> 32) & 0xFFFF,
+                     uint32_t(e.fstep), uint32_t(uint64_t(e.fstep) >> 32) & 0xFFFF, uint32_t(e.chirp),
+                     uint32_t(e.sig0), uint32_t(e.sigstep), uint32_t(e.alpha0), uint32_t(e.astep),
+                     uint32_t(e.beta), uint32_t(e.kcol)});
+    }
+    write(kIrqEnable, 0x9);
+}
+
+uint64_t Bench::job_timeout_ps(const Expected& expected) const {
+    // Pass time plus fill, replica and clear, with twice the margin for stalls
+    double cycles = 60000.0 + double(expected.passes.size()) * (409600.0 + 60000.0) * 2.0;
+    return uint64_t(cycles * core_period_ps() * double(option_int("timeout_scale", 1)));
+}
+
+uint32_t Bench::wait_job_end(uint64_t timeout_ps) {
+    if (!wait_for([&] { return irq(); }, timeout_ps, 2000000))
+        return 0xFFFFFFFFu;
+    uint32_t status = read(kStatus);
+    uint32_t raised = read(kIrqStatus);
+    check(raised & 1, format("job-done IRQ raised at the job end (IRQ_STATUS 0x%x)", raised));
+    write(kIrqStatus, 0xF);
+    return status;
+}
+
+bool Bench::wait_records(size_t count, uint64_t timeout_ps) {
+    return wait_for([&] { return usb.records.size() >= count; }, timeout_ps, 1000000);
+}
+
+void Bench::compare_records(const std::string& name, size_t first_record,
+                            const std::vector<std::vector<uint16_t>>& want) {
+    size_t got = usb.records.size() > first_record ? usb.records.size() - first_record : 0;
+    check(got == want.size(), format("%s: %zu records received, model has %zu", name.c_str(), got, want.size()));
+    int mismatched = 0;
+    for (size_t i = 0; i < std::min(got, want.size()); ++i) {
+        const std::vector<uint16_t>& have = usb.records[first_record + i].words;
+        if (have != want[i]) {
+            if (++mismatched <= 3) {
+                std::string text = format("%s: record %zu differs:", name.c_str(), i);
+                for (size_t k = 0; k < std::max(have.size(), want[i].size()); ++k)
+                    text += format(" %04x/%04x", k < have.size() ? have[k] : 0, k < want[i].size() ? want[i][k] : 0);
+                std::printf("%s\n", text.c_str());
+            }
+        }
+    }
+    check(mismatched == 0 && got == want.size(),
+          format("%s: every record matches the model bit for bit (%d differ)", name.c_str(), mismatched));
+}
+
+void Bench::compare_grids(const std::string& name, size_t first_pass, const Expected& expected) {
+    size_t got = scan.passes.size() > first_pass ? scan.passes.size() - first_pass : 0;
+    check(got == expected.passes.size(),
+          format("%s: %zu passes scanned, model has %zu", name.c_str(), got, expected.passes.size()));
+    for (size_t p = 0; p < std::min(got, expected.passes.size()); ++p) {
+        const ScanPass& have = scan.passes[first_pass + p];
+        const ModelPass& want = expected.passes[p];
+        int unscanned = 0, differ = 0;
+        for (size_t i = 0; i < want.grid.size(); ++i) {
+            if (have.grid[i] == kUnscanned) {
+                ++unscanned;
+            } else if (have.grid[i] != want.grid[i]) {
+                if (++differ <= 5)
+                    std::printf("%s: pass %zu row %zu col %zu: rtl %u model %u\n", name.c_str(), p, i / 32, i % 32,
+                                have.grid[i], want.grid[i]);
+            }
+        }
+        check(unscanned == 0 && have.rewritten == 0 && have.words == acq::kRows * acq::kColumns / 4,
+              format("%s: pass %zu scan covers every cell once (%d words, %d unscanned, %d read twice)", name.c_str(),
+                     p, have.words, unscanned, have.rewritten));
+        check(differ == 0, format("%s: pass %zu grid matches the model (%d of 65536 cells differ)", name.c_str(), p,
+                                  differ));
+        check(have.dmax == want.info.dmax && have.dmin == want.info.dmin,
+              format("%s: pass %zu dmax %d dmin %d, model %d %d", name.c_str(), p, have.dmax, have.dmin,
+                     want.info.dmax, want.info.dmin));
+    }
+}
+
+void Bench::report_skew(const std::string& name, size_t first_pass, size_t passes, bool expect_skew) {
+    long long largest = 0;
+    std::string text = name + ": lane 1 starts each pass this many core cycles after lane 0:";
+    for (size_t p = first_pass; p < first_pass + passes; ++p) {
+        if (p >= pass_start[0].size() || p >= pass_start[1].size()) {
+            text += " ?";
+            continue;
+        }
+        long long skew = (long long)pass_start[1][p] - (long long)pass_start[0][p];
+        text += " " + std::to_string(skew);
+        largest = std::max(largest, skew < 0 ? -skew : skew);
+    }
+    std::printf("%s\n", text.c_str());
+    if (expect_skew)
+        check(largest > 0, format("%s: lanes out of step (largest skew %lld core cycles)", name.c_str(), largest));
+}
+
+void Bench::dump(const std::string& directory, size_t first_record, size_t first_pass) const {
+    mkdir(directory.c_str(), 0777);
+    std::ofstream records(directory + "/records.txt");
+    for (size_t i = first_record; i < usb.records.size(); ++i) {
+        for (uint16_t w : usb.records[i].words)
+            records << format("%04x ", w);
+        records << "\n";
+    }
+    for (size_t p = first_pass; p < scan.passes.size(); ++p) {
+        std::ofstream grid(directory + format("/grid_%zu.bin", p - first_pass), std::ios::binary);
+        grid.write(reinterpret_cast<const char*>(scan.passes[p].grid.data()),
+                   std::streamsize(scan.passes[p].grid.size() * sizeof(uint32_t)));
+    }
+}
+
+void Bench::check_monitors(const std::string& name) {
+    for (size_t i = 0; i < usb.errors.size() && i < 10; ++i)
+        std::printf("%s: usb: %s\n", name.c_str(), usb.errors[i].c_str());
+    check(usb.errors.empty(), format("%s: usb records well formed and in order (%zu errors)", name.c_str(),
+                                     usb.errors.size()));
+    for (size_t i = 0; i < scan.errors.size() && i < 10; ++i)
+        std::printf("%s: scan: %s\n", name.c_str(), scan.errors[i].c_str());
+    check(scan.errors.empty(), format("%s: scan stream well formed (%zu errors)", name.c_str(), scan.errors.size()));
+    check(contention == 0, format("%s: no SRAM bus contention (%llu cycles)", name.c_str(),
+                                  (unsigned long long)contention));
+    check(lane_word_errors == 0, format("%s: every SRAM word delivered to the lanes matches memory (%llu words, %llu wrong)",
+                                        name.c_str(), (unsigned long long)lane_words,
+                                        (unsigned long long)lane_word_errors));
+    check(sram_bad_pins == 0, format("%s: sram_cen_n and sram_zz held low (%llu violations)", name.c_str(),
+                                     (unsigned long long)sram_bad_pins));
+    for (size_t i = 0; i < events.size() && i < 10; ++i)
+        std::printf("%s: %s\n", name.c_str(), events[i].c_str());
+    check(events.empty(), format("%s: no pin protocol violations (%zu)", name.c_str(), events.size()));
+}
+
+}  // namespace toptb
+
+using toptb::bench;
+
+// DPI functions called from the SystemVerilog models
+
+void toptb_core_tick() {
+    if (bench)
+        ++bench->core_cycles;
+}
+
+void toptb_scan(int row, int col, long long cells_low, int cells_high, int first, int last, int dmax, int dmin) {
+    if (bench)
+        bench->scan.word(row, col, uint64_t(cells_low), uint32_t(cells_high), first != 0, last != 0, dmax, dmin,
+                         bench->core_cycles);
+}
+
+long long toptb_sram_read(int address) {
+    if (!bench)
+        return 0;
+    ++bench->sram_reads;
+    return (long long)bench->sram[uint32_t(address) & 0x7FFFF];
+}
+
+void toptb_sram_write(int address, long long data, int bw_n) {
+    if (!bench)
+        return;
+    ++bench->sram_writes;
+    if ((uint32_t(address) & 0x7FFFF) < 262144)
+        ++bench->sram_writes_slot0;
+    uint64_t& word = bench->sram[uint32_t(address) & 0x7FFFF];
+    for (int lane = 0; lane < 4; ++lane) {
+        if ((bw_n >> lane) & 1)
+            continue;
+        uint64_t mask = (0xFFull << (8 * lane)) | (1ull << (32 + lane));
+        word = (word & ~mask) | (uint64_t(data) & mask);
+    }
+}
+
+void toptb_sram_event(int kind, int address) {
+    if (!bench)
+        return;
+    if (kind == 0) {
+        if (++bench->contention <= 5)
+            std::printf("sram: bus contention at %.3f us\n", bench->now() * 1e-6);
+    } else {
+        ++bench->sram_bad_pins;
+    }
+    (void)address;
+}
+
+void toptb_lane_request(int lane, int word, int length) {
+    if (!bench)
+        return;
+    std::vector<uint32_t>& expected = bench->lane_expected[lane & 1];
+    for (int i = 0; i < length; ++i)
+        expected.push_back(uint32_t(word + i) & 0x7FFFF);
+}
+
+void toptb_lane_data(int lane, long long data) {
+    if (!bench)
+        return;
+    std::vector<uint32_t>& expected = bench->lane_expected[lane & 1];
+    size_t& next = bench->lane_next[lane & 1];
+    ++bench->lane_words;
+    if (next >= expected.size()) {
+        if (++bench->lane_word_errors <= 5)
+            std::printf("sram: lane %d got a word it did not request at %.3f us\n", lane, bench->now() * 1e-6);
+        return;
+    }
+    uint32_t address = expected[next++];
+    if (uint64_t(data) != bench->sram[address] && ++bench->lane_word_errors <= 5)
+        std::printf("sram: lane %d word %05x reads %09llx, memory holds %09llx at %.3f us\n", lane, address,
+                    (unsigned long long)data, (unsigned long long)bench->sram[address], bench->now() * 1e-6);
+    if (next > 65536) {
+        expected.erase(expected.begin(), expected.begin() + long(next));
+        next = 0;
+    }
+}
+
+void toptb_pass_start(int lane) {
+    if (bench)
+        bench->pass_start[lane & 1].push_back(bench->core_cycles);
+}
+
+void toptb_lane_flush() {
+    if (!bench)
+        return;
+    for (int lane = 0; lane < 2; ++lane) {
+        bench->lane_expected[lane].clear();
+        bench->lane_next[lane] = 0;
+    }
+}
+
+int toptb_usb_half_ps() { return bench ? bench->bridge.half_period_ps(bench->now()) : 7500; }
+
+int toptb_usb_txe_n(int in_reset) { return bench ? bench->bridge.txe_n(in_reset != 0) : 1; }
+
+void toptb_usb_word(int data, int be) {
+    if (bench)
+        bench->usb.word(uint16_t(data), be, bench->now());
+}
+
+void toptb_usb_reset(int asserted) {
+    if (bench)
+        bench->usb.reset(asserted != 0, bench->now());
+}
+
+void toptb_usb_event(int kind) {
+    if (!bench)
+        return;
+    static const char* const names[] = {"usb_wr_n low while usb_rst_n is low", "usb_rd_n or usb_oe_n low",
+                                        "usb_wakeup_n low"};
+    if (bench->events.size() < 100)
+        bench->events.push_back(toptb::format("%s at %.3f us", names[kind & 3], bench->now() * 1e-6));
+}

@@ -1,0 +1,237 @@
+// Top-level testbench: board models, register access and checking
+#pragma once
+
+#include "acq_model.h"
+#include "jobfile.h"
+
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+class VerilatedContext;
+class Vtb_top;
+
+namespace toptb {
+
+// Register map
+enum Register : uint32_t {
+    kId = 0x000,
+    kVersion = 0x001,
+    kControl = 0x002,
+    kStatus = 0x003,
+    kIrqStatus = 0x004,
+    kIrqEnable = 0x005,
+    kJobConfig = 0x008,
+    kPrnMask = 0x009,
+    kScale = 0x00A,
+    kScale2 = 0x00B,
+    kSigLane = 0x00C,
+    kAlphaLane = 0x00D,
+    kCaptureCtrl = 0x010,
+    kIfFreq = 0x011,
+    kCapShift = 0x012,
+    kLossCycles = 0x013,
+    kSlot0StampLo = 0x014,
+    kSlot0StampHi = 0x015,
+    kSlot1StampLo = 0x016,
+    kSlot1StampHi = 0x017,
+    kSampleCountLo = 0x018,
+    kSampleCountHi = 0x019,
+    kPassCount = 0x020,
+    kStallLane0 = 0x021,
+    kStallLane1 = 0x022,
+    kTrackDrops = 0x023,
+    kUsbDropped = 0x024,
+    kUsbResent = 0x025,
+    kRateTable = 0x100,
+};
+
+constexpr uint32_t kStart = 1u << 0;
+constexpr uint32_t kStop = 1u << 1;
+constexpr uint32_t kRstCore = 1u << 8;
+constexpr uint32_t kRstSram = 1u << 9;
+constexpr uint32_t kRstAdc = 1u << 10;
+constexpr uint32_t kRstUsb = 1u << 11;
+
+constexpr uint32_t kBusy = 1u << 0;
+constexpr uint32_t kDone = 1u << 1;
+constexpr uint32_t kAborted = 1u << 2;
+constexpr uint32_t kCaptureActive = 1u << 11;
+constexpr uint32_t kCfgWriteIgnored = 1u << 12;
+constexpr uint32_t kAccClearing = 1u << 13;
+constexpr uint32_t kCaptureRefused = 1u << 14;
+constexpr uint32_t kStartIgnored = 1u << 15;
+inline uint32_t status_error(uint32_t status) { return (status >> 4) & 0xF; }
+
+struct Record {
+    uint16_t sequence = 0;
+    std::vector<uint16_t> words;
+    uint64_t time_ps = 0;
+};
+
+// USB bridge side: framing, checksum, sequence and re-sent records
+class UsbMonitor {
+public:
+    void word(uint16_t data, int be, uint64_t time_ps);
+    void reset(bool asserted, uint64_t time_ps);
+    void restart_sequence();          // after a core reset or an sram abort
+    std::vector<Record> records;      // unique records in arrival order
+    std::vector<std::string> errors;
+    uint64_t words = 0;
+    uint64_t duplicates = 0;
+    uint64_t partial_dropped = 0;
+    bool in_reset = false;
+    uint64_t words_in_reset = 0;
+    bool trace = false;
+    uint64_t release_ps = 0;
+    uint64_t first_word_after_release_ps = 0;
+    size_t partial_length() const { return partial_.size(); }
+
+private:
+    void complete(uint64_t time_ps);
+    std::vector<uint16_t> partial_;
+    std::map<uint16_t, std::vector<uint16_t>> seen_;
+    int next_sequence_ = 0;
+};
+
+// usb_clk period and usb_txe_n pattern
+class UsbBridgeTiming {
+public:
+    void configure(uint64_t seed, int drift_ppm, int drift_period_us);
+    int half_period_ps(uint64_t now_ps);
+    int txe_n(bool in_reset);
+    bool force_ready = false;
+    bool force_busy = false;
+    uint64_t busy_cycles = 0;
+    uint64_t cycles = 0;
+    uint64_t longest_busy = 0;
+
+private:
+    std::mt19937_64 random_;
+    bool random_on_ = true;
+    bool busy_ = false;
+    uint64_t run_left_ = 0;
+    uint64_t busy_run_ = 0;
+    double drift_ = 0.002;
+    double drift_period_ps_ = 200e6;
+    double phase_ = 0;
+};
+
+// Accumulator scan stream, assembled into one grid per pass
+struct ScanPass {
+    std::vector<uint32_t> grid;       // row * 32 + col, kUnscanned where never read
+    int dmax = 0;
+    int dmin = 0;
+    int words = 0;
+    int rewritten = 0;
+    uint64_t end_cycle = 0;
+};
+constexpr uint32_t kUnscanned = 0xFFFFFFFFu;
+
+class ScanMonitor {
+public:
+    void word(int row, int col, uint64_t low, uint32_t high, bool first, bool last, int dmax, int dmin,
+              uint64_t cycle);
+    std::vector<ScanPass> passes;
+    std::vector<std::string> errors;
+    bool open() const { return open_; }
+
+private:
+    ScanPass current_;
+    bool open_ = false;
+};
+
+struct ModelPass {
+    acq::PassInfo info;
+    acq::PassResult result;
+    std::vector<uint32_t> grid;
+};
+
+struct Expected {
+    acq::JobResult job;
+    std::vector<ModelPass> passes;
+    std::vector<std::vector<uint16_t>> records;
+};
+
+class Bench {
+public:
+    Bench(int argc, char** argv);
+    ~Bench();
+
+    // Results
+    void check(bool ok, const std::string& what);
+    int passed = 0;
+    int failed = 0;
+    bool quiet = false;
+
+    // Time
+    uint64_t now() const;
+    void run_ps(uint64_t ps);
+    void run_until(uint64_t t);
+    bool wait_for(const std::function<bool()>& condition, uint64_t timeout_ps, uint64_t poll_ps = 1000000);
+    uint64_t core_cycles = 0;
+    double core_period_ps() const;
+
+    // Board
+    void board_reset();
+    bool irq() const;
+
+    // SPI master, mode 0
+    std::vector<uint8_t> spi_frame(const std::vector<uint8_t>& out);
+    void write(uint32_t address, uint32_t value);
+    void write_burst(uint32_t address, const std::vector<uint32_t>& values);
+    uint32_t read(uint32_t address);
+    uint64_t spi_half_ps = 81381;
+    uint64_t spi_gap_ps = 325524;
+
+    // SRAM backdoor
+    std::vector<uint64_t> sram;
+    void preload(int slot, const acq::Snapshot& snap);
+    bool mark_valid(int slot);
+    uint64_t sram_reads = 0;
+    uint64_t sram_writes = 0;
+    uint64_t sram_writes_slot0 = 0;
+    uint64_t contention = 0;
+    uint64_t sram_bad_pins = 0;
+    std::vector<uint32_t> lane_expected[2];
+    size_t lane_next[2] = {0, 0};
+    uint64_t lane_words = 0;
+    uint64_t lane_word_errors = 0;
+    std::vector<uint64_t> pass_start[2];
+    void report_skew(const std::string& name, size_t first_pass, size_t passes, bool expect_skew);
+
+    // Job helpers
+    acq::CaseFile load_case(const std::string& path, const std::vector<std::string>& extra = {});
+    acq::Snapshot snapshot(const acq::CaseFile& file);
+    Expected expect(const acq::JobConfig& job, const acq::Snapshot& snap, uint16_t first_sequence);
+    void program(const acq::JobConfig& job);
+    uint64_t job_timeout_ps(const Expected& expected) const;
+    uint32_t wait_job_end(uint64_t timeout_ps);
+    bool wait_records(size_t count, uint64_t timeout_ps);
+    void compare_records(const std::string& name, size_t first_record,
+                         const std::vector<std::vector<uint16_t>>& want);
+    void compare_grids(const std::string& name, size_t first_pass, const Expected& expected);
+    void dump(const std::string& directory, size_t first_record, size_t first_pass) const;
+    void check_monitors(const std::string& name);
+
+    std::string option(const std::string& name, const std::string& fallback = "") const;
+    long long option_int(const std::string& name, long long fallback) const;
+
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vtb_top> top;
+    UsbMonitor usb;
+    UsbBridgeTiming bridge;
+    ScanMonitor scan;
+    std::vector<std::string> events;
+
+private:
+    void drive_spi(int sck, int cs_n, int mosi);
+};
+
+extern Bench* bench;
+
+}  // namespace toptb

@@ -1,0 +1,682 @@
+// Top-level tests, one per run, selected with +test=NAME
+#include "toptb_bench.h"
+
+#include "Vtb_top.h"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include <chrono>
+#include <cstdio>
+#include <fstream>
+#include <stdexcept>
+
+using namespace toptb;
+
+namespace {
+
+constexpr uint32_t kIdValue = 0x41435131;
+
+struct Job {
+    acq::CaseFile file;
+    acq::Snapshot snap;
+};
+
+std::vector<std::string> case_lines(Bench& b) {
+    std::vector<std::string> lines;
+    for (int i = 1; i <= 8; ++i) {
+        std::string line = b.option("case_line" + std::to_string(i));
+        if (!line.empty())
+            lines.push_back(line);
+    }
+    return lines;
+}
+
+Job load(Bench& b, const std::string& path, const std::vector<std::string>& extra = {}) {
+    Job job;
+    std::vector<std::string> lines = case_lines(b);
+    lines.insert(lines.end(), extra.begin(), extra.end());
+    job.file = b.load_case(path, lines);
+    job.snap = b.snapshot(job.file);
+    b.preload(job.file.job.slot, job.snap);
+    b.mark_valid(job.file.job.slot);
+    return job;
+}
+
+uint16_t next_sequence(const Bench& b) {
+    return b.usb.records.empty() ? 0 : uint16_t(b.usb.records.back().sequence + 1);
+}
+
+std::string hex(uint32_t v) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08x", v);
+    return text;
+}
+
+// One job from START to its last record, checked against the model
+void run_and_compare(Bench& b, const std::string& name, const Job& job,
+                     const std::function<void()>& during = nullptr, uint32_t start = kStart) {
+    Expected expected = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    size_t first_pass = b.scan.passes.size();
+    b.pass_start[0].clear();
+    b.pass_start[1].clear();
+    uint64_t start_cycle = b.core_cycles;
+
+    b.program(job.file.job);
+    b.write(kControl, start);
+    uint32_t status = b.read(kStatus);
+    b.check((status & kBusy) && !(status & kStartIgnored), name + ": job accepted, STATUS " + hex(status));
+    if (during)
+        during();
+
+    status = b.wait_job_end(b.job_timeout_ps(expected));
+    b.check(status != 0xFFFFFFFFu, name + ": job ends before the time-out");
+    if (status == 0xFFFFFFFFu)
+        return;
+    b.check((status & 0xF7) == kDone, name + ": STATUS " + hex(status) + ", DONE without error");
+    uint64_t cycles = b.core_cycles - start_cycle;
+    std::printf("%s: job took %llu core cycles for %zu passes\n", name.c_str(), (unsigned long long)cycles,
+                expected.passes.size());
+
+    bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
+    b.check(arrived, name + ": every record arrives at the bridge");
+    b.run_ps(2000000);
+    b.compare_records(name, first_record, expected.records);
+    b.compare_grids(name, first_pass, expected);
+    b.report_skew(name, 0, expected.passes.size(), b.option_int("expect_skew", 0) != 0);
+
+    uint32_t passes = b.read(kPassCount);
+    b.check(passes == expected.job.passes,
+            name + ": PASS_COUNT " + std::to_string(passes) + ", model " + std::to_string(expected.job.passes));
+    uint32_t drops = b.read(kTrackDrops);
+    b.check(drops == expected.job.track_drops, name + ": TRACK_DROPS " + std::to_string(drops));
+    uint32_t stall0 = b.read(kStallLane0);
+    uint32_t stall1 = b.read(kStallLane1);
+    double budget = 0.05 * 409600.0 * double(expected.passes.size());
+    std::printf("%s: accumulator stalls lane 0 %u, lane 1 %u cycles (%.2f %% and %.2f %% of the pass time)\n",
+                name.c_str(), stall0, stall1, 100.0 * stall0 / (409600.0 * expected.passes.size()),
+                100.0 * stall1 / (409600.0 * expected.passes.size()));
+    b.check(stall0 <= budget && stall1 <= budget, name + ": accumulator stalls within 5 % of the pass time");
+
+    std::string dump = b.option("dump");
+    if (!dump.empty()) {
+        b.dump(dump, first_record, first_pass);
+        for (size_t p = 0; p < expected.passes.size(); ++p) {
+            std::ofstream grid(dump + "/model_grid_" + std::to_string(p) + ".bin", std::ios::binary);
+            grid.write(reinterpret_cast<const char*>(expected.passes[p].grid.data()),
+                       std::streamsize(expected.passes[p].grid.size() * sizeof(uint32_t)));
+        }
+    }
+}
+
+void test_job(Bench& b) {
+    std::string path = b.option("case");
+    b.check(!path.empty(), "job: +case= given");
+    if (path.empty())
+        return;
+    Job job = load(b, path);
+    run_and_compare(b, "job", job);
+}
+
+// Register port
+void test_registers(Bench& b) {
+    b.check(b.read(kId) == kIdValue, "registers: ID reads " + hex(b.read(kId)));
+    b.check(b.read(kVersion) == 0x00010000, "registers: VERSION reads " + hex(b.read(kVersion)));
+
+    struct Reset {
+        uint32_t address;
+        uint32_t value;
+        const char* name;
+    };
+    const Reset resets[] = {
+        {kControl, 0, "CONTROL"},
+        {kStatus, 0, "STATUS"},
+        {kIrqStatus, 0, "IRQ_STATUS"},
+        {kIrqEnable, 0, "IRQ_ENABLE"},
+        {kJobConfig, 0x00010000, "JOB_CONFIG"},
+        {kPrnMask, 0, "PRN_MASK"},
+        {kScale, 0x02AA0124, "SCALE"},
+        {kScale2, 0x0A080555, "SCALE2"},
+        {kSigLane, 0, "SIG_LANE"},
+        {kAlphaLane, 0, "ALPHA_LANE"},
+        {kCaptureCtrl, 0, "CAPTURE_CTRL"},
+        {kIfFreq, 0, "IF_FREQ"},
+        {kCapShift, 4, "CAP_SHIFT"},
+        {kLossCycles, 48, "LOSS_CYCLES"},
+        {kSlot0StampLo, 0, "SLOT0_STAMP_LO"},
+        {kSlot0StampHi, 0, "SLOT0_STAMP_HI"},
+        {kSlot1StampLo, 0, "SLOT1_STAMP_LO"},
+        {kSlot1StampHi, 0, "SLOT1_STAMP_HI"},
+        {kPassCount, 0, "PASS_COUNT"},
+        {kStallLane0, 0, "STALL_LANE0"},
+        {kStallLane1, 0, "STALL_LANE1"},
+        {kTrackDrops, 0, "TRACK_DROPS"},
+        {kUsbDropped, 0, "USB_DROPPED"},
+        {kUsbResent, 0, "USB_RESENT"},
+    };
+    for (const Reset& r : resets) {
+        uint32_t value = b.read(r.address);
+        b.check(value == r.value, std::string("registers: ") + r.name + " resets to " + hex(r.value) + " (reads " +
+                                      hex(value) + ")");
+    }
+    int nonzero = 0;
+    for (int entry : {0, 15})
+        for (int word = 0; word < 16; ++word)
+            nonzero += b.read(kRateTable + 16 * entry + word) != 0;
+    b.check(nonzero == 0, "registers: RATE_TABLE entries 0 and 15 reset to 0 (" + std::to_string(nonzero) +
+                              " words differ)");
+
+    // Read back through the field masks
+    struct Field {
+        uint32_t address;
+        uint32_t mask;
+        const char* name;
+    };
+    const Field fields[] = {
+        {kJobConfig, 0x001FFF01, "JOB_CONFIG"},
+        {kPrnMask, 0xFFFFFFFF, "PRN_MASK"},
+        {kScale, 0x07FF07FF, "SCALE"},
+        {kScale2, 0x1F0F07FF, "SCALE2"},
+        {kSigLane, 0xFFFFFFFF, "SIG_LANE"},
+        {kAlphaLane, 0xFFFFFFFF, "ALPHA_LANE"},
+        {kIrqEnable, 0x0000000F, "IRQ_ENABLE"},
+        {kIfFreq, 0xFFFFFFFF, "IF_FREQ"},
+        {kCapShift, 0x0000000F, "CAP_SHIFT"},
+        {kLossCycles, 0x000000FF, "LOSS_CYCLES"},
+        {kRateTable + 0, 0x00000FFF, "RATE_TABLE NWIN"},
+        {kRateTable + 2, 0x0000FFFF, "RATE_TABLE F0 high"},
+        {kRateTable + 16 * 15 + 11, 0xFFFFFFFF, "RATE_TABLE 15 KCOL"},
+    };
+    for (uint32_t pattern : {0xA5A5A5A5u, 0x5A5A5A5Au}) {
+        for (const Field& f : fields)
+            b.write(f.address, pattern);
+        for (const Field& f : fields) {
+            uint32_t value = b.read(f.address) & f.mask;
+            b.check(value == (pattern & f.mask),
+                    std::string("registers: ") + f.name + " holds " + hex(pattern & f.mask) + " (reads " + hex(value) + ")");
+        }
+    }
+    uint32_t reserved = b.read(kRateTable + 12);
+    b.check(reserved == 0, "registers: reserved rate table word reads 0 (" + hex(reserved) + ")");
+    b.write(kIrqEnable, 0);
+    b.write(kIfFreq, 0);
+    b.write(kCapShift, 4);
+    b.write(kLossCycles, 48);
+
+    // Control bits read 0, STOP while idle does nothing
+    b.write(kControl, kStop);
+    b.check(b.read(kControl) == 0, "registers: STOP reads back 0");
+    uint32_t idle = b.read(kStatus);
+    b.check((idle & (kBusy | kAborted)) == 0, "registers: STOP while idle leaves STATUS " + hex(idle));
+
+    // Configuration writes while busy
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"));
+    b.program(job.file.job);
+    b.write(kControl, kStart);
+    uint32_t status = b.read(kStatus);
+    b.check(status & kBusy, "registers: job running, STATUS " + hex(status));
+    b.check(!(status & kCfgWriteIgnored), "registers: CFG_WRITE_IGNORED clear after START");
+    const uint32_t config[] = {kJobConfig, kPrnMask, kScale, kScale2, kSigLane, kAlphaLane, kRateTable + 1};
+    for (uint32_t address : config) {
+        uint32_t before = b.read(address);
+        b.write(address, ~before);
+        uint32_t after = b.read(address);
+        b.check(after == before, "registers: write to " + hex(address) + " while busy ignored (" + hex(after) + ")");
+    }
+    status = b.read(kStatus);
+    b.check((status & kBusy) && (status & kCfgWriteIgnored),
+            "registers: CFG_WRITE_IGNORED set by writes while busy, STATUS " + hex(status));
+
+    // End the job with a core reset, then START clears the flag
+    b.write(kControl, kRstCore);
+    b.write(kControl, 0);
+    status = b.read(kStatus);
+    b.check(!(status & kBusy), "registers: core reset ends the job, STATUS " + hex(status));
+    b.usb.restart_sequence();
+    b.wait_for([&] { return !(b.read(kStatus) & kAccClearing); }, 200000000);
+    b.write(kControl, kStart);
+    status = b.read(kStatus);
+    b.check((status & kBusy) && !(status & kCfgWriteIgnored),
+            "registers: START clears CFG_WRITE_IGNORED, STATUS " + hex(status));
+    b.write(kControl, kRstCore);
+    b.write(kControl, 0);
+    b.usb.restart_sequence();
+}
+
+// START while busy and bad jobs
+void test_errors(Bench& b) {
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"));
+
+    // START while busy is ignored and the job goes on unchanged
+    run_and_compare(b, "errors: START while busy", job, [&] {
+        b.run_ps(200000000);
+        b.write(kControl, kStart);
+        uint32_t status = b.read(kStatus);
+        b.check((status & kBusy) && (status & kStartIgnored),
+                "errors: second START ignored, job running, STATUS " + hex(status));
+    });
+    uint32_t after = b.read(kStatus);
+    b.check(after & kStartIgnored, "errors: START_IGNORED held after the job, STATUS " + hex(after));
+
+    struct Bad {
+        const char* name;
+        std::function<void(acq::JobConfig&)> spoil;
+    };
+    const Bad bad[] = {
+        {"RATE_COUNT 0", [](acq::JobConfig& j) { j.rates.clear(); }},
+        {"RATE_COUNT 17", [](acq::JobConfig& j) { j.rates.resize(17, j.rates[0]); }},
+        {"NWIN 0", [](acq::JobConfig& j) { j.rates[0].nwin = 0; }},
+        {"empty PRN_MASK", [](acq::JobConfig& j) { j.prn_mask = 0; }},
+        {"column walk over the guard columns", [](acq::JobConfig& j) { j.rates[0].kcol = 7 * 65536 / 19; }},
+    };
+    for (const Bad& c : bad) {
+        acq::JobConfig config = job.file.job;
+        c.spoil(config);
+        std::string name = std::string("errors: ") + c.name;
+        size_t first_record = b.usb.records.size();
+        uint16_t sequence = next_sequence(b);
+        b.program(config);
+        b.write(kControl, kStart);
+        uint32_t status = b.wait_job_end(2000000000ull);
+        b.check(status != 0xFFFFFFFFu && (status & 0xF7) == (kDone | (3u << 4)) && !(status & kStartIgnored),
+                name + " ends at once with ERROR 3, STATUS " + hex(status));
+        bool arrived = b.wait_records(first_record + 1, 5000000000ull);
+        std::vector<uint16_t> want = acq::encode_job_end(sequence, config.job_id, acq::kStatusDone | (3 << 4), 0);
+        b.check(arrived && b.usb.records.size() == first_record + 1 && b.usb.records.back().words == want,
+                name + ": job-end record with ERROR 3 and no passes");
+    }
+}
+
+// Reset of one domain in mid-traffic
+void test_reset(Bench& b) {
+    std::string domain = b.option("domain");
+    bool full = b.option_int("full", 0) != 0;
+    uint32_t bit = domain == "core" ? kRstCore : domain == "sram" ? kRstSram : domain == "adc" ? kRstAdc
+                 : domain == "usb"  ? kRstUsb : 0;
+    b.check(bit != 0, "reset: +domain= names core, sram, adc or usb");
+    if (!bit)
+        return;
+    std::string name = "reset " + domain;
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"));
+    Expected first = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    size_t first_pass = b.scan.passes.size();
+
+    b.program(job.file.job);
+    b.write(kControl, kStart);
+    uint64_t start = b.core_cycles;
+    b.wait_for([&] { return b.core_cycles >= start + 150000; }, 100000000000ull, 1000000);
+    uint64_t sram_reads = b.sram_reads;
+    b.check(b.read(kStatus) & kBusy, name + ": job in mid-pass before the reset");
+
+    // Hold the reset while traffic would run
+    if (domain == "usb")
+        b.bridge.force_ready = true;
+    b.write(kControl, bit);
+    if (domain == "core" || domain == "sram")
+        b.usb.restart_sequence();
+    uint64_t usb_words = b.usb.words;
+    sram_reads = b.sram_reads;
+    b.run_ps(20000000);
+    b.check(b.read(kId) == kIdValue, name + ": register port answers during the reset");
+    if (domain == "sram")
+        b.check(b.sram_reads == sram_reads, name + ": no SRAM read while the sram domain is in reset");
+    if (domain == "usb")
+        b.check(b.usb.words == usb_words && b.usb.in_reset, name + ": usb_rst_n low and no word written");
+    if (domain == "core") {
+        b.write(kControl, kRstCore | kStart);
+        uint32_t held = b.read(kStatus);
+        b.check(!(held & kBusy) && (held & kStartIgnored),
+                name + ": START while RST_CORE is 1 ignored, STATUS " + hex(held));
+    }
+
+    // Release, then the next frame reads STATUS and the one after starts a job
+    b.write(kControl, 0);
+    uint32_t status = b.read(kStatus);
+    if (domain == "core") {
+        b.check(!(status & kBusy), name + ": job aborted, STATUS " + hex(status));
+    } else if (domain == "sram") {
+        b.wait_for([&] { return !(b.read(kStatus) & kBusy); }, 10000000);
+        status = b.read(kStatus);
+        b.check((status & 0xF7) == (kDone | (2u << 4)), name + ": job ends with DONE and ERROR 2, STATUS " + hex(status));
+        bool arrived = b.wait_records(first_record + 1, 5000000000ull);
+        std::vector<uint16_t> want =
+            acq::encode_job_end(0, job.file.job.job_id, acq::kStatusDone | (2 << 4), 0);
+        b.check(arrived && b.usb.records.back().words == want,
+                name + ": job-end record with ERROR 2, no passes and sequence number 0");
+        b.write(kIrqStatus, 0xF);
+    } else {
+        b.check((status & kBusy) && status_error(status) == 0,
+                name + ": job goes on through the reset, STATUS " + hex(status));
+        b.bridge.force_ready = false;
+    }
+
+    if (domain == "adc" || domain == "usb") {
+        if (!full) {
+            b.write(kControl, kRstCore);
+            b.write(kControl, 0);
+            b.usb.restart_sequence();
+            return;
+        }
+        uint32_t end = b.wait_job_end(b.job_timeout_ps(first));
+        b.check(end != 0xFFFFFFFFu && (end & 0xF7) == kDone, name + ": job ends normally, STATUS " + hex(end));
+        b.wait_records(first_record + first.records.size(), 20000000000ull);
+        b.run_ps(2000000);
+        b.compare_records(name, first_record, first.records);
+        b.compare_grids(name, first_pass, first);
+        return;
+    }
+
+    // New job straight after the release
+    if (!full) {
+        b.write(kControl, kStart);
+        status = b.read(kStatus);
+        b.check(status & kBusy, name + ": START accepted after the reset, STATUS " + hex(status));
+        b.write(kControl, kRstCore);
+        b.write(kControl, 0);
+        b.usb.restart_sequence();
+        return;
+    }
+    run_and_compare(b, name + ", next job", job);
+}
+
+// STOP mid-pass, then a new job
+void test_stop(Bench& b) {
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"), {"rate 250 1200 1300", "rate 500 1200 1300"});
+    Expected stopped = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    size_t first_pass = b.scan.passes.size();
+    b.program(job.file.job);
+    b.write(kControl, kStart);
+    uint64_t start = b.core_cycles;
+    b.wait_for([&] { return b.core_cycles >= start + 200000; }, 100000000000ull, 1000000);
+
+    // At most one pass and the flush after STOP, with a tenth for the scan and the records
+    b.write(kControl, kStop);
+    uint64_t stop_cycle = b.core_cycles;
+    uint32_t status = b.wait_job_end(uint64_t(3 * 409600 * b.core_period_ps()));
+    uint64_t took = b.core_cycles - stop_cycle;
+    b.check(status != 0xFFFFFFFFu && (status & kAborted) && !(status & kBusy) && status_error(status) == 0,
+            "stop: job ends ABORTED, STATUS " + hex(status));
+    b.check(took <= (409600 + 20480) * 11 / 10,
+            "stop: job ends " + std::to_string(took) + " core cycles after STOP, within one pass and the flush");
+    b.wait_for([&] {
+        return b.usb.records.size() > first_record && b.usb.records.back().words[0] == 0xA5C2;
+    }, 5000000000ull);
+    bool ended = b.usb.records.size() > first_record && b.usb.records.back().words[0] == 0xA5C2;
+    b.check(ended && (b.usb.records.back().words[2] & kAborted), "stop: job-end record with ABORTED");
+    size_t scanned = b.scan.passes.size() - first_pass;
+    b.check(scanned >= 1 && scanned < stopped.passes.size(),
+            "stop: " + std::to_string(scanned) + " of " + std::to_string(stopped.passes.size()) + " passes ran");
+    for (size_t p = 0; p < scanned && p < stopped.passes.size(); ++p)
+        b.check(b.scan.passes[first_pass + p].grid == stopped.passes[p].grid,
+                "stop: grid of finished pass " + std::to_string(p) + " matches the model");
+
+    // Candidates of the finished passes, then the job end with ABORTED
+    std::vector<acq::Candidate> finished;
+    for (size_t p = 0; p < scanned && p < stopped.passes.size(); ++p) {
+        acq::Candidate c;
+        c.pass = stopped.passes[p].info;
+        c.result = stopped.passes[p].result;
+        finished.push_back(c);
+    }
+    std::vector<std::vector<uint16_t>> want;
+    uint16_t sequence = stopped.job.next_sequence - uint16_t(stopped.records.size());
+    for (const acq::Candidate& c : acq::sort_candidates(finished))
+        want.push_back(acq::encode_candidate(c, sequence++, job.file.job.job_id, job.file.job.flags));
+    want.push_back(acq::encode_job_end(sequence, job.file.job.job_id, acq::kStatusDone | kAborted,
+                                       uint32_t(scanned)));
+    b.compare_records("stop", first_record, want);
+
+    // START and STOP in one write while idle run the job in full
+    Job next = load(b, b.option("case", "tests/cases/single_pass.case"));
+    run_and_compare(b, "stop, START with STOP", next, nullptr, kStart | kStop);
+}
+
+// Capture into the other slot while a job searches slot 0
+void test_capture_search(Bench& b) {
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"));
+    run_and_compare(b, "capture during search", job, [&] {
+        b.run_ps(50000000);
+        b.write(kCaptureCtrl, 1u);
+        uint32_t status = b.read(kStatus);
+        b.check((status & kCaptureRefused) && !(status & kCaptureActive),
+                "capture during search: capture into the searched slot refused, STATUS " + hex(status));
+        b.write(kCaptureCtrl, 1u | (1u << 1));
+        status = b.read(kStatus);
+        b.check((status & kCaptureActive) && !(status & kCaptureRefused),
+                "capture during search: capture into the other slot running, STATUS " + hex(status));
+    });
+    std::printf("capture during search: %llu SRAM words written\n", (unsigned long long)b.sram_writes);
+    b.check(b.sram_writes > 0 && b.sram_writes_slot0 == 0,
+            "capture during search: capture writes reach slot 1 only (" + std::to_string(b.sram_writes_slot0) +
+                " in slot 0)");
+}
+
+// usb reset while a record is half sent
+void test_usb_record(Bench& b) {
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"));
+    Expected expected = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    b.bridge.force_busy = true;
+    b.program(job.file.job);
+    b.write(kControl, kStart);
+    uint32_t status = b.wait_job_end(b.job_timeout_ps(expected));
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, "usb record: job ends, STATUS " + hex(status));
+
+    b.bridge.force_busy = false;
+    bool cut = b.wait_for([&] { return b.usb.partial_length() >= 4; }, 100000000, 5000);
+    b.bridge.force_busy = true;
+    b.run_ps(100000);
+    size_t partial = b.usb.partial_length();
+    b.check(cut && partial > 0, "usb record: bridge stopped mid-record after " + std::to_string(partial) + " words");
+    b.write(kControl, kRstUsb);
+    b.run_ps(5000000);
+    b.bridge.force_busy = false;
+    b.bridge.force_ready = true;
+    b.write(kControl, 0);
+    b.check(b.usb.partial_dropped >= 1, "usb record: partial record dropped by the bridge reset");
+
+    // With TXE low at the release the first word may go out in the bridge's first cycle
+    b.wait_for([&] { return b.usb.first_word_after_release_ps != 0; }, 10000000, 100000);
+    double cycles = b.usb.first_word_after_release_ps
+                        ? double(b.usb.first_word_after_release_ps - b.usb.release_ps) / 15000.0
+                        : -1.0;
+    b.check(cycles >= 0, "usb record: words flow again with TXE low from the first cycle after the reset");
+    std::printf("usb record: first word %.1f usb_clk cycles after usb_rst_n rises\n", cycles);
+    b.bridge.force_ready = false;
+
+    bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
+    b.check(arrived, "usb record: every record arrives after the reset");
+    b.run_ps(2000000);
+    b.compare_records("usb record", first_record, expected.records);
+    uint32_t resent = b.read(kUsbResent);
+    b.check(resent >= 1, "usb record: USB_RESENT counts " + std::to_string(resent));
+}
+
+// The checkers themselves, each fed one bad input
+void test_selftest(Bench& b) {
+    auto record = [](uint16_t sequence) {
+        acq::Candidate c;
+        c.pass.prn = 5;
+        c.result.best = 1000;
+        return acq::encode_candidate(c, sequence, 1, 0);
+    };
+    auto feed = [](UsbMonitor& m, const std::vector<uint16_t>& words) {
+        for (uint16_t w : words)
+            m.word(w, 3, 0);
+    };
+    {
+        UsbMonitor m;
+        feed(m, record(0));
+        feed(m, record(1));
+        feed(m, record(1));
+        b.check(m.errors.empty() && m.records.size() == 2 && m.duplicates == 1,
+                "selftest: good records accepted, identical re-sent record dropped");
+    }
+    {
+        UsbMonitor m;
+        std::vector<uint16_t> w = record(0);
+        w[11] ^= 1;
+        feed(m, w);
+        b.check(!m.errors.empty(), "selftest: bad checksum caught");
+    }
+    {
+        UsbMonitor m;
+        feed(m, record(0));
+        feed(m, record(2));
+        b.check(!m.errors.empty(), "selftest: missing sequence number caught");
+    }
+    {
+        UsbMonitor m;
+        feed(m, record(0));
+        std::vector<uint16_t> w = record(0);
+        w[8] = 999;
+        w[11] = 0;
+        w[11] = uint16_t(-[&] { uint16_t s = 0; for (uint16_t x : w) s = uint16_t(s + x); return s; }());
+        feed(m, w);
+        b.check(!m.errors.empty(), "selftest: re-sent record with other contents caught");
+    }
+    {
+        UsbMonitor m;
+        m.word(0x1234, 3, 0);
+        b.check(!m.errors.empty(), "selftest: word outside a record caught");
+    }
+    {
+        UsbMonitor m;
+        std::vector<uint16_t> w = record(0);
+        m.word(w[0], 1, 0);
+        b.check(!m.errors.empty(), "selftest: usb_be other than 11 caught");
+    }
+    {
+        UsbMonitor m;
+        std::vector<uint16_t> w = record(0);
+        feed(m, std::vector<uint16_t>(w.begin(), w.begin() + 5));
+        m.reset(true, 0);
+        m.reset(false, 0);
+        feed(m, w);
+        b.check(m.errors.empty() && m.partial_dropped == 1 && m.records.size() == 1,
+                "selftest: record cut by a bridge reset dropped, the re-sent copy kept");
+        m.reset(true, 0);
+        m.word(w[0], 3, 0);
+        b.check(!m.errors.empty(), "selftest: word during bridge reset caught");
+    }
+
+    // Record and grid comparison against a deliberately altered model result
+    acq::Snapshot snap(acq::kSnapshotSamples);
+    Expected expected;
+    expected.records = {record(0), acq::encode_job_end(1, 1, acq::kStatusDone, 1)};
+    ModelPass pass;
+    pass.grid.assign(acq::kRows * acq::kColumns, 5);
+    expected.passes.push_back(pass);
+
+    int passed0 = b.passed, failed0 = b.failed;
+    b.quiet = true;
+    auto failures = [&](const std::function<void()>& run) {
+        int before = b.failed;
+        run();
+        return b.failed - before;
+    };
+    auto scan_pass = [&](int skip_row, int bad_row) {
+        b.scan.passes.clear();
+        for (int row = 0; row < acq::kRows; ++row)
+            for (int col = 0; col < 32; col += 4) {
+                if (row == skip_row && col == 8)
+                    continue;
+                uint64_t cell = row == bad_row && col == 0 ? 6 : 5;
+                uint64_t low = cell | (5ull << 18) | (5ull << 36) | (5ull << 54);
+                b.scan.word(row, col, low, 5 >> 10, row == 0 && col == 0, row == acq::kRows - 1 && col == 28, 0, 0,
+                            0);
+            }
+    };
+    int caught_record = failures([&] {
+        b.usb.records.clear();
+        for (const std::vector<uint16_t>& w : expected.records)
+            b.usb.records.push_back({w[1], w, 0});
+        b.usb.records[0].words[9] ^= 0x100;
+        b.compare_records("selftest", 0, expected.records);
+    });
+    int caught_cell = failures([&] {
+        scan_pass(-1, 100);
+        b.compare_grids("selftest", 0, expected);
+    });
+    int caught_hole = failures([&] {
+        scan_pass(300, -1);
+        b.compare_grids("selftest", 0, expected);
+    });
+    int caught_good = failures([&] {
+        scan_pass(-1, -1);
+        b.compare_grids("selftest", 0, expected);
+    });
+    b.quiet = false;
+    b.passed = passed0;
+    b.failed = failed0;
+    b.usb.records.clear();
+    b.scan.passes.clear();
+    b.check(caught_record > 0, "selftest: altered record caught by the record comparison");
+    b.check(caught_cell > 0, "selftest: one wrong cell caught by the grid comparison");
+    b.check(caught_hole > 0, "selftest: unscanned cells caught by the grid comparison");
+    b.check(caught_good == 0, "selftest: matching grid passes the grid comparison");
+
+    b.scan.word(0, 0, 0, 0, true, false, 0, 0, 0);
+    b.scan.word(0, 4, 0, 0, true, false, 0, 0, 0);
+    b.check(!b.scan.errors.empty(), "selftest: s_first inside an open pass caught");
+    b.scan.errors.clear();
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Bench b(argc, argv);
+    std::string test = b.option("test");
+    auto wall_start = std::chrono::steady_clock::now();
+    int code = 0;
+    try {
+        b.board_reset();
+        uint32_t id = b.read(kId);
+        b.check(id == kIdValue, "board: ID reads " + hex(id) + " after reset");
+
+        if (test == "job")
+            test_job(b);
+        else if (test == "registers")
+            test_registers(b);
+        else if (test == "errors")
+            test_errors(b);
+        else if (test == "reset")
+            test_reset(b);
+        else if (test == "stop")
+            test_stop(b);
+        else if (test == "usb_record")
+            test_usb_record(b);
+        else if (test == "capture_search")
+            test_capture_search(b);
+        else if (test == "selftest")
+            test_selftest(b);
+        else
+            b.check(false, "unknown test '" + test + "'");
+        b.run_ps(1000000);
+        b.check_monitors(test);
+    } catch (const std::exception& e) {
+        b.check(false, std::string("test stopped: ") + e.what());
+    }
+
+#if VM_COVERAGE
+    std::string coverage = b.option("coverage_file");
+    if (!coverage.empty())
+        b.context->coveragep()->write(coverage.c_str());
+#endif
+
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    std::printf("simulated %.3f ms, %llu core cycles in %.1f s wall (%.0f core cycles/s)\n", b.now() * 1e-9,
+                (unsigned long long)b.core_cycles, seconds, b.core_cycles / std::max(seconds, 1e-3));
+    std::printf("usb: %llu words, %zu records, %llu re-sent, txe busy %.1f %% (longest %llu cycles)\n",
+                (unsigned long long)b.usb.words, b.usb.records.size(), (unsigned long long)b.usb.duplicates,
+                100.0 * b.bridge.busy_cycles / std::max<uint64_t>(1, b.bridge.cycles),
+                (unsigned long long)b.bridge.longest_busy);
+    std::printf("%d passed, %d failed\n", b.passed, b.failed);
+    if (b.failed || !b.passed)
+        code = 1;
+    return code;
+}
