@@ -13,9 +13,16 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 13
 
 
 def unit_of(name, depth):
-    parts = re.split(r"[./]", name.lstrip("\\"))
-    parts = [p for p in parts if p.startswith("u_")]
-    return ".".join(parts[:depth]) if parts else "top"
+    parts = name.lstrip("\\").split(".")
+    if len(parts) == 1:
+        return "top"
+    if parts[0] == "u_core":
+        parts = parts[1:]
+    if len(parts) == 1:
+        return "core glue"
+    if parts[0].startswith("g_") or parts[0].startswith("u_pad"):
+        return "I/O"
+    return ".".join(parts[:depth])
 
 
 def write_png(path, width, height, pixels):
@@ -37,7 +44,7 @@ def main():
     parser.add_argument("routed_json")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=5)
-    parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
+    parser.add_argument("--depth", type=int, default=1, help="hierarchy levels below the core that name a unit")
     args = parser.parse_args()
 
     with open(args.routed_json) as f:

@@ -22,7 +22,7 @@ lint-core:
 	verilator --lint-only -Wall -Irtl/core --top-module acq_core $(RTL_FILES)
 
 lint-top:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl/core --top-module $(TOP) $(RTL_FILES) $(SIM_PRIMITIVES)
+	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/core --top-module $(TOP) tb/sim/lint.vlt $(RTL_FILES) $(SIM_PRIMITIVES)
 
 synth: $(SYNTH_DIR)/.dir
 	$(PYTHON) flow/stamp.py $(SYNTH_DIR)/stamp --inputs $(RTL_FILES) $(RTL_INCLUDES) flow/synth.tcl \
