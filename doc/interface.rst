@@ -152,8 +152,9 @@ START and STOP in one write while idle   the job runs in full (STOP applies only
                                          job already running)
 STOP while running                       the passes already issued finish, the records
                                          of the current PRN's finished passes are sent,
-                                         and the job ends with ABORTED, within one pass
-                                         and the flush (about 9 ms)
+                                         and the job ends with ABORTED, within two passes
+                                         and the flush (about 17 ms), because each lane
+                                         has already taken the next pass
 STOP while idle                          nothing
 =======================================  ===============================================
 

@@ -407,8 +407,10 @@ of the first PRN, and the passes follow in the order of the Search job
 section. Lane 1 takes no pass of a new PRN before the replica is written.
 
 STOP lets the passes already issued to the lanes finish, issues no more, and
-ends the job with ABORTED. It takes at most one pass and the flush, about
-9 ms. An sram reset during a job cannot wait like that, because the SRAM
+ends the job with ABORTED. A lane takes the next pass's descriptor early so
+that passes follow without a gap, so the passes already issued are the one in
+progress and the next one, and STOP takes at most two passes and the flush,
+about 17 ms. An sram reset during a job cannot wait like that, because the SRAM
 reads in flight are lost, so it aborts the job at once: the sequencer holds
 the lanes, the accumulator and the peak search in reset for a few cycles
 together with the sram domain, the accumulator clears itself after that

@@ -202,8 +202,8 @@ interface specification (I).
      - S: Clocks and resets, Clear
    * - stop
      - full
-     - STOP in mid-pass of a three-pass job: ABORTED within one pass and the
-       flush (with a tenth of margin), not every pass ran, the grids of the
+     - STOP in mid-pass of a three-pass job: ABORTED within two passes and
+       the flush (with a tenth of margin), not every pass ran, the grids of the
        passes that finished match the model, and the records are the model's
        candidates of those passes followed by a job-end record with ABORTED;
        then START and STOP in one write run a job in full that matches the

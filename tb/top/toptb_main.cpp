@@ -393,15 +393,16 @@ void test_stop(Bench& b) {
     uint64_t start = b.core_cycles;
     b.wait_for([&] { return b.core_cycles >= start + 200000; }, 100000000000ull, 1000000);
 
-    // At most one pass and the flush after STOP, with a tenth for the scan and the records
+    // At most two passes (the one running and the one each lane took early) and the
+    // flush after STOP, with a tenth for the scan and the records
     b.write(kControl, kStop);
     uint64_t stop_cycle = b.core_cycles;
     uint32_t status = b.wait_job_end(uint64_t(3 * 409600 * b.core_period_ps()));
     uint64_t took = b.core_cycles - stop_cycle;
     b.check(status != 0xFFFFFFFFu && (status & kAborted) && !(status & kBusy) && status_error(status) == 0,
             "stop: job ends ABORTED, STATUS " + hex(status));
-    b.check(took <= (409600 + 20480) * 11 / 10,
-            "stop: job ends " + std::to_string(took) + " core cycles after STOP, within one pass and the flush");
+    b.check(took <= (2 * 409600 + 20480) * 11 / 10,
+            "stop: job ends " + std::to_string(took) + " core cycles after STOP, within two passes and the flush");
     b.wait_for([&] {
         return b.usb.records.size() > first_record && b.usb.records.back().words[0] == 0xA5C2;
     }, 5000000000ull);
