@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Plants one bug per infra check in a copy and expects the check to fail."""
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+WORK = os.path.join(ROOT, "build", "infra", "selftest")
+IVERILOG = ["iverilog", "-g2012", "-Wno-timescale"]
+
+CROSS = ["rtl/core/acq_async_fifo.v", "rtl/core/acq_sync2.v", "rtl/core/acq_reset_sync.v"]
+CELLS = ["rtl/fpga/acq_sram_1r1w.v", "rtl/fpga/acq_sram_1rw.v",
+         "rtl/fpga/acq_icg.v", "rtl/fpga/acq_clkdiv2.v"]
+
+TOP = ["tb/sim/ecp5_prims.v", "tb/sim/zbt_sram.v", "rtl/fpga/acq_top.v",
+       "rtl/fpga/acq_sram_1r1w.v", "rtl/core/acq_sram_ctrl.v", "rtl/core/acq_usb_bridge.v",
+       "tb/unit/infra/acq_core.v"] + CROSS
+
+# name, testbench, sources, file to break, text, replacement
+MUTANTS = [
+    ("1r1w without bypass", "tb/unit/infra/tb_libcells.v", CELLS,
+     "rtl/fpga/acq_sram_1r1w.v", "bypass_sel <= collide;", "bypass_sel <= 1'b0;"),
+    ("1rw output follows writes", "tb/unit/infra/tb_libcells.v", CELLS,
+     "rtl/fpga/acq_sram_1rw.v", "wire rd = en && !we;", "wire rd = en;"),
+    ("divider phase", "tb/unit/infra/tb_libcells.v", CELLS,
+     "rtl/fpga/acq_clkdiv2.v", "phase <= 1'b0;", "phase <= 1'b1;"),
+    ("FIFO reset from its own side only", "tb/unit/infra/tb_async_fifo.v", CROSS,
+     "rtl/core/acq_async_fifo.v", "wire both_rst_n = wrst_n & rrst_n;",
+     "wire both_rst_n = wrst_n;"),
+    ("FIFO full one entry late", "tb/unit/infra/tb_async_fifo.v", CROSS,
+     "rtl/core/acq_async_fifo.v", "assign w_ready = w_rst_n && !w_full;",
+     "assign w_ready = w_rst_n && !(w_full && w_used > DEPTH);"),
+    ("no turnaround idle", "tb/unit/infra/tb_sram_ctrl.v",
+     ["tb/sim/zbt_sram.v", "rtl/core/acq_sram_ctrl.v"] + CROSS,
+     "rtl/core/acq_sram_ctrl.v", "parameter TURN_IDLE    = 1,", "parameter TURN_IDLE    = 0,"),
+    ("read latency one short", "tb/unit/infra/tb_sram_ctrl.v",
+     ["tb/sim/zbt_sram.v", "rtl/core/acq_sram_ctrl.v"] + CROSS,
+     "rtl/core/acq_sram_ctrl.v", "parameter READ_LATENCY = 5,", "parameter READ_LATENCY = 4,"),
+    ("no room margin", "tb/unit/infra/tb_sram_ctrl.v",
+     ["tb/sim/zbt_sram.v", "rtl/core/acq_sram_ctrl.v"] + CROSS,
+     "rtl/core/acq_sram_ctrl.v", "+ BURST + 2 <= RD_DEPTH", "+ 8 <= RD_DEPTH"),
+    ("rejected word not sent again", "tb/unit/infra/tb_usb_bridge.v",
+     ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
+     "rtl/core/acq_usb_bridge.v", "        sent  <= 3'd0;\n", "        sent  <= sent;\n"),
+    ("forwarded clock edge-aligned", "tb/unit/infra/tb_infra_top.sv", TOP,
+     "rtl/fpga/acq_top.v", ".CLKOS_CPHASE(6),\n    .CLKOS_FPHASE(4),",
+     ".CLKOS_CPHASE(5),\n    .CLKOS_FPHASE(0),"),
+    ("chip enable not reset", "tb/unit/infra/tb_infra_top.sv", TOP,
+     "rtl/core/acq_sram_ctrl.v", "      sram_ce_n_d <= 1'b1;\n", ""),
+    ("restart from the send pointer", "tb/unit/infra/tb_usb_bridge.v",
+     ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
+     "rtl/core/acq_usb_bridge.v", "send_ptr <= free_ptr;", "send_ptr <= send_ptr;"),
+]
+
+
+def run_mutant(index, name, bench, sources, target, text, replacement):
+    folder = os.path.join(WORK, str(index))
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    original = open(os.path.join(ROOT, target)).read()
+    if original.count(text) != 1:
+        print(f"FAIL {name}: the text to break is not found exactly once in {target}")
+        return False
+    broken = os.path.join(folder, os.path.basename(target))
+    with open(broken, "w") as handle:
+        handle.write(original.replace(text, replacement))
+    files = [broken if s == target else os.path.join(ROOT, s) for s in sources]
+    vvp = os.path.join(folder, "tb.vvp")
+    build = subprocess.run(IVERILOG + ["-o", vvp, os.path.join(ROOT, bench)] + files,
+                           capture_output=True, text=True)
+    if build.returncode != 0:
+        print(f"FAIL {name}: the broken copy does not build\n{build.stderr}")
+        return False
+    result = subprocess.run(["vvp", "-n", vvp, "+run_us=100"], capture_output=True, text=True,
+                            timeout=600)
+    caught = result.returncode != 0 and " 0 failed" not in result.stdout
+    print(f"{'caught' if caught else 'FAIL missed'}: {name}")
+    return caught
+
+
+# broken copies of the pin generator, each must stop with an error
+PIN_MUTANTS = [
+    ("pin reused", 'used.add(choice["pin"])', "pass"),
+    ("bank over-full", '("adc_ovr",      2,  [7],', '("adc_ovr",      40, [7],'),
+    ("clock on a plain pin", 'if clock_capable(p, kind) and p["pin"] not in used]',
+     'if p["pin"] not in used]'),
+    ("wrong bank voltage", '("sram_zz",      1,  [2, 3], "LVCMOS25"', '("sram_zz",      1,  [2, 3], "LVCMOS33"'),
+]
+
+
+def run_pin_mutant(index, name, text, replacement):
+    folder = os.path.join(WORK, f"pins{index}")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    original = open(os.path.join(ROOT, "flow", "gen_pins.py")).read()
+    if original.count(text) != 1:
+        print(f"FAIL {name}: the text to break is not found exactly once in gen_pins.py")
+        return False
+    script = os.path.join(folder, "gen_pins.py")
+    with open(script, "w") as handle:
+        handle.write(original.replace(text, replacement))
+    result = subprocess.run([sys.executable, script, "--lpf", os.path.join(folder, "x.lpf"),
+                             "--rst", os.path.join(folder, "x.rst")],
+                            capture_output=True, text=True)
+    caught = result.returncode != 0 and "gen_pins: error" in result.stderr
+    print(f"{'caught' if caught else 'FAIL missed'}: {name} ({result.stderr.strip()})")
+    return caught
+
+
+def run_iologic_mutant():
+    folder = os.path.join(WORK, "iologic")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    netlist = {"modules": {"top": {"netnames": {"sram_a": {"bits": [2]}}, "cells": {
+        "reg": {"type": "TRELLIS_FF", "attributes": {"syn_useioff": "1"},
+                "connections": {"Q": [3]}},
+        "pad": {"type": "TRELLIS_IO", "attributes": {}, "connections": {"B": [2], "I": [3]}},
+    }}}}
+    path = os.path.join(folder, "packed.json")
+    with open(path, "w") as handle:
+        json.dump(netlist, handle)
+    checker = os.path.join(ROOT, "tb", "unit", "infra", "check_iologic.py")
+    result = subprocess.run([sys.executable, checker, path], capture_output=True, text=True)
+    caught = result.returncode != 0
+    print(f"{'caught' if caught else 'FAIL missed'}: register left in the fabric "
+          f"({result.stderr.strip()})")
+    return caught
+
+
+def main():
+    passed = failed = 0
+    results = [run_mutant(index, *mutant) for index, mutant in enumerate(MUTANTS)]
+    results += [run_pin_mutant(index, *mutant) for index, mutant in enumerate(PIN_MUTANTS)]
+    results.append(run_iologic_mutant())
+    for caught in results:
+        if caught:
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
