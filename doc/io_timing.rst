@@ -87,9 +87,10 @@ the fourth ``clk_sram`` edge after the read, while the SRAM lets go at
 overlap by at most tCHZ - T/4 + 0.6 = 1.06 ns with the assumed figures (the
 testbench's SRAM model, with tCHZ = 3.0 ns and equal clock-to-out on both
 paths, shows 0.46 ns). Without the idle cycle the overlap would be a whole
-cycle. A second idle cycle removes it completely (controller parameter
-``TURN_IDLE``), at the cost of one more SRAM cycle per capture write, about
-1 % of the bus.
+cycle. The controller therefore leaves two idle cycles (parameter
+``TURN_IDLE = 2``), which removes the overlap completely, at the cost of one
+more SRAM cycle per capture burst (the unit testbench shows 0 ps of overlap
+over 2,432 turnarounds).
 
 ADC
 ---

@@ -534,8 +534,10 @@ Each lane takes one sample per core cycle, so the two lanes read
 2.048 M samples/s x 2 bytes = 4.1 MB/s. The total of 200.7 MB/s is 73 % of the
 275.3 MB/s usable at 70 % efficiency (393.2 MB/s raw, 98.304 MHz x 4 data
 bytes). In SRAM cycles the lanes need 49.152 M words/s and capture
-1.024 M words/s, 51.0 % of 98.304 M cycles/s. Capture writes in bursts of
-eight words, and each burst costs one idle turnaround cycle, 0.13 % more.
+1.024 M words/s, 51.0 % of 98.304 M cycles/s. Capture writes in bursts of up
+to four words, and each burst costs two idle turnaround cycles, because with
+one the SRAM's turn-off and the FPGA's turn-on can overlap by up to 1.06 ns
+(see the I/O timing document). That adds at most 0.52 %, for 51.6 %.
 
 Accumulator rate
 ~~~~~~~~~~~~~~~~

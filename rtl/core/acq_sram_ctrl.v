@@ -8,7 +8,7 @@
 module acq_sram_ctrl #(
     parameter BURST        = 16,
     parameter CAP_BURST    = 4,
-    parameter TURN_IDLE    = 1,
+    parameter TURN_IDLE    = 2,
     parameter READ_LATENCY = 5,
     parameter RD_DEPTH     = 32,
     parameter RD_ABITS     = 5

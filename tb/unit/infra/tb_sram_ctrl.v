@@ -99,16 +99,23 @@ module tb_sram_ctrl;
   endfunction
 
   // command sequence at the SRAM pins
-  reg [1:0] cmd1 = 0, cmd2 = 0;
-  integer turnarounds = 0;
+  reg       after_read = 0;
+  integer   idle_cycles = 0;
+  integer   turnarounds = 0;
   always @(posedge clk_at_sram) begin
     if (pad_ce_n === 1'b0 && pad_we_n === 1'b0) begin
-      check(cmd1 != 2'd1, "idle cycle before a write after a read");
-      if (cmd1 == 2'd0 && cmd2 == 2'd1)
+      if (after_read) begin
+        check(idle_cycles >= 2, "two idle cycles before a write after a read");
         turnarounds = turnarounds + 1;
+      end
+      after_read = 0;
+      idle_cycles = 0;
+    end else if (pad_ce_n === 1'b0) begin
+      after_read = 1;
+      idle_cycles = 0;
+    end else begin
+      idle_cycles = idle_cycles + 1;
     end
-    cmd2 = cmd1;
-    cmd1 = (pad_ce_n !== 1'b0) ? 2'd0 : (pad_we_n === 1'b0) ? 2'd2 : 2'd1;
   end
 
   // bus contention between the FPGA and the SRAM
@@ -341,7 +348,7 @@ module tb_sram_ctrl;
              total_reads, checked, sram.writes, turnarounds, max_overlap);
     check(total_reads > 80000, "enough reads");
     check(turnarounds > 100, "turnarounds seen");
-    check(max_overlap < sram_half / 2, "no drive overlap beyond the turn-off time");
+    check(max_overlap == 0, "no drive overlap at the turnaround");
     check(sram.setup_errors == 0, "SRAM setup");
     check(sram.hold_errors == 0, "SRAM hold");
     check(sram.protocol_errors == 0, "SRAM control");
