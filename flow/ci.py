@@ -21,6 +21,7 @@ STAGES = [
     ("peak search unit", "peak-test", ["reference model"]),
     ("infrastructure unit", "infra-test", []),
     ("control unit", "control-test", []),
+    ("capture unit", "capture-test", []),
     ("top-level smoke", "toptb-smoke", ["reference model"]),
     ("synthesis", "synth", []),
     ("resources", "resources", ["synthesis"]),

@@ -9,7 +9,6 @@ CAPTURE_FULL_TIMEOUT := 900
 
 .PHONY: capture-test capture-lint capture-ooc
 unit: capture-test
-test: capture-test
 
 CAPTURE_SIM := $(CAPTURE_BUILD)/sim/Vtb_capture
 CAPTURE_SIM_RTL := $(CAPTURE_RTL) rtl/core/acq_sram_ctrl.v

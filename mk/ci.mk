@@ -8,3 +8,6 @@ ci:
 mutants:
 	mkdir -p $(BUILD)/mutants
 	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
+
+# The committed constraints and pin plan must be what the generator writes
+constraints-check: infra-pins-check

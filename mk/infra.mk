@@ -30,7 +30,6 @@ endef
 
 lint: infra-lint
 unit: infra-test
-pack: infra-pack
 
 infra-lint:
 	$(VERILATOR) --lint-only -Wall --top-module acq_async_fifo $(INFRA_CROSS)
@@ -119,5 +118,3 @@ infra-pnr: infra-pack
 infra-selftest:
 	$(call infra_run,$(PYTHON) $(INFRA_TB)/selftest.py,$(INFRA_BUILD)/selftest.log)
 
-test: infra-test
-ci: infra-lint infra-test infra-pack infra-selftest

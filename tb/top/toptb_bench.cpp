@@ -66,8 +66,16 @@ void UsbMonitor::complete(uint64_t time_ps) {
     const std::vector<uint16_t>& w = words_of_record;
     uint16_t sequence = w[1];
 
-    if (word_sum(w) != 0)
-        errors.push_back(format("record %u: checksum leaves 0x%04x", sequence, word_sum(w)));
+    // A record that fails its checksum is dropped, as the host does; the bridge
+    // sends it again whole, and a record that never arrives intact shows up as a
+    // gap in the sequence numbers or a missing record in the comparison.
+    if (word_sum(w) != 0) {
+        ++bad_records;
+        if (trace)
+            std::printf("%.3f us: record %u dropped, checksum leaves 0x%04x\n", time_ps * 1e-6, sequence,
+                        word_sum(w));
+        return;
+    }
     if (w[0] == 0xA5C1) {
         int prn = w[2] & 0x3F;
         int frac = int(w[6] & 0x1FF);

@@ -83,6 +83,7 @@ public:
     std::vector<std::string> errors;
     uint64_t words = 0;
     uint64_t duplicates = 0;
+    uint64_t bad_records = 0;         // failed the checksum and were dropped
     uint64_t partial_dropped = 0;
     bool in_reset = false;
     uint64_t words_in_reset = 0;

@@ -522,7 +522,10 @@ void test_selftest(Bench& b) {
         std::vector<uint16_t> w = record(0);
         w[11] ^= 1;
         feed(m, w);
-        b.check(!m.errors.empty(), "selftest: bad checksum caught");
+        b.check(m.errors.empty() && m.records.empty() && m.bad_records == 1,
+                "selftest: record with a bad checksum dropped");
+        feed(m, record(1));
+        b.check(!m.errors.empty(), "selftest: record dropped and never sent again caught");
     }
     {
         UsbMonitor m;

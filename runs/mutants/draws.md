@@ -18,3 +18,6 @@ M02 changes the reset value of the segment store's `write_address` from 0 to
 and is set in the same cycle that `write_address` is loaded from the read
 address, so the reset value never reaches the macro. The fault is equivalent.
 It stays in the table marked `equivalent`, and M05 was drawn in its place.
+
+Run of M05 alone (`flow/mutants.py run --only M05`): caught by infra-test
+(the library-cell collision checks).
