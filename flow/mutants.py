@@ -6,6 +6,7 @@ moves), the operator from the fixed list below, the faulty line, and the make
 target that must fail on the faulty copy.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -153,8 +154,8 @@ def run(args):
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     tracked += [p for p in subprocess.run(["git", "ls-files", "--others", "--exclude-standard"],
                                           capture_output=True, text=True, check=True).stdout.split()]
-    passed = failed = 0
-    for row in rows:
+
+    def one(row):
         root = os.path.join(args.build, row["id"])
         shutil.rmtree(root, ignore_errors=True)
         for path in tracked:
@@ -163,25 +164,30 @@ def run(args):
                 shutil.copy2(path, os.path.join(root, path))
         problem = apply(row, root)
         if problem:
-            print(f"FAIL {row['id']} {row['file']}: {problem}")
-            failed += 1
-            continue
+            return False, f"FAIL {row['id']} {row['file']}: {problem}"
         log = os.path.join(args.build, f"{row['id']}.log")
-        with open(log, "w") as out:
-            result = subprocess.run(["make", "-C", root, row["check"], f"BUILD={root}/build"],
-                                    stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
-        caught = result.returncode != 0
+        try:
+            with open(log, "w") as out:
+                result = subprocess.run(["make", "-C", root, row["check"], f"BUILD={root}/build"],
+                                        stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+            caught = result.returncode != 0
+        except subprocess.TimeoutExpired:
+            return False, f"FAIL {row['id']} {row['file']}: {row['check']} timed out"
         if row["status"] == "live":
-            verdict = "caught" if caught else "MISSED"
-            ok = caught
+            verdict, ok = ("caught" if caught else "MISSED"), caught
         else:
-            verdict = f"{row['status']}, {'caught' if caught else 'not caught'}"
-            ok = True
-        print(f"{'ok  ' if ok else 'FAIL'} {row['id']} {row['file']}:{row['line']} {row['operator']} -> {row['check']}: {verdict}")
-        passed += ok
-        failed += not ok
+            verdict, ok = f"{row['status']}, {'caught' if caught else 'not caught'}", True
         if ok:
             shutil.rmtree(root, ignore_errors=True)
+        return ok, (f"{'ok  ' if ok else 'FAIL'} {row['id']} {row['file']}:{row['line']} {row['operator']} "
+                    f"-> {row['check']}: {verdict}")
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        for ok, line in pool.map(one, rows):
+            print(line, flush=True)
+            passed += ok
+            failed += not ok
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
@@ -197,6 +203,7 @@ def main():
     running.add_argument("--build", required=True)
     running.add_argument("--timeout", type=int, default=900)
     running.add_argument("--only", nargs="*")
+    running.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
