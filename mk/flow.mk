@@ -35,10 +35,12 @@ resources: synth
 
 pack: synth $(PACK_DIR)/.dir
 	$(PYTHON) flow/stamp.py $(PACK_DIR)/stamp --inputs $(SYNTH_DIR)/$(TOP).json $(LPF) \
-	  --outputs $(PACK_DIR)/pack.log -- \
+	  --outputs $(PACK_DIR)/pack.log $(PACK_DIR)/packed.json -- \
 	  sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) --pack-only \
-	    --log $(PACK_DIR)/pack.log.tmp > /dev/null && mv $(PACK_DIR)/pack.log.tmp $(PACK_DIR)/pack.log'
-	$(PYTHON) flow/check_pack.py $(PACK_DIR)/pack.log
+	    --write $(PACK_DIR)/packed.json --log $(PACK_DIR)/pack.log.tmp > /dev/null \
+	    && mv $(PACK_DIR)/pack.log.tmp $(PACK_DIR)/pack.log'
+	$(PYTHON) flow/check_pack.py $(PACK_DIR)/pack.log --min-iologic 102
+	$(PYTHON) tb/unit/infra/check_iologic.py $(PACK_DIR)/packed.json
 
 # Full-size place and route, four seeds side by side (outside CI)
 pnr: synth $(PNR_DIR)/.dir
