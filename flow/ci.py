@@ -15,6 +15,7 @@ STAGES = [
     ("model tests", "model-test", ["reference model"]),
     ("flow self-test", "flow-selftest", []),
     ("constraints", "constraints-check", []),
+    ("documents", "docs-check", []),
     ("fft unit", "fft-test", ["reference model"]),
     ("lane unit", "lane-test", ["reference model"]),
     ("accumulator unit", "accum-test", ["reference model"]),

@@ -1,6 +1,6 @@
 # The CI entry point and the planted faults
 
-.PHONY: ci mutants constraints-check
+.PHONY: ci mutants constraints-check docs-check
 
 ci:
 	$(PYTHON) flow/ci.py
@@ -11,3 +11,6 @@ mutants:
 
 # The committed constraints and pin plan must be what the generator writes
 constraints-check: infra-pins-check
+
+docs-check:
+	$(PYTHON) flow/check_docs.py doc/*.rst

@@ -37,6 +37,8 @@ def main():
         ("committed seed missed", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_miss}", f"2={report_good}"], 1),
         ("only the committed seed met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_miss}"], 1),
         ("missing report", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={scratch}/none.json"], 1),
+        ("documents", [PY, "flow/check_docs.py"] + sorted(__import__("glob").glob("doc/*.rst")), 0),
+        ("malformed document", [PY, "flow/check_docs.py", f"{CASES}/bad_table.rst"], 1),
         ("stamp with a missing input", [PY, "flow/stamp.py", stamp, "--inputs", f"{scratch}/none", "--outputs", report_good, "--", "true"], 1),
         ("stamp with an unwritten output", [PY, "flow/stamp.py", stamp, "--inputs", report_good, "--outputs", f"{scratch}/none", "--", "true"], 1),
     ]
