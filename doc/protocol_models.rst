@@ -318,3 +318,9 @@ slot_stop_crossing  mutant 6    STOP written in each of the last 8 control-phase
                                 runs to DONE without ABORTED and sends the same records as
                                 without the STOP.
 ==================  ==========  ===============================================================
+
+The six accumulator cases run in the accumulator unit test (``make
+accum-test``) under the same names. The first five slot cases run in the
+capture unit test (``make capture-test``), at the unit level with the real
+SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
+in the control unit test (``make control-test``).
