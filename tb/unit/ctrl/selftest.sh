@@ -86,6 +86,7 @@ plant scale2_reset rtl/core/acq_spi_regs.v 's/cfg_pshift     <= 5.d10;/cfg_pshif
 plant search_refusal rtl/core/acq_core.v 's/\.search_busy        (seq_busy | start)/.search_busy        (1'"'"'b0)/' ctrl
 plant sample_count_latch rtl/core/acq_spi_regs.v 's/count_latch <= {sample_count_valid, sample_count};/count_latch <= {sample_count_valid, 48'"'"'d0};/' ctrl
 plant kcol_sign rtl/core/acq_sequencer.v 's/wire \[31:0\] kcol_abs  = tbl_rdata\[31\] ? (~tbl_rdata + 32.d1) : tbl_rdata;/wire [31:0] kcol_abs  = tbl_rdata;/' ctrl
+plant stop_across_end rtl/core/acq_sequencer.v 's/^    reg        stopping;/    reg        stopping;\n    reg        stop_late = 1'"'"'b0;/; s/^            job_end   <= 1.b0;/            job_end   <= 1'"'"'b0;\n            stop_late <= (stop_late | (stop \& busy \& ~running)) \& ~(running \& stop_late);/; s/end else if (running \&\& stop \&\& !stopping) begin/end else if (running \&\& (stop | stop_late) \&\& !stopping) begin/' ctrl
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

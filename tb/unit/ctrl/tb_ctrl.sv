@@ -479,6 +479,203 @@ module tb_ctrl;
     reg [31:0] pattern;
     reg        lagged;
 
+    // ------------------------------------------------------------------
+    // STOP across the end of a job, then START at once (slot_stop_crossing)
+
+    // Half a core cycle before the next control edge
+    task ctl_step;
+        begin
+            @(negedge clk_core);
+            while (dut.ctl_phase !== 1'b1)
+                @(negedge clk_core);
+        end
+    endtask
+
+    // The sequencer counts a job as running up to DRAIN. In JOB_END it queues
+    // the job-end entry with the status byte already taken, so from there on
+    // a STOP is treated like one while idle and the job ends DONE without
+    // ABORTED, which keeps STATUS and the job-end record in agreement.
+    function stop_applies(input [3:0] state);
+        stop_applies = !(state == dut.u_sequencer.IDLE || state == dut.u_sequencer.JOB_END ||
+                         state == dut.u_sequencer.SETTLE || state == dut.u_sequencer.PEAK_WAIT ||
+                         state == dut.u_sequencer.ABORT || state == dut.u_sequencer.ABORT_CLEAR);
+    endfunction
+
+    // Two pass-info entries alike, the job-end status compared as given
+    function entries_equal(input integer got, input integer want, input [7:0] want_status);
+        begin
+            entries_equal = dut.u_peak.log_kind[got] === dut.u_peak.log_kind[want] &&
+                            dut.u_peak.log_job[got] === dut.u_peak.log_job[want] &&
+                            dut.u_peak.log_prn[got] === dut.u_peak.log_prn[want] &&
+                            dut.u_peak.log_rate[got] === dut.u_peak.log_rate[want] &&
+                            dut.u_peak.log_window[got] === dut.u_peak.log_window[want] &&
+                            dut.u_peak.log_last[got] === dut.u_peak.log_last[want] &&
+                            dut.u_peak.log_flags[got] === dut.u_peak.log_flags[want] &&
+                            dut.u_peak.log_passes[got] === dut.u_peak.log_passes[want] &&
+                            (dut.u_peak.log_kind[got] !== 1'b1 || dut.u_peak.log_status[got] === want_status);
+        end
+    endfunction
+
+    // Reference run and outcome counts
+    integer   crossing_end;
+    integer   crossing_peak_a, crossing_peak_b, crossing_entries_a, crossing_entries_b;
+    integer   crossing_records_a, crossing_records_b, crossing_words_b;
+    reg [7:0] crossing_status_a;
+    reg [3:0] crossing_trace [0:8191];
+    reg [3:0] crossing_ref_trace [0:8191];
+    integer   crossing_aborts, crossing_ignored;
+
+    // Job A takes START at control edge 0 and STOP at edges first_stop to
+    // first_stop + stops - 1. Job B takes START at the first edge after A
+    // has ended, and both run with the same configuration.
+    task stop_crossing_run(input integer first_stop, input integer stops, input [8*24-1:0] name);
+        integer   cycle, end_a, end_b, peak_a, peak_b, records_a, records_b, words_b, j;
+        reg       reference, want_aborted, start_now, ok;
+        reg       done_a, aborted_a;
+        reg [3:0] error_a;
+        begin
+            reference = stops == 0;
+            want_aborted = 1'b0;
+            end_a = -1;
+            end_b = -1;
+            peak_b = 0;
+            records_b = 0;
+            words_b = 0;
+            done_a = 1'b0;
+            aborted_a = 1'b0;
+            error_a = 4'd0;
+            ctl_step;
+            peak_a = dut.u_peak.count;
+            records_a = dut.u_usb.records;
+
+            cycle = 0;
+            while (end_b < 0 && cycle < 8192) begin
+                crossing_trace[cycle] = dut.u_sequencer.state;
+                start_now = cycle == 0 || (end_a >= 0 && cycle == end_a + 1);
+                force dut.u_regs.start = start_now;
+                if (cycle >= first_stop && cycle < first_stop + stops) begin
+                    force dut.u_regs.stop = 1'b1;
+                    if (end_a < 0)
+                        want_aborted = want_aborted | stop_applies(dut.u_sequencer.state);
+                end else begin
+                    force dut.u_regs.stop = 1'b0;
+                end
+                if (start_now && cycle != 0) begin
+                    mark_logs;
+                    peak_b = dut.u_peak.count;
+                    records_b = dut.u_usb.records;
+                    words_b = dut.u_usb.words;
+                end
+                ctl_step;
+                if (end_a < 0 && cycle > 0 && dut.u_sequencer.busy === 1'b0) begin
+                    end_a = cycle;
+                    done_a = dut.u_sequencer.done;
+                    aborted_a = dut.u_sequencer.aborted;
+                    error_a = dut.u_sequencer.error;
+                end else if (end_a >= 0 && cycle > end_a + 1 && dut.u_sequencer.busy === 1'b0) begin
+                    end_b = cycle;
+                end
+                cycle = cycle + 1;
+            end
+            force dut.u_regs.start = 1'b0;
+            force dut.u_regs.stop = 1'b0;
+            ctl_step;
+            release dut.u_regs.start;
+            release dut.u_regs.stop;
+            check(end_b > 0, {name, ": both jobs end"});
+
+            if (reference) begin
+                crossing_end = end_a;
+                crossing_peak_a = peak_a;
+                crossing_peak_b = peak_b;
+                crossing_entries_a = peak_b - peak_a;
+                crossing_entries_b = dut.u_peak.count - peak_b;
+                crossing_status_a = dut.u_peak.log_status[peak_b - 1];
+                crossing_records_a = records_b - records_a;
+                crossing_records_b = dut.u_usb.records - records_b;
+                crossing_words_b = dut.u_usb.words - words_b;
+                for (j = 0; j <= end_a; j = j + 1)
+                    crossing_ref_trace[j] = crossing_trace[j];
+            end else begin
+                // The first STOP meets the sequencer in the reference run's state
+                check(first_stop > end_a || crossing_trace[first_stop] === crossing_ref_trace[first_stop],
+                      {name, ": STOP at the intended state"});
+                $display("%0s: first STOP in sequencer state %0d, job A must end %0s", name,
+                         crossing_trace[first_stop], want_aborted ? "ABORTED" : "DONE only");
+                if (want_aborted)
+                    crossing_aborts = crossing_aborts + 1;
+                else
+                    crossing_ignored = crossing_ignored + 1;
+
+                // Job A
+                check(done_a === 1'b1 && error_a === 4'd0, {name, ": job A DONE"});
+                check_eq(aborted_a, want_aborted, {name, ": job A ABORTED"});
+                if (!want_aborted)
+                    check_eq(end_a, crossing_end, {name, ": job A ends as without STOP"});
+                ok = peak_b - peak_a == crossing_entries_a;
+                for (j = 0; j < crossing_entries_a && ok; j = j + 1)
+                    ok = entries_equal(peak_a + j, crossing_peak_a + j,
+                                       crossing_status_a | (want_aborted ? 8'h04 : 8'h00));
+                check(ok, {name, ": job A pass info"});
+                check_eq(records_b - records_a, crossing_records_a, {name, ": job A records"});
+
+                // Job B in full, as without STOP
+                ok = dut.u_peak.count - peak_b == crossing_entries_b;
+                for (j = 0; j < crossing_entries_b && ok; j = j + 1)
+                    ok = entries_equal(peak_b + j, crossing_peak_b + j, 8'h02);
+                check(ok, {name, ": job B pass info and job end"});
+                check_eq(dut.u_usb.records - records_b, crossing_records_b, {name, ": job B records"});
+                check_eq(dut.u_usb.words - words_b, crossing_words_b, {name, ": job B record words"});
+                check(dut.u_sequencer.aborted === 1'b0 && dut.u_sequencer.done === 1'b1,
+                      {name, ": job B DONE without ABORTED"});
+            end
+            check_job(32'h0001_0004, 2, 8'h6B, 8'h02, name);
+            // The forced STARTs bypass the register decode, so START_IGNORED
+            // keeps whatever the earlier tests left in it
+            spi_read(12'h003, value);
+            check_eq(value & 32'hFFFF_7FFF, 32'h0000_0302, {name, ": STATUS after job B"});
+            spi_write(12'h004, 32'hF);
+        end
+    endtask
+
+    task slot_stop_crossing;
+        integer   k;
+        reg [8*24-1:0] name;
+        begin
+            spi_write(12'h008, 32'h0002_6B01);
+            spi_write(12'h009, 32'h0001_0004);
+            dut.lanes[0].u_lane.pass_cycles = 60;
+            dut.lanes[1].u_lane.pass_cycles = 90;
+            crossing_aborts = 0;
+            crossing_ignored = 0;
+
+            stop_crossing_run(-1, 0, "crossing reference");
+            $display("slot_stop_crossing: sequencer states over the last 8 control edges: %0d %0d %0d %0d %0d %0d %0d %0d",
+                     crossing_ref_trace[crossing_end - 7], crossing_ref_trace[crossing_end - 6],
+                     crossing_ref_trace[crossing_end - 5], crossing_ref_trace[crossing_end - 4],
+                     crossing_ref_trace[crossing_end - 3], crossing_ref_trace[crossing_end - 2],
+                     crossing_ref_trace[crossing_end - 1], crossing_ref_trace[crossing_end]);
+
+            // One STOP in each of the last 8 control cycles
+            for (k = 7; k >= 0; k = k - 1) begin
+                $sformat(name, "STOP %0d before end", k);
+                stop_crossing_run(crossing_end - k, 1, name);
+            end
+            check(crossing_aborts > 0 && crossing_ignored > 0, "STOP positions straddle the end of running");
+
+            // STOP together with the START of the next job
+            stop_crossing_run(crossing_end + 1, 1, "STOP with the next START");
+
+            // Three STOPs in a row, ending on the job's last control cycle
+            stop_crossing_run(crossing_end - 2, 3, "three STOPs at end");
+            // and from the last running cycle on
+            k = crossing_end;
+            while (k > 0 && !stop_applies(crossing_ref_trace[k]))
+                k = k - 1;
+            stop_crossing_run(k, 3, "three STOPs over end");
+        end
+    endtask
+
     initial begin
         nregs = 0;
         add_reg(12'h000, 32'h4143_5131, 32'h0);
@@ -1016,6 +1213,10 @@ module tb_ctrl;
         check(dut.u_sequencer.busy === 1'b1, "START taken in the first cycle after core reset");
         wait_idle(400);
         check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "after core reset");
+
+        // ---------------------------------------------------------------
+        // STOP in each of the last control cycles of a job, START at once
+        slot_stop_crossing;
 
         release dut.slot_valid;
 

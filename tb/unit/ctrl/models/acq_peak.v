@@ -33,16 +33,16 @@ module acq_peak (
 
     integer count = 0;
     integer resets = 0;
-    reg        log_kind   [0:255];
-    reg [7:0]  log_job    [0:255];
-    reg [5:0]  log_prn    [0:255];
-    reg [3:0]  log_rate   [0:255];
-    reg [15:0] log_window [0:255];
-    reg        log_last   [0:255];
-    reg [7:0]  log_flags  [0:255];
-    reg [7:0]  log_status [0:255];
-    reg [31:0] log_passes [0:255];
-    time       log_time   [0:255];
+    reg        log_kind   [0:1023];
+    reg [7:0]  log_job    [0:1023];
+    reg [5:0]  log_prn    [0:1023];
+    reg [3:0]  log_rate   [0:1023];
+    reg [15:0] log_window [0:1023];
+    reg        log_last   [0:1023];
+    reg [7:0]  log_flags  [0:1023];
+    reg [7:0]  log_status [0:1023];
+    reg [31:0] log_passes [0:1023];
+    time       log_time   [0:1023];
 
     always @(negedge rst_n) resets = resets + 1;
 
@@ -51,8 +51,8 @@ module acq_peak (
     reg     sending;
 
     // Records wait for the scan of their pass
-    reg     q_kind [0:255];
-    reg     q_last [0:255];
+    reg     q_kind [0:1023];
+    reg     q_last [0:1023];
     wire    next_ready = sent < taken && (q_kind[sent] || scans_used < scans);
 
     assign s_ready  = 1'b1;
