@@ -155,8 +155,8 @@ STOP while running                       the passes already issued finish, the r
                                          and the job ends with ABORTED, within two passes
                                          and the flush (about 17 ms), because each lane
                                          has already taken the next pass
-STOP while the job-end record is being  nothing, the job ends DONE without ABORTED (its
-sent (BUSY still 1)                      job-end record already holds its status)
+STOP while the job-end record is sent    nothing, the job ends DONE without ABORTED (its
+(BUSY still 1)                           job-end record already holds its status)
 STOP while idle                          nothing
 =======================================  ===============================================
 
