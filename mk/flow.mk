@@ -10,6 +10,10 @@ SEED ?= 1
 OTHER_SEEDS ?= 2 3 4
 NEXTPNR_PLACER ?= static
 
+# Periods of the LPF frequencies, under nextpnr's names for the clock nets
+CROSSING_PERIODS := --period '$$glbnet$$clk_core=20.345' --period '$$glbnet$$clk_sram=10.173' \
+  --period '$$glbnet$$adc_clk$$TRELLIS_IO_IN=122.07' --period '$$glbnet$$usb_clk$$TRELLIS_IO_IN=15.0'
+
 SYNTH_DIR := $(BUILD)/synth
 PACK_DIR := $(BUILD)/pack
 PNR_DIR := $(BUILD)/pnr
@@ -45,8 +49,10 @@ pack: synth $(PACK_DIR)/.dir
 # Full-size place and route, four seeds side by side (outside CI)
 pnr: synth $(PNR_DIR)/.dir
 	$(MAKE) -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/done)
-	$(PYTHON) flow/pnr_report.py --committed $(SEED) --out $(PNR_DIR)/summary.md \
+	$(PYTHON) flow/pnr_report.py --committed $(SEED) --expect-clocks 4 --out $(PNR_DIR)/summary.md \
 	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json)
+	$(PYTHON) flow/crossings.py $(PNR_DIR)/seed$(SEED)/report.json $(PNR_DIR)/seed$(SEED)/routed.json \
+	  --out $(PNR_DIR)/crossings.md $(CROSSING_PERIODS)
 
 $(PNR_DIR)/seed%/done: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	mkdir -p $(PNR_DIR)/seed$*
