@@ -89,13 +89,25 @@ route redo their work only when the content of their inputs changes
 
 ### Full-size place and route
 
-See runs/pnr/full-device.md for the four seeds of the final netlist.
+Every clock met on all four seeds of the RTL of commit 813622e
+(runs/pnr/full-device.md):
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 58.05 | 56.53 | 55.17 | 57.13 |
+| clk_sram | 98.304 | 112.70 | 102.46 | 107.89 | 118.01 |
+| usb_clk | 66.67 | 191.28 | 175.22 | 174.31 | 174.03 |
+| adc_clk | 8.192 | 179.21 | 179.86 | 170.36 | 191.06 |
+
+Every clock crossing starts at a flop and its worst routed delay is 1.46 ns,
+against bounds of 10.17 ns and more. The bitstream packs. Hold is not
+reported by nextpnr 0.11 for the ECP5 and is not checked.
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 59,821 TRELLIS_COMB (LUT4 plus carry), 43,015 FF, 147 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
+| About 48,000 LUTs | 55,297 LUT4 (59,821 TRELLIS_COMB after packing), 43,015 FF, 147 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
 | Line coverage 90 % (release) | 95.9 % of hand-written RTL lines, measured before the capture path was added | not rerun on the current RTL |
 | Netlist smoke test, release place and route from a clean checkout | not run | release items |
 | Trace capture and trigger | not built | next step |
@@ -104,7 +116,7 @@ See runs/pnr/full-device.md for the four seeds of the final netlist.
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 59,821 TRELLIS_COMB after packing. Two lanes take about 42,000
+   LUTs: 55,297 LUT4 before packing, 59,821 TRELLIS_COMB after it. Two lanes take about 42,000
    (four radix-2 transforms at about 5,700 each, two Horner banks at about
    4,800 each), the accumulator 8,378 LUT4 against 6,000, and the register
    file and sequencer about 3,000 against 3,000 for that whole row. One area
