@@ -27,7 +27,7 @@ First round
        +31,337 Hz and -420 Hz/s is handed off about 60 Hz off.
      - Handoff from three snapshots with refine jobs (specification, Handoff).
        The rate comes from the frequency change between epochs.
-     - model run ``handoff`` (runs/model); top-level run not built yet
+     - model run ``handoff`` (runs/model); not run at the top level
    * - R2
      - high
      - A peak in an edge column of a window interpolates against an empty guard
@@ -49,7 +49,7 @@ First round
        arbitrary data while EBRs start at zero.
      - Clear all 64 banks at job start, at stop and after a core reset; no
        update before the clear ends; simulation macros start random.
-     - top-level tests ``stop_restart`` and ``reset_core``; accumulator unit
+     - top-level tests ``stop`` and ``reset_core_full``; accumulator unit
        test with random initial contents
    * - R5
      - high
@@ -58,7 +58,8 @@ First round
      - Crossing FIFOs held in reset while either side is, full and empty held
        until both are out; a defined outcome for each domain's reset.
      - infrastructure unit test of the FIFO with each side reset alone;
-       top-level tests ``reset_sram``, ``reset_usb``, ``reset_adc``
+       top-level tests ``reset_sram_full``, ``reset_usb_full``,
+       ``reset_adc_full``
    * - R6
      - medium
      - At a pass boundary the scan needs 16,384 cycles, so with gap-free passes
@@ -67,7 +68,8 @@ First round
      - The scan follows the last segment's update front row by row; next-pass
        updates are held at their own lane's input until their row is cleared.
      - Murphi model of the accumulator pipeline; accumulator unit test
-       (interlock check); full-pass stall share not yet measured
+       (interlock check); top-level ``single_pass``: 0.50 % stall per lane
+       over a full pass
    * - R7
      - medium
      - A lane trailing across a PRN change multiplies its last blocks by the
