@@ -42,7 +42,7 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs, six at a
-time: lint (Verilator `-Wall`), the reference model and its 67 unit tests,
+time: lint (Verilator `-Wall`), a parse of every document, the reference model and its 67 unit tests,
 the unit testbenches of the transforms, lane, accumulator, peak search,
 infrastructure, control and capture, the top-level smoke set against the
 reference model (a full 200 ms pass compared cell by cell, registers, errors
@@ -51,8 +51,8 @@ synthesis of the whole design with the multiplier limit of 140 MULT18X18D,
 nextpnr-ecp5 `--pack-only` with the real constraints and a check that all
 102 registered pins have their registers in I/O cells, and the planted
 faults of flow/mutants.tsv. It closes with one `N passed, M failed` line. On a
-clean clone it took 14 minutes (17 passed, 0 failed) at commit 2b0f927's
-tree plus the pack check of the next commit.
+clean clone of commit 3b0c5a0 it took 15 minutes and ended `18 passed,
+0 failed` (runs/ci/clean-clone.md).
 
 Outside CI:
 
