@@ -155,9 +155,9 @@ struct JobConfig {
     std::vector<RateEntry> rates;
     uint32_t fscale = 0x124;
     uint32_t iscale = 0x2AA;
-    uint32_t rscale = 0x155;
-    int mshift = 9;
-    int pshift = 5;
+    uint32_t rscale = 0x555;
+    int mshift = 8;
+    int pshift = 10;
     int32_t sig_lane = 0;
     int32_t alpha_lane = 0;
     int flags = 0;                                 // candidate record flags (bit 0 snapshot invalid)
@@ -199,7 +199,7 @@ struct Update {
 struct Scaling {
     uint32_t fscale = 0x124;
     uint32_t iscale = 0x2AA;
-    int mshift = 9;
+    int mshift = 8;
 };
 // Correlations of one segment in production order t = 2048 j + d
 void lane_correlate(const Snapshot& snap, const LaneParams& lane, int m, const Block& replica,

@@ -99,7 +99,7 @@ One setting per line, `#` starts a comment. Unknown keys are errors.
 | `prn_mask` | PRN_MASK as an integer | 0 |
 | `rate` | `A F_LO F_HI`: rate in Hz/s and span in Hz, through `make_rate_entry` | |
 | `rate_entry` | `NWIN F0 FSTEP CHIRP SIG0 SIGSTEP ALPHA0 ASTEP BETA KCOL` as integers | |
-| `scale`, `scale2` | SCALE and SCALE2 register values | 0x02AA0124, 0x05090155 |
+| `scale`, `scale2` | SCALE and SCALE2 register values | 0x02AA0124, 0x0A080555 |
 | `fscale`, `iscale`, `rscale`, `mshift`, `pshift` | single fields | from the reset values |
 | `sig_lane`, `alpha_lane` | lane 1 offsets | -11, -106 (`lane_offsets`) |
 | `flags` | candidate record flags | 0 |
