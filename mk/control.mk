@@ -13,10 +13,6 @@ CONTROL_RTL := rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.
 CONTROL_CELLS := rtl/core/acq_reset_sync.v rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_sram_1r1w.v
 CONTROL_MODELS := $(wildcard $(CONTROL_TB)/models/*.v)
 
-# Port stubs stand in for units whose RTL is not in rtl/core yet
-CONTROL_STUBS := $(foreach f,$(wildcard $(CONTROL_TB)/stubs/*.v),\
-  $(if $(wildcard rtl/core/$(notdir $(f))),,$(f)))
-
 .PHONY: control-test control-smoke control-lint control-lint-units control-selftest
 
 control-test: $(CONTROL_BUILD)/ca_code.pass $(CONTROL_BUILD)/replica.pass \
@@ -75,10 +71,10 @@ control-smoke: $(CONTROL_BUILD)/smoke/tb_core_smoke
 	  if [ $$status -ne 0 ]; then echo "$<: exit status $$status"; exit 1; fi; \
 	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(CONTROL_BUILD)/smoke/run.log || { echo "$<: no clean result line"; exit 1; }
 
-# acq_core with every unit that exists, the rest as port stubs
+# acq_core with every unit
 control-lint:
 	verilator --lint-only -Wall -Irtl/core --top-module acq_core \
-	  $(wildcard rtl/core/*.v) $(wildcard rtl/fpga/*.v) $(CONTROL_STUBS)
+	  $(wildcard rtl/core/*.v) $(wildcard rtl/fpga/*.v)
 
 control-lint-units:
 	verilator --lint-only -Wall --top-module acq_ca_code rtl/core/acq_ca_code.v
