@@ -257,7 +257,11 @@ Planned tests
 -------------
 
 Capture is in the RTL, but the reference model has no capture path yet, and
-trace is not built. Their tests are not written yet.
+trace is not built, so the top-level tests below are not written yet. The
+capture unit test (``make capture-test``) already runs clock stops above and
+below the threshold at both drift extremes and both clock ratios, resets of
+each domain during capture, the stamps and the refusals, with the real SRAM
+controller and its own bit-exact reference of the mixer and decimator.
 
 .. list-table::
    :header-rows: 1
