@@ -5,7 +5,7 @@ The navigation processor controls the subsystem through the SPI register
 port. It fills the rate table and job registers, sets ``START``, and reads
 results from the USB bridge, where candidate records arrive after each PRN and
 a job-end record after the job. Every figure that verification needs is
-here or in the specification (``doc/specification.rst``).
+here or in the acquisition subsystem specification.
 
 Top-level ports
 ---------------
@@ -46,7 +46,7 @@ spi_miso           1      out      LVCMOS33    data out, tristate while cs_n is 
 irq_n              1      out      LVCMOS33    interrupt, active low
 =================  =====  =======  ==========  ==========================================
 
-The pin and bank plan is in ``doc/pins.rst``, generated with the constraint
+The pin and bank plan is in the pin plan document, generated with the constraint
 file from the package database.
 
 SPI register port

@@ -15,7 +15,7 @@ the best cells as candidates.
 This document defines every result at bit level. The C++ reference model in
 ``model/`` implements exactly these definitions, and the RTL must match it bit
 for bit. Ports, registers and record formats are in the interface
-specification (``doc/interface.rst``).
+specification.
 
 Conventions
 -----------
@@ -360,7 +360,7 @@ arbitration, because otherwise it can block the scan it waits for. A pass has
 at least two segments, so one set of per-lane row counters is enough. The
 scan cycles count in the 5 % stall budget.
 
-The model checking of this pipeline (``doc/protocol_models.rst``) found these
+The model checking of this pipeline (see the protocol models document) found these
 rules necessary: each was broken on purpose in the model and the break was
 caught.
 
