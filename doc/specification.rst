@@ -29,6 +29,16 @@ and ``rnd(x, 0) = x``. Complex values are written (re, im).
 Time base and grid
 ------------------
 
+The numbers of the acquisition scheme follow the Navigator receiver paper
+("Navigator GPS Receiver for Fast Acquisition and Weak Signal Space
+Applications", Winternitz, Moreau, Boegner and Sirotzky): FFT circular
+correlation over 2048-sample blocks at 2.048 Msps, 8-bit samples and 10-bit
+transform data (section Simulation Studies), 10 ms coherent segments combined
+noncoherently with 25 Hz Doppler cells (sections Performance of Non-coherent
+Integration and Weak Signal Mode), the remapping of the correlation grid for
+code Doppler (section Doppler Shift on the Code), and the +-50 kHz Doppler
+uncertainty of LEO dynamics (section Status).
+
 ===============================  ====================================
 Quantity                         Value
 ===============================  ====================================
