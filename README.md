@@ -85,6 +85,7 @@ route redo their work only when the content of their inputs changes
 | SRAM load against 275 MB/s usable | 200.7 MB/s; no lane starved at full rate with capture | specification, Sizes and margins; infrastructure unit test |
 | MULT18X18D at most 140 | 120 | CI resources stage |
 | Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, no error; 14 broken variants all fail | runs/formal |
+| Line coverage 90 % (release) | 96.2 % (2,261 of 2,350 lines) over the full top-level set | runs/toptb/coverage.md |
 | Every unit a third faster than its clock out of context | FFT 147 MHz, lane 88 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz (65 MHz target); SRAM controller 133 MHz (130 MHz target) | runs/ooc |
 
 ### Full-size place and route
@@ -108,8 +109,7 @@ reported by nextpnr 0.11 for the ECP5 and is not checked.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 55,297 LUT4 (59,821 TRELLIS_COMB after packing), 43,015 FF, 147 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
-| Line coverage 90 % (release) | 95.9 % of hand-written RTL lines, measured before the capture path was added | not rerun on the current RTL |
-| Netlist smoke test, release place and route from a clean checkout | not run | release items |
+| Netlist smoke test, four-state run of the whole top level, release place and route from a clean checkout | not run (the four-state run was made on the top level with a stand-in core, and on each transform) | release items |
 | Trace capture and trigger | not built | next step |
 | Jerk term in the dechirp and the generators | not built | later step |
 
