@@ -24,6 +24,7 @@ STAGES = [
     ("control unit", "control-test", []),
     ("capture unit", "capture-test", []),
     ("top-level smoke", "toptb-smoke", ["reference model"]),
+    ("four-state run", "fourstate", []),
     ("synthesis", "synth", []),
     ("resources", "resources", ["synthesis"]),
     ("pack", "pack", ["synthesis"]),

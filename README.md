@@ -42,11 +42,12 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs, six at a
-time: lint (Verilator `-Wall`), a parse of every document, the reference model and its 67 unit tests,
-the unit testbenches of the transforms, lane, accumulator, peak search,
-infrastructure, control and capture, the top-level smoke set against the
-reference model (a full 200 ms pass compared cell by cell, registers, errors
-and a reset of each domain), the flow self-test, the constraints check,
+time: lint (Verilator `-Wall`), a parse of every document, the reference
+model and its 67 unit tests, the unit testbenches of the transforms, lane,
+accumulator, peak search, infrastructure, control and capture, the top-level
+smoke set against the reference model (a full 200 ms pass compared cell by
+cell, registers, errors and a reset of each domain), a four-state Icarus run
+of the device top level, the flow self-test, the constraints check,
 synthesis of the whole design with the multiplier limit of 140 MULT18X18D,
 nextpnr-ecp5 `--pack-only` with the real constraints and a check that all
 102 registered pins have their registers in I/O cells, and the planted
@@ -85,6 +86,7 @@ route redo their work only when the content of their inputs changes
 | SRAM load against 275 MB/s usable | 200.7 MB/s; no lane starved at full rate with capture | specification, Sizes and margins; infrastructure unit test |
 | MULT18X18D at most 140 | 120 | CI resources stage |
 | Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, no error; 14 broken variants all fail | runs/formal |
+| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core, 40 us after reset: 0 of 3,933 samples unknown; seen to fail on a copy with irq_n left open | CI stage four-state run |
 | Line coverage 90 % (release) | 96.2 % (2,261 of 2,350 lines) over the full top-level set | runs/toptb/coverage.md |
 | Every unit a third faster than its clock out of context | FFT 147 MHz, lane 88 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz (65 MHz target); SRAM controller 133 MHz (130 MHz target) | runs/ooc |
 
@@ -109,7 +111,7 @@ reported by nextpnr 0.11 for the ECP5 and is not checked.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 55,297 LUT4 (59,821 TRELLIS_COMB after packing), 43,015 FF, 147 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
-| Netlist smoke test, four-state run of the whole top level, release place and route from a clean checkout | not run (the four-state run was made on the top level with a stand-in core, and on each transform) | release items |
+| Netlist smoke test, release place and route from a clean checkout | not run | release items |
 | Trace capture and trigger | not built | next step |
 | Jerk term in the dechirp and the generators | not built | later step |
 
