@@ -52,7 +52,7 @@ synthesis of the whole design with the multiplier limit of 140 MULT18X18D,
 nextpnr-ecp5 `--pack-only` with the real constraints and a check that all
 102 registered pins have their registers in I/O cells, and the planted
 faults of flow/mutants.tsv. It closes with one `N passed, M failed` line. On a
-clean clone of commit 3b0c5a0 it took 15 minutes and ended `18 passed,
+clean clone of commit 3cf3dcf it took under 10 minutes and ended `19 passed,
 0 failed` (runs/ci/clean-clone.md).
 
 Outside CI:
@@ -121,7 +121,8 @@ reported by nextpnr 0.11 for the ECP5 and is not checked.
    LUTs: 55,297 LUT4 before packing, 59,821 TRELLIS_COMB after it. Two lanes take about 42,000
    (four radix-2 transforms at about 5,700 each, two Horner banks at about
    4,800 each), the accumulator 8,378 LUT4 against 6,000, and the register
-   file and sequencer about 3,000 against 3,000 for that whole row. One area
+   file and sequencer 3,061 LUT4 against 3,000 for the whole row that also
+   holds the bridge FIFOs. One area
    pass was made on the transforms (7,240 to 5,700 each) and one on the
    accumulator. Routing still closes (see the place-and-route record), and
    the design was neither padded nor cut to the estimate.
