@@ -4,6 +4,10 @@ import argparse
 import re
 import sys
 
+# Clock targets of the specification's clock table, by the net or port that carries them
+CLOCKS = {"osc_clk": 24.576, "clk_core": 49.152, "clk_sram": 98.304, "clk_fwd": 98.304,
+          "adc_clk": 8.192, "usb_clk": 66.67}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -21,6 +25,14 @@ def main():
     if errors:
         print("check_pack: FAIL: " + "; ".join(errors))
         return 1
+    applied = {m.group(1): float(m.group(2))
+               for m in re.finditer(r"^Info: constraining clock net '([^']+)' to ([\d.]+) MHz", text, re.M)}
+    wrong = [f"{net} {applied.get(net, 'unconstrained')} MHz, target {target} MHz"
+             for net, target in CLOCKS.items() if abs(applied.get(net, 0.0) - target) > 0.006]
+    if wrong:
+        print("check_pack: FAIL: clock constraints " + "; ".join(wrong))
+        return 1
+
     section = text.split("Device utilisation:", 1)
     if len(section) != 2:
         print("check_pack: FAIL: no device utilisation section")

@@ -43,7 +43,7 @@ CHECKS = [
     (re.compile(r"rtl/core/acq_(sram_ctrl|async_fifo|usb_|reset_sync|sync2)"), "infra-test"),
     (re.compile(r"rtl/fpga/acq_(sram_|icg|clkdiv2)"), "infra-test"),
     (re.compile(r"rtl/core/acq_(spi_regs|sequencer|replica|ca_code|ctl_)"), "control-test"),
-    (re.compile(r"constraints/"), "constraints-check"),
+    (re.compile(r"constraints/"), "pack"),
     (re.compile(r"flow/check_"), "flow-selftest"),
 ]
 
@@ -146,6 +146,9 @@ def run(args):
     rows = [r for r in read_table() if not args.only or r["id"] in args.only]
     if not rows:
         sys.exit("mutants: the table is empty")
+    for row in [r for r in rows if r["status"].startswith("removed")]:
+        print(f"skip {row['id']} {row['file']}:{row['line']}: {row['status']}")
+    rows = [r for r in rows if not r["status"].startswith("removed")]
     live = [r for r in rows if r["status"] == "live"]
     setup = [r for r in live if not r["file"].startswith("rtl/")]
     if not args.only and (len(live) < 3 or not setup):

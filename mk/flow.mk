@@ -45,6 +45,7 @@ pack: synth $(PACK_DIR)/.dir
 	    && mv $(PACK_DIR)/pack.log.tmp $(PACK_DIR)/pack.log'
 	$(PYTHON) flow/check_pack.py $(PACK_DIR)/pack.log --min-iologic 102
 	$(PYTHON) tb/unit/infra/check_iologic.py $(PACK_DIR)/packed.json
+	$(PYTHON) flow/check_io.py $(PACK_DIR)/packed.json
 
 # Full-size place and route, four seeds side by side (outside CI)
 pnr: synth $(PNR_DIR)/.dir

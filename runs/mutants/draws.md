@@ -9,6 +9,8 @@ requires the named check to fail.
 | 1 | `flow/mutants.py draw --seed 20261221 --count 3` over the tracked RTL | M01 to M03 |
 | 1 | `flow/mutants.py draw --seed 20261222 --count 1 constraints/acq_top.lpf flow/check_resources.py` | M04 |
 | 2 | `flow/mutants.py draw --seed 20261223 --count 1` over the tracked RTL | M05 |
+| 3 | `flow/mutants.py draw --seed 20261225 --count 1 $(git ls-files 'rtl/*.v')` | M06 |
+| 3 | `flow/mutants.py draw --seed 20261226 --count 1 constraints/acq_top.lpf` | M07 |
 
 First run (draw 1): M01 caught by control-test, M03 caught by lane-test (3 passed,
 2 failed), M04 caught by flow-selftest, and M02 missed by lane-test.
@@ -21,3 +23,21 @@ It stays in the table marked `equivalent`, and M05 was drawn in its place.
 
 Run of M05 alone (`flow/mutants.py run --only M05`): caught by infra-test
 (the library-cell collision checks).
+
+M03 turns the reset loop of the lane FIFO into `i = i - 1`. The copy builds,
+but the simulation never leaves the first reset (run alone it was killed by
+`timeout 20` with exit code 124), so the lane test fails only by its own
+time-out and says nothing about the checks. The row stays in the table with
+the status `removed-hangs`, `flow/mutants.py run` skips it, and M06 was drawn
+in its place (draw 3).
+
+M04 changes the multiplier limit inside the resource checker, so it tests the
+checker rather than the design. Draw 3 adds M07, a row in the constraints
+whose effect is on the design: the reset pin's I/O standard is changed to
+LVCMOS25 in a 3.3 V bank. Constraint rows are caught by the pack stage, which
+packs the design with the constraints and checks the packed I/O cells with
+flow/check_io.py against the interface document's port table (standard of
+every pin, one I/O cell per port bit, the side the requirements give each
+interface, one VCCIO per bank) and the clock frequencies that nextpnr applied
+against the specification's clock table (flow/check_pack.py). Neither check
+compares the file with its generator.
