@@ -22,7 +22,7 @@ STAGES = [
     ("peak search unit", "peak-test", ["reference model"]),
     ("infrastructure unit", "infra-test", []),
     ("control unit", "control-test", []),
-    ("capture unit", "capture-test", []),
+    ("capture unit", "capture-test", ["reference model"]),
     ("top-level smoke", "toptb-smoke", ["reference model"]),
     ("four-state run", "fourstate", []),
     ("synthesis", "synth", []),

@@ -7,6 +7,11 @@ CAPTURE_RTL := rtl/core/acq_capture.v rtl/core/acq_cap_adc.v rtl/core/acq_cap_fi
 CAPTURE_TIMEOUT := 170
 CAPTURE_FULL_TIMEOUT := 900
 
+# The bench takes its expected words from the reference model. This file is
+# read before mk/model.mk, so the library path is spelled out here.
+CAPTURE_MODEL_LIB := $(BUILD)/model/libacqmodel.a
+CAPTURE_MODEL := $(CAPTURE_MODEL_LIB) model/include/acq_capture.h model/include/acq_model.h
+
 .PHONY: capture-test capture-lint capture-ooc
 unit: capture-test
 
@@ -14,11 +19,11 @@ CAPTURE_SIM := $(CAPTURE_BUILD)/sim/Vtb_capture
 CAPTURE_SIM_RTL := $(CAPTURE_RTL) rtl/core/acq_sram_ctrl.v
 
 $(CAPTURE_SIM): $(CAPTURE_SIM_RTL) $(CAPTURE_TB)/tb_capture.v $(CAPTURE_TB)/capture_main.cpp \
-  $(CAPTURE_TB)/capture_ref.h rtl/core/acq_tables.vh
+  $(CAPTURE_TB)/capture_ref.h rtl/core/acq_tables.vh $(CAPTURE_MODEL)
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -Wall -Wno-fatal -Irtl/core -I$(CAPTURE_TB) \
-	  --top-module tb_capture -CFLAGS "-O2 -std=c++17 -I$(abspath $(CAPTURE_TB))" \
-	  -Mdir $(@D) -o Vtb_capture $(CAPTURE_TB)/tb_capture.v $(CAPTURE_SIM_RTL) \
+	  --top-module tb_capture -CFLAGS "-O2 -std=c++17 -I$(abspath $(CAPTURE_TB)) -I$(abspath model/include)" \
+	  -LDFLAGS "$(abspath $(CAPTURE_MODEL_LIB))" -Mdir $(@D) -o Vtb_capture $(CAPTURE_TB)/tb_capture.v $(CAPTURE_SIM_RTL) \
 	  $(abspath $(CAPTURE_TB)/capture_main.cpp) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
@@ -75,18 +80,22 @@ capture-ooc: $(CAPTURE_OOC)/acq_capture.json $(CAPTURE_OOC)/clocks.py
 
 # Planted bugs that the unit test must catch
 .PHONY: capture-selftest
-capture-selftest:
-	sh $(CAPTURE_TB)/selftest.sh $(CAPTURE_BUILD)/selftest
+# The script's own verilator line names no model library, so its flags are
+# passed through Verilator's USER_CPPFLAGS and USER_LDLIBS make variables.
+capture-selftest: $(CAPTURE_MODEL)
+	USER_CPPFLAGS="-I$(abspath model/include)" USER_LDLIBS="$(abspath $(CAPTURE_MODEL_LIB))" \
+	  sh $(CAPTURE_TB)/selftest.sh $(CAPTURE_BUILD)/selftest
 
 # Full-length snapshot (409,600 samples) in the unit bench, outside capture-test
 CAPTURE_FULL_SIM := $(CAPTURE_BUILD)/full/Vtb_capture
 
 $(CAPTURE_FULL_SIM): $(CAPTURE_SIM_RTL) $(CAPTURE_TB)/tb_capture.v $(CAPTURE_TB)/capture_main.cpp \
-  $(CAPTURE_TB)/capture_ref.h rtl/core/acq_tables.vh
+  $(CAPTURE_TB)/capture_ref.h rtl/core/acq_tables.vh $(CAPTURE_MODEL)
 	@mkdir -p $(@D)
 	verilator --cc --exe --build -j 2 -Wno-fatal -Irtl/core -I$(CAPTURE_TB) -GWORDS=204800 \
-	  --top-module tb_capture -CFLAGS "-O2 -std=c++17 -DCAPTURE_WORDS=204800 -I$(abspath $(CAPTURE_TB))" \
-	  -Mdir $(@D) -o Vtb_capture $(CAPTURE_TB)/tb_capture.v $(CAPTURE_SIM_RTL) \
+	  --top-module tb_capture \
+	  -CFLAGS "-O2 -std=c++17 -DCAPTURE_WORDS=204800 -I$(abspath $(CAPTURE_TB)) -I$(abspath model/include)" \
+	  -LDFLAGS "$(abspath $(CAPTURE_MODEL_LIB))" -Mdir $(@D) -o Vtb_capture $(CAPTURE_TB)/tb_capture.v $(CAPTURE_SIM_RTL) \
 	  $(abspath $(CAPTURE_TB)/capture_main.cpp) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 

@@ -31,7 +31,7 @@ LANE_MODEL_LIB := $(BUILD)/model/libacqmodel.a
 LANE_SIGGEN := $(BUILD)/model/siggen
 LANE_SNAPSHOT := $(LANE_BUILD)/lane_signal.snap
 
-.PHONY: lane-test lane-lint lane-tables lane-units lane-mutants lane-ooc
+.PHONY: lane-test lane-lint lane-tables lane-units lane-mutants lane-ooc lane-signs lane-signs-selfcheck
 
 # Generated table must match its generator
 lane-tables:
@@ -70,7 +70,21 @@ $(LANE_SNAPSHOT): tests/cases/lane_signal.case $(LANE_SIGGEN)
 	@mkdir -p $(LANE_BUILD)
 	$(LANE_SIGGEN) $< $@
 
-lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) $(call LANE_BINARY,1) $(LANE_SNAPSHOT)
+# Lane 0 with track coefficients of both signs, far outside the search span
+LANE_SIGNS_BUILD := $(LANE_BUILD)-signs
+LANE_SIGNS_BINARY := $(LANE_SIGNS_BUILD)/$(LANE_VARIANT)/Vacq_lane
+lane_signs_verilate = $(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	--top-module acq_lane -GLANE=0 -CFLAGS "$(LANE_CXXFLAGS) -I$(abspath model/include)" \
+	-LDFLAGS "$(abspath $(LANE_MODEL_LIB))" --Mdir $(2) $(LANE_SIM_FILES) $(abspath $(1)) >$(2)build.log
+
+$(LANE_SIGNS_BINARY): $(LANE_SIM_FILES) $(LANE_TB)/lane_signs_main.cpp $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(call lane_signs_verilate,$(LANE_TB)/lane_signs_main.cpp,$(dir $@))
+
+lane-signs: $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
+	timeout 120 $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
+
+lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) $(call LANE_BINARY,1) $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
 	@status=0; \
 	$(LANE_BUILD)/units/Vtb_lane_units >$(LANE_BUILD)/units.log 2>&1 || status=1; \
 	cat $(LANE_BUILD)/units.log; \
@@ -79,8 +93,30 @@ lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) 
 	    timeout 120 $(LANE_BUILD)/lane$$lane-$(LANE_VARIANT)/Vacq_lane $(LANE_SNAPSHOT) >$(LANE_BUILD)/lane$$lane.log 2>&1 || status=1; \
 	    cat $(LANE_BUILD)/lane$$lane.log; \
 	done; \
-	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/units.log $(LANE_BUILD)/lane0.log $(LANE_BUILD)/lane1.log || status=1; \
+	echo "lane 0, coefficient signs"; \
+	timeout 120 $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT) >$(LANE_BUILD)/signs.log 2>&1 || status=1; \
+	cat $(LANE_BUILD)/signs.log; \
+	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/units.log $(LANE_BUILD)/lane0.log $(LANE_BUILD)/lane1.log \
+	    $(LANE_BUILD)/signs.log || status=1; \
 	exit $$status
+
+# The sign of sigma or BETA flipped where the bench drives the lane must fail the test (outside CI).
+# The pass with BETA -2^31 is not expected to fail here, because the value is its own 32-bit negative.
+$(LANE_SIGNS_BUILD)/broken-%/Vacq_lane: $(LANE_SIM_FILES) $(LANE_TB)/lane_signs_main.cpp $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	sed 's/top.pd_$* = uint32_t(d.params.$*);/top.pd_$* = 0u - uint32_t(d.params.$*);/' \
+	    $(LANE_TB)/lane_signs_main.cpp >$(dir $@)lane_signs_main.cpp
+	test $$(grep -c '0u - uint32_t(d.params.$*)' $(dir $@)lane_signs_main.cpp) -eq 1
+	$(call lane_signs_verilate,$(dir $@)lane_signs_main.cpp,$(dir $@))
+
+lane-signs-selfcheck: $(LANE_SIGNS_BUILD)/broken-sigma/Vacq_lane $(LANE_SIGNS_BUILD)/broken-beta/Vacq_lane $(LANE_SNAPSHOT)
+	timeout 120 $(LANE_SIGNS_BUILD)/broken-sigma/Vacq_lane $(LANE_SNAPSHOT) >$(LANE_SIGNS_BUILD)/broken-sigma.log; test $$? -eq 1
+	grep -F 'FAIL: positive sigma, negative BETA: block requests' $(LANE_SIGNS_BUILD)/broken-sigma.log
+	grep -F 'FAIL: negative sigma from SIGSTEP: update stream' $(LANE_SIGNS_BUILD)/broken-sigma.log
+	timeout 120 $(LANE_SIGNS_BUILD)/broken-beta/Vacq_lane $(LANE_SNAPSHOT) >$(LANE_SIGNS_BUILD)/broken-beta.log; test $$? -eq 1
+	grep -F 'FAIL: positive sigma, negative BETA: update stream' $(LANE_SIGNS_BUILD)/broken-beta.log
+	grep -F 'FAIL: sigma -2000000: update stream' $(LANE_SIGNS_BUILD)/broken-beta.log
+	test $$(grep -c '^PASS: .*block requests equal' $(LANE_SIGNS_BUILD)/broken-beta.log) -eq 4
 
 # Planted faults, each must make lane-test fail (outside CI, about ten minutes)
 lane-mutants: $(LANE_MODEL_LIB) $(LANE_SIGGEN)

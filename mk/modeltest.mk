@@ -8,17 +8,27 @@ MODELTEST_HEADERS := model/tests/spec_reference.h model/include/acq_model.h
 MODELTEST_LIB := $(BUILD)/model/libacqmodel.a
 MODELTEST_BIN := $(MODELTEST_BUILD)/model_test
 MODELTEST_BROKEN := $(MODELTEST_BUILD)/broken
+CAPTURE_TEST_SOURCES := model/tests/capture_test.cpp model/tests/spec_reference.cpp
+CAPTURE_TEST_BIN := $(MODELTEST_BUILD)/capture_test
 
 .PHONY: model-test modeltest-selfcheck
 
-model-test: refmodel $(MODELTEST_BIN)
-	timeout 120 $(MODELTEST_BIN)
+# Both programs run even when the first fails, each with its own summary line
+model-test: refmodel $(MODELTEST_BIN) $(CAPTURE_TEST_BIN)
+	@status=0; \
+	echo "timeout 120 $(MODELTEST_BIN)"; timeout 120 $(MODELTEST_BIN) || status=1; \
+	echo "timeout 120 $(CAPTURE_TEST_BIN)"; timeout 120 $(CAPTURE_TEST_BIN) || status=1; \
+	exit $$status
 
 $(MODELTEST_BIN): $(MODELTEST_SOURCES) $(MODELTEST_HEADERS) $(MODELTEST_LIB)
 	@mkdir -p $(dir $@)
 	$(MODELTEST_CXX) $(MODELTEST_CXXFLAGS) -Imodel/include -Imodel/tests $(MODELTEST_SOURCES) $(MODELTEST_LIB) -o $@
 
-# Two wrong expected values planted in a copy must each be reported, and the run must end with status 1
+$(CAPTURE_TEST_BIN): $(CAPTURE_TEST_SOURCES) $(MODELTEST_HEADERS) model/include/acq_capture.h $(MODELTEST_LIB)
+	@mkdir -p $(dir $@)
+	$(MODELTEST_CXX) $(MODELTEST_CXXFLAGS) -Imodel/include -Imodel/tests $(CAPTURE_TEST_SOURCES) $(MODELTEST_LIB) -o $@
+
+# Wrong expected values planted in copies must each be reported, and each run must end with status 1
 modeltest-selfcheck: refmodel $(MODELTEST_LIB)
 	@mkdir -p $(MODELTEST_BROKEN)
 	sed -e 's/01440, 01620/01441, 01620/' -e 's/\.nwin, 223,/.nwin, 224,/' \
@@ -30,3 +40,12 @@ modeltest-selfcheck: refmodel $(MODELTEST_LIB)
 	grep '^FAIL ca_first_chips: PRN 1 first chips' $(MODELTEST_BROKEN)/run.log
 	grep '^FAIL rate_entry_tiling: NWIN at a = 0' $(MODELTEST_BROKEN)/run.log
 	tail -n 1 $(MODELTEST_BROKEN)/run.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$'
+	sed -e 's/0x1807F02FFull/0x1807F02FEull/' -e 's/{3, 1, 0}, {2, 2, 0},/{3, 1, 0}, {2, 1, 0},/' \
+		model/tests/capture_test.cpp > $(MODELTEST_BROKEN)/capture_test.cpp
+	test $$(grep -c -e '0x1807F02FEull' -e '{3, 1, 0}, {2, 1, 0},' $(MODELTEST_BROKEN)/capture_test.cpp) -eq 2
+	$(MODELTEST_CXX) $(MODELTEST_CXXFLAGS) -Imodel/include -Imodel/tests $(MODELTEST_BROKEN)/capture_test.cpp \
+		model/tests/spec_reference.cpp $(MODELTEST_LIB) -o $(MODELTEST_BROKEN)/capture_test
+	timeout 120 $(MODELTEST_BROKEN)/capture_test > $(MODELTEST_BROKEN)/capture.log; test $$? -eq 1
+	grep '^FAIL capture_word_layout: word of (-1,2,1)' $(MODELTEST_BROKEN)/capture.log
+	grep '^FAIL capture_filter_taps: impulse at ADC sample 5, snapshot sample 1 I' $(MODELTEST_BROKEN)/capture.log
+	tail -n 1 $(MODELTEST_BROKEN)/capture.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$'

@@ -1,9 +1,11 @@
-// Runs one search job of the reference model on a snapshot file
+// Runs one search job of the reference model on a snapshot file, or makes a capture
+#include "acq_capture.h"
 #include "acq_model.h"
 #include "jobfile.h"
 
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <stdexcept>
 
@@ -42,9 +44,138 @@ void write_grid(const char* path, const uint32_t* grid) {
         throw std::runtime_error(std::string("cannot write ") + path);
 }
 
+void capture_usage() {
+    std::fprintf(stderr,
+                 "usage: acqmodel capture [options] [KEY=VALUE]... WORDFILE\n"
+                 "  -s FILE       also write the snapshot file\n"
+                 "  --time        report the run times on stderr\n"
+                 "keys: seed prn if_hz rate_hz_per_s code_phase_chips cn0_dbhz noise_rms amplitude\n"
+                 "      nav_data (ADC signal), if_freq cap_shift (capture settings, if_freq 0x40000000\n"
+                 "      unless given), start (ADC sample of the snapshot's first sample, default 0)\n");
+}
+
+double parse_real(const std::string& key, const std::string& text) {
+    char* end = nullptr;
+    double value = std::strtod(text.c_str(), &end);
+    if (text.empty() || *end)
+        throw std::runtime_error("bad value '" + text + "' for " + key);
+    return value;
+}
+
+uint64_t parse_unsigned(const std::string& key, const std::string& text) {
+    char* end = nullptr;
+    if (text.empty() || text[0] == '-')
+        throw std::runtime_error("bad value '" + text + "' for " + key);
+    unsigned long long value = std::strtoull(text.c_str(), &end, 0);
+    if (*end)
+        throw std::runtime_error("bad value '" + text + "' for " + key);
+    return value;
+}
+
+uint64_t parse_limited(const std::string& key, const std::string& text, uint64_t limit) {
+    uint64_t value = parse_unsigned(key, text);
+    if (value > limit)
+        throw std::runtime_error(key + " " + text + " above " + std::to_string(limit));
+    return value;
+}
+
+// ADC words from the signal, then the capture path; words relative to the slot's first word
+int capture_main(int argc, char** argv) {
+    const char* snapshot_path = nullptr;
+    bool report_time = false;
+    std::vector<std::string> settings;
+    std::vector<const char*> positional;
+    for (int i = 1; i < argc; ++i) {
+        if (!std::strcmp(argv[i], "-s") && i + 1 < argc) {
+            snapshot_path = argv[++i];
+        } else if (!std::strcmp(argv[i], "--time")) {
+            report_time = true;
+        } else if (argv[i][0] == '-') {
+            capture_usage();
+            return 2;
+        } else if (std::strchr(argv[i], '=')) {
+            settings.push_back(argv[i]);
+        } else {
+            positional.push_back(argv[i]);
+        }
+    }
+    if (positional.size() != 1) {
+        capture_usage();
+        return 2;
+    }
+
+    try {
+        acq::AdcSignal signal;
+        acq::CaptureConfig config;
+        config.if_freq = acq::if_freq_word(acq::kNominalIfHz);
+        uint64_t start = 0;
+        for (const std::string& setting : settings) {
+            size_t split = setting.find('=');
+            std::string key = setting.substr(0, split);
+            std::string text = setting.substr(split + 1);
+            if (key == "seed")
+                signal.seed = parse_unsigned(key, text);
+            else if (key == "prn")
+                signal.prn = int(parse_limited(key, text, 32));
+            else if (key == "if_hz")
+                signal.if_hz = parse_real(key, text);
+            else if (key == "rate_hz_per_s")
+                signal.rate_hz_per_s = parse_real(key, text);
+            else if (key == "code_phase_chips")
+                signal.code_phase_chips = parse_real(key, text);
+            else if (key == "cn0_dbhz")
+                signal.cn0_dbhz = parse_real(key, text);
+            else if (key == "noise_rms")
+                signal.noise_rms = parse_real(key, text);
+            else if (key == "amplitude")
+                signal.amplitude = parse_real(key, text);
+            else if (key == "nav_data")
+                signal.nav_data = parse_limited(key, text, 1) != 0;
+            else if (key == "if_freq")
+                config.if_freq = uint32_t(parse_limited(key, text, 0xFFFFFFFFULL));
+            else if (key == "cap_shift")
+                config.cap_shift = int(parse_limited(key, text, 15));
+            else if (key == "start")
+                start = parse_limited(key, text, (uint64_t(1) << 48) - 1);
+            else
+                throw std::runtime_error("unknown key " + key);
+        }
+
+        auto started = std::chrono::steady_clock::now();
+        std::vector<acq::AdcWord> adc = acq::adc_samples(signal, start, size_t(acq::kSnapshotAdcSamples));
+        auto generated = std::chrono::steady_clock::now();
+        std::vector<acq::CaptureSample> samples = acq::capture_samples(adc, config);
+        std::vector<uint64_t> words = acq::pack_words(samples);
+        auto captured = std::chrono::steady_clock::now();
+        if (report_time)
+            std::fprintf(stderr, "acqmodel: ADC signal %.3f s, capture %.3f s\n",
+                         std::chrono::duration<double>(generated - started).count(),
+                         std::chrono::duration<double>(captured - generated).count());
+
+        FILE* out = open_output(positional[0]);
+        for (uint64_t word : words)
+            std::fprintf(out, "%09llx\n", static_cast<unsigned long long>(word));
+        if (std::fclose(out) != 0)
+            throw std::runtime_error(std::string("cannot write ") + positional[0]);
+
+        if (snapshot_path)
+            acq::write_snapshot(snapshot_path, acq::snapshot_from_samples(samples));
+
+        acq::SlotStamp stamp = acq::stamp_of(start);
+        std::printf("stamp 0x%012llx valid %d\n", static_cast<unsigned long long>(stamp.count), int(stamp.valid));
+    } catch (const std::exception& e) {
+        std::fprintf(stderr, "acqmodel capture: %s\n", e.what());
+        return 1;
+    }
+    return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
+    if (argc > 1 && !std::strcmp(argv[1], "capture"))
+        return capture_main(argc - 1, argv + 1);
+
     const char* candidate_path = nullptr;
     const char* record_path = nullptr;
     const char* grid_path = nullptr;

@@ -19,6 +19,16 @@ The library also holds the signal generator (`model/include/siggen.h`) and
 the case file parser (`model/include/jobfile.h`), so a testbench can read a
 case file and build its snapshot without the tools.
 
+The capture path is in `model/include/acq_capture.h`. `capture_words` turns
+the 1,638,403 ADC words of a capture into the slot's 204,800 SRAM words
+through the IF mixer, the decimator and the packing (about 0.05 s), and
+`capture_samples` gives any range of decimated samples with their overrange
+flags. `adc_sample` makes ADC word n of one satellite in noise as a pure
+function of the signal description and n. The noise comes from a hash of
+the seed and n, so a testbench can make each sample as it drives the pins,
+in any order (about 0.3 us a sample). The capture unit testbench takes its
+expected words from this code.
+
 The sine, cosine and twiddle tables are generated at start-up in
 `model/src/tables.cpp` from the formulas of the specification.
 
@@ -55,6 +65,7 @@ the records are in `runs/model/`.
 ```
 build/model/siggen [-e LINE]... CASEFILE SNAPSHOT
 build/model/acqmodel [options] SNAPSHOT JOBFILE
+build/model/acqmodel capture [-s SNAPSHOT] [--time] [KEY=VALUE]... WORDFILE
 ```
 
 `siggen` writes a snapshot from the `seed`, `noise_sigma` and `signal` lines
@@ -78,6 +89,27 @@ prn 5 rank 0 rate 0 window 0 row 731 col 12 frac 125 best 52456 next 699 ratio 1
 ```
 
 where `doppler` is the reference-epoch Doppler in Hz.
+
+`acqmodel capture` makes the ADC words of an `AdcSignal`, captures them with
+a `CaptureConfig` and writes the slot's 204,800 words to WORDFILE, nine hex
+digits a line from the slot's first word. It prints the slot stamp on
+stdout, and `-s` also writes the
+snapshot file, so a search can be run on the captured snapshot. The keys
+are the field names of the two structures (`seed`, `prn`, `if_hz`,
+`rate_hz_per_s`, `code_phase_chips`, `cn0_dbhz`, `noise_rms`, `amplitude`,
+`nav_data`, `if_freq`, `cap_shift`) and `start`, the ADC sample after the adc
+reset at which the snapshot begins. `if_freq` is 0x40000000 (2.048 MHz)
+unless given. For example
+
+```
+build/model/acqmodel capture -s cap.snap prn=12 if_hz=2.0495e6 rate_hz_per_s=-300 start=1000 cap.hex
+```
+
+gives a snapshot on which a job with `prns 12` and `rate -300 1300 1600`
+finds PRN 12 at row 1797 and 1,469.6 Hz, and the tool prints
+`stamp 0x0000000003e8 valid 1`. From the signal description, with the
+filter's delay of three ADC samples, a code period starts 1,797.1 samples
+after the reference epoch and the Doppler there is 1,470.0 Hz.
 
 ## Snapshot file
 

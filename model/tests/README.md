@@ -7,7 +7,16 @@ and the run ends with `N passed, M failed`. The exit status is 1 when any
 test fails. `model_test -v` lists up to twenty mismatches per failing test,
 and `model_test NAME` runs one test.
 
-The tests use only `acq_model.h`. The expected values are typed in from hand
+The same target then runs `build/modeltest/capture_test` on the capture path
+of `acq_capture.h`, with its own summary line and the same options. It checks
+the mixer, filter taps, rounding, overrange flags, word layout and ADC
+stimulus against typed-in values and a plain capture built on `spec::mix`.
+It ends with two captured 48 dB-Hz satellites, one static and one at
+750 Hz/s captured 0.5 s after the adc reset. `run_job` must find each within
+25 Hz of the Doppler, and within one cell of the code start, that the stimulus
+definition gives at the reference epoch.
+
+The tests use only the model's headers. The expected values are typed in from hand
 working or come from `spec_reference.cpp`, a second and plain implementation
 of the specification's formulas (rounding, tables, mixer, both transforms,
 the Horner bank, trajectories, peak search, the G1/G2 code generator and a
@@ -40,5 +49,6 @@ reports the wrong cell (1,299.5 Hz for a signal at 1,337 Hz).
 
 `make modeltest-selfcheck` plants two wrong expected values in a copy of the
 test source under `build/modeltest/broken` (the first chips of PRN 1 and the
-223 windows at a = 0) and passes only if the copy reports both and exits with
-status 1.
+223 windows at a = 0), and two in a copy of the capture tests (the first word
+layout case and one filter tap). It passes only if each copy reports both and
+exits with status 1.
