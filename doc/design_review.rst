@@ -274,3 +274,114 @@ led to a change of the specification or the interface.
      - LOSS_CYCLES is a register; 12 gives the prototype silicon's real-time
        behaviour.
      - capture unit test at both clock ratios
+
+Review of the trace unit
+------------------------
+
+The trace unit's specification was reviewed before it was built, by a
+reviewer who had only the requirements, the specification and the interface
+specification. Each finding was fixed in both documents before the RTL was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - A 3-bit count of completed trace records wraps when eight or more
+       trace records are in flight, for example 128 records in a 1024-word
+       FIFO at a usb reset, so USB_DROPPED rises by 1 instead of 129.
+     - 4-bit Gray count, and a trace record is started only while fewer
+       than eight pushed ones are incomplete.
+     - USB bridge protocol model; top-level trace_usb_reset
+   * - T2
+     - high
+     - usb_rst_n followed the usb reset, so a usb reset emptied the bridge
+       chip and lost a candidate record it had already acknowledged.
+     - usb_rst_n follows the pin reset only.
+     - top-level reset_usb and trace_usb_reset
+   * - T3
+     - high
+     - Drops after the last stored entry of a shot, and pending events
+       dropped before the trigger, show in TRACE_LOST but in no record.
+     - TRACE_LOST counts drops from the trigger entry on; the comparison rule
+       allows drops after the last stored entry.
+     - top-level trace_overflow
+   * - T4
+     - high
+     - The bridge could start a candidate record before its last word was
+       written, and an sram abort could then leave it cut.
+     - A candidate or job-end record is started only when whole in the buffer.
+     - USB bridge protocol model; top-level reset_sram
+   * - T5
+     - medium
+     - After a cut record the host has no defined way to find the next one,
+       and a capture sample can equal a header word.
+     - Host parser specified (header, length by type, zero checksum, resume
+       after a failed header).
+     - the testbench's host uses that parser
+   * - T6
+     - medium
+     - Records of an old shot still in flight after a new ARM break the
+       per-shot count of sent and lost records.
+     - Shot parity bit in word 2 of every trace record.
+     - top-level trace_rearm
+   * - T7
+     - medium
+     - TRACE_SENT had two definitions, off by one at a usb reset.
+     - One definition, at the framer's hand-over of word 7.
+     - top-level trace_usb_reset
+   * - T8
+     - medium
+     - A gap without LOST was said to be a usb loss, but the lost record may
+       itself have carried LOST.
+     - Stated; the host splits the two with USB_DROPPED.
+     - interface specification only
+   * - T9
+     - medium
+     - ARM and new mode fields in one write had two readings.
+     - ARM uses the fields of its own write.
+     - top-level trace tests (every ARM writes its mode in the same frame)
+   * - T10
+     - medium
+     - A re-ARM while the old shot's last record is framed could set DONE for
+       the new shot.
+     - That record sets neither DONE nor IRQ 5.
+     - top-level trace_rearm
+   * - T11
+     - medium
+     - The bound of event 5's argument was off by one and its exception
+       inexact.
+     - Count defined from sample 0, bound n - 7 to n - 1, undefined within
+       eight samples of an adc reset.
+     - top-level trace_events
+   * - T12
+     - medium
+     - An adc reset might also give clock-lost and clock-back events.
+     - The monitor's toggle is reset only by the pin, so it gives none.
+     - top-level capture_adc_reset
+   * - T13
+     - medium
+     - With both lanes in source 3, the trigger entry of a compare depends on
+       timing, and the input queue at ARM, DISARM and completion was undefined.
+     - Named as timing-dependent; the queue is emptied at ARM and DISARM and
+       dropped at completion.
+     - top-level trace_accum
+   * - T14
+     - medium
+     - The source 0 probe point and a failed capture's words were unclear.
+     - Probe at the core-side write of capture words; no word after the
+       capture's end event; a failed capture's entries are a prefix.
+     - top-level trace_capture
+   * - T15
+     - low
+     - Wording: PRE = 2047 in continuous mode, the no-overflow case of one
+       block, the seven-word wait, "accepted out of order".
+     - Reworded.
+     - documents only

@@ -37,7 +37,7 @@ usb_rxf_n          1      in       LVCMOS33    bridge has data (unused, ignored)
 usb_wr_n           1      out      LVCMOS33    write strobe
 usb_rd_n           1      out      LVCMOS33    read strobe (held high)
 usb_oe_n           1      out      LVCMOS33    bus turnaround (held high)
-usb_rst_n          1      out      LVCMOS33    bridge reset (follows the usb reset)
+usb_rst_n          1      out      LVCMOS33    bridge reset (follows the pin reset only)
 usb_wakeup_n       1      out      LVCMOS33    held high
 spi_sck            1      in       LVCMOS33    SPI clock, at most 6.144 MHz
 spi_cs_n           1      in       LVCMOS33    chip select
@@ -87,7 +87,8 @@ Address  Name              Access  Reset       Fields
                                                9 SLOT1_VALID, 10 ADC_CLOCK_LOST, 11 CAPTURE_ACTIVE,
                                                12 CFG_WRITE_IGNORED, 13 ACC_CLEARING,
                                                14 CAPTURE_REFUSED, 15 START_IGNORED
-0x004    IRQ_STATUS        W1C     0           0 job done, 1 ADC clock lost, 2 capture done, 3 error
+0x004    IRQ_STATUS        W1C     0           0 job done, 1 ADC clock lost, 2 capture done, 3 error,
+                                               4 trace triggered, 5 trace shot done
 0x005    IRQ_ENABLE        RW      0           same bits; irq_n is low while any enabled bit is set
 0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 20:16 RATE_COUNT
 0x009    PRN_MASK          RW      0           bit p-1 searches PRN p
@@ -109,8 +110,25 @@ Address  Name              Access  Reset       Fields
 0x021    STALL_LANE0       RO      0           lane 0 cycles held by the accumulator
 0x022    STALL_LANE1       RO      0
 0x023    TRACK_DROPS       RO      0           lane outputs outside the window
-0x024    USB_DROPPED       RO      0           trace records lost to a usb reset
+0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
+                                               reset or a stream restart (pin reset only)
 0x025    USB_RESENT        RO      0           candidate records sent again after a usb reset
+0x030    TRACE_CTRL        RW      0           0 ARM, 1 DISARM, 2 FORCE (write 1, read 0),
+                                               3 CONTINUOUS, 6:4 SOURCE, 9:8 TRIGGER, 15:12 EVENT
+0x031    TRACE_SELECT      RW      0           0 LANE, 1 BOTH_LANES (source 3), 12:8 SEGMENT,
+                                               13 ANY_SEGMENT, 19:16 BLOCK, 20 ANY_BLOCK
+0x032    TRACE_RANGE       RW      0           10:0 FIRST_ROW, 26:16 LAST_ROW (source 3)
+0x033    TRACE_PRE         RW      0           10:0 pre-trigger entries, 0 to 2047
+0x034    TRACE_THRESHOLD   RW      0           magnitude trigger threshold, unsigned
+0x035    TRACE_MASK_LO     RW      0           entry mask 31:0 (masked-equal trigger)
+0x036    TRACE_MASK_HI     RW      0           entry mask 63:32
+0x037    TRACE_VALUE_LO    RW      0           entry value 31:0
+0x038    TRACE_VALUE_HI    RW      0           entry value 63:32
+0x039    TRACE_STATUS      RO      0           0 ARMED, 1 TRIGGERED, 2 DONE, 3 LOST (TRACE_LOST
+                                               not 0), 27:16 WAITING (entries in the buffer)
+0x03A    TRACE_LOST        RO      0           entries lost since ARM, saturating
+0x03B    TRACE_SENT        RO      0           trace records handed to the bridge since ARM,
+                                               saturating
 0x100+   RATE_TABLE        RW      0           entry r at 0x100 + 16 r, see below
 =======  ================  ======  ==========  ====================================================
 
@@ -163,6 +181,96 @@ STOP while idle                          nothing
 Every job end, normal, aborted or failed, clears BUSY, sets DONE and raises
 the job-done IRQ.
 
+Trace control
+-------------
+
+The trace unit is described in the acquisition subsystem specification,
+section Trace, together with the entry layouts. It reads the mode fields of
+TRACE_CTRL and the registers TRACE_SELECT to TRACE_VALUE_HI at ARM. A write
+to them at any other time is stored and read back, and it is used from the
+next ARM. ARM, DISARM and FORCE act in the control-phase cycle of their write,
+in the order DISARM, ARM, FORCE, and an ARM uses the mode fields written in
+its own write.
+
+ARM clears TRACE_LOST, TRACE_SENT, TRIGGERED and DONE and sets ARMED.
+TRIGGERED and IRQ bit 4 are set when the trigger entry is stored. ARMED is
+cleared by DISARM and when a single shot is complete. DONE and IRQ bit 5 are
+set when the last record of a closed shot has been handed to the bridge. A
+shot is closed when it is a complete single shot, or when DISARM came after
+its trigger. A record of an old shot finished after a new ARM sets neither
+DONE nor IRQ bit 5. WAITING counts the stored entries not yet framed, and before the
+trigger only the history that the shot will keep, ``min(PRE, n)`` for n
+entries since ARM. TRACE_LOST counts the entries dropped from the trigger
+entry on to a full buffer or a full input queue, the events dropped while
+still pending in a source-4 shot, and the entries that an ARM discards.
+TRACE_SENT counts records whose last word the framer has handed to the
+bridge, including those discarded or lost later to a usb reset.
+
+==============================================  ===================================================
+Case                                            Outcome
+==============================================  ===================================================
+ARM with no shot armed or draining              a new shot with the current TRACE_* values
+ARM while armed, before the trigger             the shot restarts, and the history is discarded
+                                                without being counted
+ARM after the trigger (the shot takes entries   the shot restarts. The record being framed is
+or drains)                                      completed and counts in the new TRACE_SENT, and
+                                                the entries not yet framed are discarded and
+                                                counted in the new TRACE_LOST
+DISARM before the trigger                       ARMED cleared, history discarded without being
+                                                counted, TRIGGERED and DONE stay 0
+DISARM after the trigger                        no further entries are taken and the stored ones
+                                                drain. DONE and IRQ 5 follow when the last is
+                                                handed over, at once when none waits
+DISARM while not armed                          nothing
+FORCE while armed, before the trigger           the first entry stored after it is the trigger
+                                                entry
+FORCE while not armed or after the trigger      nothing
+ARM with DISARM or FORCE in one write           applied as DISARM, ARM, FORCE, so ARM with FORCE
+                                                triggers on the new shot's first entry
+ARM, DISARM or FORCE while RST_CORE is 1        ignored, the other fields of the write are stored
+TRACE_* write while armed                       stored and read back, the shot keeps the values
+                                                of its ARM
+trigger on entry k after ARM, k <= PRE          the history is all k - 1 entries since ARM, the
+                                                trigger entry has index k - 1, and a single shot
+                                                has 2047 - PRE + k records
+PRE = 0                                         the trigger entry is record 0, and a single shot
+                                                has 2048 records
+PRE = 2047, single shot                         the trigger entry completes the shot, and its
+                                                record carries the shot-end flag
+PRE = 2047, continuous                          with k entries since ARM the buffer holds
+                                                min(k, 2048) at the trigger. When it is full,
+                                                entries are dropped until the framer has read the
+                                                first one
+more than 2048 entries before the trigger       the oldest are overwritten and the history is the
+                                                last PRE. The wrap of the buffer address does not
+                                                show in the records
+single shot whose source stops before the       TRIGGERED and ARMED stay set, and the shot goes on
+post-trigger entries are in (job or capture     with the next job's or capture's entries. DONE
+end)                                            comes once it is complete, or after DISARM
+event trigger on job end (code 3) with          the trigger entry is the first entry of the next
+sources 1 to 3                                  job
+masked or magnitude trigger in a job's last     the shot takes the rest of that pass and then the
+pass                                            next job's entries, as above
+continuous shot, buffer full                    the entry is dropped and counted. The next stored
+                                                entry's record has LOST set and an index gap equal
+                                                to the number dropped, up to 255
+two entries in one cycle (source 3, both        lane 0's first. An entry that finds the 16-entry
+lanes)                                          input queue full is dropped and counted
+usb reset or stream restart while trace         the trace records in flight are lost and added to
+records stream                                  USB_DROPPED once the stream is back. Candidate
+                                                records not yet acknowledged go first, then the
+                                                drain resumes with the next waiting entry. A
+                                                single shot loses nothing else, and a continuous
+                                                shot drops entries if the buffer fills meanwhile
+core reset                                      the unit is disarmed and empty, and TRACE_STATUS,
+                                                TRACE_LOST and TRACE_SENT read 0. A trace record
+                                                in the bridge is lost without a count. The TRACE_*
+                                                registers and IRQ_STATUS keep their values
+sram reset during a job                         sources 1 to 3 stop, events 4 and then 3 follow,
+                                                and the shot keeps its entries
+sram or adc reset during a capture              source 0 stops and event 8 comes with valid 0
+==============================================  ===================================================
+
 USB bridge records
 ------------------
 
@@ -178,6 +286,14 @@ to two words driven after the bridge filled are driven again. Every record,
 candidate and job-end alike, stays in the subsystem's buffer until all its
 words are accepted. A record cut by a usb reset is sent again whole under the
 same sequence number, and the host drops a record that fails its checksum.
+The bridge chip's reset pin follows the pin reset only, so the words the chip
+has accepted reach the host.
+
+The host finds records by scanning for a header word (0xA5C1, 0xA5C2 or
+0xA5C3), taking the length of that type (12, 6 or 8 words) and accepting the
+record only when its 16-bit sum is zero. Otherwise it resumes the scan at the
+word after the failed header. A data word can equal a header word, so the
+checksum, not the header alone, decides.
 
 Candidate record, 12 words:
 
@@ -203,9 +319,37 @@ passes 31:16, passes 15:0, checksum. The status byte is taken at the job's end,
 so BUSY is 0 and DONE is 1 in it.
 
 Sequence numbers count records from the last core reset or job abort by an
-sram reset, so a record sent again after a usb reset has its old number. Records carry nothing that depends on
+sram reset, so a record sent again after a usb reset has its old number. Candidate and job-end records carry nothing that depends on
 timing, so a job's records are the same for every stall pattern and clock
 ratio.
+
+Trace record, 8 words, one per entry:
+
+====  =======================================================
+Word  Content
+====  =======================================================
+0     0xA5C3
+1     index of the entry in the shot, modulo 2^16 (0 for the
+      shot's first record)
+2     15:12 source, 11 shot parity, 10 shot end, 9 LOST,
+      8 trigger entry, other bits 0
+3     entry 63:48
+4     entry 47:32
+5     entry 31:16
+6     entry 15:0
+7     checksum
+====  =======================================================
+
+Trace records are framed only after the trigger and only while no candidate
+or job-end record waits. They have no sequence number, do not advance the
+candidate records' numbers, and are never sent again. A gap in the index with
+LOST set gives the entries dropped in the subsystem, and a gap without LOST
+gives trace records lost to a usb reset, unless a record with LOST set was
+among those lost. The host splits the two with the change of USB_DROPPED.
+The shot parity is 0 in the first shot after a core reset and toggles at
+every accepted ARM. For example, a source-4 shot
+triggered on a job start (JOB_ID 0x12, PRN_MASK 0x00000005) begins with the
+record 0xA5C3, 0x0000, 0x4100, 0x1120, 0x0000, 0x0000, 0x0005, 0x0818.
 
 Ordering where requests meet
 ----------------------------
@@ -225,4 +369,55 @@ capture and lanes on the SRAM           capture first
 register write during a running job     ignored, CFG_WRITE_IGNORED set
 long USB backpressure                   the lanes stall once the record buffer is full;
                                         no record is lost; results are unchanged
+candidate or job-end record and trace   the candidate or job-end record goes first at every
+record on the bridge                    record boundary; a trace record already begun is
+                                        finished first (seven words at most); records never
+                                        interleave
+trace and long USB backpressure         trace records wait in the trace buffer and the
+                                        sources never stall; a continuous shot drops entries
+                                        once the buffer is full
+two lanes' entries in one cycle         lane 0's entry is stored first; apart from that the
+(source 3, both lanes)                  lanes interleave in the order the entries are made,
+                                        which depends on timing
+events in one cycle                     stored in ascending code order; capture events
+                                        against job events depend on timing
 ======================================  =====================================================
+
+Timing-dependent trace fields
+-----------------------------
+
+Entry contents and each lane's order of entries are exact, so a testbench
+compares them with the model entry by entry. The fields below depend on
+timing, and the testbench compares them as given.
+
+=================================  ==========================================================
+Field                              How a testbench compares it
+=================================  ==========================================================
+source 3 with both lanes: the      per lane. Each lane's entries must be the model's items for
+interleaving, hence the index of   that lane in order, with items missing only where records
+each entry and which entries fall  with LOST set show drops, and the shot's length follows the
+inside the shot                    shot rules
+events 5 to 8 against events 1 to  each group alone, each in the model's order
+4
+argument of event 5                within n - 7 to n - 1, n being the samples taken since the adc
+                                   reset when the clock stopped; any value when n < 8
+trigger entry with source 3 and    any entry of either lane that meets the condition, and the
+both lanes                         shot is a run of consecutive entries around it
+trigger entry of FORCE, and of an  stored after the FORCE or event, and the shot is a run of
+event trigger whose source does    consecutive entries around it. When the source follows from
+not follow from the event          the event (job start and sources 1 to 3, capture start and
+                                   source 0) the trigger entry is exact
+index gaps, LOST flags,            at a record with LOST set the index gap equals the number
+TRACE_LOST, WAITING                of entries missing there, or 255 when more are missing.
+                                   Once the shot has drained, TRACE_LOST is at least the sum
+                                   of the gaps, and equals it when no gap reached 255, no ARM
+                                   discarded entries and a stored entry followed the last
+                                   drop. WAITING is checked only against its bounds
+USB_DROPPED, index gaps without    per shot, once the bridge is idle: the increase of
+LOST                               USB_DROPPED since ARM plus the records of the shot's parity
+                                   received with a good checksum equals TRACE_SENT, when no
+                                   record of the previous shot was in flight at the ARM
+failed capture's source-0 entries  a prefix of the model's words of that capture
+pass field of events 3 and 4       exact, except after an sram reset, when the passes
+after an sram reset                completed before it depend on timing
+=================================  ==========================================================

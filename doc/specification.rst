@@ -533,6 +533,298 @@ case, Doppler in +-50 kHz, rate in +-1,500 Hz/s, jerk +-0.86 Hz/s^2, pairs 1 s
 and 10.8 s apart) gives a worst handoff error of 4.9 Hz at 40 dB-Hz and 8.5 Hz
 at 35 dB-Hz, against the 12.5 Hz limit.
 
+Trace
+-----
+
+The trace unit lets firmware look inside a capture or a search while it
+runs. It watches one source, chosen at ARM, and makes a 64-bit entry for
+every item of that source. The entries go into a ring buffer of 2048
+entries. Once a trigger has fired, each entry of the shot is framed as one
+trace record, and the USB bridge sends the trace records whenever no
+candidate record is waiting. The unit runs on clk_core under the core reset.
+It never holds back a source, so results and candidate records are the same
+with and without a trace. The unit reads every ``TRACE_*`` configuration
+field at ARM, and a later write changes only the next shot. The registers and the record
+format are in the interface specification.
+
+Sources
+~~~~~~~
+
+``TRACE_CTRL.SOURCE`` selects the source. Each entry is made in the cycle
+given below. SOURCE values 5 to 7 make no entries.
+
+======  ==========================  ==============================================================
+Source  Items                       Entry made
+======  ==========================  ==============================================================
+0       capture words               when the core side writes a capture word into the core to
+                                    sram FIFO (two snapshot samples, x even and x + 1)
+1       correlations of one lane    when the lane's back end writes a correlation of a data block
+                                    into the segment store, after the rounding to 9 bits
+2       fine-cell powers of one     when the accumulator forms U of a granted update of the lane
+        lane
+3       accumulator updates in a    as for source 2, for one lane or both
+        row range
+4       events                      when the event leaves its pending register (see Events)
+======  ==========================  ==============================================================
+
+``TRACE_SELECT`` narrows sources 1 to 3. Source 1 takes lane LANE, only
+segment SEGMENT unless ANY_SEGMENT is set, and only block BLOCK unless
+ANY_BLOCK is set. Source 2 takes lane LANE, and only segment SEGMENT unless
+ANY_SEGMENT is set. Source 3 takes the updates of lane LANE, or of both lanes
+when BOTH_LANES is set, whose row r is in the circular range from FIRST_ROW
+to LAST_ROW of ``TRACE_RANGE``, that is
+``(r - FIRST_ROW) mod 2048 <= (LAST_ROW - FIRST_ROW) mod 2048``. A segment
+above 19 or a block above 9 selects nothing.
+
+A lane's correlations come in production order, t = 2048 j + d within a
+segment, with segments and passes ascending. A lane's updates come in its
+output order (delay-major, k ascending, see Fine-Doppler stage), because the
+accumulator grants each lane's updates in order. When both lanes make an
+entry of source 3 in the same cycle, lane 0's is stored first. Apart from
+that, the interleaving of the two lanes depends on timing.
+
+======  =============================================================  ===========================
+Source  Entry bits (unused bits are 0)                                 Compare value
+======  =============================================================  ===========================
+0       63 slot, 62:44 x, 43 overrange of sample x + 1, 42 overrange   largest of abs(I) and
+        of sample x, 31:0 bits 31:0 of the snapshot word               abs(Q) of both samples
+1       63:48 pass, 47:43 segment m, 42:39 block j, 38:28 delay d,     larger of abs(I) and abs(Q)
+        17:9 I (re), 8:0 Q (im)
+2, 3    63:48 pass, 47:43 segment m, 42 lane, 41:31 row, 30:26         U
+        column, 12:0 U
+4       63:60 code, 59:52 JOB_ID, 51:36 pass, 31:0 argument            argument
+======  =============================================================  ===========================
+
+In source 0, x is the slot index of the even sample (0 to 409,598), twice the
+word's offset in the slot. Note that source 1 puts I in the upper half, the
+reverse of the segment store word.
+
+The pass field is the index of the pass in its job modulo 2^16, 0 for the
+first pass after START, the same number as the model's ``PassInfo.index``.
+The lanes and the accumulator carry only a one-bit pass tag, which is 0 in a
+job's first pass and toggles with every pass, so the trace unit counts passes
+itself. It keeps one count for each of its four probe points (correlations
+and updates of each lane). A job start sets every count to 0 and its last
+tag to 0, and every item whose tag differs from the probe point's previous
+item advances the count by one. Every pass makes items at all four points,
+so no pass is missed. Each update carries its segment index m to the
+accumulator for the segment field of sources 2 and 3.
+
+Events
+~~~~~~
+
+Events are entries of source 4, and any source can use them as a trigger.
+Events 1 to 4 carry the job's JOB_ID and events 5 to 8 carry JOB_ID 0 and
+pass 0.
+
+====  ==============  ============================================  ===================================
+Code  Event           When                                          Argument and pass field
+====  ==============  ============================================  ===================================
+1     job start       the sequencer accepts START                   PRN_MASK, pass 0
+2     pass end        the peak search has the pass's result         best of the result (17:0), the
+                                                                    pass's index (pass ends counted
+                                                                    from the job start)
+3     job end         BUSY falls and DONE rises                     STATUS 7:0 as in the job-end
+                                                                    record, PASS_COUNT 15:0
+4     job error       the sequencer sets ERROR, at the check or     ERROR (3:0), PASS_COUNT 15:0
+                      when it sees an sram reset
+5     ADC clock lost  ADC_CLOCK_LOST rises                          the core's ADC sample count 31:0
+6     ADC clock back  ADC_CLOCK_LOST falls                          0
+7     capture start   an ARM of the capture is accepted             bit 0 slot
+8     capture end     a capture ends, done or failed                bit 0 slot, bit 1 valid (1 when the
+                                                                    snapshot became valid)
+====  ==============  ============================================  ===================================
+
+The unit takes each event in the first control-phase cycle at or after it,
+into a pending register of its code. In every cycle the pending event with
+the lowest code leaves its register, as an entry if source 4 is selected, so
+events taken in the same cycle go in ascending code order. An event that
+finds its code still pending is dropped (and counted in TRACE_LOST while a
+source-4 shot is armed). Events of one code are a pass or more apart, except
+the clock events, which are at least LOSS_CYCLES apart, so a drop happens
+only when LOSS_CYCLES is set so low that a running ADC clock is flagged lost
+between its toggles. The rule keeps the
+causal order within the job events (1 to 4) and within the capture events
+(5 to 8). A job that fails its check gives 1, 4, 3, and a capture failed by a
+clock loss gives 5, then 8. The sequencer raises event 4 at least one
+control-phase cycle before event 3, because the job-end record lies between
+them, so the two are never taken in one cycle. The order of capture events
+against job events depends on timing.
+
+An adc reset alone gives no clock events, because the toggle that the clock
+monitor watches is reset only by the pin and keeps running through it. A
+capture in progress ends with event 8 (valid 0), and no capture word is taken
+after the event 8 of its capture. A failed capture's entries are therefore
+the model's first words of that capture, and how many of them there are
+depends on timing.
+
+The argument of event 5 is the core's copy of the ADC sample count (the value
+that SAMPLE_COUNT reads) in the cycle the event is taken. The first sample
+after an adc reset has count 0, so with n samples taken before the clock
+stopped the last one has count n - 1. The copy lags the ADC side by up to six
+samples (see Capture) and stops changing once the clock has stopped, so the
+argument is between n - 7 and n - 1. Within the first eight samples after an
+adc reset the copy can still hold a count from before the reset, and the
+argument is then not defined.
+
+Trigger
+~~~~~~~
+
+``TRACE_CTRL.TRIGGER`` sets the condition for the trigger entry. It is
+checked on every entry as it is stored, from ARM until it has fired once.
+
+=======  ============  =============================================================
+TRIGGER  Kind          Trigger entry
+=======  ============  =============================================================
+0        register      only FORCE
+1        event         the first entry stored in a cycle after an event of code
+                       EVENT was taken, and with source 4 the entry of that event
+2        masked equal  the first entry with ``(entry & MASK) == (VALUE & MASK)``
+3        magnitude     the first entry whose compare value is at least THRESHOLD
+                       (unsigned, 32 bits)
+=======  ============  =============================================================
+
+FORCE works in every mode. The first entry stored in a cycle after FORCE is
+taken becomes the trigger entry, unless the condition fired first. An EVENT
+of 0 or above 8 never fires.
+
+Shots
+~~~~~
+
+A shot begins at ARM. Until the trigger the buffer keeps the entries stored
+since ARM as pre-trigger history and overwrites the oldest. With n entries
+stored since ARM, the shot consists of the last ``min(PRE, n)`` entries before
+the trigger entry, the trigger entry, and then:
+
+* in single-shot mode (CONTINUOUS = 0) the next ``2047 - PRE`` stored
+  entries. The shot is then complete and takes nothing more, so it never holds
+  more than 2048 entries and never overflows the buffer, however slowly it
+  drains. With PRE = 2047 the trigger entry completes the shot.
+* in continuous mode every later entry until DISARM. An entry that finds the
+  buffer full is dropped.
+
+Draining starts at the trigger. Take, for example, a single shot with PRE = 3
+and the trigger on e10, the tenth entry after ARM. The records are e7 to e9
+(index 0 to 2), e10 (index 3, trigger flag) and e11 to e2054 (index 4 to
+2047), the last with the shot-end flag. With the trigger on e2 there is only
+one entry of history, and the shot is e1 (index 0), e2 (index 1, trigger) and
+e3 to e2046, 2046 records in all.
+
+A single shot whose source stops before its post-trigger entries are in (a
+job or a capture ends) stays triggered and goes on with the entries of the
+next job or capture, until it is complete or DISARM closes it. The pass field
+then restarts at 0. DISARM before the trigger ends the shot and discards the
+history without counting it. DISARM after the trigger stops taking entries
+and lets the stored ones drain. ARM during a shot restarts at once: the
+record being framed is completed, and the entries not yet framed are
+discarded and counted in the new shot's TRACE_LOST. The interface
+specification lists these outcomes with the status bits they set.
+
+Buffer
+~~~~~~
+
+The buffer is one ``acq_sram_1r1w`` of 2048 words of 72 bits, eight DP16KD
+blocks in the prototype (the estimate's row allows twelve). Bits 63:0 of a
+word hold the entry and bits 71:64 the number of entries dropped just before
+it, saturating at 255. The write pointer and the drain pointer are 12-bit
+counts whose low 11 bits address the buffer, and the entries waiting are
+their difference. The write port stores one entry per cycle. Before the
+trigger the drain pointer trails the write pointer by ``min(PRE, n)``, and
+from the trigger on the framer reads from it. The framer reads an entry when
+it starts the entry's record, and the word is free from then on. The buffer
+is full when 2048 entries wait, and only in continuous mode can an entry find
+it full. The unit reads only words written since ARM, so the macro's power-up contents
+never reach a record.
+
+Only source 3 with both lanes makes two entries in one cycle, so a 16-entry
+input queue sits in front of the write port. An entry that finds the queue
+full is dropped in the same way as one that finds the buffer full. ARM and
+DISARM empty the queue, and the queued entries are dropped. When a single
+shot completes, the entries still queued are dropped and not counted.
+TRACE_LOST counts the entries dropped from the trigger entry on, at the
+queue, at the buffer or as a pending event, and the entries that an ARM
+discards. Drops before the trigger are not counted, because the history
+overwrites entries anyway. Drops after the last stored entry of a shot show
+only in TRACE_LOST, because no later record carries them.
+
+Framing and the bridge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The framer sends the eight words of a record one per cycle on its record
+port, so a record leaves every eight cycles when the bridge takes a word in
+every cycle. The index in word 1 is 0 for the shot's first record, and each
+further record adds one plus its drop count, so a gap gives the number of
+entries dropped, up to 255. The LOST flag marks a nonzero drop count, the
+trigger flag marks the trigger entry, and the shot-end flag marks the last
+entry of a complete single shot. A shot closed by DISARM has no shot-end
+record, and DONE marks its end.
+
+The bridge feeds its word FIFO either from its candidate buffer or from the
+trace unit's record port, and it chooses only at a record boundary. It starts
+a candidate or job-end record only when the record's last word is in the
+buffer, so an abort can never leave a record cut, and it takes such a record
+whenever one waits, and a trace record only otherwise. A record is pushed
+whole before the next one starts, so at the FIFO's input a candidate record
+waits at most for the seven remaining words of a trace record. On the wire it
+also waits for the trace words already in the FIFO and on the usb side. Trace records do not enter the candidate buffer and are never
+sent again, and they take no candidate sequence number.
+
+Each word crosses to the usb side with a bit that marks trace words. The usb
+side counts the trace records whose last word the bridge chip accepted, in a
+4-bit Gray count that only a core reset clears, and the core side counts the
+trace records it has pushed. The core side starts a trace record only while
+fewer than eight of its pushed trace records are incomplete, so the
+difference of the two counts never wraps. The usb side restarts the stream
+when the chip accepts a word after rejecting an earlier one (a word accepted
+out of order), because the rejected word must be sent first. When the stream
+restarts, after a usb reset or after such a word, the core side waits until
+the count has crossed,
+takes the difference as the trace records lost, pulses ``dropped`` once for
+each (USB_DROPPED) and makes its own count equal. While the stream is down or
+restarting the bridge starts no trace record. A trace record that was already
+begun is taken to its end and discarded, so the framer always finishes its
+record, and that record counts as lost. TRACE_SENT counts the records whose
+last word the framer has handed to the bridge, the discarded and lost ones
+included. Word 2 of every trace record carries the shot's parity, which every
+accepted ARM toggles, so the records of an old shot still in flight after a
+new ARM can be told apart.
+
+Resets
+~~~~~~
+
+A usb reset stops the drain. The trace records in flight are lost and counted
+as above. The usb reset does not reach the bridge chip (its reset pin follows
+the pin reset only), so the words that the chip has accepted are delivered. The entries in the trace buffer wait, and once the stream is back
+they follow the candidate records that are sent again, so the host sees a gap
+in the index without a LOST flag. A single shot loses nothing else. A
+continuous shot keeps storing while the stream is down and drops entries once
+the buffer is full.
+
+A core reset resets the trace unit with the rest of the core. The unit
+restarts disarmed and empty, with TRACE_STATUS, TRACE_LOST, TRACE_SENT, the
+pass counts and the pending events at 0, and a trace record in the bridge is
+lost without a count, because the bridge restarts too. The ``TRACE_*``
+registers keep their values, because the register file is reset only by the
+pin. ARM, DISARM and FORCE written while RST_CORE is 1 are ignored.
+
+An sram or adc reset does not reach the trace unit, which sees only the
+sources stop and the events that follow. An sram reset during a job stops
+sources 1 to 3 and gives events 4 and 3, and an sram or adc reset during a
+capture stops source 0 and gives event 8 with valid 0. A shot keeps its
+entries through both.
+
+Timing-dependent fields
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry contents and the order of each lane's entries do not depend on timing.
+What does depend on it is the interleaving of the two lanes in source 3, the
+order of capture events against job events, the argument of event 5, the
+trigger entry of FORCE and of an event trigger whose source does not follow
+from the event, and everything that the drain rate sets: index gaps, LOST
+flags, TRACE_LOST, the fill level and USB_DROPPED. The interface
+specification (Timing-dependent trace fields) says how a testbench compares
+each of them.
+
 Sizes and margins
 -----------------
 
@@ -570,12 +862,64 @@ Clock loss
 See Clock monitor: 48 core cycles, above 27.2 cycles at the silicon clock and
 0.98 us at the prototype's clock, against the 100 us limit.
 
-Trace
-~~~~~
+Trace rates
+~~~~~~~~~~~
 
-The trace drains at 24 MB/s over the 16-bit bridge, whose raw rate is
-66.67 MHz x 2 bytes = 133 MB/s, so 18 % of the bridge. Candidate records go
-first. The trace unit is not built yet.
+A trace record is eight words, 16 bytes, per entry. The framer sends one word
+per core cycle, so the trace can drain 49.152 M words/s, which is 6.144 M
+records/s or 98.3 MB/s. The bridge's raw rate is 66.67 MHz x 2 bytes =
+133.3 MB/s, so the core side sets the limit. The 24 MB/s that the trace must
+sustain is 1.5 M records/s (one every 32.8 core cycles), 24 % of the drain
+capacity and 18 % of the bridge, provided that the host takes it. Candidate
+records take a negligible share, at most 4 x 24 bytes per PRN and 12 bytes per
+job. A pass lasts 409,600 core cycles (8.3 ms) without stalls.
+
+====================================  ==================  ==================================
+Source and selection                  Entries             Arrival
+====================================  ==================  ==================================
+0                                     204,800 a snapshot  1.024 M/s (16.4 MB/s), one per 48
+                                                          cycles on average
+1, one segment, one block             2048 a pass         one per cycle, 2048 in a row
+1, one segment, any block             20,480 a pass       one per cycle, 20,480 in a row
+1, any segment, one block             20 x 2048 a pass    2048 in a row every 20,480 cycles
+1 or 2, any segment (and block)       409,600 a pass      one per cycle (786 MB/s)
+2, one segment                        20,480 a pass       one per cycle, 20,480 in a row
+3, one lane, R rows                   20 x 10 R a pass    10 R in a row every 20,480 cycles,
+                                                          24,000 R/s (384 kB/s per row)
+4                                     a few a pass        negligible
+====================================  ==================  ==================================
+
+Overflow matters only in continuous mode. With the buffer empty at the start
+of a burst of B entries at one per cycle, and a drain of one entry every k
+cycles, the buffer holds B (1 - 1/k) entries at the end of the burst, so it
+overflows when B > 2048 k / (k - 1). That is 2340 entries at the full drain
+rate (k = 8) and 2112 at 24 MB/s (k = 32.8). A full buffer empties in 2048 k
+cycles, 0.33 ms at the full rate and 1.37 ms at 24 MB/s. This gives the
+following cases.
+
+* A whole capture streams without loss whenever the host takes 16.4 MB/s,
+  which the 24 MB/s requirement covers. The buffer bridges a pause of the
+  bridge, a usb reset for instance, of 2048 / 1.024 M/s = 2.0 ms.
+* One block of one segment (2048 entries a pass) never overflows when the
+  buffer holds at most 256 entries of history at the burst's start (2048 - 1792,
+  the burst's peak fill being 1792 at the full drain rate), and a single shot
+  with PRE = 0 triggered on its first entry holds it whole.
+* One block of every segment needs the buffer empty before the next burst,
+  which is an average of 0.1 entries per cycle, 78.6 MB/s. The core side can
+  drain that, but only a host that fast avoids loss. At 24 MB/s 625 of each
+  2048 entries are kept.
+* A whole segment (20,480 entries in a row) overflows after 2340 entries at
+  the full rate, and the rest of the segment is kept at one entry in eight.
+* Source 3 with one lane and R rows is lossless when a burst fits,
+  10 R <= 2048 k / (k - 1), and drains before the next one, 10 R k <= 20,480.
+  That allows R <= 234 at the full rate and R <= 62 at 24 MB/s.
+* Source 3 with both lanes stores one entry per cycle. While both lanes are in
+  the range together the input queue grows by one entry per cycle and is full
+  after 16 cycles. With the lanes in step a one-row range (ten updates per
+  lane) is lossless, and a wider one loses entries at the queue, which are
+  counted.
+
+The trace unit and its probe ports are not in the RTL yet.
 
 Clocks and resets
 -----------------
@@ -602,13 +946,16 @@ Reset      What it does alone
 =========  ============================================================================
 core       aborts a running job, resets lanes, accumulator, peak search and sequencer;
            the accumulator is cleared before the next job; a capture in progress
-           fails (snapshot invalid), because the ADC FIFO stops taking samples
+           fails (snapshot invalid), because the ADC FIFO stops taking samples;
+           the trace unit restarts disarmed and empty
 sram       aborts a running job (status error 2) and ends a capture in progress
-           (snapshot invalid); the SRAM controller and its FIFOs restart empty
-adc        ends a capture in progress (snapshot invalid), stamp invalid
+           (snapshot invalid); the SRAM controller and its FIFOs restart empty;
+           the trace unit only sees its sources stop and events 4, 3 and 8
+adc        ends a capture in progress (snapshot invalid), stamp invalid; the
+           trace unit only sees source 0 stop and event 8
 usb        drops the word stream in flight; every record not yet acknowledged is
            sent again from its start; trace records that were lost are counted
-           in ``USB_DROPPED``. The core side ignores the acknowledgement counter
+           in ``USB_DROPPED``, and trace entries wait in the trace buffer. The core side ignores the acknowledgement counter
            while the usb reset lasts and takes it as 0 afterwards
 =========  ============================================================================
 
@@ -632,8 +979,11 @@ adc to core             asynchronous FIFO, Gray pointers (samples)
 adc to core             toggle synchronizer (clock monitor)
 core to sram            asynchronous FIFO (lane read requests, capture words)
 sram to core            asynchronous FIFO per lane (read data)
-core to usb             asynchronous FIFO (record words)
+core to usb             asynchronous FIFO (record words, with a bit marking
+                        trace words)
 usb to core             Gray counter of acknowledged records, two flops
+usb to core             4-bit Gray counter of completed trace records, two
+                        flops
 pins to core            two-flop synchronizers (SPI, reset pin)
 core to adc             2-bit Gray count (capture start)
 sram to core            toggle (capture done, last word written)

@@ -223,6 +223,108 @@ acq_core (clk_usb), plus ``resent`` and ``dropped`` pulses (clk_core) for the
 counters. Candidate records stay in a core-side buffer until the usb side
 acknowledges them and are sent again after a usb reset.
 
+acq_trace
+---------
+
+Trace capture and trigger, on clk_core under the core reset. It is not on
+the datapath reset, so an sram-reset abort leaves a shot running. The probe
+inputs have no ready, so the unit never holds back the unit it watches. The
+event inputs are pulses held until a control-phase cycle, and the
+configuration inputs are static fields that the unit takes at ARM.
+
+=====================  =====  ===  ============================================
+Port                   Width  Dir  Meaning
+=====================  =====  ===  ============================================
+clk, rst_n                    in   clk_core, core reset
+ctl_phase                     in
+arm, disarm, force            in   control-phase pulses of TRACE_CTRL, dropped
+                                   by the register file while RST_CORE is 1
+cfg_continuous                in   TRACE_CTRL
+cfg_source             3      in
+cfg_trigger            2      in
+cfg_event              4      in
+cfg_lane, cfg_both            in   TRACE_SELECT
+cfg_segment            5      in
+cfg_any_segment               in
+cfg_block              4      in
+cfg_any_block                 in
+cfg_first_row,         11     in   TRACE_RANGE
+cfg_last_row
+cfg_pre                11     in
+cfg_threshold          32     in
+cfg_mask, cfg_value    64     in
+cw_valid, cw_ready            in   capture port of acq_sram_ctrl (source 0)
+cw_word                19     in
+cw_data                36     in   bits 33:0 used
+corr_valid             2      in   lane L's correlation probe on bit L
+corr_tag               2      in   pass tag
+corr_segment           2x5    in
+corr_block             2x4    in
+corr_delay             2x11   in
+corr_re, corr_im       2x9    in
+power_valid            2      in   accumulator's probe of lane L on bit L
+power_tag              2      in
+power_segment          2x5    in
+power_row              2x11   in
+power_col              2x5    in
+power_value            2x13   in   U
+job_start, job_error,         in   events 1, 4 and 3 from the sequencer
+job_end
+job_id                 8      in   JOB_ID
+prn_mask               32     in
+job_status             8      in   STATUS 7:0
+job_passes             16     in   PASS_COUNT 15:0
+pass_end                      in   event 2 from the peak search
+pass_best              18     in
+lost_event,                   in   events 5 to 8 from the capture path
+back_event,
+start_event,
+done_event
+capture_slot                  in
+done_valid                    in   the capture that ended made its slot valid
+sample_count           32     in   core copy of the ADC sample count, 31:0
+tr_valid, tr_ready            i/o  trace record words to the bridge
+tr_data                16     out
+tr_last                       out  last word of a record
+armed, triggered,             out  TRACE_STATUS
+done, lost_seen
+waiting                12     out
+lost_count             32     out  TRACE_LOST
+sent_count             32     out  TRACE_SENT
+irq_triggered,                out  IRQ bits 4 and 5, held until a
+irq_done                           control-phase cycle
+=====================  =====  ===  ============================================
+
+The probes need these ports on the units they watch:
+
+==============  ==========================  =====  ===  ======================================
+Unit            Port                        Width  Dir  Meaning
+==============  ==========================  =====  ===  ======================================
+acq_lane        corr_valid                         out  a correlation of a data block is
+                                                        written into the segment store in
+                                                        this cycle (gated by the lane enable)
+acq_lane        corr_tag                    1      out  pass tag of the block
+acq_lane        corr_segment                5      out  m
+acq_lane        corr_block                  4      out  j
+acq_lane        corr_delay                  11     out  d, index in the block
+acq_lane        corr_re, corr_im            9      out  after the rounding to 9 bits
+acq_lane        u_segment                   5      out  m of the update, with the other ``u_*``
+acq_accum       u_segment                   2x5    in
+acq_accum       power_*                            out  as acq_trace, U of each granted update,
+                                                        four cycles after the grant
+acq_sequencer   job_start, job_error               out  START accepted, ERROR set (control
+                                                        phase)
+acq_peak        pass_end                           out  result of a pass complete, held until
+                                                        a control-phase cycle
+acq_peak        pass_best                   18     out  best of that result
+acq_capture     back_event, start_event            out  clock back and capture accepted, held
+                                                        until a control-phase cycle
+acq_capture     capture_slot, done_valid           out  slot of the capture, outcome with
+                                                        ``done_event``
+acq_usb_bridge  tr_*                               i/o  second record input, taken at record
+                                                        boundaries behind ``rec_*``
+==============  ==========================  =====  ===  ======================================
+
 acq_spi_regs and acq_sequencer
 ------------------------------
 
