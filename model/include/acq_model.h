@@ -207,6 +207,9 @@ void lane_correlate(const Snapshot& snap, const LaneParams& lane, int m, const B
 // Updates of one segment in emission order; outputs outside 0..31 are dropped and counted
 std::vector<Update> lane_segment(const Snapshot& snap, const LaneParams& lane, int lane_index, int m,
                                  const Block& replica, const Scaling& scaling, int* drops = nullptr);
+// The same from the segment's correlations (fine-Doppler stage and lane output)
+std::vector<Update> lane_updates(const std::vector<Iq>& corr, const LaneParams& lane, int lane_index, int m,
+                                 int* drops = nullptr);
 
 // Job runner
 using PassCallback =
@@ -219,11 +222,22 @@ struct JobResult {
     uint64_t track_drops = 0;
     uint16_t next_sequence = 0;
 };
+// Probe of run_job for the trace unit. on_segment sees every lane segment with its correlations
+// and in-window updates, lane 0's twenty segments of a pass before lane 1's. With pass_limit set,
+// the job stops before that pass and returns only the records of its finished PRNs, no job-end
+// record and status 0, and stopped is set.
+struct JobProbe {
+    std::function<void(const PassInfo& pass, int lane, int m, const std::vector<Iq>& corr,
+                       const std::vector<Update>& updates)>
+        on_segment;
+    long pass_limit = -1;                          // -1 runs the whole job
+    bool stopped = false;
+};
 // ERROR code checked at START: 3 for a bad job (RATE_COUNT 0 or above 16, NWIN 0, a column walk
 // beyond the guard columns, empty mask), 1 for a slot that is not valid, else 0
 int job_error(const JobConfig& job);
 JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback& on_pass = nullptr,
-                  uint16_t first_sequence = 0);
+                  uint16_t first_sequence = 0, JobProbe* probe = nullptr);
 
 // Float twin: same grid, track and peak search, double precision, no rounding or saturation
 struct FloatPassResult {

@@ -26,7 +26,11 @@ std::vector<Update> lane_segment(const Snapshot& snap, const LaneParams& lane, i
                                  const Block& replica, const Scaling& scaling, int* drops) {
     std::vector<Iq> corr;
     lane_correlate(snap, lane, m, replica, scaling, corr);
+    return lane_updates(corr, lane, lane_index, m, drops);
+}
 
+std::vector<Update> lane_updates(const std::vector<Iq>& corr, const LaneParams& lane, int lane_index, int m,
+                                 int* drops) {
     int row_offset = dd(lane.alpha, lane.beta, m);
     int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, m);
     std::vector<Update> updates;
@@ -66,7 +70,7 @@ int job_error(const JobConfig& job) {
 }
 
 JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback& on_pass,
-                  uint16_t first_sequence) {
+                  uint16_t first_sequence, JobProbe* probe) {
     JobResult result;
     uint16_t sequence = first_sequence;
     int error = job_error(job);
@@ -84,17 +88,9 @@ JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback
             int dmax, dmin;
             column_walk(entry.kcol, dmax, dmin);
             for (int window = 0; window < entry.nwin; ++window) {
-                std::fill(grid.begin(), grid.end(), 0);
-                for (int lane = 0; lane < 2; ++lane) {
-                    LaneParams params = lane_params(entry, window, lane, job);
-                    for (int m = 0; m < kSegments; ++m) {
-                        int drops = 0;
-                        for (const Update& u : lane_segment(snap, params, lane, m, replica, scaling, &drops)) {
-                            uint32_t& cell = grid[u.row * kColumns + u.col];
-                            cell = cell_accumulate(cell, update_value({u.re, u.im}, job.pshift));
-                        }
-                        result.track_drops += drops;
-                    }
+                if (probe && probe->pass_limit >= 0 && long(result.passes) >= probe->pass_limit) {
+                    probe->stopped = true;
+                    return result;
                 }
 
                 Candidate c;
@@ -105,6 +101,25 @@ JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback
                 c.pass.dmax = dmax;
                 c.pass.dmin = dmin;
                 c.pass.freq_lane0 = lane_params(entry, window, 0, job).freq;
+
+                std::fill(grid.begin(), grid.end(), 0);
+                for (int lane = 0; lane < 2; ++lane) {
+                    LaneParams params = lane_params(entry, window, lane, job);
+                    for (int m = 0; m < kSegments; ++m) {
+                        std::vector<Iq> corr;
+                        lane_correlate(snap, params, m, replica, scaling, corr);
+                        int drops = 0;
+                        std::vector<Update> updates = lane_updates(corr, params, lane, m, &drops);
+                        if (probe && probe->on_segment)
+                            probe->on_segment(c.pass, lane, m, corr, updates);
+                        for (const Update& u : updates) {
+                            uint32_t& cell = grid[u.row * kColumns + u.col];
+                            cell = cell_accumulate(cell, update_value({u.re, u.im}, job.pshift));
+                        }
+                        result.track_drops += drops;
+                    }
+                }
+
                 c.result = peak_search(grid.data(), dmax, dmin);
                 if (on_pass)
                     on_pass(c.pass, grid.data(), c.result);

@@ -1,6 +1,7 @@
-// Runs one search job of the reference model on a snapshot file, or makes a capture
+// Runs one search job of the reference model on a snapshot file, makes a capture, or traces a job
 #include "acq_capture.h"
 #include "acq_model.h"
+#include "acq_trace.h"
 #include "jobfile.h"
 
 #include <chrono>
@@ -170,11 +171,162 @@ int capture_main(int argc, char** argv) {
     return 0;
 }
 
+void trace_usage() {
+    std::fprintf(stderr,
+                 "usage: acqmodel trace [options] [KEY=VALUE]... SNAPSHOT JOBFILE\n"
+                 "  -o FILE       trace records in hex, one record a line (default stdout)\n"
+                 "  -i FILE       the model's items, one \"stream entry\" line each\n"
+                 "  -e LINE       extra job file line, after the file\n"
+                 "  --time        report the run time on stderr\n"
+                 "keys: source continuous trigger event lane both_lanes segment any_segment block any_block\n"
+                 "      first_row last_row pre threshold mask value (TRACE_* fields), force_at event_at\n"
+                 "      (item positions, -1 for none), parity, continuous_entries, pass_limit (-1 for all)\n");
+}
+
+long parse_position(const std::string& key, const std::string& text) {
+    if (text == "-1")
+        return -1;
+    return long(parse_limited(key, text, 0x7FFFFFFF));
+}
+
+// Shot of a job's items, for sources whose items come in one order (all but source 3 with both lanes)
+int trace_main(int argc, char** argv) {
+    const char* record_path = nullptr;
+    const char* item_path = nullptr;
+    bool report_time = false;
+    std::vector<std::string> extra;
+    std::vector<std::string> settings;
+    std::vector<const char*> positional;
+    for (int i = 1; i < argc; ++i) {
+        if (!std::strcmp(argv[i], "-o") && i + 1 < argc) {
+            record_path = argv[++i];
+        } else if (!std::strcmp(argv[i], "-i") && i + 1 < argc) {
+            item_path = argv[++i];
+        } else if (!std::strcmp(argv[i], "-e") && i + 1 < argc) {
+            extra.push_back(argv[++i]);
+        } else if (!std::strcmp(argv[i], "--time")) {
+            report_time = true;
+        } else if (argv[i][0] == '-') {
+            trace_usage();
+            return 2;
+        } else if (std::strchr(argv[i], '=')) {
+            settings.push_back(argv[i]);
+        } else {
+            positional.push_back(argv[i]);
+        }
+    }
+    if (positional.size() != 2) {
+        trace_usage();
+        return 2;
+    }
+
+    try {
+        acq::TraceConfig config;
+        acq::ShotOptions shot_options;
+        acq::JobTraceOptions job_options;
+        for (const std::string& setting : settings) {
+            size_t split = setting.find('=');
+            std::string key = setting.substr(0, split);
+            std::string text = setting.substr(split + 1);
+            if (key == "source")
+                config.source = int(parse_limited(key, text, 7));
+            else if (key == "continuous")
+                config.continuous = parse_limited(key, text, 1) != 0;
+            else if (key == "trigger")
+                config.trigger = int(parse_limited(key, text, 3));
+            else if (key == "event")
+                config.event = int(parse_limited(key, text, 15));
+            else if (key == "lane")
+                config.lane = int(parse_limited(key, text, 1));
+            else if (key == "both_lanes")
+                config.both_lanes = parse_limited(key, text, 1) != 0;
+            else if (key == "segment")
+                config.segment = int(parse_limited(key, text, 31));
+            else if (key == "any_segment")
+                config.any_segment = parse_limited(key, text, 1) != 0;
+            else if (key == "block")
+                config.block = int(parse_limited(key, text, 15));
+            else if (key == "any_block")
+                config.any_block = parse_limited(key, text, 1) != 0;
+            else if (key == "first_row")
+                config.first_row = int(parse_limited(key, text, 2047));
+            else if (key == "last_row")
+                config.last_row = int(parse_limited(key, text, 2047));
+            else if (key == "pre")
+                config.pre = int(parse_limited(key, text, 2047));
+            else if (key == "threshold")
+                config.threshold = uint32_t(parse_limited(key, text, 0xFFFFFFFFULL));
+            else if (key == "mask")
+                config.mask = parse_unsigned(key, text);
+            else if (key == "value")
+                config.value = parse_unsigned(key, text);
+            else if (key == "force_at")
+                shot_options.force_at = parse_position(key, text);
+            else if (key == "event_at")
+                shot_options.event_at = parse_position(key, text);
+            else if (key == "parity")
+                shot_options.parity = parse_limited(key, text, 1) != 0;
+            else if (key == "continuous_entries")
+                shot_options.continuous_entries = size_t(parse_limited(key, text, 0x7FFFFFFF));
+            else if (key == "pass_limit")
+                job_options.pass_limit = parse_position(key, text);
+            else
+                throw std::runtime_error("unknown key " + key);
+        }
+        if (config.source == acq::kTraceCapture)
+            throw std::runtime_error("a job makes no source-0 items, capture words come from acqmodel capture");
+        if (config.source == acq::kTraceUpdate && config.both_lanes)
+            throw std::runtime_error("the order of the two lanes' items in source 3 depends on timing");
+
+        acq::Snapshot snap = acq::read_snapshot(positional[0]);
+        acq::CaseFile file = acq::read_case(positional[1], extra);
+        auto started = std::chrono::steady_clock::now();
+        acq::JobTrace trace = acq::trace_job(file.job, snap, config, job_options);
+        double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+        if (report_time)
+            std::fprintf(stderr, "acqmodel trace: %u passes in %.2f s\n", trace.result.passes, seconds);
+
+        size_t stream = config.source == acq::kTraceEvent ? 0 : size_t(config.lane);
+        const std::vector<uint64_t>& items = trace.items.stream[stream];
+        acq::Shot shot = acq::build_shot(config, items, shot_options);
+        if (shot.triggered)
+            std::fprintf(stderr, "acqmodel trace: %zu of %zu items, trigger on item %zu, %s\n", shot.records.size(),
+                         items.size(), shot.trigger, shot.complete ? "complete" : "not complete");
+        else
+            std::fprintf(stderr, "acqmodel trace: %zu items, no trigger\n", items.size());
+
+        if (item_path) {
+            FILE* out = open_output(item_path);
+            for (int stream = 0; stream < 2; ++stream)
+                for (uint64_t entry : trace.items.stream[size_t(stream)])
+                    std::fprintf(out, "%d %016llx\n", stream, static_cast<unsigned long long>(entry));
+            if (std::fclose(out) != 0)
+                throw std::runtime_error(std::string("cannot write ") + item_path);
+        }
+
+        FILE* out = open_output(record_path);
+        for (const acq::TraceRecord& record : shot.records) {
+            std::vector<uint16_t> words = acq::encode_trace_record(record);
+            for (size_t k = 0; k < words.size(); ++k)
+                std::fprintf(out, k ? " %04x" : "%04x", words[k]);
+            std::fprintf(out, "\n");
+        }
+        if (out != stdout && std::fclose(out) != 0)
+            throw std::runtime_error("cannot write the trace records");
+    } catch (const std::exception& e) {
+        std::fprintf(stderr, "acqmodel trace: %s\n", e.what());
+        return 1;
+    }
+    return 0;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     if (argc > 1 && !std::strcmp(argv[1], "capture"))
         return capture_main(argc - 1, argv + 1);
+    if (argc > 1 && !std::strcmp(argv[1], "trace"))
+        return trace_main(argc - 1, argv + 1);
 
     const char* candidate_path = nullptr;
     const char* record_path = nullptr;

@@ -29,6 +29,30 @@ the seed and n, so a testbench can make each sample as it drives the pins,
 in any order (about 0.3 us a sample). The capture unit testbench takes its
 expected words from this code.
 
+The trace unit is in `model/include/acq_trace.h`. It encodes the entries of
+the five sources and their compare values, and `trace_job` runs a job
+through `run_job` while it collects the items that a `TraceConfig` selects.
+The items are kept in two streams whose order does not depend on timing: the
+two lanes for sources 1 to 3, and the job events (1 to 4) and capture events
+(5 to 8) for source 4. `run_job` takes a `JobProbe` for this, which sees
+every lane segment's correlations and updates and can stop the job after a
+number of passes, so a testbench gets the records and the items of the first
+passes from one run. `capture_items` gives the source-0 items of capture
+words.
+
+`build_shot` frames a shot from one ordered stream of entries as the
+hardware does when nothing is lost: history, trigger, the rest of a single
+or continuous shot, the index, the flags and the checksum. The position of
+the trigger entry of FORCE, or of an event trigger on sources 0 to 3, is
+given by the caller, because it depends on timing. For streams with loss or
+with both lanes of source 3, `check_trace_shot` takes the records that a
+testbench received and checks every entry against the next item of its
+stream. Items may be missing only where the index shows a gap, with LOST
+set unless records were lost on the way, and the check reports the first
+record that breaks a rule. `parse_host_stream` is the host's parser of the
+bridge stream. It scans for the three header words and accepts a record
+only when its sum is zero.
+
 The sine, cosine and twiddle tables are generated at start-up in
 `model/src/tables.cpp` from the formulas of the specification.
 
@@ -66,6 +90,7 @@ the records are in `runs/model/`.
 build/model/siggen [-e LINE]... CASEFILE SNAPSHOT
 build/model/acqmodel [options] SNAPSHOT JOBFILE
 build/model/acqmodel capture [-s SNAPSHOT] [--time] [KEY=VALUE]... WORDFILE
+build/model/acqmodel trace [-o FILE] [-i FILE] [-e LINE]... [KEY=VALUE]... SNAPSHOT JOBFILE
 ```
 
 `siggen` writes a snapshot from the `seed`, `noise_sigma` and `signal` lines
@@ -110,6 +135,24 @@ finds PRN 12 at row 1797 and 1,469.6 Hz, and the tool prints
 `stamp 0x0000000003e8 valid 1`. From the signal description, with the
 filter's delay of three ADC samples, a code period starts 1,797.1 samples
 after the reference epoch and the Doppler there is 1,470.0 Hz.
+
+`acqmodel trace` runs a job and writes the trace records of one shot, one
+record of eight hex words a line, to `-o FILE` or stdout, and `-i FILE` lists
+the items as `stream entry` lines. The keys are the fields of `TraceConfig`
+(`source`, `continuous`, `trigger`, `event`, `lane`, `both_lanes`,
+`segment`, `any_segment`, `block`, `any_block`, `first_row`, `last_row`,
+`pre`, `threshold`, `mask`, `value`), the `ShotOptions` fields `force_at`,
+`event_at`, `parity` and `continuous_entries`, and `pass_limit`. The shot is
+armed before the job starts. Source 0 and source 3 with both lanes are
+refused, because a job makes no capture words and the order of the two
+lanes depends on timing. For example
+
+```
+build/model/acqmodel trace source=4 trigger=1 event=1 build/model/cases/single_pass.snap tests/cases/single_pass.case
+```
+
+gives the job start, the pass end with the pass's best (0xcce8, the best of
+the candidate record) and the job end.
 
 ## Snapshot file
 
@@ -167,5 +210,10 @@ set for the 8-bit capture gives (about 8 sigma to full scale). A signal at
 
 * A job that is both bad (ERROR 3) and on a slot that is not valid ends with
   ERROR 3. Either way the job-end record follows at once with 0 passes.
+* Event 3 carries STATUS[7:0] as its argument and PASS_COUNT in its pass
+  field, and event 4 carries ERROR the same way, following the events
+  table's column "Argument and pass field".
+* `check_trace_shot` asks for an index gap at every missing item, also in
+  the history before the trigger.
 * The per-lane sigma and alpha are wrapped to 32 bits, F_L to 48 bits, and
   the trajectory products to 40 bits before rounding.
