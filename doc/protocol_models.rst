@@ -1,23 +1,26 @@
 Protocol models
 ===============
 
-Two parts of the subsystem have ordering rules that are their main job: the
+Three parts of the subsystem have ordering rules that are their main job: the
 banked accumulator, whose read-modify-write pipeline, conflict stall and scan
-interlock must never lose or double an update, and the snapshot slot handover,
-where capture, search and the clock monitor pass a slot between them. We
-checked both in Murphi before their RTL, with rumur, at the smallest sizes at
-which the requests collide. ``make model`` runs the two models and
-``make model-mutants`` runs the broken variants. Neither is part of CI.
+interlock must never lose or double an update, the snapshot slot handover,
+where capture, search and the clock monitor pass a slot between them, and the
+USB bridge, which must deliver every candidate record exactly once while it
+mixes in trace records that are never sent again. We checked each in Murphi
+before its RTL, with rumur, at the smallest sizes at which the requests
+collide. ``make model`` runs the models and ``make model-mutants`` runs the
+broken variants. Neither is part of CI.
 
 ======================  ==========  =========  ======================================
 Model                   States      Time       Result
 ======================  ==========  =========  ======================================
 ``accum_pipeline.m``    429,009     98-109 s   no error, liveness proved
-``slot_protocol.m``     1,111,728   10-11 s    no error, both liveness properties
+``slot_protocol.m``     1,111,728   10-13 s    no error, both liveness properties
+``usb_bridge.m``        1,555,021   19-22 s    no error, liveness proved
 ======================  ==========  =========  ======================================
 
 Times are for two verifier threads. Most of the accumulator's time goes into
-the liveness proof (about 18 s to explore, 80 s to prove). Both models are
+the liveness proof (about 18 s to explore, 80 s to prove). Every model is
 far below the five-minute limit, so nothing was cut for time.
 
 Every model file has a ``MUTANT`` constant. The value 0 is the design, and
@@ -256,6 +259,166 @@ stamps, sample values, the lanes' SRAM reads and the job's status codes are
 not modeled. The adc FIFO never overflows in the model, because the ADC is
 held while it is full, so a dropped sample is not covered here.
 
+USB bridge
+----------
+
+What is modeled
+~~~~~~~~~~~~~~~
+
+The model follows the record stream from the core side's choice of a record
+to the host's parser, with the rules of the specification's sections Framing
+and the bridge, Resets and Crossings. The core side and the usb side step
+independently, so every ratio of the two clocks is covered, and one rule of
+the usb side is one edge of usb_clk with ``usb_txe_n`` chosen freely at every
+edge.
+
+==============  ==============================================================
+Item            Model
+==============  ==============================================================
+Records         3 candidate records of 3 words and 5 trace records of 4
+                words, each word carrying (class, record, word index) as a
+                ghost identity
+Candidate       2 records, written whole (a record is started only when its
+buffer          last word is in the buffer), freed when the core takes a
+                completion
+Trace framer    always has the next record of the shot ready, finishes a
+                record once begun
+Word FIFO       2 words, flushed by a stream reset
+Usb side        4 words taken and not yet accepted, two words on the pins, the
+                resend after a rejected word, careful mode after a word
+                accepted out of order
+Counts          completed candidate records, completed trace records modulo 4
+                (a 2-bit Gray count), each crossing one step at a time with
+                any delay
+Resets          a usb reset at any time, released once the words on the pins
+                are resolved. A word accepted out of order restarts the stream
+                in the same way
+Host            takes a header's length of words and keeps the record only
+                when they are its own words in order
+==============  ==============================================================
+
+A word driven at edge e is taken by the bridge chip when ``usb_txe_n`` is low
+at e + 1, and the usb side resolves it at e + 2 with that same value. The
+chip is never reset by the subsystem, and the output registers of
+``usb_wr_n`` and ``usb_d`` follow only the pin reset, so a word on the pins
+is taken or refused by the chip whatever the stream does.
+
+The trace count is scaled down with its limit. The core starts a trace record
+only while fewer than two of the records it counted are seen incomplete, and
+the count has two bits, the same ratio as the limit of 8 against the 4-bit
+count in the chip. With five trace records the count wraps in the model.
+
+The checks:
+
+* Every candidate record reaches the host whole, once and in order. The host
+  asserts the next sequence number at every good candidate record, and the
+  core asserts that the host has the record whole when it frees it.
+* Trace records reach the host at most once and in order.
+* USB_DROPPED plus the good trace records received never exceeds TRACE_SENT,
+  and equals it whenever the stream is idle.
+* No trace record is started while a candidate record waits, and the words
+  pushed into the FIFO never mix two records.
+* The core never has more incomplete trace records than its count can tell
+  apart.
+* Deadlock: rumur's stuttering check.
+* Liveness: from every state the run can end with every candidate record
+  delivered and every trace record delivered or counted lost. The usb side may
+  refuse words for ever, so this is "can always finish".
+
+Decisions
+~~~~~~~~~
+
+#. The usb side keeps resolving the two words on the pins through a stream
+   reset, and the reset is released only after both are resolved. This
+   is a change to the rule (see What was found). The flight bits, the
+   in-order bit of each stage and the last-word and trace bits of the driven
+   words belong to the part of the usb side that only the core reset clears.
+#. A word driven behind a rejected one is out of order, and its acceptance is
+   never counted, also while the stream is in reset. Our first version of
+   decision 1 missed this, and the model showed a candidate record freed
+   after only its last word had reached the host.
+#. The word FIFO's write side stays in reset from the stream reset until the
+   core side has restarted. Today the FIFO releases its write side about two
+   core cycles after a one-clock restart pulse, but the core sees the stream
+   go down only after four, so it can push the rest of the old record into the
+   new stream. The usb side then counts a record whose last word alone
+   reached the host (mutant 8).
+#. The core takes the lost count only after the completed trace count has
+   crossed. The RTL gets this from timing. The stream comes back over four
+   core flops and the count crosses over two, and the count does not change
+   once the words on the pins are resolved. The model states it as a guard
+   (mutant 2 drops it).
+#. A trace record counts as pushed when its first word is pushed, so a record
+   that the restart cuts and discards is counted lost (mutant 11).
+#. No trace record is started from the time the core sees the stream reset
+   until it has taken the lost count (mutant 3).
+#. Records in the model are at least three words long. With two-word records
+   the header left by a cut attempt and the second word of the next attempt,
+   accepted out of order, form a whole record, and the model reported it as a
+   duplicate. Real records are at least six words long and the stream stops
+   after one word out of order, so this cannot happen in the chip.
+#. The in-flight rule of the trace count is "start a trace record only while
+   fewer than 8 pushed trace records are seen incomplete", so at most 8 are
+   incomplete. Any limit up to 15 is exact with the 4-bit count, and a count
+   one bit short of the limit wraps (mutant 7).
+
+What was found
+~~~~~~~~~~~~~~
+
+The rule of the specification as written, where the acceptance of the words
+on the pins is reset with the stream (mutant 6, the bridge as it is today),
+fails. The counterexample:
+
+#. A trace record of four words is pushed, and ``usb_txe_n`` stays low.
+   Words 0 to 3 are driven at four edges in a row.
+#. The usb reset comes after the chip has taken word 2 and while word 3 is on
+   the pins. The stream reset clears the resolution of words 2 and 3.
+#. At the next edge the chip takes word 3, and the host has the record
+   whole.
+#. The usb side never counts it, so the core counts it lost.
+   USB_DROPPED rises by one although the host has the record, and the
+   host's check (USB_DROPPED plus the good trace records equals TRACE_SENT)
+   fails. With a candidate record in its place the record is sent again and
+   reaches the host twice under one sequence number, which a run of mutant 6
+   with no trace records shows (candidate record delivered twice or out of
+   order).
+
+With decisions 1 to 8 the model has no error, no deadlock, and the run can
+always finish. The broken variants show what each rule protects:
+
+======  ================================================  ==============================================================
+Mutant  Change                                            Report
+======  ================================================  ==============================================================
+1       the last trace record pushed is offered again     trace record delivered twice or out of order
+        after a restart
+2       lost count taken before the count has crossed     trace records delivered and counted lost exceed TRACE_SENT
+3       trace record chosen while the core restarts       trace records delivered and counted lost exceed TRACE_SENT
+4       a waiting candidate cuts into a trace record      words of two records interleaved
+5       candidate complete when its last word is driven   candidate freed before the host had it whole
+6       acceptance on the pins reset with the stream      trace records delivered and counted lost exceed TRACE_SENT
+7       trace count one bit short for the limit           more trace records in flight than the count can tell apart
+8       FIFO write side released before the core saw the  candidate freed before the host had it whole
+        stream reset
+9       trace record chosen while a candidate waits       trace record started while a candidate record waits
+10      restart waits for every pushed trace record       liveness: every record ends delivered or counted
+11      trace record counted at its last word             USB_DROPPED and the good trace records differ from TRACE_SENT
+                                                          when idle
+12      rejected word not driven again                    accepted word is not the oldest
+======  ================================================  ==============================================================
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+Data, checksums and sequence numbers are not modeled. The host's parser sees
+only the ghost identity, so a data word that looks like a header and a broken
+record whose checksum happens to be zero are not covered. The chip is a wire
+from the pins to the host, with no depth of its own. The core reset,
+USB_RESENT and its fragment count, the trace buffer, drops before the framer,
+ARM and the shot parity bit are not modeled. Candidate records are written
+into the buffer as one step, so the rule that a record is started only when
+its last word is in the buffer is assumed, not checked. A usb reset is an
+event, and its duration shows only as the wait for the words on the pins.
+
 Directed test cases
 -------------------
 
@@ -317,10 +480,46 @@ slot_stop_crossing  mutant 6    STOP written in each of the last 8 control-phase
                                 job, one run per cycle, then START at once. The second job
                                 runs to DONE without ABORTED and sends the same records as
                                 without the STOP.
+usb_reset_on_pins   mutant 6,   Trace records stream with ``usb_txe_n`` low. RST_USB is
+                    decision 1  written so that the reset lands in each of the four usb_clk
+                                cycles around the driving of a record's word 7, one run per
+                                cycle. The bridge chip model is not reset. The record reaches
+                                the host at most once, and once the bridge is idle the
+                                increase of USB_DROPPED plus the good trace records equals
+                                TRACE_SENT. Repeat with a candidate record in that place,
+                                which the host must receive exactly once.
+usb_bounce_push     mutant 8,   The FIFO is held nearly full so that the core is still
+                    decision 3  pushing a candidate record when a word is accepted out of
+                                order (``usb_txe_n`` high for one edge, then low). No
+                                completion is counted for the cut record, it is sent again
+                                whole, and the host receives every candidate once.
+usb_lost_count      mutants 2,  A usb reset in each of the 8 usb_clk cycles after the last
+                    11,         word of a trace record is accepted, and again with a trace
+                    decision 5  record half pushed. USB_DROPPED rises by exactly the records
+                                the host did not receive.
+usb_trace_restart   mutants 1,  A usb reset while trace records wait and no candidate
+                    3           record does. After the release the host sees no trace
+                                index twice, and the index gap without LOST equals the rise
+                                of USB_DROPPED.
+usb_cand_priority   mutants 4,  A candidate record's last word enters the buffer at each
+                    9           word of a trace record being pushed, one run per word. The
+                                candidate record starts right after the trace record's last
+                                word and never inside it. With both waiting at a boundary,
+                                the candidate record goes first.
+usb_last_rejected   mutants 5,  ``usb_txe_n`` rises so that a candidate record's last word
+                    12          is refused, and a usb reset follows before it is driven
+                                again. The refused word is driven again first, the record
+                                is sent again whole, and the host receives it once.
+usb_restart_lost    mutant 10   A usb reset cuts two trace records in flight. The stream
+                                restarts with the candidate records not yet completed and
+                                then the next trace entry, without waiting for the cut
+                                records.
 ==================  ==========  ===============================================================
 
 The six accumulator cases run in the accumulator unit test (``make
 accum-test``) under the same names. The first five slot cases run in the
 capture unit test (``make capture-test``), at the unit level with the real
 SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
-in the control unit test (``make control-test``).
+in the control unit test (``make control-test``). The ``usb_*`` cases are for
+the top-level testbench once the bridge carries trace records, and none of
+them is written yet.

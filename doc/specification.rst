@@ -783,9 +783,20 @@ takes the difference as the trace records lost, pulses ``dropped`` once for
 each (USB_DROPPED) and makes its own count equal. While the stream is down or
 restarting the bridge starts no trace record. A trace record that was already
 begun is taken to its end and discarded, so the framer always finishes its
-record, and that record counts as lost. TRACE_SENT counts the records whose
-last word the framer has handed to the bridge, the discarded and lost ones
-included. Word 2 of every trace record carries the shot's parity, which every
+record, and that record counts as lost. A trace record counts as pushed at
+its first word. TRACE_SENT counts the records whose last word the framer has
+handed to the bridge, the discarded and lost ones included.
+
+The model checking of this protocol (see the protocol models) fixed three
+rules of the restart. The usb side goes on resolving the two words already
+driven on the pins through a usb reset, because the bridge chip is not reset
+and can still take them, and it leaves its stream reset only when both are
+resolved. The state that does this (the words in flight, their last-word and
+trace bits, and whether the stream is in order) is cleared only by the core
+reset. A word accepted behind a refused one is never counted, even during a
+reset. The word FIFO's write side stays in reset until the core side has seen
+the stream go down, so the core can never push the tail of an old record
+into a restarted stream. Word 2 of every trace record carries the shot's parity, which every
 accepted ARM toggles, so the records of an old shot still in flight after a
 new ARM can be told apart.
 

@@ -62,7 +62,12 @@ while read -r model mutant expect; do
             failed=$((failed + 1))
         fi
     else
-        if [ "$status" != 0 ] && grep -qF "$expect" "$log"; then
+        # the text must be the whole name of the failed property, not a part of any line
+        if [ "$status" != 0 ] && awk -v text="$expect" '
+            { sub(/^[[:space:]]+/, "") }
+            $0 == text || $0 == "invariant \"" text "\" failed" || $0 == "liveness property \"" text "\" violated:" { found = 1 }
+            index($0, "Assertion failed: ") == 1 && substr($0, length($0) - length(text) - 1) == ": " text { found = 1 }
+            END { exit !found }' "$log"; then
             echo "PASS $name: fails as intended ($expect) after $count"
             passed=$((passed + 1))
         else

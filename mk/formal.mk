@@ -1,7 +1,7 @@
-# Murphi models of the accumulator pipeline and the snapshot slot handover (outside CI)
+# Murphi models of the accumulator pipeline, the snapshot slot handover and the USB bridge (outside CI)
 
 FORMAL_BUILD := $(BUILD)/formal
-FORMAL_MODELS := formal/accum_pipeline.m formal/slot_protocol.m
+FORMAL_MODELS := formal/accum_pipeline.m formal/slot_protocol.m formal/usb_bridge.m
 
 .PHONY: model model-mutants formal-traces
 
