@@ -14,7 +14,12 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--min-iologic", type=int, default=100,
                         help="I/O cells that must hold registers (IOLOGIC plus SIOLOGIC)")
+    parser.add_argument("--clock", action="append", metavar="NET=MHZ",
+                        help="expected clock constraint, replacing the design's table")
     args = parser.parse_args()
+    clocks = CLOCKS
+    if args.clock:
+        clocks = {item.split("=")[0]: float(item.split("=")[1]) for item in args.clock}
 
     with open(args.log) as f:
         text = f.read()
@@ -28,7 +33,7 @@ def main():
     applied = {m.group(1): float(m.group(2))
                for m in re.finditer(r"^Info: constraining clock net '([^']+)' to ([\d.]+) MHz", text, re.M)}
     wrong = [f"{net} {applied.get(net, 'unconstrained')} MHz, target {target} MHz"
-             for net, target in CLOCKS.items() if abs(applied.get(net, 0.0) - target) > 0.006]
+             for net, target in clocks.items() if abs(applied.get(net, 0.0) - target) > 0.006]
     if wrong:
         print("check_pack: FAIL: clock constraints " + "; ".join(wrong))
         return 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 reports of several seeds and judge timing closure."""
+"""Summarize nextpnr-ecp5 reports and hold results of several seeds and judge timing closure."""
 import argparse
 import json
 import sys
@@ -17,13 +17,29 @@ def load(path):
     return report
 
 
+def load_hold(path):
+    """Result of flow/hold.py: met only with every pair timed or pathless and no violating endpoint."""
+    with open(path) as f:
+        hold = json.load(f)
+    pairs = hold.get("pairs")
+    if hold.get("status") not in ("met", "violated", "broken") or not isinstance(pairs, list):
+        raise ValueError(f"{path}: not a hold result")
+    slacks = [p["slack"] for p in pairs if p.get("slack") is not None]
+    if hold["status"] == "met" and (not slacks or min(slacks) < 0 or hold.get("violations") != 0):
+        raise ValueError(f"{path}: marked met, but its slacks or violation count say otherwise")
+    return hold
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed", required=True, help="seed of the committed build")
     parser.add_argument("--expect-clocks", type=int, default=0, help="fail if fewer clocks were timed")
     parser.add_argument("reports", nargs="+", help="SEED=report.json")
+    parser.add_argument("--hold", action="append", default=[], metavar="SEED=hold.json",
+                        help="flow/hold.py result; every seed needs one")
     parser.add_argument("--out", help="Markdown summary")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
+    holds = dict(item.partition("=")[::2] for item in args.hold)
 
     results = {}
     lines = []
@@ -51,6 +67,28 @@ def main():
         for cell in CELLS:
             if cell in use:
                 lines.append(f"| {cell} | {use[cell]['used']} | {use[cell]['available']} |")
+        try:
+            hold = load_hold(holds[seed])
+        except KeyError:
+            lines.append(f"\nseed {seed}: no hold result")
+            hold = None
+        except (OSError, ValueError) as error:
+            lines.append(f"\nseed {seed}: no hold result ({error})")
+            hold = None
+        if hold:
+            lines.append("\n| Launch | Capture | Worst hold slack ns | Path |\n|---|---|---|---|")
+            pathless = []
+            for pair in hold["pairs"]:
+                if pair.get("slack") is None:
+                    pathless.append(f"{pair['launch']} -> {pair['capture']}")
+                else:
+                    lines.append(f"| {pair['launch']} | {pair['capture']} | {pair['slack']:.3f} | "
+                                 f"{pair['startpoint']} -> {pair['endpoint']} |")
+            if pathless:
+                lines.append(f"\nNo hold path: {', '.join(pathless)}")
+            lines.append(f"\nHold {hold['status']}, {hold.get('violations')} violating endpoints"
+                         + (f" ({hold['error']})" if hold.get("error") else ""))
+        met &= bool(hold) and hold["status"] == "met"
         results[seed] = met
 
     committed = results.get(args.committed, False)

@@ -47,21 +47,23 @@ pack: synth $(PACK_DIR)/.dir
 	$(PYTHON) tb/unit/infra/check_iologic.py $(PACK_DIR)/packed.json
 	$(PYTHON) flow/check_io.py $(PACK_DIR)/packed.json
 
-# Full-size place and route, four seeds side by side (outside CI)
+# Full-size place and route, four seeds side by side (outside CI), each judged on setup
+# and hold (mk/hold.mk). The verdict runs even when a seed's hold check fails.
 pnr: synth $(PNR_DIR)/.dir
 	$(MAKE) -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/done)
+	-$(MAKE) -k -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/hold.done)
 	$(PYTHON) flow/pnr_report.py --committed $(SEED) --expect-clocks 4 --out $(PNR_DIR)/summary.md \
-	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json)
+	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json --hold $(s)=$(PNR_DIR)/seed$(s)/hold.json)
 	$(PYTHON) flow/crossings.py $(PNR_DIR)/seed$(SEED)/report.json $(PNR_DIR)/seed$(SEED)/routed.json \
 	  --out $(PNR_DIR)/crossings.md $(CROSSING_PERIODS)
 
 $(PNR_DIR)/seed%/done: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	mkdir -p $(PNR_DIR)/seed$*
 	$(PYTHON) flow/stamp.py $(PNR_DIR)/seed$*/stamp --inputs $(SYNTH_DIR)/$(TOP).json $(LPF) \
-	  --outputs $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/$(TOP).config -- \
+	  --outputs $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/$(TOP).config $(PNR_DIR)/seed$*/routed.sdf -- \
 	  nextpnr-ecp5 $(DEVICE_ARGS) --json $(SYNTH_DIR)/$(TOP).json --lpf $(LPF) \
 	    --seed $* --placer $(NEXTPNR_PLACER) --report $(PNR_DIR)/seed$*/report.json \
-	    --detailed-timing-report --write $(PNR_DIR)/seed$*/routed.json \
+	    --detailed-timing-report --write $(PNR_DIR)/seed$*/routed.json --sdf $(PNR_DIR)/seed$*/routed.sdf \
 	    --textcfg $(PNR_DIR)/seed$*/$(TOP).config --log $(PNR_DIR)/seed$*/nextpnr.log
 	touch $@
 

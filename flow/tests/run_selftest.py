@@ -2,6 +2,7 @@
 """Run the flow's checkers on good and bad inputs; each bad input must fail."""
 import json
 import os
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -26,17 +27,81 @@ def main():
     json.dump(miss, open(report_miss, "w"))
     stamp = os.path.join(scratch, "stamp")
 
-    checks = [
+    # hold results for the verdict
+    pair = {"launch": "clk_core", "capture": "clk_core", "startpoint": "a", "endpoint": "b"}
+    hold_good = os.path.join(scratch, "hold_good.json")
+    hold_bad = os.path.join(scratch, "hold_bad.json")
+    hold_false = os.path.join(scratch, "hold_false.json")
+    json.dump({"status": "met", "violations": 0, "pairs": [dict(pair, slack=0.3)]}, open(hold_good, "w"))
+    json.dump({"status": "violated", "violations": 1, "pairs": [dict(pair, slack=-0.2)]}, open(hold_bad, "w"))
+    json.dump({"status": "met", "violations": 0, "pairs": [dict(pair, slack=-0.2)]}, open(hold_false, "w"))
+    holds = ["--hold", f"1={hold_good}", "--hold", f"2={hold_good}"]
+
+    # hold case routed twice, capture clock six LUTs late and on time. nextpnr's own hold check
+    # blames the wrong flop of the late case and would stop the run, so it is let pass here.
+    device = ["--85k", "--package", "CABGA756", "--speed", "8"]
+    library = os.path.join(scratch, "ecp5_hold.lib")
+    routed = {}
+    build_steps = []
+    for name, luts in (("late", 6), ("on_time", 0)):
+        netlist, routed[name] = (os.path.join(scratch, f"{name}.{ext}") for ext in ("json", "routed.json"))
+        build_steps += [
+            (f"hold case synthesis, clock {name}",
+             ["yosys", "-q", "-p", f"read_verilog {CASES}/hold_skew.v; chparam -set LUTS {luts} hold_skew; "
+              f"synth_ecp5 -top hold_skew -json {netlist}"], 0),
+            (f"hold case place and route, clock {name}",
+             ["nextpnr-ecp5"] + device + ["--json", netlist, "--lpf", f"{CASES}/hold_skew.lpf", "--write", routed[name],
+                                          "--sdf", routed[name] + ".sdf", "--timing-allow-fail", "--quiet",
+                                          "--log", os.path.join(scratch, f"{name}.log")], 0)]
+
+    def hold(name, sdf=None, lpf=f"{CASES}/hold_skew.lpf"):
+        return [PY, "flow/hold.py", "--routed", routed[name], "--sdf", sdf or routed[name] + ".sdf", "--lpf", lpf,
+                "--liberty", library, "--work", os.path.join(scratch, f"sta_{name}"),
+                "--out", os.path.join(scratch, f"hold_{name}.json")]
+
+    truncated = os.path.join(scratch, "truncated.sdf")
+    wrong_lpf = os.path.join(scratch, "wrong.lpf")
+    empty_db = os.path.join(scratch, "empty_cells.json")
+    json.dump({}, open(empty_db, "w"))
+    with open(f"{CASES}/hold_skew.lpf") as f:
+        open(wrong_lpf, "w").write(f.read().replace('"clk_sram" 98.304', '"clk_sram" 100.0'))
+
+    def truncate():
+        with open(routed["late"] + ".sdf") as f:
+            lines = f.readlines()
+        open(truncated, "w").writelines(lines[:len(lines) // 2])
+
+    checks = build_steps + [
+        ("hold library from the Trellis database", [PY, "flow/sta/liberty.py", "--out", library], 0),
+        ("hold library from a database without the slice",
+         [PY, "flow/sta/liberty.py", "--database", empty_db, "--out", os.path.join(scratch, "empty.lib")], 1),
+        ("hold met with the capture clock on time", hold("on_time"), 0),
+        ("hold of a flop behind a clock six LUTs late", hold("late"), "violation"),
+        ("hold without an SDF", hold("late", sdf=os.path.join(scratch, "none.sdf")), 1),
+        ("hold with a truncated SDF", hold("late", sdf=truncated), 1, truncate),
+        ("hold with an LPF the PLL settings disagree with", hold("on_time", lpf=wrong_lpf), 1),
         ("resources at the limit", [PY, "flow/check_resources.py", f"{CASES}/stat_at_limit.json"], 0),
         ("141 multipliers", [PY, "flow/check_resources.py", f"{CASES}/stat_mult_over.json"], 1),
         ("truncated stat", [PY, "flow/check_resources.py", f"{CASES}/stat_truncated.json"], 1),
-        ("pack log", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log", "--min-iologic", "8"], 0),
-        ("pack without I/O registers", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log"], 1),
+        ("pack log", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log", "--min-iologic", "8",
+                      "--clock", "clk=50"], 0),
+        ("pack log with an eased clock", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log",
+                                          "--min-iologic", "8", "--clock", "clk=100"], 1),
+        ("pack log against the design's clocks", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log",
+                                                  "--min-iologic", "8"], 1),
+        ("pack without I/O registers", [PY, "flow/check_pack.py", f"{CASES}/pack_small.log",
+                                        "--clock", "clk=50"], 1),
         ("truncated pack log", [PY, "flow/check_pack.py", f"{CASES}/pack_truncated.log"], 1),
-        ("all seeds met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}"], 0),
-        ("committed seed missed", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_miss}", f"2={report_good}"], 1),
-        ("only the committed seed met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_miss}"], 1),
-        ("missing report", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={scratch}/none.json"], 1),
+        ("all seeds met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}"] + holds, 0),
+        ("committed seed missed", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_miss}", f"2={report_good}"] + holds, 1),
+        ("only the committed seed met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_miss}"] + holds, 1),
+        ("missing report", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={scratch}/none.json"] + holds, 1),
+        ("other seed's hold violated", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}",
+                                        "--hold", f"1={hold_good}", "--hold", f"2={hold_bad}"], 1),
+        ("seed without a hold result", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}",
+                                        "--hold", f"1={hold_good}"], 1),
+        ("hold result met with a negative slack", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
+                                                   f"2={report_good}", "--hold", f"1={hold_good}", "--hold", f"2={hold_false}"], 1),
         ("documents", [PY, "flow/check_docs.py"] + sorted(__import__("glob").glob("doc/*.rst")), 0),
         ("malformed document", [PY, "flow/check_docs.py", f"{CASES}/bad_table.rst"], 1),
         ("crossing within bound", [PY, "flow/crossings.py", f"{CASES}/crossing_report.json",
@@ -51,13 +116,26 @@ def main():
         ("stamp with an unwritten output", [PY, "flow/stamp.py", stamp, "--inputs", report_good, "--outputs", f"{scratch}/none", "--", "true"], 1),
     ]
     passed = failed = 0
-    for name, command, expected in checks:
+    for name, command, expected, *prepare in checks:
+        if prepare:
+            try:
+                prepare[0]()
+            except OSError as error:
+                print(f"FAIL {name}: could not prepare the input: {error}")
+                failed += 1
+                continue
         got = run(command)
-        ok = (got == 0) == (expected == 0)
-        print(f"{'ok  ' if ok else 'FAIL'} {name}: exit {got}, expected {'0' if expected == 0 else 'non-zero'}")
+        # a hold violation must be told apart from a check that could not run (exit 2)
+        if expected == "violation":
+            ok, wanted = got == 1, "1 (a violation)"
+        else:
+            ok, wanted = (got == 0) == (expected == 0), "0" if expected == 0 else "non-zero"
+        print(f"{'ok  ' if ok else 'FAIL'} {name}: exit {got}, expected {wanted}")
         passed += ok
         failed += not ok
     print(f"{passed} passed, {failed} failed")
+    if not failed:
+        shutil.rmtree(scratch, ignore_errors=True)
     return 1 if failed else 0
 
 
