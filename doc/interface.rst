@@ -156,6 +156,19 @@ Offset  Field               Bits
 12..15  reserved            reads 0
 ======  ==================  ==============
 
+The rate table is a RAM macro whose power-up contents are arbitrary, so after
+the pin reset the register file writes it to zero, one word per core cycle,
+in the 256 core cycles after the register reset ends. A frame can start in
+the first cycle after that reset, and a read takes its data when the address
+is complete, 15 SCK periods (120 core cycles at core / 8) after the first
+SCK edge, so a read can meet the sweep. A read of a word that the sweep has
+not yet reached returns 0, the word's reset value, so every read is exact
+from the first frame on. A write cannot meet the sweep. It takes effect at
+the frame's 48th SCK rising edge, at least 47 SCK periods (376 core cycles)
+after the first, which is at least 120 core cycles after the sweep has ended.
+The control testbench asserts that no rate-table write ever comes during the
+sweep.
+
 Writes to JOB_CONFIG, PRN_MASK, SCALE, SCALE2, SIG_LANE, ALPHA_LANE and the
 rate table while BUSY is set are ignored and set CFG_WRITE_IGNORED, which
 START clears. The running job therefore always uses the values it started
@@ -176,6 +189,12 @@ STOP while running                       the passes already issued finish, the r
 STOP while the job-end record is sent    nothing, the job ends DONE without ABORTED (its
 (BUSY still 1)                           job-end record already holds its status)
 STOP while idle                          nothing
+RST_SRAM set while a job runs            the job ends with ERROR 2, and BUSY falls within
+                                         1,200 core cycles even while the bridge is full;
+                                         the job-end record follows when the bridge has
+                                         room (see USB bridge records)
+START while RST_SRAM is 1                the job ends at once with ERROR 2, and BUSY does
+                                         not wait for room in the bridge
 =======================================  ===============================================
 
 Every job end, normal, aborted or failed, clears BUSY, sets DONE and raises
@@ -323,6 +342,17 @@ sram reset, so a record sent again after a usb reset has its old number. Candida
 timing, so a job's records are the same for every stall pattern and clock
 ratio.
 
+After an sram reset aborts a job, the host receives every record that the
+bridge had taken, then the job-end record with ERROR 2 and sequence number 0.
+A record that the peak search was writing when the reset came is finished
+first, because the abort waits for its last word. Candidate records that the
+peak search had not begun are lost, so that PRN's list ends early or is
+missing. The job-end record waits in the peak search until the bridge has
+room, and BUSY does not wait for it. The wait for the last word is short
+because the bridge never refuses a word inside a record. It holds at most 64
+records in 1,024 words, and 64 records of at most 12 words take 768 words,
+so it always runs out of records first.
+
 Trace record, 8 words, one per entry:
 
 ====  =======================================================
@@ -369,6 +399,12 @@ capture and lanes on the SRAM           capture first
 register write during a running job     ignored, CFG_WRITE_IGNORED set
 long USB backpressure                   the lanes stall once the record buffer is full;
                                         no record is lost; results are unchanged
+sram reset and a record being written   the datapath reset waits for the record's last
+                                        word, so the record arrives whole
+rate-table read during the sweep after  returns 0, the reset value, also for a word the
+the pin reset                           sweep has not reached
+rate-table write and the sweep          cannot meet, the earliest write comes after the
+                                        sweep has ended
 candidate or job-end record and trace   the candidate or job-end record goes first at every
 record on the bridge                    record boundary; a trace record already begun is
                                         finished first (seven words at most); records never

@@ -422,12 +422,24 @@ that passes follow without a gap, so the passes already issued are the one in
 progress and the next one, and STOP takes at most two passes and the flush,
 about 17 ms. An sram reset during a job cannot wait like that, because the SRAM
 reads in flight are lost, so it aborts the job at once: the sequencer holds
-the lanes, the accumulator and the peak search in reset for a few cycles
+the lanes, the accumulator and the peak search in reset for eight core cycles
 together with the sram domain, the accumulator clears itself after that
-reset, and the job ends with ERROR 2. A record that the peak search had only
-partly written into the USB bridge's buffer is dropped there (the buffer's
-write pointer returns to the last record boundary), so the host never sees a
-cut record.
+reset, and the job ends with ERROR 2.
+
+This reset waits only for the peak search's output to reach a record
+boundary, so the host never sees a cut record. The wait is short, because the
+bridge never refuses a word inside a record (see USB bridge records in the
+interface specification) and the peak search writes at most four candidate
+records back to back (48 words). A job that ends with ERROR 2 clears BUSY as
+soon as its job-end record is queued for the peak search, without waiting
+for room in the bridge. BUSY therefore falls at most 1,200 core cycles after
+the control cycle that sets RST_SRAM, whatever the host does. The budget is
+up to 50 cycles for the record boundary, eight of reset, 1,024 for the
+accumulator clear and a few for sequencing, and the unit tests measure 1,046
+with no record under way. The peak search sends the job-end record once the
+bridge has room. The records that the peak search holds and has not begun are
+lost, and a later abort or a core reset also drops a job-end record that is
+still waiting.
 
 The descriptor of pass n+1, or the end-of-job flush, is issued without
 waiting for pass n's scan or result, because segment 19 of pass n leaves the
@@ -455,8 +467,17 @@ The snapshot is written from the slot's first word. An ADC sample counter
 the ADC clock runs, and its value at the snapshot's first sample is latched
 as the slot's time stamp. The stamp's valid bit is set at capture done, and
 both stamps become invalid at a clock loss or an adc reset. SAMPLE_COUNT
-lags the ADC-side counter by up to six samples. A sample refused by a full
-ADC FIFO fails a running capture.
+lags the ADC-side counter by up to six samples.
+
+An ADC sample of the snapshot (any of its 1,638,403) that the full ADC FIFO
+refuses fails the capture, whatever the SRAM controller does. The ADC side
+flips a toggle at the first refusal of a run, and the toggle reaches the core
+twice: inside the next sample pushed and through a synchronizer of its own.
+The second path is needed because a filter held up by an SRAM controller
+that takes no capture words never pops that next sample. The capture then
+ends within a few core cycles of the refusal, with the snapshot invalid and
+the capture-done IRQ raised. A refusal outside the snapshot's span, for
+example while the core domain is in reset and no capture runs, fails nothing.
 
 ARM is refused and sets CAPTURE_REFUSED when a capture is already active,
 when the slot is the one being searched, or while a software reset or an
@@ -499,9 +520,20 @@ done, because it flushes the capture FIFO.
 
 Capture start crosses to the adc domain as a 2-bit Gray count rather than a
 toggle, because two starts accepted while the ADC clock is stopped would
-cancel a toggle. Capture done is taken from the SRAM controller's write of the
-last word and crosses back as a toggle, four SRAM cycles after the write
-command, when the SRAM has taken the data.
+cancel a toggle. The core keeps its count through an adc reset, and an ARM
+can come before the ADC clock's first edge after that reset, so the adc side
+tags its first sample after the reset (at its third clock edge out of reset,
+once the synchronizer has settled) with the count it sees, whatever that
+count is.
+
+Capture done comes from the SRAM controller itself. The capture port marks
+the snapshot's last word, the controller carries the mark along its write
+pipeline beside the data, and it raises ``cw_last_done`` in the cycle that
+the word's data is on the DQ pins. The toggle that crosses back to the core
+flips at the end of that cycle, when the SRAM takes the data, so capture done
+moves with any change of the controller's pipeline. The core's two
+synchronizer flops put capture done at least one core cycle after the SRAM
+has the word.
 
 Handoff
 -------
@@ -532,6 +564,44 @@ times half the 1 s baseline plus the latency. With the latency at about
 case, Doppler in +-50 kHz, rate in +-1,500 Hz/s, jerk +-0.86 Hz/s^2, pairs 1 s
 and 10.8 s apart) gives a worst handoff error of 4.9 Hz at 40 dB-Hz and 8.5 Hz
 at 35 dB-Hz, against the 12.5 Hz limit.
+
+Detection
+---------
+
+Firmware takes a PRN as found when the best of its rank 0 candidate reaches
+a threshold. We use the best rather than the ratio, because the AGC and the
+scaling registers fix the noise floor of a cell, and the ratio divides by a
+second noise extreme. The threshold is set for a false alarm in 1 % of full
+searches of one PRN (the 13 rate entries over +-50 kHz, 5,103 passes) at the
+reset scaling, with noise of 16 LSB per component in the snapshot. The
+largest cell of a noise-only full search follows a Gumbel distribution, and
+its 0.99 quantile, fitted to 60 noise-only searches of the bit-exact model,
+is 840 (95 % interval 808 to 870). A detection is a rank 0 candidate at or
+above the threshold whose row is within one row of the true delay and whose
+column holds the true Doppler or is next to it.
+
+With random 50 bit/s data, Doppler in +-49 kHz and rate in +-1,500 Hz/s, a
+full search detects with the probabilities below. The float twin's threshold
+is set the same way from its own 20 noise-only searches.
+
+==============  ====================  ====================
+C/N0            Bit-exact, 60 trials  Float twin, 40 trials
+==============  ====================  ====================
+25 dB-Hz        0.02                  0.33
+27.5 dB-Hz      0.48                  1.00
+30 to 45 dB-Hz  1.00                  1.00
+==============  ====================  ====================
+
+The bit-exact model therefore detects about 2 dB later than the float twin,
+more than the 1 dB that the requirements allow. The cause is the rounding of
+the inverse transform's scaled stages (add half, then floor), which leaves an
+offset of about 12 LSB at delays 2047, 0 and 1 in every block of noise. The
+fine-Doppler stage adds it coherently at each lane's centre frequency, so
+every pass carries a spur at delay 0. It is strongest near 0 Hz, it sets the
+noise-only maximum, and it can beat a weak signal. Rounding those stages half
+to even removes the offset. Until the design changes, firmware should use
+the threshold above. The run record "Detection probability of a full search"
+gives the method and the confidence intervals.
 
 Trace
 -----
@@ -978,7 +1048,11 @@ for it, so one stalled lane never blocks the other or capture.
 
 A crossing FIFO is reset while either side is in reset, and it shows full on
 its write side and empty on its read side until both sides are out of reset.
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The rate
+table behind the register port is cleared by a sweep in the 256 core cycles
+after the pin reset. A read during the sweep returns the reset value, and no
+write can reach the table before the sweep ends (see Register map in the
+interface specification).
 
 Crossings
 ~~~~~~~~~
@@ -988,6 +1062,7 @@ From, to                Mechanism
 ======================  =================================================
 adc to core             asynchronous FIFO, Gray pointers (samples)
 adc to core             toggle synchronizer (clock monitor)
+adc to core             toggle (sample refused in a snapshot)
 core to sram            asynchronous FIFO (lane read requests, capture words)
 sram to core            asynchronous FIFO per lane (read data)
 core to usb             asynchronous FIFO (record words, with a bit marking
@@ -997,7 +1072,7 @@ usb to core             4-bit Gray counter of completed trace records, two
                         flops
 pins to core            two-flop synchronizers (SPI, reset pin)
 core to adc             2-bit Gray count (capture start)
-sram to core            toggle (capture done, last word written)
+sram to core            toggle (capture done, last word on the SRAM pins)
 adc to core             request and acknowledge on a held register (sample
                         counter and slot stamps)
 any to any              reset synchronizers of each domain

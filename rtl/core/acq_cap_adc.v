@@ -1,11 +1,16 @@
 // ADC side of the capture path: sample counter, clock-monitor toggle, first
 // sample tag and the held registers that the core reads by handshake.
 //
-// Every ADC cycle pushes one sample into the crossing FIFO. When the capture
-// start count from the core changes, the next pushed sample is tagged as a
-// snapshot's first sample with that count, and its counter value is held as
-// the stamp. A push refused by a full FIFO sets the gap bit of the next one.
-module acq_cap_adc (
+// Every ADC cycle pushes one sample into the crossing FIFO. The first sample
+// after a change of the core's start count, or the first one after an adc
+// reset, is tagged as a snapshot's first sample, and its counter value is
+// held as the stamp. A push refused by a full FIFO within the snapshot's span
+// flips the refused toggle, which the following samples carry and which also
+// goes to the core directly, because a blocked core may never pop another
+// sample.
+module acq_cap_adc #(
+    parameter [17:0] WORDS = 18'd204800
+) (
     input             clk,
     input             rst_n,
     input             rst_async_n,
@@ -21,6 +26,7 @@ module acq_cap_adc (
     output            w_valid,
     input             w_ready,
     output     [21:0] w_data,
+    output reg        refused,
 
     input             count_req,
     output reg        count_ack,
@@ -47,36 +53,62 @@ module acq_cap_adc (
     acq_sync2 #(.WIDTH(2)) u_start_sync (.clk(clk), .rst_n(rst_n), .d(start_gray), .q(start_sync));
     acq_sync2 #(.WIDTH(1)) u_req_sync (.clk(clk), .rst_n(rst_n), .d(count_req), .q(req_sync));
 
-    // Sample counter, tag and gap
+    // ADC samples after the first one that still belong to the snapshot,
+    // m[4 (2 WORDS - 1) + 6] being its last
+    localparam [21:0] SPAN = {1'b0, WORDS, 3'd2};
+
+    // Sample counter, tag, span and refusals
     reg  [47:0] count;
+    reg  [1:0]  settle;
     reg  [1:0]  tag_seen;
+    reg         tag_valid;
+    reg  [21:0] span_left;
     reg         gap;
 
-    wire first = start_sync != tag_seen;
-    wire push  = w_ready;
+    // The core keeps its start count through an adc reset and may arm before
+    // the first edge, so the first settled sample after the reset is tagged
+    // whatever the count
+    wire first   = settle[1] & (~tag_valid | (start_sync != tag_seen));
+    wire push    = w_ready;
+    wire in_span = span_left != 22'd0;
 
     assign w_valid = 1'b1;
-    assign w_data  = {first, start_sync, gap, adc_ovr, adc_q, adc_i};
+    assign w_data  = {first, start_sync, refused, adc_ovr, adc_q, adc_i};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count      <= 48'd0;
+            settle     <= 2'd0;
             tag_seen   <= 2'd0;
+            tag_valid  <= 1'b0;
+            span_left  <= 22'd0;
             gap        <= 1'b0;
+            refused    <= 1'b0;
             stamp_held <= 50'd0;
             count_held <= 48'd0;
             count_ack  <= 1'b0;
         end else begin
             count <= count + 48'd1;
 
-            if (push) begin
-                gap <= 1'b0;
-                if (first) begin
-                    tag_seen   <= start_sync;
-                    stamp_held <= {start_sync, count};
-                end
-            end else
-                gap <= 1'b1;
+            // The start synchronizer holds its reset value for two edges
+            if (!settle[1])
+                settle <= settle + 2'd1;
+
+            if (push && first)
+                span_left <= SPAN;
+            else if (in_span)
+                span_left <= span_left - 22'd1;
+
+            // One flip for each run of refused samples in the span
+            gap <= ~push;
+            if (!push && !gap && in_span)
+                refused <= ~refused;
+
+            if (push && first) begin
+                tag_seen   <= start_sync;
+                tag_valid  <= 1'b1;
+                stamp_held <= {start_sync, count};
+            end
 
             if (req_sync != count_ack) begin
                 count_held <= count;

@@ -5,8 +5,10 @@
 // the next sample, and the core drops samples until it sees that tag. From
 // there the filter turns every four ADC samples into one snapshot sample and
 // writes words through the SRAM controller's capture port. The slot becomes
-// valid when the last word has reached the SRAM (a toggle from the sram
-// domain), and any clock loss, reset or lost sample on the way fails it.
+// valid when the controller reports the last word on the SRAM pins (a toggle
+// from the sram domain), and any clock loss, reset or lost sample on the way
+// fails it. A lost sample is also signalled around the FIFO, so it fails the
+// capture even while a stalled controller keeps the filter from taking more.
 // Slot state and the clock monitor sit on the pin reset, so a core, adc or
 // sram reset fails a capture in progress without losing completed snapshots.
 module acq_capture #(
@@ -41,13 +43,12 @@ module acq_capture #(
     input             cw_ready,
     output     [18:0] cw_word,
     output     [35:0] cw_data,
+    output            cw_last,
 
-    // sram domain, command to the output registers
+    // sram domain, last word on the SRAM pins
     input             clk_sram,
     input             rst_sram_n,
-    input             sram_we_n_d,
-    input             sram_ce_n_d,
-    input      [18:0] sram_a_d,
+    input             cw_last_done,
 
     // status, core domain
     output reg [1:0]  slot_valid,
@@ -75,8 +76,9 @@ module acq_capture #(
     wire        count_ack;
     wire [47:0] count_held;
     wire [49:0] stamp_held;
+    wire        refused;
 
-    acq_cap_adc u_adc (
+    acq_cap_adc #(.WORDS(WORDS)) u_adc (
         .clk        (clk_adc),
         .rst_n      (rst_adc_n),
         .rst_async_n (rst_async_n),
@@ -88,6 +90,7 @@ module acq_capture #(
         .w_valid    (fifo_w_valid),
         .w_ready    (fifo_w_ready),
         .w_data     (fifo_w_data),
+        .refused    (refused),
         .count_req  (count_req),
         .count_ack  (count_ack),
         .count_held (count_held),
@@ -115,9 +118,15 @@ module acq_capture #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire       sample_first = fifo_r_data[21];
-    wire [1:0] sample_tag   = fifo_r_data[20:19];
-    wire       sample_gap   = fifo_r_data[18];
+    wire       sample_first   = fifo_r_data[21];
+    wire [1:0] sample_tag     = fifo_r_data[20:19];
+    wire       sample_refused = fifo_r_data[18];
+
+    // Refusals seen directly, against the toggle value the first sample carried
+    wire       refused_sync;
+    reg        refused_ref;
+
+    acq_sync2 #(.WIDTH(1)) u_refused_sync (.clk(clk_core), .rst_n(rst_regs_n), .d(refused), .q(refused_sync));
 
     // Clock monitor
     wire       toggle_sync;
@@ -173,7 +182,8 @@ module acq_capture #(
     wire take_first = (state == WAIT_FIRST) & fifo_r_valid & sample_first & (sample_tag == start_gray);
     wire take_run   = (state == RUN) & fifo_r_valid & filter_ready;
     wire take       = take_first | take_run;
-    wire gap_fail   = take_run & sample_gap;
+    wire gap_fail   = (take_run & (sample_refused != refused_ref)) |
+                      ((state == RUN) & (refused_sync != refused_ref));
     wire early      = (state == WAIT_FIRST) | (state == RUN);
     wire fail       = (state != IDLE) & (core_reset | sram_reset |
                       (early & (lost_rise | adc_reset)) | gap_fail);
@@ -255,6 +265,7 @@ module acq_capture #(
             capture_refused <= 1'b0;
             lost_last       <= 1'b0;
             done_last       <= 1'b0;
+            refused_ref     <= 1'b0;
             lost_event      <= 1'b0;
             done_event      <= 1'b0;
         end else begin
@@ -278,8 +289,10 @@ module acq_capture #(
 
             if (take)
                 sample_index <= take_first ? 22'd1 : sample_index + 22'd1;
-            if (take_first)
-                stamp_want <= 1'b1;
+            if (take_first) begin
+                stamp_want  <= 1'b1;
+                refused_ref <= sample_refused;
+            end
             if (stamp_got)
                 stamp_want <= 1'b0;
 
@@ -336,13 +349,13 @@ module acq_capture #(
         .word_last  (word_last)
     );
 
-    // Last word in the SRAM
-    acq_cap_done #(.WORDS(WORDS)) u_done (
+    assign cw_last = word_last;
+
+    // Last word on the SRAM pins
+    acq_cap_done u_done (
         .clk         (clk_sram),
         .rst_n       (rst_sram_n),
-        .we_n        (sram_we_n_d),
-        .ce_n        (sram_ce_n_d),
-        .addr        (sram_a_d),
+        .last_done   (cw_last_done),
         .done_toggle (done_toggle)
     );
 

@@ -113,7 +113,7 @@ module acq_core #(
     wire        sample_count_valid;
     wire [47:0] sample_count;
     wire        adc_lost_event, capture_done_event;
-    wire        cw_valid, cw_ready;
+    wire        cw_valid, cw_ready, cw_last, cw_last_done;
     wire [18:0] cw_word;
     wire [35:0] cw_data;
 
@@ -444,11 +444,10 @@ module acq_core #(
         .cw_ready           (cw_ready),
         .cw_word            (cw_word),
         .cw_data            (cw_data),
+        .cw_last            (cw_last),
         .clk_sram           (clk_sram),
         .rst_sram_n         (rst_sram_n),
-        .sram_we_n_d        (sram_we_n_d),
-        .sram_ce_n_d        (sram_ce_n_d),
-        .sram_a_d           (sram_a_d),
+        .cw_last_done       (cw_last_done),
         .slot_valid         (slot_valid),
         .clock_lost         (adc_clock_lost),
         .capture_active     (capture_active),
@@ -479,6 +478,8 @@ module acq_core #(
         .cw_ready     (cw_ready),
         .cw_word      (cw_word),
         .cw_data      (cw_data),
+        .cw_last      (cw_last),
+        .cw_last_done (cw_last_done),
         .sram_a_d     (sram_a_d),
         .sram_we_n_d  (sram_we_n_d),
         .sram_ce_n_d  (sram_ce_n_d),

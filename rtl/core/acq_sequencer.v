@@ -9,7 +9,9 @@
 // the next pass is taken, so that a STOP can still mark it as the PRN's last.
 // STOP lets the lanes finish the passes either of them has taken and drops the
 // rest. An sram reset raises abort, which resets the datapath, and the job
-// ends once the accumulator has cleared again.
+// ends once the accumulator has cleared again. A job that ends with ERROR 2
+// drops BUSY as soon as its job-end entry is queued, without waiting for the
+// peak search to write the record, because the bridge may stay full.
 module acq_sequencer (
     input             clk,
     input             rst_n,
@@ -604,7 +606,7 @@ module acq_sequencer (
                     state <= PEAK_WAIT;
 
                 PEAK_WAIT:
-                    if (!fifo_pi_not_empty && !peak_busy) begin
+                    if ((!fifo_pi_not_empty && !peak_busy) || error == 4'd2) begin
                         busy    <= 1'b0;
                         done    <= 1'b1;
                         job_end <= 1'b1;

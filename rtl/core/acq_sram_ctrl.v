@@ -3,7 +3,9 @@
 // issues one access per SRAM cycle: pending capture writes first, then the
 // two lanes round robin in bursts of BURST words. A lane burst starts only
 // when its read-data FIFO has room for the whole burst, counting reads in
-// flight, and one idle cycle separates a read from a following write.
+// flight, and idle cycles separate a read from a following write. A capture
+// word marked last is reported back (cw_last_done) in the cycle its data is
+// on the DQ pins, so the report follows the write pipeline.
 
 module acq_sram_ctrl #(
     parameter BURST        = 16,
@@ -32,6 +34,8 @@ module acq_sram_ctrl #(
     output            cw_ready,
     input      [18:0] cw_word,
     input      [35:0] cw_data,
+    input             cw_last,
+    output reg        cw_last_done,
 
     // pad signals (D of the output registers, Q of the input registers)
     output reg [18:0] sram_a_d,
@@ -62,7 +66,7 @@ module acq_sram_ctrl #(
 
   wire        cap_avail;
   wire        cap_take;
-  wire [54:0] cap_data;
+  wire [55:0] cap_data;
 
   // The read-data FIFOs never fill, because a burst starts only with room
   // for all of it, so their w_ready is left open.
@@ -87,9 +91,9 @@ module acq_sram_ctrl #(
     end
   endgenerate
 
-  acq_async_fifo #(.WIDTH(55), .DEPTH(8), .ABITS(3)) u_cap (
+  acq_async_fifo #(.WIDTH(56), .DEPTH(8), .ABITS(3)) u_cap (
     .wclk(clk_core), .wrst_n(rst_core_n),
-    .w_valid(cw_valid), .w_ready(cw_ready), .w_data({cw_word, cw_data}),
+    .w_valid(cw_valid), .w_ready(cw_ready), .w_data({cw_last, cw_word, cw_data}),
     .w_used(),
     .rclk(clk_sram), .rrst_n(rst_sram_n),
     .r_valid(cap_avail), .r_ready(cap_take), .r_data(cap_data));
@@ -253,6 +257,8 @@ module acq_sram_ctrl #(
   reg [35:0] wdata_1;
   reg [35:0] wdata_2;
   reg [1:0]  wvalid_pipe;
+  reg [1:0]  wlast_pipe;
+  reg        wlast_d;
 
   always @(posedge clk_sram)
     if (do_write)
@@ -263,13 +269,21 @@ module acq_sram_ctrl #(
     sram_dq_o_d <= wdata_2;
   end
 
+  // The last-word flag runs with the data. wlast_d is beside the DQ output
+  // registers' inputs and cw_last_done beside their outputs.
   always @(posedge clk_sram or negedge rst_n)
     if (!rst_n) begin
       wvalid_pipe  <= 2'd0;
       sram_dq_oe_d <= 1'b0;
+      wlast_pipe   <= 2'd0;
+      wlast_d      <= 1'b0;
+      cw_last_done <= 1'b0;
     end else begin
       wvalid_pipe  <= {wvalid_pipe[0], do_write};
       sram_dq_oe_d <= wvalid_pipe[1];
+      wlast_pipe   <= {wlast_pipe[0], do_write & cap_data[55]};
+      wlast_d      <= wlast_pipe[1];
+      cw_last_done <= wlast_d;
     end
 
   // read tags, matched to the data one stage behind the input registers

@@ -50,6 +50,7 @@ public:
         adc_period = 1e6 / (8.192 * (1.0 + cfg.adc_drift));
         mem.assign(1 << 19, 0);
         written.assign(1 << 19, -1.0);
+        written_edge.assign(1 << 19, 0);
         for (auto& word : mem)
             word = rng() & 0xFFFFFFFFFULL;
 
@@ -92,6 +93,8 @@ public:
     uint64_t sram_edges = 0;
     std::vector<uint64_t> mem;
     std::vector<double> written;
+    std::vector<uint64_t> written_edge;
+    std::vector<uint64_t> last_reports;  // SRAM edges that showed the last-word report
     int garbage_writes = 0;
     uint32_t first_write_addr = 0xFFFFFFFF;
     bool watch_first_write = false;
@@ -169,7 +172,10 @@ public:
             }
             // The SRAM takes the data one cycle and three quarters later
             written[p.addr] = now + 3.5 * sram_half;
+            written_edge[p.addr] = sram_edges;
         }
+        if (top->cw_last_done)
+            last_reports.push_back(sram_edges);
         if (!top->sram_ce_n_d && !top->sram_we_n_d) {
             pending.push_back({static_cast<uint32_t>(top->sram_a_d), sram_edges + 2});
             if (watch_first_write) {
@@ -320,6 +326,7 @@ static long good_capture(Bench& b, int slot, uint32_t if_freq, int shift, const 
     b.top->if_freq = if_freq;
     b.top->cap_shift = shift;
     const int done_before = b.done_events;
+    const size_t reports_before = b.last_reports.size();
     b.arm(slot);
     const uint64_t armed = b.arm_edge;
     check(b.top->capture_active && !b.top->capture_refused, what + ": ARM accepted");
@@ -330,6 +337,13 @@ static long good_capture(Bench& b, int slot, uint32_t if_freq, int shift, const 
     check(b.slot_valid(slot), what + ": slot valid after done");
     check(b.stamp_valid(slot), what + ": stamp valid after done");
     check(b.done_events == done_before + 1, what + ": one capture-done event");
+
+    // The controller reports the last word in the cycle after its data left
+    // the D outputs, which is when the word is on the pins
+    const uint32_t last = SLOT_BASE[slot] + WORDS - 1;
+    check(b.last_reports.size() == reports_before + 1 &&
+              b.last_reports.back() == b.written_edge[last] + 1,
+          what + ": one last-word report, in the data cycle of the last word");
     const long first = b.find_start(slot, armed > 4 ? armed - 4 : 0, armed + 40, if_freq, shift);
     check(first >= 0, what + ": snapshot words equal the reference");
     if (first >= 0)
@@ -722,6 +736,71 @@ static void test_overflow() {
     good_capture(b, 0, 0x777u, 4, "overflow: next capture");
 }
 
+// The SRAM side stops for good: the samples back up into the ADC FIFO, and
+// the first refused sample must end the capture while nothing drains
+static void test_overflow_stalled(double core_mhz) {
+    Config c;
+    c.seed = 1301;
+    c.core_mhz = core_mhz;
+    const std::string name = tag(c, "overflow with the SRAM side stopped");
+    Bench b(c);
+    const int done_before = b.done_events;
+    b.arm(1);
+    b.run_until([&] { return b.cw_words >= 6; }, 1e8);
+    const double stop = b.now;
+    const double resume = stop + 1e9;
+    b.sram_next = resume;
+    const bool ended = b.wait_end(60e6);
+    const double took = b.now - stop;
+    b.run_core(8);
+    check(ended && b.now < resume, name + ": capture ends while the SRAM clock is stopped");
+    check(took < 30e6, name + ": within 30 us of the stop (" + std::to_string(took / 1e6) + " us)");
+    check(!b.slot_valid(1) && !b.stamp_valid(1), name + ": snapshot and stamp invalid");
+    check(b.done_events == done_before + 1, name + ": one capture-done event");
+    b.arm(0);
+    check(b.top->capture_active && !b.top->capture_refused, name + ": next ARM accepted while still stopped");
+
+    // SRAM clock back: the ARMed capture and the next one complete
+    b.sram_next = b.now + b.sram_half;
+    b.wait_end(b.capture_ps() + 2e6);
+    b.run_core(4);
+    check(b.slot_valid(0) && b.stamp_valid(0), name + ": that capture completes once the SRAM runs");
+    good_capture(b, 1, 0x0F1E2D3Cu, 4, name + ": capture after the restart");
+}
+
+// An adc reset in mid-capture with the ADC clock stopped across the release,
+// and ARM once the stop is flagged, before the clock's first edge. Four rounds
+// give the ARM every start count once, including the adc side's reset value.
+static void test_adc_reset_start_counts() {
+    Config c;
+    c.seed = 1400;
+    Bench b(c);
+    b.top->if_freq = 0x01020304u;
+    b.arm(0);
+    for (int round = 1; round <= 4; round++) {
+        const std::string name = "adc reset with the clock stopped, round " + std::to_string(round);
+        const uint64_t words = b.cw_words;
+        b.run_until([&] { return b.cw_words >= words + 20; }, 1e8);
+        b.set_reset(2, 1);
+        b.run_core(20);
+        check(!b.top->capture_active && !b.slot_valid(0), name + ": capture ended, snapshot invalid");
+        const uint64_t edges = b.adc_edges;
+        b.adc_gap = 20e6;
+        b.run_until([&] { return b.adc_edges > edges; }, 1e6);
+        b.run_until([&] { return b.top->clock_lost; }, 5e6);
+        b.set_reset(2, 0);
+        b.run_core(4);
+        const uint64_t stopped_at = b.adc_edges;
+        b.arm(0);
+        check(b.top->capture_active && b.adc_edges == stopped_at, name + ": ARM taken before the first edge");
+        const bool ended = b.wait_end(b.capture_ps() + 25e6);
+        b.run_core(4);
+        check(ended && b.slot_valid(0) && b.stamp_valid(0), name + ": capture completes, snapshot and stamp valid");
+        check(b.find_start(0, stopped_at, stopped_at + 12, 0x01020304u, 4) >= 0, name + ": words exact");
+        b.arm(0);
+    }
+}
+
 // Full-length snapshot, 204,800 words, at the fast drift limit with lane traffic
 static void test_full() {
     Config c;
@@ -753,6 +832,9 @@ int main(int argc, char** argv) {
     test_first_cycle();
     test_protocol_cases();
     test_overflow();
+    test_overflow_stalled(49.152);
+    test_overflow_stalled(196.608);
+    test_adc_reset_start_counts();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }

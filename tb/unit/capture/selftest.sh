@@ -50,12 +50,12 @@ plant loss_ignored rtl/core/acq_capture.v 's/(early & (lost_rise | adc_reset))/(
 plant refuse_when_lost rtl/core/acq_capture.v 's/core_reset | adc_reset | sram_reset;/core_reset | adc_reset | sram_reset | clock_lost;/'
 plant sram_reset_early_only rtl/core/acq_capture.v 's/(state != IDLE) & (core_reset | sram_reset |/(state != IDLE) \& (core_reset | (early \& sram_reset) |/'
 plant loss_threshold rtl/core/acq_capture.v 's/(idle_cycles >= loss_cycles)/(idle_cycles >= loss_cycles + 8'"'"'d2)/'
-plant gap_ignored rtl/core/acq_capture.v 's/wire gap_fail   = take_run & sample_gap;/wire gap_fail   = 1'"'"'b0;/'
+plant refusal_ignored rtl/core/acq_cap_adc.v 's/                refused <= ~refused;/                refused <= refused;/'
 plant pointer_kept rtl/core/acq_cap_filter.v '/if (!run) begin/,/end else if/s/word_index <= 18.d0;//'
 plant mixer_rounding rtl/core/acq_cap_filter.v 's/{product_qs\[15\], product_qs} + 17.sd64/{product_qs[15], product_qs} + 17'"'"'sd63/'
 plant filter_tap rtl/core/acq_cap_filter.v 's/(middle_im16 <<< 2)/(middle_im16 <<< 1)/'
 plant stamp_from_count rtl/core/acq_cap_adc.v 's/stamp_held <= {start_sync, count};/stamp_held <= {start_sync, count_held};/'
-plant done_early rtl/core/acq_cap_done.v 's/if (delay\[3\])/if (delay[0])/'
+plant done_early rtl/core/acq_sram_ctrl.v 's/      cw_last_done <= wlast_d;/      cw_last_done <= wlast_pipe[1];/'
 
 echo "$caught caught, $missed missed"
 [ $missed -eq 0 ]

@@ -38,6 +38,7 @@ module tb_capture #(
     output        cw_valid,
     output        cw_ready,
     output [18:0] cw_word,
+    output        cw_last_done,
 
     output [1:0]  slot_valid,
     output        clock_lost,
@@ -77,6 +78,7 @@ module tb_capture #(
     end
 
     wire [35:0] cw_data;
+    wire        cw_last;
 
     acq_capture #(.WORDS(WORDS)) u_capture (
         .clk_adc            (clk_adc),
@@ -103,11 +105,10 @@ module tb_capture #(
         .cw_ready           (cw_ready),
         .cw_word            (cw_word),
         .cw_data            (cw_data),
+        .cw_last            (cw_last),
         .clk_sram           (clk_sram),
         .rst_sram_n         (rst_sram_n),
-        .sram_we_n_d        (sram_we_n_d),
-        .sram_ce_n_d        (sram_ce_n_d),
-        .sram_a_d           (sram_a_d),
+        .cw_last_done       (cw_last_done),
         .slot_valid         (slot_valid),
         .clock_lost         (clock_lost),
         .capture_active     (capture_active),
@@ -138,6 +139,8 @@ module tb_capture #(
         .cw_ready     (cw_ready),
         .cw_word      (cw_word),
         .cw_data      (cw_data),
+        .cw_last      (cw_last),
+        .cw_last_done (cw_last_done),
         .sram_a_d     (sram_a_d),
         .sram_we_n_d  (sram_we_n_d),
         .sram_ce_n_d  (sram_ce_n_d),

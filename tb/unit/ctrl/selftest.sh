@@ -81,6 +81,8 @@ plant start_in_reset rtl/core/acq_spi_regs.v 's/start_write \& ~busy \& ~rst_bit
 plant sweep_read rtl/core/acq_spi_regs.v 's/tbl_unswept <= sweeping \& (tbl_raddr >= sweep\[7:0\]);/tbl_unswept <= 1'"'"'b0;/' ctrl
 plant miso_release rtl/core/acq_ctl_spi.v 's/assign spi_miso_oe = active \& ~spi_cs_n;/assign spi_miso_oe = active;/' ctrl
 plant abort_boundary rtl/core/acq_core.v 's/else if (!rec_open \&\& !rec_move)/else/' ctrl
+plant abort_waits_bridge rtl/core/acq_sequencer.v 's/if ((!fifo_pi_not_empty \&\& !peak_busy) || error == 4.d2) begin/if (!fifo_pi_not_empty \&\& !peak_busy) begin/' ctrl
+plant sweep_half_rate rtl/core/acq_spi_regs.v 's/^        else if (sweeping)$/        else if (sweeping \&\& ctl_phase)/' ctrl
 plant slot_check rtl/core/acq_sequencer.v 's/end else if (!slot_valid\[cfg_slot\]) begin/end else if (1'"'"'b0) begin/' ctrl
 plant scale2_reset rtl/core/acq_spi_regs.v 's/cfg_pshift     <= 5.d10;/cfg_pshift     <= 5'"'"'d5;/' ctrl
 plant search_refusal rtl/core/acq_core.v 's/\.search_busy        (seq_busy | start)/.search_busy        (1'"'"'b0)/' ctrl

@@ -1,6 +1,6 @@
 // acq_core with the real units: register port, sequencer, peak search and
 // bridge wiring, through a bad job, a job on an invalid slot, a stopped job,
-// an sram reset and a one-pass job
+// an sram reset, a one-pass job and an sram reset with the bridge held full
 `timescale 1ps/1ps
 module tb_core_smoke;
 
@@ -20,6 +20,7 @@ module tb_core_smoke;
     always #(USB_HALF)  clk_usb  = ~clk_usb;
 
     reg rst_async_n = 1'b0;
+    reg usb_txe_n = 1'b0;
     reg spi_sck = 1'b0;
     reg spi_cs_n = 1'b1;
     reg spi_mosi = 1'b0;
@@ -56,7 +57,7 @@ module tb_core_smoke;
         .usb_d_o_d    (usb_d_o_d),
         .usb_d_oe_d   (usb_d_oe_d),
         .usb_wr_n_d   (usb_wr_n_d),
-        .usb_txe_n_q  (1'b0),
+        .usb_txe_n_q  (usb_txe_n),
         .usb_rxf_n_q  (1'b1),
         .usb_rst_n    (usb_rst_n),
         .spi_sck      (spi_sck),
@@ -84,14 +85,73 @@ module tb_core_smoke;
         end
     endtask
 
-    // Words written to the bridge
+    // Words written to the bridge. While TXE# is high no word is taken.
     reg [15:0] usb_words [0:255];
     integer    usb_count = 0;
     always @(posedge clk_usb)
-        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d) begin
+        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
             usb_words[usb_count & 255] <= usb_d_o_d;
             usb_count <= usb_count + 1;
         end
+
+    // Records of the word stream, by header and checksum
+    integer    rec_left = 0;
+    reg [15:0] rec_sum = 16'd0;
+    reg [15:0] rec_header = 16'd0;
+    reg [15:0] rec_status = 16'd0;
+    reg [15:0] rec_sequence = 16'd0;
+    integer    rec_word = 0;
+    integer    good_ends = 0;
+    integer    good_candidates = 0;
+    integer    bad_records = 0;
+    always @(posedge clk_usb)
+        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
+            if (rec_left == 0) begin
+                rec_header = usb_d_o_d;
+                rec_left = usb_d_o_d == 16'hA5C1 ? 12 : usb_d_o_d == 16'hA5C2 ? 6 : 1;
+                rec_sum = 16'd0;
+                rec_word = 0;
+            end
+            if (rec_word == 1)
+                rec_sequence = usb_d_o_d;
+            if (rec_word == 2)
+                rec_status = usb_d_o_d;
+            rec_sum = rec_sum + usb_d_o_d;
+            rec_word = rec_word + 1;
+            rec_left = rec_left - 1;
+            if (rec_left == 0) begin
+                if (rec_sum != 16'd0 || rec_header[15:4] != 12'hA5C)
+                    bad_records = bad_records + 1;
+                else if (rec_header == 16'hA5C1)
+                    good_candidates = good_candidates + 1;
+                else
+                    good_ends = good_ends + 1;
+            end
+        end
+
+    // The bridge never refuses a word inside a record, because its record
+    // limit comes before its word limit. The abort's wait for a record
+    // boundary rests on that.
+    integer words_inside = 0;
+    always @(posedge clk_core)
+        if (dut.rst_core_n && dut.rec_open && dut.rec_valid && !dut.rec_ready)
+            words_inside = words_inside + 1;
+
+    // Core cycles at which RST_SRAM was last set and BUSY last fell
+    integer core_cycle = 0;
+    integer rst_sram_cycle = 0;
+    integer busy_fall_cycle = 0;
+    always @(posedge clk_core) core_cycle = core_cycle + 1;
+    reg     rst_sram_last = 1'b0;
+    reg     busy_last = 1'b0;
+    always @(posedge clk_core) begin
+        if (dut.rst_sram_bit === 1'b1 && !rst_sram_last)
+            rst_sram_cycle = core_cycle;
+        if (dut.u_sequencer.busy === 1'b0 && busy_last)
+            busy_fall_cycle = core_cycle;
+        rst_sram_last = dut.rst_sram_bit === 1'b1;
+        busy_last = dut.u_sequencer.busy === 1'b1;
+    end
 
     // SPI master, mode 0
     reg [7:0] tx [0:7];
@@ -173,6 +233,9 @@ module tb_core_smoke;
     endtask
 
     integer words_before;
+    integer fill;
+    integer ends_before;
+    integer candidates_before;
 
     initial begin
         #(100_000);
@@ -260,6 +323,55 @@ module tb_core_smoke;
         check_eq(usb_words[words_before & 255], 16'hA5C1, "candidate record");
         check_eq(usb_words[(words_before + 2) & 255], 16'h3D07, "candidate job and PRN");
         check_job_end(words_before + 12, 16'h3D02, 32'd1, "full job");
+
+        // sram reset with the bridge held full. Bad jobs fill the bridge to
+        // its 64 records, so PRN 1's candidate record waits in the peak
+        // search, and the reset comes during PRN 2's pass.
+        check_eq(bad_records, 0, "every record so far whole");
+        usb_txe_n = 1'b1;
+        wait_core(200);
+        words_before = usb_count;
+        ends_before = good_ends;
+        candidates_before = good_candidates;
+        spi_write(12'h008, 32'h0000_3C00);
+        fill = 0;
+        while (dut.u_usb.ends_full !== 1'b1 && fill < 80) begin
+            spi_write(12'h002, 32'h1);
+            wait_done(50);
+            fill = fill + 1;
+        end
+        check_eq(dut.u_usb.ends_full, 1'b1, "bridge full of job-end records");
+        spi_write(12'h008, 32'h0001_3E00);
+        spi_write(12'h009, 32'h0000_0041);
+        spi_write(12'h002, 32'h1);
+        wait (dut.rec_valid === 1'b1 && dut.rec_ready === 1'b0);
+        spi_read(12'h003);
+        check_eq(value & 32'h1, 32'h1, "job running with PRN 1's record held");
+        spi_write(12'h002, 32'h200);
+        wait (dut.u_sequencer.busy === 1'b0 || core_cycle - rst_sram_cycle > 20000);
+        wait_core(2);
+        $display("sram reset with the bridge full: BUSY fell %0d core cycles after RST_SRAM",
+                 busy_fall_cycle - rst_sram_cycle);
+        check_eq(dut.u_sequencer.busy === 1'b0 && busy_fall_cycle > rst_sram_cycle &&
+              busy_fall_cycle - rst_sram_cycle <= 1200, 1,
+                 "BUSY falls within 1,200 core cycles of RST_SRAM, bridge full");
+        spi_read(12'h003);
+        check_eq(value, 32'h0000_0122, "ERROR 2 with the bridge full");
+        check_eq(usb_count, words_before, "no word sent while TXE# is high");
+
+        // Bridge and sram domain back: the job-end records of the bad jobs,
+        // then the one of the aborted job with sequence number 0, and no
+        // candidate record
+        spi_write(12'h002, 32'h0);
+        usb_txe_n = 1'b0;
+        wait_core(40000);
+        check_eq(good_ends - ends_before, fill + 1, "job-end records once the bridge sends");
+        check_eq(good_candidates, candidates_before, "PRN 1's held candidate record lost in the abort");
+        check_eq(bad_records, 0, "no cut record at the host");
+        check_eq(rec_header, 16'hA5C2, "last record is the job end");
+        check_eq(rec_sequence, 16'd0, "job end numbered 0 after the abort");
+        check_eq(rec_status, 16'h3E22, "job end with ERROR 2");
+        check_eq(words_inside, 0, "the bridge never refused a word inside a record");
         release dut.slot_valid;
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -261,6 +261,32 @@ module tb_ctrl;
     integer core_cycle = 0;
     always @(posedge clk_core) core_cycle = core_cycle + 1;
 
+    // Rate-table accesses against the zero sweep after each pin reset. No
+    // table write may meet the sweep: the earliest write completes 47 SCK
+    // periods (376 core cycles) after a frame starts, and the sweep ends 256
+    // cycles after the register reset.
+    integer sweep_writes = 0;
+    integer unswept_reads = 0;
+    integer release_cycle = 0;
+    integer first_table_write = -1;
+    reg     regs_up = 1'b0;
+    always @(posedge clk_core) begin
+        if (dut.rst_regs_n === 1'b1 && !regs_up) begin
+            release_cycle = core_cycle;
+            first_table_write = -1;
+        end
+        regs_up = dut.rst_regs_n === 1'b1;
+        if (regs_up && dut.u_regs.tbl_write === 1'b1) begin
+            if (dut.u_regs.sweeping === 1'b1)
+                sweep_writes = sweep_writes + 1;
+            if (first_table_write < 0)
+                first_table_write = core_cycle - release_cycle;
+        end
+        if (regs_up && dut.u_regs.tbl_ren === 1'b1 && dut.u_regs.sweeping === 1'b1 &&
+            dut.u_regs.tbl_raddr >= dut.u_regs.sweep[7:0])
+            unswept_reads = unswept_reads + 1;
+    end
+
     task wait_core(input integer n);
         begin
             repeat (n) @(posedge clk_core);
@@ -459,7 +485,22 @@ module tb_ctrl;
 
     integer i, k, n;
     integer lanes_before, peak_before, sram_before, clears_before, records_before;
+    integer force_cycle;
     time    stop_time;
+
+    // Core cycles at which RST_SRAM was last set and BUSY last fell
+    integer rst_sram_cycle = 0;
+    integer busy_fall_cycle = 0;
+    reg     rst_sram_last = 1'b0;
+    reg     busy_last = 1'b0;
+    always @(posedge clk_core) begin
+        if (dut.rst_sram_bit === 1'b1 && !rst_sram_last)
+            rst_sram_cycle = core_cycle;
+        if (dut.u_sequencer.busy === 1'b0 && busy_last)
+            busy_fall_cycle = core_cycle;
+        rst_sram_last = dut.rst_sram_bit === 1'b1;
+        busy_last = dut.u_sequencer.busy === 1'b1;
+    end
 
     // Data descriptors taken by a lane since the last mark
     function integer data_count(input integer lane);
@@ -715,17 +756,23 @@ module tb_ctrl;
         add_reg(12'h200, 32'h0,         32'h0);
         add_reg(12'hFFF, 32'h0,         32'h0);
 
-        // Pin reset, then a read frame in the first cycle after the register reset ends
+        // Pin reset, then a read of the last rate-table entry in a frame that
+        // starts in the first cycle after the register reset ends. The sweep
+        // has not reached the entry when its first word is read, and the
+        // macro still holds its random power-up contents there.
         #(100_000);
+        n = 0;
+        for (i = 240; i < 256; i = i + 1)
+            if (dut.u_regs.u_rate_table.mem[i] !== 32'd0) n = n + 1;
+        check(n > 0, "last rate-table entry holds power-up noise");
         rst_async_n = 1'b1;
-        // The rate table's zero sweep is still running during this frame
         @(posedge dut.rst_regs_n);
-        tx[0] = 8'h81; tx[1] = 8'hF0;
-        for (i = 2; i < 11; i = i + 1)
-            tx[i] = 8'h00;
-        spi_frame(88, 1'b0);
-        check_eq({rx[3], rx[4], rx[5], rx[6], rx[7], rx[8], rx[9], rx[10]}, 64'd0,
-                 "rate table read in the first cycle after reset");
+        spi_burst_read(12'h1F0, 16);
+        n = 0;
+        for (i = 0; i < 16; i = i + 1)
+            if (burst[i] !== 32'd0) n = n + 1;
+        check_eq(n, 0, "last rate-table entry reads 0 in the first frame after reset");
+        check(unswept_reads > 0, "first-frame read served before the sweep reached the word");
         expect_reg(12'h000, 32'h4143_5131, "ID after reset");
 
         // Reset values, after the accumulator's power-up clear
@@ -1115,29 +1162,41 @@ module tb_ctrl;
         check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "after STOP");
 
         // ---------------------------------------------------------------
-        // sram reset mid-job while a candidate record is held by the bridge:
-        // the abort waits for the record boundary, then ERROR 2
+        // sram reset mid-job with the bridge full, PRN 1's candidate record
+        // held by the peak search: the abort goes ahead at once, BUSY falls
+        // within the bound while the bridge is still full, the held record
+        // is lost, and the job-end record follows once the bridge has room
         t_nwin[0] = 12'd3;
         write_entry(0);
         spi_write(12'h008, 32'h0001_7801);
         spi_write(12'h009, 32'h0000_0003);
         dut.lanes[0].u_lane.pass_cycles = 300;
         dut.lanes[1].u_lane.pass_cycles = 300;
-        dut.u_usb.accept_limit = 4;
+        dut.u_usb.record_limit = 0;
         lanes_before = dut.lanes[0].u_lane.resets;
         sram_before = dut.u_sram_ctrl.sram_resets;
+        records_before = dut.u_usb.records;
         mark_logs;
         spi_write(12'h002, 32'h1);
-        // PRN 1's candidate record starts, then the bridge stops taking words
-        while (dut.u_usb.accept_limit != 0)
+        while (!(dut.rec_valid === 1'b1 && dut.rec_ready === 1'b0))
             wait_core(10);
         spi_write(12'h002, 32'h200);
-        wait_core(500);
-        check_eq(dut.lanes[0].u_lane.resets, lanes_before, "abort waits for the record boundary");
-        dut.u_usb.accept_limit = -1;
-        wait_idle(400);
+        while (dut.u_sequencer.busy === 1'b1 && core_cycle - rst_sram_cycle < 20000)
+            @(posedge clk_core);
+        wait_core(2);
+        $display("sram reset with the bridge full: BUSY fell %0d core cycles after RST_SRAM",
+                 busy_fall_cycle - rst_sram_cycle);
+        check(dut.u_sequencer.busy === 1'b0 && busy_fall_cycle > rst_sram_cycle &&
+              busy_fall_cycle - rst_sram_cycle <= 1200,
+              "BUSY falls within 1,200 core cycles of RST_SRAM, bridge full");
+        check_eq(dut.u_usb.records - records_before, 0, "no record taken while the bridge is full");
         check_eq(dut.lanes[0].u_lane.resets - lanes_before, 1, "sram reset aborts through a lane reset");
         check_eq(dut.u_sram_ctrl.sram_resets - sram_before, 1, "sram domain reset");
+        expect_reg(12'h003, 32'h0000_0322, "ERROR 2 while the bridge is still full");
+        dut.u_usb.record_limit = -1;
+        wait_core(200);
+        check_eq(dut.u_usb.records - records_before, 1, "one record once the bridge has room");
+        check_eq(dut.u_usb.last_header, 16'hA5C2, "the held candidate record is lost, the job end follows");
         check_eq(dut.u_usb.bad_frames, 0, "no record cut by the abort");
         spi_read(12'h020, value);
         k = dut.u_peak.count - 1;
@@ -1168,6 +1227,40 @@ module tb_ctrl;
         spi_write(12'h002, 32'h1);
         wait_idle(400);
         check_job(32'h0001_0004, 2, 8'h5A, 8'h02, "after sram reset");
+
+        // sram reset while the peak search writes a record into the bridge:
+        // the datapath reset waits for the record's last word, so the record
+        // arrives whole, and the job ends with ERROR 2. The reset bit is
+        // forced to place it inside the record.
+        t_nwin[0] = 12'd3;
+        write_entry(0);
+        spi_write(12'h008, 32'h0001_7801);
+        spi_write(12'h009, 32'h0000_0003);
+        dut.lanes[0].u_lane.pass_cycles = 300;
+        dut.lanes[1].u_lane.pass_cycles = 300;
+        records_before = dut.u_usb.records;
+        spi_write(12'h002, 32'h1);
+        while (!(dut.rec_open === 1'b1 && dut.u_usb.header === 16'hA5C1))
+            @(negedge clk_core);
+        force dut.rst_sram_bit = 1'b1;
+        force_cycle = core_cycle;
+        @(posedge dut.dp_abort);
+        #1;
+        $display("sram reset inside a record: datapath reset %0d core cycles later", core_cycle - force_cycle);
+        check(dut.u_usb.records - records_before == 1 && dut.u_usb.open_words == 0,
+              "the record being written completes before the datapath reset");
+        check(core_cycle - force_cycle <= 14, "datapath reset within 14 core cycles of the reset bit");
+        release dut.rst_sram_bit;
+        wait_idle(100);
+        expect_reg(12'h003, 32'h0000_0322, "ERROR 2 for an sram reset inside a record");
+        check_eq(dut.u_usb.bad_frames, 0, "no record cut by an sram reset inside a record");
+        spi_write(12'h004, 32'hF);
+        t_nwin[0] = 12'd2;
+        write_entry(0);
+        spi_write(12'h008, 32'h0002_5A01);
+        spi_write(12'h009, 32'h0001_0004);
+        dut.lanes[0].u_lane.pass_cycles = 60;
+        dut.lanes[1].u_lane.pass_cycles = 60;
 
         // ---------------------------------------------------------------
         // Core reset alone, mid-job; the register port stays usable
@@ -1232,6 +1325,51 @@ module tb_ctrl;
         spi_frame(60, 1'b0);
         check_eq(spi_writes_posted, 0, "frame across a pin reset ignored");
         expect_reg(12'h000, 32'h4143_5131, "read after a frame across a pin reset");
+
+        // With data in the last rate-table entry, the first frame after a
+        // pin reset reads it as 0 while the sweep runs
+        for (i = 0; i < 16; i = i + 1)
+            burst[i] = 32'h5A5A_A5A5 ^ i;
+        spi_burst_write(12'h1F0, 16);
+        spi_read(12'h1F1, value);
+        check_eq(value, 32'h5A5A_A5A4, "last rate-table entry written before the pin reset");
+        rst_async_n = 1'b0;
+        wait_core(5);
+        rst_async_n = 1'b1;
+        unswept_reads = 0;
+        @(posedge dut.rst_regs_n);
+        spi_burst_read(12'h1F0, 16);
+        n = 0;
+        for (i = 0; i < 16; i = i + 1)
+            if (burst[i] !== 32'd0) n = n + 1;
+        check_eq(n, 0, "old entry reads 0 in the first frame after a pin reset");
+        check(unswept_reads > 0, "that read was served before the sweep reached the word");
+
+        // A write of the last entry in the first frame after a pin reset,
+        // then a read-back. The write comes after the sweep has ended.
+        rst_async_n = 1'b0;
+        wait_core(5);
+        rst_async_n = 1'b1;
+        for (i = 0; i < 16; i = i + 1)
+            burst[i] = 32'hC0DE_0000 + i * 32'h0101_0101;
+        @(posedge dut.rst_regs_n);
+        spi_burst_write(12'h1F0, 16);
+        $display("first rate-table write %0d core cycles after the register reset, sweep 256", first_table_write);
+        check(first_table_write > 256, "first-frame write after the sweep");
+        spi_burst_read(12'h1F0, 16);
+        n = 0;
+        for (i = 0; i < 16; i = i + 1) begin
+            pattern = 32'hC0DE_0000 + i * 32'h0101_0101;
+            case (i)
+                0:              pattern = pattern & 32'h0000_0FFF;
+                2, 4:           pattern = pattern & 32'h0000_FFFF;
+                12, 13, 14, 15: pattern = 32'd0;
+                default: ;
+            endcase
+            if (burst[i] !== pattern) n = n + 1;
+        end
+        check_eq(n, 0, "last entry written in the first frame reads back");
+        check_eq(sweep_writes, 0, "no rate-table write while the sweep runs");
 
         check_eq(oe_errors, 0, "MISO released while CS is high");
         finish;

@@ -83,6 +83,11 @@ module acq_core (
   reg  [15:0] errors;
   reg  [31:0] words;
 
+  // every 256th capture word is marked last, which only exercises the report
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        cap_last_done;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   acq_sram_ctrl u_sram (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_sram(clk_sram), .rst_sram_n(rst_sram_n),
@@ -90,6 +95,7 @@ module acq_core (
     .rq_len({11'd1024, 11'd1024}),
     .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
     .cw_valid(sample_valid), .cw_ready(cw_ready), .cw_word(cap_addr), .cw_data(cap_word),
+    .cw_last(cap_addr[7:0] == 8'hFF), .cw_last_done(cap_last_done),
     .sram_a_d(sram_a_d), .sram_we_n_d(sram_we_n_d), .sram_ce_n_d(sram_ce_n_d),
     .sram_adv_d(sram_adv_d), .sram_bw_n_d(sram_bw_n_d), .sram_oe_n_d(sram_oe_n_d),
     .sram_dq_o_d(sram_dq_o_d), .sram_dq_oe_d(sram_dq_oe_d), .sram_dq_i_q(sram_dq_i_q));

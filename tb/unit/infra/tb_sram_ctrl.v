@@ -1,5 +1,5 @@
 // SRAM controller against the ZBT model: lane and capture traffic, data,
-// turnaround, lane rates and resets in mid-traffic
+// turnaround, lane rates, the last-word report and resets in mid-traffic
 `timescale 1ps/1ps
 
 module tb_sram_ctrl;
@@ -47,6 +47,8 @@ module tb_sram_ctrl;
   wire        cw_ready;
   reg  [18:0] cw_word = 0;
   reg  [35:0] cw_data = 0;
+  reg         cw_last = 0;
+  wire        cw_last_done;
 
   wire [18:0] sram_a_d;
   wire        sram_we_n_d, sram_ce_n_d, sram_adv_d, sram_oe_n_d, sram_dq_oe_d;
@@ -60,6 +62,7 @@ module tb_sram_ctrl;
     .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_word(rq_word), .rq_len(rq_len),
     .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
     .cw_valid(cw_valid), .cw_ready(cw_ready), .cw_word(cw_word), .cw_data(cw_data),
+    .cw_last(cw_last), .cw_last_done(cw_last_done),
     .sram_a_d(sram_a_d), .sram_we_n_d(sram_we_n_d), .sram_ce_n_d(sram_ce_n_d),
     .sram_adv_d(sram_adv_d), .sram_bw_n_d(sram_bw_n_d), .sram_oe_n_d(sram_oe_n_d),
     .sram_dq_o_d(sram_dq_o_d), .sram_dq_oe_d(sram_dq_oe_d), .sram_dq_i_q(sram_dq_i_q));
@@ -156,8 +159,16 @@ module tb_sram_ctrl;
   integer     lane;
   reg [18:0]  a;
 
+  // capture words marked last, in order, until their report
+  reg  [18:0] last_addr [0:63];
+  reg  [35:0] last_data [0:63];
+  integer     last_head = 0;
+  integer     last_tail = 0;
+  integer     last_reports = 0;
+
   // a reset of either domain drops every request and word in flight
   always @(negedge rst_sram_n or negedge rst_core_n) begin
+    last_head = last_tail;
     for (lane = 0; lane < 2; lane = lane + 1) begin
       q_head[lane] = q_tail[lane];
       q_off[lane] = 0;
@@ -244,6 +255,11 @@ module tb_sram_ctrl;
     if (cw_valid && cw_ready) begin
       expect_mem[cw_word] = cw_data;
       known[cw_word] = 1'b1;
+      if (cw_last) begin
+        last_addr[last_tail % 64] = cw_word;
+        last_data[last_tail % 64] = cw_data;
+        last_tail = last_tail + 1;
+      end
       cap_count = cap_count + 1;
       cap_wait = 0;
     end else if (cw_valid) begin
@@ -260,7 +276,27 @@ module tb_sram_ctrl;
         cw_valid = 1'b1;
         cw_word = cap_base + cap_count;
         cw_data = {$urandom, $urandom};
+        cw_last = cap_count % 16 == 15;
       end
+    end
+  end
+
+  // The last-word report is high in the cycle that the marked word's data is
+  // on the DQ pins, and the SRAM has the word at the end of that cycle
+  reg [18:0] report_addr;
+  reg [35:0] report_data;
+  always @(posedge clk_sram) begin
+    #(T_OUT + 200);
+    if (cw_last_done === 1'b1 && rst_sram_n && rst_core_n) begin
+      last_reports = last_reports + 1;
+      check(last_head != last_tail, "last-word report for a marked word");
+      report_addr = last_addr[last_head % 64];
+      report_data = last_data[last_head % 64];
+      last_head = last_head + 1;
+      check(pad_dq_oe === 1'b1 && pad_dq_o === report_data, "last word on the pins with its report");
+      @(posedge clk_at_sram);
+      #1;
+      check(sram.mem[report_addr] === report_data, "SRAM holds the last word after its report cycle");
     end
   end
 
@@ -342,6 +378,8 @@ module tb_sram_ctrl;
     #(50 * US);
     readback = 0;
     check(pending[0] == 0 && pending[1] == 0, "every request answered");
+    $display("%0d last-word reports", last_reports);
+    check(last_reports > 100 && last_head == last_tail, "every marked word reported once");
 
     total_reads = words_read[0] + words_read[1];
     $display("%0d words read, %0d checked, %0d SRAM writes, %0d turnarounds, longest overlap %0d ps",

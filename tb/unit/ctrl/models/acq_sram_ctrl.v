@@ -16,6 +16,8 @@ module acq_sram_ctrl (
     output        cw_ready,
     input  [18:0] cw_word,
     input  [35:0] cw_data,
+    input         cw_last,
+    output        cw_last_done,
     output [18:0] sram_a_d,
     output        sram_we_n_d,
     output        sram_ce_n_d,
@@ -39,6 +41,7 @@ module acq_sram_ctrl (
     // Capture words are taken and dropped, and no write reaches the pads, so a
     // capture never reports done. It then stays active until a reset fails it.
     assign cw_ready     = rst_core_n & rst_sram_n;
+    assign cw_last_done = 1'b0;
     assign sram_a_d     = 19'd0;
     assign sram_we_n_d  = 1'b1;
     assign sram_ce_n_d  = 1'b1;

@@ -1,5 +1,6 @@
 // Behavioural USB bridge for the control tests: takes record words with
-// programmable backpressure and raises counter pulses on request
+// programmable backpressure and raises counter pulses on request. Like the
+// real bridge, it becomes full only between records.
 module acq_usb_bridge (
     input         clk_core,
     input         rst_core_n,
@@ -17,30 +18,35 @@ module acq_usb_bridge (
     output reg    dropped
 );
     reg     accept = 1'b1;
-    integer accept_limit = -1;
+    integer record_limit = -1;  // records still taken before it is full, -1: never full
     integer words = 0;
     integer records = 0;
     integer open_words = 0;
     integer bad_frames = 0;
+    reg [15:0] header = 16'd0;
+    reg [15:0] last_header = 16'd0;
     integer usb_resets = 0;
     integer resent_pulses = 0;
     integer dropped_pulses = 0;
 
     always @(negedge rst_usb_n) usb_resets = usb_resets + 1;
 
-    assign rec_ready = accept & rst_core_n & (accept_limit != 0);
+    assign rec_ready = accept & rst_core_n & ((record_limit != 0) | (open_words != 0));
 
     // A record starts with 0xA5Cx and runs to rec_last
     always @(posedge clk_core) begin
         if (rec_valid && rec_ready) begin
             words = words + 1;
-            if (accept_limit > 0)
-                accept_limit = accept_limit - 1;
             if (open_words == 0 && rec_data[15:4] != 12'hA5C)
                 bad_frames = bad_frames + 1;
+            if (open_words == 0)
+                header = rec_data;
             open_words = open_words + 1;
             if (rec_last) begin
                 records = records + 1;
+                last_header = header;
+                if (record_limit > 0)
+                    record_limit = record_limit - 1;
                 open_words = 0;
             end
         end
