@@ -274,6 +274,44 @@ led to a change of the specification or the interface.
      - LOSS_CYCLES is a register; 12 gives the prototype silicon's real-time
        behaviour.
      - capture unit test at both clock ratios
+   * - V15
+     - medium
+     - The SRAM controller takes no capture words, so the flag of a sample
+       refused by the full ADC FIFO never reaches the core and the capture
+       runs for ever.
+     - A refusal flips a toggle with its own synchronizer, which fails the
+       capture.
+     - capture unit test, overflow with the SRAM side stopped, at 49.152 and
+       196.608 MHz
+   * - V16
+     - low
+     - Capture done was the last write command plus four SRAM cycles, so a
+       longer write pipeline would report done before the word is written.
+     - The controller reports the last word in the cycle its data is on the
+       DQ pins.
+     - capture unit test (report check), SRAM controller unit test
+   * - V17
+     - medium
+     - A rate-table read in the first SPI frame after the pin reset can meet
+       the post-reset sweep.
+     - A word not yet swept reads 0, its reset value; the earliest write
+       lands 376 core cycles after the frame starts, after the 256-cycle
+       sweep. Stated, and asserted in the testbench.
+     - control unit test (first-frame read of entry 15, write and read-back)
+   * - V18
+     - high
+     - An sram reset with the USB bridge held full left BUSY high for as long
+       as the bridge stayed full.
+     - A job ending with ERROR 2 drops BUSY once its job-end record is queued,
+       within 1,200 core cycles.
+     - control unit test with the bridge held full
+   * - V19
+     - medium
+     - After an adc reset with the ADC clock stopped, an ARM before the first
+       edge left the start count at its reset value, so the capture never
+       started.
+     - The first settled sample after the reset is tagged whatever the count.
+     - capture unit test, top-level capture_adc_reset
 
 Review of the trace unit
 ------------------------
