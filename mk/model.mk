@@ -47,5 +47,24 @@ $(MODEL_BUILD)/cases/%.snap: tests/cases/%.case $(MODEL_BUILD)/siggen
 $(MODEL_BUILD)/acqruns: $(MODEL_BUILD)/obj/tools/acqruns.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@ -pthread
 
-model-runs: $(MODEL_BUILD)/acqruns
+# The pass engines of acqdetect need -O3 to be vectorized
+$(MODEL_BUILD)/obj/tools/acqdetect.o: MODEL_CXXFLAGS += -O3
+
+$(MODEL_BUILD)/acqdetect: $(MODEL_BUILD)/obj/tools/acqdetect.o $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@ -pthread
+
+MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_RUNS_THREADS) detect $(MODEL_BUILD)/runs
+MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_RUNS_THREADS) handoff $(MODEL_BUILD)/runs
+
+.PHONY: model-detect model-handoff-search
+
+model-detect: $(MODEL_BUILD)/acqdetect
+	$(MODEL_DETECT_RUN)
+
+model-handoff-search: $(MODEL_BUILD)/acqdetect
+	$(MODEL_HANDOFF_SEARCH_RUN)
+
+model-runs: $(MODEL_BUILD)/acqruns $(MODEL_BUILD)/acqdetect
 	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) all $(MODEL_BUILD)/runs
+	$(MODEL_DETECT_RUN)
+	$(MODEL_HANDOFF_SEARCH_RUN)

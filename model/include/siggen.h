@@ -14,6 +14,8 @@ struct SignalSpec {
     double amplitude = -1;   // LSB, overrides cn0 when set
     double phase = 0;        // carrier phase at the reference epoch, cycles
     double jerk = 0;         // Hz/s^2
+    uint64_t data_seed = 0;  // 50 bit/s navigation data when nonzero
+    int data_phase = 0;      // code periods from the last bit edge to the reference code period, 0..19
 };
 
 struct SignalConfig {
@@ -24,6 +26,7 @@ struct SignalConfig {
 };
 
 double signal_amplitude(const SignalSpec& s, const SignalConfig& config);
+int data_bit(const SignalSpec& s, int64_t code_period);   // +1 or -1, code period 0 starts at the delay
 Snapshot generate_snapshot(const SignalConfig& config);
 
 }  // namespace acq

@@ -22,6 +22,20 @@ double signal_amplitude(const SignalSpec& s, const SignalConfig& config) {
     return sigma * std::sqrt(2.0 * std::pow(10.0, s.cn0 / 10.0) / kSampleRate);
 }
 
+int data_bit(const SignalSpec& s, int64_t code_period) {
+    if (s.data_seed == 0)
+        return 1;
+    int64_t shifted = code_period + s.data_phase;
+    int64_t bit = shifted >= 0 ? shifted / 20 : -((19 - shifted) / 20);
+
+    // splitmix64 of the seed and the bit number
+    uint64_t z = s.data_seed + uint64_t(bit) * 0x9E3779B97F4A7C15ull;
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    z ^= z >> 31;
+    return (z & 1) ? -1 : 1;
+}
+
 Snapshot generate_snapshot(const SignalConfig& config) {
     std::vector<double> re(kSnapshotSamples, 0.0), im(kSnapshotSamples, 0.0);
 
@@ -33,10 +47,13 @@ Snapshot generate_snapshot(const SignalConfig& config) {
             double dt = n / kSampleRate - kReferenceEpoch;
             double carrier = s.doppler * dt + s.rate * dt * dt / 2 + s.jerk * dt * dt * dt / 6;
             double code = kChipRate * (dt - s.delay / kSampleRate + carrier / kCarrierL1);
-            long chip = long(std::floor(code)) % 1023;
+            long whole = long(std::floor(code));
+            long chip = whole % 1023;
             if (chip < 0)
                 chip += 1023;
             double value = chips[chip] ? -amplitude : amplitude;
+            if (s.data_seed)
+                value *= data_bit(s, (whole - chip) / 1023);
             double angle = 2.0 * kPi * (s.phase + carrier - std::floor(s.phase + carrier));
             re[n] += value * std::cos(angle);
             im[n] += value * std::sin(angle);

@@ -3,7 +3,13 @@
 We ran the handoff procedure of the specification (two pairs of snapshots
 1 s apart) on the bit-exact model with the recommended scaling (SCALE
 0x02AA0124, SCALE2 0x0A080555) and checked the Doppler extrapolated to the
-handoff against 12.5 Hz.
+handoff against 12.5 Hz. There are two runs. The first (100 trials per C/N0)
+searched only the windows about the true Doppler at T0 and had no data bits.
+The second (8 trials per C/N0) searches the whole span at T0, as firmware
+will, and every snapshot carries 50 bit/s data. Both stay within 12.5 Hz,
+the worst being 8.5 Hz in the first and 8.4 Hz in the second.
+
+## Windows about the true Doppler, no data bits
 
 ```
 build/model/acqruns --threads 3 handoff build/model/runs
@@ -46,7 +52,7 @@ The error is mostly the interpolation error of f_3. The a_23 error of up to
 9.6 Hz/s adds at most 1.9 Hz over the 0.2 s latency, and the jerk adds
 0.86 x (0.5 + 0.2) = 0.6 Hz.
 
-## Attempts
+### Attempts
 
 The first version of this run followed the earlier three-snapshot procedure
 (T0, T1 = T0 + 1 s, T2) with no jerk. It met 12.5 Hz as well (worst 8.3 Hz at
@@ -73,6 +79,58 @@ in the build folder with the sign of frac inverted. The handoff errors reached
 17 and 29 Hz with a 1 s gap and 43 and 520 Hz with 10.8 s, and the run
 reported 4 failed checks (2 passed, the detections).
 
-Not run: the full search over all 5,103 passes per PRN (only the 39 passes
-about the true Doppler are searched, so a false peak elsewhere in the span
-cannot show up), navigation data bits, and C/N0 below 35 dB-Hz.
+Not run in this version: the full search over all 5,103 passes per PRN
+(only the 39 passes about the true Doppler are searched, so a false peak
+elsewhere in the span cannot show up), navigation data bits, and C/N0 below
+35 dB-Hz. The next section covers the first two.
+
+## Full search at T0, with data bits
+
+```
+build/model/acqdetect --threads 4 handoff build/model/runs --trials 8
+```
+
+`make model-handoff-search` runs the same with the default of 6 trials.
+The procedure is the one above, with two changes. The search at T0 covers
+all 5,103 passes of one PRN (13 rate entries over +-50 kHz), and rank 0 of
+the whole search gives f_0 and a_0. Every snapshot, T0 to T3, carries
+50 bit/s data with its own random bits and bit-edge position. The passes of
+the T0 search run on acqdetect's bit-exact engine, and the winning pass is
+run again on the library's `run_job`, which gives frac and must agree in
+best, row and column. The refine jobs run on `run_job`. A detection needs
+rank 0 within one row of the true delay and in the column of the true
+Doppler or a neighbour. The run took 724 s on four threads and ended
+`22 passed, 0 failed`.
+
+| C/N0 | Detected | Weakest rank 0 best | T2 - T1 | a_23 error, max | Handoff error, max |
+|---|---|---|---|---|---|
+| 40 dB-Hz | 8/8 | 8,661 | 1 s | 6.06 Hz/s | 6.96 Hz |
+| 40 dB-Hz | 8/8 | 8,661 | 10.8 s | 8.74 Hz/s | 6.72 Hz |
+| 35 dB-Hz | 8/8 | 3,395 | 1 s | 6.36 Hz/s | 5.67 Hz |
+| 35 dB-Hz | 8/8 | 3,395 | 10.8 s | 9.07 Hz/s | 8.36 Hz |
+
+The intermediate steps (absolute errors, maximum over the 8 trials):
+
+| C/N0 | f_0 | f_1 | a_01 | f_2, gap 1 s / 10.8 s | f_3, gap 1 s / 10.8 s |
+|---|---|---|---|---|---|
+| 40 dB-Hz | 2.83 Hz | 8.64 Hz | 5.81 Hz/s | 3.80 / 9.03 Hz | 5.65 / 5.51 Hz |
+| 35 dB-Hz | 4.74 Hz | 5.18 Hz | 3.12 Hz/s | 4.72 / 5.27 Hz | 4.87 / 6.45 Hz |
+
+The full search found the signal in all 16 trials, and every rank 0 best is
+far above the detection threshold of 840 (see the detection record), so the
+delay-0 spur of the inverse transform plays no part at these C/N0. With data
+bits the errors of f_1 to f_3 grow (up to 9 Hz against 7 Hz before), most likely because
+a bit edge inside a 10 ms segment splits the signal's power between
+neighbouring cells and moves the interpolated peak. The handoff error stays
+within 12.5 Hz, the worst being 8.4 Hz at 35 dB-Hz with the 10.8 s gap.
+
+Eight trials per C/N0 show that the procedure works after a real full
+search with data, but they say little about the tail. The 100-trial figures
+above are the better estimate of the worst case without data. Not run: more
+trials with data and C/N0 below 35 dB-Hz.
+
+To see the checks fail, we ran 3 trials per C/N0 with a copy of acqdetect in
+the build folder that inverts the sign of frac in every reported Doppler.
+The handoff errors reached 32.9 and 13.0 Hz at 40 dB-Hz and 28.6 and
+28.4 Hz at 35 dB-Hz (gaps 1 s and 10.8 s), and the run ended
+`8 passed, 4 failed`.
