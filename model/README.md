@@ -197,7 +197,9 @@ epoch in cycles.
 is `phase + f (t - t_ref) + a (t - t_ref)^2 / 2 + J (t - t_ref)^3 / 6`
 cycles, and the code phase runs at 1.023 MHz scaled by
 `1 + f(t) / 1575.42 MHz`, so the code Doppler follows the carrier exactly.
-There are no navigation data bits and no front-end filter. Gaussian noise
+A signal with a nonzero `data_seed` carries 50 bit/s navigation data: the
+sign of each code period follows a random bit drawn from the seed, and
+`data_phase` places the bit edges. There is no front-end filter. Gaussian noise
 comes from `std::mt19937_64` through a Box-Muller transform, so a seed gives
 the same snapshot on every host. The sum is rounded to the nearest integer
 and saturated to 8 bits.
@@ -217,3 +219,12 @@ set for the 8-bit capture gives (about 8 sigma to full scale). A signal at
   the history before the trigger.
 * The per-lane sigma and alpha are wrapped to 32 bits, F_L to 48 bits, and
   the trajectory products to 40 bits before rounding.
+
+## Detection runs
+
+`acqdetect` (built from model/tools/acqdetect.cpp) runs the detection
+probability and the full-search handoff. It carries vectorized copies of the
+pass arithmetic, 38 ms a pass against 0.2 s for the library, and compares
+them cell by cell with `run_job` in every run, so a difference stops the run.
+`make model-detect` and `make model-handoff-search` run them; the records are
+runs/model/detection.md and runs/model/handoff.md.

@@ -16,6 +16,15 @@ It ends with two captured 48 dB-Hz satellites, one static and one at
 25 Hz of the Doppler, and within one cell of the code start, that the stimulus
 definition gives at the reference epoch.
 
+Last, `build/modeltest/trace_test` checks the trace model of `acq_trace.h`:
+the entry layouts typed in from the specification's table, the selections
+(circular row range, a segment above 19 or a block above 9 selecting
+nothing), the specification's worked shot examples (PRE = 3 with the trigger
+on the tenth and on the second entry), the interface's example record word
+for word, the outcome table's rows, the item counts of one pass against the
+trace-rates table, the host parser resuming after a cut record, and the
+checker on one stream and on two interleaved lanes.
+
 The tests use only the model's headers. The expected values are typed in from hand
 working or come from `spec_reference.cpp`, a second and plain implementation
 of the specification's formulas (rounding, tables, mixer, both transforms,
@@ -50,5 +59,6 @@ reports the wrong cell (1,299.5 Hz for a signal at 1,337 Hz).
 `make modeltest-selfcheck` plants two wrong expected values in a copy of the
 test source under `build/modeltest/broken` (the first chips of PRN 1 and the
 223 windows at a = 0), and two in a copy of the capture tests (the first word
-layout case and one filter tap). It passes only if each copy reports both and
-exits with status 1.
+layout case and one filter tap), and two in a copy of the trace tests (the
+example checksum and the trigger flag of one record). It passes only if each
+copy reports both and exits with status 1.
