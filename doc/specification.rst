@@ -1000,7 +1000,6 @@ following cases.
   lane) is lossless, and a wider one loses entries at the queue, which are
   counted.
 
-The trace unit and its probe ports are not in the RTL yet.
 
 Clocks and resets
 -----------------
@@ -1036,8 +1035,9 @@ adc        ends a capture in progress (snapshot invalid), stamp invalid; the
            trace unit only sees source 0 stop and event 8
 usb        drops the word stream in flight; every record not yet acknowledged is
            sent again from its start; trace records that were lost are counted
-           in ``USB_DROPPED``, and trace entries wait in the trace buffer. The core side ignores the acknowledgement counter
-           while the usb reset lasts and takes it as 0 afterwards
+           in ``USB_DROPPED``, and trace entries wait in the trace buffer. The
+           counts of completed records survive it (only a core reset clears
+           them), and the bridge chip is not reset
 =========  ============================================================================
 
 The clock divider of the control phase is reset only by the pin and PLL

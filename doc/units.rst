@@ -237,7 +237,8 @@ Port                   Width  Dir  Meaning
 =====================  =====  ===  ============================================
 clk, rst_n                    in   clk_core, core reset
 ctl_phase                     in
-arm, disarm, force            in   control-phase pulses of TRACE_CTRL, dropped
+arm, disarm,                  in   control-phase pulses of TRACE_CTRL (ARM,
+force_trigger                      DISARM, FORCE), dropped
                                    by the register file while RST_CORE is 1
 cfg_continuous                in   TRACE_CTRL
 cfg_source             3      in

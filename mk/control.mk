@@ -9,7 +9,7 @@ CONTROL_RTL := rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.
   rtl/core/acq_ctl_count.v rtl/core/acq_ctl_fifo.v rtl/core/acq_sequencer.v \
   rtl/core/acq_replica.v rtl/core/acq_capture.v rtl/core/acq_cap_adc.v \
   rtl/core/acq_cap_filter.v rtl/core/acq_cap_done.v rtl/core/acq_async_fifo.v \
-  rtl/core/acq_sync2.v
+  rtl/core/acq_sync2.v rtl/core/acq_trace.v rtl/core/acq_trace_events.v rtl/core/acq_trace_queue.v
 CONTROL_CELLS := rtl/core/acq_reset_sync.v rtl/fpga/acq_clkdiv2.v rtl/fpga/acq_sram_1r1w.v
 CONTROL_MODELS := $(wildcard $(CONTROL_TB)/models/*.v)
 

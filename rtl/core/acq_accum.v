@@ -20,6 +20,7 @@ module acq_accum (
     input  wire [1:0]  u_tag,
     input  wire [1:0]  u_last,
     input  wire [1:0]  u_rowend,
+    input  wire [9:0]  u_segment,
     input  wire [5:0]  seg_dmax,
     input  wire [5:0]  seg_dmin,
     input  wire [4:0]  pshift,
@@ -38,11 +39,18 @@ module acq_accum (
     output reg  [5:0]  s_dmin,
 
     output reg         stall_l0,
-    output reg         stall_l1
+    output reg         stall_l1,
+
+    output reg  [1:0]  power_valid,
+    output reg  [1:0]  power_tag,
+    output reg  [9:0]  power_segment,
+    output reg  [21:0] power_row,
+    output reg  [9:0]  power_col,
+    output wire [25:0] power_value
 );
 
-    localparam WORD = 47;
-    localparam F_IM = 0, F_RE = 14, F_COL = 28, F_ROW = 33, F_ROWEND = 44, F_LAST = 45, F_TAG = 46;
+    localparam WORD = 52;
+    localparam F_IM = 0, F_RE = 14, F_COL = 28, F_ROW = 33, F_ROWEND = 44, F_LAST = 45, F_TAG = 46, F_SEGMENT = 47;
 
     // Gap between the end of one scan and the start of the next, longer than
     // the round trip to the peak search so that its s_ready has dropped.
@@ -113,7 +121,7 @@ module acq_accum (
 
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : skids
-            assign in_word[lane*WORD +: WORD] = {u_tag[lane], u_last[lane], u_rowend[lane],
+            assign in_word[lane*WORD +: WORD] = {u_segment[lane*5 +: 5], u_tag[lane], u_last[lane], u_rowend[lane],
                                                   u_row[lane*11 +: 11], u_col[lane*5 +: 5],
                                                   u_re[lane*14 +: 14], u_im[lane*14 +: 14]};
 
@@ -209,6 +217,8 @@ module acq_accum (
     reg  [21:0] g_row;
     reg  [9:0]  g_col;
     reg  [27:0] g_re, g_im;
+    reg  [1:0]  g_tag;
+    reg  [9:0]  g_segment;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -225,6 +235,8 @@ module acq_accum (
         g_col <= {head_word[WORD + F_COL +: 5], head_word[F_COL +: 5]};
         g_re  <= {head_word[WORD + F_RE +: 14], head_word[F_RE +: 14]};
         g_im  <= {head_word[WORD + F_IM +: 14], head_word[F_IM +: 14]};
+        g_tag <= {head_word[WORD + F_TAG], head_word[F_TAG]};
+        g_segment <= {head_word[WORD + F_SEGMENT +: 5], head_word[F_SEGMENT +: 5]};
     end
 
     // Rows written by each lane
@@ -378,6 +390,37 @@ module acq_accum (
         p3_hot0  <= p2_hot0;
         p3_hot1  <= p2_hot1;
     end
+
+    // Trace probe: U of each granted update with its cell, in step with p3_value
+    reg  [1:0]  p2_valid;
+    reg  [1:0]  p1_tag, p2_tag;
+    reg  [9:0]  p1_segment, p2_segment;
+    reg  [21:0] p2_row;
+    reg  [9:0]  p2_col;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            p2_valid    <= 2'b00;
+            power_valid <= 2'b00;
+        end else begin
+            p2_valid    <= p1_valid;
+            power_valid <= p2_valid;
+        end
+
+    always @(posedge clk) begin
+        p1_tag        <= g_tag;
+        p1_segment    <= g_segment;
+        p2_tag        <= p1_tag;
+        p2_segment    <= p1_segment;
+        p2_row        <= p1_row;
+        p2_col        <= p1_col;
+        power_tag     <= p2_tag;
+        power_segment <= p2_segment;
+        power_row     <= p2_row;
+        power_col     <= p2_col;
+    end
+
+    assign power_value = p3_value;
 
     // Scan ops follow the same stages
     reg         sp1_valid, sp2_valid, sp3_valid;

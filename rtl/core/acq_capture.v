@@ -61,7 +61,13 @@ module acq_capture #(
     output            sample_count_valid,
     output reg [47:0] sample_count,
     output reg        lost_event,
-    output reg        done_event
+    output reg        done_event,
+
+    // trace events, held for the control phase
+    output reg        back_event,
+    output reg        start_event,
+    output            capture_slot,
+    output reg        done_valid
 );
 
     // Last ADC sample index of a snapshot, m[4 (2 WORDS - 1) + 6]
@@ -194,6 +200,7 @@ module acq_capture #(
     // Samples outside a running capture are dropped
     assign fifo_r_ready   = (state == RUN) ? filter_ready : 1'b1;
     assign capture_active = state != IDLE;
+    assign capture_slot   = slot;
 
     // Stamp and sample count handshake
     wire       ack_sync;
@@ -268,6 +275,9 @@ module acq_capture #(
             refused_ref     <= 1'b0;
             lost_event      <= 1'b0;
             done_event      <= 1'b0;
+            back_event      <= 1'b0;
+            start_event     <= 1'b0;
+            done_valid      <= 1'b0;
         end else begin
             lost_last <= clock_lost;
             done_last <= done_sync;
@@ -325,6 +335,11 @@ module acq_capture #(
             // Events held for the control phase
             lost_event <= lost_rise | (lost_event & ~ctl_phase);
             done_event <= finish | fail | (done_event & ~ctl_phase);
+
+            back_event  <= (lost_last & ~clock_lost) | (back_event & ~ctl_phase);
+            start_event <= (arm_take & ~refuse) | (start_event & ~ctl_phase);
+            if (finish || fail)
+                done_valid <= finish;
         end
     end
 

@@ -79,7 +79,11 @@ module acq_core #(
     acq_reset_sync u_rst_adc  (.clk(clk_adc), .rst_async_n(rst_async_n & ~rst_adc_bit),
                                .rst_n(rst_adc_n));
 
-    assign usb_rst_n = rst_usb_n;
+    // The bridge chip's reset follows the pin reset only, so a usb reset of
+    // the subsystem never flushes words the chip has already accepted
+    wire rst_chip_n;
+    acq_reset_sync u_rst_chip (.clk(clk_usb), .rst_async_n(rst_async_n), .rst_n(rst_chip_n));
+    assign usb_rst_n = rst_chip_n;
 
     // Control phase
     wire ctl_phase;
@@ -170,6 +174,41 @@ module acq_core #(
     wire [15:0] rec_data;
     wire        usb_resent, usb_dropped;
 
+    // Trace unit
+    wire        trace_arm, trace_disarm, trace_force;
+    wire        trace_continuous, trace_lane, trace_both, trace_any_segment, trace_any_block;
+    wire [2:0]  trace_source;
+    wire [1:0]  trace_trigger;
+    wire [3:0]  trace_event, trace_block;
+    wire [4:0]  trace_segment;
+    wire [10:0] trace_first_row, trace_last_row, trace_pre;
+    wire [31:0] trace_threshold;
+    wire [63:0] trace_mask, trace_value;
+    wire        trace_armed, trace_triggered, trace_done, trace_lost_seen;
+    wire [11:0] trace_waiting;
+    wire [31:0] trace_lost, trace_sent;
+    wire        trace_irq_triggered, trace_irq_done;
+    wire        tr_valid, tr_ready, tr_last;
+    wire [15:0] tr_data;
+
+    wire [1:0]  corr_valid, corr_tag;
+    wire [9:0]  corr_segment;
+    wire [7:0]  corr_block;
+    wire [21:0] corr_delay;
+    wire [17:0] corr_re, corr_im;
+    wire [9:0]  u_segment;
+    wire [1:0]  power_valid, power_tag;
+    wire [9:0]  power_segment, power_col;
+    wire [21:0] power_row;
+    wire [25:0] power_value;
+
+    wire        job_start, job_error;
+    wire [7:0]  job_status;
+    wire [15:0] job_passes;
+    wire        pass_end;
+    wire [17:0] pass_best;
+    wire        capture_back_event, capture_start_event, capture_slot, capture_done_valid;
+
     // Register port
     acq_spi_regs u_regs (
         .clk                (clk_core),
@@ -229,7 +268,35 @@ module acq_core #(
         .stall_lane1        (stall_l1),
         .track_drop         (track_drop),
         .usb_dropped        (usb_dropped),
-        .usb_resent         (usb_resent)
+        .usb_resent         (usb_resent),
+        .trace_arm          (trace_arm),
+        .trace_disarm       (trace_disarm),
+        .trace_force        (trace_force),
+        .trace_continuous   (trace_continuous),
+        .trace_source       (trace_source),
+        .trace_trigger      (trace_trigger),
+        .trace_event        (trace_event),
+        .trace_lane         (trace_lane),
+        .trace_both         (trace_both),
+        .trace_segment      (trace_segment),
+        .trace_any_segment  (trace_any_segment),
+        .trace_block        (trace_block),
+        .trace_any_block    (trace_any_block),
+        .trace_first_row    (trace_first_row),
+        .trace_last_row     (trace_last_row),
+        .trace_pre          (trace_pre),
+        .trace_threshold    (trace_threshold),
+        .trace_mask         (trace_mask),
+        .trace_value        (trace_value),
+        .trace_armed        (trace_armed),
+        .trace_triggered    (trace_triggered),
+        .trace_done         (trace_done),
+        .trace_lost_seen    (trace_lost_seen),
+        .trace_waiting      (trace_waiting),
+        .trace_lost         (trace_lost),
+        .trace_sent         (trace_sent),
+        .trace_irq_triggered (trace_irq_triggered),
+        .trace_irq_done     (trace_irq_done)
     );
 
     // Pass ends, held for the control phase
@@ -335,7 +402,11 @@ module acq_core #(
         .aborted        (seq_aborted),
         .error          (seq_error),
         .passes         (seq_passes),
-        .job_end        (job_end)
+        .job_end        (job_end),
+        .job_start      (job_start),
+        .job_error      (job_error),
+        .job_status     (job_status),
+        .job_passes     (job_passes)
     );
 
     // Hypothesis lanes
@@ -388,11 +459,19 @@ module acq_core #(
                 .u_tag      (u_tag[lane]),
                 .u_last     (u_last[lane]),
                 .u_rowend   (u_rowend[lane]),
+                .u_segment  (u_segment[5 * lane +: 5]),
                 .seg_dmax   (seg_dmax[6 * lane +: 6]),
                 .seg_dmin   (seg_dmin[6 * lane +: 6]),
                 .idle       (lane_idle[lane]),
                 .track_drop (track_drop[lane]),
-                .stall      (lane_stall[lane])
+                .stall      (lane_stall[lane]),
+                .corr_valid   (corr_valid[lane]),
+                .corr_tag     (corr_tag[lane]),
+                .corr_segment (corr_segment[5 * lane +: 5]),
+                .corr_block   (corr_block[4 * lane +: 4]),
+                .corr_delay   (corr_delay[11 * lane +: 11]),
+                .corr_re      (corr_re[9 * lane +: 9]),
+                .corr_im      (corr_im[9 * lane +: 9])
             );
         end
     endgenerate
@@ -458,7 +537,11 @@ module acq_core #(
         .sample_count_valid (sample_count_valid),
         .sample_count       (sample_count),
         .lost_event         (adc_lost_event),
-        .done_event         (capture_done_event)
+        .done_event         (capture_done_event),
+        .back_event         (capture_back_event),
+        .start_event        (capture_start_event),
+        .capture_slot       (capture_slot),
+        .done_valid         (capture_done_valid)
     );
 
     // SRAM controller
@@ -505,6 +588,7 @@ module acq_core #(
         .u_tag     (u_tag),
         .u_last    (u_last),
         .u_rowend  (u_rowend),
+        .u_segment (u_segment),
         .seg_dmax  (seg_dmax[5:0]),
         .seg_dmin  (seg_dmin[5:0]),
         .pshift    (cfg_pshift),
@@ -520,7 +604,13 @@ module acq_core #(
         .s_dmax    (s_dmax),
         .s_dmin    (s_dmin),
         .stall_l0  (stall_l0),
-        .stall_l1  (stall_l1)
+        .stall_l1  (stall_l1),
+        .power_valid   (power_valid),
+        .power_tag     (power_tag),
+        .power_segment (power_segment),
+        .power_row     (power_row),
+        .power_col     (power_col),
+        .power_value   (power_value)
     );
 
     // Peak search
@@ -552,7 +642,83 @@ module acq_core #(
         .rec_ready      (rec_ready),
         .rec_data       (rec_data),
         .rec_last       (rec_last),
-        .busy           (peak_busy)
+        .busy           (peak_busy),
+        .pass_end       (pass_end),
+        .pass_best      (pass_best)
+    );
+
+    // Trace unit. It runs in the core reset, not the datapath reset, so an
+    // sram-reset abort leaves a shot running. Capture words are probed only
+    // while the capture runs, so none is taken after its end event.
+    acq_trace u_trace (
+        .clk             (clk_core),
+        .rst_n           (rst_core_n),
+        .ctl_phase       (ctl_phase),
+        .arm             (trace_arm),
+        .disarm          (trace_disarm),
+        .force_trigger   (trace_force),
+        .cfg_continuous  (trace_continuous),
+        .cfg_source      (trace_source),
+        .cfg_trigger     (trace_trigger),
+        .cfg_event       (trace_event),
+        .cfg_lane        (trace_lane),
+        .cfg_both        (trace_both),
+        .cfg_segment     (trace_segment),
+        .cfg_any_segment (trace_any_segment),
+        .cfg_block       (trace_block),
+        .cfg_any_block   (trace_any_block),
+        .cfg_first_row   (trace_first_row),
+        .cfg_last_row    (trace_last_row),
+        .cfg_pre         (trace_pre),
+        .cfg_threshold   (trace_threshold),
+        .cfg_mask        (trace_mask),
+        .cfg_value       (trace_value),
+        .cw_valid        (cw_valid & capture_active),
+        .cw_ready        (cw_ready),
+        .cw_word         (cw_word),
+        .cw_data         (cw_data),
+        .corr_valid      (corr_valid),
+        .corr_tag        (corr_tag),
+        .corr_segment    (corr_segment),
+        .corr_block      (corr_block),
+        .corr_delay      (corr_delay),
+        .corr_re         (corr_re),
+        .corr_im         (corr_im),
+        .power_valid     (power_valid),
+        .power_tag       (power_tag),
+        .power_segment   (power_segment),
+        .power_row       (power_row),
+        .power_col       (power_col),
+        .power_value     (power_value),
+        .job_start       (job_start),
+        .job_error       (job_error),
+        .job_end         (job_end),
+        .job_id          (cfg_job_id),
+        .prn_mask        (cfg_prn_mask),
+        .job_status      (job_status),
+        .job_passes      (job_passes),
+        .pass_end        (pass_end),
+        .pass_best       (pass_best),
+        .lost_event      (adc_lost_event),
+        .back_event      (capture_back_event),
+        .start_event     (capture_start_event),
+        .done_event      (capture_done_event),
+        .capture_slot    (capture_slot),
+        .done_valid      (capture_done_valid),
+        .sample_count    (sample_count[31:0]),
+        .tr_valid        (tr_valid),
+        .tr_ready        (tr_ready),
+        .tr_data         (tr_data),
+        .tr_last         (tr_last),
+        .armed           (trace_armed),
+        .triggered       (trace_triggered),
+        .done            (trace_done),
+        .lost_seen       (trace_lost_seen),
+        .waiting         (trace_waiting),
+        .lost_count      (trace_lost),
+        .sent_count      (trace_sent),
+        .irq_triggered   (trace_irq_triggered),
+        .irq_done        (trace_irq_done)
     );
 
     // USB bridge
@@ -565,6 +731,10 @@ module acq_core #(
         .rec_ready   (rec_ready),
         .rec_data    (rec_data),
         .rec_last    (rec_last),
+        .tr_valid    (tr_valid),
+        .tr_ready    (tr_ready),
+        .tr_data     (tr_data),
+        .tr_last     (tr_last),
         .usb_d_o_d   (usb_d_o_d),
         .usb_d_oe_d  (usb_d_oe_d),
         .usb_wr_n_d  (usb_wr_n_d),

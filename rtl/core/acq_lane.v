@@ -61,12 +61,21 @@ module acq_lane #(
     output        u_tag,
     output        u_last,
     output        u_rowend,
+    output [4:0]  u_segment,
     output [5:0]  seg_dmax,
     output [5:0]  seg_dmin,
 
     output        idle,
     output        track_drop,
-    output        stall
+    output        stall,
+
+    output        corr_valid,
+    output        corr_tag,
+    output [4:0]  corr_segment,
+    output [3:0]  corr_block,
+    output [10:0] corr_delay,
+    output [8:0]  corr_re,
+    output [8:0]  corr_im
 );
 
     localparam [1:0] KIND_DATA = 2'd0;
@@ -74,7 +83,7 @@ module acq_lane #(
     localparam [1:0] KIND_FLUSH = 2'd2;
 
     localparam TAGW = 2 + 1 + 5 + 4 + 1 + 11 + 8 + 11 + 4;
-    localparam SKIDW = 11 + 5 + 14 + 14 + 3;
+    localparam SKIDW = 5 + 11 + 5 + 14 + 14 + 3;
     localparam SKID_DEPTH = 4;
 
     // Clock gate and its enable copies. The enable flops, the stall flag and the skid buffer
@@ -365,8 +374,18 @@ module acq_lane #(
 
     wire [17:0] corr = {corr9(ifft_out_im), corr9(ifft_out_re)};
 
+    // Trace probe at the segment store write
+    assign corr_valid   = enable_backend && item && back_kind == KIND_DATA;
+    assign corr_tag     = back_pass;
+    assign corr_segment = back_segment;
+    assign corr_block   = back_block;
+    assign corr_delay   = back_index;
+    assign corr_re      = corr[8:0];
+    assign corr_im      = corr[17:9];
+
     // Segment being written and segment being read by the Horner bank
     reg               write_valid, write_pass, write_last;
+    reg [4:0]         write_segment, read_segment;
     reg [10:0]        write_dd;
     reg signed [7:0]  write_dcol, write_dmax, write_dmin;
     reg               read_valid, read_pass, read_last;
@@ -394,6 +413,7 @@ module acq_lane #(
             write_valid <= 1'b0;
             write_pass <= 1'b0;
             write_last <= 1'b0;
+            write_segment <= 5'd0;
             write_dd <= 11'd0;
             write_dcol <= 8'sd0;
             write_dmax <= 8'sd0;
@@ -401,6 +421,7 @@ module acq_lane #(
             read_valid <= 1'b0;
             read_pass <= 1'b0;
             read_last <= 1'b0;
+            read_segment <= 5'd0;
             read_dd <= 11'd0;
             read_dcol <= 8'sd0;
             read_dmax <= 8'sd0;
@@ -426,6 +447,7 @@ module acq_lane #(
                 read_valid <= write_valid;
                 read_pass <= write_pass;
                 read_last <= write_last;
+                read_segment <= write_segment;
                 read_dd <= write_dd;
                 read_dcol <= write_dcol;
                 read_dmax <= write_dmax;
@@ -433,6 +455,7 @@ module acq_lane #(
                 write_valid <= back_kind == KIND_DATA;
                 write_pass <= back_pass;
                 write_last <= back_segment == 5'd19;
+                write_segment <= back_segment;
                 write_dd <= back_dd;
                 write_dcol <= back_dcol;
                 write_dmax <= running_dmax;
@@ -461,11 +484,11 @@ module acq_lane #(
         .rd_data(stored)
     );
 
-    // Fine-Doppler bank, context {valid, pass, last, row, column base, dmax, dmin}
-    localparam CTXW = 1 + 1 + 1 + 11 + 9 + 8 + 8;
+    // Fine-Doppler bank, context {segment, valid, pass, last, row, column base, dmax, dmin}
+    localparam CTXW = 5 + 1 + 1 + 1 + 11 + 9 + 8 + 8;
     wire [10:0] b1_row = b1_delay + read_dd;
     wire signed [8:0] b1_column = {read_dcol[7], read_dcol} + 9'sd6 + (LANE != 0 ? 9'sd10 : 9'sd0);
-    wire [CTXW-1:0] b1_ctx = {read_valid, read_pass, read_last, b1_row, b1_column, read_dmax, read_dmin};
+    wire [CTXW-1:0] b1_ctx = {read_segment, read_valid, read_pass, read_last, b1_row, b1_column, read_dmax, read_dmin};
 
     wire            cell_valid;
     wire [3:0]      cell_index;
@@ -503,10 +526,11 @@ module acq_lane #(
     );
 
     // Column check and output
-    wire        cell_send = cell_ctx[CTXW-1];
-    wire        cell_pass = cell_ctx[CTXW-2];
-    wire        cell_last = cell_ctx[CTXW-3];
-    wire [10:0] cell_row = cell_ctx[CTXW-4 -: 11];
+    wire [4:0]  cell_segment = cell_ctx[CTXW-1 -: 5];
+    wire        cell_send = cell_ctx[CTXW-6];
+    wire        cell_pass = cell_ctx[CTXW-7];
+    wire        cell_last = cell_ctx[CTXW-8];
+    wire [10:0] cell_row = cell_ctx[CTXW-9 -: 11];
     wire signed [8:0] cell_base = cell_ctx[24:16];
     wire signed [8:0] cell_column = cell_base + $signed({5'd0, cell_index});
     wire        cell_inside = cell_column >= 9'sd0 && cell_column <= 9'sd31;
@@ -541,7 +565,8 @@ module acq_lane #(
     assign seg_dmin = dmin_q;
 
     // Skid buffer, outside the gate so that the accumulator can drain it while the lane waits
-    wire [SKIDW-1:0] skid_in = {cell_row, cell_column[4:0], cell_re, cell_im, cell_pass, cell_last, cell_rowend};
+    wire [SKIDW-1:0] skid_in = {cell_segment, cell_row, cell_column[4:0], cell_re, cell_im, cell_pass, cell_last,
+                                cell_rowend};
     wire [SKIDW-1:0] skid_out;
     wire             skid_empty;
 
@@ -552,7 +577,7 @@ module acq_lane #(
     );
 
     assign u_valid = !skid_empty;
-    assign {u_row, u_col, u_re, u_im, u_tag, u_last, u_rowend} = skid_out;
+    assign {u_segment, u_row, u_col, u_re, u_im, u_tag, u_last, u_rowend} = skid_out;
 
     // Idle once the end of job has gone through
     reg flushed;

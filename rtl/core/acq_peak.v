@@ -37,7 +37,10 @@ module acq_peak (
     input  wire        rec_ready,
     output reg  [15:0] rec_data,
     output reg         rec_last,
-    output wire        busy
+    output wire        busy,
+
+    output reg         pass_end,
+    output wire [17:0] pass_best
 );
 
     // Input word
@@ -295,17 +298,22 @@ module acq_peak (
     wire [8:0]         frac_mag = (div_quotient > 26'd128) ? 9'd128 : div_quotient[8:0];
     wire [8:0]         frac_signed = frac_negative ? -frac_mag : frac_mag;
 
+    assign pass_best = res_best;
+
     wire pi_take;
     wire result_taken = pi_take & ~pi_kind;
     wire job_end = pi_take & pi_kind;
 
+    // The pass end is held for the control phase
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             fstate       <= F_IDLE;
             result_valid <= 1'b0;
             div_start    <= 1'b0;
+            pass_end     <= 1'b0;
         end else begin
             div_start <= 1'b0;
+            pass_end  <= pass_end & ~ctl_phase;
             if (result_taken)
                 result_valid <= 1'b0;
 
@@ -336,6 +344,7 @@ module acq_peak (
                         res_col      <= pass_low;
                         res_ratio    <= 16'd0;
                         result_valid <= 1'b1;
+                        pass_end     <= 1'b1;
                         fstate       <= F_IDLE;
                     end else if (next == 18'd0) begin
                         res_ratio <= 16'hffff;
@@ -357,6 +366,7 @@ module acq_peak (
                 F_FRAC:
                     if (den[21] || den == 22'sd0 || num == 19'sd0) begin
                         result_valid <= 1'b1;
+                        pass_end     <= 1'b1;
                         fstate       <= F_IDLE;
                     end else begin
                         div_start     <= 1'b1;
@@ -369,6 +379,7 @@ module acq_peak (
                     if (div_done) begin
                         res_frac     <= frac_signed;
                         result_valid <= 1'b1;
+                        pass_end     <= 1'b1;
                         fstate       <= F_IDLE;
                     end
             endcase

@@ -92,7 +92,13 @@ module acq_sequencer (
     output reg        aborted,
     output reg [3:0]  error,
     output reg [31:0] passes,
-    output reg        job_end
+    output reg        job_end,
+
+    // trace events
+    output reg        job_start,
+    output reg        job_error,
+    output     [7:0]  job_status,
+    output     [15:0] job_passes
 );
 
     localparam [3:0]
@@ -279,6 +285,9 @@ module acq_sequencer (
     wire       end_out  = (state == JOB_END) & ~held;
     wire [7:0] flags    = {7'd0, ~slot_valid[cfg_slot]};
     wire [7:0] status_end = {error, 1'b0, aborted, 1'b1, 1'b0};
+
+    assign job_status = status_end;
+    assign job_passes = passes[15:0];
     wire       push_pi  = held_out | end_out;
     wire [PI_BITS-1:0] push_pi_data =
         {end_out & ~held, held_prn, held_rate, 4'd0, held_window, held_last | (stopping & ~new_pass),
@@ -306,6 +315,8 @@ module acq_sequencer (
             error         <= 4'd0;
             passes        <= 32'd0;
             job_end       <= 1'b0;
+            job_start     <= 1'b0;
+            job_error     <= 1'b0;
             clear_req     <= 1'b0;
             abort_req     <= 1'b0;
             flush         <= 1'b0;
@@ -351,6 +362,8 @@ module acq_sequencer (
             held_last     <= 1'b0;
         end else if (ctl_phase) begin
             job_end   <= 1'b0;
+            job_start <= 1'b0;
+            job_error <= 1'b0;
             clear_req <= 1'b0;
             flush     <= 1'b0;
 
@@ -397,6 +410,7 @@ module acq_sequencer (
             case (state)
                 IDLE:
                     if (start) begin
+                        job_start  <= 1'b1;
                         busy       <= 1'b1;
                         done       <= 1'b0;
                         aborted    <= 1'b0;
@@ -421,10 +435,12 @@ module acq_sequencer (
                         rep_tokens <= 6'd0;
                         if (sram_reset) begin
                             error <= 4'd2;
+                            job_error <= 1'b1;
                             state <= JOB_END;
                         end else if (cfg_rate_count == 5'd0 || cfg_rate_count > 5'd16 ||
                                      cfg_prn_mask == 32'd0) begin
                             error <= 4'd3;
+                            job_error <= 1'b1;
                             state <= JOB_END;
                         end else begin
                             word     <= 4'd0;
@@ -440,6 +456,7 @@ module acq_sequencer (
                         if (word == 4'd0) begin
                             if (tbl_rdata[11:0] == 12'd0) begin
                                 error <= 4'd3;
+                                job_error <= 1'b1;
                                 state <= JOB_END;
                             end else begin
                                 word     <= 4'd11;
@@ -448,6 +465,7 @@ module acq_sequencer (
                             end
                         end else if (kcol_bad) begin
                             error <= 4'd3;
+                            job_error <= 1'b1;
                             state <= JOB_END;
                         end else if (!last_rate) begin
                             rate     <= rate + 4'd1;
@@ -456,6 +474,7 @@ module acq_sequencer (
                             tbl_addr <= {rate + 4'd1, 4'd0};
                         end else if (!slot_valid[cfg_slot]) begin
                             error <= 4'd1;
+                            job_error <= 1'b1;
                             state <= JOB_END;
                         end else begin
                             clear_req     <= 1'b1;
@@ -620,6 +639,7 @@ module acq_sequencer (
             // An sram reset aborts at once through a datapath reset
             if (running && sram_reset) begin
                 error      <= 4'd2;
+                job_error <= 1'b1;
                 abort_req  <= 1'b1;
                 flush      <= 1'b1;
                 held       <= 1'b0;

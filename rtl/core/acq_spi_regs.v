@@ -48,6 +48,27 @@ module acq_spi_regs (
     output reg [3:0]  cap_shift,
     output reg [7:0]  cap_loss_cycles,
 
+    // trace control and configuration
+    output reg        trace_arm,
+    output reg        trace_disarm,
+    output reg        trace_force,
+    output reg        trace_continuous,
+    output reg [2:0]  trace_source,
+    output reg [1:0]  trace_trigger,
+    output reg [3:0]  trace_event,
+    output reg        trace_lane,
+    output reg        trace_both,
+    output reg [4:0]  trace_segment,
+    output reg        trace_any_segment,
+    output reg [3:0]  trace_block,
+    output reg        trace_any_block,
+    output reg [10:0] trace_first_row,
+    output reg [10:0] trace_last_row,
+    output reg [10:0] trace_pre,
+    output reg [31:0] trace_threshold,
+    output reg [63:0] trace_mask,
+    output reg [63:0] trace_value,
+
     // rate table read port of the sequencer
     input             tbl_req,
     input      [7:0]  tbl_addr,
@@ -81,7 +102,18 @@ module acq_spi_regs (
     input             stall_lane1,
     input      [1:0]  track_drop,
     input             usb_dropped,
-    input             usb_resent
+    input             usb_resent,
+
+    // trace status
+    input             trace_armed,
+    input             trace_triggered,
+    input             trace_done,
+    input             trace_lost_seen,
+    input      [11:0] trace_waiting,
+    input      [31:0] trace_lost,
+    input      [31:0] trace_sent,
+    input             trace_irq_triggered,
+    input             trace_irq_done
 );
 
     // SPI slave
@@ -171,8 +203,8 @@ module acq_spi_regs (
 
     // Registers
     reg [3:0]  rst_bits;
-    reg [3:0]  irq_status;
-    reg [3:0]  irq_enable;
+    reg [5:0]  irq_status;
+    reg [5:0]  irq_enable;
     reg        cfg_ignored;
     reg        start_ignored;
     reg        rd_stage;
@@ -215,13 +247,13 @@ module acq_spi_regs (
     // address within pages of 32, because a flat case on the 12-bit address
     // maps to a much larger multiplexer.
     wire [31:0] page0 [0:31];
-    wire [31:0] page1 [0:7];
+    wire [31:0] page1 [0:31];
     assign page0[5'h00] = 32'h4143_5131;
     assign page0[5'h01] = 32'h0001_0000;
     assign page0[5'h02] = {20'd0, rst_bits, 8'd0};
     assign page0[5'h03] = status;
-    assign page0[5'h04] = {28'd0, irq_status};
-    assign page0[5'h05] = {28'd0, irq_enable};
+    assign page0[5'h04] = {26'd0, irq_status};
+    assign page0[5'h05] = {26'd0, irq_enable};
     assign page0[5'h06] = 32'd0;
     assign page0[5'h07] = 32'd0;
     assign page0[5'h08] = {11'd0, cfg_rate_count, cfg_job_id, 7'd0, cfg_slot};
@@ -248,17 +280,42 @@ module acq_spi_regs (
     assign page0[5'h1D] = 32'd0;
     assign page0[5'h1E] = 32'd0;
     assign page0[5'h1F] = 32'd0;
-    assign page1[3'd0]  = seq_passes;
-    assign page1[3'd1]  = stall0_count;
-    assign page1[3'd2]  = stall1_count;
-    assign page1[3'd3]  = drop_count;
-    assign page1[3'd4]  = dropped_count;
-    assign page1[3'd5]  = resent_count;
-    assign page1[3'd6]  = 32'd0;
-    assign page1[3'd7]  = 32'd0;
+    assign page1[5'h00] = seq_passes;
+    assign page1[5'h01] = stall0_count;
+    assign page1[5'h02] = stall1_count;
+    assign page1[5'h03] = drop_count;
+    assign page1[5'h04] = dropped_count;
+    assign page1[5'h05] = resent_count;
+    assign page1[5'h06] = 32'd0;
+    assign page1[5'h07] = 32'd0;
+    assign page1[5'h08] = 32'd0;
+    assign page1[5'h09] = 32'd0;
+    assign page1[5'h0A] = 32'd0;
+    assign page1[5'h0B] = 32'd0;
+    assign page1[5'h0C] = 32'd0;
+    assign page1[5'h0D] = 32'd0;
+    assign page1[5'h0E] = 32'd0;
+    assign page1[5'h0F] = 32'd0;
+    assign page1[5'h10] = {16'd0, trace_event, 2'd0, trace_trigger, 1'b0, trace_source, trace_continuous, 3'd0};
+    assign page1[5'h11] = {11'd0, trace_any_block, trace_block, 2'd0, trace_any_segment, trace_segment, 6'd0,
+                           trace_both, trace_lane};
+    assign page1[5'h12] = {5'd0, trace_last_row, 5'd0, trace_first_row};
+    assign page1[5'h13] = {21'd0, trace_pre};
+    assign page1[5'h14] = trace_threshold;
+    assign page1[5'h15] = trace_mask[31:0];
+    assign page1[5'h16] = trace_mask[63:32];
+    assign page1[5'h17] = trace_value[31:0];
+    assign page1[5'h18] = trace_value[63:32];
+    assign page1[5'h19] = {4'd0, trace_waiting, 12'd0, trace_lost_seen, trace_done, trace_triggered, trace_armed};
+    assign page1[5'h1A] = trace_lost;
+    assign page1[5'h1B] = trace_sent;
+    assign page1[5'h1C] = 32'd0;
+    assign page1[5'h1D] = 32'd0;
+    assign page1[5'h1E] = 32'd0;
+    assign page1[5'h1F] = 32'd0;
 
     wire [31:0] read_value = (rd_addr_q[11:5] == 7'd0) ? page0[rd_addr_q[4:0]] :
-                             (rd_addr_q[11:3] == 9'h004) ? page1[rd_addr_q[2:0]] :
+                             (rd_addr_q[11:5] == 7'd1) ? page1[rd_addr_q[4:0]] :
                              (rd_addr_q[11:8] == 4'h1) ? tbl_rdata : 32'd0;
 
     always @(posedge clk or negedge rst_n) begin
@@ -266,8 +323,8 @@ module acq_spi_regs (
             start          <= 1'b0;
             stop           <= 1'b0;
             rst_bits       <= 4'd0;
-            irq_status     <= 4'd0;
-            irq_enable     <= 4'd0;
+            irq_status     <= 6'd0;
+            irq_enable     <= 6'd0;
             irq_n          <= 1'b1;
             cfg_slot       <= 1'b0;
             cfg_job_id     <= 8'd0;
@@ -285,6 +342,25 @@ module acq_spi_regs (
             cap_if_freq    <= 32'd0;
             cap_shift      <= 4'd4;
             cap_loss_cycles <= 8'd48;
+            trace_arm         <= 1'b0;
+            trace_disarm      <= 1'b0;
+            trace_force       <= 1'b0;
+            trace_continuous  <= 1'b0;
+            trace_source      <= 3'd0;
+            trace_trigger     <= 2'd0;
+            trace_event       <= 4'd0;
+            trace_lane        <= 1'b0;
+            trace_both        <= 1'b0;
+            trace_segment     <= 5'd0;
+            trace_any_segment <= 1'b0;
+            trace_block       <= 4'd0;
+            trace_any_block   <= 1'b0;
+            trace_first_row   <= 11'd0;
+            trace_last_row    <= 11'd0;
+            trace_pre         <= 11'd0;
+            trace_threshold   <= 32'd0;
+            trace_mask        <= 64'd0;
+            trace_value       <= 64'd0;
             cfg_ignored     <= 1'b0;
             start_ignored   <= 1'b0;
             tbl_last       <= 4'd0;
@@ -294,9 +370,12 @@ module acq_spi_regs (
             rd_word        <= 32'd0;
             count_latch    <= 49'd0;
         end else if (ctl_phase) begin
-            start   <= 1'b0;
-            stop    <= 1'b0;
-            cap_arm <= 1'b0;
+            start        <= 1'b0;
+            stop         <= 1'b0;
+            cap_arm      <= 1'b0;
+            trace_arm    <= 1'b0;
+            trace_disarm <= 1'b0;
+            trace_force  <= 1'b0;
 
             // Writes
             if (write && wr_allow) begin
@@ -306,7 +385,7 @@ module acq_spi_regs (
                         stop     <= wr_data[1];
                         rst_bits <= wr_data[11:8];
                     end
-                    12'h005: irq_enable <= wr_data[3:0];
+                    12'h005: irq_enable <= wr_data[5:0];
                     12'h008: begin
                         cfg_slot       <= wr_data[0];
                         cfg_job_id     <= wr_data[15:8];
@@ -331,6 +410,34 @@ module acq_spi_regs (
                     12'h011: cap_if_freq <= wr_data;
                     12'h012: cap_shift <= wr_data[3:0];
                     12'h013: cap_loss_cycles <= wr_data[7:0];
+                    // The trace unit sits in the core reset, so its commands are dropped while RST_CORE is 1
+                    12'h030: begin
+                        trace_arm        <= wr_data[0] & ~rst_bits[0];
+                        trace_disarm     <= wr_data[1] & ~rst_bits[0];
+                        trace_force      <= wr_data[2] & ~rst_bits[0];
+                        trace_continuous <= wr_data[3];
+                        trace_source     <= wr_data[6:4];
+                        trace_trigger    <= wr_data[9:8];
+                        trace_event      <= wr_data[15:12];
+                    end
+                    12'h031: begin
+                        trace_lane        <= wr_data[0];
+                        trace_both        <= wr_data[1];
+                        trace_segment     <= wr_data[12:8];
+                        trace_any_segment <= wr_data[13];
+                        trace_block       <= wr_data[19:16];
+                        trace_any_block   <= wr_data[20];
+                    end
+                    12'h032: begin
+                        trace_first_row <= wr_data[10:0];
+                        trace_last_row  <= wr_data[26:16];
+                    end
+                    12'h033: trace_pre <= wr_data[10:0];
+                    12'h034: trace_threshold <= wr_data;
+                    12'h035: trace_mask[31:0] <= wr_data;
+                    12'h036: trace_mask[63:32] <= wr_data;
+                    12'h037: trace_value[31:0] <= wr_data;
+                    12'h038: trace_value[63:32] <= wr_data;
                     default: ;
                 endcase
             end
@@ -346,9 +453,9 @@ module acq_spi_regs (
                 start_ignored <= 1'b1;
 
             // Interrupts, a new event wins over its clear
-            irq_status <= (irq_status & ~((write && wr_addr == 12'h004) ? wr_data[3:0] : 4'd0)) |
-                          {seq_job_end & (seq_error != 4'd0), capture_done_event, adc_lost_event,
-                           seq_job_end};
+            irq_status <= (irq_status & ~((write && wr_addr == 12'h004) ? wr_data[5:0] : 6'd0)) |
+                          {trace_irq_done, trace_irq_triggered, seq_job_end & (seq_error != 4'd0),
+                           capture_done_event, adc_lost_event, seq_job_end};
             irq_n <= ~|(irq_status & irq_enable);
 
             // Reads

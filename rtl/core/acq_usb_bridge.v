@@ -1,10 +1,15 @@
 // Record bridge from clk_core to a 245-style synchronous FIFO on clk_usb.
-// Records are written into a core-side buffer and stay there until the usb
-// side has seen their last word accepted, which it reports with a Gray count
-// of completed records. Words cross through a small FIFO; the usb side keeps
-// the words in flight and sends a rejected word again. A usb reset, or a word
-// accepted after a rejected one, restarts the stream from the first record
-// not yet completed.
+// Candidate and job-end records are written into a core-side buffer and stay
+// there until the usb side has seen their last word accepted, which it
+// reports with a Gray count of completed records. A record is sent only once
+// its last word is in the buffer. Trace records come from the
+// trace unit's port and go straight into the word FIFO, only at a record
+// boundary with no candidate record waiting. They are never sent again: the
+// usb side counts the completed ones, and after a restart the core counts the
+// rest as lost. Words cross through a small FIFO; the usb side keeps the
+// words in flight and sends a rejected word again. A usb reset, or a word
+// accepted after a rejected one, restarts the stream from the first candidate
+// record not yet completed.
 
 module acq_usb_bridge #(
     parameter BUF_DEPTH = 1024,
@@ -21,6 +26,12 @@ module acq_usb_bridge #(
     output        rec_ready,
     input  [15:0] rec_data,
     input         rec_last,
+
+    input         tr_valid,
+    output        tr_ready,
+    input  [15:0] tr_data,
+    input         tr_last,
+
     output        resent,
     output        dropped,
 
@@ -35,6 +46,7 @@ module acq_usb_bridge #(
   // core side
 
   reg  [BUF_ABITS:0] wr_ptr;
+  reg  [BUF_ABITS:0] rec_end;
   reg  [BUF_ABITS:0] send_ptr;
   reg  [BUF_ABITS:0] free_ptr;
   reg  [BUF_ABITS:0] ends [0:REC_DEPTH-1];
@@ -44,48 +56,59 @@ module acq_usb_bridge #(
   reg  [2:0]         resent_seen;
   reg                hold_valid;
   reg                restart;
+  reg                in_trace;
+  reg                trace_cut;
+  reg  [3:0]         trace_pushed;
+  reg  [4:0]         lost_left;
+  reg                fifo_enable;
 
   wire [16:0] buf_rdata;
+  wire        buf_read;
   wire        fifo_ready;
   wire        usb_up;
   wire        sending = usb_up && !restart;
-  wire        push    = sending && hold_valid && fifo_ready;
-  wire        buf_read = sending && (send_ptr != wr_ptr) && (!hold_valid || push);
 
   wire buf_full  = (wr_ptr - free_ptr) == BUF_DEPTH[BUF_ABITS:0];
   wire ends_full = (ends_wr - ends_rd) == REC_DEPTH[REC_ABITS:0];
   wire accept    = rec_valid && rec_ready;
 
   assign rec_ready = rst_core_n && !buf_full && !ends_full;
-  assign dropped   = 1'b0;
 
   acq_sram_1r1w #(.WIDTH(17), .DEPTH(BUF_DEPTH), .ABITS(BUF_ABITS)) u_buf (
     .clk(clk_core), .rst_n(rst_core_n),
     .wen(accept), .waddr(wr_ptr[BUF_ABITS-1:0]), .wdata({rec_last, rec_data}),
     .ren(buf_read), .raddr(send_ptr[BUF_ABITS-1:0]), .rdata(buf_rdata));
 
-  // usb stream state seen from the core: down while the usb domain or the
-  // stream is in reset, synchronized twice so it can be sampled
-  wire stream_rst_n;
+  // usb stream state seen from the core: down while the usb side's stream
+  // is in reset, synchronized twice so it can be sampled
+  wire stream_live;
   wire usb_up_async;
-  acq_reset_sync u_up (.clk(clk_core), .rst_async_n(stream_rst_n & rst_core_n), .rst_n(usb_up_async));
+  acq_reset_sync u_up (.clk(clk_core), .rst_async_n(stream_live & rst_core_n), .rst_n(usb_up_async));
   acq_sync2 u_up_sync (.clk(clk_core), .rst_n(rst_core_n), .d(usb_up_async), .q(usb_up));
 
-  // completed and resent records from the usb side
+  // completed candidate records, completed trace records and resent records
+  // from the usb side
   wire [CBITS-1:0] acks_gray;
   wire [CBITS-1:0] acks_gray_sync;
   wire [CBITS-1:0] acks_done;
+  wire [3:0]       traces_gray;
+  wire [3:0]       traces_gray_sync;
+  wire [3:0]       traces_done;
   wire [2:0]       resent_gray;
   wire [2:0]       resent_gray_sync;
   wire [2:0]       resent_done;
 
   acq_sync2 #(.WIDTH(CBITS)) u_ack_sync (.clk(clk_core), .rst_n(rst_core_n), .d(acks_gray), .q(acks_gray_sync));
+  acq_sync2 #(.WIDTH(4)) u_trace_sync (.clk(clk_core), .rst_n(rst_core_n), .d(traces_gray), .q(traces_gray_sync));
   acq_sync2 #(.WIDTH(3)) u_res_sync (.clk(clk_core), .rst_n(rst_core_n), .d(resent_gray), .q(resent_gray_sync));
 
   genvar k;
   generate
     for (k = 0; k < CBITS; k = k + 1) begin : g_ack_bin
       assign acks_done[k] = ^acks_gray_sync[CBITS-1:k];
+    end
+    for (k = 0; k < 4; k = k + 1) begin : g_trace_bin
+      assign traces_done[k] = ^traces_gray_sync[3:k];
     end
     for (k = 0; k < 3; k = k + 1) begin : g_res_bin
       assign resent_done[k] = ^resent_gray_sync[2:k];
@@ -95,24 +118,53 @@ module acq_usb_bridge #(
   wire ack_pending = acks_done != acks_seen;
   wire free_step   = ack_pending && (ends_rd != ends_wr);
 
-  assign resent = resent_done != resent_seen;
+  assign resent  = resent_done != resent_seen;
+  assign dropped = lost_left != 5'd0;
+
+  // Record choice. A candidate record goes first whenever one waits, and a
+  // trace record starts only at a boundary with none waiting, while fewer
+  // than eight trace records are incomplete, so the 4-bit count never wraps.
+  wire [3:0] traces_open = trace_pushed - traces_done;
+  wire       trace_room  = traces_open < 4'd8;
+  wire       boundary    = !in_trace && !hold_valid && (send_ptr == rec_end);
+  wire       trace_start = boundary && tr_valid && sending && fifo_ready && trace_room;
+  wire       trace_push  = in_trace && !trace_cut && sending && fifo_ready;
+  wire       trace_drop  = in_trace && (trace_cut || !sending);
+
+  assign tr_ready = trace_start || trace_push || trace_drop;
+
+  wire push_cand  = sending && hold_valid && fifo_ready && !in_trace;
+  wire push_trace = tr_valid && (trace_start || trace_push);
+  wire push       = push_cand || push_trace;
+  assign buf_read = sending && (send_ptr != rec_end) && (!hold_valid || push_cand);
+  wire trace_end  = tr_valid && tr_ready && tr_last;
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      wr_ptr      <= {(BUF_ABITS+1){1'b0}};
-      send_ptr    <= {(BUF_ABITS+1){1'b0}};
-      free_ptr    <= {(BUF_ABITS+1){1'b0}};
-      ends_wr     <= {(REC_ABITS+1){1'b0}};
-      ends_rd     <= {(REC_ABITS+1){1'b0}};
-      acks_seen   <= {CBITS{1'b0}};
-      resent_seen <= 3'd0;
-      hold_valid  <= 1'b0;
-      restart     <= 1'b0;
+      wr_ptr       <= {(BUF_ABITS+1){1'b0}};
+      rec_end      <= {(BUF_ABITS+1){1'b0}};
+      send_ptr     <= {(BUF_ABITS+1){1'b0}};
+      free_ptr     <= {(BUF_ABITS+1){1'b0}};
+      ends_wr      <= {(REC_ABITS+1){1'b0}};
+      ends_rd      <= {(REC_ABITS+1){1'b0}};
+      acks_seen    <= {CBITS{1'b0}};
+      resent_seen  <= 3'd0;
+      hold_valid   <= 1'b0;
+      restart      <= 1'b0;
+      in_trace     <= 1'b0;
+      trace_cut    <= 1'b0;
+      trace_pushed <= 4'd0;
+      lost_left    <= 5'd0;
+      fifo_enable  <= 1'b0;
     end else begin
+      fifo_enable <= sending;
+
       if (accept)
         wr_ptr <= wr_ptr + 1'b1;
-      if (accept && rec_last)
+      if (accept && rec_last) begin
+        rec_end <= wr_ptr + 1'b1;
         ends_wr <= ends_wr + 1'b1;
+      end
 
       if (free_step) begin
         free_ptr  <= ends[ends_rd[REC_ABITS-1:0]];
@@ -123,77 +175,110 @@ module acq_usb_bridge #(
       if (resent)
         resent_seen <= resent_seen + 3'd1;
 
-      // Restart from the first record not completed, once the usb side is
-      // back and every completion it reported has been taken.
+      // A trace record counts as pushed with its first word. One cut by a
+      // restart is still taken from the trace unit to its end, and dropped.
+      if (trace_start && !tr_last)
+        in_trace <= 1'b1;
+      else if (trace_end)
+        in_trace <= 1'b0;
+      if (trace_end)
+        trace_cut <= 1'b0;
+      else if (in_trace && !sending)
+        trace_cut <= 1'b1;
+
+      // Restart from the first candidate record not completed, once the usb
+      // side is back and every completion it reported has been taken. The
+      // usb side releases its stream only after the words on the pins are
+      // resolved, so its counts are final before usb_up rises here. The
+      // trace records pushed and not completed are then lost.
       if (!usb_up) begin
         restart    <= 1'b1;
         hold_valid <= 1'b0;
       end else if (restart) begin
         if (!ack_pending) begin
-          restart  <= 1'b0;
-          send_ptr <= free_ptr;
+          restart      <= 1'b0;
+          send_ptr     <= free_ptr;
+          trace_pushed <= traces_done;
         end
       end else begin
         if (buf_read)
           send_ptr <= send_ptr + 1'b1;
         if (buf_read)
           hold_valid <= 1'b1;
-        else if (push)
+        else if (push_cand)
           hold_valid <= 1'b0;
+        if (trace_start)
+          trace_pushed <= trace_pushed + 4'd1;
       end
+
+      if (usb_up && restart && !ack_pending)
+        lost_left <= lost_left - {4'd0, dropped} + {1'b0, trace_pushed - traces_done};
+      else if (dropped)
+        lost_left <= lost_left - 5'd1;
     end
 
   always @(posedge clk_core)
     if (accept && rec_last)
       ends[ends_wr[REC_ABITS-1:0]] <= wr_ptr + 1'b1;
 
-  // crossing
+  // crossing, each word with its trace and last bits
 
   wire        word_valid;
   wire        word_take;
-  wire [16:0] word;
+  wire [17:0] word;
+  wire [17:0] push_word = push_cand ? {1'b0, buf_rdata} : {1'b1, tr_last, tr_data};
 
+  // The write side is held in reset until the core has seen the stream go
+  // down and restarted, so no word of a record cut by the reset gets in.
   /* verilator lint_off PINCONNECTEMPTY */
-  acq_async_fifo #(.WIDTH(17), .DEPTH(16), .ABITS(4)) u_words (
-    .wclk(clk_core), .wrst_n(rst_core_n),
-    .w_valid(push), .w_ready(fifo_ready), .w_data(buf_rdata), .w_used(),
-    .rclk(clk_usb), .rrst_n(stream_rst_n),
+  acq_async_fifo #(.WIDTH(18), .DEPTH(16), .ABITS(4)) u_words (
+    .wclk(clk_core), .wrst_n(rst_core_n && fifo_enable), .w_valid(push), .w_ready(fifo_ready), .w_data(push_word),
+    .w_used(),
+    .rclk(clk_usb), .rrst_n(stream_live),
     .r_valid(word_valid), .r_ready(word_take), .r_data(word));
   /* verilator lint_on PINCONNECTEMPTY */
 
   // usb side
 
-  // Completion counts survive a usb reset and are cleared only with the
-  // core, so the core never sees them jump back.
+  // Completion counts and the words on the pins survive a usb reset and are
+  // cleared only with the core. The bridge chip is not reset with the usb
+  // domain, so it can still take the two words last driven, and they are
+  // resolved through the reset.
   wire keep_rst_n;
   acq_reset_sync u_keep (.clk(clk_usb), .rst_async_n(rst_core_n), .rst_n(keep_rst_n));
 
   reg restart_pulse;
-  assign stream_rst_n = rst_usb_n && !restart_pulse;
+  wire stream_rst_n = rst_usb_n && !restart_pulse;
 
+  // The stream reset is held for two edges after its cause ends, which is
+  // as long as the last word driven takes to be resolved.
   wire rst_n;
   acq_reset_sync u_stream (.clk(clk_usb), .rst_async_n(stream_rst_n & rst_core_n), .rst_n(rst_n));
+  assign stream_live = rst_n;
 
   wire stream_down;
   acq_sync2 #(.WIDTH(1), .RESET_VALUE(1'b1)) u_down (.clk(clk_usb), .rst_n(keep_rst_n), .d(!rst_n), .q(stream_down));
 
   // words popped and not yet accepted
-  reg [16:0] queue [0:3];
+  reg [17:0] queue [0:3];
   reg [1:0]  head;
   reg [2:0]  count;
   reg [2:0]  sent;
+
+  // words on the pins, driven one and two edges ago
   reg [1:0]  flight;
-  reg        dirty;
-  reg        broken;
+  reg [1:0]  tracked;
+  reg [1:0]  flight_last;
+  reg [1:0]  flight_trace;
   reg        careful;
 
-  // After a word is accepted out of order the stream stops until the
-  // restart resets it.
-  wire       resolve  = flight[1] && !broken;
-  wire       accepted = resolve && !usb_txe_n_q;
-  wire       rejected = resolve && usb_txe_n_q;
-  wire       bounce   = accepted && dirty;
-  wire       issue    = (count > sent) && !usb_txe_n_q && !bounce && !broken &&
+  // The word driven two edges ago is resolved with TXE# captured since. A
+  // word accepted behind a rejected one is out of order: it is never
+  // counted, and it restarts the stream.
+  wire       accepted = flight[1] && tracked[1] && !usb_txe_n_q;
+  wire       bounce   = flight[1] && !tracked[1] && !usb_txe_n_q;
+  wire       rejected = flight[1] && usb_txe_n_q;
+  wire       issue    = rst_n && (count > sent) && !usb_txe_n_q && !bounce &&
                         (!careful || flight == 2'd0);
   wire [1:0] issue_at = head + sent[1:0];
   wire [2:0] count_after = count - {2'd0, accepted};
@@ -206,30 +291,20 @@ module acq_usb_bridge #(
 
   always @(posedge clk_usb or negedge rst_n)
     if (!rst_n) begin
-      head   <= 2'd0;
-      count  <= 3'd0;
-      sent   <= 3'd0;
-      flight <= 2'd0;
-      dirty  <= 1'b0;
-      broken <= 1'b0;
+      head  <= 2'd0;
+      count <= 3'd0;
+      sent  <= 3'd0;
     end else begin
-      flight <= {flight[0], issue};
-      if (bounce)
-        broken <= 1'b1;
-      if (accepted && !bounce)
+      if (accepted)
         head <= head + 2'd1;
       count <= count_after + {2'd0, word_take};
 
       // A rejected word is sent again; the one behind it is already on the
-      // pins, and if that one is accepted the stream is out of order.
-      if (rejected) begin
-        sent  <= 3'd0;
-        dirty <= flight[0];
-      end else begin
-        sent  <= sent - {2'd0, accepted} + {2'd0, issue};
-        if (resolve)
-          dirty <= 1'b0;
-      end
+      // pins and no longer tracked.
+      if (rejected)
+        sent <= 3'd0;
+      else
+        sent <= sent - {2'd0, accepted} + {2'd0, issue};
     end
 
   assign usb_d_o_d  = queue[issue_at][15:0];
@@ -239,23 +314,35 @@ module acq_usb_bridge #(
   // completion and resend accounting
   reg [CBITS-1:0] acks_bin;
   reg [CBITS-1:0] acks_gray_q;
+  reg [3:0]       traces_bin;
+  reg [3:0]       traces_gray_q;
   reg [2:0]       resent_bin;
   reg [2:0]       resent_gray_q;
   reg             partial;
 
-  wire accepted_word = accepted && !bounce;
-  wire accepted_last = accepted_word && queue[head][16];
+  wire accepted_last = accepted && flight_last[1];
 
   always @(posedge clk_usb or negedge keep_rst_n)
     if (!keep_rst_n) begin
+      flight        <= 2'd0;
+      tracked       <= 2'd0;
+      flight_last   <= 2'd0;
+      flight_trace  <= 2'd0;
       acks_bin      <= {CBITS{1'b0}};
       acks_gray_q   <= {CBITS{1'b0}};
+      traces_bin    <= 4'd0;
+      traces_gray_q <= 4'd0;
       resent_bin    <= 3'd0;
       resent_gray_q <= 3'd0;
       partial       <= 1'b0;
       restart_pulse <= 1'b0;
       careful       <= 1'b0;
     end else begin
+      flight       <= {flight[0], issue};
+      tracked      <= {tracked[0] && !rejected, 1'b1};
+      flight_last  <= {flight_last[0], queue[issue_at][16]};
+      flight_trace <= {flight_trace[0], queue[issue_at][17]};
+
       restart_pulse <= bounce;
 
       // After a bounce the record is sent again one word at a time, so a
@@ -265,16 +352,21 @@ module acq_usb_bridge #(
       else if (accepted_last)
         careful <= 1'b0;
 
-      if (accepted_last) begin
+      if (accepted_last && !flight_trace[1]) begin
         acks_bin    <= acks_bin + 1'b1;
         acks_gray_q <= (acks_bin + 1'b1) ^ ((acks_bin + 1'b1) >> 1);
       end
+      if (accepted_last && flight_trace[1]) begin
+        traces_bin    <= traces_bin + 4'd1;
+        traces_gray_q <= (traces_bin + 4'd1) ^ ((traces_bin + 4'd1) >> 1);
+      end
 
-      // a word out of order leaves a fragment at the host
+      // A candidate word out of order leaves a fragment at the host. Trace
+      // records are not sent again, so their fragments are not counted here.
       if (bounce)
-        partial <= 1'b1;
-      else if (accepted_word)
-        partial <= !queue[head][16];
+        partial <= !flight_trace[1];
+      else if (accepted)
+        partial <= !flight_last[1] && !flight_trace[1];
       else if (stream_down && partial) begin
         partial       <= 1'b0;
         resent_bin    <= resent_bin + 3'd1;
@@ -283,6 +375,7 @@ module acq_usb_bridge #(
     end
 
   assign acks_gray   = acks_gray_q;
+  assign traces_gray = traces_gray_q;
   assign resent_gray = resent_gray_q;
 
 endmodule

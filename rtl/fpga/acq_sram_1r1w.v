@@ -56,11 +56,11 @@ module acq_sram_1r1w #(
   // power-up contents are arbitrary in silicon
   integer i;
   /* verilator lint_off UNUSEDSIGNAL */
-  reg [63:0] noise;
+  reg [95:0] noise;
   /* verilator lint_on UNUSEDSIGNAL */
   initial
     for (i = 0; i < DEPTH; i = i + 1) begin
-      noise = {$random, $random};
+      noise = {$random, $random, $random};
       mem[i] = noise[WIDTH-1:0];
     end
 `endif

@@ -80,6 +80,11 @@ module tb_capture #(
     wire [35:0] cw_data;
     wire        cw_last;
 
+    // trace events, not checked here
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire trace_back, trace_start, trace_slot, trace_done_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     acq_capture #(.WORDS(WORDS)) u_capture (
         .clk_adc            (clk_adc),
         .rst_adc_n          (rst_adc_n),
@@ -119,7 +124,11 @@ module tb_capture #(
         .sample_count_valid (sample_count_valid),
         .sample_count       (sample_count),
         .lost_event         (lost_event),
-        .done_event         (done_event)
+        .done_event         (done_event),
+        .back_event         (trace_back),
+        .start_event        (trace_start),
+        .capture_slot       (trace_slot),
+        .done_valid         (trace_done_valid)
     );
 
     /* verilator lint_off PINCONNECTEMPTY */

@@ -723,7 +723,7 @@ module tb_ctrl;
         add_reg(12'h001, 32'h0001_0000, 32'h0);
         add_reg(12'h003, 32'h0,         32'h0);
         add_reg(12'h004, 32'h0,         32'h0);
-        add_reg(12'h005, 32'h0,         32'h0000_000F);
+        add_reg(12'h005, 32'h0,         32'h0000_003F);
         add_reg(12'h008, 32'h0001_0000, 32'h001F_FF01);
         add_reg(12'h009, 32'h0,         32'hFFFF_FFFF);
         add_reg(12'h00A, 32'h02AA_0124, 32'h07FF_07FF);

@@ -159,11 +159,17 @@ module acq_core (
         rec_seq <= rec_seq + 16'd1;
     end
 
+  // no trace records
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire tr_ready;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   acq_usb_bridge u_usb (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
     .clk_usb(clk_usb), .rst_usb_n(rst_usb_n),
     .rec_valid(1'b1), .rec_ready(rec_ready), .rec_data(rec_word),
     .rec_last(rec_pos == 4'd11), .resent(resent), .dropped(dropped),
+    .tr_valid(1'b0), .tr_ready(tr_ready), .tr_data(16'd0), .tr_last(1'b0),
     .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d),
     .usb_txe_n_q(usb_txe_n_q));
 

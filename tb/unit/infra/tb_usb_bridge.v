@@ -39,6 +39,7 @@ module tb_usb_bridge;
     .clk_usb(clk_usb), .rst_usb_n(rst_usb_n),
     .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
     .rec_last(rec_last), .resent(resent), .dropped(dropped),
+    .tr_valid(1'b0), .tr_ready(), .tr_data(16'd0), .tr_last(1'b0),
     .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d),
     .usb_txe_n_q(usb_txe_n_q));
 

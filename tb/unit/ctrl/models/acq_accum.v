@@ -12,6 +12,7 @@ module acq_accum (
     input  [1:0]  u_tag,
     input  [1:0]  u_last,
     input  [1:0]  u_rowend,
+    input  [9:0]  u_segment,
     input  [5:0]  seg_dmax,
     input  [5:0]  seg_dmin,
     input  [4:0]  pshift,
@@ -27,8 +28,17 @@ module acq_accum (
     output [5:0]  s_dmax,
     output [5:0]  s_dmin,
     output        stall_l0,
-    output        stall_l1
+    output        stall_l1,
+    output [1:0]  power_valid,
+    output [1:0]  power_tag,
+    output [9:0]  power_segment,
+    output [21:0] power_row,
+    output [9:0]  power_col,
+    output [25:0] power_value
 );
+
+    // no trace probes
+    assign {power_valid, power_tag, power_segment, power_row, power_col, power_value} = 72'd0;
 
     integer hold_cycles = 3;
     integer clear_starts = 0;

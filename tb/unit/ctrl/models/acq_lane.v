@@ -48,12 +48,24 @@ module acq_lane #(
     output reg    u_tag,
     output        u_last,
     output        u_rowend,
+    output [4:0]  u_segment,
     output [5:0]  seg_dmax,
     output [5:0]  seg_dmin,
     output        idle,
     output reg    track_drop,
-    output        stall
+    output        stall,
+    output        corr_valid,
+    output        corr_tag,
+    output [4:0]  corr_segment,
+    output [3:0]  corr_block,
+    output [10:0] corr_delay,
+    output [8:0]  corr_re,
+    output [8:0]  corr_im
 );
+
+    // no trace probes
+    assign u_segment = 5'd0;
+    assign {corr_valid, corr_tag, corr_segment, corr_block, corr_delay, corr_re, corr_im} = 40'd0;
 
     // Knobs set by the testbench
     integer pass_cycles = 60;

@@ -28,8 +28,14 @@ module acq_peak (
     input         rec_ready,
     output reg [15:0] rec_data,
     output reg    rec_last,
-    output        busy
+    output        busy,
+    output        pass_end,
+    output [17:0] pass_best
 );
+
+    // no trace events
+    assign pass_end  = 1'b0;
+    assign pass_best = 18'd0;
 
     integer count = 0;
     integer resets = 0;

@@ -10,6 +10,10 @@ module acq_usb_bridge (
     output        rec_ready,
     input  [15:0] rec_data,
     input         rec_last,
+    input         tr_valid,
+    output        tr_ready,
+    input  [15:0] tr_data,
+    input         tr_last,
     output [15:0] usb_d_o_d,
     output        usb_d_oe_d,
     output        usb_wr_n_d,
@@ -17,6 +21,9 @@ module acq_usb_bridge (
     output reg    resent,
     output reg    dropped
 );
+
+    // trace records are never taken
+    assign tr_ready = 1'b0;
     reg     accept = 1'b1;
     integer record_limit = -1;  // records still taken before it is full, -1: never full
     integer words = 0;
