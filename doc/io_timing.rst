@@ -19,6 +19,7 @@ Figure                                                            Min        Max
 FPGA output, ODDR and tristate register, clock to pad (assumed)   1.5        4.5
 Clock-to-pad difference between two I/O cells (assumed)           --         0.6
 FPGA input register setup / hold (assumed)                        0.6 / 0.8  --
+DQ input delay cell, one step of 25 ps nominal (assumed)          0.015      0.035
 PCLK pin to I/O cell clock insertion, no PLL (assumed)            3.0        5.0
 Board trace (assumed)                                             0.5        0.5
 Trace mismatch within the SRAM bus (assumed)                      --         0.1
@@ -33,7 +34,11 @@ USB bridge setup / hold for WR#, D and BE (assumed)               1.0 / 0.0  --
 
 The I/O cell difference includes the phase error between the PLL outputs.
 The SRAM figures are those of a 200 MHz grade pipelined NoBL part run at
-98.304 MHz.
+98.304 MHz. The delay cell's step is the one in Lattice's simulation model of
+the cell, and the spread of 40 % either way is our guess for an uncalibrated
+delay line over process, voltage and temperature. Both must be replaced by
+the data sheet's figures. The delay at setting 0 is taken as part of the
+input register's figures.
 
 SRAM
 ----
@@ -41,37 +46,118 @@ SRAM
 The controller, the address, control and data output registers and the DQ
 input registers all run on ``clk_sram`` (T = 10.173 ns). The SRAM clock is
 ``clk_fwd``, a second PLL output at the same frequency that leads ``clk_sram``
-by 90 degrees, forwarded through an ODDRX1F. An edge that the SRAM sees
+by 90 degrees (T/4 = 2.543 ns, twelve phase steps of one eighth of the
+1.695 ns VCO period), forwarded through an ODDRX1F. An edge that the SRAM sees
 therefore comes 3T/4 = 7.630 ns after the ``clk_sram`` edge that launched the
 command, plus the ODDR's clock-to-out, which cancels against the output
 registers' clock-to-out up to the cell-to-cell difference.
 
-================================  ================================================  =====
-Path                              Budget                                            Slack
-================================  ================================================  =====
-address, control, data: setup     3T/4 - 0.6 - 0.1 - tS                             5.53
-address, control, data: hold      T/4 - 0.6 - 0.1 - tH                              1.44
-read data at the FPGA: setup      4T - (3T/4 + 4.5 + 0.5 + 2T + tCO + 0.5) - 0.6    3.42
-read data at the FPGA: hold       (3T/4 + 1.5 + 0.5 + 3T + tDOH + 0.5) - 4T - 0.8   0.16
-================================  ================================================  =====
+Every DQ input passes through a delay cell (DELAYG in its fixed mode,
+``DEL_VALUE`` 65) between the pad and the input register. Without it the
+read data at the ends of the budget is valid from 3.42 ns before the capture
+edge to only 0.16 ns after it. The 65 steps move the data 1.625 ns later
+(0.975 to 2.275 ns with the assumed spread of the step), which centres the
+window on the edge. In the table D stands for that delay.
 
-An edge-aligned forwarded clock would leave T/4 less hold at the SRAM, which
-is why the phase sits on the forwarded clock. The ECP5 I/O cell has one clock
-for its input, output and tristate registers, so the phase cannot be put on
-the DQ capture instead.
+================================  ===================================================  =====
+Path                              Budget                                               Slack
+================================  ===================================================  =====
+address and control: setup        3T/4 - 0.6 - 0.1 - tS                                5.53
+address and control: hold         T/4 - 0.6 - 0.1 - tH                                 1.44
+write data: setup                 3T/4 - 0.6 - 0.1 - tS                                5.53
+write data: hold                  T/4 - 0.6 - 0.1 - tH                                 1.44
+read data at the FPGA: setup      4T - (3T/4 + 4.5 + 0.5 + 2T + tCO + 0.5 + D) - 0.6   1.14
+read data at the FPGA: hold       (3T/4 + 1.5 + 0.5 + 3T + tDOH + 0.5 + D) - 4T - 0.8  1.13
+read to write turnaround          5T - (3T/4 + 3T + 0.6 + 0.5 + tCHZ)                  8.62
+write to read turnaround          (T + 3T/4 + 2T + 0.5 + tCLZ) - (3T + 0.6)            8.53
+================================  ===================================================  =====
 
-The read-data hold slack is small. If the board or the part gives less, a
-fixed input delay (DELAYG) on the DQ inputs moves the data later, and the
-setup slack can pay for it. No such delay is instantiated now.
+The setup row takes D at 2.275 ns and the hold row at 0.975 ns. Write data
+leaves two cycles after its command from the same kind of output register on
+the same clock, so at the SRAM it sees the same window as the address. The
+turnaround rows compare the instants at which one side lets go of DQ and the
+other starts to drive it, each at its own pins. The SRAM's edges come within
+0.6 ns of the DQ cells' clock-to-pad either way, after the 0.5 ns clock
+trace. After a read the SRAM drives until tCHZ after the edge that follows
+the read word, and the FPGA starts 5T after the read's launch (see the
+turnaround below). After a write the FPGA stops 3T after the write's launch,
+and a read launched in the next cycle has the SRAM driving tCLZ after its
+edge two cycles later. Every row keeps at least 1 ns with the assumed
+figures.
+
+The delay setting balances the two read rows. With a nominal delay D and a
+spread s, the setup row is 3.42 - (1 + s)D and the hold row 0.16 + (1 - s)D,
+which are equal at D = 1.63 ns, or 65 steps. The window itself is
+T - (tCO - tDOH) - (4.5 - 1.5) - (0.6 + 0.8) = 3.57 ns wide, so without any
+spread of the delay each side would keep 1.79 ns. The spread of 1.3 ns takes
+that down to 1.13 ns, and both rows stay at 1 ns or more while the step stays
+within 48 % of 25 ps. The cell has 128 settings, so the setting can follow
+the data sheet or a measured board without any other change.
+
+We kept the forwarded clock's phase. Moving it trades address hold for read
+hold one for one, in steps of one eighth of the VCO period (0.212 ns). One
+step less lead (2.331 ns) with 57 delay steps would leave 1.23 ns of address
+hold and 1.21 ns on both read rows, a gain of 0.08 ns that holds only for the
+assumed spread (at 30 % the present phase is better). Capturing DQ on the
+falling edge of ``clk_sram`` in the I/O cell (the cell can invert its input
+clock apart from its output clock) moves the edge by T/2 and needs a
+forwarded clock leading by about 6 ns, a half-cycle retiming register in the
+fabric and the PLL's duty-cycle error in the read rows. A separate PLL phase
+on the DQ cells would put a crossing between two PLL outputs on every DQ
+path, which nextpnr does not time. The delay cell needs no new clock or
+crossing and leaves the read latency as it is.
+
+Checking the window in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Verilator's timing mode places every pin change at its own picosecond, so
+the DQ input registers of the top-level testbench see the read data window
+as the budget draws it. The primitive models carry the delay cell (with
+``+delayg_step_ps``) and the ODDR's clock-to-pad (``+io_fwd_out_ps``, 3.5 ns by
+default). The input register models sample ideally, and the SRAM model widens
+its window of invalid read data by the register's setup and hold
+(``+fpga_setup_ps``, ``+fpga_hold_ps``). In that window the pins carry the
+last word with one bit of each byte flipped, so a capture outside the window
+delivers a wrong word, which the lane data check and the model comparison
+report. The SRAM model also checks its own inputs against tS and tH and
+takes a command or write word that changes inside that window as garbage.
+
+The window runs of the top-level test list use the single pass job at the
+two ends of the budget, the forwarded clock at 4.5 or 1.5 ns and the delay
+step at 35 or 15 ps, with every other figure at its default (0.5 ns traces,
+tCO 3.2 ns, tDOH 1.0 ns, FPGA setup and hold 0.6 and 0.8 ns). The simulated
+T is 10.172 ns, and the predicted slacks below come from the formulas above
+with that period. Each end is run as it is and again moved to 0.1 ns inside
+the window. The runs 0.1 ns outside the window were made once by hand and
+are not in the list.
+
+======================  ===========================================  ==============  ==============
+Run                     Plusargs                                     Predicted (ns)  Result
+======================  ===========================================  ==============  ==============
+sram_window_late        io_fwd_out_ps=4500 delayg_step_ps=35         setup 1.14      23 passed
+sram_window_late_edge   the same and sram_tco_ps=4240                setup 0.10      23 passed
+(by hand)               the same and sram_tco_ps=4440                setup -0.10     3 of 23 failed
+sram_window_early       io_fwd_out_ps=1500 delayg_step_ps=15         hold 1.13       23 passed
+sram_window_early_edge  io_fwd_out_ps=470 delayg_step_ps=15          hold 0.10       23 passed
+(by hand)               io_fwd_out_ps=270 delayg_step_ps=15          hold -0.10      3 of 23 failed
+======================  ===========================================  ==============  ==============
+
+The failing runs read a word with those bits flipped from the first
+read of the pass on, so the lane data check, the record comparison and the
+grid comparison fail. The single pass job only reads, and the write data window
+is exercised by the capture tests at the default figures. The SRAM input
+check was seen to fail once with ``+sram_th_ps=3500`` and once with
+``+sram_ts_ps=7800``, which made every one of the 409,600 read commands
+garbage.
 
 Read latency
 ~~~~~~~~~~~~
 
 A read issued on ``sram_a_d`` in cycle n is on the pins from the edge that
 ends cycle n, is taken by the SRAM 3T/4 later, and comes back two SRAM cycles
-after that plus the delays of the read-data setup row above. It is captured by
-the input register four edges after the launch, so ``sram_dq_i_q`` holds it
-in cycle n + 5. The controller's ``READ_LATENCY`` is this figure, and it adds
+after that plus the delays of the read-data setup row above, the delay cell
+included. It is captured by the input register four edges after the launch,
+so ``sram_dq_i_q`` holds it in cycle n + 5. The controller's ``READ_LATENCY`` is this figure, and it adds
 one register of its own behind the input registers. Write data is driven on
 ``sram_dq_o_d`` with ``sram_dq_oe_d`` two cycles after the write command, so
 it meets the SRAM two of its own cycles after the command, as the part
@@ -81,16 +167,14 @@ Read-to-write turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a read the SRAM drives the bus until tCHZ after its next edge. With
-one idle cycle between a read and a write, the FPGA turns its drivers on at
-the fourth ``clk_sram`` edge after the read, while the SRAM lets go at
-3T/4 + 3T + tCHZ after it, both measured at the same I/O cells. The two
-overlap by at most tCHZ - T/4 + 0.6 = 1.06 ns with the assumed figures (the
-testbench's SRAM model, with tCHZ = 3.0 ns and equal clock-to-out on both
-paths, shows 0.46 ns). Without the idle cycle the overlap would be a whole
-cycle. The controller therefore leaves two idle cycles (parameter
-``TURN_IDLE = 2``), which removes the overlap completely, at the cost of one
-more SRAM cycle per capture burst (the unit testbench shows 0 ps of overlap
-over 2,432 turnarounds).
+one idle cycle between a read and a write, the FPGA would turn its drivers
+on at the fourth ``clk_sram`` edge after the read, while the SRAM lets go at
+3T/4 + 3T + 0.6 + 0.5 + tCHZ after it. The two would overlap by up to
+tCHZ - T/4 + 1.1 = 1.56 ns with the assumed figures, and without the idle
+cycle by a whole cycle. The controller therefore leaves two idle cycles
+(parameter ``TURN_IDLE = 2``), which gives the 8.62 ns of the table, at the
+cost of one more SRAM cycle per capture burst (the unit testbench shows 0 ps
+of overlap over 2,432 turnarounds).
 
 ADC
 ---

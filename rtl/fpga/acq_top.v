@@ -142,14 +142,21 @@ module acq_top (
   assign sram_cen_n = 1'b0;
   assign sram_zz    = 1'b0;
 
-  // SRAM data: output, tristate and input registers all on clk_sram
+  // SRAM data: output, tristate and input registers all on clk_sram.
+  // At the fast end of the budget the next read word reaches the pins less
+  // than 1 ns after the capture edge, so each input runs through a fixed
+  // delay of 65 steps (about 1.6 ns), which centres the data window on that
+  // edge. The figures are in the I/O timing budget, read data at the FPGA.
+  localparam DQ_DELAY_STEPS = 65;
+
   generate
     for (n = 0; n < 36; n = n + 1) begin : g_sram_dq
-      wire out_q, hiz_q, pad_in;
+      wire out_q, hiz_q, pad_in, pad_delayed;
       OFS1P3DX u_out (.CD(io_rst), .D(sram_dq_o_d[n]), .SP(1'b1), .SCLK(clk_sram), .Q(out_q));
       (* keep *)
       OFS1P3BX u_hiz (.PD(io_rst), .D(~sram_dq_oe_d), .SP(1'b1), .SCLK(clk_sram), .Q(hiz_q));
-      IFS1P3DX u_in  (.CD(io_rst), .D(pad_in), .SP(1'b1), .SCLK(clk_sram), .Q(sram_dq_i_q[n]));
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DQ_DELAY_STEPS)) u_delay (.A(pad_in), .Z(pad_delayed));
+      IFS1P3DX u_in  (.CD(io_rst), .D(pad_delayed), .SP(1'b1), .SCLK(clk_sram), .Q(sram_dq_i_q[n]));
       BB u_pad (.I(out_q), .T(hiz_q), .O(pad_in), .B(sram_dq[n]));
     end
   endgenerate

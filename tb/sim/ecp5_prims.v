@@ -131,7 +131,8 @@ endmodule
 
 // I/O cell registers. Output registers delay Q by IO_DELAY_PS (clock-to-out
 // and board trace, shorter than any pulse they pass); the power-up value is
-// the one GSR sets.
+// the one GSR sets. The input registers sample ideally: the SRAM model folds
+// their setup and hold into its read data window.
 module IFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output reg Q);
   initial Q = 1'b1;
   always @(posedge SCLK or posedge PD)
@@ -170,10 +171,17 @@ module OFS1P3DX #(parameter GSR = "ENABLED", parameter IO_DELAY_PS = 3500) (inpu
   assign #(IO_DELAY_PS) Q = q;
 endmodule
 
-// D0 goes out on the rising edge, D1 on the falling edge
+// D0 goes out on the rising edge, D1 on the falling edge. +io_fwd_out_ps
+// replaces the clock-to-pad delay, to move the forwarded SRAM clock to
+// either end of its range.
 module ODDRX1F #(parameter GSR = "ENABLED", parameter IO_DELAY_PS = 3500) (input SCLK, RST, D0, D1, output Q);
+  integer delay_ps = IO_DELAY_PS;
   reg d1_q = 1'b0;
   reg q = 1'b0;
+
+  initial
+    if ($value$plusargs("io_fwd_out_ps=%d", delay_ps)) ;
+
   always @(posedge SCLK or posedge RST)
     if (RST) begin
       q    <= 1'b0;
@@ -185,7 +193,23 @@ module ODDRX1F #(parameter GSR = "ENABLED", parameter IO_DELAY_PS = 3500) (input
   always @(negedge SCLK)
     if (!RST)
       q <= d1_q;
-  assign #(IO_DELAY_PS) Q = q;
+  assign #(delay_ps) Q = q;
+endmodule
+
+// Input delay cell in its fixed mode, 25 ps a step. +delayg_step_ps moves
+// the step to either end of its spread. The delay is inertial like the other
+// pad delays here, so a pulse shorter than the delay is lost. The narrowest
+// pulse the top-level SRAM model drives is 3.6 ns with its default figures.
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (input A, output Z);
+  integer step_ps = 25;
+
+  initial begin
+    if (DEL_MODE != "USER_DEFINED")
+      $fatal(1, "DELAYG: only DEL_MODE USER_DEFINED is modelled");
+    if ($value$plusargs("delayg_step_ps=%d", step_ps)) ;
+  end
+
+  assign #(DEL_VALUE * step_ps) Z = A;
 endmodule
 
 module BB (input I, T, output O, inout B);
