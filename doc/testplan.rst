@@ -4,7 +4,7 @@ Top-level test plan
 The top-level testbench runs the real device top level ``acq_top`` in
 Verilator, with the board modelled at the pins: the 24.576 MHz oscillator and
 the reset pin, the ZBT SRAM, the USB bridge, the SPI master of the navigation
-processor and a free-running ADC. The ECP5 primitives come from the
+processor and the ADC. The ECP5 primitives come from the
 simulation models in ``tb/sim``. A C++ driver plays the firmware. It builds
 the snapshot of a case file with the reference model's signal generator,
 preloads it into the SRAM through a backdoor, marks the slot valid,
@@ -22,11 +22,12 @@ clears it, so the assembled grid is the pass's result, and we compare all
 65,536 cells with the model's grid, not only the peak. The testbench also
 checks that each cell was read exactly once.
 
-A job needs a valid slot, and a real 200 ms capture would cost ten million
+A job needs a valid slot, and a real 200 ms capture costs ten million
 core cycles, so after the preload the wrapper forces the slot's bit of
 ``slot_valid`` in ``acq_capture`` to 1 for one core cycle and releases it. The
 capture logic keeps the bit from then on, as after a completed capture, and
-the driver checks it in STATUS.
+the driver checks it in STATUS. The capture tests fill their slot through the
+ADC pins instead (see Capture tests).
 
 Another tap checks the SRAM path on its own. Every read request that a lane
 hands to ``acq_sram_ctrl`` (``rq_valid``, ``rq_ready``, ``rq_word``,
@@ -68,9 +69,14 @@ Board models
      - mode 0, SCK at 6.144 MHz (the specified maximum), one register or a
        burst per frame, 325 ns between frames
      - read data
+   * - ADC
+     - ``adc_clk`` at 8.192 MHz with a static offset and a slow sinusoidal
+       wander, stops on command, and word n of the reference model's
+       stimulus (``acq::adc_sample``) on ``adc_i``, ``adc_q`` and
+       ``adc_ovr``, n counted as the RTL's sample counter counts
+     - none at the pins; the capture tests check what reaches the SRAM
    * - Clocks, reset
-     - 24.576 MHz oscillator, reset pin, ADC clock at 8.192 MHz with a
-       free-running data pattern
+     - 24.576 MHz oscillator, reset pin
      - none
 
 The FPGA's own output delay (3.5 ns on every output register and on the
@@ -253,52 +259,536 @@ random macro contents), R5 (each domain reset alone in mid-traffic), R7
 (two_prn) and R9 (the contention check of the SRAM model, live in
 capture_search).
 
-Planned tests
+Capture tests
 -------------
 
-Capture is in the RTL, but the reference model has no capture path yet, and
-trace is not built, so the top-level tests below are not written yet. The
-capture unit test (``make capture-test``) already runs clock stops above and
-below the threshold at both drift extremes and both clock ratios, resets of
-each domain during capture, the stamps and the refusals, with the real SRAM
-controller and its own bit-exact reference of the mixer and decimator.
+The capture tests fill a slot through the ADC pins and compare what the
+capture path writes into the SRAM with the reference model's capture path
+(``acq::capture_samples`` and ``acq::pack_words``), word for word, through
+the SRAM model's backdoor. The stimulus is the model's ``acq::adc_sample``,
+one satellite plus Gaussian noise, made sample by sample from a counter hash,
+so the driver can make ADC sample n at any time. The satellite is PRN 5 at
+1,337 Hz after the mix with 45 dB-Hz, inside the windows of the single_pass
+job. IF_FREQ sits 1 kHz above the nominal 2.048 MHz (``if_freq_word`` of
+2,049,000 Hz), so the IF NCO visits every entry of the mixer table, and
+CAP_SHIFT keeps its reset value of 4.
+
+ADC pin model
+~~~~~~~~~~~~~
+
+The clock period follows 8.192 MHz x (1 + offset + wander x sin(2 pi t / P
++ phase)), with the offset and the wander in ppm, and each half period is
+rounded to the picosecond around an exact time base. A stop replaces one
+rising-edge interval with the requested length, with the clock held low.
+
+Word n on the pins is ``acq::adc_sample(signal, n)``, where n counts rising
+edges exactly as the RTL's sample counter does. The input registers take the
+pins on a rising edge, and the next edge pushes that word into the crossing
+FIFO with the counter's value. The model therefore drives word 0 while the adc
+domain is in reset (it reads ``rst_adc_n`` of ``acq_capture``) and word k + 1
+before the edge that pushes word k. Sample 0 is then the word that the first
+edge out of reset pushes, and a counter that started anywhere else would show
+up as a stamp that differs from the data.
+
+The daughtercard launches a word on the falling edge, 1.0 to 8.0 ns late,
+and the clock reaches the input registers 3.0 to 5.0 ns after the pin (I/O
+timing budget, ADC). In the simulation the registers see the pin clock, so
+the model drives the inverted word from 4.0 ns before to 5.0 ns after the
+falling edge and the new word from then on. This leaves T/2 - 5.0 ns of setup
+and T/2 - 4.0 ns of hold, the budget's worst case before the registers' own
+0.6 and 0.8 ns.
+
+========================  ========  ============================================
+Plusarg                   Default   Meaning
+========================  ========  ============================================
+``adc_ppm``               0         static offset of the ADC clock
+``adc_wander_ppm``        2000      amplitude of the sinusoidal wander
+``adc_wander_us``         5000      period of the wander
+``adc_seed``              3         phase of the wander
+``capture_ms``            0         capture test: stop after this many ms
+                                    (0 runs the whole snapshot and the job)
+``full``                  0         clock_loss, capture_reset: run the last
+                                    capture to its end
+``spoil``                 (none)    wrong expectations to plant, a comma list
+                                    of ``word`` (one model word flipped),
+                                    ``stamp`` (stamp expected one higher),
+                                    ``below`` (loss expected for the stop
+                                    below the threshold) and ``count``
+                                    (ADC count taken 11 samples higher)
+========================  ========  ============================================
+
+Checking a capture
+~~~~~~~~~~~~~~~~~~
+
+The checks are not told where a snapshot starts. The driver tries every start
+from 8 ADC samples before to 16 after the counter's value at the end of the
+ARM frame, and exactly one must give the slot's first 16 words. Every word
+written must then equal the model's word for that start, the SRAM model must
+see the writes in order from the slot's first word, and the stamp must equal
+the start. SLOTn_STAMP is loaded only at capture done, so a test that stops
+earlier reads the stamp that ``acq_capture`` holds for it (``stamp_copy`` and
+``stamp_got``) through a tap.
+
+The stops around the threshold are rising-edge intervals of LOSS_CYCLES - 1.5
+and LOSS_CYCLES + 2.5 core cycles (946 and 1,027 ns with the reset value of
+48). The margins leave a cycle for the synchronizer's quantization and one
+for the flag register. The loss is timed from the last rising edge before the
+stop to ``irq_n`` going low, with only the clock-lost bit in IRQ_ENABLE and
+``irq_n`` sampled every 10 ns.
+
+A whole capture takes 200 ms, about 9.9 million core cycles, which is more
+than half an hour of simulation. The smoke set therefore runs short forms
+that check the first milliseconds of each capture with the held stamp, and the
+full set runs every capture that a rule needs to its end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 58 24
+   :widths: 16 7 7 50 20
 
    * - Test
-     - What it will check
-     - Rule
-   * - capture
-     - a snapshot captured from the ADC model matches the model's IF mix and
-       decimation bit for bit, and a job on it matches the model
-     - S: Capture
-   * - clock_loss
-     - the ADC clock stops for 40 core cycles (no flag), 48 and 60 core
-       cycles, 10 us and 1 ms, each at 8.192 MHz - 1 % and + 1 %. Every stop
-       from the one just above LOSS_CYCLES sets ADC_CLOCK_LOST and the IRQ
-       within 100 us and marks the snapshot invalid, capture resumes without
-       a reset, and search and SPI go on
-     - S: Clock monitor
+     - Set
+     - ADC
+     - Pass criteria
+     - Rule covered
+   * - capture_short
+     - smoke
+     - +1 %
+     - capture into slot 0 for 6 ms (about 6,200 words): the start is found,
+       every word written equals the model, in order from word 0, the held
+       stamp equals the start, the capture is still running, SAMPLE_COUNT is
+       valid and from 8 samples behind to 2 ahead of the ADC count when the
+       read's address was complete, and the clock stayed within its offset
+       and wander and spanned the offset
+     - S: Capture; I: CAPTURE_CTRL, IF_FREQ, CAP_SHIFT
+   * - capture_slow, capture_fast
+     - full
+     - -1 %, +1 %
+     - a whole capture into slot 0: the capture-done IRQ, SLOT0_VALID,
+       204,800 words written in order, each equal to the model, SLOT0_STAMP
+       equal to the start with its valid bit; then the single_pass job on the
+       captured slot matches the model's records and every cell of its grid
+       (``run_job`` on ``snapshot_from_samples``)
+     - S: Capture, Slot rules; I: stamps, STATUS, IRQ
+   * - clock_loss_short
+     - smoke
+     - -1 %
+     - the single_pass job runs on slot 1 (preloaded) while slot 0 is
+       captured and the clock stops. A 946 ns stop gives no IRQ up to 100 us
+       after the clock returns and the capture goes on. Stops of 1,027 ns,
+       10 us and 1 ms each end a capture: the clock-lost IRQ within 100 us of
+       the last edge, ADC_CLOCK_LOST read as set during the 10 us and 1 ms
+       stops, the register port answering and SAMPLE_COUNT not valid during
+       the 1 ms stop, then the capture-done IRQ, SLOT0_VALID clear, both
+       stamps not valid and ADC_CLOCK_LOST clear once the clock is back. Each
+       capture is armed again without a reset and its words up to the stop
+       equal the model. A last capture with three more 946 ns stops keeps
+       running with every word equal to the model, and the job ends DONE and
+       matches the model
+     - S: Clock monitor, Slot rules; I: STATUS, IRQ, SAMPLE_COUNT
+   * - clock_loss_slow, clock_loss_fast
+     - full
+     - -1 %, +1 %
+     - as clock_loss_short, then the last capture runs to its end (valid,
+       every word, SLOT0_STAMP), and a 10 us stop after it clears the stamp's
+       valid bit while SLOT0_VALID stays set
+     - S: Clock monitor, Slot rules
    * - capture_sram_reset
-     - an sram reset during capture ends it and marks the snapshot invalid,
-       and the next capture starts at the slot's first word
-     - S: Clock monitor, Clocks and resets
+     - smoke, full
+     - -1 %
+     - an sram reset in mid-capture ends it with the capture-done IRQ and
+       SLOT0_VALID clear, SLOT1_VALID (set by the backdoor) survives, no SRAM
+       write and a refused ARM during the reset, the register port answers;
+       an ARM in the first frame after the release is accepted, the capture
+       starts at the slot's first word, and its words and held stamp match
+       the model
+     - S: Clocks and resets, Slot rules
    * - capture_adc_reset
-     - an adc reset during capture marks the snapshot and its stamp invalid
-     - S: Clocks and resets
+     - smoke
+     - +1 %
+     - as capture_sram_reset for an adc reset, with both stamps and
+       SAMPLE_COUNT not valid during it. The clock is then stopped across the
+       release, so the ARM is accepted before the domain's first cycle out of
+       reset. When the clock returns the capture's start is ADC sample 0 to 3
+       counted from that first cycle, and the held stamp equals it. Four rounds
+       make each start count (Gray 11, 10, 00, 01) the first one after a
+       reset
+     - S: Clocks and resets, Capture
+   * - capture_adc_reset_full
+     - full
+     - +1 %
+     - as capture_adc_reset, then the last capture runs to its end with
+       SLOT0_STAMP equal to its start, and an adc reset clears the stamp's
+       valid bit while SLOT0_VALID stays set
+     - S: Clocks and resets, Capture
    * - snapshot_stamp
-     - SLOTn_STAMP equals the ADC sample count at the snapshot's first
-       sample, with the valid bit set, for two slots captured about 1 s apart
-     - S: Capture
+     - full
+     - +1 %
+     - slot 0 and then slot 1 captured in full: each SLOTn_STAMP equals its
+       start with the valid bit set, slot 0's stamp survives the slot 1
+       capture, and SAMPLE_COUNT after each capture is within the bound of
+       capture_short
+     - S: Capture; I: stamps, SAMPLE_COUNT
    * - capture_priority
-     - capture during a search: no sample dropped, search results unchanged
-     - I: Ordering where requests meet
-   * - trace
-     - trace records framed and drained at 24 MB/s behind candidate records,
-       trace records lost to a usb reset counted in USB_DROPPED
-     - S: Trace
+     - full
+     - +1 %
+     - the single_pass job on slot 1 while slot 0 is captured over the whole
+       pass: the two lanes take at least 0.95 word per core cycle together,
+       no lane waits for SRAM data after a block's first word, the load stays
+       within 275.3 MB/s and 70 % of the SRAM cycles, every captured word
+       equals the model, the capture is still running at the job end, and the
+       job matches the model
+     - I: Ordering where requests meet; S: SRAM load
+
+The snapshots of snapshot_stamp start 200 ms apart rather than the 1 s of the
+handoff, because another 800 ms would cost 40 million core cycles and reach
+no stamp bit above bit 23 either way. No simulation reaches bits 47:32 of a
+stamp, which need 524 s of samples.
+
+SRAM load
+~~~~~~~~~
+
+capture_priority counts the SRAM's cycles on ``sram_clk`` and its reads and
+writes in the SRAM model, from the first to the last word that the lanes
+take in the pass. A switch from reads to a write costs the smallest
+read-to-write gap seen (the controller's two turnaround cycles). Idle cycles
+beyond that are time in which no request was waiting, so they are not counted
+as load.
+
+Measured over the single_pass data pass with the ADC at +1 %, from the first
+to the last lane word (8.335 ms, 819,362 SRAM cycles):
+
+==================================  =========  ===========  ======
+Use                                 Cycles     Share        MB/s
+==================================  =========  ===========  ======
+lane reads                          409,584    49.99 %      196.6
+capture writes                      8,620      1.05 %       4.1
+turnaround (8,618 switches x 2)     17,236     2.10 %
+total                               435,440    53.1 %       200.7
+==================================  =========  ===========  ======
+
+The 200.7 MB/s are 73 % of the 275.3 MB/s usable at 70 % efficiency, and the
+cycles used stay below 70 %. Lane 0 never waited for SRAM data and lane 1
+waited 13 core cycles, all on the first word of a block. Capture words reach
+the controller one at a time, one every 96 SRAM cycles, so every write is a
+burst of its own and pays the two turnaround cycles. The turnaround share is
+therefore 2.1 % and not the 0.52 % that four-word bursts would give.
+
+Trace tests
+-----------
+
+The trace tests look at the USB pins the way the host does. The bridge model
+keeps every word that the chip accepts, with its time, and the reference
+model's host parser (``acq::parse_host_stream``) finds the records in that
+stream: a header word, the length of its type, a zero sum, and a new scan from
+the word after a failed header. The bridge monitor of the other tests frames
+trace records too (eight words after 0xA5C3), keeps them out of its checks of
+candidate records, and after a failed checksum resumes its scan in the same
+way as the parser. The bridge model reports every word that the chip refuses,
+and from a refused word to the next good record the monitor lets words lie
+outside a record, because a word that the chip takes after refusing an
+earlier one is left on the wire when the stream restarts.
+
+The expected records come from the model's trace unit. ``acq::trace_job``
+runs the test's job and collects the items of the selected source for each
+lane (or the job events), ``acq::build_shot`` makes the records of a shot from
+the entries stored since ARM, and ``acq::check_trace_shot`` checks a shot
+whose losses or lane interleaving depend on timing. For source 0 the items are
+``acq::capture_items`` of the model's capture words. The driver writes
+TRACE_SELECT to TRACE_VALUE_HI in one burst and then TRACE_CTRL with ARM and
+the mode fields in the same frame. It encodes the fields from the register
+map, and the first ARM of each test also checks that the model's
+``acq::trace_registers`` gives the same words.
+
+A shot is compared record for record wherever the interface makes it exact:
+an event trigger whose source follows from the event (job start with sources
+1 to 3, capture start with source 0, any event with source 4), and a masked or
+magnitude trigger on one lane. The other fields are compared as the interface
+specification says under Timing-dependent trace fields. Each lane's records
+must be the model's items in order, with items missing only at LOST gaps (and
+at gaps without LOST where records can be lost on the way). Once the bridge is
+idle, the increase of USB_DROPPED since ARM plus the records of the shot's
+parity must equal TRACE_SENT. TRACE_LOST must be at least the sum of the LOST
+gaps, and together with that increase of USB_DROPPED at least the number of
+items the model has between the records. Where every entry from the trigger on
+was either received or dropped, TRACE_LOST is checked exactly.
+
+The driver holds ``usb_txe_n`` low in the trace tests, except where a test
+holds it high on purpose and in trace_job, which keeps the random pattern of
+the other tests. With that pattern the chip sometimes takes a word after
+refusing the one before, which restarts the stream and loses the trace records
+in flight, so those losses show only in USB_DROPPED and a test that compares
+records one for one could not use it.
+
+For two lanes the testbench adds a lane check of its own. Each lane's records
+must be that lane's items in order, and the items a lane skips between two of
+its records must fit in the sum of the index gaps between them (any number
+behind a gap of 255 with LOST). It is weaker than ``acq::check_trace_shot`` in
+that one gap may serve both lanes, but it accepts a lane whose items are all
+dropped after its last record, which the model's check does not (see the
+results).
+
+The drain rate is measured at the pins. The driver takes the times of the
+words of every trace record that the parser accepts and slides a 1 ms window
+over the measured span in steps of 10 us. The worst window must carry at
+least 24 MB/s, and the span must be at least 1 ms long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 55 23
+
+   * - Test
+     - Set
+     - Pass criteria
+     - Rule covered
+   * - trace_selftest
+     - smoke
+     - each check fed one bad input: the parser and the bridge monitor resume
+       after a cut record next to data words equal to 0xA5C1 and 0xA5C3, and
+       a word outside a record is still caught; a flipped entry bit and a
+       flipped parity fail the record comparison; a gap without LOST fails
+       the stream check and the same gap with LOST passes; two lanes through
+       a full queue pass the lane check, and two swapped records or items
+       skipped without a gap fail it; records every 0.7 us fail the 24 MB/s
+       rate and every 0.6 us pass it
+     - the testbench itself
+   * - trace_drain
+     - smoke
+     - TRACE_CTRL to TRACE_SENT read 0 after reset. Source 1, lane 0, any
+       segment and block (one entry a cycle), continuous, ARM with FORCE
+       before START, bridge ready: at least 24 MB/s of trace in every 1 ms
+       window of 1.6 ms, the first record is the trigger with index 0, each
+       record is the model's next item or follows a LOST gap, the counters
+       follow the per-shot rules, and DONE comes after DISARM once the shot
+       has drained
+     - S: Trace rates, Framing and the bridge; I: Trace control
+   * - trace_overflow
+     - smoke
+     - source 2, lane 0, segment 2 (20,480 entries in a row), continuous,
+       triggered on the job start. ``usb_txe_n`` is high from before START
+       to 100 us after TRIGGERED is read: no word is accepted, WAITING reads
+       2048 and LOST is set. Then the records framed before the bridge filled
+       and the 2048 of the buffer arrive without a gap, the next record has
+       LOST and a gap of 255, every later gap matches the model, and
+       TRACE_LOST equals the segment's entries minus the records received
+     - S: Buffer, Trace rates; I: Trace control (continuous shot, buffer full)
+   * - trace_pre
+     - full
+     - source 1, lane 1, any segment, block 4. PRE = 2047 with a masked
+       trigger in segment 2: WAITING rises to 2047 and no further before the
+       trigger, and the 2048 records equal the model's, the trigger entry last
+       with the shot-end flag. Then PRE = 0 with a masked trigger in segment
+       5: the 2048 records equal the model's, the trigger entry first
+     - S: Shots, Buffer; I: Trace control (PRE rows, more than 2048 entries
+       before the trigger)
+   * - trace_correlation
+     - full
+     - source 1, lane 1, segment 1, block 5, single shot triggered on the job
+       start: ARM sets ARMED only, TRIGGERED and IRQ 4, then ARMED clear, DONE
+       and IRQ 5, and the 2048 records equal the model's
+     - S: Sources, Trigger, Shots
+   * - trace_power
+     - full
+     - as trace_correlation for source 2, lane 1, segment 1
+     - S: Sources
+   * - trace_accum
+     - full
+     - source 3, lane 0, rows 100 to 159, single shot from the job start: the
+       2048 records equal the model's. Then both lanes on rows 700 and 701,
+       continuous, ARM with FORCE in mid-job for five segments: the first
+       record is the trigger, both lanes are present, each lane's records
+       follow the model's items with losses only at LOST gaps, by
+       ``acq::check_trace_shot`` and by the lane check below, and the
+       counters follow the per-shot rules
+     - S: Sources, Buffer (input queue); I: Timing-dependent trace fields
+   * - trace_events
+     - full
+     - source 4, continuous, triggered on the job start. A job with NWIN 0
+       gives 1, 4, 3, a capture into slot 1 ended by a 10 us clock stop gives
+       7, 5, 8 (valid 0), 6, and the single_pass job gives 1, 2, 3 and matches
+       the model's candidate records. Each group equals the model's in order,
+       event 5's argument lies within n - 7 to n - 1, and TRACE_LOST is 0
+     - S: Events; I: Timing-dependent trace fields
+   * - trace_trigger
+     - full
+     - source 1, lane 0, any segment, block 2, one shot after another in one
+       job: magnitude with PRE = 50 (the largest compare value of segments 0
+       to 2) and masked equal with PRE = 100 (segment 7, delay 700), both
+       equal to the model's records; FORCE after the ARM frame gives a run of
+       consecutive items with one trigger after at most five of history and
+       2043 + history records; source 4 with EVENT = 0 never fires, and DISARM
+       before the trigger and FORCE after it leave ARMED, TRIGGERED and DONE
+       clear; EVENT = 8 with PRE = 1 gives the records 5, 8 (trigger), 6
+     - S: Trigger, Shots; I: Trace control
+   * - trace_rearm
+     - full
+     - shot A (source 1, segment 1, single) drains with the bridge ready
+       while shot B is armed after 500 records: ARM sets ARMED only, A's last
+       record sets neither DONE nor IRQ 5, A's records are its first ones with
+       parity 0 and all come before B's, B's 2048 records equal the model's
+       with parity 1, B's TRACE_LOST counts the entries of A discarded at the
+       ARM, B's TRACE_SENT is its records plus at most one of A, and DONE and
+       ``irq_n`` follow B's last record. Then an ARM before the trigger
+       discards 100 entries of history without counting them, and DISARM
+       before the trigger clears ARMED, TRIGGERED, DONE and WAITING
+     - I: Trace control (ARM and DISARM rows), design review T6 and T10
+   * - trace_usb_reset
+     - full
+     - source 1, lane 0, any segment, block 9, continuous, during the
+       single_pass job. The bridge is held busy from segment 17 to the job
+       end, then two usb resets with ``usb_txe_n`` low at the release, one 20
+       words into the stream and one after the candidate records: no word is
+       taken from 1 us into a reset to its release, words flow again after
+       each release, every candidate and job-end record arrives
+       and matches the model, USB_DROPPED counts lost trace records, the
+       records follow the model's items with gaps allowed, and USB_DROPPED
+       plus the records received equals TRACE_SENT
+     - S: Resets, Framing and the bridge; I: Trace control (usb reset row);
+       design review T1, T2, T7
+   * - trace_job
+     - full
+     - source 3, both lanes, every row, continuous from the job's first
+       entry, with the random ``usb_txe_n`` pattern, so the input queue is
+       full and the stream restarts: the single_pass job's
+       records, grid, PASS_COUNT, TRACK_DROPS and stall budget match as in
+       single_pass, each lane's records follow the model's items by
+       ``acq::check_trace_shot`` and by the lane check below, and the
+       counters follow the per-shot rules
+     - S: Trace (the unit never holds back a source); I: Ordering where
+       requests meet
+   * - trace_capture
+     - full
+     - source 0, continuous, triggered on the capture start, bridge ready: a
+       whole capture into slot 0 gives 204,800 records that equal the model's
+       capture words from the ADC sample that SLOT0_STAMP gives, with no loss.
+       Then a capture into slot 1 ended by a clock stop gives records that
+       are the model's first words of that capture
+     - S: Sources (source 0), Events; design review T14
+
+The trace tests take these plusargs beside the ones of the other tests.
+
+========================  ========  ============================================
+Plusarg                   Default   Meaning
+========================  ========  ============================================
+``drain_us``              1600      trace_drain: time measured after the first
+                                    trace record
+``hold_us``               100       trace_overflow: ``usb_txe_n`` high this long
+                                    after TRIGGERED is read
+``spoil``                 (none)    ``entry`` (one model entry flipped),
+                                    ``lane`` (every model item of lane 1
+                                    flipped, two-lane shots),
+                                    ``rate`` (240 MB/s required), ``lost``
+                                    (TRACE_LOST expected one higher), ``sent``
+                                    (one record more expected in TRACE_SENT),
+                                    ``argument`` (event 5's bound seven higher),
+                                    ``parity`` (shot B expected with parity 0),
+                                    ``stamp`` (trace_capture, stamp one higher)
+========================  ========  ============================================
+
+Results
+~~~~~~~
+
+The trace tests ran on the first RTL with the trace unit in, one to three at
+a time on the shared build machine (3,000 to 4,800 core cycles per second).
+The wall times below are from one such run (trace_accum from a later one with
+its masked shot added).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 62 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall
+   * - trace_selftest
+     - pass
+     - 20 checks
+     - 1 s
+   * - trace_drain
+     - pass
+     - 98.3 MB/s in the worst 1 ms window, 60 windows over 1.6 ms, 6.14 M
+       records/s
+     - 38 s
+   * - trace_overflow
+     - pass
+     - ``usb_txe_n`` high 1,747 us (99.5 us after TRIGGERED), 2,051 records
+       without a gap, then a gap of 255, 3,857 records, TRACE_LOST 16,623 =
+       20,480 - 3,857
+     - 39 s
+   * - trace_pre
+     - pass
+     - 2 x 2048 records equal to the model's
+     - 49 s
+   * - trace_correlation
+     - pass
+     - 2048 records equal to the model's
+     - 23 s
+   * - trace_power
+     - pass
+     - 2048 records equal to the model's
+     - 22 s
+   * - trace_accum
+     - pass
+     - 2048 records equal to the model's, then 200 and 124 records of both
+       lanes (lanes out of step, no queue drop)
+     - 84 s
+   * - trace_trigger
+     - pass
+     - magnitude threshold 173 fires on item 2779, FORCE shot 2043 records,
+       event 5 argument n - 3
+     - 80 s
+   * - trace_rearm
+     - pass
+     - shot A sent 875 of 2048 records, shot B's TRACE_LOST 1,173
+     - 46 s
+   * - trace_events
+     - pass
+     - 10 events, event 5 argument n - 3
+     - 133 s
+   * - trace_usb_reset
+     - pass
+     - first word 13 ``usb_clk`` cycles after each release, USB_DROPPED +2,
+       36,865 records, TRACE_SENT 36,867
+     - 138 s
+   * - trace_job
+     - fail
+     - records and grid match, 26,221 records, USB_DROPPED +1,610,
+       TRACE_SENT 27,831; the model's stream check stops at record 1989
+     - 155 s
+   * - trace_capture
+     - pass
+     - 204,800 records equal to the model's capture words from SLOT0_STAMP,
+       none lost; failed capture 306 records
+     - 2,264 s
+
+The drain rate is the core side's limit of Trace rates in the specification,
+one word per core cycle and so one record every eight cycles, four times the
+24 MB/s that the requirements ask for. The three smoke tests add 78 s of test
+time, about 40 s to the smoke set at two tests at a time.
+
+trace_job fails in ``acq::check_trace_shot``: "record 1989: index gap of 13
+more entries than the model items missing there". With both lanes on every
+row the input queue stays full, lane 0 takes each free place first, and lane
+1 gets 98 of its 409,600 entries through. The gaps at lane 0's records then
+also hold lane 1's drops, but lane 1 has no later record that the model's
+check could charge them to. The model's check rejects the same pattern in a
+shot made directly from the queue rule (two lanes at one entry a cycle into a
+full 16-entry queue, one entry taken every eighth cycle), so the fault is in
+the model's check and not in the RTL. The testbench's own lane check passes
+on the same records, and the counters agree (26,221 records received plus
+1,610 in USB_DROPPED equal TRACE_SENT).
+
+Every test was also run once with a spoil plusarg (``rate`` for trace_drain,
+``lost`` for trace_overflow, ``argument`` for trace_events, ``parity`` for
+trace_rearm, ``sent`` for trace_usb_reset, ``lane`` for trace_accum and
+trace_job, ``stamp`` for trace_capture, ``entry`` for the others) and failed
+on the planted check.
+
+The capture end with the valid bit set (event 8 with valid 1) is not in a
+trace_events shot, because a whole capture costs half an hour of simulation.
+Design review row T13 is covered for the compare trigger with both lanes; the
+input queue at ARM, DISARM and completion is not observed, because the lanes
+of single_pass run out of step and the queue does not fill in trace_accum.
 
 Running
 -------

@@ -3,6 +3,7 @@
 TOPTB_BUILD := $(BUILD)/toptb
 TOPTB_VERILATOR ?= verilator
 TOPTB_JOBS ?= 2
+TOPTB_CFLAGS ?= -O2
 TOPTB_BIN := $(TOPTB_BUILD)/obj/Vtb_top
 
 TOPTB_DESIGN := $(wildcard rtl/core/*.v) $(wildcard rtl/fpga/*.v) $(wildcard tb/sim/*.v)
@@ -11,7 +12,7 @@ TOPTB_DESIGN := $(wildcard rtl/core/*.v) $(wildcard rtl/fpga/*.v) $(wildcard tb/
 TOPTB_TAPS ?=
 
 TOPTB_SV := tb/top/tb_top.sv tb/top/toptb_zbt_sram.sv tb/top/toptb_usb_fifo.sv
-TOPTB_CPP := tb/top/toptb_bench.cpp tb/top/toptb_main.cpp
+TOPTB_CPP := tb/top/toptb_bench.cpp tb/top/toptb_main.cpp tb/top/toptb_trace.cpp
 TOPTB_MODEL_OBJECTS := $(MODEL_LIB)
 
 .PHONY: toptb-build toptb-smoke toptb-full
@@ -26,7 +27,7 @@ $(TOPTB_BIN): $(TOPTB_SV) $(TOPTB_CPP) tb/top/toptb_bench.h $(TOPTB_DESIGN) $(TO
 	  --x-assign unique --x-initial unique -Wno-ZERODLY \
 	  -Irtl/core -Irtl/fpga -Itb/sim $(TOPTB_TAPS) \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
-	  -CFLAGS "-O2 -MP -std=c++17 -I$(abspath model/include)" \
+	  -CFLAGS "$(TOPTB_CFLAGS) -MP -std=c++17 -I$(abspath model/include)" \
 	  $(TOPTB_SV) $(TOPTB_DESIGN) $(abspath $(TOPTB_CPP)) $(abspath $(TOPTB_MODEL_OBJECTS)) \
 	  > $(TOPTB_BUILD)/verilate.log 2>&1 || (tail -40 $(TOPTB_BUILD)/verilate.log; exit 1)
 	@echo "$$(grep -c '%Warning' $(TOPTB_BUILD)/verilate.log) Verilator warnings in $(TOPTB_BUILD)/verilate.log"

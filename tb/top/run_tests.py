@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the top-level tests, two at a time, and prints one summary line."""
+"""Runs the top-level tests, a few at a time, and prints one summary line."""
 
 import argparse
 import concurrent.futures
@@ -15,6 +15,10 @@ SINGLE = "tests/cases/single_pass.case"
 
 # Second stall pattern: another TXE seed and another SRAM-to-core clock ratio
 STALL = ["+txe_seed=977", "+sram_seed=31", "+verilator+seed+5", "+sram_period_ps=11400"]
+
+# ADC clock at the drift extremes, with the pin model's wander of 2,000 ppm over 5 ms
+SLOW = ["+adc_ppm=-10000"]
+FAST = ["+adc_ppm=10000"]
 
 # name, sets, plusargs, time-out in seconds
 TESTS = [
@@ -36,6 +40,36 @@ TESTS = [
     ("usb_record", "full", ["+test=usb_record"], 1800),
     ("rate_track", "full", ["+test=job", "+case=tests/cases/rate_track.case"], 1800),
     ("two_prn", "full", ["+test=job", "+case=tests/cases/two_prn.case", "+expect_skew=1"] + STALL, 3600),
+    ("capture_short", "smoke", ["+test=capture", "+capture_ms=6"] + FAST, 1200),
+    ("clock_loss_short", "smoke", ["+test=clock_loss"] + SLOW, 1200),
+    ("capture_sram_reset", "smoke full", ["+test=capture_reset", "+domain=sram"] + SLOW, 900),
+    ("capture_adc_reset", "smoke", ["+test=capture_reset", "+domain=adc"] + FAST, 900),
+    ("snapshot_stamp", "full", ["+test=snapshot_stamp"] + FAST, 12600),
+    ("capture_slow", "full", ["+test=capture"] + SLOW, 7200),
+    ("capture_fast", "full", ["+test=capture"] + FAST, 7200),
+    ("clock_loss_slow", "full", ["+test=clock_loss", "+full=1"] + SLOW, 7200),
+    ("clock_loss_fast", "full", ["+test=clock_loss", "+full=1"] + FAST, 7200),
+    ("capture_adc_reset_full", "full", ["+test=capture_reset", "+domain=adc", "+full=1"] + FAST, 7200),
+    ("capture_priority", "full", ["+test=capture_priority"] + FAST, 1800),
+    ("trace_selftest", "smoke full", ["+test=trace_selftest"], 300),
+    ("trace_drain", "smoke full", ["+test=trace_drain"], 900),
+    ("trace_overflow", "smoke full", ["+test=trace_overflow"], 900),
+    ("trace_pre", "full", ["+test=trace_pre"], 1200),
+    ("trace_correlation", "full", ["+test=trace_correlation"], 900),
+    ("trace_power", "full", ["+test=trace_power"], 900),
+    ("trace_accum", "full", ["+test=trace_accum"], 1800),
+    ("trace_trigger", "full", ["+test=trace_trigger"], 1800),
+    ("trace_rearm", "full", ["+test=trace_rearm"], 1200),
+    ("trace_events", "full", ["+test=trace_events"], 1800),
+    ("trace_usb_reset", "full", ["+test=trace_usb_reset"], 1800),
+    ("trace_job", "full", ["+test=trace_job"], 2400),
+    ("trace_capture", "full", ["+test=trace_capture"], 9000),
+    # SRAM read data window at both ends of the I/O timing budget, and 0.1 ns inside its edges
+    ("sram_window_late", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35"], 1800),
+    ("sram_window_late_edge", "full",
+     ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35", "+sram_tco_ps=4240"], 1800),
+    ("sram_window_early", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=1500", "+delayg_step_ps=15"], 1800),
+    ("sram_window_early_edge", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=470", "+delayg_step_ps=15"], 1800),
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")

@@ -18,6 +18,12 @@
 `ifndef TOPTB_CAPTURE
  `define TOPTB_CAPTURE dut.u_core.u_capture
 `endif
+`ifndef TOPTB_LANE0
+ `define TOPTB_LANE0 dut.u_core.lanes[0].u_lane
+`endif
+`ifndef TOPTB_LANE1
+ `define TOPTB_LANE1 dut.u_core.lanes[1].u_lane
+`endif
 
 module tb_top (
     input  wire rst_n_pin,
@@ -26,7 +32,14 @@ module tb_top (
     input  wire spi_mosi,
     input  wire [1:0] mark_slot_valid,
     output wire spi_miso,
-    output wire irq_n
+    output wire irq_n,
+    output reg  [63:0] sram_edges,
+    output reg  [63:0] lane_wait_0,
+    output reg  [63:0] lane_wait_1,
+    output reg  [63:0] lane_wait_inner_0,
+    output reg  [63:0] lane_wait_inner_1,
+    output wire [47:0] held_stamp,
+    output wire        held_stamp_ok
 );
 
     import "DPI-C" function void toptb_core_tick();
@@ -42,19 +55,38 @@ module tb_top (
     reg osc_clk = 1'b0;
     always #20345 osc_clk = ~osc_clk;
 
-    // ADC clock and a free-running data pattern
-    integer adc_half_ps = 61035;
-    reg adc_clk = 1'b0;
-    reg [17:0] adc_pattern = 18'h2A5A5;
+    // ADC clock and data from the driver's pin model. The card launches each
+    // word 1.0 to 8.0 ns after the falling edge and the input registers see the
+    // clock 3.0 to 5.0 ns after the pin, so against this clock the word may
+    // change from 4.0 ns before to 5.0 ns after the falling edge. The pins
+    // carry the inverted word in that window.
+    import "DPI-C" function longint toptb_adc_high_ps();
+    import "DPI-C" function longint toptb_adc_low_ps();
+    import "DPI-C" function int toptb_adc_word(input int in_reset);
+
+    reg        adc_clk = 1'b0;
+    reg [17:0] adc_pins = 18'd0;
+    reg [17:0] adc_next = 18'd0;
+    longint    adc_high_ps, adc_low_ps;
+    integer    adc_word;
+
     initial begin
-        if ($value$plusargs("adc_half_ps=%d", adc_half_ps)) ;
+        #(toptb_adc_low_ps());
         forever begin
-            #(adc_half_ps);
-            adc_clk = ~adc_clk;
+            adc_clk = 1'b1;
+            adc_high_ps = toptb_adc_high_ps();
+            #(adc_high_ps - 4000);
+            adc_word = toptb_adc_word({31'd0, !`TOPTB_CAPTURE.rst_adc_n});
+            adc_next = adc_word[17:0];
+            adc_pins = ~adc_next;
+            #4000;
+            adc_clk = 1'b0;
+            adc_low_ps = toptb_adc_low_ps();
+            #5000;
+            adc_pins = adc_next;
+            #(adc_low_ps - 5000);
         end
     end
-    always @(negedge adc_clk)
-        adc_pattern <= {adc_pattern[16:0], adc_pattern[17] ^ adc_pattern[10]};
 
     // Backdoor slot valid. A job needs a valid slot, and a 200 ms capture costs
     // ten million core cycles, so the driver preloads the snapshot and then sets
@@ -87,9 +119,9 @@ module tb_top (
         .osc_clk      (osc_clk),
         .rst_n_pin    (rst_n_pin),
         .adc_clk      (adc_clk),
-        .adc_i        (adc_pattern[7:0]),
-        .adc_q        (adc_pattern[15:8]),
-        .adc_ovr      (adc_pattern[17:16]),
+        .adc_i        (adc_pins[7:0]),
+        .adc_q        (adc_pins[15:8]),
+        .adc_ovr      (adc_pins[17:16]),
         .sram_clk     (sram_clk),
         .sram_a       (sram_a),
         .sram_dq      (sram_dq),
@@ -181,6 +213,35 @@ module tb_top (
                                    {21'd0, `TOPTB_SRAM_CTRL.rq_len[11 * lane +: 11]});
             if (`TOPTB_SRAM_CTRL.rd_valid[lane] && `TOPTB_SRAM_CTRL.rd_ready[lane])
                 toptb_lane_data(lane, {28'd0, `TOPTB_SRAM_CTRL.rd_data[36 * lane +: 36]});
+        end
+    end
+
+    // The stamp that capture done will load, before SLOTn_STAMP shows it
+    assign held_stamp = `TOPTB_CAPTURE.stamp_copy;
+    assign held_stamp_ok = `TOPTB_CAPTURE.stamp_got;
+
+    // SRAM clock edges, the time base of the load figures
+    initial sram_edges = 64'd0;
+    always @(posedge sram_clk)
+        sram_edges <= sram_edges + 64'd1;
+
+    // Core cycles in which a lane waits for SRAM data, in all and after a block's first word
+    initial begin
+        lane_wait_0 = 64'd0;
+        lane_wait_1 = 64'd0;
+        lane_wait_inner_0 = 64'd0;
+        lane_wait_inner_1 = 64'd0;
+    end
+    always @(posedge `TOPTB_SRAM_CTRL.clk_core) begin
+        if (`TOPTB_LANE0.need_word && !`TOPTB_SRAM_CTRL.rd_valid[0]) begin
+            lane_wait_0 <= lane_wait_0 + 64'd1;
+            if (`TOPTB_LANE0.frontend.sample_index != 11'd0)
+                lane_wait_inner_0 <= lane_wait_inner_0 + 64'd1;
+        end
+        if (`TOPTB_LANE1.need_word && !`TOPTB_SRAM_CTRL.rd_valid[1]) begin
+            lane_wait_1 <= lane_wait_1 + 64'd1;
+            if (`TOPTB_LANE1.frontend.sample_index != 11'd0)
+                lane_wait_inner_1 <= lane_wait_inner_1 + 64'd1;
         end
     end
 

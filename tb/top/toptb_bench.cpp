@@ -40,6 +40,10 @@ uint16_t word_sum(const std::vector<uint16_t>& words) {
 
 void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
     ++words;
+    if (keep_stream) {
+        stream.push_back(data);
+        stream_ps.push_back(time_ps);
+    }
     if (trace)
         std::printf("%.3f us: usb word 0x%04x\n", time_ps * 1e-6, data);
     if (release_ps && !first_word_after_release_ps)
@@ -50,12 +54,18 @@ void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
     }
     if (be != 3)
         errors.push_back(format("usb_be = %d on a write, expected 3", be));
-    if (partial_.empty() && data != 0xA5C1 && data != 0xA5C2) {
-        errors.push_back(format("word 0x%04x outside a record at %.3f us", data, time_ps * 1e-6));
+    frame(data, time_ps);
+}
+
+void UsbMonitor::frame(uint16_t data, uint64_t time_ps) {
+    bool header = data == 0xA5C1 || data == 0xA5C2 || data == 0xA5C3;
+    if (partial_.empty() && !header) {
+        if (!resync_ && !after_refusal_)
+            errors.push_back(format("word 0x%04x outside a record at %.3f us", data, time_ps * 1e-6));
         return;
     }
     partial_.push_back(data);
-    size_t length = partial_[0] == 0xA5C1 ? 12 : 6;
+    size_t length = partial_[0] == 0xA5C1 ? 12 : partial_[0] == 0xA5C3 ? 8 : 6;
     if (partial_.size() == length)
         complete(time_ps);
 }
@@ -74,6 +84,18 @@ void UsbMonitor::complete(uint64_t time_ps) {
         if (trace)
             std::printf("%.3f us: record %u dropped, checksum leaves 0x%04x\n", time_ps * 1e-6, sequence,
                         word_sum(w));
+
+        // A record cut on the wire runs into the next one, so the scan resumes at
+        // the word after the failed header, as the host does
+        resync_ = true;
+        for (size_t k = 1; k < w.size(); ++k)
+            frame(w[k], time_ps);
+        return;
+    }
+    resync_ = false;
+    after_refusal_ = false;
+    if (w[0] == 0xA5C3) {
+        ++trace_records;
         return;
     }
     if (w[0] == 0xA5C1) {
@@ -107,6 +129,13 @@ void UsbMonitor::complete(uint64_t time_ps) {
     seen_[sequence] = w;
     next_sequence_ = sequence + 1;
     records.push_back({sequence, w, time_ps});
+}
+
+// A word that the chip takes after refusing an earlier one restarts the stream, and
+// the words taken out of order lie outside any record until the next good one
+void UsbMonitor::refused() {
+    ++refused_words;
+    after_refusal_ = true;
 }
 
 void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
@@ -169,6 +198,71 @@ int UsbBridgeTiming::txe_n(bool in_reset) {
     return busy_ ? 1 : 0;
 }
 
+// ADC pins
+
+void AdcPins::configure(double offset_ppm, double wander_ppm, double wander_period_us, uint64_t seed) {
+    offset_ = offset_ppm * 1e-6;
+    wander_ = wander_ppm * 1e-6;
+    wander_period_ps_ = wander_period_us * 1e6;
+    std::mt19937_64 random(seed);
+    phase_ = std::uniform_real_distribution<double>(0, 2 * M_PI)(random);
+}
+
+double AdcPins::period_ps(uint64_t now_ps) const {
+    double drift = offset_ + wander_ * std::sin(2 * M_PI * double(now_ps) / wander_period_ps_ + phase_);
+    return 1e12 / (acq::kAdcRate * (1.0 + drift));
+}
+
+int64_t AdcPins::high_ps(uint64_t now_ps) {
+    if (edges > 0) {
+        double interval = double(now_ps - last_rise_ps);
+        if (in_stop_) {
+            stop_end_ps = now_ps;
+        } else {
+            shortest_ps = std::min(shortest_ps, interval);
+            longest_ps = std::max(longest_ps, interval);
+        }
+    }
+    in_stop_ = false;
+    ++edges;
+    last_rise_ps = now_ps;
+
+    // Half periods are rounded to the picosecond around an exact time base
+    if (std::fabs(ideal_ps_ - double(now_ps)) > 1.0)
+        ideal_ps_ = double(now_ps);
+    ideal_ps_ += period_ps(now_ps) / 2;
+    high_now_ps_ = std::llround(ideal_ps_) - int64_t(now_ps);
+    return high_now_ps_;
+}
+
+int64_t AdcPins::low_ps(uint64_t now_ps) {
+    if (std::fabs(ideal_ps_ - double(now_ps)) > 1.0)
+        ideal_ps_ = double(now_ps);
+    if (stop_gap_ps_ != 0 && edges > 0) {
+        int64_t low = std::max<int64_t>(int64_t(stop_gap_ps_) - high_now_ps_, 10000);
+        stop_gap_ps_ = 0;
+        in_stop_ = true;
+        stop_start_ps = last_rise_ps;
+        ++stops;
+        ideal_ps_ = double(now_ps) + double(low);
+        return low;
+    }
+    ideal_ps_ += period_ps(now_ps) / 2;
+    return std::llround(ideal_ps_) - int64_t(now_ps);
+}
+
+uint32_t AdcPins::word(bool in_reset) {
+    uint64_t n = 0;
+    if (in_reset)
+        count = 0;
+    else
+        n = ++count;
+    acq::AdcWord w = acq::adc_sample(signal, n);
+    return uint32_t(uint8_t(w.i)) | (uint32_t(uint8_t(w.q)) << 8) | (uint32_t(w.ovr & 3) << 16);
+}
+
+void AdcPins::stop(uint64_t gap_ps) { stop_gap_ps_ = gap_ps; }
+
 // Scan monitor
 
 void ScanMonitor::word(int row, int col, uint64_t low, uint32_t high, bool first, bool last, int dmax,
@@ -224,6 +318,9 @@ Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
     bridge.configure(uint64_t(option_int("txe_seed", 1)), int(option_int("usb_drift_ppm", 3000)),
                      int(option_int("usb_drift_period_us", 150)));
     usb.trace = option_int("usb_trace", 0) != 0;
+    spoil = option("spoil");
+    adc.configure(double(option_int("adc_ppm", 0)), double(option_int("adc_wander_ppm", 2000)),
+                  double(option_int("adc_wander_us", 5000)), uint64_t(option_int("adc_seed", 3)));
     long long spi_khz = option_int("spi_khz", 6144);
     spi_half_ps = uint64_t(std::ceil(1e9 / (2.0 * double(spi_khz))));
     spi_gap_ps = 4 * spi_half_ps;
@@ -322,11 +419,14 @@ std::vector<uint8_t> Bench::spi_frame(const std::vector<uint8_t>& out) {
         int miso = top->spi_miso & 1;
         in[i / 8] = uint8_t(in[i / 8] | (miso << (7 - i % 8)));
         drive_spi(1, 0, bit_of(i));
+        if (i == 15)
+            address_end_count = adc.count;
         run_ps(spi_half_ps);
         drive_spi(0, 0, i + 1 < bits ? bit_of(i + 1) : 0);
         run_ps(spi_half_ps);
     }
     drive_spi(0, 1, 0);
+    frame_end_count = adc.count;
     run_ps(spi_gap_ps);
     return in;
 }
@@ -352,6 +452,85 @@ uint32_t Bench::read(uint32_t address) {
 }
 
 double Bench::core_period_ps() const { return 1e12 / 49.152e6; }
+
+SramLoad Bench::load_now() const {
+    SramLoad now = load;
+    now.time_ps = this->now();
+    now.core_cycles = core_cycles;
+    now.edges = top->sram_edges;
+    now.lane_wait[0] = top->lane_wait_0;
+    now.lane_wait[1] = top->lane_wait_1;
+    now.lane_wait_inner[0] = top->lane_wait_inner_0;
+    now.lane_wait_inner[1] = top->lane_wait_inner_1;
+    return now;
+}
+
+bool Bench::spoiled(const std::string& name) const {
+    return ("," + spoil + ",").find("," + name + ",") != std::string::npos;
+}
+
+void Bench::arm(int slot) {
+    capture_log[slot & 1] = CaptureLog();
+    write(kCaptureCtrl, kArm | (uint32_t(slot & 1) << 1));
+    arm_count = frame_end_count;
+}
+
+uint32_t Bench::wait_job_idle(uint64_t timeout_ps) {
+    uint32_t status = 0;
+    bool idle = wait_for([&] { return !((status = read(kStatus)) & kBusy); }, timeout_ps, 100000000);
+    return idle ? status : 0xFFFFFFFFu;
+}
+
+int64_t Bench::find_first_sample(int slot, const acq::CaptureConfig& config, int64_t lo, int64_t hi, int words) {
+    int64_t found = -1;
+    uint32_t base = acq::kSlotWordBase[slot & 1];
+    for (int64_t n = std::max<int64_t>(lo, 0); n <= hi; ++n) {
+        std::vector<acq::AdcWord> samples = acq::adc_samples(adc.signal, uint64_t(n), size_t(8 * words + 3));
+        std::vector<uint64_t> want = acq::pack_words(acq::capture_samples(samples, config, 0, 2 * words));
+        bool same = true;
+        for (int k = 0; k < words && same; ++k)
+            same = sram[base + k] == want[k];
+        if (same) {
+            if (found >= 0)
+                return -2;
+            found = n;
+        }
+    }
+    return found;
+}
+
+int Bench::compare_capture(const std::string& name, int slot, const acq::CaptureConfig& config, int64_t first,
+                           int words) {
+    if (first < 0 || words <= 0)
+        return -1;
+    std::vector<acq::AdcWord> samples = acq::adc_samples(adc.signal, uint64_t(first), size_t(8 * int64_t(words) + 3));
+    std::vector<uint64_t> want = acq::pack_words(acq::capture_samples(samples, config, 0, 2 * words));
+    if (spoiled("word"))
+        want[size_t(words / 2)] ^= 1;
+    uint32_t base = acq::kSlotWordBase[slot & 1];
+    int differ = 0;
+    for (int k = 0; k < words; ++k) {
+        uint64_t have = sram[base + uint32_t(k)];
+        if (have != want[size_t(k)] && ++differ <= 5)
+            std::printf("%s: slot %d word %d holds %09llx, model %09llx\n", name.c_str(), slot & 1, k,
+                        (unsigned long long)have, (unsigned long long)want[size_t(k)]);
+    }
+    return differ;
+}
+
+uint64_t Bench::read_stamp(int slot, bool& valid) {
+    uint32_t low = read(kSlot0StampLo + 2 * uint32_t(slot & 1));
+    uint32_t high = read(kSlot0StampHi + 2 * uint32_t(slot & 1));
+    valid = (high >> 31) != 0;
+    return (uint64_t(high & 0xFFFF) << 32) | low;
+}
+
+uint64_t Bench::read_sample_count(bool& valid) {
+    uint32_t low = read(kSampleCountLo);
+    uint32_t high = read(kSampleCountHi);
+    valid = (high >> 31) != 0;
+    return (uint64_t(high & 0xFFFF) << 32) | low;
+}
 
 void Bench::preload(int slot, const acq::Snapshot& snap) {
     for (int x = 0; x < acq::kSnapshotSamples; ++x) {
@@ -560,6 +739,9 @@ long long toptb_sram_read(int address) {
     if (!bench)
         return 0;
     ++bench->sram_reads;
+    ++bench->load.reads;
+    bench->last_access_read = true;
+    bench->last_access_edge = bench->top->sram_edges;
     return (long long)bench->sram[uint32_t(address) & 0x7FFFF];
 }
 
@@ -569,6 +751,33 @@ void toptb_sram_write(int address, long long data, int bw_n) {
     ++bench->sram_writes;
     if ((uint32_t(address) & 0x7FFFF) < 262144)
         ++bench->sram_writes_slot0;
+
+    uint64_t edge = bench->top->sram_edges;
+    ++bench->load.writes;
+    if (bench->last_access_read) {
+        uint64_t gap = edge - bench->last_access_edge - 1;
+        bench->load.idle_before_write += gap;
+        ++bench->load.turns;
+        ++bench->load.turn_gaps[std::min<uint64_t>(gap, 16)];
+    }
+    bench->last_access_read = false;
+    bench->last_access_edge = edge;
+
+    // Capture writes run from the slot's first word upwards
+    uint32_t index = uint32_t(address) & 0x3FFFF;
+    toptb::CaptureLog& log = bench->capture_log[(uint32_t(address) >> 18) & 1];
+    if (index == 0) {
+        if (log.words)
+            ++log.restarts;
+        log.words = 0;
+        log.next = 0;
+    }
+    if (index != log.next && ++log.out_of_order <= 5)
+        std::printf("sram: capture write to word %05x of slot %d, expected %05x at %.3f us\n", index,
+                    (address >> 18) & 1, log.next, bench->now() * 1e-6);
+    log.next = index + 1;
+    ++log.words;
+    log.last_write_ps = bench->now();
     uint64_t& word = bench->sram[uint32_t(address) & 0x7FFFF];
     for (int lane = 0; lane < 4; ++lane) {
         if ((bw_n >> lane) & 1)
@@ -604,6 +813,15 @@ void toptb_lane_data(int lane, long long data) {
     std::vector<uint32_t>& expected = bench->lane_expected[lane & 1];
     size_t& next = bench->lane_next[lane & 1];
     ++bench->lane_words;
+    ++bench->load.lane_words;
+    if (bench->load_armed) {
+        toptb::SramLoad now = bench->load_now();
+        if (!bench->load_started) {
+            bench->load_first = now;
+            bench->load_started = true;
+        }
+        bench->load_last = now;
+    }
     if (next >= expected.size()) {
         if (++bench->lane_word_errors <= 5)
             std::printf("sram: lane %d got a word it did not request at %.3f us\n", lane, bench->now() * 1e-6);
@@ -642,6 +860,11 @@ void toptb_usb_word(int data, int be) {
         bench->usb.word(uint16_t(data), be, bench->now());
 }
 
+void toptb_usb_refused() {
+    if (bench)
+        bench->usb.refused();
+}
+
 void toptb_usb_reset(int asserted) {
     if (bench)
         bench->usb.reset(asserted != 0, bench->now());
@@ -655,3 +878,9 @@ void toptb_usb_event(int kind) {
     if (bench->events.size() < 100)
         bench->events.push_back(toptb::format("%s at %.3f us", names[kind & 3], bench->now() * 1e-6));
 }
+
+long long toptb_adc_high_ps() { return bench ? bench->adc.high_ps(bench->now()) : 61035; }
+
+long long toptb_adc_low_ps() { return bench ? bench->adc.low_ps(bench->now()) : 61035; }
+
+int toptb_adc_word(int in_reset) { return bench ? int(bench->adc.word(in_reset != 0)) : 0; }

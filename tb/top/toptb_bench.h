@@ -1,6 +1,7 @@
 // Top-level testbench: board models, register access and checking
 #pragma once
 
+#include "acq_capture.h"
 #include "acq_model.h"
 #include "jobfile.h"
 
@@ -57,15 +58,23 @@ constexpr uint32_t kRstSram = 1u << 9;
 constexpr uint32_t kRstAdc = 1u << 10;
 constexpr uint32_t kRstUsb = 1u << 11;
 
+constexpr uint32_t kArm = 1u << 0;
+
 constexpr uint32_t kBusy = 1u << 0;
 constexpr uint32_t kDone = 1u << 1;
 constexpr uint32_t kAborted = 1u << 2;
+constexpr uint32_t kSlot0Valid = 1u << 8;
+constexpr uint32_t kClockLost = 1u << 10;
 constexpr uint32_t kCaptureActive = 1u << 11;
 constexpr uint32_t kCfgWriteIgnored = 1u << 12;
 constexpr uint32_t kAccClearing = 1u << 13;
 constexpr uint32_t kCaptureRefused = 1u << 14;
 constexpr uint32_t kStartIgnored = 1u << 15;
 inline uint32_t status_error(uint32_t status) { return (status >> 4) & 0xF; }
+
+constexpr uint32_t kIrqJobDone = 1u << 0;
+constexpr uint32_t kIrqClockLost = 1u << 1;
+constexpr uint32_t kIrqCaptureDone = 1u << 2;
 
 struct Record {
     uint16_t sequence = 0;
@@ -91,9 +100,18 @@ public:
     uint64_t release_ps = 0;
     uint64_t first_word_after_release_ps = 0;
     size_t partial_length() const { return partial_.size(); }
+    uint64_t trace_records = 0;       // good trace records, kept out of records
+    bool keep_stream = false;         // every accepted word and its time, for the host parser
+    std::vector<uint16_t> stream;
+    std::vector<uint64_t> stream_ps;
+    void refused();                   // the chip refused a word
+    uint64_t refused_words = 0;
 
 private:
+    void frame(uint16_t data, uint64_t time_ps);
     void complete(uint64_t time_ps);
+    bool resync_ = false;
+    bool after_refusal_ = false;
     std::vector<uint16_t> partial_;
     std::map<uint16_t, std::vector<uint16_t>> seen_;
     int next_sequence_ = 0;
@@ -120,6 +138,65 @@ private:
     double drift_ = 0.002;
     double drift_period_ps_ = 200e6;
     double phase_ = 0;
+};
+
+// ADC at the pins. The clock runs at 8.192 MHz with a static offset and a slow
+// sinusoidal wander, both in ppm. Word n is the model's stimulus sample n,
+// where n counts rising edges since the adc domain left reset exactly as the
+// RTL's sample counter does: the counter is 0 at the first edge out of reset,
+// and that edge takes the word the input registers caught on the edge before.
+class AdcPins {
+public:
+    void configure(double offset_ppm, double wander_ppm, double wander_period_us, uint64_t seed);
+    int64_t high_ps(uint64_t now_ps);
+    int64_t low_ps(uint64_t now_ps);
+    uint32_t word(bool in_reset);
+    void stop(uint64_t gap_ps);       // the next rising-edge interval lasts gap_ps
+    double period_ps(uint64_t now_ps) const;
+
+    acq::AdcSignal signal;
+    uint64_t count = 0;               // the RTL's counter once the next rising edge is taken
+    uint64_t edges = 0;
+    uint64_t last_rise_ps = 0;
+    uint64_t stop_start_ps = 0;       // last rising edge before the latest stop
+    uint64_t stop_end_ps = 0;         // first rising edge after it
+    uint64_t stops = 0;
+    double shortest_ps = 1e30;        // healthy rising-edge intervals seen
+    double longest_ps = 0;
+
+private:
+    double offset_ = 0;
+    double wander_ = 0;
+    double wander_period_ps_ = 5e9;
+    double phase_ = 0;
+    double ideal_ps_ = 0;
+    uint64_t stop_gap_ps_ = 0;
+    bool in_stop_ = false;
+    int64_t high_now_ps_ = 0;
+};
+
+// SRAM bus use, counted from the SRAM model's accesses on the sram_clk edge count
+struct SramLoad {
+    uint64_t time_ps = 0;
+    uint64_t core_cycles = 0;
+    uint64_t edges = 0;
+    uint64_t reads = 0;
+    uint64_t writes = 0;
+    uint64_t idle_before_write = 0;   // idle cycles between a read and the next write
+    uint64_t turns = 0;
+    uint64_t turn_gaps[17] = {};      // read-to-write switches by idle cycles, 16 and more last
+    uint64_t lane_wait[2] = {0, 0};
+    uint64_t lane_wait_inner[2] = {0, 0};
+    uint64_t lane_words = 0;
+};
+
+// Capture writes seen by the SRAM model, per slot
+struct CaptureLog {
+    uint64_t words = 0;               // since the last write to the slot's first word
+    uint32_t next = 0;
+    uint64_t out_of_order = 0;
+    uint64_t restarts = 0;
+    uint64_t last_write_ps = 0;
 };
 
 // Accumulator scan stream, assembled into one grid per pass
@@ -203,6 +280,14 @@ public:
     uint64_t lane_words = 0;
     uint64_t lane_word_errors = 0;
     std::vector<uint64_t> pass_start[2];
+    CaptureLog capture_log[2];
+    SramLoad load;                    // running totals
+    SramLoad load_first, load_last;   // at the first and the latest lane word of the window
+    bool load_armed = false;
+    bool load_started = false;
+    bool last_access_read = false;
+    uint64_t last_access_edge = 0;
+    SramLoad load_now() const;
     void report_skew(const std::string& name, size_t first_pass, size_t passes, bool expect_skew);
 
     // Job helpers
@@ -218,6 +303,22 @@ public:
     void compare_grids(const std::string& name, size_t first_pass, const Expected& expected);
     void dump(const std::string& directory, size_t first_record, size_t first_pass) const;
     void check_monitors(const std::string& name);
+
+    // Capture helpers
+    void arm(int slot);
+    uint64_t arm_count = 0;           // ADC count when the ARM frame ends
+    uint64_t frame_end_count = 0;
+    uint64_t address_end_count = 0;   // ADC count when the last frame's address was complete
+    bool wait_irq_bit(uint32_t bit, uint64_t timeout_ps, uint64_t poll_ps);
+    uint32_t wait_job_idle(uint64_t timeout_ps);
+    int64_t find_first_sample(int slot, const acq::CaptureConfig& config, int64_t lo, int64_t hi, int words = 16);
+    int compare_capture(const std::string& name, int slot, const acq::CaptureConfig& config, int64_t first,
+                        int words);
+    uint64_t read_stamp(int slot, bool& valid);
+    uint64_t read_sample_count(bool& valid);
+    AdcPins adc;
+    std::string spoil;                // +spoil=NAME,... plants wrong expectations, to see checks fail
+    bool spoiled(const std::string& name) const;
 
     std::string option(const std::string& name, const std::string& fallback = "") const;
     long long option_int(const std::string& name, long long fallback) const;

@@ -14,6 +14,10 @@
 
 using namespace toptb;
 
+namespace toptb {
+bool run_trace_test(Bench& b, const std::string& test);
+}
+
 namespace {
 
 constexpr uint32_t kIdValue = 0x41435131;
@@ -54,6 +58,16 @@ std::string hex(uint32_t v) {
     return text;
 }
 
+// Records and grids of a finished job against the model
+void compare_job(Bench& b, const std::string& name, const Expected& expected, size_t first_record,
+                 size_t first_pass) {
+    bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
+    b.check(arrived, name + ": every record arrives at the bridge");
+    b.run_ps(2000000);
+    b.compare_records(name, first_record, expected.records);
+    b.compare_grids(name, first_pass, expected);
+}
+
 // One job from START to its last record, checked against the model
 void run_and_compare(Bench& b, const std::string& name, const Job& job,
                      const std::function<void()>& during = nullptr, uint32_t start = kStart) {
@@ -80,11 +94,7 @@ void run_and_compare(Bench& b, const std::string& name, const Job& job,
     std::printf("%s: job took %llu core cycles for %zu passes\n", name.c_str(), (unsigned long long)cycles,
                 expected.passes.size());
 
-    bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
-    b.check(arrived, name + ": every record arrives at the bridge");
-    b.run_ps(2000000);
-    b.compare_records(name, first_record, expected.records);
-    b.compare_grids(name, first_pass, expected);
+    compare_job(b, name, expected, first_record, first_pass);
     b.report_skew(name, 0, expected.passes.size(), b.option_int("expect_skew", 0) != 0);
 
     uint32_t passes = b.read(kPassCount);
@@ -324,7 +334,7 @@ void test_reset(Bench& b) {
     if (domain == "sram")
         b.check(b.sram_reads == sram_reads, name + ": no SRAM read while the sram domain is in reset");
     if (domain == "usb")
-        b.check(b.usb.words == usb_words && b.usb.in_reset, name + ": usb_rst_n low and no word written");
+        b.check(b.usb.words == usb_words && !b.usb.in_reset, name + ": bridge chip not reset (usb_rst_n follows the pin reset) and no word written");
     if (domain == "core") {
         b.write(kControl, kRstCore | kStart);
         uint32_t held = b.read(kStatus);
@@ -497,6 +507,488 @@ void test_usb_record(Bench& b) {
     b.check(resent >= 1, "usb record: USB_RESENT counts " + std::to_string(resent));
 }
 
+// Capture from the ADC pins
+
+constexpr uint64_t kUs = 1000000;
+constexpr uint64_t kMs = 1000000000;
+
+struct Capture {
+    acq::CaptureConfig config;
+    acq::CaseFile file;
+};
+
+// IF_FREQ 1 kHz above the nominal IF, so the NCO visits every table entry, and
+// PRN 5 at +1,337 Hz after the mix, inside the single_pass job's windows
+Capture capture_setup(Bench& b, int slot) {
+    Capture c;
+    c.config.if_freq = acq::if_freq_word(acq::kNominalIfHz + double(b.option_int("if_offset_hz", 1000)));
+    c.config.cap_shift = int(b.option_int("cap_shift", 4));
+    acq::AdcSignal& signal = b.adc.signal;
+    signal.seed = uint64_t(b.option_int("signal_seed", 5));
+    signal.prn = 5;
+    signal.if_hz = double(c.config.if_freq) * acq::kAdcRate / 4294967296.0 + 1337.0;
+    signal.code_phase_chips = 365.0;
+    c.file = b.load_case(b.option("case", "tests/cases/single_pass.case"), case_lines(b));
+    c.file.job.slot = slot;
+    b.write(kIfFreq, c.config.if_freq);
+    b.write(kCapShift, uint32_t(c.config.cap_shift));
+    return c;
+}
+
+std::string number(long long value) { return std::to_string(value); }
+
+bool wait_words(Bench& b, int slot, uint64_t words, uint64_t timeout_ps = 2 * kMs) {
+    return b.wait_for([&] { return b.capture_log[slot].words >= words; }, timeout_ps, 2 * kUs);
+}
+
+// The snapshot's first ADC sample, found from the data near the ARM frame
+int64_t locate(Bench& b, const std::string& name, int slot, const Capture& c) {
+    int64_t first = b.find_first_sample(slot, c.config, int64_t(b.arm_count) - 8, int64_t(b.arm_count) + 16);
+    b.check(first >= 0, name + ": first sample of the snapshot is ADC sample " + number(first) + ", " +
+                            number(first - int64_t(b.arm_count)) + " after the ARM frame");
+    return first;
+}
+
+void check_words(Bench& b, const std::string& name, int slot, const Capture& c, int64_t first, uint64_t words) {
+    int differ = b.compare_capture(name, slot, c.config, first, int(words));
+    b.check(words > 0 && differ == 0,
+            name + ": " + number(words) + " words equal the model (" + number(differ) + " differ)");
+}
+
+void check_order(Bench& b, const std::string& name, int slot) {
+    const CaptureLog& log = b.capture_log[slot];
+    b.check(log.out_of_order == 0 && log.restarts == 0,
+            name + ": words written in order from the slot's first word (" + number(log.out_of_order) +
+                " out of order, " + number(log.restarts) + " restarts)");
+}
+
+// Capture done: IRQ, slot valid, every word and the stamp
+void finish_capture(Bench& b, const std::string& name, int slot, const Capture& c, int64_t first) {
+    b.write(kIrqEnable, kIrqCaptureDone);
+    bool done = b.wait_for([&] { return b.irq(); }, 220 * kMs, 10 * kUs);
+    uint32_t raised = b.read(kIrqStatus);
+    uint32_t status = b.read(kStatus);
+    b.check(done && (raised & kIrqCaptureDone), name + ": capture-done IRQ, IRQ_STATUS " + hex(raised));
+    b.check((status & (kSlot0Valid << slot)) && !(status & kCaptureActive),
+            name + ": slot valid at capture done, STATUS " + hex(status));
+    b.write(kIrqStatus, kIrqCaptureDone);
+    check_order(b, name, slot);
+    b.check(b.capture_log[slot].words == uint64_t(acq::kSnapshotWords),
+            name + ": " + number(b.capture_log[slot].words) + " words written, a snapshot has 204800");
+    check_words(b, name, slot, c, first, acq::kSnapshotWords);
+    bool valid = false;
+    uint64_t stamp = b.read_stamp(slot, valid);
+    if (b.spoiled("stamp"))
+        ++first;
+    b.check(valid && int64_t(stamp) == first, name + ": SLOT" + number(slot) + "_STAMP " + number(int64_t(stamp)) +
+                                                  (valid ? " valid" : " not valid") + ", first sample " +
+                                                  number(first));
+}
+
+// The stamp the capture holds for capture done, read through a tap
+void check_held_stamp(Bench& b, const std::string& name, int64_t first) {
+    if (b.spoiled("stamp"))
+        ++first;
+    b.check(b.top->held_stamp_ok && int64_t(b.top->held_stamp) == first,
+            name + ": stamp held for capture done " + number(int64_t(b.top->held_stamp)) +
+                (b.top->held_stamp_ok ? "" : " (not taken)") + ", first sample " + number(first));
+}
+
+void report_adc(Bench& b, const std::string& name) {
+    double slow = 1e6 / b.adc.longest_ps;
+    double fast = 1e6 / b.adc.shortest_ps;
+    std::printf("%s: ADC clock %.4f to %.4f MHz, %llu edges, %llu stops\n", name.c_str(), slow, fast,
+                (unsigned long long)b.adc.edges, (unsigned long long)b.adc.stops);
+    // A run longer than one wander period must span the static offset
+    double target = 8.192 * (1.0 + double(b.option_int("adc_ppm", 0)) * 1e-6);
+    double wander = 8.192 * (double(b.option_int("adc_wander_ppm", 2000)) + 100.0) * 1e-6;
+    bool whole = double(b.adc.last_rise_ps) > double(b.option_int("adc_wander_us", 5000)) * 1e6 + 1e8;
+    b.check(slow >= target - wander && fast <= target + wander && (!whole || (slow <= target && fast >= target)),
+            name + ": ADC clock within " + std::to_string(target) + " MHz +- " + std::to_string(wander * 1e3) +
+                " kHz" + (whole ? " and spanning it" : ""));
+}
+
+// SAMPLE_COUNT is latched when the address of its LO word is complete, and
+// it may lag the ADC side by six samples and the crossing by about two more
+void check_sample_count(Bench& b, const std::string& name) {
+    bool valid = false;
+    uint32_t low = b.read(kSampleCountLo);
+    int64_t at_address = int64_t(b.address_end_count);
+    uint32_t high = b.read(kSampleCountHi);
+    valid = (high >> 31) != 0;
+    int64_t count = int64_t((uint64_t(high & 0xFFFF) << 32) | low);
+    if (b.spoiled("count"))
+        at_address += 11;
+    b.check(valid && count >= at_address - 8 && count <= at_address + 2,
+            name + ": SAMPLE_COUNT " + number(count) + " valid, " + number(at_address - count) +
+                " behind the ADC count when the read's address was complete");
+}
+
+acq::Snapshot captured_snapshot(Bench& b, const Capture& c, int64_t first) {
+    std::vector<acq::AdcWord> adc = acq::adc_samples(b.adc.signal, uint64_t(first), size_t(acq::kSnapshotAdcSamples));
+    return acq::snapshot_from_samples(acq::capture_samples(adc, c.config));
+}
+
+// A snapshot from the pins, word by word, then the single_pass job on it
+void test_capture(Bench& b) {
+    const std::string name = "capture";
+    int slot = int(b.option_int("slot", 0)) & 1;
+    long long short_ms = b.option_int("capture_ms", 0);
+    Capture c = capture_setup(b, slot);
+    b.write(kIrqEnable, kIrqCaptureDone);
+
+    b.arm(slot);
+    uint32_t status = b.read(kStatus);
+    b.check((status & kCaptureActive) && !(status & kCaptureRefused) && !(status & (kSlot0Valid << slot)),
+            name + ": capture running and the slot not valid, STATUS " + hex(status));
+    wait_words(b, slot, 64);
+    int64_t first = locate(b, name, slot, c);
+
+    if (short_ms != 0) {
+        b.run_ps(uint64_t(short_ms) * kMs);
+        status = b.read(kStatus);
+        b.check(status & kCaptureActive, name + ": capture still running after " + number(short_ms) + " ms");
+        check_order(b, name, slot);
+        check_words(b, name, slot, c, first, b.capture_log[slot].words);
+        check_held_stamp(b, name, first);
+        check_sample_count(b, name);
+        report_adc(b, name);
+        return;
+    }
+
+    finish_capture(b, name, slot, c, first);
+    report_adc(b, name);
+    Job job;
+    job.file = c.file;
+    job.snap = captured_snapshot(b, c, first);
+    run_and_compare(b, name + " job", job);
+}
+
+// One clock stop: the next rising-edge interval becomes gap_ps
+void clock_stop(Bench& b, const std::string& label, uint64_t gap_ps, bool lost) {
+    b.write(kIrqStatus, kIrqClockLost | kIrqCaptureDone);
+    bool running = (b.read(kStatus) & kCaptureActive) != 0;
+    uint64_t stops = b.adc.stops;
+    b.adc.stop(gap_ps);
+    b.wait_for([&] { return b.adc.stops > stops; }, 2 * kUs, 10000);
+    uint64_t start = b.adc.stop_start_ps;
+    uint64_t edges = b.adc.edges;
+
+    // irq_n polled every 10 ns; IRQ_ENABLE holds only the clock-lost bit
+    uint64_t until = lost ? start + 100 * kUs : start + gap_ps + 100 * kUs;
+    bool flagged = b.wait_for([&] { return b.irq(); }, until - std::min(until, b.now()), 10000);
+    double after_us = double(b.now() - start) * 1e-6;
+    if (lost)
+        b.check(flagged, label + ": clock-lost IRQ " + std::to_string(after_us) + " us after the last edge");
+    else
+        b.check(!flagged, label + ": no clock-lost IRQ" + (flagged ? " (raised after " + std::to_string(after_us) + " us)" : ""));
+
+    if (lost && gap_ps >= 10 * kUs) {
+        uint32_t during = b.read(kStatus);
+        b.check(during & kClockLost, label + ": STATUS ADC_CLOCK_LOST during the stop, STATUS " + hex(during));
+    }
+    if (lost && gap_ps >= 100 * kUs) {
+        int answers = 0, reads = 0;
+        bool count_valid = false;
+        while (b.now() + 30 * kUs < start + gap_ps) {
+            ++reads;
+            answers += b.read(kId) == kIdValue;
+            bool valid = true;
+            b.read_sample_count(valid);
+            count_valid = count_valid || valid;
+        }
+        b.check(reads > 0 && answers == reads && !count_valid,
+                label + ": SPI answers during the stop (" + number(answers) + " of " + number(reads) +
+                    " ID reads), SAMPLE_COUNT never valid");
+    }
+
+    b.wait_for([&] { return b.adc.edges >= edges + 8; }, gap_ps + 10 * kUs, 100000);
+    b.run_ps(2 * kUs);
+    uint32_t status = b.read(kStatus);
+    uint32_t raised = b.read(kIrqStatus);
+    b.check(!(status & kClockLost), label + ": ADC_CLOCK_LOST clear with the clock back, STATUS " + hex(status));
+    if (lost) {
+        b.check((raised & kIrqClockLost) && (!running || (raised & kIrqCaptureDone)),
+                label + ": IRQ_STATUS " + hex(raised) + " holds clock lost" + (running ? " and capture done" : ""));
+        if (running)
+            b.check(!(status & kCaptureActive) && !(status & kSlot0Valid),
+                    label + ": capture ended, slot 0 not valid, STATUS " + hex(status));
+        bool valid0 = true, valid1 = true;
+        b.read_stamp(0, valid0);
+        b.read_stamp(1, valid1);
+        b.check(!valid0 && !valid1, label + ": both stamps not valid");
+    } else {
+        b.check(!(raised & kIrqClockLost) && (status & kCaptureActive) == (running ? kCaptureActive : 0),
+                label + ": not flagged, capture " + (running ? "still running" : "idle") + ", IRQ_STATUS " +
+                    hex(raised));
+    }
+    b.write(kIrqStatus, kIrqClockLost | kIrqCaptureDone);
+}
+
+// Clock stops around the threshold and far above it while a job runs on slot 1
+void test_clock_loss(Bench& b) {
+    const std::string name = "clock loss";
+    bool full = b.option_int("full", 0) != 0;
+    Capture c = capture_setup(b, 0);
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"), {"slot 1"});
+    Expected expected = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    size_t first_pass = b.scan.passes.size();
+    b.program(job.file.job);
+    b.write(kIrqEnable, kIrqClockLost);
+    b.write(kControl, kStart);
+    uint32_t status = b.read(kStatus);
+    b.check(status & kBusy, name + ": job on slot 1 running, STATUS " + hex(status));
+
+    double threshold = double(b.read(kLossCycles));
+    uint64_t below = uint64_t((threshold - 1.5) * b.core_period_ps());
+    uint64_t above = uint64_t((threshold + 2.5) * b.core_period_ps());
+    struct Stop {
+        std::string label;
+        uint64_t gap;
+    };
+    const Stop stops[] = {{"stop of " + number(below / 1000) + " ns", above},
+                          {"stop of 10 us", 10 * kUs},
+                          {"stop of 1 ms", kMs}};
+
+    // First capture: a stop just below the threshold, then each stop above it
+    // ends a capture, which is armed again without a reset
+    for (int k = 0; k < 3; ++k) {
+        std::string label = name + ", " + (k == 0 ? "stop of " + number(above / 1000) + " ns" : stops[k].label);
+        b.arm(0);
+        status = b.read(kStatus);
+        b.check((status & kCaptureActive) && !(status & kCaptureRefused),
+                label + ": capture armed without a reset, STATUS " + hex(status));
+        wait_words(b, 0, 64);
+        int64_t first = locate(b, label, 0, c);
+        if (k == 0)
+            clock_stop(b, name + ", stop of " + number(below / 1000) + " ns", below, b.spoiled("below"));
+        uint64_t before = b.capture_log[0].words;
+        clock_stop(b, label, stops[k].gap, true);
+        check_words(b, label + ", words before the stop", 0, c, first, before);
+        b.check(b.read(kStatus) & kBusy, label + ": job still running");
+    }
+
+    // Final capture with three stops just below the threshold
+    std::string label = name + ", capture after the stops";
+    b.arm(0);
+    wait_words(b, 0, 64);
+    int64_t first = locate(b, label, 0, c);
+    for (uint64_t words : {64, 1500, 3000}) {
+        wait_words(b, 0, words);
+        clock_stop(b, label + ", stop of " + number(below / 1000) + " ns", below, false);
+    }
+
+    // The job ends normally
+    status = b.wait_job_idle(b.job_timeout_ps(expected));
+    uint32_t raised = b.read(kIrqStatus);
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone && (raised & kIrqJobDone),
+            name + ": job ends DONE without error, STATUS " + hex(status) + ", IRQ_STATUS " + hex(raised));
+    compare_job(b, name + " job", expected, first_record, first_pass);
+    b.write(kIrqStatus, 0xF);
+
+    if (!full) {
+        status = b.read(kStatus);
+        b.check(status & kCaptureActive, label + ": capture still running at the job end");
+        check_order(b, label, 0);
+        check_words(b, label, 0, c, first, b.capture_log[0].words);
+        check_held_stamp(b, label, first);
+    } else {
+        finish_capture(b, label, 0, c, first);
+
+        // A completed snapshot keeps its valid bit through a loss, its stamp does not
+        b.write(kIrqEnable, kIrqClockLost);
+        clock_stop(b, name + ", stop after the capture", 10 * kUs, true);
+        status = b.read(kStatus);
+        b.check(status & kSlot0Valid, name + ": slot 0 still valid after the loss, STATUS " + hex(status));
+    }
+    report_adc(b, name);
+}
+
+// An sram or adc reset in mid-capture, and a capture right after the release
+void test_capture_reset(Bench& b) {
+    std::string domain = b.option("domain");
+    bool full = b.option_int("full", 0) != 0;
+    uint32_t bit = domain == "sram" ? kRstSram : domain == "adc" ? kRstAdc : 0;
+    b.check(bit != 0, "capture reset: +domain= names sram or adc");
+    if (!bit)
+        return;
+    const std::string name = "capture " + domain + " reset";
+    Capture c = capture_setup(b, 0);
+
+    // Slot 1 stands for a completed snapshot
+    b.mark_valid(1);
+    b.write(kIrqEnable, kIrqCaptureDone);
+    b.arm(0);
+    wait_words(b, 0, 200);
+    int64_t first = locate(b, name, 0, c);
+
+    // For the adc domain every start count (Gray 11, 10, 00, 01) is once the
+    // first after a reset
+    int rounds = domain == "adc" ? 4 : 1;
+    for (int round = 0; round < rounds; ++round) {
+        std::string label = name + " " + number(round + 1);
+
+        // Reset in mid-capture
+        b.write(kIrqStatus, 0xF);
+        uint64_t written = b.capture_log[0].words;
+        b.write(kControl, bit);
+        uint32_t status = b.read(kStatus);
+        uint32_t raised = b.read(kIrqStatus);
+        b.check(!(status & kCaptureActive) && !(status & kSlot0Valid) && (status & (kSlot0Valid << 1)),
+                label + ": capture ended, slot 0 not valid, slot 1 still valid, STATUS " + hex(status));
+        b.check(raised & kIrqCaptureDone, label + ": capture-done IRQ, IRQ_STATUS " + hex(raised));
+        b.write(kIrqStatus, 0xF);
+        if (written > 0)
+            check_words(b, label + ", words before the reset", 0, c, first, written);
+        uint64_t writes = b.sram_writes;
+        b.arm(0);
+        status = b.read(kStatus);
+        b.check((status & kCaptureRefused) && !(status & kCaptureActive),
+                label + ": ARM during the reset refused, STATUS " + hex(status));
+        b.check(b.read(kId) == kIdValue, label + ": register port answers during the reset");
+        bool valid0 = true, valid1 = true;
+        b.read_stamp(0, valid0);
+        b.read_stamp(1, valid1);
+        if (domain == "adc") {
+            bool count_valid = true;
+            b.read_sample_count(count_valid);
+            b.check(!valid0 && !valid1 && !count_valid, label + ": stamps and SAMPLE_COUNT not valid");
+        }
+        b.check(b.sram_writes == writes, label + ": no SRAM write during the reset");
+
+        // For the adc domain the clock is stopped across the release, so the
+        // capture is armed before the domain's first cycle out of reset
+        uint64_t edges = b.adc.edges;
+        if (domain == "adc") {
+            b.adc.stop(40 * kUs);
+            b.run_ps(5 * kUs);
+            edges = b.adc.edges;
+        }
+        b.capture_log[0] = CaptureLog();
+        b.write(kControl, 0);
+        b.arm(0);
+        status = b.read(kStatus);
+        b.check((status & kCaptureActive) && !(status & kCaptureRefused),
+                label + ": ARM in the frame after the release accepted, STATUS " + hex(status));
+        bool started = wait_words(b, 0, 64, 3 * kMs);
+        b.check(started, label + ": capture writes again (" + number(b.capture_log[0].words) + " words)");
+        if (!started)
+            continue;
+        check_order(b, label + ", next capture", 0);
+        if (domain == "adc") {
+            int64_t found = b.find_first_sample(0, c.config, 0, 12);
+            b.check(found >= 0 && found <= 3 && b.adc.edges > edges,
+                    label + ": first sample is ADC sample " + number(found) +
+                        " after the reset, counted from 0 at the first edge out of reset");
+            first = found;
+        } else {
+            first = locate(b, label + ", next capture", 0, c);
+        }
+        wait_words(b, 0, 1000);
+        check_words(b, label + ", next capture", 0, c, first, b.capture_log[0].words);
+        check_held_stamp(b, label, first);
+    }
+
+    if (full) {
+        finish_capture(b, name + ", last capture", 0, c, first);
+        if (domain == "adc") {
+            b.write(kControl, kRstAdc);
+            b.write(kControl, 0);
+            bool valid = true;
+            b.read_stamp(0, valid);
+            uint32_t status = b.read(kStatus);
+            b.check(!valid && (status & kSlot0Valid),
+                    name + ": adc reset clears the stamp, slot 0 stays valid, STATUS " + hex(status));
+        }
+    }
+    report_adc(b, name);
+}
+
+// Two slots captured one after the other, each stamp against the data
+void test_snapshot_stamp(Bench& b) {
+    const std::string name = "snapshot stamp";
+    Capture c = capture_setup(b, 0);
+    int64_t first[2] = {-1, -1};
+    for (int slot = 0; slot < 2; ++slot) {
+        std::string label = name + ", slot " + number(slot);
+        b.arm(slot);
+        wait_words(b, slot, 64);
+        first[slot] = locate(b, label, slot, c);
+        check_held_stamp(b, label, first[slot]);
+        finish_capture(b, label, slot, c, first[slot]);
+
+        check_sample_count(b, label);
+    }
+    bool valid = false;
+    uint64_t stamp = b.read_stamp(0, valid);
+    b.check(valid && int64_t(stamp) == first[0], name + ": slot 0 stamp kept through the slot 1 capture");
+    std::printf("%s: the snapshots start %.3f ms apart\n", name.c_str(),
+                double(first[1] - first[0]) / acq::kAdcRate * 1e3);
+    report_adc(b, name);
+}
+
+// A whole pass with both lanes at full rate while capture writes
+void test_capture_priority(Bench& b) {
+    const std::string name = "capture priority";
+    Capture c = capture_setup(b, 0);
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"), {"slot 1"});
+    Expected expected = b.expect(job.file.job, job.snap, next_sequence(b));
+    size_t first_record = b.usb.records.size();
+    size_t first_pass = b.scan.passes.size();
+    b.program(job.file.job);
+    b.write(kIrqEnable, 0);
+    b.arm(0);
+    b.load_armed = true;
+    b.write(kControl, kStart);
+    wait_words(b, 0, 64);
+    int64_t first = locate(b, name, 0, c);
+
+    uint32_t status = b.wait_job_idle(b.job_timeout_ps(expected));
+    b.load_armed = false;
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone && (status & kCaptureActive),
+            name + ": job ends DONE without error with the capture still running, STATUS " + hex(status));
+    compare_job(b, name, expected, first_record, first_pass);
+    check_order(b, name, 0);
+    check_words(b, name, 0, c, first, b.capture_log[0].words);
+
+    // Load over the window from the first to the last lane word. A switch from
+    // reads to a write costs the smallest read-to-write gap seen; idle cycles
+    // beyond it are time in which no request was waiting.
+    SramLoad& a = b.load_first;
+    SramLoad& z = b.load_last;
+    double seconds = double(z.time_ps - a.time_ps) * 1e-12;
+    double cycles = double(z.edges - a.edges);
+    double reads = double(z.reads - a.reads), writes = double(z.writes - a.writes);
+    double turns = double(z.turns - a.turns);
+    int gap = 0;
+    while (gap < 16 && z.turn_gaps[gap] == a.turn_gaps[gap])
+        ++gap;
+    double turn = turns * gap;
+    double lane_rate = double(z.lane_words - a.lane_words) / double(z.core_cycles - a.core_cycles);
+    double megabytes = (reads + writes) * 4.0 / seconds * 1e-6;
+    double used = (reads + writes + turn) / cycles;
+    std::printf("%s: window %.3f ms, %.0f SRAM cycles: reads %.0f (%.2f %%), writes %.0f (%.2f %%), "
+                "%.0f read-to-write switches of at least %d idle cycles (%.2f %%), %.0f idle cycles before writes\n",
+                name.c_str(), seconds * 1e3, cycles, reads, 100 * reads / cycles, writes, 100 * writes / cycles, turns,
+                gap, 100 * turn / cycles, double(z.idle_before_write - a.idle_before_write));
+    std::printf("%s: SRAM carries %.1f MB/s (lanes %.1f, capture %.1f) and uses %.1f %% of its cycles, "
+                "against 275.3 MB/s usable (70 %% of 393.2)\n",
+                name.c_str(), megabytes, reads * 4 / seconds * 1e-6, writes * 4 / seconds * 1e-6, 100 * used);
+    b.check(lane_rate >= 0.95, name + ": lanes read " + std::to_string(lane_rate) +
+                                   " words per core cycle together, at least 0.95 of full rate");
+    b.check(writes > 0 && megabytes <= 275.3 && used <= 0.70,
+            name + ": load within the usable 275.3 MB/s and 70 % of the cycles");
+    for (int lane = 0; lane < 2; ++lane) {
+        uint64_t wait = z.lane_wait[lane] - a.lane_wait[lane];
+        uint64_t inner = z.lane_wait_inner[lane] - a.lane_wait_inner[lane];
+        std::printf("%s: lane %d waited %llu core cycles for SRAM data, %llu of them after a block's first word\n",
+                    name.c_str(), lane, (unsigned long long)wait, (unsigned long long)inner);
+        b.check(inner == 0, name + ": lane " + number(lane) + " never starved inside a block");
+    }
+    report_adc(b, name);
+}
+
 // The checkers themselves, each fed one bad input
 void test_selftest(Bench& b) {
     auto record = [](uint16_t sequence) {
@@ -656,9 +1148,19 @@ int main(int argc, char** argv) {
             test_usb_record(b);
         else if (test == "capture_search")
             test_capture_search(b);
+        else if (test == "capture")
+            test_capture(b);
+        else if (test == "clock_loss")
+            test_clock_loss(b);
+        else if (test == "capture_reset")
+            test_capture_reset(b);
+        else if (test == "snapshot_stamp")
+            test_snapshot_stamp(b);
+        else if (test == "capture_priority")
+            test_capture_priority(b);
         else if (test == "selftest")
             test_selftest(b);
-        else
+        else if (!run_trace_test(b, test))
             b.check(false, "unknown test '" + test + "'");
         b.run_ps(1000000);
         b.check_monitors(test);
