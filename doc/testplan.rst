@@ -85,32 +85,45 @@ and its own timing, with the figures below. They are the assumed figures of
 the I/O timing budget (a 200 MHz grade part and 0.5 ns of board trace each
 way), and each one can be changed with a plusarg of the same name.
 
-====================  ========  ==============================================
-Plusarg               Default   Meaning
-====================  ========  ==============================================
-``sram_tco_ps``       3200      clock to read data valid at the SRAM
-``sram_toh_ps``       1000      read data hold after the next clock
-``sram_tlz_ps``       1000      clock to the SRAM driving DQ
-``sram_thz_ps``       3000      clock to the SRAM releasing DQ
-``sram_trip_ps``      1000      board delay of the clock out and the data back
-====================  ========  ==============================================
+=======================  ========  ===========================================
+Plusarg                  Default   Meaning
+=======================  ========  ===========================================
+``sram_tco_ps``          3200      clock to read data valid at the SRAM
+``sram_toh_ps``          1000      read data hold after the next clock
+``sram_tlz_ps``          1000      clock to the SRAM driving DQ
+``sram_thz_ps``          3000      clock to the SRAM releasing DQ
+``sram_ts_ps``           1400      setup of address, control and write data at
+                                   the SRAM
+``sram_th_ps``           400       hold of the same at the SRAM
+``sram_clock_board_ps``  500       board delay of the forwarded clock
+``sram_data_board_ps``   500       board delay of DQ, address and control
+``fpga_setup_ps``        600       setup of the FPGA's DQ input register
+``fpga_hold_ps``         800       hold of the FPGA's DQ input register
+``io_fwd_out_ps``        3500      clock to pad of the forwarded clock (ECP5
+                                   primitive model)
+``delayg_step_ps``       25        step of the DQ input delay (ECP5 primitive
+                                   model)
+=======================  ========  ===========================================
 
-Between the hold time of one read word and the valid time of the next the
-model drives the inverse of the next word, so a capture edge in the wrong
-place shows up as wrong data. With these figures the read data is valid at
-the FPGA pins from 5.2 ns after one clk_sram edge to 3.0 ns after the next,
-and it is captured on that next edge. The results do not change for
-``sram_trip_ps`` from 0 to 3000, and at 9000 the first word of every burst is
-lost, which the SRAM path check reports.
+Outside the interval in which the read data is valid at the FPGA's input
+register, widened by that register's setup and hold, the model drives the
+last word with one bit of each byte lane flipped (bits 0, 9, 18 and 27), so
+a capture edge in the wrong place shows up as wrong data. The SRAM model also
+checks setup and hold of every command and write word at its own pins and
+corrupts the access when they fail. The full set sweeps the board and part
+plusargs to the late and the early end of the read window
+(``sram_window_late``, ``sram_window_early``, ``sram_window_early_edge``)
+with single_pass, which must pass there. Points 0.1 ns outside either end
+were run by hand and fail (3 of 23 checks), and they are not in the set,
+because the test runner cannot express an expected failure. The window and
+its figures are in the I/O timing budget.
 
 The contention check works at the SRAM pins, where the FPGA's DQ enable and
-the forwarded clock see the same output delay. The forwarded clock leads
-clk_sram by 2.54 ns, so after a read at SRAM edge n, one idle cycle and a
-write, the FPGA turns DQ on 2.54 ns after edge n+3 while the SRAM may drive
-until ``sram_thz_ps`` after it. With the assumed 3.0 ns the windows overlap by
-0.46 ns, and the check flags it whenever capture writes follow lane reads.
-A part that turns off within 2.5 ns, or a second idle cycle (``TURN_IDLE``),
-clears it.
+the forwarded clock see the same output delay. After a read at SRAM edge n,
+one idle cycle and a write, the FPGA would turn DQ on while the SRAM may
+still drive until ``sram_thz_ps`` after edge n+3. With the assumed figures
+and the clock trace the windows would overlap by 0.96 ns, so the controller
+leaves two idle cycles (``TURN_IDLE = 2``) and the check stays silent.
 
 Stall patterns
 --------------
@@ -802,7 +815,8 @@ RTL line coverage against the 90 % release target.
 On the shared build machine, with two tests at a time, the testbench runs
 5,500 to 9,500 core cycles per second (10,500 with one test alone), so a
 200 ms pass with its replica block, clear and flush (about 453,000 core
-cycles) takes 60 to 90 s. The smoke set takes about 2.5 minutes, plus 75 s
-when the testbench has to be verilated again, and the full set about
-12 minutes. The coverage run of the full set took 20 minutes and measured
-95.9 % of the hand-written RTL lines.
+cycles) takes 60 to 90 s. The DQ input delays of the SRAM read window slow
+the testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles)
+takes 30 to 60 minutes. On the loaded machine the smoke set took about
+8 minutes, and the full set takes several hours because of the whole-capture
+tests.
