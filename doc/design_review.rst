@@ -91,7 +91,7 @@ First round
        an edge-aligned forwarded clock leaves 0.3 ns of address hold.
      - Every DQ register on clk_sram, the forwarded clock from a PLL output
        leading by about 90 degrees, idle cycles at read-to-write turnaround
-       (two, because one still left up to 1.06 ns of overlap with the assumed
+       (two, because one still left up to 1.56 ns of overlap with the assumed
        figures).
      - CI pack check of the I/O registers; SRAM budget in the I/O timing
        document; SRAM controller unit test of the turnaround cycle

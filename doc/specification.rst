@@ -23,8 +23,16 @@ Conventions
 All arithmetic is two's complement. ``x >>> n`` is an arithmetic shift right
 (floor division by 2^n). ``satN(x)`` clamps ``x`` to the signed N-bit range
 [-2^(N-1), 2^(N-1)-1], and ``usatN(x)`` clamps to [0, 2^N-1]. Rounding is
-always "add half, then floor": ``rnd(x, n) = (x + 2^(n-1)) >>> n`` for n > 0
-and ``rnd(x, 0) = x``. Complex values are written (re, im).
+"add half, then floor": ``rnd(x, n) = (x + 2^(n-1)) >>> n`` for n > 0 and
+``rnd(x, 0) = x``. The one exception is the halving in the scaled stages of
+the inverse transform, which rounds half to even:
+``rne(x, 1) = (x + x[1]) >>> 1``, where ``x[1]`` is bit 1 of x, so 5 gives 2,
+7 gives 4, -3 gives -2 and -1 gives 0. Add-half rounding there would leave the
+same offset of about 10 LSB at delays 2047, 0 and 1 of every block's
+correlation, which the fine-Doppler stage adds up like a signal at each
+lane's centre frequency. The forward transform's offset spreads over all
+delays and costs nothing measurable, so it keeps add-half rounding. Complex
+values are written (re, im).
 
 Time base and grid
 ------------------
@@ -219,7 +227,7 @@ s = 0..10, ``h = 1 << s``. For i with bit h clear, ``g = i & (h - 1)`` and
 
     a = y[i], b = cmul10(y[i + h], V)
     sum = a + b, diff = a - b
-    if ISCALE[s]: sum = rnd(sum, 1), diff = rnd(diff, 1)
+    if ISCALE[s]: sum = rne(sum, 1), diff = rne(diff, 1)
     y[i] = sat10(sum), y[i + h] = sat10(diff)
 
 The output is in natural order, and y[d] is the circular correlation at delay
@@ -919,7 +927,7 @@ Each lane takes one sample per core cycle, so the two lanes read
 bytes). In SRAM cycles the lanes need 49.152 M words/s and capture
 1.024 M words/s, 51.0 % of 98.304 M cycles/s. Capture writes in bursts of up
 to four words, and each burst costs two idle turnaround cycles, because with
-one the SRAM's turn-off and the FPGA's turn-on can overlap by up to 1.06 ns
+one the SRAM's turn-off and the FPGA's turn-on can overlap by up to 1.56 ns
 (see the I/O timing document). That adds at most 0.52 %, for 51.6 %.
 
 Accumulator rate

@@ -41,6 +41,7 @@ using Block = std::array<Iq, kBlock>;
 
 // Arithmetic helpers
 int64_t rnd(int64_t x, int n);          // (x + 2^(n-1)) >>> n, rnd(x, 0) = x
+int64_t rne(int64_t x, int n);          // round half to even, (x + 2^(n-1) - 1 + x[n]) >>> n
 int64_t sat(int64_t x, int bits);       // signed clamp
 int64_t usat(int64_t x, int bits);      // unsigned clamp
 int64_t wrap(int64_t x, int bits);      // keep the low bits, sign-extended

@@ -14,6 +14,12 @@ int64_t rnd(int64_t x, int n) {
     return (x + (int64_t(1) << (n - 1))) >> n;
 }
 
+int64_t rne(int64_t x, int n) {
+    if (n <= 0)
+        return x;
+    return (x + (int64_t(1) << (n - 1)) - 1 + ((x >> n) & 1)) >> n;
+}
+
 int64_t sat(int64_t x, int bits) {
     int64_t hi = (int64_t(1) << (bits - 1)) - 1;
     int64_t lo = -(int64_t(1) << (bits - 1));
@@ -124,10 +130,10 @@ void ifft_dit(Block& y, uint32_t scale_mask) {
             int64_t sr = int64_t(a.re) + b.re, si = int64_t(a.im) + b.im;
             int64_t dr = int64_t(a.re) - b.re, di = int64_t(a.im) - b.im;
             if (scale) {
-                sr = rnd(sr, 1);
-                si = rnd(si, 1);
-                dr = rnd(dr, 1);
-                di = rnd(di, 1);
+                sr = rne(sr, 1);
+                si = rne(si, 1);
+                dr = rne(dr, 1);
+                di = rne(di, 1);
             }
             y[i] = {int32_t(sat(sr, 10)), int32_t(sat(si, 10))};
             y[i + h] = {int32_t(sat(dr, 10)), int32_t(sat(di, 10))};

@@ -131,6 +131,20 @@ void test_rnd(Check& check)
         check.equal(acq::rnd(c[0], int(c[1])), c[2], "rnd(" + str(c[0]) + ", " + str(c[1]) + ")");
 }
 
+void test_rne(Check& check)
+{
+    // Ties go to the even neighbour, so 5 gives 2 and 7 gives 4
+    const int64_t cases[][3] = {
+        {5, 1, 2}, {7, 1, 4}, {-3, 1, -2}, {-1, 1, 0}, {1, 1, 0}, {3, 1, 2}, {-5, 1, -2}, {-7, 1, -4},
+        {6, 1, 3}, {-6, 1, -3}, {1022, 1, 511}, {1023, 1, 512}, {-1023, 1, -512}, {-1024, 1, -512},
+        {6, 2, 2}, {10, 2, 2}, {-6, 2, -2}, {-10, 2, -2}, {5, 2, 1}, {7, 2, 2}, {-7, 0, -7}};
+    for (const auto& c : cases)
+        check.equal(acq::rne(c[0], int(c[1])), c[2], "rne(" + str(c[0]) + ", " + str(c[1]) + ")");
+    for (int n = 1; n <= 3; n++)
+        for (int64_t x = -3000; x <= 3000; x++)
+            check.equal(acq::rne(x, n), spec::round_half_even(x, n), "rne(" + str(x) + ", " + str(n) + ")");
+}
+
 void test_sat_usat(Check& check)
 {
     const int64_t signed_cases[][3] = {
@@ -637,8 +651,9 @@ void test_bitrev11(Check& check)
 void test_round_trip(Check& check)
 {
     // Forward 0x2AA and inverse 0x555 halve eleven times in all, so the round trip is the identity
-    // up to rounding. Add-half rounding biases every scaled stage upward, and the forward stages'
-    // bias gathers at the first outputs, so those get a wider bound.
+    // up to rounding. The forward stages round add-half, and their bias gathers at the first
+    // outputs, so those get a wider bound. The inverse stages round half to even (add-half
+    // there as well gave 28 LSB at outputs 0 to 7 and a mean of 0.7 LSB).
     Random random(41);
     for (int trial = 0; trial < 6; trial++) {
         spec::Array input = random_array(random, 60);
@@ -661,10 +676,10 @@ void test_round_trip(Check& check)
         double rms = std::sqrt(square / 4096.0);
         double mean = sum / 4096.0;
         std::string what = "trial " + str(trial);
-        check.truth(head <= 32, what + ": error " + str(head) + " LSB in outputs 0 to 7");
-        check.truth(rest <= 16, what + ": error " + str(rest) + " LSB beyond output 7");
-        check.truth(rms <= 2.0, what + ": rms error " + std::to_string(rms) + " LSB");
-        check.truth(std::fabs(mean) <= 1.0, what + ": mean error " + std::to_string(mean) + " LSB");
+        check.truth(head <= 24, what + ": error " + str(head) + " LSB in outputs 0 to 7");
+        check.truth(rest <= 10, what + ": error " + str(rest) + " LSB beyond output 7");
+        check.truth(rms <= 1.6, what + ": rms error " + std::to_string(rms) + " LSB");
+        check.truth(std::fabs(mean) <= 0.4, what + ": mean error " + std::to_string(mean) + " LSB");
     }
 }
 
@@ -1999,6 +2014,7 @@ struct TestCase {
 
 const TestCase kTests[] = {
     {"rnd", test_rnd},
+    {"rne", test_rne},
     {"snapshot_file", test_snapshot_file},
     {"sat_usat", test_sat_usat},
     {"wrap", test_wrap},

@@ -18,6 +18,23 @@ int64_t round_shift(int64_t x, int n)
     return quotient;
 }
 
+// Nearest integer to x / 2^n, a tie going to the even one
+int64_t round_half_even(int64_t x, int n)
+{
+    if (n == 0)
+        return x;
+    int64_t divisor = int64_t(1) << n;
+    int64_t quotient = x / divisor;
+    int64_t remainder = x % divisor;
+    if (remainder < 0) {
+        quotient -= 1;
+        remainder += divisor;
+    }
+    if (2 * remainder > divisor || (2 * remainder == divisor && quotient % 2 != 0))
+        quotient += 1;
+    return quotient;
+}
+
 int64_t clamp_signed(int64_t x, int bits)
 {
     int64_t high = (int64_t(1) << (bits - 1)) - 1;
@@ -121,8 +138,8 @@ void inverse(Array& y, uint32_t scale)
             Complex sum{a.re + b.re, a.im + b.im};
             Complex diff{a.re - b.re, a.im - b.im};
             if ((scale >> s) & 1) {
-                sum = Complex{round_shift(sum.re, 1), round_shift(sum.im, 1)};
-                diff = Complex{round_shift(diff.re, 1), round_shift(diff.im, 1)};
+                sum = Complex{round_half_even(sum.re, 1), round_half_even(sum.im, 1)};
+                diff = Complex{round_half_even(diff.re, 1), round_half_even(diff.im, 1)};
             }
             y[i] = Complex{clamp_signed(sum.re, 10), clamp_signed(sum.im, 10)};
             y[i + h] = Complex{clamp_signed(diff.re, 10), clamp_signed(diff.im, 10)};

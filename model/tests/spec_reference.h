@@ -10,6 +10,7 @@
 namespace spec {
 
 int64_t round_shift(int64_t x, int n);
+int64_t round_half_even(int64_t x, int n);
 int64_t clamp_signed(int64_t x, int bits);
 int64_t clamp_unsigned(int64_t x, int bits);
 

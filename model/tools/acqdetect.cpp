@@ -68,6 +68,8 @@ double seconds_since(std::chrono::steady_clock::time_point start) {
 inline int32_t clamp10(int32_t x) { return std::min(511, std::max(-512, x)); }
 inline int32_t clamp9(int32_t x) { return std::min(255, std::max(-256, x)); }
 inline int32_t round_shift(int32_t x, int n) { return n > 0 ? (x + (int32_t(1) << (n - 1))) >> n : x; }
+// Halving of a scaled inverse-transform stage, half to even; shift is 0 or 1
+inline int32_t halve(int32_t x, int shift) { return (x + (shift & (x >> 1))) >> shift; }
 
 // Transform stages on split re and im arrays. The small strides are unrolled so that the
 // compiler vectorizes across butterflies. The AVX2 clone is picked at run time.
@@ -109,10 +111,10 @@ ACQ_VECTOR void inverse_small(int32_t* __restrict re, int32_t* __restrict im, co
             int32_t ar = re[base + g], ai = im[base + g], br = re[base + g + H], bi = im[base + g + H];
             int32_t pr = clamp10((br * vr[g] - bi * vi[g] + 512) >> 10);
             int32_t pi = clamp10((br * vi[g] + bi * vr[g] + 512) >> 10);
-            re[base + g] = clamp10((ar + pr + shift) >> shift);
-            im[base + g] = clamp10((ai + pi + shift) >> shift);
-            re[base + g + H] = clamp10((ar - pr + shift) >> shift);
-            im[base + g + H] = clamp10((ai - pi + shift) >> shift);
+            re[base + g] = clamp10(halve(ar + pr, shift));
+            im[base + g] = clamp10(halve(ai + pi, shift));
+            re[base + g + H] = clamp10(halve(ar - pr, shift));
+            im[base + g + H] = clamp10(halve(ai - pi, shift));
         }
 }
 
@@ -123,10 +125,10 @@ ACQ_VECTOR void inverse_span(int32_t* __restrict ar, int32_t* __restrict ai, int
         int32_t pr = clamp10((br[g] * vr[g] - bi[g] * vi[g] + 512) >> 10);
         int32_t pi = clamp10((br[g] * vi[g] + bi[g] * vr[g] + 512) >> 10);
         int32_t a_re = ar[g], a_im = ai[g];
-        ar[g] = clamp10((a_re + pr + shift) >> shift);
-        ai[g] = clamp10((a_im + pi + shift) >> shift);
-        br[g] = clamp10((a_re - pr + shift) >> shift);
-        bi[g] = clamp10((a_im - pi + shift) >> shift);
+        ar[g] = clamp10(halve(a_re + pr, shift));
+        ai[g] = clamp10(halve(a_im + pi, shift));
+        br[g] = clamp10(halve(a_re - pr, shift));
+        bi[g] = clamp10(halve(a_im - pi, shift));
     }
 }
 

@@ -7,7 +7,8 @@
 
 module acq_fft_bfly #(
     parameter HBITS = 10,
-    parameter STAGE = 0
+    parameter STAGE = 0,
+    parameter ROUND_EVEN = 0
 ) (
     input             clk,
     input             rst_n,
@@ -31,7 +32,10 @@ module acq_fft_bfly #(
     wire [HBITS:0] pos = in_first ? {(HBITS + 1){1'b0}} : pos_q + 1'b1;
     wire [10:0]    mask = in_first ? mask_in : mask_q;
     wire           upper = pos[HBITS];
-    wire           scale = mask[STAGE];
+    // The sums are only used in the second half of a group, where in_first is
+    // low, so the scale bit comes straight from the flop. That keeps the mask
+    // multiplexer out of the rounding carry.
+    wire           scale = mask_q[STAGE];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -50,10 +54,10 @@ module acq_fft_bfly #(
     wire [9:0]  a_im = delayed[19:10];
     wire [9:0]  sum_re, sum_im, diff_re, diff_im;
 
-    acq_fft_addsub #(.SUBTRACT(0)) u_sum_re (.a(a_re), .b(in_re), .scale(scale), .y(sum_re));
-    acq_fft_addsub #(.SUBTRACT(0)) u_sum_im (.a(a_im), .b(in_im), .scale(scale), .y(sum_im));
-    acq_fft_addsub #(.SUBTRACT(1)) u_diff_re (.a(a_re), .b(in_re), .scale(scale), .y(diff_re));
-    acq_fft_addsub #(.SUBTRACT(1)) u_diff_im (.a(a_im), .b(in_im), .scale(scale), .y(diff_im));
+    acq_fft_addsub #(.SUBTRACT(0), .ROUND_EVEN(ROUND_EVEN)) u_sum_re (.a(a_re), .b(in_re), .scale(scale), .y(sum_re));
+    acq_fft_addsub #(.SUBTRACT(0), .ROUND_EVEN(ROUND_EVEN)) u_sum_im (.a(a_im), .b(in_im), .scale(scale), .y(sum_im));
+    acq_fft_addsub #(.SUBTRACT(1), .ROUND_EVEN(ROUND_EVEN)) u_diff_re (.a(a_re), .b(in_re), .scale(scale), .y(diff_re));
+    acq_fft_addsub #(.SUBTRACT(1), .ROUND_EVEN(ROUND_EVEN)) u_diff_im (.a(a_im), .b(in_im), .scale(scale), .y(diff_im));
 
     wire [19:0] feedback = upper ? {diff_im, diff_re} : {in_im, in_re};
 

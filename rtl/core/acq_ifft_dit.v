@@ -2,8 +2,10 @@
 // bit-reversed stream, one sample per advance, natural order out. Each stage
 // multiplies the partner sample by its conjugate twiddle and then meets it in
 // a single-path delay feedback butterfly (H = 1 up to 1024), scaling with the
-// mask bit of the block it holds. Output k of the stream is presented by the
-// advance that comes 2104 advances after the one that took input k.
+// mask bit of the block it holds. The halvings round half to even, because
+// add-half rounding leaves the same offset near delay 0 in every block. Output
+// k of the stream is presented by the advance that comes 2104 advances after
+// the one that took input k.
 
 module acq_ifft_dit (
     input             clk,
@@ -104,7 +106,7 @@ module acq_ifft_dit (
                 );
             end
 
-            acq_fft_bfly #(.HBITS(s), .STAGE(s)) u_bfly (
+            acq_fft_bfly #(.HBITS(s), .STAGE(s), .ROUND_EVEN(1)) u_bfly (
                 .clk(clk),
                 .rst_n(rst_n),
                 .adv(adv),

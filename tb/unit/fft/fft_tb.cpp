@@ -33,6 +33,11 @@ int64_t floor_shift(int64_t x, int n) {
     return x >= 0 ? x / d : -((-x + d - 1) / d);
 }
 int64_t rnd(int64_t x, int n) { return n == 0 ? x : floor_shift(x + (int64_t(1) << (n - 1)), n); }
+int64_t rne(int64_t x, int n) {
+    if (n == 0) return x;
+    int64_t bit = floor_shift(x, n) & 1;
+    return floor_shift(x + (int64_t(1) << (n - 1)) - 1 + bit, n);
+}
 int sat10(int64_t x) { return x < -512 ? -512 : x > 511 ? 511 : int(x); }
 
 Point twiddle(int e) {
@@ -77,10 +82,10 @@ void inverse(Block& y, unsigned mask) {
             int64_t sr = a.re + b.re, si = a.im + b.im;
             int64_t dr = a.re - b.re, di = a.im - b.im;
             if (mask >> s & 1) {
-                sr = rnd(sr, 1);
-                si = rnd(si, 1);
-                dr = rnd(dr, 1);
-                di = rnd(di, 1);
+                sr = rne(sr, 1);
+                si = rne(si, 1);
+                dr = rne(dr, 1);
+                di = rne(di, 1);
             }
             y[i] = {sat10(sr), sat10(si)};
             y[i + h] = {sat10(dr), sat10(di)};

@@ -40,7 +40,7 @@ the bound is stated in the test, and these are the ones that matter:
 
 | Check | Bound | Why |
 |---|---|---|
-| forward 0x2AA then inverse 0x555, inputs within +-60 | 32 LSB at outputs 0 to 7, 16 LSB elsewhere, 2 LSB rms, 1 LSB mean | add-half rounding biases every scaled stage upward, and the forward bias collects at the first outputs (about 28 LSB seen) |
+| forward 0x2AA then inverse 0x555, inputs within +-60 | 24 LSB at outputs 0 to 7, 10 LSB elsewhere, 1.6 LSB rms, 0.4 LSB mean | the forward stages' add-half bias collects at the first outputs (about 20 LSB seen, 7 LSB elsewhere, 1.4 LSB rms, 0.25 LSB mean). Add-half rounding in the inverse stages too gave 28 LSB and a mean of 0.7 LSB, which these bounds reject |
 | Horner bank against the exact sum | 18 LSB per cell | nine roundings of half an LSB plus the error of the 10-bit rotation constants |
 | window coefficients against the physical sigma and alpha | 0.1 sample of walk at the segment ends | integer window steps make the coefficients linear in the window index, so rounding errors add up over the windows |
 | reported Doppler in the end-to-end runs | 12.5 Hz | half a fine cell |
