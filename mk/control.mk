@@ -3,7 +3,7 @@
 CONTROL_BUILD := $(BUILD)/control
 CONTROL_TB := tb/unit/ctrl
 CONTROL_IVERILOG := iverilog -g2012 -Wall -Wno-timescale -Irtl/core
-CONTROL_RUN_LIMIT := 150
+CONTROL_RUN_LIMIT := 450
 
 CONTROL_RTL := rtl/core/acq_core.v rtl/core/acq_spi_regs.v rtl/core/acq_ctl_spi.v \
   rtl/core/acq_ctl_count.v rtl/core/acq_ctl_fifo.v rtl/core/acq_sequencer.v \

@@ -483,25 +483,29 @@ void test_usb_record(Bench& b) {
     b.run_ps(100000);
     size_t partial = b.usb.partial_length();
     b.check(cut && partial > 0, "usb record: bridge stopped mid-record after " + std::to_string(partial) + " words");
+    uint64_t bad_before = b.usb.bad_records;
     b.write(kControl, kRstUsb);
     b.run_ps(5000000);
+    b.check(!b.usb.in_reset, "usb record: the bridge chip is not reset by RST_USB (usb_rst_n follows the pin reset)");
     b.bridge.force_busy = false;
     b.bridge.force_ready = true;
     b.write(kControl, 0);
-    b.check(b.usb.partial_dropped >= 1, "usb record: partial record dropped by the bridge reset");
 
-    // With TXE low at the release the first word may go out in the bridge's first cycle
-    b.wait_for([&] { return b.usb.first_word_after_release_ps != 0; }, 10000000, 100000);
-    double cycles = b.usb.first_word_after_release_ps
-                        ? double(b.usb.first_word_after_release_ps - b.usb.release_ps) / 15000.0
-                        : -1.0;
-    b.check(cycles >= 0, "usb record: words flow again with TXE low from the first cycle after the reset");
-    std::printf("usb record: first word %.1f usb_clk cycles after usb_rst_n rises\n", cycles);
+    // The usb domain leaves reset when the write of CONTROL completes; with TXE low
+    // the first word may go out in the bridge's first cycle
+    uint64_t words_at_release = b.usb.words;
+    uint64_t release_ps = b.now();
+    b.wait_for([&] { return b.usb.words > words_at_release; }, 10000000, 100000);
+    double cycles = b.usb.words > words_at_release ? double(b.now() - release_ps) / 15000.0 : -1.0;
+    b.check(cycles >= 0, "usb record: words flow again with TXE low after RST_USB is cleared");
+    std::printf("usb record: first word within %.1f usb_clk cycles after RST_USB is cleared\n", cycles);
     b.bridge.force_ready = false;
 
     bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
     b.check(arrived, "usb record: every record arrives after the reset");
     b.run_ps(2000000);
+    b.check(b.usb.bad_records > bad_before,
+            "usb record: the cut record stays in the chip and fails its checksum at the host, which resumes the scan");
     b.compare_records("usb record", first_record, expected.records);
     uint32_t resent = b.read(kUsbResent);
     b.check(resent >= 1, "usb record: USB_RESENT counts " + std::to_string(resent));
