@@ -7,7 +7,7 @@ ci:
 
 mutants:
 	mkdir -p $(BUILD)/mutants
-	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
+	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants --timeout 1800
 
 # The committed constraints and pin plan must be what the generator writes
 constraints-check: infra-pins-check
