@@ -584,7 +584,7 @@ searches of one PRN (the 13 rate entries over +-50 kHz, 5,103 passes) at the
 reset scaling, with noise of 16 LSB per component in the snapshot. The
 largest cell of a noise-only full search follows a Gumbel distribution, and
 its 0.99 quantile, fitted to 60 noise-only searches of the bit-exact model,
-is 840 (95 % interval 808 to 870). A detection is a rank 0 candidate at or
+is 610 (95 % interval 597 to 621). A detection is a rank 0 candidate at or
 above the threshold whose row is within one row of the true delay and whose
 column holds the true Doppler or is next to it.
 
@@ -595,21 +595,21 @@ is set the same way from its own 20 noise-only searches.
 ==============  ====================  ====================
 C/N0            Bit-exact, 60 trials  Float twin, 40 trials
 ==============  ====================  ====================
-25 dB-Hz        0.02                  0.33
-27.5 dB-Hz      0.48                  1.00
+25 dB-Hz        0.35                  0.33
+27.5 dB-Hz      0.93                  1.00
 30 to 45 dB-Hz  1.00                  1.00
 ==============  ====================  ====================
 
-The bit-exact model therefore detects about 2 dB later than the float twin,
-more than the 1 dB that the requirements allow. The cause is the rounding of
-the inverse transform's scaled stages (add half, then floor), which leaves an
-offset of about 12 LSB at delays 2047, 0 and 1 in every block of noise. The
-fine-Doppler stage adds it coherently at each lane's centre frequency, so
-every pass carries a spur at delay 0. It is strongest near 0 Hz, it sets the
-noise-only maximum, and it can beat a weak signal. Rounding those stages half
-to even removes the offset. Until the design changes, firmware should use
-the threshold above. The run record "Detection probability of a full search"
-gives the method and the confidence intervals.
+Both models pass a detection probability of 0.5 between 25 and 27.5 dB-Hz,
+and their confidence intervals overlap at every C/N0, so no gap between them
+shows at these 2.5 dB steps. Steps fine enough to show that the gap is under
+the 1 dB the requirements allow were not run. With add-half rounding in the
+inverse transform's scaled stages the threshold was 840 and the bit-exact
+model detected about 2 dB later than the twin, because the rounding offset
+near delay 0 (see Conventions) made a spur at each lane's centre frequency
+in every pass, which set the noise-only maximum. The run record "Detection
+probability of a full search" gives the method, the confidence intervals
+and both runs.
 
 Trace
 -----

@@ -1324,6 +1324,21 @@ int main(int argc, char** argv) {
                 options.full_trials = number(i);
             else if (!std::strcmp(argv[i], "--reuse"))
                 options.reuse = true;
+            else if (!std::strcmp(argv[i], "--cn0")) {
+                if (i + 1 >= argc)
+                    throw std::invalid_argument("--cn0 needs a value");
+                options.cn0s.clear();
+                for (const char* item = argv[++i]; *item;) {
+                    char* end = nullptr;
+                    double value = std::strtod(item, &end);
+                    if (end == item || value < 10 || value > 60)
+                        throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
+                    options.cn0s.push_back(value);
+                    item = *end == ',' ? end + 1 : end;
+                    if (*end && *end != ',')
+                        throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
+                }
+            }
             else if (argv[i][0] == '-')
                 throw std::invalid_argument(std::string("unknown option ") + argv[i]);
             else
@@ -1335,7 +1350,7 @@ int main(int argc, char** argv) {
     } catch (const std::exception& e) {
         std::fprintf(stderr,
                      "acqdetect: %s\nusage: acqdetect [--threads N] detect OUTDIR [--noise N] [--noise-float N] "
-                     "[--trials N] [--trials-float N] [--full N] [--reuse]\n"
+                     "[--trials N] [--trials-float N] [--full N] [--reuse] [--cn0 LIST]\n"
                      "       acqdetect [--threads N] handoff OUTDIR [--trials N]\n",
                      e.what());
         return 2;

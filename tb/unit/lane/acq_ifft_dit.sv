@@ -37,7 +37,7 @@ module acq_ifft_dit (
                     dr = y_re[i] - br;
                     di = y_im[i] - bi;
                     if (scale[s]) begin
-                        sr = rnd1(sr); si = rnd1(si); dr = rnd1(dr); di = rnd1(di);
+                        sr = rne1(sr); si = rne1(si); dr = rne1(dr); di = rne1(di);
                     end
                     y_re[i] = sat10(sr);
                     y_im[i] = sat10(si);

@@ -19,6 +19,11 @@
         rnd1 = (x + 1) >>> 1;
     endfunction
 
+    // halving of the inverse transform's scaled stages, half to even
+    function automatic integer rne1(input integer x);
+        rne1 = (x + ((x >>> 1) & 1)) >>> 1;
+    endfunction
+
     function automatic integer rnd10(input longint x);
         rnd10 = int'((x + 512) >>> 10);
     endfunction

@@ -117,8 +117,9 @@ The intermediate steps (absolute errors, maximum over the 8 trials):
 | 35 dB-Hz | 4.74 Hz | 5.18 Hz | 3.12 Hz/s | 4.72 / 5.27 Hz | 4.87 / 6.45 Hz |
 
 The full search found the signal in all 16 trials, and every rank 0 best is
-far above the detection threshold of 840 (see the detection record), so the
-delay-0 spur of the inverse transform plays no part at these C/N0. With data
+far above the detection threshold (840 with the add-half rounding of the
+inverse transform that this run used, 610 with the present rounding; see the
+detection record), so the threshold plays no part at these C/N0. With data
 bits the errors of f_1 to f_3 grow (up to 9 Hz against 7 Hz before), most likely because
 a bit edge inside a 10 ms segment splits the signal's power between
 neighbouring cells and moves the interpolated peak. The handoff error stays

@@ -77,3 +77,17 @@ of the logic is in the eleven butterflies, where the rounded difference needs
 a second adder (its rounding constant and the subtraction's carry cannot share
 one carry input), and about 40 % in the eight general twiddle multiplies. Only
 seed 1 was run.
+
+## Half-to-even rounding in the inverse transform
+
+The scaled stages of the inverse transform now round half to even (commit
+cad74bf). The rounding bit of an odd result comes from the operands' low
+bits, one LUT, so the pipeline depth is unchanged. `make fft-ooc`, seed 1:
+
+| Transform | Fmax before | Fmax after | TRELLIS_COMB before | after |
+|---|---|---|---|---|
+| forward (acq_fft_dif) | 147.65 MHz | 149.57 MHz | 5,728 | 5,751 |
+| inverse (acq_ifft_dit) | 147.36 MHz | 139.43 MHz | 5,703 | 5,812 |
+
+The inverse reached 144.09 and 145.03 MHz on seeds 2 and 3. Its worst path is
+a 2.2 ns route into the block RAM. Both transforms still use 24 multipliers.
