@@ -306,3 +306,29 @@ cross-correlation between satellites, were not tried. The twin's noise-only
 searches were not run again for the second run. Half to even in the forward
 transform or in the correlation rounding was measured on single passes only,
 not over a full search.
+
+## 1 dB steps around the transition
+
+With the half-to-even inverse transform (commit 9b121dc), the same trials at
+24, 25, 26 and 27 dB-Hz, reusing the noise-only searches and thresholds of
+the run above (610 and 2.795 x 10^15):
+
+```
+build/model/acqdetect --threads 4 detect runs --reuse --full 0 --cn0 24,25,26,27
+```
+
+It took 913 s on four threads and ended `488 passed, 0 failed`.
+
+| C/N0 | Bit-exact P_d (60 trials) | 95 % interval | Float twin P_d (40 trials) | 95 % interval |
+|---|---|---|---|---|
+| 24 dB-Hz | 0.150 | 0.081 to 0.261 | 0.075 | 0.026 to 0.199 |
+| 25 dB-Hz | 0.350 | 0.242 to 0.476 | 0.325 | 0.201 to 0.480 |
+| 26 dB-Hz | 0.633 | 0.507 to 0.744 | 0.575 | 0.422 to 0.715 |
+| 27 dB-Hz | 0.917 | 0.819 to 0.964 | 0.950 | 0.835 to 0.986 |
+
+Interpolated linearly between the steps, P_d reaches 0.5 at 25.5 dB-Hz for
+the bit-exact model and at 25.7 dB-Hz for the twin. The bit-exact model is
+not worse than the twin at any step beyond the trials' spread, so the
+detection loss is within the 1 dB target. The trial counts resolve the 0.5
+crossing only to a few tenths of a dB, which is enough for that statement and
+no finer.
