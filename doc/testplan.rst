@@ -486,6 +486,88 @@ the controller one at a time, one every 96 SRAM cycles, so every write is a
 burst of its own and pays the two turnaround cycles. The turnaround share is
 therefore 2.1 % and not the 0.52 % that four-word bursts would give.
 
+Results
+~~~~~~~
+
+The capture tests ran on one binary of the RTL with the trace unit in, two or
+three at a time on the shared build machine, which was also running other
+simulations and place and route (3,400 to 5,200 core cycles per second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 60 12
+
+   * - Test
+     - Result
+     - Figures
+     - Wall
+   * - capture_short
+     - pass
+     - 6,278 words equal, start 1 sample after the ARM frame, SAMPLE_COUNT
+       2 samples behind
+     - 68 s
+   * - clock_loss_short
+     - pass
+     - clock-lost IRQ 1.14, 1.16 and 1.14 us after the last edge for the
+       1,027 ns, 10 us and 1 ms stops, no IRQ for the four 946 ns stops
+     - 135 s
+   * - capture_sram_reset
+     - pass
+     - next capture from word 0, 1,000 words equal
+     - 15 s
+   * - capture_adc_reset
+     - pass
+     - start at ADC sample 2 after the reset in all four rounds, held stamp 2
+     - 57 s
+   * - capture_slow
+     - pass
+     - start 584, SLOT0_STAMP 584, 204,800 words equal, job records and grid
+       equal
+     - 3,039 s
+   * - capture_fast
+     - pass
+     - as capture_slow at +1 %
+     - 2,952 s
+   * - clock_loss_slow, clock_loss_fast
+     - pass
+     - last capture valid with its stamp, the stamp not valid after the 10 us stop that follows, slot 0 still valid
+     - 2,290 s, 2,319 s
+   * - capture_adc_reset_full
+     - not run
+     - pending
+     - 
+   * - snapshot_stamp
+     - pass
+     - SLOT0_STAMP 527 and SLOT1_STAMP 1,639,622 (200.085 ms apart), both
+       valid, SAMPLE_COUNT 4 samples behind after each capture
+     - 5,183 s
+   * - capture_priority
+     - pass
+     - 200.7 MB/s, 53.1 % of the SRAM cycles, lanes waited 0 and 13 core
+       cycles, none inside a block
+     - 130 s
+
+On an earlier RTL, capture_adc_reset failed in its third round ("capture adc
+reset 3: capture writes again (0 words)"). The ARM there brings the start
+count to Gray 00, the value that an adc reset gives the ADC side's last tag,
+so no sample was ever tagged as a first one. The RTL now tags the first
+settled sample after an adc reset whatever the count, and all four rounds
+pass.
+
+Every test was also run once with a planted fault and failed on it:
+``word`` for capture_short, capture_sram_reset and capture_priority,
+``stamp`` for capture_short and capture_adc_reset, ``count`` for
+capture_short, ``below`` for clock_loss_short, and ``stamp`` for a whole
+snapshot_stamp run, where both held stamps and both SLOTn_STAMP checks
+failed. capture_priority with the SRAM clock at 50 MHz
+(``+sram_period_ps=20000``) failed the load check (100 % of the cycles) and
+both lanes' starvation checks (about 11,000 core cycles of waiting inside
+blocks). The whole-capture forms use the same checks, so capture_slow,
+capture_fast and the full clock_loss and capture_adc_reset were not run again
+with a fault. Not seen failing are the capture-done IRQ and slot-valid checks
+at the end of a whole capture and the checks after it (slot valid after a
+loss, stamp cleared by an adc reset).
+
 Trace tests
 -----------
 
@@ -820,3 +902,8 @@ the testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles)
 takes 30 to 60 minutes. On the loaded machine the smoke set took about
 8 minutes, and the full set takes several hours because of the whole-capture
 tests.
+
+The capture tests add 275 s of test time to the smoke set (capture_short
+68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset
+15 s), about 2.3 minutes at two tests at a time. Their full forms take
+about 5.5 hours of test time, most of it in the eight whole captures.

@@ -1,5 +1,50 @@
 # CI on a clean clone
 
+## Commit cad74bf, on a loaded machine
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+cad74bf, while four place-and-route seeds, a coverage run, a detection run
+and long simulations shared the machine (load average 15 to 21 on 15 cores).
+It took about 45 minutes and ended `17 passed, 2 failed`:
+
+```
+ok   constraints (1 s)
+ok   documents (5 s)
+ok   flow self-test (39 s)
+ok   four-state run (45 s)
+ok   lint (69 s)
+ok   reference model (105 s)
+FAIL control unit (156 s), exit 2, log build/ci/control-test.log:
+ok   fft unit (102 s)
+ok   model tests (197 s)
+ok   infrastructure unit (367 s)
+ok   peak search unit (82 s)
+ok   capture unit (354 s)
+ok   accumulator unit (566 s)
+ok   lane unit (664 s)
+FAIL planted faults (947 s), exit 2, log build/ci/mutants.log:
+ok   synthesis (1556 s)
+ok   resources (1 s)
+ok   pack (57 s)
+ok   top-level smoke (1364 s)
+17 passed, 2 failed
+```
+
+Both failures were time limits, not faults. The control unit's register
+testbench, which now simulates the trace unit too, ran past its 150 s limit
+(`build/control/tb_ctrl: exit status 124`), and the constraints row M07 of the
+planted faults synthesizes the whole design again in its copy, which took
+longer than the 900 s row limit (`FAIL M07 constraints/acq_top.lpf: pack
+timed out`). The limits were raised to 450 s (commit 6b2e4fe) and 1,800 s
+(commit 1e8bd41). On a fresh clone of commit 4910d63, `make control-test
+mutants` then passed: the register testbench `564 passed, 0 failed` at both
+SCK settings, and the planted faults `6 passed, 0 failed` with M07 caught by
+the pack stage.
+
+CI_FINAL
+
+## Commit 3cf3dcf
+
 `bash .ci/run` with CI=true and an empty HOME, on a fresh clone of commit
 3cf3dcf, 13:41 to 13:51 (under 10 minutes, six stages at a time). The stage
 lines:

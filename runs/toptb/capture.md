@@ -44,9 +44,12 @@ sample is dropped and neither lane starves. With the SRAM clock at 50 MHz
 (`+sram_period_ps=20000`) the same test fails the load check and both lanes'
 starvation checks, as it should.
 
-## Not run on the final RTL
+## Also on the final RTL
 
-The whole-set clock_loss, snapshot_stamp and capture_adc_reset_full runs on
-the final RTL were still running when this record was written; the smoke
-forms (capture_short, clock_loss_short, capture_sram_reset,
-capture_adc_reset) pass in CI.
+The same binary then passed clock_loss_slow and clock_loss_fast (2,290 and
+2,319 s: the last capture valid with its stamp, the stamp not valid after the
+10 us stop that follows, slot 0 still valid) and snapshot_stamp (5,183 s:
+SLOT0_STAMP 527 and SLOT1_STAMP 1,639,622, 200.085 ms apart, both valid). The
+per-test figures are in the test plan's capture results. capture_adc_reset_full
+had not finished when this record was written; its smoke form,
+capture_adc_reset, passes in CI.
