@@ -41,7 +41,35 @@ mutants` then passed: the register testbench `564 passed, 0 failed` at both
 SCK settings, and the planted faults `6 passed, 0 failed` with M07 caught by
 the pack stage.
 
-CI_FINAL
+## Commit a787140
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+a787140, 19:18:46 to 19:31:52 (13 minutes), while two place-and-route seeds
+and two long simulations were still running on the machine. Later commits
+change only run records and the README.
+
+```
+ok   constraints (0 s)
+ok   documents (2 s)
+ok   flow self-test (13 s)
+ok   four-state run (15 s)
+ok   lint (25 s)
+ok   reference model (28 s)
+ok   fft unit (26 s)
+ok   model tests (55 s)
+ok   infrastructure unit (102 s)
+ok   peak search unit (20 s)
+ok   control unit (193 s)
+ok   capture unit (92 s)
+ok   lane unit (188 s)
+ok   accumulator unit (164 s)
+ok   synthesis (540 s)
+ok   resources (0 s)
+ok   pack (41 s)
+ok   planted faults (592 s)
+ok   top-level smoke (592 s)
+19 passed, 0 failed
+```
 
 ## Commit 3cf3dcf
 
