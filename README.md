@@ -95,12 +95,12 @@ route redo their work only when the content of their inputs changes
 | Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias under 0.8 Hz over +-1,500 Hz/s | runs/model/window-boundary.md, runs/model/rate-bias.md |
 | Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact; threshold 48 core cycles, no false alarm at +-1 % at 49.152 and 196.608 MHz | runs/toptb/capture.md (RTL of commit cad74bf); capture unit test |
 | SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, measured at the top level with both lanes at full rate while capture writes, no sample dropped | runs/toptb/capture.md (RTL of commit cad74bf) |
-| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream with the bridge ready | runs/toptb/trace.md |
+| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream with the bridge ready | runs/toptb/trace.md (testbench of commit b17485b) |
 | MULT18X18D at most 140 | 120 | CI resources stage |
 | Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error; 26 broken variants all fail | runs/formal |
 | No unknown control output after reset (four-state run) | Icarus, acq_top with the real core, 40 us after reset: no control output unknown; seen to fail on a copy with irq_n left open | CI stage four-state run |
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack on every SRAM row with the assumed figures; the testbench passes at both ends of the window and fails 0.1 ns outside | doc/io_timing.rst; full set sram_window_* |
-| Every unit a third faster than its clock out of context | FFT 145 MHz, lane 88 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz, trace 95.4 MHz (65 MHz target); SRAM controller 133 MHz (130 MHz target) | runs/ooc |
+| Every unit a third faster than its clock out of context | FFT 139 MHz (inverse, seed 1), lane 88 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz, trace 95.4 MHz (65 MHz target); SRAM controller 133 MHz (130 MHz target) | runs/ooc |
 | Full-size place and route: every clock met on the committed seed and at least one other, hold too | seeds 1 (committed), 2 and 3 meet every clock; seed 4 misses clk_sram by 1.3 %; no hold violation on any of the four seeds (OpenSTA on nextpnr's SDF, worst 0.317 ns) | runs/pnr/full-device.md, runs/pnr/hold.md (RTL of commit cad74bf) |
 | Line coverage 90 % | at least 96.5 % (2,727 of 2,825 lines), trace included, from 24 of the 45 tests of the full set | runs/toptb/coverage.md (commit cad74bf) |
 
@@ -127,6 +127,8 @@ Known issues.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 58,368 LUT4 before packing (63,070 TRELLIS_COMB after it), 45,033 FF, 155 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
+| Every clock met on all four seeds | seed 4 misses clk_sram by 1.3 % (97.05 MHz); seeds 1 to 3 meet every clock | the SRAM controller's path from its reset synchronizer into the read-lane choice, not yet pipelined; see Known issues |
+| Every full-set test passes | trace_job fails (model checker for both-lane streams); capture_adc_reset_full not finished in the last run | see Known issues |
 | Netlist smoke test, release place and route from a clean checkout | not run | release items |
 | Jerk term in the dechirp and the generators | not built | later step |
 

@@ -46,7 +46,7 @@ the pack stage.
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
 a787140, 19:18:46 to 19:31:52 (13 minutes), while two place-and-route seeds
 and two long simulations were still running on the machine. Later commits
-change only run records and the README.
+change only documents, run records and the README.
 
 ```
 ok   constraints (0 s)
