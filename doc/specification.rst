@@ -929,7 +929,12 @@ bytes). In SRAM cycles the lanes need 49.152 M words/s and capture
 1.024 M words/s, 51.0 % of 98.304 M cycles/s. Capture writes in bursts of up
 to four words, and each burst costs two idle turnaround cycles, because with
 one the SRAM's turn-off and the FPGA's turn-on can overlap by up to 1.56 ns
-(see the I/O timing document). That adds at most 0.52 %, for 51.6 %.
+(see the I/O timing document). Capture words reach the controller one at a
+time, one every 96 SRAM cycles, so in practice every write is a burst of its
+own and pays both idle cycles. That adds 2.1 %, for 53.1 % of the cycles,
+which the top-level test capture_priority measures (200.7 MB/s, reads
+49.99 %, writes 1.05 %, turnaround 2.10 %). Bursts of four would add only
+0.52 %.
 
 Accumulator rate
 ~~~~~~~~~~~~~~~~

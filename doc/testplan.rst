@@ -530,12 +530,15 @@ simulations and place and route (3,400 to 5,200 core cycles per second).
      - 2,952 s
    * - clock_loss_slow, clock_loss_fast
      - pass
-     - last capture valid with its stamp, the stamp not valid after the 10 us stop that follows, slot 0 still valid
-     - 2,290 s, 2,319 s
+     - IRQ 1.13 to 1.16 us after the last edge, last capture valid with
+       SLOT0_STAMP 7,185 and 7,281, stamp not valid and slot 0 still valid
+       after the 10 us stop that follows
+     - 2,498 s, 2,494 s
    * - capture_adc_reset_full
-     - not run
-     - pending
-     - 
+     - pass
+     - as capture_adc_reset, then SLOT0_STAMP 2 with 204,800 words equal,
+       stamp not valid and slot 0 still valid after an adc reset
+     - 2,002 s
    * - snapshot_stamp
      - pass
      - SLOT0_STAMP 527 and SLOT1_STAMP 1,639,622 (200.085 ms apart), both
@@ -545,7 +548,7 @@ simulations and place and route (3,400 to 5,200 core cycles per second).
      - pass
      - 200.7 MB/s, 53.1 % of the SRAM cycles, lanes waited 0 and 13 core
        cycles, none inside a block
-     - 130 s
+     - 145 s
 
 On an earlier RTL, capture_adc_reset failed in its third round ("capture adc
 reset 3: capture writes again (0 words)"). The ARM there brings the start
@@ -906,4 +909,5 @@ tests.
 The capture tests add 275 s of test time to the smoke set (capture_short
 68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset
 15 s), about 2.3 minutes at two tests at a time. Their full forms take
-about 5.5 hours of test time, most of it in the eight whole captures.
+about 5.1 hours of test time (18,330 s), most of it in the seven whole
+captures.
