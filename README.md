@@ -128,7 +128,7 @@ Known issues.
 |---|---|---|
 | About 48,000 LUTs | 58,368 LUT4 before packing (63,070 TRELLIS_COMB after it), 45,033 FF, 155 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
 | Every clock met on all four seeds | seed 4 misses clk_sram by 1.3 % (97.05 MHz); seeds 1 to 3 meet every clock | the SRAM controller's path from its reset synchronizer into the read-lane choice, not yet pipelined; see Known issues |
-| Every full-set test passes | trace_job fails (model checker for both-lane streams); capture_adc_reset_full not finished in the last run | see Known issues |
+| Every full-set test passes | trace_job fails (model checker for both-lane streams) | see Known issues |
 | Netlist smoke test, release place and route from a clean checkout | not run | release items |
 | Jerk term in the dechirp and the generators | not built | later step |
 

@@ -49,7 +49,5 @@ starvation checks, as it should.
 The same binary then passed clock_loss_slow and clock_loss_fast (2,290 and
 2,319 s: the last capture valid with its stamp, the stamp not valid after the
 10 us stop that follows, slot 0 still valid) and snapshot_stamp (5,183 s:
-SLOT0_STAMP 527 and SLOT1_STAMP 1,639,622, 200.085 ms apart, both valid). The
-per-test figures are in the test plan's capture results. capture_adc_reset_full
-had not finished when this record was written; its smoke form,
-capture_adc_reset, passes in CI.
+SLOT0_STAMP 527 and SLOT1_STAMP 1,639,622, 200.085 ms apart, both valid). capture_adc_reset_full passed too (2,002 s: stamp 2, 204,800 words equal).
+The per-test figures are in the test plan's capture results.
