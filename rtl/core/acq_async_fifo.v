@@ -42,7 +42,8 @@ module acq_async_fifo #(
   wire [ABITS:0] r_bin_sync;
   wire           w_full;
   wire           w_push = w_valid && w_ready;
-  wire [ABITS:0] w_bin_next = w_bin + {{ABITS{1'b0}}, w_push};
+  wire [ABITS:0] w_bin_inc  = w_bin + {{ABITS{1'b0}}, 1'b1};
+  wire [ABITS:0] w_gray_inc = w_bin_inc ^ (w_bin_inc >> 1);
 
   always @(posedge wclk)
     if (w_push)
@@ -52,9 +53,9 @@ module acq_async_fifo #(
     if (!w_rst_n) begin
       w_bin  <= {(ABITS+1){1'b0}};
       w_gray <= {(ABITS+1){1'b0}};
-    end else begin
-      w_bin  <= w_bin_next;
-      w_gray <= w_bin_next ^ (w_bin_next >> 1);
+    end else if (w_push) begin
+      w_bin  <= w_bin_inc;
+      w_gray <= w_gray_inc;
     end
 
   acq_sync2 #(.WIDTH(ABITS+1)) u_rsync (
@@ -75,15 +76,16 @@ module acq_async_fifo #(
   // read side
   wire [ABITS:0] w_gray_sync;
   wire           r_pop = r_valid && r_ready;
-  wire [ABITS:0] r_bin_next = r_bin + {{ABITS{1'b0}}, r_pop};
+  wire [ABITS:0] r_bin_inc  = r_bin + {{ABITS{1'b0}}, 1'b1};
+  wire [ABITS:0] r_gray_inc = r_bin_inc ^ (r_bin_inc >> 1);
 
   always @(posedge rclk or negedge r_rst_n)
     if (!r_rst_n) begin
       r_bin  <= {(ABITS+1){1'b0}};
       r_gray <= {(ABITS+1){1'b0}};
-    end else begin
-      r_bin  <= r_bin_next;
-      r_gray <= r_bin_next ^ (r_bin_next >> 1);
+    end else if (r_pop) begin
+      r_bin  <= r_bin_inc;
+      r_gray <= r_gray_inc;
     end
 
   acq_sync2 #(.WIDTH(ABITS+1)) u_wsync (

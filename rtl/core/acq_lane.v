@@ -343,23 +343,14 @@ module acq_lane #(
         .dout(inverse_head), .empty(inverse_empty), .count(inverse_count)
     );
 
-    // Back end: correlation rounding and segment bookkeeping
-    reg  [BTAGW-1:0] back_tag_q;
-    reg  [10:0]      back_index_q;
-    wire [BTAGW-1:0] back_tag = ifft_out_first ? inverse_head : back_tag_q;
-    wire [10:0]      back_index = ifft_out_first ? 11'd0 : back_index_q + 11'd1;
-
-    wire [1:0]  back_kind = back_tag[BTAGW-1 -: 2];
-    wire        back_pass = back_tag[BTAGW-3];
-    wire [4:0]  back_segment = back_tag[BTAGW-4 -: 5];
-    wire [3:0]  back_block = back_tag[BTAGW-9 -: 4];
-    wire [10:0] back_dd = back_tag[18:8];
-    wire signed [7:0] back_dcol = back_tag[7:0];
-
-    wire item = ifft_out_valid && (back_kind == KIND_DATA || back_kind == KIND_FLUSH);
-    wire item_first = ifft_out_first && back_block == 4'd0;
-    wire item_final = back_block == 4'd9 && back_index == 11'd2047;
-    wire flush_end = enable_backend && item && back_kind == KIND_FLUSH && item_final;
+    // Inverse transform output and its tag
+    reg  [BTAGW-1:0] inverse_tag_q;
+    reg  [10:0]      inverse_index_q;
+    wire [BTAGW-1:0] inverse_tag = ifft_out_first ? inverse_head : inverse_tag_q;
+    wire [10:0]      inverse_index = ifft_out_first ? 11'd0 : inverse_index_q + 11'd1;
+    wire [1:0]       inverse_kind = inverse_tag[BTAGW-1 -: 2];
+    wire             inverse_item = ifft_out_valid && (inverse_kind == KIND_DATA || inverse_kind == KIND_FLUSH);
+    wire             inverse_first = ifft_out_first && inverse_tag[BTAGW-9 -: 4] == 4'd0;
 
     /* verilator lint_off UNUSEDSIGNAL */
     function [8:0] corr9;
@@ -372,7 +363,49 @@ module acq_lane #(
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [17:0] corr = {corr9(ifft_out_im), corr9(ifft_out_re)};
+    // Back end: correlation rounding and segment bookkeeping. The item is
+    // registered once after the transform, because the tag choice at the
+    // first output word and the segment store's address would not fit in
+    // one core cycle together.
+    reg              item, item_first;
+    reg [BTAGW-1:0]  back_tag;
+    reg [10:0]       back_index;
+    reg [17:0]       corr;
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            inverse_tag_q <= {BTAGW{1'b0}};
+            inverse_index_q <= 11'd0;
+            item <= 1'b0;
+            item_first <= 1'b0;
+            back_tag <= {BTAGW{1'b0}};
+            back_index <= 11'd0;
+            corr <= 18'd0;
+        end else if (enable_backend) begin
+            if (ifft_out_valid) begin
+                inverse_tag_q <= inverse_tag;
+                inverse_index_q <= inverse_index;
+            end
+
+            item <= inverse_item;
+            item_first <= inverse_first;
+            if (inverse_item) begin
+                back_tag <= inverse_tag;
+                back_index <= inverse_index;
+                corr <= {corr9(ifft_out_im), corr9(ifft_out_re)};
+            end
+        end
+    end
+
+    wire [1:0]  back_kind = back_tag[BTAGW-1 -: 2];
+    wire        back_pass = back_tag[BTAGW-3];
+    wire [4:0]  back_segment = back_tag[BTAGW-4 -: 5];
+    wire [3:0]  back_block = back_tag[BTAGW-9 -: 4];
+    wire [10:0] back_dd = back_tag[18:8];
+    wire signed [7:0] back_dcol = back_tag[7:0];
+
+    wire item_final = back_block == 4'd9 && back_index == 11'd2047;
+    wire flush_end = enable_backend && item && back_kind == KIND_FLUSH && item_final;
 
     // Trace probe at the segment store write
     assign corr_valid   = enable_backend && item && back_kind == KIND_DATA;
@@ -408,8 +441,6 @@ module acq_lane #(
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            back_tag_q <= {BTAGW{1'b0}};
-            back_index_q <= 11'd0;
             write_valid <= 1'b0;
             write_pass <= 1'b0;
             write_last <= 1'b0;
@@ -433,11 +464,6 @@ module acq_lane #(
             b1_delay <= 11'd0;
             flush_done <= 1'b0;
         end else if (enable_backend) begin
-            if (ifft_out_valid) begin
-                back_tag_q <= back_tag;
-                back_index_q <= back_index;
-            end
-
             if (item) begin
                 horner_block_q <= horner_block;
                 horner_delay_q <= horner_delay;
@@ -593,7 +619,7 @@ module acq_lane #(
         end
     end
 
-    assign idle = flushed && frontend_quiet && !m1_valid && !m2_valid && !m3_valid && !b1_valid && !b2_valid &&
+    assign idle = flushed && frontend_quiet && !m1_valid && !m2_valid && !m3_valid && !item && !b1_valid && !b2_valid &&
                   !horner_busy && skid_empty;
 
 endmodule

@@ -167,11 +167,11 @@ module acq_sequencer (
     reg [3:0]  word;
     wire       word_valid = tbl_wait;
 
-    // Column walk limit, |KCOL| x 19 + 32,768 >= 7 x 65,536
-    wire [31:0] kcol_abs  = tbl_rdata[31] ? (~tbl_rdata + 32'd1) : tbl_rdata;
-    wire [36:0] kcol_wide = {5'd0, kcol_abs};
-    wire [36:0] kcol_walk = (kcol_wide << 4) + (kcol_wide << 1) + kcol_wide + 37'd32768;
-    wire        kcol_bad  = kcol_walk >= 37'd458752;
+    // Column walk limit, |KCOL| x 19 + 32,768 >= 7 x 65,536. We compare
+    // KCOL itself against the bound |KCOL| >= 22,421 that it reduces to, so
+    // the rate table's read data meets no multiply or negate in this cycle.
+    wire signed [31:0] kcol_word = tbl_rdata;
+    wire               kcol_bad  = kcol_word >= 32'sd22421 || kcol_word <= -32'sd22421;
 
     wire last_window = window == nwin - 12'd1;
     wire last_rate   = {1'b0, rate} == cfg_rate_count - 5'd1;

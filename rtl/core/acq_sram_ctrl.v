@@ -173,8 +173,15 @@ module acq_sram_ctrl #(
 
   assign cap_take = do_write;
 
-  wire [10:0] lane_remain = read_lane ? remain[21:11] : remain[10:0];
-  wire [4:0]  burst_words = (lane_remain < BURST) ? lane_remain[4:0] : BURST;
+  // Each lane's first-burst count is formed from its own registers, so the
+  // access choice only steers a mux in front of burst_left.
+  wire [9:0] first_left;
+  generate
+    for (l = 0; l < 2; l = l + 1) begin : g_first_left
+      wire [10:0] lane_remain = remain[11*l +: 11];
+      assign first_left[5*l +: 5] = (lane_remain < BURST) ? lane_remain[4:0] - 5'd1 : BURST - 1;
+    end
+  endgenerate
 
   always @(posedge clk_sram or negedge rst_n)
     if (!rst_n) begin
@@ -189,7 +196,7 @@ module acq_sram_ctrl #(
         mode       <= MODE_LANE;
         lane       <= read_lane;
         prefer     <= ~read_lane;
-        burst_left <= burst_words - 5'd1;
+        burst_left <= read_lane ? first_left[9:5] : first_left[4:0];
       end else if (do_read)
         burst_left <= burst_left - 5'd1;
 
