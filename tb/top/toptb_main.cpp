@@ -16,6 +16,7 @@ using namespace toptb;
 
 namespace toptb {
 bool run_trace_test(Bench& b, const std::string& test);
+bool run_bridge_test(Bench& b, const std::string& test);
 }
 
 namespace {
@@ -1164,7 +1165,7 @@ int main(int argc, char** argv) {
             test_capture_priority(b);
         else if (test == "selftest")
             test_selftest(b);
-        else if (!run_trace_test(b, test))
+        else if (!run_trace_test(b, test) && !run_bridge_test(b, test))
             b.check(false, "unknown test '" + test + "'");
         b.run_ps(1000000);
         b.check_monitors(test);
