@@ -135,12 +135,22 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    for name, _, _, _ in TESTS:
+    chosen = [t for t in TESTS if args.set in t[1].split() and (not args.only or t[0] in args.only)]
+    unknown = sorted(set(args.only or []) - {t[0] for t in TESTS})
+    if unknown:
+        print("FAIL unknown tests: %s" % " ".join(unknown))
+        print("0 passed, 1 failed")
+        return 1
+
+    # Earlier results of the chosen tests only, so a partial run keeps the others' coverage
+    for name, _, _, _ in chosen:
         shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
         for suffix in (".log", ".dat"):
             if os.path.exists(os.path.join(args.out, name + suffix)):
                 os.remove(os.path.join(args.out, name + suffix))
-    chosen = [t for t in TESTS if args.set in t[1].split() and (not args.only or t[0] in args.only)]
+
+    # Longest first, so the set ends soon after its longest test
+    chosen.sort(key=lambda t: -t[3])
     passed = failed = 0
     if not os.access(args.bin, os.X_OK):
         print("FAIL testbench binary %s missing" % args.bin)
