@@ -96,16 +96,22 @@ infra-pack: infra-pins-check
 	  > $(INFRA_BUILD)/pack/pack.log 2>&1 || { tail -20 $(INFRA_BUILD)/pack/pack.log; exit 1; }
 	$(PYTHON) $(INFRA_TB)/check_iologic.py $(INFRA_BUILD)/pack/packed.json
 
-# acq_sram_ctrl alone, SRAM side a third above 98.304 MHz
+# acq_sram_ctrl alone, SRAM side a third above 98.304 MHz, seeds side by side
+INFRA_OOC_SEEDS ?= 1 2 3
+
 infra-ooc:
 	@mkdir -p $(INFRA_BUILD)/ooc
 	yosys -q -l $(INFRA_BUILD)/ooc/synth.log -p "read_verilog $(INFRA_CTRL); \
-	  synth_ecp5 -top acq_sram_ctrl -json $(INFRA_BUILD)/ooc/ctrl.json" > /dev/null
+	  synth_ecp5 -nowidelut -top acq_sram_ctrl -json $(INFRA_BUILD)/ooc/ctrl.json" > /dev/null
 	printf 'ctx.addClock("clk_sram", 130)\nctx.addClock("clk_core", 65)\n' > $(INFRA_BUILD)/ooc/clocks.py
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed 1 \
-	  --json $(INFRA_BUILD)/ooc/ctrl.json --pre-pack $(INFRA_BUILD)/ooc/clocks.py \
-	  > $(INFRA_BUILD)/ooc/pnr.log 2>&1 || { grep -E 'Max freq|ERROR' $(INFRA_BUILD)/ooc/pnr.log; exit 1; }
-	grep -E 'Max frequency' $(INFRA_BUILD)/ooc/pnr.log | tail -2
+	status=0; pids=; for seed in $(INFRA_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $$seed \
+	    --json $(INFRA_BUILD)/ooc/ctrl.json --pre-pack $(INFRA_BUILD)/ooc/clocks.py \
+	    --report $(INFRA_BUILD)/ooc/report$$seed.json --detailed-timing-report \
+	    > $(INFRA_BUILD)/ooc/pnr$$seed.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(INFRA_OOC_SEEDS); do echo "seed $$seed:"; grep -E 'Max frequency|ERROR' $(INFRA_BUILD)/ooc/pnr$$seed.log | tail -2; done; \
+	exit $$status
 
 # whole device with the core stand-in, placed and routed (outside CI)
 infra-pnr: infra-pack

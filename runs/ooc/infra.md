@@ -35,6 +35,31 @@ shows no lane starving at full rate.
 | combinational room check | 83.10 MHz, fail | 176.30 MHz | 1063 | 455 |
 | registered room flag | 133.30 MHz, pass | 176.49 MHz | 1081 | 455 |
 
+## Second fix: burst count and pointer increments
+
+With the capture writes, the last-word report and the trace unit's bridge in,
+the controller no longer met its out-of-context target, and seed 4 of the
+full device missed clk_sram by 1.3 % on the same kind of path (commit
+cad74bf, runs/pnr/full-device.md). The routed path ran from the access
+choice through the chosen lane's remaining length, a compare with the burst
+size and a decrement into burst_left, and through a FIFO pointer's carry
+chain that had the pop as its carry input.
+
+Each lane's first-burst count is now formed from that lane's own registers,
+and the choice only steers a mux in front of burst_left. Every dual-clock
+FIFO increments its binary and Gray pointers ahead of the push or pop and
+loads them with it as an enable. Neither change moves a cycle, and the
+infrastructure tests pass unchanged. `make infra-ooc` (now `synth_ecp5
+-nowidelut` as in the full flow, seeds 1 to 3 side by side):
+
+| Seed | clk_sram before (target 130 MHz) | clk_sram after | clk_core before (target 65 MHz) | clk_core after |
+|---|---|---|---|---|
+| 1 | 117.08, fail | 176.06 | 176.80 | 240.38 |
+| 2 | 124.47, fail | 181.32 | 165.13 | 247.28 |
+| 3 | 117.77, fail | 168.44 | 172.89 | 227.01 |
+
+"Before" is the RTL of commit bf5262d, "after" that of commit 4a28718.
+
 ## In the device
 
 The same controller, with the USB bridge and the core stand-in behind
