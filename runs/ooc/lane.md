@@ -23,7 +23,8 @@ replica write, and was not run.
 | 1 | first complete lane | 60.47 (fail) | 16,048 | 3,323 | not kept | 14,995 | 33 | 56 |
 | 2 | segment store output registered | 89.33 | 13,137 | 3,422 | 21,865 | 14,082 | 33 | 56 |
 | 3 | enable copies kept apart | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
-| 4 | enables closed in reset (final RTL) | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
+| 4 | enables closed in reset | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
+| 5 | back end registered after the inverse transform (commit 4a28718) | 94.82 | 12,225 | 3,417 | 20,933 | 14,148 | 35 | 56 |
 
 The transform sources were being changed between runs 1 and 3, so the LUT
 and EBR differences between those runs are not due to the lane changes alone.
@@ -60,6 +61,25 @@ into the back end's block counter, mostly routing:
     Info:      setup  0.00 11.35 Source b1_block_TRELLIS_FF_Q_3.M
     Info: 1.84 ns logic, 9.52 ns routing
     Info: Max frequency for clock 'clk': 88.11 MHz (PASS at 65.00 MHz)
+
+## Back end after the inverse transform
+
+In the full device the lane's back end showed up as a worst clk_core path on
+one seed (18.97 ns against 20.35 ns, commit 73245d8): the tag choice at the
+inverse transform's first output word (FIFO head or held tag) decided the
+block number, which decided the segment store's first item, its read address
+and the bank enables of twenty macros. The item, its tag, its index and the
+rounded correlation are now registered once under the back-end enable before
+any of that logic, so the store, the Horner bank, the trace probe and the
+end-of-segment flags all start from flip-flops. This moves the back end one
+cycle later and nothing else, and the lane test still matches the model
+(82 passed). Run 5's worst path stays inside the segment store, from its
+item counter through the address step to a bank's bypass register:
+
+    Info:   clk-to-q  0.40  0.40 Source store.index_..._TRELLIS_FF_Q.Q
+    Info:      setup  0.00 10.55 Source store.bank[2].macro.bypass_q_TRELLIS_FF_Q_7.CE
+    Info: 2.97 ns logic, 7.58 ns routing
+    Info: Max frequency for clock 'clk': 94.82 MHz (PASS at 65.00 MHz)
 
 ## Area
 
