@@ -44,7 +44,8 @@ TOPTB_COV_BUILD := $(TOPTB_BUILD)/coverage
 
 toptb-coverage:
 	$(MAKE) toptb-build TOPTB_BUILD=$(TOPTB_COV_BUILD) TOPTB_VERILATOR="$(TOPTB_VERILATOR) --coverage-line"
-	-$(PYTHON) tb/top/run_tests.py --bin $(TOPTB_COV_BUILD)/obj/Vtb_top --out $(TOPTB_COV_BUILD)/runs \
-	  --set full --jobs $(TOPTB_JOBS) --coverage
-	verilator_coverage --write-info $(TOPTB_COV_BUILD)/rtl.info $(TOPTB_COV_BUILD)/runs/*.dat
-	$(PYTHON) tb/top/coverage_report.py $(TOPTB_COV_BUILD)/rtl.info 90
+	status=0; $(PYTHON) tb/top/run_tests.py --bin $(TOPTB_COV_BUILD)/obj/Vtb_top --out $(TOPTB_COV_BUILD)/runs \
+	  --set full --jobs $(TOPTB_JOBS) --coverage || status=1; \
+	verilator_coverage --write-info $(TOPTB_COV_BUILD)/rtl.info $(TOPTB_COV_BUILD)/runs/*.dat || status=1; \
+	$(PYTHON) tb/top/coverage_report.py $(TOPTB_COV_BUILD)/rtl.info 90 || status=1; \
+	exit $$status
