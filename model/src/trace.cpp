@@ -402,6 +402,100 @@ std::vector<TraceRecord> trace_records(const HostParse& parse) {
 }
 
 // Stream check
+namespace {
+
+constexpr int64_t kUnbounded = int64_t(1) << 62;
+
+int64_t bounded_sum(int64_t a, int64_t b) {
+    return a >= kUnbounded || b >= kUnbounded ? kUnbounded : std::min(a + b, kUnbounded);
+}
+
+// Index gaps and model items skipped, per record
+struct GapLedger {
+    std::vector<uint16_t> gap;
+    std::vector<bool> open;
+    std::vector<int> stream;
+    std::vector<bool> closes;                      // the record ends a demand window of its stream
+    std::vector<uint64_t> skipped;
+    std::vector<size_t> since;                     // first record of that window
+    std::array<bool, 2> anchored = {false, false};
+    std::array<bool, 2> watched = {false, false};  // in use and with model items
+    std::array<long, 2> first_record = {kNone, kNone};
+    std::array<long, 2> last_record = {kNone, kNone};
+};
+
+struct GapFault {
+    bool ok = true;
+    size_t record = 0;
+    bool outside = false;                          // a gap in no demand window must be taken in full
+    int64_t low = 0;                               // what the window's gaps can account for
+    int64_t high = 0;
+};
+
+// The items that a stream skips between two of its records must come from the gaps at the records
+// after the first, up to the second. We sweep the records and keep the set of (a, b) that the open
+// windows of streams 0 and 1 can have taken so far. The set is bounded on a, b and a + b, and every bound
+// is attained, so a gap adds its own bounds and the end of a window cuts the set at its demand. With
+// exact, a gap inside a window of every watched stream is taken in full. Elsewhere the rest can belong
+// to a stream whose drops cannot be seen there.
+GapFault account_gaps(const GapLedger& ledger, bool exact, size_t records) {
+    std::array<int64_t, 3> low = {0, 0, 0};
+    std::array<int64_t, 3> high = {0, 0, 0};
+    auto in_window = [&ledger](int stream, size_t record) {
+        bool anchored = ledger.anchored[size_t(stream)] ||
+                        (ledger.first_record[size_t(stream)] != kNone &&
+                         size_t(ledger.first_record[size_t(stream)]) < record);
+        return anchored && ledger.last_record[size_t(stream)] != kNone &&
+               size_t(ledger.last_record[size_t(stream)]) >= record;
+    };
+
+    for (size_t i = 0; i < records; ++i) {
+        if (ledger.gap[i]) {
+            std::array<bool, 2> window = {in_window(0, i), in_window(1, i)};
+            bool strict = exact && !ledger.open[i];
+            for (int stream = 0; stream < 2; ++stream)
+                if (ledger.watched[size_t(stream)] && !window[size_t(stream)])
+                    strict = false;
+            int64_t room = ledger.open[i] ? kUnbounded : int64_t(ledger.gap[i]);
+            int64_t taken = strict ? room : 0;
+            if (window[0] && window[1]) {
+                high[0] = bounded_sum(high[0], room);
+                high[1] = bounded_sum(high[1], room);
+            } else if (window[0] || window[1]) {
+                size_t stream = window[0] ? 0 : 1;
+                low[stream] = bounded_sum(low[stream], taken);
+                high[stream] = bounded_sum(high[stream], room);
+            } else if (taken) {
+                return {false, i, true, 0, 0};
+            }
+            if (window[0] || window[1]) {
+                low[2] = bounded_sum(low[2], taken);
+                high[2] = bounded_sum(high[2], room);
+            }
+        }
+
+        // Window end: the stream's usage is its demand, the other stream keeps what fits beside it
+        if (!ledger.closes[i])
+            continue;
+        size_t stream = size_t(ledger.stream[i]);
+        size_t other = 1 - stream;
+        int64_t demand = int64_t(ledger.skipped[i]);
+        if (demand < low[stream] || demand > high[stream])
+            return {false, i, false, low[stream], high[stream]};
+        int64_t rest_low = std::max(low[other], low[2] - demand);
+        int64_t rest_high = std::min(high[other], high[2] >= kUnbounded ? kUnbounded : high[2] - demand);
+        if (rest_low > rest_high)
+            return {false, i, false, low[stream], high[stream]};
+        low = {0, 0, rest_low};
+        high = {0, 0, rest_high};
+        low[other] = rest_low;
+        high[other] = rest_high;
+    }
+    return {};
+}
+
+}  // namespace
+
 TraceCheck check_trace_shot(const std::vector<TraceRecord>& records, const TraceStreams& model,
                             const TraceCheckOptions& options) {
     const TraceConfig& config = options.config;
@@ -416,37 +510,46 @@ TraceCheck check_trace_shot(const std::vector<TraceRecord>& records, const Trace
         return check;
     };
 
-    // Entries missing before a record, as its index gap shows them
-    struct Gap {
-        size_t record;
-        uint64_t left;
-        bool open;
-    };
-    std::vector<Gap> gaps;
+    GapLedger ledger;
+    ledger.gap.resize(records.size());
+    ledger.open.resize(records.size());
+    ledger.stream.resize(records.size());
+    ledger.closes.resize(records.size());
+    ledger.skipped.resize(records.size());
+    ledger.since.resize(records.size());
+    std::vector<long> from_item(records.size(), kNone);
 
     std::array<long, 2> next = options.start;
-    std::array<long, 2> first_record = {kNone, kNone};
-    std::array<long, 2> last_record = {kNone, kNone};
+    std::array<long, 2>& first_record = ledger.first_record;
+    std::array<long, 2>& last_record = ledger.last_record;
     long trigger_record = kNone;
     uint16_t previous_index = 0;
 
-    for (size_t i = 0; i < records.size(); ++i) {
+    // Per-record checks, up to the first fault
+    size_t checked = records.size();
+    std::string record_fault;
+    auto stop = [&](size_t position, const std::string& message) {
+        checked = position;
+        record_fault = message;
+        return false;
+    };
+    auto take = [&](size_t i) {
         const TraceRecord& record = records[i];
         auto where = [&record]() { return "index " + std::to_string(record.index) + ", entry " + hex(record.entry); };
 
         // Word 2
         if (record.source != config.source)
-            return fail(i, where() + ", source " + std::to_string(record.source) + " instead of " +
+            return stop(i, where() + ", source " + std::to_string(record.source) + " instead of " +
                                std::to_string(config.source));
         if (record.reserved)
-            return fail(i, where() + ", word 2 bits 7:0 are " + std::to_string(record.reserved));
+            return stop(i, where() + ", word 2 bits 7:0 are " + std::to_string(record.reserved));
         if (record.parity != options.parity)
-            return fail(i, where() + ", shot parity " + std::to_string(int(record.parity)));
+            return stop(i, where() + ", shot parity " + std::to_string(int(record.parity)));
         if (record.shot_end && (i + 1 != records.size() || !options.complete))
-            return fail(i, where() + ", shot-end flag on a record that does not end a complete single shot");
+            return stop(i, where() + ", shot-end flag on a record that does not end a complete single shot");
         if (record.trigger) {
             if (trigger_record != kNone)
-                return fail(i, where() + ", second trigger flag (the first at record " +
+                return stop(i, where() + ", second trigger flag (the first at record " +
                                    std::to_string(trigger_record) + ")");
             trigger_record = long(i);
         }
@@ -454,13 +557,11 @@ TraceCheck check_trace_shot(const std::vector<TraceRecord>& records, const Trace
         // Index gap
         uint16_t gap = i == 0 ? record.index : uint16_t(record.index - previous_index - 1);
         if (record.lost && gap == 0)
-            return fail(i, where() + ", LOST without an index gap");
+            return stop(i, where() + ", LOST without an index gap");
         if (gap && !record.lost && !options.transit_gaps)
-            return fail(i, where() + ", index gap of " + std::to_string(gap) + " without LOST");
-        if (gap) {
-            bool open = (record.lost && gap >= 255) || (options.transit_gaps && gap >= 256);
-            gaps.push_back({i, gap, open});
-        }
+            return stop(i, where() + ", index gap of " + std::to_string(gap) + " without LOST");
+        ledger.gap[i] = gap;
+        ledger.open[i] = (record.lost && gap >= 255) || (options.transit_gaps && gap >= 256);
         previous_index = record.index;
 
         // Entry against its stream
@@ -472,45 +573,26 @@ TraceCheck check_trace_shot(const std::vector<TraceRecord>& records, const Trace
         if (next[size_t(stream)] < 0) {
             position = find_from(items, 0, record.entry);
             if (position == kNone)
-                return fail(i, where() + " is not among the " + std::to_string(items.size()) + " model items of " +
+                return stop(i, where() + " is not among the " + std::to_string(items.size()) + " model items of " +
                                    name());
         } else {
             size_t expected = size_t(next[size_t(stream)]);
             position = find_from(items, expected, record.entry);
             if (position == kNone) {
                 if (expected >= items.size())
-                    return fail(i, where() + " after the last of the " + std::to_string(items.size()) +
+                    return stop(i, where() + " after the last of the " + std::to_string(items.size()) +
                                        " model items of " + name());
-                return fail(i, where() + " is not among the model items of " + name() + " from item " +
+                return stop(i, where() + " is not among the model items of " + name() + " from item " +
                                    std::to_string(expected) + " (" + hex(items[expected]) + ") on");
             }
             skipped = uint64_t(position) - expected;
         }
 
-        // Missing items take their count from the gaps since the stream's previous record
-        if (skipped) {
-            size_t from = size_t(last_record[size_t(stream)] + 1);
-            uint64_t need = skipped;
-            auto begin = std::lower_bound(gaps.begin(), gaps.end(), from,
-                                          [](const Gap& g, size_t record) { return g.record < record; });
-            for (auto it = begin; it != gaps.end(); ++it) {
-                Gap& g = *it;
-                if (g.left == 0)
-                    continue;
-                uint64_t take = g.open ? need : std::min(need, g.left);
-                if (!g.open)
-                    g.left -= take;
-                need -= take;
-                if (need == 0)
-                    break;
-            }
-            if (need)
-                return fail(i, where() + ": " + std::to_string(skipped) + " model items of " + name() + " from item " +
-                                   std::to_string(next[size_t(stream)]) + " (" +
-                                   hex(items[size_t(next[size_t(stream)])]) + ") are missing, " +
-                                   std::to_string(need) + " more than the index gaps since record " +
-                                   std::to_string(from) + " show");
-        }
+        ledger.stream[i] = stream;
+        ledger.closes[i] = next[size_t(stream)] >= 0;
+        ledger.skipped[i] = skipped;
+        ledger.since[i] = size_t(last_record[size_t(stream)] + 1);
+        from_item[i] = next[size_t(stream)];
 
         if (first_record[size_t(stream)] == kNone)
             first_record[size_t(stream)] = long(i);
@@ -518,26 +600,49 @@ TraceCheck check_trace_shot(const std::vector<TraceRecord>& records, const Trace
         next[size_t(stream)] = position + 1;
         check.matched[size_t(stream)]++;
         check.missing[size_t(stream)] += skipped;
+        return true;
+    };
+    for (size_t i = 0; i < records.size(); ++i)
+        if (!take(i))
+            break;
+
+    // Missing items against the index gaps, first by room alone and then with every gap taken in full
+    // where each watched stream is bracketed by its records
+    for (int stream = 0; stream < 2; ++stream) {
+        ledger.anchored[size_t(stream)] = options.start[size_t(stream)] >= 0;
+        ledger.watched[size_t(stream)] = stream_in_use(config, stream) && !model.stream[size_t(stream)].empty();
+    }
+    for (bool exact : {false, true}) {
+        // Before a record fault only room can be judged, because later records decide which gaps are exact
+        if (exact && checked < records.size())
+            break;
+        GapFault fault = account_gaps(ledger, exact, checked);
+        if (fault.ok)
+            continue;
+        size_t i = fault.record;
+        const TraceRecord& record = records[i];
+        std::string where = "index " + std::to_string(record.index) + ", entry " + hex(record.entry);
+        if (fault.outside)
+            return fail(i, where + ", index gap of " + std::to_string(ledger.gap[i]) +
+                               " entries that no stream's missing items can account for");
+        int stream = ledger.stream[i];
+        const std::vector<uint64_t>& items = model.stream[size_t(stream)];
+        int64_t skipped = int64_t(ledger.skipped[i]);
+        std::string missing = std::to_string(skipped) + " model items of stream " + std::to_string(stream);
+        if (skipped)
+            missing += " from item " + std::to_string(from_item[i]) + " (" + hex(items[size_t(from_item[i])]) + ")";
+        std::string since = "the index gaps since record " + std::to_string(ledger.since[i]);
+        if (skipped > fault.high)
+            return fail(i, where + ": " + missing + " are missing, " + std::to_string(skipped - fault.high) +
+                               " more than " + since + " can hold" +
+                               (exact ? " beside the other stream's missing items" : ""));
+        return fail(i, where + ": " + since + " leave at least " + std::to_string(fault.low) + " entries to stream " +
+                           std::to_string(stream) + ", " + std::to_string(fault.low - skipped) + " more than the " +
+                           std::to_string(skipped) + " model items missing there");
     }
 
-    // Gaps that no stream can account for
-    for (const Gap& g : gaps) {
-        if (g.open || g.left == 0)
-            continue;
-        bool hidden = false;
-        for (int stream = 0; stream < 2; ++stream) {
-            if (!stream_in_use(config, stream) || model.stream[size_t(stream)].empty())
-                continue;
-            bool anchored = options.start[size_t(stream)] >= 0 ||
-                            (first_record[size_t(stream)] != kNone && size_t(first_record[size_t(stream)]) < g.record);
-            bool later = last_record[size_t(stream)] != kNone && size_t(last_record[size_t(stream)]) >= g.record;
-            if (!anchored || !later)
-                hidden = true;
-        }
-        if (!hidden)
-            return fail(g.record, "index gap of " + std::to_string(g.left) +
-                                      " more entries than the model items missing there");
-    }
+    if (checked < records.size())
+        return fail(checked, record_fault);
 
     // Shot rules
     if (records.empty()) {

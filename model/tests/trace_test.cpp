@@ -1,11 +1,19 @@
 // Unit tests of the model's trace unit against the specification's rules and examples
 #include <algorithm>
+#include <array>
+#include <chrono>
 #include <cstdio>
 #include <cstring>
+#include <deque>
 #include <exception>
+#include <functional>
 #include <map>
+#include <memory>
+#include <random>
+#include <set>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "acq_model.h"
@@ -657,6 +665,464 @@ void test_checker_two_lanes(Check& check)
     check.truth(!order.ok && order.record == 20, "lane order broken at record 20: " + order.message);
 }
 
+// Source 3 with both lanes through the 16-entry input queue. Lane 0 offers first in a cycle, one entry
+// is stored every period cycles, and the entries that find the queue full count on the next entry that
+// enters it. With flush the lanes pause until the queue is empty and then offer one entry each.
+struct QueueShot {
+    acq::TraceConfig config;
+    acq::TraceStreams model;
+    std::vector<acq::TraceRecord> records;
+    std::vector<std::array<int, 2>> drops;         // per record, the entries of each lane in its gap
+    std::vector<int> lane;
+    std::vector<int> item;                          // position among its lane's items
+};
+
+uint64_t lane_item(int lane, int k)
+{
+    return acq::update_entry(k >> 16, (k >> 11) & 31, lane, k & 0x7FF, 3 + 10 * lane, uint32_t(k) & 0x1FFF);
+}
+
+QueueShot queue_shot(int cycles, int period, const std::function<bool(int, int)>& offers, bool flush)
+{
+    QueueShot shot;
+    shot.config.source = acq::kTraceUpdate;
+    shot.config.both_lanes = true;
+    shot.config.continuous = true;
+    shot.config.first_row = 0;
+    shot.config.last_row = 2047;
+
+    struct Queued {
+        uint64_t entry;
+        int lane;
+        int item;
+        int index;
+        std::array<int, 2> drops;
+    };
+    std::deque<Queued> queue;
+    std::array<int, 2> pending = {0, 0};
+    int made = 0;
+    auto offer = [&](int lane) {
+        std::vector<uint64_t>& items = shot.model.stream[size_t(lane)];
+        items.push_back(lane_item(lane, int(items.size())));
+        if (queue.size() == 16) {
+            pending[size_t(lane)]++;
+        } else {
+            queue.push_back({items.back(), lane, int(items.size()) - 1, made, pending});
+            pending = {0, 0};
+        }
+        made++;
+    };
+    auto store = [&]() {
+        const Queued& head = queue.front();
+        acq::TraceRecord record;
+        record.index = uint16_t(head.index);
+        record.source = acq::kTraceUpdate;
+        record.lost = head.drops[0] + head.drops[1] > 0;
+        record.trigger = shot.records.empty();
+        record.entry = head.entry;
+        shot.records.push_back(record);
+        shot.drops.push_back(head.drops);
+        shot.lane.push_back(head.lane);
+        shot.item.push_back(head.item);
+        queue.pop_front();
+    };
+
+    for (int cycle = 0; cycle < cycles; cycle++) {
+        for (int lane = 0; lane < 2; lane++)
+            if (offers(cycle, lane))
+                offer(lane);
+        if (cycle % period == period - 1 && !queue.empty())
+            store();
+    }
+    while (!queue.empty())
+        store();
+    if (flush) {
+        offer(0);
+        offer(1);
+        store();
+        store();
+    }
+    return shot;
+}
+
+acq::TraceCheckOptions queue_options(const QueueShot& shot, bool anchored)
+{
+    acq::TraceCheckOptions options;
+    options.config = shot.config;
+    if (anchored)
+        options.start = {0, 0};
+    return options;
+}
+
+// Items a lane skips between its first record (or item 0) and its last record
+std::array<int64_t, 2> skipped_items(const QueueShot& shot, bool anchored)
+{
+    std::array<int64_t, 2> skipped = {0, 0};
+    for (int lane = 0; lane < 2; lane++) {
+        int64_t first = -1, last = -1, count = 0;
+        for (size_t i = 0; i < shot.records.size(); i++) {
+            if (shot.lane[i] != lane)
+                continue;
+            if (first < 0)
+                first = shot.item[i];
+            last = shot.item[i];
+            count++;
+        }
+        if (count)
+            skipped[size_t(lane)] = last + 1 - (anchored ? 0 : first) - count;
+    }
+    return skipped;
+}
+
+int records_of(const QueueShot& shot, int lane)
+{
+    return int(std::count(shot.lane.begin(), shot.lane.end(), lane));
+}
+
+int gap_of(const std::vector<acq::TraceRecord>& records, size_t i)
+{
+    return i == 0 ? records[i].index : uint16_t(records[i].index - records[i - 1].index - 1);
+}
+
+// Index changes keep LOST on exactly the records with a gap, so only the accounting can fail
+void shift_indices(std::vector<acq::TraceRecord>& records, size_t from, size_t to, int delta)
+{
+    for (size_t i = from; i < to && i < records.size(); i++)
+        records[i].index = uint16_t(records[i].index + delta);
+    for (size_t i = 0; i < records.size(); i++)
+        records[i].lost = gap_of(records, i) != 0;
+}
+
+// Lane 1 offers nothing before cycle late
+std::function<bool(int, int)> random_offers(unsigned seed, int cycles, double lane0, double lane1, int late = 0)
+{
+    auto table = std::make_shared<std::vector<std::array<bool, 2>>>(size_t(cycles));
+    std::mt19937 random(seed);
+    for (int k = 0; k < cycles; k++) {
+        (*table)[size_t(k)][0] = random() < lane0 * 4294967296.0;
+        (*table)[size_t(k)][1] = random() < lane1 * 4294967296.0 && k >= late;
+    }
+    return [table](int cycle, int lane) { return (*table)[size_t(cycle)][size_t(lane)]; };
+}
+
+// Lane 0 offers in every cycle but two in 97 and lane 1 from cycle 40 on, and one entry is stored every
+// eighth cycle. Lane 1 then gets through only after an idle cycle of lane 0, and its drops before its
+// first record and after its last one share the gaps of lane 0's records.
+bool lane0_first(int cycle, int lane)
+{
+    return lane == 0 ? cycle % 97 > 1 : cycle >= 40;
+}
+
+void test_checker_queue_shots(Check& check)
+{
+    struct Case {
+        const char* name;
+        QueueShot shot;
+    };
+    std::vector<Case> cases;
+    cases.push_back({"lane 0 first", queue_shot(4000, 8, lane0_first, false)});
+    cases.push_back({"lane 0 first, flushed", queue_shot(4000, 8, lane0_first, true)});
+    cases.push_back({"random offers", queue_shot(3000, 2, random_offers(11, 3000, 0.6, 0.5), false)});
+    cases.push_back({"random offers, flushed", queue_shot(3000, 2, random_offers(12, 3000, 0.5, 0.6), true)});
+    cases.push_back({"lane 1 idle", queue_shot(1500, 3, [](int c, int lane) { return lane == 0 || c > 1000; }, false)});
+
+    const QueueShot& first = cases[0].shot;
+    int lane1 = records_of(first, 1);
+    check.truth(lane1 >= 3 && lane1 * 20 < records_of(first, 0),
+                "lane 0 first: lane 1 has few records (" + str(lane1) + " of " + str(int64_t(first.records.size())) +
+                    ")");
+    size_t first1 = first.lane.size(), last1 = 0;
+    for (size_t i = 0; i < first.lane.size(); i++)
+        if (first.lane[i] == 1) {
+            first1 = std::min(first1, i);
+            last1 = i;
+        }
+    int64_t before = 0, after = 0;
+    for (size_t i = 0; i < first.drops.size(); i++) {
+        before += i <= first1 ? first.drops[i][1] : 0;
+        after += i > last1 ? first.drops[i][1] : 0;
+    }
+    check.truth(before > 100 && after > 100, "lane 0 first: lane 1 drops before its first record (" + str(before) +
+                                                 ") and after its last (" + str(after) + ")");
+
+    for (const Case& c : cases)
+        for (bool anchored : {false, true}) {
+            std::string name = std::string(c.name) + (anchored ? ", from item 0" : "");
+            acq::TraceCheckOptions options = queue_options(c.shot, anchored);
+            acq::TraceCheck result = acq::check_trace_shot(c.shot.records, c.shot.model, options);
+            check.truth(result.ok, name + ": " + result.message);
+            std::array<int64_t, 2> skipped = skipped_items(c.shot, anchored);
+            for (int lane = 0; lane < 2; lane++) {
+                check.equal(int64_t(result.matched[size_t(lane)]), records_of(c.shot, lane),
+                            name + ": records of lane " + str(lane));
+                check.equal(int64_t(result.missing[size_t(lane)]), skipped[size_t(lane)],
+                            name + ": items skipped in lane " + str(lane));
+            }
+        }
+
+    // Saturated and transit gaps: records 40 to 199 of a shot lost on the way or behind a gap of 255
+    QueueShot& random = cases[2].shot;
+    std::vector<acq::TraceRecord> cut(random.records.begin(), random.records.begin() + 40);
+    cut.insert(cut.end(), random.records.begin() + 200, random.records.end());
+    acq::TraceCheckOptions transit = queue_options(random, false);
+    transit.transit_gaps = true;
+    check.truth(gap_of(cut, 40) >= 256, "records 40 to 199 leave a gap of 256 or more");
+    acq::TraceCheck lost_on_way = acq::check_trace_shot(cut, random.model, transit);
+    check.truth(lost_on_way.ok, "records lost on the way: " + lost_on_way.message);
+    shift_indices(cut, 40, cut.size(), 255 - gap_of(cut, 40));
+    acq::TraceCheck saturated = acq::check_trace_shot(cut, random.model, queue_options(random, false));
+    check.truth(saturated.ok, "gap of 255 with LOST: " + saturated.message);
+    cut[40].lost = false;
+    acq::TraceCheck bounded = acq::check_trace_shot(cut, random.model, transit);
+    check.truth(!bounded.ok, "a transit gap of 255 is bounded");
+}
+
+// A window of a lane whose gaps hold that lane's drops alone: its first and last record
+bool own_window(const QueueShot& shot, size_t& from, size_t& to)
+{
+    for (size_t q = 1; q < shot.records.size(); q++) {
+        int lane = shot.lane[q];
+        size_t p = q;
+        while (p > 0 && shot.lane[p - 1] != lane)
+            p--;
+        if (p == 0)
+            continue;
+        int own = 0, other = 0;
+        for (size_t i = p; i <= q; i++) {
+            own += shot.drops[i][size_t(lane)];
+            other += shot.drops[i][size_t(1 - lane)];
+        }
+        if (own >= 2 && other == 0 && p >= 2 && q + 2 < shot.records.size()) {
+            from = p;
+            to = q;
+            return true;
+        }
+    }
+    return false;
+}
+
+void test_checker_queue_faults(Check& check)
+{
+    // From item 0 and flushed, every gap lies where both lanes are bracketed, so the gaps must hold the
+    // skipped items exactly
+    for (bool lane0 : {true, false}) {
+        QueueShot shot = lane0 ? queue_shot(3000, 8, lane0_first, true)
+                               : queue_shot(3000, 2, random_offers(21, 3000, 0.6, 0.6), true);
+        std::string name = lane0 ? "lane 0 first" : "random offers";
+        acq::TraceCheckOptions options = queue_options(shot, true);
+        acq::TraceCheck good = acq::check_trace_shot(shot.records, shot.model, options);
+        check.truth(good.ok, name + ": " + good.message);
+
+        // Gap one larger
+        size_t at = shot.records.size() / 2;
+        while (gap_of(shot.records, at) == 0)
+            at++;
+        std::vector<acq::TraceRecord> larger = shot.records;
+        shift_indices(larger, at, larger.size(), 1);
+        acq::TraceCheck wide = acq::check_trace_shot(larger, shot.model, options);
+        check.truth(!wide.ok && wide.record >= at, name + ": gap one larger at record " + str(int64_t(at)) +
+                                                      " reported at or after it: " + wide.message);
+        std::vector<acq::TraceRecord> smaller = shot.records;
+        shift_indices(smaller, at, smaller.size(), -1);
+        acq::TraceCheck narrow = acq::check_trace_shot(smaller, shot.model, options);
+        check.truth(!narrow.ok && narrow.record >= at, name + ": gap one smaller at record " + str(int64_t(at)) +
+                                                         " reported at or after it: " + narrow.message);
+
+        // A record missing without a gap, once of each lane
+        for (int lane = 0; lane < 2; lane++) {
+            size_t gone = shot.records.size() / 3;
+            while (shot.lane[gone] != lane || shot.lane[gone + 1] == lane)
+                gone++;
+            std::vector<acq::TraceRecord> missing = shot.records;
+            missing.erase(missing.begin() + long(gone));
+            shift_indices(missing, gone, missing.size(), -1);
+            acq::TraceCheck quiet = acq::check_trace_shot(missing, shot.model, options);
+            check.truth(!quiet.ok && quiet.record >= gone, name + ": record " + str(int64_t(gone)) + " of lane " +
+                                                              str(lane) + " missing without a gap: " + quiet.message);
+        }
+
+        // Two items of one lane swapped
+        size_t a = shot.records.size() / 4;
+        while (shot.lane[a] != 1)
+            a++;
+        size_t b = a + 1;
+        while (shot.lane[b] != 1)
+            b++;
+        std::vector<acq::TraceRecord> swapped = shot.records;
+        std::swap(swapped[a].entry, swapped[b].entry);
+        acq::TraceCheck order = acq::check_trace_shot(swapped, shot.model, options);
+        check.truth(!order.ok && (order.record == a || order.record == b),
+                    name + ": lane 1 items of records " + str(int64_t(a)) + " and " + str(int64_t(b)) +
+                        " swapped: " + order.message);
+    }
+
+    // Drops of a lane moved to a gap outside its window, ahead of it and behind it
+    QueueShot shot = queue_shot(3000, 3, random_offers(31, 3000, 0.45, 0.45), false);
+    size_t from = 0, to = 0;
+    bool found = own_window(shot, from, to);
+    check.truth(found, "a window whose gaps hold the drops of its lane alone");
+    if (!found)
+        return;
+    for (bool anchored : {false, true}) {
+        acq::TraceCheckOptions options = queue_options(shot, anchored);
+        acq::TraceCheck good = acq::check_trace_shot(shot.records, shot.model, options);
+        check.truth(good.ok, "random offers, period 3: " + good.message);
+        size_t donor = from;
+        while (gap_of(shot.records, donor) == 0)
+            donor++;
+        std::string window = "window of records " + str(int64_t(from)) + " to " + str(int64_t(to));
+
+        std::vector<acq::TraceRecord> later = shot.records;
+        shift_indices(later, donor, to + 1, -1);
+        acq::TraceCheck behind = acq::check_trace_shot(later, shot.model, options);
+        check.truth(!behind.ok && behind.record == to, "a drop of the " + window + " moved to record " +
+                                                           str(int64_t(to + 1)) + ": " + behind.message);
+
+        std::vector<acq::TraceRecord> earlier = shot.records;
+        shift_indices(earlier, from - 1, donor, 1);
+        acq::TraceCheck ahead = acq::check_trace_shot(earlier, shot.model, options);
+        check.truth(!ahead.ok && ahead.record == to, "a drop of the " + window + " moved to record " +
+                                                         str(int64_t(from - 1)) + ": " + ahead.message);
+    }
+}
+
+// Whether some split of every gap between the lanes' windows meets each window's skipped items, found
+// by listing the usage pairs that the windows open at each record can have reached
+bool split_exists(const std::vector<acq::TraceRecord>& records, const acq::TraceStreams& model,
+                  std::array<long, 2> start)
+{
+    size_t n = records.size();
+    std::array<std::vector<size_t>, 2> at;
+    std::array<std::vector<long>, 2> item;
+    for (size_t i = 0; i < n; i++) {
+        size_t lane = size_t(records[i].entry >> 42 & 1);
+        const std::vector<uint64_t>& items = model.stream[lane];
+        size_t from = item[lane].empty() ? 0 : size_t(item[lane].back() + 1);
+        auto found = std::find(items.begin() + long(from), items.end(), records[i].entry);
+        if (found == items.end())
+            return false;
+        at[lane].push_back(i);
+        item[lane].push_back(long(found - items.begin()));
+    }
+
+    std::array<std::vector<int>, 2> window;
+    std::array<std::vector<long>, 2> demand;
+    for (size_t lane = 0; lane < 2; lane++) {
+        window[lane].assign(n, -1);
+        demand[lane].assign(at[lane].size(), 0);
+        for (size_t k = 0; k < at[lane].size(); k++) {
+            if (k == 0 && start[lane] < 0)
+                continue;
+            size_t from = k == 0 ? 0 : at[lane][k - 1] + 1;
+            demand[lane][k] = k == 0 ? item[lane][0] - start[lane] : item[lane][k] - item[lane][k - 1] - 1;
+            for (size_t g = from; g <= at[lane][k]; g++)
+                window[lane][g] = int(k);
+        }
+    }
+
+    std::set<std::pair<long, long>> reached = {{0, 0}};
+    for (size_t i = 0; i < n; i++) {
+        long gap = gap_of(records, i);
+        int w0 = window[0][i], w1 = window[1][i];
+        bool strict = true;
+        for (size_t lane = 0; lane < 2; lane++)
+            if (!model.stream[lane].empty() && window[lane][i] < 0)
+                strict = false;
+        std::set<std::pair<long, long>> next;
+        for (const auto& usage : reached)
+            for (long x = 0; x <= (w0 >= 0 ? gap : 0); x++)
+                for (long y = 0; y <= (w1 >= 0 ? gap - x : 0); y++) {
+                    if (strict && x + y != gap)
+                        continue;
+                    long a = usage.first + x, b = usage.second + y;
+                    if ((w0 >= 0 && a > demand[0][size_t(w0)]) || (w1 >= 0 && b > demand[1][size_t(w1)]))
+                        continue;
+                    next.insert({a, b});
+                }
+        reached.swap(next);
+
+        size_t lane = size_t(records[i].entry >> 42 & 1);
+        int k = window[lane][i];
+        if (k >= 0 && at[lane][size_t(k)] == i) {
+            std::set<std::pair<long, long>> kept;
+            for (const auto& usage : reached) {
+                long used = lane == 0 ? usage.first : usage.second;
+                if (used == demand[lane][size_t(k)])
+                    kept.insert(lane == 0 ? std::make_pair(0L, usage.second) : std::make_pair(usage.first, 0L));
+            }
+            reached.swap(kept);
+        }
+        if (reached.empty())
+            return false;
+    }
+    return true;
+}
+
+// Small queue shots with one index or record changed, against the listing of every split
+void test_checker_exhaustive(Check& check)
+{
+    std::mt19937 random(2027);
+    int agree = 0, feasible_changed = 0, infeasible = 0;
+    for (int trial = 0; trial < 3000; trial++) {
+        int cycles = 30 + int(random() % 50);
+        int period = 2 + int(random() % 3);
+        double lane0 = 0.3 + 0.7 * (random() % 100) / 100.0, lane1 = 0.3 + 0.7 * (random() % 100) / 100.0;
+        int late = random() % 2 ? 0 : int(random() % 30);
+        QueueShot shot = queue_shot(cycles, period, random_offers(unsigned(random()), cycles, lane0, lane1, late),
+                                    random() % 2);
+        std::vector<acq::TraceRecord> records = shot.records;
+        size_t n = records.size();
+        int change = int(random() % 5);
+        size_t r = 1 + random() % (n - 1), other = random() % n;
+        if (change == 1) {
+            shift_indices(records, r, n, 1);
+        } else if (change == 2 && gap_of(records, r) > 0) {
+            shift_indices(records, r, n, -1);
+        } else if (change == 3 && gap_of(records, r) > 0 && other != r) {
+            if (other > r)
+                shift_indices(records, r, other, -1);
+            else
+                shift_indices(records, other, r, 1);
+        } else if (change == 4) {
+            records.erase(records.begin() + long(r));
+            shift_indices(records, r, records.size(), -1);
+        } else {
+            change = 0;
+        }
+
+        std::array<long, 2> start = {random() % 2 ? 0L : -1L, random() % 2 ? 0L : -1L};
+        acq::TraceCheckOptions options = queue_options(shot, false);
+        options.start = start;
+        bool want = split_exists(records, shot.model, start);
+        acq::TraceCheck got = acq::check_trace_shot(records, shot.model, options);
+        if (got.ok == want)
+            agree++;
+        else
+            check.fail("trial " + str(trial) + ", change " + str(change) + ": checker " + str(got.ok) +
+                       ", listing " + str(want) + " " + got.message);
+        feasible_changed += change && want;
+        infeasible += !want;
+        if (change == 0)
+            check.truth(want, "trial " + str(trial) + ": unchanged shot has a split");
+    }
+    check.equal(agree, 3000, "trials where the checker agrees with the listing");
+    check.truth(feasible_changed > 100 && infeasible > 300,
+                "changed shots both accepted and refused (" + str(feasible_changed) + " and " + str(infeasible) + ")");
+}
+
+// 30,000 records of lane 0 first, checked in well under a second
+void test_checker_speed(Check& check)
+{
+    QueueShot shot = queue_shot(240000, 8, lane0_first, false);
+    check.truth(shot.records.size() >= 30000, "records of the shot: " + str(int64_t(shot.records.size())));
+    auto begin = std::chrono::steady_clock::now();
+    acq::TraceCheck result = acq::check_trace_shot(shot.records, shot.model, queue_options(shot, false));
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    check.truth(result.ok, "long shot: " + result.message);
+    check.truth(seconds < 1.0, "check of " + str(int64_t(shot.records.size())) + " records took " +
+                                   std::to_string(seconds) + " s");
+}
+
 struct TestCase {
     const char* name;
     void (*run)(Check&);
@@ -674,6 +1140,10 @@ const TestCase kTests[] = {
     {"trace_host_parser", test_host_parser},
     {"trace_checker_one_stream", test_checker_one_stream},
     {"trace_checker_two_lanes", test_checker_two_lanes},
+    {"trace_checker_queue_shots", test_checker_queue_shots},
+    {"trace_checker_queue_faults", test_checker_queue_faults},
+    {"trace_checker_exhaustive", test_checker_exhaustive},
+    {"trace_checker_speed", test_checker_speed},
 };
 
 }  // namespace
