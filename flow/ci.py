@@ -18,6 +18,7 @@ STAGES = [
     ("documents", "docs-check", []),
     ("fft unit", "fft-test", ["reference model"]),
     ("lane unit", "lane-test", ["reference model"]),
+    ("lane trace probe", "lane-probe", ["reference model"]),
     ("accumulator unit", "accum-test", ["reference model"]),
     ("peak search unit", "peak-test", ["reference model"]),
     ("infrastructure unit", "infra-test", []),

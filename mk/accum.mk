@@ -130,3 +130,67 @@ $(ACCUM_BUILD)/mutants/%/caught: $(ACCUM_RTL) $(ACCUM_PEAK_RTL) $(ACCUM_TB_RAM) 
 	@grep -m1 "^FAIL \(run\|acc_\)" $(ACCUM_BUILD)/mutants/$*/test.log | sed 's/^/$*: /'
 	@tail -1 $(ACCUM_BUILD)/mutants/$*/test.log | sed 's/^/$*: /'
 	touch $@
+
+# Power probe against the model's source-2 trace items, on the lane test's snapshot
+ACCUM_PROBE_SNAPSHOT := $(BUILD)/model/cases/lane_signal.snap
+ACCUM_PROBE_TB := tb/unit/accum/accum_probe_tb.cpp
+ACCUM_PROBE_DEPS := $(ACCUM_PROBE_TB) model/include/acq_model.h model/include/acq_trace.h $(ACCUM_MODEL_LIB)
+accum_probe_verilate = $(ACCUM_VERILATOR) --cc --exe $(ACCUM_VFLAGS) --Mdir $(1) --top-module acq_accum \
+	-CFLAGS "-I$(abspath model/include) $(2)" -LDFLAGS $(abspath $(ACCUM_MODEL_LIB)) \
+	$(3) $(abspath $(ACCUM_TB_RAM)) $(abspath $(ACCUM_PROBE_TB)) > $(1)/build.log
+
+$(ACCUM_BUILD)/probe_tb/Vacq_accum: $(ACCUM_RTL) $(ACCUM_TB_RAM) $(ACCUM_PROBE_DEPS)
+	@mkdir -p $(dir $@)
+	$(call accum_probe_verilate,$(dir $@),,$(ACCUM_RTL))
+
+.PHONY: accum-probe accum-probe-selfcheck
+
+accum-probe: $(ACCUM_BUILD)/probe_tb/Vacq_accum $(ACCUM_PROBE_SNAPSHOT)
+	timeout 180 $< $(ACCUM_PROBE_SNAPSHOT) +verilator+rand+reset+2 +verilator+seed+14
+
+# Every check of the probe test must fail on a planted fault (outside CI): testbench faults in a
+# -DPROBE_FAULTS build, probe faults in broken copies of acq_accum.v
+ACCUM_PROBE_FAULTS := $(ACCUM_BUILD)/probe_faults/Vacq_accum
+ACCUM_PROBE_BROKEN := scan clear repeat drop tag
+ACCUM_PROBE_SED_scan := s/p2_valid    <= p1_valid;/p2_valid    <= p1_valid | {2{sp1_valid}};/
+ACCUM_PROBE_SED_clear := s/p2_valid    <= p1_valid;/p2_valid    <= p1_valid | {2{clearing}};/
+ACCUM_PROBE_SED_repeat := s/g_valid <= grant;/g_valid <= head_valid;/
+ACCUM_PROBE_SED_drop := s/power_valid <= p2_valid;/power_valid <= p2_valid \& ~{stall_l1, stall_l0};/
+ACCUM_PROBE_SED_tag := s/power_tag     <= p2_tag;/power_tag     <= {2{cur_tag}};/
+ACCUM_PROBE_EXPECT_scan := lane 1 late: lane 0 one item per update taken
+ACCUM_PROBE_EXPECT_clear := lane 1 late: probe silent through both clears
+ACCUM_PROBE_EXPECT_repeat := lane 1 late: lane 0 no item repeated
+ACCUM_PROBE_EXPECT_drop := lane 1 late: lane 0 no item dropped
+ACCUM_PROBE_EXPECT_tag := lane 1 late: lane 0 pass tag 0
+ACCUM_PROBE_FAULT_NAMES := model swap tag drop
+ACCUM_PROBE_FAULT_EXPECT_model := lane 1 late: lane 0 power stream equals
+ACCUM_PROBE_FAULT_EXPECT_swap := lane 1 late: lane 0 power stream equals
+ACCUM_PROBE_FAULT_EXPECT_tag := lane 1 late: lane 0 pass tag 0
+ACCUM_PROBE_FAULT_EXPECT_drop := lane 1 late: lane 0 no item dropped
+
+$(ACCUM_PROBE_FAULTS): $(ACCUM_RTL) $(ACCUM_TB_RAM) $(ACCUM_PROBE_DEPS)
+	@mkdir -p $(dir $@)
+	$(call accum_probe_verilate,$(dir $@),-DPROBE_FAULTS,$(ACCUM_RTL))
+
+$(ACCUM_BUILD)/probe_broken/%/Vacq_accum: $(ACCUM_RTL) $(ACCUM_TB_RAM) $(ACCUM_PROBE_DEPS)
+	@mkdir -p $(dir $@)
+	sed -e '$(ACCUM_PROBE_SED_$*)' $(ACCUM_RTL) > $(dir $@)acq_accum.v
+	! cmp -s $(ACCUM_RTL) $(dir $@)acq_accum.v
+	$(call accum_probe_verilate,$(dir $@),,$(dir $@)acq_accum.v)
+
+accum-probe-selfcheck: $(ACCUM_PROBE_FAULTS) $(foreach b,$(ACCUM_PROBE_BROKEN),$(ACCUM_BUILD)/probe_broken/$(b)/Vacq_accum) $(ACCUM_PROBE_SNAPSHOT)
+	@for fault in $(ACCUM_PROBE_FAULT_NAMES); do \
+	    log=$(ACCUM_BUILD)/probe_faults/$$fault.log; \
+	    timeout 180 $(ACCUM_PROBE_FAULTS) $(ACCUM_PROBE_SNAPSHOT) +fault=$$fault > $$log; \
+	    if [ $$? -ne 1 ]; then echo "testbench fault $$fault was not caught"; exit 1; fi; \
+	done
+	$(foreach f,$(ACCUM_PROBE_FAULT_NAMES),grep -E '^FAIL .*$(ACCUM_PROBE_FAULT_EXPECT_$(f))' $(ACCUM_BUILD)/probe_faults/$(f).log &&) true
+	@for broken in $(ACCUM_PROBE_BROKEN); do \
+	    log=$(ACCUM_BUILD)/probe_broken/$$broken/test.log; \
+	    timeout 180 $(ACCUM_BUILD)/probe_broken/$$broken/Vacq_accum $(ACCUM_PROBE_SNAPSHOT) > $$log; \
+	    if [ $$? -ne 1 ]; then echo "broken probe $$broken was not caught"; exit 1; fi; \
+	done
+	$(foreach b,$(ACCUM_PROBE_BROKEN),grep -E '^FAIL .*$(ACCUM_PROBE_EXPECT_$(b))' $(ACCUM_BUILD)/probe_broken/$(b)/test.log &&) true
+	@echo "accumulator probe: $(words $(ACCUM_PROBE_FAULT_NAMES) $(ACCUM_PROBE_BROKEN)) planted faults caught"
+
+accum-test: accum-probe

@@ -136,3 +136,59 @@ lane-ooc:
 	    tee -q -o $(LANE_OOC)/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 65 --seed $(LANE_OOC_SEED) \
 	    --json $(LANE_OOC)/acq_lane.json --report $(LANE_OOC)/report.json -l $(LANE_OOC)/pnr.log
+
+# Correlation probe of each lane against the model's source-1 trace items
+LANE_PROBE_BUILD := $(LANE_BUILD)-probe
+LANE_PROBE_MAIN := $(LANE_TB)/lane_probe_main.cpp
+LANE_PROBE_BINARY = $(LANE_PROBE_BUILD)/lane$(1)-$(LANE_VARIANT)/Vacq_lane
+lane_probe_verilate = $(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	--top-module acq_lane -GLANE=$(1) -CFLAGS "$(LANE_CXXFLAGS) -DLANE_INDEX=$(1) $(3) -I$(abspath model/include)" \
+	-LDFLAGS "$(abspath $(LANE_MODEL_LIB))" --Mdir $(2) $(4) $(abspath $(LANE_PROBE_MAIN)) >$(2)build.log
+
+$(LANE_PROBE_BUILD)/lane%-$(LANE_VARIANT)/Vacq_lane: $(LANE_SIM_FILES) $(LANE_PROBE_MAIN) $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(call lane_probe_verilate,$*,$(dir $@),,$(LANE_SIM_FILES))
+
+.PHONY: lane-probe lane-probe-selfcheck
+
+lane-probe: $(call LANE_PROBE_BINARY,0) $(call LANE_PROBE_BINARY,1) $(LANE_SNAPSHOT)
+	@status=0; \
+	for lane in 0 1; do \
+	    echo "lane $$lane, correlation probe"; \
+	    timeout 180 $(LANE_PROBE_BUILD)/lane$$lane-$(LANE_VARIANT)/Vacq_lane $(LANE_SNAPSHOT) \
+	        >$(LANE_PROBE_BUILD)/lane$$lane.log 2>&1 || status=1; \
+	    cat $(LANE_PROBE_BUILD)/lane$$lane.log; \
+	done; \
+	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_PROBE_BUILD)/lane0.log $(LANE_PROBE_BUILD)/lane1.log || status=1; \
+	exit $$status
+
+# Every check of the probe test must fail on a planted fault (outside CI, about five minutes):
+# testbench faults in a -DPROBE_FAULTS build, probe faults in broken copies of acq_lane.v
+LANE_PROBE_FAULTS := $(LANE_PROBE_BUILD)/faults/Vacq_lane
+LANE_PROBE_BROKEN := flush replica enable
+LANE_PROBE_SED_flush := /assign corr_valid/s/ && back_kind == KIND_DATA;/;/
+LANE_PROBE_SED_replica := /assign corr_valid/s/item && back_kind == KIND_DATA/ifft_out_valid \&\& back_kind != KIND_FLUSH/
+LANE_PROBE_SED_enable := /assign corr_valid/s/enable_backend && //
+
+$(LANE_PROBE_FAULTS): $(LANE_SIM_FILES) $(LANE_PROBE_MAIN) $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(call lane_probe_verilate,0,$(dir $@),-DPROBE_FAULTS,$(LANE_SIM_FILES))
+
+$(LANE_PROBE_BUILD)/broken-%/Vacq_lane: $(LANE_SIM_FILES) $(LANE_PROBE_MAIN) $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	sed -e '$(LANE_PROBE_SED_$*)' $(LANE_RTL_DIR)/acq_lane.v >$(dir $@)acq_lane.v
+	! cmp -s $(LANE_RTL_DIR)/acq_lane.v $(dir $@)acq_lane.v
+	$(call lane_probe_verilate,0,$(dir $@),,$(dir $@)acq_lane.v $(filter-out %/acq_lane.v,$(LANE_SIM_FILES)))
+
+LANE_COMMA := ,
+lane_probe_expect = timeout 180 $(1) $(LANE_SNAPSHOT) $(2) >$(3); test $$? -eq 1 && grep -F '$(4)' $(3)
+
+lane-probe-selfcheck: $(LANE_PROBE_FAULTS) $(foreach b,$(LANE_PROBE_BROKEN),$(LANE_PROBE_BUILD)/broken-$(b)/Vacq_lane) $(LANE_SNAPSHOT)
+	$(call lane_probe_expect,$(LANE_PROBE_FAULTS),+fault=model,$(LANE_PROBE_BUILD)/fault-model.log,FAIL: three passes$(LANE_COMMA) PRN change$(LANE_COMMA) no stalls: correlation stream equals)
+	$(call lane_probe_expect,$(LANE_PROBE_FAULTS),+fault=swap,$(LANE_PROBE_BUILD)/fault-swap.log,FAIL: three passes$(LANE_COMMA) PRN change$(LANE_COMMA) no stalls: correlation stream equals)
+	$(call lane_probe_expect,$(LANE_PROBE_FAULTS),+fault=tag,$(LANE_PROBE_BUILD)/fault-tag.log,FAIL: three passes$(LANE_COMMA) PRN change$(LANE_COMMA) no stalls: pass tag 0)
+	$(call lane_probe_expect,$(LANE_PROBE_FAULTS),+fault=drop,$(LANE_PROBE_BUILD)/fault-drop.log,FAIL: three passes$(LANE_COMMA) PRN change$(LANE_COMMA) stalls: no item dropped)
+	$(call lane_probe_expect,$(LANE_PROBE_BUILD)/broken-flush/Vacq_lane,,$(LANE_PROBE_BUILD)/broken-flush.log,FAIL: replica block and end of job: probe silent)
+	$(call lane_probe_expect,$(LANE_PROBE_BUILD)/broken-replica/Vacq_lane,,$(LANE_PROBE_BUILD)/broken-replica.log,FAIL: replica block and end of job: probe silent)
+	$(call lane_probe_expect,$(LANE_PROBE_BUILD)/broken-enable/Vacq_lane,,$(LANE_PROBE_BUILD)/broken-enable.log,FAIL: three passes$(LANE_COMMA) PRN change$(LANE_COMMA) stalls: no item repeated)
+	@echo "lane probe: 7 planted faults caught"
