@@ -179,10 +179,11 @@ Port                   Width  Dir  Meaning
 clk, rst_n                    in   clk_core
 ctl_phase                     in
 u_* (two lanes)               i/o  as acq_lane, lane L on index L
+seg_dmax, seg_dmin     2x6    in   column bounds of each lane's last segment
 pshift                 5      in   PSHIFT
 clear_req                     in   start a full clear (control phase pulse)
 clearing                      out  clear in progress
-s_valid                       out  scan word
+s_valid, s_ready              i/o  scan word, taken by the peak search
 s_row                  11     out
 s_col                  5      out  first of four columns
 s_data                 72     out  four cells, column s_col in 17:0
