@@ -520,6 +520,7 @@ The six accumulator cases run in the accumulator unit test (``make
 accum-test``) under the same names. The first five slot cases run in the
 capture unit test (``make capture-test``), at the unit level with the real
 SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
-in the control unit test (``make control-test``). The ``usb_*`` cases are for
-the top-level testbench once the bridge carries trace records, and none of
-them is written yet.
+in the control unit test (``make control-test``). The ``usb_*`` cases run in
+the top-level testbench under the same names, with job-end records in the
+place of candidate records (see the top-level test plan, Bridge protocol
+tests).

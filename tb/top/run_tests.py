@@ -64,6 +64,14 @@ TESTS = [
     ("trace_usb_reset", "full", ["+test=trace_usb_reset"], 1800),
     ("trace_job", "full", ["+test=trace_job"], 2400),
     ("trace_capture", "full", ["+test=trace_capture"], 9000),
+    # Bridge record protocol, directed from the protocol model's counterexamples
+    ("usb_reset_on_pins", "smoke full", ["+test=usb_reset_on_pins"], 600),
+    ("usb_cand_priority", "smoke full", ["+test=usb_cand_priority"], 600),
+    ("usb_lost_count", "full", ["+test=usb_lost_count"], 600),
+    ("usb_trace_restart", "full", ["+test=usb_trace_restart"], 600),
+    ("usb_bounce_push", "full", ["+test=usb_bounce_push"], 600),
+    ("usb_last_rejected", "full", ["+test=usb_last_rejected"], 600),
+    ("usb_restart_lost", "full", ["+test=usb_restart_lost"], 600),
     # SRAM read data window at both ends of the I/O timing budget, and 0.1 ns inside its edges
     ("sram_window_late", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35"], 1800),
     ("sram_window_late_edge", "full",
