@@ -408,9 +408,11 @@ written.
      - medium
      - With both lanes in source 3, the trigger entry of a compare depends on
        timing, and the input queue at ARM, DISARM and completion was undefined.
-     - Named as timing-dependent; the queue is emptied at ARM and DISARM and
-       dropped at completion.
-     - top-level trace_accum
+     - Named as timing-dependent; the queue is emptied at ARM and DISARM; an
+       entry is taken at the queue's input, where the trigger, a single
+       shot's last entry and the drop count are decided, so nothing is
+       queued behind a complete shot.
+     - top-level trace_accum, trace_queue, trace_force
    * - T14
      - medium
      - The source 0 probe point and a failed capture's words were unclear.

@@ -241,8 +241,8 @@ DISARM after the trigger                        no further entries are taken and
                                                 drain. DONE and IRQ 5 follow when the last is
                                                 handed over, at once when none waits
 DISARM while not armed                          nothing
-FORCE while armed, before the trigger           the first entry stored after it is the trigger
-                                                entry
+FORCE while armed, before the trigger           the first entry taken into the input queue after
+                                                it is the trigger entry
 FORCE while not armed or after the trigger      nothing
 ARM with DISARM or FORCE in one write           applied as DISARM, ARM, FORCE, so ARM with FORCE
                                                 triggers on the new shot's first entry
@@ -439,7 +439,7 @@ argument of event 5                within n - 7 to n - 1, n being the samples ta
                                    reset when the clock stopped; any value when n < 8
 trigger entry with source 3 and    any entry of either lane that meets the condition, and the
 both lanes                         shot is a run of consecutive entries around it
-trigger entry of FORCE, and of an  stored after the FORCE or event, and the shot is a run of
+trigger entry of FORCE, and of an  taken after the FORCE or event, and the shot is a run of
 event trigger whose source does    consecutive entries around it. When the source follows from
 not follow from the event          the event (job start and sources 1 to 3, capture start and
                                    source 0) the trigger entry is exact

@@ -750,21 +750,24 @@ Trigger
 ~~~~~~~
 
 ``TRACE_CTRL.TRIGGER`` sets the condition for the trigger entry. It is
-checked on every entry as it is stored, from ARM until it has fired once.
+checked on every entry as it is taken into the input queue (see Buffer), from
+ARM until it has fired once. Deciding there keeps the trigger in entry order:
+the entries made before a FORCE or an event are history however full the
+queue is, so the trigger does not move with the drain rate.
 
 =======  ============  =============================================================
 TRIGGER  Kind          Trigger entry
 =======  ============  =============================================================
 0        register      only FORCE
-1        event         the first entry stored in a cycle after an event of code
+1        event         the first entry taken in a cycle after an event of code
                        EVENT was taken, and with source 4 the entry of that event
 2        masked equal  the first entry with ``(entry & MASK) == (VALUE & MASK)``
 3        magnitude     the first entry whose compare value is at least THRESHOLD
                        (unsigned, 32 bits)
 =======  ============  =============================================================
 
-FORCE works in every mode. The first entry stored in a cycle after FORCE is
-taken becomes the trigger entry, unless the condition fired first. An EVENT
+FORCE works in every mode. The first entry taken in a cycle after FORCE acts
+becomes the trigger entry, unless the condition fired first. An EVENT
 of 0 or above 8 never fires.
 
 Shots
@@ -775,8 +778,8 @@ since ARM as pre-trigger history and overwrites the oldest. With n entries
 stored since ARM, the shot consists of the last ``min(PRE, n)`` entries before
 the trigger entry, the trigger entry, and then:
 
-* in single-shot mode (CONTINUOUS = 0) the next ``2047 - PRE`` stored
-  entries. The shot is then complete and takes nothing more, so it never holds
+* in single-shot mode (CONTINUOUS = 0) the next ``2047 - PRE`` entries
+  taken. The shot is then complete and takes nothing more, so it never holds
   more than 2048 entries and never overflows the buffer, however slowly it
   drains. With PRE = 2047 the trigger entry completes the shot.
 * in continuous mode every later entry until DISARM. An entry that finds the
@@ -817,9 +820,14 @@ never reach a record.
 
 Only source 3 with both lanes makes two entries in one cycle, so a 16-entry
 input queue sits in front of the write port. An entry that finds the queue
-full is dropped in the same way as one that finds the buffer full. ARM and
-DISARM empty the queue, and the queued entries are dropped. When a single
-shot completes, the entries still queued are dropped and not counted.
+full is dropped in the same way as one that finds the buffer full. An entry
+is taken when it enters the queue, three core cycles after its source made
+it, and it is then stored in the order taken. ARM and DISARM empty the queue,
+and the queued entries are dropped. The entries that their sources made in
+the three core cycles before the one in which ARM or DISARM acts are still on
+their way to the queue and are discarded without being counted. A single shot is complete when its last
+entry is taken; the queue then drains into the buffer, and later entries are
+neither taken nor counted.
 TRACE_LOST counts the entries dropped from the trigger entry on, at the
 queue, at the buffer or as a pending event, and the entries that an ARM
 discards. Drops before the trigger are not counted, because the history

@@ -630,6 +630,20 @@ words of every trace record that the parser accepts and slides a 1 ms window
 over the measured span in steps of 10 us. The worst window must carry at
 least 24 MB/s, and the span must be at least 1 ms long.
 
+Some outcomes depend on the cycle in which a command acts, which the pins do
+not show. ARM, DISARM and FORCE act in the control-phase cycle of their write,
+so two writes of the same length act within a few core cycles of the distance
+between their last bits, which the driver knows. The buffer's write port
+stores at most one entry a cycle, so a shot holds at most that many entries
+between two commands. The tests allow four cycles more for the control phase
+and the SPI synchronizers. The driver can also freeze the unit by holding
+``usb_txe_n`` high until the buffer is full. The framer then waits inside a
+record, and WAITING and TRACE_SENT stand still, so what the driver reads is
+still true at its next command. The input queue fills only with source 3 on
+both lanes and every row, where two entries a cycle meet one stored. Those
+shots are compared by the lane check above alone, because the model's check
+cannot place lane 1's drops after its last record (see the results).
+
 .. list-table::
    :header-rows: 1
    :widths: 15 7 55 23
@@ -713,9 +727,12 @@ least 24 MB/s, and the span must be at least 1 ms long.
        to 2) and masked equal with PRE = 100 (segment 7, delay 700), both
        equal to the model's records; FORCE after the ARM frame gives a run of
        consecutive items with one trigger after at most five of history and
-       2043 + history records; source 4 with EVENT = 0 never fires, and DISARM
-       before the trigger and FORCE after it leave ARMED, TRIGGERED and DONE
-       clear; EVENT = 8 with PRE = 1 gives the records 5, 8 (trigger), 6
+       2043 + history records, and with less history than five the trigger
+       is the first entry of a block's burst or the one right after the
+       history that opens a burst; source 4 with EVENT = 0 never fires, and
+       DISARM before the trigger and FORCE after it leave ARMED, TRIGGERED
+       and DONE clear; EVENT = 8 with PRE = 1 gives the records 5, 8
+       (trigger), 6
      - S: Trigger, Shots; I: Trace control
    * - trace_rearm
      - full
@@ -761,6 +778,57 @@ least 24 MB/s, and the span must be at least 1 ms long.
        Then a capture into slot 1 ended by a clock stop gives records that
        are the model's first words of that capture
      - S: Sources (source 0), Events; design review T14
+   * - trace_queue
+     - smoke
+     - source 3, both lanes, every row, so the input queue stays full. Shot A
+       (continuous, ARM with FORCE) is frozen with WAITING at 2048, then ARM
+       of shot B (single, PRE 0): TRACE_LOST reads A's 2048 waiting entries
+       plus 1 to 16 queued ones and stays so until B's trigger, and A sends
+       exactly the records handed over before the ARM plus the one in
+       framing, all before B's. After FORCE, B completes with 2048 entries
+       stored and none framed, and nothing more is counted. B's 2048 records
+       have the trigger first and the shot end last, TRACE_SENT is B's
+       records plus A's last one, and TRACE_LOST is the ARM's count plus B's
+       LOST gaps, with at most 32 more for drops behind the last entry in the
+       queue. Shot C (ARM with FORCE, DISARM one frame later, bridge ready)
+       holds no more records than core cycles between the writes plus four,
+       and TRACE_LOST is fixed from DISARM on. Shot D, disarmed while frozen
+       with WAITING at 2048, sends exactly those 2048 and the record in
+       framing. Every shot passes the lane check
+     - S: Buffer (input queue), Shots; I: Trace control (ARM and DISARM
+       rows); design review T13
+   * - trace_force
+     - full
+     - source 3, every row, continuous, PRE 2047, FORCE one frame after ARM,
+       first for lane 0 alone (the queue stays empty), then for both lanes
+       (the queue stays full): one trigger flag, on the record whose index is
+       the number of entries taken since ARM, and that number is at most
+       the core cycles from ARM to FORCE plus four, plus the queue's 16
+       entries with both lanes. The lane-0 shot equals
+       the model's records, the two-lane shot passes the lane check
+     - S: Trigger (FORCE), Buffer; I: Trace control (FORCE row)
+   * - trace_priority
+     - full
+     - source 1, lane 0, any segment and block, continuous from ARM with
+       FORCE before START, so trace records always wait, over two single_pass
+       jobs. With the bridge ready, every word at the pins lies in a whole
+       record and the candidate and job-end records equal the model's. With
+       ``usb_txe_n`` high from segment 17 to 50 us after the job end, WAITING
+       reads 2048 and no candidate record has left at the release. Then at
+       most the 8 trace records that may be pushed and incomplete finish
+       before the candidate record, the candidate and job-end records leave
+       back to back, and the trace resumes. Both shots follow the model's
+       items and the per-shot counter rules
+     - S: Framing and the bridge; I: Ordering where requests meet
+       (candidate or job-end record and trace record)
+   * - trace_capture_end
+     - full
+     - source 4, continuous, EVENT 8, PRE 1, a whole capture into slot 1
+       with the ADC clock running: the capture start is held as history
+       (WAITING 1), and the shot is exactly event 7 (slot 1) and event 8
+       (slot 1, valid) as the trigger, equal to the model's records, with
+       SLOT1_VALID, the capture-done IRQ and IRQ 4 set and TRACE_LOST 0
+     - S: Events (capture end); I: Trace control
 
 The trace tests take these plusargs beside the ones of the other tests.
 
@@ -779,7 +847,21 @@ Plusarg                   Default   Meaning
                                     (one record more expected in TRACE_SENT),
                                     ``argument`` (event 5's bound seven higher),
                                     ``parity`` (shot B expected with parity 0),
-                                    ``stamp`` (trace_capture, stamp one higher)
+                                    ``stamp`` (trace_capture, stamp one higher),
+                                    ``queue`` (trace_queue, every expected
+                                    count and flag off by one and lane 0's
+                                    items flipped), ``force`` (trace_force,
+                                    bound 16 cycles lower, the other
+                                    expectations off by one and lane 0's
+                                    items flipped; trace_trigger, trigger
+                                    expected one entry later), ``priority``
+                                    (trace_priority, no trace record allowed
+                                    before the candidate records, the other
+                                    expectations off by one and lane 0's
+                                    items flipped), ``valid``
+                                    (trace_capture_end, event 8 expected
+                                    without the valid bit and the other
+                                    expectations off by one)
 ========================  ========  ============================================
 
 Results
@@ -788,7 +870,9 @@ Results
 The trace tests ran on the first RTL with the trace unit in, one to three at
 a time on the shared build machine (3,000 to 4,800 core cycles per second).
 The wall times below are from one such run (trace_accum from a later one with
-its masked shot added).
+its masked shot added). trace_queue, trace_force, trace_priority and
+trace_capture_end, and trace_trigger with its tighter FORCE check, ran later on
+the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
 
 .. list-table::
    :header-rows: 1
@@ -832,8 +916,9 @@ its masked shot added).
      - 84 s
    * - trace_trigger
      - pass
-     - magnitude threshold 173 fires on item 2779, FORCE shot 2043 records,
-       event 5 argument n - 3
+     - magnitude threshold 173 fires on item 2779, FORCE shot 2043 records
+       with no history, the trigger on delay 0 of a burst, event 5 argument
+       n - 3
      - 80 s
    * - trace_rearm
      - pass
@@ -858,6 +943,31 @@ its masked shot added).
      - 204,800 records equal to the model's capture words from SLOT0_STAMP,
        none lost; failed capture 306 records
      - 2,264 s
+   * - trace_queue
+     - pass
+     - TRACE_LOST 2,063 at the ARM (2,048 waiting, 15 queued); shot A sent
+       619 records (618 before the ARM); shot B 2048 records, TRACE_SENT
+       2,049, TRACE_LOST 4,110 = 2,063 + 2,047 in LOST gaps; shot C 400
+       records for 404 core cycles, TRACE_LOST 402 with 371 in gaps; shot D
+       2,049 records after DISARM
+     - 28 s
+   * - trace_force
+     - pass
+     - trigger on record 402 for 404 core cycles from ARM to FORCE with lane
+       0 alone (bound 408), on record 416 with both lanes (bound 424)
+     - 19 s
+   * - trace_priority
+     - pass
+     - 53,248 and 36,884 trace records; with the bridge held 3 trace records
+       finish before the candidate record; no trace record between the
+       candidate and the job-end record in either job
+     - 236 s
+   * - trace_capture_end
+     - pass
+     - entries 0x7000000000000001 (event 7, slot 1) and 0x8000000000000003
+       (event 8, slot 1, valid, the trigger) equal to the model's, SLOT1_STAMP
+       1,168
+     - 1,837 s
 
 The drain rate is the core side's limit of Trace rates in the specification,
 one word per core cycle and so one record every eight cycles, four times the
@@ -880,13 +990,234 @@ Every test was also run once with a spoil plusarg (``rate`` for trace_drain,
 ``lost`` for trace_overflow, ``argument`` for trace_events, ``parity`` for
 trace_rearm, ``sent`` for trace_usb_reset, ``lane`` for trace_accum and
 trace_job, ``stamp`` for trace_capture, ``entry`` for the others) and failed
-on the planted check.
+on the planted check. The four later tests and the FORCE check of
+trace_trigger were run with ``queue``, ``force``, ``priority`` and ``valid``,
+and every check that they add failed.
 
-The capture end with the valid bit set (event 8 with valid 1) is not in a
-trace_events shot, because a whole capture costs half an hour of simulation.
-Design review row T13 is covered for the compare trigger with both lanes; the
-input queue at ARM, DISARM and completion is not observed, because the lanes
-of single_pass run out of step and the queue does not fill in trace_accum.
+trace_force first failed with both lanes, when the specification still said
+the trigger entry was the first one stored after FORCE: the trigger flag was
+on record 416 for 404 core cycles from ARM to FORCE (bound 408), because the
+RTL takes FORCE, like every trigger condition, at the input of the queue, and
+the 14 entries already queued were stored ahead of it as history (records
+402 to 415, all of lane 0). The specification now states that an entry is
+taken when it enters the queue and that the trigger, the post-trigger count
+of a single shot and the drop count all apply there. That keeps the trigger
+in entry order, independent of the drain rate, and the RTL stays as it was.
+The test's bound for both lanes then adds the queue's 16 entries, and the
+same run passes. With the same rule a single shot is complete when its last
+entry is taken, so trace_queue now requires shot B's TRACE_LOST to equal the
+ARM's count plus its LOST gaps exactly (it accepted up to 32 more before).
+
+The capture end with the valid bit set is checked by trace_capture_end, which
+costs a whole capture. Design review row T13 is covered for the compare
+trigger with both lanes by trace_accum, and for the input queue at ARM,
+DISARM and a single shot's completion by trace_queue, where source 3 on both
+lanes and every row keeps the queue full.
+
+Bridge protocol tests
+---------------------
+
+The bridge protocol tests are the directed cases of the USB bridge model
+(see the protocol models, Directed test cases), run at the pins under the
+same names. The candidate-class records are job-end records: a START with
+RATE_COUNT 0 on the valid slot 1 ends at once with ERROR 3 and one six-word
+record, so a test can put a record into the bridge every 8 us without a
+search. Job-end records follow the buffer rules of candidate records, and the
+model counts them together. The trace records come from a continuous source-0
+shot of a capture into slot 0, about one entry every 48 core cycles. Every run
+arms its own shot with FORCE and closes it with DISARM, and once the bridge is
+quiet the per-shot rules of the interface specification (Timing-dependent
+trace fields) are checked: the increase of USB_DROPPED plus the good records
+equals TRACE_SENT, the index gap without LOST equals that increase, no index
+arrives twice and TRACE_LOST is 0.
+
+The driver sets ``usb_txe_n`` edge by edge. A value chosen after edge n is
+seen by the chip at edge n + 2, so if r is the first edge at which the chip
+sees ``usb_txe_n`` low after a hold, word k of the held stream is driven at
+r + 1 + k and taken at r + 2 + k. After a hold of a few microseconds the bridge
+holds 20 words (the 16-word crossing FIFO and 4 words on the usb side), which
+tells at which word the framer waits. usb_lost_count, usb_cand_priority and
+usb_restart_lost check the place against TRACE_SENT before they go on, and
+usb_bounce_push, which holds job-end records only, relies on it unchecked.
+
+A register write cannot be placed to the ``usb_clk`` cycle, because the reset
+reaches the bridge some core cycles after the frame's last SCK edge,
+depending on the phase of clk_core and of the control phase. The tests that
+need the reset in a given cycle therefore drive the RST_USB frame themselves
+and release ``usb_txe_n`` at an offset from its last SCK edge. Each run is
+classified from the pins by the last word taken before the stream stops (one
+word every cycle from the release), and the offset moves until every wanted
+cycle has been seen, with at most six runs per cycle. The sweep gives up
+after four runs in a row in which no word left before the reset, so a bridge
+that has stopped fails in minutes rather than at the time-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 55 23
+
+   * - Test
+     - Set
+     - Pass criteria
+     - Model row
+   * - usb_reset_on_pins
+     - smoke
+     - trace records held, then the reset in each of the four cycles from
+       the one before word 7 of the first held record is driven to two after
+       it: the record reaches the host once if word 7 was driven and never
+       otherwise, and the per-shot rules hold. Three job-end records held,
+       then the reset in each of the four cycles around the last word of the
+       first or second: every record arrives once and equals the model's,
+       ``usb_rst_n`` stays high, and USB_RESENT rises by one exactly when the
+       stream stopped inside a record
+     - mutant 6, decision 1
+   * - usb_lost_count
+     - full
+     - the reset in each of the eight cycles after the chip accepts the last
+       word of the first held record: that record is received, and the
+       increase of USB_DROPPED equals the records not received. Then the
+       framer held after word 4 of the third record (TRACE_SENT shows two
+       whole) and the reset with ``usb_txe_n`` still high: USB_DROPPED rises
+       by 3
+     - mutants 2 and 11, decision 5
+   * - usb_trace_restart
+     - full
+     - resets in the free-running stream until one comes with no trace record
+       in flight (USB_DROPPED + 0), with entries waiting during each reset;
+       a reset with the bridge held (the records in flight are lost); two
+       resets one frame apart. No index arrives twice, and the gap without
+       LOST equals the increase of USB_DROPPED
+     - mutants 1 and 3
+   * - usb_bounce_push
+     - full
+     - eight job-end records held (the framer inside the fourth), then
+       ``usb_txe_n`` high for exactly one edge at each of words 1 to 14 of the
+       held stream: the refused word and the next one taken in its place are
+       seen at the pins, the cut record is sent again whole, and all eight
+       arrive once and equal the model's
+     - mutant 8, decision 3
+   * - usb_cand_priority
+     - smoke
+     - the framer held after each of words 0 to 7 of a trace record (0 is a
+       boundary with entries waiting), checked by TRACE_SENT and WAITING,
+       then a job-end record: it starts right after the record being pushed,
+       first at the boundary, between two whole trace records, every word at
+       the pins lies in a good record, and the per-shot rules hold
+     - mutants 4 and 9
+   * - usb_last_rejected
+     - full
+     - three job-end records, ``usb_txe_n`` high from the edge at which the
+       second record's last word would be taken, for 2, 3 and 4 cycles: the
+       refused word is the next word taken and the stream carries the three
+       records once with nothing in between. Then high until a usb reset:
+       the cut record is sent again whole from its header, USB_RESENT rises
+       by one, and every record arrives once
+     - mutants 5 and 12
+   * - usb_restart_lost
+     - full
+     - a job-end record and then the first records of a shot held (TRACE_SENT
+       1, so two trace records in flight), then a usb reset: words flow
+       within 100 ``usb_clk`` cycles of the release, the job-end record comes
+       first and then the trace record with index 2, and USB_DROPPED rises
+       by 2
+     - mutant 10
+
+A refusal of a single edge makes the chip take the next word out of order,
+which restarts the stream, so usb_last_rejected holds ``usb_txe_n`` high for
+at least two cycles where the refused word must be driven again, and
+usb_bounce_push covers the single edge.
+
+Results
+~~~~~~~
+
+All seven tests pass on the RTL of this checkout, four at a time on the
+shared build machine (5,500 to 6,100 core cycles per second, 18 s for the
+seven). They also pass with the second stall pattern, and with
+``+usb_drift_ppm=-3000 +usb_drift_period_us=40 +txe_seed=5``, where
+usb_lost_count needed 21 runs to see its eight cycles (of 48 allowed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 58 12
+
+   * - Test
+     - Checks
+     - Figures
+     - Wall
+   * - usb_reset_on_pins
+     - 112
+     - 5 trace runs and 7 job-end runs to see the four cycles of each
+     - 11 s
+   * - usb_lost_count
+     - 144
+     - 14 runs for the eight cycles, USB_DROPPED + 2 or + 3 a run, + 3
+       with the framer held
+     - 18 s
+   * - usb_trace_restart
+     - 32
+     - first free-running reset with none in flight, + 3 held, + 3 for two
+       resets
+     - 5 s
+   * - usb_bounce_push
+     - 106
+     - 14 refusals, 112 job-end records, none twice
+     - 11 s
+   * - usb_cand_priority
+     - 136
+     - 9 runs for the eight words, the job-end record at word 24 or 32 of
+       the held stream
+     - 11 s
+   * - usb_last_rejected
+     - 37
+     - 4 runs
+     - 3 s
+   * - usb_restart_lost
+     - 23
+     - first word 25.8 ``usb_clk`` cycles after the release
+     - 2 s
+
+Each test was also run against a copy of the bridge RTL with the model's
+mutants written in and selected one at a time. The copy was built outside
+the checkout and is not part of the testbench.
+
+======  ==============================================  =====================================
+Mutant  Change in the RTL                               Tests that fail
+======  ==============================================  =====================================
+4       candidate words pushed inside a trace record    usb_cand_priority
+5       candidate completion counted when its last      usb_bounce_push, usb_last_rejected
+        word is driven
+6       acceptance of the words on the pins cleared     usb_reset_on_pins, usb_lost_count
+        by the stream reset
+8       FIFO write side not held until the core has     none
+        restarted
+9       trace record started at every record boundary   usb_cand_priority, usb_restart_lost
+10      restart waits for every pushed trace record     usb_reset_on_pins, usb_lost_count,
+                                                        usb_trace_restart, usb_restart_lost
+11      trace record counted at its last word           usb_reset_on_pins, usb_lost_count,
+                                                        usb_trace_restart, usb_restart_lost
+12      rejected word not driven again                  usb_cand_priority, usb_last_rejected
+======  ==============================================  =====================================
+
+Mutant 8 is equivalent in this RTL at these clock rates. The crossing
+FIFO's own reset synchronizer still holds its write side for two core cycles
+after the stream reset ends, and a word accepted out of order holds the
+stream reset for three ``usb_clk`` cycles, so the write side comes back about
+four core cycles after the stream went down. The core sees the stream down
+after two, and until then the write side is already in reset and takes
+nothing. usb_bounce_push keeps the rule covered for a design in which that
+margin is gone. Mutants 1, 2, 3 and 7 were not written into the RTL. The
+bridge keeps no copy of a trace record that it could send again (1), the
+order of the lost count after the crossed count comes from the synchronizer
+depths and not from a condition that a mutant could drop (2), a trace record
+cannot start while the FIFO's write side is held (3), and with 20 words in
+flight no more than four trace records are ever incomplete, so a count one
+bit short never wraps (7).
+
+Every check was also seen to fail with a spoil plusarg: ``sent``, ``gap``,
+``index`` (a record repeated), ``whole``, ``dropped``, ``stall``,
+``landing`` (a cycle that never comes), ``record``, ``resent``, ``order``,
+``waiting``, ``flight``, ``bounce``, ``cut``, ``placed``, ``resend``,
+``restart``, ``first``, ``chip``, ``capture`` and ``quiet``. Each makes the
+check of its name expect a wrong value.
 
 Running
 -------

@@ -64,6 +64,10 @@ TESTS = [
     ("trace_usb_reset", "full", ["+test=trace_usb_reset"], 1800),
     ("trace_job", "full", ["+test=trace_job"], 2400),
     ("trace_capture", "full", ["+test=trace_capture"], 9000),
+    ("trace_queue", "smoke full", ["+test=trace_queue"], 900),
+    ("trace_force", "full", ["+test=trace_force"], 900),
+    ("trace_priority", "full", ["+test=trace_priority"], 1800),
+    ("trace_capture_end", "full", ["+test=trace_capture_end"], 7200),
     # Bridge record protocol, directed from the protocol model's counterexamples
     ("usb_reset_on_pins", "smoke full", ["+test=usb_reset_on_pins"], 600),
     ("usb_cand_priority", "smoke full", ["+test=usb_cand_priority"], 600),

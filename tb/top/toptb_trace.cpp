@@ -909,6 +909,20 @@ void test_trigger(Bench& b) {
                         "after %zu of history, shot end on the last, after the masked shot's item %zu",
                         records.size(), start, out_of_run, history, after_masked));
 
+    // With less history than PRE the shot holds every entry stored since ARM. FORCE came a whole
+    // frame after ARM and a burst stores one entry a cycle, so either the history ends a burst and
+    // the trigger opens the next one, or the history opens a burst and the trigger follows it.
+    auto delay_of = [](uint64_t entry) { return int((entry >> 28) & 0x7FF); };
+    if (history < 5 && history < records.size()) {
+        int shift = t.spoil == "force" ? 1 : 0;
+        int trigger_delay = delay_of(records[history].entry);
+        bool opens = trigger_delay == shift;
+        bool follows = delay_of(records[0].entry) == shift && trigger_delay == int(history) + shift;
+        b.check(opens || follows,
+                name + text(", FORCE: %zu entries of history, trigger at delay %d of its block, the first entry "
+                            "stored after FORCE", history, trigger_delay));
+    }
+
     b.check(shot_records(got, true, marks[3], marks[4]).empty(), name + ", event 0: no records");
 
     records = shot_records(got, false, marks[4], marks[5]);
@@ -1511,6 +1525,527 @@ void test_selftest(Bench& b) {
                         high.lowest));
 }
 
+// Word 2 and the flags of one shot's records
+struct ShotFlags {
+    size_t triggers = 0;
+    size_t trigger = SIZE_MAX;        // first record with the trigger flag
+    size_t ends = 0;
+    size_t wrong_word2 = 0;           // other source or reserved bits set
+};
+
+ShotFlags flags_of(const std::vector<acq::TraceRecord>& records, int source) {
+    ShotFlags f;
+    for (size_t i = 0; i < records.size(); ++i) {
+        const acq::TraceRecord& r = records[i];
+        f.wrong_word2 += r.source != source || r.reserved != 0;
+        if (r.trigger && f.triggers++ == 0)
+            f.trigger = i;
+        f.ends += r.shot_end;
+    }
+    return f;
+}
+
+// Position of an entry among a lane's items, -1 when it is not there
+long item_position(const acq::TraceStreams& items, int lane, uint64_t entry) {
+    const std::vector<uint64_t>& list = items.stream[lane & 1];
+    auto found = std::find(list.begin(), list.end(), entry);
+    return found == list.end() ? -1 : long(found - list.begin());
+}
+
+// First or last record of lane 0 in a shot, -1 when the lane has none
+long lane_record(const std::vector<acq::TraceRecord>& records, const acq::TraceConfig& c, bool last) {
+    for (size_t k = 0; k < records.size(); ++k) {
+        size_t i = last ? records.size() - 1 - k : k;
+        if (acq::trace_stream_of(c, records[i].entry) == 0)
+            return long(i);
+    }
+    return -1;
+}
+
+// START, then wait until the updates of both lanes reach the accumulator
+void start_updates(Bench& b, Trace& t, const std::string& name, bool wrong) {
+    b.pass_start[0].clear();
+    b.pass_start[1].clear();
+    start_job(b, name);
+    bool flowing = b.wait_for([&] { return !b.pass_start[0].empty() && !b.pass_start[1].empty(); },
+                              t.cycles_ps(kPassCycles), 10 * kUs);
+    unsigned long long first[2] = {0, 0};
+    for (int lane = 0; lane < 2; ++lane)
+        if (!b.pass_start[lane].empty())
+            first[lane] = (unsigned long long)b.pass_start[lane][0];
+    b.check(flowing != wrong, name + text(": updates of both lanes reach the accumulator (lane 0 at cycle %llu, "
+                                          "lane 1 at cycle %llu)", first[0], first[1]));
+    b.run_ps(t.cycles_ps(4096));
+}
+
+// Core cycles between the last bits of two register writes of the same length
+double cycles_between(const Bench& b, uint64_t first_ps, uint64_t second_ps) {
+    return double(second_ps - first_ps) / b.core_period_ps();
+}
+
+// Source 3 on both lanes and every row gives two entries a cycle against one stored, so the input
+// queue stays full. It holds entries at an ARM, at a single shot's completion and at DISARM.
+void test_queue(Bench& b) {
+    const std::string name = "trace queue";
+    Trace t(b);
+    const uint32_t wrong = t.spoil == "queue" ? 1 : 0;
+    JobRun job = load_job(b);
+    acq::TraceConfig c;
+    c.source = acq::kTraceUpdate;
+    c.both_lanes = true;
+    c.first_row = 0;
+    c.last_row = 2047;
+    c.continuous = true;
+    acq::TraceStreams items = model_items(job, c, 1);
+    if (wrong)
+        for (uint64_t& item : items.stream[0])
+            item ^= 1;
+    uint32_t dropped = b.read(kUsbDropped);
+    b.program(job.file.job);
+    start_updates(b, t, name, wrong != 0);
+
+    // Shot A streams from ARM with FORCE, then the bridge is held until the buffer is full and the
+    // framer waits inside a record, so WAITING and TRACE_SENT stand still
+    std::string label = name + ", ARM";
+    size_t a_word = b.usb.stream.size();
+    t.arm(c, kTraceForce);
+    b.run_ps(100 * kUs);
+    b.bridge.force_busy = true;
+    b.run_ps(50 * kUs);
+    uint32_t sent_held = b.read(kTraceSent);
+    uint32_t s = t.status();
+    uint32_t sent_again = b.read(kTraceSent);
+    uint32_t waiting_held = waiting(s);
+    b.check((s & (kArmed | kTriggered | kShotLost | kShotDone)) == (kArmed | kTriggered | kShotLost) &&
+                waiting_held == 2048 - wrong && sent_again == sent_held,
+            label + text(": shot A held with its buffer full, WAITING %u, TRACE_SENT %u then %u, TRACE_STATUS "
+                         "0x%08x", waiting_held, sent_held, sent_again, s));
+
+    // Shot B, single, PRE 0, armed without FORCE: A's unframed entries, the buffer's and the queue's,
+    // are counted at once, and B's own drops before its trigger are not
+    acq::TraceConfig single = c;
+    single.continuous = false;
+    t.arm(single);
+    uint32_t lost_arm = b.read(kTraceLost);
+    s = t.status();
+    uint32_t sent_arm = b.read(kTraceSent);
+    b.run_ps(20 * kUs);
+    uint32_t lost_later = b.read(kTraceLost);
+    uint32_t queued = lost_arm - waiting_held;
+    std::printf("%s: TRACE_LOST %u at the ARM, %u of them from the input queue\n", label.c_str(), lost_arm, queued);
+    b.check((s & (kArmed | kTriggered | kShotDone)) == kArmed && waiting(s) == wrong && sent_arm == 0,
+            label + text(": ARM restarts with nothing stored, TRACE_SENT %u, TRACE_STATUS 0x%08x", sent_arm, s));
+    b.check(lost_arm >= waiting_held + 1 - wrong && lost_arm <= waiting_held + 16 - 16 * wrong,
+            label + text(": TRACE_LOST %u counts A's %u waiting entries and its queued ones (1 to 16)", lost_arm,
+                         waiting_held));
+    b.check(lost_later == lost_arm + wrong,
+            label + text(": drops before B's trigger uncounted, TRACE_LOST %u 20 us later", lost_later));
+
+    // FORCE: B takes 2048 entries into the buffer while the bridge is still held
+    label = name + ", single shot";
+    t.command(kTraceForce, single);
+    bool complete = t.wait_status(kArmed | kTriggered, kTriggered, t.cycles_ps(30000), &s);
+    uint32_t lost_complete = b.read(kTraceLost);
+    b.run_ps(20 * kUs);
+    uint32_t lost_after = b.read(kTraceLost);
+    b.check(complete && waiting(s) == 2048 - wrong && !(s & kShotDone),
+            label + text(": shot B complete with 2048 entries stored and none framed, TRACE_STATUS 0x%08x", s));
+    b.check(lost_after == lost_complete + wrong,
+            label + text(": nothing counted after completion, TRACE_LOST %u then %u", lost_complete, lost_after));
+
+    // Release: A's record in framing goes first, then B's shot
+    b.bridge.force_busy = false;
+    bool done = t.wait_status(kShotDone, kShotDone, 5 * kMs, &s);
+    b.check(done != bool(wrong), label + text(": DONE once B has drained, TRACE_STATUS 0x%08x", s));
+    b.check(t.wait_quiet(50 * kUs, 5 * kMs) != bool(wrong), label + ": bridge quiet after shot B");
+    uint32_t sent_b = b.read(kTraceSent), lost_b = b.read(kTraceLost);
+    uint32_t dropped_b = b.read(kUsbDropped) - dropped;
+    size_t c_word = b.usb.stream.size();
+
+    Received got = parse(b, a_word);
+    check_framing(b, name, got);
+    std::vector<acq::TraceRecord> first_shot = shot_records(got, false, a_word, c_word);
+    std::vector<acq::TraceRecord> second_shot = shot_records(got, true, a_word, c_word);
+    size_t late = 0;
+    bool seen_b = false;
+    for (size_t i = 0; i < got.records.size() && got.offset[i] < c_word; ++i) {
+        seen_b = seen_b || got.records[i].parity;
+        late += seen_b && !got.records[i].parity;
+    }
+    label = name + ", ARM";
+    ShotFlags fa = flags_of(first_shot, c.source);
+    b.check(first_shot.size() == size_t(sent_held) + 1 + wrong && late == 0 && dropped_b == 0,
+            label + text(": shot A sent %zu records, the %u handed over before the ARM and the one in framing, all "
+                         "before B's (%zu after), USB_DROPPED +%u",
+                         first_shot.size(), sent_held, late, dropped_b));
+    b.check(!first_shot.empty() && fa.triggers == 1 && fa.trigger == wrong && first_shot[0].index == 0 &&
+                fa.ends == 0 && fa.wrong_word2 == 0,
+            label + text(": shot A triggers on its first record, no shot end (%zu triggers, %zu ends)", fa.triggers,
+                         fa.ends));
+    check_lanes(b, label + ", shot A", first_shot, items, c, false, false);
+
+    label = name + ", single shot";
+    ShotFlags fb = flags_of(second_shot, c.source);
+    Gaps gaps = gaps_of(second_shot);
+    b.check(second_shot.size() == size_t(acq::kTraceDepth) - wrong && fb.triggers == 1 && fb.trigger == 0 &&
+                second_shot[0].index == 0 && fb.ends == 1 && second_shot.back().shot_end && fb.wrong_word2 == 0,
+            label + text(": shot B has %zu records, the trigger first with index 0, the shot end on the last",
+                         second_shot.size()));
+    check_lanes(b, label + ", shot B", second_shot, items, c, false, false);
+    b.check(gaps.lost_records > (wrong ? second_shot.size() : 0),
+            label + text(": queue drops seen in B (%zu records with LOST, %llu entries)", gaps.lost_records,
+                         (unsigned long long)gaps.with_lost));
+    uint64_t beyond = uint64_t(lost_b) - lost_arm - gaps.with_lost;
+    std::printf("%s: TRACE_LOST %u = %u at the ARM + %llu in LOST gaps + %lld after the last entry taken\n",
+                label.c_str(), lost_b, lost_arm, (unsigned long long)gaps.with_lost,
+                (long long)lost_b - lost_arm - (long long)gaps.with_lost);
+    b.check(lost_b == lost_arm + gaps.with_lost + wrong && beyond == 0,
+            label + text(": TRACE_LOST %u is the ARM's %u plus B's LOST gaps %llu, nothing counted after the "
+                         "shot's last entry is taken",
+                         lost_b, lost_arm, (unsigned long long)gaps.with_lost));
+    b.check(sent_b == second_shot.size() + 1 + wrong,
+            label + text(": TRACE_SENT %u is B's %zu records and A's record in framing at the ARM", sent_b,
+                         second_shot.size()));
+    long a_last = lane_record(first_shot, c, true), b_first = lane_record(second_shot, c, false);
+    long a_position = a_last < 0 ? -1 : item_position(items, 0, first_shot[size_t(a_last)].entry);
+    long b_position = b_first < 0 ? -1 : item_position(items, 0, second_shot[size_t(b_first)].entry);
+    b.check(a_position >= 0 && b_position > a_position + long(waiting_held),
+            label + text(": B's first lane 0 entry is item %ld, after A's last one (item %ld) and the %u entries "
+                         "discarded from the buffer", b_position, a_position, waiting_held));
+
+    // Shot C: ARM with FORCE, then DISARM one frame later with the bridge ready and the buffer far
+    // from full. The write port stores one entry a cycle, so C holds at most one entry per cycle
+    // from ARM to DISARM, and the queued entries must not follow.
+    label = name + ", DISARM";
+    dropped = b.read(kUsbDropped);
+    t.arm(c, kTraceForce);
+    uint64_t armed_ps = b.now() - b.spi_gap_ps;
+    t.command(kTraceDisarm, c);
+    uint64_t disarmed_ps = b.now() - b.spi_gap_ps;
+    uint32_t lost_disarm = b.read(kTraceLost);
+    s = t.status();
+    b.check((s & (kArmed | kTriggered)) == (kTriggered | (wrong ? kArmed : 0)),
+            label + text(": DISARM after the trigger clears ARMED, TRACE_STATUS 0x%08x", s));
+    done = t.wait_status(kShotDone, kShotDone, 2 * kMs, &s);
+    b.check((done && t.wait_quiet(50 * kUs, 2 * kMs)) != bool(wrong),
+            label + text(": DONE and a quiet bridge, TRACE_STATUS 0x%08x", s));
+    uint32_t lost_c = b.read(kTraceLost), sent_c = b.read(kTraceSent);
+    uint32_t dropped_c = b.read(kUsbDropped) - dropped;
+    size_t d_word = b.usb.stream.size();
+    got = parse(b, c_word);
+    check_framing(b, label, got);
+    std::vector<acq::TraceRecord> third_shot = shot_records(got, false, c_word, d_word);
+    double cycles = cycles_between(b, armed_ps, disarmed_ps);
+    std::printf("%s: %zu records for %.1f core cycles from ARM to DISARM\n", label.c_str(), third_shot.size(),
+                cycles);
+    b.check(!third_shot.empty() && double(third_shot.size()) <= cycles + 4.0 - 16.0 * wrong &&
+                double(third_shot.size()) >= cycles / 2,
+            label + text(": %zu records, no more than one stored entry a cycle from ARM to DISARM (%.1f cycles)",
+                         third_shot.size(), cycles));
+    b.check(sent_c == third_shot.size() + wrong && dropped_c == 0,
+            label + text(": TRACE_SENT %u equals the records received, USB_DROPPED +%u", sent_c, dropped_c));
+    ShotFlags fc = flags_of(third_shot, c.source);
+    gaps = gaps_of(third_shot);
+    b.check(fc.triggers == 1 && fc.trigger == wrong && fc.ends == 0 && fc.wrong_word2 == 0 && gaps.lost_records > 0,
+            label + text(": trigger on record 0, no shot end, queue drops seen (%zu LOST records)",
+                         gaps.lost_records));
+    check_lanes(b, label + ", shot C", third_shot, items, c, false, false);
+    std::printf("%s: TRACE_LOST %u, %llu in LOST gaps\n", label.c_str(), lost_c, (unsigned long long)gaps.with_lost);
+    b.check(lost_c == lost_disarm + wrong && lost_c >= gaps.with_lost,
+            label + text(": TRACE_LOST %u fixed from DISARM on (%u) and at least the LOST gaps %llu", lost_c,
+                         lost_disarm, (unsigned long long)gaps.with_lost));
+
+    // Shot D: DISARM with the buffer full and the bridge held, then released. Exactly the 2048
+    // waiting entries and the record in framing follow.
+    label = name + ", DISARM held";
+    t.arm(c, kTraceForce);
+    b.run_ps(100 * kUs);
+    b.bridge.force_busy = true;
+    b.run_ps(50 * kUs);
+    uint32_t sent_d_held = b.read(kTraceSent);
+    s = t.status();
+    uint32_t waiting_d = waiting(s);
+    t.command(kTraceDisarm, c);
+    b.bridge.force_busy = false;
+    done = t.wait_status(kShotDone, kShotDone, 5 * kMs, &s);
+    b.check((done && t.wait_quiet(50 * kUs, 2 * kMs)) != bool(wrong),
+            label + text(": DONE and a quiet bridge, TRACE_STATUS 0x%08x", s));
+    uint32_t sent_d = b.read(kTraceSent);
+    got = parse(b, d_word);
+    check_framing(b, label, got);
+    std::vector<acq::TraceRecord> fourth_shot = shot_records(got, true, d_word);
+    b.check(waiting_d == 2048 && sent_d == sent_d_held + waiting_d + 1 + wrong &&
+                fourth_shot.size() == sent_d,
+            label + text(": TRACE_SENT %u before DISARM with WAITING %u, %u after, %zu records", sent_d_held,
+                         waiting_d, sent_d, fourth_shot.size()));
+    ShotFlags fd = flags_of(fourth_shot, c.source);
+    b.check(fd.triggers == 1 && fd.trigger == wrong && fd.ends == 0 && fd.wrong_word2 == 0,
+            label + ": trigger on record 0, no shot end");
+    check_lanes(b, label + ", shot D", fourth_shot, items, c, false, false);
+    t.reset_core();
+}
+
+// FORCE written one frame after ARM, with PRE 2047 so the history is every entry taken since ARM.
+// The trigger entry is the first one taken into the input queue after FORCE. The write port
+// stores at most one entry a cycle and the queue holds 16, so the trigger's index is at most the
+// cycles from ARM to FORCE with an empty queue (one lane), and 16 more with a full one (both lanes).
+void test_force(Bench& b) {
+    const std::string name = "trace force";
+    Trace t(b);
+    const double wrong = t.spoil == "force" ? 16.0 : 0.0;
+    JobRun job = load_job(b);
+    acq::TraceConfig c;
+    c.source = acq::kTraceUpdate;
+    c.first_row = 0;
+    c.last_row = 2047;
+    c.continuous = true;
+    c.pre = 2047;
+    acq::TraceConfig both = c;
+    both.both_lanes = true;
+    acq::TraceStreams items = model_items(job, both, 1);
+    if (wrong > 0)
+        for (uint64_t& item : items.stream[0])
+            item ^= 1;
+    b.program(job.file.job);
+    start_updates(b, t, name, wrong > 0);
+
+    for (int round = 0; round < 2; ++round) {
+        const acq::TraceConfig& shot = round ? both : c;
+        const std::string label = name + (round ? ", both lanes" : ", lane 0");
+        size_t first_word = b.usb.stream.size();
+        t.arm(shot);
+        uint64_t armed_ps = b.now() - b.spi_gap_ps;
+        t.command(kTraceForce, shot);
+        uint64_t forced_ps = b.now() - b.spi_gap_ps;
+        uint32_t s = t.status();
+        b.check((s & (kArmed | kTriggered | kShotDone)) == (kArmed | kTriggered | (wrong > 0 ? kShotDone : 0)),
+                label + text(": FORCE triggers the shot, TRACE_STATUS 0x%08x", s));
+        t.command(kTraceDisarm, shot);
+        bool done = t.wait_status(kShotDone, kShotDone, 2 * kMs, &s);
+        b.check((done && t.wait_quiet(50 * kUs, 2 * kMs)) != (wrong > 0),
+                label + text(": DONE after DISARM and a quiet bridge, TRACE_STATUS 0x%08x", s));
+
+        Received got = parse(b, first_word);
+        check_framing(b, label, got);
+        std::vector<acq::TraceRecord> records = shot_records(got, round != 0);
+        ShotFlags f = flags_of(records, c.source);
+        double cycles = cycles_between(b, armed_ps, forced_ps);
+        size_t history = f.trigger;
+        std::printf("%s: trigger on record %zu, %.1f core cycles from ARM to FORCE (excess %.1f), frames end at "
+                    "%.3f and %.3f us\n", label.c_str(), history, cycles, double(history) - cycles, armed_ps * 1e-6,
+                    forced_ps * 1e-6);
+        b.check(f.triggers == 1 && f.ends == 0 && f.wrong_word2 == 0 && history < records.size() &&
+                    records[history].index == history + (wrong > 0 ? 1 : 0),
+                label + text(": one trigger flag, on record %zu with index %u", history,
+                             history < records.size() ? records[history].index : 0));
+        double queued = round ? 16.0 : 0.0;
+        bool bounded =
+            f.triggers == 1 && double(history) <= cycles + 4.0 + queued - wrong && double(history) >= cycles / 2;
+        for (size_t i = history > 16 ? history - 16 : 0; !bounded && i < records.size() && i <= history + 2; ++i)
+            std::printf("%s: record %zu: lane %d, %s\n", label.c_str(), i, acq::trace_stream_of(both, records[i].entry),
+                        describe(records[i]).c_str());
+        b.check(bounded, label + text(": the trigger entry is the first taken after FORCE, %zu entries after ARM "
+                                      "against at most one stored a cycle for %.1f cycles and %.0f queued",
+                                      history, cycles, queued));
+        if (round == 0) {
+            // One lane: every entry stored, so the shot is the model's items from the first record on
+            long start = records.empty() ? -1 : item_position(items, 0, records[0].entry);
+            std::vector<uint64_t> from(items.stream[0].begin() + std::max<long>(start, 0), items.stream[0].end());
+            acq::ShotOptions options;
+            options.force_at = long(history);
+            options.continuous_entries = records.size() > history ? records.size() - history - 1 : 0;
+            acq::Shot want = acq::build_shot(c, from, options);
+            b.check(start >= 0, label + text(": first record is lane 0's item %ld", start));
+            compare_shot(b, label, records, want.records);
+        } else {
+            Gaps gaps = gaps_of(records);
+            b.check(gaps.lost_records > (wrong > 0 ? records.size() : 0) && history < records.size() &&
+                        acq::trace_stream_of(both, records[history].entry) == 0,
+                    label + text(": queue full (%zu records with LOST), trigger entry of lane 0", gaps.lost_records));
+            check_lanes(b, label, records, items, both, false, false);
+        }
+    }
+    t.reset_core();
+}
+
+// Candidate and job-end records against trace records waiting at the same record boundary. The
+// trace shot stores one entry a cycle, so trace records always wait. One job runs with the bridge
+// ready, the next one with the bridge held from late in the pass until the job has ended, so every
+// candidate record is whole in the buffer when the bridge is released.
+void test_priority(Bench& b) {
+    const std::string name = "trace priority";
+    Trace t(b);
+    const bool wrong = t.spoil == "priority";
+    JobRun job = load_job(b);
+    acq::TraceConfig c;
+    c.source = acq::kTraceCorrelation;
+    c.lane = 0;
+    c.any_segment = true;
+    c.any_block = true;
+    c.continuous = true;
+    acq::TraceStreams items = model_items(job, c, 1);
+    if (wrong)
+        for (uint64_t& item : items.stream[0])
+            item ^= 1;
+
+    for (int round = 0; round < 2; ++round) {
+        const bool hold = round == 1;
+        const std::string label = name + (hold ? ", bridge held" : ", bridge ready");
+        uint16_t sequence = b.usb.records.empty() ? 0 : uint16_t(b.usb.records.back().sequence + 1);
+        Expected expected = b.expect(job.file.job, job.snap, sequence);
+        size_t first_record = b.usb.records.size();
+        uint32_t dropped = b.read(kUsbDropped);
+        size_t first_word = b.usb.stream.size();
+        uint64_t first_trace = b.usb.trace_records;
+
+        b.program(job.file.job);
+        t.arm(c, kTraceForce);
+        start_job(b, label);
+        size_t release_word = 0;
+        if (hold) {
+            bool late = b.wait_for([&] { return b.usb.trace_records >= first_trace + 17 * 2048; },
+                                   t.cycles_ps(1.5 * kPassCycles), 5 * kUs);
+            b.check(late != wrong, label + text(": %llu trace records by segment 17",
+                                                (unsigned long long)(b.usb.trace_records - first_trace)));
+            b.bridge.force_busy = true;
+        }
+        uint32_t status = b.wait_job_end(b.job_timeout_ps(expected));
+        b.check((status != 0xFFFFFFFFu && (status & 0xF7) == kDone) != wrong,
+                label + text(": job ends DONE, STATUS 0x%08x", status));
+        if (hold) {
+            b.run_ps(50 * kUs);
+            uint32_t s = t.status();
+            size_t early = b.usb.records.size() - first_record;
+            b.check(waiting(s) == 2048u - wrong && early == 0,
+                    label + text(": at the release %u trace entries wait and no candidate record has left (%zu)",
+                                 waiting(s), early));
+            release_word = b.usb.stream.size();
+            b.bridge.force_busy = false;
+        }
+        bool arrived = b.wait_records(first_record + expected.records.size(), 20 * kMs);
+        b.check(arrived != wrong, label + ": every candidate and job-end record arrives");
+        b.run_ps(100 * kUs);
+        t.close(label, c, 5 * kMs);
+        b.compare_records(label, first_record, expected.records);
+
+        // Every word at the pins lies in a whole record, so no record starts inside another
+        std::vector<uint16_t> words(b.usb.stream.begin() + long(first_word), b.usb.stream.end());
+        acq::HostParse parsed = acq::parse_host_stream(words, true);
+        size_t candidates = 0, trace = 0;
+        for (const acq::HostRecord& h : parsed.records)
+            (h.kind == acq::kRecordTrace ? trace : candidates) += 1;
+        b.check(parsed.skipped == 0 && candidates == expected.records.size() + wrong,
+                label + text(": %zu candidate and job-end records among %zu trace records, every word in a whole "
+                             "record (%zu outside)",
+                             candidates, trace, parsed.skipped));
+
+        std::string between;
+        for (size_t i = 0, last = SIZE_MAX; i < parsed.records.size(); ++i)
+            if (parsed.records[i].kind != acq::kRecordTrace) {
+                if (last != SIZE_MAX)
+                    between += text(" %zu", i - last - 1);
+                last = i;
+            }
+        std::printf("%s: trace records between consecutive candidate and job-end records:%s\n", label.c_str(),
+                    between.c_str());
+
+        if (hold) {
+            // After the release only the trace records already pushed may finish before the first
+            // candidate record, and no trace record may start between the waiting candidate records
+            size_t release = release_word - first_word;
+            size_t first = parsed.records.size(), finishing = 0;
+            for (size_t i = 0; i < parsed.records.size(); ++i) {
+                const acq::HostRecord& h = parsed.records[i];
+                if (h.kind != acq::kRecordTrace) {
+                    first = i;
+                    break;
+                }
+                finishing += h.offset + h.words.size() > release;
+            }
+            size_t together = 0;
+            while (first + together < parsed.records.size() &&
+                   parsed.records[first + together].kind != acq::kRecordTrace)
+                ++together;
+            bool resumed = first + together < parsed.records.size();
+            std::printf("%s: %zu trace records finish after the release before the first candidate record\n",
+                        label.c_str(), finishing);
+            b.check(first < parsed.records.size() && finishing <= (wrong ? 0u : 8u),
+                    label + text(": %zu trace records finish before the candidate records, at most the 8 that may "
+                                 "be pushed and incomplete", finishing));
+            b.check(together == expected.records.size() + wrong && resumed,
+                    label + text(": the %zu waiting candidate and job-end records leave back to back (%zu), then "
+                                 "trace resumes", expected.records.size(), together));
+        }
+
+        Received got = parse(b, first_word);
+        std::vector<acq::TraceRecord> records = shot_records(got, hold);
+        acq::TraceCheckOptions check;
+        check.config = c;
+        check.parity = hold;
+        check.start = {0, -1};
+        acq::TraceCheck result = check_streams(b, label, records, items, check);
+        b.check(!records.empty() && records[0].trigger != wrong && records[0].index == 0,
+                label + ": ARM with FORCE triggers on the first entry");
+        check_counters(t, label, records, dropped, result.missing[0], false);
+    }
+    t.reset_core();
+}
+
+// Source 4 over a whole capture into slot 1: the capture end with the valid bit, triggered on itself
+void test_capture_end(Bench& b) {
+    const std::string name = "trace capture end";
+    Trace t(b);
+    const uint32_t wrong = t.spoil == "valid" ? 1 : 0;
+    capture_setup(b);
+    acq::TraceConfig c;
+    c.source = acq::kTraceEvent;
+    c.continuous = true;
+    c.trigger = acq::kTriggerEvent;
+    c.event = acq::kEventCaptureEnd;
+    c.pre = 1;
+    uint32_t dropped = b.read(kUsbDropped);
+    size_t first_word = b.usb.stream.size();
+    t.arm(c);
+    b.write(kIrqStatus, kIrqCaptureDone | kIrqTriggered);
+    b.write(kIrqEnable, kIrqCaptureDone);
+    b.arm(1);
+    uint32_t status = b.read(kStatus);
+    uint32_t s = t.status();
+    b.check((status & kCaptureActive) && (s & (kArmed | kTriggered)) == kArmed && waiting(s) == 1 + wrong,
+            name + text(": capture into slot 1 running, the capture start held as history, STATUS 0x%08x, "
+                        "TRACE_STATUS 0x%08x", status, s));
+
+    bool done = b.wait_for([&] { return b.irq(); }, 230 * kMs, 20 * kUs);
+    status = b.read(kStatus);
+    uint32_t raised = b.read(kIrqStatus);
+    b.check((done && (status & kSlot1Valid) && !(status & (kCaptureActive | kClockLost))) != bool(wrong),
+            name + text(": capture done, slot 1 valid, no clock loss, STATUS 0x%08x", status));
+    b.write(kIrqStatus, kIrqCaptureDone | kIrqTriggered);
+    b.write(kIrqEnable, 0);
+    bool valid = false;
+    uint64_t stamp = b.read_stamp(1, valid);
+    b.check(valid != bool(wrong), name + text(": SLOT1_STAMP %llu valid", (unsigned long long)stamp));
+    s = t.status();
+    b.check(((s & (kArmed | kTriggered)) == (kArmed | kTriggered) && (raised & kIrqTriggered)) != bool(wrong),
+            name + text(": shot triggered by the capture end, TRACE_STATUS 0x%08x, IRQ_STATUS 0x%08x", s, raised));
+    t.close(name, c, 5 * kMs);
+
+    // Event 7 (slot 1) as history, event 8 with slot 1 and valid as the trigger
+    std::vector<uint64_t> events = {acq::event_entry(acq::kEventCaptureStart, 0, 0, 1),
+                                    acq::event_entry(acq::kEventCaptureEnd, 0, 0, wrong ? 1 : 3)};
+    acq::Shot want = acq::build_shot(c, events, {});
+    Received got = parse(b, first_word);
+    check_framing(b, name, got);
+    std::vector<acq::TraceRecord> records = shot_records(got, false);
+    for (const acq::TraceRecord& r : records)
+        std::printf("%s: %s\n", name.c_str(), describe(r).c_str());
+    b.check(want.records.size() == 2 + wrong && want.records[1].trigger,
+            name + text(": model shot of %zu records, the trigger last", want.records.size()));
+    compare_shot(b, name, records, want.records);
+    check_counters(t, name, records, dropped, 0, true, 0);
+    t.reset_core();
+}
+
 }  // namespace
 
 bool run_trace_test(Bench& b, const std::string& test) {
@@ -1519,7 +2054,8 @@ bool run_trace_test(Bench& b, const std::string& test) {
         {"trace_power", test_power},       {"trace_accum", test_accum},       {"trace_events", test_events},
         {"trace_trigger", test_trigger},   {"trace_pre", test_pre},           {"trace_drain", test_drain},
         {"trace_overflow", test_overflow}, {"trace_rearm", test_rearm},       {"trace_usb_reset", test_usb_reset},
-        {"trace_job", test_job},
+        {"trace_job", test_job},           {"trace_queue", test_queue},       {"trace_force", test_force},
+        {"trace_priority", test_priority}, {"trace_capture_end", test_capture_end},
     };
     for (const auto& entry : tests)
         if (test == entry.first) {
