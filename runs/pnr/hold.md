@@ -117,33 +117,30 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
-The routed designs of the last full run, on the RTL and constraints of commit
-813622e (place-and-route record), through `make hold-routed
-HOLD_FROM=build/rel/pnr`. Worst hold slack in ns, 0 violating endpoints on
-every seed:
+The routed designs of the last full run, `make pnr` on the RTL and
+constraints of commit 4a28718 (place-and-route record). Worst hold slack in
+ns, 0 violating endpoints on every seed:
 
 | Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | clk_core | 0.359 | 0.317 | 0.359 | 0.359 |
+| clk_core | clk_core | 0.317 | 0.317 | 0.317 | 0.317 |
 | clk_sram | clk_sram | 0.359 | 0.359 | 0.359 | 0.359 |
-| clk_core | clk_sram | 8.035 | 8.031 | 8.162 | 8.033 |
-| clk_sram | clk_core | 2.945 | 2.947 | 2.955 | 2.945 |
+| clk_core | clk_sram | 8.041 | 8.035 | 8.035 | 8.035 |
+| clk_sram | clk_core | 2.945 | 3.074 | 2.945 | 2.945 |
 | adc_clk | adc_clk | 0.359 | 0.359 | 0.359 | 0.359 |
-| usb_clk | usb_clk | 0.359 | 0.359 | 0.359 | 0.359 |
+| usb_clk | usb_clk | 0.359 | 0.359 | 0.361 | 0.359 |
 
 clk_fwd and the oscillator clock reach no timed path. The 0.359 ns paths are
 a flop feeding the M input of a neighbour (0.329 ns clock to Q, 0.261 ns of
-routing, 0.231 ns hold). Seed 2's worst is an accumulator bank's operand
-index flop driving its block RAM's address (0.074 ns of routing, 0.086 ns
-hold):
+routing, 0.231 ns hold). The 0.317 ns worst on clk_core is, on every seed, an
+accumulator bank's operand index flop driving its block RAM's address, for
+example on seed 1:
 
-    0.329    0.479 ^ u_core.u_accum.banks[2].op_index_TRELLIS_FF_Q_7/Q (TRELLIS_FF)
-    0.074    0.553 ^ u_core.u_accum.banks[2].cell_ram.mem.0.0/ADB12 (DP16KD)
-    0.317   slack (MET)
+    u_core.u_accum.banks[62].op_index_TRELLIS_FF_Q_6 -> u_core.u_accum.banks[62].cell_ram.mem.0.0
 
-With these the verdict reads `Committed seed 1: met; other seeds met: 2, 3,
-4; closure PASS`. The current RTL has not been routed here. Its packed netlist
-uses only cell types and pins that the library has.
+The verdict reads `Committed seed 1: met; other seeds met: 2, 3, 4; closure
+PASS`. The run of commit 813622e before it had the same figures within
+0.13 ns.
 
 ## Not checked
 
