@@ -6,6 +6,10 @@ ADC clock offset by a set ppm and wandering slowly around it, and compare
 against the model's capture path. Test descriptions and pass criteria are in
 the test plan.
 
+Every capture test passed again in the full set on the RTL of commit 4a28718
+(runs/toptb/full-set.md), with the same figures for the SRAM load. The
+figures below come from the run on cad74bf.
+
 ## Whole-capture runs
 
 Built at 17:50 from the RTL of commit cad74bf and the testbench of commit
