@@ -1,5 +1,37 @@
 # CI on a clean clone
 
+## Commit a72c8d9
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+a72c8d9, 22:24 to 22:34 (9 minutes 52 seconds), while the last tests of the
+full set and a netlist build shared the machine. The lane's trace probe is a
+stage of its own, and the smoke set has four trace tests and two bridge
+protocol tests.
+
+```
+ok   constraints (0 s)
+ok   documents (2 s)
+ok   flow self-test (9 s)
+ok   four-state run (9 s)
+ok   reference model (23 s)
+ok   lint (25 s)
+ok   fft unit (25 s)
+ok   model tests (44 s)
+ok   infrastructure unit (70 s)
+ok   control unit (109 s)
+ok   peak search unit (13 s)
+ok   lane trace probe (84 s)
+ok   lane unit (129 s)
+ok   capture unit (60 s)
+ok   accumulator unit (148 s)
+ok   synthesis (486 s)
+ok   resources (0 s)
+ok   pack (36 s)
+ok   planted faults (548 s)
+ok   top-level smoke (440 s)
+20 passed, 0 failed
+```
+
 ## Commit cad74bf, on a loaded machine
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
