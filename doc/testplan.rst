@@ -870,7 +870,8 @@ Results
 The trace tests ran on the first RTL with the trace unit in, one to three at
 a time on the shared build machine (3,000 to 4,800 core cycles per second).
 The wall times below are from one such run (trace_accum from a later one with
-its masked shot added). trace_queue, trace_force, trace_priority and
+its masked shot added, trace_job from the full set on commit 4a28718, where
+every trace test passes again). trace_queue, trace_force, trace_priority and
 trace_capture_end, and trace_trigger with its tighter FORCE check, ran later on
 the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
 
@@ -934,10 +935,11 @@ the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
        36,865 records, TRACE_SENT 36,867
      - 138 s
    * - trace_job
-     - fail
-     - records and grid match, 26,221 records, USB_DROPPED +1,610,
-       TRACE_SENT 27,831; the model's stream check stops at record 1989
-     - 155 s
+     - pass
+     - records and grid match, 26,221 records follow the model's streams
+       (lane 0 26,126, lane 1 95), USB_DROPPED plus the records received
+       equal TRACE_SENT
+     - 128 s
    * - trace_capture
      - pass
      - 204,800 records equal to the model's capture words from SLOT0_STAMP,
@@ -971,20 +973,19 @@ the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
 
 The drain rate is the core side's limit of Trace rates in the specification,
 one word per core cycle and so one record every eight cycles, four times the
-24 MB/s that the requirements ask for. The three smoke tests add 78 s of test
-time, about 40 s to the smoke set at two tests at a time.
+24 MB/s that the requirements ask for. The four trace tests of the smoke set
+add about 115 s of test time, about 60 s to the smoke set at two tests at a
+time.
 
-trace_job fails in ``acq::check_trace_shot``: "record 1989: index gap of 13
-more entries than the model items missing there". With both lanes on every
-row the input queue stays full, lane 0 takes each free place first, and lane
-1 gets 98 of its 409,600 entries through. The gaps at lane 0's records then
-also hold lane 1's drops, but lane 1 has no later record that the model's
-check could charge them to. The model's check rejects the same pattern in a
-shot made directly from the queue rule (two lanes at one entry a cycle into a
-full 16-entry queue, one entry taken every eighth cycle), so the fault is in
-the model's check and not in the RTL. The testbench's own lane check passes
-on the same records, and the counters agree (26,221 records received plus
-1,610 in USB_DROPPED equal TRACE_SENT).
+trace_job first failed in ``acq::check_trace_shot`` ("record 1989: index gap
+of 13 more entries than the model items missing there"). With both lanes on
+every row the input queue stays full, lane 0 takes each free place first, and
+lane 1 gets fewer than a hundred of its 409,600 entries through. The check
+charged each lane's missing items to the leftmost gaps since that lane's
+previous record and so used up gaps that held lane 1's drops before its first
+record. It now keeps the exact set of splits of the gaps between the two
+lanes, and trace_job passes on the RTL of commit 4a28718 (the whole full set
+is in runs/toptb/full-set.md).
 
 Every test was also run once with a spoil plusarg (``rate`` for trace_drain,
 ``lost`` for trace_overflow, ``argument`` for trace_events, ``parity`` for
