@@ -45,35 +45,39 @@ The test command is
 
 which `.ci/run` calls after installing what is missing (OpenSTA among it). It
 runs, six at a time: lint (Verilator `-Wall`), a parse of every document, the
-reference model and its unit tests (67 of the search path, 19 of the capture
-path, 11 of the trace unit), the unit testbenches of the transforms, lane
-(with a test of the SIG0, SIGSTEP and BETA signs), accumulator, peak search,
+reference model and its unit tests (68 of the search path, 19 of the capture
+path, 15 of the trace unit and its stream checker), the unit testbenches of
+the transforms, lane (with a test of the SIG0, SIGSTEP and BETA signs),
+the lane's trace probe, accumulator (with its trace probe), peak search,
 infrastructure, control and capture, the top-level smoke set against the
 reference model (a full 200 ms pass compared cell by cell, registers, errors,
 a reset of each domain, a short capture from the ADC pins with a drifting
-clock, clock loss, capture under sram and adc resets, and three trace tests),
-a four-state Icarus run of the device top level, the flow self-test (35
-checks, among them a case built to violate hold), the constraints check,
-synthesis of the whole design with the multiplier limit of 140 MULT18X18D,
-nextpnr-ecp5 `--pack-only` with the real constraints and checks of the packed
-I/O cells (102 registered pins, the interface's I/O standard and side of every
-pin, one VCCIO per bank, the clock frequencies applied), and the planted
-faults of flow/mutants.tsv. It closes with one `N passed, M failed` line.
-On a clean clone of commit a787140 it took 13 minutes and ended `19 passed,
-0 failed` (runs/ci/clean-clone.md).
+clock, clock loss, capture under sram and adc resets, four trace tests and two
+of the bridge's protocol tests), a four-state Icarus run of the device top
+level, the flow self-test (35 checks, among them a case built to violate
+hold), the constraints check, synthesis of the whole design with the
+multiplier limit of 140 MULT18X18D, nextpnr-ecp5 `--pack-only` with the real
+constraints and checks of the packed I/O cells (102 registered pins, the
+interface's I/O standard and side of every pin, one VCCIO per bank, the clock
+frequencies applied), and the planted faults of flow/mutants.tsv. It closes
+with one `N passed, M failed` line. On a clean clone of commit a72c8d9 it
+took 10 minutes and ended `20 passed, 0 failed` (runs/ci/clean-clone.md).
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make toptb-full` | every top-level test; the whole-capture tests take 30 to 60 minutes each |
-| `make toptb-coverage` | line coverage of the RTL over the full set |
+| `make release` | every result below from the committed files, one target after the other, failing if any fails |
+| `make toptb-full` | every top-level test; the whole-capture tests take 45 to 80 minutes each |
+| `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build) |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
 | `make model-runs` | the reference model's runs (scaling, fixed-point loss, handoff, window boundary, rate bias, signs, speed, detection, full-search handoff) |
 | `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold from OpenSTA on nextpnr's SDF) and the crossing report |
 | `make hold-routed HOLD_FROM=<dir>` | the hold analysis alone on routed designs |
 | `make bitstream`, `make placement` | bitstream of the committed seed, placement picture |
 | `make <unit>-ooc` | a unit alone, out of context (fft, lane, accum, infra, capture, trace) |
+| `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
 
 `build/` may be a link to a cache folder. Synthesis, packing and place and
 route redo their work only when the content of their inputs changes
@@ -85,57 +89,60 @@ route redo their work only when the content of their inputs changes
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, STOP and resets of each domain | runs/toptb/full-set.md (commit 4bab89d); single_pass, two_prn, rate_track, stop and the resets pass again at cad74bf (runs/toptb/coverage.md) |
-| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | runs/toptb/capture.md (RTL of commit cad74bf) |
-| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz | runs/toptb/full-set.md (commit 4bab89d) |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, STOP and resets of each domain; all 50 tests of the full set pass | runs/toptb/full-set.md (RTL of commit 4a28718) |
+| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | runs/toptb/capture.md (RTL of commit cad74bf), passing again on 4a28718 (runs/toptb/full-set.md) |
+| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz | runs/toptb/full-set.md (RTL of commit 4a28718) |
 | Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level, 0.37 % in the unit test | runs/toptb/full-set.md, runs/ooc/accum.md |
 | Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials); the first run, before the inverse transform rounded half to even, was 2 dB worse | runs/model/detection.md (commit a787140) |
 | Fixed-point loss at most 1 dB (deflection) | at most 0.03 dB from 25 to 45 dB-Hz (60 trials each) | runs/model/fixed-point-loss.md (commit cad74bf) |
 | Handoff within half a fine cell (12.5 Hz) | windowed runs: worst 4.9 Hz at 40 dB-Hz, 8.5 Hz at 35 dB-Hz (100 trials each, jerk included); from a full search with data bits: worst 6.96 Hz at 40 dB-Hz, 8.36 Hz at 35 dB-Hz (8 trials each) | runs/model/handoff.md |
 | Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias under 0.8 Hz over +-1,500 Hz/s | runs/model/window-boundary.md, runs/model/rate-bias.md |
-| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact; threshold 48 core cycles, no false alarm at +-1 % at 49.152 and 196.608 MHz | runs/toptb/capture.md (RTL of commit cad74bf); capture unit test |
-| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, measured at the top level with both lanes at full rate while capture writes, no sample dropped | runs/toptb/capture.md (RTL of commit cad74bf) |
-| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream with the bridge ready | runs/toptb/trace.md (testbench of commit b17485b) |
+| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact; threshold 48 core cycles, no false alarm at +-1 % at 49.152 and 196.608 MHz | runs/toptb/capture.md (RTL of commit cad74bf), the same on 4a28718; capture unit test |
+| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, measured at the top level with both lanes at full rate while capture writes, no sample dropped | runs/toptb/full-set.md (RTL of commit 4a28718) |
+| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream with the bridge ready | runs/toptb/trace.md (RTL of commit 4a28718) |
+| Trace tests at the top level | every source and trigger kind, PRE 0 and 2047, overflow, a usb reset mid-stream, the input queue at ARM, DISARM and completion, FORCE, candidate priority, a valid capture end, and trace beside a job whose records and grid match the model | runs/toptb/trace.md (RTL of commit 4a28718) |
+| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins, catching mutants 4, 5, 6, 9, 10, 11 and 12 | runs/formal/usb_bridge.md; doc/testplan.rst (Bridge protocol tests) |
+| Netlist matches the model (smoke test) | the synthesized netlist in the top-level testbench: registers and a full 200 ms pass (every record and all 65,536 cells) equal the model's, same cycle count as the RTL | runs/toptb/netlist-smoke.md (RTL of commit 4a28718) |
 | MULT18X18D at most 140 | 120 | CI resources stage |
 | Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error; 26 broken variants all fail | runs/formal |
 | No unknown control output after reset (four-state run) | Icarus, acq_top with the real core, 40 us after reset: no control output unknown; seen to fail on a copy with irq_n left open | CI stage four-state run |
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack on every SRAM row with the assumed figures; the testbench passes at both ends of the window and fails 0.1 ns outside | doc/io_timing.rst; full set sram_window_* |
-| Every unit a third faster than its clock out of context | FFT 139 MHz (inverse, seed 1), lane 88 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz, trace 95.4 MHz (65 MHz target); SRAM controller 133 MHz (130 MHz target) | runs/ooc |
-| Full-size place and route: every clock met on the committed seed and at least one other, hold too | seeds 1 (committed), 2 and 3 meet every clock; seed 4 misses clk_sram by 1.3 %; no hold violation on any of the four seeds (OpenSTA on nextpnr's SDF, worst 0.317 ns) | runs/pnr/full-device.md, runs/pnr/hold.md (RTL of commit cad74bf) |
-| Line coverage 90 % | at least 96.5 % (2,727 of 2,825 lines), trace included, from 24 of the 45 tests of the full set | runs/toptb/coverage.md (commit cad74bf) |
+| Every unit a third faster than its clock out of context | FFT 139 MHz (inverse, seed 1), lane 94.8 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz, trace 95.4 MHz (65 MHz target); SRAM controller 168 to 181 MHz on three seeds (130 MHz target) | runs/ooc (lane and SRAM controller on commit 4a28718) |
+| Full-size place and route: every clock met on four seeds, hold too | every clock met on seeds 1 to 4 (clk_core 58.42 to 73.00 MHz, clk_sram 138.95 to 150.11 MHz); no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded; bitstream packs | runs/pnr/full-device.md, runs/pnr/hold.md (RTL of commit 4a28718) |
+| Line coverage 90 % | 97.1 % (2,754 of 2,837 lines) over the whole full set, trace included | runs/toptb/coverage.md (RTL of commit 4a28718) |
 
 ### Full-size place and route
 
-Place and route of the RTL of commit cad74bf (runs/pnr/full-device.md), four
+Place and route of the RTL of commit 4a28718 (runs/pnr/full-device.md), four
 seeds, static placer, no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 49.51 | 59.72 | 54.88 | 53.39 |
-| clk_sram | 98.304 | 103.98 | 107.79 | 109.10 | 97.05 (missed) |
-| usb_clk | 66.67 | 190.04 | 180.90 | 189.75 | 184.74 |
-| adc_clk | 8.192 | 171.23 | 142.53 | 168.63 | 176.58 |
+| clk_core | 49.152 | 73.00 | 66.76 | 58.42 | 60.62 |
+| clk_sram | 98.304 | 138.95 | 144.65 | 141.68 | 150.11 |
+| usb_clk | 66.67 | 212.99 | 199.24 | 219.06 | 203.13 |
+| adc_clk | 8.192 | 165.86 | 137.95 | 129.18 | 154.97 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns (clk_core on seeds 2 and 3), and 8.03 ns from clk_core to clk_sram. Every clock crossing starts at a flop and its worst
-routed delay is 1.58 ns, against bounds of 10.17 ns and more. The bitstream
-packs. The margins on clk_core (0.7 % on seed 1) and clk_sram are thin; see
-Known issues.
+worst slack is 0.317 ns (clk_core, every seed), and 8.03 ns from clk_core to
+clk_sram. Every clock crossing starts at a flop and its worst routed delay is
+1.62 ns, against bounds of 10.17 ns and more. The bitstream packs. The
+SRAM controller, the job check and the lane back end were pipelined for
+this run; the worst clk_core path left is the lane's segment store address
+(17.12 ns against 20.35 ns on seed 3).
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 58,368 LUT4 before packing (63,070 TRELLIS_COMB after it), 45,033 FF, 155 DP16KD | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
-| Every clock met on all four seeds | seed 4 misses clk_sram by 1.3 % (97.05 MHz); seeds 1 to 3 meet every clock | the SRAM controller's path from its reset synchronizer into the read-lane choice, not yet pipelined; see Known issues |
-| Every full-set test passes | trace_job fails (model checker for both-lane streams) | see Known issues |
-| Netlist smoke test, release place and route from a clean checkout | not run | release items |
+| About 48,000 LUTs | 58,221 LUT4 before packing (62,927 TRELLIS_COMB after it), 44,970 FF, 155 DP16KD (runs/pnr/full-device.md, commit 4a28718) | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
+| `make release` in one go | its parts were run one by one on this RTL (CI, the full set with coverage, the netlist smoke test, place and route from a fresh checkout of 4a28718 with an empty build folder, the lane and SRAM controller out of context), not as one target; the model runs and the other units' out-of-context runs are from earlier commits | machine time |
 | Jerk term in the dechirp and the generators | not built | later step |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 58,368 LUT4 before packing, 63,070 TRELLIS_COMB after it. Two lanes
+   LUTs: 58,221 LUT4 before packing, 62,927 TRELLIS_COMB after it. Two lanes
    take about 42,000 (four radix-2 transforms at about 5,700 each, two Horner
    banks at about 4,800 each), the accumulator 8,378 LUT4 against 6,000, and
    the register file and sequencer about 3,100 against 3,000 for the whole
@@ -158,29 +165,38 @@ Known issues.
    global clock network is not modelled, pad-to-register paths (the DQ
    input delay among them) are not timed, and paths between the asynchronous
    clock groups are bounded by the crossing report rather than hold-checked.
-5. trace_job (full set) fails: with source 3 on both lanes and every row the
-   input queue stays full, and the model's checker cannot place lane 1's
-   drops after its last record. A separate program built from the
-   specification's queue rule fails the checker the same way, and the test's
-   own per-lane check, the candidate records, the grid and the sent and lost
-   counts all pass (runs/toptb/trace.md). The checker is to be fixed.
-6. Parts of the trace review are covered only in part at the top level: the
-   input queue at ARM, DISARM and completion is never filled (T13), the end
-   of a valid capture as a source-4 entry is not run, the FORCE trigger
-   entry is loosely bounded, and the candidate records' priority is checked
-   only by their all arriving. The lane and accumulator trace probes have no
-   unit test. The directed bridge tests that the protocol model's
-   counterexamples suggest are not written as separate tests.
+5. The trace stream checker accepts a two-lane shot whenever some split of
+   the index gaps between the lanes accounts for every missing item. Where a
+   lane has no record to bracket a gap (before its first record without a
+   start anchor, or after its last), that gap is slack, so in a shot like
+   trace_job's, where lane 1 gets 95 records through, a gap one larger
+   between lane 1's records can often be absorbed and is not detected. The
+   checker's model tests therefore plant such faults in anchored, flushed
+   shots, where every gap is exact. The testbench's own per-lane check runs
+   beside it on every two-lane shot.
+6. Parts of the trace and bridge checks are bounded rather than exact. With
+   the bridge ready nothing at the pins shows when a candidate record became
+   complete, so trace_priority checks there only that no record is cut, and
+   the candidate record's wait is bounded by the rule of at most eight
+   incomplete trace records (three were seen). The power probe's "four
+   cycles after the grant" is not checked, because the grant is not a port,
+   and the probes were not tested across a core reset mid-pass or with a
+   clear requested while updates are in flight. The lane probe's planted
+   faults are run on lane 0 only. Bridge mutant 8 makes no difference in
+   this RTL (the FIFO's reset synchronizer keeps its write side in reset
+   longer than the core sees the stream down), and mutants 1, 2, 3 and 7 of
+   the protocol model were not put into the RTL tests. The testbench's
+   self-test generator of two-lane shots counts a queue drop on the entry
+   that leaves the queue, where the RTL counts it on the next entry to enter
+   it; this touches only the generator's own shots.
 7. The bridge's limit of eight incomplete trace records never binds (the
    word FIFO and queue hold about three records), so a fault in it is
    equivalent and untestable in this configuration.
-8. Timing margins are thin and the paths that show were not pipelined. On
-   the committed seed clk_core is met by 0.7 %, on a control-phase path (rate
-   table to the sequencer's job check) timed in one cycle although it has
-   two; seed 4 misses clk_sram by 1.3 % on the SRAM controller's path from
-   its reset synchronizer through a request FIFO's ready into the read-lane
-   choice; and on one seed of an earlier run a lane back-end path through the
-   trace unit's correlation probe was the worst clk_core path.
+8. The trace specification was clarified after trace_force failed on it: an
+   entry is taken when it enters the input queue, and the trigger, a single
+   shot's last entry and the drop count are decided there, as the RTL does.
+   With both lanes filling the queue the trigger entry can thus be up to 16
+   entries behind the oldest queued entry (runs/toptb/trace.md).
 9. The Murphi accumulator model uses (row + column) mod 2 as its bank map and
    three rows, and checks that every job can finish rather than finishes on
    every path (rumur has no fairness). The bridge model leaves out data,
@@ -190,9 +206,9 @@ Known issues.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. A full set run takes hours on the shared machine, because the
-    whole-capture tests simulate 200 ms (9.8 M core cycles) each. The
-    coverage figure is a lower bound from 24 of the 45 tests.
+11. The full set takes about 80 minutes with eight tests at a time on this
+    machine, because the whole-capture tests simulate 200 ms (9.8 M core
+    cycles) each and snapshot_stamp two captures; it is not in CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write; the host sees every record the bridge had taken and
     then the job-end record with ERROR 2.
@@ -204,5 +220,15 @@ Known issues.
 14. Planted fault M02 (reset value of the segment store's write address) is
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
-15. The netlist smoke test and a release place and route from a clean
-    checkout were not run.
+15. The netlist smoke test runs only registers and single_pass (about 250
+    core cycles/s, so a whole-capture test would take about 11 hours). The
+    netlist has no names for many of the testbench's taps, so the SRAM
+    delivery check, the lane skew print and the slot-1 backdoor are off
+    there, and the block RAM and multiplier models it uses were written for
+    it and not checked against a vendor model. Its verdict is seen to fail on
+    a time-out and on a missing tap, but no planted netlist fault has yet been
+    seen to fail it: the first one tried (a twiddle ROM bit) is equivalent,
+    and the run of the second had not finished (runs/toptb/netlist-smoke.md).
+16. The testbench's SRAM model counts a write that breaks the hold time
+    twice in its count of timing faults. Only that count is affected, and a
+    passing run has none.

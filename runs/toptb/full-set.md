@@ -86,6 +86,7 @@ time:
 
     job: job took 453404 core cycles for 1 passes
     job: lane 1 starts each pass this many core cycles after lane 0: 83
+    job: accumulator stalls lane 0 2038, lane 1 2046 cycles (0.50 % and 0.50 % of the pass time)
 
 capture_priority measured the SRAM load again: 200.7 MB/s carried (lanes
 196.6, capture 4.1) in 53.1 % of the SRAM cycles, against 275.3 MB/s usable,
