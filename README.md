@@ -60,8 +60,8 @@ multiplier limit of 140 MULT18X18D, nextpnr-ecp5 `--pack-only` with the real
 constraints and checks of the packed I/O cells (102 registered pins, the
 interface's I/O standard and side of every pin, one VCCIO per bank, the clock
 frequencies applied), and the planted faults of flow/mutants.tsv. It closes
-with one `N passed, M failed` line. On a clean clone of commit a72c8d9 it
-took 10 minutes and ended `20 passed, 0 failed` (runs/ci/clean-clone.md).
+with one `N passed, M failed` line. On a clean clone of commit 4e5c8f0 it
+took 13 minutes and ended `20 passed, 0 failed` (runs/ci/clean-clone.md).
 
 Outside CI:
 

@@ -1,5 +1,35 @@
 # CI on a clean clone
 
+## Commit 4e5c8f0
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+4e5c8f0, 01:15 to 01:28 (12 minutes 55 seconds), while a netlist build ran
+beside it. Later commits change only this record and the README.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   flow self-test (11 s)
+ok   four-state run (13 s)
+ok   lint (24 s)
+ok   reference model (26 s)
+ok   fft unit (28 s)
+ok   model tests (59 s)
+ok   infrastructure unit (90 s)
+ok   control unit (149 s)
+ok   peak search unit (17 s)
+ok   lane trace probe (110 s)
+ok   lane unit (175 s)
+ok   capture unit (85 s)
+ok   accumulator unit (189 s)
+ok   synthesis (632 s)
+ok   resources (0 s)
+ok   pack (36 s)
+ok   planted faults (679 s)
+ok   top-level smoke (580 s)
+20 passed, 0 failed
+```
+
 ## Commit a72c8d9
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
