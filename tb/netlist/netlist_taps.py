@@ -22,7 +22,7 @@ TAPS = [
         ("s_dmax", 6, "u_core.u_accum.s_dmax"),
         ("s_dmin", 6, "u_core.u_accum.s_dmin"),
         ("u_tag", 2, "u_core.u_accum.u_tag"),
-        # The peak search takes a scan word in every cycle of a pass
+        # The peak search drops s_ready only after the last word of a scan
         ("s_ready", 1, 1),
         ("u_valid", 2, 0),
         ("u_ready", 2, 0),

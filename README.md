@@ -225,10 +225,9 @@ this run; the worst clk_core path left is the lane's segment store address
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
     there, and the block RAM and multiplier models it uses were written for
-    it and not checked against a vendor model. Its verdict is seen to fail on
-    a time-out and on a missing tap, but no planted netlist fault has yet been
-    seen to fail it: the first one tried (a twiddle ROM bit) is equivalent,
-    and the run of the second had not finished (runs/toptb/netlist-smoke.md).
+    it and not checked against a vendor model. Its verdict fails on a planted
+    twiddle ROM fault (1 record and 40,960 cells differ), a time-out and a
+    missing tap; a second ROM fault is equivalent (runs/toptb/netlist-smoke.md).
 16. The testbench's SRAM model counts a write that breaks the hold time
     twice in its count of timing faults. Only that count is affected, and a
     passing run has none.

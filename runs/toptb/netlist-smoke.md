@@ -50,7 +50,7 @@ members constants, so the testbench features behind them are off:
 | Tap | On the netlist |
 |---|---|
 | core clock, scan stream (s_valid, row, column, data, first, last, dmax, dmin) | netlist nets, so the grid is compared cell by cell |
-| s_ready | held at 1; the peak search takes a scan word in every cycle of a pass |
+| s_ready | held at 1, so every cycle with s_valid counts as a scan word (the pass's scan still covered each cell exactly once) |
 | slot-valid backdoor | drives the capture's finish strobe for one core cycle, which sets SLOT0_VALID and also raises the capture-done bit of IRQ_STATUS; slot 1 is not supported |
 | lane request and data handshakes | off, so the check "every SRAM word delivered to the lanes matches memory" sees 0 words and passes without checking anything |
 | first update of each pass (lane skew) | off, printed as "?" |
@@ -59,8 +59,9 @@ members constants, so the testbench features behind them are off:
 
 ## Result
 
-The Verilator build took 41 minutes on 3 jobs (Verilator 12 minutes and 4.5
-GB, the C++ 28 minutes). Both tests pass. The figures are from the last run,
+A build from scratch took 41 minutes on 3 jobs (Verilator 12 minutes and 4.5
+GB, the C++ 28 minutes). The last run, on 2 jobs beside other builds, took
+87 minutes in all, 51 of them for the build. Both tests pass. The figures are from the last run,
 with tb/netlist as committed; an earlier run with a previous version of the
 block models gave the same results (registers 314 s, single_pass 1,832 s):
 
@@ -89,21 +90,28 @@ supplies the new word.
 
 ## Seen to fail
 
-Each bad netlist was written by `NETLIST_FAULT`, a sed expression on the
-written Verilog, into a NETLIST_DIR of its own, and run with
+The two planted netlist faults change word 0 of lane 0's first forward
+twiddle ROM, a DP16KD. `NETLIST_FAULT` applies a sed expression to the
+written Verilog, in a NETLIST_DIR of its own, and the run was
 `NETLIST_TESTS=single_pass`:
 
 | Bad input | Result |
 |---|---|
-| TW[0] of lane 0's first forward twiddle ROM (DP16KD INITVAL_00) read as 2.0 instead of 1.0 | run not finished when this record was written |
-| the same word's imaginary part 1 instead of 0: `NETLIST_FAULT='0,/0001000ffd0001000000)/s//0001000ffd0001000001)/'` | not caught, `23 passed, 0 failed`, 1,864 s |
+| TW[0] = {1536, 0} instead of {1024, 0}: `NETLIST_FAULT='0,/0001000ffd0001000000)/s//0001000ffd0001800000)/'` | `FAIL single_pass: 21 checks passed, 2 failed`, make exits with an error (2,085 s) |
+| TW[0] = {1024, 1}: `NETLIST_FAULT='0,/0001000ffd0001000000)/s//0001000ffd0001000001)/'` | not caught, `23 passed, 0 failed` (1,864 s) |
 | a time-out: `NETLIST_TESTS=registers NETLIST_TIMEOUT=60` | `FAIL registers: time-out after 60 s`, `0 passed, 1 failed`, make exits with an error |
 | a tapped net missing from the JSON (s_valid deleted) | `netlist_taps: nets missing from the netlist: u_core.u_accum.s_valid`, exit 1, so the build stops |
 
-The second fault is equivalent. TW[0] is {1024, 0}, and every product with
-it is a multiple of 1024 before the rounding. An imaginary part of 1 adds
-the sample's real part, at most 511, which the round-half-up of the
-shift by 10 always removes.
+From the log of the first fault:
+
+    job: record 0 differs: a5c1/a5c1 0000/0000 0105/0105 0000/0000 0000/0000 02db/02db 6981/607d 0001/0000 edad/ccf5 5181/029c 060e/4e8b a7a1/d7c6
+    FAIL: job: every record matches the model bit for bit (1 differ)
+    FAIL: job: pass 0 grid matches the model (40960 of 65536 cells differ)
+
+The second fault is equivalent. Every product with TW[0] = {1024, 0} is a
+multiple of 1024 before the rounding. An imaginary part of 1 adds the
+sample's real part, at most 511 in magnitude, and the round-half-up of the
+shift by 10 always removes it.
 
 ## Not covered
 
