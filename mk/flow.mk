@@ -69,9 +69,11 @@ $(PNR_DIR)/seed%/done: $(SYNTH_DIR)/$(TOP).json $(LPF)
 
 bitstream: pnr
 	ecppack --compress $(PNR_DIR)/seed$(SEED)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+	@echo "bitstream of seed $(SEED): $$(stat -c %s $(PNR_DIR)/$(TOP).bit) bytes"
 
 placement: pnr
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/placement.png
+	@echo "placement picture of seed $(SEED): $(PNR_DIR)/placement.png"
 
 flow-selftest:
 	$(PYTHON) flow/tests/run_selftest.py
