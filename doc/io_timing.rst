@@ -219,8 +219,9 @@ TXE#, RXF#: setup            T/2 + 0.5 + 3.0 - (7.0 + 0.5) - 0.6        2.9
 TXE#, RXF#: hold             T + 1.0 + 0.5 - (T/2 + 0.5 + 5.0) - 0.8    2.7
 ===========================  =========================================  =======
 
-``usb_rst_n`` is not registered, because the bridge may stop ``usb_clk`` while
-it is held in reset. Nothing reads RXF#, so synthesis removes its register.
+``usb_rst_n`` follows the reset pin through the buffers, with no register or
+synchronizer, because the bridge may stop ``usb_clk`` while it is held in
+reset. Nothing reads RXF#, so synthesis removes its register.
 
 Crossing FIFO depths
 --------------------

@@ -1032,7 +1032,7 @@ Clock           Source                         Frequency     Drives
 clk_core        PLL, 24.576 MHz x 24 / 12      49.152 MHz    lanes, accumulator, peak search, FIFOs
 control phase   divider cell, core / 2         24.576 MHz    register file, sequencer (enable)
 clk_sram        PLL, VCO / 6                   98.304 MHz    SRAM controller, SRAM I/O registers
-clk_sram_fwd    PLL, VCO / 6, leads ~90 deg    98.304 MHz    ODDR forwarding the SRAM clock
+clk_fwd         PLL, VCO / 6, leads ~90 deg    98.304 MHz    ODDR forwarding the SRAM clock
 clk_adc         daughtercard pin               8.192 MHz     ADC input registers, FIFO write side
 clk_usb         bridge pin                     66.67 MHz     bridge FIFO read side, USB I/O
 ==============  =============================  ============  =====================================

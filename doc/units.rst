@@ -59,7 +59,6 @@ usb_d_oe_d             1      out
 usb_wr_n_d             1      out
 usb_txe_n_q            1      in
 usb_rxf_n_q            1      in
-usb_rst_n              1      out
 spi_sck, spi_cs_n,     1      in   raw pins, synchronized inside
 spi_mosi
 spi_miso, spi_miso_oe  1      out

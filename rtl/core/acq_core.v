@@ -36,7 +36,6 @@ module acq_core #(
     output        usb_wr_n_d,
     input         usb_txe_n_q,
     input         usb_rxf_n_q,
-    output        usb_rst_n,
 
     // SPI and interrupt
     input         spi_sck,
@@ -78,12 +77,6 @@ module acq_core #(
     wire rst_adc_n;
     acq_reset_sync u_rst_adc  (.clk(clk_adc), .rst_async_n(rst_async_n & ~rst_adc_bit),
                                .rst_n(rst_adc_n));
-
-    // The bridge chip's reset follows the pin reset only, so a usb reset of
-    // the subsystem never flushes words the chip has already accepted
-    wire rst_chip_n;
-    acq_reset_sync u_rst_chip (.clk(clk_usb), .rst_async_n(rst_async_n), .rst_n(rst_chip_n));
-    assign usb_rst_n = rst_chip_n;
 
     // Control phase
     wire ctl_phase;

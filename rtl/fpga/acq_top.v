@@ -90,6 +90,11 @@ module acq_top (
 
   wire rst_async_n = rst_n_pin & pll_lock;
 
+  // The bridge chip's reset follows the pin alone, unsynchronized: the chip
+  // may stop usb_clk while in reset, and neither a usb reset nor a loss of
+  // PLL lock may flush words it has already accepted.
+  assign usb_rst_n = rst_n_pin;
+
   // I/O registers share one set/reset net per cell, so every register of
   // a bidirectional pin takes the same one.
   wire io_rst = ~rst_async_n;
@@ -116,7 +121,7 @@ module acq_top (
     .sram_dq_o_d(sram_dq_o_d), .sram_dq_oe_d(sram_dq_oe_d), .sram_dq_i_q(sram_dq_i_q),
     .adc_i_q(adc_i_q), .adc_q_q(adc_q_q), .adc_ovr_q(adc_ovr_q),
     .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d),
-    .usb_txe_n_q(usb_txe_n_q), .usb_rxf_n_q(usb_rxf_n_q), .usb_rst_n(usb_rst_n),
+    .usb_txe_n_q(usb_txe_n_q), .usb_rxf_n_q(usb_rxf_n_q),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
     .spi_miso(spi_miso_o), .spi_miso_oe(spi_miso_oe), .irq_n(irq_n));
 

@@ -31,7 +31,7 @@ module tb_core_smoke;
     wire [3:0]  sram_bw_n_d;
     wire [35:0] sram_dq_o_d;
     wire [15:0] usb_d_o_d;
-    wire        usb_d_oe_d, usb_wr_n_d, usb_rst_n;
+    wire        usb_d_oe_d, usb_wr_n_d;
 
     // SRAM that returns a fixed pattern five clk_sram cycles after each read
     reg  [35:0] sram_dq_i_q = 36'd0;
@@ -59,7 +59,6 @@ module tb_core_smoke;
         .usb_wr_n_d   (usb_wr_n_d),
         .usb_txe_n_q  (usb_txe_n),
         .usb_rxf_n_q  (1'b1),
-        .usb_rst_n    (usb_rst_n),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
         .spi_mosi     (spi_mosi),
@@ -89,7 +88,7 @@ module tb_core_smoke;
     reg [15:0] usb_words [0:255];
     integer    usb_count = 0;
     always @(posedge clk_usb)
-        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
+        if (rst_async_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
             usb_words[usb_count & 255] <= usb_d_o_d;
             usb_count <= usb_count + 1;
         end
@@ -105,7 +104,7 @@ module tb_core_smoke;
     integer    good_candidates = 0;
     integer    bad_records = 0;
     always @(posedge clk_usb)
-        if (usb_rst_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
+        if (rst_async_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
             if (rec_left == 0) begin
                 rec_header = usb_d_o_d;
                 rec_left = usb_d_o_d == 16'hA5C1 ? 12 : usb_d_o_d == 16'hA5C2 ? 6 : 1;

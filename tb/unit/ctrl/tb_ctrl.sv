@@ -38,7 +38,7 @@ module tb_ctrl;
     wire [3:0]  sram_bw_n_d;
     wire [35:0] sram_dq_o_d;
     wire [15:0] usb_d_o_d;
-    wire        usb_d_oe_d, usb_wr_n_d, usb_rst_n;
+    wire        usb_d_oe_d, usb_wr_n_d;
 
     acq_core dut (
         .clk_core     (clk_core),
@@ -63,7 +63,6 @@ module tb_ctrl;
         .usb_wr_n_d   (usb_wr_n_d),
         .usb_txe_n_q  (1'b1),
         .usb_rxf_n_q  (1'b1),
-        .usb_rst_n    (usb_rst_n),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
         .spi_mosi     (spi_mosi),

@@ -24,7 +24,6 @@ module acq_core (
     output        usb_wr_n_d,
     input         usb_txe_n_q,
     input         usb_rxf_n_q,
-    output        usb_rst_n,
     input         spi_sck,
     input         spi_cs_n,
     input         spi_mosi,
@@ -39,7 +38,6 @@ module acq_core (
   acq_reset_sync u_rs (.clk(clk_sram), .rst_async_n(rst_async_n), .rst_n(rst_sram_n));
   acq_reset_sync u_ra (.clk(clk_adc),  .rst_async_n(rst_async_n), .rst_n(rst_adc_n));
   acq_reset_sync u_ru (.clk(clk_usb),  .rst_async_n(rst_async_n), .rst_n(rst_usb_n));
-  assign usb_rst_n = rst_usb_n;
 
   // ADC samples to the core, two per capture word
   wire        sample_valid;
