@@ -2,6 +2,7 @@
 """Render the placement of a routed nextpnr-ecp5 design as a small PNG, one colour per unit."""
 import argparse
 import json
+import os
 import re
 import struct
 import sys
@@ -10,6 +11,12 @@ import zlib
 PALETTE = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48),
            (145, 30, 180), (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212),
            (0, 128, 128), (170, 110, 40), (128, 0, 0), (128, 128, 0), (0, 0, 128)]
+
+# Lane 0 in reds, lane 1 in blues, one shade per part, in the floorplan's unit order
+FLOORPLAN_PALETTE = [(255, 170, 170), (230, 25, 75), (128, 0, 0), (255, 120, 40), (255, 225, 25), (250, 190, 212),
+                     (170, 200, 255), (0, 130, 200), (0, 0, 128), (70, 240, 240), (145, 30, 180), (220, 190, 255),
+                     (60, 180, 75), (210, 245, 60), (170, 110, 40), (0, 128, 128), (128, 128, 0), (240, 50, 230),
+                     (255, 255, 255), (150, 150, 150), (90, 90, 90)]
 
 
 def unit_of(name, depth):
@@ -45,6 +52,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=5)
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels below the core that name a unit")
+    parser.add_argument("--floorplan-units", action="store_true",
+                        help="colour by the units of flow/floorplan.py, lane parts apart")
     args = parser.parse_args()
 
     with open(args.routed_json) as f:
@@ -56,17 +65,30 @@ def main():
     if top is None:
         sys.exit("placement_png: no module in the netlist")
 
+    cells = top.get("cells", {})
+    if args.floorplan_units:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import floorplan
+        try:
+            floorplan_unit = floorplan.assign_units(cells)
+        except floorplan.FloorplanError as error:
+            sys.exit(f"placement_png: {error}")
+
     placed = []
-    for name, cell in top.get("cells", {}).items():
+    for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
         if match:
-            placed.append((int(match.group(1)), int(match.group(2)), unit_of(name, args.depth)))
+            unit = floorplan_unit[name] if args.floorplan_units else unit_of(name, args.depth)
+            placed.append((int(match.group(1)), int(match.group(2)), unit))
     if not placed:
         sys.exit("placement_png: no placed cells (NEXTPNR_BEL) in the netlist")
 
     units = sorted({u for _, _, u in placed}, key=lambda u: -sum(1 for p in placed if p[2] == u))
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
+    if args.floorplan_units:
+        units = [u for u in floorplan.UNIT_ORDER if u in units]
+        colour = {u: FLOORPLAN_PALETTE[floorplan.UNIT_ORDER.index(u)] for u in units}
     columns = max(x for x, _, _ in placed) + 2
     rows = max(y for _, y, _ in placed) + 2
     width, height = columns * args.scale, rows * args.scale
