@@ -29,6 +29,7 @@ STAGES = [
     ("synthesis", "synth", []),
     ("resources", "resources", ["synthesis"]),
     ("pack", "pack", ["synthesis"]),
+    ("netlist cell models", "netlist-cells", ["synthesis"]),
     ("planted faults", "mutants", []),
 ]
 

@@ -17,7 +17,8 @@ import time
 # need "prepare", which builds them once, so two makes never write the same file. CI has a build
 # folder of its own.
 PARTS = [
-    ("prepare", ["refmodel", "resources", "{build}/model/acqruns", "{build}/model/acqdetect"], [], [r"check_resources", r"LUT4"], 60, False),
+    ("prepare", ["refmodel", "resources", "{build}/model/acqruns", "{build}/model/acqdetect",
+                 "{build}/netlist/cells/cells_sim_ecp5.v"], [], [r"check_resources", r"LUT4"], 60, False),
     ("place and route", ["pnr"], ["prepare"],
      [r"closure (PASS|FAIL)", r"^\| \$glbnet\$clk_(core|sram) \|", r"^Hold"], 300, False),
     ("top-level full set with coverage", ["toptb-coverage", "TOPTB_JOBS=7"], ["prepare"],
@@ -30,7 +31,7 @@ PARTS = [
     ("model runs", ["model-runs-windowed", "MODEL_RUNS_THREADS=3"], ["prepare"],
      [r"^\d+ passed, \d+ failed$"], 360, True),
     ("CI", ["ci", "BUILD={build}/ci-release", "CI_JOBS=4"], [], [r"^\d+ passed, \d+ failed$"], 120, True),
-    ("netlist cell models", ["netlist-cells"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
+    ("netlist cell models", ["netlist-cells", "netlist-cells-selfcheck"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
     ("protocol models", ["model"], [], [r"^(PASS|FAIL) ", r"^\d+ passed, \d+ failed$"], 90, True),
     ("transforms out of context", ["fft-ooc"], [], [r"Max frequency"], 120, True),
     ("lane out of context", ["lane-ooc"], [], [r"Max frequency"], 180, True),
@@ -40,7 +41,7 @@ PARTS = [
     ("capture out of context", ["capture-ooc"], [], [r"Max frequency"], 120, True),
     ("trace out of context", ["trace-ooc"], [], [r"^seed \d"], 120, True),
     ("bitstream", ["bitstream"], ["place and route"], [r"bitstream"], 30, False),
-    ("placement and floorplan", ["placement", "floorplan"], ["place and route"], [r"placement|floorplan"], 30, False),
+    ("placement and floorplan", ["placement", "floorplan", "floorplan-selfcheck"], ["place and route"], [r"placement|floorplan"], 30, False),
 ]
 
 TOOLS = [

@@ -95,3 +95,21 @@ $(NETLIST_CELLS): $(addprefix $(YOSYS_LIB)/,$(NETLIST_LIB_FILES)) mk/netlist.mk
 	for cell in $(NETLIST_LIB_DROP); do \
 	  ! grep -q "^module $$cell\b" $(addprefix $(@D)/,$(NETLIST_LIB_FILES)) || { echo "netlist: $$cell not dropped"; exit 1; }; \
 	done
+
+# Block RAM and multiplier models against the RTL they stand in for. Every
+# wrapper configuration and inferred shape is synthesized alone, and its
+# netlist runs beside its RTL in Icarus. The design's own netlist supplies
+# the list of cell configurations that the cases must cover.
+NETLIST_CELLS_DIR ?= $(BUILD)/netlist-cells
+NETLIST_CELLS_JOBS ?= 3
+NETLIST_CELLS_CHECK = $(PYTHON) tb/netlist/check_cells.py --out $(NETLIST_CELLS_DIR) --cells $(NETLIST_LIB) \
+  --jobs $(NETLIST_CELLS_JOBS)
+
+.PHONY: netlist-cells netlist-cells-selfcheck
+
+netlist-cells: synth $(NETLIST_CELLS)
+	$(NETLIST_CELLS_CHECK) --design $(SYNTH_DIR)/$(TOP).json
+
+# Each planted fault in a copy of ecp5_blocks.v must make some case mismatch
+netlist-cells-selfcheck: $(NETLIST_CELLS)
+	$(NETLIST_CELLS_CHECK) --faults tb/netlist/cells_faults.tsv --cycles 3000
