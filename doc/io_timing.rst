@@ -30,6 +30,12 @@ SRAM input setup tS / hold tH (assumed)                           1.4 / 0.4  --
 ADC data delay after its launching clock edge (assumed)           1.0        8.0
 USB bridge TXE# delay after its clock (assumed)                   1.0        7.0
 USB bridge setup / hold for WR#, D and BE (assumed)               1.0 / 0.0  --
+SPI and reset input, pad to synchronizer flop (assumed)           1.0        4.0
+Pulse width distortion of one SPI input (assumed)                 --         0.5
+MISO and irq_n, fabric register clock to pad (assumed)            2.0        8.0
+SPI master MISO setup / hold (assumed)                            5.0 / 0.0  --
+Flop asynchronous reset pulse width (assumed)                     1.0        --
+USB bridge chip reset low time (assumed)                          1000       --
 ================================================================  =========  =====
 
 The I/O cell difference includes the phase error between the PLL outputs.
@@ -222,6 +228,140 @@ TXE#, RXF#: hold             T + 1.0 + 0.5 - (T/2 + 0.5 + 5.0) - 0.8    2.7
 ``usb_rst_n`` follows the reset pin through the buffers, with no register or
 synchronizer, because the bridge may stop ``usb_clk`` while it is held in
 reset. Nothing reads RXF#, so synthesis removes its register.
+
+SPI register port
+-----------------
+
+SCK, CS_n and MOSI are not registered in I/O cells. Each goes through the
+fabric to its synchronizer in ``acq_ctl_spi``, and the slave acts on the
+levels at the second flop, at the core rate (T = 20.345 ns). MISO comes from
+the fabric register ``shift_out`` through the output buffer. Every figure of
+the port is therefore a number of core cycles taken from the RTL, plus an
+allowance for the pads and the first synchronizer flop.
+
+We take the first flop to have the input register's setup and hold
+(0.6 / 0.8 ns), so a level that lasts T + 1.4 ns at the flop is sampled by
+at least one core edge. A level can be sampled first by either of two edges
+when it changes inside that 1.4 ns aperture. Two SPI inputs can reach their
+flops up to 3.0 ns apart (1.0 to 4.0 ns each), and a pulse on one input can
+shrink by 0.5 ns. This gives two allowances: 1.9 ns for the width of one
+pin's pulse, and 4.4 ns between edges on two different pins.
+
+The RTL sets these rules:
+
+- An SCK rising edge must be seen in a later cycle than the CS_n falling
+  edge and in an earlier one than the CS_n rising edge. CS_n wins in a shared
+  cycle, and the bit is lost.
+- MOSI is taken by the core edge that first samples SCK high. That can be
+  either of two edges, so MOSI must hold over both.
+- CS_n high must be sampled at least once. Otherwise the slave never sees
+  the end of the frame, and the next frame is shifted in as part of it.
+- MISO changes at the second core edge after the first one that samples SCK
+  high (``shift_out`` shifts on ``sck_rise``), so a read data bit appears at
+  least 2T and at most 3T after the rising edge on which the master sampled
+  the bit before it reaches the synchronizer.
+
+=================================  ======  =========  ============
+Figure at the FPGA's pins          Cycles  Allowance  Minimum (ns)
+=================================  ======  =========  ============
+SCK high                           1       1.9        22.25
+SCK low                            1       1.9        22.25
+SCK period in a read               3       18.6       79.64
+MOSI setup to SCK rising           0       4.4        4.40
+MOSI hold after SCK rising         1       4.4        24.75
+CS_n falling to first SCK rising   1       4.4        24.75
+last SCK rising to CS_n rising     1       4.4        24.75
+CS_n high between frames           1       1.9        22.25
+=================================  ======  =========  ============
+
+The read row follows MISO back to the master. After SCK rises at our pin,
+the synchronizer takes up to 4.0 + 0.6 ns, the slave 3T and the output path
+8.0 ns, and the MISO trace adds 0.5 ns. The master samples on its next rising
+edge, 0.5 ns before our pin sees it, and needs 5.0 ns of setup. This sums to
+3T + 18.6 ns of SCK period, far inside the interface's limit of core / 8.
+MISO holds for more than 2T after the master's sampling edge, so the
+master's hold is not a concern.
+
+A master in mode 0 changes MOSI with its falling edge, which makes the MOSI
+hold row the real minimum of the SCK high time (24.75 ns). Since the last
+falling edge then comes at least 24.75 ns after the last rising edge, CS_n
+can rise with the last falling edge or any time after it. At the
+interface's limit of core / 8 (162.76 ns) the SCK low time can thus be
+22.25 to 138.01 ns, or 14 % to 85 % of the period, and a read at that rate
+keeps 83.1 ns on the read row. An earlier version of the slave moved MISO on
+the falling edge, which needed 3T + 18.6 ns of SCK low time in a read and
+left a master with an even duty cycle only 1.75 ns.
+
+MISO drives while the slave is in a frame and the CS_n pin is low. The enable
+takes the pin without a synchronizer, so MISO is released within
+4.0 + 8.0 = 12.0 ns of CS_n rising.
+
+The top-level testbench drives ideal pins (no pad delay, and synchronizer
+flops that take the level present just before the clock edge). It therefore
+runs the cycle part of each row, and for reads it checks that MISO is stable
+for the 18.6 ns allowance before each sampling edge. The runs are described
+in the top-level test plan (SPI timing tests).
+
+Reset pin
+---------
+
+``rst_n_pin``, combined with the PLL lock, drives the asynchronous clear of
+every reset synchronizer and the set or clear of the I/O registers, with no
+register in between. Assertion needs no clock. A low pulse 1.0 ns wide at
+each flop resets the whole design, so the FPGA itself needs only 1.5 ns at
+the pin with the 0.5 ns distortion. A shorter glitch can clear some flops
+and not others, and the board must not produce one. The real minimum comes
+from the bridge chip. ``usb_rst_n`` follows the pin through the buffers, so
+with the chip's assumed 1 us the pin must be held low for at least 1 us.
+
+Each domain leaves reset at the second edge of its own clock after the rising
+edge reaches its synchronizer (1.0 to 4.0 ns after the pin):
+
+======================  ==========  ===============================
+Domain                  Period      Out of reset after the pin (ns)
+======================  ==========  ===============================
+core and register port  20.345      20.5 to 45.3
+sram                    10.173      10.4 to 24.9
+usb                     15.0        15.2 to 34.6
+adc                     122.07      122.3 to 248.7
+======================  ==========  ===============================
+
+A domain whose clock does not run stays in reset, which for the adc domain
+means until ``adc_clk`` starts. The SPI synchronizers have no reset and
+follow the pins throughout. A frame is accepted if the first core edge that
+samples CS_n low is not earlier than the first one that samples the reset
+pin high, which holds when CS_n falls 4.4 ns or more after the pin rises. A
+frame begun earlier is ignored whole. After power-up the PLL must also have
+locked, which the host can see by reading ID until it returns 0x41435131.
+
+irq_n
+-----
+
+``irq_n`` is a fabric register of the register file, updated on the control
+phase (every second core cycle) and driven through the output buffer without
+an I/O register. It is high during reset. An event flag is taken into
+``IRQ_STATUS`` on the next control phase (one or two core cycles later), and
+``irq_n`` follows on the control phase after that. A write to ``IRQ_STATUS``
+or ``IRQ_ENABLE`` is complete two core cycles after the first edge that
+samples the last SCK rising edge, and then takes the same two steps.
+
+====================================================  ===========  ===============
+Path                                                  Core cycles  At the pin (ns)
+====================================================  ===========  ===============
+event flag set, to irq_n falling                      3 or 4       63.0 to 89.4
+last SCK rising edge of the write, to irq_n changing  5 to 7       103.9 to 155.0
+====================================================  ===========  ===============
+
+The first row counts from the core edge that sets the flag and adds 2.0 to
+8.0 ns of output path. The second counts from the SCK edge at the FPGA's pin
+and adds 0.2 to 4.6 ns for the first sample (pad and aperture) and the same
+output path. A host that looks at ``irq_n`` right after it raises CS_n can
+thus still see the level from before its write, and it should wait 155 ns
+after the last SCK rising edge (less than one SCK period at 6.144 MHz). A new
+event in the cycle of a clear wins over it, and ``irq_n`` then stays low. Each
+flag comes later than its cause by the latency of its own unit (the ADC clock
+loss, for example, is flagged 1.13 to 1.16 us after the last ADC edge), which
+is not part of this budget.
 
 Crossing FIFO depths
 --------------------

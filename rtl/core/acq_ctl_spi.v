@@ -1,11 +1,12 @@
 // SPI mode 0 slave, pins sampled at the full core rate
 //
 // SCK, CS and MOSI pass through two-flop synchronizers and the slave acts on
-// the synchronized SCK edges, so SCK must stay at or below core / 8. A
-// completed write and every read request are posted as pending flags that the
-// register file takes in its next control-phase cycle. Read data is requested
-// one word ahead, at the end of the address for the first word and at the
-// start of each word's shift for the next one.
+// the synchronized SCK edges, so SCK must stay at or below core / 8. MISO
+// moves on the detected rising edge, right after the master has sampled the
+// previous bit. A completed write and every read request are posted as
+// pending flags that the register file takes in its next control-phase cycle.
+// Read data is requested one word ahead, at the end of the address for the
+// first word and at the start of each word's shift for the next one.
 module acq_ctl_spi (
     input             clk,
     input             rst_n,
@@ -37,7 +38,6 @@ module acq_ctl_spi (
     end
 
     wire sck_rise = sck_sync[1] & ~sck_sync[2];
-    wire sck_fall = ~sck_sync[1] & sck_sync[2];
     wire cs_fall  = ~cs_sync[1] & cs_sync[2];
     wire cs_high  = cs_sync[1];
     wire mosi     = mosi_sync[1];
@@ -106,28 +106,28 @@ module acq_ctl_spi (
                         end
                     TURN:
                         if (count == 5'd7) begin
-                            phase <= DATA;
-                            count <= 5'd0;
+                            phase     <= DATA;
+                            count     <= 5'd0;
+                            shift_out <= rd_word;
+                            rd_pend   <= 1'b1;
+                            rd_addr   <= addr + 12'd1;
                         end
-                    default:
+                    default: begin
+                        shift_out <= {shift_out[30:0], 1'b0};
                         if (count == 5'd31) begin
                             addr <= addr + 12'd1;
                             if (!reading) begin
                                 wr_pend <= 1'b1;
                                 wr_addr <= addr;
                                 wr_data <= word;
+                            end else begin
+                                shift_out <= rd_word;
+                                rd_pend   <= 1'b1;
+                                rd_addr   <= addr + 12'd2;
                             end
                         end
+                    end
                 endcase
-            end else if (active && sck_fall && reading) begin
-                // A word starts on the falling edge after the previous byte
-                if (phase == DATA && count == 5'd0) begin
-                    shift_out <= rd_word;
-                    rd_pend   <= 1'b1;
-                    rd_addr   <= addr + 12'd1;
-                end else begin
-                    shift_out <= {shift_out[30:0], 1'b0};
-                end
             end
         end
     end
