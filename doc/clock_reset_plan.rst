@@ -373,10 +373,18 @@ below show parts of them.
 
 * ``make fourstate`` (Icarus, ``acq_top`` with the real core) samples the
   SRAM and USB control outputs and irq_n on every sram_clk edge from the
-  pin release to 40 us after it, with every clock running. On the RTL of
-  commit 4a28718 it ended ``3933 samples of the control outputs,
-  0 unknown`` and ``3 passed, 0 failed`` in 14 s with its build. It does not look at the
-  ports during the reset, nor at spi_miso or usb_d.
+  pin release to 40 us after it, with every clock running, and checks that
+  none is unknown. It then forces the PLL's LOCK low for 2 us and checks
+  that every domain is in reset, that the SRAM controls, usb_wr_n and irq_n
+  are high, that spi_miso, usb_d and sram_dq are released and that usb_rst_n
+  stays high. 30 us after LOCK returns every domain is out of reset, the
+  accumulator has been cleared again, the SRAM controller runs and no
+  control output is unknown. A 2 us pin reset at the end must take
+  usb_rst_n low and release it with the pin. It ends ``16 passed,
+  0 failed``, and a copy of ``acq_top`` whose domains ignore LOCK fails four
+  of its checks, and one whose usb_rst_n follows LOCK fails one. It does not
+  look at the ports during the power-up reset, nor at the ports during a
+  job, because no SPI frame is sent.
 * In the top-level testbench the reset is applied at the pin once, at the
   start of every test, with the PLL model locking before its release. The
   registers test reads the reset value of every register after it. The
@@ -387,6 +395,7 @@ below show parts of them.
   reset while usb_rst_n stays high, and the first access after the release.
   The bench flags usb_wr_n low while usb_rst_n is low in every test.
 
-Not exercised by any test: a loss of PLL lock (the testbench's PLL model
-raises LOCK once and never drops it), a pin reset in mid-traffic, power-up
-with the ADC clock absent, and a stopped usb_clk.
+Not exercised by any test: a loss of PLL lock or a pin reset in
+mid-traffic (the top-level testbench's PLL model raises LOCK once and never
+drops it, and the four-state run has no job running), power-up with the ADC
+clock absent, and a stopped usb_clk.

@@ -44,7 +44,7 @@ module tb_fourstate;
   // Control outputs sampled once the PLL has locked and the pin reset is released
   integer samples = 0, unknown = 0;
   always @(posedge sram_clk)
-    if (dut.u_pll.LOCK === 1'b1 && rst_n_pin) begin
+    if (dut.pll_lock === 1'b1 && rst_n_pin) begin
       samples = samples + 1;
       if (^{sram_ce_n, sram_we_n, sram_oe_n, sram_adv, sram_bw_n, sram_cen_n, sram_zz,
             usb_wr_n, usb_rd_n, usb_oe_n, usb_rst_n, usb_wakeup_n, irq_n} === 1'bx) begin
@@ -57,17 +57,58 @@ module tb_fourstate;
   integer run_us = 40;
   integer passed = 0, failed = 0;
 
+  task automatic check(input bit ok, input string what);
+    if (ok) passed = passed + 1;
+    else begin failed = failed + 1; $display("FAIL %s", what); end
+  endtask
+
+  // Every domain in reset and every control output at its reset level
+  task automatic check_reset(input string when);
+    check(dut.u_core.rst_regs_n === 1'b0 && dut.u_core.rst_core_n === 1'b0 && dut.u_core.rst_sram_n === 1'b0 &&
+          dut.u_core.rst_usb_n === 1'b0 && dut.u_core.rst_adc_n === 1'b0, {when, ": every domain in reset"});
+    check({sram_ce_n, sram_we_n, sram_oe_n, sram_bw_n} === 7'h7F && usb_wr_n === 1'b1 && irq_n === 1'b1,
+          {when, ": SRAM controls, usb_wr_n and irq_n high"});
+    check(spi_miso === 1'bz && usb_d === 16'hzzzz && sram_dq === {36{1'bz}}, {when, ": spi_miso, usb_d and sram_dq released"});
+  endtask
+
+  bit clear_seen = 0;
+  always @(posedge dut.u_core.u_accum.clearing) clear_seen = 1;
+
   initial begin
     void'($value$plusargs("run_us=%d", run_us));
     #1000000 rst_n_pin = 1;
     #(64'(run_us) * 1000000);
-    if (dut.u_pll.LOCK === 1'b1) passed = passed + 1;
-    else begin failed = failed + 1; $display("FAIL PLL never locked"); end
-    if (samples > 1000) passed = passed + 1;
-    else begin failed = failed + 1; $display("FAIL only %0d samples", samples); end
-    if (unknown == 0) passed = passed + 1;
-    else begin failed = failed + 1; $display("FAIL %0d samples with an unknown control output", unknown); end
+    check(dut.pll_lock === 1'b1, "PLL locked");
+    check(samples > 1000, $sformatf("%0d samples after the release", samples));
+    check(unknown == 0, $sformatf("%0d samples with an unknown control output", unknown));
     $display("%0d samples of the control outputs, %0d unknown", samples, unknown);
+
+    // Loss of PLL lock for 2 us: a reset like the pin's, except usb_rst_n
+    samples = 0;
+    clear_seen = 0;
+    force dut.pll_lock = 1'b0;
+    #100000;
+    check_reset("lock lost");
+    check(usb_rst_n === 1'b1, "lock lost: usb_rst_n stays high");
+    #1900000;
+    release dut.pll_lock;
+    #30000000;
+    check(dut.u_core.rst_regs_n === 1'b1 && dut.u_core.rst_core_n === 1'b1 && dut.u_core.rst_sram_n === 1'b1 &&
+          dut.u_core.rst_usb_n === 1'b1 && dut.u_core.rst_adc_n === 1'b1, "lock back: every domain out of reset");
+    check(clear_seen && dut.u_core.u_accum.clearing === 1'b0, "lock back: accumulator cleared again");
+    check(sram_oe_n === 1'b0, "lock back: SRAM controller running");
+    check(samples > 1000 && unknown == 0, $sformatf("lock back: %0d samples, %0d unknown", samples, unknown));
+
+    // Pin reset for 2 us: the same, with usb_rst_n low
+    rst_n_pin = 0;
+    #100000;
+    check_reset("pin reset");
+    check(usb_rst_n === 1'b0, "pin reset: usb_rst_n low");
+    #1900000;
+    rst_n_pin = 1;
+    #1000;
+    check(usb_rst_n === 1'b1, "pin released: usb_rst_n high at once");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
