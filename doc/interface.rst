@@ -70,7 +70,10 @@ master sampled the previous bit, so each bit is stable for almost a whole SCK
 period before the master samples it. Further groups of four bytes in the same frame go to the next addresses. A
 write takes effect when its last byte is complete. A frame cut short leaves
 the partial word unwritten. Read data is sampled when the address is
-complete (at the turnaround byte).
+complete (at the turnaround byte). Each word of a read frame is fetched one
+word ahead, so a frame also reads the address after its last word. The only
+read with a side effect is the latch of SAMPLE_COUNT_LO, which a read frame
+ending at 0x017 therefore also makes.
 
 Register map
 ------------
