@@ -1,9 +1,11 @@
 External interface timing
 =========================
 
-Every SRAM, ADC and USB pin of ``acq_top`` is registered in its I/O cell, so
-each external path runs from one I/O register through the board to the other
-device, or back. nextpnr times only paths inside one clock and never to a pin,
+Every data, address and strobe pin of the SRAM, ADC and USB interfaces is
+registered in its I/O cell (the pin and bank plan lists each pin's
+registers), so each external path runs from one I/O register through the
+board to the other device, or back. The SPI port, the reset pin and irq_n
+are sampled or driven from the fabric, and their budgets count core cycles. nextpnr times only paths inside one clock and never to a pin,
 so these budgets are worked by hand here. Figures marked (assumed) are not
 taken from the data sheet of a chosen part; they are typical of the part class
 and must be checked against the board and the parts before a board is built.
@@ -38,7 +40,11 @@ Flop asynchronous reset pulse width (assumed)                     1.0        --
 USB bridge chip reset low time (assumed)                          1000       --
 ================================================================  =========  =====
 
-The I/O cell difference includes the phase error between the PLL outputs.
+The clock-to-pad figures are for the pin plan's settings: fast slew at the
+LVCMOS25 default drive on the SRAM pins, fast slew at 8 mA on the USB data,
+byte enables and WR#. The I/O cell difference holds only while sram_clk has
+the same drive and slew as the pins it clocks, which the plan keeps, and it
+includes the phase error between the PLL outputs.
 The SRAM figures are those of a 200 MHz grade pipelined NoBL part run at
 98.304 MHz. The delay cell's step is the one in Lattice's simulation model of
 the cell, and the spread of 40 % either way is our guess for an uncalibrated

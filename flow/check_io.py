@@ -1,21 +1,28 @@
 #!/usr/bin/env python3
-"""Check the packed design's I/O cells against the interface's port table and the bank plan."""
+"""Check the packed design's I/O cells against the pin plan and the interface's port table."""
 import argparse
 import json
 import os
 import re
 import sys
 
-DEFAULT_IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_pins  # noqa: E402
+
 VCCIO = {"LVCMOS33": "3.3", "LVCMOS25": "2.5", "LVCMOS18": "1.8"}
 BANK_SIDE = {0: "top", 1: "top", 2: "right", 3: "right", 4: "bottom", 6: "left", 7: "left", 8: "bottom"}
+DIRECTION = {"in": "INPUT", "out": "OUTPUT", "inout": "BIDIR"}
+
 # Sides fixed by the requirements
 SIDE_OF = [(re.compile(r"^adc_"), "left"), (re.compile(r"^sram_"), "right"),
            (re.compile(r"^(usb_|spi_)"), "top")]
 
+# Other I/O buffer settings that nextpnr takes from the LPF, none of them planned
+UNPLANNED = ("OPENDRAIN", "TERMINATION", "DIFFRESISTOR", "CLAMP", "HYSTERESIS", "DIFFDRIVE", "VREF")
+
 
 def interface_ports(path):
-    """Port name to (width, standard) from the top-level ports table."""
+    """Port name to (width, direction, standard) from the top-level ports table."""
     with open(path) as f:
         text = f.read()
     section = text.split("Top-level ports", 1)
@@ -25,8 +32,10 @@ def interface_ports(path):
     for line in section[1].splitlines():
         fields = line.split()
         if len(fields) >= 4 and re.fullmatch(r"[a-z_0-9]+", fields[0]) and fields[1].isdigit():
-            if fields[3] in VCCIO:
-                ports[fields[0]] = (int(fields[1]), fields[3])
+            if fields[3] in VCCIO and fields[2] in DIRECTION:
+                ports[fields[0]] = (int(fields[1]), fields[2], fields[3])
+            else:
+                raise ValueError(f"unreadable row in the ports table: {line.strip()}")
         if ports and line.startswith("The pin and bank plan"):
             break
     if not ports:
@@ -34,16 +43,21 @@ def interface_ports(path):
     return ports
 
 
+def planned_buffer(values):
+    drive = values["drive"]
+    return {"IO_TYPE": values["standard"], "DRIVE": None if drive is None else str(drive),
+            "SLEWRATE": values["slew"], "PULLMODE": values["pull"]}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("packed")
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--iodb", default=os.environ.get("ACQ_IODB", DEFAULT_IODB))
-    parser.add_argument("--package", default="CABGA756")
+    parser.add_argument("--iodb", default=os.environ.get("ACQ_IODB", gen_pins.DEFAULT_IODB))
     args = parser.parse_args()
 
     try:
-        expected = interface_ports(args.interface)
+        interface = interface_ports(args.interface)
         with open(args.packed) as f:
             design = json.load(f)
         with open(args.iodb) as f:
@@ -52,7 +66,21 @@ def main():
         print(f"check_io: FAIL: {error}")
         return 1
 
-    tops = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
+    # the plan, from the generator itself
+    failures = []
+    plan = gen_pins.settings()
+    placed, _ = gen_pins.place(args.iodb)
+    planned_pin = {name: pin["pin"] for _, name, pin, _, _ in placed}
+    for port in sorted(set(plan) | set(interface)):
+        if port not in plan or port not in interface:
+            failures.append(f"{port}: in {'the interface' if port in interface else 'the plan'} only")
+            continue
+        width, direction, standard = interface[port]
+        ours = (plan[port]["width"], plan[port]["direction"], plan[port]["standard"])
+        if ours != (width, direction, standard):
+            failures.append(f"{port}: plan has {ours}, interface {(width, direction, standard)}")
+
+    tops = [m for m in design.get("modules", {}).values() if m.get("attributes", {}).get("top")]
     if len(tops) != 1:
         print("check_io: FAIL: no single top module in the packed design")
         return 1
@@ -63,9 +91,8 @@ def main():
             label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
             bit_port[bit] = (name, label)
 
-    pins = iodb["packages"][args.package]
+    pins = iodb["packages"][gen_pins.PACKAGE]
     banks = {(m["col"], m["row"], m["pio"]): m["bank"] for m in iodb["pio_metadata"]}
-    failures = []
     seen = {}
     bank_vccio = {}
     for cell_name, cell in top["cells"].items():
@@ -77,13 +104,31 @@ def main():
             continue
         port, label = bit_port[pad[0]]
         seen[label] = seen.get(label, 0) + 1
-        io_type = cell["attributes"].get("IO_TYPE")
-        site = cell["attributes"].get("LOC")
-        if port not in expected:
-            failures.append(f"{label}: not in the interface's port table")
+        if port not in plan:
+            failures.append(f"{label}: not in the pin plan")
             continue
-        if io_type != expected[port][1]:
-            failures.append(f"{label}: {io_type}, interface says {expected[port][1]}")
+        attributes = cell.get("attributes", {})
+        site = attributes.get("LOC")
+
+        # buffer settings, an absent one only where the plan has none
+        for key, wanted in planned_buffer(plan[port]).items():
+            have = attributes.get(key)
+            if wanted is None and have is not None:
+                failures.append(f"{label}: {key}={have}, the plan has none")
+            elif wanted is not None and have is None:
+                failures.append(f"{label}: no {key} attribute, the plan has {wanted}")
+            elif have != wanted:
+                failures.append(f"{label}: {key}={have}, the plan has {wanted}")
+        for key in UNPLANNED:
+            if key in attributes:
+                failures.append(f"{label}: {key}={attributes[key]} is not in the plan")
+        direction = cell.get("parameters", {}).get("DIR")
+        if direction != DIRECTION[plan[port]["direction"]]:
+            failures.append(f"{label}: DIR {direction}, the plan has {plan[port]['direction']}")
+
+        # pin, bank and side
+        if site != planned_pin.get(label):
+            failures.append(f"{label}: on {site}, the plan has {planned_pin.get(label)}")
         if site not in pins:
             failures.append(f"{label}: no package pin ({site})")
             continue
@@ -92,14 +137,13 @@ def main():
         if bank is None:
             failures.append(f"{label}: pin {site} has no bank")
             continue
-        bank_vccio.setdefault(bank, set()).add(VCCIO.get(io_type, "?"))
+        bank_vccio.setdefault(bank, set()).add(VCCIO.get(attributes.get("IO_TYPE"), "?"))
         for pattern, side in SIDE_OF:
             if pattern.search(port) and BANK_SIDE.get(bank) != side:
                 failures.append(f"{label}: pin {site} in bank {bank}, not on the {side} side")
 
-    for port, (width, _) in expected.items():
-        labels = [port] if width == 1 else [f"{port}[{i}]" for i in range(width)]
-        for label in labels:
+    for port, values in plan.items():
+        for label in gen_pins.bit_names(port, values["width"]):
             if seen.get(label) != 1:
                 failures.append(f"{label}: {seen.get(label, 0)} I/O cells")
     for bank, voltages in sorted(bank_vccio.items()):
@@ -112,7 +156,8 @@ def main():
         print(f"check_io: FAIL: {len(failures)} problems")
         return 1
     summary = ", ".join(f"bank {b} {v.pop()} V" for b, v in sorted(bank_vccio.items()))
-    print(f"check_io: {len(seen)} pins match the interface's standards and sides ({summary})")
+    print(f"check_io: {len(seen)} pins match the plan's pin, direction, standard, drive, slew and pull "
+          f"and the interface's ports ({summary})")
     return 0
 
 
