@@ -114,8 +114,8 @@ corrupts the access when they fail. The full set sweeps the board and part
 plusargs to the late and the early end of the read window
 (``sram_window_late``, ``sram_window_early``, ``sram_window_early_edge``)
 with single_pass, which must pass there. Points 0.1 ns outside either end
-were run by hand and fail (3 of 23 checks), and they are not in the set,
-because the test runner cannot express an expected failure. The window and
+were run by hand and fail (3 of 23 checks). They are not in the set, since
+the runner's expected-failure rule (SPI timing tests) came later. The window and
 its figures are in the I/O timing budget.
 
 The contention check works at the SRAM pins, where the FPGA's DQ enable and
@@ -1015,6 +1015,93 @@ trigger with both lanes by trace_accum, and for the input queue at ARM,
 DISARM and a single shot's completion by trace_queue, where source 3 on both
 lanes and every row keeps the queue full.
 
+Trace across domain resets
+--------------------------
+
+These tests reset one clock domain while a shot streams, hold the reset long
+enough to see what the trace unit keeps, and then check the next shot. They
+live in ``tb/top/toptb_trace_reset.cpp`` and use the parser, shot builder and
+stream check described above. The streaming shot is compared with the model's
+items (exactly where nothing is dropped, otherwise through
+``acq::check_trace_shot``), and the shot after the release is compared record
+for record. trace_clear follows the same pattern with a STOP mid-pass and the
+accumulator clears behind it instead of a reset. trace_reset_adc takes about
+15 s and is in the smoke set; the others are in the full set.
+
+The first access after each release is the ARM. The driver writes
+TRACE_SELECT to TRACE_VALUE_HI while the domain is still in reset, clears the
+reset bit in CONTROL, and writes TRACE_CTRL with ARM in the very next frame,
+as the reset tests time their first access. Both frames are 48 bits at
+SCK = core / 8 with the 16-cycle chip-select gap, so the ARM acts 404 core
+cycles after the release. The SPI port cannot act sooner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Test
+     - Reset and checks
+     - Shot after the release
+   * - trace_reset_core
+     - RST_CORE 3,000 records into a continuous shot of source 2 (lane 0, any
+       segment) that drops entries. The shot has parity 1, because it is armed
+       twice, so none of its records can pass for the next shot's. In reset,
+       TRACE_STATUS, TRACE_LOST and TRACE_SENT read 0, IRQ_STATUS keeps bit 4
+       and TRACE_CTRL to TRACE_VALUE_HI read back what was written. ARM with
+       FORCE and then DISARM written in reset leave TRACE_STATUS at 0 and store
+       their mode fields. No word leaves the bridge in reset, and at most one
+       record is cut. The received records follow the model's items, and none
+       starts after the release. USB_DROPPED does not change.
+     - source 1 single shot on the next job's start, parity 0, nothing stored
+       or drained before the trigger, records and candidates equal to the
+       model's
+   * - trace_reset_sram
+     - RST_SRAM in segment 2's drain of a continuous source-1 shot (lane 0,
+       block 2, no drops). The entries waiting at the reset still drain, and
+       no entry is taken in 200 us of reset. The job ends with ERROR 2 and
+       the shot stays ARMED and TRIGGERED. Every record equals the model's
+       item, the count equals TRACE_SENT, and at least the entries waiting
+       just after the reset arrive after it.
+     - source 3 single shot (lane 0, rows 100 to 159) on the next job's
+       start, exact
+   * - trace_reset_sram_events
+     - RST_SRAM mid-pass with a continuous source-4 shot. The records are
+       events 1, 4 (ERROR 2) and 3 (STATUS 0x22), with PASS_COUNT in the
+       pass field of 4 and 3, and the pass ends before the reset.
+     - the same shot on the next job, events 1, 2 and 3 exact, and the
+       candidate records equal to the model's
+   * - trace_reset_adc
+     - RST_ADC 100 us into a capture into slot 1 with a source-4 shot gives
+       events 7 and 8 (slot 1, valid 0), no clock event. Then RST_ADC 300 us
+       into a capture into slot 0 with a source-0 shot. Source 0 stops, the
+       shot stays triggered with nothing waiting, and its records are the
+       model's first words of that capture from x = 0.
+     - source 0 on the next capture, armed after each release and compared
+       with the model's first words from x = 0
+   * - trace_clear
+     - STOP 200,000 core cycles into a three-pass job (single_pass with rates
+       250 and 500 Hz/s added), with source 3 on both lanes and rows 700 and
+       701. The job ends ABORTED after the passes already issued, and every
+       update of both lanes in those passes arrives, equal to the model's
+       items with PASS_COUNT as the model's pass limit.
+     - the same shot settings on the next job, started as soon as the
+       stopped job's entries have drained. Every update equal to the model's,
+       and the job's candidates and grid too
+
+Each test has ``spoil`` values that plant one wrong expectation: ``entry``
+(one model item flipped, trace_reset_core, trace_reset_sram and
+trace_clear), ``parity``
+(the next shot expected with the other parity), ``kept`` (a TRACE_PRE value
+expected one off after the core reset), ``order`` (events 3 and 4 expected
+swapped), ``valid`` (event 8 expected with the valid bit) and ``sample``
+(the capture words expected from the next ADC sample).
+
+Two outcomes of the core reset are not separately visible at the pins. The
+pass counts restart at 0, but the next job start clears them as well, and an
+event leaves its pending register within a few cycles of being taken. In
+trace_clear the pins do not show whether an update of the next pass actually
+waited for its row to be cleared.
+
 Bridge protocol tests
 ---------------------
 
@@ -1219,6 +1306,191 @@ Every check was also seen to fail with a spoil plusarg: ``sent``, ``gap``,
 ``waiting``, ``flight``, ``bounce``, ``cut``, ``placed``, ``resend``,
 ``restart``, ``first``, ``chip``, ``capture`` and ``quiet``. Each makes the
 check of its name expect a wrong value.
+
+SPI timing tests
+----------------
+
+These tests run the SPI register port at the limits of the I/O timing budget
+(SPI register port), with SCK at core / 8. The testbench's pins are ideal:
+there is no pad delay, and the first synchronizer flop takes the level that
+the pin had just before the clock edge. Each run therefore drives the cycle
+part of the budget's rows, with the simulated core period T = 20.344 ns and
+SCK at 8T = 162.752 ns. A pin that changes at the instant of a core edge is
+seen one edge later, so phase 0 is the worst case for every pair of edges.
+
+The driver places the first SCK rising edge of a frame at a chosen phase
+after a core clock edge (``Bench::spi_align``) and then runs frames back to
+back with the set gap. Every frame of a sweep is a whole number of core
+cycles long, so all frames of a phase keep it, and the test checks that they
+do. At each of 64 phases (T/64 apart) a sweep writes a 32-bit register and
+reads it back, reads ID and VERSION in one frame, and writes three words in
+one frame and reads them back in another (TRACE_MASK_LO to TRACE_VALUE_LO,
+or words 5 to 7 of a rate table entry). The values change from phase to
+phase, so a lost write shows. At every read data bit the driver checks that
+MISO has not changed for the budget's MISO allowance (18.6 ns) before the
+master samples it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Test
+     - Set
+     - Times driven (ns)
+     - Pass criteria
+   * - spi_timing
+     - smoke
+     - sweep ``spi high``: SCK high 20.344 and low 142.408, CS_n setup
+       20.344, hold 0, gap 20.344, phase of the SCK edges. Sweep ``spi low``:
+       SCK low 20.344 and high 142.408, CS_n setup and gap 20.344, hold
+       kept to a whole number of core cycles, phase of the falling edges
+     - every word read as expected at every phase, MISO stable for 18.6 ns
+       before each of the 12,288 read data edges of a sweep, all 320 frames
+       of a sweep at their phase. Then a stopped ADC clock sets IRQ_STATUS
+       bit 1, and ``irq_n`` falls after the IRQ_ENABLE write and rises after
+       the clear, more than 5 and at most 7 core cycles after the frame's
+       last SCK rising edge
+   * - spi_outside_high
+     - smoke, must fail
+     - SCK high 20.244 (CS_n hold 0.1 to keep the phase)
+     - wrong words at phase 0
+   * - spi_outside_low
+     - smoke, must fail
+     - ``spi low`` with SCK low 20.244 (high 142.508)
+     - wrong words at phase 0
+   * - spi_outside_setup
+     - smoke, must fail
+     - CS_n setup 20.244 (gap 20.444), phase of the CS_n falling edge
+     - wrong words at phase 0
+   * - spi_outside_hold
+     - smoke, must fail
+     - CS_n rises 0.1 before the last SCK falling edge (gap 20.444)
+     - wrong words at phase 0
+   * - spi_outside_gap
+     - smoke, must fail
+     - CS_n high 20.244 (setup 20.444), phase of the CS_n rising edge
+     - wrong words at phase 0
+
+Each run outside the budget moves one row by one step (``+spi_step_ps``,
+100 ps by default), and to save time it sweeps only 16 phases
+(``+spi_phases=16``), phase 0 among them. The runner counts such a run as
+passing only if it ends with its summary line and exit code 1 and every
+failed check matches the run's pattern in ``EXPECTED_FAIL`` of
+``run_tests.py``. A run that passes, any other failed check, a crash, a
+time-out or a missing summary line fail it.
+
+The allowances for the pads, the synchronizer's aperture and the output
+path are argued in the budget and not simulated. The release of MISO when
+CS_n rises and the path from an event flag to ``irq_n`` are not checked
+here.
+
+Results
+~~~~~~~
+
+The six tests pass in the smoke set with the slave that moves MISO on the
+rising edge (``run_tests.py --set smoke --only spi_timing spi_outside_high
+spi_outside_low spi_outside_setup spi_outside_hold spi_outside_gap registers
+--jobs 7``, 7 passed, 0 failed). They were first written against a slave
+that moved MISO on the falling edge, against the interface specification.
+There the shortest SCK low time of a read was 3T + 18.6 ns, the least MISO
+stable time was 18.600 ns and spi_outside_low failed on MISO alone (75 of
+3,072 read data edges late at phase 0). The slave was then changed to move
+MISO on the rising edge, and the ``spi low`` rows above are those of the
+present budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 46 12
+
+   * - Test
+     - Checks
+     - Figures
+     - Wall
+   * - spi_timing
+     - 142 passed
+     - least MISO stable time 101.720 ns (5T) in both sweeps; ``irq_n``
+       7.00 cycles after the IRQ_ENABLE write and 6.50 after the clear
+     - 96 s
+   * - spi_outside_high, _setup, _gap
+     - 24 passed, 1 failed each
+     - the failed check is phase 0, where 6 of the 7 words read wrong
+     - 12 to 16 s
+   * - spi_outside_hold
+     - 24 passed, 1 failed
+     - phase 0, where the two writes whose last bit is lost read back wrong
+     - 13 s
+   * - spi_outside_low
+     - 24 passed, 1 failed
+     - phase 0, where 6 of the 7 words read wrong
+     - 15 s
+
+Run by hand over all 64 phases, each outside run also failed at phase 0
+only. The runner's rule was seen to fail four ways: a copy of the runner
+that gave the outside runs ``+spi_step_ps=0`` (in the budget, every check
+passed, reported FAIL), ``--bin /bin/true`` (no summary line),
+``--timeout 3`` (time-out), and ``+spoil=phase`` added to spi_outside_hold
+(a second failed check, reported FAIL). The spoil plusargs ``irq``,
+``irq_source``, ``phase`` and ``miso`` make the interrupt delay check, the
+interrupt source check, the phase check and the count of checked MISO edges
+expect wrong values, and each was seen to fail.
+
+Handoff test
+------------
+
+handoff_refine (full set) runs the handoff procedure of the specification
+(Handoff) through the pins, with the firmware's arithmetic in the driver. The
+case ``handoff.case`` gives the signal at T0 (PRN 17, -23,456.7 Hz,
+-612 Hz/s, which lies between two table rates, jerk 0.86 Hz/s^2, 45 dB-Hz)
+and the search on slot 0. The driver makes four snapshots with the model's
+signal generator, one per epoch, with the Doppler, rate, code delay and
+carrier phase moved on by the true motion and with noise of their own. Each
+is preloaded into its slot just before its job, as in the job tests.
+
+After each job the driver takes the rank 0 candidate record off the USB
+stream and computes its Doppler from the rate table it programmed, that is
+F_0 of the record's entry and window plus ``(col - 10.5 + frac / 256) x
+25 Hz``. The next job is built from that value by the specification's rule.
+
+====  =====  ======  =====================================  ============================================  ======
+Job   Slot   Epoch   Rate entries                           Windows                                       Passes
+====  =====  ======  =====================================  ============================================  ======
+1     0      T0      -750, -500, -250 Hz/s                  -23,550 to -23,350 Hz                         3
+2     1      T1      a_0 - 250, a_0, a_0 + 250 Hz/s,        ``f_0 + r x 1 s +- 125 Hz`` for each entry r  3
+                     those within +-1,500 Hz/s
+3     0      T2      a_01                                   ``f_1 + a_01 (T2 - T1) +- 250 Hz``            2
+4     1      T3      a_01                                   ``f_2 + a_01 x 1 s +- 125 Hz``                1
+====  =====  ======  =====================================  ============================================  ======
+
+T1 = T0 + 1 s, T2 = T1 + 10.8 s (a full search's duration) and
+T3 = T2 + 1 s are nominal, since no capture runs. For every job the test
+checks that it ends DONE, that every record and every pass grid equal the
+model's run of the same job, and PASS_COUNT. It then checks that the
+firmware's Doppler equals that of the model's rank 0 candidate, that the rank
+0 row is within one sample of the true delay and that the Doppler is within
+12.5 Hz of the truth at the snapshot's epoch. The last check is the handoff,
+``f_3 + a_23 x 0.2 s`` against the true Doppler 0.2 s after T3's epoch,
+within 12.5 Hz. The errors of a_01, a_23 and of the prediction for T2 are
+printed but not checked.
+
+=================  ========  ================================================
+Plusarg            Default   Meaning
+=================  ========  ================================================
+``case``                     the case file, ``tests/cases/handoff.case``
+                             unless given
+``pair_gap_ms``    10800     T2 - T1
+``pairs``          2         1 stops after job 2 and checks
+                             ``f_1 + a_01 x 0.2 s`` instead
+``spoil``                    ``frac`` inverts the sign of frac in the
+                             driver's arithmetic, ``truth`` moves the true
+                             Doppler up by one fine cell
+=================  ========  ================================================
+
+Nine passes take about 3.9 M core cycles, about 18 minutes at 3,500 core
+cycles per second. The test passes on the RTL of this checkout with a
+handoff error of -1.53 Hz and fails with either spoil (run record "Handoff at
+the top level"). Not covered: capture from the pins and the stamps, a full
+search over the span at T0, navigation data bits and weak signals, which the
+model's handoff runs cover.
 
 Running
 -------

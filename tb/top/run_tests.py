@@ -68,6 +68,12 @@ TESTS = [
     ("trace_force", "full", ["+test=trace_force"], 900),
     ("trace_priority", "full", ["+test=trace_priority"], 1800),
     ("trace_capture_end", "full", ["+test=trace_capture_end"], 7200),
+    # Trace across core, sram and adc resets, with ARM in the first frame after each release
+    ("trace_reset_core", "full", ["+test=trace_reset_core"], 1200),
+    ("trace_reset_sram", "full", ["+test=trace_reset_sram"], 1200),
+    ("trace_reset_sram_events", "full", ["+test=trace_reset_sram_events"], 1200),
+    ("trace_reset_adc", "smoke full", ["+test=trace_reset_adc"], 600),
+    ("trace_clear", "full", ["+test=trace_clear"], 2400),
     # Bridge record protocol, directed from the protocol model's counterexamples
     ("usb_reset_on_pins", "smoke full", ["+test=usb_reset_on_pins"], 600),
     ("usb_cand_priority", "smoke full", ["+test=usb_cand_priority"], 600),
@@ -76,6 +82,15 @@ TESTS = [
     ("usb_bounce_push", "full", ["+test=usb_bounce_push"], 600),
     ("usb_last_rejected", "full", ["+test=usb_last_rejected"], 600),
     ("usb_restart_lost", "full", ["+test=usb_restart_lost"], 600),
+    # Handoff procedure, both pairs of refine jobs (nine passes)
+    ("handoff_refine", "full", ["+test=handoff_refine"], 3600),
+    # SPI port at the edges of its timing budget over a core cycle of SCK phases, and one step outside
+    ("spi_timing", "smoke full", ["+test=spi_timing"], 900),
+    ("spi_outside_high", "smoke full", ["+test=spi_outside_high", "+spi_phases=16"], 600),
+    ("spi_outside_low", "smoke full", ["+test=spi_outside_low", "+spi_phases=16"], 600),
+    ("spi_outside_setup", "smoke full", ["+test=spi_outside_setup", "+spi_phases=16"], 600),
+    ("spi_outside_hold", "smoke full", ["+test=spi_outside_hold", "+spi_phases=16"], 600),
+    ("spi_outside_gap", "smoke full", ["+test=spi_outside_gap", "+spi_phases=16"], 600),
     # SRAM read data window at both ends of the I/O timing budget, and 0.1 ns inside its edges
     ("sram_window_late", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35"], 1800),
     ("sram_window_late_edge", "full",
@@ -83,6 +98,16 @@ TESTS = [
     ("sram_window_early", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=1500", "+delayg_step_ps=15"], 1800),
     ("sram_window_early_edge", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=470", "+delayg_step_ps=15"], 1800),
 ]
+
+# Runs that must fail. Such a run passes only if it ends with its summary line
+# and exit code 1, and every failed check is one that the pattern names.
+EXPECTED_FAIL = {
+    "spi_outside_high": r"FAIL: spi outside high phase 0 of \d+ \(0 ps\)",
+    "spi_outside_low": r"FAIL: spi outside low phase 0 of \d+ \(0 ps\)",
+    "spi_outside_setup": r"FAIL: spi outside setup phase 0 of \d+ \(0 ps\)",
+    "spi_outside_hold": r"FAIL: spi outside hold phase 0 of \d+ \(0 ps\)",
+    "spi_outside_gap": r"FAIL: spi outside gap phase 0 of \d+ \(0 ps\)",
+}
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 RATE = re.compile(r"\(([0-9]+) core cycles/s\)")
@@ -114,8 +139,14 @@ def run(binary, out, name, plusargs, timeout, coverage):
     if not summary:
         return name, False, "no summary line, exit code %d" % code, seconds, rate
     passed, failed = int(summary[-1].group(1)), int(summary[-1].group(2))
+    text = "%d checks passed, %d failed, exit code %d" % (passed, failed, code)
+    if name in EXPECTED_FAIL:
+        fails = [line for line in lines if line.startswith("FAIL")]
+        named = [line for line in fails if re.match(EXPECTED_FAIL[name], line)]
+        ok = code == 1 and passed > 0 and failed > 0 and len(named) == len(fails) == failed
+        return name, ok, "expected to fail, %s, %d of them as expected" % (text, len(named)), seconds, rate
     ok = code == 0 and failed == 0 and passed > 0
-    return name, ok, "%d checks passed, %d failed, exit code %d" % (passed, failed, code), seconds, rate
+    return name, ok, text, seconds, rate
 
 
 def same_results(out, first, second):

@@ -5,6 +5,7 @@
 #include "Vtb_top__Dpi.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -323,6 +324,8 @@ Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
                   double(option_int("adc_wander_us", 5000)), uint64_t(option_int("adc_seed", 3)));
     long long spi_khz = option_int("spi_khz", 6144);
     spi_half_ps = uint64_t(std::ceil(1e9 / (2.0 * double(spi_khz))));
+    spi_high_ps = spi_low_ps = spi_cs_setup_ps = spi_half_ps;
+    spi_cs_hold_ps = int64_t(spi_half_ps);
     spi_gap_ps = 4 * spi_half_ps;
 
     top->rst_n_pin = 0;
@@ -409,25 +412,82 @@ void Bench::drive_spi(int sck, int cs_n, int mosi) {
     top->eval();
 }
 
+// With a MISO setup to check, every time slot is stepped so that the last
+// MISO change before each sampling edge is seen
+void Bench::run_spi(uint64_t ps) {
+    uint64_t end = now() + ps;
+    if (spi_miso_setup_ps == 0) {
+        run_until(end);
+        return;
+    }
+    while (true) {
+        int miso = top->spi_miso & 1;
+        if (miso != spi_miso_seen_) {
+            spi_miso_seen_ = miso;
+            spi_miso_change_ps_ = now();
+        }
+        if (now() >= end || !top->eventsPending())
+            break;
+        run_until(std::min(end, top->nextTimeSlot()));
+    }
+    if (now() < end)
+        run_until(end);
+}
+
+void Bench::spi_align(uint64_t phase_ps) {
+    if (core_edge_period_ps == 0)
+        throw std::runtime_error("SCK phase asked for before the core clock runs");
+    int64_t period = int64_t(core_edge_period_ps);
+    int64_t first_rise = int64_t(core_edge_ps) + int64_t(phase_ps % core_edge_period_ps);
+    int64_t earliest = int64_t(now()) + int64_t(spi_cs_setup_ps);
+    if (first_rise < earliest)
+        first_rise += (earliest - first_rise + period - 1) / period * period;
+    run_spi(uint64_t(first_rise - earliest));
+}
+
 std::vector<uint8_t> Bench::spi_frame(const std::vector<uint8_t>& out) {
     std::vector<uint8_t> in(out.size(), 0);
     size_t bits = out.size() * 8;
+    bool reading = !out.empty() && (out[0] & 0x80);
     auto bit_of = [&](size_t i) { return (out[i / 8] >> (7 - i % 8)) & 1; };
     drive_spi(0, 0, bit_of(0));
-    run_ps(spi_half_ps);
+    run_spi(spi_cs_setup_ps);
+    spi_first_rise_phase_ps = core_edge_period_ps ? (now() - core_edge_ps) % core_edge_period_ps : 0;
+    uint64_t gap_left = spi_gap_ps;
     for (size_t i = 0; i < bits; ++i) {
         int miso = top->spi_miso & 1;
         in[i / 8] = uint8_t(in[i / 8] | (miso << (7 - i % 8)));
+
+        // Read data from the first data byte on
+        if (reading && i >= 24 && spi_miso_setup_ps > 0) {
+            uint64_t stable = now() - spi_miso_change_ps_;
+            ++spi_miso_checked;
+            spi_miso_least_ps = std::min(spi_miso_least_ps, stable);
+            if (stable < spi_miso_setup_ps)
+                ++spi_miso_late;
+        }
+
         drive_spi(1, 0, bit_of(i));
+        spi_last_rise_ps = now();
         if (i == 15)
             address_end_count = adc.count;
-        run_ps(spi_half_ps);
+        if (i + 1 == bits && spi_cs_hold_ps < 0) {
+            // CS_n rises while SCK is still high, and the gap runs from there
+            uint64_t early = uint64_t(-spi_cs_hold_ps);
+            run_spi(spi_high_ps > early ? spi_high_ps - early : 0);
+            drive_spi(1, 1, bit_of(i));
+            run_spi(early);
+            drive_spi(0, 1, 0);
+            gap_left = spi_gap_ps > early ? spi_gap_ps - early : 0;
+            break;
+        }
+        run_spi(spi_high_ps);
         drive_spi(0, 0, i + 1 < bits ? bit_of(i + 1) : 0);
-        run_ps(spi_half_ps);
+        run_spi(i + 1 < bits ? spi_low_ps : uint64_t(spi_cs_hold_ps));
     }
     drive_spi(0, 1, 0);
     frame_end_count = adc.count;
-    run_ps(spi_gap_ps);
+    run_spi(gap_left);
     return in;
 }
 
@@ -725,8 +785,13 @@ using toptb::bench;
 // DPI functions called from the SystemVerilog models
 
 void toptb_core_tick() {
-    if (bench)
-        ++bench->core_cycles;
+    if (!bench)
+        return;
+    ++bench->core_cycles;
+    uint64_t edge = bench->now();
+    if (bench->core_edge_ps != 0)
+        bench->core_edge_period_ps = edge - bench->core_edge_ps;
+    bench->core_edge_ps = edge;
 }
 
 void toptb_scan(int row, int col, long long cells_low, int cells_high, int first, int last, int dmax, int dmin) {

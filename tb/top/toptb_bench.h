@@ -258,13 +258,28 @@ public:
     void board_reset();
     bool irq() const;
 
-    // SPI master, mode 0
+    // SPI master, mode 0. MOSI changes on the SCK falling edge and MISO is
+    // taken just before the rising edge. Times are at the pins and follow
+    // +spi_khz with a 50 % duty cycle unless a test sets them.
     std::vector<uint8_t> spi_frame(const std::vector<uint8_t>& out);
+    void spi_align(uint64_t phase_ps);
     void write(uint32_t address, uint32_t value);
     void write_burst(uint32_t address, const std::vector<uint32_t>& values);
     uint32_t read(uint32_t address);
     uint64_t spi_half_ps = 81381;
-    uint64_t spi_gap_ps = 325524;
+    uint64_t spi_high_ps = 81381;
+    uint64_t spi_low_ps = 81381;
+    uint64_t spi_cs_setup_ps = 81381;     // CS_n falling edge to the first SCK rising edge
+    int64_t spi_cs_hold_ps = 81381;       // last SCK falling edge to CS_n rising, negative if before it
+    uint64_t spi_gap_ps = 325524;         // CS_n high between frames
+    uint64_t spi_miso_setup_ps = 0;       // MISO stable this long before each read data edge, 0 unchecked
+    uint64_t spi_miso_checked = 0;
+    uint64_t spi_miso_late = 0;
+    uint64_t spi_miso_least_ps = UINT64_MAX;
+    uint64_t spi_first_rise_phase_ps = 0; // of the last frame, after the core clock edge before it
+    uint64_t spi_last_rise_ps = 0;
+    uint64_t core_edge_ps = 0;
+    uint64_t core_edge_period_ps = 0;
 
     // SRAM backdoor
     std::vector<uint64_t> sram;
@@ -332,8 +347,13 @@ public:
 
 private:
     void drive_spi(int sck, int cs_n, int mosi);
+    void run_spi(uint64_t ps);
+    int spi_miso_seen_ = -1;
+    uint64_t spi_miso_change_ps_ = 0;
 };
 
 extern Bench* bench;
+
+bool run_spi_test(Bench& b, const std::string& test);
 
 }  // namespace toptb

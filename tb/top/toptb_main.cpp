@@ -17,6 +17,8 @@ using namespace toptb;
 namespace toptb {
 bool run_trace_test(Bench& b, const std::string& test);
 bool run_bridge_test(Bench& b, const std::string& test);
+bool run_trace_reset_test(Bench& b, const std::string& test);
+bool run_handoff_test(Bench& b, const std::string& test);
 }
 
 namespace {
@@ -1165,7 +1167,8 @@ int main(int argc, char** argv) {
             test_capture_priority(b);
         else if (test == "selftest")
             test_selftest(b);
-        else if (!run_trace_test(b, test) && !run_bridge_test(b, test))
+        else if (!run_trace_test(b, test) && !run_bridge_test(b, test) && !run_trace_reset_test(b, test) &&
+                 !run_spi_test(b, test) && !run_handoff_test(b, test))
             b.check(false, "unknown test '" + test + "'");
         b.run_ps(1000000);
         b.check_monitors(test);

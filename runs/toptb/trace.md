@@ -61,3 +61,63 @@ b17485b; queue, force, priority and valid on this RTL) and failed on it. The can
 bounded only by the rule of at most eight incomplete trace records, because
 the bridge's word FIFO depth is not specified and nothing at the pins shows
 when a candidate record became complete with the bridge ready.
+
+## Across domain resets
+
+The tests of the test plan's section Trace across domain resets
+(tb/top/toptb_trace_reset.cpp), on the RTL of commit 6df5202, three at a
+time on the shared machine:
+
+```
+make toptb-build BUILD=<build> TOPTB_JOBS=3
+python3 tb/top/run_tests.py --bin <build>/toptb/obj/Vtb_top --out <build>/runs --set full \
+  --only trace_reset_core trace_reset_sram trace_reset_sram_events trace_reset_adc trace_clear --jobs 3
+```
+
+| Test | Result | Figures | Wall |
+|---|---|---|---|
+| trace_reset_core | pass, 32 checks | RST_CORE 3,257 records into a source-2 shot (TRACE_LOST 19,646 by then); in reset TRACE_STATUS, TRACE_LOST and TRACE_SENT 0, TRACE_* kept; 3,305 records follow the model's items, 7 words of one cut record; the next shot's 2,048 records exact with parity 0, USB_DROPPED unchanged | 142 s |
+| trace_reset_sram | pass, 26 checks | 1,037 entries waiting at the reset, 1,054 records after it; 5,302 records exact, equal to TRACE_SENT; next shot of source 3 exact | 150 s |
+| trace_reset_sram_events | pass, 24 checks | events 1, 4 and 3 of the aborted job (PASS_COUNT 0), then 1, 2 and 3 of the next job, exact | 158 s |
+| trace_reset_adc | pass, 21 checks | events 7 and 8 (slot 1, valid 0); 314 capture records exact up to the reset, 314 words written; next capture 314 records exact | 16 s |
+| trace_clear | pass, 28 checks | STOP after 2 passes of 3; 800 updates per lane of both passes, then 400 per lane of the next job, all equal to the model's; next job's grid and records equal | 349 s |
+
+In every case the ARM acted 404.0 core cycles after the release took effect,
+the frame length plus the chip-select gap:
+
+```
+trace reset core: ARM takes effect 404.0 core cycles after the release
+PASS: trace reset core: in reset TRACE_STATUS 0x00000000, TRACE_LOST 0, TRACE_SENT 0 read 0
+PASS: trace reset sram: 1054 records follow the reset, at least the 1037 entries waiting a frame after it
+PASS: trace reset adc, events: 2 records received, model 2, 0 differ
+```
+
+No test found a difference between the RTL and the specification.
+
+Each test was run once more with a planted wrong expectation and failed on
+it, exit code 1 each time:
+
+| Run | Failed check |
+|---|---|
+| trace_reset_core +spoil=entry | streaming shot, record 200 not among the model's items |
+| trace_reset_core +spoil=parity | new shot, 2,048 records differ |
+| trace_reset_core +spoil=kept | TRACE_CTRL to TRACE_VALUE_HI keep their values (1 differs) |
+| trace_reset_sram +spoil=entry | streaming shot, record 3,000 not among the model's items |
+| trace_reset_sram +spoil=parity | new shot, 2,048 records differ |
+| trace_reset_sram_events +spoil=order | aborted job, 2 of 3 records differ |
+| trace_reset_adc +spoil=valid | events, 1 of 2 records differs |
+| trace_reset_adc +spoil=sample | both capture prefixes, 314 records differ each |
+| trace_clear +spoil=entry | next job, lane 1's item 10; 20 of 400 and 10 of 400 matched |
+
+trace_reset_core was also run on a copy of the RTL in which the core reset
+leaves the trace unit's lost count alone (`lost_count <= lost_count` in the
+reset branch of acq_trace.v). It fails 3 of 32 checks, the first being
+"in reset TRACE_STATUS 0x00000008, TRACE_LOST 21097". The older trace tests
+always ARM after a core reset before they read TRACE_LOST, and they were not
+run on that copy.
+
+Some outcomes were not checked. The pass counts and pending events at 0
+after a core reset cannot be told apart from the next job start, which
+clears the counts too. In trace_clear nothing at the pins shows whether an
+update actually waited for its row to be cleared. trace_reset_sram_events saw
+no pass end before the reset, because single_pass has one pass.
