@@ -25,9 +25,11 @@ First round
      - Handoff from one snapshot. The rate from 20 segment frequencies spreads
        about 27 Hz/s at 35 dB-Hz and a full search takes seconds, so PRN 7 at
        +31,337 Hz and -420 Hz/s is handed off about 60 Hz off.
-     - Handoff from three snapshots with refine jobs (specification, Handoff).
-       The rate comes from the frequency change between epochs.
-     - model run ``handoff`` (runs/model); not run at the top level
+     - Handoff from two pairs of snapshots 1 s apart with refine jobs
+       (specification, Handoff). The rate comes from the frequency change
+       within each pair.
+     - model runs ``handoff`` and ``acqdetect handoff`` (runs/model);
+       top-level ``handoff_refine``
    * - R2
      - high
      - A peak in an edge column of a window interpolates against an empty guard
@@ -126,8 +128,8 @@ Second round
        Extrapolated with a 27 Hz/s rate spread the Doppler is 290 Hz off, and
        a single refine window (+-175 Hz at 500 Hz/s) usually misses the signal.
      - Slot 1 is captured about 1 s after slot 0, while slot 0 is searched. The
-       refine on slot 1 gives the rate from a 1 s baseline, and a third
-       snapshot refined with that rate gives the handoff.
+       refine on slot 1 gives the rate from a 1 s baseline, and a second pair
+       just before the handoff, refined with that rate, gives the handoff.
      - model run ``handoff`` with 1 s and 10.8 s spacings
    * - S2
      - high
@@ -253,8 +255,11 @@ led to a change of the specification or the interface.
      - medium
      - MISO changed on the detected SCK falling edge arrives after the
        master's next rising edge at 6.144 MHz.
-     - MISO changes right after the detected rising edge.
-     - control unit test at SCK = core / 8
+     - MISO changes right after the detected rising edge. The RTL still moved
+       it on the falling edge until the SPI timing test measured 18.6 ns of
+       MISO stability at the shortest SCK low time, and was then changed.
+     - control unit test at SCK = core / 8; top-level spi_timing and
+       spi_outside_*
    * - V12
      - medium
      - START while busy, START with STOP, START in reset, STOP mid-PRN, the
@@ -342,8 +347,11 @@ written.
      - high
      - usb_rst_n followed the usb reset, so a usb reset emptied the bridge
        chip and lost a candidate record it had already acknowledged.
-     - usb_rst_n follows the pin reset only.
-     - top-level reset_usb and trace_usb_reset
+     - usb_rst_n follows the pin reset only. The RTL still took it through a
+       usb_clk synchronizer fed by the pin and PLL lock until the clock and
+       reset plan was written, and now passes the pin straight through.
+     - top-level reset_usb and trace_usb_reset; four-state run (lock loss
+       and pin reset)
    * - T3
      - high
      - Drops after the last stored entry of a shot, and pending events

@@ -552,15 +552,26 @@ handoff uses two pairs of snapshots 1 s apart.
 
 1. Slot 0 is captured at T0 and searched in full, which gives a candidate
    (f_0, a_0). Slot 1 is captured at T1 = T0 + 1 s while slot 0 is searched.
+   Firmware goes on only when rank 0 reaches the detection threshold (see
+   Detection).
 2. A refine job on slot 1 uses the rate entries a_0 - 250, a_0 and
    a_0 + 250 Hz/s, each with the windows that cover its own extrapolation
    ``f_0 + r (T1 - T0) +- 125 Hz``, which gives f_1 and the rate
    ``a_01 = (f_1 - f_0) / (T1 - T0)``. Centring every entry on a_0's
    extrapolation fails when the full search picked the neighbouring rate.
+   If the refine's rank 0 is below the detection threshold, the job is run
+   again on the same snapshot with all 13 rate entries, each about its own
+   extrapolation, and its rank 0 gives f_1. Near 27.5 dB-Hz the full search's
+   rank 0 can come from a pass several rate entries away from the true rate,
+   and then none of the three entries has the signal in its windows.
 3. Just before the handoff, slot 0 is captured at T2 and refined about
    ``f_1 + a_01 (T2 - T1)``, and slot 1 at T3 = T2 + 1 s and refined about
-   ``f_2 + a_01 (T3 - T2)``, with windows covering +-250 Hz and +-125 Hz
-   about those predictions at the rate a_01. The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
+   ``f_2 + a_01 (T3 - T2)``, both at the rate a_01. The T3 refine's windows
+   cover +-125 Hz. The T2 refine's windows cover
+   ``+-max(250 Hz, 125 Hz + 40 Hz/s x g + J g (g + 1 s) / 2)`` with
+   ``g = T2 - T1``, because the prediction is off by the error of a_01 times
+   the gap plus the jerk term. That is +-250 Hz for a 1 s gap and +-612 Hz
+   after a full search (g = 10.8 s). The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
    with ``a_23 = (f_3 - f_2) / (T3 - T2)``.
 
 The snapshot time stamps give every T in ADC samples. The handoff error is the
@@ -568,10 +579,38 @@ interpolation error of f_3, plus the rate error of a_23 (the two
 interpolation errors over 1 s) times the refine latency, plus the jerk J
 times half the 1 s baseline plus the latency. With the latency at about
 0.2 s and J at 0.86 Hz/s^2 (a launch vehicle going from 1.5 g to 4 g in
-150 s) the jerk term is 0.6 Hz. The model's handoff run (100 trials per
-case, Doppler in +-50 kHz, rate in +-1,500 Hz/s, jerk +-0.86 Hz/s^2, pairs 1 s
-and 10.8 s apart) gives a worst handoff error of 4.9 Hz at 40 dB-Hz and 8.5 Hz
-at 35 dB-Hz, against the 12.5 Hz limit.
+150 s) the jerk term is 0.6 Hz. The 40 Hz/s is a bound on the error of a_01,
+which reached 24 Hz/s at 30 dB-Hz and 30 Hz/s at 27.5 dB-Hz in the model's
+runs with data bits.
+
+The model's handoff runs draw the Doppler in +-50 kHz, the rate in
++-1,500 Hz/s and the jerk as +-0.86 Hz/s^2, with the pairs 1 s and 10.8 s
+apart. One run searches only the windows about the signal at T0 and has no
+data bits, the other searches the full span and every snapshot carries
+50 bit/s data. The table gives the handoffs within 12.5 Hz, both gaps
+together, over the trials detected at T0.
+
+==========  ======================================  ======================================
+C/N0        Windows about the signal, 100 trials    Full search, data bits, 8 or 20 trials
+==========  ======================================  ======================================
+40 dB-Hz    200 of 200, worst 4.7 Hz                16 of 16, worst 6.9 Hz
+35 dB-Hz    200 of 200, worst 9.5 Hz                16 of 16, worst 8.2 Hz
+30 dB-Hz    194 of 200, worst 17.5 Hz               38 of 40, worst 12.53 Hz
+27.5 dB-Hz  185 of 200, worst 19.5 Hz               29 of 38, worst 28.6 Hz
+==========  ======================================  ======================================
+
+Every handoff is within 12.5 Hz at 35 dB-Hz and above, where the limit
+therefore holds with a probability of at least 0.98 (the 95 % lower bound
+over 200 handoffs, Wilson). Below 35 dB-Hz it is met only with a probability. Given
+a detection at T0 that is 0.97 at 30 dB-Hz (95 % interval 0.94 to 0.99) and
+0.93 at 27.5 dB-Hz (0.88 to 0.95) in the windowed run, and about 0.86
+overall at 27.5 dB-Hz, where the detection probability is 0.93. The
+full-search run with data bits gives lower figures from fewer trials (0.95
+and 0.76). Every handoff over 12.5 Hz found the signal at every step.
+The excess is the interpolation noise of f_3 and of a_23, which the line
+through one pair of snapshots amplifies by 1.22, and the windows and rates
+of the refines do not change it. The run record "Handoff over random Doppler, rate and
+jerk" gives the errors of every step.
 
 Detection
 ---------

@@ -53,18 +53,45 @@ $(MODEL_BUILD)/obj/tools/acqdetect.o: MODEL_CXXFLAGS += -O3
 $(MODEL_BUILD)/acqdetect: $(MODEL_BUILD)/obj/tools/acqdetect.o $(MODEL_LIB)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@ -pthread
 
-MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_RUNS_THREADS) detect $(MODEL_BUILD)/runs
-MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_RUNS_THREADS) handoff $(MODEL_BUILD)/runs
+MODEL_RUNS_DIR := $(MODEL_BUILD)/runs
+MODEL_DETECT_THREADS ?= $(MODEL_RUNS_THREADS)
+MODEL_HANDOFF_THREADS ?= $(MODEL_RUNS_THREADS)
+MODEL_HANDOFF_CN0 ?= 40,35,30,27.5
+MODEL_HANDOFF_SEARCH_TRIALS ?= 20
+MODEL_BASIC_RUNS := signs speed scaling loss boundary ratebias
+MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)
+MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_HANDOFF_THREADS) handoff $(MODEL_RUNS_DIR) \
+	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0)
 
-.PHONY: model-detect model-handoff-search
+.PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff
 
 model-detect: $(MODEL_BUILD)/acqdetect
 	$(MODEL_DETECT_RUN)
 
+# 1 dB steps about the transition, on the noise-only searches of model-detect
+model-detect-steps: $(MODEL_BUILD)/acqdetect
+	mkdir -p $(MODEL_RUNS_DIR)/detect-steps
+	cp $(MODEL_RUNS_DIR)/noise-bit-exact.bin $(MODEL_RUNS_DIR)/noise-float-twin.bin $(MODEL_RUNS_DIR)/detect-steps/
+	$(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)/detect-steps --reuse --full 0 \
+	  --cn0 24,25,26,27
+
 model-handoff-search: $(MODEL_BUILD)/acqdetect
 	$(MODEL_HANDOFF_SEARCH_RUN)
 
+model-handoff: $(MODEL_BUILD)/acqruns
+	$(MODEL_BUILD)/acqruns --threads $(MODEL_HANDOFF_THREADS) --cn0 $(MODEL_HANDOFF_CN0) handoff $(MODEL_RUNS_DIR)
+
+# Every run goes to its end, and the target fails if any of them failed
+model-runs-basic: $(MODEL_BUILD)/acqruns
+	status=0; for run in $(MODEL_BASIC_RUNS); do \
+	  $(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) $$run $(MODEL_RUNS_DIR) || status=1; done; \
+	exit $$status
+
 model-runs: $(MODEL_BUILD)/acqruns $(MODEL_BUILD)/acqdetect
-	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) all $(MODEL_BUILD)/runs
-	$(MODEL_DETECT_RUN)
-	$(MODEL_HANDOFF_SEARCH_RUN)
+	status=0; \
+	$(MAKE) model-runs-basic || status=1; \
+	$(MAKE) model-handoff || status=1; \
+	$(MAKE) model-detect || status=1; \
+	$(MAKE) model-detect-steps || status=1; \
+	$(MAKE) model-handoff-search || status=1; \
+	exit $$status

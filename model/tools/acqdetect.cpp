@@ -1126,17 +1126,40 @@ std::vector<PassPeak> parallel_search(Model model, int prn, const Snapshot& snap
 // Handoff of the specification after a full search, with jerk and data bits
 constexpr double kJerk = 0.86;
 constexpr double kLatency = 0.2;
+constexpr double kHalfCell = 12.5;
+constexpr double kThreshold = 610;      // detection threshold (specification, Detection)
 const double kGaps[2] = {1.0, 10.8};
+
+// Half span of refine 2. Over a long gap the prediction f_1 + a_01 (T2 - T1) is off by the
+// error of a_01 times the gap, which reaches 250 Hz at 30 dB-Hz with data bits, plus the jerk term.
+constexpr double kRateErrorBound = 40;  // Hz/s, error of a_01 at the lowest C/N0 run
+
+double refine2_half_span(double gap) {
+    return std::max(250.0, 125 + kRateErrorBound * gap + kJerk * gap * (gap + 1) / 2);
+}
+
+// Rank 0 of one refine job, against the truth at the snapshot's epoch
+struct HandoffStep {
+    double error = 0;
+    uint32_t best = 0;
+    int row = 0;
+    bool hit = false;
+};
 
 struct HandoffTrial {
     SignalSpec signal;
     double jerk = 0;
     Rank0 search;
     Candidate found;
+    bool cached = false;
     bool library_match = false;
+    bool right = false;
     bool detected = false;
-    double search_error = 0, refine_error = 0, rate_error01 = 0;
-    double f2_error[2] = {0, 0}, f3_error[2] = {0, 0}, rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
+    bool retried = false;
+    double search_error = 0, rate_error01 = 0;
+    HandoffStep refine1, refine2[2], refine3[2];
+    double rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
+    bool missed(int k) const { return !refine1.hit || !refine2[k].hit || !refine3[k].hit; }
 };
 
 struct HandoffDraw {
@@ -1147,15 +1170,25 @@ struct HandoffDraw {
     double unit() { return std::uniform_real_distribution<double>(0.0, 1.0)(random); }
 };
 
+double delay_at(const HandoffTrial& trial, double dt) {
+    const SignalSpec& s = trial.signal;
+    double cycles = s.doppler * dt + s.rate * dt * dt / 2 + trial.jerk * dt * dt * dt / 6;
+    return s.delay - cycles / kCarrierL1 * kSampleRate;
+}
+
+double doppler_at(const HandoffTrial& trial, double dt) {
+    const SignalSpec& s = trial.signal;
+    return s.doppler + s.rate * dt + trial.jerk * dt * dt / 2;
+}
+
 // Snapshot dt seconds after T0's reference epoch, its own noise and data bits
 Snapshot handoff_capture(HandoffDraw& draw, const HandoffTrial& trial, double dt, uint64_t index) {
     const SignalSpec& s = trial.signal;
-    double cycles = s.doppler * dt + s.rate * dt * dt / 2 + trial.jerk * dt * dt * dt / 6;
     SignalConfig config;
     config.seed = draw.seed * 10 + index + uint64_t(draw.cn0) * 100000 + 50000000;
     SignalSpec now = s;
-    now.delay = s.delay - cycles / kCarrierL1 * kSampleRate;
-    now.doppler = s.doppler + s.rate * dt + trial.jerk * dt * dt / 2;
+    now.delay = delay_at(trial, dt);
+    now.doppler = doppler_at(trial, dt);
     now.rate = s.rate + trial.jerk * dt;
     now.jerk = trial.jerk;
     now.phase = draw.unit();
@@ -1165,19 +1198,84 @@ Snapshot handoff_capture(HandoffDraw& draw, const HandoffTrial& trial, double dt
     return generate_snapshot(config);
 }
 
-double best_doppler(const JobConfig& job, const Snapshot& snap) {
+// Row within one sample of the true delay and Doppler within 37.5 Hz
+bool on_signal(int row, double error, double delay) {
+    double d = std::fmod(row - delay, double(kRows));
+    if (d < 0)
+        d += kRows;
+    return std::min(d, kRows - d) < 1.0 && std::fabs(error) < 37.5;
+}
+
+std::string step_text(const HandoffStep& step) {
+    char text[80];
+    std::snprintf(text, sizeof text, "%+.2f Hz best %u row %d%s", step.error, step.best, step.row,
+                  step.hit ? "" : " MISS");
+    return text;
+}
+
+// T0 searches are kept in OUTDIR, one line per C/N0 and trial, so that --reuse can skip them
+std::string cache_key(double cn0, int trial) {
+    char text[40];
+    std::snprintf(text, sizeof text, "%.1f %d", cn0, trial);
+    return text;
+}
+
+void load_t0_cache(const std::string& path, std::vector<std::pair<std::string, std::string>>& lines) {
+    FILE* file = std::fopen(path.c_str(), "r");
+    if (!file)
+        return;
+    char text[256];
+    while (std::fgets(text, sizeof text, file)) {
+        double cn0;
+        int trial, consumed = 0;
+        if (std::sscanf(text, "%lf %d %n", &cn0, &trial, &consumed) == 2)
+            lines.push_back({cache_key(cn0, trial), text + consumed});
+    }
+    std::fclose(file);
+}
+
+bool parse_t0_line(const std::string& text, const HandoffTrial& trial, Rank0& rank0) {
+    int prn = 0, pass = 0, row = 0, col = 0;
+    double doppler = 0, best = 0, next = 0;
+    if (std::sscanf(text.c_str(), "prn %d doppler %lf pass %d best %lf next %lf row %d col %d", &prn, &doppler, &pass,
+                    &best, &next, &row, &col) != 7)
+        return false;
+    if (prn != trial.signal.prn || std::fabs(doppler - trial.signal.doppler) > 0.01)
+        return false;
+    rank0.pass = pass;
+    rank0.peak = {best, next, row, col};
+    return true;
+}
+
+double percentile(std::vector<double> values, double p) {
+    if (values.empty())
+        return NAN;
+    std::sort(values.begin(), values.end());
+    size_t index = size_t(std::ceil(p * values.size())) - 1;
+    return values[std::min(index, values.size() - 1)];
+}
+
+Candidate best_candidate(const JobConfig& job, const Snapshot& snap) {
     JobResult result = run_job(job, snap);
     if (result.candidates.empty())
         throw std::runtime_error("refine job gave no candidate");
-    const Candidate& c = result.candidates[0];
-    return candidate_doppler_hz(c.pass.freq_lane0, c.result.col, c.result.frac);
+    return result.candidates[0];
 }
 
-int run_handoff_search(int trials, const std::vector<double>& cn0s) {
+int run_handoff_search(const std::string& outdir, int trials, const std::vector<double>& cn0s, bool reuse) {
     SearchPlan plan = full_search_plan();
     say("# handoff after a full search (%zu passes): %d trials per C/N0, jerk +-%.2f Hz/s^2, 50 bit/s data in every "
-        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, handoff %.1f s after T3's epoch\n",
-        plan.passes.size(), trials, kJerk, kLatency);
+        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, handoff %.1f s after T3's epoch, detection "
+        "threshold %.0f, refine 2 windows +-%.0f Hz and +-%.0f Hz\n",
+        plan.passes.size(), trials, kJerk, kLatency, kThreshold, refine2_half_span(kGaps[0]),
+        refine2_half_span(kGaps[1]));
+    std::string cache_path = outdir + "/handoff-search-t0.txt";
+    std::vector<std::pair<std::string, std::string>> cache;
+    if (reuse)
+        load_t0_cache(cache_path, cache);
+    FILE* cache_file = std::fopen(cache_path.c_str(), reuse ? "a" : "w");
+    if (!cache_file)
+        throw std::runtime_error("cannot write " + cache_path);
     int failures = 0;
     for (double cn0 : cn0s) {
         std::vector<HandoffTrial> results(trials);
@@ -1197,10 +1295,19 @@ int run_handoff_search(int trials, const std::vector<double>& cn0s) {
             trial.signal.cn0 = cn0;
             trial.jerk = draw.unit() < 0.5 ? -kJerk : kJerk;
             Snapshot snap0 = handoff_capture(draw, trial, 0, 0);
-            std::vector<PassPeak> peaks = parallel_search(kFixed, trial.signal.prn, snap0, plan);
-            for (size_t p = 0; p < peaks.size(); ++p)
-                consider(trial.search, int(p), peaks[p]);
-            trial.detected = right_cell(plan, trial.search, trial.signal);
+            for (const auto& line : cache)
+                if (line.first == cache_key(cn0, i) && parse_t0_line(line.second, trial, trial.search))
+                    trial.cached = true;
+            if (!trial.cached) {
+                std::vector<PassPeak> peaks = parallel_search(kFixed, trial.signal.prn, snap0, plan);
+                for (size_t p = 0; p < peaks.size(); ++p)
+                    consider(trial.search, int(p), peaks[p]);
+                std::fprintf(cache_file, "%s prn %d doppler %.4f pass %d best %.17g next %.17g row %d col %d\n",
+                             cache_key(cn0, i).c_str(), trial.signal.prn, trial.signal.doppler, trial.search.pass,
+                             trial.search.peak.best, trial.search.peak.next, trial.search.peak.row,
+                             trial.search.peak.col);
+                std::fflush(cache_file);
+            }
 
             // The winning pass again on the library, for frac and as a check
             const PlannedPass& win = plan.passes[trial.search.pass];
@@ -1213,87 +1320,134 @@ int run_handoff_search(int trials, const std::vector<double>& cn0s) {
             trial.search_error =
                 candidate_doppler_hz(trial.found.pass.freq_lane0, trial.found.result.col, trial.found.result.frac) -
                 trial.signal.doppler;
-            say("cn0 %.0f trial %d: prn %d doppler %.1f rate %.1f, full search rank 0 best %u rate %+.0f row %d, "
-                "f_0 error %+.2f Hz, %s%s (%.0f s)\n",
+            trial.right = right_cell(plan, trial.search, trial.signal);
+            trial.detected = trial.right && trial.search.peak.best >= kThreshold;
+            say("cn0 %.1f trial %d: prn %d doppler %.1f rate %.1f, full search rank 0 best %u rate %+.0f row %d, "
+                "f_0 error %+.2f Hz, %s%s%s%s (%.0f s)\n",
                 cn0, i, trial.signal.prn, trial.signal.doppler, trial.signal.rate, trial.found.result.best,
                 rate_of_entry(win.rate), trial.found.result.row, trial.search_error,
-                trial.detected ? "right cell" : "WRONG CELL", trial.library_match ? "" : ", LIBRARY MISMATCH",
-                seconds_since(start));
+                trial.right ? "right cell" : "WRONG CELL", trial.search.peak.best >= kThreshold ? "" : ", UNDER THRESHOLD",
+                trial.library_match ? "" : ", LIBRARY MISMATCH", trial.cached ? ", cached" : "", seconds_since(start));
         }
 
-        // Refines on the library, trials in parallel
+        // Refines on the library, trials in parallel. Firmware goes on whenever rank 0 reaches the threshold.
         parallel_for(trials, [&](int i) {
             HandoffTrial& trial = results[i];
             HandoffDraw& draw = draws[i];
-            if (!trial.detected)
+            if (trial.search.peak.best < kThreshold)
                 return;
             const SignalSpec& s = trial.signal;
-            auto doppler_at = [&](double dt) { return s.doppler + s.rate * dt + trial.jerk * dt * dt / 2; };
-            auto refine = [&](const Snapshot& snap, const std::vector<double>& rates, double from_f, double dt,
-                              double half_span) {
+            auto refine_on = [&](const Snapshot& snap, double dt, const std::vector<double>& rates, double from_f,
+                                 double gap, double half_span) {
                 JobConfig job = make_job(s.prn);
                 for (double r : rates) {
-                    double centre = from_f + r * dt;
+                    double centre = from_f + r * gap;
                     job.rates.push_back(make_rate_entry(r, centre - half_span, centre + half_span));
                 }
-                return best_doppler(job, snap);
+                Candidate c = best_candidate(job, snap);
+                HandoffStep step;
+                step.error = candidate_doppler_hz(c.pass.freq_lane0, c.result.col, c.result.frac) - doppler_at(trial, dt);
+                step.best = c.result.best;
+                step.row = c.result.row;
+                step.hit = on_signal(c.result.row, step.error, delay_at(trial, dt));
+                return step;
+            };
+            auto refine = [&](double dt, uint64_t index, const std::vector<double>& rates, double from_f, double gap,
+                              double half_span) {
+                return refine_on(handoff_capture(draw, trial, dt, index), dt, rates, from_f, gap, half_span);
             };
             double found_f0 = s.doppler + trial.search_error;
             double found_a0 = rate_of_entry(plan.passes[trial.search.pass].rate);
-            std::vector<double> rates1;
+            std::vector<double> rates1, every_rate;
             for (double r = found_a0 - 250; r <= found_a0 + 250; r += 250)
                 if (std::fabs(r) <= 1500)
                     rates1.push_back(r);
-            double found_f1 = refine(handoff_capture(draw, trial, 1, 1), rates1, found_f0, 1, 125);
+            for (int r = 0; r < kRateEntries; ++r)
+                every_rate.push_back(rate_of_entry(r));
+            Snapshot snap1 = handoff_capture(draw, trial, 1, 1);
+            trial.refine1 = refine_on(snap1, 1, rates1, found_f0, 1, 125);
+            if (trial.refine1.best < kThreshold) {
+                trial.retried = true;
+                trial.refine1 = refine_on(snap1, 1, every_rate, found_f0, 1, 125);
+            }
+            double found_f1 = doppler_at(trial, 1) + trial.refine1.error;
             double rate01 = found_f1 - found_f0;
-            trial.refine_error = found_f1 - doppler_at(1);
-            trial.rate_error01 = rate01 - (doppler_at(1) - doppler_at(0));
+            trial.rate_error01 = rate01 - (doppler_at(trial, 1) - doppler_at(trial, 0));
             for (int k = 0; k < 2; ++k) {
                 double t2 = 1 + kGaps[k];
                 double t3 = t2 + 1;
-                double found_f2 = refine(handoff_capture(draw, trial, t2, 2 + 2 * k), {rate01}, found_f1, kGaps[k], 250);
-                double found_f3 = refine(handoff_capture(draw, trial, t3, 3 + 2 * k), {rate01}, found_f2, 1, 125);
+                trial.refine2[k] = refine(t2, 2 + 2 * k, {rate01}, found_f1, kGaps[k], refine2_half_span(kGaps[k]));
+                double found_f2 = doppler_at(trial, t2) + trial.refine2[k].error;
+                trial.refine3[k] = refine(t3, 3 + 2 * k, {rate01}, found_f2, 1, 125);
+                double found_f3 = doppler_at(trial, t3) + trial.refine3[k].error;
                 double rate23 = found_f3 - found_f2;
-                trial.f2_error[k] = found_f2 - doppler_at(t2);
-                trial.f3_error[k] = found_f3 - doppler_at(t3);
                 trial.rate_error23[k] = rate23 - (s.rate + trial.jerk * (t3 + t2) / 2);
-                trial.handoff_error[k] = found_f3 + rate23 * kLatency - doppler_at(t3 + kLatency);
+                trial.handoff_error[k] = found_f3 + rate23 * kLatency - doppler_at(trial, t3 + kLatency);
             }
         });
 
-        int detected = 0;
+        int detected = 0, retried = 0;
         uint32_t weakest = ~0u;
-        double worst[2] = {0, 0}, worst_rate[2] = {0, 0}, worst_f[4] = {0, 0, 0, 0};
+        std::vector<double> f0, f1, rate01, f2[2], f3[2], rate23[2], handoff[2];
         for (int i = 0; i < trials; ++i) {
             const HandoffTrial& t = results[i];
             failures += !check(t.library_match);
-            if (!t.detected)
+            if (!t.detected) {
+                if (t.search.peak.best >= kThreshold)
+                    say("cn0 %.1f trial %d: false detection at T0, handoff errors %+.2f and %+.2f Hz\n", cn0, i,
+                        t.handoff_error[0], t.handoff_error[1]);
                 continue;
-            ++detected;
-            weakest = std::min(weakest, t.found.result.best);
-            worst_f[0] = std::max(worst_f[0], std::fabs(t.search_error));
-            worst_f[1] = std::max(worst_f[1], std::fabs(t.refine_error));
-            for (int k = 0; k < 2; ++k) {
-                worst[k] = std::max(worst[k], std::fabs(t.handoff_error[k]));
-                worst_rate[k] = std::max(worst_rate[k], std::fabs(t.rate_error23[k]));
-                worst_f[2] = std::max(worst_f[2], std::fabs(t.f2_error[k]));
-                worst_f[3] = std::max(worst_f[3], std::fabs(t.f3_error[k]));
             }
-            say("cn0 %.0f trial %d: f_1 %+.2f Hz, a_01 %+.2f Hz/s; gap 1 s: f_2 %+.2f f_3 %+.2f Hz, a_23 %+.2f Hz/s, "
-                "handoff %+.2f Hz; gap 10.8 s: f_2 %+.2f f_3 %+.2f Hz, a_23 %+.2f Hz/s, handoff %+.2f Hz\n",
-                cn0, i, t.refine_error, t.rate_error01, t.f2_error[0], t.f3_error[0], t.rate_error23[0],
-                t.handoff_error[0], t.f2_error[1], t.f3_error[1], t.rate_error23[1], t.handoff_error[1]);
+            ++detected;
+            retried += t.retried;
+            weakest = std::min({weakest, t.found.result.best, t.refine1.best});
+            f0.push_back(std::fabs(t.search_error));
+            f1.push_back(std::fabs(t.refine1.error));
+            rate01.push_back(std::fabs(t.rate_error01));
+            for (int k = 0; k < 2; ++k) {
+                f2[k].push_back(std::fabs(t.refine2[k].error));
+                f3[k].push_back(std::fabs(t.refine3[k].error));
+                rate23[k].push_back(std::fabs(t.rate_error23[k]));
+                handoff[k].push_back(std::fabs(t.handoff_error[k]));
+                weakest = std::min({weakest, t.refine2[k].best, t.refine3[k].best});
+            }
+            say("cn0 %.1f trial %d: f_1 %s%s, a_01 %+.2f Hz/s\n", cn0, i, step_text(t.refine1).c_str(),
+                t.retried ? " (run again with every rate)" : "", t.rate_error01);
+            for (int k = 0; k < 2; ++k)
+                say("cn0 %.1f trial %d, T2 - T1 = %.1f s: f_2 %s; f_3 %s; a_23 %+.2f Hz/s, handoff %+.2f Hz%s\n", cn0,
+                    i, kGaps[k], step_text(t.refine2[k]).c_str(), step_text(t.refine3[k]).c_str(), t.rate_error23[k],
+                    t.handoff_error[k], std::fabs(t.handoff_error[k]) <= kHalfCell ? "" : " OVER 12.5 Hz");
         }
-        say("cn0 %.0f: detected %d/%d, weakest rank 0 best %u, |f_0| max %.2f Hz, |f_1| max %.2f Hz, |f_2| max %.2f Hz, "
-            "|f_3| max %.2f Hz (%.0f s)\n",
-            cn0, detected, trials, weakest, worst_f[0], worst_f[1], worst_f[2], worst_f[3], seconds_since(start));
+        double low, high;
+        wilson(detected, trials, low, high);
+        say("cn0 %.1f: detected %d/%d (95 %% Wilson %.3f to %.3f), refine 1 run again %d, weakest rank 0 best of a "
+            "detected trial %u, |f_0| max %.2f Hz, |f_1| max %.2f Hz, |a_01| max %.2f Hz/s (%.0f s)\n",
+            cn0, detected, trials, low, high, retried, weakest, percentile(f0, 1), percentile(f1, 1), percentile(rate01, 1),
+            seconds_since(start));
         for (int k = 0; k < 2; ++k) {
-            say("cn0 %.0f, T2 - T1 = %4.1f s: |a_23 error| max %.2f Hz/s, |handoff error| max %.2f Hz %s\n", cn0,
-                kGaps[k], worst_rate[k], worst[k], worst[k] <= 12.5 ? "within 12.5 Hz" : "OVER 12.5 Hz");
-            failures += !check(worst[k] <= 12.5);
+            int misses = 0, within = 0;
+            for (const HandoffTrial& t : results)
+                if (t.detected) {
+                    misses += t.missed(k);
+                    within += std::fabs(t.handoff_error[k]) <= kHalfCell;
+                }
+            double worst = percentile(handoff[k], 1);
+            double low_all, high_all;
+            wilson(within, detected, low, high);
+            wilson(within, trials, low_all, high_all);
+            say("cn0 %.1f, T2 - T1 = %4.1f s: |f_2| max %.2f Hz, |f_3| max %.2f Hz, |a_23 error| max %.2f Hz/s 95 %% "
+                "%.2f Hz/s\n",
+                cn0, kGaps[k], percentile(f2[k], 1), percentile(f3[k], 1), percentile(rate23[k], 1),
+                percentile(rate23[k], 0.95));
+            say("cn0 %.1f, T2 - T1 = %4.1f s: refine misses %d, |handoff error| max %.2f Hz 95 %% %.2f Hz, within "
+                "12.5 Hz %d/%d detected (95 %% Wilson %.3f to %.3f), %d/%d overall (%.3f to %.3f) %s\n",
+                cn0, kGaps[k], misses, worst, percentile(handoff[k], 0.95), within, detected, low, high, within,
+                trials, low_all, high_all, detected > 0 && worst <= kHalfCell ? "within 12.5 Hz" : "OVER 12.5 Hz");
+            failures += !check(detected > 0 && worst <= kHalfCell);
         }
         failures += !check(detected == trials);
     }
+    std::fclose(cache_file);
     return failures;
 }
 
@@ -1303,6 +1457,7 @@ int main(int argc, char** argv) {
     std::vector<std::string> args;
     DetectOptions options;
     int trials = 0;
+    std::vector<double> handoff_cn0s = {40, 35, 30, 27.5};
     auto number = [&](int& i) {
         if (i + 1 >= argc)
             throw std::invalid_argument(std::string(argv[i]) + " needs a value");
@@ -1328,12 +1483,14 @@ int main(int argc, char** argv) {
                 if (i + 1 >= argc)
                     throw std::invalid_argument("--cn0 needs a value");
                 options.cn0s.clear();
+                handoff_cn0s.clear();
                 for (const char* item = argv[++i]; *item;) {
                     char* end = nullptr;
                     double value = std::strtod(item, &end);
                     if (end == item || value < 10 || value > 60)
                         throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
                     options.cn0s.push_back(value);
+                    handoff_cn0s.push_back(value);
                     item = *end == ',' ? end + 1 : end;
                     if (*end && *end != ',')
                         throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
@@ -1351,7 +1508,7 @@ int main(int argc, char** argv) {
         std::fprintf(stderr,
                      "acqdetect: %s\nusage: acqdetect [--threads N] detect OUTDIR [--noise N] [--noise-float N] "
                      "[--trials N] [--trials-float N] [--full N] [--reuse] [--cn0 LIST]\n"
-                     "       acqdetect [--threads N] handoff OUTDIR [--trials N]\n",
+                     "       acqdetect [--threads N] handoff OUTDIR [--trials N] [--cn0 LIST] [--reuse]\n",
                      e.what());
         return 2;
     }
@@ -1372,7 +1529,7 @@ int main(int argc, char** argv) {
         if (args[0] == "detect")
             failures = run_detect(outdir, options);
         else
-            failures = run_handoff_search(trials ? trials : 6, {40, 35});
+            failures = run_handoff_search(outdir, trials ? trials : 20, handoff_cn0s, options.reuse);
     } catch (const std::exception& e) {
         say("acqdetect: %s\n", e.what());
         failures = 1;

@@ -391,13 +391,49 @@ int run_loss(int trials) {
 // Handoff over random Doppler and rate, two pairs of snapshots 1 s apart
 constexpr double kJerk = 0.86;          // Hz/s^2, launch vehicle from 1.5 g to 4 g in 150 s
 constexpr double kLatency = 0.2;        // T3's reference epoch to the handoff
+constexpr double kHalfCell = 12.5;
+constexpr uint32_t kThreshold = 610;    // detection threshold for g_recommended, the registers' reset values
 const double kGaps[2] = {1.0, 10.8};    // T2 - T1
 
-struct HandoffTrial {
-    bool detected = false;
-    double search_error = 0, search_delay_error = 0, refine_error = 0, rate_error01 = 0;
-    double f2_error[2] = {0, 0}, f3_error[2] = {0, 0}, rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
+// Half span of refine 2. Over a long gap the prediction f_1 + a_01 (T2 - T1) is off by the
+// error of a_01 times the gap, which reaches 250 Hz at 30 dB-Hz with data bits, plus the jerk term.
+constexpr double kRateErrorBound = 40;  // Hz/s, error of a_01 at the lowest C/N0 run
+
+double refine2_half_span(double gap) {
+    return std::max(250.0, 125 + kRateErrorBound * gap + kJerk * gap * (gap + 1) / 2);
+}
+
+// Rank 0 of one step, against the truth at the snapshot's epoch
+struct HandoffStep {
+    double error = 0;
+    uint32_t best = 0;
+    int row = 0;
+    bool hit = false;
 };
+
+struct HandoffTrial {
+    double doppler = 0, rate = 0;
+    bool detected = false;
+    bool retried = false;
+    HandoffStep search, refine1, refine2[2], refine3[2];
+    double search_delay_error = 0, rate_error01 = 0;
+    double rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
+    bool missed(int k) const { return !refine1.hit || !refine2[k].hit || !refine3[k].hit; }
+};
+
+// Wilson score interval, 95 %
+void wilson(int k, int n, double& low, double& high) {
+    const double z = 1.959963984540054;
+    if (n <= 0) {
+        low = 0, high = 1;
+        return;
+    }
+    double p = double(k) / n;
+    double centre = (p + z * z / (2 * n)) / (1 + z * z / n);
+    double half = z * std::sqrt(p * (1 - p) / n + z * z / (4.0 * n * n)) / (1 + z * z / n);
+    low = std::max(0.0, centre - half);
+    high = std::min(1.0, centre + half);
+}
 
 Candidate best_of(const JobConfig& job, const Snapshot& snap) {
     JobResult result = run_job(job, snap);
@@ -415,27 +451,41 @@ HandoffTrial handoff_trial(uint64_t seed, double cn0, const ScaleSet& scale) {
     double rate = -1500 + unit(random) * 3000;
     double jerk = unit(random) < 0.5 ? -kJerk : kJerk;
 
-    // True Doppler and snapshots, dt from T0's reference epoch
+    // True Doppler, code delay and snapshots, dt from T0's reference epoch
     auto doppler_at = [&](double dt) { return f0 + rate * dt + jerk * dt * dt / 2; };
+    auto delay_at = [&](double dt) {
+        double cycles = f0 * dt + rate * dt * dt / 2 + jerk * dt * dt * dt / 6;
+        return delay0 - cycles / kCarrierL1 * kSampleRate;
+    };
     auto capture = [&](double dt, uint64_t index) {
         SignalConfig config;
         config.seed = seed * 10 + index + uint64_t(cn0) * 100000;
-        double cycles = f0 * dt + rate * dt * dt / 2 + jerk * dt * dt * dt / 6;
-        double delay = delay0 - cycles / kCarrierL1 * kSampleRate;
-        config.signals.push_back({prn, delay, doppler_at(dt), rate + jerk * dt, cn0, -1, unit(random), jerk});
+        config.signals.push_back({prn, delay_at(dt), doppler_at(dt), rate + jerk * dt, cn0, -1, unit(random), jerk});
         return generate_snapshot(config);
     };
+    auto step_of = [&](const Candidate& c, double dt) {
+        HandoffStep step;
+        step.error = reported_doppler(c) - doppler_at(dt);
+        step.best = c.result.best;
+        step.row = c.result.row;
+        step.hit = std::fabs(step.error) < 37.5 && delay_distance(c.result.row, delay_at(dt)) < 1.0;
+        return step;
+    };
     // Refine job, each rate entry with the windows about its own extrapolation
-    auto refine = [&](const Snapshot& snap, const std::vector<double>& rates, double from_f, double dt,
-                      double half_span) {
+    auto refine_on = [&](const Snapshot& snap, double dt, const std::vector<double>& rates, double from_f, double gap,
+                         double half_span) {
         JobConfig job = make_job(prn, scale);
         for (double r : rates) {
-            double centre = from_f + r * dt;
+            double centre = from_f + r * gap;
             job.rates.push_back(make_rate_entry(r, centre - half_span, centre + half_span));
         }
-        return reported_doppler(best_of(job, snap));
+        return step_of(best_of(job, snap), dt);
     };
+    auto refine = [&](double dt, uint64_t index, const std::vector<double>& rates, double from_f, double gap,
+                      double half_span) { return refine_on(capture(dt, index), dt, rates, from_f, gap, half_span); };
     HandoffTrial trial;
+    trial.doppler = f0;
+    trial.rate = rate;
 
     // Full search of slot 0, run on the windows about the signal for every rate
     Snapshot snap0 = capture(0, 0);
@@ -445,80 +495,120 @@ HandoffTrial handoff_trial(uint64_t seed, double cn0, const ScaleSet& scale) {
         search.rates.push_back(window_slice(entry, window_of(entry, f0) - 1, 3));
     }
     Candidate c0 = best_of(search, snap0);
+    trial.search = step_of(c0, 0);
     double found_f0 = reported_doppler(c0);
     double found_a0 = 250.0 * (c0.pass.rate - 6);
-    trial.search_error = found_f0 - f0;
     trial.search_delay_error = delay_distance(c0.result.row, delay0);
-    trial.detected = std::fabs(trial.search_error) < 100 && trial.search_delay_error < 1.0;
-    if (!trial.detected)
+    trial.detected = std::fabs(trial.search.error) < 100 && trial.search_delay_error < 1.0 && c0.result.best >= kThreshold;
+    if (c0.result.best < kThreshold)
         return trial;
 
     // Refine on slot 1 at T1 = T0 + 1 s, rate hypotheses next to a_0 within the table's span
-    std::vector<double> rates1;
+    std::vector<double> rates1, every_rate;
     for (double r = found_a0 - 250; r <= found_a0 + 250; r += 250)
         if (std::fabs(r) <= 1500)
             rates1.push_back(r);
-    double found_f1 = refine(capture(1, 1), rates1, found_f0, 1, 125);
+    for (int r = -6; r <= 6; ++r)
+        every_rate.push_back(250.0 * r);
+    Snapshot snap1 = capture(1, 1);
+    trial.refine1 = refine_on(snap1, 1, rates1, found_f0, 1, 125);
+    if (trial.refine1.best < kThreshold) {
+        trial.retried = true;
+        trial.refine1 = refine_on(snap1, 1, every_rate, found_f0, 1, 125);
+    }
+    double found_f1 = doppler_at(1) + trial.refine1.error;
     double rate01 = found_f1 - found_f0;
-    trial.refine_error = found_f1 - doppler_at(1);
     trial.rate_error01 = rate01 - (doppler_at(1) - doppler_at(0));
 
     // Second pair just before the handoff
     for (int k = 0; k < 2; ++k) {
         double t2 = 1 + kGaps[k];
         double t3 = t2 + 1;
-        double found_f2 = refine(capture(t2, 2 + 2 * k), {rate01}, found_f1, kGaps[k], 250);
-        double found_f3 = refine(capture(t3, 3 + 2 * k), {rate01}, found_f2, 1, 125);
+        trial.refine2[k] = refine(t2, 2 + 2 * k, {rate01}, found_f1, kGaps[k], refine2_half_span(kGaps[k]));
+        double found_f2 = doppler_at(t2) + trial.refine2[k].error;
+        trial.refine3[k] = refine(t3, 3 + 2 * k, {rate01}, found_f2, 1, 125);
+        double found_f3 = doppler_at(t3) + trial.refine3[k].error;
         double rate23 = found_f3 - found_f2;
-        trial.f2_error[k] = found_f2 - doppler_at(t2);
-        trial.f3_error[k] = found_f3 - doppler_at(t3);
         trial.rate_error23[k] = rate23 - (rate + jerk * (t3 + t2) / 2);
         trial.handoff_error[k] = found_f3 + rate23 * kLatency - doppler_at(t3 + kLatency);
     }
     return trial;
 }
 
+std::string step_text(const HandoffStep& step) {
+    char text[80];
+    std::snprintf(text, sizeof text, "%+.2f Hz best %u row %d%s", step.error, step.best, step.row,
+                  step.hit ? "" : " MISS");
+    return text;
+}
+
 int run_handoff(int trials, const std::vector<double>& cn0s) {
     say("# handoff: %d trials per C/N0, jerk +-%.2f Hz/s^2, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, "
-        "handoff %.1f s after T3's epoch\n",
-        trials, kJerk, kLatency);
+        "handoff %.1f s after T3's epoch, refine 2 windows +-%.0f Hz and +-%.0f Hz, detection threshold %u\n",
+        trials, kJerk, kLatency, refine2_half_span(kGaps[0]), refine2_half_span(kGaps[1]), kThreshold);
     int failures = 0;
     for (double cn0 : cn0s) {
         std::vector<HandoffTrial> results(trials);
         auto start = std::chrono::steady_clock::now();
         parallel_for(trials, [&](int i) { results[i] = handoff_trial(uint64_t(i + 1), cn0, g_recommended); });
-        int detected = 0;
+        int detected = 0, retried = 0;
+        uint32_t weakest = ~0u;
         std::vector<double> search, refine, rate01, f2[2], f3[2], rate23[2], handoff[2];
-        for (const HandoffTrial& t : results) {
+        for (int i = 0; i < trials; ++i) {
+            const HandoffTrial& t = results[i];
             if (!t.detected) {
-                say("cn0 %.1f: trial not detected, search Doppler error %.1f Hz, delay error %.1f samples\n", cn0,
-                    t.search_error, t.search_delay_error);
+                say("cn0 %.1f trial %d: not detected at T0, search %s, delay error %.1f samples\n", cn0, i + 1,
+                    step_text(t.search).c_str(), t.search_delay_error);
                 continue;
             }
             ++detected;
-            search.push_back(std::fabs(t.search_error));
-            refine.push_back(std::fabs(t.refine_error));
+            retried += t.retried;
+            if (t.retried)
+                say("cn0 %.1f trial %d: refine 1 under the threshold, run again with every rate: f_1 %s\n", cn0, i + 1,
+                    step_text(t.refine1).c_str());
+            search.push_back(std::fabs(t.search.error));
+            refine.push_back(std::fabs(t.refine1.error));
             rate01.push_back(std::fabs(t.rate_error01));
+            weakest = std::min({weakest, t.search.best, t.refine1.best});
             for (int k = 0; k < 2; ++k) {
-                f2[k].push_back(std::fabs(t.f2_error[k]));
-                f3[k].push_back(std::fabs(t.f3_error[k]));
+                f2[k].push_back(std::fabs(t.refine2[k].error));
+                f3[k].push_back(std::fabs(t.refine3[k].error));
                 rate23[k].push_back(std::fabs(t.rate_error23[k]));
                 handoff[k].push_back(std::fabs(t.handoff_error[k]));
+                weakest = std::min({weakest, t.refine2[k].best, t.refine3[k].best});
+                if (t.missed(k) || std::fabs(t.handoff_error[k]) > kHalfCell)
+                    say("cn0 %.1f trial %d, T2 - T1 = %.1f s: doppler %.1f rate %.1f; f_0 %s; f_1 %s; f_2 %s; "
+                        "f_3 %s; a_23 error %+.2f Hz/s, handoff error %+.2f Hz\n",
+                        cn0, i + 1, kGaps[k], t.doppler, t.rate, step_text(t.search).c_str(),
+                        step_text(t.refine1).c_str(), step_text(t.refine2[k]).c_str(),
+                        step_text(t.refine3[k]).c_str(), t.rate_error23[k], t.handoff_error[k]);
             }
         }
-        say("cn0 %.1f: detected %d/%d (%.0f s)\n", cn0, detected, trials, seconds_since(start));
+        say("cn0 %.1f: detected %d/%d, refine 1 run again %d, weakest rank 0 best of a detected trial %u (%.0f s)\n",
+            cn0, detected, trials, retried, weakest, seconds_since(start));
         say("  |f_0 error|      max %6.2f Hz   95%% %6.2f Hz\n", percentile(search, 1), percentile(search, 0.95));
         say("  |f_1 error|      max %6.2f Hz   95%% %6.2f Hz\n", percentile(refine, 1), percentile(refine, 0.95));
         say("  |a_01 error|     max %6.2f Hz/s 95%% %6.2f Hz/s\n", percentile(rate01, 1), percentile(rate01, 0.95));
         for (int k = 0; k < 2; ++k) {
+            int misses = 0, within = 0;
+            for (const HandoffTrial& t : results)
+                if (t.detected) {
+                    misses += t.missed(k);
+                    within += std::fabs(t.handoff_error[k]) <= kHalfCell;
+                }
             double worst = percentile(handoff[k], 1);
+            double low, high, low_all, high_all;
+            wilson(within, detected, low, high);
+            wilson(within, trials, low_all, high_all);
             say("  T2 - T1 = %4.1f s: |f_2 error| max %6.2f Hz, |f_3 error| max %6.2f Hz, |a_23 error| max %6.2f Hz/s "
                 "95%% %6.2f Hz/s\n",
                 kGaps[k], percentile(f2[k], 1), percentile(f3[k], 1), percentile(rate23[k], 1),
                 percentile(rate23[k], 0.95));
-            say("  T2 - T1 = %4.1f s: |handoff error| max %6.2f Hz 95%% %6.2f Hz %s\n", kGaps[k], worst,
-                percentile(handoff[k], 0.95), worst <= 12.5 ? "within 12.5 Hz" : "OVER 12.5 Hz");
-            failures += !check(worst <= 12.5);
+            say("  T2 - T1 = %4.1f s: refine misses %d, |handoff error| max %6.2f Hz 95%% %6.2f Hz, within 12.5 Hz "
+                "%d/%d detected (95 %% Wilson %.3f to %.3f), %d/%d overall (%.3f to %.3f) %s\n",
+                kGaps[k], misses, worst, percentile(handoff[k], 0.95), within, detected, low, high, within, trials,
+                low_all, high_all, detected > 0 && worst <= kHalfCell ? "within 12.5 Hz" : "OVER 12.5 Hz");
+            failures += !check(detected > 0 && worst <= kHalfCell);
         }
         failures += !check(detected == trials);
     }
@@ -595,20 +685,33 @@ int run_rate_bias() {
 
 int main(int argc, char** argv) {
     std::vector<std::string> args;
+    std::vector<double> handoff_cn0s = {40, 35, 30, 27.5};
+    bool bad = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--threads") && i + 1 < argc)
             g_threads = std::max(1, std::atoi(argv[++i]));
+        else if (!std::strcmp(argv[i], "--cn0") && i + 1 < argc) {
+            handoff_cn0s.clear();
+            for (const char* item = argv[++i]; *item && !bad;) {
+                char* end = nullptr;
+                double value = std::strtod(item, &end);
+                bad = end == item || value < 10 || value > 60 || (*end && *end != ',');
+                handoff_cn0s.push_back(value);
+                item = *end == ',' ? end + 1 : end;
+            }
+        } else if (argv[i][0] == '-')
+            bad = true;
         else
             args.push_back(argv[i]);
     }
-    if (args.size() < 2) {
-        std::fprintf(stderr, "usage: acqruns [--threads N] signs|speed|scaling|loss|handoff|boundary|ratebias|all "
-                             "OUTDIR [trials]\n");
+    int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
+    if (bad || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0)) {
+        std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] "
+                             "signs|speed|scaling|loss|handoff|boundary|ratebias|all OUTDIR [trials]\n");
         return 2;
     }
     std::string what = args[0];
     std::string outdir = args[1];
-    int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
     std::string mkdir = "mkdir -p '" + outdir + "'";
     if (std::system(mkdir.c_str()) != 0)
         return 2;
@@ -631,7 +734,7 @@ int main(int argc, char** argv) {
         run("speed", [] { return run_speed(); });
         run("scaling", [&] { return run_scaling(trials ? trials : 16); });
         run("loss", [&] { return run_loss(trials ? trials : 60); });
-        run("handoff", [&] { return run_handoff(trials ? trials : 100, {40, 35}); });
+        run("handoff", [&] { return run_handoff(trials ? trials : 100, handoff_cn0s); });
         run("boundary", [] { return run_boundary(); });
         run("ratebias", [] { return run_rate_bias(); });
     } catch (const std::exception& e) {
