@@ -84,7 +84,7 @@ def main():
     if not placed:
         sys.exit("placement_png: no placed cells (NEXTPNR_BEL) in the netlist")
 
-    units = sorted({u for _, _, u in placed}, key=lambda u: -sum(1 for p in placed if p[2] == u))
+    units = sorted({u for _, _, u in placed}, key=lambda u: (-sum(1 for p in placed if p[2] == u), u))
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     if args.floorplan_units:
         units = [u for u in floorplan.UNIT_ORDER if u in units]

@@ -82,8 +82,8 @@ TESTS = [
     ("usb_bounce_push", "full", ["+test=usb_bounce_push"], 600),
     ("usb_last_rejected", "full", ["+test=usb_last_rejected"], 600),
     ("usb_restart_lost", "full", ["+test=usb_restart_lost"], 600),
-    # Handoff procedure, both pairs of refine jobs (nine passes)
-    ("handoff_refine", "full", ["+test=handoff_refine"], 3600),
+    # Handoff procedure, both pairs of refine jobs
+    ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
     # SPI port at the edges of its timing budget over a core cycle of SCK phases, and one step outside
     ("spi_timing", "smoke full", ["+test=spi_timing"], 900),
     ("spi_outside_high", "smoke full", ["+test=spi_outside_high", "+spi_phases=16"], 600),

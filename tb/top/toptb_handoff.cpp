@@ -242,7 +242,9 @@ void test_handoff_refine(Bench& b) {
     double predicted2 = f1 + a01 * pair_gap;
     std::printf("%s: prediction for T2 %.2f Hz, error %+.2f Hz\n", name.c_str(), predicted2,
                 predicted2 - truth.doppler(t2));
-    acq::JobConfig job2 = refine_job(file.job, 0, file.job.job_id + 2, {a01}, f1, pair_gap, 250);
+    // Wider after a long gap: the error of a_01 and the jerk both grow with it
+    double half2 = std::max(250.0, 125.0 + 40.0 * pair_gap + 0.86 * pair_gap * (pair_gap + kPairGap) / 2);
+    acq::JobConfig job2 = refine_job(file.job, 0, file.job.job_id + 2, {a01}, f1, pair_gap, half2);
     Found refine2 = run_step(b, name + " refine T2", job2, truth.snapshot(t2, 2), truth, t2);
     if (!refine2.ok)
         return;

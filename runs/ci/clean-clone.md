@@ -1,5 +1,38 @@
 # CI on a clean clone
 
+## Commit 2131595
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+2131595, 03:48 to 04:04 (16 minutes), while the model's handoff runs and a
+netlist build took six cores beside it. The new stages are the netlist cell
+models and, in the smoke set, the SPI timing tests and trace_reset_adc; the
+four-state run now drops PLL lock.
+
+```
+ok   constraints (0 s)
+ok   documents (2 s)
+ok   flow self-test (14 s)
+ok   four-state run (25 s)
+ok   lint (31 s)
+ok   reference model (32 s)
+ok   fft unit (43 s)
+ok   infrastructure unit (102 s)
+ok   model tests (78 s)
+ok   control unit (197 s)
+ok   peak search unit (21 s)
+ok   lane trace probe (152 s)
+ok   lane unit (228 s)
+ok   capture unit (106 s)
+ok   accumulator unit (244 s)
+ok   synthesis (705 s)
+ok   resources (0 s)
+ok   pack (49 s)
+ok   netlist cell models (63 s)
+ok   planted faults (759 s)
+ok   top-level smoke (721 s)
+21 passed, 0 failed
+```
+
 ## Commit 4e5c8f0
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
