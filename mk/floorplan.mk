@@ -2,9 +2,9 @@
 
 # FLOORPLAN_FROM=<folder of one seed> takes an earlier run's files, without place and route
 FLOORPLAN_FROM ?=
-FLOORPLAN_DIR := $(if $(FLOORPLAN_FROM),$(FLOORPLAN_FROM),$(PNR_DIR)/seed$(SEED))
-FLOORPLAN_OUT := $(if $(FLOORPLAN_FROM),$(BUILD)/floorplan/floorplan_tables.rst,$(PNR_DIR)/floorplan_tables.rst)
-FLOORPLAN_CHECK := $(BUILD)/floorplan/selfcheck
+FLOORPLAN_DIR = $(if $(FLOORPLAN_FROM),$(FLOORPLAN_FROM),$(PNR_DIR)/seed$(SEED))
+FLOORPLAN_OUT = $(if $(FLOORPLAN_FROM),$(BUILD)/floorplan/floorplan_tables.rst,$(PNR_DIR)/floorplan_tables.rst)
+FLOORPLAN_CHECK = $(BUILD)/floorplan/selfcheck
 
 .PHONY: floorplan floorplan-selfcheck
 
