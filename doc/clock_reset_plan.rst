@@ -42,8 +42,9 @@ one on its ``FREQUENCY`` line in the constraint file (``PORT`` for the three
 pins, ``NET`` for the three PLL outputs), and the pins and I/O standards are
 those of the pin and bank plan. osc_clk and usb_clk are LVCMOS33, adc_clk is
 LVCMOS18 and sram_clk is LVCMOS25 with fast slew. The global numbers and DCC
-sites are those of the full-size place and route of the RTL of commit
-4a28718, seed 1 (``make pnr``, runs/pnr/full-device.md). Its log reads::
+sites are those of seed 1 of the release run of commit 38ae1ff (``make
+release``, runs/release/release-1.0.md), the same as on commit 4a28718. Its
+log reads::
 
     Info: Promoting globals...
     Info:     promoting clock net clk_core to global network

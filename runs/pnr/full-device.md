@@ -1,5 +1,44 @@
 # Full-device place and route
 
+## Release run, commit 38ae1ff
+
+`make pnr` as a part of `make release` (runs/release/release-1.0.md), from a
+fresh clone of commit 38ae1ff with an empty build folder, yosys 0.69
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
+(committed) to 4 side by side, no allow-fail or allow-unconstrained option.
+It ran beside the rest of the release (load average 23 to 48 on 15 cores)
+and took 107 minutes after the 13 minutes of synthesis.
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 60.53 | 60.03 | 65.24 | 67.07 |
+| clk_sram | 98.304 | 136.86 | 145.31 | 138.37 | 138.99 |
+| usb_clk | 66.67 | 225.73 | 207.81 | 213.72 | 193.72 |
+| adc_clk | 8.192 | 172.38 | 158.33 | 154.94 | 181.09 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (OpenSTA on each seed's SDF, 0 violating
+endpoints); the worst slack is 0.317 ns inside clk_core and 8.035 ns from
+clk_core to clk_sram (runs/pnr/hold.md gives the method). Every crossing
+starts at a flop and its worst routed delay is 1.76 ns
+(`u_core.u_capture.count_held[2]`, adc_clk to clk_core), against bounds of
+10.17 ns and more. The design takes 58,162 LUT4 before packing, 62,888
+TRELLIS_COMB, 44,967 TRELLIS_FF, 155 DP16KD and 120 MULT18X18D, and the
+bitstream of seed 1 packs.
+
+The worst clk_core path is now the same on every seed: a lane's registered
+first item (`inverse_first`) through the segment store's address step into a
+bank's bypass register, 16.52, 16.66, 15.33 and 14.91 ns on seeds 1 to 4,
+86 % of it routing. Against the run of 4a28718 below, clk_core on seed 1
+fell from 73.00 to 60.53 MHz while seeds 3 and 4 rose; the RTL between the
+two changed only the bridge chip's reset, the SPI slave's MISO edge and the
+pin plan's pull modes (58,221 to 58,162 LUT4), so the spread is the
+placer's, on a path that the floorplan document names as the first to
+constrain if the margin shrinks.
+
+## Commit 4a28718
+
 `make pnr` on the RTL and constraints of commit 4a28718, from a fresh git
 worktree of that commit and an empty build folder, with yosys 0.69
 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--85k --package CABGA756 --speed

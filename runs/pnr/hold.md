@@ -117,7 +117,24 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
-The routed designs of the last full run, `make pnr` on the RTL and
+The release run of commit 38ae1ff (runs/release/release-1.0.md), worst hold
+slack in ns, 0 violating endpoints on every seed:
+
+| Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | clk_core | 0.317 | 0.359 | 0.317 | 0.317 |
+| clk_sram | clk_sram | 0.359 | 0.359 | 0.359 | 0.359 |
+| clk_core | clk_sram | 8.035 | 8.035 | 8.167 | 8.035 |
+| clk_sram | clk_core | 2.952 | 2.955 | 3.075 | 2.955 |
+| adc_clk | adc_clk | 0.359 | 0.359 | 0.359 | 0.359 |
+| usb_clk | usb_clk | 0.361 | 0.361 | 0.359 | 0.359 |
+
+The worst on clk_core is again an accumulator bank's operand index flop
+driving its block RAM's address on seeds 1, 3 and 4 (0.317 ns), and a flop
+feeding its neighbour on seed 2. The verdict reads `Committed seed 1: met;
+other seeds met: 2, 3, 4; closure PASS`.
+
+The routed designs of the run before, `make pnr` on the RTL and
 constraints of commit 4a28718 (place-and-route record). Worst hold slack in
 ns, 0 violating endpoints on every seed:
 
