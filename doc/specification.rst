@@ -591,17 +591,17 @@ data bits, the other searches the full span and every snapshot carries
 together, over the trials detected at T0.
 
 ==========  ======================================  ======================================
-C/N0        Windows about the signal, 100 trials    Full search, data bits, 8 or 20 trials
+C/N0        Windows about the signal, 100 trials    Full search, data bits, 20 trials
 ==========  ======================================  ======================================
-40 dB-Hz    200 of 200, worst 4.7 Hz                16 of 16, worst 6.9 Hz
-35 dB-Hz    200 of 200, worst 9.5 Hz                16 of 16, worst 8.2 Hz
+40 dB-Hz    200 of 200, worst 4.7 Hz                40 of 40, worst 6.9 Hz
+35 dB-Hz    200 of 200, worst 9.5 Hz                40 of 40, worst 8.6 Hz
 30 dB-Hz    194 of 200, worst 17.5 Hz               38 of 40, worst 12.53 Hz
 27.5 dB-Hz  185 of 200, worst 19.5 Hz               29 of 38, worst 28.6 Hz
 ==========  ======================================  ======================================
 
 Every handoff is within 12.5 Hz at 35 dB-Hz and above, where the limit
 therefore holds with a probability of at least 0.98 (the 95 % lower bound
-over 200 handoffs, Wilson). Below 35 dB-Hz it is met only with a probability. Given
+over the 200 windowed handoffs, Wilson). Below 35 dB-Hz it is met only with a probability. Given
 a detection at T0 that is 0.97 at 30 dB-Hz (95 % interval 0.94 to 0.99) and
 0.93 at 27.5 dB-Hz (0.88 to 0.95) in the windowed run, and about 0.86
 overall at 27.5 dB-Hz, where the detection probability is 0.93. The

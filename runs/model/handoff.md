@@ -214,18 +214,29 @@ The earlier versions of these runs were checked the same way at 40 and
 29 Hz (1 s gap) and 43 and 520 Hz (10.8 s), 4 checks failed, and the
 full-search run ended `8 passed, 4 failed`.
 
+### Release run
+
+The release run of commit 38ae1ff (runs/release/release-1.0.md) ran
+`make model-handoff-search` from an empty build folder, 20 trials at each
+C/N0 with no reuse, and ended `88 passed, 4 failed`, the four being the
+30 dB-Hz 10.8 s gap and both gaps at 27.5 dB-Hz, as above. At 30 and
+27.5 dB-Hz it gave the figures of the table. At 40 and 35 dB-Hz all 40
+handoffs of each C/N0 are within (worst 6.93 and 8.60 Hz, a_23 error up to
+8.45 and 14.20 Hz/s). Its windowed part (`make model-handoff`) gave the
+windowed figures above to the hundredth and ended `8 passed, 4 failed`.
+
 ## Time and threads
 
-`make model-runs` runs `acqruns all` with the windowed handoff at 40, 35, 30
-and 27.5 dB-Hz (`MODEL_HANDOFF_CN0`), then the detection run, then
-`make model-handoff-search` with 20 trials at each of those C/N0
-(`MODEL_HANDOFF_SEARCH_TRIALS`), all on `MODEL_RUNS_THREADS` threads (three by
-default). The windowed handoff took 700 to 800 s per C/N0 on two threads of
+`make model-handoff` runs the windowed handoff at 40, 35, 30 and 27.5 dB-Hz
+(`MODEL_HANDOFF_CN0`) and `make model-handoff-search` the full-search run
+with 20 trials at each of those C/N0 (`MODEL_HANDOFF_SEARCH_TRIALS`), on
+`MODEL_HANDOFF_THREADS` threads; `make model-runs` runs both with the other
+model runs and the detection run. The windowed handoff took 700 to 800 s per C/N0 on two threads of
 the loaded host, so it adds about 35 minutes to `acqruns all` on three
 threads. A full search took about 55 s on four threads and 115 s on two, so
 the 80 searches of the full-search run take about 75 minutes on four threads
-and 100 on three, plus about a minute of refines per C/N0. None of these
-make targets was run as a whole here.
+and 100 on three, plus about a minute of refines per C/N0. In the release run, beside the rest of the release, the windowed part took
+44 minutes on three threads and the full-search part 98 minutes on four.
 
 ## Earlier versions
 
@@ -247,8 +258,8 @@ it.
 
 ## Not run
 
-No trial at 40 and 35 dB-Hz in the full-search run beyond the 8 of the
-earlier run, and no trial below 27.5 dB-Hz. The windowed run at 40 and
+No trial below 27.5 dB-Hz. The windowed run at 40 and
 35 dB-Hz does not reach the re-run of refine 1, so that branch was exercised
 only by trial 19 at 27.5 dB-Hz. The full-search run does not plant a false
-alarm at T0. No handoff at the top level.
+alarm at T0. The top-level handoff test (runs/toptb/handoff.md) runs one
+strong case through the RTL.

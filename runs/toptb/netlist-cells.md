@@ -79,6 +79,11 @@ enable low, resets).
 
 ## Result
 
+In the release run of commit 38ae1ff (runs/release/release-1.0.md),
+`make netlist-cells netlist-cells-selfcheck` from an empty build folder
+ended `25 passed, 0 failed` and `11 caught, 0 missed` in 5 minutes. CI runs
+`make netlist-cells` as a stage of its own.
+
 `make netlist-cells` ends in `25 passed, 0 failed`: the 24 cases and the
 design's 9 groups. The check took 62 s on 3 jobs from an empty folder,
 24 small syntheses included. The design synthesis before it took 12 min

@@ -59,6 +59,24 @@ members constants, so the testbench features behind them are off:
 
 ## Result
 
+### Release run
+
+`make netlist-smoke NETLIST_JOBS=2` in the release run of commit 38ae1ff
+(runs/release/release-1.0.md), from an empty build folder beside the rest of
+the release, took 113 minutes with its build and ended `2 passed, 0 failed`:
+
+| Test | Checks | Wall time | Core cycles/s |
+|---|---|---|---|
+| registers | 76 passed | 384 s | 202 |
+| single_pass | 23 passed | 2,362 s | 194 |
+
+single_pass took 453,404 core cycles for its pass, with every record and all
+65,536 cells equal to the model and the stalls of the RTL (2,038 and 2,046
+cycles). The block RAM and multiplier models it uses were checked against
+their RTL in the same release run (runs/toptb/netlist-cells.md).
+
+### Commit 4a28718
+
 A build from scratch took 41 minutes on 3 jobs (Verilator 12 minutes and 4.5
 GB, the C++ 28 minutes). The last run, on 2 jobs beside other builds, took
 87 minutes in all, 51 of them for the build. Both tests pass. The figures are from the last run,
