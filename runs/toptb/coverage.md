@@ -1,16 +1,16 @@
 # Line coverage of the RTL
 
-Verilator `--coverage-line` over the whole full top-level set, 50 tests, on
-the RTL of commit 4a28718 (runs/toptb/full-set.md lists the tests, their
-results and the two testbench binaries). The set ran with `make
-toptb-coverage TOPTB_JOBS=8`, and the tests added or rerun on the second
-binary wrote their coverage files into the same folder with `tb/top/run_tests.py
---coverage --only ...`. The 50 files were merged with `verilator_coverage
---write-info` and read by `tb/top/coverage_report.py`. The generated table
-includes are listed but not counted.
+Verilator `--coverage-line` over the whole full top-level set, 62 tests, in
+the release run of commit 38ae1ff (`make toptb-coverage TOPTB_JOBS=7` as a
+part of `make release`, runs/release/release-1.0.md; runs/toptb/full-set.md
+lists the tests and their results). The 62 coverage files were merged with
+`verilator_coverage --write-info` and read by `tb/top/coverage_report.py`.
+The generated table includes are listed but not counted.
 
-Result: 97.1 % (2,754 of 2,837 lines), against the 90 % target. Every test of
-the set passed.
+Result: 97.1 % (2,755 of 2,838 lines), against the 90 % target. Every test of
+the set passed. The files below 100 % are the same, with the same counts, as
+in the run of commit 4a28718 before it (one line more in all, from the RTL
+changed in between):
 
 Files below 100 %:
 

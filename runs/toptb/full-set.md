@@ -1,5 +1,98 @@
 # Top-level testbench, full set
 
+## Release run, commit 38ae1ff
+
+The full set as a part of `make release` (runs/release/release-1.0.md), from
+an empty build folder, with line coverage (`make toptb-coverage
+TOPTB_JOBS=7`, runs/toptb/coverage.md), Verilator 5.046 with `--timing` and
+`--coverage-line`, every test against the reference model. It shared the
+machine with place and route, the netlist smoke test and the model runs
+(load average 23 to 48 on 15 cores), so the rates are about half of those of
+an idle machine. The set ended `63 passed, 0 failed` after 141 minutes with
+its build, longest first, seven at a time.
+
+| Test | Verdict | Checks | Wall time | Core cycles/s |
+|---|---|---|---|---|
+| capture_adc_reset_full | PASS | 70 passed, 0 failed | 5,625 s | 1,766 |
+| clock_loss_fast | PASS | 73 passed, 0 failed | 5,686 s | 1,731 |
+| capture_fast | PASS | 30 passed, 0 failed | 5,724 s | 1,782 |
+| capture_slow | PASS | 30 passed, 0 failed | 5,828 s | 1,784 |
+| clock_loss_slow | PASS | 73 passed, 0 failed | 5,909 s | 1,698 |
+| trace_capture | PASS | 27 passed, 0 failed | 5,924 s | 1,667 |
+| trace_job | PASS | 30 passed, 0 failed | 182 s | 2,673 |
+| single_pass | PASS | 23 passed, 0 failed | 156 s | 2,944 |
+| stop | PASS | 32 passed, 0 failed | 463 s | 2,881 |
+| two_prn | PASS | 33 passed, 0 failed | 605 s | 2,807 |
+| trace_clear | PASS | 28 passed, 0 failed | 467 s | 2,874 |
+| errors | PASS | 39 passed, 0 failed | 181 s | 3,039 |
+| single_pass_stall | PASS | 23 passed, 0 failed | 164 s | 2,842 |
+| reset_core_full | PASS | 27 passed, 0 failed | 207 s | 2,998 |
+| reset_adc_full | PASS | 20 passed, 0 failed | 132 s | 3,480 |
+| reset_sram_full | PASS | 28 passed, 0 failed | 194 s | 3,200 |
+| reset_usb_full | PASS | 21 passed, 0 failed | 138 s | 3,324 |
+| capture_search | PASS | 25 passed, 0 failed | 133 s | 3,470 |
+| usb_record | PASS | 18 passed, 0 failed | 135 s | 3,429 |
+| rate_track | PASS | 23 passed, 0 failed | 137 s | 3,362 |
+| capture_priority | PASS | 24 passed, 0 failed | 138 s | 3,375 |
+| trace_trigger | PASS | 27 passed, 0 failed | 78 s | 3,137 |
+| trace_accum | PASS | 34 passed, 0 failed | 122 s | 2,814 |
+| trace_events | PASS | 30 passed, 0 failed | 160 s | 3,014 |
+| trace_usb_reset | PASS | 28 passed, 0 failed | 181 s | 2,696 |
+| sram_window_late | PASS | 23 passed, 0 failed | 155 s | 2,966 |
+| sram_window_late_edge | PASS | 23 passed, 0 failed | 143 s | 3,208 |
+| sram_window_early | PASS | 23 passed, 0 failed | 132 s | 3,499 |
+| trace_pre | PASS | 20 passed, 0 failed | 46 s | 3,497 |
+| sram_window_early_edge | PASS | 23 passed, 0 failed | 128 s | 3,604 |
+| trace_priority | PASS | 43 passed, 0 failed | 305 s | 3,126 |
+| trace_rearm | PASS | 25 passed, 0 failed | 45 s | 3,510 |
+| registers | PASS | 76 passed, 0 failed | 19 s | 4,187 |
+| capture_sram_reset | PASS | 23 passed, 0 failed | 21 s | 3,380 |
+| trace_drain | PASS | 23 passed, 0 failed | 38 s | 3,404 |
+| handoff_refine | PASS | 94 passed, 0 failed | 1,509 s | 3,132 |
+| trace_overflow | PASS | 24 passed, 0 failed | 35 s | 3,651 |
+| trace_correlation | PASS | 18 passed, 0 failed | 23 s | 3,364 |
+| trace_reset_core | PASS | 32 passed, 0 failed | 149 s | 3,669 |
+| trace_power | PASS | 18 passed, 0 failed | 23 s | 3,801 |
+| trace_force | PASS | 25 passed, 0 failed | 21 s | 3,762 |
+| trace_reset_sram | PASS | 26 passed, 0 failed | 168 s | 3,300 |
+| trace_reset_adc | PASS | 21 passed, 0 failed | 14 s | 4,392 |
+| usb_reset_on_pins | PASS | 112 passed, 0 failed | 18 s | 3,801 |
+| trace_reset_sram_events | PASS | 24 passed, 0 failed | 184 s | 3,422 |
+| usb_trace_restart | PASS | 32 passed, 0 failed | 6 s | 4,571 |
+| usb_cand_priority | PASS | 136 passed, 0 failed | 15 s | 4,676 |
+| trace_queue | PASS | 42 passed, 0 failed | 51 s | 2,549 |
+| usb_restart_lost | PASS | 23 passed, 0 failed | 4 s | 3,428 |
+| usb_last_rejected | PASS | 37 passed, 0 failed | 5 s | 3,424 |
+| usb_bounce_push | PASS | 106 passed, 0 failed | 15 s | 4,410 |
+| usb_lost_count | PASS | 144 passed, 0 failed | 29 s | 3,677 |
+| spi_outside_low | PASS | must fail: 24 passed, 1 failed | 13 s | 4,405 |
+| spi_outside_high | PASS | must fail: 24 passed, 1 failed | 15 s | 3,934 |
+| selftest | PASS | 21 passed, 0 failed | 2 s | 1,567 |
+| trace_selftest | PASS | 20 passed, 0 failed | 2 s | 1,594 |
+| spi_outside_setup | PASS | must fail: 24 passed, 1 failed | 16 s | 3,657 |
+| spi_outside_gap | PASS | must fail: 24 passed, 1 failed | 13 s | 4,557 |
+| spi_outside_hold | PASS | must fail: 24 passed, 1 failed | 15 s | 3,834 |
+| spi_timing | PASS | 142 passed, 0 failed | 103 s | 4,266 |
+| trace_capture_end | PASS | 22 passed, 0 failed | 2,365 s | 4,166 |
+| snapshot_stamp | PASS | 27 passed, 0 failed | 8,022 s | 2,429 |
+| stall_identity | PASS | records and 1 grids identical |  |  |
+
+The 62 tests and the stall identity all pass, the five runs outside the SPI
+budget failing exactly where they must. Against the run of 4a28718 below,
+the new tests are the SPI timing tests, trace across core, sram and adc
+resets and a STOP mid-pass (trace_reset_*, trace_clear) and the handoff
+procedure through the pins (handoff_refine, 11 passes, handoff error
+-1.61 Hz, runs/toptb/handoff.md). From the logs:
+
+    job: job took 453404 core cycles for 1 passes
+    job: accumulator stalls lane 0 2038, lane 1 2046 cycles (0.50 % and 0.50 % of the pass time)
+    capture priority: SRAM carries 200.7 MB/s (lanes 196.6, capture 4.1) and uses 53.1 % of its cycles, against 275.3 MB/s usable (70 % of 393.2)
+    trace drain: ... 98.3 MB/s over the worst 1 ms window (60 windows)
+    PASS: clock loss, stop of 1027 ns: clock-lost IRQ 1.135031 us after the last edge
+    PASS: clock loss, stop of 946 ns: not flagged, capture still running, IRQ_STATUS 0x00000000
+
+## Commit 4a28718
+
 The full set on the RTL of commit 4a28718 (the pipelined SRAM controller,
 lane back end and job check), Verilator 5.046 with `--timing` and
 `--coverage-line`, every test against the reference model. The set ran as

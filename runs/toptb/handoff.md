@@ -8,6 +8,24 @@ next job. The test is handoff_refine in the full set (test plan, Handoff
 test). It ran on commit 9e1ac93 with the working tree's uncommitted change
 to the bridge chip's reset in acq_core and acq_top, and no other RTL change.
 
+## Release run
+
+In the release run of commit 38ae1ff (runs/release/release-1.0.md, full set
+with coverage) the test follows the specification's wider T2 windows
+(+-612 Hz after the 10.8 s gap), so refine 2 takes 4 passes instead of 2 and
+the test 11 in all. It passed with 94 checks in 1,509 s (3,132 core
+cycles/s under load); every record and grid equals the model's.
+
+| Step | Passes | Core cycles | Rank 0 | Error |
+|---|---|---|---|---|
+| search T0 | 3 | 1,283,183 | entry 1 (-500 Hz/s), row 913 | +0.55 Hz |
+| refine T1 | 3 | 1,283,183 | entry 1, row 944 | +0.89 Hz |
+| refine T2 | 4 | 1,688,362 | row 1328 | +0.07 Hz |
+| refine T3 | 1 | 453,404 | row 1368 | -1.25 Hz |
+| handoff | | | f_3 + a_23 x 0.2 s | -1.61 Hz |
+
+## First run
+
 ```
 make toptb-build BUILD=/var/cache/h8-build TOPTB_JOBS=3
 python3 tb/top/run_tests.py --bin /var/cache/h8-build/toptb/obj/Vtb_top --out /var/cache/h8-build/runs --set full --only handoff_refine --jobs 1
