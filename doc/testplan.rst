@@ -1506,9 +1506,12 @@ On the shared build machine, with two tests at a time, the testbench runs
 200 ms pass with its replica block, clear and flush (about 453,000 core
 cycles) takes 60 to 90 s. The DQ input delays of the SRAM read window slow
 the testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles)
-takes 30 to 60 minutes. On the loaded machine the smoke set took about
-8 minutes, and the full set takes several hours because of the whole-capture
-tests.
+takes 30 to 60 minutes. The smoke set (25 tests) took 12 minutes in CI on a
+loaded machine. The full set (62 tests and the stall identity) took 141
+minutes with coverage, seven at a time, in the release run of commit 38ae1ff
+beside place and route and the model runs, where snapshot_stamp alone took
+134 minutes, and every test passed (Top-level testbench, full set, in the
+run records).
 
 The capture tests add 275 s of test time to the smoke set (capture_short
 68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset

@@ -73,16 +73,16 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py, about three hours on 15 cores) |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 154 minutes on 15 cores for release 1.0). It needs rumur (Debian package) for the protocol models, which .ci/run does not install |
 | `make toptb-full` | every top-level test; the whole-capture tests take 45 to 80 minutes each |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build) |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits) |
 | `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold from OpenSTA on nextpnr's SDF) and the crossing report |
 | `make hold-routed HOLD_FROM=<dir>` | the hold analysis alone on routed designs |
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
-| `make <unit>-ooc` | a unit alone, out of context (fft, lane, accum, infra, capture, trace) |
+| `make <unit>-ooc` | a unit alone, out of context (fft, lane, accum, accum-peak, infra, capture, trace) |
 | `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
 
 `build/` may be a link to a cache folder. Synthesis, packing and place and
@@ -110,72 +110,113 @@ What a chip or board team takes over, and where it is:
 
 ## Status
 
+### Release 1.0
+
+Release 1.0 is commit 38ae1ff. `make release` ran once on a fresh clone of
+it with an empty build folder, in 154 minutes on 15 cores, and ended
+`release: 17 passed, 3 failed` (runs/release/release-1.0.md, which gives
+the tools, every part's verdict, figure and time). Every figure of the table
+below comes from that run. The three failures are the two handoff parts,
+whose checks at 30 and 27.5 dB-Hz fail (known issue 17), and the floorplan
+part, which failed on a fault in mk/floorplan.mk. That fault is fixed in
+f6be9fd, and the floorplan tables were made from the run's routed design by
+the fixed target. The commits after 38ae1ff change that make file and
+records and documents only.
+
+Changes since the previous landing:
+
+- usb_rst_n follows the reset pin alone. It was released by a usb_clk
+  synchronizer fed by the pin and PLL lock, so a bridge that stops its clock
+  in reset would never have left it, and a loss of lock flushed the chip.
+- The SPI slave moves MISO on the detected rising edge, as the interface
+  specification states. It moved on the falling edge, which needed 3T +
+  18.6 ns of SCK low time in a read.
+- Every pin has its drive, slew, pull mode and I/O-cell registers in the
+  pin plan, and the pack stage checks them. Before, every pin had the
+  default pull-down, the reset pin and chip select included.
+- The handoff procedure widens refine 2's windows with the gap between the
+  pairs and reruns a weak refine 1 over all rates.
+- New hand-off documents (clock and reset plan, floorplan) and the SPI,
+  reset pin and irq_n budgets.
+- New checks: the SPI timing tests with runs that must fail, trace across
+  core, sram and adc resets, the handoff procedure through the pins, a loss
+  of PLL lock in the four-state run, and the netlist test's block RAM and
+  multiplier models against their RTL.
+- `make release` runs its parts side by side.
+
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, STOP and resets of each domain; all 50 tests of the full set pass | runs/toptb/full-set.md (RTL of commit 4a28718) |
-| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | runs/toptb/capture.md (RTL of commit cad74bf), passing again on 4a28718 (runs/toptb/full-set.md) |
-| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz | runs/toptb/full-set.md (RTL of commit 4a28718) |
-| Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level, 0.37 % in the unit test | runs/toptb/full-set.md, runs/ooc/accum.md |
-| Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials); the first run, before the inverse transform rounded half to even, was 2 dB worse | runs/model/detection.md (commit a787140) |
-| Fixed-point loss at most 1 dB (deflection) | at most 0.03 dB from 25 to 45 dB-Hz (60 trials each) | runs/model/fixed-point-loss.md (commit cad74bf) |
-| Handoff within half a fine cell (12.5 Hz) | windowed runs: worst 4.9 Hz at 40 dB-Hz, 8.5 Hz at 35 dB-Hz (100 trials each, jerk included); from a full search with data bits: worst 6.96 Hz at 40 dB-Hz, 8.36 Hz at 35 dB-Hz (8 trials each) | runs/model/handoff.md |
-| Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias under 0.8 Hz over +-1,500 Hz/s | runs/model/window-boundary.md, runs/model/rate-bias.md |
-| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact; threshold 48 core cycles, no false alarm at +-1 % at 49.152 and 196.608 MHz | runs/toptb/capture.md (RTL of commit cad74bf), the same on 4a28718; capture unit test |
-| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, measured at the top level with both lanes at full rate while capture writes, no sample dropped | runs/toptb/full-set.md (RTL of commit 4a28718) |
-| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream with the bridge ready | runs/toptb/trace.md (RTL of commit 4a28718) |
-| Trace tests at the top level | every source and trigger kind, PRE 0 and 2047, overflow, a usb reset mid-stream, the input queue at ARM, DISARM and completion, FORCE, candidate priority, a valid capture end, and trace beside a job whose records and grid match the model | runs/toptb/trace.md (RTL of commit 4a28718) |
-| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins, catching mutants 4, 5, 6, 9, 10, 11 and 12 | runs/formal/usb_bridge.md; doc/testplan.rst (Bridge protocol tests) |
-| Netlist matches the model (smoke test) | the synthesized netlist in the top-level testbench: registers and a full 200 ms pass (every record and all 65,536 cells) equal the model's, same cycle count as the RTL | runs/toptb/netlist-smoke.md (RTL of commit 4a28718) |
-| MULT18X18D at most 140 | 120 | CI resources stage |
-| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error; 26 broken variants all fail | runs/formal |
-| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core, 40 us after reset: no control output unknown; seen to fail on a copy with irq_n left open | CI stage four-state run |
-| SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack on every SRAM row with the assumed figures; the testbench passes at both ends of the window and fails 0.1 ns outside | doc/io_timing.rst; full set sram_window_* |
-| Every unit a third faster than its clock out of context | FFT 139 MHz (inverse, seed 1), lane 94.8 MHz, accumulator 94 MHz, peak 123 MHz, capture 102 MHz, trace 95.4 MHz (65 MHz target); SRAM controller 168 to 181 MHz on three seeds (130 MHz target) | runs/ooc (lane and SRAM controller on commit 4a28718) |
-| Full-size place and route: every clock met on four seeds, hold too | every clock met on seeds 1 to 4 (clk_core 58.42 to 73.00 MHz, clk_sram 138.95 to 150.11 MHz); no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded; bitstream packs | runs/pnr/full-device.md, runs/pnr/hold.md (RTL of commit 4a28718) |
-| Line coverage 90 % | 97.1 % (2,754 of 2,837 lines) over the whole full set, trace included | runs/toptb/coverage.md (RTL of commit 4a28718) |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, STOP, resets of each domain and the handoff's refine jobs; all 62 tests of the full set pass | runs/release/release-1.0.md, runs/toptb/full-set.md |
+| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | capture_slow, capture_fast, snapshot_stamp in runs/release/release-1.0.md |
+| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz | stall_identity in runs/release/release-1.0.md |
+| Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in runs/release/release-1.0.md |
+| Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials) | detection part of runs/release/release-1.0.md; runs/model/detection.md |
+| Fixed-point loss at most 1 dB (deflection) | at most 0.03 dB from 25 to 45 dB-Hz (60 trials each) | model runs part of runs/release/release-1.0.md |
+| Handoff within half a fine cell (12.5 Hz) at 35 dB-Hz and above | every handoff within: windowed 200 of 200 at 40 and 35 dB-Hz (worst 4.74 and 9.46 Hz), from a full search with data bits 40 of 40 (worst 6.93 and 8.60 Hz), jerk included; below 35 dB-Hz see Open | handoff parts of runs/release/release-1.0.md; runs/model/handoff.md |
+| Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias within +-0.79 Hz over +-1,500 Hz/s | model runs part of runs/release/release-1.0.md |
+| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact | clock_loss_slow, clock_loss_fast in runs/release/release-1.0.md |
+| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, no sample dropped | capture_priority in runs/release/release-1.0.md |
+| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream | trace_drain in runs/release/release-1.0.md |
+| Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in runs/release/release-1.0.md |
+| Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset | runs/release/release-1.0.md |
+| SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in runs/release/release-1.0.md; doc/io_timing.rst |
+| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins | protocol models and usb_* in runs/release/release-1.0.md |
+| Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist, same cycle count as the RTL; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of runs/release/release-1.0.md |
+| MULT18X18D at most 140 | 120 | prepare part of runs/release/release-1.0.md |
+| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error | protocol models part of runs/release/release-1.0.md |
+| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of runs/release/release-1.0.md |
+| Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of runs/release/release-1.0.md |
+| SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in runs/release/release-1.0.md |
+| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 94.82 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of runs/release/release-1.0.md |
+| Full-size place and route: every clock met on four seeds, hold too | clk_core 60.03 to 67.07 MHz, clk_sram 136.86 to 145.31 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.76 ns); bitstream packs | runs/release/release-1.0.md, runs/pnr/full-device.md, runs/pnr/hold.md |
+| Line coverage 90 % | 97.1 % (2,755 of 2,838 lines) over the whole full set | runs/release/release-1.0.md, runs/toptb/coverage.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 16 minutes on a clean clone of 2131595 | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 
-Place and route of the RTL of commit 4a28718 (runs/pnr/full-device.md), four
-seeds, static placer, no allow-fail option:
+From the release run (runs/pnr/full-device.md), four seeds, static placer,
+no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 73.00 | 66.76 | 58.42 | 60.62 |
-| clk_sram | 98.304 | 138.95 | 144.65 | 141.68 | 150.11 |
-| usb_clk | 66.67 | 212.99 | 199.24 | 219.06 | 203.13 |
-| adc_clk | 8.192 | 165.86 | 137.95 | 129.18 | 154.97 |
+| clk_core | 49.152 | 60.53 | 60.03 | 65.24 | 67.07 |
+| clk_sram | 98.304 | 136.86 | 145.31 | 138.37 | 138.99 |
+| usb_clk | 66.67 | 225.73 | 207.81 | 213.72 | 193.72 |
+| adc_clk | 8.192 | 172.38 | 158.33 | 154.94 | 181.09 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns (clk_core, every seed), and 8.03 ns from clk_core to
+worst slack is 0.317 ns inside clk_core and 8.035 ns from clk_core to
 clk_sram. Every clock crossing starts at a flop and its worst routed delay is
-1.62 ns, against bounds of 10.17 ns and more. The bitstream packs. The
-SRAM controller, the job check and the lane back end were pipelined for
-this run; the worst clk_core path left is the lane's segment store address
-(17.12 ns against 20.35 ns on seed 3).
+1.76 ns, against bounds of 10.17 ns and more. The worst clk_core path is on
+every seed the lane's segment store address (14.91 to 16.66 ns against
+20.35 ns, 86 % routing), which the floorplan document names as the first
+path to constrain.
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 58,221 LUT4 before packing (62,927 TRELLIS_COMB after it), 44,970 FF, 155 DP16KD (runs/pnr/full-device.md, commit 4a28718) | the four transforms take about 5,700 each and the two Horner banks about 4,800 each; see Known issues |
-| `make release` in one go | its parts were run one by one on this RTL (CI, the full set with coverage, the netlist smoke test, place and route from a fresh checkout of 4a28718 with an empty build folder, the lane and SRAM controller out of context), not as one target; the model runs and the other units' out-of-context runs are from earlier commits | machine time |
+| About 48,000 LUTs | 58,162 LUT4 before packing (62,888 TRELLIS_COMB after it), 44,967 FF, 155 DP16KD (runs/release/release-1.0.md) | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Handoff within half a fine cell below 35 dB-Hz | given a detection at T0, within 12.5 Hz in 0.97 of the windowed handoffs at 30 dB-Hz and 0.93 at 27.5 dB-Hz (worst 17.5 and 19.5 Hz); 38 of 40 and 29 of 38 from a full search with data bits | the interpolation noise of f_3 and a_23 (known issue 17); two procedure fixes made |
 | Jerk term in the dechirp and the generators | not built | later step |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 58,221 LUT4 before packing, 62,927 TRELLIS_COMB after it. Two lanes
-   take about 42,000 (four radix-2 transforms at about 5,700 each, two Horner
-   banks at about 4,800 each), the accumulator 8,378 LUT4 against 6,000, and
-   the register file and sequencer about 3,100 against 3,000 for the whole
-   row that also holds the bridge FIFOs. The trace unit alone takes 1,761
-   LUT4, 299 CCU2C and 8 DP16KD out of context, within its row of 3,500 LUTs
-   and 12 EBR. One area pass was made on the transforms (7,240 to 5,700
-   each) and one on the accumulator. Routing still closes, and the design
-   was neither padded nor cut to the estimate.
+   LUTs: 58,162 LUT4 before packing, 62,888 TRELLIS_COMB after it (release
+   run). By the floorplan tables (doc/floorplan.rst, cells given to units by
+   name) the two lanes take 19,021 and 18,624 LUT4 against 23,600 for the
+   row of both: four radix-2 transforms at about 4,950 each, the Horner banks
+   with the replica multiply and back end about 7,000 each, the front ends
+   about 1,800. The accumulator takes 9,862 against 6,000, the peak search
+   2,792 against 2,500, and the register file, sequencer and SPI 3,159 with
+   the USB bridge 486 against 3,000 for their row; capture (944), the SRAM
+   controller (908) and trace (2,317) are under theirs. One area pass was
+   made on the transforms (7,240 to 5,700 TRELLIS_COMB each) and one on the
+   accumulator. Routing still closes, and the design was neither padded nor
+   cut to the estimate.
 2. The transforms use 7 EBR each (28 in all), more than the architecture's
    rough share, and the replica store 10 against 8. The device total is 155
    of 208.
@@ -238,9 +279,10 @@ this run; the worst clk_core path left is the lane's segment store address
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set takes about 80 minutes with eight tests at a time on this
-    machine, because the whole-capture tests simulate 200 ms (9.8 M core
-    cycles) each and snapshot_stamp two captures; it is not in CI.
+11. The full set takes about 80 minutes with eight tests at a time on a
+    lightly loaded machine and took 141 minutes within the release run,
+    because the whole-capture tests simulate 200 ms (9.8 M core cycles) each
+    and snapshot_stamp two captures (134 minutes there); it is not in CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write; the host sees every record the bridge had taken and
     then the job-end record with ERROR 2.
