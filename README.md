@@ -66,8 +66,8 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit 2131595 it took 16 minutes on a machine shared with other
-runs and ended `21 passed, 0 failed`.
+clone of commit dc7d0c6 it took 14 minutes and ended `21 passed, 0 failed`
+(runs/ci/clean-clone.md).
 
 Outside CI:
 
@@ -116,7 +116,9 @@ Release 1.0 is commit 38ae1ff. `make release` ran once on a fresh clone of
 it with an empty build folder, in 154 minutes on 15 cores, and ended
 `release: 17 passed, 3 failed` (runs/release/release-1.0.md, which gives
 the tools, every part's verdict, figure and time). Every figure of the table
-below comes from that run. The three failures are the two handoff parts,
+below comes from that run, apart from the CI time of the last row, which
+comes from a clean clone on its own (the release run's CI part also ended
+`21 passed, 0 failed`, in 27 minutes under nice beside the rest). The three failures are the two handoff parts,
 whose checks at 30 and 27.5 dB-Hz fail (known issue 17), and the floorplan
 part, which failed on a fault in mk/floorplan.mk. That fault is fixed in
 f6be9fd, and the floorplan tables were made from the run's routed design by
@@ -172,7 +174,7 @@ Changes since the previous landing:
 | Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 94.82 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of runs/release/release-1.0.md |
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 60.03 to 67.07 MHz, clk_sram 136.86 to 145.31 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.76 ns); bitstream packs | runs/release/release-1.0.md, runs/pnr/full-device.md, runs/pnr/hold.md |
 | Line coverage 90 % | 97.1 % (2,755 of 2,838 lines) over the whole full set | runs/release/release-1.0.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 16 minutes on a clean clone of 2131595 | runs/ci/clean-clone.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 14 minutes on a clean clone of dc7d0c6 (the release records on top of 38ae1ff) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 

@@ -1,5 +1,36 @@
 # CI on a clean clone
 
+## Commit dc7d0c6 (release 1.0 records)
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+dc7d0c6, 07:06 to 07:20 (14 minutes) on an otherwise idle machine. Later
+commits change only this record and the README.
+
+```
+ok   constraints (0 s)
+ok   documents (3 s)
+ok   flow self-test (15 s)
+ok   four-state run (25 s)
+ok   lint (33 s)
+ok   reference model (33 s)
+ok   fft unit (29 s)
+ok   model tests (52 s)
+ok   infrastructure unit (91 s)
+ok   control unit (132 s)
+ok   peak search unit (16 s)
+ok   lane trace probe (109 s)
+ok   capture unit (74 s)
+ok   lane unit (164 s)
+ok   accumulator unit (170 s)
+ok   synthesis (659 s)
+ok   resources (0 s)
+ok   planted faults (666 s)
+ok   pack (52 s)
+ok   netlist cell models (70 s)
+ok   top-level smoke (647 s)
+21 passed, 0 failed
+```
+
 ## Commit 2131595
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
