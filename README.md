@@ -327,7 +327,9 @@ path to constrain.
 19. No register records a loss of PLL lock. The four-state run drops LOCK
     and resets the pin with no job running, and no top-level test drops LOCK
     or resets the pin in mid-traffic, powers up without the ADC clock or
-    stops usb_clk.
+    stops usb_clk. A four-state run without the ADC clock (tried outside the
+    repository) leaves the ADC-side flops unknown from a time-zero race of
+    the event-driven simulator, so that case cannot simply be added to it.
 20. The top-level handoff test runs one case at 45 dB-Hz with nominal epochs
     (no capture from the pins). Its handoff check alone missed a planted
     sign fault of frac, whose errors partly cancel; the per-epoch Doppler
