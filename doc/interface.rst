@@ -93,6 +93,9 @@ Address  Name              Access  Reset       Fields
 0x004    IRQ_STATUS        W1C     0           0 job done, 1 ADC clock lost, 2 capture done, 3 error,
                                                4 trace triggered, 5 trace shot done
 0x005    IRQ_ENABLE        RW      0           same bits; irq_n is low while any enabled bit is set
+0x006    RESET_CAUSE       W1C     see below   0 PIN (reset pin was low), 1 LOCK_LOSS (PLL was not
+                                               locked); each bit is set while its source holds the
+                                               device in reset and cleared by writing 1
 0x008    JOB_CONFIG        RW      0x00010000  0 SLOT, 15:8 JOB_ID, 20:16 RATE_COUNT
 0x009    PRN_MASK          RW      0           bit p-1 searches PRN p
 0x00A    SCALE             RW      0x02AA0124  10:0 FSCALE, 26:16 ISCALE
@@ -134,6 +137,20 @@ Address  Name              Access  Reset       Fields
                                                saturating
 0x100+   RATE_TABLE        RW      0           entry r at 0x100 + 16 r, see below
 =======  ================  ======  ==========  ====================================================
+
+RESET_CAUSE tells firmware which of the two sources that reset every domain
+has done so since it last cleared the register. Its two flops are set
+asynchronously by their sources and are reset by nothing else, so they keep
+their value through the reset that they record. At power-up the PLL is not
+locked, so the register reads LOCK_LOSS, with PIN as well when the board
+holds the reset pin low until after the supply is up. Firmware clears both
+bits once it has set up the subsystem. Finding every register at its reset
+value with LOCK_LOSS set then means that the PLL lost lock, and with PIN
+alone that the pin reset the device. A write of 1 to a bit whose source is
+still active has no effect, but no write can arrive then, because the
+register port is held in reset. The silicon has no power-on-reset cell in
+this subsystem, so power-up and a loss of lock are told apart only by
+whether firmware has cleared the register since it started.
 
 ERROR codes: 0 none, 1 slot not valid, 2 sram reset during the job, 3 bad
 job (RATE_COUNT = 0 or above 16, an entry with NWIN = 0, an entry whose
@@ -310,6 +327,22 @@ words are accepted. A record cut by a usb reset is sent again whole under the
 same sequence number, and the host drops a record that fails its checksum.
 The bridge chip's reset pin follows the pin reset only, so the words the chip
 has accepted reach the host.
+
+The bridge chip may stop usb_clk, for example while its host is suspended.
+Nothing is dropped, counted or sent again for that. The words on the usb
+side and in the word FIFO wait, and so do usb_d and usb_wr_n, which change
+only on usb_clk edges. The core side goes on filling the candidate buffer
+until it is full (64 records), and then the peak search waits for room, and
+the passes behind it wait for the peak search, so the job takes longer but
+its records and accumulator contents do not change. BUSY stays set. A trace
+shot keeps its entries in the trace buffer, and a continuous shot drops
+entries once the buffer is full and counts them in TRACE_LOST, as it does
+when the bridge chip is full. When usb_clk starts again, the stream goes on
+with the word that was waiting, and the host receives the same records as
+without the stop, in the same order. USB_RESENT and USB_DROPPED do not
+change. A usb reset written while usb_clk is stopped is asserted at once and
+released on the clock's second edge after the bit is cleared and the clock
+runs.
 
 The host finds records by scanning for a header word (0xA5C1, 0xA5C2 or
 0xA5C3), taking the length of that type (12, 6 or 8 words) and accepting the
