@@ -154,7 +154,9 @@ whether firmware has cleared the register since it started.
 
 ERROR codes: 0 none, 1 slot not valid, 2 sram reset during the job, 3 bad
 job (RATE_COUNT = 0 or above 16, an entry with NWIN = 0, an entry whose
-column walk exceeds the guard columns, or an empty PRN_MASK).
+column walk exceeds the guard columns, that is ``19 x KCOL + 361 x KJERK`` or
+``-19 x KCOL + 361 x KJERK`` outside -425,984 to 425,983, or an empty
+PRN_MASK).
 
 Rate table entry r (word offset within the entry):
 
@@ -173,7 +175,9 @@ Offset  Field               Bits
 9       ASTEP               31:0
 10      BETA                31:0
 11      KCOL                31:0
-12..15  reserved            reads 0
+12      JCHIRP              31:0
+13      KJERK               31:0
+14..15  reserved            reads 0
 ======  ==================  ==============
 
 The rate table is a RAM macro whose power-up contents are arbitrary, so after

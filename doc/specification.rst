@@ -3,8 +3,8 @@ Acquisition subsystem specification
 
 The acquisition subsystem searches a stored 200 ms snapshot for GPS L1 C/A
 signals whose Doppler changes during the snapshot. A search job names a
-snapshot slot, a list of PRNs, and a table of Doppler-rate hypotheses, each
-with its own set of Doppler windows. For every PRN, rate and window the two
+snapshot slot, a list of PRNs, and a table of hypotheses of Doppler rate and
+jerk, each with its own set of Doppler windows. For every PRN, rate and window the two
 hypothesis lanes make one pass over the snapshot. Each lane dechirps and
 correlates the snapshot block by block, evaluates ten 25 Hz fine cells per
 delay for every 10 ms segment, and sends the powers to the banked
@@ -108,12 +108,14 @@ NWIN        12       windows for this rate, 1 to 4095
 F0          48       lane 0 centre frequency of window 0, signed, 2^-48 cycle/sample
 FSTEP       48       window step, signed, 2^-48 cycle/sample
 CHIRP       32       signed, 2^-48 cycle/sample^2, round(a x 2^48 / fs^2)
+JCHIRP      32       chirp change per unit of u, signed, 2^-56 cycle/sample^2
 SIG0        32       slip coefficient of lane 0, window 0, signed Q16 samples
 SIGSTEP     32       slip coefficient step per window
 ALPHA0      32       delay coefficient of lane 0, window 0, signed Q16 samples
 ASTEP       32       delay coefficient step per window
 BETA        32       quadratic delay coefficient, signed Q16 samples
 KCOL        32       column coefficient, signed Q16 columns
+KJERK       32       quadratic column coefficient, signed Q16 columns
 ==========  =======  ===============================================================
 
 Two global registers give the lane 1 offsets ``SIG_LANE`` and ``ALPHA_LANE``
@@ -123,17 +125,25 @@ For window w and lane L::
     sigma_L = SIG0 + w x SIGSTEP + L x SIG_LANE
     alpha_L = ALPHA0 + w x ASTEP + L x ALPHA_LANE
 
-The physical meaning, with f_L the lane centre frequency in Hz, a the rate
-in Hz/s and f_L1 = 1575.42 MHz, is::
+The hypothesis is a Doppler f(t) = f_ref + a (t - t_ref) + J (t - t_ref)^2 / 2
+about the reference epoch, with the rate a in Hz/s at t_ref and the jerk J in
+Hz/s^2. Each rate entry names one (a, J) pair, so the rate entry field of a
+candidate record names both. The physical meaning of the fields, with f_L
+the lane centre frequency in Hz and f_L1 = 1575.42 MHz, is::
 
     sigma_L = round(-(fs/f_L1) x f_L x 0.5 ms x 2^16)
     alpha_L = round(-(fs/f_L1) x f_L x 5 ms x 2^16)
     BETA    = round((fs/f_L1) x a x (5 ms)^2 / 2 x 2^16)
     KCOL    = round(a x 5 ms / 25 Hz x 2^16)
+    JCHIRP  = round(-J x 5 ms x 2^56 / fs^2)
+    KJERK   = round(-J x (5 ms)^2 / 2 / 25 Hz x 2^16)
 
 because a code delay cell falls by fs/f_L1 samples per cycle of Doppler
-(the code is compressed for an approaching satellite), and the reference
-model's tests check these signs against the signal generator.
+(the code is compressed for an approaching satellite), and the rate at
+segment m is ``a_m = a + J (t_m - t_ref) = a - J x u_m x 5 ms``. The
+reference model's tests check these signs against the signal generator.
+With J = 0 both jerk fields are 0 and every result is that of a search
+without the jerk term.
 
 Rate span and windows
 ~~~~~~~~~~~~~~~~~~~~~
@@ -143,16 +153,116 @@ The rate hypotheses are spaced 250 Hz/s apart, from -1,500 to +1,500 Hz/s
 track by at most 125 x 0.095 = 11.9 Hz, under half a fine cell, and the
 dechirp error inside a segment is pi x 125 x (5 ms)^2 = 0.01 rad.
 
-For rate a the largest column walk is ``w = max_m |dcol_m|`` (see the
-back-end generator), at most 6 for ``|a| <= 1,578 Hz/s``. Column c of the window
+For an entry the largest column walk is ``w = max_m |dcol_m|`` (see the
+back-end generator), at most 6 for ``|a| <= 1,578 Hz/s`` at J = 0. Column c of the window
 stands for the reference-epoch frequency ``F_0 + (c - 10.5) x 25 Hz``, where
 F_0 is lane 0's centre. A column is covered when every segment landed on it,
 and candidates come only from covered columns whose two neighbours are
-covered, which are columns ``7 + dmax`` to ``24 + dmin`` (18 - 2w columns).
-``make_rate_entry`` therefore sets ``FSTEP = (18 - 2w) x 25 Hz``, puts the
+covered, which are columns ``7 + dmax`` to ``24 + dmin``, at least
+18 - 2w columns. ``make_rate_entry`` therefore sets ``FSTEP = (18 - 2w) x 25 Hz``
+(with a jerk, dcol_m is not odd in u_m, so this can leave a column of
+overlap between windows), puts the
 lowest candidate column of window 0 on the start of the span, and sets
 NWIN to cover the span. For the full +-50 kHz span and a = 0 this gives
 223 windows.
+
+Ascent dynamics
+~~~~~~~~~~~~~~~
+
+Receivers on launch vehicles see the Doppler rate change during the snapshot.
+At L1 a line-of-sight acceleration of 1 g (9.807 m/s^2) is a Doppler rate of
+9.807 x 1575.42 MHz / c = 51.5 Hz/s, and a change of 1 g/s is a jerk of
+51.5 Hz/s^2. The figures below are assumed for a liquid-fuelled vehicle and
+are not taken from a trajectory.
+
+===========================  ===================================  ==============
+Phase                        Assumed acceleration profile         Jerk, Hz/s^2
+===========================  ===================================  ==============
+steady burn                  1.5 g to 4 g over 150 s              0.86
+throttle change              1 g in 2 s                           26
+engine cutoff, staging       4 g to 0 in 1 s to 0.1 s             206 to 2,060
+===========================  ===================================  ==============
+
+The acceleration itself stays within 6 g (309 Hz/s along the line of sight),
+and the changing geometry adds up to about 150 Hz/s, so a launch-vehicle job
+needs rates within +-460 Hz/s.
+
+Inside a 200 ms snapshot the jerk matters little. A jerk J moves the
+frequency at the outermost segments by ``J/2 x (95 ms)^2``, which is 9.0 Hz
+at 2,000 Hz/s^2, against the 100 Hz main lobe of a 10 ms segment, and it
+changes the rate across the snapshot by ``J x 190 ms``. The steady burn and
+throttle changes therefore need no jerk hypothesis at all, and only cutoff
+and staging do. A cutoff is not a constant jerk either. The acceleration
+falls over 0.1 s to 1 s, so within one snapshot the Doppler can follow a
+polynomial to within a few hertz or bend at the event. The search covers
+all three phases, and the jerk hypotheses recover the part of a cutoff's
+track that a quadratic describes (see the detection runs with the ascent
+profile). The handoff needs a jerk estimate much more than the search does,
+because it extrapolates over seconds (see Handoff).
+
+Jerk term
+~~~~~~~~~
+
+With a jerk the rate moves from segment to segment, so each segment is
+dechirped with its own chirp::
+
+    CHIRP_m = rnd(256 x CHIRP + JCHIRP x u_m, 8)
+
+computed in 40 bits, wrapping, and taken as a signed 32-bit value (see the
+trajectory generators). The column offset of segment m gains the quadratic
+term ``KJERK x u_m^2``. Two smaller terms are left out.
+
+* The cubic phase inside a segment, ``2 pi J tau^3 / 6`` at a distance tau
+  from the segment centre, is at most 5.2e-4 rad at +-5 ms and
+  J = 4,000 Hz/s^2.
+* The cubic term of the delay walk, ``(fs/f_L1) x J x (t_ref - t_m)^3 / 6``,
+  is at most 7.4e-4 samples at the outermost segments and J = 4,000 Hz/s^2,
+  against a delay cell of one sample. No BETA-like coefficient could hold it
+  in Q16 samples.
+
+An entry fits the window when every dcol_m lies in -6 to 6. Since
+``p(u) = KCOL u + KJERK u^2`` is 0 at u = 0, its largest magnitude over
+-19..19 is at u = 19 or u = -19, and rnd is monotonic, so it is enough to
+check the two ends::
+
+    -6.5 x 2^16 <= +-19 x KCOL + 361 x KJERK < 6.5 x 2^16
+
+The sequencer makes this check on every entry in use at job start, in at
+least 42 bits, and ends the job with ERROR 3 (bad job) when an entry fails
+it, before any pass. With KJERK = 0 it is the former KCOL bound
+``|KCOL| <= 22,420``. In rates and jerks it reads
+``|a| / 263.2 Hz/s + |J| / 5,540 Hz/s^2 < 6.5`` roughly, so every rate of
+the +-1,500 Hz/s span can take any jerk up to +-3,000 Hz/s^2.
+
+The linear column term is odd in u_m, so its rounding errors cancel between
+the segments before and after t_ref, but the quadratic term is even and its
+rounding does not cancel. The track of an entry with J != 0 therefore puts
+the energy on average ``mean_m(dcol_m - p(u_m) / 2^16)`` columns away from
+the signal's reference-epoch frequency, and the interpolated Doppler of its
+candidates is off by that times 25 Hz. For a = 0 and J = 2,000 Hz/s^2 every
+dcol_m is 0 and the offset is +0.133 columns (3.3 Hz). It depends only on
+the entry, so firmware subtracts it, and the reference model computes it
+(``acq::track_offset_hz``).
+
+The jerk hypotheses are 2,000 Hz/s^2 apart. Half a step, 1,000 Hz/s^2, moves
+the track of the outermost segments by 4.5 Hz, and the loss at half a step
+is given by the detection runs with the ascent profile. A launch-vehicle job
+uses 15 of the 16 entries:
+
+===========  ======================================  =====================
+Quantity     Value                                   Covers
+===========  ======================================  =====================
+rates        -500, -250, 0, 250, 500 Hz/s            +-625 Hz/s
+jerks        -2,000, 0, 2,000 Hz/s^2                 +-3,000 Hz/s^2
+entries      15 (rate-major or jerk-major, free)
+windows      286, 251, 223, 251, 286 for the rates   +-50 kHz, every jerk
+passes       3,891 per PRN
+search time  32.4 s per PRN at 49.152 MHz (8.1 s at  no stalls
+             the silicon clock)
+===========  ======================================  =====================
+
+A job that needs more entries (the +-1,500 Hz/s span with three jerks takes
+39) is split into jobs over parts of the table.
 
 Lane
 ----
@@ -174,11 +284,11 @@ Carrier wipe-off and dechirp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The NCO runs over the nominal segment position q = 2048 j + n (0 to 20,479),
-independent of the slip. At each segment start ``phase = 0`` (48 bits) and
-``freq = F_L - 10,240 x CHIRP`` (48 bits, CHIRP sign-extended). For each
+independent of the slip. At the start of segment m ``phase = 0`` (48 bits) and
+``freq = F_L - 10,240 x CHIRP_m`` (48 bits, CHIRP_m sign-extended). For each
 sample the mixer uses the current phase, then ``phase += freq`` and
-``freq += CHIRP``, both modulo 2^48. The frequency therefore equals F_L at
-the segment centre.
+``freq += CHIRP_m``, both modulo 2^48. The frequency therefore equals F_L at
+every segment centre, and the jerk shows only in the chirp (see Jerk term).
 
 With ``p = phase[47:38]``, ``c = round(127 cos(2 pi p / 1024))`` and
 ``s = round(127 sin(2 pi p / 1024))`` (the table is generated, see
@@ -305,13 +415,16 @@ below are exact, so the RTL may compute them by forward differences.
 Output             Value (40-bit)                 Rounded result
 =================  =============================  ==========================
 slip, per block j  sigma_L (2j - 9)               slip_j = rnd(v, 16)
-column, segment m  KCOL u_m                       dcol_m = rnd(v, 16)
+chirp, segment m   256 CHIRP + JCHIRP u_m         CHIRP_m = rnd(v, 8)
+column, segment m  KCOL u_m + KJERK u_m^2         dcol_m = rnd(v, 16)
 delay, segment m   alpha_L u_m + BETA u_m^2       dd_m = rnd(v, 16)
 =================  =============================  ==========================
 
-The back-end generator of lane 0 also keeps ``dmax`` and ``dmin``, the largest
+Every value is taken modulo 2^40 and read as signed before it is rounded,
+and CHIRP_m is the low 32 bits of its rounded value. The back-end generator of lane 0 also
+keeps ``dmax`` and ``dmin``, the largest
 and smallest dcol_m of the pass, which set the candidate columns. Both lanes
-have the same dcol_m, because it depends on the rate only.
+have the same dcol_m and CHIRP_m, because they depend on the entry only.
 
 Replica generation
 ------------------
@@ -548,7 +661,8 @@ Handoff
 
 A single snapshot cannot give the rate well enough for the handoff, and a
 rate averaged over a long baseline is biased by the Doppler jerk, so the
-handoff uses two pairs of snapshots 1 s apart.
+handoff uses a pair of snapshots 1 s apart to find the rate and three more,
+1 s apart, just before the handoff.
 
 1. Slot 0 is captured at T0 and searched in full, which gives a candidate
    (f_0, a_0). Slot 1 is captured at T1 = T0 + 1 s while slot 0 is searched.
@@ -564,28 +678,51 @@ handoff uses two pairs of snapshots 1 s apart.
    extrapolation, and its rank 0 gives f_1. Near 27.5 dB-Hz the full search's
    rank 0 can come from a pass several rate entries away from the true rate,
    and then none of the three entries has the signal in its windows.
-3. Just before the handoff, slot 0 is captured at T2 and refined about
-   ``f_1 + a_01 (T2 - T1)``, and slot 1 at T3 = T2 + 1 s and refined about
-   ``f_2 + a_01 (T3 - T2)``, both at the rate a_01. The T3 refine's windows
-   cover +-125 Hz. The T2 refine's windows cover
+3. Just before the handoff, three snapshots 1 s apart are captured at T2,
+   T3 = T2 + 1 s and T4 = T3 + 1 s (slot 0, slot 1, then slot 0 again once
+   the T2 refine is done) and refined at the rate a_01. The T2 refine is
+   centred on ``f_1 + a_01 (T2 - T1)`` and its windows cover
    ``+-max(250 Hz, 125 Hz + 40 Hz/s x g + J g (g + 1 s) / 2)`` with
    ``g = T2 - T1``, because the prediction is off by the error of a_01 times
    the gap plus the jerk term. That is +-250 Hz for a 1 s gap and +-612 Hz
-   after a full search (g = 10.8 s). The handoff uses ``f_3 + a_23 (t - T3 - 0.1 s)``
-   with ``a_23 = (f_3 - f_2) / (T3 - T2)``.
+   after a full search (g = 10.8 s). The T3 refine is centred on
+   ``f_2 + a_01 x 1 s`` and the T4 refine on ``2 f_3 - f_2``, both +-125 Hz.
+4. With x the time in seconds from T3's reference epoch, the three
+   frequencies give the jerk estimate ``J_e = f_2 - 2 f_3 + f_4`` and the
+   least-squares line ``(f_2 + f_3 + f_4) / 3 + (f_4 - f_2) x / 2``. The
+   handoff uses the line while ``|J_e| < 10 Hz/s^2``, and otherwise the
+   parabola through the three points,
+   ``f_3 + (f_4 - f_2) x / 2 + J_e x^2 / 2``.
 
-The snapshot time stamps give every T in ADC samples. The handoff error is the
-interpolation error of f_3, plus the rate error of a_23 (the two
-interpolation errors over 1 s) times the refine latency, plus the jerk J
-times half the 1 s baseline plus the latency. With the latency at about
-0.2 s and J at 0.86 Hz/s^2 (a launch vehicle going from 1.5 g to 4 g in
-150 s) the jerk term is 0.6 Hz. The 40 Hz/s is a bound on the error of a_01,
+The snapshot time stamps give every T in ADC samples. At the handoff,
+0.2 s after T4's reference epoch (x = 1.2 s), the interpolation errors of
+the three frequencies (sigma each) give the line an error of
+``sigma x sqrt(1/3 + 1.2^2 / 2) = 1.03 sigma`` and the parabola one of
+1.40 sigma, where the line through one pair, f_3 + a_23 (t - T3 - 0.1 s)
+with the same latency, had 1.22 sigma. A jerk J biases the line by
+``J (1.2^2 / 2 - 1/3) = 0.39 J`` and the parabola not at all, and J_e has a
+noise of ``sqrt(6) sigma``. A steady burn (J up to 0.86 Hz/s^2) therefore
+costs the line 0.33 Hz, and a throttle change (26 Hz/s^2) is taken by the
+parabola. Engine cutoff or staging between T2 and the handoff breaks any
+polynomial, and three points cannot show it, so firmware repeats steps 3
+and 4 after such an event. The 40 Hz/s is a bound on the error of a_01,
 which reached 24 Hz/s at 30 dB-Hz and 30 Hz/s at 27.5 dB-Hz in the model's
 runs with data bits.
 
-The model's handoff runs draw the Doppler in +-50 kHz, the rate in
-+-1,500 Hz/s and the jerk as +-0.86 Hz/s^2, with the pairs 1 s and 10.8 s
-apart. One run searches only the windows about the signal at T0 and has no
+The third snapshot was worked out before it was run. With the pair, the
+windowed run of release 1.0 gave 0.97 of the handoffs within 12.5 Hz at
+30 dB-Hz and 0.93 at 27.5 dB-Hz, which for Gaussian errors means an error
+of 5.8 Hz and 6.9 Hz rms, or sigma = 4.7 Hz and 5.7 Hz. The line through
+three points makes these 4.9 Hz and 5.8 Hz rms, so 0.99 and 0.97 of the
+handoffs would be within, at the cost of 1 s more latency. That still
+leaves about one handoff in a hundred outside at 30 dB-Hz, so the third
+snapshot is not expected to meet the limit in every trial below 35 dB-Hz.
+
+The figures below were run with the procedure of release 1.0, which
+captured only T2 and T3 and handed off along ``f_3 + a_23 (t - T3 - 0.1 s)``
+with ``a_23 = (f_3 - f_2) / 1 s``. Its runs draw the Doppler in +-50 kHz,
+the rate in +-1,500 Hz/s and the jerk as +-0.86 Hz/s^2, with the pairs 1 s
+and 10.8 s apart. One run searches only the windows about the signal at T0 and has no
 data bits, the other searches the full span and every snapshot carries
 50 bit/s data. The table gives the handoffs within 12.5 Hz, both gaps
 together, over the trials detected at T0.
