@@ -45,7 +45,8 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing (OpenSTA among it). It
+which `.ci/run` calls after `flow/install_tools.sh ci` has installed what
+is missing (OpenSTA among it). It
 runs, six at a time: lint (Verilator `-Wall`), a parse of every document, the
 reference model and its unit tests (68 of the search path, 19 of the capture
 path, 15 of the trace unit and its stream checker), the unit testbenches of
@@ -73,7 +74,7 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 154 minutes on 15 cores for release 1.0). It needs rumur (Debian package) for the protocol models, which .ci/run does not install |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 154 minutes on 15 cores for release 1.0). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
 | `make toptb-full` | every top-level test; the whole-capture tests take 45 to 80 minutes each |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build); `make netlist-cells` checks its block RAM and multiplier models against their RTL |

@@ -27,6 +27,17 @@ starts at a flop and its worst routed delay is 1.76 ns
 TRELLIS_COMB, 44,967 TRELLIS_FF, 155 DP16KD and 120 MULT18X18D, and the
 bitstream of seed 1 packs.
 
+| Cell | Release run (38ae1ff) | Commit 4a28718 | Available |
+|---|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 58,162 | 58,221 | 83,640 |
+| TRELLIS_COMB | 62,888 | 62,927 | 83,640 |
+| TRELLIS_FF | 44,967 | 44,970 | 83,640 |
+| DP16KD | 155 | 155 | 208 |
+| MULT18X18D | 120 | 120 | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| IOLOGIC plus SIOLOGIC | 102 | 102 | 365 |
+| EHXPLLL | 1 | 1 | 4 |
+
 The worst clk_core path is now the same on every seed: a lane's registered
 first item (`inverse_first`) through the segment store's address step into a
 bank's bypass register, 16.52, 16.66, 15.33 and 14.91 ns on seeds 1 to 4,
@@ -122,7 +133,7 @@ violating endpoint on any seed:
 | adc_clk to adc_clk | 0.359 | 0.359 | 0.359 | 0.359 |
 | usb_clk to usb_clk | 0.359 | 0.359 | 0.361 | 0.359 |
 
-## Utilization
+## Utilization of commit 4a28718
 
 | Cell | Used | Available |
 |---|---|---|
