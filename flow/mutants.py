@@ -101,6 +101,17 @@ def candidates(path):
     return result
 
 
+def added_lines(path, commit):
+    diff = subprocess.run(["git", "diff", "-U0", commit, "--", path], capture_output=True, text=True)
+    if diff.returncode != 0:
+        sys.exit(f"mutants: git diff against {commit} failed: {diff.stderr.strip()}")
+    numbers = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.M):
+        start, count = int(hunk.group(1)), int(hunk.group(2) or 1)
+        numbers.update(range(start, start + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
@@ -108,10 +119,17 @@ def draw(args):
     if not files:
         sys.exit("mutants: no drawable file")
     taken = {(r["file"], r["original"], r["operator"]) for r in rows}
+    match = re.compile(args.match) if args.match else None
     added = 0
     while added < args.count:
         path = rng.choice(files)
         options = [c for c in candidates(path) if (path, c[2], c[1]) not in taken]
+        # New lines only, and only those that name the given signals
+        if args.new_since:
+            new_lines = added_lines(path, args.new_since)
+            options = [c for c in options if c[0] in new_lines]
+        if match:
+            options = [c for c in options if match.search(c[2])]
         if not options:
             files.remove(path)
             if not files:
@@ -124,6 +142,8 @@ def draw(args):
         added += 1
     write_table(rows)
     print(f"mutants: {added} rows drawn, {len(rows)} in the table")
+    if added < args.count:
+        sys.exit(f"mutants: only {added} of {args.count} rows could be drawn")
 
 
 def apply(row, root):
@@ -201,6 +221,8 @@ def main():
     drawing = sub.add_parser("draw")
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--new-since", help="draw only from lines added since this commit")
+    drawing.add_argument("--match", help="draw only from lines matching this regular expression")
     drawing.add_argument("files", nargs="+")
     running = sub.add_parser("run")
     running.add_argument("--build", required=True)
