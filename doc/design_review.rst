@@ -433,3 +433,111 @@ written.
        block, the seven-word wait, "accepted out of order".
      - Reworded.
      - documents only
+
+Review of the jerk term
+-----------------------
+
+The change that adds the jerk term was reviewed before any of its RTL or
+model was written, by a reviewer who had only the requirements, the
+architecture and the changed sections of the specification and the
+interface specification. The reviewer worked the corners with small
+scripts of its own: the column check over 1,125,192 pairs of KCOL and KJERK
+(grid, random 32-bit values and one LSB either side of each boundary), the
+chirp of segments 0 and 19 at (1,500 Hz/s, 3,000 Hz/s^2), the launch table,
+and the handoff budget with Gaussian errors. None of those failed apart from
+the rows below, and every row changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - high
+     - A fixed switch from the line to the parabola at ``|J_e| = 10 Hz/s^2``
+       makes the handoff worse than the pair it replaces. J_e has a noise of
+       11.5 Hz/s^2 at 30 dB-Hz, so with J = 0 the parabola is taken in 39 %
+       of the handoffs and 0.947 are within 12.5 Hz, against 0.97 for the
+       pair.
+     - The threshold is ``3 sqrt(6) sigma_e`` with sigma_e from the refines'
+       C/N0. A throttle change between T2 and the handoff is stated as not
+       covered below 35 dB-Hz.
+     - model runs ``handoff`` and ``acqdetect handoff`` with the steady-burn
+       and throttle profiles
+   * - J2
+     - high
+     - No recovery from a cutoff. A 4 g cutoff 5 s after T1 puts f(T2)
+       1,092 Hz from the T2 centre against +-612 Hz, and step 3 had no
+       fallback. A 0.1 s cutoff at T3's epoch puts f_4 196 Hz from its
+       centre. A cutoff 0.8 s after T3 gives J_e = -31 Hz/s^2 and a handoff
+       31 Hz off.
+     - Step 3 reruns a failed refine over every entry, and an event (a
+       refine that finds nothing, or ``|J_e| > 40 Hz/s^2``) restarts from
+       step 2. An event after T4, or one that leaves J_e in the throttle
+       range, is stated as not seen, and firmware keeps planned events out
+       of T2 to the handoff.
+     - model run ``handoff`` with a cutoff placed in each interval
+   * - J3
+     - high
+     - The formulas assumed epochs exactly 1 s apart, but T4 waits for the
+       T2 refine. With T4 - T3 = 1.05 s at 460 Hz/s, J_e is 23 Hz/s^2 off
+       and the line 22 Hz.
+     - J_e, the line and the parabola use the measured epochs from the time
+       stamps.
+     - model runs ``handoff`` with T4 - T3 drawn from 1 s to 1.05 s
+   * - J4
+     - low
+     - The budget's latency of 0.2 s (x = 1.2 s) needs the T4 refine to end
+       within 0.1 s. At x = 1.4 s the gains are 1.15 and 1.96 sigma.
+     - The PRN count for which it holds is stated (6 in the prototype, 24 at
+       the silicon clock), and the error is taken at the actual time.
+     - specification only
+   * - J5
+     - low
+     - The jerk entries triple the launch job (1,297 to 3,891 passes) for at
+       most 0.2 dB, and at a = 0 the three jerk entries have the same
+       columns, so noise picks one and the subtracted track offset leaves
+       the Doppler 3.0 to 3.8 Hz off.
+     - The launch search uses the J = 0 entries unless a cutoff or staging
+       is planned inside the snapshot, and the offset's limit is stated.
+     - model run ``jerk-loss`` with and without the jerk entries
+   * - J6
+     - low
+     - With a jerk, dmax - dmin can be 2w - 1. Entry (1,500 Hz/s,
+       2,000 Hz/s^2) has 7 candidate columns but a step of 6, so one column
+       is reported by two windows.
+     - ``FSTEP = (18 - (dmax - dmin)) x 25 Hz``, which equals the former
+       step for every entry without a jerk.
+     - model test of make_rate_entry at that entry
+   * - J7
+     - low
+     - The plan did not say when dmax and dmin are taken. Read live at an
+       entry change, the last rows of a pass would get the next entry's
+       candidate columns, depending on lane skew.
+     - They belong to the pass and are kept for its scan (the RTL already
+       did this).
+     - top-level ``jerk_job`` (entries with different walks in one job,
+       with stalls)
+   * - J8
+     - note
+     - A job runs entries 0 to RATE_COUNT - 1 only, so a 39-entry search
+       needs several jobs. Step 2's fallback named 13 entries.
+     - Stated. Writes to the table during a job were already ignored.
+     - documents only
+   * - J9
+     - note
+     - The walk bound was given as 1,578 Hz/s (the architecture's ceil
+       rule), but dcol_m is rounded, so the check admits up to 1,710 Hz/s.
+     - Both are stated, with the rounded rule as the definition.
+     - model test of the column check at its limits
+   * - J10
+     - low
+     - The T2 window allowed only for the steady burn. A throttle change of
+       1 g early in a 10.8 s gap uses 453 Hz of the 612 Hz.
+     - One throttle change (51.5 Hz/s x g) is added, +-1,168 Hz after a full
+       search.
+     - model run ``handoff`` with the throttle profile

@@ -154,17 +154,27 @@ track by at most 125 x 0.095 = 11.9 Hz, under half a fine cell, and the
 dechirp error inside a segment is pi x 125 x (5 ms)^2 = 0.01 rad.
 
 For an entry the largest column walk is ``w = max_m |dcol_m|`` (see the
-back-end generator), at most 6 for ``|a| <= 1,578 Hz/s`` at J = 0. Column c of the window
+back-end generator). Because dcol_m is rounded to the nearest column, w is at
+most 6 for ``|a|`` up to 1,710 Hz/s at J = 0, where the architecture's
+``ceil(|a| x 95 ms / 25 Hz)`` gives the more cautious 1,578 Hz/s. Column c of the window
 stands for the reference-epoch frequency ``F_0 + (c - 10.5) x 25 Hz``, where
 F_0 is lane 0's centre. A column is covered when every segment landed on it,
 and candidates come only from covered columns whose two neighbours are
-covered, which are columns ``7 + dmax`` to ``24 + dmin``, at least
-18 - 2w columns. ``make_rate_entry`` therefore sets ``FSTEP = (18 - 2w) x 25 Hz``
-(with a jerk, dcol_m is not odd in u_m, so this can leave a column of
-overlap between windows), puts the
+covered, which are columns ``7 + dmax`` to ``24 + dmin``, that is
+``18 - (dmax - dmin)`` columns. ``make_rate_entry`` therefore sets
+``FSTEP = (18 - (dmax - dmin)) x 25 Hz``, so no column is a candidate in two
+windows, puts the
 lowest candidate column of window 0 on the start of the span, and sets
 NWIN to cover the span. For the full +-50 kHz span and a = 0 this gives
-223 windows.
+223 windows. Without a jerk dcol_m is odd in u_m for every entry that fits
+the window (an exact half at u = 19 needs ``|a| >= 2,500 Hz/s``), so
+``dmax - dmin = 2w`` and the step is the ``(18 - 2w) x 25 Hz`` of release
+1.0. With a jerk, dmax - dmin can be 2w - 1 (for example a = 1,500 Hz/s and
+J = 2,000 Hz/s^2, where dcol_m runs from 5 to -6), and a step of 18 - 2w
+columns would report one column twice. dmax and dmin belong to the pass.
+The accumulator takes them with the pass's last segment and keeps them for
+its scan, so the next pass's entry never changes the candidate columns of
+the pass being scanned.
 
 Ascent dynamics
 ~~~~~~~~~~~~~~~
@@ -245,9 +255,16 @@ the entry, so firmware subtracts it, and the reference model computes it
 (``acq::track_offset_hz``).
 
 The jerk hypotheses are 2,000 Hz/s^2 apart. Half a step, 1,000 Hz/s^2, moves
-the track of the outermost segments by 4.5 Hz, and the loss at half a step
-is given by the detection runs with the ascent profile. A launch-vehicle job
-uses 15 of the 16 entries:
+the track of the outermost segments by 4.5 Hz and costs about 0.05 dB, and a
+jerk of 3,000 Hz/s^2 costs the J = 0 entry about 0.36 dB against 0.17 dB
+with the jerk entries, by a noiseless estimate without the fixed-point
+rounding. The detection runs with the ascent profile give the
+figures of the bit-exact model. The jerk entries therefore pay only while a
+cutoff or staging falls inside the snapshot, and they triple the job (design
+review, finding J5). A
+launch-vehicle search uses the five J = 0 entries, and the fifteen below
+when the flight software expects such an event during the snapshot (cutoff
+and staging times are planned):
 
 ===========  ======================================  =====================
 Quantity     Value                                   Covers
@@ -256,13 +273,20 @@ rates        -500, -250, 0, 250, 500 Hz/s            +-625 Hz/s
 jerks        -2,000, 0, 2,000 Hz/s^2                 +-3,000 Hz/s^2
 entries      15 (rate-major or jerk-major, free)
 windows      286, 251, 223, 251, 286 for the rates   +-50 kHz, every jerk
-passes       3,891 per PRN
+passes       3,891 per PRN (1,297 with J = 0 alone)
 search time  32.4 s per PRN at 49.152 MHz (8.1 s at  no stalls
-             the silicon clock)
+             the silicon clock), 10.8 s with J = 0
+             alone
 ===========  ======================================  =====================
 
-A job that needs more entries (the +-1,500 Hz/s span with three jerks takes
-39) is split into jobs over parts of the table.
+At a = 0 the three jerk entries have the same dcol_m, so their peaks differ
+only by the dechirp and noise picks the winner. The track offset that
+firmware subtracts is right only for the entry that matches the signal, so
+the Doppler of such a candidate can be off by the offset (3.3 Hz at
+J = 2,000 Hz/s^2). A job always runs entries 0 to RATE_COUNT - 1, and the
+table cannot be written while a job runs, so a search that needs more
+entries (the +-1,500 Hz/s span with three jerks takes 39) is run as several
+jobs with the table rewritten between them.
 
 Lane
 ----
@@ -674,49 +698,83 @@ handoff uses a pair of snapshots 1 s apart to find the rate and three more,
    ``a_01 = (f_1 - f_0) / (T1 - T0)``. Centring every entry on a_0's
    extrapolation fails when the full search picked the neighbouring rate.
    If the refine's rank 0 is below the detection threshold, the job is run
-   again on the same snapshot with all 13 rate entries, each about its own
-   extrapolation, and its rank 0 gives f_1. Near 27.5 dB-Hz the full search's
+   again on the same snapshot with every rate entry of the full search, each
+   about its own extrapolation, and its rank 0 gives f_1. Near 27.5 dB-Hz the full search's
    rank 0 can come from a pass several rate entries away from the true rate,
    and then none of the three entries has the signal in its windows.
-3. Just before the handoff, three snapshots 1 s apart are captured at T2,
-   T3 = T2 + 1 s and T4 = T3 + 1 s (slot 0, slot 1, then slot 0 again once
-   the T2 refine is done) and refined at the rate a_01. The T2 refine is
-   centred on ``f_1 + a_01 (T2 - T1)`` and its windows cover
-   ``+-max(250 Hz, 125 Hz + 40 Hz/s x g + J g (g + 1 s) / 2)`` with
-   ``g = T2 - T1``, because the prediction is off by the error of a_01 times
-   the gap plus the jerk term. That is +-250 Hz for a 1 s gap and +-612 Hz
-   after a full search (g = 10.8 s). The T3 refine is centred on
-   ``f_2 + a_01 x 1 s`` and the T4 refine on ``2 f_3 - f_2``, both +-125 Hz.
-4. With x the time in seconds from T3's reference epoch, the three
-   frequencies give the jerk estimate ``J_e = f_2 - 2 f_3 + f_4`` and the
-   least-squares line ``(f_2 + f_3 + f_4) / 3 + (f_4 - f_2) x / 2``. The
-   handoff uses the line while ``|J_e| < 10 Hz/s^2``, and otherwise the
-   parabola through the three points,
-   ``f_3 + (f_4 - f_2) x / 2 + J_e x^2 / 2``.
+3. Just before the handoff, three snapshots about 1 s apart are captured at
+   T2, T3 and T4 (slot 0, slot 1, then slot 0 again once the T2 refine is
+   done) and refined at the rate a_01. The T2 refine is centred on
+   ``f_1 + a_01 (T2 - T1)`` and its windows cover
+   ``+-max(250 Hz, 125 Hz + 40 Hz/s x g + 51.5 Hz/s x g + J_s g (g + 1 s) / 2)``
+   with ``g = T2 - T1``, because the prediction is off by the error of a_01
+   times the gap, by one throttle change of 1 g anywhere in the gap, and by
+   the steady-burn jerk J_s = 0.86 Hz/s^2. That is +-250 Hz for a 1 s gap
+   and +-1,168 Hz after a full search (g = 10.8 s). The T3 refine is centred
+   on ``f_2 + a_01 (T3 - T2)`` and the T4 refine on the value at T4 of the
+   line through (T2, f_2) and (T3, f_3), both +-125 Hz. A refine of step 3
+   whose rank 0 is below the detection threshold is run
+   again with every rate entry of the full search, each about its own
+   extrapolation, as in step 2.
+4. The three frequencies and the measured epochs (the snapshot time stamps,
+   plus 0.1 s) give the jerk estimate J_e, the second divided difference
+   times 2, the least-squares line through the three points, and the
+   parabola through them. For epochs exactly 1 s apart and x the time from
+   T3's epoch these are ``J_e = f_2 - 2 f_3 + f_4``, the line
+   ``(f_2 + f_3 + f_4) / 3 + (f_4 - f_2) x / 2`` and the parabola
+   ``f_3 + (f_4 - f_2) x / 2 + J_e x^2 / 2``. The handoff uses the line
+   while ``|J_e| < 3 sqrt(6) sigma_e``, and otherwise the parabola, where
+   sigma_e is the interpolation error expected at the C/N0 that the refines'
+   rank-0 powers show (run record "Handoff over random Doppler, rate and
+   jerk").
+5. An event is taken to have happened between T2 and the handoff when a
+   refine of step 3 finds nothing even over every rate entry, or when
+   ``|J_e|`` exceeds 40 Hz/s^2, more than a throttle change gives. Firmware
+   then starts again from step 2 with the last frequency found as f_0 and a
+   new pair of snapshots.
 
-The snapshot time stamps give every T in ADC samples. At the handoff,
-0.2 s after T4's reference epoch (x = 1.2 s), the interpolation errors of
-the three frequencies (sigma each) give the line an error of
-``sigma x sqrt(1/3 + 1.2^2 / 2) = 1.03 sigma`` and the parabola one of
-1.40 sigma, where the line through one pair, f_3 + a_23 (t - T3 - 0.1 s)
+The handoff error is taken at its time from the time stamps. At 0.2 s after
+T4's reference epoch (x = 1.2 s) with the epochs 1 s apart, the
+interpolation errors of the three frequencies (sigma each) give the line an
+error of ``sigma x sqrt(1/3 + 1.2^2 / 2) = 1.03 sigma`` and the parabola one
+of 1.40 sigma, where the line through one pair, f_3 + a_23 (t - T3 - 0.1 s)
 with the same latency, had 1.22 sigma. A jerk J biases the line by
 ``J (1.2^2 / 2 - 1/3) = 0.39 J`` and the parabola not at all, and J_e has a
-noise of ``sqrt(6) sigma``. A steady burn (J up to 0.86 Hz/s^2) therefore
-costs the line 0.33 Hz, and a throttle change (26 Hz/s^2) is taken by the
-parabola. Engine cutoff or staging between T2 and the handoff breaks any
-polynomial, and three points cannot show it, so firmware repeats steps 3
-and 4 after such an event. The 40 Hz/s is a bound on the error of a_01,
-which reached 24 Hz/s at 30 dB-Hz and 30 Hz/s at 27.5 dB-Hz in the model's
-runs with data bits.
+noise of ``sqrt(6) sigma``. A steady burn therefore costs the line 0.33 Hz.
+A throttle change (26 Hz/s^2) is taken by the parabola at 35 dB-Hz and
+above, where sigma is about 2.8 Hz and the threshold 21 Hz/s^2. Below
+35 dB-Hz the threshold passes 26 Hz/s^2 (35 Hz/s^2 at 30 dB-Hz), so a
+throttle change between T2 and the handoff is handed off along the line,
+up to 10 Hz off, and is not covered there. The latency of 0.2 s holds while
+the T4 refine ends within 0.1 s of its capture, which allows 6 PRNs at the
+prototype's clock and 24 at the silicon clock (two passes per PRN). At
+x = 1.4 s the gains are 1.15 and 1.96 sigma. The epochs must be taken from
+the time stamps, because T4 waits for the T2 refine and a slip of 10 ms at
+460 Hz/s already moves J_e by 4.6 Hz/s^2 and the line by 4.3 Hz if 1 s is
+assumed.
+
+Engine cutoff and staging break the polynomial. An event between T1 and T2
+or between T2 and T4 moves the frequency outside the refine windows or
+J_e above 40 Hz/s^2, which step 5 catches. An event between T4 and the
+handoff cannot be seen, and one shortly before T4 can leave J_e inside the
+throttle range (a 4 g cutoff 0.8 s after T3 gives J_e = -31 Hz/s^2 and a
+handoff 31 Hz off). The flight software knows the planned event times, so
+firmware keeps T2 to the handoff clear of them. The 40 Hz/s is a bound on
+the error of a_01, which reached 24 Hz/s at 30 dB-Hz and 30 Hz/s at
+27.5 dB-Hz in the model's runs with data bits.
 
 The third snapshot was worked out before it was run. With the pair, the
 windowed run of release 1.0 gave 0.97 of the handoffs within 12.5 Hz at
 30 dB-Hz and 0.93 at 27.5 dB-Hz, which for Gaussian errors means an error
 of 5.8 Hz and 6.9 Hz rms, or sigma = 4.7 Hz and 5.7 Hz. The line through
 three points makes these 4.9 Hz and 5.8 Hz rms, so 0.99 and 0.97 of the
-handoffs would be within, at the cost of 1 s more latency. That still
-leaves about one handoff in a hundred outside at 30 dB-Hz, so the third
-snapshot is not expected to meet the limit in every trial below 35 dB-Hz.
+handoffs would be within, at the cost of 1 s more latency. With the switch
+to the parabola at 3 sqrt(6) sigma_e, a steady burn takes the parabola in
+0.3 % of the handoffs and keeps about 0.99 at 30 dB-Hz (a fixed threshold
+of 10 Hz/s^2 took it in 39 % and gave 0.95, design review finding J1).
+That still leaves about one handoff in a hundred outside at 30 dB-Hz, so
+the third snapshot is not expected to meet the limit in every trial below
+35 dB-Hz.
 
 The figures below were run with the procedure of release 1.0, which
 captured only T2 and T3 and handed off along ``f_3 + a_23 (t - T3 - 0.1 s)``
