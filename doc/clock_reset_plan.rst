@@ -14,10 +14,11 @@ locked. Each clock domain ANDs it with its own software reset bit in
 ``CONTROL`` (the datapath and sram domains also with the sequencer's abort)
 and passes the result through a two-flop synchronizer on its own clock. A
 reset is therefore asserted at once and released on a clock edge of the
-domain it resets. What a reset of each domain does to the function is
-specified in the acquisition subsystem specification (Clocks and resets, and
-the Resets subsection of Trace) and the interface specification (Register
-map). This plan adds the sources, the synchronizers, the release order and
+domain it resets. The pin and LOCK also set, each on its own, one of the two
+flops of ``RESET_CAUSE``, which no reset clears. What a reset of each domain
+does to the function is specified in the acquisition subsystem specification
+(Clocks and resets, and the Resets subsection of Trace) and the interface
+specification (Register map). This plan adds the sources, the synchronizers, the release order and
 what the ports show.
 
 Clocks
@@ -142,16 +143,19 @@ Reset sources and synchronizers
 -------------------------------
 
 ``rst_async_n = rst_n_pin & LOCK`` is formed in ``acq_top``. rst_n_pin is on
-A2 in bank 0 (LVCMOS33). The CONTROL bits RST_CORE, RST_SRAM, RST_ADC and
-RST_USB are clk_core flops of the register file, reset by ``rst_regs_n``.
-The sequencer's abort after an sram reset (``dp_abort`` in ``acq_core``,
-eight core cycles, see the specification, Job control) is a clk_core flop in
-the core reset.
+A2 in bank 0 (LVCMOS33). ``acq_core`` also takes the two sources apart, as
+``rst_pin_n`` (rst_n_pin after its input buffer) and ``pll_lock``, for
+RESET_CAUSE. The CONTROL bits RST_CORE, RST_SRAM, RST_ADC and RST_USB are
+clk_core flops of the register file, reset by ``rst_regs_n``. The
+sequencer's abort after an sram reset (``dp_abort`` in ``acq_core``, eight
+core cycles, see the specification, Job control) is a clk_core flop in the
+core reset.
 
 ==================  ========================  ========  ======  ==========================  ==============================
 Reset               Synchronizer              Clock     Stages  Asserted by                 Holds in reset
 ==================  ========================  ========  ======  ==========================  ==============================
-rst_regs_n          u_core.u_rst_regs         clk_core  2       pin, lock                   register file, SPI slave,
+rst_regs_n          u_core.u_rst_regs         clk_core  2       pin, lock                   register file except
+                                                                                            RESET_CAUSE, SPI slave,
                                                                                             divider, capture control,
                                                                                             clock monitor, slot valid bits
                                                                                             and stamps
@@ -173,6 +177,9 @@ usb keep            u_core.u_usb.u_keep       usb_clk   2       rst_core_n      
 usb_rst_n (pin)     none (acq_top)            --        0       pin only                    the bridge chip
 io_rst              none                      --        0       pin, lock                   I/O registers (below)
 ADC monitor toggle  none                      adc_clk   0       pin, lock                   the toggle flop
+RESET_CAUSE PIN     none (u_core.u_regs)      clk_core  0       pin                         sets the PIN flop (below)
+RESET_CAUSE         none (u_core.u_regs)      clk_core  0       lock                        sets the LOCK_LOSS flop
+LOCK_LOSS
 ==================  ========================  ========  ======  ==========================  ==============================
 
 Every synchronizer is ``acq_reset_sync``: two flops cleared asynchronously
@@ -186,7 +193,7 @@ edge. The data synchronizers (``acq_sync2``) take the reset of the domain
 they sit in, and the SPI pin synchronizers (three flops for SCK and CS, two
 for MOSI) have no reset.
 
-Two reset paths have no synchronizer on purpose:
+Three reset paths have no synchronizer on purpose:
 
 * ``io_rst`` (``~rst_async_n``) presets or clears the I/O registers of
   sram_ce_n, sram_we_n, sram_oe_n, sram_bw_n, the sram_dq output and
@@ -204,6 +211,14 @@ Two reset paths have no synchronizer on purpose:
   synchronized release would delay the toggle's first change by two ADC
   cycles, too late for LOSS_CYCLES at the silicon clock. A late release
   only delays the first change by one cycle.
+* The two RESET_CAUSE flops in ``acq_spi_regs`` are clk_core flops set
+  asynchronously, PIN while ``rst_pin_n`` is low and LOCK_LOSS while
+  ``pll_lock`` is low. Nothing else sets or resets them, and they are cleared
+  only by a control-cycle write of 1 to the bit, so they keep their value
+  through the reset that they record. Their release is safe because no
+  write can come then: the register port stays in reset until two clk_core
+  edges after the later of the two sources rises, so each flop takes the 1
+  that it already holds, however close to an edge its set ends.
 
 sram_a and sram_adv have no reset. CE# is high whenever they could be
 undefined.
@@ -249,10 +264,10 @@ Release after power-up
 
 The PLL is not locked when the device wakes up, so ``rst_async_n`` is low
 and every domain is held in reset from the start, whatever the flops'
-power-up values. The asynchronous clears are levels, so this needs no clock
-edge. The reset ends when both the pin is high and LOCK has risen, so it
-lasts at least the PLL's lock time whatever the pin does, and each domain
-then leaves reset on its own clock. The ADC and USB domains need their clocks to
+power-up values, and RESET_CAUSE LOCK_LOSS is set. The asynchronous clears
+and sets are levels, so this needs no clock edge. The reset ends when both
+the pin is high and LOCK has risen, so it lasts at least the PLL's lock time
+whatever the pin does, and each domain then leaves reset on its own clock. The ADC and USB domains need their clocks to
 run. A domain whose clock is stopped stays in reset, and so does the side of
 each FIFO that faces it.
 
@@ -315,15 +330,22 @@ table reads 0 during the sweep as it does after it. Without an ADC clock,
 ADC_CLOCK_LOST and IRQ_STATUS bit 1 are set as above. A frame can start in the cycle after the register
 reset ends (interface specification, Register map).
 
+RESET_CAUSE has no reset value. After power-up it reads LOCK_LOSS, and PIN
+as well when the pin was low at some time after the supply came up. PIN is
+not cleared at power-up, so with the pin high from the start it keeps the
+flop's power-up value until firmware clears it. The top-level testbench holds
+the pin low until after its PLL model has locked, so there the register reads
+0x3.
+
 Loss of PLL lock
 ----------------
 
 When LOCK falls, ``rst_async_n`` falls and every domain is reset at once,
 exactly as by the pin. The ports go to their reset column within the
 propagation delay, because the I/O presets, irq_n and the MISO enable all
-act asynchronously. usb_rst_n stays high. Everything held in flops is lost:
-CONTROL, IRQ_STATUS and IRQ_ENABLE, the job and capture registers, the slot
-valid bits and stamps, a running job (no job-end record and no IRQ), a
+act asynchronously. usb_rst_n stays high. Everything held in flops is lost
+except RESET_CAUSE: CONTROL, IRQ_STATUS and IRQ_ENABLE, the job and capture
+registers, the slot valid bits and stamps, a running job (no job-end record and no IRQ), a
 running capture and a trace shot. The bridge chip keeps the words it holds
 and sends them to the host. The SRAM keeps its contents, but both slots read as not
 valid. A record on the USB pins when lock falls is cut, and the host drops it
@@ -333,8 +355,12 @@ timed period. Nothing relies on them, because whatever those edges write is
 cleared by the reset that follows. When LOCK rises again, the release follows the
 power-up sequence above, while adc_clk and usb_clk run on.
 
-No register records a loss of lock. Firmware that must notice one can keep
-a nonzero value in a register, such as IRQ_ENABLE, and check it.
+RESET_CAUSE records the loss. LOCK_LOSS is set as soon as LOCK falls,
+without a clock edge, and keeps its value through the reset and after LOCK
+returns, until firmware writes 1 to it. PIN does not change. Firmware that
+cleared the register after setting up the subsystem therefore finds LOCK_LOSS
+set with every other register at its reset value (interface specification,
+Register map).
 
 Reset of one domain
 -------------------
@@ -364,7 +390,8 @@ usb     rst_usb_n (2 usb_clk edges), then the usb     usb_d released and usb_wr_
 During a core reset STATUS reads BUSY, DONE, ABORTED and ERROR as 0 and
 ACC_CLEARING as 1, and PASS_COUNT reads 0. ACC_CLEARING stays 1 for 1,024
 core cycles after the release. The register port, the control phase and
-irq_n keep working through every software reset.
+irq_n keep working through every software reset, and no software reset
+changes RESET_CAUSE.
 
 What was run
 ------------
@@ -388,15 +415,21 @@ below show parts of them.
   job, because no SPI frame is sent.
 * In the top-level testbench the reset is applied at the pin once, at the
   start of every test, with the PLL model locking before its release. The
-  registers test reads the reset value of every register after it. The
-  reset_core, reset_sram, reset_adc and reset_usb tests (CI smoke set, and
-  their full versions in the full set on the RTL of commit 4a28718) hold a
-  software reset in mid-pass and check that the register port answers, that
-  no SRAM read happens in an sram reset, that no word is written in a usb
-  reset while usb_rst_n stays high, and the first access after the release.
+  registers test reads the reset value of every register after it, with
+  RESET_CAUSE at 0x3 (PIN and LOCK_LOSS). The reset_core, reset_sram,
+  reset_adc and reset_usb tests (CI smoke set, and their full versions in
+  the full set on the RTL of commit 4a28718) hold a software reset in
+  mid-pass and check that the register port answers, that no SRAM read
+  happens in an sram reset, that no word is written in a usb reset while
+  usb_rst_n stays high, and the first access after the release.
   The bench flags usb_wr_n low while usb_rst_n is low in every test.
 
 Not exercised by any test: a loss of PLL lock or a pin reset in
 mid-traffic (the top-level testbench's PLL model raises LOCK once and never
 drops it, and the four-state run has no job running), power-up with the ADC
-clock absent, and a stopped usb_clk.
+clock absent, and a stopped usb_clk. RESET_CAUSE is read only at its
+power-up value. Its flops were watched in one four-state run outside the
+repository: they become 1 on the first clk_core edge, when the reset
+synchronizers become 0, because the simulator misses the sources' time-zero
+edges, and they are never unknown after it, through the loss of lock and the
+pin reset.

@@ -1275,7 +1275,10 @@ Each domain has its own active-low reset, asserted asynchronously and
 released synchronously, from the reset pin, PLL lock and the domain's
 software reset bit in ``CONTROL``. The register file and SPI slave are reset
 only by the pin and PLL lock, so a software core reset leaves the register
-port working.
+port working. The two bits of ``RESET_CAUSE`` are outside every reset: the
+reset pin and the PLL lock each set their own bit directly while they hold
+the device in reset, and only a register write clears the bits, so they
+survive the reset that they record (interface specification, Register map).
 
 =========  ============================================================================
 Reset      What it does alone
@@ -1327,6 +1330,8 @@ usb to core             Gray counter of acknowledged records, two flops
 usb to core             4-bit Gray counter of completed trace records, two
                         flops
 pins to core            two-flop synchronizers (SPI, reset pin)
+pin, lock to core       asynchronous set of the two ``RESET_CAUSE`` flops,
+                        released while the register port is still in reset
 core to adc             2-bit Gray count (capture start)
 sram to core            toggle (capture done, last word on the SRAM pins)
 adc to core             request and acknowledge on a held register (sample

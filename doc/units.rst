@@ -43,6 +43,10 @@ Port                   Width  Dir  Meaning
 clk_core, clk_sram,    1      in   clocks
 clk_adc, clk_usb
 rst_async_n            1      in   reset pin AND PLL lock, asynchronous
+rst_pin_n              1      in   reset pin after its input buffer,
+                                   asynchronous; sets ``RESET_CAUSE`` PIN
+pll_lock               1      in   PLL lock, asynchronous; sets
+                                   ``RESET_CAUSE`` LOCK_LOSS
 sram_a_d               19     out  address to the output registers
 sram_we_n_d            1      out
 sram_ce_n_d            1      out
@@ -330,6 +334,8 @@ acq_spi_regs and acq_sequencer
 ------------------------------
 
 ``acq_spi_regs`` holds the register map of the interface specification and
-the rate table (16 x 12 words). ``acq_sequencer`` reads the table through a
-read port, drives the lanes' descriptor ports, the peak search's pass info,
+the rate table (16 x 12 words). It takes ``rst_pin_n`` and ``pll_lock`` from
+``acq_core`` as the asynchronous sets of the two ``RESET_CAUSE`` flops, which
+``rst_n`` does not reset. ``acq_sequencer`` reads the table through a read
+port, drives the lanes' descriptor ports, the peak search's pass info,
 ``clear_req``, and the status fields.

@@ -4,7 +4,8 @@
 // PLL lock, the domain's software reset bit and, for the datapath and the
 // sram domain, the sequencer's abort. The register file, the SPI slave and
 // the clock divider see only the pin reset, so the register port stays usable
-// through every software reset.
+// through every software reset. The reset pin and PLL lock also come in
+// apart, because each sets its own RESET_CAUSE bit in the register file.
 module acq_core #(
     parameter [17:0] CAPTURE_WORDS = 18'd204800
 ) (
@@ -13,6 +14,8 @@ module acq_core #(
     input         clk_adc,
     input         clk_usb,
     input         rst_async_n,
+    input         rst_pin_n,    // reset pin after its input buffer, asynchronous
+    input         pll_lock,     // PLL lock, asynchronous
 
     // SRAM, clk_sram
     output [18:0] sram_a_d,
@@ -207,6 +210,8 @@ module acq_core #(
         .clk                (clk_core),
         .rst_n              (rst_regs_n),
         .ctl_phase          (ctl_phase),
+        .rst_pin_n          (rst_pin_n),
+        .pll_lock           (pll_lock),
         .spi_sck            (spi_sck),
         .spi_cs_n           (spi_cs_n),
         .spi_mosi           (spi_mosi),

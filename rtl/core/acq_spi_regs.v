@@ -7,10 +7,16 @@
 // The rate table is a 256 x 32 macro, which powers up random, so a sweep
 // writes it to zero after reset and a word not yet swept reads 0. The
 // sequencer shares the macro's read port and waits while an SPI read uses it.
+// The two RESET_CAUSE flops are outside the register reset: the reset pin and
+// PLL lock set them directly, and only a control-cycle write clears them.
 module acq_spi_regs (
     input             clk,
     input             rst_n,
     input             ctl_phase,
+
+    // reset sources, asynchronous: reset pin after its input buffer, PLL lock
+    input             rst_pin_n,
+    input             pll_lock,
 
     // pins
     input             spi_sck,
@@ -210,6 +216,8 @@ module acq_spi_regs (
     reg        rd_stage;
     reg [11:0] rd_addr_q;
     reg [48:0] count_latch;
+    reg        cause_pin;
+    reg        cause_lock;
 
     // START is taken only while idle and with the core out of reset before
     // and after the write, because the sequencer would miss it otherwise
@@ -239,6 +247,28 @@ module acq_spi_regs (
     acq_ctl_count #(.INPUTS(1)) u_resent (.clk(clk), .rst_n(rst_n), .ctl_phase(ctl_phase),
         .clear(1'b0), .pulse(usb_resent), .count(resent_count));
 
+    // RESET_CAUSE. Each bit is set asynchronously while its source holds the
+    // device in reset and is reset by nothing else, so it keeps its value
+    // through that reset; a write of 1 clears it, like IRQ_STATUS. The set
+    // needs no synchronizer at its release: the register port stays in reset
+    // for at least two more edges, so no clear can come then and the flop
+    // loads the 1 it holds.
+    wire cause_write = write && wr_addr == 12'h006;
+
+    always @(posedge clk or negedge rst_pin_n) begin
+        if (!rst_pin_n)
+            cause_pin <= 1'b1;
+        else if (cause_write && wr_data[0])
+            cause_pin <= 1'b0;
+    end
+
+    always @(posedge clk or negedge pll_lock) begin
+        if (!pll_lock)
+            cause_lock <= 1'b1;
+        else if (cause_write && wr_data[1])
+            cause_lock <= 1'b0;
+    end
+
     wire [31:0] status = {16'd0, start_ignored, capture_refused, acc_clearing, cfg_ignored,
                           capture_active, adc_clock_lost, slot_valid, seq_error, 1'b0,
                           seq_aborted, seq_done, seq_busy};
@@ -254,7 +284,7 @@ module acq_spi_regs (
     assign page0[5'h03] = status;
     assign page0[5'h04] = {26'd0, irq_status};
     assign page0[5'h05] = {26'd0, irq_enable};
-    assign page0[5'h06] = 32'd0;
+    assign page0[5'h06] = {30'd0, cause_lock, cause_pin};
     assign page0[5'h07] = 32'd0;
     assign page0[5'h08] = {11'd0, cfg_rate_count, cfg_job_id, 7'd0, cfg_slot};
     assign page0[5'h09] = cfg_prn_mask;

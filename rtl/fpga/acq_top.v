@@ -88,6 +88,8 @@ module acq_top (
     .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB());
     /* verilator lint_on PINCONNECTEMPTY */
 
+  // Every domain is reset while the pin is low or the PLL is not locked. The
+  // core also takes the two sources apart, for RESET_CAUSE.
   wire rst_async_n = rst_n_pin & pll_lock;
 
   // The bridge chip's reset follows the pin alone, unsynchronized: the chip
@@ -115,7 +117,7 @@ module acq_top (
 
   acq_core u_core (
     .clk_core(clk_core), .clk_sram(clk_sram), .clk_adc(adc_clk), .clk_usb(usb_clk),
-    .rst_async_n(rst_async_n),
+    .rst_async_n(rst_async_n), .rst_pin_n(rst_n_pin), .pll_lock(pll_lock),
     .sram_a_d(sram_a_d), .sram_we_n_d(sram_we_n_d), .sram_ce_n_d(sram_ce_n_d),
     .sram_adv_d(sram_adv_d), .sram_bw_n_d(sram_bw_n_d), .sram_oe_n_d(sram_oe_n_d),
     .sram_dq_o_d(sram_dq_o_d), .sram_dq_oe_d(sram_dq_oe_d), .sram_dq_i_q(sram_dq_i_q),

@@ -26,6 +26,7 @@ enum Register : uint32_t {
     kStatus = 0x003,
     kIrqStatus = 0x004,
     kIrqEnable = 0x005,
+    kResetCause = 0x006,
     kJobConfig = 0x008,
     kPrnMask = 0x009,
     kScale = 0x00A,

@@ -148,6 +148,8 @@ void test_registers(Bench& b) {
         {kStatus, 0, "STATUS"},
         {kIrqStatus, 0, "IRQ_STATUS"},
         {kIrqEnable, 0, "IRQ_ENABLE"},
+        // The bench holds the pin low from power-up until after the PLL has locked
+        {kResetCause, 0x3, "RESET_CAUSE"},
         {kJobConfig, 0x00010000, "JOB_CONFIG"},
         {kPrnMask, 0, "PRN_MASK"},
         {kScale, 0x02AA0124, "SCALE"},

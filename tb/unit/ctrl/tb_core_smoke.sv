@@ -42,6 +42,8 @@ module tb_core_smoke;
         .clk_adc      (clk_adc),
         .clk_usb      (clk_usb),
         .rst_async_n  (rst_async_n),
+        .rst_pin_n    (rst_async_n),
+        .pll_lock     (rst_async_n),
         .sram_a_d     (sram_a_d),
         .sram_we_n_d  (sram_we_n_d),
         .sram_ce_n_d  (sram_ce_n_d),

@@ -46,6 +46,8 @@ module tb_ctrl;
         .clk_adc      (clk_adc),
         .clk_usb      (clk_usb),
         .rst_async_n  (rst_async_n),
+        .rst_pin_n    (rst_async_n),
+        .pll_lock     (rst_async_n),
         .sram_a_d     (sram_a_d),
         .sram_we_n_d  (sram_we_n_d),
         .sram_ce_n_d  (sram_ce_n_d),
@@ -723,6 +725,8 @@ module tb_ctrl;
         add_reg(12'h003, 32'h0,         32'h0);
         add_reg(12'h004, 32'h0,         32'h0);
         add_reg(12'h005, 32'h0,         32'h0000_003F);
+        // RESET_CAUSE: rst_async_n drives both of its sources here
+        add_reg(12'h006, 32'h3,         32'h0);
         add_reg(12'h008, 32'h0001_0000, 32'h001F_FF01);
         add_reg(12'h009, 32'h0,         32'hFFFF_FFFF);
         add_reg(12'h00A, 32'h02AA_0124, 32'h07FF_07FF);
@@ -746,7 +750,6 @@ module tb_ctrl;
         add_reg(12'h024, 32'h0,         32'h0);
         add_reg(12'h025, 32'h0,         32'h0);
         // unmapped
-        add_reg(12'h006, 32'h0,         32'h0);
         add_reg(12'h00F, 32'h0,         32'h0);
         add_reg(12'h00E, 32'h0,         32'h0);
         add_reg(12'h01A, 32'h0,         32'h0);
@@ -793,7 +796,7 @@ module tb_ctrl;
         for (k = 0; k < 2; k = k + 1) begin
             pattern = k == 0 ? 32'hFFFF_FFFF : 32'h5AC3_96E1;
             for (i = 0; i < nregs; i = i + 1)
-                if (addrs[i] != 12'h004)
+                if (addrs[i] != 12'h004 && addrs[i] != 12'h006)
                     spi_write(addrs[i], pattern);
             // Both patterns set ARM. The first starts a capture into slot 1,
             // and the second, for slot 0, is refused while it runs.

@@ -7,6 +7,8 @@ module acq_core (
     input         clk_adc,
     input         clk_usb,
     input         rst_async_n,
+    input         rst_pin_n,
+    input         pll_lock,
     output [18:0] sram_a_d,
     output        sram_we_n_d,
     output        sram_ce_n_d,
@@ -173,6 +175,9 @@ module acq_core (
 
   // the bridge never reads from the USB FIFO
   wire unused_rxf = usb_rxf_n_q;
+
+  // no RESET_CAUSE register here
+  wire [1:0] unused_reset_sources = {rst_pin_n, pll_lock};
 
   // SPI loop-back
   wire [2:0] spi_s;
