@@ -142,8 +142,9 @@ RESET_CAUSE tells firmware which of the two sources that reset every domain
 has done so since it last cleared the register. Its two flops are set
 asynchronously by their sources and are reset by nothing else, so they keep
 their value through the reset that they record. At power-up the PLL is not
-locked, so the register reads LOCK_LOSS, with PIN as well when the board
-holds the reset pin low until after the supply is up. Firmware clears both
+locked, so the register reads LOCK_LOSS. PIN reads 1 when the board holds the
+reset pin low until after the supply is up, and is undefined otherwise,
+because the flop has no power-up value. Firmware clears both
 bits once it has set up the subsystem. Finding every register at its reset
 value with LOCK_LOSS set then means that the PLL lost lock, and with PIN
 alone that the pin reset the device. A write of 1 to a bit whose source is
