@@ -86,8 +86,10 @@ void horner_bank(const Iq c[kBlocksPerSegment], Iq y[kFineCells]);
 // Trajectory values
 int64_t slip_value(int32_t sigma, int j);          // 40-bit value before rounding
 int32_t slip(int32_t sigma, int j);                // slip_j
-int32_t dcol(int32_t kcol, int m);                 // dcol_m
+int32_t dcol(int32_t kcol, int m);                 // dcol_m with KJERK = 0
+int32_t dcol(int32_t kcol, int32_t kjerk, int m);  // dcol_m
 int32_t dd(int32_t alpha, int32_t beta, int m);    // dd_m
+int32_t chirp_of_segment(int32_t chirp, int32_t jchirp, int m);   // CHIRP_m
 inline int u_of(int m) { return 19 - 2 * m; }
 
 // Accumulator
@@ -147,6 +149,8 @@ struct RateEntry {
     int32_t astep = 0;
     int32_t beta = 0;
     int32_t kcol = 0;
+    int32_t jchirp = 0;
+    int32_t kjerk = 0;
 };
 
 struct JobConfig {
@@ -166,6 +170,7 @@ struct JobConfig {
 };
 
 RateEntry make_rate_entry(double rate_hz_per_s, double f_lo_hz, double f_hi_hz);
+RateEntry make_rate_entry(double rate_hz_per_s, double jerk_hz_per_s2, double f_lo_hz, double f_hi_hz);
 struct LaneOffsets {
     int32_t sig_lane;
     int32_t alpha_lane;
@@ -181,6 +186,8 @@ struct LaneParams {
     int32_t alpha = 0;
     int32_t beta = 0;
     int32_t kcol = 0;
+    int32_t jchirp = 0;
+    int32_t kjerk = 0;
 };
 LaneParams lane_params(const RateEntry& r, int window, int lane, const JobConfig& job);
 double nco_to_hz(int64_t freq);
@@ -189,6 +196,11 @@ int64_t hz_to_nco(double hz);
 double candidate_doppler_hz(int64_t freq_lane0, int col, int frac);
 // dmax and dmin of a rate entry
 void column_walk(int32_t kcol, int& dmax, int& dmin);
+void column_walk(int32_t kcol, int32_t kjerk, int& dmax, int& dmin);
+// Every dcol_m within the guard columns, from the exact values at u = +-19
+bool entry_fits_window(int32_t kcol, int32_t kjerk);
+// Mean distance of the track from the signal, in Hz, from the rounding of the quadratic column term
+double track_offset_hz(const RateEntry& r);
 
 // One lane, one segment
 struct Update {
@@ -234,8 +246,8 @@ struct JobProbe {
     long pass_limit = -1;                          // -1 runs the whole job
     bool stopped = false;
 };
-// ERROR code checked at START: 3 for a bad job (RATE_COUNT 0 or above 16, NWIN 0, a column walk
-// beyond the guard columns, empty mask), 1 for a slot that is not valid, else 0
+// ERROR code checked at START: 3 for a bad job (RATE_COUNT 0 or above 16, NWIN 0, an entry that fails
+// entry_fits_window, empty mask), 1 for a slot that is not valid, else 0
 int job_error(const JobConfig& job);
 JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback& on_pass = nullptr,
                   uint16_t first_sequence = 0, JobProbe* probe = nullptr);

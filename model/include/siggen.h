@@ -14,6 +14,9 @@ struct SignalSpec {
     double amplitude = -1;   // LSB, overrides cn0 when set
     double phase = 0;        // carrier phase at the reference epoch, cycles
     double jerk = 0;         // Hz/s^2
+    double event_time = 0;       // s from the reference epoch at which the rate starts to change
+    double event_duration = 0;   // s over which it changes linearly, 0 for no event
+    double event_rate = 0;       // Hz/s, whole change of the rate over the event
     uint64_t data_seed = 0;  // 50 bit/s navigation data when nonzero
     int data_phase = 0;      // code periods from the last bit edge to the reference code period, 0..19
 };

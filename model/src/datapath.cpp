@@ -192,7 +192,17 @@ int64_t slip_value(int32_t sigma, int j) { return wrap(int64_t(sigma) * (2 * j -
 
 int32_t slip(int32_t sigma, int j) { return int32_t(rnd(slip_value(sigma, j), 16)); }
 
-int32_t dcol(int32_t kcol, int m) { return int32_t(rnd(wrap(int64_t(kcol) * u_of(m), 40), 16)); }
+int32_t dcol(int32_t kcol, int m) { return dcol(kcol, 0, m); }
+
+int32_t dcol(int32_t kcol, int32_t kjerk, int m) {
+    int64_t u = u_of(m);
+    return int32_t(rnd(wrap(int64_t(kcol) * u + int64_t(kjerk) * u * u, 40), 16));
+}
+
+int32_t chirp_of_segment(int32_t chirp, int32_t jchirp, int m) {
+    int64_t value = wrap(256 * int64_t(chirp) + int64_t(jchirp) * u_of(m), 40);
+    return int32_t(wrap(rnd(value, 8), 32));
+}
 
 int32_t dd(int32_t alpha, int32_t beta, int m) {
     int64_t u = u_of(m);

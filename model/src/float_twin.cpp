@@ -40,15 +40,20 @@ struct FloatLane {
     void segment(const LaneParams& lane, int lane_index, int m, std::vector<double>& grid) const {
         std::vector<Complex> corr(kSegmentSamples);
         std::vector<Complex> x(kBlock);
-        Nco nco = nco_start(lane.freq, lane.chirp);
-        const double cycles_per_count = 1.0 / std::ldexp(1.0, 48);
+        // The segment's chirp is kept unrounded, in 2^-56 cycle/sample^2, and the phase is exact
+        // modulo 2^56. With JCHIRP = 0 it is the NCO's phase times 256, so the angle is the same.
+        const uint64_t mask56 = (uint64_t(1) << 56) - 1;
+        int64_t chirp = 256 * int64_t(lane.chirp) + int64_t(lane.jchirp) * u_of(m);
+        uint64_t freq = uint64_t(256 * lane.freq - 10240 * chirp);
+        const double cycles_per_count = 1.0 / std::ldexp(1.0, 56);
         for (int j = 0; j < kBlocksPerSegment; ++j) {
             int64_t x0 = block_start(m, j, lane.sigma);
             for (int n = 0; n < kBlock; ++n) {
                 const Sample& s = snap[x0 + n];
-                double angle = 2.0 * kPi * double(nco.phase) * cycles_per_count;
+                uint64_t q = uint64_t(j) * kBlock + uint64_t(n);
+                uint64_t phase = (q * freq + uint64_t(chirp) * (q * (q - 1) / 2)) & mask56;
+                double angle = 2.0 * kPi * double(phase) * cycles_per_count;
                 x[n] = Complex(s.i, s.q) * std::polar(1.0, -angle);
-                nco_mix(nco, s);
             }
             transform(x, -1);
             for (int i = 0; i < kBlock; ++i)
@@ -59,7 +64,7 @@ struct FloatLane {
         }
 
         int row_offset = dd(lane.alpha, lane.beta, m);
-        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, m);
+        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, lane.kjerk, m);
         Complex rotation[kFineCells];
         for (int k = 0; k < kFineCells; ++k)
             rotation[k] = std::polar(1.0, 2.0 * kPi * (k - 4.5) / 40.0);
@@ -144,7 +149,7 @@ std::vector<FloatCandidate> run_job_float(const JobConfig& job, const Snapshot& 
         for (size_t rate = 0; rate < job.rates.size(); ++rate) {
             const RateEntry& entry = job.rates[rate];
             int dmax, dmin;
-            column_walk(entry.kcol, dmax, dmin);
+            column_walk(entry.kcol, entry.kjerk, dmax, dmin);
             for (int window = 0; window < entry.nwin; ++window) {
                 std::fill(grid.begin(), grid.end(), 0.0);
                 for (int lane = 0; lane < 2; ++lane) {

@@ -8,7 +8,7 @@ namespace acq {
 void lane_correlate(const Snapshot& snap, const LaneParams& lane, int m, const Block& replica,
                     const Scaling& scaling, std::vector<Iq>& corr) {
     corr.resize(kSegmentSamples);
-    Nco nco = nco_start(lane.freq, lane.chirp);
+    Nco nco = nco_start(lane.freq, chirp_of_segment(lane.chirp, lane.jchirp, m));
     Block x, p;
     for (int j = 0; j < kBlocksPerSegment; ++j) {
         int64_t x0 = block_start(m, j, lane.sigma);
@@ -32,7 +32,7 @@ std::vector<Update> lane_segment(const Snapshot& snap, const LaneParams& lane, i
 std::vector<Update> lane_updates(const std::vector<Iq>& corr, const LaneParams& lane, int lane_index, int m,
                                  int* drops) {
     int row_offset = dd(lane.alpha, lane.beta, m);
-    int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, m);
+    int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, lane.kjerk, m);
     std::vector<Update> updates;
     updates.reserve(kBlock * kFineCells);
     int dropped = 0;
@@ -59,11 +59,9 @@ std::vector<Update> lane_updates(const std::vector<Iq>& corr, const LaneParams& 
 int job_error(const JobConfig& job) {
     if (job.rates.empty() || job.rates.size() > 16 || job.prn_mask == 0)
         return 3;
-    for (const RateEntry& r : job.rates) {
-        int64_t walk = int64_t(r.kcol < 0 ? -int64_t(r.kcol) : r.kcol) * 19 + 32768;
-        if (r.nwin <= 0 || r.nwin > 4095 || walk >= 7 * 65536)
+    for (const RateEntry& r : job.rates)
+        if (r.nwin <= 0 || r.nwin > 4095 || !entry_fits_window(r.kcol, r.kjerk))
             return 3;
-    }
     if (!job.slot_valid)
         return 1;
     return 0;
@@ -86,7 +84,7 @@ JobResult run_job(const JobConfig& job, const Snapshot& snap, const PassCallback
         for (size_t rate = 0; rate < job.rates.size(); ++rate) {
             const RateEntry& entry = job.rates[rate];
             int dmax, dmin;
-            column_walk(entry.kcol, dmax, dmin);
+            column_walk(entry.kcol, entry.kjerk, dmax, dmin);
             for (int window = 0; window < entry.nwin; ++window) {
                 if (probe && probe->pass_limit >= 0 && long(result.passes) >= probe->pass_limit) {
                     probe->stopped = true;

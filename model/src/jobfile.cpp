@@ -61,12 +61,20 @@ SignalSpec parse_signal(const std::vector<std::string>& fields, const std::strin
             s.phase = parse_real(value, where);
         } else if (key == "jerk") {
             s.jerk = parse_real(value, where);
+        } else if (key == "event_time") {
+            s.event_time = parse_real(value, where);
+        } else if (key == "event_duration") {
+            s.event_duration = parse_real(value, where);
+        } else if (key == "event_rate") {
+            s.event_rate = parse_real(value, where);
         } else {
             throw std::runtime_error(where + ": unknown signal field '" + key + "'");
         }
     }
     if (!have_prn || s.prn < 1 || s.prn > 32)
         throw std::runtime_error(where + ": signal needs prn=1..32");
+    if (s.event_duration < 0)
+        throw std::runtime_error(where + ": negative event_duration");
     return s;
 }
 
@@ -111,13 +119,25 @@ void parse_case_line(CaseFile& file, const std::string& line, const std::string&
         return;
     }
     if (key == "rate") {
-        expect_count(fields, 4, where);
-        job.rates.push_back(make_rate_entry(parse_real(fields[1], where), parse_real(fields[2], where),
-                                            parse_real(fields[3], where)));
+        double jerk = 0;
+        if (fields.size() == 5) {
+            if (fields[4].compare(0, 5, "jerk=") != 0)
+                throw std::runtime_error(where + ": 'rate' takes jerk=J after the span, not '" + fields[4] + "'");
+            jerk = parse_real(fields[4].substr(5), where);
+        } else {
+            expect_count(fields, 4, where);
+        }
+        try {
+            job.rates.push_back(make_rate_entry(parse_real(fields[1], where), jerk, parse_real(fields[2], where),
+                                                parse_real(fields[3], where)));
+        } catch (const std::invalid_argument& e) {
+            throw std::runtime_error(where + ": " + e.what());
+        }
         return;
     }
     if (key == "rate_entry") {
-        expect_count(fields, 11, where);
+        if (fields.size() != 11 && fields.size() != 13)
+            throw std::runtime_error(where + ": 'rate_entry' takes 10 values, or 12 with JCHIRP and KJERK");
         RateEntry r;
         r.nwin = int(parse_int(fields[1], where));
         r.f0 = parse_int(fields[2], where);
@@ -129,6 +149,10 @@ void parse_case_line(CaseFile& file, const std::string& line, const std::string&
         r.astep = int32_t(parse_int(fields[8], where));
         r.beta = int32_t(parse_int(fields[9], where));
         r.kcol = int32_t(parse_int(fields[10], where));
+        if (fields.size() == 13) {
+            r.jchirp = int32_t(parse_int(fields[11], where));
+            r.kjerk = int32_t(parse_int(fields[12], where));
+        }
         job.rates.push_back(r);
         return;
     }

@@ -11,6 +11,32 @@ namespace {
 constexpr double kPi = 3.14159265358979323846;
 constexpr double kReferenceEpoch = 0.1;
 
+// Carrier phase in cycles that an acceleration event adds at dt from the reference epoch. The
+// extra rate ramps from 0 at event_time to event_rate over event_duration, and its frequency and
+// phase are integrated from the epoch, so both are 0 there.
+double event_phase(const SignalSpec& s, double dt) {
+    double ramp = s.event_rate / s.event_duration;
+    auto frequency = [&](double t) {
+        double x = t - s.event_time;
+        if (x <= 0)
+            return 0.0;
+        if (x < s.event_duration)
+            return ramp * x * x / 2;
+        return s.event_rate * (x - s.event_duration / 2);
+    };
+    auto phase = [&](double t) {
+        double x = t - s.event_time;
+        if (x <= 0)
+            return 0.0;
+        if (x < s.event_duration)
+            return ramp * x * x * x / 6;
+        double after = x - s.event_duration;
+        return s.event_rate * (s.event_duration * s.event_duration / 6 + s.event_duration * after / 2 +
+                               after * after / 2);
+    };
+    return phase(dt) - phase(0) - frequency(0) * dt;
+}
+
 }  // namespace
 
 double signal_amplitude(const SignalSpec& s, const SignalConfig& config) {
@@ -46,6 +72,8 @@ Snapshot generate_snapshot(const SignalConfig& config) {
         for (int n = 0; n < kSnapshotSamples; ++n) {
             double dt = n / kSampleRate - kReferenceEpoch;
             double carrier = s.doppler * dt + s.rate * dt * dt / 2 + s.jerk * dt * dt * dt / 6;
+            if (s.event_duration > 0)
+                carrier += event_phase(s, dt);
             double code = kChipRate * (dt - s.delay / kSampleRate + carrier / kCarrierL1);
             long whole = long(std::floor(code));
             long chip = whole % 1023;

@@ -12,6 +12,8 @@
 #include <vector>
 
 #include "acq_model.h"
+#include "jobfile.h"
+#include "siggen.h"
 #include "spec_reference.h"
 
 namespace {
@@ -1044,6 +1046,222 @@ void test_column_walk(Check& check)
     }
 }
 
+// Jerk term of the trajectories
+void test_chirp_of_segment(Check& check)
+{
+    // a = 500 Hz/s with J = +-2,000 Hz/s^2 gives a_0 = 310 and a_19 = 690 Hz/s, or the reverse
+    const int64_t hand[][4] = {
+        {33554, -171799, 0, 20803}, {33554, -171799, 19, 46305}, {33554, 171799, 0, 46305},
+        {33554, 171799, 19, 20803}, {-33554, 171799, 0, -20803}, {-33554, -171799, 0, -46305},
+        // 40-bit corners: a value of 2^39 - 128 or more rounds to 2^31, which the low 32 bits read as -2^31
+        {2147483647, 0, 5, 2147483647}, {2147483647, 127, 9, 2147483647}, {2147483647, 128, 9, -2147483648ll},
+        {2147483647, 17, 2, -2147483648ll}, {-2147483648ll, 0, 0, -2147483648ll}, {-2147483648ll, -1, 9, -2147483648ll},
+        {2147483647, 2147483647, 0, -1988100097}, {-2147483648ll, -2147483648ll, 19, -1988100096},
+        {2147483647, -2147483648ll, 0, 1988100095}, {-2147483648ll, 2147483647, 19, 1988100096},
+        {0, 2147483647, 0, 159383552}, {0, -2147483648ll, 19, 159383552}};
+    for (const auto& h : hand)
+        check.equal(acq::chirp_of_segment(int32_t(h[0]), int32_t(h[1]), int(h[2])), h[3],
+                    "chirp_of_segment(" + str(h[0]) + ", " + str(h[1]) + ", " + str(h[2]) + ")");
+
+    Random random(89);
+    for (int trial = 0; trial < 4000; trial++) {
+        int32_t chirp = int32_t(uint32_t(random.next()));
+        int32_t jchirp = trial % 2 ? int32_t(uint32_t(random.next())) : int32_t(random.range(-400000, 400000));
+        int m = int(random.range(0, 19));
+        std::string what = "chirp_of_segment(" + str(chirp) + ", " + str(jchirp) + ", " + str(m) + ")";
+        check.equal(acq::chirp_of_segment(chirp, jchirp, m), spec::chirp_of_segment(chirp, jchirp, m), what);
+        check.equal(acq::chirp_of_segment(chirp, 0, m), chirp, "JCHIRP 0, " + what);
+    }
+
+    // Against the rate of each segment over the span, with the entry's own rounding allowed
+    const double per_rate = 281474976710656.0 / (2.048e6 * 2.048e6);
+    for (int a = -1500; a <= 1500; a += 250) {
+        for (int jerk = -3000; jerk <= 3000; jerk += 500) {
+            acq::RateEntry r = acq::make_rate_entry(a, jerk, -1000, 1000);
+            for (int m : {0, 9, 10, 19}) {
+                double rate = a - jerk * (19 - 2 * m) * 5e-3;
+                check.near(acq::chirp_of_segment(r.chirp, r.jchirp, m), rate * per_rate, 1.04,
+                           "CHIRP_m for a " + str(a) + " J " + str(jerk) + " m " + str(m));
+            }
+        }
+    }
+}
+
+// Every dcol_m within -6..6, from the exact values of all twenty segments
+bool fits_by_segments(int32_t kcol, int32_t kjerk)
+{
+    for (int m = 0; m < 20; m++) {
+        int64_t u = 19 - 2 * m;
+        int64_t d = spec::round_shift(int64_t(kcol) * u + int64_t(kjerk) * u * u, 16);
+        if (d < -6 || d > 6)
+            return false;
+    }
+    return true;
+}
+
+void test_dcol_jerk(Check& check)
+{
+    const int64_t hand[][4] = {{0, -66, 0, 0},         {0, -66, 19, 0},          {0, 66, 9, 0},
+                               {19661, -98, 0, 5},     {19661, -98, 19, -6},     {19661, 98, 0, 6},
+                               {19661, 98, 19, -5},    {6554, -66, 1, 1},        {6554, 66, 1, 2},
+                               {0, 1180, 0, 6},        {0, -1180, 19, -6},       {0, 1181, 0, 7},
+                               {2147483647, 0, 0, 622592},  {0, 2147483647, 0, -4947968},
+                               {-2147483647 - 1, -2147483647 - 1, 0, 4325376}, {2147483647, 2147483647, 0, -4325376}};
+    for (const auto& h : hand)
+        check.equal(acq::dcol(int32_t(h[0]), int32_t(h[1]), int(h[2])), h[3],
+                    "dcol(" + str(h[0]) + ", " + str(h[1]) + ", " + str(h[2]) + ")");
+
+    Random random(97);
+    for (int trial = 0; trial < 4000; trial++) {
+        int32_t kcol = trial % 2 ? int32_t(uint32_t(random.next())) : int32_t(random.range(-200000, 200000));
+        int32_t kjerk = trial % 2 ? int32_t(uint32_t(random.next())) : int32_t(random.range(-5000, 5000));
+        int m = int(random.range(0, 19));
+        std::string what = "dcol(" + str(kcol) + ", " + str(kjerk) + ", " + str(m) + ")";
+        check.equal(acq::dcol(kcol, kjerk, m), spec::dcol(kcol, kjerk, m), what);
+        check.equal(acq::dcol(kcol, 0, m), acq::dcol(kcol, m), "KJERK 0, " + what);
+    }
+
+    // Over the span the offset is the segment's frequency from the reference epoch in columns,
+    // rounded, and the entry must fit the window
+    for (int a = -1500; a <= 1500; a += 125) {
+        for (int jerk = -3000; jerk <= 3000; jerk += 250) {
+            acq::RateEntry r = acq::make_rate_entry(a, jerk, -1000, 1000);
+            std::string what = "a " + str(a) + " J " + str(jerk);
+            int dmax = -100, dmin = 100;
+            for (int m = 0; m < 20; m++) {
+                double u = 19 - 2 * m;
+                int d = acq::dcol(r.kcol, r.kjerk, m);
+                double exact = (r.kcol * u + r.kjerk * u * u) / 65536.0;
+                double physical = (a * u * 5e-3 - jerk / 2.0 * (u * 5e-3) * (u * 5e-3)) / 25.0;
+                check.equal(d, int64_t(std::floor(exact + 0.5)), what + " dcol_" + str(m));
+                check.near(d, physical, 0.51, what + " dcol_" + str(m) + " against the frequency walk");
+                dmax = std::max(dmax, d);
+                dmin = std::min(dmin, d);
+            }
+            int walk_max = 99, walk_min = 99;
+            acq::column_walk(r.kcol, r.kjerk, walk_max, walk_min);
+            check.equal(walk_max, dmax, what + " column_walk dmax");
+            check.equal(walk_min, dmin, what + " column_walk dmin");
+            check.truth(dmax <= 6 && dmin >= -6, what + ": walk beyond the guard columns");
+            check.truth(acq::entry_fits_window(r.kcol, r.kjerk), what + ": entry_fits_window false");
+        }
+    }
+
+    int dmax = 99, dmin = 99;
+    acq::column_walk(19661, 0, dmax, dmin);
+    check.equal(dmax * 100 + dmin, 6 * 100 - 6, "column_walk(19661, 0)");
+    acq::column_walk(19661, -98, dmax, dmin);
+    check.equal(dmax * 100 + dmin, 5 * 100 - 6, "column_walk(19661, -98)");
+    acq::column_walk(0, 1180, dmax, dmin);
+    check.equal(dmax * 100 + dmin, 6 * 100 + 0, "column_walk(0, 1180)");
+}
+
+void test_entry_fits_window(Check& check)
+{
+    // With KJERK = 0 it is the former bound on KCOL alone
+    for (int32_t kcol = -30000; kcol <= 30000; kcol++) {
+        if (acq::entry_fits_window(kcol, 0) != (std::abs(kcol) <= 22420)) {
+            check.fail("KCOL " + str(kcol) + " alone");
+            break;
+        }
+    }
+
+    // Both bounds are multiples of 19 apart from the limit, so the check reads
+    // |KCOL| + 19 |KJERK| <= 22,420. Entries one LSB inside and outside, for every KJERK.
+    int disagree = 0;
+    for (int32_t kjerk = -1200; kjerk <= 1200; kjerk++) {
+        int32_t edge = 22420 - 19 * std::abs(kjerk);
+        for (int32_t kcol = edge - 3; kcol <= edge + 3; kcol++) {
+            for (int32_t sign : {1, -1}) {
+                bool inside = std::abs(kcol) <= edge;
+                bool got = acq::entry_fits_window(sign * kcol, kjerk);
+                if (got != inside || fits_by_segments(sign * kcol, kjerk) != inside) {
+                    if (disagree++ == 0)
+                        check.fail("KCOL " + str(sign * kcol) + " KJERK " + str(kjerk) + ": entry_fits_window " +
+                                   str(got) + ", every dcol_m within the guard columns " + str(inside));
+                }
+            }
+        }
+    }
+    check.equal(disagree, 0, "entries at the window's limit misjudged");
+    check.truth(acq::entry_fits_window(0, 1180) && !acq::entry_fits_window(0, 1181), "KJERK 1180 and 1181");
+    check.truth(acq::entry_fits_window(0, -1180) && !acq::entry_fits_window(0, -1181), "KJERK -1180 and -1181");
+    check.truth(acq::entry_fits_window(19, 1179) && !acq::entry_fits_window(20, 1179), "KCOL 19 and 20, KJERK 1179");
+    check.truth(acq::entry_fits_window(10000, -653) && !acq::entry_fits_window(10000, -654),
+                "KCOL 10000, KJERK -653 and -654");
+
+    // Random entries of every size against the segments' own offsets
+    Random random(101);
+    auto any_size = [&random]() {
+        int bits = int(random.range(1, 32));
+        int64_t value = int64_t(random.next() >> (64 - bits));
+        return int32_t(acq::wrap(random.next() & 1 ? value : -value, 32));
+    };
+    for (int trial = 0; trial < 100000; trial++) {
+        int32_t kcol = any_size();
+        int32_t kjerk = any_size();
+        if (acq::entry_fits_window(kcol, kjerk) != fits_by_segments(kcol, kjerk)) {
+            check.fail("KCOL " + str(kcol) + " KJERK " + str(kjerk) + ": entry_fits_window " +
+                       str(acq::entry_fits_window(kcol, kjerk)));
+            break;
+        }
+    }
+
+    // Entries at the ends of the 32-bit range. The first three have end values that wrap into the
+    // window in 32 or 39 bits, so a check made in fewer bits than the 42 of the sequencer passes them.
+    const int32_t adversarial[][2] = {{-2147483647 - 1, -2147483647 - 1}, {0, 1522869291},  {0, -1522869291},
+                                      {2147483647, 2147483647},           {-2147483647 - 1, 2147483647},
+                                      {2147483647, -2147483647 - 1},      {0, 2147483647}, {2147483647, 0}};
+    for (const auto& entry : adversarial) {
+        std::string what = "KCOL " + str(entry[0]) + " KJERK " + str(entry[1]);
+        check.truth(!acq::entry_fits_window(entry[0], entry[1]), what + ": accepted");
+        check.truth(!fits_by_segments(entry[0], entry[1]), what + ": the test's own segment check accepts it");
+    }
+    auto low_bits_fit = [](int32_t kcol, int32_t kjerk, int bits) {
+        for (int64_t linear : {19 * int64_t(kcol), -19 * int64_t(kcol)}) {
+            int64_t value = acq::wrap(linear + 361 * int64_t(kjerk), bits);
+            if (value < -425984 || value >= 425984)
+                return false;
+        }
+        return true;
+    };
+    check.truth(low_bits_fit(-2147483647 - 1, -2147483647 - 1, 32), "-2^31, -2^31 not hidden in 32 bits");
+    check.truth(low_bits_fit(0, 1522869291, 39), "0, 1522869291 not hidden in 39 bits");
+    check.truth(low_bits_fit(0, -1522869291, 39), "0, -1522869291 not hidden in 39 bits");
+}
+
+void test_track_offset(Check& check)
+{
+    acq::RateEntry r = acq::make_rate_entry(0, 2000, -1000, 1000);
+    for (int m = 0; m < 20; m++)
+        check.equal(acq::dcol(r.kcol, r.kjerk, m), 0, "a 0 J 2000 dcol_" + str(m));
+    check.near(acq::track_offset_hz(r), 3.3, 0.05, "track offset for a 0, J 2000");
+    check.near(acq::track_offset_hz(r), 25.0 * 66 * 133 / 65536.0, 1e-9, "track offset for KJERK -66");
+    check.near(acq::track_offset_hz(acq::make_rate_entry(0, -2000, -1000, 1000)), -3.3, 0.05,
+               "track offset for a 0, J -2000");
+
+    // The linear term's rounding cancels between u and -u
+    for (int a = -1500; a <= 1500; a += 250)
+        check.near(acq::track_offset_hz(acq::make_rate_entry(a, -1000, 1000)), 0.0, 1e-9,
+                   "track offset for a " + str(a) + ", J 0");
+
+    // Straight from the definition
+    Random random(103);
+    for (int trial = 0; trial < 200; trial++) {
+        acq::RateEntry e;
+        e.kcol = int32_t(random.range(-20000, 20000));
+        e.kjerk = int32_t(random.range(-100, 100));
+        double sum = 0;
+        for (int m = 0; m < 20; m++) {
+            int64_t u = 19 - 2 * m;
+            int64_t p = int64_t(e.kcol) * u + int64_t(e.kjerk) * u * u;
+            sum += double(spec::round_shift(p, 16)) - double(p) / 65536.0;
+        }
+        check.near(acq::track_offset_hz(e), 25.0 * sum / 20, 1e-9,
+                   "track offset for KCOL " + str(e.kcol) + " KJERK " + str(e.kjerk));
+    }
+}
+
 // Accumulator
 void test_update_value(Check& check)
 {
@@ -1327,6 +1545,8 @@ void test_lane_params(Check& check)
     r.astep = -30;
     r.beta = 5;
     r.kcol = 7;
+    r.jchirp = -171799;
+    r.kjerk = 66;
     acq::JobConfig job;
     job.sig_lane = -11;
     job.alpha_lane = -106;
@@ -1337,6 +1557,8 @@ void test_lane_params(Check& check)
     check.equal(p.beta, 5, "BETA");
     check.equal(p.kcol, 7, "KCOL");
     check.equal(p.chirp, -9, "CHIRP");
+    check.equal(p.jchirp, -171799, "JCHIRP");
+    check.equal(p.kjerk, 66, "KJERK");
 
     acq::LaneParams zero = acq::lane_params(r, 0, 0, job);
     check.equal(zero.freq, 1000, "F_L window 0 lane 0");
@@ -1437,6 +1659,80 @@ void test_rate_entry_tiling(Check& check)
     check.equal(acq::make_rate_entry(0, -50000.0, 50000.0).nwin, 223, "NWIN at a = 0 over +-50 kHz");
 }
 
+void test_rate_entry_jerk(Check& check)
+{
+    for (int a = -1500; a <= 1500; a += 250) {
+        acq::RateEntry plain = acq::make_rate_entry(a, -31337.0, 20000.5);
+        acq::RateEntry zero = acq::make_rate_entry(a, 0.0, -31337.0, 20000.5);
+        std::string what = "a " + str(a) + ", J 0";
+        check.equal(zero.nwin, plain.nwin, what + " NWIN");
+        check.equal(zero.f0, plain.f0, what + " F0");
+        check.equal(zero.fstep, plain.fstep, what + " FSTEP");
+        check.equal(zero.chirp, plain.chirp, what + " CHIRP");
+        check.equal(zero.sig0, plain.sig0, what + " SIG0");
+        check.equal(zero.sigstep, plain.sigstep, what + " SIGSTEP");
+        check.equal(zero.alpha0, plain.alpha0, what + " ALPHA0");
+        check.equal(zero.astep, plain.astep, what + " ASTEP");
+        check.equal(zero.beta, plain.beta, what + " BETA");
+        check.equal(zero.kcol, plain.kcol, what + " KCOL");
+        check.equal(zero.jchirp, 0, what + " JCHIRP");
+        check.equal(zero.kjerk, 0, what + " KJERK");
+    }
+
+    // JCHIRP = round(-J x 5 ms x 2^56 / fs^2), KJERK = round(-J x (5 ms)^2 / 2 / 25 Hz x 2^16)
+    const int64_t fields[][3] = {{2000, -171799, -66}, {-2000, 171799, 66}, {3000, -257698, -98},
+                                 {1000, -85899, -33}, {36000, -3092376, -1180}};
+    for (const auto& f : fields) {
+        acq::RateEntry r = acq::make_rate_entry(0, double(f[0]), -1000, 1000);
+        check.equal(r.jchirp, f[1], "JCHIRP for J " + str(f[0]));
+        check.equal(r.kjerk, f[2], "KJERK for J " + str(f[0]));
+    }
+    for (int jerk = -3000; jerk <= 3000; jerk += 125) {
+        acq::RateEntry r = acq::make_rate_entry(-750, jerk, -1000, 1000);
+        check.equal(r.jchirp, std::llround(-jerk * 85.89934592), "JCHIRP for J " + str(jerk));
+        check.equal(r.kjerk, std::llround(-jerk * 0.032768), "KJERK for J " + str(jerk));
+    }
+
+    // Window plan with the quadratic column term: the windows may overlap but leave no gap
+    for (int a = -1500; a <= 1500; a += 250) {
+        for (int jerk : {-3000, -2000, -1000, 1000, 2000, 3000}) {
+            acq::RateEntry r = acq::make_rate_entry(a, jerk, -50000.0, 50000.0);
+            std::string what = "a " + str(a) + " J " + str(jerk);
+            int dmax = -100, dmin = 100, walk = 0;
+            for (int m = 0; m < 20; m++) {
+                int d = int(spec::dcol(r.kcol, r.kjerk, m));
+                dmax = std::max(dmax, d);
+                dmin = std::min(dmin, d);
+                walk = std::max(walk, std::abs(d));
+            }
+            check.near(nco_hz(r.fstep), (18 - 2 * walk) * 25.0, 1e-6, what + " FSTEP");
+            int low = 7 + dmax, high = 24 + dmin;
+            auto column_hz = [&](int w, int col) { return nco_hz(r.f0 + int64_t(w) * r.fstep) + (col - 10.5) * 25.0; };
+            check.near(column_hz(0, low), -50000.0, 1e-6, what + ": lowest candidate column of window 0");
+            int gaps = 0;
+            for (int w = 0; w + 1 < r.nwin; w++)
+                if (column_hz(w + 1, low) - column_hz(w, high) > 25.0 + 1e-6)
+                    gaps++;
+            check.equal(gaps, 0, what + ": window boundaries with a gap");
+            check.truth(column_hz(r.nwin - 1, high) >= 50000.0 - 1e-6, what + ": span not covered");
+            check.truth(column_hz(r.nwin - 2, low) + (18 - 2 * walk - 1) * 25.0 < 50000.0 - 1e-6,
+                        what + ": one window too many");
+        }
+    }
+
+    // The launch-vehicle table
+    const int windows[5] = {286, 251, 223, 251, 286};
+    int passes = 0;
+    for (int jerk : {-2000, 0, 2000}) {
+        for (int i = 0; i < 5; i++) {
+            acq::RateEntry r = acq::make_rate_entry(250.0 * (i - 2), jerk, -50000.0, 50000.0);
+            check.equal(r.nwin, windows[i], "NWIN for a " + str(250 * (i - 2)) + " J " + str(jerk));
+            passes += r.nwin;
+        }
+    }
+    check.equal(passes, 3891, "passes of the launch-vehicle table");
+}
+
 void test_job_error(Check& check)
 {
     acq::JobConfig good;
@@ -1465,6 +1761,28 @@ void test_job_error(Check& check)
     check.equal(acq::job_error(job), 3, "KCOL -22421");
     job.rates[0].kcol = 22420;
     check.equal(acq::job_error(job), 0, "KCOL 22420");
+
+    // The combined check on every entry in use
+    const int32_t entries[][3] = {{0, 1180, 0},      {0, 1181, 3},      {0, -1180, 0},    {0, -1181, 3},
+                                  {10000, 653, 0},   {10000, 654, 3},   {-10000, -653, 0}, {-10000, -654, 3},
+                                  {19, 1179, 0},     {20, 1179, 3},     {-2147483647 - 1, -2147483647 - 1, 3},
+                                  {0, 1522869291, 3}};
+    for (const auto& e : entries) {
+        job = good;
+        job.rates.assign(3, good.rates[0]);
+        job.rates[2].kcol = e[0];
+        job.rates[2].kjerk = e[1];
+        check.equal(acq::job_error(job), e[2], "third entry KCOL " + str(e[0]) + " KJERK " + str(e[1]));
+    }
+    job = good;
+    job.rates[0] = acq::make_rate_entry(1500, 3000, -1000, 1000);
+    check.equal(acq::job_error(job), 0, "a 1500 J 3000");
+    job.rates[0] = acq::make_rate_entry(-1500, -3000, -1000, 1000);
+    check.equal(acq::job_error(job), 0, "a -1500 J -3000");
+    job.rates[0] = acq::make_rate_entry(1500, 9000, -1000, 1000);
+    check.equal(acq::job_error(job), 3, "a 1500 J 9000");
+    job.rates[0] = acq::make_rate_entry(0, 36100, -1000, 1000);
+    check.equal(acq::job_error(job), 3, "a 0 J 36100");
 }
 
 void test_bad_job_record(Check& check)
@@ -1484,6 +1802,13 @@ void test_bad_job_record(Check& check)
     jobs.back().second.rates.clear();
     jobs.push_back({"KCOL 22421", good});
     jobs.back().second.rates[0].kcol = 22421;
+    jobs.push_back({"a 1500 J 9000 second", good});
+    jobs.back().second.rates.push_back(acq::make_rate_entry(1500, 9000, -100, 100));
+    jobs.push_back({"KJERK -1181", good});
+    jobs.back().second.rates[0].kjerk = -1181;
+    jobs.push_back({"KCOL and KJERK -2^31", good});
+    jobs.back().second.rates[0].kcol = -2147483647 - 1;
+    jobs.back().second.rates[0].kjerk = -2147483647 - 1;
 
     for (const auto& entry : jobs) {
         acq::JobResult result = acq::run_job(entry.second, snap, nullptr, 40);
@@ -1512,7 +1837,8 @@ struct SegmentCase {
 std::vector<spec::Complex> expected_correlations(const acq::Snapshot& snap, const SegmentCase& c,
                                                  const acq::Block& spectrum, const acq::Scaling& scaling)
 {
-    std::vector<spec::Complex> mixed = expected_mix(snap, c.m, c.lane.freq, c.lane.chirp, c.lane.sigma);
+    int32_t chirp = int32_t(spec::chirp_of_segment(c.lane.chirp, c.lane.jchirp, c.m));
+    std::vector<spec::Complex> mixed = expected_mix(snap, c.m, c.lane.freq, chirp, c.lane.sigma);
     std::vector<spec::Complex> corr(acq::kSegmentSamples);
     for (int j = 0; j < 10; j++) {
         spec::Array x;
@@ -1550,7 +1876,13 @@ std::vector<SegmentCase> segment_cases()
     b.alpha = 1000000;
     b.beta = -2;
     b.kcol = 32768;
-    return {{a, 0, 0}, {a, 1, 19}, {b, 1, 0}, {b, 0, 7}};
+    acq::LaneParams jerk = a;
+    jerk.freq = acq::hz_to_nco(1250.0);
+    jerk.chirp = 20000;
+    jerk.jchirp = -2576980;
+    jerk.kcol = 6554;
+    jerk.kjerk = -983;
+    return {{a, 0, 0}, {a, 1, 19}, {b, 1, 0}, {b, 0, 7}, {jerk, 0, 0}, {jerk, 1, 19}, {jerk, 0, 4}};
 }
 
 acq::Snapshot code_snapshot()
@@ -1599,7 +1931,7 @@ void test_lane_segment(Check& check)
         std::vector<acq::Update> want;
         int64_t want_drops = 0;
         int64_t shift = spec::dd(c.lane.alpha, c.lane.beta, c.m);
-        int64_t walk = spec::dcol(c.lane.kcol, c.m);
+        int64_t walk = spec::dcol(c.lane.kcol, c.lane.kjerk, c.m);
         for (int d = 0; d < 2048; d++) {
             spec::Complex cells[10], y[10];
             for (int j = 0; j < 10; j++)
@@ -1703,6 +2035,17 @@ void run_end_to_end(Check& check, int prn, double delay, double doppler, double 
     check.equal(sum & 0xFFFF, 0, what + " record stream sum");
 }
 
+// FNV-1a over bytes, for fixed results
+uint64_t fnv1a(uint64_t hash, const void* data, size_t bytes)
+{
+    const unsigned char* p = static_cast<const unsigned char*>(data);
+    for (size_t i = 0; i < bytes; i++) {
+        hash ^= p[i];
+        hash *= 0x100000001B3ull;
+    }
+    return hash;
+}
+
 // A two-PRN job with two rate entries, run once and shared by the job tests
 struct JobRun {
     acq::JobConfig job;
@@ -1712,6 +2055,7 @@ struct JobRun {
     std::vector<acq::PassResult> results;
     std::vector<spec::Peak> peaks;
     std::vector<uint32_t> rate_grid;
+    uint64_t grid_hash = 0xCBF29CE484222325ull;
 };
 
 const JobRun& job_run()
@@ -1743,6 +2087,7 @@ const JobRun& job_run()
             run.passes.push_back(info);
             run.results.push_back(result);
             run.peaks.push_back(spec::peak_search(grid, info.dmax, info.dmin));
+            run.grid_hash = fnv1a(run.grid_hash, grid, sizeof(uint32_t) * acq::kRows * acq::kColumns);
             if (info.prn == 14 && info.rate == 1 && info.window == 0)
                 run.rate_grid.assign(grid, grid + acq::kRows * acq::kColumns);
         },
@@ -1897,6 +2242,227 @@ void test_pass_grid(Check& check)
     check.truth(entry.kcol != 0 && entry.beta != 0 && entry.chirp != 0, "rate entry without a track");
 }
 
+// One pass with a jerk entry, rebuilt from lane_segment with each segment's chirp and column offset
+void test_jerk_pass(Check& check)
+{
+    std::vector<spec::Satellite> sats(1);
+    sats[0].prn = 9;
+    sats[0].delay = 611;
+    sats[0].doppler = -2503;
+    sats[0].rate = 1500;
+    sats[0].jerk = 3000;
+    sats[0].amplitude = 2;
+    acq::Snapshot snap = spec::synthesize(sats, 16.0, 17);
+
+    acq::JobConfig job;
+    job.prn_mask = 1u << 8;
+    job.rates.push_back(acq::make_rate_entry(1500, 3000, -2550, -2450));
+    acq::set_default_offsets(job);
+    job.pshift = 10;
+    const acq::RateEntry& entry = job.rates[0];
+    check.truth(entry.jchirp != 0 && entry.kjerk != 0, "entry without a jerk");
+
+    std::vector<uint32_t> grid;
+    acq::PassInfo info;
+    acq::JobResult result = acq::run_job(job, snap, [&](const acq::PassInfo& pass, const uint32_t* cells,
+                                                        const acq::PassResult&) {
+        info = pass;
+        grid.assign(cells, cells + acq::kRows * acq::kColumns);
+    });
+    check.equal(result.status, acq::kStatusDone, "status");
+    check.equal(result.passes, 1, "passes");
+    check.equal(info.dmax, 5, "dmax");
+    check.equal(info.dmin, -6, "dmin");
+
+    acq::Block spectrum = acq::replica_spectrum(9, job.rscale);
+    acq::Scaling scaling;
+    scaling.fscale = job.fscale;
+    scaling.iscale = job.iscale;
+    scaling.mshift = job.mshift;
+    std::vector<int64_t> want(acq::kRows * acq::kColumns, 0);
+    for (int lane = 0; lane < 2; lane++) {
+        acq::LaneParams params = acq::lane_params(entry, 0, lane, job);
+        check.equal(params.jchirp, entry.jchirp, "lane " + str(lane) + " JCHIRP");
+        check.equal(params.kjerk, entry.kjerk, "lane " + str(lane) + " KJERK");
+        for (int m = 0; m < acq::kSegments; m++) {
+            for (const acq::Update& u : acq::lane_segment(snap, params, lane, m, spectrum, scaling)) {
+                int64_t power = int64_t(u.re) * u.re + int64_t(u.im) * u.im;
+                int64_t update = std::min<int64_t>(8191, spec::round_shift(power, job.pshift));
+                int64_t& cell = want[u.row * acq::kColumns + u.col];
+                cell = std::min<int64_t>(262143, cell + update);
+            }
+        }
+    }
+    int differ = 0;
+    for (size_t i = 0; i < want.size() && grid.size() == want.size(); i++)
+        differ += want[i] != int64_t(grid[i]);
+    check.truth(grid.size() == want.size(), "pass not called back");
+    check.equal(differ, 0, "cells differing from the lane segments");
+
+    if (result.candidates.empty()) {
+        check.fail("no candidate");
+        return;
+    }
+    const acq::Candidate& top = result.candidates[0];
+    check.equal(top.result.row, 611, "delay cell");
+    check.near(acq::candidate_doppler_hz(top.pass.freq_lane0, top.result.col, top.result.frac) -
+                   acq::track_offset_hz(entry),
+               -2503.0, 12.5, "reported Doppler less the track offset");
+}
+
+// Records, grids and the float twin's result of a job without a jerk, as the model gave them before
+// the jerk term was added. Any change to a J = 0 result shows here.
+void test_zero_jerk_results(Check& check)
+{
+    const JobRun& run = job_run();
+    char text[40];
+    uint64_t records = fnv1a(0xCBF29CE484222325ull, run.result.records.data(), 2 * run.result.records.size());
+    std::snprintf(text, sizeof text, "0x%016llx", static_cast<unsigned long long>(records));
+    check.truth(records == 0x02de28e282e438cbull, std::string("record hash ") + text);
+    std::snprintf(text, sizeof text, "0x%016llx", static_cast<unsigned long long>(run.grid_hash));
+    check.truth(run.grid_hash == 0xd597c3f566af2b9cull, std::string("grid hash ") + text);
+    check.equal(int64_t(run.result.records.size()), 78, "record words");
+
+    acq::JobConfig one = run.job;
+    one.prn_mask = 1u << 13;
+    one.rates.erase(one.rates.begin());
+    std::vector<acq::FloatCandidate> twin = acq::run_job_float(one, run.snap);
+    if (twin.size() != 1) {
+        check.fail("float twin candidates: " + str(int64_t(twin.size())));
+        return;
+    }
+    check.equal(twin[0].result.row, 100, "float twin row");
+    check.equal(twin[0].result.col, 11, "float twin col");
+    check.near(twin[0].result.best / 1.3434323204979462e+17, 1.0, 1e-12, "float twin best, relative");
+    check.near(twin[0].result.next / 2468529856316154.5, 1.0, 1e-12, "float twin next, relative");
+    check.near(twin[0].result.frac, -0.016894523314658703, 1e-12, "float twin frac");
+}
+
+void test_case_file_jerk(Check& check)
+{
+    acq::CaseFile file = acq::default_case();
+    acq::parse_case_line(file, "rate 500 -1000 1000", "line 1");
+    acq::parse_case_line(file, "rate 500 -1000 1000 jerk=-2000  # with a jerk", "line 2");
+    acq::parse_case_line(file, "rate_entry 3 100 200 -5 6 7 8 9 10 11", "line 3");
+    acq::parse_case_line(file, "rate_entry 3 100 200 -5 6 7 8 9 10 11 -171799 0x42", "line 4");
+    acq::parse_case_line(file, "signal prn=4 delay=5 doppler=6 rate=7 jerk=8 event_time=-0.05 event_duration=0.1 "
+                               "event_rate=-300",
+                         "line 5");
+    if (file.job.rates.size() != 4 || file.signal.signals.size() != 1) {
+        check.fail("lines not taken");
+        return;
+    }
+    acq::RateEntry with_jerk = acq::make_rate_entry(500, -2000, -1000, 1000);
+    check.equal(file.job.rates[0].kjerk, 0, "rate without jerk: KJERK");
+    check.equal(file.job.rates[1].jchirp, with_jerk.jchirp, "rate with jerk: JCHIRP");
+    check.equal(file.job.rates[1].kjerk, with_jerk.kjerk, "rate with jerk: KJERK");
+    check.equal(file.job.rates[1].nwin, with_jerk.nwin, "rate with jerk: NWIN");
+    check.equal(file.job.rates[2].kcol, 11, "rate_entry KCOL");
+    check.equal(file.job.rates[2].jchirp, 0, "rate_entry without JCHIRP");
+    check.equal(file.job.rates[2].kjerk, 0, "rate_entry without KJERK");
+    check.equal(file.job.rates[3].jchirp, -171799, "rate_entry JCHIRP");
+    check.equal(file.job.rates[3].kjerk, 0x42, "rate_entry KJERK");
+    const acq::SignalSpec& s = file.signal.signals[0];
+    check.near(s.jerk, 8, 0, "signal jerk");
+    check.near(s.event_time, -0.05, 0, "signal event_time");
+    check.near(s.event_duration, 0.1, 0, "signal event_duration");
+    check.near(s.event_rate, -300, 0, "signal event_rate");
+
+    const char* bad[] = {"rate 500 -1000 1000 2000", "rate 500 -1000 1000 jerk=", "rate 500 -1000 1000 jerk=1 x",
+                         "rate_entry 3 100 200 -5 6 7 8 9 10 11 5", "rate_entry 3 100 200 -5 6 7 8 9 10 11 5 6 7",
+                         "signal prn=4 event_duration=-1", "signal prn=4 event_start=1"};
+    for (const char* line : bad) {
+        bool thrown = false;
+        try {
+            acq::CaseFile scratch = acq::default_case();
+            acq::parse_case_line(scratch, line, "bad line");
+        } catch (const std::runtime_error&) {
+            thrown = true;
+        }
+        check.truth(thrown, std::string("accepted '") + line + "'");
+    }
+}
+
+// Samples of two snapshots that differ, and by how much at most
+struct Difference {
+    int samples = 0;
+    int largest = 0;
+};
+
+Difference compare_snapshots(const acq::Snapshot& a, const acq::Snapshot& b)
+{
+    Difference d;
+    for (size_t n = 0; n < a.size() && n < b.size(); n++) {
+        int step = std::max(std::abs(a[n].i - b[n].i), std::abs(a[n].q - b[n].q));
+        d.samples += step != 0;
+        d.largest = std::max(d.largest, step);
+    }
+    return d;
+}
+
+void test_signal_event(Check& check)
+{
+    acq::SignalConfig config;
+    config.noise_sigma = 0;
+    acq::SignalSpec s;
+    s.prn = 21;
+    s.delay = 377.25;
+    s.doppler = 3210;
+    s.rate = -400;
+    s.amplitude = 50;
+    s.jerk = 900;
+    config.signals.push_back(s);
+    acq::Snapshot plain = acq::generate_snapshot(config);
+
+    // Starting after the snapshot's end, or with no duration, an event changes nothing
+    for (double start : {0.1, 0.5}) {
+        config.signals[0].event_time = start;
+        config.signals[0].event_duration = 0.05;
+        config.signals[0].event_rate = 5000;
+        check.equal(compare_snapshots(acq::generate_snapshot(config), plain).samples, 0,
+                    "event from " + std::to_string(start) + " s, samples changed");
+    }
+    config.signals[0].event_time = -0.05;
+    config.signals[0].event_duration = 0;
+    check.equal(compare_snapshots(acq::generate_snapshot(config), plain).samples, 0,
+                "event of no duration, samples changed");
+
+    // Ended before the snapshot, it is a constant rate change with the epoch's Doppler and phase kept
+    config.signals[0].event_time = -1.0;
+    config.signals[0].event_duration = 0.5;
+    config.signals[0].event_rate = 700;
+    acq::Snapshot before = acq::generate_snapshot(config);
+    acq::SignalConfig shifted = config;
+    shifted.signals[0].event_duration = 0;
+    shifted.signals[0].rate = -400 + 700;
+    Difference d = compare_snapshots(before, acq::generate_snapshot(shifted));
+    check.truth(d.samples <= 4 && d.largest <= 1,
+                "event before the snapshot against rate + 700 Hz/s: " + str(d.samples) + " samples differ, by up to " +
+                    str(d.largest));
+
+    // Inside the snapshot, against the direct synthesis of the same ramp
+    const double windows[][3] = {{-0.05, 0.1, -3000}, {0.02, 0.03, 2500}, {-0.2, 0.15, 1000}, {-0.09, 0.3, -800}};
+    for (const auto& w : windows) {
+        config.signals[0].event_time = w[0];
+        config.signals[0].event_duration = w[1];
+        config.signals[0].event_rate = w[2];
+        std::vector<spec::Satellite> sats(1);
+        sats[0].prn = 21;
+        sats[0].delay = 377.25;
+        sats[0].doppler = 3210;
+        sats[0].rate = -400;
+        sats[0].amplitude = 50;
+        sats[0].jerk = 900;
+        sats[0].event_time = w[0];
+        sats[0].event_duration = w[1];
+        sats[0].event_rate = w[2];
+        Difference e = compare_snapshots(acq::generate_snapshot(config), spec::synthesize(sats, 0.0, 1));
+        check.truth(e.samples <= 4 && e.largest <= 1,
+                    "event from " + std::to_string(w[0]) + " s: " + str(e.samples) + " samples differ from the direct "
+                    "synthesis, by up to " + str(e.largest));
+    }
+}
+
 void test_end_to_end_static(Check& check)
 {
     // Window 0 puts column 7 on the span start, so the truth sits on the centre of column 11
@@ -1949,6 +2515,153 @@ void test_code_doppler_sign(Check& check)
                     what + ": best " + str(peak.best) + " against " + str(wrong.candidates[0].result.best) +
                         " with the sign of ALPHA flipped");
     }
+}
+
+// Jerk signs against the synthesized signal, noise-free so that small power differences are
+// deterministic
+acq::Snapshot jerk_snapshot(double doppler, double rate, double jerk)
+{
+    std::vector<spec::Satellite> sats(1);
+    sats[0].prn = 7;
+    sats[0].delay = 1234.3;
+    sats[0].doppler = doppler;
+    sats[0].rate = rate;
+    sats[0].jerk = jerk;
+    sats[0].amplitude = 3;
+    return spec::synthesize(sats, 0.0, 1);
+}
+
+acq::JobConfig jerk_job(const acq::RateEntry& entry)
+{
+    acq::JobConfig job;
+    job.prn_mask = 1u << 6;
+    job.rates.push_back(entry);
+    acq::set_default_offsets(job);
+    job.pshift = 10;
+    return job;
+}
+
+// Residual chirp in Hz/s of one segment after the dechirp, from the quadratic term of the block
+// correlations' phase at the strongest delay. The lane is centred on the segment's frequency.
+double residual_chirp(const acq::Snapshot& snap, const acq::RateEntry& entry, double segment_hz, int m)
+{
+    acq::JobConfig job = jerk_job(entry);
+    acq::LaneParams lane = acq::lane_params(entry, 0, 0, job);
+    lane.freq = acq::hz_to_nco(segment_hz);
+    acq::Scaling scaling;
+    std::vector<acq::Iq> corr;
+    acq::lane_correlate(snap, lane, m, acq::replica_spectrum(7, job.rscale), scaling, corr);
+
+    int best = 0;
+    double largest = -1;
+    for (int d = 0; d < acq::kBlock; d++) {
+        double sum = 0;
+        for (int j = 0; j < 10; j++)
+            sum += std::hypot(corr[j * acq::kBlock + d].re, corr[j * acq::kBlock + d].im);
+        if (sum > largest) {
+            largest = sum;
+            best = d;
+        }
+    }
+    double phase[10];
+    for (int j = 0; j < 10; j++) {
+        const acq::Iq& c = corr[j * acq::kBlock + best];
+        phase[j] = std::atan2(c.im, c.re);
+        if (j > 0)
+            phase[j] = phase[j - 1] + std::remainder(phase[j] - phase[j - 1], 2 * M_PI);
+    }
+
+    // Least squares over x = j - 4.5 ms, whose odd sums vanish: phase = c0 + c1 x + pi a x^2
+    double sx2 = 0, sx4 = 0, sy = 0, sx2y = 0;
+    for (int j = 0; j < 10; j++) {
+        double x = j - 4.5;
+        sx2 += x * x;
+        sx4 += x * x * x * x;
+        sy += phase[j];
+        sx2y += x * x * phase[j];
+    }
+    double curvature = (10 * sx2y - sx2 * sy) / (10 * sx4 - sx2 * sx2);
+    return curvature / (M_PI * 1e-6);
+}
+
+void test_jerk_signs(Check& check)
+{
+    // The entry with the signal's jerk beats the one with the opposite jerk, at both signs and a
+    // nonzero rate, and finds it at its delay and Doppler
+    const double cases[][3] = {{1003.0, 500.0, 2000.0}, {-12347.0, -500.0, -2000.0}, {20003.0, -700.0, 2000.0}};
+    for (const auto& c : cases) {
+        acq::Snapshot snap = jerk_snapshot(c[0], c[1], c[2]);
+        std::string what = "a " + str(int64_t(c[1])) + " J " + str(int64_t(c[2]));
+        acq::RateEntry right = acq::make_rate_entry(c[1], c[2], c[0] - 50, c[0] + 50);
+        acq::RateEntry wrong = acq::make_rate_entry(c[1], -c[2], c[0] - 50, c[0] + 50);
+        acq::JobResult found = acq::run_job(jerk_job(right), snap);
+        acq::JobResult other = acq::run_job(jerk_job(wrong), snap);
+        if (found.candidates.empty() || other.candidates.empty()) {
+            check.fail(what + ": no candidate");
+            continue;
+        }
+        const acq::Candidate& top = found.candidates[0];
+        check.truth(top.result.best > other.candidates[0].result.best,
+                    what + ": best " + str(top.result.best) + " with the signal's jerk, " +
+                        str(other.candidates[0].result.best) + " with the opposite one");
+        check.equal(top.result.row, 1234, what + " delay cell");
+        double reported = acq::candidate_doppler_hz(top.pass.freq_lane0, top.result.col, top.result.frac);
+        check.near(reported - acq::track_offset_hz(right), c[0], 12.5,
+                   what + " reported Doppler less the track offset");
+    }
+
+    // JCHIRP: after the dechirp the outermost segments keep no chirp, where the negated JCHIRP
+    // leaves twice the jerk's rate change. J is large so that the residual stands out.
+    for (double sign : {1.0, -1.0}) {
+        double rate = 250 * sign, jerk = 30000 * sign;
+        acq::Snapshot snap = jerk_snapshot(1003.0, rate, jerk);
+        acq::RateEntry entry = acq::make_rate_entry(rate, jerk, 953, 1053);
+        acq::RateEntry negated = entry;
+        negated.jchirp = -entry.jchirp;
+        for (int m : {0, 19}) {
+            double dt = -(19 - 2 * m) * 5e-3;
+            double segment_hz = 1003.0 + rate * dt + jerk * dt * dt / 2;
+            double change = jerk * dt;
+            std::string what = "J " + str(int64_t(jerk)) + " segment " + str(m);
+            double kept = residual_chirp(snap, entry, segment_hz, m);
+            double doubled = residual_chirp(snap, negated, segment_hz, m);
+            check.near(kept, 0.0, 0.25 * std::fabs(change), what + " residual chirp, Hz/s");
+            check.near(doubled, 2 * change, 0.25 * std::fabs(change),
+                       what + " residual chirp with JCHIRP negated, Hz/s");
+        }
+    }
+}
+
+// The float twin dechirps each segment with its exact chirp, so the right JCHIRP beats none, which
+// beats the negated one, and the twin's peak sits where the bit-exact one does
+void test_float_twin_jerk(Check& check)
+{
+    acq::Snapshot snap = jerk_snapshot(1003.0, 0.0, 30000.0);
+    acq::RateEntry entry = acq::make_rate_entry(0.0, 30000.0, 953, 1053);
+    double best[3] = {0, 0, 0};
+    for (int variant = 0; variant < 3; variant++) {
+        acq::RateEntry e = entry;
+        e.jchirp = variant == 0 ? entry.jchirp : (variant == 1 ? 0 : -entry.jchirp);
+        std::vector<acq::FloatCandidate> twin = acq::run_job_float(jerk_job(e), snap);
+        if (twin.empty()) {
+            check.fail("float twin: no candidate");
+            return;
+        }
+        best[variant] = twin[0].result.best;
+        if (variant == 0) {
+            acq::JobResult exact = acq::run_job(jerk_job(e), snap);
+            check.equal(twin[0].result.row, exact.candidates.at(0).result.row, "float twin row");
+            check.equal(twin[0].result.col, exact.candidates.at(0).result.col, "float twin col");
+            check.equal(twin[0].pass.dmax * 100 + twin[0].pass.dmin, exact.candidates.at(0).pass.dmax * 100 +
+                            exact.candidates.at(0).pass.dmin, "float twin dmax and dmin");
+            double reported =
+                acq::nco_to_hz(twin[0].pass.freq_lane0) + (twin[0].result.col - 10.5 + twin[0].result.frac) * 25.0;
+            check.near(reported - acq::track_offset_hz(e), 1003.0, 12.5, "float twin Doppler less the track offset");
+        }
+    }
+    check.truth(best[0] > best[1] && best[1] > best[2],
+                "float twin best " + std::to_string(best[0]) + " with JCHIRP, " + std::to_string(best[1]) +
+                    " without, " + std::to_string(best[2]) + " negated");
 }
 
 // Snapshot files go next to the test program
@@ -2054,6 +2767,10 @@ const TestCase kTests[] = {
     {"dcol_symmetry", test_dcol_symmetry},
     {"dd", test_dd},
     {"column_walk", test_column_walk},
+    {"chirp_of_segment", test_chirp_of_segment},
+    {"dcol_jerk", test_dcol_jerk},
+    {"entry_fits_window", test_entry_fits_window},
+    {"track_offset", test_track_offset},
     {"update_value", test_update_value},
     {"cell_accumulate", test_cell_accumulate},
     {"peak_basic", test_peak_basic},
@@ -2070,6 +2787,7 @@ const TestCase kTests[] = {
     {"lane_params", test_lane_params},
     {"rate_entry_fields", test_rate_entry_fields},
     {"rate_entry_tiling", test_rate_entry_tiling},
+    {"rate_entry_jerk", test_rate_entry_jerk},
     {"job_error", test_job_error},
     {"bad_job_record", test_bad_job_record},
     {"lane_correlate", test_lane_correlate},
@@ -2078,9 +2796,15 @@ const TestCase kTests[] = {
     {"job_peaks", test_job_peaks},
     {"job_candidates", test_job_candidates},
     {"pass_grid", test_pass_grid},
+    {"jerk_pass", test_jerk_pass},
+    {"zero_jerk_results", test_zero_jerk_results},
+    {"case_file_jerk", test_case_file_jerk},
+    {"signal_event", test_signal_event},
     {"end_to_end_static", test_end_to_end_static},
     {"end_to_end_rate", test_end_to_end_rate},
     {"code_doppler_sign", test_code_doppler_sign},
+    {"jerk_signs", test_jerk_signs},
+    {"float_twin_jerk", test_float_twin_jerk},
 };
 
 }  // namespace

@@ -203,6 +203,26 @@ int64_t dcol(int32_t kcol, int m)
     return round_shift(int64_t(kcol) * (19 - 2 * m), 16);
 }
 
+static int64_t signed_modulo(int64_t x, int bits)
+{
+    int64_t modulus = int64_t(1) << bits;
+    int64_t r = ((x % modulus) + modulus) % modulus;
+    return r >= modulus / 2 ? r - modulus : r;
+}
+
+// The jerk terms wrap to 40 bits, as the generators do
+int64_t dcol(int32_t kcol, int32_t kjerk, int m)
+{
+    int64_t u = 19 - 2 * m;
+    return round_shift(signed_modulo(int64_t(kcol) * u + int64_t(kjerk) * u * u, 40), 16);
+}
+
+int64_t chirp_of_segment(int32_t chirp, int32_t jchirp, int m)
+{
+    int64_t v = signed_modulo(256 * int64_t(chirp) + int64_t(jchirp) * (19 - 2 * m), 40);
+    return signed_modulo(round_shift(v, 8), 32);
+}
+
 int64_t dd(int32_t alpha, int32_t beta, int m)
 {
     int64_t u = 19 - 2 * m;
@@ -253,6 +273,21 @@ Peak peak_search(const uint32_t* grid, int dmax, int dmin)
     return peak;
 }
 
+// Carrier cycles of an acceleration event. Its extra rate is a ramp written as the difference of
+// two hinges, integrated twice from the reference epoch.
+static double event_cycles(const Satellite& sat, double t)
+{
+    double slope = sat.event_rate / sat.event_duration;
+    auto hinge = [](double x, int power) { return x > 0 ? std::pow(x, power) : 0.0; };
+    auto frequency = [&](double s) {
+        return slope * (hinge(s - sat.event_time, 2) - hinge(s - sat.event_time - sat.event_duration, 2)) / 2;
+    };
+    auto phase = [&](double s) {
+        return slope * (hinge(s - sat.event_time, 3) - hinge(s - sat.event_time - sat.event_duration, 3)) / 6;
+    };
+    return phase(t) - phase(0) - frequency(0) * t;
+}
+
 // Synthetic snapshot
 acq::Snapshot synthesize(const std::vector<Satellite>& satellites, double noise_sigma, uint64_t seed)
 {
@@ -266,7 +301,9 @@ acq::Snapshot synthesize(const std::vector<Satellite>& satellites, double noise_
         std::array<uint8_t, 1023> chips = gold_code(sat.prn);
         for (size_t n = 0; n < snap.size(); n++) {
             double t = (double(n) - 204800.0) / fs;
-            double cycles = sat.doppler * t + 0.5 * sat.rate * t * t;
+            double cycles = sat.doppler * t + 0.5 * sat.rate * t * t + sat.jerk * t * t * t / 6.0;
+            if (sat.event_duration > 0)
+                cycles += event_cycles(sat, t);
             double code = chip_rate * (t - sat.delay / fs) + chip_rate / carrier * cycles;
             double wrapped = std::fmod(code, 1023.0);
             if (wrapped < 0)

@@ -36,6 +36,8 @@ void horner(const Complex c[10], Complex y[10]);
 std::array<uint8_t, 1023> gold_code(int prn);
 
 int64_t dcol(int32_t kcol, int m);
+int64_t dcol(int32_t kcol, int32_t kjerk, int m);
+int64_t chirp_of_segment(int32_t chirp, int32_t jchirp, int m);
 int64_t dd(int32_t alpha, int32_t beta, int m);
 int64_t slip(int32_t sigma, int j);
 
@@ -56,6 +58,10 @@ struct Satellite {
     double doppler = 0;
     double rate = 0;
     double amplitude = 40;
+    double jerk = 0;
+    double event_time = 0;
+    double event_duration = 0;
+    double event_rate = 0;
 };
 acq::Snapshot synthesize(const std::vector<Satellite>& satellites, double noise_sigma, uint64_t seed);
 

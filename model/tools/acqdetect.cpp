@@ -207,7 +207,7 @@ public:
     // One pass; grid is row-major like the library's
     PassResult run(const Snapshot& snap, const RateEntry& entry, int window, std::vector<uint32_t>* grid_out = nullptr) {
         int dmax, dmin;
-        column_walk(entry.kcol, dmax, dmin);
+        column_walk(entry.kcol, entry.kjerk, dmax, dmin);
         std::fill(column_grid_.begin(), column_grid_.end(), 0);
         for (int lane = 0; lane < 2; ++lane) {
             LaneParams params = lane_params(entry, window, lane, job_);
@@ -224,7 +224,7 @@ public:
 
 private:
     void segment(const Snapshot& snap, const LaneParams& lane, int lane_index, int m) {
-        Nco nco = nco_start(lane.freq, lane.chirp);
+        Nco nco = nco_start(lane.freq, chirp_of_segment(lane.chirp, lane.jchirp, m));
         const uint64_t mask48 = (uint64_t(1) << 48) - 1;
         for (int j = 0; j < kBlocksPerSegment; ++j) {
             int64_t x0 = block_start(m, j, lane.sigma);
@@ -252,7 +252,7 @@ private:
 
         // Fine-Doppler bank and accumulator, one fine cell at a time over all delays
         int row_offset = dd(lane.alpha, lane.beta, m) & (kRows - 1);
-        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, m);
+        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, lane.kjerk, m);
         for (int k = 0; k < kFineCells; ++k) {
             int col = col_offset + k;
             if (col < 0 || col >= kColumns)
@@ -418,7 +418,7 @@ public:
     FloatPassResult run(const Snapshot& snap, const RateEntry& entry, int window,
                         std::vector<double>* grid_out = nullptr) {
         int dmax, dmin;
-        column_walk(entry.kcol, dmax, dmin);
+        column_walk(entry.kcol, entry.kjerk, dmax, dmin);
         std::fill(column_grid_.begin(), column_grid_.end(), 0.0);
         for (int lane = 0; lane < 2; ++lane) {
             LaneParams params = lane_params(entry, window, lane, job_);
@@ -435,27 +435,29 @@ public:
 
 private:
     void segment(const Snapshot& snap, const LaneParams& lane, int lane_index, int m) {
-        constexpr double kRadiansPerCount = 2.0 * 3.14159265358979323846 / 281474976710656.0;
-        Nco nco = nco_start(lane.freq, lane.chirp);
+        // Phase in 2^-56 cycle with the segment's unrounded chirp, as in the library's twin
+        constexpr double kRadiansPerCount = 2.0 * 3.14159265358979323846 / 72057594037927936.0;
+        int64_t chirp = 256 * int64_t(lane.chirp) + int64_t(lane.jchirp) * u_of(m);
+        uint64_t phase = 0;
+        uint64_t freq = uint64_t(256 * lane.freq - 10240 * chirp) & kMask56;
         for (int j = 0; j < kBlocksPerSegment; ++j) {
             int64_t x0 = block_start(m, j, lane.sigma);
             const Sample* in = &snap[size_t(x0)];
 
-            // Mixer: exp(-j angle) from the top 16 phase bits and a series for the low 32
+            // Mixer: exp(-j angle) from the top 16 phase bits and a series for the low 40
             for (int n = 0; n < kBlock; ++n) {
-                uint64_t phase = nco.phase;
-                double x = double(phase & 0xFFFFFFFFu) * kRadiansPerCount;
+                double x = double(phase & 0xFFFFFFFFFFull) * kRadiansPerCount;
                 double x2 = x * x;
                 double c = 1.0 - x2 * (0.5 - x2 * (1.0 / 24.0));
                 double s = -x * (1.0 - x2 * (1.0 / 6.0 - x2 * (1.0 / 120.0)));
-                int top = int(phase >> 32);
+                int top = int(phase >> 40);
                 double tr = phasor_re_[top], ti = phasor_im_[top];
                 double pr = tr * c - ti * s, pi = tr * s + ti * c;
                 int bin = bit_reverse_[n];
                 re_[bin] = in[n].i * pr - in[n].q * pi;
                 im_[bin] = in[n].i * pi + in[n].q * pr;
-                nco.phase = (nco.phase + nco.freq) & kMask48;
-                nco.freq = (nco.freq + nco.chirp) & kMask48;
+                phase = (phase + freq) & kMask56;
+                freq = (freq + uint64_t(chirp)) & kMask56;
             }
             stages(forward_re_, forward_im_);
             for (int i = 0; i < kBlock; ++i) {
@@ -474,7 +476,7 @@ private:
 
         // Fine-Doppler bank and accumulator
         int row_offset = dd(lane.alpha, lane.beta, m) & (kRows - 1);
-        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, m);
+        int col_offset = 6 + 10 * lane_index + dcol(lane.kcol, lane.kjerk, m);
         for (int k = 0; k < kFineCells; ++k) {
             int col = col_offset + k;
             if (col < 0 || col >= kColumns)
@@ -514,7 +516,7 @@ private:
         }
     }
 
-    static constexpr uint64_t kMask48 = (uint64_t(1) << 48) - 1;
+    static constexpr uint64_t kMask56 = (uint64_t(1) << 56) - 1;
     JobConfig job_;
     int bit_reverse_[kBlock];
     std::vector<double> forward_re_[11], forward_im_[11], inverse_re_[11], inverse_im_[11];
@@ -552,7 +554,7 @@ SearchPlan full_search_plan() {
     for (int r = 0; r < kRateEntries; ++r) {
         RateEntry entry = make_rate_entry(rate_of_entry(r), kSpanLow, kSpanHigh);
         int dmax, dmin;
-        column_walk(entry.kcol, dmax, dmin);
+        column_walk(entry.kcol, entry.kjerk, dmax, dmin);
         for (int w = 0; w < entry.nwin; ++w) {
             double f0 = nco_to_hz(wrap(entry.f0 + int64_t(w) * entry.fstep, 48));
             plan.passes.push_back({r, w, f0 + (7 + dmax - 11) * kFineCellHz, f0 + (24 + dmin - 10) * kFineCellHz});

@@ -1,4 +1,4 @@
-// Model runs: track signs, speed, scaling, fixed-point loss, handoff, window boundary, rate bias
+// Model runs: track signs, jerk signs, speed, scaling, fixed-point loss, handoff, window boundary, rate bias
 #include "acq_model.h"
 #include "siggen.h"
 
@@ -95,7 +95,7 @@ RateEntry window_slice(const RateEntry& entry, int first, int count) {
 // Window of an entry whose candidate columns hold f_hz
 int window_of(const RateEntry& entry, double f_hz) {
     int dmax, dmin;
-    column_walk(entry.kcol, dmax, dmin);
+    column_walk(entry.kcol, entry.kjerk, dmax, dmin);
     double lowest = nco_to_hz(entry.f0) + (7 + dmax - 10.5) * kFineCellHz;
     int w = int(std::floor((f_hz - lowest + 12.5) / nco_to_hz(entry.fstep)));
     return std::max(0, std::min(w, entry.nwin - 1));
@@ -218,6 +218,172 @@ int run_signs() {
         }
     }
     say("track signs: %d failed\n", failures);
+    return failures;
+}
+
+// Per-segment check of one pass: the strongest update of each segment, both lanes together, on the
+// true delay within a row and on the reference-epoch Doppler within a column and a half
+int segments_on_track(const Snapshot& snap, const JobConfig& job, int prn, double delay, double doppler) {
+    Block replica = replica_spectrum(prn, job.rscale);
+    Scaling scaling{job.fscale, job.iscale, job.mshift};
+    int on_track = 0;
+    for (int m = 0; m < kSegments; ++m) {
+        int64_t best = -1;
+        int best_row = -1, best_col = -1;
+        for (int lane = 0; lane < 2; ++lane) {
+            LaneParams p = lane_params(job.rates[0], 0, lane, job);
+            for (const Update& u : lane_segment(snap, p, lane, m, replica, scaling)) {
+                int64_t v = int64_t(u.re) * u.re + int64_t(u.im) * u.im;
+                if (v > best)
+                    best = v, best_row = u.row, best_col = u.col;
+            }
+        }
+        double f_col = nco_to_hz(job.rates[0].f0) + (best_col - 10.5) * kFineCellHz;
+        if (std::abs(row_error(best_row, delay)) <= 1 && std::fabs(f_col - doppler) <= 37.5)
+            ++on_track;
+    }
+    return on_track;
+}
+
+// Residual chirp in Hz/s of segment m after the dechirp, from the quadratic term of the phase of the
+// ten block correlations at the strongest delay, with lane 0 centred on the segment's frequency
+double residual_chirp(const Snapshot& snap, const RateEntry& entry, int prn, double segment_hz, int m) {
+    JobConfig job = make_job(prn, g_recommended);
+    LaneParams lane = lane_params(entry, 0, 0, job);
+    lane.freq = hz_to_nco(segment_hz);
+    std::vector<Iq> corr;
+    lane_correlate(snap, lane, m, replica_spectrum(prn, job.rscale), {job.fscale, job.iscale, job.mshift}, corr);
+    int best = 0;
+    double largest = -1;
+    for (int d = 0; d < kBlock; ++d) {
+        double sum = 0;
+        for (int j = 0; j < kBlocksPerSegment; ++j)
+            sum += std::hypot(corr[j * kBlock + d].re, corr[j * kBlock + d].im);
+        if (sum > largest)
+            largest = sum, best = d;
+    }
+    double sx2 = 0, sx4 = 0, sy = 0, sx2y = 0, previous = 0;
+    for (int j = 0; j < kBlocksPerSegment; ++j) {
+        const Iq& c = corr[j * kBlock + best];
+        double phase = std::atan2(c.im, c.re);
+        if (j > 0)
+            phase = previous + std::remainder(phase - previous, 2 * M_PI);
+        previous = phase;
+        double x = j - 4.5;
+        sx2 += x * x;
+        sx4 += x * x * x * x;
+        sy += phase;
+        sx2y += x * x * phase;
+    }
+    double curvature = (10 * sx2y - sx2 * sy) / (10 * sx4 - sx2 * sx2);
+    return curvature / (M_PI * 1e-6);
+}
+
+// Jerk signs: the signal's own entry against entries with KJERK, JCHIRP or the whole jerk negated,
+// at the corners of the rate and jerk span and at +-45 kHz
+int run_jerk_signs() {
+    say("# jerk signs: PRN 7, delay 1234.3, no noise, amplitude 3 LSB; the entry with the signal's jerk must find it "
+        "on track, and a negated KJERK or the opposite jerk must give a weaker peak\n");
+    struct Case {
+        double doppler, rate, jerk;
+    };
+    std::vector<Case> cases;
+    for (double doppler : {45003.0, -44997.0})
+        for (double rate : {1500.0, -1500.0, 0.0})
+            for (double jerk : {3000.0, -3000.0})
+                cases.push_back({doppler, rate, jerk});
+    const char* variants[] = {"own", "kjerk", "jchirp", "opposite", "none"};
+    std::vector<std::vector<std::string>> lines(cases.size());
+    std::vector<int> failed(cases.size(), 0);
+
+    parallel_for(int(cases.size()), [&](int i) {
+        const Case& c = cases[i];
+        SignalConfig config;
+        config.noise_sigma = 0;
+        SignalSpec signal{7, 1234.3, c.doppler, c.rate, 0, 3.0, 0.2, c.jerk};
+        config.signals.push_back(signal);
+        Snapshot snap = generate_snapshot(config);
+        uint32_t own_best = 0;
+        for (const char* variant : variants) {
+            double jerk = !std::strcmp(variant, "opposite") ? -c.jerk : (!std::strcmp(variant, "none") ? 0 : c.jerk);
+            RateEntry base = make_rate_entry(c.rate, jerk, c.doppler - 300, c.doppler + 300);
+            RateEntry entry = window_slice(base, window_of(base, c.doppler), 1);
+            if (!std::strcmp(variant, "kjerk"))
+                entry.kjerk = -entry.kjerk;
+            if (!std::strcmp(variant, "jchirp"))
+                entry.jchirp = -entry.jchirp;
+            JobConfig job = make_job(7, g_recommended);
+            job.rates.push_back(entry);
+            JobResult result = run_job(job, snap);
+            const Candidate& top = result.candidates.at(0);
+            double offset = track_offset_hz(entry);
+            double error = reported_doppler(top) - offset - c.doppler;
+            bool own = !std::strcmp(variant, "own");
+            char text[256];
+            if (own) {
+                own_best = top.result.best;
+                int on_track = segments_on_track(snap, job, 7, 1234.3, c.doppler);
+                bool pass = on_track == kSegments && row_error(top.result.row, 1234.3) == 0 && std::fabs(error) <= 12.5;
+                failed[i] += !check(pass);
+                std::snprintf(text, sizeof text,
+                              "doppler %+8.0f rate %+6.0f jerk %+6.0f entry %-8s segments on track %2d/20 row %4d "
+                              "col %2d best %6u offset %+5.2f Hz error %+6.2f Hz %s\n",
+                              c.doppler, c.rate, c.jerk, variant, on_track, top.result.row, top.result.col,
+                              top.result.best, offset, error, pass ? "on track" : "OFF TRACK");
+            } else {
+                bool weaker = top.result.best < own_best;
+                bool judged = !std::strcmp(variant, "kjerk") || !std::strcmp(variant, "opposite");
+                if (judged)
+                    failed[i] += !check(weaker);
+                std::snprintf(text, sizeof text,
+                              "doppler %+8.0f rate %+6.0f jerk %+6.0f entry %-8s row %4d col %2d best %6u "
+                              "offset %+5.2f Hz error %+6.2f Hz %s\n",
+                              c.doppler, c.rate, c.jerk, variant, top.result.row, top.result.col, top.result.best,
+                              offset, error,
+                              weaker ? "weaker" : (judged ? "NOT WEAKER" : "not weaker, not judged"));
+            }
+            lines[i].push_back(text);
+        }
+    });
+    int failures = 0;
+    for (size_t i = 0; i < cases.size(); ++i) {
+        for (const std::string& line : lines[i])
+            say("%s", line.c_str());
+        failures += failed[i];
+    }
+
+    // At these jerks JCHIRP changes the pass by less than the datapath's rounding does, so its sign
+    // is judged from the chirp that the dechirp leaves in the outermost segments, at ten times the jerk
+    say("# JCHIRP sign: residual chirp of segments 0 and 19 with the entry's JCHIRP and with it negated, "
+        "which must be within a quarter of the segment's rate change of 0 and of twice the change\n");
+    for (double doppler : {45003.0, -44997.0}) {
+        for (double rate : {250.0, -250.0}) {
+            for (double jerk : {30000.0, -30000.0}) {
+                SignalConfig config;
+                config.noise_sigma = 0;
+                SignalSpec signal{7, 1234.3, doppler, rate, 0, 3.0, 0.2, jerk};
+                config.signals.push_back(signal);
+                Snapshot snap = generate_snapshot(config);
+                RateEntry entry = make_rate_entry(rate, jerk, doppler - 100, doppler + 100);
+                RateEntry negated = entry;
+                negated.jchirp = -entry.jchirp;
+                for (int m : {0, kSegments - 1}) {
+                    double dt = -u_of(m) * 5e-3;
+                    double segment_hz = doppler + rate * dt + jerk * dt * dt / 2;
+                    double change = jerk * dt;
+                    double kept = residual_chirp(snap, entry, 7, segment_hz, m);
+                    double doubled = residual_chirp(snap, negated, 7, segment_hz, m);
+                    bool pass = std::fabs(kept) <= 0.25 * std::fabs(change) &&
+                                std::fabs(doubled - 2 * change) <= 0.25 * std::fabs(change);
+                    failures += !check(pass);
+                    say("doppler %+8.0f rate %+6.0f jerk %+7.0f segment %2d: rate change %+7.0f Hz/s, residual %+7.0f "
+                        "Hz/s, with JCHIRP negated %+7.0f Hz/s %s\n",
+                        doppler, rate, jerk, m, change, kept, doubled, pass ? "" : "FAIL");
+                }
+            }
+        }
+    }
+    say("jerk signs: %d failed\n", failures);
     return failures;
 }
 
@@ -707,7 +873,7 @@ int main(int argc, char** argv) {
     int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
     if (bad || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0)) {
         std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] "
-                             "signs|speed|scaling|loss|handoff|boundary|ratebias|all OUTDIR [trials]\n");
+                             "signs|jerk-signs|speed|scaling|loss|handoff|boundary|ratebias|all OUTDIR [trials]\n");
         return 2;
     }
     std::string what = args[0];
@@ -731,6 +897,7 @@ int main(int argc, char** argv) {
     };
     try {
         run("signs", [] { return run_signs(); });
+        run("jerk-signs", [] { return run_jerk_signs(); });
         run("speed", [] { return run_speed(); });
         run("scaling", [&] { return run_scaling(trials ? trials : 16); });
         run("loss", [&] { return run_loss(trials ? trials : 60); });

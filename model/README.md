@@ -15,6 +15,21 @@ same grid, track and peak search, and computes everything else in double
 precision without rounding or saturation. It is used to measure the
 fixed-point loss.
 
+A rate entry can also carry a jerk. `make_rate_entry(a, J, f_lo, f_hi)` fills
+JCHIRP and KJERK and plans the windows from the column walk with the
+quadratic term, and the three-argument form is the same call with J = 0. In
+the lane, `chirp_of_segment` gives each segment its own chirp CHIRP_m, and the
+back end adds the quadratic term through `dcol(kcol, kjerk, m)`. `run_job`
+ends a job with ERROR 3 before any pass when an entry fails
+`entry_fits_window`. Every value of `+-19 KCOL + 361 KJERK` is a multiple of
+19, so that check is the same as `|KCOL| + 19 |KJERK| <= 22,420`.
+`track_offset_hz` gives the bias that the rounding of the quadratic term
+leaves in the reported Doppler (+3.3 Hz at a = 0 and J = 2,000 Hz/s^2), which
+firmware subtracts. With J = 0 every result is the same as before the jerk
+term. The twin keeps each segment's chirp unrounded, `256 CHIRP + JCHIRP u_m`
+in 2^-56 cycle/sample^2, so it dechirps with the entry's exact
+`a_m = a - J u_m 5 ms`.
+
 The library also holds the signal generator (`model/include/siggen.h`) and
 the case file parser (`model/include/jobfile.h`), so a testbench can read a
 case file and build its snapshot without the tools.
@@ -75,6 +90,7 @@ the records are in `runs/model/`.
 | Run | Checks |
 |---|---|
 | `signs` | track coefficient signs at +-45 kHz and +-1,500 Hz/s |
+| `jerk-signs` | KJERK and JCHIRP signs at +-45 kHz, +-1,500 Hz/s and +-3,000 Hz/s^2 |
 | `speed` | time of one full pass |
 | `scaling` | loss of candidate SCALE and SCALE2 values, 30 to 50 dB-Hz |
 | `loss` | fixed-point loss of the recommended values, at most 1 dB |
@@ -83,6 +99,8 @@ the records are in `runs/model/`.
 | `ratebias` | reported Doppler bias over the rate span |
 
 `build/model/acqruns --threads 3 RUN OUTDIR [TRIALS]` runs one of them.
+The `jerk-signs` run (about 5 s) is not yet part of `make model-runs` and is
+run this way.
 
 ## Tools
 
@@ -168,20 +186,27 @@ One setting per line, `#` starts a comment. Unknown keys are errors.
 | `seed` | noise seed | 1 |
 | `noise_sigma` | noise per component in LSB, after the front-end gain | 16 |
 | `noise_reference` | the sigma that C/N0 refers to, when noise_sigma is 0 | noise_sigma |
-| `signal` | `prn=P delay=D doppler=F rate=A cn0=C [amplitude=L] [phase=X] [jerk=J]` | |
+| `signal` | `prn=P delay=D doppler=F rate=A cn0=C [amplitude=L] [phase=X] [jerk=J]`, and an event with `event_time=T event_duration=D event_rate=R` | |
 | `job_id`, `slot` | integers | 0 |
 | `prns` | list of PRNs, adds to the mask | |
 | `prn_mask` | PRN_MASK as an integer | 0 |
-| `rate` | `A F_LO F_HI`: rate in Hz/s and span in Hz, through `make_rate_entry` | |
-| `rate_entry` | `NWIN F0 FSTEP CHIRP SIG0 SIGSTEP ALPHA0 ASTEP BETA KCOL` as integers | |
+| `rate` | `A F_LO F_HI [jerk=J]`: rate in Hz/s, span in Hz and jerk in Hz/s^2, through `make_rate_entry` | |
+| `rate_entry` | `NWIN F0 FSTEP CHIRP SIG0 SIGSTEP ALPHA0 ASTEP BETA KCOL [JCHIRP KJERK]` as integers | |
 | `scale`, `scale2` | SCALE and SCALE2 register values | 0x02AA0124, 0x0A080555 |
 | `fscale`, `iscale`, `rscale`, `mshift`, `pshift` | single fields | from the reset values |
 | `sig_lane`, `alpha_lane` | lane 1 offsets | -11, -106 (`lane_offsets`) |
 | `flags` | candidate record flags | 0 |
 | `slot_valid` | 0 makes the job end with ERROR 1 | 1 |
 
-Rate lines are taken in order as entries 0, 1 and so on. Integers may be
-decimal or 0x-prefixed hex.
+Rate lines are taken in order as entries 0, 1 and so on. A `rate_entry`
+without the last two fields has JCHIRP and KJERK 0. Integers may be
+decimal or 0x-prefixed hex. For example
+
+```
+rate -500 -23550 -23350 jerk=2000
+```
+
+is entry -500 Hz/s with a jerk of 2,000 Hz/s^2 (JCHIRP -171,799, KJERK -66).
 
 In a `signal` line, `delay` is the sample of the block at the reference epoch
 (100 ms into the snapshot) at which the code period starts, `doppler` is the
@@ -197,6 +222,15 @@ epoch in cycles.
 is `phase + f (t - t_ref) + a (t - t_ref)^2 / 2 + J (t - t_ref)^3 / 6`
 cycles, and the code phase runs at 1.023 MHz scaled by
 `1 + f(t) / 1575.42 MHz`, so the code Doppler follows the carrier exactly.
+An acceleration event adds a rate that ramps linearly from 0 at
+`event_time` (seconds from the reference epoch) to `event_rate` over
+`event_duration` seconds and then stays. Its frequency and phase are
+integrated from the reference epoch, so `doppler` and `phase` keep their
+meaning there, and `rate` leaves out the event's own rate at the epoch. For
+example, `event_time=-0.05 event_duration=0.1 event_rate=-3000` takes
+3,000 Hz/s off the rate over the middle 100 ms of the snapshot, and the rate
+at the epoch is `rate - 1500`. With `event_duration` 0 there is no event.
+
 A signal with a nonzero `data_seed` carries 50 bit/s navigation data: the
 sign of each code period follows a random bit drawn from the seed, and
 `data_phase` places the bit edges. There is no front-end filter. Gaussian noise
@@ -219,6 +253,10 @@ set for the 8-bit capture gives (about 8 sigma to full scale). A signal at
   the history before the trigger.
 * The per-lane sigma and alpha are wrapped to 32 bits, F_L to 48 bits, and
   the trajectory products to 40 bits before rounding.
+* `make_rate_entry` refuses a rate or jerk whose entry field would not fit
+  in 32 bits, as it refuses a walk that leaves no candidate column. A walk of
+  seven or eight columns still gives an entry, which the job then refuses
+  with ERROR 3.
 
 ## Detection runs
 

@@ -44,11 +44,49 @@ the bound is stated in the test, and these are the ones that matter:
 | Horner bank against the exact sum | 18 LSB per cell | nine roundings of half an LSB plus the error of the 10-bit rotation constants |
 | window coefficients against the physical sigma and alpha | 0.1 sample of walk at the segment ends | integer window steps make the coefficients linear in the window index, so rounding errors add up over the windows |
 | reported Doppler in the end-to-end runs | 12.5 Hz | half a fine cell |
+| reported Doppler of a jerk entry, less `track_offset_hz` | 12.5 Hz | half a fine cell |
+| dcol_m against the frequency walk of (a, J) | 0.51 column | the rounding of dcol_m plus that of KCOL and KJERK |
+| CHIRP_m against the rate of segment m | 1.04 LSB | the rounding of CHIRP_m plus that of CHIRP and JCHIRP |
+| residual chirp of segments 0 and 19 at J = +-30,000 Hz/s^2 | a quarter of the segment's rate change | about 140 Hz/s is seen against 2,850 Hz/s |
+| model generator against `spec::synthesize`, noise-free | 4 samples, 1 LSB each | rounding ties only, none seen |
+| float twin of the J = 0 job | 1e-12 relative | libm may differ in the last bits between hosts |
+
+## Jerk term
+
+The jerk tests check `chirp_of_segment` and `dcol` with KJERK against
+`spec_reference.cpp` and typed-in 40-bit corners, and over the rate and jerk
+span (+-1,500 Hz/s, +-3,000 Hz/s^2) against the segments' frequency walk.
+`entry_fits_window` is checked one LSB inside and outside the window for
+every KJERK from -1,200 to 1,200, against random entries of every size, and
+on entries near 2^31 whose end values wrap into the window when the check
+is made in 32 or 39 bits. `run_job` must end such a job with ERROR 3.
+
+J = 0 must leave every result as it was. `zero_jerk_results` holds FNV-1a
+hashes of the record words and of every pass grid of the shared two-PRN job,
+and the float twin's rank 0 candidate on the same snapshot, all taken from
+the model before the jerk term was added. Outside the unit tests, the
+records, candidates and pass-0 grids of every `tests/cases/*.case` job and
+the snapshots of those cases were compared byte for byte before and after.
+
+`jerk_signs` searches noise-free signals with J = +-2,000 Hz/s^2 at nonzero
+rates. The entry with the signal's jerk must give a larger peak than the
+entry with the opposite jerk, on the true delay and within 12.5 Hz of the
+Doppler after `track_offset_hz`. JCHIRP hardly changes the pass at such
+jerks, so its sign is taken from the chirp left after the dechirp in
+segments 0 and 19 at +-30,000 Hz/s^2. The phase of the ten block
+correlations at the peak delay is fitted with a parabola, whose curvature
+must be near zero with the entry's JCHIRP and near twice the segment's rate
+change with JCHIRP negated. `float_twin_jerk` runs the twin on the same kind
+of signal, where the right JCHIRP must beat none, which must beat the
+negated one.
 
 ## Signals
 
 The end-to-end tests build their snapshots with `spec::synthesize`, not with
-the model's generator. A signal of complex amplitude 2 LSB in 16 LSB noise is
+the model's generator. `signal_event` compares the two on noise-free signals
+with a jerk and an acceleration event, and checks that an event after the
+snapshot changes nothing and that one ended before it equals a change of
+rate. A signal of complex amplitude 2 LSB in 16 LSB noise is
 about 42 dB-Hz. The jobs set PSHIFT to 10, because at the reset value of 5
 such a signal already clips every update near the peak at 8,191. The
 accumulator then holds a plateau of 163,820 and the peak search's tie rule
