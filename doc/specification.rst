@@ -555,7 +555,7 @@ Job control
 
 START checks the job before anything runs. A job with RATE_COUNT of 0 or
 above 16, an empty PRN_MASK, an entry with NWIN = 0, or an entry whose column
-walk exceeds the six guard columns (``|KCOL| x 19 + 32,768 >= 7 x 65,536``)
+walk exceeds the six guard columns (the check of the Jerk term section)
 ends at once with ERROR 3, and a job on a slot that is not valid ends with
 ERROR 1. Otherwise the accumulator is cleared, lane 0 runs the replica block
 of the first PRN, and the passes follow in the order of the Search job

@@ -77,8 +77,7 @@ RateEntry make_rate_entry(double rate_hz_per_s, double jerk_hz_per_s2, double f_
     // Window plan from the column walk
     int dmax, dmin;
     column_walk(entry.kcol, entry.kjerk, dmax, dmin);
-    int walk = std::max(dmax, -dmin);
-    int columns = 18 - 2 * walk;
+    int columns = 18 - (dmax - dmin);
     if (columns < 1)
         throw std::invalid_argument("rate too large for the 32-column window");
     entry.fstep = hz_to_nco(columns * kFineCellHz);

@@ -1693,7 +1693,7 @@ void test_rate_entry_jerk(Check& check)
         check.equal(r.kjerk, std::llround(-jerk * 0.032768), "KJERK for J " + str(jerk));
     }
 
-    // Window plan with the quadratic column term: the windows may overlap but leave no gap
+    // Window plan with the quadratic column term: no gap and no column in two windows
     for (int a = -1500; a <= 1500; a += 250) {
         for (int jerk : {-3000, -2000, -1000, 1000, 2000, 3000}) {
             acq::RateEntry r = acq::make_rate_entry(a, jerk, -50000.0, 50000.0);
@@ -1705,19 +1705,37 @@ void test_rate_entry_jerk(Check& check)
                 dmin = std::min(dmin, d);
                 walk = std::max(walk, std::abs(d));
             }
-            check.near(nco_hz(r.fstep), (18 - 2 * walk) * 25.0, 1e-6, what + " FSTEP");
+            (void)walk;
+            int columns = 18 - (dmax - dmin);
+            check.near(nco_hz(r.fstep), columns * 25.0, 1e-6, what + " FSTEP");
             int low = 7 + dmax, high = 24 + dmin;
             auto column_hz = [&](int w, int col) { return nco_hz(r.f0 + int64_t(w) * r.fstep) + (col - 10.5) * 25.0; };
             check.near(column_hz(0, low), -50000.0, 1e-6, what + ": lowest candidate column of window 0");
-            int gaps = 0;
-            for (int w = 0; w + 1 < r.nwin; w++)
-                if (column_hz(w + 1, low) - column_hz(w, high) > 25.0 + 1e-6)
+            int gaps = 0, overlaps = 0;
+            for (int w = 0; w + 1 < r.nwin; w++) {
+                double step = column_hz(w + 1, low) - column_hz(w, high);
+                if (step > 25.0 + 1e-6)
                     gaps++;
+                if (step < 25.0 - 1e-6)
+                    overlaps++;
+            }
             check.equal(gaps, 0, what + ": window boundaries with a gap");
+            check.equal(overlaps, 0, what + ": candidate columns in two windows");
             check.truth(column_hz(r.nwin - 1, high) >= 50000.0 - 1e-6, what + ": span not covered");
-            check.truth(column_hz(r.nwin - 2, low) + (18 - 2 * walk - 1) * 25.0 < 50000.0 - 1e-6,
+            check.truth(column_hz(r.nwin - 2, low) + (columns - 1) * 25.0 < 50000.0 - 1e-6,
                         what + ": one window too many");
         }
+    }
+
+    // Entry whose columns are not odd in u: dcol from 5 to -6, so seven candidate columns
+    {
+        acq::RateEntry r = acq::make_rate_entry(1500, 2000, -50000.0, 50000.0);
+        int dmax, dmin;
+        acq::column_walk(r.kcol, r.kjerk, dmax, dmin);
+        check.equal(dmax, 5, "dmax at (1,500, 2,000)");
+        check.equal(dmin, -6, "dmin at (1,500, 2,000)");
+        check.near(nco_hz(r.fstep), 7 * 25.0, 1e-6, "FSTEP at (1,500, 2,000)");
+        check.equal(r.nwin, 572, "NWIN at (1,500, 2,000)");
     }
 
     // The launch-vehicle table
