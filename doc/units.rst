@@ -111,6 +111,7 @@ pd_freq                48     in   F_L
 pd_chirp, pd_sigma,    32     in   CHIRP, sigma_L, alpha_L, BETA, KCOL
 pd_alpha, pd_beta,
 pd_kcol
+pd_jchirp, pd_kjerk    32     in   JCHIRP, KJERK
 pd_fscale, pd_iscale,  11     in
 pd_rscale
 pd_mshift              4      in
@@ -142,8 +143,8 @@ stall                  1      out  high in cycles the gate is closed by the
 
 Inside the lane: ``acq_lane_frontend`` (block addressing, slip, NCO, mixer,
 code samples for replica blocks), ``acq_fft_dif`` and ``acq_ifft_dit``,
-``acq_segment_store``, ``acq_horner_bank``, and ``acq_trajgen`` (slip, column,
-delay).
+``acq_segment_store``, ``acq_horner_bank``, and ``acq_trajgen`` (slip, chirp,
+column, delay).
 
 acq_fft_dif and acq_ifft_dit
 ----------------------------
@@ -334,8 +335,9 @@ acq_spi_regs and acq_sequencer
 ------------------------------
 
 ``acq_spi_regs`` holds the register map of the interface specification and
-the rate table (16 x 12 words). It takes ``rst_pin_n`` and ``pll_lock`` from
-``acq_core`` as the asynchronous sets of the two ``RESET_CAUSE`` flops, which
-``rst_n`` does not reset. ``acq_sequencer`` reads the table through a read
-port, drives the lanes' descriptor ports, the peak search's pass info,
+the rate table (16 entries of 14 words). It takes ``rst_pin_n`` and
+``pll_lock`` from ``acq_core`` as the asynchronous sets of the two
+``RESET_CAUSE`` flops, which ``rst_n`` does not reset. ``acq_sequencer``
+reads the table through a read port, drives the lanes' descriptor ports,
+the peak search's pass info,
 ``clear_req``, and the status fields.

@@ -31,7 +31,7 @@ LANE_MODEL_LIB := $(BUILD)/model/libacqmodel.a
 LANE_SIGGEN := $(BUILD)/model/siggen
 LANE_SNAPSHOT := $(LANE_BUILD)/lane_signal.snap
 
-.PHONY: lane-test lane-lint lane-tables lane-units lane-mutants lane-ooc lane-signs lane-signs-selfcheck
+.PHONY: lane-test lane-lint lane-tables lane-units lane-mutants lane-ooc trajgen-ooc lane-signs lane-signs-selfcheck
 
 # Generated table must match its generator
 lane-tables:
@@ -122,20 +122,54 @@ lane-signs-selfcheck: $(LANE_SIGNS_BUILD)/broken-sigma/Vacq_lane $(LANE_SIGNS_BU
 lane-mutants: $(LANE_MODEL_LIB) $(LANE_SIGGEN)
 	$(PYTHON) $(LANE_TB)/lane_mutants.py $(BUILD)/lane/mutants
 
-# Out-of-context timing of one lane at 65 MHz, a third above the core clock
+# Out-of-context timing of one lane at 65 MHz, a third above the core clock,
+# one place and route per seed (make -j runs them side by side)
 LANE_OOC := $(LANE_BUILD)/ooc
 LANE_OOC_FILES := $(LANE_RTL) rtl/core/acq_fft_dif.v rtl/core/acq_ifft_dit.v $(wildcard rtl/core/acq_fft_*.v) \
                   rtl/core/acq_ca_code.v rtl/fpga/acq_sram_1r1w.v rtl/fpga/acq_icg.v
-LANE_OOC_SEED ?= 1
+LANE_OOC_FREQ ?= 65
+LANE_OOC_SEEDS ?= 1
 
-lane-ooc:
-	@mkdir -p $(LANE_OOC)
-	yosys -q -l $(LANE_OOC)/synth.log -p "read_verilog -DSYNTHESIS -Irtl/core $(sort $(LANE_OOC_FILES)); \
+$(LANE_OOC)/acq_lane.json: $(LANE_OOC_FILES) rtl/core/acq_tables.vh
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog -DSYNTHESIS -Irtl/core $(sort $(LANE_OOC_FILES)); \
 	    hierarchy -check -top acq_lane -chparam LANE 0; \
-	    synth_ecp5 -top acq_lane -json $(LANE_OOC)/acq_lane.json; \
-	    tee -q -o $(LANE_OOC)/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 65 --seed $(LANE_OOC_SEED) \
-	    --json $(LANE_OOC)/acq_lane.json --report $(LANE_OOC)/report.json -l $(LANE_OOC)/pnr.log
+	    synth_ecp5 -top acq_lane -json $@; \
+	    tee -q -o $(@D)/stat.txt stat"
+
+$(LANE_OOC)/seed%.log: $(LANE_OOC)/acq_lane.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(LANE_OOC_FREQ) --seed $* \
+	    --json $< --report $(LANE_OOC)/seed$*.report.json -l $@.tmp > /dev/null 2>&1 \
+	    || { tail -20 $@.tmp; echo "acq_lane: place and route failed on seed $*"; exit 1; }
+	mv $@.tmp $@
+
+lane-ooc: $(foreach s,$(LANE_OOC_SEEDS),$(LANE_OOC)/seed$(s).log)
+	@for s in $(LANE_OOC_SEEDS); do \
+	    printf 'seed %s: ' $$s; grep "Max frequency for clock" $(LANE_OOC)/seed$$s.log | tail -1; done
+	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):" \
+	    $(LANE_OOC)/seed$(firstword $(LANE_OOC_SEEDS)).log
+
+# The column generator alone (order 2, 40 bits), timed like the lane
+TRAJGEN_OOC := $(LANE_BUILD)/trajgen-ooc
+TRAJGEN_OOC_SEEDS ?= 1
+
+$(TRAJGEN_OOC)/acq_trajgen.json: $(LANE_RTL_DIR)/acq_trajgen.v
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog -DSYNTHESIS $<; \
+	    hierarchy -check -top acq_trajgen -chparam ORDER 2 -chparam WIDTH 40 -chparam FRAC 16; \
+	    synth_ecp5 -top acq_trajgen -json $@; \
+	    tee -q -o $(@D)/stat.txt stat"
+
+$(TRAJGEN_OOC)/seed%.log: $(TRAJGEN_OOC)/acq_trajgen.json
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq $(LANE_OOC_FREQ) --seed $* \
+	    --json $< --report $(TRAJGEN_OOC)/seed$*.report.json -l $@.tmp > /dev/null 2>&1 \
+	    || { tail -20 $@.tmp; echo "acq_trajgen: place and route failed on seed $*"; exit 1; }
+	mv $@.tmp $@
+
+trajgen-ooc: $(foreach s,$(TRAJGEN_OOC_SEEDS),$(TRAJGEN_OOC)/seed$(s).log)
+	@for s in $(TRAJGEN_OOC_SEEDS); do \
+	    printf 'seed %s: ' $$s; grep "Max frequency for clock" $(TRAJGEN_OOC)/seed$$s.log | tail -1; done
+	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF):" $(TRAJGEN_OOC)/seed$(firstword $(TRAJGEN_OOC_SEEDS)).log
 
 # Correlation probe of each lane against the model's source-1 trace items
 LANE_PROBE_BUILD := $(LANE_BUILD)-probe

@@ -132,7 +132,7 @@ module acq_core #(
     wire [3:0]  pd_kind;
     wire [11:0] pd_prn;
     wire [95:0] pd_freq;
-    wire [63:0] pd_chirp, pd_sigma, pd_alpha, pd_beta, pd_kcol;
+    wire [63:0] pd_chirp, pd_sigma, pd_alpha, pd_beta, pd_kcol, pd_jchirp, pd_kjerk;
 
     wire [1:0]  rq_valid, rq_ready, rd_valid, rd_ready;
     wire [37:0] rq_word;
@@ -364,6 +364,8 @@ module acq_core #(
         .pd0_alpha      (pd_alpha[31:0]),
         .pd0_beta       (pd_beta[31:0]),
         .pd0_kcol       (pd_kcol[31:0]),
+        .pd0_jchirp     (pd_jchirp[31:0]),
+        .pd0_kjerk      (pd_kjerk[31:0]),
         .pd1_valid      (pd_valid[1]),
         .pd1_ready      (pd_ready[1]),
         .pd1_kind       (pd_kind[3:2]),
@@ -376,6 +378,8 @@ module acq_core #(
         .pd1_alpha      (pd_alpha[63:32]),
         .pd1_beta       (pd_beta[63:32]),
         .pd1_kcol       (pd_kcol[63:32]),
+        .pd1_jchirp     (pd_jchirp[63:32]),
+        .pd1_kjerk      (pd_kjerk[63:32]),
         .rep_done       (rep_done[0]),
         .lane_idle      (lane_idle),
         .pass_scanned   (pass_scanned),
@@ -428,6 +432,8 @@ module acq_core #(
                 .pd_alpha   (pd_alpha[32 * lane +: 32]),
                 .pd_beta    (pd_beta[32 * lane +: 32]),
                 .pd_kcol    (pd_kcol[32 * lane +: 32]),
+                .pd_jchirp  (pd_jchirp[32 * lane +: 32]),
+                .pd_kjerk   (pd_kjerk[32 * lane +: 32]),
                 .pd_fscale  (cfg_fscale),
                 .pd_iscale  (cfg_iscale),
                 .pd_rscale  (cfg_rscale),

@@ -2,8 +2,9 @@
 //
 // The issuer walks the blocks of a pass, computes each block's start from the
 // slip generator, sends its SRAM request and queues a block record. The
-// column and delay generators step once per segment, and their rounded values
-// travel with the record. The sampler takes one record at a time and makes
+// chirp, column and delay generators step once per segment. The column and
+// delay values travel with the record, and the sampler picks up the chirp at
+// a segment's first block. The sampler takes one record at a time and makes
 // 2048 samples: snapshot samples mixed with the dechirping NCO, C/A samples
 // for a replica block, or zeros for the flush and padding blocks at the end
 // of a job. The issuer holds a pass's parameters until the sampler has taken
@@ -31,6 +32,8 @@ module acq_lane_frontend #(
     input  [31:0]     pd_alpha,
     input  [31:0]     pd_beta,
     input  [31:0]     pd_kcol,
+    input  [31:0]     pd_jchirp,
+    input  [31:0]     pd_kjerk,
     input  [10:0]     pd_fscale,
     input  [10:0]     pd_iscale,
     input  [10:0]     pd_rscale,
@@ -74,6 +77,7 @@ module acq_lane_frontend #(
     reg [5:0]  next_prn;
     reg [47:0] next_freq;
     reg [31:0] next_chirp, next_sigma, next_alpha, next_beta, next_kcol;
+    reg [31:0] next_jchirp, next_kjerk;
     reg [10:0] next_fscale, next_iscale, next_rscale;
     reg [3:0]  next_mshift;
 
@@ -86,6 +90,7 @@ module acq_lane_frontend #(
     reg [5:0]  cur_prn;
     reg [47:0] cur_freq;
     reg [31:0] cur_chirp, cur_sigma, cur_alpha, cur_beta, cur_kcol;
+    reg [31:0] cur_jchirp, cur_kjerk;
     reg [10:0] cur_fscale, cur_iscale, cur_rscale;
     reg [3:0]  cur_mshift;
 
@@ -114,27 +119,37 @@ module acq_lane_frontend #(
     wire [39:0] alpha40 = {{8{cur_alpha[31]}}, cur_alpha};
     wire [39:0] beta40 = {{8{cur_beta[31]}}, cur_beta};
     wire [39:0] kcol40 = {{8{cur_kcol[31]}}, cur_kcol};
+    wire [39:0] kjerk40 = {{8{cur_kjerk[31]}}, cur_kjerk};
+    wire [39:0] jchirp40 = {{8{cur_jchirp[31]}}, cur_jchirp};
 
     wire [39:0] slip_start = -((sigma40 << 3) + sigma40);
     wire [39:0] slip_diff = sigma40 << 1;
-    wire [39:0] column_start = (kcol40 << 4) + (kcol40 << 1) + kcol40;
-    wire [39:0] column_diff = -(kcol40 << 1);
+    wire [39:0] chirp_start = {cur_chirp, 8'd0} + (jchirp40 << 4) + (jchirp40 << 1) + jchirp40;
+    wire [39:0] chirp_diff = -(jchirp40 << 1);
+
+    // The column start is 19 (KCOL + 19 KJERK) and its first difference
+    // -2 (KCOL + 36 KJERK). Two short sums in a row map to fewer LUTs than
+    // one flat eight-term sum, and modulo 2^40 the result is the same.
+    wire [39:0] jerk_column = kcol40 + (kjerk40 << 4) + (kjerk40 << 1) + kjerk40;
+    wire [39:0] jerk_slope = kcol40 + (kjerk40 << 5) + (kjerk40 << 2);
+    wire [39:0] column_start = (jerk_column << 4) + (jerk_column << 1) + jerk_column;
+    wire [39:0] column_diff1 = -(jerk_slope << 1);
+    wire [39:0] column_diff2 = kjerk40 << 3;
+
     wire [39:0] delay_start = (alpha40 << 4) + (alpha40 << 1) + alpha40
                             + (beta40 << 8) + (beta40 << 6) + (beta40 << 5) + (beta40 << 3) + beta40;
     wire [39:0] delay_diff1 = -((alpha40 << 1) + (beta40 << 6) + (beta40 << 3));
     wire [39:0] delay_diff2 = beta40 << 3;
-
-    wire [47:0] chirp48 = {{16{cur_chirp[31]}}, cur_chirp};
-    wire [47:0] cur_freq0 = cur_freq - (chirp48 << 13) - (chirp48 << 11);
 
     // Trajectory generators
     wire        setup = gen && issue_state == ISSUE_SETUP;
     wire        request_done = rq_valid && rq_ready;
     wire        segment_end = issue_block == 4'd9;
     wire [23:0] slip_rounded, column_rounded;
+    wire [31:0] chirp_rounded;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [23:0] delay_rounded;
-    wire [39:0] slip_value, column_value, delay_value;
+    wire [39:0] slip_value, chirp_value, column_value, delay_value;
     wire [3:0]  overrange = rd_data[35:32];
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -148,12 +163,22 @@ module acq_lane_frontend #(
         .rounded(slip_rounded)
     );
 
-    acq_trajgen #(.ORDER(1)) column_generator (
+    acq_trajgen #(.ORDER(1), .FRAC(8)) chirp_generator (
+        .clk(clk), .rst_n(rst_n), .gen(gen),
+        .load(setup),
+        .step(request_done && segment_end),
+        .start(chirp_start),
+        .diff(chirp_diff),
+        .value(chirp_value),
+        .rounded(chirp_rounded)
+    );
+
+    acq_trajgen #(.ORDER(2)) column_generator (
         .clk(clk), .rst_n(rst_n), .gen(gen),
         .load(setup),
         .step(request_done && segment_end),
         .start(column_start),
-        .diff(column_diff),
+        .diff({column_diff2, column_diff1}),
         .value(column_value),
         .rounded(column_rounded)
     );
@@ -167,6 +192,25 @@ module acq_lane_frontend #(
         .value(delay_value),
         .rounded(delay_rounded)
     );
+
+    // Segment chirp and NCO start frequency, two register stages behind the
+    // chirp generator. The sampler reads them at a segment's first block.
+    // That comes at least a block after the step inside a pass, and at the
+    // earliest in the third cycle after SETUP at a pass start, which is
+    // exactly when the second stage has caught up.
+    reg  [31:0] segment_chirp;
+    reg  [47:0] segment_freq0;
+    wire [47:0] chirp48 = {{16{segment_chirp[31]}}, segment_chirp};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            segment_chirp <= 32'd0;
+            segment_freq0 <= 48'd0;
+        end else if (gen) begin
+            segment_chirp <= chirp_rounded;
+            segment_freq0 <= cur_freq - (chirp48 << 13) - (chirp48 << 11);
+        end
+    end
 
     // Block start, clamped to the snapshot
     wire [25:0] start_raw = {7'd0, issue_base} + {{2{slip_rounded[23]}}, slip_rounded};
@@ -207,6 +251,8 @@ module acq_lane_frontend #(
             next_alpha <= 32'd0;
             next_beta <= 32'd0;
             next_kcol <= 32'd0;
+            next_jchirp <= 32'd0;
+            next_kjerk <= 32'd0;
             next_fscale <= 11'd0;
             next_iscale <= 11'd0;
             next_rscale <= 11'd0;
@@ -222,6 +268,8 @@ module acq_lane_frontend #(
             cur_alpha <= 32'd0;
             cur_beta <= 32'd0;
             cur_kcol <= 32'd0;
+            cur_jchirp <= 32'd0;
+            cur_kjerk <= 32'd0;
             cur_fscale <= 11'd0;
             cur_iscale <= 11'd0;
             cur_rscale <= 11'd0;
@@ -249,6 +297,8 @@ module acq_lane_frontend #(
                 next_alpha <= pd_alpha;
                 next_beta <= pd_beta;
                 next_kcol <= pd_kcol;
+                next_jchirp <= pd_jchirp;
+                next_kjerk <= pd_kjerk;
                 next_fscale <= pd_fscale;
                 next_iscale <= pd_iscale;
                 next_rscale <= pd_rscale;
@@ -271,6 +321,8 @@ module acq_lane_frontend #(
                     cur_alpha <= next_alpha;
                     cur_beta <= next_beta;
                     cur_kcol <= next_kcol;
+                    cur_jchirp <= next_jchirp;
+                    cur_kjerk <= next_kjerk;
                     cur_fscale <= next_fscale;
                     cur_iscale <= next_iscale;
                     cur_rscale <= next_rscale;
@@ -342,7 +394,6 @@ module acq_lane_frontend #(
     reg [10:0]     run_dd;
     reg [7:0]      run_dcol;
     reg            run_tag, run_rbuf;
-    reg [47:0]     run_freq0;
     reg [47:0]     run_chirp;
     reg [10:0]     run_fscale, run_iscale, run_rscale;
     reg [3:0]      run_mshift;
@@ -403,7 +454,6 @@ module acq_lane_frontend #(
             run_dcol <= 8'd0;
             run_tag <= 1'b0;
             run_rbuf <= 1'b0;
-            run_freq0 <= 48'd0;
             run_chirp <= 48'd0;
             run_fscale <= 11'd0;
             run_iscale <= 11'd0;
@@ -443,8 +493,6 @@ module acq_lane_frontend #(
                 if (queue_first) begin
                     run_tag <= cur_tag;
                     run_rbuf <= cur_rbuf;
-                    run_freq0 <= cur_freq0;
-                    run_chirp <= chirp48;
                     run_fscale <= cur_fscale;
                     run_iscale <= cur_iscale;
                     run_rscale <= cur_rscale;
@@ -452,7 +500,8 @@ module acq_lane_frontend #(
                 end
                 if (queue_kind == KIND_DATA && queue_block == 4'd0) begin
                     phase <= 48'd0;
-                    freq <= queue_first ? cur_freq0 : run_freq0;
+                    freq <= segment_freq0;
+                    run_chirp <= chirp48;
                 end
             end
         end

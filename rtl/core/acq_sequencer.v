@@ -48,6 +48,8 @@ module acq_sequencer (
     output     [31:0] pd0_alpha,
     output     [31:0] pd0_beta,
     output     [31:0] pd0_kcol,
+    output     [31:0] pd0_jchirp,
+    output     [31:0] pd0_kjerk,
 
     // lane 1 descriptors
     output            pd1_valid,
@@ -62,6 +64,8 @@ module acq_sequencer (
     output     [31:0] pd1_alpha,
     output     [31:0] pd1_beta,
     output     [31:0] pd1_kcol,
+    output     [31:0] pd1_jchirp,
+    output     [31:0] pd1_kjerk,
 
     // datapath state
     input             rep_done,
@@ -137,6 +141,8 @@ module acq_sequencer (
     reg [31:0] chirp;
     reg [31:0] beta;
     reg [31:0] kcol;
+    reg [31:0] jchirp;
+    reg [31:0] kjerk;
     reg        tag;
     reg        buffer;
     reg        first_of_prn;
@@ -167,17 +173,30 @@ module acq_sequencer (
     reg [3:0]  word;
     wire       word_valid = tbl_wait;
 
-    // Column walk limit, |KCOL| x 19 + 32,768 >= 7 x 65,536. We compare
-    // KCOL itself against the bound |KCOL| >= 22,421 that it reduces to, so
-    // the rate table's read data meets no multiply or negate in this cycle.
-    wire signed [31:0] kcol_word = tbl_rdata;
-    wire               kcol_bad  = kcol_word >= 32'sd22421 || kcol_word <= -32'sd22421;
+    // Column walk at u = +-19, that is 19 (19 KJERK +- KCOL). For integers,
+    // 19 x lies in -425,984..425,983 exactly when x lies in -22,420..22,420,
+    // so we check the bracket and skip the outer multiply. It is formed in
+    // 42 bits and cannot wrap. The words are registered on arrival and scaled
+    // a cycle later, because the table's read data comes late in its cycle.
+    // The reserved word numbers 14 and 15 name these two steps.
+    localparam [3:0] CHECK_SCALE = 4'd14;
+    localparam [3:0] CHECK_WALK  = 4'd15;
+
+    reg  [31:0]        check_kcol;
+    reg  [31:0]        check_kjerk;
+    reg  signed [41:0] walk_jerk;
+    wire signed [41:0] kcol42     = {{10{check_kcol[31]}}, check_kcol};
+    wire signed [41:0] kjerk42    = {{10{check_kjerk[31]}}, check_kjerk};
+    wire signed [41:0] walk_first = walk_jerk + kcol42;
+    wire signed [41:0] walk_last  = walk_jerk - kcol42;
+    wire               walk_bad   = walk_first < -42'sd22420 || walk_first > 42'sd22420 ||
+                                    walk_last  < -42'sd22420 || walk_last  > 42'sd22420;
 
     wire last_window = window == nwin - 12'd1;
     wire last_rate   = {1'b0, rate} == cfg_rate_count - 5'd1;
 
     // Descriptor FIFOs
-    localparam PD_BITS = 2 + 1 + 1 + 6 + 1 + 1 + 4 + 12 + 48 + 5 * 32;
+    localparam PD_BITS = 2 + 1 + 1 + 6 + 1 + 1 + 4 + 12 + 48 + 7 * 32;
     localparam PI_BITS = 1 + 6 + 4 + 16 + 1 + 8 + 8 + 32;
 
     reg               push0;
@@ -207,9 +226,9 @@ module acq_sequencer (
     wire [11:0] head0_window, head1_window;
 
     assign {pd0_kind, pd0_tag, pd0_rbuf, pd0_prn, head0_first, head0_last, head0_rate, head0_window,
-            pd0_freq, pd0_chirp, pd0_sigma, pd0_alpha, pd0_beta, pd0_kcol} = head0;
+            pd0_freq, pd0_chirp, pd0_sigma, pd0_alpha, pd0_beta, pd0_kcol, pd0_jchirp, pd0_kjerk} = head0;
     assign {pd1_kind, pd1_tag, pd1_rbuf, pd1_prn, head1_first, head1_last, head1_rate, head1_window,
-            pd1_freq, pd1_chirp, pd1_sigma, pd1_alpha, pd1_beta, pd1_kcol} = head1;
+            pd1_freq, pd1_chirp, pd1_sigma, pd1_alpha, pd1_beta, pd1_kcol, pd1_jchirp, pd1_kjerk} = head1;
 
     // A lane takes a data pass only while the pass info has room. After STOP
     // only the lagging lane takes passes, up to the leading lane's count.
@@ -258,10 +277,10 @@ module acq_sequencer (
                 ((state == END_LANES) & ~ended1) |
                 ((state == STOP_FLUSH) & dropped1 & any1 & ~ended1 & ~end_taken1);
         push0_data = {lane_kind, tag, rbuf, prn, first_of_prn, pass_last, rate, window, freq,
-                      chirp, sigma, alpha, beta, kcol};
+                      chirp, sigma, alpha, beta, kcol, jchirp, kjerk};
         push1_data = {lane_kind, tag, rbuf, prn, first_of_prn, pass_last, rate, window,
                       freq + 48'h08_0000_0000,
-                      chirp, sigma + cfg_sig_lane, alpha + cfg_alpha_lane, beta, kcol};
+                      chirp, sigma + cfg_sig_lane, alpha + cfg_alpha_lane, beta, kcol, jchirp, kjerk};
     end
 
     // Pass info of the pass a lane has just taken first
@@ -337,6 +356,11 @@ module acq_sequencer (
             chirp         <= 32'd0;
             beta          <= 32'd0;
             kcol          <= 32'd0;
+            jchirp        <= 32'd0;
+            kjerk         <= 32'd0;
+            check_kcol    <= 32'd0;
+            check_kjerk   <= 32'd0;
+            walk_jerk     <= 42'sd0;
             tag           <= 1'b0;
             buffer        <= 1'b0;
             first_of_prn  <= 1'b0;
@@ -450,7 +474,7 @@ module acq_sequencer (
                         end
                     end
 
-                // NWIN and KCOL of every entry in use
+                // NWIN and column walk of every entry in use
                 CHECK:
                     if (word_valid) begin
                         if (word == 4'd0) begin
@@ -463,7 +487,20 @@ module acq_sequencer (
                                 tbl_req  <= 1'b1;
                                 tbl_addr <= {rate, 4'd11};
                             end
-                        end else if (kcol_bad) begin
+                        end else if (word == 4'd11) begin
+                            check_kcol <= tbl_rdata;
+                            word       <= 4'd13;
+                            tbl_req    <= 1'b1;
+                            tbl_addr   <= {rate, 4'd13};
+                        end else begin
+                            check_kjerk <= tbl_rdata;
+                            word        <= CHECK_SCALE;
+                        end
+                    end else if (word == CHECK_SCALE) begin
+                        walk_jerk <= (kjerk42 <<< 4) + (kjerk42 <<< 1) + kjerk42;
+                        word      <= CHECK_WALK;
+                    end else if (word == CHECK_WALK) begin
+                        if (walk_bad) begin
                             error <= 4'd3;
                             job_error <= 1'b1;
                             state <= JOB_END;
@@ -518,7 +555,7 @@ module acq_sequencer (
                         state        <= LOAD;
                     end
 
-                // Twelve words of the rate entry
+                // Fourteen words of the rate entry
                 LOAD:
                     if (word_valid) begin
                         case (word)
@@ -533,9 +570,11 @@ module acq_sequencer (
                             4'd8:  alpha         <= tbl_rdata;
                             4'd9:  astep         <= tbl_rdata;
                             4'd10: beta          <= tbl_rdata;
-                            default: kcol        <= tbl_rdata;
+                            4'd11: kcol          <= tbl_rdata;
+                            4'd12: jchirp        <= tbl_rdata;
+                            default: kjerk       <= tbl_rdata;
                         endcase
-                        if (word == 4'd11) begin
+                        if (word == 4'd13) begin
                             window <= 12'd0;
                             state  <= PASS;
                         end else begin

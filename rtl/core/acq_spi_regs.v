@@ -160,7 +160,7 @@ module acq_spi_regs (
 
     // Rate table macro
     wire        rd_table  = rd_pend & (rd_addr[11:8] == 4'h1);
-    wire        tbl_write = write & wr_table & wr_allow & (wr_addr[3:2] != 2'b11);
+    wire        tbl_write = write & wr_table & wr_allow & (wr_addr[3:1] != 3'b111);
     wire        tbl_ren   = ctl_phase & (rd_table | tbl_req);
     wire [7:0]  tbl_raddr = rd_table ? rd_addr[7:0] : tbl_addr;
     wire [31:0] tbl_raw;
@@ -199,7 +199,6 @@ module acq_spi_regs (
         case (tbl_last[3:0])
             4'd0:               tbl_mask = 32'h0000_0FFF;
             4'd2, 4'd4:         tbl_mask = 32'h0000_FFFF;
-            4'd12, 4'd13,
             4'd14, 4'd15:       tbl_mask = 32'h0000_0000;
             default:            tbl_mask = 32'hFFFF_FFFF;
         endcase
@@ -279,7 +278,7 @@ module acq_spi_regs (
     wire [31:0] page0 [0:31];
     wire [31:0] page1 [0:31];
     assign page0[5'h00] = 32'h4143_5131;
-    assign page0[5'h01] = 32'h0001_0000;
+    assign page0[5'h01] = 32'h0001_0100;
     assign page0[5'h02] = {20'd0, rst_bits, 8'd0};
     assign page0[5'h03] = status;
     assign page0[5'h04] = {26'd0, irq_status};

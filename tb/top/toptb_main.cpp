@@ -136,7 +136,7 @@ void test_job(Bench& b) {
 // Register port
 void test_registers(Bench& b) {
     b.check(b.read(kId) == kIdValue, "registers: ID reads " + hex(b.read(kId)));
-    b.check(b.read(kVersion) == 0x00010000, "registers: VERSION reads " + hex(b.read(kVersion)));
+    b.check(b.read(kVersion) == 0x00010100, "registers: VERSION reads " + hex(b.read(kVersion)));
 
     struct Reset {
         uint32_t address;

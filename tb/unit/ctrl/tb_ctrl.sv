@@ -342,7 +342,9 @@ module tb_ctrl;
             burst[9]  = t_astep[r];
             burst[10] = t_beta[r];
             burst[11] = t_kcol[r];
-            spi_burst_write(12'h100 + 16 * r, 12);
+            burst[12] = 32'd0;
+            burst[13] = 32'd0;
+            spi_burst_write(12'h100 + 16 * r, 14);
         end
     endtask
 
@@ -721,7 +723,7 @@ module tb_ctrl;
     initial begin
         nregs = 0;
         add_reg(12'h000, 32'h4143_5131, 32'h0);
-        add_reg(12'h001, 32'h0001_0000, 32'h0);
+        add_reg(12'h001, 32'h0001_0100, 32'h0);
         add_reg(12'h003, 32'h0,         32'h0);
         add_reg(12'h004, 32'h0,         32'h0);
         add_reg(12'h005, 32'h0,         32'h0000_003F);
@@ -858,7 +860,7 @@ module tb_ctrl;
             case (i % 16)
                 0:              pattern = pattern & 32'h0000_0FFF;
                 2, 4:           pattern = pattern & 32'h0000_FFFF;
-                12, 13, 14, 15: pattern = 32'd0;
+                14, 15:         pattern = 32'd0;
                 default: ;
             endcase
             if (burst[i] !== pattern) n = n + 1;
@@ -892,7 +894,7 @@ module tb_ctrl;
         expect_reg(12'h00A, 32'h02AA_0124, "burst cut in its second word drops it");
         tx[0] = 8'h80; tx[1] = 8'h00;
         spi_frame(30, 1'b0);
-        expect_reg(12'h001, 32'h0001_0000, "read after a cut read frame");
+        expect_reg(12'h001, 32'h0001_0100, "read after a cut read frame");
         check_eq(oe_errors, 0, "MISO released while CS is high");
 
         // ---------------------------------------------------------------
@@ -1365,7 +1367,7 @@ module tb_ctrl;
             case (i)
                 0:              pattern = pattern & 32'h0000_0FFF;
                 2, 4:           pattern = pattern & 32'h0000_FFFF;
-                12, 13, 14, 15: pattern = 32'd0;
+                14, 15:         pattern = 32'd0;
                 default: ;
             endcase
             if (burst[i] !== pattern) n = n + 1;

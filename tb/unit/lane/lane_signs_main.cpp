@@ -186,6 +186,8 @@ void Bench::run(const std::vector<Pass>& passes, const acq::JobConfig& job) {
             top.pd_alpha = uint32_t(d.params.alpha);
             top.pd_beta = uint32_t(d.params.beta);
             top.pd_kcol = uint32_t(d.params.kcol);
+            top.pd_jchirp = 0;
+            top.pd_kjerk = 0;
             top.pd_fscale = kFscale;
             top.pd_iscale = kIscale;
             top.pd_rscale = kRscale;

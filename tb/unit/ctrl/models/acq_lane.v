@@ -19,6 +19,8 @@ module acq_lane #(
     input  [31:0] pd_alpha,
     input  [31:0] pd_beta,
     input  [31:0] pd_kcol,
+    input  [31:0] pd_jchirp,
+    input  [31:0] pd_kjerk,
     input  [10:0] pd_fscale,
     input  [10:0] pd_iscale,
     input  [10:0] pd_rscale,
