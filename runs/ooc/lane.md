@@ -2,13 +2,14 @@
 
 Lane 0 (`acq_lane`, `LANE = 0`) was synthesized alone with yosys 0.69
 (`synth_ecp5`) and placed and routed with nextpnr-ecp5 0.11 on the LFE5U-85F,
-from `make lane-ooc`:
+from `make lane-ooc` (`make -j3 lane-ooc LANE_OOC_SEEDS="1 2 3"` places the
+seeds side by side):
 
     yosys -p "read_verilog -DSYNTHESIS -Irtl/core <lane, transform and cell sources>;
               hierarchy -check -top acq_lane -chparam LANE 0;
               synth_ecp5 -top acq_lane -json build/lane/ooc/acq_lane.json; stat"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 65 --seed 1 \
-        --json build/lane/ooc/acq_lane.json --report build/lane/ooc/report.json
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 65 --seed <n> \
+        --json build/lane/ooc/acq_lane.json --report build/lane/ooc/seed<n>.report.json
 
 The netlist holds the lane's own modules, the streaming transforms
 `acq_fft_dif` and `acq_ifft_dit`, `acq_ca_code`, and the prototype wrappers of
@@ -18,13 +19,14 @@ replica write, and was not run.
 
 ## Runs
 
-| Run | Change | Fmax (MHz) | LUT4 | CCU2C | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+| Run | Change | Fmax, seed 1 (MHz) | LUT4 | CCU2C | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|
 | 1 | first complete lane | 60.47 (fail) | 16,048 | 3,323 | not kept | 14,995 | 33 | 56 |
 | 2 | segment store output registered | 89.33 | 13,137 | 3,422 | 21,865 | 14,082 | 33 | 56 |
 | 3 | enable copies kept apart | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
 | 4 | enables closed in reset | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
 | 5 | back end registered after the inverse transform (commit 4a28718) | 94.82 | 12,225 | 3,417 | 20,933 | 14,148 | 35 | 56 |
+| 6 | jerk term (commit d30ed60) | 80.88 | 12,572 | 3,551 | 21,574 | 14,420 | 35 | 56 |
 
 The transform sources were being changed between runs 1 and 3, so the LUT
 and EBR differences between those runs are not due to the lane changes alone.
@@ -81,27 +83,94 @@ item counter through the address step to a bank's bypass register:
     Info: 2.97 ns logic, 7.58 ns routing
     Info: Max frequency for clock 'clk': 94.82 MHz (PASS at 65.00 MHz)
 
+## Jerk term
+
+With a jerk each segment gets its own chirp, `CHIRP_m = rnd(256 CHIRP +
+JCHIRP u_m, 8)`, and the NCO starts the segment at `F_L - 10,240 CHIRP_m`.
+Before, the start frequency was formed once per pass from the descriptor's
+CHIRP, combinationally, and loaded into the NCO at the first block. Now it
+would follow the chirp generator's rounding add and a 48-bit three-term sum
+at every segment boundary. We added a third generator (order 1, 8 fraction
+bits) that steps with the column and delay generators, and put two registers
+behind it, one for the rounded chirp and one for the start frequency. The
+sampler reads both when it takes a segment's first block. Inside a pass that
+is at least a block after the step. At a pass start it is the third cycle
+after the load at the earliest, which is when the second register is valid,
+so the registers cost no cycle. The column generator went to order 2 for
+`KCOL u_m + KJERK u_m^2`.
+
+The lane test against the model still passes with both jerk fields at 0
+(82 and 23 checks). The jerk values themselves were compared in a scratch
+Icarus bench of the front end, not committed, against the formulas of the
+specification for six passes (J = 0, the 32-bit extremes of CHIRP and
+JCHIRP, random fields), 120 segments in all. The NCO start, the chirp and
+dcol_m matched in every segment.
+
+The first version wrote the column start as one sum of eight shifted terms
+(19 KCOL + 361 KJERK). Yosys builds such a sum as a tree of full adders in
+LUTs, and the front end alone came to 1,944 LUT4 against 1,306 before. That
+lane placed at 92.87, 95.39 and 92.03 MHz on seeds 1 to 3 with 12,752 LUT4.
+The start is now `19 (KCOL + 19 KJERK)` and its first difference
+`-2 (KCOL + 36 KJERK)`, which gives 1,534 LUT4 for the front end alone and
+12,572 for the lane (run 6).
+
+Both versions on three seeds:
+
+| Seed | commit a411082 (run 5 RTL) | commit d30ed60 |
+|---|---|---|
+| 1 | 94.82 | 80.88 |
+| 2 | 85.51 | 90.79 |
+| 3 | 95.56 | 97.15 |
+
+None of the new logic is a worst path. On seeds 1 and 2 the worst path runs
+from the mixer's sine and cosine table (a DP16KD, 4.1 ns clock to output)
+through the mixer multiply, a path that was already the worst of seed 3
+before the change (10.47 ns):
+
+    Info:   clk-to-q  4.10  4.10 Source frontend.table_q_DP16KD_DOA9.DOA9
+    Info:      setup  0.00 12.36 Source frontend.stage1_kind_TRELLIS_FF_DI_Q_..._TRELLIS_FF_Q_1.M
+    Info: 7.16 ns logic, 5.20 ns routing
+    Info: Max frequency for clock 'clk': 80.88 MHz (PASS at 65.00 MHz)
+
+Seed 3's worst path is in the replica multiply (10.29 ns). Every seed passes
+65 MHz, the lowest by 24 %. The target stops on a miss: with
+`LANE_OOC_FREQ=150` seed 9 ended with
+`ERROR: Max frequency for clock 'clk': 93.93 MHz (FAIL at 150.00 MHz)`.
+
+## Column generator alone
+
+`make trajgen-ooc` synthesizes `acq_trajgen` with ORDER 2, WIDTH 40 and FRAC
+16 (the column and delay generators) and places it with the lane's flow and
+target. It reached 251.07, 259.54 and 260.82 MHz on seeds 1 to 3, with
+120 TRELLIS_FF and 201 TRELLIS_COMB. The start and difference inputs are
+ports there, so the sums that form them in the front end are not in this
+figure. Run with `LANE_OOC_FREQ=400` it fails, as it must:
+
+    ERROR: Max frequency for clock 'clk': 251.07 MHz (FAIL at 400.00 MHz)
+
 ## Area
 
-A synthesis with `-noflatten` splits the lane's own logic as follows (one
-instance each):
+A synthesis with `-noflatten` of commit d30ed60 splits the lane's own logic
+as follows (one instance each):
 
 | Module | LUT4 | CCU2C | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
-| `acq_horner_bank` | 4,782 | 276 | 644 | 0 | 0 |
-| `acq_lane_frontend` | 1,307 | 256 | 1,021 | 1 | 4 |
-| `acq_lane` (multiply, back end, gate) | 766 | 120 | 562 | 0 | 4 |
+| `acq_horner_bank` | 4,781 | 276 | 654 | 0 | 0 |
+| `acq_lane_frontend` | 1,463 | 336 | 1,181 | 1 | 4 |
+| `acq_lane` (multiply, back end, gate) | 807 | 121 | 638 | 0 | 4 |
 | `acq_segment_store` (without macros) | 450 | 24 | 99 | 20 | 0 |
-| `acq_trajgen`, order 1 and 2 | 43 and 83 | 32 and 52 | 80 and 120 | 0 | 0 |
+| `acq_trajgen`, order 1 (slip and chirp) | 43 | 32 and 36 | 80 | 0 | 0 |
+| `acq_trajgen`, order 2 (column and delay) | 83 | 52 | 120 | 0 | 0 |
 
 The Horner bank is 40 constant multiplies per cycle in shift-and-add form and
 the largest part of the lane outside the transforms. The whole lane uses about
-21,000 TRELLIS_COMB, so two lanes come to about 42,000, well above the
+21,600 TRELLIS_COMB, so two lanes come to about 42,000, well above the
 requirements' estimate of 23,600 LUTs for both lanes. Most of it is in the
 transforms. This is open.
 
 ## Not checked
 
-Only seed 1 was run, and lane 1 was not run. Hold was not looked at
-separately, and the lane was not yet placed together with the rest of the
-device.
+Lane 1 was not run, and hold was not looked at separately. The jerk change
+has not been placed with the rest of the device (the full-device record is
+of earlier RTL). The committed lane test drives both jerk fields at 0, so
+nonzero values were checked only by the scratch bench above.
