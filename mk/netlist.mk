@@ -28,7 +28,7 @@ NETLIST_DESIGN := $(NETLIST_DIR)/acq_top_netlist.v $(NETLIST_DIR)/acq_top_taps.v
   $(NETLIST_DIR)/tb_primitives.v tb/netlist/ecp5_blocks.v $(NETLIST_CELLS)
 
 NETLIST_TAPS := -DTOPTB_ACCUM=dut.accum -DTOPTB_SRAM_CTRL=dut.sram_ctrl -DTOPTB_CAPTURE=dut.capture \
-  -DTOPTB_LANE0=dut.lane0 -DTOPTB_LANE1=dut.lane1 '-DTOPTB_DQ_OE=(!dut.io.dq_hiz)'
+  -DTOPTB_LANE0=dut.lane0 -DTOPTB_LANE1=dut.lane1 '-DTOPTB_DQ_OE=(!dut.io.dq_hiz)' -DTOPTB_NO_BOARD_TAPS
 
 .PHONY: netlist-smoke netlist-build
 

@@ -12,7 +12,7 @@ TOPTB_DESIGN := $(wildcard rtl/core/*.v) $(wildcard rtl/fpga/*.v) $(wildcard tb/
 TOPTB_TAPS ?=
 
 TOPTB_SV := tb/top/tb_top.sv tb/top/toptb_zbt_sram.sv tb/top/toptb_usb_fifo.sv
-TOPTB_CPP := tb/top/toptb_bench.cpp tb/top/toptb_main.cpp tb/top/toptb_trace.cpp tb/top/toptb_bridge.cpp tb/top/toptb_trace_reset.cpp tb/top/toptb_spi.cpp tb/top/toptb_handoff.cpp
+TOPTB_CPP := tb/top/toptb_bench.cpp tb/top/toptb_main.cpp tb/top/toptb_trace.cpp tb/top/toptb_bridge.cpp tb/top/toptb_trace_reset.cpp tb/top/toptb_spi.cpp tb/top/toptb_handoff.cpp tb/top/toptb_board.cpp
 TOPTB_MODEL_OBJECTS := $(MODEL_LIB)
 
 .PHONY: toptb-build toptb-smoke toptb-full

@@ -47,7 +47,7 @@ module EHXPLLL #(
     input      STDBY, PLLWAKESYNC, RST,
     input      ENCLKOP, ENCLKOS, ENCLKOS2, ENCLKOS3,
     output reg CLKOP, CLKOS, CLKOS2, CLKOS3,
-    output reg LOCK,
+    output     LOCK,
     output     INTLOCK, REFCLK, CLKINTFB
 );
 
@@ -65,9 +65,14 @@ module EHXPLLL #(
   time    period_op, period_os, period_os2;
   integer override;
 
+  // A testbench drops LOCK by setting lock_lost through a hierarchical
+  // reference. The outputs run on meanwhile, and LOCK returns when it clears.
+  reg locked = 1'b0;
+  reg lock_lost = 1'b0;
+  assign LOCK = locked & ~lock_lost;
+
   initial begin
     CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0;
-    LOCK = 1'b0;
   end
 
   always @(posedge CLKI) begin
@@ -118,7 +123,7 @@ module EHXPLLL #(
         run_clock(2, period_os2, period_os2 * phase8(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE) / (8 * CLKOS2_DIV));
       begin
         #(PLL_LOCK_DELAY * clki_period / 10);
-        LOCK = 1'b1;
+        locked = 1'b1;
       end
     join
   end

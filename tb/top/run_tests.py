@@ -91,6 +91,12 @@ TESTS = [
     ("spi_outside_setup", "smoke full", ["+test=spi_outside_setup", "+spi_phases=16"], 600),
     ("spi_outside_hold", "smoke full", ["+test=spi_outside_hold", "+spi_phases=16"], 600),
     ("spi_outside_gap", "smoke full", ["+test=spi_outside_gap", "+spi_phases=16"], 600),
+    # Board events: loss of PLL lock and the reset pin in mid-job, RESET_CAUSE, no ADC clock, usb_clk stopped
+    ("lock_drop", "smoke full", ["+test=lock_drop"], 900),
+    ("pin_reset", "smoke full", ["+test=pin_reset"], 900),
+    ("reset_cause", "smoke full", ["+test=reset_cause"], 300),
+    ("adc_absent", "smoke full", ["+test=adc_absent", "+adc_absent=1", "+watch_release=1"], 900),
+    ("usb_clk_stop", "full", ["+test=usb_clk_stop"], 1800),
     # SRAM read data window at both ends of the I/O timing budget, and 0.1 ns inside its edges
     ("sram_window_late", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35"], 1800),
     ("sram_window_late_edge", "full",

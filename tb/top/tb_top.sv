@@ -24,6 +24,12 @@
 `ifndef TOPTB_LANE1
  `define TOPTB_LANE1 dut.u_core.lanes[1].u_lane
 `endif
+`ifndef TOPTB_PLL
+ `define TOPTB_PLL dut.u_pll
+`endif
+`ifndef TOPTB_CORE
+ `define TOPTB_CORE dut.u_core
+`endif
 
 module tb_top (
     input  wire rst_n_pin,
@@ -31,6 +37,8 @@ module tb_top (
     input  wire spi_cs_n,
     input  wire spi_mosi,
     input  wire [1:0] mark_slot_valid,
+    input  wire lock_drop,
+    input  wire release_watch,
     output wire spi_miso,
     output wire irq_n,
     output reg  [63:0] sram_edges,
@@ -39,7 +47,8 @@ module tb_top (
     output reg  [63:0] lane_wait_inner_0,
     output reg  [63:0] lane_wait_inner_1,
     output wire [47:0] held_stamp,
-    output wire        held_stamp_ok
+    output wire        held_stamp_ok,
+    output wire        miso_driven
 );
 
     import "DPI-C" function void toptb_core_tick();
@@ -63,6 +72,7 @@ module tb_top (
     import "DPI-C" function longint toptb_adc_high_ps();
     import "DPI-C" function longint toptb_adc_low_ps();
     import "DPI-C" function int toptb_adc_word(input int in_reset);
+    import "DPI-C" function int toptb_adc_running();
 
     reg        adc_clk = 1'b0;
     reg [17:0] adc_pins = 18'd0;
@@ -73,6 +83,8 @@ module tb_top (
     initial begin
         #(toptb_adc_low_ps());
         forever begin
+            while (toptb_adc_running() == 0)
+                #10000;
             adc_clk = 1'b1;
             adc_high_ps = toptb_adc_high_ps();
             #(adc_high_ps - 4000);
@@ -175,6 +187,247 @@ module tb_top (
         .usb_rst_n    (usb_rst_n),
         .usb_wakeup_n (usb_wakeup_n)
     );
+
+`ifndef TOPTB_NO_BOARD_TAPS
+    // PLL lock, dropped by the driver while the PLL's outputs run on
+    always @(lock_drop)
+        `TOPTB_PLL.lock_lost = lock_drop;
+
+    // Release order. The edges of each clock are counted from the rise of
+    // rst_async_n, or of the reset that a step waits for, and each step is
+    // reported once with the number of the edge that made it. A flop here
+    // sees the values from before the edge, so a level that an edge set is
+    // reported at the next edge with the count of the one before.
+    import "DPI-C" function void toptb_release_step(input int step, input int count);
+    import "DPI-C" function void toptb_port_sample(input int after_release, input int faults);
+
+    wire rst_async_n = dut.rst_async_n;
+    wire clk_core    = dut.clk_core;
+    wire clk_sram    = dut.clk_sram;
+    wire rst_regs_n  = `TOPTB_CORE.rst_regs_n;
+    wire rst_core_n  = `TOPTB_CORE.rst_core_n;
+    wire rst_dp_n    = `TOPTB_CORE.rst_dp_n;
+    wire rst_adc_n   = `TOPTB_CORE.rst_adc_n;
+
+    // Pad drivers. Verilator resolves no high impedance at the pins, so a pad
+    // counts as released when its tristate input is set.
+    wire [35:0] dq_hiz;
+    wire [17:0] usb_hiz = dut.usb_pads_hiz;
+    wire        miso_hiz = dut.u_miso.T;
+    assign miso_driven = !miso_hiz;
+    genvar dq_bit;
+    generate
+        for (dq_bit = 0; dq_bit < 36; dq_bit = dq_bit + 1) begin : g_dq_hiz
+            assign dq_hiz[dq_bit] = dut.g_sram_dq[dq_bit].hiz_q;
+        end
+    endgenerate
+
+    reg [15:0] core_count = 16'd0, sram_count = 16'd0, usb_count = 16'd0, adc_count = 16'd0;
+    reg [15:0] sram_after_dp = 16'd0, usb_after_core = 16'd0, core_after_adc = 16'd0;
+
+    always @(posedge clk_core or negedge rst_async_n)
+        if (!rst_async_n) core_count <= 16'd0;
+        else if (~&core_count) core_count <= core_count + 16'd1;
+    always @(posedge clk_sram or negedge rst_async_n)
+        if (!rst_async_n) sram_count <= 16'd0;
+        else if (~&sram_count) sram_count <= sram_count + 16'd1;
+    always @(posedge usb_clk or negedge rst_async_n)
+        if (!rst_async_n) usb_count <= 16'd0;
+        else if (~&usb_count) usb_count <= usb_count + 16'd1;
+    always @(posedge adc_clk or negedge rst_async_n)
+        if (!rst_async_n) adc_count <= 16'd0;
+        else if (~&adc_count) adc_count <= adc_count + 16'd1;
+    always @(posedge clk_sram or negedge rst_dp_n)
+        if (!rst_dp_n) sram_after_dp <= 16'd0;
+        else if (~&sram_after_dp) sram_after_dp <= sram_after_dp + 16'd1;
+    always @(posedge usb_clk or negedge rst_core_n)
+        if (!rst_core_n) usb_after_core <= 16'd0;
+        else if (~&usb_after_core) usb_after_core <= usb_after_core + 16'd1;
+    always @(posedge clk_core or negedge rst_adc_n)
+        if (!rst_adc_n) core_after_adc <= 16'd0;
+        else if (~&core_after_adc) core_after_adc <= core_after_adc + 16'd1;
+
+    // Core steps
+    reg [7:0] core_seen = 8'd0;
+    reg       clear_seen = 1'b0;
+    always @(posedge clk_core or negedge rst_async_n)
+        if (!rst_async_n) begin
+            core_seen  <= 8'd0;
+            clear_seen <= 1'b0;
+        end else begin
+            if (!core_seen[0] && rst_regs_n) begin
+                core_seen[0] <= 1'b1;
+                toptb_release_step(0, {16'd0, core_count});
+            end
+            if (!core_seen[1] && rst_core_n) begin
+                core_seen[1] <= 1'b1;
+                toptb_release_step(1, {16'd0, core_count});
+            end
+            if (!core_seen[2] && rst_dp_n) begin
+                core_seen[2] <= 1'b1;
+                toptb_release_step(2, {16'd0, core_count});
+            end
+            if (!core_seen[3] && `TOPTB_CORE.ctl_phase) begin
+                core_seen[3] <= 1'b1;
+                toptb_release_step(3, {16'd0, core_count});
+            end
+            if (!core_seen[4] && `TOPTB_CORE.adc_clock_lost) begin
+                core_seen[4] <= 1'b1;
+                toptb_release_step(4, {16'd0, core_count});
+            end
+            if (!core_seen[5] && `TOPTB_CORE.u_regs.irq_status[1]) begin
+                core_seen[5] <= 1'b1;
+                toptb_release_step(5, {16'd0, core_count});
+            end
+            if (!core_seen[6] && rst_regs_n && !`TOPTB_CORE.u_regs.sweeping) begin
+                core_seen[6] <= 1'b1;
+                toptb_release_step(6, {16'd0, core_count});
+            end
+            if (`TOPTB_CORE.clearing)
+                clear_seen <= 1'b1;
+            if (!core_seen[7] && clear_seen && !`TOPTB_CORE.clearing) begin
+                core_seen[7] <= 1'b1;
+                toptb_release_step(7, {16'd0, core_count});
+            end
+        end
+
+    // SRAM steps
+    reg [2:0] sram_seen = 3'd0;
+    always @(posedge clk_sram or negedge rst_async_n)
+        if (!rst_async_n)
+            sram_seen <= 3'd0;
+        else begin
+            if (!sram_seen[0] && `TOPTB_CORE.rst_sram_n) begin
+                sram_seen[0] <= 1'b1;
+                toptb_release_step(8, {16'd0, sram_count});
+            end
+            if (!sram_seen[1] && `TOPTB_SRAM_CTRL.rst_n) begin
+                sram_seen[1] <= 1'b1;
+                toptb_release_step(9, {16'd0, sram_after_dp});
+            end
+            if (!sram_seen[2] && rst_dp_n && !sram_oe_n) begin
+                sram_seen[2] <= 1'b1;
+                toptb_release_step(10, {16'd0, sram_after_dp});
+            end
+        end
+
+    // USB steps
+    reg [3:0] usb_seen = 4'd0;
+    always @(posedge usb_clk or negedge rst_async_n)
+        if (!rst_async_n)
+            usb_seen <= 4'd0;
+        else begin
+            if (!usb_seen[0] && `TOPTB_CORE.rst_usb_n) begin
+                usb_seen[0] <= 1'b1;
+                toptb_release_step(11, {16'd0, usb_count});
+            end
+            if (!usb_seen[1] && `TOPTB_CORE.u_usb.rst_n) begin
+                usb_seen[1] <= 1'b1;
+                toptb_release_step(12, {16'd0, usb_after_core});
+            end
+            if (!usb_seen[2] && `TOPTB_CORE.u_usb.keep_rst_n) begin
+                usb_seen[2] <= 1'b1;
+                toptb_release_step(13, {16'd0, usb_after_core});
+            end
+            if (!usb_seen[3] && rst_core_n && !usb_hiz[0]) begin
+                usb_seen[3] <= 1'b1;
+                toptb_release_step(14, {16'd0, usb_after_core});
+            end
+        end
+
+    // ADC steps. The tagged push happens on the edge it is seen before.
+    reg [2:0] adc_seen = 3'd0;
+    reg       fifo_read_seen = 1'b0;
+    always @(posedge adc_clk or negedge rst_async_n)
+        if (!rst_async_n)
+            adc_seen <= 3'd0;
+        else begin
+            if (!adc_seen[0] && rst_adc_n) begin
+                adc_seen[0] <= 1'b1;
+                toptb_release_step(15, {16'd0, adc_count});
+            end
+            if (!adc_seen[1] && `TOPTB_CAPTURE.u_fifo.w_rst_n) begin
+                adc_seen[1] <= 1'b1;
+                toptb_release_step(16, {16'd0, adc_count});
+            end
+            if (!adc_seen[2] && `TOPTB_CAPTURE.u_adc.push && `TOPTB_CAPTURE.u_adc.first) begin
+                adc_seen[2] <= 1'b1;
+                toptb_release_step(17, {16'd0, adc_count} + 32'd1);
+            end
+        end
+    always @(posedge clk_core or negedge rst_async_n)
+        if (!rst_async_n)
+            fifo_read_seen <= 1'b0;
+        else if (!fifo_read_seen && `TOPTB_CAPTURE.u_fifo.r_rst_n) begin
+            fifo_read_seen <= 1'b1;
+            toptb_release_step(18, {16'd0, core_after_adc});
+        end
+
+    // Ports in reset, by rule: CE# and WE# high, OE# high, address 0 once
+    // clk_sram has run, ADV, CEN# and ZZ low, DQ released, usb_d and usb_be
+    // released, usb_wr_n high, the other bridge strobes high, usb_rst_n
+    // following the pin, MISO released, irq_n high, BW# high
+    function automatic int reset_faults(input bit with_address);
+        int faults;
+        faults = 0;
+        if (!(sram_ce_n && sram_we_n)) faults = faults | 1;
+        if (!(&sram_bw_n)) faults = faults | 2048;
+        if (!sram_oe_n) faults = faults | 2;
+        if (with_address && sram_a != 19'd0) faults = faults | 4;
+        if (sram_adv || sram_cen_n || sram_zz) faults = faults | 8;
+        if (!(&dq_hiz)) faults = faults | 16;
+        if (!(&usb_hiz)) faults = faults | 32;
+        if (!usb_wr_n) faults = faults | 64;
+        if (!(usb_rd_n && usb_oe_n && usb_wakeup_n)) faults = faults | 128;
+        if (usb_rst_n != rst_n_pin) faults = faults | 256;
+        if (!miso_hiz) faults = faults | 512;
+        if (!irq_n) faults = faults | 1024;
+        return faults;
+    endfunction
+
+    // Ports after the release, until the driver closes the watch before the
+    // first access: the same rules with OE# low and usb_d driven once their
+    // steps have come, usb_rst_n high and MISO released while CS is high
+    function automatic int release_faults();
+        int faults;
+        faults = 0;
+        if (!(sram_ce_n && sram_we_n)) faults = faults | 1;
+        if (!(&sram_bw_n)) faults = faults | 2048;
+        if (sram_seen[2] && sram_oe_n) faults = faults | 2;
+        if (sram_a != 19'd0) faults = faults | 4;
+        if (sram_adv || sram_cen_n || sram_zz) faults = faults | 8;
+        if (!(&dq_hiz)) faults = faults | 16;
+        if (usb_seen[3] && (|usb_hiz)) faults = faults | 32;
+        if (!usb_wr_n) faults = faults | 64;
+        if (!(usb_rd_n && usb_oe_n && usb_wakeup_n)) faults = faults | 128;
+        if (!usb_rst_n) faults = faults | 256;
+        if (spi_cs_n && !miso_hiz) faults = faults | 512;
+        if (!irq_n) faults = faults | 1024;
+        return faults;
+    endfunction
+
+    // The asynchronous presets act within the pads' 3.5 ns, then every
+    // sram_clk edge is sampled, the address from the second edge on
+    reg [15:0] reset_edges = 16'd0;
+    always @(negedge rst_async_n) begin
+        #5000;
+        if (!rst_async_n)
+            toptb_port_sample(0, reset_faults(1'b0));
+    end
+    always @(posedge sram_clk) begin
+        if (rst_async_n) begin
+            reset_edges <= 16'd0;
+            if (release_watch)
+                toptb_port_sample(1, release_faults());
+        end else begin
+            if (~&reset_edges)
+                reset_edges <= reset_edges + 16'd1;
+            toptb_port_sample(0, reset_faults(reset_edges >= 16'd2));
+        end
+    end
+`else
+    assign miso_driven = 1'b0;
+`endif
 
     // Core cycles and the accumulator's scan stream
     always @(posedge `TOPTB_ACCUM.clk) begin

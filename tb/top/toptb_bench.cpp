@@ -333,7 +333,16 @@ Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
     top->spi_cs_n = 1;
     top->spi_mosi = 0;
     top->mark_slot_valid = 0;
+    top->lock_drop = 0;
+    top->release_watch = option_int("watch_release", 0) != 0;
+    adc.held = option_int("adc_absent", 0) != 0;
+    clear_release();
     top->eval();
+}
+
+void Bench::clear_release() {
+    for (int& edge : release_edge)
+        edge = -1;
 }
 
 Bench::~Bench() {
@@ -471,6 +480,8 @@ std::vector<uint8_t> Bench::spi_frame(const std::vector<uint8_t>& out) {
         spi_last_rise_ps = now();
         if (i == 15)
             address_end_count = adc.count;
+        if (spi_bit_hook)
+            spi_bit_hook(i);
         if (i + 1 == bits && spi_cs_hold_ps < 0) {
             // CS_n rises while SCK is still high, and the gap runs from there
             uint64_t early = uint64_t(-spi_cs_hold_ps);
@@ -918,6 +929,21 @@ void toptb_lane_flush() {
 
 int toptb_usb_half_ps() { return bench ? bench->bridge.half_period_ps(bench->now()) : 7500; }
 
+int toptb_usb_running() {
+    if (!bench)
+        return 1;
+    if (bench->bridge.stopped)
+        return 0;
+    bench->bridge.last_toggle_ps = bench->now();
+    return 1;
+}
+
+// The pads' output delay moves them 3.5 ns after the last edge
+void toptb_usb_pins_changed() {
+    if (bench && bench->bridge.stopped && bench->now() > bench->bridge.last_toggle_ps + 5000)
+        ++bench->bridge.changes_while_stopped;
+}
+
 int toptb_usb_txe_n(int in_reset) { return bench ? bench->bridge.txe_n(in_reset != 0) : 1; }
 
 void toptb_usb_word(int data, int be) {
@@ -949,3 +975,20 @@ long long toptb_adc_high_ps() { return bench ? bench->adc.high_ps(bench->now()) 
 long long toptb_adc_low_ps() { return bench ? bench->adc.low_ps(bench->now()) : 61035; }
 
 int toptb_adc_word(int in_reset) { return bench ? int(bench->adc.word(in_reset != 0)) : 0; }
+
+int toptb_adc_running() { return bench && bench->adc.held ? 0 : 1; }
+
+void toptb_release_step(int step, int count) {
+    if (bench && step >= 0 && step < toptb::kReleaseSteps && bench->release_edge[step] < 0)
+        bench->release_edge[step] = count;
+}
+
+void toptb_port_sample(int after_release, int faults) {
+    if (!bench)
+        return;
+    int phase = after_release ? 1 : 0;
+    ++bench->ports.samples[phase];
+    for (int rule = 0; rule < toptb::kPortRules; ++rule)
+        if ((faults >> rule) & 1)
+            ++bench->ports.faults[phase][rule];
+}

@@ -26,6 +26,7 @@ enum Register : uint32_t {
     kStatus = 0x003,
     kIrqStatus = 0x004,
     kIrqEnable = 0x005,
+    kResetCause = 0x006,
     kJobConfig = 0x008,
     kPrnMask = 0x009,
     kScale = 0x00A,
@@ -71,6 +72,9 @@ constexpr uint32_t kAccClearing = 1u << 13;
 constexpr uint32_t kCaptureRefused = 1u << 14;
 constexpr uint32_t kStartIgnored = 1u << 15;
 inline uint32_t status_error(uint32_t status) { return (status >> 4) & 0xF; }
+
+constexpr uint32_t kCausePin = 1u << 0;
+constexpr uint32_t kCauseLockLoss = 1u << 1;
 
 constexpr uint32_t kIrqJobDone = 1u << 0;
 constexpr uint32_t kIrqClockLost = 1u << 1;
@@ -125,6 +129,9 @@ public:
     int txe_n(bool in_reset);
     bool force_ready = false;
     bool force_busy = false;
+    bool stopped = false;             // usb_clk held at its level
+    uint64_t last_toggle_ps = 0;
+    uint64_t changes_while_stopped = 0;
     uint64_t busy_cycles = 0;
     uint64_t cycles = 0;
     uint64_t longest_busy = 0;
@@ -152,6 +159,7 @@ public:
     int64_t low_ps(uint64_t now_ps);
     uint32_t word(bool in_reset);
     void stop(uint64_t gap_ps);       // the next rising-edge interval lasts gap_ps
+    bool held = false;                // no edge at all until cleared
     double period_ps(uint64_t now_ps) const;
 
     acq::AdcSignal signal;
@@ -223,6 +231,26 @@ private:
     bool open_ = false;
 };
 
+// Release order after rst_async_n rises, as the wrapper reports it: the edge
+// of each step, counted on the clock and from the reset given in the clock
+// and reset plan
+enum ReleaseStep {
+    kStepRegs, kStepCore, kStepDatapath, kStepDivider, kStepClockLost, kStepClockLostIrq, kStepSweep,
+    kStepClear, kStepSram, kStepSramCtrl, kStepSramOe, kStepUsb, kStepUsbStream, kStepUsbKeep,
+    kStepUsbDriven, kStepAdc, kStepAdcFifoWrite, kStepAdcTagged, kStepAdcFifoRead, kReleaseSteps
+};
+
+// Port rules sampled on every sram_clk edge, in reset and after the release
+enum PortRule {
+    kRuleStrobes, kRuleOe, kRuleAddress, kRuleConstant, kRuleDq, kRuleUsbD, kRuleUsbWr, kRuleUsbStrobes,
+    kRuleUsbReset, kRuleMiso, kRuleIrq, kRuleByteWrites, kPortRules
+};
+
+struct PortWatch {
+    uint64_t samples[2] = {0, 0};
+    uint64_t faults[2][kPortRules] = {};
+};
+
 struct ModelPass {
     acq::PassInfo info;
     acq::PassResult result;
@@ -262,6 +290,7 @@ public:
     // taken just before the rising edge. Times are at the pins and follow
     // +spi_khz with a 50 % duty cycle unless a test sets them.
     std::vector<uint8_t> spi_frame(const std::vector<uint8_t>& out);
+    std::function<void(size_t)> spi_bit_hook;   // after the SCK rising edge of each bit
     void spi_align(uint64_t phase_ps);
     void write(uint32_t address, uint32_t value);
     void write_burst(uint32_t address, const std::vector<uint32_t>& values);
@@ -342,6 +371,9 @@ public:
     std::unique_ptr<Vtb_top> top;
     UsbMonitor usb;
     UsbBridgeTiming bridge;
+    int release_edge[kReleaseSteps];
+    void clear_release();
+    PortWatch ports;
     ScanMonitor scan;
     std::vector<std::string> events;
 
@@ -355,5 +387,21 @@ private:
 extern Bench* bench;
 
 bool run_spi_test(Bench& b, const std::string& test);
+
+// Reset values of the register map, apart from ID, VERSION, RESET_CAUSE,
+// SAMPLE_COUNT, the trace registers and the rate table
+struct ResetValue {
+    uint32_t address;
+    uint32_t value;
+    const char* name;
+};
+const std::vector<ResetValue>& register_resets();
+
+// Release order after rst_async_n rises, against the clock and reset plan: the
+// core, sram and usb steps, or the adc steps once the ADC clock runs
+void check_release_steps(Bench& b, const std::string& name, bool adc);
+
+// Port levels in reset or after the release (clock and reset plan), from the samples since Bench::ports was cleared
+void check_port_rules(Bench& b, const std::string& name, bool after_release);
 
 }  // namespace toptb

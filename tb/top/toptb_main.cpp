@@ -19,6 +19,37 @@ bool run_trace_test(Bench& b, const std::string& test);
 bool run_bridge_test(Bench& b, const std::string& test);
 bool run_trace_reset_test(Bench& b, const std::string& test);
 bool run_handoff_test(Bench& b, const std::string& test);
+bool run_board_test(Bench& b, const std::string& test);
+
+const std::vector<ResetValue>& register_resets() {
+    static const std::vector<ResetValue> table = {
+        {kControl, 0, "CONTROL"},
+        {kStatus, 0, "STATUS"},
+        {kIrqStatus, 0, "IRQ_STATUS"},
+        {kIrqEnable, 0, "IRQ_ENABLE"},
+        {kJobConfig, 0x00010000, "JOB_CONFIG"},
+        {kPrnMask, 0, "PRN_MASK"},
+        {kScale, 0x02AA0124, "SCALE"},
+        {kScale2, 0x0A080555, "SCALE2"},
+        {kSigLane, 0, "SIG_LANE"},
+        {kAlphaLane, 0, "ALPHA_LANE"},
+        {kCaptureCtrl, 0, "CAPTURE_CTRL"},
+        {kIfFreq, 0, "IF_FREQ"},
+        {kCapShift, 4, "CAP_SHIFT"},
+        {kLossCycles, 48, "LOSS_CYCLES"},
+        {kSlot0StampLo, 0, "SLOT0_STAMP_LO"},
+        {kSlot0StampHi, 0, "SLOT0_STAMP_HI"},
+        {kSlot1StampLo, 0, "SLOT1_STAMP_LO"},
+        {kSlot1StampHi, 0, "SLOT1_STAMP_HI"},
+        {kPassCount, 0, "PASS_COUNT"},
+        {kStallLane0, 0, "STALL_LANE0"},
+        {kStallLane1, 0, "STALL_LANE1"},
+        {kTrackDrops, 0, "TRACK_DROPS"},
+        {kUsbDropped, 0, "USB_DROPPED"},
+        {kUsbResent, 0, "USB_RESENT"},
+    };
+    return table;
+}
 }
 
 namespace {
@@ -138,38 +169,7 @@ void test_registers(Bench& b) {
     b.check(b.read(kId) == kIdValue, "registers: ID reads " + hex(b.read(kId)));
     b.check(b.read(kVersion) == 0x00010000, "registers: VERSION reads " + hex(b.read(kVersion)));
 
-    struct Reset {
-        uint32_t address;
-        uint32_t value;
-        const char* name;
-    };
-    const Reset resets[] = {
-        {kControl, 0, "CONTROL"},
-        {kStatus, 0, "STATUS"},
-        {kIrqStatus, 0, "IRQ_STATUS"},
-        {kIrqEnable, 0, "IRQ_ENABLE"},
-        {kJobConfig, 0x00010000, "JOB_CONFIG"},
-        {kPrnMask, 0, "PRN_MASK"},
-        {kScale, 0x02AA0124, "SCALE"},
-        {kScale2, 0x0A080555, "SCALE2"},
-        {kSigLane, 0, "SIG_LANE"},
-        {kAlphaLane, 0, "ALPHA_LANE"},
-        {kCaptureCtrl, 0, "CAPTURE_CTRL"},
-        {kIfFreq, 0, "IF_FREQ"},
-        {kCapShift, 4, "CAP_SHIFT"},
-        {kLossCycles, 48, "LOSS_CYCLES"},
-        {kSlot0StampLo, 0, "SLOT0_STAMP_LO"},
-        {kSlot0StampHi, 0, "SLOT0_STAMP_HI"},
-        {kSlot1StampLo, 0, "SLOT1_STAMP_LO"},
-        {kSlot1StampHi, 0, "SLOT1_STAMP_HI"},
-        {kPassCount, 0, "PASS_COUNT"},
-        {kStallLane0, 0, "STALL_LANE0"},
-        {kStallLane1, 0, "STALL_LANE1"},
-        {kTrackDrops, 0, "TRACK_DROPS"},
-        {kUsbDropped, 0, "USB_DROPPED"},
-        {kUsbResent, 0, "USB_RESENT"},
-    };
-    for (const Reset& r : resets) {
+    for (const ResetValue& r : register_resets()) {
         uint32_t value = b.read(r.address);
         b.check(value == r.value, std::string("registers: ") + r.name + " resets to " + hex(r.value) + " (reads " +
                                       hex(value) + ")");
@@ -996,6 +996,97 @@ void test_capture_priority(Bench& b) {
     report_adc(b, name);
 }
 
+// Power-up without an ADC clock: the loss is flagged, a capture armed meanwhile
+// waits, a job on the other slot runs, and the capture goes on once the clock starts
+void test_adc_absent(Bench& b) {
+    const std::string name = "adc absent";
+    b.check(b.adc.held && b.adc.edges == 0, name + ": no ADC clock edge since power-up");
+    if (!b.adc.held)
+        return;
+
+    // Flagged at clk_core edge 51 after the release (LOSS_CYCLES 48), IRQ bit 1 three edges later
+    check_release_steps(b, name, false);
+    int lost = b.release_edge[kStepClockLost];
+    int raised = b.release_edge[kStepClockLostIrq];
+    double lost_us = lost * b.core_period_ps() * 1e-6;
+    int expect_lost = b.spoiled("lost") ? 50 : 51;
+    b.check(lost >= expect_lost && lost <= expect_lost + 1 && lost_us < 100.0,
+            name + ": ADC_CLOCK_LOST set at clk_core edge " + number(lost) + " after the release, " +
+                std::to_string(lost_us) + " us, within 100 us");
+    b.check(raised >= lost + 3 && raised <= lost + 4,
+            name + ": IRQ_STATUS bit 1 set at edge " + number(raised) + ", three edges after the flag");
+    int adc_steps = 0;
+    for (int step : {kStepAdc, kStepAdcFifoWrite, kStepAdcTagged, kStepAdcFifoRead})
+        adc_steps += b.release_edge[step] >= 0;
+    b.check(adc_steps == 0, name + ": the adc domain and both sides of its FIFO stay in reset without the clock");
+
+    // Ports in the power-up reset, from PLL lock to the pin release, and since
+    check_port_rules(b, name + ", power-up", false);
+    b.top->release_watch = 0;
+    check_port_rules(b, name + ", power-up", true);
+
+    // Reset values, apart from the documented flags of a missing clock
+    int wrong = 0;
+    for (const ResetValue& r : register_resets()) {
+        uint32_t want = r.address == kStatus ? kClockLost : r.address == kIrqStatus ? kIrqClockLost : r.value;
+        uint32_t value = b.read(r.address);
+        if (value != want && ++wrong <= 4)
+            std::printf("%s: %s reads %s, expected %s\n", name.c_str(), r.name, hex(value).c_str(), hex(want).c_str());
+    }
+    b.check(wrong == 0, name + ": every register at its reset value, STATUS ADC_CLOCK_LOST and IRQ_STATUS bit 1 set (" +
+                            number(wrong) + " differ)");
+    bool count_valid = true;
+    b.read_sample_count(count_valid);
+    b.check(!count_valid && !b.irq(), name + ": SAMPLE_COUNT not valid, irq_n high with IRQ_ENABLE 0");
+
+    // A capture armed now is accepted and waits with its slot not valid
+    Capture c = capture_setup(b, 0);
+    b.arm(0);
+    uint32_t status = b.read(kStatus);
+    b.check((status & kCaptureActive) && !(status & kCaptureRefused) && !(status & kSlot0Valid),
+            name + ": capture into slot 0 accepted while the clock is lost, slot 0 not valid, STATUS " + hex(status));
+
+    // A job on slot 1 and host access meanwhile
+    Job job = load(b, b.option("case", "tests/cases/single_pass.case"), {"slot 1"});
+    run_and_compare(b, name + " job", job, [&] {
+        b.run_ps(2 * kMs);
+        int answers = 0;
+        for (int k = 0; k < 20; ++k)
+            answers += b.read(kId) == kIdValue;
+        uint32_t during = b.read(kStatus);
+        b.check(answers == 20 && (during & kClockLost) && (during & kCaptureActive),
+                name + ": " + number(answers) + " of 20 ID reads answer in mid-job, the clock lost and the capture "
+                "waiting, STATUS " + hex(during));
+    });
+    status = b.read(kStatus);
+    bool stamp_valid = true;
+    b.read_stamp(0, stamp_valid);
+    b.check((status & kCaptureActive) && (status & kClockLost) && !(status & kSlot0Valid) && !stamp_valid &&
+                b.capture_log[0].words == 0,
+            name + ": after the job the capture still waits, slot 0 and its stamp not valid, " +
+                number(b.capture_log[0].words) + " words written, STATUS " + hex(status));
+
+    // The clock starts, and the same capture goes on without any reset
+    b.adc.held = false;
+    bool started = wait_words(b, 0, 64, kMs);
+    b.check(started, name + ": capture writes once the ADC clock runs (" + number(b.capture_log[0].words) + " words)");
+    if (!started)
+        return;
+    check_release_steps(b, name, true);
+    int64_t first = b.find_first_sample(0, c.config, 0, 12);
+    b.check(first >= 0 && first <= 3,
+            name + ": first word from ADC sample " + number(first) + ", counted from the first edge out of reset");
+    b.run_ps(2 * kMs);
+    status = b.read(kStatus);
+    b.check((status & kCaptureActive) && !(status & kClockLost),
+            name + ": capture running and ADC_CLOCK_LOST clear, STATUS " + hex(status));
+    check_order(b, name, 0);
+    check_words(b, name, 0, c, first, b.capture_log[0].words);
+    check_held_stamp(b, name, first);
+    check_sample_count(b, name);
+    report_adc(b, name);
+}
+
 // The checkers themselves, each fed one bad input
 void test_selftest(Bench& b) {
     auto record = [](uint16_t sequence) {
@@ -1165,10 +1256,12 @@ int main(int argc, char** argv) {
             test_snapshot_stamp(b);
         else if (test == "capture_priority")
             test_capture_priority(b);
+        else if (test == "adc_absent")
+            test_adc_absent(b);
         else if (test == "selftest")
             test_selftest(b);
         else if (!run_trace_test(b, test) && !run_bridge_test(b, test) && !run_trace_reset_test(b, test) &&
-                 !run_spi_test(b, test) && !run_handoff_test(b, test))
+                 !run_spi_test(b, test) && !run_handoff_test(b, test) && !run_board_test(b, test))
             b.check(false, "unknown test '" + test + "'");
         b.run_ps(1000000);
         b.check_monitors(test);

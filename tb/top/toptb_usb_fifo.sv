@@ -20,6 +20,8 @@ module toptb_usb_fifo (
     import "DPI-C" function void toptb_usb_reset(input int asserted);
     import "DPI-C" function void toptb_usb_event(input int kind);
     import "DPI-C" function void toptb_usb_refused();
+    import "DPI-C" function int toptb_usb_running();
+    import "DPI-C" function void toptb_usb_pins_changed();
 
     integer tco_ps = 2000;
     integer txe_next;
@@ -32,9 +34,14 @@ module toptb_usb_fifo (
         usb_txe_n = 1'b1;
         forever begin
             #(toptb_usb_half_ps());
-            usb_clk = ~usb_clk;
+            if (toptb_usb_running() != 0)
+                usb_clk = ~usb_clk;
         end
     end
+
+    // usb_d and usb_wr_n change only on usb_clk edges, so nothing may move while it is stopped
+    always @(usb_d or usb_wr_n)
+        toptb_usb_pins_changed();
 
     always @(posedge usb_clk) begin
         if (!usb_wr_n && !usb_txe_n) begin
