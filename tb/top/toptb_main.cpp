@@ -174,6 +174,10 @@ void test_registers(Bench& b) {
         b.check(value == r.value, std::string("registers: ") + r.name + " resets to " + hex(r.value) + " (reads " +
                                       hex(value) + ")");
     }
+
+    // The bench holds the pin low from power-up until after the PLL has locked
+    uint32_t cause = b.read(kResetCause);
+    b.check(cause == 0x3, "registers: RESET_CAUSE reads 0x00000003 after power-up (reads " + hex(cause) + ")");
     int nonzero = 0;
     for (int entry : {0, 15})
         for (int word = 0; word < 16; ++word)
