@@ -178,7 +178,8 @@ interface specification (I).
      - results do not change with clock ratio or stall pattern
    * - registers
      - smoke
-     - ID, VERSION, the reset value of every register (LOSS_CYCLES 48) and of
+     - ID, VERSION, the reset value of every register (LOSS_CYCLES 48,
+       RESET_CAUSE 0x3 after power-up) and of
        rate table entries 0 and 15, read-back of every writable field, START
        and STOP read 0, STOP while idle does nothing, configuration writes
        while BUSY ignored and CFG_WRITE_IGNORED set, START clears it
@@ -1491,6 +1492,266 @@ handoff error of -1.53 Hz and fails with either spoil (run record "Handoff at
 the top level"). Not covered: capture from the pins and the stamps, a full
 search over the span at T0, navigation data bits and weak signals, which the
 model's handoff runs cover.
+
+Board event tests
+-----------------
+
+These tests take the board through events that no CONTROL bit can make: a
+loss of PLL lock and a pin reset in mid-job, RESET_CAUSE across both, a
+power-up without the ADC clock and a stopped usb_clk. They live in
+``tb/top/toptb_board.cpp``, apart from adc_absent, which sits in
+``tb/top/toptb_main.cpp`` beside the capture tests whose checks it reuses.
+They follow the clock and reset plan (Release after power-up, Loss of PLL
+lock) and the interface specification (Register map, USB bridge records), and
+every record and grid is compared with the model.
+
+The board models have three controls for them. The PLL model (``EHXPLLL`` in
+``tb/sim/ecp5_prims.v``) has a ``lock_lost`` flag, which the wrapper sets
+through a hierarchical reference to drop LOCK while the outputs run on. The
+ADC pin model can be held from power-up with ``+adc_absent=1``, so adc_clk
+does not toggle until the driver lets it go. The bridge model can hold usb_clk
+at its level, and it counts every change of usb_d or usb_wr_n that comes more
+than 5 ns after the last edge.
+
+The wrapper measures the release order. It counts the rising edges of each
+clock from the rise of ``rst_async_n``, or from the reset that a step waits
+for (the SRAM controller from ``rst_dp_n``, the usb stream from
+``rst_core_n``, the ADC FIFO's read side from ``rst_adc_n``), and reports
+each step once with the number of the edge that made it. A step passes at the
+plan's edge or one edge later, which is the precision the plan states. The
+steps are taken from the signals that the plan names (the reset
+synchronizers, ``div_en``, the rate-table sweep, the accumulator clear, the
+ADC FIFO's two sides and the first tagged sample), and sram_oe_n and usb_d
+are taken at the pins.
+
+The wrapper also samples the ports on every sram_clk edge. In reset it
+checks the plan's "In reset" column, with a first sample 5 ns after
+rst_async_n falls for the asynchronous presets and sram_a from the second
+edge on. After the release, until the driver closes the watch just before the
+next START (or the ARM in adc_absent), it checks the "After release" column.
+Verilator resolves no high impedance at the pins, so a pad counts as released
+when its tristate input is set. The netlist build leaves this part of the
+wrapper out (``TOPTB_NO_BOARD_TAPS``), because the netlist lacks the names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 79
+
+   * - Test
+     - Set
+     - What it checks
+   * - lock_drop
+     - smoke
+     - Three jobs with an empty PRN_MASK leave their job-end records behind a
+       busy bridge, and the single_pass job starts. 150,000 core cycles into
+       it, at bit 20 of a STATUS read, the bridge starts taking words, and
+       LOCK drops once the first record has arrived whole and the second is
+       two to four words along. LOCK stays low for 20 us, in which the read
+       frame ends. In reset the ports follow the plan's column, sram_clk runs,
+       usb_rst_n stays high, and no SRAM access and no usb word happen. After
+       the release a burst read whose CS_n falls in the first core cycle after
+       the register reset ends returns ID, VERSION, 0, 0x2000 (ACC_CLEARING
+       alone), 0, 0 and RESET_CAUSE 0x2 (LOCK_LOSS, not PIN). The registers
+       from 0x008 to 0x025, the trace registers and rate-table entries 0 and
+       15 then read their reset values, and the job is programmed and
+       started. Every release step, the ports after the release, and the job's
+       records (sequence numbers from 0) and grid equal to the model's. The
+       host keeps the first job-end record, drops the cut one on its checksum
+       and gets nothing more of the aborted job or of the other records.
+   * - pin_reset
+     - smoke
+     - The same with the reset pin held low for 20 us instead, with usb_rst_n
+       low while the pin is low, the cut record dropped with the bridge
+       chip's reset and RESET_CAUSE 0x1 (PIN, not LOCK_LOSS). Here the job is
+       programmed and started straight after the first read frame, and the
+       other reset values (0x010 to 0x017, USB_DROPPED, USB_RESENT, the trace
+       registers, entry 15 and words 14 and 15 of entry 0) are read while it
+       runs.
+   * - reset_cause
+     - smoke
+     - 0x3 after power-up with the pin low until after lock. A write of 0 or
+       of bits 31:2 clears nothing, and a 1 clears its own bit only. Setting
+       and clearing RST_CORE, RST_SRAM, RST_ADC and RST_USB together sets
+       nothing and clears nothing. A 2 us pin reset sets PIN alone and a 2 us
+       loss of lock LOCK_LOSS alone, each kept through its reset, and a loss
+       of lock inside a pin reset sets both.
+   * - adc_absent
+     - smoke
+     - Power-up without a single ADC edge. ADC_CLOCK_LOST is set at clk_core
+       edge 51 after the release and IRQ_STATUS bit 1 three edges later, the
+       adc domain and both sides of its FIFO stay in reset, the ports follow
+       the plan in the power-up reset and after it, and every register reads
+       its reset value apart from those two flags. A capture armed into
+       slot 0 is accepted and waits, with slot 0 and its stamp not valid and
+       no word written, through the single_pass job on slot 1, which matches
+       the model while 20 ID reads in mid-job answer. When the clock starts,
+       with no reset written, the same capture writes from ADC sample 0 to 3,
+       the adc steps follow the plan, ADC_CLOCK_LOST clears, and 2 ms later
+       the words, the held stamp and SAMPLE_COUNT are checked as in
+       capture_short.
+   * - usb_clk_stop
+     - full
+     - The single_pass job's two records and the job-end records of 61 jobs
+       with an empty PRN_MASK wait behind a busy bridge, 63 records in all. A
+       single shot on lane 1's correlations (segment 1, block 5) is armed on
+       the start of a second job (PRNs 5 and 9, two passes). The bridge then
+       takes words, usb_clk stops four words into the first candidate record,
+       and it stays stopped until 1.4 times the second job's length. By then
+       BUSY is still set, the shot is complete and holds its entries, and
+       usb_d and usb_wr_n have not moved. After the restart the job ends DONE,
+       the host receives all 66 records in order, none twice and none failing
+       its checksum, equal to the model's, both grids match, USB_RESENT and
+       USB_DROPPED are unchanged, and the shot's 2,048 records equal the
+       model's with TRACE_SENT 2048 and TRACE_LOST 0.
+
+A capture armed while the clock is lost is accepted (specification, Slot
+rules), and the slot protocol's decisions (protocol models) say that its
+first word is the first sample after the clock returns. adc_absent therefore
+expects the capture armed at power-up to wait, not valid, while the clock is
+absent and then to run without a new ARM. The usb_clk_stop test reads
+WAITING against its bounds only (interface specification, Timing-dependent
+trace fields). The framer may already have taken one entry, whose record
+waits behind the candidate records, so WAITING reads 2,047 or 2,048. TXE
+stays low after the restart, so that no refused word restarts the stream and
+every lost trace record would be one lost to the stop.
+
+Not covered: a usb reset written while usb_clk is stopped, a continuous shot
+through a stop (trace_overflow covers the same drop rule with the bridge
+chip full), a frame whose CS_n falls before the release and rises after it,
+a capture or a trace shot running when LOCK drops, and PLL outputs that run
+off frequency or stop while LOCK is low.
+
+Results
+~~~~~~~
+
+The five tests were run on the RTL of this checkout with the runner
+(``--only`` with the five names, five at a time, 7,100 to 7,700 core cycles
+per second). reset_cause and usb_clk_stop pass. lock_drop, pin_reset and
+adc_absent fail on one check each, "sram_bw_n high before the first access
+after the release". The SRAM controller drives BW# low from its first cycle
+out of reset, while the clock and reset plan gives sram_bw_n high until the
+first access. All their other checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 58 12
+
+   * - Test
+     - Checks
+     - Figures
+     - Wall
+   * - lock_drop
+     - 78 passed, 1 failed
+     - cut after one whole record and two words of the next, 1,967 port
+       samples in reset, CS_n 1.1 ns after clk_core edge 2, START 28,707 core
+       cycles after the release, every step at the plan's edge
+     - 87 s
+   * - pin_reset
+     - 79 passed, 1 failed
+     - the same cut, START 8,915 core cycles after the release
+     - 87 s
+   * - reset_cause
+     - 22 passed
+     - 14 reads of RESET_CAUSE after writes and resets
+     - 2 s
+   * - adc_absent
+     - 81 passed, 1 failed
+     - ADC_CLOCK_LOST at edge 51 (1.04 us after the release), IRQ bit 1 at
+       edge 54, first word from ADC sample 2
+     - 79 s
+   * - usb_clk_stop
+     - 37 passed
+     - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
+       WAITING 2,047, 16,798 words after it
+     - 229 s
+
+Before the RESET_CAUSE register was in the RTL, its checks failed (the
+address read 0): nine in reset_cause and two in each of lock_drop and
+pin_reset. Each check was also seen to fail on a copy of the RTL with one
+planted fault, built outside the checkout, or with a spoil plusarg that
+plants a wrong expectation.
+
+=========================================================  ===========================================
+Fault in the RTL copy                                       Failed checks
+=========================================================  ===========================================
+``rst_async_n`` ignores LOCK                                lock_drop: 32, among them the SRAM reads
+                                                            and usb words in reset, every release
+                                                            step, the first frame, the reset values,
+                                                            the next START and the cut record
+``rst_async_n`` ignores the pin                             pin_reset: 31, the same kinds
+usb_rst_n follows LOCK as well as the pin                   lock_drop: usb_rst_n in reset and after
+                                                            it, and the cut record (now dropped with
+                                                            the bridge reset)
+usb_rst_n tied high                                         pin_reset: usb_rst_n in reset and while
+                                                            the pin is low
+forwarded SRAM clock reset with the I/O registers           lock_drop: sram_clk runs in reset, ports
+                                                            sampled in reset
+divider phase high out of reset                             lock_drop: div_en step (edge 0)
+capture fails on the lost level instead of its rise         adc_absent: the waiting capture and the
+                                                            capture after the clock starts
+bridge record buffer of 128 records                         usb_clk_stop: BUSY during the stop
+a write of 1 to either RESET_CAUSE bit clears PIN           reset_cause: writing 1 to LOCK_LOSS
+                                                            leaves PIN
+RESET_CAUSE PIN cleared by the register reset               reset_cause: 7, every check that expects
+                                                            PIN set
+=========================================================  ===========================================
+
+The spoil plusargs are ``release`` (every step expected two edges later, a
+clock loss expected with the clock running, the adc domain expected out of
+reset in adc_absent), ``port`` (every port rule expected to fail on every
+sample), ``cause`` (PIN and LOCK_LOSS swapped), ``reset`` (every reset
+value expected with bit 0 flipped), ``cut`` (one more whole record and one
+more bad one), ``record`` (one more record expected), ``setup`` (the
+precondition checks inverted), ``lost`` (the flag expected at edge 53 and
+not cleared), ``sample`` (the first word expected from ADC sample 4 to 7),
+``trace`` (one model trace record flipped and TRACE_LOST 1 expected),
+``pins`` (one pin change expected) and ``counts`` (USB_RESENT one higher),
+together with the capture checks' ``word``, ``stamp`` and ``count``. The
+checks that did not fail on any of them are those of the shared helpers
+(record and grid comparison, the job's own checks, the monitors), which
+selftest and the other tests cover.
+
+Four-state run
+--------------
+
+``make fourstate`` (CI) runs ``acq_top`` with the real core in Icarus, every
+net four-state, to show that no control output is unknown after reset. Its
+testbench (``tb/fourstate/tb_fourstate.sv``) runs every clock from time zero
+with ``usb_txe_n`` low and SPI idle, releases the pin after 1 us, samples the
+SRAM and USB control outputs and irq_n on every sram_clk edge, and then drops
+LOCK for 2 us and holds the pin low for 2 us. The clock and reset plan (What
+was run) lists its checks.
+
+It cannot take a missing ADC clock. Without adc_clk the ADC-side flops stay
+unknown from a race at time zero between their initial values and the
+asynchronous reset in the event-driven simulator, which says nothing about
+the design. It also sends no SPI frame, so no job, capture or record runs.
+The cases it leaves out are run in the two-state top-level testbench, where
+Verilator starts every flop and macro at a random value (``--x-initial
+unique``, one seed), so a flop that no reset reaches shows up as a wrong
+value rather than as X. Unknown values themselves are not seen there.
+
+================================================  ==========================================
+Left out of the four-state run                    Tested instead in
+================================================  ==========================================
+power-up without an ADC clock                     adc_absent
+the ports during the power-up reset               adc_absent (from PLL lock to the pin
+                                                  release)
+the release order after rst_async_n rises         lock_drop, pin_reset, adc_absent
+the ports after the release up to the first       lock_drop, pin_reset, adc_absent
+access
+a loss of lock or a pin reset with a job, an      lock_drop, pin_reset
+SPI frame and a record under way
+register access, the reset values and             registers, reset_cause, lock_drop,
+RESET_CAUSE                                       pin_reset
+a reset of one domain by its CONTROL bit          reset_core, reset_sram, reset_adc,
+                                                  reset_usb and their full versions
+an ADC clock that stops in mid-run                clock_loss_short, clock_loss_slow,
+                                                  clock_loss_fast
+a stopped usb_clk                                 usb_clk_stop
+the bridge refusing words (TXE high)              every test (random TXE), usb_record and
+                                                  the bridge protocol tests
+================================================  ==========================================
 
 Running
 -------

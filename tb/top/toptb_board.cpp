@@ -118,10 +118,11 @@ const char* const kRuleNames[2][kPortRules] = {
 void check_ports(Bench& b, const std::string& name, int phase) {
     const char* when = phase ? "after the release" : "in reset";
     uint64_t samples = b.ports.samples[phase];
-    b.check(samples >= 10, name + text(": ports sampled %llu times %s", (unsigned long long)samples, when));
+    uint64_t least = b.spoiled("port") ? UINT64_MAX : 10;
+    b.check(samples >= least, name + text(": ports sampled %llu times %s", (unsigned long long)samples, when));
     for (int rule = 0; rule < kPortRules; ++rule) {
         uint64_t faults = b.ports.faults[phase][rule];
-        if (b.spoiled("port") && rule == kRuleIrq)
+        if (b.spoiled("port"))
             faults = samples - faults;
         b.check(faults == 0, name + text(": %s %s (%llu of %llu samples wrong)", kRuleNames[phase][rule], when,
                                          (unsigned long long)faults, (unsigned long long)samples));
@@ -159,7 +160,10 @@ void bad_jobs(Bench& b, const std::string& name, int count) {
         uint32_t status = wait_idle(b);
         ended += (status & 0xF7) == (kDone | (3u << 4));
     }
-    b.check(ended == count, name + text(": %d of %d jobs with an empty PRN_MASK end at once with ERROR 3", ended, count));
+    if (b.spoiled("setup"))
+        ++ended;
+    b.check(ended == count,
+            name + text(": %d of %d jobs with an empty PRN_MASK end at once with ERROR 3", ended, count));
 }
 
 // Loss of PLL lock or a pin reset in mid-job
@@ -199,7 +203,8 @@ void test_board_reset(Bench& b, Source source) {
     // Firmware clears the power-up cause once it has set the subsystem up
     b.write(kResetCause, kCausePin | kCauseLockLoss);
     uint32_t cleared = b.read(kResetCause);
-    b.check(cleared == 0, name + text(": RESET_CAUSE cleared after power-up, reads 0x%08x", cleared));
+    uint32_t none = b.spoiled("cause") ? kCausePin | kCauseLockLoss : 0;
+    b.check(cleared == none, name + text(": RESET_CAUSE cleared after power-up, reads 0x%08x", cleared));
 
     // Job-end records of three bad jobs wait in the bridge, then a job runs on slot 0
     JobRun job = load_job(b);
@@ -211,11 +216,12 @@ void test_board_reset(Bench& b, Source source) {
     uint64_t start = b.core_cycles;
     b.wait_for([&] { return b.core_cycles >= start + 150000; }, 100 * kMs, kUs);
     uint32_t status = b.read(kStatus);
-    b.check((status & kBusy) && b.usb.records.empty() && b.irq(),
+    bool setup = !b.spoiled("setup");
+    b.check(((status & kBusy) && b.usb.records.empty() && b.irq()) == setup,
             name + text(": job in mid-pass, no record yet taken by the bridge, irq_n low, STATUS 0x%08x", status));
 
     // At bit 20 of a STATUS read the bridge starts taking words, and the source
-    // goes down once the first record is partly sent
+    // goes down once one record is whole and the next is partly sent
     Cut cut;
     b.spi_bit_hook = [&](size_t bit) {
         if (bit != 20)
@@ -247,7 +253,7 @@ void test_board_reset(Bench& b, Source source) {
     };
     b.read(kStatus);
     b.spi_bit_hook = nullptr;
-    b.check(cut.seen && cut.miso && cut.irq && cut.partial >= 2 && cut.partial <= 4,
+    b.check((cut.seen && cut.miso && cut.irq && cut.partial >= 2 && cut.partial <= 4) == setup,
             name + text(": asserted with a read frame driving MISO, irq_n low and %zu words of a record sent",
                         cut.partial));
 
@@ -292,12 +298,13 @@ void test_board_reset(Bench& b, Source source) {
     auto check_resets = [&](uint32_t low, uint32_t high) {
         std::vector<uint32_t> words = read_burst(b, low, high - low + 1);
         int wrong = 0, checked = 0;
+        uint32_t spoil = b.spoiled("reset") ? 1 : 0;
         for (const ResetValue& r : register_resets()) {
             if (r.address < low || r.address > high)
                 continue;
             ++checked;
             uint32_t value = words[r.address - low];
-            if (value != r.value && ++wrong <= 4)
+            if (value != (r.value ^ spoil) && ++wrong <= 4)
                 std::printf("%s: %s reads 0x%08x, resets to 0x%08x\n", name.c_str(), r.name, value, r.value);
         }
         b.check(wrong == 0, name + text(": %d registers from 0x%03x to 0x%03x at their reset values (%d differ)",
@@ -305,7 +312,7 @@ void test_board_reset(Bench& b, Source source) {
     };
     auto check_zero = [&](uint32_t address, size_t count, const char* what) {
         std::vector<uint32_t> words = read_burst(b, address, count);
-        size_t nonzero = count_differ(name, address, words, std::vector<uint32_t>(count, 0));
+        size_t nonzero = count_differ(name, address, words, std::vector<uint32_t>(count, b.spoiled("reset") ? 1 : 0));
         b.check(nonzero == 0, name + text(": %s read 0 (%zu differ)", what, nonzero));
     };
     auto start_job = [&] {
@@ -340,14 +347,17 @@ void test_board_reset(Bench& b, Source source) {
     // Release order and the ports between the release and the job
     check_steps(b, name, kSteps, sizeof kSteps / sizeof kSteps[0]);
     check_steps(b, name, kAdcSteps, sizeof kAdcSteps / sizeof kAdcSteps[0]);
-    b.check(b.release_edge[kStepClockLost] < 0 && b.release_edge[kStepClockLostIrq] < 0,
+    bool quiet = b.release_edge[kStepClockLost] < 0 && b.release_edge[kStepClockLostIrq] < 0;
+    b.check(quiet != b.spoiled("release"),
             name + ": no clock loss flagged with the ADC clock running");
     check_ports(b, name, 1);
 
     // The job matches the model, with sequence numbers from 0
     status = b.wait_job_end(b.job_timeout_ps(expected));
-    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, name + text(": next job ends DONE, STATUS 0x%08x", status));
-    bool arrived = b.wait_records(first_record + expected.records.size(), 20 * kMs);
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone,
+            name + text(": next job ends DONE, STATUS 0x%08x", status));
+    size_t more = b.spoiled("record") ? 1 : 0;
+    bool arrived = b.wait_records(first_record + expected.records.size() + more, 20 * kMs);
     b.check(arrived, name + ": every record of the next job arrives");
     b.run_ps(2 * kUs);
     b.compare_records(name, first_record, expected.records);
@@ -358,6 +368,8 @@ void test_board_reset(Bench& b, Source source) {
     size_t whole = 0;
     for (size_t k = 0; k < cut.records && k < b.usb.records.size(); ++k)
         whole += b.usb.records[k].words == acq::encode_job_end(uint16_t(k), 0, acq::kStatusDone | (3 << 4), 0);
+    if (b.spoiled("cut"))
+        ++whole;
     b.check(cut.records >= 1 && cut.records < 3 && whole == cut.records,
             name + text(": %zu job-end records with ERROR 3 whole before the cut, the rest lost", cut.records));
     uint64_t bad = b.usb.bad_records - cut.bad_records;
@@ -365,8 +377,9 @@ void test_board_reset(Bench& b, Source source) {
     if (b.spoiled("cut"))
         ++bad;
     if (lock)
-        b.check(bad == 1 && dropped == 0, name + text(": the cut record fails its checksum at the host and is "
-                                                      "dropped (%llu dropped on the checksum)", (unsigned long long)bad));
+        b.check(bad == 1 && dropped == 0,
+                name + text(": the cut record fails its checksum at the host and is dropped (%llu dropped on the "
+                            "checksum)", (unsigned long long)bad));
     else
         b.check(bad + dropped == 1, name + text(": the cut record is dropped (%llu with the bridge chip's reset, "
                                                 "%llu on the checksum)", (unsigned long long)dropped,
@@ -436,7 +449,8 @@ void test_reset_cause(Bench& b) {
     b.write(kResetCause, both);
     expect(0, "cleared again");
     uint32_t id = b.read(kId);
-    b.check(id == kIdValue, name + text(": register port answers after the resets, ID 0x%08x", id));
+    b.check((id == kIdValue) != b.spoiled("setup"),
+            name + text(": register port answers after the resets, ID 0x%08x", id));
 }
 
 // usb_clk stopped in mid-stream until the record buffer is full and the job waits
@@ -469,7 +483,9 @@ void test_usb_clk_stop(Bench& b) {
     b.program(first_job.file.job);
     b.write(kControl, kStart);
     uint32_t status = b.wait_job_end(b.job_timeout_ps(first));
-    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, name + text(": first job ends DONE, STATUS 0x%08x", status));
+    bool setup = !b.spoiled("setup");
+    b.check((status != 0xFFFFFFFFu && (status & 0xF7) == kDone) == setup,
+            name + text(": first job ends DONE, STATUS 0x%08x", status));
     b.compare_grids(name + ", first job", first_pass, first);
     bad_jobs(b, name, kBadJobs);
     b.write(kIrqStatus, 0x3F);
@@ -482,7 +498,7 @@ void test_usb_clk_stop(Bench& b) {
                                            acq::kStatusDone | (3 << 4), 0));
     want.insert(want.end(), second.records.begin(), second.records.end());
     if (b.spoiled("record"))
-        want[1][4] ^= 1;
+        want.push_back(want.back());
 
     // A single shot on lane 1's correlations of segment 1, block 5, triggered by the second job's start
     acq::TraceConfig shot;
@@ -499,7 +515,7 @@ void test_usb_clk_stop(Bench& b) {
     acq::Shot want_shot =
         acq::build_shot(shot, acq::trace_job(second_file.job, first_job.snap, shot, trace_options).items.stream[1],
                         shot_options);
-    b.check(want_shot.complete && want_shot.records.size() == size_t(acq::kTraceDepth),
+    b.check((want_shot.complete && want_shot.records.size() == size_t(acq::kTraceDepth)) == setup,
             name + text(": model shot complete with %zu records", want_shot.records.size()));
     acq::TraceRegisters registers = acq::trace_registers(shot);
     b.write_burst(kTraceSelect, {registers.select, registers.range, registers.pre, registers.threshold,
@@ -512,7 +528,8 @@ void test_usb_clk_stop(Bench& b) {
     b.write(kControl, kStart);
     uint64_t start = b.core_cycles;
     status = b.read(kStatus);
-    b.check((status & kBusy) && !(status & kStartIgnored), name + text(": second job accepted, STATUS 0x%08x", status));
+    b.check(((status & kBusy) && !(status & kStartIgnored)) == setup,
+            name + text(": second job accepted, STATUS 0x%08x", status));
 
     // The bridge takes words, and usb_clk stops inside the first record
     b.bridge.force_busy = false;
@@ -523,8 +540,8 @@ void test_usb_clk_stop(Bench& b) {
     size_t partial = b.usb.partial_length();
     uint64_t words = b.usb.words;
     uint64_t stop_ps = b.now();
-    b.check(b.usb.records.empty() && partial >= 4 && partial <= 8 && b.usb.stream.size() > first_word &&
-                b.usb.stream[first_word] == 0xA5C1,
+    b.check((b.usb.records.empty() && partial >= 4 && partial <= 8 && b.usb.stream.size() > first_word &&
+             b.usb.stream[first_word] == 0xA5C1) == setup,
             name + text(": usb_clk stops after %zu words of the first candidate record", partial));
 
     // Held until well past the time the second job takes without the stop
@@ -541,10 +558,11 @@ void test_usb_clk_stop(Bench& b) {
     // WAITING leaves out an entry that the framer has taken, whose record waits behind the candidates
     b.check((trace & (kShotArmed | kShotTriggered | kShotDone)) == kShotTriggered &&
                 waiting(trace) + 1 >= uint32_t(acq::kTraceDepth) && waiting(trace) <= uint32_t(acq::kTraceDepth) &&
-                lost == 0 && sent == 0,
+                lost == (b.spoiled("trace") ? 1u : 0u) && sent == 0,
             name + text(": the single shot is complete and keeps its entries (TRACE_STATUS 0x%08x, WAITING %u, "
                         "TRACE_LOST %u, TRACE_SENT %u)", trace, waiting(trace), lost, sent));
-    b.check(b.usb.words == words && b.bridge.changes_while_stopped == 0,
+    uint64_t changes = b.bridge.changes_while_stopped + (b.spoiled("pins") ? 1 : 0);
+    b.check(b.usb.words == words && changes == 0,
             name + text(": usb_d and usb_wr_n still while usb_clk is stopped (%llu words, %llu pin changes)",
                         (unsigned long long)(b.usb.words - words),
                         (unsigned long long)b.bridge.changes_while_stopped));
@@ -554,22 +572,28 @@ void test_usb_clk_stop(Bench& b) {
     b.bridge.stopped = false;
     std::printf("%s: usb_clk stopped for %.3f ms\n", name.c_str(), (b.now() - stop_ps) * 1e-9);
     status = b.wait_job_end(b.job_timeout_ps(second));
-    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, name + text(": second job ends DONE, STATUS 0x%08x", status));
+    b.check((status != 0xFFFFFFFFu && (status & 0xF7) == kDone) == setup,
+            name + text(": second job ends DONE, STATUS 0x%08x", status));
     bool arrived = b.wait_records(want.size(), 20 * kMs);
     b.check(arrived, name + ": every record arrives");
     bool drained = b.wait_for([&] { return (b.read(kTraceStatus) & kShotDone) != 0; }, 10 * kMs, 10 * kUs);
     b.run_ps(10 * kUs);
     b.compare_records(name, 0, want);
-    b.check(b.usb.duplicates == 0 && b.usb.bad_records == 0 && b.usb.partial_dropped == 0,
+    uint64_t bad = b.usb.bad_records + (b.spoiled("cut") ? 1 : 0);
+    b.check(b.usb.duplicates == 0 && bad == 0 && b.usb.partial_dropped == 0,
             name + text(": no record sent twice or cut (%llu again, %llu bad)", (unsigned long long)b.usb.duplicates,
                         (unsigned long long)b.usb.bad_records));
     b.compare_grids(name + ", second job", first_pass + first.passes.size(), second);
     uint32_t resent_now = b.read(kUsbResent), dropped_now = b.read(kUsbDropped);
+    if (b.spoiled("counts"))
+        ++resent;
     b.check(resent_now == resent && dropped_now == dropped,
             name + text(": USB_RESENT %u and USB_DROPPED %u unchanged", resent_now, dropped_now));
 
     size_t skipped = 0;
     std::vector<acq::TraceRecord> got = trace_of(b, first_word, false, skipped);
+    if (b.spoiled("trace"))
+        want_shot.records[100].entry ^= 1;
     size_t differ = 0;
     for (size_t i = 0; i < std::min(got.size(), want_shot.records.size()); ++i) {
         if (acq::encode_trace_record(got[i]) == acq::encode_trace_record(want_shot.records[i]))
@@ -584,7 +608,7 @@ void test_usb_clk_stop(Bench& b) {
     b.check(drained && skipped == 0 && got.size() == want_shot.records.size() && differ == 0,
             name + text(": shot done, %zu trace records equal the model's %zu (%zu differ, %zu words outside records)",
                         got.size(), want_shot.records.size(), differ, skipped));
-    b.check(sent == uint32_t(acq::kTraceDepth) && lost == 0,
+    b.check(sent == uint32_t(acq::kTraceDepth) && lost == (b.spoiled("trace") ? 1u : 0u),
             name + text(": TRACE_SENT %u, TRACE_LOST %u", sent, lost));
     b.bridge.force_ready = false;
 }

@@ -1004,7 +1004,7 @@ void test_capture_priority(Bench& b) {
 // waits, a job on the other slot runs, and the capture goes on once the clock starts
 void test_adc_absent(Bench& b) {
     const std::string name = "adc absent";
-    b.check(b.adc.held && b.adc.edges == 0, name + ": no ADC clock edge since power-up");
+    b.check((b.adc.held && b.adc.edges == 0) != b.spoiled("setup"), name + ": no ADC clock edge since power-up");
     if (!b.adc.held)
         return;
 
@@ -1013,16 +1013,18 @@ void test_adc_absent(Bench& b) {
     int lost = b.release_edge[kStepClockLost];
     int raised = b.release_edge[kStepClockLostIrq];
     double lost_us = lost * b.core_period_ps() * 1e-6;
-    int expect_lost = b.spoiled("lost") ? 50 : 51;
+    int expect_lost = b.spoiled("lost") ? 53 : 51;
     b.check(lost >= expect_lost && lost <= expect_lost + 1 && lost_us < 100.0,
             name + ": ADC_CLOCK_LOST set at clk_core edge " + number(lost) + " after the release, " +
                 std::to_string(lost_us) + " us, within 100 us");
-    b.check(raised >= lost + 3 && raised <= lost + 4,
+    int irq_after = 3 + expect_lost - 51;
+    b.check(raised >= lost + irq_after && raised <= lost + irq_after + 1,
             name + ": IRQ_STATUS bit 1 set at edge " + number(raised) + ", three edges after the flag");
     int adc_steps = 0;
     for (int step : {kStepAdc, kStepAdcFifoWrite, kStepAdcTagged, kStepAdcFifoRead})
         adc_steps += b.release_edge[step] >= 0;
-    b.check(adc_steps == 0, name + ": the adc domain and both sides of its FIFO stay in reset without the clock");
+    b.check((adc_steps == 0) != b.spoiled("release"),
+            name + ": the adc domain and both sides of its FIFO stay in reset without the clock");
 
     // Ports in the power-up reset, from PLL lock to the pin release, and since
     check_port_rules(b, name + ", power-up", false);
@@ -1033,6 +1035,8 @@ void test_adc_absent(Bench& b) {
     int wrong = 0;
     for (const ResetValue& r : register_resets()) {
         uint32_t want = r.address == kStatus ? kClockLost : r.address == kIrqStatus ? kIrqClockLost : r.value;
+        if (b.spoiled("reset"))
+            want ^= 1;
         uint32_t value = b.read(r.address);
         if (value != want && ++wrong <= 4)
             std::printf("%s: %s reads %s, expected %s\n", name.c_str(), r.name, hex(value).c_str(), hex(want).c_str());
@@ -1041,7 +1045,8 @@ void test_adc_absent(Bench& b) {
                             number(wrong) + " differ)");
     bool count_valid = true;
     b.read_sample_count(count_valid);
-    b.check(!count_valid && !b.irq(), name + ": SAMPLE_COUNT not valid, irq_n high with IRQ_ENABLE 0");
+    b.check((!count_valid && !b.irq()) != b.spoiled("reset"),
+            name + ": SAMPLE_COUNT not valid, irq_n high with IRQ_ENABLE 0");
 
     // A capture armed now is accepted and waits with its slot not valid
     Capture c = capture_setup(b, 0);
@@ -1078,11 +1083,13 @@ void test_adc_absent(Bench& b) {
         return;
     check_release_steps(b, name, true);
     int64_t first = b.find_first_sample(0, c.config, 0, 12);
-    b.check(first >= 0 && first <= 3,
+    int64_t lowest = b.spoiled("sample") ? 4 : 0;
+    b.check(first >= lowest && first <= lowest + 3,
             name + ": first word from ADC sample " + number(first) + ", counted from the first edge out of reset");
     b.run_ps(2 * kMs);
     status = b.read(kStatus);
-    b.check((status & kCaptureActive) && !(status & kClockLost),
+    uint32_t lost_flag = b.spoiled("lost") ? kClockLost : 0;
+    b.check((status & kCaptureActive) && (status & kClockLost) == lost_flag,
             name + ": capture running and ADC_CLOCK_LOST clear, STATUS " + hex(status));
     check_order(b, name, 0);
     check_words(b, name, 0, c, first, b.capture_log[0].words);
