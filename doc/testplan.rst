@@ -1624,9 +1624,9 @@ off frequency or stop while LOCK is low.
 Results
 ~~~~~~~
 
-The five tests were run on the RTL of this checkout with the runner
-(``--only`` with the five names, five at a time, 7,100 to 7,700 core cycles
-per second). reset_cause and usb_clk_stop pass. lock_drop, pin_reset and
+The five tests were run on the RTL of this checkout, the four of the smoke
+set within ``make toptb-smoke`` and usb_clk_stop with the runner beside it
+(6,600 to 7,800 core cycles per second). reset_cause and usb_clk_stop pass. lock_drop, pin_reset and
 adc_absent fail on one check each, "sram_bw_n high before the first access
 after the release". The SRAM controller drives BW# low from its first cycle
 out of reset, while the clock and reset plan gives sram_bw_n high until the
@@ -1645,11 +1645,11 @@ first access. All their other checks pass.
      - cut after one whole record and two words of the next, 1,967 port
        samples in reset, CS_n 1.1 ns after clk_core edge 2, START 28,707 core
        cycles after the release, every step at the plan's edge
-     - 87 s
+     - 88 s
    * - pin_reset
      - 79 passed, 1 failed
      - the same cut, START 8,915 core cycles after the release
-     - 87 s
+     - 85 s
    * - reset_cause
      - 22 passed
      - 14 reads of RESET_CAUSE after writes and resets
@@ -1658,12 +1658,12 @@ first access. All their other checks pass.
      - 81 passed, 1 failed
      - ADC_CLOCK_LOST at edge 51 (1.04 us after the release), IRQ bit 1 at
        edge 54, first word from ADC sample 2
-     - 79 s
+     - 87 s
    * - usb_clk_stop
      - 37 passed
      - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
        WAITING 2,047, 16,798 words after it
-     - 229 s
+     - 261 s
 
 Before the RESET_CAUSE register was in the RTL, its checks failed (the
 address read 0): nine in reset_cause and two in each of lock_drop and
@@ -1763,16 +1763,19 @@ a second binary with line coverage, runs the full set with it and reports the
 RTL line coverage against the 90 % release target.
 
 On the shared build machine, with two tests at a time, the testbench runs
-5,500 to 9,500 core cycles per second (10,500 with one test alone), so a
-200 ms pass with its replica block, clear and flush (about 453,000 core
-cycles) takes 60 to 90 s. The DQ input delays of the SRAM read window slow
-the testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles)
-takes 30 to 60 minutes. The smoke set (25 tests) took 12 minutes in CI on a
-loaded machine. The full set (62 tests and the stall identity) took 141
-minutes with coverage, seven at a time, in the release run of commit 38ae1ff
-beside place and route and the model runs, where snapshot_stamp alone took
-134 minutes, and every test passed (Top-level testbench, full set, in the
-run records).
+5,500 to 9,500 core cycles per second (10,500 with one test alone), so a 200
+ms pass with its replica block, clear and flush (about 453,000 core cycles)
+takes 60 to 90 s. The DQ input delays of the SRAM read window slow the
+testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles) takes
+30 to 60 minutes. The smoke set (25 tests) took 12 minutes in CI on a loaded
+machine. With the board event tests it has 29, and ``make toptb-smoke`` took
+7 minutes 23 seconds on the shared build machine (883 s of test time, two at
+a time), of which the four board event tests took 262 s. The full set has 67
+tests now. Before the board event tests it had 62, which with the stall
+identity took 141 minutes with coverage, seven at a time, in the release run
+of commit 38ae1ff beside place and route and the model runs, where
+snapshot_stamp alone took 134 minutes, and every test passed (Top-level
+testbench, full set, in the run records).
 
 The capture tests add 275 s of test time to the smoke set (capture_short
 68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset
