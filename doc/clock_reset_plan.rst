@@ -305,8 +305,9 @@ release.
 Port                           In reset                      After release
 =============================  ============================  ============================================
 sram_clk                       runs whenever clk_fwd runs    runs (the ODDR has no reset)
-sram_ce_n, sram_we_n,          high (I/O preset)             high until the first access
-sram_bw_n
+sram_ce_n, sram_we_n           high (I/O preset)             high until the first access
+sram_bw_n                      high (I/O preset)             low once the SRAM controller runs, which
+                                                             writes nothing while CE# and WE# are high
 sram_oe_n                      high (I/O preset)             low once the SRAM controller runs
 sram_a                         0 once clk_sram runs          0 until the first access
 sram_adv, sram_cen_n, sram_zz  low                           low (constant)

@@ -386,13 +386,13 @@ module tb_top (
     endfunction
 
     // Ports after the release, until the driver closes the watch before the
-    // first access: the same rules with OE# low and usb_d driven once their
+    // first access: the same rules with OE# and BW# low and usb_d driven once their
     // steps have come, usb_rst_n high and MISO released while CS is high
     function automatic int release_faults();
         int faults;
         faults = 0;
         if (!(sram_ce_n && sram_we_n)) faults = faults | 1;
-        if (!(&sram_bw_n)) faults = faults | 2048;
+        if (sram_seen[2] && (|sram_bw_n)) faults = faults | 2048;
         if (sram_seen[2] && sram_oe_n) faults = faults | 2;
         if (sram_a != 19'd0) faults = faults | 4;
         if (sram_adv || sram_cen_n || sram_zz) faults = faults | 8;

@@ -15,7 +15,7 @@ namespace toptb {
 namespace {
 
 constexpr uint32_t kIdValue = 0x41435131;
-constexpr uint32_t kVersionValue = 0x00010000;
+constexpr uint32_t kVersionValue = 0x00010100;
 constexpr uint64_t kUs = 1000000;
 constexpr uint64_t kMs = 1000000000;
 constexpr double kPassCycles = 409600.0;
@@ -112,7 +112,7 @@ const char* const kRuleNames[2][kPortRules] = {
      "sram_adv, sram_cen_n and sram_zz low", "sram_dq released", "usb_d and usb_be driven once the usb stream runs",
      "usb_wr_n high before the first word", "usb_rd_n, usb_oe_n and usb_wakeup_n high", "usb_rst_n high",
      "spi_miso released while spi_cs_n is high", "irq_n high while no enabled IRQ bit is set",
-     "sram_bw_n high before the first access"},
+     "sram_bw_n low once the SRAM controller runs"},
 };
 
 void check_ports(Bench& b, const std::string& name, int phase) {

@@ -215,7 +215,7 @@ void test_registers(Bench& b) {
                     std::string("registers: ") + f.name + " holds " + hex(pattern & f.mask) + " (reads " + hex(value) + ")");
         }
     }
-    uint32_t reserved = b.read(kRateTable + 12);
+    uint32_t reserved = b.read(kRateTable + 14);
     b.check(reserved == 0, "registers: reserved rate table word reads 0 (" + hex(reserved) + ")");
     b.write(kIrqEnable, 0);
     b.write(kIfFreq, 0);
