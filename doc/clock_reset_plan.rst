@@ -425,11 +425,23 @@ below show parts of them.
   usb_rst_n stays high, and the first access after the release.
   The bench flags usb_wr_n low while usb_rst_n is low in every test.
 
-Not exercised by any test: a loss of PLL lock or a pin reset in
-mid-traffic (the top-level testbench's PLL model raises LOCK once and never
-drops it, and the four-state run has no job running), power-up with the ADC
-clock absent, and a stopped usb_clk. RESET_CAUSE is read only at its
-power-up value. Its flops were watched in one four-state run outside the
+* The top-level tests lock_drop and pin_reset (smoke set) drop LOCK or
+  pull the pin in mid-job, with an SPI frame in flight and the USB stream
+  draining. They check the port table above in reset and after the release,
+  every step of the release sequence at its edge, a register frame starting
+  in the first cycle after the register reset ends, every register at its
+  reset value and RESET_CAUSE, and a job started then, bit-exact against the
+  model. reset_cause checks the W1C clears and that each bit survives the
+  reset it records. adc_absent powers up without the ADC clock, sees
+  ADC_CLOCK_LOST at core edge 51 and a capture armed then wait with its slot
+  not valid, and the capture run bit-exact once the clock starts, without a
+  reset. usb_clk_stop (full set) stops usb_clk for 25 ms in mid-stream.
+
+Not exercised by any test: a usb reset written while usb_clk is stopped, a
+continuous trace shot through a usb_clk stop, a frame whose CS_n spans the
+release, a capture or trace shot running when LOCK drops, and PLL outputs
+running off frequency while unlocked (the PLL model keeps its clocks). The
+RESET_CAUSE flops were also watched in one four-state run outside the
 repository: they become 1 on the first clk_core edge, when the reset
 synchronizers become 0, because the simulator misses the sources' time-zero
 edges, and they are never unknown after it, through the loss of lock and the
