@@ -1,5 +1,31 @@
 # Full-device place and route
 
+## Jerk term, RTL of commit d30ed60
+
+`make pnr` in the development checkout on the RTL of d30ed60 (the jerk term
+and RESET_CAUSE; the RTL is unchanged up to b04ba8e), seeds 1 to 4 side by
+side, static placer, beside other simulation work (load average 7 to 20 on
+15 cores). This is not a release run.
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 68.21 | 73.28 | 63.19 | 64.11 |
+| clk_sram | 98.304 | 136.65 | 134.34 | 143.37 | 130.53 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (worst 0.359 ns inside clk_core on seed 1), and
+every crossing is bounded (worst routed delay 1.43 ns, adc_clk to
+clk_core). The design grew by 1,723 LUT4 before packing against the release
+run, to 59,885, with 64,671 TRELLIS_COMB, 45,935 TRELLIS_FF, 155 DP16KD and
+120 MULT18X18D. The jerk term takes about 1,000 LUT4 in synthesis (the chirp
+generator, the order 2 column generators and the wider check and descriptors),
+and the rest is placement of carry chains. The worst clk_core path of seed 1
+is now the replica store's read into lane 1's replica multiply (14.66 ns,
+7.15 ns of it routing). The segment store path of release 1.0 is no longer
+the worst on seed 1.
+
+
 ## Release run, commit 38ae1ff
 
 `make pnr` as a part of `make release` (runs/release/release-1.0.md), from a
