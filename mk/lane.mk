@@ -84,7 +84,62 @@ $(LANE_SIGNS_BINARY): $(LANE_SIM_FILES) $(LANE_TB)/lane_signs_main.cpp $(LANE_RT
 lane-signs: $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
 	timeout 120 $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
 
-lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) $(call LANE_BINARY,1) $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT)
+# Jerk term: front-end generators and dechirp, then the whole lane with jerk entries
+LANE_FRONTEND_RTL := $(addprefix $(LANE_RTL_DIR)/,acq_lane_frontend.v acq_trajgen.v)
+LANE_FRONTEND_BINARY := $(LANE_BUILD)/frontend-$(LANE_VARIANT)/Vtb_lane_frontend
+
+$(LANE_FRONTEND_BINARY): $(LANE_FRONTEND_RTL) $(LANE_TB)/tb_lane_frontend.v $(LANE_TB)/lane_frontend_main.cpp $(LANE_CA) $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	    --top-module tb_lane_frontend -CFLAGS "$(LANE_CXXFLAGS) -I$(abspath model/include)" \
+	    -LDFLAGS "$(abspath $(LANE_MODEL_LIB))" --Mdir $(dir $@) \
+	    $(LANE_TB)/tb_lane_frontend.v $(LANE_FRONTEND_RTL) $(LANE_CA) $(abspath $(LANE_TB)/lane_frontend_main.cpp) >$(dir $@)build.log
+
+LANE_JERK_BINARY = $(LANE_BUILD)/jerk$(1)-$(LANE_VARIANT)/Vacq_lane
+LANE_JERK_SNAPSHOT := $(LANE_BUILD)/lane_jerk_signal.snap
+
+$(LANE_BUILD)/jerk%-$(LANE_VARIANT)/Vacq_lane: $(LANE_SIM_FILES) $(LANE_TB)/lane_jerk_main.cpp $(LANE_RTL_DIR)/acq_tables.vh $(LANE_MODEL_LIB)
+	@mkdir -p $(dir $@)
+	$(LANE_VERILATOR) --cc --exe --build -j $(LANE_JOBS) -Wno-fatal -Wno-lint $(LANE_INCLUDES) \
+	    --top-module acq_lane -GLANE=$* -CFLAGS "$(LANE_CXXFLAGS) -DLANE_INDEX=$* -I$(abspath model/include)" \
+	    -LDFLAGS "$(abspath $(LANE_MODEL_LIB))" --Mdir $(dir $@) \
+	    $(LANE_SIM_FILES) $(abspath $(LANE_TB)/lane_jerk_main.cpp) >$(dir $@)build.log
+
+$(LANE_JERK_SNAPSHOT): tests/cases/lane_jerk_signal.case $(LANE_SIGGEN)
+	@mkdir -p $(LANE_BUILD)
+	$(LANE_SIGGEN) $< $@
+
+.PHONY: lane-jerk lane-jerk-full
+
+# Short form, also run by lane-test: the generators, and three or four entries per lane without stalls
+lane_jerk_short = echo "front-end generators"; \
+	timeout 300 $(LANE_FRONTEND_BINARY) >$(LANE_BUILD)/frontend.log 2>&1 || status=1; \
+	cat $(LANE_BUILD)/frontend.log; \
+	for lane in 0 1; do \
+	    echo "lane $$lane, jerk entries"; \
+	    timeout 120 $(LANE_BUILD)/jerk$$lane-$(LANE_VARIANT)/Vacq_lane $(LANE_JERK_SNAPSHOT) >$(LANE_BUILD)/jerk$$lane.log 2>&1 || status=1; \
+	    cat $(LANE_BUILD)/jerk$$lane.log; \
+	done
+
+lane-jerk: $(LANE_FRONTEND_BINARY) $(call LANE_JERK_BINARY,0) $(call LANE_JERK_BINARY,1) $(LANE_JERK_SNAPSHOT)
+	@status=0; \
+	$(lane_jerk_short); \
+	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/frontend.log $(LANE_BUILD)/jerk0.log $(LANE_BUILD)/jerk1.log || status=1; \
+	exit $$status
+
+# Every jerk entry on both lanes with stalls (outside CI)
+lane-jerk-full: $(call LANE_JERK_BINARY,0) $(call LANE_JERK_BINARY,1) $(LANE_JERK_SNAPSHOT)
+	@status=0; \
+	for lane in 0 1; do \
+	    echo "lane $$lane, every jerk entry, stalls"; \
+	    timeout 600 $(LANE_BUILD)/jerk$$lane-$(LANE_VARIANT)/Vacq_lane $(LANE_JERK_SNAPSHOT) +full >$(LANE_BUILD)/jerk$$lane-full.log 2>&1 || status=1; \
+	    cat $(LANE_BUILD)/jerk$$lane-full.log; \
+	done; \
+	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/jerk0-full.log $(LANE_BUILD)/jerk1-full.log || status=1; \
+	exit $$status
+
+lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) $(call LANE_BINARY,1) $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT) \
+  $(LANE_FRONTEND_BINARY) $(call LANE_JERK_BINARY,0) $(call LANE_JERK_BINARY,1) $(LANE_JERK_SNAPSHOT)
 	@status=0; \
 	$(LANE_BUILD)/units/Vtb_lane_units >$(LANE_BUILD)/units.log 2>&1 || status=1; \
 	cat $(LANE_BUILD)/units.log; \
@@ -96,8 +151,9 @@ lane-test: lane-tables $(LANE_BUILD)/units/Vtb_lane_units $(call LANE_BINARY,0) 
 	echo "lane 0, coefficient signs"; \
 	timeout 120 $(LANE_SIGNS_BINARY) $(LANE_SNAPSHOT) >$(LANE_BUILD)/signs.log 2>&1 || status=1; \
 	cat $(LANE_BUILD)/signs.log; \
+	$(lane_jerk_short); \
 	$(PYTHON) $(LANE_TB)/lane_summary.py $(LANE_BUILD)/units.log $(LANE_BUILD)/lane0.log $(LANE_BUILD)/lane1.log \
-	    $(LANE_BUILD)/signs.log || status=1; \
+	    $(LANE_BUILD)/signs.log $(LANE_BUILD)/frontend.log $(LANE_BUILD)/jerk0.log $(LANE_BUILD)/jerk1.log || status=1; \
 	exit $$status
 
 # The sign of sigma or BETA flipped where the bench drives the lane must fail the test (outside CI).

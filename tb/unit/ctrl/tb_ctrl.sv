@@ -325,6 +325,15 @@ module tb_ctrl;
     reg [31:0] t_astep  [0:15];
     reg [31:0] t_beta   [0:15];
     reg [31:0] t_kcol   [0:15];
+    reg [31:0] t_jchirp [0:15];
+    reg [31:0] t_kjerk  [0:15];
+
+    integer entry;
+    initial
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            t_jchirp[entry] = 32'd0;
+            t_kjerk[entry] = 32'd0;
+        end
 
     task write_entry(input integer r);
         begin
@@ -340,7 +349,9 @@ module tb_ctrl;
             burst[9]  = t_astep[r];
             burst[10] = t_beta[r];
             burst[11] = t_kcol[r];
-            spi_burst_write(12'h100 + 16 * r, 12);
+            burst[12] = t_jchirp[r];
+            burst[13] = t_kjerk[r];
+            spi_burst_write(12'h100 + 16 * r, 14);
         end
     endtask
 
@@ -410,7 +421,9 @@ module tb_ctrl;
                                 dut.lanes[0].u_lane.log_alpha[i0] !== a ||
                                 dut.lanes[0].u_lane.log_chirp[i0] !== t_chirp[r] ||
                                 dut.lanes[0].u_lane.log_beta[i0] !== t_beta[r] ||
-                                dut.lanes[0].u_lane.log_kcol[i0] !== t_kcol[r]) begin
+                                dut.lanes[0].u_lane.log_kcol[i0] !== t_kcol[r] ||
+                                dut.lanes[0].u_lane.log_jchirp[i0] !== t_jchirp[r] ||
+                                dut.lanes[0].u_lane.log_kjerk[i0] !== t_kjerk[r]) begin
                                 ok0 = 1'b0;
                                 $display("  lane 0 descriptor %0d differs (PRN %0d rate %0d window %0d)", i0 - lane0_base, p, r, w);
                             end
@@ -423,7 +436,9 @@ module tb_ctrl;
                                 dut.lanes[1].u_lane.log_alpha[i1] !== a + alpha_lane ||
                                 dut.lanes[1].u_lane.log_chirp[i1] !== t_chirp[r] ||
                                 dut.lanes[1].u_lane.log_beta[i1] !== t_beta[r] ||
-                                dut.lanes[1].u_lane.log_kcol[i1] !== t_kcol[r]) begin
+                                dut.lanes[1].u_lane.log_kcol[i1] !== t_kcol[r] ||
+                                dut.lanes[1].u_lane.log_jchirp[i1] !== t_jchirp[r] ||
+                                dut.lanes[1].u_lane.log_kjerk[i1] !== t_kjerk[r]) begin
                                 ok1 = 1'b0;
                                 $display("  lane 1 descriptor %0d differs (PRN %0d rate %0d window %0d)", i1 - lane1_base, p, r, w);
                             end
@@ -716,6 +731,53 @@ module tb_ctrl;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Column check with the jerk term, entry 1 of a two-entry job
+
+    function fits_window(input [31:0] kcol, input [31:0] kjerk);
+        reg signed [63:0] linear, square;
+        begin
+            linear = 64'sd19 * $signed(kcol);
+            square = 64'sd361 * $signed(kjerk);
+            fits_window = linear + square >= -64'sd425984 && linear + square < 64'sd425984 &&
+                          square - linear >= -64'sd425984 && square - linear < 64'sd425984;
+        end
+    endfunction
+
+    task column_case(input [31:0] kcol, input [31:0] kjerk, input want_fits);
+        reg [8*72-1:0] name;
+        integer descriptors, clears;
+        begin
+            $sformat(name, "KCOL %0d KJERK %0d", $signed(kcol), $signed(kjerk));
+            check(fits_window(kcol, kjerk) === want_fits, {name, ": expectation agrees with the limit"});
+            t_kcol[1] = kcol;
+            t_jchirp[1] = kjerk ^ 32'hA5A5_0F0F;
+            t_kjerk[1] = kjerk;
+            burst[0] = t_kcol[1];
+            burst[1] = t_jchirp[1];
+            burst[2] = t_kjerk[1];
+            spi_burst_write(12'h11B, 3);
+
+            descriptors = dut.lanes[0].u_lane.count + dut.lanes[1].u_lane.count;
+            clears = dut.u_accum.clear_starts;
+            mark_logs;
+            spi_write(12'h002, 32'h1);
+            wait_idle(100);
+            if (want_fits) begin
+                expect_reg(12'h003, 32'h0000_0302, {name, ": job runs"});
+                check_job(32'h0000_0004, 2, 8'h6C, 8'h02, name[8*24-1:0]);
+            end else begin
+                expect_reg(12'h003, 32'h0000_0332, {name, ": ERROR 3"});
+                check(dut.u_peak.log_kind[peak_base] === 1'b1 && dut.u_peak.log_status[peak_base] === 8'h32 &&
+                      dut.u_peak.log_passes[peak_base] === 32'd0, {name, ": job-end entry with no passes"});
+                check_eq(dut.lanes[0].u_lane.count + dut.lanes[1].u_lane.count, descriptors,
+                         {name, ": no descriptors"});
+                check_eq(dut.u_accum.clear_starts, clears, {name, ": no clear"});
+            end
+            spi_write(12'h004, 32'hF);
+        end
+    endtask
+
     initial begin
         nregs = 0;
         add_reg(12'h000, 32'h4143_5131, 32'h0);
@@ -855,7 +917,7 @@ module tb_ctrl;
             case (i % 16)
                 0:              pattern = pattern & 32'h0000_0FFF;
                 2, 4:           pattern = pattern & 32'h0000_FFFF;
-                12, 13, 14, 15: pattern = 32'd0;
+                14, 15:         pattern = 32'd0;
                 default: ;
             endcase
             if (burst[i] !== pattern) n = n + 1;
@@ -898,10 +960,12 @@ module tb_ctrl;
         t_chirp[0] = 32'h0000_1234; t_sig0[0] = 32'hFFFF_F000; t_sigstep[0] = 32'h0000_0123;
         t_alpha0[0] = 32'hFFF0_0000; t_astep[0] = 32'h0000_1000; t_beta[0] = 32'h0000_0042;
         t_kcol[0] = 32'd22420;
+        t_jchirp[0] = 32'h8765_4321;
         t_nwin[1] = 12'd3;  t_f0[1] = 48'hFFFF_F800_0000; t_fstep[1] = 48'h0000_0600_0000;
         t_chirp[1] = 32'hFFFF_FFFB; t_sig0[1] = 32'h7FFF_FFF0; t_sigstep[1] = 32'h0000_0010;
         t_alpha0[1] = 32'h8000_0005; t_astep[1] = 32'hFFFF_FFF0; t_beta[1] = 32'hFFFF_FF00;
         t_kcol[1] = -32'sd22420;
+        t_jchirp[1] = 32'h7FFF_FFFF;
         write_entry(0);
         write_entry(1);
         spi_write(12'h009, 32'h0001_0004);
@@ -1310,6 +1374,110 @@ module tb_ctrl;
         // STOP in each of the last control cycles of a job, START at once
         slot_stop_crossing;
 
+        // ---------------------------------------------------------------
+        // Column check with the jerk term. Both sums are multiples of 19, so
+        // no entry meets an end of the range exactly, and the limit reads
+        // |KCOL| + 19 |KJERK| <= 22,420. Each pair below sits one LSB inside
+        // or outside it. The large values fall inside the range when the sums
+        // are taken in 32 to 39 bits, and KCOL 19000 with KJERK -1000 passes
+        // on one side only.
+        for (i = 0; i < 3; i = i + 1) begin
+            t_nwin[i] = 12'd1;
+            t_f0[i] = 48'h0123_4567_89AB + i * 48'h0100_0000_0000;
+            t_fstep[i] = 48'h0000_1C00_0000;
+            t_chirp[i] = 32'hFFFE_6B9A + i;
+            t_sig0[i] = 32'hFFFF_FF00 + i;
+            t_sigstep[i] = 32'h0000_0011;
+            t_alpha0[i] = 32'hFFFF_E000 - i;
+            t_astep[i] = 32'h0000_00AA;
+            t_beta[i] = 32'h0000_0123 + i;
+        end
+        t_kcol[0] = 32'd19661;
+        t_jchirp[0] = -32'sd257698;
+        t_kjerk[0] = -32'sd98;
+        t_kcol[2] = 32'd0;
+        t_jchirp[2] = 32'h8000_0000;
+        t_kjerk[2] = 32'd1181;
+        write_entry(0);
+        write_entry(1);
+        write_entry(2);
+        spi_write(12'h008, 32'h0002_6C01);
+        spi_write(12'h009, 32'h0000_0004);
+        dut.lanes[0].u_lane.pass_cycles = 60;
+        dut.lanes[1].u_lane.pass_cycles = 60;
+
+        column_case(32'd22420, 32'd0, 1'b1);
+        column_case(32'd22421, 32'd0, 1'b0);
+        column_case(-32'sd22420, 32'd0, 1'b1);
+        column_case(-32'sd22421, 32'd0, 1'b0);
+        column_case(32'd0, 32'd1180, 1'b1);
+        column_case(32'd0, 32'd1181, 1'b0);
+        column_case(32'd0, -32'sd1180, 1'b1);
+        column_case(32'd0, -32'sd1181, 1'b0);
+        column_case(32'd3420, 32'd1000, 1'b1);
+        column_case(32'd3421, 32'd1000, 1'b0);
+        column_case(32'd3420, 32'd1001, 1'b0);
+        column_case(-32'sd3420, 32'd1000, 1'b1);
+        column_case(-32'sd3421, 32'd1000, 1'b0);
+        column_case(-32'sd3420, 32'd1001, 1'b0);
+        column_case(32'd3420, -32'sd1000, 1'b1);
+        column_case(32'd3421, -32'sd1000, 1'b0);
+        column_case(32'd3420, -32'sd1001, 1'b0);
+        column_case(-32'sd3420, -32'sd1000, 1'b1);
+        column_case(-32'sd3421, -32'sd1000, 1'b0);
+        column_case(-32'sd3420, -32'sd1001, 1'b0);
+        column_case(32'd22401, -32'sd1, 1'b1);
+        column_case(32'd22402, -32'sd1, 1'b0);
+        column_case(-32'sd22401, 32'd1, 1'b1);
+        column_case(-32'sd22401, 32'd2, 1'b0);
+        column_case(32'd19661, 32'd98, 1'b1);
+        column_case(-32'sd19661, -32'sd98, 1'b1);
+        column_case(32'd19000, -32'sd1000, 1'b0);
+        column_case(-32'sd19000, -32'sd1000, 1'b0);
+        column_case(32'd0, 32'd11897416, 1'b0);
+        column_case(32'd0, -32'sd11897416, 1'b0);
+        column_case(32'd226050910, 32'd0, 1'b0);
+        column_case(-32'sd226050910, 32'd0, 1'b0);
+        column_case(32'd452101821, 32'd0, 1'b0);
+        column_case(32'd904203641, 32'd0, 1'b0);
+        column_case(32'd1808407283, 32'd0, 1'b0);
+        column_case(32'd0, 32'd23794833, 1'b0);
+        column_case(32'd0, 32'd47589665, 1'b0);
+        column_case(32'd0, 32'd95179331, 1'b0);
+        column_case(32'd0, 32'd190358661, 1'b0);
+        column_case(32'd0, 32'd380717323, 1'b0);
+        column_case(32'd0, 32'd761434645, 1'b0);
+        column_case(32'd0, 32'd1522869291, 1'b0);
+        column_case(32'd0, -32'sd1522869291, 1'b0);
+        column_case(32'h7FFF_FFFF, 32'd0, 1'b0);
+        column_case(32'h8000_0000, 32'd0, 1'b0);
+        column_case(32'd0, 32'h7FFF_FFFF, 1'b0);
+        column_case(32'd0, 32'h8000_0000, 1'b0);
+        column_case(32'h8000_0000, 32'h8000_0000, 1'b0);
+        column_case(32'h7FFF_FFFF, 32'h8000_0000, 1'b0);
+
+        // Entry 2 fails the check, and counts only when RATE_COUNT takes it in
+        column_case(32'd3420, 32'd1000, 1'b1);
+        spi_write(12'h008, 32'h0003_6C01);
+        clears_before = dut.u_accum.clear_starts;
+        spi_write(12'h002, 32'h1);
+        wait_idle(100);
+        expect_reg(12'h003, 32'h0000_0332, "ERROR 3 for entry 2 of three");
+        check_eq(dut.u_accum.clear_starts, clears_before, "no clear for a failing last entry");
+        t_kjerk[2] = 32'd1180;
+        write_entry(2);
+        mark_logs;
+        spi_write(12'h002, 32'h1);
+        wait_idle(100);
+        expect_reg(12'h003, 32'h0000_0302, "three entries at the limit run");
+        check_job(32'h0000_0004, 3, 8'h6C, 8'h02, "three jerk entries");
+        t_kjerk[0] = 32'd1181;
+        write_entry(0);
+        spi_write(12'h002, 32'h1);
+        wait_idle(100);
+        expect_reg(12'h003, 32'h0000_0332, "ERROR 3 for entry 0 of three");
+        spi_write(12'h004, 32'hF);
+
         release dut.slot_valid;
 
         // ---------------------------------------------------------------
@@ -1362,7 +1530,7 @@ module tb_ctrl;
             case (i)
                 0:              pattern = pattern & 32'h0000_0FFF;
                 2, 4:           pattern = pattern & 32'h0000_FFFF;
-                12, 13, 14, 15: pattern = 32'd0;
+                14, 15:         pattern = 32'd0;
                 default: ;
             endcase
             if (burst[i] !== pattern) n = n + 1;

@@ -19,6 +19,8 @@ module acq_lane #(
     input  [31:0] pd_alpha,
     input  [31:0] pd_beta,
     input  [31:0] pd_kcol,
+    input  [31:0] pd_jchirp,
+    input  [31:0] pd_kjerk,
     input  [10:0] pd_fscale,
     input  [10:0] pd_iscale,
     input  [10:0] pd_rscale,
@@ -88,6 +90,8 @@ module acq_lane #(
     reg [31:0] log_alpha [0:1023];
     reg [31:0] log_beta  [0:1023];
     reg [31:0] log_kcol  [0:1023];
+    reg [31:0] log_jchirp[0:1023];
+    reg [31:0] log_kjerk [0:1023];
     reg [10:0] log_fscale[0:1023];
     reg [3:0]  log_mshift[0:1023];
     time       log_time  [0:1023];
@@ -140,6 +144,8 @@ module acq_lane #(
                 log_alpha[count]  = pd_alpha;
                 log_beta[count]   = pd_beta;
                 log_kcol[count]   = pd_kcol;
+                log_jchirp[count] = pd_jchirp;
+                log_kjerk[count]  = pd_kjerk;
                 log_fscale[count] = pd_fscale;
                 log_mshift[count] = pd_mshift;
                 log_time[count]   = $time;
