@@ -555,7 +555,7 @@ Job control
 
 START checks the job before anything runs. A job with RATE_COUNT of 0 or
 above 16, an empty PRN_MASK, an entry with NWIN = 0, or an entry whose column
-walk exceeds the six guard columns (``|KCOL| x 19 + 32,768 >= 7 x 65,536``)
+walk exceeds the six guard columns (the check of the Jerk term section)
 ends at once with ERROR 3, and a job on a slot that is not valid ends with
 ERROR 1. Otherwise the accumulator is cleared, lane 0 runs the replica block
 of the first PRN, and the passes follow in the order of the Search job
@@ -1275,7 +1275,10 @@ Each domain has its own active-low reset, asserted asynchronously and
 released synchronously, from the reset pin, PLL lock and the domain's
 software reset bit in ``CONTROL``. The register file and SPI slave are reset
 only by the pin and PLL lock, so a software core reset leaves the register
-port working.
+port working. The two bits of ``RESET_CAUSE`` are outside every reset: the
+reset pin and the PLL lock each set their own bit directly while they hold
+the device in reset, and only a register write clears the bits, so they
+survive the reset that they record (interface specification, Register map).
 
 =========  ============================================================================
 Reset      What it does alone
@@ -1327,6 +1330,8 @@ usb to core             Gray counter of acknowledged records, two flops
 usb to core             4-bit Gray counter of completed trace records, two
                         flops
 pins to core            two-flop synchronizers (SPI, reset pin)
+pin, lock to core       asynchronous set of the two ``RESET_CAUSE`` flops,
+                        released while the register port is still in reset
 core to adc             2-bit Gray count (capture start)
 sram to core            toggle (capture done, last word on the SRAM pins)
 adc to core             request and acknowledge on a held register (sample
