@@ -174,7 +174,7 @@ lane-signs-selfcheck: $(LANE_SIGNS_BUILD)/broken-sigma/Vacq_lane $(LANE_SIGNS_BU
 	grep -F 'FAIL: sigma -2000000: update stream' $(LANE_SIGNS_BUILD)/broken-beta.log
 	test $$(grep -c '^PASS: .*block requests equal' $(LANE_SIGNS_BUILD)/broken-beta.log) -eq 4
 
-# Planted faults, each must make lane-test fail (outside CI, about ten minutes)
+# Planted faults, each must make lane-test or lane-jerk fail (outside CI, about fifteen minutes)
 lane-mutants: $(LANE_MODEL_LIB) $(LANE_SIGGEN)
 	$(PYTHON) $(LANE_TB)/lane_mutants.py $(BUILD)/lane/mutants
 

@@ -302,13 +302,14 @@ void Bench::run(const std::vector<Pass>& passes, const acq::JobConfig& job, cons
     }
 }
 
+// Lane 0 of window 0 is centred near the signal's 1,337 Hz
 acq::RateEntry entry(double rate, double jerk) {
-    return acq::make_rate_entry(rate, jerk, 1000.0, 1700.0);
+    return acq::make_rate_entry(rate, jerk, 1250.0, 1950.0);
 }
 
 // An entry at the limit of the window check, with chirp fields of any value
 acq::RateEntry extreme(double rate, int32_t chirp, int32_t jchirp, int32_t kcol, int32_t kjerk) {
-    acq::RateEntry e = acq::make_rate_entry(rate, 1000.0, 1700.0);
+    acq::RateEntry e = acq::make_rate_entry(rate, 1250.0, 1950.0);
     e.chirp = chirp;
     e.jchirp = jchirp;
     e.kcol = kcol;
@@ -358,7 +359,7 @@ int main(int argc, char** argv) {
         {"KCOL 0, KJERK -1180", extreme(0.0, -100663, -3092376, 0, -1180)},
     };
 
-    // The short run gives each lane its own corners, the full run every entry with stalls
+    // The short run gives each lane its own corners and the signal's entry, the full run every entry with stalls
     std::vector<Pass> passes;
     Pacing pacing;
     if (full) {
@@ -369,7 +370,7 @@ int main(int argc, char** argv) {
     } else if (LANE_INDEX == 0) {
         passes = {all[0], all[3], all[5], all[6]};
     } else {
-        passes = {all[1], all[2], all[7]};
+        passes = {all[1], all[2], all[5], all[7]};
     }
 
     Bench bench(snap);

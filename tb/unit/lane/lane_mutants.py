@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Plant known faults in copies of the lane RTL and check that lane-test catches each one."""
+"""Plant known faults in copies of the lane RTL and check that lane-test catches each one, or lane-jerk for the
+jerk arithmetic."""
 import argparse
 import os
 import shutil
@@ -9,22 +10,22 @@ import sys
 FILES = ["acq_lane.v", "acq_lane_frontend.v", "acq_lane_fifo.v", "acq_lane_enable.v", "acq_trajgen.v",
          "acq_segment_store.v", "acq_horner_bank.v", "acq_tables.vh"]
 
-# (name, file, original text, faulty text)
+# (name, file, original text, faulty text, make target)
 MUTANTS = [
     ("rotation digits", "acq_horner_bank.v",
-     "if (n % 4 == 1) begin", "if (n % 4 == 3) begin"),
+     "if (n % 4 == 1) begin", "if (n % 4 == 3) begin", "lane-test"),
     ("stride never advances", "acq_segment_store.v",
-     "stride <= started ? stride_next : 15'd1;", "stride <= 15'd1;"),
+     "stride <= started ? stride_next : 15'd1;", "stride <= 15'd1;", "lane-test"),
     ("trajgen adds the top difference", "acq_trajgen.v",
-     "state[i] <= state[i] + state[i+1];", "state[i] <= state[i] + state[ORDER];"),
+     "state[i] <= state[i] + state[i+1];", "state[i] <= state[i] + state[ORDER];", "lane-test"),
     ("odd block start read from the even half", "acq_lane_frontend.v",
-     "odd_first ? rd_data[31:16] : rd_data[15:0]", "rd_data[15:0]"),
+     "odd_first ? rd_data[31:16] : rd_data[15:0]", "rd_data[15:0]", "lane-test"),
     ("gate ignores the skid buffer", "acq_lane.v",
-     "wire enable_next = input_ready && output_room;", "wire enable_next = input_ready;"),
+     "wire enable_next = input_ready && output_room;", "wire enable_next = input_ready;", "lane-test"),
     ("first segment of a job sends updates", "acq_lane.v",
-     "read_valid <= write_valid;", "read_valid <= 1'b1;"),
+     "read_valid <= write_valid;", "read_valid <= 1'b1;", "lane-test"),
     ("mixer table entry", "acq_tables.vh",
-     "10'd1: acq_sincos = 16'h017f;", "10'd1: acq_sincos = 16'h017e;"),
+     "10'd1: acq_sincos = 16'h017f;", "10'd1: acq_sincos = 16'h017e;", "lane-test"),
 ]
 
 
@@ -35,7 +36,7 @@ def main():
     args = parser.parse_args()
 
     caught = missed = 0
-    for index, (name, path, original, faulty) in enumerate(MUTANTS):
+    for index, (name, path, original, faulty, check) in enumerate(MUTANTS):
         if args.only is not None and index != args.only:
             continue
         rtl = os.path.join(args.workdir, f"mutant{index}", "rtl")
@@ -50,7 +51,7 @@ def main():
             missed += 1
             continue
         open(target, "w").write(text.replace(original, faulty))
-        result = subprocess.run(["make", "lane-test", f"LANE_RTL_DIR={rtl}", f"LANE_BUILD={build}"],
+        result = subprocess.run(["make", check, f"LANE_RTL_DIR={rtl}", f"LANE_BUILD={build}"],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL") or "passed," in line]
         if result.returncode != 0:
