@@ -1492,6 +1492,109 @@ the top level"). Not covered: capture from the pins and the stamps, a full
 search over the span at T0, navigation data bits and weak signals, which the
 model's handoff runs cover.
 
+Jerk term unit tests
+--------------------
+
+We test the jerk term at unit level over the whole (a, J) span, because a
+top-level pass takes more than a minute and the span needs many entries.
+Every test compares with the reference model bit for bit. The generator test
+and the column check also compare with the formulas of the specification
+(Jerk term, Trajectory generators), typed into the testbench, so a slip that
+the model and the RTL share still shows. The front-end and lane tests run in
+``lane-test`` (alone as ``make lane-jerk``), and the column check runs in
+``control-test``. The run times are those of the test programs alone on the
+shared build machine, without their builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Test
+     - What it checks
+     - Run time
+   * - front-end generators (``tb_lane_frontend.v``)
+     - ``acq_lane_frontend`` alone, with probes on the ports of
+       ``chirp_generator`` and ``column_generator``, one pass per set of
+       coefficients with random gaps in ``gen``, requests and snapshot
+       words. There are 50 sets: 13 wrap and rounding corners (CHIRP and
+       JCHIRP at -2^31 and 2^31 - 1, JCHIRP = +-128 and KCOL or KJERK =
+       +-32,768, which put every segment on a half, KJERK = +-1.6e9, where
+       the column value passes 2^39), 24 random sets (12 of full 32 bits, 12
+       scaled down), and 13 legal entries (``|KCOL| + 19 |KJERK| = 22,420``
+       at seven points, and a = 0 or +-1,500 Hz/s with J = +-3,000 Hz/s^2
+       from ``make_rate_entry``). For segments 0 to 19 the 40-bit values,
+       CHIRP_m and dcol_m, the segment, block and dcol_m of every block tag,
+       and all 409,600 mixed samples (the model's mixer run with CHIRP_m) must
+       be equal. The model's ``chirp_of_segment``, ``dcol`` and
+       ``entry_fits_window`` must equal the formulas on every set.
+     - 6 s
+   * - lane with jerk entries (``lane_jerk_main.cpp``)
+     - the whole lane, built for each lane index, on
+       ``lane_jerk_signal.case`` (PRN 5 at 1,337 Hz with a = -1,000 Hz/s and
+       J = 2,500 Hz/s^2, 50 dB-Hz), with lane 0 of the window on the signal.
+       Each lane runs four passes: two span corners (a = +-1,500 Hz/s with
+       J = +-3,000 Hz/s^2, of the same sign on lane 0 and of opposite signs
+       on lane 1), the signal's own entry, and an entry at the limit of the
+       column check with CHIRP and JCHIRP at -2^31 and 2^31 - 1 (KCOL 3,420
+       with KJERK 1,000 on lane 0, KCOL -22,401 with KJERK -1 on lane 1).
+       Every update of segments 0 to 19, the block requests, seg_dmax and
+       seg_dmin, and the track_drop pulses must equal the model's
+       ``lane_segment``, ``block_start`` and ``column_walk``.
+     - 4 s per lane
+   * - the same, full (``make lane-jerk-full``, outside CI)
+     - nine entries on each lane (the seven above, a = 0 with J =
+       -3,000 Hz/s^2, and KCOL 0 with KJERK -1,180), with the accumulator
+       taking updates in 70 % of cycles, requests taken in 60 % and snapshot
+       words arriving in 80 %
+     - 10 s per lane
+   * - column check at START (``tb_ctrl.sv``)
+     - 58 pairs of KCOL and KJERK (14 that pass) in entry 1 of a two-entry
+       job. Pairs one LSB inside and outside the limit sit at KJERK = 0, +-1
+       and +-1,000 and at KCOL = 0, with both signs. The four at KCOL = +-22,402 and KJERK =
+       +-1 each break one of the four bounds alone. KCOL = 19,000 with KJERK =
+       -1,000 passes on one side only, and the span corners pass. Values up
+       to +-2^31 (for example KJERK = 11,897,416, where 361 KJERK is
+       2^32 - 120) fall inside the range if a product or sum of the check is
+       kept in 32 to 39 bits. A passing entry must start a job whose pass
+       descriptors to both lanes carry its JCHIRP and KJERK. A failing one
+       must end the job with ERROR 3, a job-end entry with no passes, no
+       descriptor and no clear. With three entries, a failing entry 2 counts
+       only when RATE_COUNT is 3, and a failing entry 0 is caught as well.
+       Every other job of the bench carries a JCHIRP of its own.
+     - 13 s more in each of the two control runs (50 s against 37 s)
+
+Both sums of the column check are multiples of 19, so no entry lies exactly
+on -425,984 or 425,983, and no test can tell whether the RTL compares with
+``<`` or ``<=`` at those ends. The cubic phase and delay terms that the
+specification leaves out are not tested. The generator test runs lane index
+0 only, because the generators do not depend on the lane.
+
+Each fault below was planted in a copy of the RTL, and each made its test
+fail (``make lane-mutants``, its last six rows, with ``lane-jerk``, and
+``make control-selftest``). The column shows the failing checks of each
+program.
+
+========================================================  ===================  ==============================================
+Fault                                                     File                 Failing checks
+========================================================  ===================  ==============================================
+chirp start with 17 JCHIRP in place of 19                 acq_lane_frontend.v  generators 6 of 19, lane 0 4, lane 1 4
+JCHIRP zero-extended                                      acq_lane_frontend.v  generators 6, lane 0 2, lane 1 3
+column slope without its 4 KJERK                          acq_lane_frontend.v  generators 6, lane 0 5, lane 1 3
+column second difference 4 KJERK in place of 8            acq_lane_frontend.v  generators 6, lane 0 8, lane 1 6
+NCO start frequency from the entry's CHIRP, not CHIRP_m   acq_lane_frontend.v  generators 3 (mixer), lane 0 4, lane 1 4
+NCO stepped by the entry's CHIRP, not CHIRP_m             acq_lane_frontend.v  generators 3 (mixer), lane 0 4, lane 1 4
+KCOL taken as unsigned in the check                       acq_sequencer.v      control 316 of 1,008
+19 KJERK kept in 32 bits                                  acq_sequencer.v      control 20 (KJERK 226,050,910 first)
+one side of the walk not checked                          acq_sequencer.v      control 28
+upper bound of one side raised by one                     acq_sequencer.v      control 8 (KCOL 3,421, KJERK 1,000 first)
+check reads JCHIRP in place of KJERK                      acq_sequencer.v      control 72
+lane 1 descriptors without JCHIRP                         acq_sequencer.v      control 37
+words 12 and 13 of an entry not writable                  acq_spi_regs.v       control 211
+========================================================  ===================  ==============================================
+
+The two NCO faults leave every result at J = 0 unchanged, because CHIRP_m
+equals CHIRP there, so only the jerk tests can catch them.
+
 Running
 -------
 

@@ -87,7 +87,13 @@ plant slot_check rtl/core/acq_sequencer.v 's/end else if (!slot_valid\[cfg_slot\
 plant scale2_reset rtl/core/acq_spi_regs.v 's/cfg_pshift     <= 5.d10;/cfg_pshift     <= 5'"'"'d5;/' ctrl
 plant search_refusal rtl/core/acq_core.v 's/\.search_busy        (seq_busy | start)/.search_busy        (1'"'"'b0)/' ctrl
 plant sample_count_latch rtl/core/acq_spi_regs.v 's/count_latch <= {sample_count_valid, sample_count};/count_latch <= {sample_count_valid, 48'"'"'d0};/' ctrl
-plant kcol_sign rtl/core/acq_sequencer.v 's/wire \[31:0\] kcol_abs  = tbl_rdata\[31\] ? (~tbl_rdata + 32.d1) : tbl_rdata;/wire [31:0] kcol_abs  = tbl_rdata;/' ctrl
+plant kcol_sign rtl/core/acq_sequencer.v 's/wire signed \[41:0\] kcol42     = {{10{check_kcol\[31\]}}, check_kcol};/wire signed [41:0] kcol42     = {10'"'"'d0, check_kcol};/' ctrl
+plant walk_32_bits rtl/core/acq_sequencer.v 's/reg  signed \[41:0\] walk_jerk;/reg  signed [31:0] walk_jerk;/' ctrl
+plant walk_one_side rtl/core/acq_sequencer.v 's/walk_last  < -42.sd22420 || walk_last  > 42.sd22420;/1'"'"'b0;/' ctrl
+plant walk_bound rtl/core/acq_sequencer.v 's/walk_first > 42.sd22420 ||/walk_first > 42'"'"'sd22421 ||/' ctrl
+plant walk_reads_jchirp rtl/core/acq_sequencer.v 's/tbl_addr   <= {rate, 4.d13};/tbl_addr   <= {rate, 4'"'"'d12};/' ctrl
+plant lane1_jchirp rtl/core/acq_sequencer.v '/sigma + cfg_sig_lane/s/kcol, jchirp, kjerk}/kcol, 32'"'"'d0, kjerk}/' ctrl
+plant table_words_12_13 rtl/core/acq_spi_regs.v 's/(wr_addr\[3:1\] != 3.b111)/(wr_addr[3:2] != 2'"'"'b11)/' ctrl
 plant stop_across_end rtl/core/acq_sequencer.v 's/^    reg        stopping;/    reg        stopping;\n    reg        stop_late = 1'"'"'b0;/; s/^            job_end   <= 1.b0;/            job_end   <= 1'"'"'b0;\n            stop_late <= (stop_late | (stop \& busy \& ~running)) \& ~(running \& stop_late);/; s/end else if (running \&\& stop \&\& !stopping) begin/end else if (running \&\& (stop | stop_late) \&\& !stopping) begin/' ctrl
 
 echo "$caught passed, $missed failed"

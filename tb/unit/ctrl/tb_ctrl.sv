@@ -1381,9 +1381,10 @@ module tb_ctrl;
         // Column check with the jerk term. Both sums are multiples of 19, so
         // no entry meets an end of the range exactly, and the limit reads
         // |KCOL| + 19 |KJERK| <= 22,420. Each pair below sits one LSB inside
-        // or outside it. The large values fall inside the range when the sums
-        // are taken in 32 to 39 bits, and KCOL 19000 with KJERK -1000 passes
-        // on one side only.
+        // or outside it, and the four at KCOL +-22,402 each break one of the
+        // four bounds alone. The large values land inside the range when a
+        // product or sum of the check is kept in 32 to 39 bits, and KCOL
+        // 19000 with KJERK -1000 passes on one side only.
         for (i = 0; i < 3; i = i + 1) begin
             t_nwin[i] = 12'd1;
             t_f0[i] = 48'h0123_4567_89AB + i * 48'h0100_0000_0000;
@@ -1429,10 +1430,14 @@ module tb_ctrl;
         column_case(-32'sd3420, -32'sd1000, 1'b1);
         column_case(-32'sd3421, -32'sd1000, 1'b0);
         column_case(-32'sd3420, -32'sd1001, 1'b0);
+        column_case(32'd22401, 32'd1, 1'b1);
+        column_case(32'd22402, 32'd1, 1'b0);
+        column_case(-32'sd22401, -32'sd1, 1'b1);
+        column_case(-32'sd22402, -32'sd1, 1'b0);
+        column_case(-32'sd22401, 32'd1, 1'b1);
+        column_case(-32'sd22402, 32'd1, 1'b0);
         column_case(32'd22401, -32'sd1, 1'b1);
         column_case(32'd22402, -32'sd1, 1'b0);
-        column_case(-32'sd22401, 32'd1, 1'b1);
-        column_case(-32'sd22401, 32'd2, 1'b0);
         column_case(32'd19661, 32'd98, 1'b1);
         column_case(-32'sd19661, -32'sd98, 1'b1);
         column_case(32'd19000, -32'sd1000, 1'b0);
@@ -1444,6 +1449,11 @@ module tb_ctrl;
         column_case(32'd452101821, 32'd0, 1'b0);
         column_case(32'd904203641, 32'd0, 1'b0);
         column_case(32'd1808407283, 32'd0, 1'b0);
+        column_case(32'd0, 32'd226050910, 1'b0);
+        column_case(32'd0, -32'sd226050910, 1'b0);
+        column_case(32'd0, 32'd452101821, 1'b0);
+        column_case(32'd0, 32'd904203641, 1'b0);
+        column_case(32'd0, 32'd1808407283, 1'b0);
         column_case(32'd0, 32'd23794833, 1'b0);
         column_case(32'd0, 32'd47589665, 1'b0);
         column_case(32'd0, 32'd95179331, 1'b0);

@@ -26,6 +26,21 @@ MUTANTS = [
      "read_valid <= write_valid;", "read_valid <= 1'b1;", "lane-test"),
     ("mixer table entry", "acq_tables.vh",
      "10'd1: acq_sincos = 16'h017f;", "10'd1: acq_sincos = 16'h017e;", "lane-test"),
+    ("chirp start with 17 JCHIRP", "acq_lane_frontend.v",
+     "(jchirp40 << 4) + (jchirp40 << 1) + jchirp40;", "(jchirp40 << 4) + (jchirp40 << 1);", "lane-jerk"),
+    ("JCHIRP zero-extended", "acq_lane_frontend.v",
+     "wire [39:0] jchirp40 = {{8{cur_jchirp[31]}}, cur_jchirp};", "wire [39:0] jchirp40 = {8'd0, cur_jchirp};",
+     "lane-jerk"),
+    ("column slope without 4 KJERK", "acq_lane_frontend.v",
+     "jerk_slope = kcol40 + (kjerk40 << 5) + (kjerk40 << 2);", "jerk_slope = kcol40 + (kjerk40 << 5);", "lane-jerk"),
+    ("column second difference of 4 KJERK", "acq_lane_frontend.v",
+     "wire [39:0] column_diff2 = kjerk40 << 3;", "wire [39:0] column_diff2 = kjerk40 << 2;", "lane-jerk"),
+    ("NCO start frequency from the entry's CHIRP", "acq_lane_frontend.v",
+     "segment_freq0 <= cur_freq - (chirp48 << 13) - (chirp48 << 11);",
+     "segment_freq0 <= cur_freq - ({{16{cur_chirp[31]}}, cur_chirp} << 13) - ({{16{cur_chirp[31]}}, cur_chirp} << 11);",
+     "lane-jerk"),
+    ("NCO steps with the entry's CHIRP", "acq_lane_frontend.v",
+     "run_chirp <= chirp48;", "run_chirp <= {{16{cur_chirp[31]}}, cur_chirp};", "lane-jerk"),
 ]
 
 

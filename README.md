@@ -50,7 +50,8 @@ is missing (OpenSTA among it). It
 runs, six at a time: lint (Verilator `-Wall`), a parse of every document, the
 reference model and its unit tests (68 of the search path, 19 of the capture
 path, 15 of the trace unit and its stream checker), the unit testbenches of
-the transforms, lane (with a test of the SIG0, SIGSTEP and BETA signs),
+the transforms, lane (with a test of the SIG0, SIGSTEP and BETA signs, and
+the jerk term's generators and entries over the span of rates and jerks),
 the lane's trace probe, accumulator (with its trace probe), peak search,
 infrastructure, control and capture, the top-level smoke set against the
 reference model (a full 200 ms pass compared cell by cell, registers, errors,
@@ -85,6 +86,8 @@ Outside CI:
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
 | `make <unit>-ooc` | a unit alone, out of context (fft, lane, accum, accum-peak, infra, capture, trace) |
 | `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
+| `make lane-jerk-full` | every jerk entry of the lane test on both lanes, with stalls (about 20 s) |
+| `make lane-mutants`, `make control-selftest` | the planted faults that the lane and control unit tests must catch |
 
 `build/` may be a link to a cache folder. Synthesis, packing and place and
 route redo their work only when the content of their inputs changes
