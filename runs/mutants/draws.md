@@ -11,6 +11,10 @@ requires the named check to fail.
 | 2 | `flow/mutants.py draw --seed 20261223 --count 1` over the tracked RTL | M05 |
 | 3 | `flow/mutants.py draw --seed 20261225 --count 1 $(git ls-files 'rtl/*.v')` | M06 |
 | 3 | `flow/mutants.py draw --seed 20261226 --count 1 constraints/acq_top.lpf` | M07 |
+| 4 | `flow/mutants.py draw --seed 20261227 --count 1 --new-since 4af58e2 --match 'jerk_column\|jerk_slope\|column_diff\|chirp_start\|chirp_diff\|kjerk40' rtl/core/acq_lane_frontend.v` | M08 |
+| 4 | the same with `--seed 20261228` and `--match 'segment_freq0\|segment_chirp\|chirp48'` (the dechirp) | M09 |
+| 4 | `flow/mutants.py draw --seed 20261229 --count 1 --new-since 4af58e2 --match 'walk_\|kjerk42\|kcol42' rtl/core/acq_sequencer.v` | M10 |
+| 4 | the dechirp again with `--seed 20261230` and `--seed 20261231` | M11, M12 |
 
 First run (draw 1): M01 caught by control-test, M03 caught by lane-test (3 passed,
 2 failed), M04 caught by flow-selftest, and M02 missed by lane-test.
@@ -41,3 +45,23 @@ every pin, one I/O cell per port bit, the side the requirements give each
 interface, one VCCIO per bank) and the clock frequencies that nextpnr applied
 against the specification's clock table (flow/check_pack.py). Neither check
 compares the file with its generator.
+
+Draw 4 adds rows on the jerk term's new lines only (`--new-since` the commit
+before its RTL, `--match` the signals of the generators' jerk arithmetic, of
+the dechirp and of the sequencer's column check). Run with
+`flow/mutants.py run --only M08 M09 M10`, then M11 and M12 alone, on
+commit 2948636:
+
+| Row | Fault | Check | Result |
+|---|---|---|---|
+| M08 | chirp generator start `+ (jchirp40 << 1)` made `-` | lane-test | caught |
+| M09 | reset value of `segment_freq0` 0 made 1 | lane-test | missed, equivalent |
+| M10 | column check `walk_first < -22,420 \|\| walk_first > 22,420` made `&&` | control-test | caught |
+| M11 | reset value of `segment_chirp` 0 made 1 | lane-test | missed, equivalent |
+| M12 | NCO start `cur_freq - (chirp48 << 13)` made `+` | lane-test | caught |
+
+M09 and M11 are equivalent. Both registers are loaded from the chirp
+generator in every enabled cycle, and the sampler reads them only at a
+segment's first block, at the earliest three cycles after the pass's setup,
+so their reset values never reach the mixer. They stay in the table marked
+`equivalent`, and M12 was drawn in their place from the same lines.
