@@ -15,6 +15,9 @@ TOPTB_SV := tb/top/tb_top.sv tb/top/toptb_zbt_sram.sv tb/top/toptb_usb_fifo.sv
 TOPTB_CPP := tb/top/toptb_bench.cpp tb/top/toptb_main.cpp tb/top/toptb_trace.cpp tb/top/toptb_bridge.cpp tb/top/toptb_trace_reset.cpp tb/top/toptb_spi.cpp tb/top/toptb_handoff.cpp
 TOPTB_MODEL_OBJECTS := $(MODEL_LIB)
 
+# Jerk term tests
+TOPTB_CPP += tb/top/toptb_jerk.cpp
+
 .PHONY: toptb-build toptb-smoke toptb-full
 
 toptb-build: $(TOPTB_BIN)

@@ -40,6 +40,15 @@ TESTS = [
     ("usb_record", "full", ["+test=usb_record"], 1800),
     ("rate_track", "full", ["+test=job", "+case=tests/cases/rate_track.case"], 1800),
     ("two_prn", "full", ["+test=job", "+case=tests/cases/two_prn.case", "+expect_skew=1"] + STALL, 3600),
+    # Jerk term: jerks of both signs with changing column walks, the column check, an ascent profile
+    ("jerk_job", "smoke full", ["+test=jerk_job", "+case=tests/cases/jerk_job.case"] + STALL, 1800),
+    ("jerk_errors", "smoke full", ["+test=jerk_errors", "+case=tests/cases/jerk_job.case"], 900),
+    ("jerk_long", "full",
+     ["+test=jerk_job", "+case=tests/cases/jerk_long.case", "+walk_changes=8", "+dump={out}/jerk_long"], 7200),
+    ("jerk_long_stall", "full",
+     ["+test=jerk_job", "+case=tests/cases/jerk_long.case", "+walk_changes=8", "+dump={out}/jerk_long_stall"]
+     + STALL, 7200),
+    ("ascent", "full", ["+test=ascent", "+case=tests/cases/ascent.case"], 7200),
     ("capture_short", "smoke", ["+test=capture", "+capture_ms=6"] + FAST, 1200),
     ("clock_loss_short", "smoke", ["+test=clock_loss"] + SLOW, 1200),
     ("capture_sram_reset", "smoke full", ["+test=capture_reset", "+domain=sram"] + SLOW, 900),
@@ -216,6 +225,12 @@ def main():
     if "single_pass_stall" in results:
         ok, text = same_results(args.out, "single_pass", "single_pass_stall")
         print("%s stall_identity: %s" % ("PASS" if ok else "FAIL", text))
+        passed += ok
+        failed += not ok
+
+    if "jerk_long_stall" in results:
+        ok, text = same_results(args.out, "jerk_long", "jerk_long_stall")
+        print("%s jerk_stall_identity: %s" % ("PASS" if ok else "FAIL", text))
         passed += ok
         failed += not ok
 

@@ -15,6 +15,7 @@
 using namespace toptb;
 
 namespace toptb {
+bool run_jerk_test(Bench& b, const std::string& test);
 bool run_trace_test(Bench& b, const std::string& test);
 bool run_bridge_test(Bench& b, const std::string& test);
 bool run_trace_reset_test(Bench& b, const std::string& test);
@@ -1141,7 +1142,8 @@ int main(int argc, char** argv) {
         uint32_t id = b.read(kId);
         b.check(id == kIdValue, "board: ID reads " + hex(id) + " after reset");
 
-        if (test == "job")
+        if (run_jerk_test(b, test)) {
+        } else if (test == "job")
             test_job(b);
         else if (test == "registers")
             test_registers(b);
