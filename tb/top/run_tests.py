@@ -41,13 +41,13 @@ TESTS = [
     ("rate_track", "full", ["+test=job", "+case=tests/cases/rate_track.case"], 1800),
     ("two_prn", "full", ["+test=job", "+case=tests/cases/two_prn.case", "+expect_skew=1"] + STALL, 3600),
     # Jerk term: jerks of both signs with changing column walks, the column check, an ascent profile
-    ("jerk_job", "smoke full", ["+test=jerk_job", "+case=tests/cases/jerk_job.case"] + STALL, 1800),
+    ("jerk_job", "smoke full", ["+test=jerk_job", "+case=tests/cases/jerk_job.case", "+expect_skew=1"] + STALL, 1800),
     ("jerk_errors", "smoke full", ["+test=jerk_errors", "+case=tests/cases/jerk_job.case"], 900),
     ("jerk_long", "full",
      ["+test=jerk_job", "+case=tests/cases/jerk_long.case", "+walk_changes=8", "+dump={out}/jerk_long"], 7200),
     ("jerk_long_stall", "full",
-     ["+test=jerk_job", "+case=tests/cases/jerk_long.case", "+walk_changes=8", "+dump={out}/jerk_long_stall"]
-     + STALL, 7200),
+     ["+test=jerk_job", "+case=tests/cases/jerk_long.case", "+walk_changes=8", "+dump={out}/jerk_long_stall",
+      "+expect_skew=1"] + STALL, 7200),
     ("ascent", "full", ["+test=ascent", "+case=tests/cases/ascent.case"], 7200),
     ("capture_short", "smoke", ["+test=capture", "+capture_ms=6"] + FAST, 1200),
     ("clock_loss_short", "smoke", ["+test=clock_loss"] + SLOW, 1200),

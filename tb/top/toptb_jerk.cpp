@@ -241,19 +241,21 @@ void test_jerk_errors(Bench& b) {
     abort_job(b);
 }
 
-// Doppler of a signal spec at time t from the reference epoch, with its event
+// Doppler of a signal at time t from the reference epoch, with its event as the signal generator
+// makes it: the extra rate ramps over the event, and its frequency is taken from the epoch
 double doppler_at(const acq::SignalSpec& s, double t) {
-    auto ramp_integral = [&](double x) {
-        if (s.event_duration <= 0)
-            return x < s.event_time ? 0.0 : x - s.event_time;
-        if (x < s.event_time)
+    double f = s.doppler + s.rate * t + s.jerk * t * t / 2;
+    if (s.event_duration <= 0)
+        return f;
+    auto extra = [&](double x) {
+        x -= s.event_time;
+        if (x <= 0)
             return 0.0;
-        if (x < s.event_time + s.event_duration)
-            return (x - s.event_time) * (x - s.event_time) / (2 * s.event_duration);
-        return x - s.event_time - s.event_duration / 2;
+        if (x < s.event_duration)
+            return s.event_rate * x * x / (2 * s.event_duration);
+        return s.event_rate * (x - s.event_duration / 2);
     };
-    double event = s.event_rate != 0 ? s.event_rate * (ramp_integral(t) - ramp_integral(0)) : 0.0;
-    return s.doppler + s.rate * t + s.jerk * t * t / 2 + event;
+    return f + extra(t) - extra(0);
 }
 
 // The entry whose track lies closest to the signal's, in the least-squares sense over the
