@@ -272,6 +272,171 @@ random macro contents), R5 (each domain reset alone in mid-traffic), R7
 (two_prn) and R9 (the contention check of the SRAM model, live in
 capture_search).
 
+Jerk term tests
+---------------
+
+A rate entry with a jerk has two more words, JCHIRP and KJERK (words 12 and
+13). The driver writes them in a burst of their own after the other twelve,
+and the jobs are then checked against the model exactly as above: every
+record and all 65,536 cells of every pass, with dmax and dmin of each pass.
+The signals come from the model's signal generator with its jerk and its
+acceleration event. The case files hold each entry as
+``rate <a> <f_lo> <f_hi> jerk=<J>``, so the table is the one firmware would
+compute with ``make_rate_entry``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 52 27
+
+   * - Test
+     - Set
+     - What it checks
+     - Rule covered
+   * - jerk_job
+     - smoke
+     - ``jerk_job.case``: PRN 21 at -400 Hz/s and 3,000 Hz/s^2, searched
+       with the entries (-400 Hz/s, 3,000 Hz/s^2), (-400 Hz/s,
+       -3,000 Hz/s^2) and (-750 Hz/s, 2,000 Hz/s^2), one window each, with
+       the second stall pattern. Records, grids, dmax and dmin match the
+       model, the walks are 1/-2, 2/-1 and 2/-3 so the candidate columns
+       change at both pass boundaries, and the lanes start out of step.
+       The test also fails if the case loses its jerks of either sign
+     - S: Jerk term, Trajectory generators, Rate span and windows (dmax and
+       dmin belong to the pass); design review J7
+   * - jerk_errors
+     - smoke
+     - words 12 and 13 of a rate entry read back all 32 bits and words 14
+       and 15 read 0 after a write of ones. Then the column check at START,
+       with the entry under test last in a three-entry table: KJERK of +-1,181 at KCOL 0, and
+       ``+-19 x KCOL + 361 x KJERK = +-425,999``, and a KCOL whose
+       ``19 x KCOL`` is -6 in 32 bits each end at once with DONE, ERROR 3
+       and a job-end record with no passes. KJERK of +-1,180 and
+       ``+-425,980`` run (BUSY, no error 20 us after START, then a core
+       reset), as does a job whose unused entry 15 holds KJERK 1,181. The
+       model's ``job_error`` gives the same verdict for every entry
+     - S: Jerk term, Job control; I: ERROR codes, rate table entry
+   * - jerk_long, jerk_long_stall
+     - full
+     - ``jerk_long.case``: PRN 7 (1,500 Hz/s, 2,000 Hz/s^2) and PRN 30
+       (250 Hz/s, 3,000 Hz/s^2) over five entries, among them
+       (1,500 Hz/s, 2,000 Hz/s^2) with the walk 5/-6 and its step of 7
+       columns over two windows, and (-1,500 Hz/s, -2,000 Hz/s^2) with 6/-5,
+       14 passes. Records, grids, dmax and dmin match the model, and the
+       columns change at 9 of the 13 pass boundaries. jerk_long_stall runs
+       the second stall pattern
+     - S: Jerk term, Rate span and windows
+   * - jerk_stall_identity
+     - full
+     - the runner compares the records and the 14 grids of jerk_long and
+       jerk_long_stall byte for byte
+     - results do not change with clock ratio or stall pattern
+   * - ascent
+     - full
+     - ``ascent.case``, see below: for each PRN the rank 0 record names the
+       entry whose track is closest to the signal's, its best is at least
+       0.4 dB above rank 1, its row is within one sample of the delay, and
+       its Doppler, less ``track_offset_hz`` of the entry, is within
+       12.5 Hz of the signal's at the reference epoch. Records and grids
+       match the model
+     - S: Ascent dynamics, Jerk term, Candidates
+
+Ascent case
+~~~~~~~~~~~
+
+A jerk that a launch vehicle can produce barely changes a 200 ms search
+(Jerk term). With 2,000 Hz/s^2 between the entries the loss at the wrong
+jerk is about 0.05 dB, less than the scatter of the best cell over noise
+seeds, so a test built on the launch table would name an entry by chance.
+We therefore scaled the profiles up until the entries could be told apart
+and let the model pick the case. Before the case was fixed we ran the model
+on a cross of five entries around each candidate signal and found:
+
+* The best cell depends on where the signal falls inside a fine cell by up
+  to 1 dB, more than the jerk does. The signals are therefore placed near a
+  cell centre of the winning entry.
+* A fine cell of a 10 ms segment passes a signal 25 Hz off with 0.9 dB of
+  loss, so the track must miss by well over a cell before an entry loses
+  clearly. With the jerk entries 6,000 Hz/s^2 apart the right entry won
+  by only 0.2 dB, and with 12,000 Hz/s^2 by 0.5 dB.
+* Rate neighbours 500 Hz/s away lose about 1 dB.
+
+The case uses entries 16,000 Hz/s^2 and 500 Hz/s apart about
+(150 Hz/s, -16,000 Hz/s^2), which is entry 0. Every entry passes the
+column check, and (150 Hz/s, -32,000 Hz/s^2) has the walk 6/0. PRN 12 has
+a steady burn of 150 Hz/s and a constant jerk of -16,000 Hz/s^2. PRN 25
+has a cutoff-like event, a rate of 1,300 Hz/s that falls by 2,300 Hz/s
+over 120 ms centred on the reference epoch. A least-squares quadratic
+through its frequencies at the 20 segment centres has 150 Hz/s and
+-16,992 Hz/s^2 and leaves 1.9 Hz rms. The test names the expected entry
+the same way. For every entry it takes the residual of the signal's
+frequency at the segment centres against the entry's track, with the
+reference frequency free, and expects the entry with the smallest rms.
+
+The model's best of each pass, at the case's noise seed 71:
+
+=====  ==============================  ==========  ==========
+Entry  Hypothesis                      PRN 12      PRN 25
+=====  ==============================  ==========  ==========
+0      150 Hz/s, -16,000 Hz/s^2        44,087      45,089
+1      -350 Hz/s, -16,000 Hz/s^2       33,834      34,892
+2      650 Hz/s, -16,000 Hz/s^2        33,507      35,108
+3      150 Hz/s, -32,000 Hz/s^2        37,325      39,943
+4      150 Hz/s, 0                     37,193      38,254
+=====  ==============================  ==========  ==========
+
+Entry 0 is 0.72 dB (PRN 12) and 0.53 dB (PRN 25) above the runner-up,
+which is entry 3 for both. Over the noise seeds 71 to 86 entry 0 always
+won, by 0.64 to 0.77 dB for PRN 12 and 0.49 to 0.65 dB for PRN 25, and the
+runner-up was entry 3 or entry 4. The 0.4 dB that the test asks for is
+therefore clear of the noise.
+
+=================  ========  ==================================================
+Plusarg            Default   Meaning
+=================  ========  ==================================================
+``case``                     the case file (ascent: ``tests/cases/ascent.case``
+                             unless given)
+``walk_changes``   2         jerk_job: pass boundaries at which dmax or dmin
+                             must change
+``margin_cdb``     40        ascent: least distance of rank 0 above rank 1, in
+                             hundredths of a decibel
+``dump``                     jerk_job: directory for the records and grids of
+                             the stall identity
+``spoil``                    ``jchirp`` and ``kjerk`` program the word with the
+                             wrong sign, ``fits`` inverts every verdict of
+                             jerk_errors, ``readback`` expects each read-back
+                             word with bit 0 inverted, ``entry`` expects the
+                             next entry and
+                             ``truth`` moves the expected Doppler up by a fine
+                             cell and the delay by two samples
+=================  ========  ==================================================
+
+Results
+~~~~~~~
+
+The tests ran on the jerk RTL and model of commit d30ed60, beside five to
+seven other simulations (run record "Jerk term at the top level").
+
+=====================  ======  =========  ===========  ======
+Test                   Passes  Result     Core cycles  Wall
+=====================  ======  =========  ===========  ======
+jerk_job               3       pass       1,285,164    209 s
+jerk_errors            0       pass       192,650      20 s
+jerk_long              14      pass       5,821,139    890 s
+jerk_long_stall        14      pass       5,821,139    910 s
+jerk_stall_identity            pass
+ascent                 10      pass       4,178,591    657 s
+=====================  ======  =========  ===========  ======
+
+With the two jerk tests the smoke set has 27 tests and took 7.0 minutes at
+two tests at a time on the loaded machine, of which the jerk tests took
+234 s of test time. The full-set tests add about 41 minutes of test time.
+Every check was seen to fail once, on a fault planted in a copy of the RTL
+or on a ``+spoil``, except the ascent margin check, which failed with the
+1 dB threshold that came before the case was chosen. A fault that has the
+scan report lane 0's live dmax and dmin instead of the pass's was not
+caught, because in these runs lane 0 never finished the first segment of
+the next pass before the scan of the last one ended.
+
 Capture tests
 -------------
 

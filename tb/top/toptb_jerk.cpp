@@ -131,16 +131,16 @@ void test_jerk_job(Bench& b) {
     b.mark_valid(file.job.slot);
 
     // The case must hold jerks of both signs and a signal with a jerk
-    int rising = 0, falling = 0;
+    int positive = 0, negative = 0;
     for (const acq::RateEntry& e : file.job.rates) {
-        rising += e.kjerk < 0 && e.jchirp < 0;
-        falling += e.kjerk > 0 && e.jchirp > 0;
+        positive += e.kjerk < 0 && e.jchirp < 0;
+        negative += e.kjerk > 0 && e.jchirp > 0;
     }
     bool signal_jerk = false;
     for (const acq::SignalSpec& s : file.signal.signals)
         signal_jerk = signal_jerk || s.jerk != 0;
-    b.check(rising > 0 && falling > 0 && signal_jerk,
-            name + ": case has " + std::to_string(rising) + " entries with J > 0 and " + std::to_string(falling) +
+    b.check(positive > 0 && negative > 0 && signal_jerk,
+            name + ": case has " + std::to_string(positive) + " entries with J > 0 and " + std::to_string(negative) +
                 " with J < 0, and a signal with a jerk");
 
     Run run = run_job(b, name, file.job, snap);
@@ -200,6 +200,18 @@ void test_jerk_errors(Bench& b) {
     b.mark_valid(file.job.slot);
     size_t last = file.job.rates.size() - 1;
 
+    // Words 12 and 13 hold all 32 bits, 14 and 15 read 0
+    const uint32_t words[] = {0xA5A5A5A5u, 0x5A5A5A5Au, 0xFFFFFFFFu, 0xFFFFFFFFu};
+    b.write_burst(kRateTable + 16 * 15 + 12, {words[0], words[1], words[2], words[3]});
+    for (uint32_t word = 12; word < 16; ++word) {
+        uint32_t value = b.read(kRateTable + 16 * 15 + word);
+        uint32_t want = word < 14 ? words[word - 12] : 0;
+        if (b.spoiled("readback"))
+            want ^= 1;
+        b.check(value == want, "jerk errors: rate table entry 15 word " + std::to_string(word) + " reads " + hex(value) +
+                                   ", expected " + hex(want));
+    }
+
     // A core reset ends each job that runs, and the record sequence starts again after it
     uint16_t sequence = next_sequence(b);
     for (const Entry& e : kEntries) {
@@ -215,6 +227,7 @@ void test_jerk_errors(Bench& b) {
         program(b, config);
         b.write(kControl, kStart);
         if (fits) {
+            b.run_ps(20000000);
             uint32_t status = b.read(kStatus);
             b.check((status & kBusy) && status_error(status) == 0, name + ": job runs, STATUS " + hex(status));
             abort_job(b);
@@ -235,6 +248,7 @@ void test_jerk_errors(Bench& b) {
     b.write_burst(kRateTable + 16 * 15 + 11, {0u, 0u, 1181u});
     program(b, config);
     b.write(kControl, kStart);
+    b.run_ps(20000000);
     uint32_t status = b.read(kStatus);
     b.check((status & kBusy) && status_error(status) == 0,
             "jerk errors: KJERK 1,181 in entry 15, not in use, is not checked, STATUS " + hex(status));
@@ -335,8 +349,9 @@ void test_ascent(Bench& b) {
             name + ": case has signals and one (a, J) per rate entry");
     if (table.size() != file.job.rates.size())
         return;
-    for (const acq::RateEntry& e : file.job.rates)
-        b.check(e.nwin == 1, name + ": one window per entry, so that every pass is one hypothesis");
+    bool single = std::all_of(file.job.rates.begin(), file.job.rates.end(),
+                              [](const acq::RateEntry& e) { return e.nwin == 1; });
+    b.check(single, name + ": one window per entry, so that every pass is one hypothesis");
 
     acq::Snapshot snap = b.snapshot(file);
     b.preload(file.job.slot, snap);
@@ -346,7 +361,7 @@ void test_ascent(Bench& b) {
         return;
 
     // Rank 0 names the closest hypothesis, clear of the best other pass
-    double margin_db = double(b.option_int("margin_cdb", 100)) / 100.0;
+    double margin_db = double(b.option_int("margin_cdb", 40)) / 100.0;
     for (const acq::SignalSpec& s : file.signal.signals) {
         std::string label = name + ", PRN " + std::to_string(s.prn);
         Fit fit = closest_entry(s, table);
@@ -374,8 +389,9 @@ void test_ascent(Bench& b) {
         int64_t lane0 = acq::wrap(entry.f0 + int64_t(first.window) * entry.fstep, 48);
         double offset = acq::track_offset_hz(entry);
         double doppler = acq::candidate_doppler_hz(lane0, first.col, first.frac) - offset;
-        double error = doppler - s.doppler;
-        double distance = delay_distance(first.row, s.delay);
+        double truth = b.spoiled("truth") ? s.doppler + acq::kFineCellHz : s.doppler;
+        double error = doppler - truth;
+        double distance = delay_distance(first.row, b.spoiled("truth") ? s.delay + 2 : s.delay);
         std::printf("%s: row %d (delay %.2f), Doppler %.2f Hz after the track offset of %.2f Hz, signal %.2f Hz, "
                     "fitted track %.2f Hz\n",
                     label.c_str(), first.row, s.delay, doppler, offset, s.doppler, fit.doppler);
