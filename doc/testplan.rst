@@ -419,17 +419,17 @@ seven other simulations (run record "Jerk term at the top level").
 =====================  ======  =========  ===========  ======
 Test                   Passes  Result     Core cycles  Wall
 =====================  ======  =========  ===========  ======
-jerk_job               3       pass       1,285,164    209 s
+jerk_job               3       pass       1,285,164    205 s
 jerk_errors            0       pass       192,650      20 s
-jerk_long              14      pass       5,821,139    890 s
-jerk_long_stall        14      pass       5,821,139    910 s
+jerk_long              14      pass       5,821,139    873 s
+jerk_long_stall        14      pass       5,821,139    851 s
 jerk_stall_identity            pass
-ascent                 10      pass       4,178,591    657 s
+ascent                 10      pass       4,178,591    624 s
 =====================  ======  =========  ===========  ======
 
 With the two jerk tests the smoke set has 27 tests and took 7.0 minutes at
 two tests at a time on the loaded machine, of which the jerk tests took
-234 s of test time. The full-set tests add about 41 minutes of test time.
+225 s of test time. The full-set tests add about 39 minutes of test time.
 Every check was seen to fail once, on a fault planted in a copy of the RTL
 or on a ``+spoil``, except the ascent margin check, which failed with the
 1 dB threshold that came before the case was chosen. A fault that has the

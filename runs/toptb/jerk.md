@@ -48,6 +48,31 @@ each PRN, so the candidate columns changed at 9 of the 13 pass boundaries.
 The lanes drift apart by about 2,350 cycles at the PRN change, where lane 1
 waits for the new replica.
 
+## Final run
+
+After the threshold was set to 0.4 dB and the read-back of words 12 to 15
+was added to jerk_errors, the smoke set and the three long tests ran again
+on the same RTL:
+
+```
+PASS jerk_job: 32 checks passed, 0 failed, exit code 0 (205 s, 6307 core cycles/s)
+PASS jerk_errors: 42 checks passed, 0 failed, exit code 0 (20 s, 9617 core cycles/s)
+27 passed, 0 failed
+PASS ascent: 61 checks passed, 0 failed, exit code 0 (624 s, 6702 core cycles/s)
+PASS jerk_long_stall: 65 checks passed, 0 failed, exit code 0 (851 s, 6848 core cycles/s)
+PASS jerk_long: 64 checks passed, 0 failed, exit code 0 (873 s, 6679 core cycles/s)
+PASS jerk_stall_identity: records and 14 grids identical
+```
+
+```
+PASS: ascent, PRN 12: rank 0 best 44087, rank 1 best 37325 (entry 3), 0.72 dB apart, at least 0.40 dB
+PASS: ascent, PRN 12: Doppler error +0.22 Hz within 12.5 Hz
+PASS: ascent, PRN 25: rank 0 best 45089, rank 1 best 39943 (entry 3), 0.53 dB apart, at least 0.40 dB
+PASS: ascent, PRN 25: Doppler error -2.91 Hz within 12.5 Hz
+```
+
+The smoke set (27 tests, two at a time) took 6 minutes 59 seconds.
+
 ## Before the jerk RTL
 
 Before the jerk RTL was merged, jerk_job and jerk_errors ran on the RTL of
@@ -84,5 +109,5 @@ candidate columns were one narrower at one end, and no peak sat there.
 
 ## Not run
 
-The full set and the line coverage were not run again. The smoke set is
-reported in the test plan with its run time.
+The rest of the full set, the line coverage and CI as a whole were not run
+on this RTL.
