@@ -428,9 +428,9 @@ jerk_stall_identity            pass
 ascent                 10      pass       4,178,591    624 s
 =====================  ======  =========  ===========  ======
 
-With the two jerk tests the smoke set has 27 tests and took 7.0 minutes at
-two tests at a time on the loaded machine, of which the jerk tests took
-225 s of test time. In the full set the five tests take about 43 minutes
+With the two jerk tests and the board event tests the smoke set has 31
+tests and took 8.4 minutes at two tests at a time on the loaded machine, of
+which the jerk tests took 212 s of test time. In the full set the five tests take about 43 minutes
 of test time.
 Every check was seen to fail once, on a fault planted in a copy of the RTL
 or on a ``+spoil``, except the ascent margin check, which failed with the

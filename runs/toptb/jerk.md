@@ -71,7 +71,10 @@ PASS: ascent, PRN 25: rank 0 best 45089, rank 1 best 39943 (entry 3), 0.53 dB ap
 PASS: ascent, PRN 25: Doppler error -2.91 Hz within 12.5 Hz
 ```
 
-The smoke set (27 tests, two at a time) took 6 minutes 59 seconds.
+The smoke set (27 tests, two at a time) took 6 minutes 59 seconds. After
+main was merged with the board event tests, and no RTL change, it has 31
+tests and took 8 minutes 22 seconds, all passing (jerk_job 192 s,
+jerk_errors 20 s).
 
 ## Before the jerk RTL
 
