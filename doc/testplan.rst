@@ -308,10 +308,10 @@ compute with ``make_rate_entry``.
      - smoke
      - words 12 and 13 of a rate entry read back all 32 bits and words 14
        and 15 read 0 after a write of ones. Then the column check at START,
-       with the entry under test last in a three-entry table: KJERK of +-1,181 at KCOL 0, and
-       ``+-19 x KCOL + 361 x KJERK = +-425,999``, and a KCOL whose
-       ``19 x KCOL`` is -6 in 32 bits each end at once with DONE, ERROR 3
-       and a job-end record with no passes. KJERK of +-1,180 and
+       with the entry under test last in a three-entry table: KJERK of
+       +-1,181 at KCOL 0, ``+-19 x KCOL + 361 x KJERK = +-425,999``, and a
+       KCOL whose ``19 x KCOL`` is -6 in 32 bits each end at once with DONE,
+       ERROR 3 and a job-end record with no passes. KJERK of +-1,180 and
        ``+-425,980`` run (BUSY, no error 20 us after START, then a core
        reset), as does a job whose unused entry 15 holds KJERK 1,181. The
        model's ``job_error`` gives the same verdict for every entry
@@ -352,14 +352,15 @@ We therefore scaled the profiles up until the entries could be told apart
 and let the model pick the case. Before the case was fixed we ran the model
 on a cross of five entries around each candidate signal and found:
 
-* The best cell depends on where the signal falls inside a fine cell by up
-  to 1 dB, more than the jerk does. The signals are therefore placed near a
-  cell centre of the winning entry.
+* The best cell moves by about 0.3 dB with the signal's place inside a
+  fine cell, as much as a wrong jerk 6,000 Hz/s^2 away costs. The signals
+  are therefore placed near a cell centre of the winning entry.
 * A fine cell of a 10 ms segment passes a signal 25 Hz off with 0.9 dB of
   loss, so the track must miss by well over a cell before an entry loses
   clearly. With the jerk entries 6,000 Hz/s^2 apart the right entry won
-  by only 0.2 dB, and with 12,000 Hz/s^2 by 0.5 dB.
-* Rate neighbours 500 Hz/s away lose about 1 dB.
+  by only 0.2 dB, and with 12,000 Hz/s^2 by 0.4 to 0.5 dB.
+* Rate neighbours 250 Hz/s away lose about 0.3 dB, and 500 Hz/s away about
+  1.1 dB.
 
 The case uses entries 16,000 Hz/s^2 and 500 Hz/s apart about
 (150 Hz/s, -16,000 Hz/s^2), which is entry 0. Every entry passes the
@@ -369,9 +370,9 @@ has a cutoff-like event, a rate of 1,300 Hz/s that falls by 2,300 Hz/s
 over 120 ms centred on the reference epoch. A least-squares quadratic
 through its frequencies at the 20 segment centres has 150 Hz/s and
 -16,992 Hz/s^2 and leaves 1.9 Hz rms. The test names the expected entry
-the same way. For every entry it takes the residual of the signal's
-frequency at the segment centres against the entry's track, with the
-reference frequency free, and expects the entry with the smallest rms.
+from the same frequencies. For every entry it takes the residual of the
+signal's frequency at the segment centres against the entry's track, with
+the reference frequency free, and expects the entry with the smallest rms.
 
 The model's best of each pass, at the case's noise seed 71:
 
