@@ -3,8 +3,8 @@
 These runs check the jerk term of the RTL through the pins against the
 model (test plan, Jerk term tests). They ran on the RTL and model of commit
 d30ed60 (the jerk RTL on top of the jerk model of dd355a5 and the window
-step of 4af58e2), on the shared build
-machine with five to seven simulations beside them.
+step of 4af58e2), on the shared build machine with five to seven
+simulations beside them.
 
 ```
 make toptb-build BUILD=/var/cache/h8-build TOPTB_JOBS=6
