@@ -664,7 +664,7 @@ void Bench::program(const acq::JobConfig& job) {
                     {uint32_t(e.nwin) & 0xFFF, uint32_t(e.f0), uint32_t(uint64_t(e.f0) >> 32) & 0xFFFF,
                      uint32_t(e.fstep), uint32_t(uint64_t(e.fstep) >> 32) & 0xFFFF, uint32_t(e.chirp),
                      uint32_t(e.sig0), uint32_t(e.sigstep), uint32_t(e.alpha0), uint32_t(e.astep),
-                     uint32_t(e.beta), uint32_t(e.kcol)});
+                     uint32_t(e.beta), uint32_t(e.kcol), uint32_t(e.jchirp), uint32_t(e.kjerk)});
     }
     write(kIrqEnable, 0x9);
 }
