@@ -23,7 +23,7 @@ $(MODEL_LIB): $(MODEL_OBJECTS)
 	rm -f $@
 	ar rcs $@ $^
 
-$(MODEL_BUILD)/obj/tools/%.o: model/tools/%.cpp $(MODEL_HEADERS)
+$(MODEL_BUILD)/obj/tools/%.o: model/tools/%.cpp $(MODEL_HEADERS) $(wildcard model/tools/*.h)
 	@mkdir -p $(dir $@)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel/include -c $< -o $@
 
@@ -57,13 +57,19 @@ MODEL_RUNS_DIR := $(MODEL_BUILD)/runs
 MODEL_DETECT_THREADS ?= $(MODEL_RUNS_THREADS)
 MODEL_HANDOFF_THREADS ?= $(MODEL_RUNS_THREADS)
 MODEL_HANDOFF_CN0 ?= 40,35,30,27.5
+MODEL_HANDOFF_THROTTLE_CN0 ?= 40,35,30
+MODEL_HANDOFF_CUTOFF_CN0 ?= 40
+MODEL_HANDOFF_TRIALS ?= 100
 MODEL_HANDOFF_SEARCH_TRIALS ?= 20
-MODEL_BASIC_RUNS := signs speed scaling loss boundary ratebias
+MODEL_HANDOFF_SEARCH_CUTOFF_CN0 ?= none
+MODEL_JERK_LOSS_TRIALS ?= 60
+MODEL_BASIC_RUNS := signs speed scaling loss cn0cal boundary ratebias
 MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)
 MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_HANDOFF_THREADS) handoff $(MODEL_RUNS_DIR) \
-	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0)
+	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0) --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) \
+	--cutoff-cn0 $(MODEL_HANDOFF_SEARCH_CUTOFF_CN0)
 
-.PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff
+.PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff model-jerk-loss
 
 model-detect: $(MODEL_BUILD)/acqdetect
 	$(MODEL_DETECT_RUN)
@@ -79,7 +85,12 @@ model-handoff-search: $(MODEL_BUILD)/acqdetect
 	$(MODEL_HANDOFF_SEARCH_RUN)
 
 model-handoff: $(MODEL_BUILD)/acqruns
-	$(MODEL_BUILD)/acqruns --threads $(MODEL_HANDOFF_THREADS) --cn0 $(MODEL_HANDOFF_CN0) handoff $(MODEL_RUNS_DIR)
+	$(MODEL_BUILD)/acqruns --threads $(MODEL_HANDOFF_THREADS) --cn0 $(MODEL_HANDOFF_CN0) \
+	  --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) --cutoff-cn0 $(MODEL_HANDOFF_CUTOFF_CN0) \
+	  handoff $(MODEL_RUNS_DIR) $(MODEL_HANDOFF_TRIALS)
+
+model-jerk-loss: $(MODEL_BUILD)/acqruns
+	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) jerk-loss $(MODEL_RUNS_DIR) $(MODEL_JERK_LOSS_TRIALS)
 
 # Every run goes to its end, and the target fails if any of them failed
 model-runs-basic: $(MODEL_BUILD)/acqruns
@@ -91,6 +102,7 @@ model-runs: $(MODEL_BUILD)/acqruns $(MODEL_BUILD)/acqdetect
 	status=0; \
 	$(MAKE) model-runs-basic || status=1; \
 	$(MAKE) model-handoff || status=1; \
+	$(MAKE) model-jerk-loss || status=1; \
 	$(MAKE) model-detect || status=1; \
 	$(MAKE) model-detect-steps || status=1; \
 	$(MAKE) model-handoff-search || status=1; \

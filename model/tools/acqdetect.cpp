@@ -1,6 +1,7 @@
 // Detection probability over a full search, and the handoff after a full search
 #include "acq_model.h"
 #include "siggen.h"
+#include "handoff.h"
 
 #include <algorithm>
 #include <atomic>
@@ -1125,43 +1126,17 @@ std::vector<PassPeak> parallel_search(Model model, int prn, const Snapshot& snap
     return peaks;
 }
 
-// Handoff of the specification after a full search, with jerk and data bits
-constexpr double kJerk = 0.86;
-constexpr double kLatency = 0.2;
-constexpr double kHalfCell = 12.5;
-constexpr double kThreshold = 610;      // detection threshold (specification, Detection)
-const double kGaps[2] = {1.0, 10.8};
-
-// Half span of refine 2. Over a long gap the prediction f_1 + a_01 (T2 - T1) is off by the
-// error of a_01 times the gap, which reaches 250 Hz at 30 dB-Hz with data bits, plus the jerk term.
-constexpr double kRateErrorBound = 40;  // Hz/s, error of a_01 at the lowest C/N0 run
-
-double refine2_half_span(double gap) {
-    return std::max(250.0, 125 + kRateErrorBound * gap + kJerk * gap * (gap + 1) / 2);
-}
-
-// Rank 0 of one refine job, against the truth at the snapshot's epoch
-struct HandoffStep {
-    double error = 0;
-    uint32_t best = 0;
-    int row = 0;
-    bool hit = false;
-};
-
+// Handoff of the specification after a full search, with jerk and data bits in every snapshot
 struct HandoffTrial {
-    SignalSpec signal;
-    double jerk = 0;
+    SignalSpec signal;                      // at T0's reference epoch
+    handoff::Motion motion;
     Rank0 search;
     Candidate found;
     bool cached = false;
     bool library_match = false;
     bool right = false;
     bool detected = false;
-    bool retried = false;
-    double search_error = 0, rate_error01 = 0;
-    HandoffStep refine1, refine2[2], refine3[2];
-    double rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
-    bool missed(int k) const { return !refine1.hit || !refine2[k].hit || !refine3[k].hit; }
+    handoff::Refine start, pair;
 };
 
 struct HandoffDraw {
@@ -1172,47 +1147,16 @@ struct HandoffDraw {
     double unit() { return std::uniform_real_distribution<double>(0.0, 1.0)(random); }
 };
 
-double delay_at(const HandoffTrial& trial, double dt) {
-    const SignalSpec& s = trial.signal;
-    double cycles = s.doppler * dt + s.rate * dt * dt / 2 + trial.jerk * dt * dt * dt / 6;
-    return s.delay - cycles / kCarrierL1 * kSampleRate;
-}
-
-double doppler_at(const HandoffTrial& trial, double dt) {
-    const SignalSpec& s = trial.signal;
-    return s.doppler + s.rate * dt + trial.jerk * dt * dt / 2;
-}
-
-// Snapshot dt seconds after T0's reference epoch, its own noise and data bits
+// T0 and T1 snapshots, with the draws of release 1.0's run
 Snapshot handoff_capture(HandoffDraw& draw, const HandoffTrial& trial, double dt, uint64_t index) {
-    const SignalSpec& s = trial.signal;
     SignalConfig config;
     config.seed = draw.seed * 10 + index + uint64_t(draw.cn0) * 100000 + 50000000;
-    SignalSpec now = s;
-    now.delay = delay_at(trial, dt);
-    now.doppler = doppler_at(trial, dt);
-    now.rate = s.rate + trial.jerk * dt;
-    now.jerk = trial.jerk;
+    SignalSpec now = trial.signal;
     now.phase = draw.unit();
     now.data_seed = draw.random() | 1;
     now.data_phase = int(draw.unit() * 20);
-    config.signals.push_back(now);
+    config.signals.push_back(trial.motion.signal(dt, now));
     return generate_snapshot(config);
-}
-
-// Row within one sample of the true delay and Doppler within 37.5 Hz
-bool on_signal(int row, double error, double delay) {
-    double d = std::fmod(row - delay, double(kRows));
-    if (d < 0)
-        d += kRows;
-    return std::min(d, kRows - d) < 1.0 && std::fabs(error) < 37.5;
-}
-
-std::string step_text(const HandoffStep& step) {
-    char text[80];
-    std::snprintf(text, sizeof text, "%+.2f Hz best %u row %d%s", step.error, step.best, step.row,
-                  step.hit ? "" : " MISS");
-    return text;
 }
 
 // T0 searches are kept in OUTDIR, one line per C/N0 and trial, so that --reuse can skip them
@@ -1249,35 +1193,76 @@ bool parse_t0_line(const std::string& text, const HandoffTrial& trial, Rank0& ra
     return true;
 }
 
-double percentile(std::vector<double> values, double p) {
-    if (values.empty())
-        return NAN;
-    std::sort(values.begin(), values.end());
-    size_t index = size_t(std::ceil(p * values.size())) - 1;
-    return values[std::min(index, values.size() - 1)];
+uint64_t mix_seed(uint64_t a, uint64_t b) {
+    uint64_t z = a * 0x9E3779B97F4A7C15ull + b + 0x632BE59BD9B4E019ull;
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    return z ^ (z >> 31);
 }
 
-Candidate best_candidate(const JobConfig& job, const Snapshot& snap) {
-    JobResult result = run_job(job, snap);
-    if (result.candidates.empty())
-        throw std::runtime_error("refine job gave no candidate");
-    return result.candidates[0];
+int spec_id(const handoff::ChainSpec& spec) {
+    return int(spec.profile) * 100 + spec.gap * 10 + spec.placement * 2 + (spec.duration > 0.5);
 }
 
-int run_handoff_search(const std::string& outdir, int trials, const std::vector<double>& cn0s, bool reuse) {
+// Snapshots after T1 draw their phase and data bits from the chain's own stream
+handoff::Outcome handoff_chain(const HandoffTrial& trial, uint64_t seed, double cn0, const handoff::ChainSpec& spec,
+                               handoff::Motion& truth) {
+    uint64_t base = mix_seed(seed * 1000 + uint64_t(cn0 * 10) + 50000000, uint64_t(spec_id(spec)));
+    handoff::Chain chain;
+    int prn = trial.signal.prn;
+    chain.job = [prn] { return make_job(prn); };
+    chain.truth = trial.motion;
+    chain.random.seed(base);
+    SignalSpec signal = trial.signal;
+    chain.capture = [signal, base](handoff::Chain& c, double epoch, int index) {
+        SignalConfig config;
+        config.seed = mix_seed(base, uint64_t(index));
+        SignalSpec now = signal;
+        now.phase = c.unit();
+        now.data_seed = c.random() | 1;
+        now.data_phase = int(c.unit() * 20);
+        config.signals.push_back(c.truth.signal(epoch, now));
+        return generate_snapshot(config);
+    };
+    double spacing = handoff::apply_profile(spec, chain);
+    truth = chain.truth;
+    return handoff::run_chain_caught(chain, 0, trial.start.f, trial.start.entry_rate, trial.pair,
+                                     handoff::kGaps[spec.gap], spacing);
+}
+
+bool listed(const std::vector<double>& list, double value) {
+    return std::find(list.begin(), list.end(), value) != list.end();
+}
+
+struct HandoffOptions {
+    int trials = 20;
+    std::vector<double> steady = {40, 35, 30, 27.5};
+    std::vector<double> throttle = {40, 35, 30};
+    std::vector<double> cutoff;
+    bool reuse = false;
+};
+
+int run_handoff_search(const std::string& outdir, const HandoffOptions& options) {
     SearchPlan plan = full_search_plan();
     say("# handoff after a full search (%zu passes): %d trials per C/N0, jerk +-%.2f Hz/s^2, 50 bit/s data in every "
-        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, handoff %.1f s after T3's epoch, detection "
-        "threshold %.0f, refine 2 windows +-%.0f Hz and +-%.0f Hz\n",
-        plan.passes.size(), trials, kJerk, kLatency, kThreshold, refine2_half_span(kGaps[0]),
-        refine2_half_span(kGaps[1]));
+        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, T4 - T3 from 1.00 to 1.05 s, handoff %.1f s "
+        "after T4's epoch, detection threshold %.0f, T2 windows +-%.0f Hz and +-%.0f Hz; throttle %.1f Hz/s^2 from "
+        "T2 - 0.5 s; cutoff %.0f Hz/s\n",
+        plan.passes.size(), options.trials, handoff::kSteadyJerk, handoff::kLatency, handoff::kThreshold,
+        handoff::t2_half_span(1), handoff::t2_half_span(10.8), handoff::kThrottleJerk, handoff::kCutoffRate);
     std::string cache_path = outdir + "/handoff-search-t0.txt";
     std::vector<std::pair<std::string, std::string>> cache;
-    if (reuse)
+    if (options.reuse)
         load_t0_cache(cache_path, cache);
-    FILE* cache_file = std::fopen(cache_path.c_str(), reuse ? "a" : "w");
+    FILE* cache_file = std::fopen(cache_path.c_str(), options.reuse ? "a" : "w");
     if (!cache_file)
         throw std::runtime_error("cannot write " + cache_path);
+    std::vector<double> cn0s = options.steady;
+    for (const std::vector<double>* list : {&options.throttle, &options.cutoff})
+        for (double cn0 : *list)
+            if (!listed(cn0s, cn0))
+                cn0s.push_back(cn0);
+    int trials = options.trials;
     int failures = 0;
     for (double cn0 : cn0s) {
         std::vector<HandoffTrial> results(trials);
@@ -1290,167 +1275,130 @@ int run_handoff_search(const std::string& outdir, int trials, const std::vector<
         for (int i = 0; i < trials; ++i) {
             HandoffTrial& trial = results[i];
             HandoffDraw& draw = draws[i];
-            trial.signal.prn = 1 + int(draw.unit() * 32);
-            trial.signal.delay = draw.unit() * kRows;
-            trial.signal.doppler = -49000 + draw.unit() * 98000;
-            trial.signal.rate = -1500 + draw.unit() * 3000;
-            trial.signal.cn0 = cn0;
-            trial.jerk = draw.unit() < 0.5 ? -kJerk : kJerk;
+            SignalSpec& s = trial.signal;
+            s.prn = 1 + int(draw.unit() * 32);
+            s.delay = draw.unit() * kRows;
+            s.doppler = -49000 + draw.unit() * 98000;
+            s.rate = -1500 + draw.unit() * 3000;
+            s.cn0 = cn0;
+            handoff::Motion& m = trial.motion;
+            m.delay = s.delay;
+            m.doppler = s.doppler;
+            m.rate = s.rate;
+            m.jerk = draw.unit() < 0.5 ? -handoff::kSteadyJerk : handoff::kSteadyJerk;
             Snapshot snap0 = handoff_capture(draw, trial, 0, 0);
             for (const auto& line : cache)
                 if (line.first == cache_key(cn0, i) && parse_t0_line(line.second, trial, trial.search))
                     trial.cached = true;
             if (!trial.cached) {
-                std::vector<PassPeak> peaks = parallel_search(kFixed, trial.signal.prn, snap0, plan);
+                std::vector<PassPeak> peaks = parallel_search(kFixed, s.prn, snap0, plan);
                 for (size_t p = 0; p < peaks.size(); ++p)
                     consider(trial.search, int(p), peaks[p]);
                 std::fprintf(cache_file, "%s prn %d doppler %.4f pass %d best %.17g next %.17g row %d col %d\n",
-                             cache_key(cn0, i).c_str(), trial.signal.prn, trial.signal.doppler, trial.search.pass,
-                             trial.search.peak.best, trial.search.peak.next, trial.search.peak.row,
-                             trial.search.peak.col);
+                             cache_key(cn0, i).c_str(), s.prn, s.doppler, trial.search.pass, trial.search.peak.best,
+                             trial.search.peak.next, trial.search.peak.row, trial.search.peak.col);
                 std::fflush(cache_file);
             }
 
             // The winning pass again on the library, for frac and as a check
             const PlannedPass& win = plan.passes[trial.search.pass];
-            JobConfig job = make_job(trial.signal.prn);
+            JobConfig job = make_job(s.prn);
             job.rates = {window_slice(plan.rates[win.rate], win.window, 1)};
             trial.found = run_job(job, snap0).candidates.at(0);
             trial.library_match = trial.found.result.best == uint32_t(trial.search.peak.best) &&
                                   trial.found.result.row == trial.search.peak.row &&
                                   trial.found.result.col == trial.search.peak.col;
-            trial.search_error =
-                candidate_doppler_hz(trial.found.pass.freq_lane0, trial.found.result.col, trial.found.result.frac) -
-                trial.signal.doppler;
-            trial.right = right_cell(plan, trial.search, trial.signal);
-            trial.detected = trial.right && trial.search.peak.best >= kThreshold;
+            handoff::Refine& f0 = trial.start;
+            f0.f = candidate_doppler_hz(trial.found.pass.freq_lane0, trial.found.result.col, trial.found.result.frac);
+            f0.entry_rate = rate_of_entry(win.rate);
+            f0.best = trial.found.result.best;
+            f0.error = f0.f - s.doppler;
+            trial.right = right_cell(plan, trial.search, s);
+            trial.detected = trial.right && trial.search.peak.best >= handoff::kThreshold;
             say("cn0 %.1f trial %d: prn %d doppler %.1f rate %.1f, full search rank 0 best %u rate %+.0f row %d, "
                 "f_0 error %+.2f Hz, %s%s%s%s (%.0f s)\n",
-                cn0, i, trial.signal.prn, trial.signal.doppler, trial.signal.rate, trial.found.result.best,
-                rate_of_entry(win.rate), trial.found.result.row, trial.search_error,
-                trial.right ? "right cell" : "WRONG CELL", trial.search.peak.best >= kThreshold ? "" : ", UNDER THRESHOLD",
+                cn0, i, s.prn, s.doppler, s.rate, trial.found.result.best, rate_of_entry(win.rate),
+                trial.found.result.row, f0.error, trial.right ? "right cell" : "WRONG CELL",
+                trial.search.peak.best >= handoff::kThreshold ? "" : ", UNDER THRESHOLD",
                 trial.library_match ? "" : ", LIBRARY MISMATCH", trial.cached ? ", cached" : "", seconds_since(start));
         }
 
-        // Refines on the library, trials in parallel. Firmware goes on whenever rank 0 reaches the threshold.
+        // Refine pair on the library. Firmware goes on whenever rank 0 reaches the threshold.
         parallel_for(trials, [&](int i) {
             HandoffTrial& trial = results[i];
-            HandoffDraw& draw = draws[i];
-            if (trial.search.peak.best < kThreshold)
+            if (trial.search.peak.best < handoff::kThreshold)
                 return;
-            const SignalSpec& s = trial.signal;
-            auto refine_on = [&](const Snapshot& snap, double dt, const std::vector<double>& rates, double from_f,
-                                 double gap, double half_span) {
-                JobConfig job = make_job(s.prn);
-                for (double r : rates) {
-                    double centre = from_f + r * gap;
-                    job.rates.push_back(make_rate_entry(r, centre - half_span, centre + half_span));
-                }
-                Candidate c = best_candidate(job, snap);
-                HandoffStep step;
-                step.error = candidate_doppler_hz(c.pass.freq_lane0, c.result.col, c.result.frac) - doppler_at(trial, dt);
-                step.best = c.result.best;
-                step.row = c.result.row;
-                step.hit = on_signal(c.result.row, step.error, delay_at(trial, dt));
-                return step;
-            };
-            auto refine = [&](double dt, uint64_t index, const std::vector<double>& rates, double from_f, double gap,
-                              double half_span) {
-                return refine_on(handoff_capture(draw, trial, dt, index), dt, rates, from_f, gap, half_span);
-            };
-            double found_f0 = s.doppler + trial.search_error;
-            double found_a0 = rate_of_entry(plan.passes[trial.search.pass].rate);
-            std::vector<double> rates1, every_rate;
-            for (double r = found_a0 - 250; r <= found_a0 + 250; r += 250)
-                if (std::fabs(r) <= 1500)
-                    rates1.push_back(r);
-            for (int r = 0; r < kRateEntries; ++r)
-                every_rate.push_back(rate_of_entry(r));
-            Snapshot snap1 = handoff_capture(draw, trial, 1, 1);
-            trial.refine1 = refine_on(snap1, 1, rates1, found_f0, 1, 125);
-            if (trial.refine1.best < kThreshold) {
-                trial.retried = true;
-                trial.refine1 = refine_on(snap1, 1, every_rate, found_f0, 1, 125);
-            }
-            double found_f1 = doppler_at(trial, 1) + trial.refine1.error;
-            double rate01 = found_f1 - found_f0;
-            trial.rate_error01 = rate01 - (doppler_at(trial, 1) - doppler_at(trial, 0));
-            for (int k = 0; k < 2; ++k) {
-                double t2 = 1 + kGaps[k];
-                double t3 = t2 + 1;
-                trial.refine2[k] = refine(t2, 2 + 2 * k, {rate01}, found_f1, kGaps[k], refine2_half_span(kGaps[k]));
-                double found_f2 = doppler_at(trial, t2) + trial.refine2[k].error;
-                trial.refine3[k] = refine(t3, 3 + 2 * k, {rate01}, found_f2, 1, 125);
-                double found_f3 = doppler_at(trial, t3) + trial.refine3[k].error;
-                double rate23 = found_f3 - found_f2;
-                trial.rate_error23[k] = rate23 - (s.rate + trial.jerk * (t3 + t2) / 2);
-                trial.handoff_error[k] = found_f3 + rate23 * kLatency - doppler_at(trial, t3 + kLatency);
-            }
+            handoff::Chain chain;
+            int prn = trial.signal.prn;
+            chain.job = [prn] { return make_job(prn); };
+            chain.truth = trial.motion;
+            Snapshot snap1 = handoff_capture(draws[i], trial, 1, 1);
+            trial.pair = handoff::refine_pair(chain, snap1, 1, trial.start.f, trial.start.entry_rate, 0);
         });
 
-        int detected = 0, retried = 0;
+        // One chain per profile and gap
+        std::vector<handoff::ChainSpec> specs = handoff::chain_specs(
+            listed(options.steady, cn0), listed(options.throttle, cn0), listed(options.cutoff, cn0));
+        std::vector<handoff::ChainRecord> records;
+        for (int i = 0; i < trials; ++i)
+            if (results[i].search.peak.best >= handoff::kThreshold)
+                for (const handoff::ChainSpec& spec : specs)
+                    records.push_back({i, results[i].detected, spec, {}, {}});
+        parallel_for(int(records.size()), [&](int k) {
+            handoff::ChainRecord& r = records[k];
+            r.outcome = handoff_chain(results[r.trial], uint64_t(r.trial + 1), cn0, r.spec, r.truth);
+        });
+
+        int detected = 0, pair_fallbacks = 0;
         uint32_t weakest = ~0u;
-        std::vector<double> f0, f1, rate01, f2[2], f3[2], rate23[2], handoff[2];
+        std::vector<double> f0, f1, rate01;
         for (int i = 0; i < trials; ++i) {
             const HandoffTrial& t = results[i];
             failures += !check(t.library_match);
             if (!t.detected) {
-                if (t.search.peak.best >= kThreshold)
-                    say("cn0 %.1f trial %d: false detection at T0, handoff errors %+.2f and %+.2f Hz\n", cn0, i,
-                        t.handoff_error[0], t.handoff_error[1]);
+                if (t.search.peak.best >= handoff::kThreshold)
+                    say("cn0 %.1f trial %d: false detection at T0\n", cn0, i);
                 continue;
             }
             ++detected;
-            retried += t.retried;
-            weakest = std::min({weakest, t.found.result.best, t.refine1.best});
-            f0.push_back(std::fabs(t.search_error));
-            f1.push_back(std::fabs(t.refine1.error));
-            rate01.push_back(std::fabs(t.rate_error01));
-            for (int k = 0; k < 2; ++k) {
-                f2[k].push_back(std::fabs(t.refine2[k].error));
-                f3[k].push_back(std::fabs(t.refine3[k].error));
-                rate23[k].push_back(std::fabs(t.rate_error23[k]));
-                handoff[k].push_back(std::fabs(t.handoff_error[k]));
-                weakest = std::min({weakest, t.refine2[k].best, t.refine3[k].best});
-            }
-            say("cn0 %.1f trial %d: f_1 %s%s, a_01 %+.2f Hz/s\n", cn0, i, step_text(t.refine1).c_str(),
-                t.retried ? " (run again with every rate)" : "", t.rate_error01);
-            for (int k = 0; k < 2; ++k)
-                say("cn0 %.1f trial %d, T2 - T1 = %.1f s: f_2 %s; f_3 %s; a_23 %+.2f Hz/s, handoff %+.2f Hz%s\n", cn0,
-                    i, kGaps[k], step_text(t.refine2[k]).c_str(), step_text(t.refine3[k]).c_str(), t.rate_error23[k],
-                    t.handoff_error[k], std::fabs(t.handoff_error[k]) <= kHalfCell ? "" : " OVER 12.5 Hz");
+            pair_fallbacks += t.pair.fallback;
+            weakest = std::min({weakest, t.found.result.best, t.pair.best});
+            f0.push_back(std::fabs(t.start.error));
+            f1.push_back(std::fabs(t.pair.error));
+            rate01.push_back(std::fabs(t.pair.error - t.start.error));
+            say("cn0 %.1f trial %d: f_1 %+.2f Hz best %u%s%s, a_01 %+.2f Hz/s\n", cn0, i, t.pair.error, t.pair.best,
+                t.pair.fallback ? " (run again with every rate)" : "", t.pair.hit ? "" : " MISS",
+                t.pair.error - t.start.error);
         }
         double low, high;
         wilson(detected, trials, low, high);
-        say("cn0 %.1f: detected %d/%d (95 %% Wilson %.3f to %.3f), refine 1 run again %d, weakest rank 0 best of a "
-            "detected trial %u, |f_0| max %.2f Hz, |f_1| max %.2f Hz, |a_01| max %.2f Hz/s (%.0f s)\n",
-            cn0, detected, trials, low, high, retried, weakest, percentile(f0, 1), percentile(f1, 1), percentile(rate01, 1),
-            seconds_since(start));
-        for (int k = 0; k < 2; ++k) {
-            int misses = 0, within = 0;
-            for (const HandoffTrial& t : results)
-                if (t.detected) {
-                    misses += t.missed(k);
-                    within += std::fabs(t.handoff_error[k]) <= kHalfCell;
-                }
-            double worst = percentile(handoff[k], 1);
-            double low_all, high_all;
-            wilson(within, detected, low, high);
-            wilson(within, trials, low_all, high_all);
-            say("cn0 %.1f, T2 - T1 = %4.1f s: |f_2| max %.2f Hz, |f_3| max %.2f Hz, |a_23 error| max %.2f Hz/s 95 %% "
-                "%.2f Hz/s\n",
-                cn0, kGaps[k], percentile(f2[k], 1), percentile(f3[k], 1), percentile(rate23[k], 1),
-                percentile(rate23[k], 0.95));
-            say("cn0 %.1f, T2 - T1 = %4.1f s: refine misses %d, |handoff error| max %.2f Hz 95 %% %.2f Hz, within "
-                "12.5 Hz %d/%d detected (95 %% Wilson %.3f to %.3f), %d/%d overall (%.3f to %.3f) %s\n",
-                cn0, kGaps[k], misses, worst, percentile(handoff[k], 0.95), within, detected, low, high, within,
-                trials, low_all, high_all, detected > 0 && worst <= kHalfCell ? "within 12.5 Hz" : "OVER 12.5 Hz");
-            failures += !check(detected > 0 && worst <= kHalfCell);
-        }
+        say("cn0 %.1f: detected %d/%d (95 %% Wilson %.3f to %.3f), refine pair run again %d, weakest rank 0 best of "
+            "a detected trial %u, |f_0| max %.2f Hz, |f_1| max %.2f Hz, |a_01| max %.2f Hz/s, %zu chains (%.0f s)\n",
+            cn0, detected, trials, low, high, pair_fallbacks, weakest, handoff::percentile(f0, 1),
+            handoff::percentile(f1, 1), handoff::percentile(rate01, 1), records.size(), seconds_since(start));
+        failures += handoff::report(say, cn0, records, check);
         failures += !check(detected == trials);
     }
     std::fclose(cache_file);
     return failures;
+}
+
+// Comma-separated C/N0 values, or "none"
+std::vector<double> parse_cn0s(const char* text) {
+    std::vector<double> values;
+    if (!std::strcmp(text, "none"))
+        return values;
+    for (const char* item = text; *item;) {
+        char* end = nullptr;
+        double value = std::strtod(item, &end);
+        if (end == item || value < 10 || value > 60 || (*end && *end != ','))
+            throw std::invalid_argument(std::string("bad C/N0 list ") + text);
+        values.push_back(value);
+        item = *end == ',' ? end + 1 : end;
+    }
+    if (values.empty())
+        throw std::invalid_argument("empty C/N0 list");
+    return values;
 }
 
 }  // namespace
@@ -1458,12 +1406,16 @@ int run_handoff_search(const std::string& outdir, int trials, const std::vector<
 int main(int argc, char** argv) {
     std::vector<std::string> args;
     DetectOptions options;
-    int trials = 0;
-    std::vector<double> handoff_cn0s = {40, 35, 30, 27.5};
+    HandoffOptions handoff_options;
     auto number = [&](int& i) {
         if (i + 1 >= argc)
             throw std::invalid_argument(std::string(argv[i]) + " needs a value");
         return std::atoi(argv[++i]);
+    };
+    auto text = [&](int& i) {
+        if (i + 1 >= argc)
+            throw std::invalid_argument(std::string(argv[i]) + " needs a value");
+        return argv[++i];
     };
     try {
         for (int i = 1; i < argc; ++i) {
@@ -1474,43 +1426,33 @@ int main(int argc, char** argv) {
             else if (!std::strcmp(argv[i], "--noise-float"))
                 options.noise[kFloat] = number(i);
             else if (!std::strcmp(argv[i], "--trials"))
-                trials = options.trials[kFixed] = number(i);
+                handoff_options.trials = options.trials[kFixed] = number(i);
             else if (!std::strcmp(argv[i], "--trials-float"))
                 options.trials[kFloat] = number(i);
             else if (!std::strcmp(argv[i], "--full"))
                 options.full_trials = number(i);
             else if (!std::strcmp(argv[i], "--reuse"))
-                options.reuse = true;
-            else if (!std::strcmp(argv[i], "--cn0")) {
-                if (i + 1 >= argc)
-                    throw std::invalid_argument("--cn0 needs a value");
-                options.cn0s.clear();
-                handoff_cn0s.clear();
-                for (const char* item = argv[++i]; *item;) {
-                    char* end = nullptr;
-                    double value = std::strtod(item, &end);
-                    if (end == item || value < 10 || value > 60)
-                        throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
-                    options.cn0s.push_back(value);
-                    handoff_cn0s.push_back(value);
-                    item = *end == ',' ? end + 1 : end;
-                    if (*end && *end != ',')
-                        throw std::invalid_argument(std::string("bad C/N0 list ") + argv[i]);
-                }
-            }
+                options.reuse = handoff_options.reuse = true;
+            else if (!std::strcmp(argv[i], "--cn0"))
+                options.cn0s = handoff_options.steady = parse_cn0s(text(i));
+            else if (!std::strcmp(argv[i], "--throttle-cn0"))
+                handoff_options.throttle = parse_cn0s(text(i));
+            else if (!std::strcmp(argv[i], "--cutoff-cn0"))
+                handoff_options.cutoff = parse_cn0s(text(i));
             else if (argv[i][0] == '-')
                 throw std::invalid_argument(std::string("unknown option ") + argv[i]);
             else
                 args.push_back(argv[i]);
         }
         if (args.size() != 2 || (args[0] != "detect" && args[0] != "handoff") ||
-            options.noise[kFixed] < 1 || options.noise[kFloat] < 1)
+            options.noise[kFixed] < 1 || options.noise[kFloat] < 1 || handoff_options.trials < 1)
             throw std::invalid_argument("bad arguments");
     } catch (const std::exception& e) {
         std::fprintf(stderr,
                      "acqdetect: %s\nusage: acqdetect [--threads N] detect OUTDIR [--noise N] [--noise-float N] "
                      "[--trials N] [--trials-float N] [--full N] [--reuse] [--cn0 LIST]\n"
-                     "       acqdetect [--threads N] handoff OUTDIR [--trials N] [--cn0 LIST] [--reuse]\n",
+                     "       acqdetect [--threads N] handoff OUTDIR [--trials N] [--cn0 LIST] [--throttle-cn0 LIST] "
+                     "[--cutoff-cn0 LIST] [--reuse]\n",
                      e.what());
         return 2;
     }
@@ -1531,7 +1473,7 @@ int main(int argc, char** argv) {
         if (args[0] == "detect")
             failures = run_detect(outdir, options);
         else
-            failures = run_handoff_search(outdir, trials ? trials : 20, handoff_cn0s, options.reuse);
+            failures = run_handoff_search(outdir, handoff_options);
     } catch (const std::exception& e) {
         say("acqdetect: %s\n", e.what());
         failures = 1;

@@ -1,6 +1,8 @@
-// Model runs: track signs, jerk signs, speed, scaling, fixed-point loss, handoff, window boundary, rate bias
+// Model runs: track signs, jerk signs, speed, scaling, fixed-point loss, jerk loss, C/N0 calibration, handoff,
+// window boundary, rate bias
 #include "acq_model.h"
 #include "siggen.h"
+#include "handoff.h"
 
 #include <algorithm>
 #include <atomic>
@@ -117,20 +119,17 @@ int row_error(int row, double delay) {
     return d > kRows / 2 ? d - kRows : d;
 }
 
-// Circular distance in samples between a row and a true delay
-double delay_distance(int row, double delay) {
-    double d = std::fmod(row - delay, double(kRows));
-    if (d < 0)
-        d += kRows;
-    return std::min(d, kRows - d);
+Candidate best_of(const JobConfig& job, const Snapshot& snap) {
+    JobResult result = run_job(job, snap);
+    if (result.candidates.empty())
+        throw std::runtime_error("job gave no candidate");
+    return result.candidates[0];
 }
 
-double percentile(std::vector<double> values, double p) {
-    if (values.empty())
-        return NAN;
-    std::sort(values.begin(), values.end());
-    size_t index = size_t(std::ceil(p * values.size())) - 1;
-    return values[std::min(index, values.size() - 1)];
+std::vector<double> abs_values(std::vector<double> values) {
+    for (double& v : values)
+        v = std::fabs(v);
+    return values;
 }
 
 double seconds_since(std::chrono::steady_clock::time_point start) {
@@ -554,228 +553,391 @@ int run_loss(int trials) {
     return report_loss("fixed-point loss", {kResetScale, g_recommended}, {25, 30, 35, 40, 45}, trials, true);
 }
 
-// Handoff over random Doppler and rate, two pairs of snapshots 1 s apart
-constexpr double kJerk = 0.86;          // Hz/s^2, launch vehicle from 1.5 g to 4 g in 150 s
-constexpr double kLatency = 0.2;        // T3's reference epoch to the handoff
-constexpr double kHalfCell = 12.5;
-constexpr uint32_t kThreshold = 610;    // detection threshold for g_recommended, the registers' reset values
-const double kGaps[2] = {1.0, 10.8};    // T2 - T1
+// Jerk loss: ascent profiles searched with the launch-vehicle table of 15 entries and with its five
+// J = 0 entries, each entry on the window that holds the signal
+const double kLaunchRates[5] = {-500, -250, 0, 250, 500};
+const double kLaunchJerks[3] = {-2000, 0, 2000};
+const char* const kAscentProfiles[3] = {"jerk", "cutoff 0.1 s", "cutoff 1 s"};
 
-// Half span of refine 2. Over a long gap the prediction f_1 + a_01 (T2 - T1) is off by the
-// error of a_01 times the gap, which reaches 250 Hz at 30 dB-Hz with data bits, plus the jerk term.
-constexpr double kRateErrorBound = 40;  // Hz/s, error of a_01 at the lowest C/N0 run
-
-double refine2_half_span(double gap) {
-    return std::max(250.0, 125 + kRateErrorBound * gap + kJerk * gap * (gap + 1) / 2);
-}
-
-// Rank 0 of one step, against the truth at the snapshot's epoch
-struct HandoffStep {
-    double error = 0;
-    uint32_t best = 0;
-    int row = 0;
-    bool hit = false;
+struct JerkLossTrial {
+    double twin_all = 0, fixed_all = 0, twin_level = 0, fixed_level = 0;
+    int winner_all = 0, winner_level = 0;
+    double error_all = 0, error_level = 0;
+    double rate = 0, jerk = 0;              // at the reference epoch
+    bool same_winner = false;
 };
 
-struct HandoffTrial {
-    double doppler = 0, rate = 0;
-    bool detected = false;
-    bool retried = false;
-    HandoffStep search, refine1, refine2[2], refine3[2];
-    double search_delay_error = 0, rate_error01 = 0;
-    double rate_error23[2] = {0, 0}, handoff_error[2] = {0, 0};
-    bool missed(int k) const { return !refine1.hit || !refine2[k].hit || !refine3[k].hit; }
-};
-
-// Wilson score interval, 95 %
-void wilson(int k, int n, double& low, double& high) {
-    const double z = 1.959963984540054;
-    if (n <= 0) {
-        low = 0, high = 1;
-        return;
-    }
-    double p = double(k) / n;
-    double centre = (p + z * z / (2 * n)) / (1 + z * z / n);
-    double half = z * std::sqrt(p * (1 - p) / n + z * z / (4.0 * n * n)) / (1 + z * z / n);
-    low = std::max(0.0, centre - half);
-    high = std::min(1.0, centre + half);
-}
-
-Candidate best_of(const JobConfig& job, const Snapshot& snap) {
-    JobResult result = run_job(job, snap);
-    if (result.candidates.empty())
-        throw std::runtime_error("job gave no candidate");
-    return result.candidates[0];
-}
-
-HandoffTrial handoff_trial(uint64_t seed, double cn0, const ScaleSet& scale) {
-    std::mt19937_64 random(seed * 104729 + uint64_t(cn0));
+JerkLossTrial jerk_loss_trial(uint64_t seed, double cn0, int profile) {
+    std::mt19937_64 random(seed * 7919 + uint64_t(cn0 * 10) + uint64_t(profile) * 1000003);
     std::uniform_real_distribution<double> unit(0.0, 1.0);
-    int prn = 1 + int(unit(random) * 32);
-    double delay0 = unit(random) * 2048;
-    double f0 = -50000 + unit(random) * 100000;
-    double rate = -1500 + unit(random) * 3000;
-    double jerk = unit(random) < 0.5 ? -kJerk : kJerk;
+    SignalSpec signal;
+    signal.prn = 1 + int(unit(random) * 32);
+    signal.delay = unit(random) * 2048;
+    signal.doppler = -49000 + unit(random) * 98000;
+    signal.rate = -460 + unit(random) * 920;
+    signal.cn0 = cn0;
+    signal.phase = unit(random);
+    JerkLossTrial trial;
+    trial.rate = signal.rate;
+    if (profile == 0) {
+        signal.jerk = -3000 + unit(random) * 6000;
+        trial.jerk = signal.jerk;
+    } else {
+        signal.jerk = unit(random) < 0.5 ? -0.86 : 0.86;
+        signal.event_time = -0.1 + 0.2 * unit(random);
+        signal.event_duration = profile == 1 ? 0.1 : 1.0;
+        signal.event_rate = -206;
+        double ramp = std::min(1.0, std::max(0.0, -signal.event_time / signal.event_duration));
+        trial.rate += ramp * signal.event_rate;
+        bool ramping = signal.event_time < 0 && ramp < 1;
+        trial.jerk = signal.jerk + (ramping ? signal.event_rate / signal.event_duration : 0);
+    }
+    SignalConfig config;
+    config.seed = seed * 1000 + uint64_t(cn0) + uint64_t(profile) * 7000001;
+    config.signals.push_back(signal);
+    Snapshot snap = generate_snapshot(config);
 
-    // True Doppler, code delay and snapshots, dt from T0's reference epoch
-    auto doppler_at = [&](double dt) { return f0 + rate * dt + jerk * dt * dt / 2; };
-    auto delay_at = [&](double dt) {
-        double cycles = f0 * dt + rate * dt * dt / 2 + jerk * dt * dt * dt / 6;
-        return delay0 - cycles / kCarrierL1 * kSampleRate;
-    };
-    auto capture = [&](double dt, uint64_t index) {
-        SignalConfig config;
-        config.seed = seed * 10 + index + uint64_t(cn0) * 100000;
-        config.signals.push_back({prn, delay_at(dt), doppler_at(dt), rate + jerk * dt, cn0, -1, unit(random), jerk});
-        return generate_snapshot(config);
-    };
-    auto step_of = [&](const Candidate& c, double dt) {
-        HandoffStep step;
-        step.error = reported_doppler(c) - doppler_at(dt);
-        step.best = c.result.best;
-        step.row = c.result.row;
-        step.hit = std::fabs(step.error) < 37.5 && delay_distance(c.result.row, delay_at(dt)) < 1.0;
-        return step;
-    };
-    // Refine job, each rate entry with the windows about its own extrapolation
-    auto refine_on = [&](const Snapshot& snap, double dt, const std::vector<double>& rates, double from_f, double gap,
-                         double half_span) {
-        JobConfig job = make_job(prn, scale);
-        for (double r : rates) {
-            double centre = from_f + r * gap;
-            job.rates.push_back(make_rate_entry(r, centre - half_span, centre + half_span));
+    JobConfig job = make_job(signal.prn, g_recommended);
+    for (double rate : kLaunchRates)
+        for (double jerk : kLaunchJerks) {
+            RateEntry entry = make_rate_entry(rate, jerk, -50000, 50000);
+            job.rates.push_back(window_slice(entry, window_of(entry, signal.doppler), 1));
         }
-        return step_of(best_of(job, snap), dt);
+    int passes = int(job.rates.size());
+
+    // Deflection of every pass, the bit-exact one at the twin's peak
+    std::vector<int> peak_row(passes), peak_col(passes), dmax(passes), dmin(passes);
+    std::vector<double> twin(passes), fixed(passes);
+    std::vector<double> twin_best(passes);
+    std::vector<Candidate> found(passes);
+    run_job_float(job, snap, [&](const PassInfo& pass, const double* grid, const FloatPassResult& r) {
+        int p = pass.rate;
+        peak_row[p] = r.row, peak_col[p] = r.col, dmax[p] = pass.dmax, dmin[p] = pass.dmin;
+        twin_best[p] = r.best;
+        twin[p] = deflection(grid, r.row, r.col, pass.dmax, pass.dmin);
+    });
+    run_job(job, snap, [&](const PassInfo& pass, const uint32_t* grid, const PassResult& r) {
+        int p = pass.rate;
+        fixed[p] = deflection(grid, peak_row[p], peak_col[p], dmax[p], dmin[p]);
+        found[p] = {pass, r, 0};
+    });
+
+    // Rank 0 of each table, ties to the earlier pass, and its Doppler after the track offset
+    auto winner = [&](bool level_only) {
+        int best = -1;
+        for (int p = 0; p < passes; ++p)
+            if ((!level_only || kLaunchJerks[p % 3] == 0) &&
+                (best < 0 || found[p].result.best > found[best].result.best))
+                best = p;
+        return best;
     };
-    auto refine = [&](double dt, uint64_t index, const std::vector<double>& rates, double from_f, double gap,
-                      double half_span) { return refine_on(capture(dt, index), dt, rates, from_f, gap, half_span); };
-    HandoffTrial trial;
-    trial.doppler = f0;
-    trial.rate = rate;
-
-    // Full search of slot 0, run on the windows about the signal for every rate
-    Snapshot snap0 = capture(0, 0);
-    JobConfig search = make_job(prn, scale);
-    for (int r = -6; r <= 6; ++r) {
-        RateEntry entry = make_rate_entry(250.0 * r, -50000, 50000);
-        search.rates.push_back(window_slice(entry, window_of(entry, f0) - 1, 3));
+    auto error_of = [&](int p) {
+        return reported_doppler(found[p]) - track_offset_hz(job.rates[p]) - signal.doppler;
+    };
+    int twin_winner = -1;
+    for (int p = 0; p < passes; ++p) {
+        trial.twin_all = std::max(trial.twin_all, twin[p]);
+        trial.fixed_all = std::max(trial.fixed_all, fixed[p]);
+        if (kLaunchJerks[p % 3] == 0) {
+            trial.twin_level = std::max(trial.twin_level, twin[p]);
+            trial.fixed_level = std::max(trial.fixed_level, fixed[p]);
+        }
+        if (twin_winner < 0 || twin_best[p] > twin_best[twin_winner])
+            twin_winner = p;
     }
-    Candidate c0 = best_of(search, snap0);
-    trial.search = step_of(c0, 0);
-    double found_f0 = reported_doppler(c0);
-    double found_a0 = 250.0 * (c0.pass.rate - 6);
-    trial.search_delay_error = delay_distance(c0.result.row, delay0);
-    trial.detected = std::fabs(trial.search.error) < 100 && trial.search_delay_error < 1.0 && c0.result.best >= kThreshold;
-    if (c0.result.best < kThreshold)
-        return trial;
-
-    // Refine on slot 1 at T1 = T0 + 1 s, rate hypotheses next to a_0 within the table's span
-    std::vector<double> rates1, every_rate;
-    for (double r = found_a0 - 250; r <= found_a0 + 250; r += 250)
-        if (std::fabs(r) <= 1500)
-            rates1.push_back(r);
-    for (int r = -6; r <= 6; ++r)
-        every_rate.push_back(250.0 * r);
-    Snapshot snap1 = capture(1, 1);
-    trial.refine1 = refine_on(snap1, 1, rates1, found_f0, 1, 125);
-    if (trial.refine1.best < kThreshold) {
-        trial.retried = true;
-        trial.refine1 = refine_on(snap1, 1, every_rate, found_f0, 1, 125);
-    }
-    double found_f1 = doppler_at(1) + trial.refine1.error;
-    double rate01 = found_f1 - found_f0;
-    trial.rate_error01 = rate01 - (doppler_at(1) - doppler_at(0));
-
-    // Second pair just before the handoff
-    for (int k = 0; k < 2; ++k) {
-        double t2 = 1 + kGaps[k];
-        double t3 = t2 + 1;
-        trial.refine2[k] = refine(t2, 2 + 2 * k, {rate01}, found_f1, kGaps[k], refine2_half_span(kGaps[k]));
-        double found_f2 = doppler_at(t2) + trial.refine2[k].error;
-        trial.refine3[k] = refine(t3, 3 + 2 * k, {rate01}, found_f2, 1, 125);
-        double found_f3 = doppler_at(t3) + trial.refine3[k].error;
-        double rate23 = found_f3 - found_f2;
-        trial.rate_error23[k] = rate23 - (rate + jerk * (t3 + t2) / 2);
-        trial.handoff_error[k] = found_f3 + rate23 * kLatency - doppler_at(t3 + kLatency);
-    }
+    trial.winner_all = winner(false);
+    trial.winner_level = winner(true);
+    trial.error_all = error_of(trial.winner_all);
+    trial.error_level = error_of(trial.winner_level);
+    trial.same_winner = trial.winner_all == twin_winner;
     return trial;
 }
 
-std::string step_text(const HandoffStep& step) {
-    char text[80];
-    std::snprintf(text, sizeof text, "%+.2f Hz best %u row %d%s", step.error, step.best, step.row,
-                  step.hit ? "" : " MISS");
-    return text;
+int run_jerk_loss(int trials) {
+    say("# jerk loss: %d trials per profile and C/N0, rate in +-460 Hz/s, launch-vehicle table of 15 entries "
+        "(rates -500 to 500 Hz/s, jerks -2,000, 0, 2,000 Hz/s^2) and its five J = 0 entries, one window per entry "
+        "about the signal; deflection of a table = largest of its passes, the bit-exact one at the twin's peak "
+        "cell\n",
+        trials);
+    int failures = 0;
+    for (int profile = 0; profile < 3; ++profile)
+        for (double cn0 : {30.0, 35.0, 40.0}) {
+            std::vector<JerkLossTrial> results(trials);
+            auto start = std::chrono::steady_clock::now();
+            parallel_for(trials, [&](int i) { results[i] = jerk_loss_trial(uint64_t(i + 1), cn0, profile); });
+            double twin_all = 0, fixed_all = 0, twin_level = 0, fixed_level = 0, worst = -INFINITY;
+            int wins[3] = {0, 0, 0}, nearest = 0, same = 0, within_all = 0, within_level = 0;
+            std::vector<double> errors_all, errors_level;
+            for (int i = 0; i < trials; ++i) {
+                const JerkLossTrial& t = results[i];
+                twin_all += t.twin_all / trials;
+                fixed_all += t.fixed_all / trials;
+                twin_level += t.twin_level / trials;
+                fixed_level += t.fixed_level / trials;
+                worst = std::max(worst, 10 * std::log10(t.twin_all / t.fixed_all));
+                ++wins[t.winner_all % 3];
+                double rate = kLaunchRates[t.winner_all / 3];
+                nearest += std::fabs(rate - t.rate) <= 125;
+                same += t.same_winner;
+                errors_all.push_back(t.error_all);
+                errors_level.push_back(t.error_level);
+                within_all += std::fabs(t.error_all) <= handoff::kHalfCell;
+                within_level += std::fabs(t.error_level) <= handoff::kHalfCell;
+                say("%s cn0 %.0f trial %d: rate %+6.1f Hz/s jerk %+7.1f Hz/s^2; deflection twin %.2f fixed %.2f, "
+                    "J = 0 fixed %.2f; winner (%+.0f, %+.0f) error %+6.2f Hz, J = 0 winner (%+.0f, 0) error %+6.2f Hz\n",
+                    kAscentProfiles[profile], cn0, i + 1, t.rate, t.jerk, t.twin_all, t.fixed_all, t.fixed_level,
+                    rate, kLaunchJerks[t.winner_all % 3], t.error_all, kLaunchRates[t.winner_level / 3],
+                    t.error_level);
+            }
+            double loss = 10 * std::log10(twin_all / fixed_all);
+            say("%s cn0 %.0f: fixed-point loss %.2f dB (twin %.2f, fixed %.2f, worst trial %.2f dB) %s\n",
+                kAscentProfiles[profile], cn0, loss, twin_all, fixed_all, worst, loss <= 1.0 ? "" : "OVER 1 dB");
+            say("%s cn0 %.0f: J = 0 table against 15 entries: bit-exact %.2f dB (%.2f against %.2f), twin %.2f dB\n",
+                kAscentProfiles[profile], cn0, 10 * std::log10(fixed_all / fixed_level), fixed_level, fixed_all,
+                10 * std::log10(twin_all / twin_level));
+            say("%s cn0 %.0f: 15-entry winner jerk -2,000/0/+2,000: %d/%d/%d, rate entry nearest the epoch rate %d/%d, "
+                "bit-exact winner same as the twin's %d/%d\n",
+                kAscentProfiles[profile], cn0, wins[0], wins[1], wins[2], nearest, trials, same, trials);
+            say("%s cn0 %.0f: Doppler error after the track offset, 15 entries rms %.2f max %.2f Hz within 12.5 Hz %d/%d; "
+                "J = 0 rms %.2f max %.2f Hz within %d/%d (%.0f s)\n",
+                kAscentProfiles[profile], cn0, handoff::rms(errors_all), handoff::percentile(abs_values(errors_all), 1),
+                within_all, trials, handoff::rms(errors_level), handoff::percentile(abs_values(errors_level), 1),
+                within_level, trials, seconds_since(start));
+            failures += !check(loss <= 1.0);
+        }
+    return failures;
 }
 
-int run_handoff(int trials, const std::vector<double>& cn0s) {
+// Mean rank-0 best of a refine against C/N0, on signals with data bits, for the C/N0 estimate of the
+// handoff. The refine is the T3 or T4 kind: the true rate within 10 Hz/s, windows +-125 Hz about a
+// prediction within 60 Hz.
+int run_cn0_calibration(int trials) {
+    const std::vector<double> cn0s = {27.5, 30, 32.5, 35, 37.5, 40, 45};
+    say("# C/N0 calibration: %d refines per C/N0, data bits, fit of the mean best over 30 to 45 dB-Hz against "
+        "floor + slope x 10^(C/N0 / 10); the run's constants are floor %.0f, slope %.3f\n",
+        trials, handoff::kBestFloor, handoff::kBestPerHz);
+    std::vector<double> means;
+    std::vector<std::vector<double>> bests(cn0s.size()), errors(cn0s.size());
+    for (size_t k = 0; k < cn0s.size(); ++k) {
+        double cn0 = cn0s[k];
+        bests[k].resize(trials);
+        errors[k].resize(trials);
+        parallel_for(trials, [&](int i) {
+            std::mt19937_64 random(uint64_t(i + 1) * 6700417 + uint64_t(cn0 * 10));
+            std::uniform_real_distribution<double> unit(0.0, 1.0);
+            SignalSpec s;
+            s.prn = 1 + int(unit(random) * 32);
+            s.delay = unit(random) * 2048;
+            s.doppler = -49000 + unit(random) * 98000;
+            s.rate = -1500 + unit(random) * 3000;
+            s.cn0 = cn0;
+            s.phase = unit(random);
+            s.data_seed = random() | 1;
+            s.data_phase = int(unit(random) * 20);
+            double rate = s.rate - 10 + 20 * unit(random);
+            double centre = s.doppler - 60 + 120 * unit(random);
+            SignalConfig config;
+            config.seed = uint64_t(i + 1) * 1000 + uint64_t(cn0 * 10) + 90000000;
+            config.signals.push_back(s);
+            JobConfig job = make_job(s.prn, g_recommended);
+            job.rates.push_back(make_rate_entry(rate, centre - 125, centre + 125));
+            Candidate c = best_of(job, generate_snapshot(config));
+            bests[k][i] = c.result.best;
+            errors[k][i] = reported_doppler(c) - s.doppler;
+        });
+        means.push_back(handoff::mean(bests[k]));
+    }
+
+    // Least squares of mean best on 10^(C/N0 / 10) over 30 to 45 dB-Hz, weighted for relative error
+    double sw = 0, sx = 0, sy = 0, sxx = 0, sxy = 0;
+    for (size_t k = 0; k < cn0s.size(); ++k)
+        if (cn0s[k] >= 30) {
+            double x = std::pow(10.0, cn0s[k] / 10), w = 1 / (means[k] * means[k]);
+            sw += w, sx += w * x, sy += w * means[k], sxx += w * x * x, sxy += w * x * means[k];
+        }
+    double slope = (sw * sxy - sx * sy) / (sw * sxx - sx * sx);
+    double floor = (sy - slope * sx) / sw;
+    say("fit: floor %.1f, slope %.4f\n", floor, slope);
+
+    int failures = 0;
+    for (size_t k = 0; k < cn0s.size(); ++k) {
+        std::vector<double> single, triple, on_signal;
+        for (int i = 0; i < trials; ++i) {
+            if (std::fabs(errors[k][i]) < 37.5)
+                on_signal.push_back(errors[k][i]);
+            single.push_back(handoff::estimate_cn0(bests[k][i]) - cn0s[k]);
+            if (i + 2 < trials && i % 3 == 0)
+                triple.push_back(handoff::estimate_cn0((bests[k][i] + bests[k][i + 1] + bests[k][i + 2]) / 3) - cn0s[k]);
+        }
+        double bias = handoff::estimate_cn0(means[k]) - cn0s[k];
+        bool pass = cn0s[k] < 30 || std::fabs(bias) <= 0.5;
+        say("cn0 %4.1f: Doppler error rms %.2f Hz over %zu refines within 37.5 Hz (sigma_e %.2f Hz)\n", cn0s[k],
+            handoff::rms(on_signal), on_signal.size(), handoff::expected_sigma(cn0s[k]));
+        say("cn0 %4.1f: mean best %8.1f (min %.0f max %.0f), estimate from the mean %+.2f dB, single refine error "
+            "rms %.2f dB, mean of three rms %.2f dB %s\n",
+            cn0s[k], means[k], *std::min_element(bests[k].begin(), bests[k].end()),
+            *std::max_element(bests[k].begin(), bests[k].end()), bias,
+            handoff::rms(single), handoff::rms(triple), pass ? "" : "OFF BY MORE THAN 0.5 dB");
+        if (cn0s[k] >= 30)
+            failures += !check(pass);
+    }
+    return failures;
+}
+
+// Handoff over random Doppler, rate and jerk: T0 searched on the windows about the signal, the
+// refine pair, then one chain of the procedure per profile and gap
+uint64_t mix_seed(uint64_t a, uint64_t b) {
+    uint64_t z = a * 0x9E3779B97F4A7C15ull + b + 0x632BE59BD9B4E019ull;
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+    return z ^ (z >> 31);
+}
+
+struct HandoffTrial {
+    int prn = 0;
+    handoff::Motion motion;
+    bool went_on = false;
+    bool detected = false;
+    handoff::Refine search, pair;
+    double a0 = 0;
+};
+
+// T0 and T1 draw the signals of release 1.0's run, so the search and the pair are the same
+HandoffTrial handoff_start(uint64_t seed, double cn0) {
+    std::mt19937_64 random(seed * 104729 + uint64_t(cn0));
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    HandoffTrial trial;
+    trial.prn = 1 + int(unit(random) * 32);
+    handoff::Motion& m = trial.motion;
+    m.delay = unit(random) * 2048;
+    m.doppler = -50000 + unit(random) * 100000;
+    m.rate = -1500 + unit(random) * 3000;
+    m.jerk = unit(random) < 0.5 ? -handoff::kSteadyJerk : handoff::kSteadyJerk;
+    auto capture = [&](double dt, uint64_t index) {
+        SignalConfig config;
+        config.seed = seed * 10 + index + uint64_t(cn0) * 100000;
+        SignalSpec s;
+        s.prn = trial.prn;
+        s.cn0 = cn0;
+        s.phase = unit(random);
+        config.signals.push_back(m.signal(dt, s));
+        return generate_snapshot(config);
+    };
+
+    // Full search of slot 0, run on the windows about the signal for every rate
+    Snapshot snap0 = capture(0, 0);
+    JobConfig search = make_job(trial.prn, g_recommended);
+    for (int r = -6; r <= 6; ++r) {
+        RateEntry entry = make_rate_entry(250.0 * r, -50000, 50000);
+        search.rates.push_back(window_slice(entry, window_of(entry, m.doppler) - 1, 3));
+    }
+    Candidate c0 = best_of(search, snap0);
+    handoff::Refine& s = trial.search;
+    s.f = reported_doppler(c0);
+    s.entry_rate = 250.0 * (c0.pass.rate - 6);
+    s.best = c0.result.best;
+    s.row = c0.result.row;
+    s.error = s.f - m.doppler;
+    s.hit = std::fabs(s.error) < 100 && handoff::delay_distance(c0.result.row, m.delay) < 1.0;
+    trial.went_on = s.found();
+    trial.detected = s.hit && s.found();
+    if (!trial.went_on)
+        return trial;
+
+    // Refine pair on slot 1 at T1 = T0 + 1 s
+    handoff::Chain chain;
+    chain.job = [&] { return make_job(trial.prn, g_recommended); };
+    chain.truth = m;
+    Snapshot snap1 = capture(1, 1);
+    trial.pair = handoff::refine_pair(chain, snap1, 1, s.f, s.entry_rate, 0);
+    return trial;
+}
+
+int spec_id(const handoff::ChainSpec& spec) {
+    return int(spec.profile) * 100 + spec.gap * 10 + spec.placement * 2 + (spec.duration > 0.5);
+}
+
+handoff::Outcome handoff_chain(uint64_t seed, double cn0, const HandoffTrial& trial, const handoff::ChainSpec& spec,
+                               handoff::Motion& truth) {
+    uint64_t base = mix_seed(seed * 1000 + uint64_t(cn0 * 10), uint64_t(spec_id(spec)));
+    handoff::Chain chain;
+    int prn = trial.prn;
+    chain.job = [prn] { return make_job(prn, g_recommended); };
+    chain.truth = trial.motion;
+    chain.random.seed(base);
+    chain.capture = [prn, cn0, base](handoff::Chain& c, double epoch, int index) {
+        SignalConfig config;
+        config.seed = mix_seed(base, uint64_t(index));
+        SignalSpec s;
+        s.prn = prn;
+        s.cn0 = cn0;
+        s.phase = c.unit();
+        config.signals.push_back(c.truth.signal(epoch, s));
+        return generate_snapshot(config);
+    };
+    double spacing = handoff::apply_profile(spec, chain);
+    truth = chain.truth;
+    return handoff::run_chain_caught(chain, 0, trial.search.f, trial.search.entry_rate, trial.pair,
+                              handoff::kGaps[spec.gap], spacing);
+}
+
+bool listed(const std::vector<double>& list, double value) {
+    return std::find(list.begin(), list.end(), value) != list.end();
+}
+
+int run_handoff(int trials, const std::vector<double>& steady_cn0s, const std::vector<double>& throttle_cn0s,
+                const std::vector<double>& cutoff_cn0s) {
     say("# handoff: %d trials per C/N0, jerk +-%.2f Hz/s^2, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, "
-        "handoff %.1f s after T3's epoch, refine 2 windows +-%.0f Hz and +-%.0f Hz, detection threshold %u\n",
-        trials, kJerk, kLatency, refine2_half_span(kGaps[0]), refine2_half_span(kGaps[1]), kThreshold);
+        "T4 - T3 from 1.00 to 1.05 s, handoff %.1f s after T4's epoch, T2 windows +-%.0f Hz and +-%.0f Hz, "
+        "detection threshold %.0f; throttle %.1f Hz/s^2 from T2 - 0.5 s; cutoff %.0f Hz/s\n",
+        trials, handoff::kSteadyJerk, handoff::kLatency, handoff::t2_half_span(1), handoff::t2_half_span(10.8),
+        handoff::kThreshold, handoff::kThrottleJerk, handoff::kCutoffRate);
+    std::vector<double> cn0s = steady_cn0s;
+    for (const std::vector<double>* list : {&throttle_cn0s, &cutoff_cn0s})
+        for (double cn0 : *list)
+            if (!listed(cn0s, cn0))
+                cn0s.push_back(cn0);
     int failures = 0;
     for (double cn0 : cn0s) {
-        std::vector<HandoffTrial> results(trials);
         auto start = std::chrono::steady_clock::now();
-        parallel_for(trials, [&](int i) { results[i] = handoff_trial(uint64_t(i + 1), cn0, g_recommended); });
-        int detected = 0, retried = 0;
-        uint32_t weakest = ~0u;
-        std::vector<double> search, refine, rate01, f2[2], f3[2], rate23[2], handoff[2];
+        std::vector<HandoffTrial> results(trials);
+        parallel_for(trials, [&](int i) { results[i] = handoff_start(uint64_t(i + 1), cn0); });
+
+        std::vector<handoff::ChainSpec> specs =
+            handoff::chain_specs(listed(steady_cn0s, cn0), listed(throttle_cn0s, cn0), listed(cutoff_cn0s, cn0));
+        std::vector<handoff::ChainRecord> records;
+        for (int i = 0; i < trials; ++i)
+            if (results[i].went_on)
+                for (const handoff::ChainSpec& spec : specs)
+                    records.push_back({i + 1, results[i].detected, spec, {}, {}});
+        parallel_for(int(records.size()), [&](int k) {
+            handoff::ChainRecord& r = records[k];
+            r.outcome = handoff_chain(uint64_t(r.trial), cn0, results[r.trial - 1], r.spec, r.truth);
+        });
+
+        int detected = 0, pair_fallbacks = 0;
+        std::vector<double> f0, f1, rate01;
         for (int i = 0; i < trials; ++i) {
             const HandoffTrial& t = results[i];
             if (!t.detected) {
-                say("cn0 %.1f trial %d: not detected at T0, search %s, delay error %.1f samples\n", cn0, i + 1,
-                    step_text(t.search).c_str(), t.search_delay_error);
+                say("cn0 %.1f trial %d: not detected at T0, f_0 %+.2f Hz best %u row %d\n", cn0, i + 1, t.search.error,
+                    t.search.best, t.search.row);
                 continue;
             }
             ++detected;
-            retried += t.retried;
-            if (t.retried)
-                say("cn0 %.1f trial %d: refine 1 under the threshold, run again with every rate: f_1 %s\n", cn0, i + 1,
-                    step_text(t.refine1).c_str());
-            search.push_back(std::fabs(t.search.error));
-            refine.push_back(std::fabs(t.refine1.error));
-            rate01.push_back(std::fabs(t.rate_error01));
-            weakest = std::min({weakest, t.search.best, t.refine1.best});
-            for (int k = 0; k < 2; ++k) {
-                f2[k].push_back(std::fabs(t.refine2[k].error));
-                f3[k].push_back(std::fabs(t.refine3[k].error));
-                rate23[k].push_back(std::fabs(t.rate_error23[k]));
-                handoff[k].push_back(std::fabs(t.handoff_error[k]));
-                weakest = std::min({weakest, t.refine2[k].best, t.refine3[k].best});
-                if (t.missed(k) || std::fabs(t.handoff_error[k]) > kHalfCell)
-                    say("cn0 %.1f trial %d, T2 - T1 = %.1f s: doppler %.1f rate %.1f; f_0 %s; f_1 %s; f_2 %s; "
-                        "f_3 %s; a_23 error %+.2f Hz/s, handoff error %+.2f Hz\n",
-                        cn0, i + 1, kGaps[k], t.doppler, t.rate, step_text(t.search).c_str(),
-                        step_text(t.refine1).c_str(), step_text(t.refine2[k]).c_str(),
-                        step_text(t.refine3[k]).c_str(), t.rate_error23[k], t.handoff_error[k]);
-            }
+            pair_fallbacks += t.pair.fallback;
+            if (t.pair.fallback || !t.pair.hit)
+                say("cn0 %.1f trial %d: refine pair %s, f_1 %+.2f Hz best %u\n", cn0, i + 1,
+                    t.pair.fallback ? "run again with every rate" : "MISS", t.pair.error, t.pair.best);
+            f0.push_back(std::fabs(t.search.error));
+            f1.push_back(std::fabs(t.pair.error));
+            rate01.push_back(std::fabs(t.pair.error - t.search.error));
         }
-        say("cn0 %.1f: detected %d/%d, refine 1 run again %d, weakest rank 0 best of a detected trial %u (%.0f s)\n",
-            cn0, detected, trials, retried, weakest, seconds_since(start));
-        say("  |f_0 error|      max %6.2f Hz   95%% %6.2f Hz\n", percentile(search, 1), percentile(search, 0.95));
-        say("  |f_1 error|      max %6.2f Hz   95%% %6.2f Hz\n", percentile(refine, 1), percentile(refine, 0.95));
-        say("  |a_01 error|     max %6.2f Hz/s 95%% %6.2f Hz/s\n", percentile(rate01, 1), percentile(rate01, 0.95));
-        for (int k = 0; k < 2; ++k) {
-            int misses = 0, within = 0;
-            for (const HandoffTrial& t : results)
-                if (t.detected) {
-                    misses += t.missed(k);
-                    within += std::fabs(t.handoff_error[k]) <= kHalfCell;
-                }
-            double worst = percentile(handoff[k], 1);
-            double low, high, low_all, high_all;
-            wilson(within, detected, low, high);
-            wilson(within, trials, low_all, high_all);
-            say("  T2 - T1 = %4.1f s: |f_2 error| max %6.2f Hz, |f_3 error| max %6.2f Hz, |a_23 error| max %6.2f Hz/s "
-                "95%% %6.2f Hz/s\n",
-                kGaps[k], percentile(f2[k], 1), percentile(f3[k], 1), percentile(rate23[k], 1),
-                percentile(rate23[k], 0.95));
-            say("  T2 - T1 = %4.1f s: refine misses %d, |handoff error| max %6.2f Hz 95%% %6.2f Hz, within 12.5 Hz "
-                "%d/%d detected (95 %% Wilson %.3f to %.3f), %d/%d overall (%.3f to %.3f) %s\n",
-                kGaps[k], misses, worst, percentile(handoff[k], 0.95), within, detected, low, high, within, trials,
-                low_all, high_all, detected > 0 && worst <= kHalfCell ? "within 12.5 Hz" : "OVER 12.5 Hz");
-            failures += !check(detected > 0 && worst <= kHalfCell);
-        }
+        say("cn0 %.1f: detected %d/%d, refine pair run again %d, |f_0 error| max %.2f Hz, |f_1 error| max %.2f Hz, "
+            "|a_01 error| max %.2f Hz/s, %zu chains (%.0f s)\n",
+            cn0, detected, trials, pair_fallbacks, handoff::percentile(f0, 1), handoff::percentile(f1, 1),
+            handoff::percentile(rate01, 1), records.size(), seconds_since(start));
+        failures += handoff::report(say, cn0, records, check);
         failures += !check(detected == trials);
     }
     return failures;
@@ -849,31 +1011,50 @@ int run_rate_bias() {
 
 }  // namespace
 
+// Comma-separated C/N0 values, or "none"
+bool parse_cn0s(const char* text, std::vector<double>& values) {
+    values.clear();
+    if (!std::strcmp(text, "none"))
+        return true;
+    for (const char* item = text; *item;) {
+        char* end = nullptr;
+        double value = std::strtod(item, &end);
+        if (end == item || value < 10 || value > 60 || (*end && *end != ','))
+            return false;
+        values.push_back(value);
+        item = *end == ',' ? end + 1 : end;
+    }
+    return !values.empty();
+}
+
 int main(int argc, char** argv) {
     std::vector<std::string> args;
     std::vector<double> handoff_cn0s = {40, 35, 30, 27.5};
+    std::vector<double> throttle_cn0s = {40, 35, 30};
+    std::vector<double> cutoff_cn0s = {40};
     bool bad = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--threads") && i + 1 < argc)
             g_threads = std::max(1, std::atoi(argv[++i]));
-        else if (!std::strcmp(argv[i], "--cn0") && i + 1 < argc) {
-            handoff_cn0s.clear();
-            for (const char* item = argv[++i]; *item && !bad;) {
-                char* end = nullptr;
-                double value = std::strtod(item, &end);
-                bad = end == item || value < 10 || value > 60 || (*end && *end != ',');
-                handoff_cn0s.push_back(value);
-                item = *end == ',' ? end + 1 : end;
-            }
-        } else if (argv[i][0] == '-')
+        else if (!std::strcmp(argv[i], "--cn0") && i + 1 < argc)
+            bad |= !parse_cn0s(argv[++i], handoff_cn0s);
+        else if (!std::strcmp(argv[i], "--throttle-cn0") && i + 1 < argc)
+            bad |= !parse_cn0s(argv[++i], throttle_cn0s);
+        else if (!std::strcmp(argv[i], "--cutoff-cn0") && i + 1 < argc)
+            bad |= !parse_cn0s(argv[++i], cutoff_cn0s);
+        else if (argv[i][0] == '-')
             bad = true;
         else
             args.push_back(argv[i]);
     }
+    const std::vector<std::string> names = {"signs", "jerk-signs", "speed", "scaling", "loss", "jerk-loss",
+                                            "cn0cal", "handoff", "boundary", "ratebias", "all"};
     int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
-    if (bad || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0)) {
-        std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] "
-                             "signs|jerk-signs|speed|scaling|loss|handoff|boundary|ratebias|all OUTDIR [trials]\n");
+    if (bad || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0) ||
+        std::find(names.begin(), names.end(), args[0]) == names.end()) {
+        std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] [--throttle-cn0 LIST] [--cutoff-cn0 LIST] "
+                             "signs|jerk-signs|speed|scaling|loss|jerk-loss|cn0cal|handoff|boundary|ratebias|all "
+                             "OUTDIR [trials]\n");
         return 2;
     }
     std::string what = args[0];
@@ -901,7 +1082,9 @@ int main(int argc, char** argv) {
         run("speed", [] { return run_speed(); });
         run("scaling", [&] { return run_scaling(trials ? trials : 16); });
         run("loss", [&] { return run_loss(trials ? trials : 60); });
-        run("handoff", [&] { return run_handoff(trials ? trials : 100, handoff_cn0s); });
+        run("jerk-loss", [&] { return run_jerk_loss(trials ? trials : 60); });
+        run("cn0cal", [&] { return run_cn0_calibration(trials ? trials : 120); });
+        run("handoff", [&] { return run_handoff(trials ? trials : 100, handoff_cn0s, throttle_cn0s, cutoff_cn0s); });
         run("boundary", [] { return run_boundary(); });
         run("ratebias", [] { return run_rate_bias(); });
     } catch (const std::exception& e) {
