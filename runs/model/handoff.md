@@ -1,24 +1,385 @@
 # Handoff over random Doppler, rate and jerk
 
-We ran the handoff procedure of the specification (two pairs of snapshots
-1 s apart) on the bit-exact model with the registers' reset scaling (SCALE
-0x02AA0124, SCALE2 0x0A080555) and checked the Doppler extrapolated to the
-handoff against 12.5 Hz. There are two runs. The windowed run (100 trials per
-C/N0) searches only the windows about the true Doppler at T0 and has no data
-bits. The full-search run searches the whole span at T0, as firmware will,
-and every snapshot carries 50 bit/s data.
+We run the handoff procedure of the specification on the bit-exact model with
+the registers' reset scaling (SCALE 0x02AA0124, SCALE2 0x0A080555) and check
+the Doppler it hands off against 12.5 Hz. Since the jerk term, the procedure
+captures three snapshots just before the handoff (T2, T3 and T4). It takes a
+line or a parabola through their frequencies on the measured epochs, and it
+starts again from the refine pair when a refine finds nothing or the jerk
+estimate exceeds 40 Hz/s^2. Release 1.0 handed off along a line through two
+snapshots (T2 and T3). Its runs are kept in the second part of this record.
 
-The handoff stays within 12.5 Hz in every trial at 40 and 35 dB-Hz. Below
-that it does not. At 30 dB-Hz 194 of 200 windowed handoffs and 38 of 40
-full-search handoffs are within, and at 27.5 dB-Hz 185 of 200 and 29 of 38.
-Running the procedure at 30 and 27.5 dB-Hz showed two faults in it, which
-are fixed: the T2 refine's windows were too narrow after the 10.8 s gap,
-and refine 1 lost the signal when the full search's rank 0 came from a pass
-far from the true rate. What is left is the interpolation noise of a single
-snapshot's frequency, which the windows and rates of the refines do not
-change.
+There are two runs, as before. The windowed run (100 trials per C/N0)
+searches only the windows about the signal at T0 and has no data bits. The
+full-search run (20 trials per C/N0 from the make target, 40 in an extended
+run) searches the whole span at T0, and every snapshot carries 50 bit/s
+data. Both draw the T0 and T1 signals of release 1.0's runs, so the search
+and the refine pair are the same trial by trial. The largest f_0, f_1 and
+a_01 errors of the windowed run, and of the full search at 30 and
+27.5 dB-Hz, are those of release 1.0's record to the hundredth. Only the
+steps after T1 differ.
 
-## Procedure as run
+With the steady burn, every handoff is within 12.5 Hz at 40 and 35 dB-Hz in
+both runs. Below that the three snapshots do better than the pair. At
+30 dB-Hz the windowed run has 200/200 within against 194/200, and the full
+search 39/40 against 38/40. At 27.5 dB-Hz they have 191/200 against 185/200
+and 36/38 against 29/38, though 20 more full-search trials at 27.5 dB-Hz
+brought the count to 65/76. A throttle change is not met in every trial at
+35 dB-Hz (198/200 windowed, 78/80 in the extended full search), nor with
+data bits at 40 dB-Hz (79/80). In those trials the jerk estimate fell under
+the switch threshold and the line is about 10 Hz off, or data bits spoiled
+one frequency that the parabola amplifies. Those checks fail, and the misses
+are listed. A cutoff from T1 to T3 is caught and handed off correctly, apart
+from a few cases after the 10.8 s gap. A cutoff late between T3 and T4, or
+after T4, is not seen and is handed off up to 43 Hz off, as the
+specification expects.
+
+## Three snapshots before the handoff
+
+### Procedure as run
+
+| Step | Epoch | Job |
+|---|---|---|
+| full search | T0 | windowed run: 13 rates (-1,500 to +1,500 Hz/s), 3 windows per rate about the true Doppler; full-search run: all 5,103 passes |
+| refine pair | T1 = T0 + 1 s | rates a_0 - 250, a_0, a_0 + 250 (within +-1,500), each with windows covering f_0 + r x 1 s +- 125 Hz |
+| T2 refine | T2 = T1 + 1 s or 10.8 s | rate a_01, windows covering f_1 + a_01 (T2 - T1) +- 250 Hz (1 s) or +- 1,168 Hz (10.8 s) |
+| T3 refine | T3 = T2 + 1 s | rate a_01, f_2 + a_01 (T3 - T2) +- 125 Hz |
+| T4 refine | T4 = T3 + 1.00 to 1.05 s | rate a_01, the value at T4 of the line through (T2, f_2) and (T3, f_3), +- 125 Hz |
+| handoff | 0.2 s after T4's epoch | least-squares line while `|J_e| < 3 sqrt(6) sigma_e`, else the parabola |
+
+T4 - T3 is drawn uniformly from 1.00 to 1.05 s in every round, and J_e, the
+line and the parabola use the epochs as drawn. A refine whose rank 0 is under
+the detection threshold (610) is run again on the same snapshot with the 13
+rates of the full search, each about its own extrapolation from the previous
+frequency (f_0 for the pair, f_1 for T2, f_2 for T3 and f_3 for T4). The half
+span of that run is the larger of the refine's own and 125 Hz/s times the
+gap, so that the windows of neighbouring rates meet (+-1,350 Hz after the
+10.8 s gap).
+
+An event is a step-3 refine that finds nothing even over every rate, or
+`|J_e|` over 40 Hz/s^2. The specification leaves some of the restart open,
+and we took the following:
+
+* f_0 is the last frequency whose refine reached the threshold, at its
+  epoch, and a_0 is the rate of the entry that found it.
+* The new T1 is 1 s after the last snapshot taken. Its refine pair uses half
+  spans of 125 Hz/s times T1 - T0, so the three rates' windows meet when the
+  last frequency found is older than 1 s.
+* After a restart T2 - T1 is 1 s. A chain that needs a fourth restart gives
+  up and counts as a handoff over 12.5 Hz.
+* A rate made from a wrong frequency is held within +-1,700 Hz/s, under the
+  walk bound of the window, because `make_rate_entry` refuses larger ones.
+
+The procedure is in `model/tools/handoff.h`, shared by `acqruns handoff` and
+`acqdetect handoff`. The truth (Doppler, code delay and the profile's terms)
+is used only to score the steps.
+
+### C/N0 estimate and sigma_e
+
+Firmware sees the C/N0 only through the rank-0 best of its refines. We
+measured the mean best of a refine job against C/N0 with `acqruns cn0cal`:
+refines like those at T3 and T4 (one rate within 10 Hz/s of the true one,
++-125 Hz about a prediction within 60 Hz) on signals with data bits, 120 per
+C/N0. A fit over 30 to 45 dB-Hz, weighted for relative error, gives
+
+```
+best = 198 + 1.085 x 10^(C/N0 / 10)
+```
+
+so the estimate is `10 log10((b - 198) / 1.085)` with b the mean best of the
+T2, T3 and T4 refines. It maps to `sigma_e = 2.8 Hz x 10^((35 - C/N0) / 20)`,
+and the switch is at `3 sqrt(6) sigma_e` (11.6 Hz/s^2 at 40 dB-Hz,
+20.6 Hz/s^2 at 35 dB-Hz and 36.6 Hz/s^2 at 30 dB-Hz).
+
+```
+/var/cache/h9-build/model/acqruns --threads 3 cn0cal /var/cache/h9-build/model/runs
+```
+
+| C/N0 | Mean best | Estimate from the mean | Estimate from one refine, rms | From three refines, rms | Doppler error rms | sigma_e |
+|---|---|---|---|---|---|---|
+| 27.5 dB-Hz | 827.6 | +0.14 dB | 1.08 dB | 0.63 dB | 8.72 Hz | 6.64 Hz |
+| 30 dB-Hz | 1,285.3 | +0.01 dB | 0.71 dB | 0.46 dB | 5.90 Hz | 4.98 Hz |
+| 32.5 dB-Hz | 2,113.6 | -0.03 dB | 0.68 dB | 0.32 dB | 4.34 Hz | 3.73 Hz |
+| 35 dB-Hz | 3,643.8 | +0.02 dB | 0.67 dB | 0.40 dB | 3.70 Hz | 2.80 Hz |
+| 37.5 dB-Hz | 6,342.8 | +0.03 dB | 0.69 dB | 0.34 dB | 2.63 Hz | 2.10 Hz |
+| 40 dB-Hz | 10,842.8 | -0.08 dB | 0.62 dB | 0.37 dB | 2.51 Hz | 1.57 Hz |
+| 45 dB-Hz | 34,884.9 | +0.05 dB | 0.67 dB | 0.35 dB | 2.06 Hz | 0.89 Hz |
+
+The run took 69 s on three threads of commit ef02d3e and ended
+`6 passed, 0 failed`. It checks that the estimate from the mean best is
+within 0.5 dB from 30 to 45 dB-Hz. With our first guess of the constants
+(405 and 0.960) the check failed at 45 dB-Hz (+0.54 dB, `5 passed,
+1 failed`).
+
+We kept the specification's sigma_e rule rather than a table from the
+Doppler errors above. With data bits those errors are larger than the rule
+at every C/N0 and level out near 2 Hz, because a bit edge inside a segment
+distorts the fine-Doppler peak. A sigma_e from them would put the switch at
+27 Hz/s^2 at 35 dB-Hz, above a throttle change, and send most throttles
+along the line. Without data bits the windowed run's refines have 1.2, 2.1,
+4.0 and 5.5 Hz rms at 40, 35, 30 and 27.5 dB-Hz, close to the rule, and there
+the estimate reads about 0.8 dB high, since the calibration has data bits.
+
+### Profiles
+
+| Profile | Signal after T1 | C/N0 run |
+|---|---|---|
+| steady | jerk +0.86 or -0.86 Hz/s^2 throughout, as in release 1.0 | 40, 35, 30, 27.5 dB-Hz |
+| throttle | an extra jerk of +25.8 or -25.8 Hz/s^2 from T2 - 0.5 s on | 40, 35, 30 dB-Hz |
+| cutoff | the rate falls by 206 Hz/s (4 g) over 0.1 s or 1 s, starting at a time drawn uniformly in T1 + 0.1 s to T2, T2 to T3, T3 to T4 or T4 to the handoff | 40 dB-Hz, windowed run |
+
+A trial makes one T0 search and one refine pair, and then one chain per
+profile and gap, each with its own snapshots after T1. The steady and
+throttle chains of a trial therefore share f_0 and f_1. A cutoff between T1
+and T2 starts after T1's snapshot ends, because that snapshot is shared.
+
+### Windows about the true Doppler, no data bits
+
+```
+make model-handoff BUILD=/var/cache/h9-build MODEL_HANDOFF_THREADS=3
+```
+
+which runs `acqruns --threads 3 --cn0 40,35,30,27.5 --throttle-cn0 40,35,30
+--cutoff-cn0 40 handoff OUTDIR 100`. It ran on commit ef02d3e in 3,279 s
+beside the full-search run and ended `12 passed, 6 failed`. Every trial is
+detected at T0, and no refine pair was run again.
+
+| C/N0 | Profile | T2 - T1 | Within 12.5 Hz | Max / 95 % / rms | Parabola | Restarted | J_e error rms | Refine error rms | C/N0 estimate |
+|---|---|---|---|---|---|---|---|---|---|
+| 40 dB-Hz | steady | 1 s | 100/100 | 3.39 / 2.21 / 1.16 Hz | 0 | 0 | 2.96 Hz/s^2 | 1.22 Hz | 40.8 dB-Hz |
+| 40 dB-Hz | steady | 10.8 s | 100/100 | 3.78 / 2.54 / 1.33 Hz | 0 | 0 | 2.84 Hz/s^2 | 1.19 Hz | 40.8 dB-Hz |
+| 40 dB-Hz | throttle | 1 s | 100/100 | 4.28 / 3.67 / 1.93 Hz | 100 | 0 | 2.64 Hz/s^2 | 1.25 Hz | 40.8 dB-Hz |
+| 40 dB-Hz | throttle | 10.8 s | 100/100 | 4.20 / 3.13 / 1.57 Hz | 100 | 0 | 3.18 Hz/s^2 | 1.36 Hz | 40.8 dB-Hz |
+| 35 dB-Hz | steady | 1 s | 100/100 | 5.45 / 4.36 / 2.14 Hz | 0 | 0 | 4.60 Hz/s^2 | 1.97 Hz | 35.8 dB-Hz |
+| 35 dB-Hz | steady | 10.8 s | 100/100 | 8.43 / 4.13 / 2.33 Hz | 0 | 0 | 5.38 Hz/s^2 | 2.18 Hz | 35.8 dB-Hz |
+| 35 dB-Hz | throttle | 1 s | 99/100 | 13.36 / 7.82 / 3.51 Hz | 94 | 0 | 4.31 Hz/s^2 | 2.04 Hz | 35.8 dB-Hz |
+| 35 dB-Hz | throttle | 10.8 s | 99/100 | 17.75 / 9.61 / 4.15 Hz | 89 | 0 | 5.20 Hz/s^2 | 2.31 Hz | 35.8 dB-Hz |
+| 30 dB-Hz | steady | 1 s | 100/100 | 10.83 / 7.54 / 3.79 Hz | 0 | 0 | 9.72 Hz/s^2 | 3.97 Hz | 30.8 dB-Hz |
+| 30 dB-Hz | steady | 10.8 s | 100/100 | 9.14 / 8.03 / 3.92 Hz | 0 | 0 | 10.84 Hz/s^2 | 4.11 Hz | 30.8 dB-Hz |
+| 30 dB-Hz | throttle | 1 s | 71/100 | 19.01 / 16.94 / 10.83 Hz | 10 | 2 | 7.82 Hz/s^2 | 3.81 Hz | 30.8 dB-Hz |
+| 30 dB-Hz | throttle | 10.8 s | 79/100 | 18.86 / 16.16 / 9.70 Hz | 10 | 5 | 7.28 Hz/s^2 | 3.73 Hz | 30.7 dB-Hz |
+| 27.5 dB-Hz | steady | 1 s | 98/100 | 16.26 / 10.36 / 5.48 Hz | 0 | 1 | 14.07 Hz/s^2 | 5.43 Hz | 28.3 dB-Hz |
+| 27.5 dB-Hz | steady | 10.8 s | 93/100 | 22.63 / 13.18 / 6.07 Hz | 0 | 1 | 12.26 Hz/s^2 | 5.50 Hz | 28.3 dB-Hz |
+
+The J_e error is taken against the same divided difference of the true
+frequency, and the refine error is that of f_2, f_3 and f_4. The J_e noise
+is close to the `sqrt(6) sigma` of the specification (for example 4.6 to
+5.4 Hz/s^2 at 35 dB-Hz against 4.8 to 5.3 Hz/s^2 from the refine errors).
+With the steady burn no handoff took the parabola, and the two restarts at
+27.5 dB-Hz came from a T2 or T3 refine under the threshold. Both were
+handed off within 1.1 Hz after the restart.
+
+### Full search at T0, with data bits
+
+```
+make model-handoff-search BUILD=/var/cache/h9-build MODEL_HANDOFF_THREADS=4
+```
+
+which runs `acqdetect --threads 4 handoff OUTDIR --trials 20 --cn0
+40,35,30,27.5 --throttle-cn0 40,35,30 --cutoff-cn0 none`. It ran on commit
+ef02d3e in 1,591 s and ended `91 passed, 7 failed`. Because a full search
+took only about 16 s on four threads, we extended the run to 40 trials with
+the first 20 T0 searches taken from its cache:
+
+```
+/var/cache/h9-build/model/acqdetect --threads 4 handoff /var/cache/h9-build/model/runs-40 --trials 40 --cn0 40,35,30,27.5 --throttle-cn0 40,35,30 --cutoff-cn0 none --reuse
+```
+
+Its first 20 trials gave the same handoffs as the make target. It took
+1,476 s and ended `169 passed, 9 failed`. The table gives both.
+
+| C/N0 | Profile | T2 - T1 | Within 12.5 Hz, 20 trials | Max | Within, 40 trials | Max | Parabola, 40 trials | Restarted, 40 trials |
+|---|---|---|---|---|---|---|---|---|
+| 40 dB-Hz | steady | 1 s | 20/20 | 9.12 Hz | 40/40 | 9.12 Hz | 2 | 0 |
+| 40 dB-Hz | steady | 10.8 s | 20/20 | 9.71 Hz | 40/40 | 9.71 Hz | 4 | 0 |
+| 40 dB-Hz | throttle | 1 s | 19/20 | 13.60 Hz | 39/40 | 13.60 Hz | 40 | 0 |
+| 40 dB-Hz | throttle | 10.8 s | 20/20 | 7.49 Hz | 40/40 | 7.49 Hz | 40 | 0 |
+| 35 dB-Hz | steady | 1 s | 20/20 | 6.65 Hz | 40/40 | 8.34 Hz | 1 | 0 |
+| 35 dB-Hz | steady | 10.8 s | 20/20 | 7.46 Hz | 40/40 | 8.83 Hz | 0 | 0 |
+| 35 dB-Hz | throttle | 1 s | 20/20 | 10.90 Hz | 38/40 | 21.24 Hz | 30 | 1 |
+| 35 dB-Hz | throttle | 10.8 s | 20/20 | 11.50 Hz | 40/40 | 12.13 Hz | 29 | 0 |
+| 30 dB-Hz | steady | 1 s | 19/20 | 16.28 Hz | 39/40 | 16.28 Hz | 0 | 0 |
+| 30 dB-Hz | steady | 10.8 s | 20/20 | 11.66 Hz | 39/40 | 17.60 Hz | 0 | 0 |
+| 30 dB-Hz | throttle | 1 s | 12/20 | 22.72 Hz | 26/40 | 22.72 Hz | 2 | 12 |
+| 30 dB-Hz | throttle | 10.8 s | 11/20 | 30.35 Hz | 26/40 | 30.35 Hz | 4 | 7 |
+| 27.5 dB-Hz | steady | 1 s | 18/19 | 18.98 Hz | 31/38 | 22.09 Hz | 0 | 3 |
+| 27.5 dB-Hz | steady | 10.8 s | 18/19 | 15.72 Hz | 34/38 | 15.72 Hz | 0 | 7 |
+
+Every trial was detected at T0 except trial 3 at 27.5 dB-Hz (rank 0 at 537,
+as in release 1.0) and, in the extended run, trial 25 (597). The refine pair
+was run again with every rate in one trial at 27.5 dB-Hz of the first 20,
+and in two of the 40. With data bits the refines' Doppler error is about
+2.5 Hz rms at 40 dB-Hz, 3.5 Hz at 35 dB-Hz, 5.6 Hz at 30 dB-Hz and 7 Hz at
+27.5 dB-Hz, against a sigma_e of 1.6, 2.8, 5.0 and 6.6 Hz. The C/N0 estimate
+is within 0.2 dB of the truth on average. At 40 dB-Hz the switch therefore
+takes the parabola in 6 of 80 steady handoffs, and the worst steady handoff
+grew from release 1.0's 6.93 Hz to 9.71 Hz.
+
+### Against release 1.0
+
+Handoffs within 12.5 Hz, both gaps, and the worst. Release 1.0's figures are
+those of the specification's table, from its release run.
+
+| C/N0 | Windowed, release 1.0 | Windowed, steady | Windowed, throttle | Full search, release 1.0 | Full search, steady | Full search, throttle |
+|---|---|---|---|---|---|---|
+| 40 dB-Hz | 200/200, 4.74 Hz | 200/200, 3.78 Hz | 200/200, 4.28 Hz | 40/40, 6.93 Hz | 40/40, 9.71 Hz | 39/40, 13.60 Hz |
+| 35 dB-Hz | 200/200, 9.46 Hz | 200/200, 8.43 Hz | 198/200, 17.75 Hz | 40/40, 8.60 Hz | 40/40, 7.46 Hz | 40/40, 11.50 Hz |
+| 30 dB-Hz | 194/200, 17.52 Hz | 200/200, 10.83 Hz | 150/200, 19.01 Hz | 38/40, 12.53 Hz | 39/40, 16.28 Hz | 23/40, 30.35 Hz |
+| 27.5 dB-Hz | 185/200, 19.54 Hz | 191/200, 22.63 Hz | not run | 29/38, 28.60 Hz | 36/38, 18.98 Hz | not run |
+
+The specification expected 0.99 and 0.97 of the handoffs within at 30 and
+27.5 dB-Hz with the third snapshot. The windowed run gives 1.00 (0.98 to
+1.00, 95 % Wilson) and 0.955 (0.92 to 0.98). The extended full search gives
+78/80 at 30 dB-Hz and 65/76 at 27.5 dB-Hz, where release 1.0 had no
+extended run to compare with. Every steady handoff over 12.5 Hz took the
+line and found the signal at every step, for example
+
+```
+cn0 27.5 trial 10 steady, T2 - T1 = 10.8 s: doppler 44620.3 rate 254.3 jerk +0.86
+  round 0: f_1 -3.80 Hz best 761; f_2 -7.26 Hz best 722; f_3 -6.96 Hz best 1037; f_4 -23.38 Hz best 784; J_e -14.9 Hz/s^2 against 47.3, C/N0 estimate 27.8 dB-Hz
+  handoff at 14.04 s along the line, error -22.63 Hz OVER 12.5 Hz
+```
+
+so what is left is the interpolation noise of single frequencies, as before.
+
+### Throttle change
+
+The specification takes a throttle change by the parabola at 35 dB-Hz and
+above, because the switch (20.6 Hz/s^2 at 35 dB-Hz) is under the 26 Hz/s^2
+of the change. J_e has a noise of `sqrt(6) sigma` about the true 26.7 Hz/s^2,
+though, 5 Hz/s^2 without data bits and 7 Hz/s^2 with them at 35 dB-Hz. It
+falls under the switch in 17 of 200 windowed throttle handoffs and in 21 of
+80 with data bits. The line is then about `0.39 J`, or 10 Hz, off before
+its noise:
+
+```
+cn0 35.0 trial 54 throttle +25.8 Hz/s^2 from 11.3 s, T2 - T1 = 10.8 s: doppler -6525.4 rate -447.4 jerk +0.86
+  round 0: f_1 +3.50 Hz best 4823; f_2 +3.24 Hz best 3705; f_3 +3.33 Hz best 4064; f_4 -7.95 Hz best 3882; J_e +16.1 Hz/s^2 against 19.9, C/N0 estimate 35.3 dB-Hz
+  handoff at 14.05 s along the line, error -17.75 Hz OVER 12.5 Hz
+```
+
+The one miss at 40 dB-Hz took the parabola. Its f_4 was 10.15 Hz off, which
+the data bits allow there, and the parabola carries f_4 into the handoff
+with a gain of 1.32:
+
+```
+cn0 40.0 trial 10 throttle -25.8 Hz/s^2 from 1.5 s, T2 - T1 = 1.0 s: doppler 38363.8 rate 1280.1 jerk -0.86
+  round 0: f_1 +0.87 Hz best 11513; f_2 +5.52 Hz best 10786; f_3 +0.90 Hz best 11964; f_4 +10.15 Hz best 9767; J_e -13.2 Hz/s^2 against 11.7, C/N0 estimate 39.9 dB-Hz
+  handoff at 4.23 s along the parabola, error +13.60 Hz OVER 12.5 Hz
+```
+
+Below 35 dB-Hz the specification states the throttle change as not covered.
+At 30 dB-Hz the switch is at 36.6 Hz/s^2, so almost every throttle goes
+along the line. J_e over 40 Hz/s^2 restarted 7 of the 200 windowed chains
+and 19 of the 80 with data bits, after which the throttle is still on.
+
+### Cutoff
+
+Windowed run, 40 dB-Hz, 100 chains per row. A chain is counted as caught
+when it restarted at least once.
+
+| Cutoff | Starts between | T2 - T1 | Caught | Caught, within 12.5 Hz | Not caught, within 12.5 Hz | Not caught, worst |
+|---|---|---|---|---|---|---|
+| 0.1 s | T1 and T2 | 1 s | 100 | 100 | | |
+| 0.1 s | T1 and T2 | 10.8 s | 99 | 97 | 1 of 1 | 0.08 Hz |
+| 0.1 s | T2 and T3 | 1 s | 100 | 100 | | |
+| 0.1 s | T2 and T3 | 10.8 s | 100 | 100 | | |
+| 0.1 s | T3 and T4 | 1 s | 70 | 70 | 0 of 30 | 41.86 Hz |
+| 0.1 s | T3 and T4 | 10.8 s | 79 | 79 | 0 of 21 | 42.59 Hz |
+| 0.1 s | T4 and the handoff | 1 s | 0 | | 60 of 100 | 30.22 Hz |
+| 0.1 s | T4 and the handoff | 10.8 s | 0 | | 57 of 100 | 31.70 Hz |
+| 1 s | T1 and T2 | 1 s | 100 | 100 | | |
+| 1 s | T1 and T2 | 10.8 s | 100 | 98, 2 gave up | | |
+| 1 s | T2 and T3 | 1 s | 100 | 100 | | |
+| 1 s | T2 and T3 | 10.8 s | 100 | 100 | | |
+| 1 s | T3 and T4 | 1 s | 41 | 41 | 21 of 59 | 23.17 Hz |
+| 1 s | T3 and T4 | 10.8 s | 38 | 38 | 20 of 62 | 22.66 Hz |
+| 1 s | T4 and the handoff | 1 s | 0 | | 100 of 100 | 5.91 Hz |
+| 1 s | T4 and the handoff | 10.8 s | 0 | | 100 of 100 | 5.37 Hz |
+
+A caught cutoff was handed off within 5.4 Hz in every chain but four. A
+cutoff between T1 and T3 leaves the next refine about 206 Hz/s times the
+elapsed time from its centre. That refine either finds nothing or finds a
+peak off the signal, and then J_e exceeds 40 Hz/s^2. A cutoff late between
+T3 and T4 leaves J_e inside the throttle range and the handoff about
+`206 Hz/s x 0.2 s` off, which is the blind spot that the specification
+states. The 0.1 s cutoff starting after T4 is handed off within 12.5 Hz when
+it starts less than about 0.1 s before the handoff, and the 1 s cutoff has
+barely begun by then.
+
+The four caught chains that went wrong all had the cutoff early in the
+10.8 s gap. The signal at T2 then lies up to 2 kHz from the T2 centre,
+outside the +-1,168 Hz windows, and the T2 refine accepted a peak exactly
+2 kHz from the signal, a sidelobe at a multiple of the 1 kHz code rate with
+a best (616 to 753) just over the threshold. The restart then began from
+that wrong frequency:
+
+```
+cn0 40.0 trial 97 cutoff 1.0 s in T1-T2 at 2.99 s, T2 - T1 = 10.8 s: doppler -20247.5 rate -1310.2 jerk +0.86
+  round 0: f_1 +1.61 Hz best 12595; f_2 +1997.61 Hz best 616 MISS; f_3 +2022.35 Hz best 585 fallback MISS; EVENT f_3 not found
+  round 1: f_1 +1997.99 Hz best 629 MISS; f_2 +4344.64 Hz best 483 fallback MISS; EVENT f_2 not found
+  ...
+  NO HANDOFF after 3 restarts
+```
+
+Two of them gave up after three restarts, and two were handed off 17.4 and
+34.0 Hz off. The detection threshold is set for noise, not for a strong
+signal's own sidelobes, so a refine far from a strong signal can pass it.
+We did not change the procedure for this. It is for the specification to
+decide, for example by requiring the refine's ratio as well.
+
+### Checks
+
+Each run checks every profile, C/N0 and gap of the steady and throttle
+chains for all handoffs within 12.5 Hz, and checks that every trial is
+detected at T0. The full-search run also checks every T0 search's winning
+pass against the library. A chain that ends in an exception, or gives up
+after three restarts, counts as a handoff over 12.5 Hz. The cutoff chains are
+reported and not checked. The checks that failed:
+
+| Run | Failed checks |
+|---|---|
+| windowed | throttle at 35 dB-Hz (both gaps), throttle at 30 dB-Hz (both gaps), steady at 27.5 dB-Hz (both gaps) |
+| full search, 20 trials | throttle at 40 dB-Hz (1 s gap), steady at 30 dB-Hz (1 s), throttle at 30 dB-Hz (both gaps), steady at 27.5 dB-Hz (both gaps), detection at 27.5 dB-Hz |
+| full search, 40 trials | as for 20 trials, and throttle at 35 dB-Hz (1 s), steady at 30 dB-Hz (10.8 s) |
+
+The misses at 35 and 40 dB-Hz are throttle changes, for the reasons above.
+Every steady handoff at 35 dB-Hz and above is within 12.5 Hz.
+
+We saw the checks fail on two planted faults, in copies of the tools built
+in the build folder. A copy that fits J_e, the line and the parabola with
+T4 - T3 taken as exactly 1 s (design review, finding J3) ran 10 windowed
+trials at 40 dB-Hz, reached handoff errors of 50.8 and 56.2 Hz and ended
+`1 passed, 2 failed`. A copy of acqdetect with the sign of frac inverted in
+the refines ran 4 trials at 40 dB-Hz on the cached T0 searches, reached
+31.5 Hz and ended `5 passed, 4 failed`.
+
+### Time and threads
+
+The windowed run took 3,279 s on three threads, of which 2,283 s were the
+40 dB-Hz trials with their 2,000 chains. The full-search run took 1,591 s on
+four threads at the same time, about 16 s per T0 search. The jerk-loss run,
+the planted faults, the calibration and the extended full search used the
+threads that the first full search had freed, so the host never carried
+more than seven of these threads.
+
+### Not run
+
+The cutoff was run only windowed and only at 40 dB-Hz, and the throttle not
+at 27.5 dB-Hz. The full-search run does not plant a false alarm at T0. The
+T2, T3 and T4 snapshots are taken at the nominal epochs, and the time stamps
+are exact. A refine's job time, which decides the real T4 - T3, is not
+modelled beyond the drawn spacing. The top-level handoff test
+(runs/toptb/handoff.md) still runs release 1.0's two pairs through the RTL.
+
+## Release 1.0: two pairs of snapshots
+
+The sections below are the runs of release 1.0's procedure, which handed off
+along `f_3 + a_23 (t - T3 - 0.1 s)` from two pairs of snapshots. They are
+kept as they were run. The make targets now run the three-snapshot
+procedure.
+
+### Procedure as run
 
 | Step | Epoch | Job |
 |---|---|---|
@@ -41,7 +402,7 @@ for its own epoch with its own noise (and in the full-search run its own data
 bits and bit-edge position). A gap of 10.8 s between the pairs is a full
 search's duration, and 1 s is the shortest.
 
-## Windows about the true Doppler, no data bits
+### Windows about the true Doppler, no data bits
 
 ```
 build/model/acqruns --threads 2 --cn0 40,35 handoff build/model/runs 100
@@ -79,7 +440,7 @@ of refine 1, gave maxima of 4.37 and 4.86 Hz at 40 dB-Hz and 8.50 and
 differences there come from changes to the model since that run, which we
 did not trace. The 40 and 35 dB-Hz run ended `6 passed, 0 failed`.
 
-## Full search at T0, with data bits
+### Full search at T0, with data bits
 
 ```
 build/model/acqdetect --threads 2 handoff build/model/runs --trials 20 --cn0 30,27.5 --reuse
@@ -122,7 +483,7 @@ the threshold, in a wrong cell, which is consistent with the detection
 probability of 0.93 there. Over all trials at 27.5 dB-Hz, detection included, 14 and 15 of
 20 handoffs are within 12.5 Hz (0.48 to 0.86 and 0.53 to 0.89).
 
-## Faults found at 30 and 27.5 dB-Hz
+### Faults found at 30 and 27.5 dB-Hz
 
 The first runs at these C/N0 used the procedure as it stood, with the T2
 refine's windows at +-250 Hz for both gaps and no re-run of refine 1:
@@ -169,7 +530,7 @@ trials (the T0 searches are the same):
 The windowed run before the fix had no miss at either C/N0 (98 and 97 of
 100 within at 30 dB-Hz, 92 and 93 at 27.5 dB-Hz, worst 17.45 and 19.54 Hz).
 
-## What limits the handoff below 35 dB-Hz
+### What limits the handoff below 35 dB-Hz
 
 Every handoff over 12.5 Hz in the fixed runs found the signal in all four
 steps. The error is the interpolation error of f_3 (up to 15 Hz at 30 dB-Hz
@@ -189,7 +550,7 @@ under the threshold (best 570 to 593), so a repeat capture on that check
 would catch some of them, at the cost of a second of latency each. It was
 not run either.
 
-## Checks
+### Checks
 
 Each run fails unless every detected trial hands off within 12.5 Hz and
 every trial is detected, so the runs at 30 and 27.5 dB-Hz fail (windowed
@@ -214,7 +575,7 @@ The earlier versions of these runs were checked the same way at 40 and
 29 Hz (1 s gap) and 43 and 520 Hz (10.8 s), 4 checks failed, and the
 full-search run ended `8 passed, 4 failed`.
 
-### Release run
+#### Release run
 
 The release run of commit 38ae1ff (runs/release/release-1.0.md) ran
 `make model-handoff-search` from an empty build folder, 20 trials at each
@@ -225,7 +586,7 @@ handoffs of each C/N0 are within (worst 6.93 and 8.60 Hz, a_23 error up to
 8.45 and 14.20 Hz/s). Its windowed part (`make model-handoff`) gave the
 windowed figures above to the hundredth and ended `8 passed, 4 failed`.
 
-## Time and threads
+### Time and threads
 
 `make model-handoff` runs the windowed handoff at 40, 35, 30 and 27.5 dB-Hz
 (`MODEL_HANDOFF_CN0`) and `make model-handoff-search` the full-search run
@@ -238,7 +599,7 @@ the 80 searches of the full-search run take about 75 minutes on four threads
 and 100 on three, plus about a minute of refines per C/N0. In the release run, beside the rest of the release, the windowed part took
 44 minutes on three threads and the full-search part 98 minutes on four.
 
-## Earlier versions
+### Earlier versions
 
 The first version of the windowed run followed the earlier three-snapshot
 procedure (T0, T1 = T0 + 1 s, T2) with no jerk. It met 12.5 Hz as well
@@ -256,7 +617,7 @@ extrapolation was 220 Hz off and refine 1 reported noise (handoff error
 2,100 Hz). Centring each rate entry's windows on its own extrapolation fixed
 it.
 
-## Not run
+### Not run
 
 No trial below 27.5 dB-Hz. The windowed run at 40 and
 35 dB-Hz does not reach the re-run of refine 1, so that branch was exercised
