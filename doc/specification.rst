@@ -258,8 +258,14 @@ The jerk hypotheses are 2,000 Hz/s^2 apart. Half a step, 1,000 Hz/s^2, moves
 the track of the outermost segments by 4.5 Hz and costs about 0.05 dB, and a
 jerk of 3,000 Hz/s^2 costs the J = 0 entry about 0.36 dB against 0.17 dB
 with the jerk entries, by a noiseless estimate without the fixed-point
-rounding. The detection runs with the ascent profile give the
-figures of the bit-exact model. The jerk entries therefore pay only while a
+rounding. The bit-exact model's run with the ascent profile (a constant
+jerk in +-3,000 Hz/s^2, or a 4 g cutoff over 0.1 s or 1 s inside the
+snapshot, 60 trials each at 30, 35 and 40 dB-Hz) gives a fixed-point loss
+of 0.02 to 0.03 dB against the float twin, and the five J = 0 entries lose
+only 0.03 to 0.07 dB against the fifteen, while noise picks among the jerk
+entries of a rate and so worsens the reported Doppler (3.3 to 5.3 Hz rms
+against 1.2 to 4.5 Hz with J = 0 alone), run record "Jerk entries of the
+launch-vehicle table". The jerk entries therefore pay only while a
 cutoff or staging falls inside the snapshot, and they triple the job (design
 review, finding J5). A
 launch-vehicle search uses the five J = 0 entries, and the fifteen below
@@ -776,36 +782,43 @@ That still leaves about one handoff in a hundred outside at 30 dB-Hz, so
 the third snapshot is not expected to meet the limit in every trial below
 35 dB-Hz.
 
-The figures below were run with the procedure of release 1.0, which
-captured only T2 and T3 and handed off along ``f_3 + a_23 (t - T3 - 0.1 s)``
-with ``a_23 = (f_3 - f_2) / 1 s``. Its runs draw the Doppler in +-50 kHz,
-the rate in +-1,500 Hz/s and the jerk as +-0.86 Hz/s^2, with the pairs 1 s
-and 10.8 s apart. One run searches only the windows about the signal at T0 and has no
-data bits, the other searches the full span and every snapshot carries
-50 bit/s data. The table gives the handoffs within 12.5 Hz, both gaps
-together, over the trials detected at T0.
+The model's handoff runs draw the Doppler in +-50 kHz and the rate in
++-1,500 Hz/s, with the refine pair 1 s after T0 and T2 1 s or 10.8 s after
+T1. One run searches only the windows about the signal at T0 and has no
+data bits (100 trials per C/N0), the other searches the full span and every
+snapshot carries 50 bit/s data (20 trials per C/N0, 40 in an extended run).
+The steady profile has a jerk of +-0.86 Hz/s^2 throughout, as release 1.0's
+runs had. The throttle profile adds a constant jerk of +-25.8 Hz/s^2 from
+0.5 s before T2 to after the handoff. The table gives the handoffs within
+12.5 Hz, both gaps together, over the trials detected at T0, with the two
+snapshots of release 1.0 for comparison.
 
-==========  ======================================  ======================================
-C/N0        Windows about the signal, 100 trials    Full search, data bits, 20 trials
-==========  ======================================  ======================================
-40 dB-Hz    200 of 200, worst 4.7 Hz                40 of 40, worst 6.9 Hz
-35 dB-Hz    200 of 200, worst 9.5 Hz                40 of 40, worst 8.6 Hz
-30 dB-Hz    194 of 200, worst 17.5 Hz               38 of 40, worst 12.53 Hz
-27.5 dB-Hz  185 of 200, worst 19.5 Hz               29 of 38, worst 28.6 Hz
-==========  ======================================  ======================================
+==========  =============  =============  =============  ===============  ===============  ===============
+C/N0        Windowed,      Windowed,      Windowed,      Full search,     Full search,     Full search,
+            two snapshots  steady         throttle       two snapshots    steady           throttle
+==========  =============  =============  =============  ===============  ===============  ===============
+40 dB-Hz    200 of 200     200 of 200     200 of 200     40 of 40         40 of 40         39 of 40
+35 dB-Hz    200 of 200     200 of 200     198 of 200     40 of 40         40 of 40         40 of 40, 78 of
+                                                                                           80 in 40 trials
+30 dB-Hz    194 of 200     200 of 200     150 of 200     38 of 40         39 of 40         23 of 40
+27.5 dB-Hz  185 of 200     191 of 200     not run        29 of 38         36 of 38, 65 of  not run
+                                                                          76 in 40 trials
+==========  =============  =============  =============  ===============  ===============  ===============
 
-Every handoff is within 12.5 Hz at 35 dB-Hz and above, where the limit
-therefore holds with a probability of at least 0.98 (the 95 % lower bound
-over the 200 windowed handoffs, Wilson). Below 35 dB-Hz it is met only with a probability. Given
-a detection at T0 that is 0.97 at 30 dB-Hz (95 % interval 0.94 to 0.99) and
-0.93 at 27.5 dB-Hz (0.88 to 0.95) in the windowed run, and about 0.86
-overall at 27.5 dB-Hz, where the detection probability is 0.93. The
-full-search run with data bits gives lower figures from fewer trials (0.95
-and 0.76). Every handoff over 12.5 Hz found the signal at every step.
-The excess is the interpolation noise of f_3 and of a_23, which the line
-through one pair of snapshots amplifies by 1.22, and the windows and rates
-of the refines do not change it. The run record "Handoff over random Doppler, rate and
-jerk" gives the errors of every step.
+With the steady burn every handoff is within 12.5 Hz at 35 dB-Hz and above,
+and the third snapshot lifts the share below it, as worked out above, but
+not to every trial. A throttle change misses at 35 dB-Hz (2 of 200 windowed
+and 2 of 80 from a full search) and once at 40 dB-Hz with data bits. In
+those trials J_e fell under the switch threshold (its noise is 5 to
+7 Hz/s^2 about 26 Hz/s^2, against a threshold of 20.6 Hz/s^2 at 35 dB-Hz),
+so the line was about 10 Hz off, or a data bit spoiled one frequency, which
+the parabola amplifies. Below 35 dB-Hz a throttle change is not covered, as
+stated above. A cutoff between T1 and T3 was caught and handed off within
+5.4 Hz at 40 dB-Hz, apart from 4 of 200 chains after the 10.8 s gap, in
+which a refine took a peak 2 kHz from the signal. A cutoff late between T3
+and T4, or after T4, was not seen and was handed off up to 43 Hz off. The
+run record "Handoff over random Doppler, rate and jerk" gives the errors of
+every step, the C/N0 estimate behind sigma_e and the runs of release 1.0.
 
 Detection
 ---------
