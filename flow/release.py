@@ -32,6 +32,7 @@ PARTS = [
     ("handoff, windowed", ["model-handoff", "MODEL_HANDOFF_THREADS=3"], ["prepare"],
      [r"^\d+ passed, \d+ failed$"], 360, True),
     ("model runs", ["model-runs-basic", "MODEL_RUNS_THREADS=3"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 360, True),
+    ("jerk loss", ["model-jerk-loss", "MODEL_RUNS_THREADS=3"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 120, True),
     ("CI", ["ci", "BUILD={build}/ci-release", "CI_JOBS=4"], [], [r"^\d+ passed, \d+ failed$"], 120, True),
     ("lane jerk tests, full form", ["lane-jerk-full"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
     ("netlist cell models", ["netlist-cells", "netlist-cells-selfcheck"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),

@@ -63,7 +63,7 @@ MODEL_HANDOFF_TRIALS ?= 100
 MODEL_HANDOFF_SEARCH_TRIALS ?= 20
 MODEL_HANDOFF_SEARCH_CUTOFF_CN0 ?= none
 MODEL_JERK_LOSS_TRIALS ?= 60
-MODEL_BASIC_RUNS := signs speed scaling loss cn0cal boundary ratebias
+MODEL_BASIC_RUNS := signs jerk-signs speed scaling loss cn0cal boundary ratebias
 MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)
 MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_HANDOFF_THREADS) handoff $(MODEL_RUNS_DIR) \
 	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0) --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) \
