@@ -1,5 +1,18 @@
 # Netlist smoke test
 
+## Jerk term, RTL of commit d30ed60
+
+`make netlist-smoke` in the development checkout on the netlist that the
+place-and-route run of the jerk RTL synthesized (RTL of d30ed60, with
+RESET_CAUSE), testbench of commit 4a2f939 with the board event taps left out
+(`TOPTB_NO_BOARD_TAPS`): `2 passed, 0 failed`. registers passed 77 checks
+(77 s, 1,014 core cycles/s) and single_pass 23 checks (465 s, 984 core
+cycles/s), every record and all 65,536 cells of the pass equal to the model.
+The machine was lightly loaded, which explains the five times higher speed
+than in the release run. This is not a release run, and the jerk entries
+were not run on the netlist.
+
+
 The synthesized netlist of acq_top (the JSON that `make synth` writes with
 `synth_ecp5 -nowidelut` for place and route) runs in the top-level testbench
 in place of the RTL, against the reference model:
