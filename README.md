@@ -3,8 +3,9 @@
 This is the acquisition subsystem of a LEO-grade GNSS baseband chip, written
 as the chip receives it and prototyped on an LFE5U-85F-8BG756 at a quarter of
 the silicon clock (core 49.152 MHz, SRAM 98.304 MHz). It searches a stored
-200 ms snapshot for GPS C/A signals whose Doppler walks: for every rate
-hypothesis the two hypothesis lanes dechirp and stretch each block, correlate
+200 ms snapshot for GPS C/A signals whose Doppler walks: for every
+hypothesis of rate and jerk the two hypothesis lanes dechirp each segment
+with its own chirp and stretch each block, correlate
 it by 2048-point FFT against the replica spectrum, and sum power along curved
 delay-frequency tracks in a 64-bank accumulator. The peak search sends
 per-PRN candidate lists over the USB bridge. The capture path fills the
@@ -48,8 +49,9 @@ The test command is
 which `.ci/run` calls after `flow/install_tools.sh ci` has installed what
 is missing (OpenSTA among it). It
 runs, six at a time: lint (Verilator `-Wall`), a parse of every document, the
-reference model and its unit tests (68 of the search path, 19 of the capture
-path, 15 of the trace unit and its stream checker), the unit testbenches of
+reference model and its unit tests (79 of the search path, among them the
+jerk term and a pin of every result without a jerk, 19 of the capture path,
+15 of the trace unit and its stream checker), the unit testbenches of
 the transforms, lane (with a test of the SIG0, SIGSTEP and BETA signs, and
 the jerk term's generators and entries over the span of rates and jerks),
 the lane's trace probe, accumulator (with its trace probe), peak search,
@@ -57,8 +59,10 @@ infrastructure, control and capture, the top-level smoke set against the
 reference model (a full 200 ms pass compared cell by cell, registers, errors,
 a reset of each domain, a short capture from the ADC pins with a drifting
 clock, clock loss, capture under sram and adc resets, five trace tests, two
-of the bridge's protocol tests, and the SPI port at the edges of its timing
-budget with five runs one step outside it that must fail), a four-state
+of the bridge's protocol tests, the SPI port at the edges of its timing
+budget with five runs one step outside it that must fail, a loss of PLL lock
+and a pin reset in mid-job with RESET_CAUSE, power-up without the ADC clock,
+and a job with jerk entries of both signs with the column check at START), a four-state
 Icarus run of the device top level (with a loss of PLL lock), the flow
 self-test (35 checks, among them a case built to violate hold), the
 constraints check, synthesis of the whole design with the multiplier limit of
@@ -79,12 +83,14 @@ Outside CI:
 | `make toptb-full` | every top-level test; the whole-capture tests take 45 to 80 minutes each |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
+| `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
-| `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits) |
+| `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
 | `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold from OpenSTA on nextpnr's SDF) and the crossing report |
 | `make hold-routed HOLD_FROM=<dir>` | the hold analysis alone on routed designs |
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
-| `make <unit>-ooc` | a unit alone, out of context (fft, lane, accum, accum-peak, infra, capture, trace) |
+| `make <unit>-ooc` | a unit alone, out of context (fft, lane, trajgen, accum, accum-peak, infra, capture, trace) |
+| `make lane-jerk-full` | the jerk lane test over nine entries per lane with stalls (a short form runs in CI) |
 | `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
 | `make lane-jerk-full` | every jerk entry of the lane test on both lanes, with stalls (about 20 s) |
 | `make lane-mutants`, `make control-selftest` | the planted faults that the lane and control unit tests must catch |
@@ -113,6 +119,57 @@ What a chip or board team takes over, and where it is:
 | Bitstream and placement picture | built by `make bitstream placement` from the committed files; only the picture is committed (runs/pnr) |
 
 ## Status
+
+### Since release 1.0
+
+The main branch holds the jerk term and the release 1.0 findings. They are
+not yet a release: `make release` has not been run on them, so release 1.0
+below is still the last release, and the figures of this section come from
+development runs, each named with its commit.
+
+Changes since release 1.0:
+
+- The jerk term for launch-vehicle ascent (specification, Ascent dynamics
+  and Jerk term). A rate entry names a rate and a jerk (words 12 JCHIRP and
+  13 KJERK). Each segment is dechirped with its own chirp from a new
+  generator in each lane's front end, the column generators take the
+  quadratic term, the sequencer checks ``+-19 KCOL + 361 KJERK`` of every
+  entry at START, and VERSION reads 0x00010100. The cubic phase and delay
+  terms are left out with stated bounds. With both jerk fields 0 every
+  result is that of release 1.0, which a model unit test pins. The change
+  was reviewed before it was built (design review, findings J1 to J10), and
+  the window step is now ``18 - (dmax - dmin)`` columns, the same as before
+  for every entry without a jerk.
+- The handoff takes three snapshots 1 s apart before the handoff, estimates
+  the jerk, and hands off along a least-squares line or, past a threshold
+  scaled to the C/N0, a parabola. It uses the measured epochs, reruns a
+  failed refine over every entry and restarts after a cutoff it can see.
+- RESET_CAUSE (0x006) records a pin reset and a loss of PLL lock in two
+  flops that no reset clears.
+- The clock and reset plan gives sram_bw_n low after the release (the
+  controller drives it low and writes nothing while CE# and WE# are high).
+- `make release` installs the tools it uses (`flow/install_tools.sh`, which
+  .ci/run also calls), rumur among them.
+- New tests: lock_drop, pin_reset, reset_cause, adc_absent (smoke) and
+  usb_clk_stop; jerk_job and jerk_errors (smoke), jerk_long,
+  jerk_long_stall, jerk_stall_identity and ascent; the jerk generator and
+  lane unit tests and the column check in the control test; the model's
+  jerk tests and the jerk-signs, cn0cal and jerk-loss runs. Planted faults
+  M08 to M12 were drawn on the jerk term's lines.
+
+Development figures:
+
+| Item | Figure | Run |
+|---|---|---|
+| Place and route of the jerk RTL (d30ed60) | closure PASS: clk_core 68.21, 73.28, 63.19, 64.11 MHz and clk_sram 136.65, 134.34, 143.37, 130.53 MHz on seeds 1 to 4; hold met (worst 0.359 ns); crossings worst 1.43 ns; 59,885 LUT4 before packing, 64,671 TRELLIS_COMB, 45,935 FF, 155 DP16KD, 120 MULT18X18D | runs/pnr/full-device.md |
+| Lane and generator out of context (d30ed60) | lane 80.88, 90.79, 97.15 MHz on seeds 1 to 3, trajectory generator 251.07 to 260.82 MHz (65 MHz target) | runs/ooc/lane.md |
+| Netlist smoke test (RTL of d30ed60) | `2 passed, 0 failed`, registers and a full pass | runs/toptb/netlist-smoke.md |
+| Top-level jerk tests | jerk_job, jerk_errors, jerk_long, jerk_long_stall, jerk_stall_identity and ascent pass bit-exact (ascent: the right entry wins by 0.72 and 0.53 dB) | runs/toptb/jerk.md |
+| Board event tests | lock_drop, pin_reset, reset_cause, adc_absent and usb_clk_stop pass | doc/testplan.rst |
+| Full set with coverage (FULLSET_COMMIT) | FULLSET_FIGURE | runs/toptb/full-set.md |
+| Jerk loss (ef02d3e) | fixed-point loss 0.02 to 0.03 dB against the twin on ascent-profile signals; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry table | runs/model/jerk-loss.md |
+| Handoff, three snapshots (ef02d3e) | steady burn: every handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 40/40 from a full search), 200/200 and 39/40 at 30 dB-Hz, 191/200 and 36/38 at 27.5 dB-Hz; throttle change: 198/200 and 78/80 at 35 dB-Hz | runs/model/handoff.md |
+| CI on a clean clone | CI_FIGURE | runs/ci/clean-clone.md |
 
 ### Release 1.0
 
@@ -204,15 +261,18 @@ path to constrain.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 58,162 LUT4 before packing (62,888 TRELLIS_COMB after it), 44,967 FF, 155 DP16KD (runs/release/release-1.0.md) | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Handoff within half a fine cell below 35 dB-Hz | given a detection at T0, within 12.5 Hz in 0.97 of the windowed handoffs at 30 dB-Hz and 0.93 at 27.5 dB-Hz (worst 17.5 and 19.5 Hz); 38 of 40 and 29 of 38 from a full search with data bits | the interpolation noise of f_3 and a_23 (known issue 17); two procedure fixes made |
-| Jerk term in the dechirp and the generators | not built | later step |
+| About 48,000 LUTs | 58,162 LUT4 before packing (62,888 TRELLIS_COMB after it), 44,967 FF, 155 DP16KD in release 1.0 (runs/release/release-1.0.md); 59,885 LUT4 with the jerk term (d30ed60, runs/pnr/full-device.md) | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Handoff within half a fine cell below 35 dB-Hz | three snapshots (ef02d3e): 200 of 200 windowed at 30 dB-Hz and 191 of 200 at 27.5 dB-Hz, 39 of 40 and 36 of 38 from a full search with data bits; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the interpolation noise of the three frequencies; three attempts made (known issue 17) |
+| Handoff within half a fine cell through a throttle change | 198 of 200 windowed and 78 of 80 from a full search at 35 dB-Hz, 39 of 40 at 40 dB-Hz with data bits (ef02d3e) | the jerk estimate's noise against the switch threshold (known issue 22) |
+| Jerk term, release 1.1 | built and tested in development runs (above); `make release` not yet run on it | the release run |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
    LUTs: 58,162 LUT4 before packing, 62,888 TRELLIS_COMB after it (release
-   run). By the floorplan tables (doc/floorplan.rst, cells given to units by
+   run), and 59,885 and 64,671 with the jerk term (place and route of
+   d30ed60; its generators and wider descriptors take about 1,000 LUT4 in
+   synthesis). By the floorplan tables (doc/floorplan.rst, cells given to units by
    name) the two lanes take 19,021 and 18,624 LUT4 against 23,600 for the
    row of both: four radix-2 transforms at about 4,950 each, the Horner banks
    with the replica multiply and back end about 7,000 each, the front ends
@@ -316,24 +376,27 @@ path to constrain.
     twice in its count of timing faults. Only that count is affected, and a
     passing run has none.
 17. The handoff stays within half a fine cell in every trial only down to
-    35 dB-Hz. Given a detection at T0 it is within 12.5 Hz with a
-    probability of 0.97 at 30 dB-Hz and 0.93 at 27.5 dB-Hz in the windowed
-    run (100 trials, both gaps), and 0.95 and 0.76 from a full search with
-    data bits (20 trials); the model runs' checks of those C/N0 therefore
-    fail and stay in. The excess is the interpolation noise of f_3 and a_23,
-    which the line through one pair amplifies by 1.22. Two fixes of the
-    procedure were made (refine 2's windows widen with the gap, and a weak
-    refine 1 is rerun over all rates); a third snapshot in the second pair
-    (1.03 instead of 1.22, 1 s more latency) and a recapture after a weak
-    refine were not tried (runs/model/handoff.md).
+    35 dB-Hz. Three attempts were made: refine 2's windows widen with the
+    gap, a weak refine 1 is rerun over all rates, and a third snapshot before
+    the handoff lowers the noise of the line from 1.22 to 1.03 sigma. With
+    the third, the steady burn gives 200/200 windowed handoffs within
+    12.5 Hz at 30 dB-Hz and 191/200 at 27.5 dB-Hz, and 39/40 and 36/38 (65/76
+    in 40 trials) from a full search with data bits (runs/model/handoff.md,
+    commit ef02d3e). The model runs' checks of those C/N0 fail and stay in.
+    What remains is the interpolation noise of the three frequencies.
 18. A read frame fetches the word after its last, so a frame that ends at
     0x017 also latches SAMPLE_COUNT (stated in the interface specification).
-19. No register records a loss of PLL lock. The four-state run drops LOCK
-    and resets the pin with no job running, and no top-level test drops LOCK
-    or resets the pin in mid-traffic, powers up without the ADC clock or
-    stops usb_clk. A four-state run without the ADC clock (tried outside the
-    repository) leaves the ADC-side flops unknown from a time-zero race of
-    the event-driven simulator, so that case cannot simply be added to it.
+19. The four-state run drops LOCK and resets the pin with no job running,
+    and it cannot take a missing ADC clock: a run without it (tried outside
+    the repository) leaves the ADC-side flops unknown from a time-zero race
+    of the event-driven simulator. Those cases are run in the two-state
+    testbench instead (lock_drop, pin_reset, adc_absent; doc/testplan.rst).
+    Not run anywhere: a usb reset written while usb_clk is stopped, a
+    continuous trace shot through a usb_clk stop, a frame whose CS_n spans
+    the release, a capture or trace shot running when LOCK drops, and PLL
+    clocks off frequency while unlocked. RESET_CAUSE PIN has no power-up
+    value, so it is undefined after power-up unless the board held the pin
+    low.
 20. The top-level handoff test runs one case at 45 dB-Hz with nominal epochs
     (no capture from the pins). Its handoff check alone missed a planted
     sign fault of frac, whose errors partly cancel; the per-epoch Doppler
@@ -342,3 +405,35 @@ path to constrain.
     most of the Horner bank's logic after lane nets, so the Horner rows
     undercount and the lane's "multiply, back end, control" row holds the
     rest; the lane totals are exact.
+22. A throttle change between T2 and the handoff is not handed off within
+    12.5 Hz in every trial at 35 dB-Hz (198 of 200 windowed, 78 of 80 from a
+    full search) nor at 40 dB-Hz with data bits (39 of 40). The jerk
+    estimate's noise (5 to 7 Hz/s^2 about 26 Hz/s^2) puts some trials under
+    the switch threshold of 20.6 Hz/s^2, and the line is then about 10 Hz
+    off. Below 35 dB-Hz a throttle change is not covered at all (23 of 40 at
+    30 dB-Hz), and a cutoff between T3 and the handoff is not seen (up to
+    43 Hz off), as the specification states. The profile's constant jerk
+    over the whole of T2 to the handoff is harsher than the assumed 2 s
+    throttle change.
+23. The jerk entries gain little in a 200 ms search: the J = 0 entries lose
+    0.03 to 0.07 dB against the 15-entry launch table, and at a = 0 the
+    three jerk entries have the same columns, so noise picks one and its
+    track offset leaves the reported Doppler about 3.3 Hz off. The
+    specification therefore has launch searches use the J = 0 entries unless
+    a cutoff or staging is planned inside the snapshot. The top-level ascent
+    test had to use jerks 16,000 Hz/s^2 apart for the right entry to win by a
+    clear margin.
+24. The cubic phase inside a segment and the cubic delay term are left out
+    (at most 5.2e-4 rad and 7.4e-4 samples at 4,000 Hz/s^2), and no test
+    checks those bounds. Planted faults M09 and M11 (reset values of the
+    segment chirp registers) are equivalent. A fault that makes the scan
+    read lane 0's live dmax and dmin instead of the pass's was not caught by
+    the top-level jerk tests, because the scan always ended before lane 0
+    finished the next pass's first segment; it is believed equivalent at the
+    skews the interlock allows but not shown.
+25. The front end reads a segment's chirp and NCO start from two registers
+    behind the chirp generator at the segment's first block. That relies on
+    the one-record block queue keeping the issuer less than a segment ahead,
+    and on the first block coming no earlier than the third cycle after a
+    pass's setup. No assertion checks it. The bit-exact jerk lane and
+    top-level tests, with stalls and a new entry at every pass, cover it.
