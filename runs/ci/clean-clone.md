@@ -1,5 +1,39 @@
 # CI on a clean clone
 
+## Commit 790820f (jerk term, board event tests)
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+790820f, 18:59 to 19:11 (12.3 minutes), beside the full top-level set with
+coverage (eight jobs) on the same machine. It ended `21 passed, 0 failed`.
+The smoke set now has 31 tests and the planted faults M08, M10 and M12 of the
+jerk term. Later commits change only documents and records.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   flow self-test (7 s)
+ok   four-state run (6 s)
+ok   lint (11 s)
+ok   reference model (12 s)
+ok   fft unit (13 s)
+ok   infrastructure unit (36 s)
+ok   model tests (26 s)
+ok   lane trace probe (52 s)
+ok   control unit (95 s)
+ok   peak search unit (8 s)
+ok   accumulator unit (101 s)
+ok   capture unit (45 s)
+ok   lane unit (153 s)
+ok   synthesis (279 s)
+ok   resources (0 s)
+ok   pack (20 s)
+ok   netlist cell models (28 s)
+ok   planted faults (458 s)
+ok   top-level smoke (642 s)
+21 passed, 0 failed
+```
+
+
 ## Commit dc7d0c6 (release 1.0 records)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
