@@ -467,7 +467,8 @@ the rows below, and every row changed the specification.
        C/N0. A throttle change between T2 and the handoff is stated as not
        covered below 35 dB-Hz.
      - model runs ``handoff`` and ``acqdetect handoff`` with the steady-burn
-       and throttle profiles
+       and throttle profiles (steady met at 35 dB-Hz and above, throttle
+       missed in 2 of 200 and 2 of 80 at 35 dB-Hz, listed)
    * - J2
      - high
      - No recovery from a cutoff. A 4 g cutoff 5 s after T1 puts f(T2)
@@ -480,7 +481,9 @@ the rows below, and every row changed the specification.
        step 2. An event after T4, or one that leaves J_e in the throttle
        range, is stated as not seen, and firmware keeps planned events out
        of T2 to the handoff.
-     - model run ``handoff`` with a cutoff placed in each interval
+     - model run ``handoff`` with a cutoff placed in each interval (caught
+       from T1 to T3 apart from 4 of 200 chains, not seen late in T3 to T4
+       or after T4, as stated)
    * - J3
      - high
      - The formulas assumed epochs exactly 1 s apart, but T4 waits for the
@@ -488,7 +491,8 @@ the rows below, and every row changed the specification.
        and the line 22 Hz.
      - J_e, the line and the parabola use the measured epochs from the time
        stamps.
-     - model runs ``handoff`` with T4 - T3 drawn from 1 s to 1.05 s
+     - model runs ``handoff`` with T4 - T3 drawn from 1 s to 1.05 s (assuming
+       1 s instead fails two checks)
    * - J4
      - low
      - The budget's latency of 0.2 s (x = 1.2 s) needs the T4 refine to end
@@ -504,7 +508,8 @@ the rows below, and every row changed the specification.
        the Doppler 3.0 to 3.8 Hz off.
      - The launch search uses the J = 0 entries unless a cutoff or staging
        is planned inside the snapshot, and the offset's limit is stated.
-     - model run ``jerk-loss`` with and without the jerk entries
+     - model run ``jerk-loss`` with and without the jerk entries (0.03 to
+       0.07 dB)
    * - J6
      - low
      - With a jerk, dmax - dmin can be 2w - 1. Entry (1,500 Hz/s,
@@ -521,7 +526,8 @@ the rows below, and every row changed the specification.
      - They belong to the pass and are kept for its scan (the RTL already
        did this).
      - top-level ``jerk_job`` (entries with different walks in one job,
-       with stalls)
+       with stalls); a planted live read was not caught, see the README's
+       known issues
    * - J8
      - note
      - A job runs entries 0 to RATE_COUNT - 1 only, so a 39-entry search
