@@ -414,7 +414,10 @@ path to constrain.
     30 dB-Hz), and a cutoff between T3 and the handoff is not seen (up to
     43 Hz off), as the specification states. The profile's constant jerk
     over the whole of T2 to the handoff is harsher than the assumed 2 s
-    throttle change.
+    throttle change. One attempt (the noise-scaled switch) has been made. A
+    parabola fitted to four or five snapshots would have 1.23 or 1.12 sigma
+    of noise instead of 1.40, at 1 or 2 s more latency, and has not been
+    tried.
 23. The jerk entries gain little in a 200 ms search: the J = 0 entries lose
     0.03 to 0.07 dB against the 15-entry launch table, and at a = 0 the
     three jerk entries have the same columns, so noise picks one and its
