@@ -166,7 +166,7 @@ Development figures:
 | Netlist smoke test (RTL of d30ed60) | `2 passed, 0 failed`, registers and a full pass | runs/toptb/netlist-smoke.md |
 | Top-level jerk tests | jerk_job, jerk_errors, jerk_long, jerk_long_stall, jerk_stall_identity and ascent pass bit-exact (ascent: the right entry wins by 0.72 and 0.53 dB) | runs/toptb/jerk.md |
 | Board event tests | lock_drop, pin_reset, reset_cause, adc_absent and usb_clk_stop pass | doc/testplan.rst |
-| Full set with coverage (FULLSET_COMMIT) | FULLSET_FIGURE | runs/toptb/full-set.md |
+| Full set with coverage (4a2f939) | `74 passed, 0 failed` (73 tests and two stall identities) in 49 minutes; line coverage 97.3 % (2,802 of 2,880 lines) | runs/toptb/full-set.md, runs/toptb/coverage.md |
 | Jerk loss (ef02d3e) | fixed-point loss 0.02 to 0.03 dB against the twin on ascent-profile signals; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry table | runs/model/jerk-loss.md |
 | Handoff, three snapshots (ef02d3e) | steady burn: every handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 40/40 from a full search), 200/200 and 39/40 at 30 dB-Hz, 191/200 and 36/38 at 27.5 dB-Hz; throttle change: 198/200 and 78/80 at 35 dB-Hz | runs/model/handoff.md |
 | CI on a clean clone | `21 passed, 0 failed` in 12.3 minutes on a clean clone of 790820f | runs/ci/clean-clone.md |

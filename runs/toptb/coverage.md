@@ -1,5 +1,29 @@
 # Line coverage of the RTL
 
+## Commit 4a2f939 (jerk term, RESET_CAUSE)
+
+The full set of commit 4a2f939 (73 tests, runs/toptb/full-set.md) in the
+development checkout, not a release run: 97.3 % (2,802 of 2,880 lines)
+against the 90 % target. The files below 100 %:
+
+```
+  58.5 %     31 of    53 lines  rtl/core/acq_ca_code.v
+  74.6 %     50 of    67 lines  rtl/core/acq_horner_bank.v
+  94.6 %    244 of   258 lines  rtl/core/acq_peak.v
+  95.2 %     20 of    21 lines  rtl/fpga/acq_sram_1r1w.v
+  96.9 %    313 of   323 lines  rtl/core/acq_sequencer.v
+  97.3 %    181 of   186 lines  rtl/core/acq_lane.v
+  97.5 %    115 of   118 lines  rtl/core/acq_sram_ctrl.v
+  97.7 %    127 of   130 lines  rtl/core/acq_cap_filter.v
+  99.2 %    246 of   248 lines  rtl/core/acq_lane_frontend.v
+  99.6 %    269 of   270 lines  rtl/core/acq_trace.v
+```
+
+The new lines of the jerk term and RESET_CAUSE are covered apart from two
+lines of the front end and the sequencer's, which were not looked at line by
+line for this record.
+
+
 Verilator `--coverage-line` over the whole full top-level set, 62 tests, in
 the release run of commit 38ae1ff (`make toptb-coverage TOPTB_JOBS=7` as a
 part of `make release`, runs/release/release-1.0.md; runs/toptb/full-set.md

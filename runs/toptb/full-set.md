@@ -1,5 +1,34 @@
 # Top-level testbench, full set
 
+## Jerk term and board event tests, commit 4a2f939
+
+`make toptb-coverage TOPTB_JOBS=8` in the development checkout on commit
+4a2f939 (its RTL is that of d30ed60, and the RTL, testbench and model are
+unchanged up to the commit of this record), beside CI on a clean clone for
+its first twelve minutes. It ended `74 passed, 0 failed` (73 tests and the
+two stall identities) at 19:38 after 49 minutes with its build, and line
+coverage of 97.3 % (2,802 of 2,880 lines, runs/toptb/coverage.md). The
+longest test was snapshot_stamp (2,885 s). This is not a release run. The
+tests added since release 1.0:
+
+| Test | Verdict | Checks | Wall time | Core cycles/s |
+|---|---|---|---|---|
+| ascent | PASS | 61 passed, 0 failed | 874 s | 4,794 |
+| jerk_long | PASS | 64 passed, 0 failed | 1,162 s | 5,019 |
+| jerk_long_stall | PASS | 65 passed, 0 failed | 1,169 s | 4,985 |
+| jerk_job | PASS | 32 passed, 0 failed | 235 s | 5,515 |
+| jerk_errors | PASS | 42 passed, 0 failed | 33 s | 6,654 |
+| usb_clk_stop | PASS | 37 passed, 0 failed | 278 s | 6,384 |
+| reset_cause | PASS | 22 passed, 0 failed | 3 s | 5,967 |
+| adc_absent | PASS | 82 passed, 0 failed | 100 s | 5,796 |
+| pin_reset | PASS | 80 passed, 0 failed | 109 s | 5,733 |
+| lock_drop | PASS | 79 passed, 0 failed | 115 s | 5,612 |
+
+    PASS stall_identity: records and 1 grids identical
+    PASS jerk_stall_identity: records and 14 grids identical
+    74 passed, 0 failed
+
+
 ## Release run, commit 38ae1ff
 
 The full set as a part of `make release` (runs/release/release-1.0.md), from
