@@ -19,9 +19,14 @@ against the 90 % target. The files below 100 %:
   99.6 %    269 of   270 lines  rtl/core/acq_trace.v
 ```
 
-The new lines of the jerk term and RESET_CAUSE are covered apart from two
-lines of the front end and the sequencer's, which were not looked at line by
-line for this record.
+Every new line of the jerk term and RESET_CAUSE is covered. The two lines of
+the front end that no test reaches are the saturation of a column offset
+beyond 8 bits (the check at START refuses every entry that could reach it)
+and the default branch of the issuer's state machine. The ten of the
+sequencer are a START while RST_SRAM is 1 (ERROR 2 at once), a job on a slot
+that is not valid (ERROR 1), the clear handshake seen in its first cycle,
+and a default branch. None of them is new, and the top-level set does not
+reach them.
 
 
 Verilator `--coverage-line` over the whole full top-level set, 62 tests, in
