@@ -62,12 +62,13 @@ MODEL_HANDOFF_CUTOFF_CN0 ?= 40
 MODEL_HANDOFF_TRIALS ?= 100
 MODEL_HANDOFF_SEARCH_TRIALS ?= 20
 MODEL_HANDOFF_SEARCH_CUTOFF_CN0 ?= none
+MODEL_HANDOFF_SNAPSHOTS ?= 4
 MODEL_JERK_LOSS_TRIALS ?= 60
 MODEL_BASIC_RUNS := signs jerk-signs speed scaling loss cn0cal boundary ratebias
 MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)
 MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_HANDOFF_THREADS) handoff $(MODEL_RUNS_DIR) \
 	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0) --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) \
-	--cutoff-cn0 $(MODEL_HANDOFF_SEARCH_CUTOFF_CN0)
+	--cutoff-cn0 $(MODEL_HANDOFF_SEARCH_CUTOFF_CN0) --snapshots $(MODEL_HANDOFF_SNAPSHOTS)
 
 .PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff model-jerk-loss
 
@@ -87,7 +88,7 @@ model-handoff-search: $(MODEL_BUILD)/acqdetect
 model-handoff: $(MODEL_BUILD)/acqruns
 	$(MODEL_BUILD)/acqruns --threads $(MODEL_HANDOFF_THREADS) --cn0 $(MODEL_HANDOFF_CN0) \
 	  --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) --cutoff-cn0 $(MODEL_HANDOFF_CUTOFF_CN0) \
-	  handoff $(MODEL_RUNS_DIR) $(MODEL_HANDOFF_TRIALS)
+	  --snapshots $(MODEL_HANDOFF_SNAPSHOTS) handoff $(MODEL_RUNS_DIR) $(MODEL_HANDOFF_TRIALS)
 
 model-jerk-loss: $(MODEL_BUILD)/acqruns
 	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) jerk-loss $(MODEL_RUNS_DIR) $(MODEL_JERK_LOSS_TRIALS)

@@ -1206,13 +1206,15 @@ int spec_id(const handoff::ChainSpec& spec) {
 
 // Snapshots after T1 draw their phase and data bits from the chain's own stream
 handoff::Outcome handoff_chain(const HandoffTrial& trial, uint64_t seed, double cn0, const handoff::ChainSpec& spec,
-                               handoff::Motion& truth) {
+                               int snapshots, handoff::Motion& truth) {
     uint64_t base = mix_seed(seed * 1000 + uint64_t(cn0 * 10) + 50000000, uint64_t(spec_id(spec)));
     handoff::Chain chain;
     int prn = trial.signal.prn;
     chain.job = [prn] { return make_job(prn); };
     chain.truth = trial.motion;
     chain.random.seed(base);
+    chain.snapshots = snapshots;
+    chain.spacing_random.seed(mix_seed(base, 1000));
     SignalSpec signal = trial.signal;
     chain.capture = [signal, base](handoff::Chain& c, double epoch, int index) {
         SignalConfig config;
@@ -1240,15 +1242,17 @@ struct HandoffOptions {
     std::vector<double> throttle = {40, 35, 30};
     std::vector<double> cutoff;
     bool reuse = false;
+    int snapshots = 4;
 };
 
 int run_handoff_search(const std::string& outdir, const HandoffOptions& options) {
     SearchPlan plan = full_search_plan();
     say("# handoff after a full search (%zu passes): %d trials per C/N0, jerk +-%.2f Hz/s^2, 50 bit/s data in every "
-        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, T4 - T3 from 1.00 to 1.05 s, handoff %.1f s "
-        "after T4's epoch, detection threshold %.0f, T2 windows +-%.0f Hz and +-%.0f Hz; throttle %.1f Hz/s^2 from "
+        "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, %d snapshots before the handoff, each after "
+        "T3 1.00 to 1.05 s after the one before, handoff %.1f s after the last one's epoch, detection threshold %.0f, T2 windows +-%.0f Hz and +-%.0f Hz; throttle %.1f Hz/s^2 from "
         "T2 - 0.5 s; cutoff %.0f Hz/s\n",
-        plan.passes.size(), options.trials, handoff::kSteadyJerk, handoff::kLatency, handoff::kThreshold,
+        plan.passes.size(), options.trials, handoff::kSteadyJerk, options.snapshots, handoff::kLatency,
+        handoff::kThreshold,
         handoff::t2_half_span(1), handoff::t2_half_span(10.8), handoff::kThrottleJerk, handoff::kCutoffRate);
     std::string cache_path = outdir + "/handoff-search-t0.txt";
     std::vector<std::pair<std::string, std::string>> cache;
@@ -1338,7 +1342,8 @@ int run_handoff_search(const std::string& outdir, const HandoffOptions& options)
 
         // One chain per profile and gap
         std::vector<handoff::ChainSpec> specs = handoff::chain_specs(
-            listed(options.steady, cn0), listed(options.throttle, cn0), listed(options.cutoff, cn0));
+            listed(options.steady, cn0), listed(options.throttle, cn0), listed(options.cutoff, cn0),
+            options.snapshots);
         std::vector<handoff::ChainRecord> records;
         for (int i = 0; i < trials; ++i)
             if (results[i].search.peak.best >= handoff::kThreshold)
@@ -1346,7 +1351,8 @@ int run_handoff_search(const std::string& outdir, const HandoffOptions& options)
                     records.push_back({i, results[i].detected, spec, {}, {}});
         parallel_for(int(records.size()), [&](int k) {
             handoff::ChainRecord& r = records[k];
-            r.outcome = handoff_chain(results[r.trial], uint64_t(r.trial + 1), cn0, r.spec, r.truth);
+            r.outcome = handoff_chain(results[r.trial], uint64_t(r.trial + 1), cn0, r.spec, options.snapshots,
+                                      r.truth);
         });
 
         int detected = 0, pair_fallbacks = 0;
@@ -1376,7 +1382,7 @@ int run_handoff_search(const std::string& outdir, const HandoffOptions& options)
             "a detected trial %u, |f_0| max %.2f Hz, |f_1| max %.2f Hz, |a_01| max %.2f Hz/s, %zu chains (%.0f s)\n",
             cn0, detected, trials, low, high, pair_fallbacks, weakest, handoff::percentile(f0, 1),
             handoff::percentile(f1, 1), handoff::percentile(rate01, 1), records.size(), seconds_since(start));
-        failures += handoff::report(say, cn0, records, check);
+        failures += handoff::report(say, cn0, records, check, options.snapshots);
         failures += !check(detected == trials);
     }
     std::fclose(cache_file);
@@ -1439,20 +1445,23 @@ int main(int argc, char** argv) {
                 handoff_options.throttle = parse_cn0s(text(i));
             else if (!std::strcmp(argv[i], "--cutoff-cn0"))
                 handoff_options.cutoff = parse_cn0s(text(i));
+            else if (!std::strcmp(argv[i], "--snapshots"))
+                handoff_options.snapshots = number(i);
             else if (argv[i][0] == '-')
                 throw std::invalid_argument(std::string("unknown option ") + argv[i]);
             else
                 args.push_back(argv[i]);
         }
         if (args.size() != 2 || (args[0] != "detect" && args[0] != "handoff") ||
-            options.noise[kFixed] < 1 || options.noise[kFloat] < 1 || handoff_options.trials < 1)
+            options.noise[kFixed] < 1 || options.noise[kFloat] < 1 || handoff_options.trials < 1 ||
+            (handoff_options.snapshots != 3 && handoff_options.snapshots != 4))
             throw std::invalid_argument("bad arguments");
     } catch (const std::exception& e) {
         std::fprintf(stderr,
                      "acqdetect: %s\nusage: acqdetect [--threads N] detect OUTDIR [--noise N] [--noise-float N] "
                      "[--trials N] [--trials-float N] [--full N] [--reuse] [--cn0 LIST]\n"
                      "       acqdetect [--threads N] handoff OUTDIR [--trials N] [--cn0 LIST] [--throttle-cn0 LIST] "
-                     "[--cutoff-cn0 LIST] [--reuse]\n",
+                     "[--cutoff-cn0 LIST] [--snapshots 3|4] [--reuse]\n",
                      e.what());
         return 2;
     }

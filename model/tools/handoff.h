@@ -1,4 +1,4 @@
-// Handoff procedure of the model runs: refine pair, three refines before the handoff, event restart
+// Handoff procedure of the model runs: refine pair, three or four refines before the handoff, event restart
 #pragma once
 
 #include "acq_model.h"
@@ -18,7 +18,7 @@ namespace handoff {
 
 constexpr double kThreshold = 610;          // detection threshold at the reset scaling
 constexpr double kHalfCell = 12.5;
-constexpr double kLatency = 0.2;            // T4's reference epoch to the handoff
+constexpr double kLatency = 0.2;            // last snapshot's reference epoch to the handoff
 constexpr double kSteadyJerk = 0.86;        // Hz/s^2, 1.5 g to 4 g in 150 s
 constexpr double kThrottleJerk = 25.8;      // Hz/s^2, 1 g in 2 s
 constexpr double kThrottleRate = 51.5;      // Hz/s, one throttle change of 1 g
@@ -144,6 +144,12 @@ struct Chain {
     std::function<acq::Snapshot(Chain& chain, double epoch, int index)> capture;
     Motion truth;
     std::mt19937_64 random;
+    int snapshots = 3;                      // refined before the handoff, T2 to T4 or T2 to T5
+    double t5_spacing = 1;                  // T5 - T4 of the current round
+
+    // T5 - T4 is drawn from a stream of its own, so that T2 to T4 get the same snapshots with three
+    // or four
+    std::mt19937_64 spacing_random;
     int captures = 0;
 
     acq::Snapshot take(double epoch) { return capture(*this, epoch, captures++); }
@@ -206,11 +212,77 @@ inline Refine refine_pair(Chain& chain, const acq::Snapshot& snap, double t1, do
 }
 
 struct Round {
-    Refine f1, f2, f3, f4;
-    int refines = 1;                        // f1 to f4 taken in this round
+    Refine f1, f2, f3, f4, f5;
+    int refines = 1;                        // f1 onwards taken in this round
     double je = NAN, threshold = NAN, cn0 = NAN;
+    double residual = NAN, residual_limit = NAN;
     std::string event;                      // why the round restarted
+
+    std::vector<const Refine*> taken() const {
+        const Refine* all[5] = {&f1, &f2, &f3, &f4, &f5};
+        return std::vector<const Refine*>(all, all + refines);
+    }
 };
+
+// Least-squares polynomial of a degree through (epoch, value) points, as weights on the values of the
+// polynomial's value at t (derivative 0) or of its second derivative. Time is taken from the mean epoch.
+inline std::vector<double> fit_weights(const std::vector<double>& epochs, int degree, double t, int derivative) {
+    size_t n = epochs.size();
+    int m = degree + 1;
+    double mean_epoch = 0;
+    for (double e : epochs)
+        mean_epoch += e / n;
+
+    // Normal equations, inverted by Gauss-Jordan
+    double a[3][6] = {};
+    for (int i = 0; i < m; ++i) {
+        for (int j = 0; j < m; ++j)
+            for (double e : epochs)
+                a[i][j] += std::pow(e - mean_epoch, i + j);
+        a[i][m + i] = 1;
+    }
+    for (int i = 0; i < m; ++i) {
+        double pivot = a[i][i];
+        for (int j = 0; j < 2 * m; ++j)
+            a[i][j] /= pivot;
+        for (int k = 0; k < m; ++k)
+            if (k != i) {
+                double factor = a[k][i];
+                for (int j = 0; j < 2 * m; ++j)
+                    a[k][j] -= factor * a[i][j];
+            }
+    }
+
+    double x = t - mean_epoch;
+    double basis[3] = {1, x, x * x};
+    if (derivative == 2)
+        basis[0] = basis[1] = 0, basis[2] = 2;
+    std::vector<double> weights(n, 0);
+    for (size_t k = 0; k < n; ++k)
+        for (int i = 0; i < m; ++i)
+            for (int j = 0; j < m; ++j)
+                weights[k] += basis[i] * a[i][m + j] * std::pow(epochs[k] - mean_epoch, j);
+    return weights;
+}
+
+inline double apply_weights(const std::vector<double>& weights, const std::vector<double>& values) {
+    double sum = 0;
+    for (size_t k = 0; k < weights.size(); ++k)
+        sum += weights[k] * values[k];
+    return sum;
+}
+
+inline double weight_gain(const std::vector<double>& weights) {
+    double sum = 0;
+    for (double w : weights)
+        sum += w * w;
+    return std::sqrt(sum);
+}
+
+// J_e of four points: the least-squares parabola's second derivative
+inline double jerk_of_four(const std::vector<double>& epochs, const std::vector<double>& values) {
+    return apply_weights(fit_weights(epochs, 2, 0, 2), values);
+}
 
 struct Outcome {
     std::vector<Round> rounds;
@@ -223,6 +295,44 @@ struct Outcome {
     std::string failure;                    // exception that stopped the chain
     bool within() const { return handed_off && std::fabs(error) <= kHalfCell; }
 };
+
+// Four frequencies on their epochs: J_e from the least-squares parabola, switch at three times its noise,
+// and a restart when the parabola leaves more than 3 sigma_e of residual
+inline void hand_off_four(const Chain& chain, Round& r, Outcome& out) {
+    std::vector<double> epochs = {r.f2.epoch, r.f3.epoch, r.f4.epoch, r.f5.epoch};
+    std::vector<double> values = {r.f2.f, r.f3.f, r.f4.f, r.f5.f};
+    double th = r.f5.epoch + kLatency;
+    std::vector<double> jerk_weights = fit_weights(epochs, 2, 0, 2);
+    r.je = apply_weights(jerk_weights, values);
+    r.cn0 = estimate_cn0((double(r.f2.best) + r.f3.best + r.f4.best + r.f5.best) / 4);
+    double sigma = expected_sigma(r.cn0);
+    r.threshold = 3 * weight_gain(jerk_weights) * sigma;
+
+    double squares = 0;
+    for (size_t k = 0; k < epochs.size(); ++k) {
+        double fitted = apply_weights(fit_weights(epochs, 2, epochs[k], 0), values);
+        squares += (values[k] - fitted) * (values[k] - fitted);
+    }
+    r.residual = std::sqrt(squares / epochs.size());
+    r.residual_limit = 3 * sigma;
+
+    char text[64];
+    if (std::fabs(r.je) > kEventJerk) {
+        std::snprintf(text, sizeof text, "|J_e| %.1f Hz/s^2", std::fabs(r.je));
+        r.event = text;
+        return;
+    }
+    if (r.residual > r.residual_limit) {
+        std::snprintf(text, sizeof text, "parabola residual %.1f Hz", r.residual);
+        r.event = text;
+        return;
+    }
+    out.parabola = std::fabs(r.je) >= r.threshold;
+    out.f = apply_weights(fit_weights(epochs, out.parabola ? 2 : 1, th, 0), values);
+    out.time = th;
+    out.error = out.f - chain.truth.frequency(th);
+    out.handed_off = true;
+}
 
 // Steps 2 to 5 from a found (t0, f0, a0) and the first round's step 2. gap is T2 - T1 of the first
 // round and spacing its T4 - T3; a restart uses 1 s and draws the spacing.
@@ -238,7 +348,7 @@ inline Outcome run_chain(Chain& chain, double t0, double f0, double a0, const Re
         if (f1.found())
             last = f1;
         double a01 = (f1.f - f0) / (f1.epoch - t0);
-        double t2 = f1.epoch + gap, t3 = t2 + 1, t4 = t3 + spacing;
+        double t2 = f1.epoch + gap, t3 = t2 + 1, t4 = t3 + spacing, t5 = t4 + chain.t5_spacing;
         double latest = t2;
 
         // T2, T3 and T4 at the rate a_01
@@ -271,6 +381,21 @@ inline Outcome run_chain(Chain& chain, double t0, double f0, double a0, const Re
                 r.refines = 4;
                 if (!r.f4.found()) {
                     r.event = "f_4 not found";
+                } else if (chain.snapshots == 4) {
+                    last = r.f4;
+                    latest = t5;
+                    acq::Snapshot snap5 = chain.take(t5);
+                    double line = r.f3.f + (r.f4.f - r.f3.f) * (t5 - t3) / (t4 - t3);
+                    r.f5 = refine_or_fallback(chain, snap5, t5, {a01}, [&](double) { return line; }, 125,
+                                              [&](double rate) { return r.f4.f + rate * (t5 - t4); },
+                                              std::max(125.0, kRateStep / 2 * (t5 - t4)));
+                    r.refines = 5;
+                    if (!r.f5.found()) {
+                        r.event = "f_5 not found";
+                    } else {
+                        last = r.f5;
+                        hand_off_four(chain, r, out);
+                    }
                 } else {
                     last = r.f4;
 
@@ -299,11 +424,12 @@ inline Outcome run_chain(Chain& chain, double t0, double f0, double a0, const Re
                 }
             }
         }
-        for (const Refine* step : {&r.f1, &r.f2, &r.f3, &r.f4})
+        for (const Refine* step : r.taken())
             out.fallbacks += step->fallback;
         out.rounds.push_back(r);
         if (out.handed_off) {
-            out.missed = !r.f1.hit || !r.f2.hit || !r.f3.hit || !r.f4.hit;
+            for (const Refine* step : r.taken())
+                out.missed |= !step->hit;
             return out;
         }
         if (round == kMaxRestarts)
@@ -319,6 +445,8 @@ inline Outcome run_chain(Chain& chain, double t0, double f0, double a0, const Re
         f1 = refine_pair(chain, snap1, t1, f0, a0, t0);
         gap = 1;
         spacing = 1 + 0.05 * chain.unit();
+        if (chain.snapshots == 4)
+            chain.t5_spacing = 1 + 0.05 * chain.unit();
     }
 }
 
@@ -340,19 +468,24 @@ enum class Profile { kSteady, kThrottle, kCutoff };
 struct ChainSpec {
     Profile profile = Profile::kSteady;
     int gap = 0;                            // index into kGaps
-    int placement = 0;                      // cutoff: 0 T1-T2, 1 T2-T3, 2 T3-T4, 3 T4-handoff
+    int placement = 0;                      // cutoff: index into the placements of the snapshot count
     double duration = 0;                    // cutoff ramp, s
 };
 
 const double kGaps[2] = {1.0, 10.8};
 const char* const kPlacements[4] = {"T1-T2", "T2-T3", "T3-T4", "T4-handoff"};
+const char* const kPlacementsOfFour[5] = {"T1-T2", "T2-T3", "T3-T4", "T4-T5", "T5-handoff"};
+
+inline const char* placement_name(int placement, int snapshots) {
+    return snapshots == 4 ? kPlacementsOfFour[placement] : kPlacements[placement];
+}
 
 inline const char* profile_name(Profile p) {
     return p == Profile::kSteady ? "steady" : (p == Profile::kThrottle ? "throttle" : "cutoff");
 }
 
 // Chains of one trial at a C/N0
-inline std::vector<ChainSpec> chain_specs(bool steady, bool throttle, bool cutoff) {
+inline std::vector<ChainSpec> chain_specs(bool steady, bool throttle, bool cutoff, int snapshots) {
     std::vector<ChainSpec> specs;
     for (int g = 0; g < 2; ++g) {
         if (steady)
@@ -361,23 +494,28 @@ inline std::vector<ChainSpec> chain_specs(bool steady, bool throttle, bool cutof
             specs.push_back({Profile::kThrottle, g, 0, 0});
         if (cutoff)
             for (double duration : {0.1, 1.0})
-                for (int p = 0; p < 4; ++p)
+                for (int p = 0; p < snapshots + 1; ++p)
                     specs.push_back({Profile::kCutoff, g, p, duration});
     }
     return specs;
 }
 
-// Profile terms on the T0 motion and the first round's T4 - T3. T1 is shared by every chain of a
-// trial, so a cutoff in T1-T2 starts after T1's snapshot has ended.
+// Profile terms on the T0 motion and the first round's T4 - T3 (and T5 - T4). T1 is shared by every
+// chain of a trial, so a cutoff in T1-T2 starts after T1's snapshot has ended.
 inline double apply_profile(const ChainSpec& spec, Chain& chain) {
     double spacing = 1 + 0.05 * chain.unit();
     double t2 = 1 + kGaps[spec.gap], t3 = t2 + 1, t4 = t3 + spacing;
+    if (chain.snapshots == 4)
+        chain.t5_spacing = 1 + 0.05 * std::uniform_real_distribution<double>(0.0, 1.0)(chain.spacing_random);
+    double t5 = t4 + chain.t5_spacing;
     if (spec.profile == Profile::kThrottle) {
         chain.truth.throttle_start = t2 - 0.5;
         chain.truth.throttle_jerk = chain.unit() < 0.5 ? -kThrottleJerk : kThrottleJerk;
     }
     if (spec.profile == Profile::kCutoff) {
-        const double edges[5] = {1.1, t2, t3, t4, t4 + kLatency};
+        const double edges_of_three[5] = {1.1, t2, t3, t4, t4 + kLatency};
+        const double edges_of_four[6] = {1.1, t2, t3, t4, t5, t5 + kLatency};
+        const double* edges = chain.snapshots == 4 ? edges_of_four : edges_of_three;
         double low = edges[spec.placement], high = edges[spec.placement + 1];
         chain.truth.event_start = low + (high - low) * chain.unit();
         chain.truth.event_duration = spec.duration;
@@ -443,16 +581,24 @@ struct Summary {
         worst = std::max(worst, std::fabs(o.error));
         errors.push_back(std::fabs(o.error));
 
-        // J_e against the same divided difference of the true frequency
+        // J_e against the same estimate made from the true frequency
         const Round& r = o.rounds.back();
         double t2 = r.f2.epoch, t3 = r.f3.epoch, t4 = r.f4.epoch;
-        double d23 = (truth.frequency(t3) - truth.frequency(t2)) / (t3 - t2);
-        double d34 = (truth.frequency(t4) - truth.frequency(t3)) / (t4 - t3);
-        je_errors.push_back(r.je - 2 * (d34 - d23) / (t4 - t2));
+        if (r.refines == 5) {
+            std::vector<double> epochs = {t2, t3, t4, r.f5.epoch}, values;
+            for (double t : epochs)
+                values.push_back(truth.frequency(t));
+            je_errors.push_back(r.je - jerk_of_four(epochs, values));
+        } else {
+            double d23 = (truth.frequency(t3) - truth.frequency(t2)) / (t3 - t2);
+            double d34 = (truth.frequency(t4) - truth.frequency(t3)) / (t4 - t3);
+            je_errors.push_back(r.je - 2 * (d34 - d23) / (t4 - t2));
+        }
         cn0s.push_back(r.cn0);
-        for (const Refine* step : {&r.f2, &r.f3, &r.f4})
-            if (step->hit)
-                refine_errors.push_back(step->error);
+        std::vector<const Refine*> steps = r.taken();
+        for (size_t k = 1; k < steps.size(); ++k)
+            if (steps[k]->hit)
+                refine_errors.push_back(steps[k]->error);
     }
 };
 
@@ -469,11 +615,19 @@ inline std::string round_text(const Round& r) {
         text += "; " + step("f_2", r.f2);
     if (r.refines >= 3)
         text += "; " + step("f_3", r.f3);
-    if (r.refines >= 4) {
-        char tail[120];
+    if (r.refines >= 4)
+        text += "; " + step("f_4", r.f4);
+    if (r.refines >= 5)
+        text += "; " + step("f_5", r.f5);
+    if (!std::isnan(r.je)) {
+        char tail[160];
         std::snprintf(tail, sizeof tail, "; J_e %+.1f Hz/s^2 against %.1f, C/N0 estimate %.1f dB-Hz", r.je,
                       r.threshold, r.cn0);
-        text += "; " + step("f_4", r.f4) + tail;
+        text += tail;
+        if (!std::isnan(r.residual)) {
+            std::snprintf(tail, sizeof tail, ", residual %.1f Hz against %.1f", r.residual, r.residual_limit);
+            text += tail;
+        }
     }
     if (!r.event.empty())
         text += "; EVENT " + r.event;
@@ -493,7 +647,7 @@ using Say = void (*)(const char* format, ...);
 // Chain lines, summaries and the checks of one C/N0. Steady and throttle must hand off within half a
 // cell in every detected trial; the cutoff chains are reported only.
 inline int report(Say say, double cn0, const std::vector<ChainRecord>& records,
-                  const std::function<bool(bool)>& check) {
+                  const std::function<bool(bool)>& check, int snapshots) {
     int failures = 0;
     for (const ChainRecord& c : records) {
         const Outcome& o = c.outcome;
@@ -502,8 +656,8 @@ inline int report(Say say, double cn0, const std::vector<ChainRecord>& records,
             continue;
         char what[96] = "";
         if (cutoff)
-            std::snprintf(what, sizeof what, " %.1f s in %s at %.2f s", c.spec.duration, kPlacements[c.spec.placement],
-                          c.truth.event_start);
+            std::snprintf(what, sizeof what, " %.1f s in %s at %.2f s", c.spec.duration,
+                          placement_name(c.spec.placement, snapshots), c.truth.event_start);
         if (c.spec.profile == Profile::kThrottle)
             std::snprintf(what, sizeof what, " %+.1f Hz/s^2 from %.1f s", c.truth.throttle_jerk, c.truth.throttle_start);
         say("cn0 %.1f trial %d %s%s, T2 - T1 = %.1f s: doppler %.1f rate %.1f jerk %+.2f\n", cn0, c.trial,
@@ -547,7 +701,7 @@ inline int report(Say say, double cn0, const std::vector<ChainRecord>& records,
     }
 
     for (double duration : {0.1, 1.0})
-        for (int p = 0; p < 4; ++p)
+        for (int p = 0; p < snapshots + 1; ++p)
             for (int g = 0; g < 2; ++g) {
                 Summary caught, missed;
                 for (const ChainRecord& c : records)
@@ -558,7 +712,7 @@ inline int report(Say say, double cn0, const std::vector<ChainRecord>& records,
                     continue;
                 say("cn0 %.1f cutoff %.1f s in %-10s T2 - T1 = %4.1f s: restarted %d/%d, within 12.5 Hz %d, max "
                     "%.2f Hz, no handoff %d; not restarted %d, within %d, max %.2f Hz, fallbacks %d\n",
-                    cn0, duration, kPlacements[p], kGaps[g], caught.chains, caught.chains + missed.chains,
+                    cn0, duration, placement_name(p, snapshots), kGaps[g], caught.chains, caught.chains + missed.chains,
                     caught.within, caught.worst, caught.chains - caught.handed_off, missed.chains, missed.within,
                     missed.worst, missed.fallbacks);
             }
