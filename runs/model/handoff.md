@@ -3,11 +3,13 @@
 We run the handoff procedure of the specification on the bit-exact model with
 the registers' reset scaling (SCALE 0x02AA0124, SCALE2 0x0A080555) and check
 the Doppler it hands off against 12.5 Hz. Since the jerk term, the procedure
-captures three snapshots just before the handoff (T2, T3 and T4). It takes a
-line or a parabola through their frequencies on the measured epochs, and it
-starts again from the refine pair when a refine finds nothing or the jerk
-estimate exceeds 40 Hz/s^2. Release 1.0 handed off along a line through two
-snapshots (T2 and T3). Its runs are kept in the second part of this record.
+captures three or four snapshots just before the handoff (T2 to T4, or T2
+to T5). It takes a line or a parabola through their frequencies on the
+measured epochs, and it starts again from the refine pair when a refine
+finds nothing or the jerk estimate exceeds 40 Hz/s^2. The make targets run
+four snapshots, whose runs come first in this record, and the three-snapshot
+runs follow. Release 1.0 handed off along a line through two snapshots (T2
+and T3). Its runs are kept in the last part of this record.
 
 There are two runs, as before. The windowed run (100 trials per C/N0)
 searches only the windows about the signal at T0 and has no data bits. The
@@ -19,20 +21,240 @@ a_01 errors of the windowed run, and of the full search at 30 and
 27.5 dB-Hz, are those of release 1.0's record to the hundredth. Only the
 steps after T1 differ.
 
-With the steady burn, every handoff is within 12.5 Hz at 40 and 35 dB-Hz in
-both runs. Below that the three snapshots do better than the pair. At
-30 dB-Hz the windowed run has 200/200 within against 194/200, and the full
-search 39/40 against 38/40. At 27.5 dB-Hz they have 191/200 against 185/200
-and 36/38 against 29/38, though 20 more full-search trials at 27.5 dB-Hz
-brought the count to 65/76. A throttle change is not met in every trial at
-35 dB-Hz (198/200 windowed, 78/80 in the extended full search), nor with
-data bits at 40 dB-Hz (79/80). In those trials the jerk estimate fell under
-the switch threshold and the line is about 10 Hz off, or data bits spoiled
-one frequency that the parabola amplifies. Those checks fail, and the misses
-are listed. A cutoff from T1 to T3 is caught and handed off correctly, apart
-from a few cases after the 10.8 s gap. A cutoff late between T3 and T4, or
-after T4, is not seen and is handed off up to 43 Hz off, as the
-specification expects.
+With four snapshots every windowed handoff of the steady and throttle
+chains is within 12.5 Hz at 30 dB-Hz and above, apart from 3 of 200
+throttle chains at 30 dB-Hz, and 191 of 200 steady chains are within at
+27.5 dB-Hz, as with three. With data bits the throttle at 35 dB-Hz is now
+met in 80 of 80 chains. At 40 dB-Hz, though, a data bit that spoils the
+last frequency costs three handoffs of 160 (one with three snapshots), so
+the 40 dB-Hz checks of the full search fail.
+
+With three snapshots and the steady burn, every handoff is within 12.5 Hz at
+40 and 35 dB-Hz in both runs. Below that the three snapshots do better than
+the pair. At 30 dB-Hz the windowed run has 200/200 within against 194/200,
+and the full search 39/40 against 38/40. At 27.5 dB-Hz they have 191/200
+against 185/200 and 36/38 against 29/38, though 20 more full-search trials
+at 27.5 dB-Hz brought the count to 65/76. A throttle change is not met in
+every trial at 35 dB-Hz (198/200 windowed, 78/80 in the extended full
+search), nor with data bits at 40 dB-Hz (79/80). In those trials the jerk
+estimate fell under the switch threshold and the line is about 10 Hz off, or
+data bits spoiled one frequency that the parabola amplifies. Those checks
+fail, and the misses are listed. A cutoff from T1 to T3 is caught and handed
+off correctly, apart from a few cases after the 10.8 s gap. A cutoff late
+between T3 and T4, or after T4, is not seen and is handed off up to 43 Hz
+off, as the specification expects.
+
+## Four snapshots before the handoff
+
+With three snapshots a throttle change is missed at 35 dB-Hz, because J_e of
+three points has a noise of `sqrt(6) sigma` and falls under the switch in
+about one chain in ten, and because the parabola through three points
+carries 1.40 sigma of noise into the handoff. We therefore added a fourth
+snapshot, T5, about 1 s after T4, and fit the four frequencies by least
+squares. The snapshot count is a parameter of the procedure
+(`--snapshots 3|4` of both tools, `MODEL_HANDOFF_SNAPSHOTS` in make, 4 by
+default). With 3 the procedure, its random draws and its figures are those
+of the next part of this record, whose commands now need
+`MODEL_HANDOFF_SNAPSHOTS=3` or `--snapshots 3`.
+
+### Procedure as run
+
+Steps up to the T4 refine are unchanged. The slots alternate, so T5 uses
+slot 1 again once the T3 refine is done.
+
+| Step | Epoch | Job |
+|---|---|---|
+| T5 refine | T5 = T4 + 1.00 to 1.05 s | rate a_01, the value at T5 of the line through (T3, f_3) and (T4, f_4), +- 125 Hz |
+| handoff | 0.2 s after T5's epoch | least-squares line while `|J_e| < 3 sigma_J`, else the least-squares parabola |
+
+A T5 refine under the threshold is run again with the 13 rates about
+`f_4 + r (T5 - T4)`, as for the other refines. T5 - T4 is drawn like
+T4 - T3 in every round, from a random stream of its own, so that a chain
+gets the same T2, T3 and T4 snapshots with three or four. The fits use the
+epochs as drawn, with weights computed from them.
+
+J_e is twice the quadratic coefficient of the least-squares parabola, and
+sigma_J is the noise that J_e would have if every frequency had an error of
+sigma_e. For epochs exactly 1 s apart `J_e = (f_2 - f_3 - f_4 + f_5) / 2`,
+so sigma_J equals sigma_e (8.4 Hz/s^2 for the switch at 35 dB-Hz, against
+20.6 Hz/s^2 with three snapshots). The C/N0 estimate behind sigma_e is taken
+from the mean best of the four refines. At 0.2 s after T5 the line and the
+parabola have these weights on f_2 to f_5 and this noise gain:
+
+| Fit | Weights | Noise | Bias from a jerk J |
+|---|---|---|---|
+| line | -0.26, 0.08, 0.42, 0.76 | 0.91 sigma | 0.82 J |
+| parabola | 0.15, -0.33, 0.01, 1.17 | 1.22 sigma | none |
+
+A steady burn therefore costs the line 0.7 Hz, and a throttle change left
+on the line would cost it 21 Hz. The throttle sits 6.2 sigma_J above the
+switch at 35 dB-Hz and 2.2 sigma_J above it at 30 dB-Hz.
+
+An event is taken, as before, when a refine of step 3 (now T2 to T5) finds
+nothing or `|J_e|` exceeds 40 Hz/s^2. Four points can also show a bend, so
+a chain restarts as well when the rms over the four points of the residual
+from the parabola exceeds 3 sigma_e. A single frequency off by e gives a
+residual rms of 0.34 e when it is f_3 or f_4, and only 0.11 e when it is
+f_2 or f_5.
+
+### Runs
+
+Every four-snapshot run is on commit 31465e4, with the tools built by make
+in the build folder (`BUILD=/var/cache/h10-build`) and a folder of its own
+as OUTDIR. At most two runs shared the host at a time. The
+full-search runs took their T0 searches from the cache of the extended
+three-snapshot run (`--reuse`, the same 40 searches per C/N0 as in its
+table), so they ran only the refines.
+
+| Run | Command | Time | Ended |
+|---|---|---|---|
+| W1 | `acqruns --threads 6 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 4 handoff OUTDIR 100` | 368 s | `10 passed, 0 failed` |
+| W2 | `acqruns --threads 6 --cn0 30,27.5 --throttle-cn0 none --cutoff-cn0 none --snapshots 4 handoff OUTDIR 100` | 287 s | `4 passed, 2 failed` |
+| W3 | `acqruns --threads 6 --cn0 none --throttle-cn0 none --cutoff-cn0 40 --snapshots 4 handoff OUTDIR 100` | 1,218 s | `1 passed, 0 failed` |
+| W4 | `acqruns --threads 5 --cn0 none --throttle-cn0 30 --cutoff-cn0 none --snapshots 4 handoff OUTDIR 100` | 160 s | `2 passed, 1 failed` |
+| S1 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 4 --reuse` | 94 s | `87 passed, 3 failed` |
+| S2 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 30,27.5 --throttle-cn0 30 --cutoff-cn0 none --snapshots 4 --reuse` | 88 s | `81 passed, 7 failed` |
+| S3 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 3 --reuse` | 90 s | `88 passed, 2 failed` |
+
+S3 repeats the three-snapshot procedure on the same commit. It gave the
+40-trial figures of the three-snapshot table at 40 and 35 dB-Hz to the
+hundredth (handoffs within, worst error, parabola and restart counts), so
+the parameter leaves that procedure as it was.
+
+### Against three snapshots
+
+Handoffs within 12.5 Hz over both gaps, and the worst error. The
+three-snapshot figures are those of its tables below, from commit ef02d3e
+(the windowed run of `make model-handoff` and the extended 40-trial full
+search), and at 40 and 35 dB-Hz also from S3.
+
+| C/N0 | Profile | Windowed, three | Windowed, four | Run | Full search, three | Full search, four | Run |
+|---|---|---|---|---|---|---|---|
+| 40 dB-Hz | steady | 200/200, 3.78 Hz | 200/200, 4.24 Hz | W1 | 80/80, 9.71 Hz | 79/80, 15.82 Hz | S1 |
+| 40 dB-Hz | throttle | 200/200, 4.28 Hz | 200/200, 4.28 Hz | W1 | 79/80, 13.60 Hz | 78/80, 19.30 Hz | S1 |
+| 35 dB-Hz | steady | 200/200, 8.43 Hz | 200/200, 5.35 Hz | W1 | 80/80, 8.83 Hz | 80/80, 12.18 Hz | S1 |
+| 35 dB-Hz | throttle | 198/200, 17.75 Hz | 200/200, 6.41 Hz | W1 | 78/80, 21.24 Hz | 80/80, 10.91 Hz | S1 |
+| 30 dB-Hz | steady | 200/200, 10.83 Hz | 200/200, 8.94 Hz | W2 | 78/80, 17.60 Hz | 78/80, 14.62 Hz | S2 |
+| 30 dB-Hz | throttle | 150/200, 19.01 Hz | 197/200, 13.24 Hz | W4 | 52/80, 30.35 Hz | 73/80, 30.42 Hz | S2 |
+| 27.5 dB-Hz | steady | 191/200, 22.63 Hz | 191/200, 30.65 Hz | W2 | 65/76, 22.09 Hz | 68/76, 31.74 Hz | S2 |
+
+Without data bits the fourth snapshot does what it was meant to do. Every
+throttle chain at 35 and 40 dB-Hz took the parabola, J_e had an error of
+2.0 to 2.3 Hz/s^2 rms at 35 dB-Hz (4.3 to 5.4 Hz/s^2 with three), and the
+throttle's rms handoff error fell from 3.5 and 4.2 Hz to 2.2 and 2.5 Hz.
+No steady chain took the parabola at 40 dB-Hz and one of 200 did at
+35 dB-Hz. At 30 dB-Hz the steady rms fell from 3.8 and 3.9 Hz to 3.7 and
+3.6 Hz. At 27.5 dB-Hz the count stayed at 191/200. Every refine of the nine misses
+was on the signal, and in most of them one frequency (usually f_5, which
+the line weighs by 0.76) was 15 to 25 Hz off. One of them took the
+parabola, because f_5 was 24 Hz off and put J_e just over the switch
+(18.3 against 18.0 Hz/s^2), and was handed off 30.65 Hz off.
+
+With data bits the throttle at 30 dB-Hz now takes the parabola in 78 of 80
+chains (6 of 80 with three), which lifts it from 52/80 to 73/80. The
+misses there are the parabola's own noise (1.22 times about 6 Hz).
+
+No chain of W1 or S1 restarted. In W2 three chains at 27.5 dB-Hz and in S2
+nine chains restarted after a refine under the threshold, and one throttle
+chain of S2 on `|J_e|` over 40 Hz/s^2. The residual rule restarted no chain
+outside the cutoff run.
+
+### Data bits at 40 dB-Hz
+
+With data bits the full search now misses three handoffs at 40 dB-Hz
+against one, so the steady check at 40 dB-Hz (1 s gap) fails where it
+passed with three snapshots. Each of the three has one refine 11 to 15 Hz
+off, with a best well below that of the others, which is what a bit edge
+inside a segment does to the fine-Doppler peak:
+
+```
+cn0 40.0 trial 11 throttle -25.8 Hz/s^2 from 1.5 s, T2 - T1 = 1.0 s: doppler 43189.7 rate 975.4 jerk -0.86
+  round 0: f_1 -1.16 Hz best 12496; f_2 -3.74 Hz best 10845; f_3 +1.38 Hz best 12420; f_4 -1.41 Hz best 11581; f_5 -11.49 Hz best 8116; J_e -34.2 Hz/s^2 against 4.7, C/N0 estimate 39.9 dB-Hz, residual 0.1 Hz against 4.8
+  handoff at 5.22 s along the parabola, error -14.45 Hz OVER 12.5 Hz
+cn0 40.0 trial 37 steady, T2 - T1 = 1.0 s: doppler -2347.4 rate -431.4 jerk +0.86
+  round 0: f_1 -2.28 Hz best 13159; f_2 -1.45 Hz best 15119; f_3 -3.82 Hz best 11867; f_4 -2.71 Hz best 10509; f_5 +12.67 Hz best 8483; J_e +9.6 Hz/s^2 against 4.5, C/N0 estimate 40.2 dB-Hz, residual 1.2 Hz against 4.6
+  handoff at 5.23 s along the parabola, error +15.82 Hz OVER 12.5 Hz
+```
+
+The parabola weighs f_5 by 1.17, and the residual hardly sees an error in
+f_5 (0.11 e, and 0.1 and 1.2 Hz in these two chains against limits of 4.8
+and 4.6 Hz). The steady chain took the
+parabola because its switch is now 4.5 Hz/s^2, and an error of 12.7 Hz in
+f_5 alone moves J_e by 6.3 Hz/s^2. With data bits the refines have 2.3 to
+3.1 Hz rms at 40 dB-Hz against a sigma_e of 1.57 Hz, so the switch sits at
+about 2 sigma of the real J_e noise there, and 3 of 80 steady chains took
+the parabola. A sigma_e with a floor for data bits (about 2.5 Hz) would put
+the steady chains back on the line, and a refine whose best falls well
+under that of the others could be taken again. Neither was run.
+
+### Cutoff
+
+W3, 40 dB-Hz, 100 chains per row. As before, a chain counts as caught when
+it restarted at least once, and the residual column counts the chains whose
+first restart came from the residual rule.
+
+| Cutoff | Starts between | T2 - T1 | Caught | Caught, within 12.5 Hz | Caught by the residual | Not caught, within 12.5 Hz | Not caught, worst |
+|---|---|---|---|---|---|---|---|
+| 0.1 s | T1 and T2 | 1 s | 100 | 100 | 0 | | |
+| 0.1 s | T1 and T2 | 10.8 s | 99 | 99 | 44 | 1 of 1 | 0.16 Hz |
+| 0.1 s | T2 and T3 | 1 s | 100 | 100 | 28 | | |
+| 0.1 s | T2 and T3 | 10.8 s | 100 | 100 | 28 | | |
+| 0.1 s | T3 and T4 | 1 s | 100 | 100 | 0 | | |
+| 0.1 s | T3 and T4 | 10.8 s | 100 | 100 | 0 | | |
+| 0.1 s | T4 and T5 | 1 s | 79 | 79 | 25 | 0 of 21 | 41.01 Hz |
+| 0.1 s | T4 and T5 | 10.8 s | 74 | 74 | 21 | 0 of 26 | 40.69 Hz |
+| 0.1 s | T5 and the handoff | 1 s | 0 | | | 59 of 100 | 30.21 Hz |
+| 0.1 s | T5 and the handoff | 10.8 s | 0 | | | 57 of 100 | 30.64 Hz |
+| 1 s | T1 and T2 | 1 s | 100 | 100 | 50 | | |
+| 1 s | T1 and T2 | 10.8 s | 100 | 98, 2 gave up | 49 | | |
+| 1 s | T2 and T3 | 1 s | 100 | 100 | 0 | | |
+| 1 s | T2 and T3 | 10.8 s | 100 | 100 | 0 | | |
+| 1 s | T3 and T4 | 1 s | 100 | 100 | 0 | | |
+| 1 s | T3 and T4 | 10.8 s | 100 | 100 | 0 | | |
+| 1 s | T4 and T5 | 1 s | 36 | 36 | 26 | 21 of 64 | 25.26 Hz |
+| 1 s | T4 and T5 | 10.8 s | 48 | 48 | 27 | 22 of 52 | 22.47 Hz |
+| 1 s | T5 and the handoff | 1 s | 0 | | | 100 of 100 | 5.08 Hz |
+| 1 s | T5 and the handoff | 10.8 s | 0 | | | 100 of 100 | 5.41 Hz |
+
+A cutoff between T3 and T4, which three snapshots missed in 30 to 62 of 100
+chains and handed off up to 43 Hz off, is now caught in every chain and
+handed off within 5.3 Hz. The blind spot has moved by one snapshot, and it
+is about as large between T4 and T5 as it was between T3 and T4. A cutoff
+after T5 behaves as one after T4 did. The residual rule gave the first restart
+in about half of the caught chains between T4 and T5, and in up to half of
+those between T1 and T3. We did not run four snapshots without the rule, so
+how many of these J_e would have caught alone is not known. The two chains that gave up (trials 34 and 97,
+1 s cutoff early in the 10.8 s gap) lost the signal at T2, whose snapshot
+and windows are those of three snapshots, and trial 97 is the 2 kHz
+sidelobe case shown below. Every other caught chain was handed off within
+5.3 Hz.
+
+### Checks
+
+The checks are those of the three-snapshot runs. W1 passed every one. The
+failed checks of the other runs:
+
+| Run | Failed checks |
+|---|---|
+| W2 | steady at 27.5 dB-Hz (both gaps) |
+| W4 | throttle at 30 dB-Hz (10.8 s gap) |
+| S1 | steady at 40 dB-Hz (1 s gap), throttle at 40 dB-Hz (both gaps) |
+| S2 | steady at 30 dB-Hz (both gaps), throttle at 30 dB-Hz (both gaps), steady at 27.5 dB-Hz (both gaps), detection at 27.5 dB-Hz |
+
+We planted one fault in a copy of acqruns built in the build folder. With
+the four epochs taken as T2, T2 + 1 s, T2 + 2 s and T2 + 3 s in the fits,
+10 windowed trials at 40 dB-Hz (steady and throttle) reached handoff
+errors of 120 Hz, several chains gave up after three restarts, and the run
+ended `1 passed, 4 failed`.
+
+### Not run
+
+The make targets were not run as such, and no run started from an empty
+build folder or made its own T0 searches. Neither the full search with
+20 trials nor the throttle at 27.5 dB-Hz was run, and the cutoff only
+windowed at 40 dB-Hz. The top-level handoff test still runs release 1.0's
+two pairs through the RTL. The specification's Handoff section still
+describes three snapshots.
 
 ## Three snapshots before the handoff
 
