@@ -115,11 +115,14 @@ table), so they ran only the refines.
 | S1 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 4 --reuse` | 94 s | `87 passed, 3 failed` |
 | S2 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 30,27.5 --throttle-cn0 30 --cutoff-cn0 none --snapshots 4 --reuse` | 88 s | `81 passed, 7 failed` |
 | S3 | `acqdetect --threads 6 handoff OUTDIR --trials 40 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 3 --reuse` | 90 s | `88 passed, 2 failed` |
+| S4 | `make model-handoff-search BUILD=/var/cache/h10-build MODEL_HANDOFF_THREADS=6` (20 trials, four snapshots, own T0 searches) | 948 s | `90 passed, 8 failed` |
+| W5 | `acqruns --threads 6 --cn0 35 --throttle-cn0 35 --cutoff-cn0 none --snapshots 3 handoff OUTDIR 100` | 173 s | `3 passed, 2 failed` |
 
-S3 repeats the three-snapshot procedure on the same commit. It gave the
-40-trial figures of the three-snapshot table at 40 and 35 dB-Hz to the
-hundredth (handoffs within, worst error, parabola and restart counts), so
-the parameter leaves that procedure as it was.
+S3 and W5 repeat the three-snapshot procedure on the same commit. S3 gave
+the 40-trial figures of the three-snapshot table at 40 and 35 dB-Hz to the
+hundredth (handoffs within, worst error, parabola and restart counts), and
+W5 the windowed figures at 35 dB-Hz, so the parameter leaves that procedure
+as it was.
 
 ### Against three snapshots
 
@@ -139,16 +142,16 @@ search), and at 40 and 35 dB-Hz also from S3.
 | 27.5 dB-Hz | steady | 191/200, 22.63 Hz | 191/200, 30.65 Hz | W2 | 65/76, 22.09 Hz | 68/76, 31.74 Hz | S2 |
 
 Without data bits the fourth snapshot does what it was meant to do. Every
-throttle chain at 35 and 40 dB-Hz took the parabola, J_e had an error of
-2.0 to 2.3 Hz/s^2 rms at 35 dB-Hz (4.3 to 5.4 Hz/s^2 with three), and the
-throttle's rms handoff error fell from 3.5 and 4.2 Hz to 2.2 and 2.5 Hz.
-No steady chain took the parabola at 40 dB-Hz and one of 200 did at
-35 dB-Hz. At 30 dB-Hz the steady rms fell from 3.8 and 3.9 Hz to 3.7 and
-3.6 Hz. At 27.5 dB-Hz the count stayed at 191/200. Every refine of the nine misses
-was on the signal, and in most of them one frequency (usually f_5, which
-the line weighs by 0.76) was 15 to 25 Hz off. One of them took the
-parabola, because f_5 was 24 Hz off and put J_e just over the switch
-(18.3 against 18.0 Hz/s^2), and was handed off 30.65 Hz off.
+throttle chain at 35 and 40 dB-Hz took the parabola, J_e had an error of 2.0
+to 2.3 Hz/s^2 rms at 35 dB-Hz (4.3 to 5.4 Hz/s^2 with three), and the
+throttle's rms handoff error at 35 dB-Hz fell from 3.5 and 4.2 Hz to 2.2 and
+2.5 Hz. No steady chain took the parabola at 40 dB-Hz and one of 200 did at
+35 dB-Hz. At 30 dB-Hz the steady rms fell from 3.8 and 3.9 Hz to 3.7 and 3.6
+Hz. At 27.5 dB-Hz the count stayed at 191/200. Every refine of the nine
+misses was on the signal, and in most of them one frequency (usually f_5,
+which the line weighs by 0.76) was 15 to 25 Hz off. One of them took the
+parabola, because f_5 was 24 Hz off and put J_e just over the switch (18.3
+against 18.0 Hz/s^2), and was handed off 30.65 Hz off.
 
 With data bits the throttle at 30 dB-Hz now takes the parabola in 78 of 80
 chains (6 of 80 with three), which lifts it from 52/80 to 73/80. The
@@ -159,13 +162,25 @@ nine chains restarted after a refine under the threshold, and one throttle
 chain of S2 on `|J_e|` over 40 Hz/s^2. The residual rule restarted no chain
 outside the cutoff run.
 
+The make target S4 searched its own T0 snapshots and found the same f_0
+errors as the cache. Against the 20-trial run of the make target with three
+snapshots (commit ef02d3e), handoffs within 12.5 Hz over both gaps and the
+worst error:
+
+| C/N0 | Steady, three | Steady, four | Throttle, three | Throttle, four |
+|---|---|---|---|---|
+| 40 dB-Hz | 40/40, 9.71 Hz | 40/40, 6.20 Hz | 39/40, 13.60 Hz | 39/40, 14.45 Hz |
+| 35 dB-Hz | 40/40, 7.46 Hz | 40/40, 12.18 Hz | 40/40, 11.50 Hz | 40/40, 10.91 Hz |
+| 30 dB-Hz | 39/40, 16.28 Hz | 38/40, 14.62 Hz | 23/40, 30.35 Hz | 38/40, 30.42 Hz |
+| 27.5 dB-Hz | 36/38, 18.98 Hz | 35/38, 15.45 Hz | not run | not run |
+
 ### Data bits at 40 dB-Hz
 
 With data bits the full search now misses three handoffs at 40 dB-Hz
 against one, so the steady check at 40 dB-Hz (1 s gap) fails where it
-passed with three snapshots. Each of the three has one refine 11 to 15 Hz
-off, with a best well below that of the others, which is what a bit edge
-inside a segment does to the fine-Doppler peak:
+passed with three snapshots. Each of the three has f_5 11.5 to 14.5 Hz off,
+in two of them with a best well below that of the other refines, as a bit
+edge inside a segment can give:
 
 ```
 cn0 40.0 trial 11 throttle -25.8 Hz/s^2 from 1.5 s, T2 - T1 = 1.0 s: doppler 43189.7 rate 975.4 jerk -0.86
@@ -178,14 +193,14 @@ cn0 40.0 trial 37 steady, T2 - T1 = 1.0 s: doppler -2347.4 rate -431.4 jerk +0.8
 
 The parabola weighs f_5 by 1.17, and the residual hardly sees an error in
 f_5 (0.11 e, and 0.1 and 1.2 Hz in these two chains against limits of 4.8
-and 4.6 Hz). The steady chain took the
-parabola because its switch is now 4.5 Hz/s^2, and an error of 12.7 Hz in
-f_5 alone moves J_e by 6.3 Hz/s^2. With data bits the refines have 2.3 to
-3.1 Hz rms at 40 dB-Hz against a sigma_e of 1.57 Hz, so the switch sits at
-about 2 sigma of the real J_e noise there, and 3 of 80 steady chains took
-the parabola. A sigma_e with a floor for data bits (about 2.5 Hz) would put
-the steady chains back on the line, and a refine whose best falls well
-under that of the others could be taken again. Neither was run.
+and 4.6 Hz). The steady chain took the parabola because its switch is now
+4.5 Hz/s^2, and an error of 12.7 Hz in f_5 alone moves J_e by 6.3 Hz/s^2.
+With data bits the refines have 2.3 to 3.1 Hz rms at 40 dB-Hz against a
+sigma_e of 1.57 Hz, so the switch sits at about 2 sigma of the real J_e
+noise there, and 3 of 80 steady chains took the parabola. A sigma_e with a
+floor for data bits (about 2.5 Hz) would put the steady chains back on the
+line, and a refine whose best falls well under that of the others could be
+taken again. Neither was run.
 
 ### Cutoff
 
@@ -240,19 +255,20 @@ failed checks of the other runs:
 | W4 | throttle at 30 dB-Hz (10.8 s gap) |
 | S1 | steady at 40 dB-Hz (1 s gap), throttle at 40 dB-Hz (both gaps) |
 | S2 | steady at 30 dB-Hz (both gaps), throttle at 30 dB-Hz (both gaps), steady at 27.5 dB-Hz (both gaps), detection at 27.5 dB-Hz |
+| S4 | throttle at 40 dB-Hz (1 s gap), steady and throttle at 30 dB-Hz (both gaps each), steady at 27.5 dB-Hz (both gaps), detection at 27.5 dB-Hz |
 
 We planted one fault in a copy of acqruns built in the build folder. With
 the four epochs taken as T2, T2 + 1 s, T2 + 2 s and T2 + 3 s in the fits,
 10 windowed trials at 40 dB-Hz (steady and throttle) reached handoff
-errors of 120 Hz, several chains gave up after three restarts, and the run
+errors of 120 Hz, four chains gave up after three restarts, and the run
 ended `1 passed, 4 failed`.
 
 ### Not run
 
-The make targets were not run as such, and no run started from an empty
-build folder or made its own T0 searches. Neither the full search with
-20 trials nor the throttle at 27.5 dB-Hz was run, and the cutoff only
-windowed at 40 dB-Hz. The top-level handoff test still runs release 1.0's
+`make model-handoff` was not run as such (its parts ran as W1 to W4), and
+no run started from an empty build folder. The full search with 40 trials
+of its own T0 searches, the throttle at 27.5 dB-Hz and the cutoff with data
+bits were not run. The top-level handoff test still runs release 1.0's
 two pairs through the RTL. The specification's Handoff section still
 describes three snapshots.
 
