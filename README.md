@@ -414,10 +414,16 @@ path to constrain.
     30 dB-Hz), and a cutoff between T3 and the handoff is not seen (up to
     43 Hz off), as the specification states. The profile's constant jerk
     over the whole of T2 to the handoff is harsher than the assumed 2 s
-    throttle change. One attempt (the noise-scaled switch) has been made. A
-    parabola fitted to four or five snapshots would have 1.23 or 1.12 sigma
-    of noise instead of 1.40, at 1 or 2 s more latency, and has not been
-    tried.
+    throttle change. Two attempts were made after the noise-scaled switch.
+    A fourth snapshot (least-squares fits, parabola noise 1.22 instead of
+    1.40 sigma, J_e noise sigma instead of 2.45 sigma, `--snapshots 4`)
+    meets the throttle change at 35 dB-Hz (200/200 windowed, 80/80 from a
+    full search) and lifts 30 dB-Hz (197/200 and 73/80), but misses 1 of 80
+    steady and 2 of 80 throttle handoffs at 40 dB-Hz with data bits, where
+    one refine's error of 11.5 to 14.5 Hz goes into the handoff; a floor on
+    sigma_e did not change that. The specification keeps three snapshots,
+    and the four-snapshot runs are in runs/model/handoff.md (commit
+    31465e4).
 23. The jerk entries gain little in a 200 ms search: the J = 0 entries lose
     0.03 to 0.07 dB against the 15-entry launch table, and at a = 0 the
     three jerk entries have the same columns, so noise picks one and its

@@ -52,10 +52,19 @@ about one chain in ten, and because the parabola through three points
 carries 1.40 sigma of noise into the handoff. We therefore added a fourth
 snapshot, T5, about 1 s after T4, and fit the four frequencies by least
 squares. The snapshot count is a parameter of the procedure
-(`--snapshots 3|4` of both tools, `MODEL_HANDOFF_SNAPSHOTS` in make, 4 by
-default). With 3 the procedure, its random draws and its figures are those
-of the next part of this record, whose commands now need
-`MODEL_HANDOFF_SNAPSHOTS=3` or `--snapshots 3`.
+(`--snapshots 3|4` of both tools, `MODEL_HANDOFF_SNAPSHOTS` in make). The
+make targets keep 3, the specification's procedure, whose random draws and
+figures are those of the next part of this record. The four-snapshot runs
+below need `MODEL_HANDOFF_SNAPSHOTS=4` or `--snapshots 4`. Four snapshots
+are not in the specification: they meet the throttle change at 35 dB-Hz but
+add misses at 40 dB-Hz with data bits (below), so the choice is left open.
+
+One more variant was run on a scratch copy of commit 31465e4 outside the
+repository: sigma_e held at 2.5 Hz or more (the refines' error with data
+bits levels out there), run S1 again with 12 threads. It gave the same
+counts (`87 passed, 3 failed`, 79/80 steady and 78/80 throttle at 40 dB-Hz),
+because the misses come from f_5 errors of 11.5 to 14.5 Hz with data bits,
+not from the switch.
 
 ### Procedure as run
 
