@@ -72,7 +72,7 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit 790820f it took 12.3 minutes and ended `21 passed, 0 failed`
+clone of commit 747ff99 it took 10.9 minutes and ended `21 passed, 0 failed`
 (runs/ci/clean-clone.md).
 
 Outside CI:
@@ -169,7 +169,7 @@ Development figures:
 | Full set with coverage (4a2f939) | `74 passed, 0 failed` (73 tests and two stall identities) in 49 minutes; line coverage 97.3 % (2,802 of 2,880 lines) | runs/toptb/full-set.md, runs/toptb/coverage.md |
 | Jerk loss (ef02d3e) | fixed-point loss 0.02 to 0.03 dB against the twin on ascent-profile signals; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry table | runs/model/jerk-loss.md |
 | Handoff, three snapshots (ef02d3e) | steady burn: every handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 40/40 from a full search), 200/200 and 39/40 at 30 dB-Hz, 191/200 and 36/38 at 27.5 dB-Hz; throttle change: 198/200 and 78/80 at 35 dB-Hz | runs/model/handoff.md |
-| CI on a clean clone | `21 passed, 0 failed` in 12.3 minutes on a clean clone of 790820f | runs/ci/clean-clone.md |
+| CI on a clean clone | `21 passed, 0 failed` in 10.9 minutes on a clean clone of 747ff99 | runs/ci/clean-clone.md |
 
 ### Release 1.0
 

@@ -1,5 +1,39 @@
 # CI on a clean clone
 
+## Commit 747ff99
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+747ff99 (the jerk term, the board event tests and the four-snapshot option
+of the model runs), 21:21 to 21:32 (10.9 minutes) on an otherwise idle
+machine. It ended `21 passed, 0 failed`. Later commits change only this
+record and the README.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   flow self-test (6 s)
+ok   four-state run (6 s)
+ok   lint (10 s)
+ok   reference model (12 s)
+ok   fft unit (12 s)
+ok   infrastructure unit (36 s)
+ok   model tests (26 s)
+ok   control unit (80 s)
+ok   lane trace probe (45 s)
+ok   peak search unit (7 s)
+ok   capture unit (32 s)
+ok   accumulator unit (85 s)
+ok   lane unit (122 s)
+ok   synthesis (240 s)
+ok   resources (0 s)
+ok   pack (21 s)
+ok   netlist cell models (27 s)
+ok   planted faults (392 s)
+ok   top-level smoke (565 s)
+21 passed, 0 failed
+```
+
+
 ## Commit 790820f (jerk term, board event tests)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
