@@ -1206,7 +1206,7 @@ int spec_id(const handoff::ChainSpec& spec) {
 
 // Snapshots after T1 draw their phase and data bits from the chain's own stream
 handoff::Outcome handoff_chain(const HandoffTrial& trial, uint64_t seed, double cn0, const handoff::ChainSpec& spec,
-                               int snapshots, handoff::Motion& truth) {
+                               int snapshots, bool last_pair, handoff::Motion& truth) {
     uint64_t base = mix_seed(seed * 1000 + uint64_t(cn0 * 10) + 50000000, uint64_t(spec_id(spec)));
     handoff::Chain chain;
     int prn = trial.signal.prn;
@@ -1214,6 +1214,7 @@ handoff::Outcome handoff_chain(const HandoffTrial& trial, uint64_t seed, double 
     chain.truth = trial.motion;
     chain.random.seed(base);
     chain.snapshots = snapshots;
+    chain.last_pair = last_pair;
     chain.spacing_random.seed(mix_seed(base, 1000));
     SignalSpec signal = trial.signal;
     chain.capture = [signal, base](handoff::Chain& c, double epoch, int index) {
@@ -1222,7 +1223,10 @@ handoff::Outcome handoff_chain(const HandoffTrial& trial, uint64_t seed, double 
         SignalSpec now = signal;
         now.phase = c.unit();
         now.data_seed = c.random() | 1;
-        now.data_phase = int(c.unit() * 20);
+        int drawn = int(c.unit() * 20);
+        now.data_phase = c.data_phase_shift >= 0 ? (c.last_data_phase + c.data_phase_shift) % 20 : drawn;
+        c.last_data_phase = now.data_phase;
+        c.data_phase_shift = -1;
         config.signals.push_back(c.truth.signal(epoch, now));
         return generate_snapshot(config);
     };
@@ -1243,15 +1247,17 @@ struct HandoffOptions {
     std::vector<double> cutoff;
     bool reuse = false;
     int snapshots = 4;
+    bool last_pair = false;
 };
 
 int run_handoff_search(const std::string& outdir, const HandoffOptions& options) {
     SearchPlan plan = full_search_plan();
     say("# handoff after a full search (%zu passes): %d trials per C/N0, jerk +-%.2f Hz/s^2, 50 bit/s data in every "
         "snapshot, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, %d snapshots before the handoff, each after "
-        "T3 1.00 to 1.05 s after the one before, handoff %.1f s after the last one's epoch, detection threshold %.0f, T2 windows +-%.0f Hz and +-%.0f Hz; throttle %.1f Hz/s^2 from "
+        "T3 1.00 to 1.05 s after the one before, handoff %.1f s after the last one's epoch%s, detection threshold %.0f, T2 windows +-%.0f Hz and +-%.0f Hz; throttle %.1f Hz/s^2 from "
         "T2 - 0.5 s; cutoff %.0f Hz/s\n",
         plan.passes.size(), options.trials, handoff::kSteadyJerk, options.snapshots, handoff::kLatency,
+        options.last_pair ? " (the last captured again 305 ms on, a third 303 ms later on a mismatch)" : "",
         handoff::kThreshold,
         handoff::t2_half_span(1), handoff::t2_half_span(10.8), handoff::kThrottleJerk, handoff::kCutoffRate);
     std::string cache_path = outdir + "/handoff-search-t0.txt";
@@ -1351,7 +1357,7 @@ int run_handoff_search(const std::string& outdir, const HandoffOptions& options)
                     records.push_back({i, results[i].detected, spec, {}, {}});
         parallel_for(int(records.size()), [&](int k) {
             handoff::ChainRecord& r = records[k];
-            r.outcome = handoff_chain(results[r.trial], uint64_t(r.trial + 1), cn0, r.spec, options.snapshots,
+            r.outcome = handoff_chain(results[r.trial], uint64_t(r.trial + 1), cn0, r.spec, options.snapshots, options.last_pair,
                                       r.truth);
         });
 
@@ -1447,6 +1453,8 @@ int main(int argc, char** argv) {
                 handoff_options.cutoff = parse_cn0s(text(i));
             else if (!std::strcmp(argv[i], "--snapshots"))
                 handoff_options.snapshots = number(i);
+            else if (!std::strcmp(argv[i], "--last-pair"))
+                handoff_options.last_pair = true;
             else if (argv[i][0] == '-')
                 throw std::invalid_argument(std::string("unknown option ") + argv[i]);
             else
@@ -1454,14 +1462,15 @@ int main(int argc, char** argv) {
         }
         if (args.size() != 2 || (args[0] != "detect" && args[0] != "handoff") ||
             options.noise[kFixed] < 1 || options.noise[kFloat] < 1 || handoff_options.trials < 1 ||
-            (handoff_options.snapshots != 3 && handoff_options.snapshots != 4))
+            (handoff_options.snapshots != 3 && handoff_options.snapshots != 4) ||
+            (handoff_options.last_pair && handoff_options.snapshots != 4))
             throw std::invalid_argument("bad arguments");
     } catch (const std::exception& e) {
         std::fprintf(stderr,
                      "acqdetect: %s\nusage: acqdetect [--threads N] detect OUTDIR [--noise N] [--noise-float N] "
                      "[--trials N] [--trials-float N] [--full N] [--reuse] [--cn0 LIST]\n"
                      "       acqdetect [--threads N] handoff OUTDIR [--trials N] [--cn0 LIST] [--throttle-cn0 LIST] "
-                     "[--cutoff-cn0 LIST] [--snapshots 3|4] [--reuse]\n",
+                     "[--cutoff-cn0 LIST] [--snapshots 3|4] [--last-pair] [--reuse]\n",
                      e.what());
         return 2;
     }

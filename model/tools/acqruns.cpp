@@ -858,7 +858,7 @@ int spec_id(const handoff::ChainSpec& spec) {
 }
 
 handoff::Outcome handoff_chain(uint64_t seed, double cn0, const HandoffTrial& trial, const handoff::ChainSpec& spec,
-                               int snapshots, handoff::Motion& truth) {
+                               int snapshots, bool last_pair, handoff::Motion& truth) {
     uint64_t base = mix_seed(seed * 1000 + uint64_t(cn0 * 10), uint64_t(spec_id(spec)));
     handoff::Chain chain;
     int prn = trial.prn;
@@ -866,6 +866,7 @@ handoff::Outcome handoff_chain(uint64_t seed, double cn0, const HandoffTrial& tr
     chain.truth = trial.motion;
     chain.random.seed(base);
     chain.snapshots = snapshots;
+    chain.last_pair = last_pair;
     chain.spacing_random.seed(mix_seed(base, 1000));
     chain.capture = [prn, cn0, base](handoff::Chain& c, double epoch, int index) {
         SignalConfig config;
@@ -888,12 +889,13 @@ bool listed(const std::vector<double>& list, double value) {
 }
 
 int run_handoff(int trials, const std::vector<double>& steady_cn0s, const std::vector<double>& throttle_cn0s,
-                const std::vector<double>& cutoff_cn0s, int snapshots) {
+                const std::vector<double>& cutoff_cn0s, int snapshots, bool last_pair) {
     say("# handoff: %d trials per C/N0, jerk +-%.2f Hz/s^2, T1 - T0 = T3 - T2 = 1 s, T2 - T1 = 1 s or 10.8 s, "
         "%d snapshots before the handoff, each after T3 1.00 to 1.05 s after the one before, handoff %.1f s after "
-        "the last one's epoch, T2 windows +-%.0f Hz and +-%.0f Hz, detection threshold %.0f; throttle %.1f Hz/s^2 "
+        "the last one's epoch%s, T2 windows +-%.0f Hz and +-%.0f Hz, detection threshold %.0f; throttle %.1f Hz/s^2 "
         "from T2 - 0.5 s; cutoff %.0f Hz/s\n",
-        trials, handoff::kSteadyJerk, snapshots, handoff::kLatency, handoff::t2_half_span(1), handoff::t2_half_span(10.8),
+        trials, handoff::kSteadyJerk, snapshots, handoff::kLatency,
+        last_pair ? " (the last captured again 305 ms on, a third 303 ms later on a mismatch)" : "", handoff::t2_half_span(1), handoff::t2_half_span(10.8),
         handoff::kThreshold, handoff::kThrottleJerk, handoff::kCutoffRate);
     std::vector<double> cn0s = steady_cn0s;
     for (const std::vector<double>* list : {&throttle_cn0s, &cutoff_cn0s})
@@ -916,7 +918,8 @@ int run_handoff(int trials, const std::vector<double>& steady_cn0s, const std::v
                     records.push_back({i + 1, results[i].detected, spec, {}, {}});
         parallel_for(int(records.size()), [&](int k) {
             handoff::ChainRecord& r = records[k];
-            r.outcome = handoff_chain(uint64_t(r.trial), cn0, results[r.trial - 1], r.spec, snapshots, r.truth);
+            r.outcome = handoff_chain(uint64_t(r.trial), cn0, results[r.trial - 1], r.spec, snapshots, last_pair,
+                                      r.truth);
         });
 
         int detected = 0, pair_fallbacks = 0;
@@ -1037,6 +1040,7 @@ int main(int argc, char** argv) {
     std::vector<double> throttle_cn0s = {40, 35, 30};
     std::vector<double> cutoff_cn0s = {40};
     int snapshots = 4;
+    bool last_pair = false;
     bool bad = false;
     for (int i = 1; i < argc; ++i) {
         if (!std::strcmp(argv[i], "--threads") && i + 1 < argc)
@@ -1049,6 +1053,8 @@ int main(int argc, char** argv) {
             bad |= !parse_cn0s(argv[++i], cutoff_cn0s);
         else if (!std::strcmp(argv[i], "--snapshots") && i + 1 < argc)
             snapshots = std::atoi(argv[++i]);
+        else if (!std::strcmp(argv[i], "--last-pair"))
+            last_pair = true;
         else if (argv[i][0] == '-')
             bad = true;
         else
@@ -1057,10 +1063,10 @@ int main(int argc, char** argv) {
     const std::vector<std::string> names = {"signs", "jerk-signs", "speed", "scaling", "loss", "jerk-loss",
                                             "cn0cal", "handoff", "boundary", "ratebias", "all"};
     int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
-    if (bad || (snapshots != 3 && snapshots != 4) || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0) ||
+    if (bad || (snapshots != 3 && snapshots != 4) || (last_pair && snapshots != 4) || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0) ||
         std::find(names.begin(), names.end(), args[0]) == names.end()) {
         std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] [--throttle-cn0 LIST] [--cutoff-cn0 LIST] "
-                             "[--snapshots 3|4] signs|jerk-signs|speed|scaling|loss|jerk-loss|cn0cal|handoff|boundary|ratebias|all "
+                             "[--snapshots 3|4] [--last-pair] signs|jerk-signs|speed|scaling|loss|jerk-loss|cn0cal|handoff|boundary|ratebias|all "
                              "OUTDIR [trials]\n");
         return 2;
     }
@@ -1092,7 +1098,7 @@ int main(int argc, char** argv) {
         run("jerk-loss", [&] { return run_jerk_loss(trials ? trials : 60); });
         run("cn0cal", [&] { return run_cn0_calibration(trials ? trials : 120); });
         run("handoff", [&] {
-            return run_handoff(trials ? trials : 100, handoff_cn0s, throttle_cn0s, cutoff_cn0s, snapshots);
+            return run_handoff(trials ? trials : 100, handoff_cn0s, throttle_cn0s, cutoff_cn0s, snapshots, last_pair);
         });
         run("boundary", [] { return run_boundary(); });
         run("ratebias", [] { return run_rate_bias(); });

@@ -1,4 +1,5 @@
-// Handoff procedure of the model runs: refine pair, three or four refines before the handoff, event restart
+// Handoff procedure of the model runs: refine pair, three or four refines before the handoff (the fourth
+// optionally captured again), event restart
 #pragma once
 
 #include "acq_model.h"
@@ -29,6 +30,10 @@ constexpr double kRateStep = 250;
 constexpr double kRateSpan = 1500;
 constexpr double kRateLimit = 1700;         // Hz/s, under the walk bound of the window
 constexpr int kMaxRestarts = 3;
+constexpr double kPairSpacing = 0.305;      // s from the last snapshot's start to its second capture's
+constexpr int kPairBitShift = 5;            // ms that the bit edges move within a segment between them
+constexpr double kThirdSpacing = 0.303;     // s from the second capture to a third, bit edges 8 ms on
+constexpr int kThirdBitShift = 3;
 
 // Mean rank-0 best of a refine against C/N0, best = kBestFloor + kBestPerHz x 10^(C/N0 / 10).
 // Fitted by the cn0cal run of acqruns on refine jobs over signals with data bits.
@@ -146,6 +151,12 @@ struct Chain {
     std::mt19937_64 random;
     int snapshots = 3;                      // refined before the handoff, T2 to T4 or T2 to T5
     double t5_spacing = 1;                  // T5 - T4 of the current round
+    bool last_pair = false;                 // with four: T5 captured again 305 ms on, a third on a mismatch
+
+    // Data-bit phase of the last capture, and the shift in code periods that the next capture takes on
+    // from it (-1: drawn afresh). The capture function reads and sets both.
+    int last_data_phase = 0;
+    int data_phase_shift = -1;
 
     // T5 - T4 is drawn from a stream of its own, so that T2 to T4 get the same snapshots with three
     // or four
@@ -212,14 +223,17 @@ inline Refine refine_pair(Chain& chain, const acq::Snapshot& snap, double t1, do
 }
 
 struct Round {
-    Refine f1, f2, f3, f4, f5;
+    Refine f1, f2, f3, f4, f5, f6, f7;      // f6 and f7: second and third capture of T5
     int refines = 1;                        // f1 onwards taken in this round
     double je = NAN, threshold = NAN, cn0 = NAN;
     double residual = NAN, residual_limit = NAN;
+    double pair_mismatch = NAN, pair_limit = NAN;
+    std::vector<double> fit_epochs;         // points of the four-snapshot fit
+    std::vector<double> fit_values;
     std::string event;                      // why the round restarted
 
     std::vector<const Refine*> taken() const {
-        const Refine* all[5] = {&f1, &f2, &f3, &f4, &f5};
+        const Refine* all[7] = {&f1, &f2, &f3, &f4, &f5, &f6, &f7};
         return std::vector<const Refine*>(all, all + refines);
     }
 };
@@ -296,15 +310,25 @@ struct Outcome {
     bool within() const { return handed_off && std::fabs(error) <= kHalfCell; }
 };
 
-// Four frequencies on their epochs: J_e from the least-squares parabola, switch at three times its noise,
-// and a restart when the parabola leaves more than 3 sigma_e of residual
-inline void hand_off_four(const Chain& chain, Round& r, Outcome& out) {
-    std::vector<double> epochs = {r.f2.epoch, r.f3.epoch, r.f4.epoch, r.f5.epoch};
-    std::vector<double> values = {r.f2.f, r.f3.f, r.f4.f, r.f5.f};
-    double th = r.f5.epoch + kLatency;
+// Four or more frequencies on their epochs: J_e from the least-squares parabola, switch at three times
+// its noise, and a restart when the parabola leaves more than 3 sigma_e of residual. The handoff is
+// kLatency after the last capture's epoch.
+inline void hand_off_fit(const Chain& chain, Round& r, Outcome& out, const std::vector<const Refine*>& points) {
+    std::vector<double> epochs, values;
+    double bests = 0, last = -INFINITY;
+    for (const Refine* p : points) {
+        epochs.push_back(p->epoch);
+        values.push_back(p->f);
+        bests += p->best;
+    }
+    for (const Refine* step : r.taken())
+        last = std::max(last, step->epoch);
+    r.fit_epochs = epochs;
+    r.fit_values = values;
+    double th = last + kLatency;
     std::vector<double> jerk_weights = fit_weights(epochs, 2, 0, 2);
     r.je = apply_weights(jerk_weights, values);
-    r.cn0 = estimate_cn0((double(r.f2.best) + r.f3.best + r.f4.best + r.f5.best) / 4);
+    r.cn0 = estimate_cn0(bests / points.size());
     double sigma = expected_sigma(r.cn0);
     r.threshold = 3 * weight_gain(jerk_weights) * sigma;
 
@@ -332,6 +356,66 @@ inline void hand_off_four(const Chain& chain, Round& r, Outcome& out) {
     out.time = th;
     out.error = out.f - chain.truth.frequency(th);
     out.handed_off = true;
+}
+
+// T5 again kPairSpacing later, with the bit edges 5 ms further on within the segments, so that a bit edge
+// in mid-segment, which flattens the peak and can move a refine by 10 to 15 Hz, does not fall in both.
+// The second frequency is compared with the one that T2 to T5 predict (line of f_4 and f_5 and the
+// four-point J_e); within 4 sqrt(2) sigma_e both go into the fit. Otherwise a third capture 303 ms on
+// (bit edges 8 ms from T5's) is refined and the two of the three that agree best are kept, or, without a
+// third, the one of the pair with the larger best.
+inline void last_pair(Chain& chain, Round& r, std::vector<const Refine*>& points, double a01, Refine& last,
+                      double& latest) {
+    double t4 = r.f4.epoch, t5 = r.f5.epoch;
+    double slope = (r.f5.f - r.f4.f) / (t5 - t4);
+    double jerk = jerk_of_four({r.f2.epoch, r.f3.epoch, t4, t5}, {r.f2.f, r.f3.f, r.f4.f, r.f5.f});
+    double rate5 = slope + jerk * (t5 - t4) / 2;
+    auto motion = [&](double t) { return rate5 * (t - t5) + jerk * (t - t5) * (t - t5) / 2; };
+    Centre predicted = [&](double) { return r.f5.f + motion(r.f5.epoch + kPairSpacing); };
+
+    double t6 = t5 + kPairSpacing;
+    latest = t6;
+    chain.data_phase_shift = kPairBitShift;
+    acq::Snapshot snap6 = chain.take(t6);
+    r.f6 = refine_or_fallback(chain, snap6, t6, {a01}, predicted, 125, predicted, 125);
+    r.refines = 6;
+    if (!r.f6.found())
+        return;
+    last = r.f6;
+    r.pair_mismatch = r.f6.f - predicted(0);
+    r.pair_limit = 4 * std::sqrt(2.0) * expected_sigma(estimate_cn0((double(r.f5.best) + r.f6.best) / 2));
+    if (std::fabs(r.pair_mismatch) <= r.pair_limit) {
+        points.push_back(&r.f6);
+        return;
+    }
+
+    double t7 = t6 + kThirdSpacing;
+    latest = t7;
+    chain.data_phase_shift = kThirdBitShift;
+    acq::Snapshot snap7 = chain.take(t7);
+    Centre third = [&](double) { return r.f5.f + motion(t7); };
+    r.f7 = refine_or_fallback(chain, snap7, t7, {a01}, third, 125, third, 125);
+    r.refines = 7;
+    points.pop_back();
+    if (!r.f7.found()) {
+        points.push_back(r.f6.best > r.f5.best ? &r.f6 : &r.f5);
+        return;
+    }
+    last = r.f7;
+    const Refine* three[3] = {&r.f5, &r.f6, &r.f7};
+    double at5[3];
+    for (int k = 0; k < 3; ++k)
+        at5[k] = three[k]->f - motion(three[k]->epoch);
+    int drop = 0;
+    double closest = INFINITY;
+    for (int k = 0; k < 3; ++k) {
+        double d = std::fabs(at5[(k + 1) % 3] - at5[(k + 2) % 3]);
+        if (d < closest)
+            closest = d, drop = k;
+    }
+    for (int k = 0; k < 3; ++k)
+        if (k != drop)
+            points.push_back(three[k]);
 }
 
 // Steps 2 to 5 from a found (t0, f0, a0) and the first round's step 2. gap is T2 - T1 of the first
@@ -394,7 +478,10 @@ inline Outcome run_chain(Chain& chain, double t0, double f0, double a0, const Re
                         r.event = "f_5 not found";
                     } else {
                         last = r.f5;
-                        hand_off_four(chain, r, out);
+                        std::vector<const Refine*> points = {&r.f2, &r.f3, &r.f4, &r.f5};
+                        if (chain.last_pair)
+                            last_pair(chain, r, points, a01, last, latest);
+                        hand_off_fit(chain, r, out, points);
                     }
                 } else {
                     last = r.f4;
@@ -584,11 +671,11 @@ struct Summary {
         // J_e against the same estimate made from the true frequency
         const Round& r = o.rounds.back();
         double t2 = r.f2.epoch, t3 = r.f3.epoch, t4 = r.f4.epoch;
-        if (r.refines == 5) {
-            std::vector<double> epochs = {t2, t3, t4, r.f5.epoch}, values;
-            for (double t : epochs)
+        if (!r.fit_epochs.empty()) {
+            std::vector<double> values;
+            for (double t : r.fit_epochs)
                 values.push_back(truth.frequency(t));
-            je_errors.push_back(r.je - jerk_of_four(epochs, values));
+            je_errors.push_back(r.je - apply_weights(fit_weights(r.fit_epochs, 2, 0, 2), values));
         } else {
             double d23 = (truth.frequency(t3) - truth.frequency(t2)) / (t3 - t2);
             double d34 = (truth.frequency(t4) - truth.frequency(t3)) / (t4 - t3);
@@ -619,6 +706,15 @@ inline std::string round_text(const Round& r) {
         text += "; " + step("f_4", r.f4);
     if (r.refines >= 5)
         text += "; " + step("f_5", r.f5);
+    if (r.refines >= 6)
+        text += "; " + step("f_5b", r.f6);
+    if (r.refines >= 7)
+        text += "; " + step("f_5c", r.f7);
+    if (!std::isnan(r.pair_mismatch)) {
+        char pair[96];
+        std::snprintf(pair, sizeof pair, "; pair mismatch %+.1f Hz against %.1f", r.pair_mismatch, r.pair_limit);
+        text += pair;
+    }
     if (!std::isnan(r.je)) {
         char tail[160];
         std::snprintf(tail, sizeof tail, "; J_e %+.1f Hz/s^2 against %.1f, C/N0 estimate %.1f dB-Hz", r.je,
@@ -652,7 +748,9 @@ inline int report(Say say, double cn0, const std::vector<ChainRecord>& records,
     for (const ChainRecord& c : records) {
         const Outcome& o = c.outcome;
         bool cutoff = c.spec.profile == Profile::kCutoff;
-        if (!c.detected || (!cutoff && !o.restarts && !o.fallbacks && !o.missed && o.within() && o.failure.empty()))
+        bool third = !o.rounds.empty() && o.rounds.back().refines == 7;
+        if (!c.detected ||
+            (!cutoff && !o.restarts && !o.fallbacks && !o.missed && !third && o.within() && o.failure.empty()))
             continue;
         char what[96] = "";
         if (cutoff)
