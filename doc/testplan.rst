@@ -1605,60 +1605,112 @@ expect wrong values, and each was seen to fail.
 Handoff test
 ------------
 
-handoff_refine (full set) runs the handoff procedure of the specification
-(Handoff) through the pins, with the firmware's arithmetic in the driver. The
-case ``handoff.case`` gives the signal at T0 (PRN 17, -23,456.7 Hz,
--612 Hz/s, which lies between two table rates, jerk 0.86 Hz/s^2, 45 dB-Hz)
-and the search on slot 0. The driver makes four snapshots with the model's
-signal generator, one per epoch, with the Doppler, rate, code delay and
-carrier phase moved on by the true motion and with noise of their own. Each
-is preloaded into its slot just before its job, as in the job tests.
+handoff_refine (full set) runs the handoff procedure of release 1.1 through
+the pins, with the firmware's arithmetic written out again in the driver
+rather than taken from the model's handoff tools. The case ``handoff.case``
+gives the signal at T0 (PRN 17, -23,456.7 Hz, -612 Hz/s, which lies between
+two table rates, jerk 0.86 Hz/s^2, 45 dB-Hz) and the search on slot 0. The
+driver makes one snapshot per epoch with the model's signal generator, with
+the Doppler, rate, code delay and carrier phase moved on by the true motion
+and with noise of its own. Each is preloaded into its slot just before its
+job, as in the job tests.
 
 After each job the driver takes the rank 0 candidate record off the USB
 stream and computes its Doppler from the rate table it programmed, that is
 F_0 of the record's entry and window plus ``(col - 10.5 + frac / 256) x
-25 Hz``. The next job is built from that value by the specification's rule.
+25 Hz``. The next job is built from that value. Epochs are nominal, in
+seconds from T0's reference epoch, because no capture runs. With
+g = T2 - T1 = 10.8 s the jobs are these.
 
-====  =====  ======  =====================================  ============================================  ======
-Job   Slot   Epoch   Rate entries                           Windows                                       Passes
-====  =====  ======  =====================================  ============================================  ======
-1     0      T0      -750, -500, -250 Hz/s                  -23,550 to -23,350 Hz                         3
-2     1      T1      a_0 - 250, a_0, a_0 + 250 Hz/s,        ``f_0 + r x 1 s +- 125 Hz`` for each entry r  3
-                     those within +-1,500 Hz/s
-3     0      T2      a_01                                   ``f_1 + a_01 (T2 - T1) +- 250 Hz``            2
-4     1      T3      a_01                                   ``f_2 + a_01 x 1 s +- 125 Hz``                1
-====  =====  ======  =====================================  ============================================  ======
+====  =====  =====================  ====================  ==================================================  ======
+Job   Slot   Epoch                  Rate entries          Windows                                             Passes
+====  =====  =====================  ====================  ==================================================  ======
+1     0      T0 = 0                 -750, -500, -250      -23,550 to -23,350 Hz                               3
+2     1      T1 = 1                 a_0 - 250, a_0,       ``f_0 + r x 1 s +- 125 Hz`` for each entry r        3
+                                    a_0 + 250, those
+                                    within +-1,500
+3     0      T2 = T1 + g            a_01                  ``f_1 + a_01 g +- 1,168 Hz``                        7
+4     1      T3 = T2 + 1            a_01                  ``f_2 + a_01 x 1 s +- 125 Hz``                      1
+5     0      T4 = T3 + 1            a_01                  line through (T2, f_2) and (T3, f_3) at T4,         1
+                                                          +-125 Hz
+6     1      T5 = T4 + 1            a_01                  line through (T3, f_3) and (T4, f_4) at T5,         1
+                                                          +-125 Hz
+7     0      T5b = T5 + 0.305       a_01                  ``p(T5b) +- 125 Hz``                                1
+8     1      T5c = T5b + 0.303      a_01                  ``p(T5c) +- 125 Hz``, only on a mismatch            1
+====  =====  =====================  ====================  ==================================================  ======
 
-T1 = T0 + 1 s, T2 = T1 + 10.8 s (a full search's duration) and
-T3 = T2 + 1 s are nominal, since no capture runs. For every job the test
-checks that it ends DONE, that every record and every pass grid equal the
-model's run of the same job, and PASS_COUNT. It then checks that the
-firmware's Doppler equals that of the model's rank 0 candidate, that the rank
-0 row is within one sample of the true delay and that the Doppler is within
-12.5 Hz of the truth at the snapshot's epoch. The last check is the handoff,
-``f_3 + a_23 x 0.2 s`` against the true Doppler 0.2 s after T3's epoch,
-within 12.5 Hz. The errors of a_01, a_23 and of the prediction for T2 are
-printed but not checked.
+Here ``a_01 = (f_1 - f_0) / (T1 - T0)``. The half span of job 3 is
+``max(250, 125 + 40 g + 51.5 g + 0.86 g (g + 1) / 2)`` Hz. The release 1.0
+test left out the 51.5 g term and used +-612 Hz.
+
+The second capture of T5 is predicted along
+``p(t) = f_5 + rate_5 (t - T5) + J_4 (t - T5)^2 / 2``, where J_4 is the
+second derivative of the least-squares parabola through (T2, f_2) to
+(T5, f_5) and ``rate_5 = (f_5 - f_4) / (T5 - T4) + J_4 (T5 - T4) / 2``.
+The mismatch is ``m = f_5b - p(T5b)``. The interpolation error expected from
+a set of refines is
+
+``sigma_e = 2.8 Hz x 10^((35 - C) / 20)`` with
+``C = 10 log10(max(B - 198, 1) / 1.085)``,
+
+where B is the mean rank 0 best of those refines (f_5 and f_5b for the
+mismatch). When ``|m| <= 4 sqrt(2) sigma_e`` both f_5 and f_5b are points of
+the fit. Otherwise job 8 runs, the three frequencies are referred to T5 by
+subtracting ``p(t) - f_5``, and the two that agree best are kept. If job 8
+has no rank 0 at or above the detection threshold of 610, only the one of
+f_5 and f_5b with the larger best is kept.
+
+The final fit takes T2, T3, T4 and the kept T5 points, with time from their
+mean epoch. J_e is the second derivative of the least-squares parabola, and
+sigma_e comes from the mean best of every kept point. The handoff time th is
+0.2 s after the last capture's epoch (T5b, or T5c when job 8 ran). The
+handoff frequency is the least-squares line at th while
+``|J_e| < 3 sqrt(sum of w_i^2) sigma_e``, where w_i are the weights of f_i in
+J_e, and otherwise the parabola at th. For five points 1, 1, 1 and 0.305 s
+apart the root sum of squares of the weights is about 0.81 s^-2, so the
+switch is at about 2.4 sigma_e per second squared.
+
+For every job the test checks that it ends DONE, that every record and every
+pass grid equal the model's run of the same job, and PASS_COUNT. It then
+checks that the firmware's Doppler equals that of the model's rank 0
+candidate, that the rank 0 row is within one sample of the true delay and
+that the Doppler is within 12.5 Hz of the truth at the snapshot's epoch.
+After the fit it checks three more things, because the case is a steady
+signal and an event must not be seen:
+
+* ``|J_e|`` is at most 40 Hz/s^2,
+* the rms of the parabola's residuals over the kept points (divided by their
+  number) is at most 3 sigma_e,
+* the handoff frequency is within 12.5 Hz of the true Doppler at th.
+
+The driver prints the prediction and its error before each refine, J_4,
+the mismatch and its limit, the points kept, sigma_e with its C/N0, J_e, the
+switch threshold, the residual and the handoff.
 
 =================  ========  ================================================
 Plusarg            Default   Meaning
 =================  ========  ================================================
 ``case``                     the case file, ``tests/cases/handoff.case``
                              unless given
-``pair_gap_ms``    10800     T2 - T1
+``pair_gap_ms``    10800     g = T2 - T1
 ``pairs``          2         1 stops after job 2 and checks
                              ``f_1 + a_01 x 0.2 s`` instead
+``force_third``    0         1 treats T5 and T5b as mismatched, so job 8
+                             runs whatever the mismatch
 ``spoil``                    ``frac`` inverts the sign of frac in the
                              driver's arithmetic, ``truth`` moves the true
-                             Doppler up by one fine cell
+                             Doppler up by one fine cell in every Doppler
+                             check and in the handoff check
 =================  ========  ================================================
 
-Nine passes take about 3.9 M core cycles, about 18 minutes at 3,500 core
-cycles per second. The test passes on the RTL of this checkout with a
-handoff error of -1.53 Hz and fails with either spoil (run record "Handoff at
-the top level"). Not covered: capture from the pins and the stamps, a full
-search over the span at T0, navigation data bits and weak signals, which the
-model's handoff runs cover.
+The seven jobs take 17 passes and 7.3 M core cycles, and a third capture
+adds one pass. The test passes on the RTL of this checkout, both as the
+runner runs it and with ``+force_third=1``, with handoff errors of +0.17 Hz
+and -0.24 Hz. Each of the three checks after the fit was seen to fail with a
+fault planted in the driver's arithmetic (run record "Handoff at the top
+level"). Not covered: capture from the pins and the stamps, measured epochs,
+a full search over the span at T0, navigation data bits, weak signals and
+events, which the model's handoff runs cover.
 
 Board event tests
 -----------------

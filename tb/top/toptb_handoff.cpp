@@ -13,8 +13,12 @@ namespace toptb {
 namespace {
 
 constexpr double kHalfCell = 12.5;
-constexpr double kPairGap = 1.0;        // T1 - T0 and T3 - T2
-constexpr double kLatency = 0.2;        // T3's reference epoch to the handoff
+constexpr double kStep = 1.0;               // T1 - T0, and from T2 to T5
+constexpr double kSecondCapture = 0.305;    // T5b - T5
+constexpr double kThirdCapture = 0.303;     // T5c - T5b
+constexpr double kLatency = 0.2;            // last capture's epoch to the handoff
+constexpr double kEventJerk = 40;
+constexpr uint32_t kThreshold = 610;
 
 std::string text(const char* format, double a, double b = 0, double c = 0) {
     char line[200];
@@ -186,6 +190,95 @@ acq::JobConfig refine_job(const acq::JobConfig& search, int slot, int job_id, co
     return job;
 }
 
+// One rate entry about a given centre
+acq::JobConfig centred_job(const acq::JobConfig& search, int slot, int job_id, double rate, double centre,
+                           double half_span) {
+    return refine_job(search, slot, job_id, {rate}, centre, 0, half_span);
+}
+
+struct Point {
+    double epoch;
+    double doppler;
+    uint32_t best;
+};
+
+// Least-squares polynomial of degree 1 or 2, in time from the points' mean epoch
+struct Fit {
+    double origin = 0;
+    double coefficient[3] = {0, 0, 0};
+    std::vector<double> jerk_weights;   // J = sum of jerk_weights[i] x f_i
+
+    double at(double t) const {
+        double x = t - origin;
+        return coefficient[0] + coefficient[1] * x + coefficient[2] * x * x;
+    }
+
+    double jerk() const { return 2 * coefficient[2]; }
+};
+
+Fit least_squares(const std::vector<Point>& points, int degree) {
+    Fit fit;
+    size_t count = points.size();
+    int size = degree + 1;
+    for (const Point& p : points)
+        fit.origin += p.epoch / double(count);
+
+    // Normal matrix beside the identity, then Gauss-Jordan
+    double matrix[3][6] = {};
+    for (const Point& p : points) {
+        double x = p.epoch - fit.origin;
+        double power[3] = {1, x, x * x};
+        for (int i = 0; i < size; ++i)
+            for (int j = 0; j < size; ++j)
+                matrix[i][j] += power[i] * power[j];
+    }
+    for (int i = 0; i < size; ++i)
+        matrix[i][size + i] = 1;
+    for (int i = 0; i < size; ++i) {
+        double pivot = matrix[i][i];
+        for (int j = 0; j < 2 * size; ++j)
+            matrix[i][j] /= pivot;
+        for (int k = 0; k < size; ++k) {
+            if (k == i)
+                continue;
+            double factor = matrix[k][i];
+            for (int j = 0; j < 2 * size; ++j)
+                matrix[k][j] -= factor * matrix[i][j];
+        }
+    }
+
+    // Weight of each point in each coefficient
+    fit.jerk_weights.assign(count, 0);
+    for (size_t n = 0; n < count; ++n) {
+        double x = points[n].epoch - fit.origin;
+        double power[3] = {1, x, x * x};
+        for (int k = 0; k < size; ++k) {
+            double weight = 0;
+            for (int j = 0; j < size; ++j)
+                weight += matrix[k][size + j] * power[j];
+            fit.coefficient[k] += weight * points[n].doppler;
+            if (k == 2)
+                fit.jerk_weights[n] = 2 * weight;
+        }
+    }
+    return fit;
+}
+
+// Interpolation error expected at the C/N0 that the mean rank-0 best shows
+double sigma_e(double mean_best, double* cn0 = nullptr) {
+    double estimate = 10 * std::log10(std::max(mean_best - 198, 1.0) / 1.085);
+    if (cn0)
+        *cn0 = estimate;
+    return 2.8 * std::pow(10.0, (35 - estimate) / 20);
+}
+
+double mean_best(const std::vector<Point>& points) {
+    double sum = 0;
+    for (const Point& p : points)
+        sum += p.best;
+    return sum / double(points.size());
+}
+
 void test_handoff_refine(Bench& b) {
     const std::string name = "handoff";
     std::string path = b.option("case", "tests/cases/handoff.case");
@@ -199,13 +292,14 @@ void test_handoff_refine(Bench& b) {
     Truth truth{file.signal};
     double pair_gap = double(b.option_int("pair_gap_ms", 10800)) * 1e-3;   // T2 - T1
     int pairs = int(b.option_int("pairs", 2));
+    bool force_third = b.option_int("force_third", 0) != 0;
     const acq::SignalSpec& s = truth.start();
     std::printf("%s: PRN %d, Doppler %.2f Hz, rate %.2f Hz/s, jerk %.2f Hz/s^2 at T0, C/N0 %.1f dB-Hz, "
                 "T2 - T1 %.1f s\n",
                 name.c_str(), s.prn, s.doppler, s.rate, s.jerk, s.cn0, pair_gap);
 
     // Search at T0 on slot 0
-    double t1 = kPairGap;
+    double t1 = kStep;
     Found search = run_step(b, name + " search T0", file.job, truth.snapshot(0, 0), truth, 0);
     if (!search.ok)
         return;
@@ -236,37 +330,138 @@ void test_handoff_refine(Bench& b) {
         return;
     }
 
-    // Second pair, slot 0 at T2 and slot 1 at T3, refined about the predictions at a_01
-    double t2 = t1 + pair_gap;
-    double t3 = t2 + kPairGap;
-    double predicted2 = f1 + a01 * pair_gap;
-    std::printf("%s: prediction for T2 %.2f Hz, error %+.2f Hz\n", name.c_str(), predicted2,
-                predicted2 - truth.doppler(t2));
-    // Wider after a long gap: the error of a_01 and the jerk both grow with it
-    double half2 = std::max(250.0, 125.0 + 40.0 * pair_gap + 0.86 * pair_gap * (pair_gap + kPairGap) / 2);
-    acq::JobConfig job2 = refine_job(file.job, 0, file.job.job_id + 2, {a01}, f1, pair_gap, half2);
-    Found refine2 = run_step(b, name + " refine T2", job2, truth.snapshot(t2, 2), truth, t2);
-    if (!refine2.ok)
-        return;
-    double f2 = refine2.doppler;
-    acq::JobConfig job3 = refine_job(file.job, 1, file.job.job_id + 3, {a01}, f2, kPairGap, 125);
-    Found refine3 = run_step(b, name + " refine T3", job3, truth.snapshot(t3, 3), truth, t3);
-    if (!refine3.ok)
-        return;
-    double f3 = refine3.doppler;
-    double a23 = (f3 - f2) / kPairGap;
-    double true23 = (truth.doppler(t3) - truth.doppler(t2)) / kPairGap;
-    std::printf("%s: f_2 %.2f Hz, f_3 %.2f Hz, a_23 %.2f Hz/s, error %+.2f Hz/s\n", name.c_str(), f2, f3, a23,
-                a23 - true23);
+    // Refines at T2 to T5 at the rate a_01, slots 0, 1, 0, 1
+    double epoch[4] = {t1 + pair_gap, t1 + pair_gap + kStep, t1 + pair_gap + 2 * kStep, t1 + pair_gap + 3 * kStep};
+    double half2 = std::max(250.0, 125.0 + 40.0 * pair_gap + 51.5 * pair_gap +
+                                       0.86 * pair_gap * (pair_gap + kStep) / 2);
+    std::vector<Point> run;
+    for (int k = 0; k < 4; ++k) {
+        double t = epoch[k];
+        double centre = 0;
+        if (k == 0)
+            centre = f1 + a01 * pair_gap;
+        else if (k == 1)
+            centre = run[0].doppler + a01 * (t - epoch[0]);
+        else
+            centre = run[k - 1].doppler +
+                     (run[k - 1].doppler - run[k - 2].doppler) / (epoch[k - 1] - epoch[k - 2]) * (t - epoch[k - 1]);
+        double half = k == 0 ? half2 : 125.0;
+        std::string step = name + " refine T" + std::to_string(k + 2);
+        std::printf("%s: prediction %.2f Hz +- %.0f Hz, error %+.2f Hz\n", step.c_str(), centre, half,
+                    centre - truth.doppler(t));
+        acq::JobConfig job = centred_job(file.job, k % 2, file.job.job_id + 2 + k, a01, centre, half);
+        Found found = run_step(b, step, job, truth.snapshot(t, 2 + k), truth, t);
+        if (!found.ok)
+            return;
+        run.push_back({t, found.doppler, found.best});
+    }
+    double t4 = epoch[2];
+    double t5 = epoch[3];
+    double f4 = run[2].doppler;
+    double f5 = run[3].doppler;
 
-    // Handoff 0.2 s after T3's epoch
-    double handoff = f3 + a23 * kLatency;
-    double true_handoff = truth.doppler(t3 + kLatency);
+    // Prediction from T5 with the jerk of the four-point parabola
+    double j4 = least_squares(run, 2).jerk();
+    double rate5 = (f5 - f4) / (t5 - t4) + j4 * (t5 - t4) / 2;
+    auto predict = [&](double t) { return f5 + rate5 * (t - t5) + j4 * (t - t5) * (t - t5) / 2; };
+    std::printf("%s: J_4 %.2f Hz/s^2, rate at T5 %.2f Hz/s, error %+.2f Hz/s\n", name.c_str(), j4, rate5,
+                rate5 - (s.rate + s.jerk * t5));
+
+    // Second capture of T5 on slot 0
+    double t5b = t5 + kSecondCapture;
+    std::printf("%s refine T5b: prediction %.2f Hz +- 125 Hz, error %+.2f Hz\n", name.c_str(), predict(t5b),
+                predict(t5b) - truth.doppler(t5b));
+    Found second = run_step(b, name + " refine T5b",
+                            centred_job(file.job, 0, file.job.job_id + 6, a01, predict(t5b), 125),
+                            truth.snapshot(t5b, 6), truth, t5b);
+    if (!second.ok)
+        return;
+    Point p5 = run[3];
+    Point p5b{t5b, second.doppler, second.best};
+    double mismatch = p5b.doppler - predict(t5b);
+    double pair_cn0 = 0;
+    double pair_sigma = sigma_e(mean_best({p5, p5b}), &pair_cn0);
+    double mismatch_limit = 4 * std::sqrt(2.0) * pair_sigma;
+    bool agree = std::fabs(mismatch) <= mismatch_limit;
+    std::printf("%s: mismatch %+.2f Hz, limit %.2f Hz (sigma_e %.2f Hz at %.1f dB-Hz)%s\n", name.c_str(), mismatch,
+                mismatch_limit, pair_sigma, pair_cn0,
+                agree ? (force_third ? ", taken as mismatched by force_third" : "") : ", mismatched");
+
+    std::vector<Point> kept(run.begin(), run.begin() + 3);
+    double last_epoch = t5b;
+    if (agree && !force_third) {
+        kept.push_back(p5);
+        kept.push_back(p5b);
+    } else {
+        // Third capture on slot 1, then the two of three that agree best, each referred to T5
+        double t5c = t5b + kThirdCapture;
+        last_epoch = t5c;
+        std::printf("%s refine T5c: prediction %.2f Hz +- 125 Hz, error %+.2f Hz\n", name.c_str(), predict(t5c),
+                    predict(t5c) - truth.doppler(t5c));
+        Found third = run_step(b, name + " refine T5c",
+                               centred_job(file.job, 1, file.job.job_id + 7, a01, predict(t5c), 125),
+                               truth.snapshot(t5c, 7), truth, t5c);
+        if (third.ok && third.best >= kThreshold) {
+            Point p5c{t5c, third.doppler, third.best};
+            Point candidates[3] = {p5, p5b, p5c};
+            double referred[3];
+            for (int i = 0; i < 3; ++i)
+                referred[i] = candidates[i].doppler - (predict(candidates[i].epoch) - f5);
+            int pairs_of[3][2] = {{0, 1}, {0, 2}, {1, 2}};
+            int closest = 0;
+            for (int i = 1; i < 3; ++i)
+                if (std::fabs(referred[pairs_of[i][0]] - referred[pairs_of[i][1]]) <
+                    std::fabs(referred[pairs_of[closest][0]] - referred[pairs_of[closest][1]]))
+                    closest = i;
+            const char* label[3] = {"T5", "T5b", "T5c"};
+            std::printf("%s: referred to T5 %.2f, %.2f, %.2f Hz, kept %s and %s\n", name.c_str(), referred[0],
+                        referred[1], referred[2], label[pairs_of[closest][0]], label[pairs_of[closest][1]]);
+            kept.push_back(candidates[pairs_of[closest][0]]);
+            kept.push_back(candidates[pairs_of[closest][1]]);
+        } else {
+            kept.push_back(p5b.best > p5.best ? p5b : p5);
+            std::printf("%s: T5c below %u, kept %s alone\n", name.c_str(), kThreshold,
+                        p5b.best > p5.best ? "T5b" : "T5");
+        }
+    }
+
+    // Line and parabola over the kept points
+    Fit line = least_squares(kept, 1);
+    Fit parabola = least_squares(kept, 2);
+    double jerk = 0;
+    double weight_squares = 0;
+    for (size_t i = 0; i < kept.size(); ++i) {
+        jerk += parabola.jerk_weights[i] * kept[i].doppler;
+        weight_squares += parabola.jerk_weights[i] * parabola.jerk_weights[i];
+    }
+    double cn0 = 0;
+    double sigma = sigma_e(mean_best(kept), &cn0);
+    double threshold = 3 * std::sqrt(weight_squares) * sigma;
+    double squares = 0;
+    for (const Point& p : kept)
+        squares += (p.doppler - parabola.at(p.epoch)) * (p.doppler - parabola.at(p.epoch));
+    double residual = std::sqrt(squares / double(kept.size()));
+    std::printf("%s: %zu points, sigma_e %.2f Hz at %.1f dB-Hz, J_e %+.2f Hz/s^2, threshold %.2f Hz/s^2, "
+                "residual %.2f Hz, limit %.2f Hz\n",
+                name.c_str(), kept.size(), sigma, cn0, jerk, threshold, residual, 3 * sigma);
+
+    // A steady signal must not look like an event
+    b.check(std::fabs(jerk) <= kEventJerk,
+            name + text(": |J_e| %.2f Hz/s^2 within 40 Hz/s^2, no event expected in a steady case", std::fabs(jerk)));
+    b.check(residual <= 3 * sigma,
+            name + text(": fit residual %.2f Hz within 3 sigma_e = %.2f Hz, no event expected in a steady case",
+                        residual, 3 * sigma));
+
+    // Handoff 0.2 s after the last capture
+    double handoff_time = last_epoch + kLatency;
+    bool use_line = std::fabs(jerk) < threshold;
+    double handoff = use_line ? line.at(handoff_time) : parabola.at(handoff_time);
+    double true_handoff = truth.doppler(handoff_time);
     if (b.spoiled("truth"))
         true_handoff += acq::kFineCellHz;
     double error = handoff - true_handoff;
-    std::printf("%s: f_3 + a_23 x %.1f s = %.2f Hz, truth %.2f Hz, error %+.2f Hz\n", name.c_str(), kLatency,
-                handoff, true_handoff, error);
+    std::printf("%s: %s at %.3f s = %.2f Hz, truth %.2f Hz, error %+.2f Hz\n", name.c_str(),
+                use_line ? "line" : "parabola", handoff_time, handoff, true_handoff, error);
     b.check(std::fabs(error) <= kHalfCell, name + text(": handoff error %+.2f Hz within 12.5 Hz", error));
 }
 

@@ -1,5 +1,122 @@
 # Handoff at the top level
 
+## Release 1.1 procedure
+
+The top-level handoff test (handoff_refine, test plan, Handoff test) still
+handed off along the line through one pair, T2 and T3, while the model's
+runs had moved to the release 1.1 procedure. The driver now runs that
+procedure through the pins. After the refine pair it refines T2 to T5 one
+second apart, captures T5 again 0.305 s later (T5b), takes a third capture
+(T5c) when the two disagree, and hands off along the least-squares line or
+parabola over the kept points. We wrote the firmware arithmetic again in the
+driver from the procedure's text rather than including the model's handoff
+code, so a shared mistake in the two would have to be made twice. The T2
+window now carries the 51.5 Hz/s x g term for a throttle change in the gap,
++-1,168 Hz at g = 10.8 s instead of +-612 Hz, and the job takes 7 passes
+instead of 4.
+
+The runs used the driver of this change on top of commit 7b85bee, with no
+RTL change. The binary rebuilt after the planted faults were taken out is
+byte-identical to the one that ran. Four runs shared the machine, so the
+rates are under load.
+
+```
+make toptb-build BUILD=/var/cache/h13-build TOPTB_JOBS=4
+python3 tb/top/run_tests.py --bin /var/cache/h13-build/bin/clean --out /var/cache/h13-build/runs --set full --only handoff_refine --jobs 1
+/var/cache/h13-build/bin/clean +test=handoff_refine +force_third=1
+```
+
+```
+PASS handoff_refine: 153 checks passed, 0 failed, exit code 0 (1020 s, 7180 core cycles/s)
+1 passed, 0 failed
+```
+
+Every job's records and pass grids equal the model's, PASS_COUNT matches,
+the firmware's Doppler equals the model's rank 0, and every rank 0 row is
+within 0.49 samples of the true delay. The rate is -500 Hz/s for the search
+entry that won at T0 and T1, and a_01 = -611.23 Hz/s (error +0.34 Hz/s)
+from T2 on.
+
+| Step | Epoch (s) | Rate entries (Hz/s) | Passes | Core cycles | Rank 0 | Doppler | Error |
+|---|---|---|---|---|---|---|---|
+| search | 0 | -750, -500, -250 | 3 | 1,284,720 | entry 1, row 913 | -23,456.15 Hz | +0.55 Hz |
+| refine T1 | 1 | -750, -500, -250 | 3 | 1,284,719 | entry 1, row 944 | -24,067.38 Hz | +0.89 Hz |
+| refine T2 | 11.8 | a_01 | 7 | 2,923,834 | row 1328 | -30,617.82 Hz | +0.60 Hz |
+| refine T3 | 12.8 | a_01 | 1 | 453,916 | row 1368 | -31,221.14 Hz | -1.29 Hz |
+| refine T4 | 13.8 | a_01 | 1 | 453,916 | row 1409 | -31,818.21 Hz | +2.20 Hz |
+| refine T5 | 14.8 | a_01 | 1 | 453,916 | row 1451 | -32,419.97 Hz | +0.14 Hz |
+| refine T5b | 15.105 | a_01 | 1 | 453,916 | row 1464 | -32,601.89 Hz | +0.96 Hz |
+
+The predictions that centred the windows were off by -50.25 Hz at T2 (the
+jerk over the gap), -9.21 Hz at T3, -4.05 Hz at T4, +4.83 Hz at T5 and
+-0.50 Hz at T5b. The mismatch of T5b was well inside its limit, so T5 and
+T5b both went into the fit and the line was taken.
+
+```
+handoff: J_4 0.78 Hz/s^2, rate at T5 -601.37 Hz/s, error -2.10 Hz/s
+handoff: mismatch +1.46 Hz, limit 4.42 Hz (sigma_e 0.78 Hz at 46.1 dB-Hz)
+handoff: 5 points, sigma_e 0.81 Hz at 45.8 dB-Hz, J_e +0.87 Hz/s^2, threshold 1.97 Hz/s^2, residual 1.10 Hz, limit 2.43 Hz
+handoff: line at 15.305 s = -32722.46 Hz, truth -32722.64 Hz, error +0.17 Hz
+```
+
+| | Release 1.0 (two pairs) | Release 1.1 |
+|---|---|---|
+| Jobs, passes | 4 jobs, 11 passes | 7 jobs, 17 passes |
+| Core cycles | 4.7 M | 7.3 M |
+| T2 window | +-612 Hz, 4 passes | +-1,168 Hz, 7 passes |
+| Handoff | f_3 + a_23 x 0.2 s | line over 5 points at T5b + 0.2 s |
+| Handoff error | -1.61 Hz | +0.17 Hz |
+| Checks | 94 | 153 |
+| Run time | 1,509 s (3,132 core cycles/s) | 1,020 s (7,180 core cycles/s) |
+
+The two runs were made on different machine loads, so only the cycle counts
+compare directly.
+
+### Third capture
+
+The plusarg `force_third=1` treats T5 and T5b as mismatched, so the T5c job
+runs on slot 1 and the pair choice is made. The run passed with 169 checks
+and 0 failed in 1,090 s (7,143 core cycles/s). T5c took one pass of
+453,916 core cycles, row 1477, at -32,784.68 Hz (error -0.37 Hz, prediction
+off by -1.15 Hz). Referred to T5, the three captures lay within 1.46 Hz of
+each other, and T5b and T5c agreed best.
+
+```
+handoff: mismatch +1.46 Hz, limit 4.42 Hz (sigma_e 0.78 Hz at 46.1 dB-Hz), taken as mismatched by force_third
+handoff: referred to T5 -32419.97, -32418.51, -32419.19 Hz, kept T5b and T5c
+handoff: 5 points, sigma_e 0.80 Hz at 45.8 dB-Hz, J_e +0.43 Hz/s^2, threshold 1.64 Hz/s^2, residual 1.15 Hz, limit 2.41 Hz
+handoff: line at 15.608 s = -32904.28 Hz, truth -32904.04 Hz, error -0.24 Hz
+```
+
+### Planted faults
+
+Two copies of the driver, each with two planted faults, were built and run
+beside the passing runs. The faults were then taken out.
+
+| Run | Planted | Checks | Failed checks |
+|---|---|---|---|
+| X | line evaluated at -(th - mean epoch), and the residual's parabola at -(t - mean epoch) | 151 passed, 2 failed | residual 1,480.10 Hz against 2.43 Hz, handoff error +1,973.48 Hz |
+| Y, with `+spoil=truth` | sign of J_4 inverted, and the sign of the first point's weight in J_e inverted | 144 passed, 9 failed | J_e +26,170.68 Hz/s^2 against 40, Doppler error at all seven epochs (-22.80 to -26.29 Hz), handoff error -24.01 Hz |
+
+In run Y the inflated J_e switched the handoff to the parabola, which is
+right in that copy, so the failed handoff check there comes from the truth
+spoil. That shows the spoil still reaches the final check. The inverted J_4
+was not caught. At a jerk of 0.86 Hz/s^2 it moved the T5b window by less
+than 0.1 Hz and the mismatch from +1.46 Hz to +1.86 Hz, both far inside
+their limits, and no check looks at J_4 itself.
+
+### Not run
+
+The branch that keeps a single T5 point, when the third capture finds
+nothing at the threshold of 610, never ran, since the signal is at 45 dB-Hz.
+The event checks were seen to fail only on planted faults, not on a real
+throttle change or cutoff, which the model's handoff runs cover. The epochs
+are nominal, and the refine and search fallbacks over every rate entry are
+not exercised. The errors of the predictions, J_4 and the rate at T5 are
+printed but not checked.
+
+## Release 1.0: two pairs of snapshots
+
 Until now the handoff procedure (two pairs of snapshots 1 s apart) had run
 only on the model. This run takes one case of it through the RTL at the
 pins: the driver programs every job over SPI, reads the rank 0 candidate
@@ -8,7 +125,7 @@ next job. The test is handoff_refine in the full set (test plan, Handoff
 test). It ran on commit 9e1ac93 with the working tree's uncommitted change
 to the bridge chip's reset in acq_core and acq_top, and no other RTL change.
 
-## Release run
+### Release run
 
 In the release run of commit 38ae1ff (runs/release/release-1.0.md, full set
 with coverage) the test follows the specification's wider T2 windows
@@ -24,7 +141,7 @@ cycles/s under load); every record and grid equals the model's.
 | refine T3 | 1 | 453,404 | row 1368 | -1.25 Hz |
 | handoff | | | f_3 + a_23 x 0.2 s | -1.61 Hz |
 
-## First run
+### First run
 
 ```
 make toptb-build BUILD=/var/cache/h8-build TOPTB_JOBS=3
@@ -62,7 +179,7 @@ T2 is 50 Hz off. Nearly all of that is the jerk over the 10.8 s gap
 (0.86 x 10.8^2 / 2 = 50.2 Hz), which the +-250 Hz windows of that job are
 wide enough to absorb.
 
-## Checks seen to fail
+### Checks seen to fail
 
 Two more runs of the same binary were made beside the passing one, with a
 planted fault in the driver:
@@ -84,7 +201,7 @@ alone stayed within the limit there, at -7.06 Hz, because the a_23 error of
 -25 Hz/s adds only 5 Hz over the 0.2 s latency. The per-epoch Doppler checks
 caught the fault.
 
-## Not run
+### Not run
 
 This is one case at 45 dB-Hz, a plumbing test rather than a statistic. The
 slots are preloaded through the backdoor, so capture from the pins and the
