@@ -463,12 +463,15 @@ the rows below, and every row changed the specification.
        11.5 Hz/s^2 at 30 dB-Hz, so with J = 0 the parabola is taken in 39 %
        of the handoffs and 0.947 are within 12.5 Hz, against 0.97 for the
        pair.
-     - The threshold is ``3 sqrt(6) sigma_e`` with sigma_e from the refines'
-       C/N0. A throttle change between T2 and the handoff is stated as not
-       covered below 35 dB-Hz.
+     - The threshold is three times the noise of J_e, ``3 g_J sigma_e``,
+       with sigma_e from the refines' C/N0. With three snapshots that was
+       ``3 sqrt(6) sigma_e``, and a throttle change missed 2 of 200 and 2 of
+       80 handoffs at 35 dB-Hz. Four snapshots (g_J = 0.81 with T5's second
+       capture) and the second capture of T5 against data-bit errors meet
+       it at 35 dB-Hz and above.
      - model runs ``handoff`` and ``acqdetect handoff`` with the steady-burn
-       and throttle profiles (steady met at 35 dB-Hz and above, throttle
-       missed in 2 of 200 and 2 of 80 at 35 dB-Hz, listed)
+       and throttle profiles (every handoff within 12.5 Hz at 35 dB-Hz and
+       above; below 35 dB-Hz listed)
    * - J2
      - high
      - No recovery from a cutoff. A 4 g cutoff 5 s after T1 puts f(T2)
@@ -495,8 +498,9 @@ the rows below, and every row changed the specification.
        1 s instead fails two checks)
    * - J4
      - low
-     - The budget's latency of 0.2 s (x = 1.2 s) needs the T4 refine to end
-       within 0.1 s. At x = 1.4 s the gains are 1.15 and 1.96 sigma.
+     - The budget's latency of 0.2 s (x = 1.2 s with three snapshots) needs
+       the last refine to end within 0.1 s. At x = 1.4 s the gains are 1.15
+       and 1.96 sigma.
      - The PRN count for which it holds is stated (6 in the prototype, 24 at
        the silicon clock), and the error is taken at the actual time.
      - specification only

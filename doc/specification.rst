@@ -691,8 +691,8 @@ Handoff
 
 A single snapshot cannot give the rate well enough for the handoff, and a
 rate averaged over a long baseline is biased by the Doppler jerk, so the
-handoff uses a pair of snapshots 1 s apart to find the rate and three more,
-1 s apart, just before the handoff.
+handoff uses a pair of snapshots 1 s apart to find the rate and four more,
+1 s apart, just before the handoff, the last of them captured twice.
 
 1. Slot 0 is captured at T0 and searched in full, which gives a candidate
    (f_0, a_0). Slot 1 is captured at T1 = T0 + 1 s while slot 0 is searched.
@@ -708,117 +708,134 @@ handoff uses a pair of snapshots 1 s apart to find the rate and three more,
    about its own extrapolation, and its rank 0 gives f_1. Near 27.5 dB-Hz the full search's
    rank 0 can come from a pass several rate entries away from the true rate,
    and then none of the three entries has the signal in its windows.
-3. Just before the handoff, three snapshots about 1 s apart are captured at
-   T2, T3 and T4 (slot 0, slot 1, then slot 0 again once the T2 refine is
-   done) and refined at the rate a_01. The T2 refine is centred on
-   ``f_1 + a_01 (T2 - T1)`` and its windows cover
+3. Just before the handoff, four snapshots about 1 s apart are captured at
+   T2, T3, T4 and T5, alternating between the slots, and refined at the rate
+   a_01. The T2 refine is centred on ``f_1 + a_01 (T2 - T1)`` and its
+   windows cover
    ``+-max(250 Hz, 125 Hz + 40 Hz/s x g + 51.5 Hz/s x g + J_s g (g + 1 s) / 2)``
    with ``g = T2 - T1``, because the prediction is off by the error of a_01
    times the gap, by one throttle change of 1 g anywhere in the gap, and by
    the steady-burn jerk J_s = 0.86 Hz/s^2. That is +-250 Hz for a 1 s gap
    and +-1,168 Hz after a full search (g = 10.8 s). The T3 refine is centred
-   on ``f_2 + a_01 (T3 - T2)`` and the T4 refine on the value at T4 of the
-   line through (T2, f_2) and (T3, f_3), both +-125 Hz. A refine of step 3
-   whose rank 0 is below the detection threshold is run
-   again with every rate entry of the full search, each about its own
-   extrapolation, as in step 2.
-4. The three frequencies and the measured epochs (the snapshot time stamps,
-   plus 0.1 s) give the jerk estimate J_e, the second divided difference
-   times 2, the least-squares line through the three points, and the
-   parabola through them. For epochs exactly 1 s apart and x the time from
-   T3's epoch these are ``J_e = f_2 - 2 f_3 + f_4``, the line
-   ``(f_2 + f_3 + f_4) / 3 + (f_4 - f_2) x / 2`` and the parabola
-   ``f_3 + (f_4 - f_2) x / 2 + J_e x^2 / 2``. The handoff uses the line
-   while ``|J_e| < 3 sqrt(6) sigma_e``, and otherwise the parabola, where
-   sigma_e is the interpolation error expected at the C/N0 that the refines'
+   on ``f_2 + a_01 (T3 - T2)``, the T4 refine on the value at T4 of the line
+   through (T2, f_2) and (T3, f_3), and the T5 refine on the value at T5 of
+   the line through (T3, f_3) and (T4, f_4), all +-125 Hz. A refine of this
+   step whose rank 0 is below the detection threshold is run again with
+   every rate entry of the full search, each about its own extrapolation,
+   as in step 2.
+4. T5 is captured a second time, T5b, starting 305 ms after T5 starts. The
+   bit edges then lie 5 ms further on within the 10 ms segments, so an edge
+   in mid-segment, which flattens the peak and can move a refine by 10 to
+   15 Hz at 40 dB-Hz, does not fall there in both. T5b is refined about the
+   prediction ``p(t) = f_5 + r_5 (t - T5) + J_4 (t - T5)^2 / 2``, +-125 Hz,
+   where J_4 is the jerk estimate of the four frequencies (below) and
+   ``r_5 = (f_5 - f_4) / (T5 - T4) + J_4 (T5 - T4) / 2``. When
+   ``|f_5b - p(T5b)| <= 4 sqrt(2) sigma_e`` both f_5 and f_5b are kept.
+   Otherwise a third capture T5c starts 303 ms after T5b (edges 8 ms on from
+   T5's), is refined about p(T5c), and of the three frequencies, each taken
+   back to T5 by subtracting ``p(t) - f_5``, the two that agree best are
+   kept. If T5c finds nothing above the threshold, the one of f_5 and f_5b
+   with the larger rank-0 best is kept.
+5. The kept frequencies of T2 to T5 and their measured epochs (the
+   snapshot time stamps, plus 0.1 s) give the least-squares line and the
+   least-squares parabola, with time taken from the mean epoch. The jerk
+   estimate J_e is the parabola's second derivative. The handoff is 0.2 s
+   after the epoch of the last capture (T5b, or T5c when it was taken) and
+   uses the line while ``|J_e| < 3 g_J sigma_e``, and otherwise the
+   parabola. Here g_J is the square root of the sum of the squared weights
+   that J_e gives the frequencies (0.81 for the nominal epochs) and sigma_e
+   is the interpolation error expected at the C/N0 that the kept refines'
    rank-0 powers show (run record "Handoff over random Doppler, rate and
-   jerk").
-5. An event is taken to have happened between T2 and the handoff when a
-   refine of step 3 finds nothing even over every rate entry, or when
-   ``|J_e|`` exceeds 40 Hz/s^2, more than a throttle change gives. Firmware
-   then starts again from step 2 with the last frequency found as f_0 and a
-   new pair of snapshots.
+   jerk"), ``sigma_e = 2.8 Hz x 10^((35 - C/N0) / 20)`` with
+   ``C/N0 = 10 log10((best - 198) / 1.085)`` from their mean best.
+6. An event is taken to have happened between T2 and the handoff when a
+   refine of step 3 finds nothing even over every rate entry, when
+   ``|J_e|`` exceeds 40 Hz/s^2, more than a throttle change gives, or when
+   the rms residual of the parabola over the kept points exceeds
+   3 sigma_e. Firmware then starts again from step 2 with the last frequency
+   found as f_0 and a new pair of snapshots.
 
-The handoff error is taken at its time from the time stamps. At 0.2 s after
-T4's reference epoch (x = 1.2 s) with the epochs 1 s apart, the
-interpolation errors of the three frequencies (sigma each) give the line an
-error of ``sigma x sqrt(1/3 + 1.2^2 / 2) = 1.03 sigma`` and the parabola one
-of 1.40 sigma, where the line through one pair, f_3 + a_23 (t - T3 - 0.1 s)
-with the same latency, had 1.22 sigma. A jerk J biases the line by
-``J (1.2^2 / 2 - 1/3) = 0.39 J`` and the parabola not at all, and J_e has a
-noise of ``sqrt(6) sigma``. A steady burn therefore costs the line 0.33 Hz.
-A throttle change (26 Hz/s^2) is taken by the parabola at 35 dB-Hz and
-above, where sigma is about 2.8 Hz and the threshold 21 Hz/s^2. Below
-35 dB-Hz the threshold passes 26 Hz/s^2 (35 Hz/s^2 at 30 dB-Hz), so a
-throttle change between T2 and the handoff is handed off along the line,
-up to 10 Hz off, and is not covered there. The latency of 0.2 s holds while
-the T4 refine ends within 0.1 s of its capture, which allows 6 PRNs at the
-prototype's clock and 24 at the silicon clock (two passes per PRN). At
-x = 1.4 s the gains are 1.15 and 1.96 sigma. The epochs must be taken from
-the time stamps, because T4 waits for the T2 refine and a slip of 10 ms at
-460 Hz/s already moves J_e by 4.6 Hz/s^2 and the line by 4.3 Hz if 1 s is
-assumed.
+The handoff error is taken at its time from the time stamps. For epochs
+exactly 1 s apart, with T5b kept (x the time from T2's epoch, handoff at
+x = 3.505 s), the interpolation errors of the five frequencies (sigma each)
+give the line an error of 0.75 sigma and the parabola one of 1.03 sigma. The
+three snapshots of the earlier draft of this procedure gave 1.03 and
+1.40 sigma at x = 2.2 s, and the line through one pair 1.22 sigma. A jerk J
+biases the line by 0.87 J and the parabola not at all, and J_e has a noise
+of 0.81 sigma. A steady burn therefore costs the line 0.75 Hz, and J_e
+sits above the switch for a throttle change (26 Hz/s^2) by more than eight
+times its noise at 35 dB-Hz (sigma 2.8 Hz, threshold 6.8 Hz/s^2) and by
+about three and a half at 30 dB-Hz (sigma 5.0 Hz, threshold 12.1 Hz/s^2).
+The latency of 0.2 s holds while the last refine ends within 0.1 s of its
+capture, which allows 6 PRNs at the prototype's clock and 24 at the silicon
+clock (two passes per PRN). The T5b refine must also end before T5c would
+start (103 ms after T5b's capture), or firmware captures T5c anyway and
+drops it when the pair agrees. The epochs must be taken from the time
+stamps, because a slip of 10 ms at 460 Hz/s already moves the line by about
+4 Hz if 1 s is assumed.
 
 Engine cutoff and staging break the polynomial. An event between T1 and T2
-or between T2 and T4 moves the frequency outside the refine windows or
-J_e above 40 Hz/s^2, which step 5 catches. An event between T4 and the
-handoff cannot be seen, and one shortly before T4 can leave J_e inside the
-throttle range (a 4 g cutoff 0.8 s after T3 gives J_e = -31 Hz/s^2 and a
-handoff 31 Hz off). The flight software knows the planned event times, so
-firmware keeps T2 to the handoff clear of them. The 40 Hz/s is a bound on
-the error of a_01, which reached 24 Hz/s at 30 dB-Hz and 30 Hz/s at
-27.5 dB-Hz in the model's runs with data bits.
+or between T2 and T5 moves the frequency outside the refine windows, J_e
+above 40 Hz/s^2 or the residual above 3 sigma_e, which step 6 catches. An
+event between T5 and the handoff is seen only when it has moved T5b or T5c
+far enough for the fit to show it, and one shortly before T5 can leave J_e
+inside the throttle range. The flight software knows the
+planned event times, so firmware keeps T2 to the handoff clear of them. The
+40 Hz/s is a bound on the error of a_01, which reached 24 Hz/s at 30 dB-Hz
+and 30 Hz/s at 27.5 dB-Hz in the model's runs with data bits.
 
-The third snapshot was worked out before it was run. With the pair, the
-windowed run of release 1.0 gave 0.97 of the handoffs within 12.5 Hz at
-30 dB-Hz and 0.93 at 27.5 dB-Hz, which for Gaussian errors means an error
-of 5.8 Hz and 6.9 Hz rms, or sigma = 4.7 Hz and 5.7 Hz. The line through
-three points makes these 4.9 Hz and 5.8 Hz rms, so 0.99 and 0.97 of the
-handoffs would be within, at the cost of 1 s more latency. With the switch
-to the parabola at 3 sqrt(6) sigma_e, a steady burn takes the parabola in
-0.3 % of the handoffs and keeps about 0.99 at 30 dB-Hz (a fixed threshold
-of 10 Hz/s^2 took it in 39 % and gave 0.95, design review finding J1).
-That still leaves about one handoff in a hundred outside at 30 dB-Hz, so
-the third snapshot is not expected to meet the limit in every trial below
-35 dB-Hz.
+The later snapshots were worked out before they were run. A third snapshot
+(T2 to T4) lowers the line's noise from 1.22 to 1.03 sigma, but J_e then
+has a noise of ``sqrt(6) sigma``, so at 35 dB-Hz a throttle change fell
+under its switch (20.6 Hz/s^2) in about one handoff in ten, and the line was
+then 10 Hz off. That missed 2 of 200 windowed and 2 of 80 full-search
+throttle handoffs at 35 dB-Hz. A fourth snapshot brings J_e's noise to one
+sigma, which met the throttle change at 35 dB-Hz, but with data bits one
+refine in about fifty is 10 to 15 Hz off at 40 dB-Hz when a bit edge falls
+in mid-segment, and the parabola carries T5's error into the handoff with a
+gain of 1.17 (3 of 160 full-search handoffs at 40 dB-Hz were over). The
+second capture of T5 meets that case. Its bit edges are 5 ms from T5's, so
+at most one of the two has edges near mid-segment, and a mismatch against
+the prediction (noise about 1.5 sigma, limit 5.7 sigma) calls for the third.
 
 The model's handoff runs draw the Doppler in +-50 kHz and the rate in
 +-1,500 Hz/s, with the refine pair 1 s after T0 and T2 1 s or 10.8 s after
 T1. One run searches only the windows about the signal at T0 and has no
 data bits (100 trials per C/N0), the other searches the full span and every
-snapshot carries 50 bit/s data (20 trials per C/N0, 40 in an extended run).
-The steady profile has a jerk of +-0.86 Hz/s^2 throughout, as release 1.0's
-runs had. The throttle profile adds a constant jerk of +-25.8 Hz/s^2 from
-0.5 s before T2 to after the handoff. The table gives the handoffs within
-12.5 Hz, both gaps together, over the trials detected at T0, with the two
-snapshots of release 1.0 for comparison.
+snapshot carries 50 bit/s data (40 trials per C/N0). A repeated capture has
+the bit phase of the one before moved by its start's offset. The steady
+profile has a jerk of +-0.86 Hz/s^2 throughout, as release 1.0's runs had.
+The throttle profile adds a constant jerk of +-25.8 Hz/s^2 from 0.5 s
+before T2 to after the handoff. The table gives the handoffs within
+12.5 Hz, both gaps together, over the trials detected at T0, with the
+three snapshots of the earlier draft for comparison (full search, 40 trials).
 
-==========  =============  =============  =============  ===============  ===============  ===============
-C/N0        Windowed,      Windowed,      Windowed,      Full search,     Full search,     Full search,
-            two snapshots  steady         throttle       two snapshots    steady           throttle
-==========  =============  =============  =============  ===============  ===============  ===============
-40 dB-Hz    200 of 200     200 of 200     200 of 200     40 of 40         40 of 40         39 of 40
-35 dB-Hz    200 of 200     200 of 200     198 of 200     40 of 40         40 of 40         40 of 40, 78 of
-                                                                                           80 in 40 trials
-30 dB-Hz    194 of 200     200 of 200     150 of 200     38 of 40         39 of 40         23 of 40
-27.5 dB-Hz  185 of 200     191 of 200     not run        29 of 38         36 of 38, 65 of  not run
-                                                                          76 in 40 trials
-==========  =============  =============  =============  ===============  ===============  ===============
+==========  ========  =============  ===============  ==============  ================
+C/N0        Profile   Windowed       Windowed, three  Full search     Full search,
+                                     snapshots                        three snapshots
+==========  ========  =============  ===============  ==============  ================
+40 dB-Hz    steady    200 of 200     200 of 200       80 of 80        80 of 80
+40 dB-Hz    throttle  200 of 200     200 of 200       80 of 80        79 of 80
+35 dB-Hz    steady    200 of 200     200 of 200       80 of 80        80 of 80
+35 dB-Hz    throttle  200 of 200     198 of 200       80 of 80        78 of 80
+30 dB-Hz    steady    200 of 200     200 of 200       79 of 80        78 of 80
+30 dB-Hz    throttle  200 of 200     150 of 200       76 of 80        52 of 80
+27.5 dB-Hz  steady    198 of 200     191 of 200       72 of 76        65 of 76
+==========  ========  =============  ===============  ==============  ================
 
-With the steady burn every handoff is within 12.5 Hz at 35 dB-Hz and above,
-and the third snapshot lifts the share below it, as worked out above, but
-not to every trial. A throttle change misses at 35 dB-Hz (2 of 200 windowed
-and 2 of 80 from a full search) and once at 40 dB-Hz with data bits. In
-those trials J_e fell under the switch threshold (its noise is 5 to
-7 Hz/s^2 about 26 Hz/s^2, against a threshold of 20.6 Hz/s^2 at 35 dB-Hz),
-so the line was about 10 Hz off, or a data bit spoiled one frequency, which
-the parabola amplifies. Below 35 dB-Hz a throttle change is not covered, as
-stated above. A cutoff between T1 and T3 was caught and handed off within
-5.4 Hz at 40 dB-Hz, apart from 4 of 200 chains after the 10.8 s gap, in
-which a refine took a peak 2 kHz from the signal. A cutoff late between T3
-and T4, or after T4, was not seen and was handed off up to 43 Hz off. The
-run record "Handoff over random Doppler, rate and jerk" gives the errors of
-every step, the C/N0 estimate behind sigma_e and the runs of release 1.0.
+With the steady burn and with a throttle change every handoff is within
+12.5 Hz at 35 dB-Hz and above. Below 35 dB-Hz the procedure does not meet
+the limit in every trial, and its misses are the parabola's and the line's
+noise (1.03 and 0.75 sigma, with sigma 5.0 Hz at 30 dB-Hz and 6.6 Hz at
+27.5 dB-Hz, more with data bits) and the refines off the signal. At
+40 dB-Hz a cutoff between T1 and T4 was caught and handed off within 7 Hz,
+apart from 2 of 1,400 chains that gave up after three restarts. A 1 s
+cutoff that starts between T4 and T5 went unseen in 21 of 200 chains, and
+one after T5 in 218 of 400, and these were handed off up to 108 Hz off, as
+stated above. The run record
+"Handoff over random Doppler, rate and jerk" gives the errors of every
+step, the C/N0 estimate behind sigma_e and the runs of the earlier
+procedures.
 
 Detection
 ---------

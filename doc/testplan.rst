@@ -1704,9 +1704,9 @@ Plusarg            Default   Meaning
 =================  ========  ================================================
 
 The seven jobs take 17 passes and 7.3 M core cycles, and a third capture
-adds one pass. The test passes on the RTL of this checkout, both as the
-runner runs it and with ``+force_third=1``, with handoff errors of +0.17 Hz
-and -0.24 Hz. Each of the three checks after the fit was seen to fail with a
+adds one pass. The full set runs the test twice, as handoff_refine and as
+handoff_third with ``+force_third=1``. Both pass on the RTL of this
+checkout, with handoff errors of +0.17 Hz and -0.24 Hz. Each of the three checks after the fit was seen to fail with a
 fault planted in the driver's arithmetic (run record "Handoff at the top
 level"). Not covered: capture from the pins and the stamps, measured epochs,
 a full search over the span at T0, navigation data bits, weak signals and

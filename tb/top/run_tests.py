@@ -91,8 +91,9 @@ TESTS = [
     ("usb_bounce_push", "full", ["+test=usb_bounce_push"], 600),
     ("usb_last_rejected", "full", ["+test=usb_last_rejected"], 600),
     ("usb_restart_lost", "full", ["+test=usb_restart_lost"], 600),
-    # Handoff procedure, both pairs of refine jobs
+    # Handoff procedure, T0 to T5b, and again with the third capture of T5
     ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
+    ("handoff_third", "full", ["+test=handoff_refine", "+force_third=1"], 7200),
     # SPI port at the edges of its timing budget over a core cycle of SCK phases, and one step outside
     ("spi_timing", "smoke full", ["+test=spi_timing"], 900),
     ("spi_outside_high", "smoke full", ["+test=spi_outside_high", "+spi_phases=16"], 600),

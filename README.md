@@ -140,10 +140,13 @@ Changes since release 1.0:
   was reviewed before it was built (design review, findings J1 to J10), and
   the window step is now ``18 - (dmax - dmin)`` columns, the same as before
   for every entry without a jerk.
-- The handoff takes three snapshots 1 s apart before the handoff, estimates
-  the jerk, and hands off along a least-squares line or, past a threshold
-  scaled to the C/N0, a parabola. It uses the measured epochs, reruns a
-  failed refine over every entry and restarts after a cutoff it can see.
+- The handoff takes four snapshots 1 s apart before the handoff and
+  captures the last one again 305 ms later, so that a data-bit edge in
+  mid-segment cannot spoil both, with a third capture when the two
+  disagree. It estimates the jerk and hands off along a least-squares line
+  or, past a threshold scaled to the C/N0, a parabola. It uses the measured
+  epochs, reruns a failed refine over every entry and restarts after a
+  cutoff it can see. The top-level handoff test runs this procedure.
 - RESET_CAUSE (0x006) records a pin reset and a loss of PLL lock in two
   flops that no reset clears.
 - The clock and reset plan gives sram_bw_n low after the release (the
@@ -168,7 +171,7 @@ Development figures:
 | Board event tests | lock_drop, pin_reset, reset_cause, adc_absent and usb_clk_stop pass | doc/testplan.rst |
 | Full set with coverage (4a2f939) | `74 passed, 0 failed` (73 tests and two stall identities) in 49 minutes; line coverage 97.3 % (2,802 of 2,880 lines) | runs/toptb/full-set.md, runs/toptb/coverage.md |
 | Jerk loss (ef02d3e) | fixed-point loss 0.02 to 0.03 dB against the twin on ascent-profile signals; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry table | runs/model/jerk-loss.md |
-| Handoff, three snapshots (ef02d3e) | steady burn: every handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 40/40 from a full search), 200/200 and 39/40 at 30 dB-Hz, 191/200 and 36/38 at 27.5 dB-Hz; throttle change: 198/200 and 78/80 at 35 dB-Hz | runs/model/handoff.md |
+| Handoff, four snapshots and T5 captured twice (7b85bee) | every steady and throttle handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 80/80 from a full search with data bits); 200/200 windowed at 30 dB-Hz, 79/80 steady and 76/80 throttle from a full search; 198/200 and 72/76 steady at 27.5 dB-Hz | runs/model/handoff.md |
 | CI on a clean clone | `21 passed, 0 failed` in 10.9 minutes on a clean clone of 747ff99 | runs/ci/clean-clone.md |
 
 ### Release 1.0
@@ -262,8 +265,7 @@ path to constrain.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 58,162 LUT4 before packing (62,888 TRELLIS_COMB after it), 44,967 FF, 155 DP16KD in release 1.0 (runs/release/release-1.0.md); 59,885 LUT4 with the jerk term (d30ed60, runs/pnr/full-device.md) | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Handoff within half a fine cell below 35 dB-Hz | three snapshots (ef02d3e): 200 of 200 windowed at 30 dB-Hz and 191 of 200 at 27.5 dB-Hz, 39 of 40 and 36 of 38 from a full search with data bits; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the interpolation noise of the three frequencies; three attempts made (known issue 17) |
-| Handoff within half a fine cell through a throttle change | 198 of 200 windowed and 78 of 80 from a full search at 35 dB-Hz, 39 of 40 at 40 dB-Hz with data bits (ef02d3e) | the jerk estimate's noise against the switch threshold (known issue 22) |
+| Handoff within half a fine cell below 35 dB-Hz | four snapshots and T5 captured twice (7b85bee): 200 of 200 windowed at 30 dB-Hz and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits; three attempts made (known issue 17) |
 | Jerk term, release 1.1 | built and tested in development runs (above); `make release` not yet run on it | the release run |
 
 ## Known issues
@@ -378,12 +380,15 @@ path to constrain.
 17. The handoff stays within half a fine cell in every trial only down to
     35 dB-Hz. Three attempts were made: refine 2's windows widen with the
     gap, a weak refine 1 is rerun over all rates, and a third snapshot before
-    the handoff lowers the noise of the line from 1.22 to 1.03 sigma. With
-    the third, the steady burn gives 200/200 windowed handoffs within
-    12.5 Hz at 30 dB-Hz and 191/200 at 27.5 dB-Hz, and 39/40 and 36/38 (65/76
-    in 40 trials) from a full search with data bits (runs/model/handoff.md,
-    commit ef02d3e). The model runs' checks of those C/N0 fail and stay in.
-    What remains is the interpolation noise of the three frequencies.
+    the handoff lowers the noise of the line from 1.22 to 1.03 sigma. The
+    procedure now has four snapshots and T5 captured twice, which gave
+    200/200 windowed handoffs within 12.5 Hz at 30 dB-Hz (steady and
+    throttle) and 198/200 at 27.5 dB-Hz, and from a full search with data
+    bits 79/80 steady and 76/80 throttle at 30 dB-Hz and 72/76 at 27.5 dB-Hz
+    (runs/model/handoff.md, commit 7b85bee). The model runs' checks of those
+    C/N0 fail and stay in. What remains is the interpolation noise of the
+    refines (5.5 to 8.4 Hz rms with data bits there) and refines off the
+    signal.
 18. A read frame fetches the word after its last, so a frame that ends at
     0x017 also latches SAMPLE_COUNT (stated in the interface specification).
 19. The four-state run drops LOCK and resets the pin with no job running,
@@ -398,32 +403,31 @@ path to constrain.
     value, so it is undefined after power-up unless the board held the pin
     low.
 20. The top-level handoff test runs one case at 45 dB-Hz with nominal epochs
-    (no capture from the pins). Its handoff check alone missed a planted
-    sign fault of frac, whose errors partly cancel; the per-epoch Doppler
-    checks caught it (runs/toptb/handoff.md).
+    (no capture from the pins), once as it comes and once with the third
+    capture of T5 forced. With release 1.0's procedure its handoff check
+    alone missed a planted sign fault of frac, which the per-epoch Doppler
+    checks caught. With the present procedure a planted sign error in the
+    T5b prediction's jerk was not caught, because at 0.86 Hz/s^2 it moves
+    T5b's window by under 0.1 Hz, and the branch that keeps one of T5 and
+    T5b when T5c finds nothing was not run (runs/toptb/handoff.md).
 21. The floorplan tables give a unit its cells by name, and synthesis named
     most of the Horner bank's logic after lane nets, so the Horner rows
     undercount and the lane's "multiply, back end, control" row holds the
     rest; the lane totals are exact.
-22. A throttle change between T2 and the handoff is not handed off within
-    12.5 Hz in every trial at 35 dB-Hz (198 of 200 windowed, 78 of 80 from a
-    full search) nor at 40 dB-Hz with data bits (39 of 40). The jerk
-    estimate's noise (5 to 7 Hz/s^2 about 26 Hz/s^2) puts some trials under
-    the switch threshold of 20.6 Hz/s^2, and the line is then about 10 Hz
-    off. Below 35 dB-Hz a throttle change is not covered at all (23 of 40 at
-    30 dB-Hz), and a cutoff between T3 and the handoff is not seen (up to
-    43 Hz off), as the specification states. The profile's constant jerk
-    over the whole of T2 to the handoff is harsher than the assumed 2 s
-    throttle change. Two attempts were made after the noise-scaled switch.
-    A fourth snapshot (least-squares fits, parabola noise 1.22 instead of
-    1.40 sigma, J_e noise sigma instead of 2.45 sigma, `--snapshots 4`)
-    meets the throttle change at 35 dB-Hz (200/200 windowed, 80/80 from a
-    full search) and lifts 30 dB-Hz (197/200 and 73/80), but misses 1 of 80
-    steady and 2 of 80 throttle handoffs at 40 dB-Hz with data bits, where
-    one refine's error of 11.5 to 14.5 Hz goes into the handoff; a floor on
-    sigma_e did not change that. The specification keeps three snapshots,
-    and the four-snapshot runs are in runs/model/handoff.md (commit
-    31465e4).
+22. A throttle change between T2 and the handoff was missed at 35 dB-Hz with
+    three snapshots (198 of 200 windowed, 78 of 80 from a full search),
+    because the jerk estimate fell under its switch, and with four snapshots
+    at 40 dB-Hz with data bits (3 of 160), because a bit edge in
+    mid-segment put one refine 11.5 to 14.5 Hz off. The third attempt,
+    T5 captured again 305 ms later with its bit edges 5 ms on, and a third
+    capture on a mismatch, meets it at 35 dB-Hz and above (commit 7b85bee).
+    With data bits the throttle is still missed at 30 dB-Hz (76 of 80). A
+    cutoff is not seen when its ramp ends after T5, and such handoffs were
+    up to 108 Hz off at 40 dB-Hz, because the handoff is now 0.505 s after
+    T5. The specification keeps planned events out of T2 to the handoff.
+    sigma_e underestimates the refines' error with data bits at 40 dB-Hz
+    (2.4 to 3.0 Hz rms against 1.57 Hz), so T5c is taken in about 6 % of the
+    handoffs there.
 23. The jerk entries gain little in a 200 ms search: the J = 0 entries lose
     0.03 to 0.07 dB against the 15-entry launch table, and at a = 0 the
     three jerk entries have the same columns, so noise picks one and its

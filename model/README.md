@@ -94,7 +94,7 @@ the records are in `runs/model/`.
 | `speed` | time of one full pass |
 | `scaling` | loss of candidate SCALE and SCALE2 values, 30 to 50 dB-Hz |
 | `loss` | fixed-point loss of the recommended values, at most 1 dB |
-| `handoff` | handoff error of the three-snapshot procedure (steady, throttle and cutoff profiles), at most 12.5 Hz at 35 dB-Hz and above |
+| `handoff` | handoff error of the specification's procedure (`--snapshots 4 --last-pair`, the make default; `--snapshots 3` and `--snapshots 4` alone run the earlier drafts) with the steady, throttle and cutoff profiles, at most 12.5 Hz at 35 dB-Hz and above |
 | `cn0cal` | C/N0 estimate from a refine's rank-0 best, within 0.5 dB from 30 to 45 dB-Hz |
 | `jerk-loss` | fixed-point loss of the launch-vehicle table on ascent-profile signals, at most 1 dB, and the loss of its J = 0 entries alone |
 | `boundary` | reported Doppler across a window boundary |

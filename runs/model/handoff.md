@@ -3,48 +3,138 @@
 We run the handoff procedure of the specification on the bit-exact model with
 the registers' reset scaling (SCALE 0x02AA0124, SCALE2 0x0A080555) and check
 the Doppler it hands off against 12.5 Hz. Since the jerk term, the procedure
-captures three or four snapshots just before the handoff (T2 to T4, or T2
-to T5). It takes a line or a parabola through their frequencies on the
+captures four snapshots just before the handoff (T2 to T5), captures T5 a
+second time 305 ms later (T5b) and a third time on a mismatch (T5c). It
+takes a least-squares line or parabola through the kept frequencies on the
 measured epochs, and it starts again from the refine pair when a refine
-finds nothing or the jerk estimate exceeds 40 Hz/s^2. The make targets run
-four snapshots, whose runs come first in this record, and the three-snapshot
-runs follow. Release 1.0 handed off along a line through two snapshots (T2
-and T3). Its runs are kept in the last part of this record.
+finds nothing, the jerk estimate exceeds 40 Hz/s^2 or the parabola leaves
+too much residual. The make targets run that procedure
+(`MODEL_HANDOFF_SNAPSHOTS=4`, `MODEL_HANDOFF_LAST_PAIR=1`), and its runs
+come first in this record. The earlier drafts follow: four snapshots
+without T5b, then three (T2 to T4). Release 1.0 handed off along a line
+through two snapshots (T2 and T3), and its runs are kept in the last part.
 
 There are two runs, as before. The windowed run (100 trials per C/N0)
 searches only the windows about the signal at T0 and has no data bits. The
-full-search run (20 trials per C/N0 from the make target, 40 in an extended
-run) searches the whole span at T0, and every snapshot carries 50 bit/s
+full-search run (40 trials per C/N0; the make target ran 20 before this
+procedure) searches the whole span at T0, and every snapshot carries 50 bit/s
 data. Both draw the T0 and T1 signals of release 1.0's runs, so the search
-and the refine pair are the same trial by trial. The largest f_0, f_1 and
-a_01 errors of the windowed run, and of the full search at 30 and
-27.5 dB-Hz, are those of release 1.0's record to the hundredth. Only the
-steps after T1 differ.
+and the refine pair are the same trial by trial. Only the steps after T1
+differ.
 
-With four snapshots every windowed handoff of the steady and throttle
-chains is within 12.5 Hz at 30 dB-Hz and above, apart from 3 of 200
-throttle chains at 30 dB-Hz, and 191 of 200 steady chains are within at
-27.5 dB-Hz, as with three. With data bits the throttle at 35 dB-Hz is now
-met in 80 of 80 chains. At 40 dB-Hz, though, a data bit that spoils the
-last frequency costs three handoffs of 160 (one with three snapshots), so
-the 40 dB-Hz checks of the full search fail.
+With T5b every steady and throttle handoff is within 12.5 Hz at 35 dB-Hz
+and above, in both runs, and the windowed run is also within at 30 dB-Hz.
+The misses that remain are at 30 dB-Hz with data bits (1 of 80 steady, 4 of
+80 throttle) and at 27.5 dB-Hz (2 of 200 windowed, 4 of 76 from a full
+search), and those checks fail and stay in.
 
-With three snapshots and the steady burn, every handoff is within 12.5 Hz at
-40 and 35 dB-Hz in both runs. Below that the three snapshots do better than
-the pair. At 30 dB-Hz the windowed run has 200/200 within against 194/200,
-and the full search 39/40 against 38/40. At 27.5 dB-Hz they have 191/200
-against 185/200 and 36/38 against 29/38, though 20 more full-search trials
-at 27.5 dB-Hz brought the count to 65/76. A throttle change is not met in
-every trial at 35 dB-Hz (198/200 windowed, 78/80 in the extended full
-search), nor with data bits at 40 dB-Hz (79/80). In those trials the jerk
-estimate fell under the switch threshold and the line is about 10 Hz off, or
-data bits spoiled one frequency that the parabola amplifies. Those checks
-fail, and the misses are listed. A cutoff from T1 to T3 is caught and handed
-off correctly, apart from a few cases after the 10.8 s gap. A cutoff late
-between T3 and T4, or after T4, is not seen and is handed off up to 43 Hz
-off, as the specification expects.
+## Four snapshots, T5 captured twice
 
-## Four snapshots before the handoff
+With four snapshots the throttle change was met at 35 dB-Hz, but with data
+bits 3 of 160 handoffs at 40 dB-Hz were 14 to 19 Hz off. In each of them f_5
+alone was 11.5 to 14.5 Hz off, and the parabola carries f_5 into the
+handoff with a gain of 1.17. A bit edge in mid-segment splits a segment's
+coherent sum into two halves of opposite sign, which flattens the peak in
+frequency and leaves the interpolation at the mercy of noise. Where the bit
+edges fall within the 10 ms segments is fixed for a snapshot by the time its
+capture starts, modulo 20 ms. So we capture T5 again 305 ms after it
+starts: the edges then sit 5 ms further on, and at most one of the two
+captures has them near mid-segment.
+
+### Procedure as run
+
+Steps up to the T5 refine are those of the four-snapshot draft below.
+
+| Step | Epoch | Job |
+|---|---|---|
+| T5b refine | T5 + 0.305 s | rate a_01, about `p(T5b)`, +-125 Hz |
+| T5c refine, on a mismatch | T5b + 0.303 s | rate a_01, about `p(T5c)`, +-125 Hz |
+| handoff | 0.2 s after the last capture's epoch | least-squares line while `|J_e| < 3 g_J sigma_e`, else the parabola, over the kept points |
+
+The prediction is `p(t) = f_5 + r_5 (t - T5) + J_4 (t - T5)^2 / 2`, with
+J_4 the least-squares jerk of f_2 to f_5 and r_5 the slope from f_4 to f_5
+moved to T5 by J_4. Its error is about 1.5 sigma, and the limit on
+`|f_5b - p(T5b)|` is `4 sqrt(2) sigma_e`, with sigma_e from the mean best
+of the two. Past it, T5c is refined, the three frequencies are taken back to
+T5 along p, and the two that agree best are kept. In the model the bit
+phase of T5b is that of T5 plus 5 code periods (plus 3 more for T5c), with
+new data bits, so the bit edges move with the capture time as they would on
+the sky. The fit has five points when T5b is kept. For epochs exactly 1 s
+apart the line has a noise gain of 0.75 sigma and the parabola 1.03 sigma at
+the handoff (3.505 s after T2), J_e has a gain of 0.81, and a jerk J biases
+the line by 0.87 J.
+
+### Runs
+
+All on commit 7b85bee, built by make in the build folder, each with a
+folder of its own as OUTDIR. The full-search runs took their T0 searches
+from the cache of the four-snapshot runs below (`--reuse`).
+
+| Run | Command | Time | Ended |
+|---|---|---|---|
+| P1 | `acqruns --threads 6 --cn0 40,35,30 --throttle-cn0 40,35,30 --cutoff-cn0 40 --snapshots 4 --last-pair handoff OUTDIR 100` | 1,964 s | `15 passed, 0 failed` |
+| P2 | `acqruns --threads 5 --cn0 27.5 --throttle-cn0 none --cutoff-cn0 none --snapshots 4 --last-pair handoff OUTDIR 100` | 176 s | `1 passed, 2 failed` |
+| P3 | `acqdetect --threads 9 handoff OUTDIR --trials 40 --cn0 40,35 --throttle-cn0 40,35 --cutoff-cn0 none --snapshots 4 --last-pair --reuse` | 85 s of chains | `90 passed, 0 failed` |
+| P4 | `acqdetect --threads 9 handoff OUTDIR --trials 40 --cn0 30,27.5 --throttle-cn0 30 --cutoff-cn0 none --snapshots 4 --last-pair --reuse` | 76 s of chains | `83 passed, 5 failed` |
+
+Handoffs within 12.5 Hz over both gaps, and the worst error, against the
+four-snapshot draft (runs W1 to W4 and S1, S2 below):
+
+| C/N0 | Profile | Windowed, T5b | Windowed, four | Full search, T5b | Full search, four |
+|---|---|---|---|---|---|
+| 40 dB-Hz | steady | 200/200, 3.59 Hz | 200/200, 4.24 Hz | 80/80, 6.42 Hz | 79/80, 15.82 Hz |
+| 40 dB-Hz | throttle | 200/200, 4.00 Hz | 200/200, 4.28 Hz | 80/80, 6.25 Hz | 78/80, 19.30 Hz |
+| 35 dB-Hz | steady | 200/200, 5.92 Hz | 200/200, 5.35 Hz | 80/80, 10.51 Hz | 80/80, 12.18 Hz |
+| 35 dB-Hz | throttle | 200/200, 6.33 Hz | 200/200, 6.41 Hz | 80/80, 9.16 Hz | 80/80, 10.91 Hz |
+| 30 dB-Hz | steady | 200/200, 7.44 Hz | 200/200, 8.94 Hz | 79/80, 12.81 Hz | 78/80, 14.62 Hz |
+| 30 dB-Hz | throttle | 200/200, 10.78 Hz | 197/200, 13.24 Hz | 76/80, 14.48 Hz | 73/80, 30.42 Hz |
+| 27.5 dB-Hz | steady | 198/200, 15.75 Hz | 191/200, 30.65 Hz | 72/76, 32.52 Hz | 68/76, 31.74 Hz |
+
+The three chains of the four-snapshot draft that missed at 40 dB-Hz all
+took T5c, and were handed off within 5 Hz:
+
+```
+cn0 40.0 trial 37 steady, T2 - T1 = 1.0 s: doppler -2347.4 rate -431.4 jerk +0.86
+  round 0: f_1 -2.28 Hz best 13159; f_2 -1.45 Hz best 15119; f_3 -3.82 Hz best 11867; f_4 -2.71 Hz best 10509; f_5 +12.67 Hz best 8483; f_5b -0.69 Hz best 12523; f_5c -5.77 Hz best 9914; pair mismatch -19.7 Hz against 9.1; J_e +0.9 Hz/s^2 against 3.0, C/N0 estimate 40.4 dB-Hz, residual 1.7 Hz against 4.5
+  handoff at 5.84 s along the line, error -4.44 Hz
+```
+
+With data bits T5c was taken in 10 of 160 chains at 40 dB-Hz and 5 of 160
+at 35 dB-Hz, and in the windowed run (no data bits) in one chain of 1,200.
+Every throttle chain from 30 dB-Hz up took the parabola, and at most 3 of 80
+steady chains did. The refine errors had 1.2 to 2.2 Hz rms without data bits
+and 2.4 to 3.9 Hz with them at 40 and 35 dB-Hz, so sigma_e (1.57 and
+2.8 Hz) underestimates the data-bit case at 40 dB-Hz, where the T5b limit
+then sits at about 2.3 times the mismatch's noise.
+
+The misses at 30 and 27.5 dB-Hz with data bits are the parabola's and the
+line's own noise on refine errors of 5.5 to 8.4 Hz rms, and at 27.5 dB-Hz
+also refines run again over every rate (21 fallbacks) and nine restarts. One
+chain at 27.5 dB-Hz took the parabola on a J_e just over its switch and was
+32.5 Hz off.
+
+The cutoff (P1, 40 dB-Hz, no data bits) is caught between T1 and T4, 1,398
+of 1,400 chains within 7 Hz and 2 chains without a handoff after three
+restarts, both 1 s cutoffs in T1-T2 after the 10.8 s gap. A 0.1 s cutoff in
+T4-T5 is always caught. A 1 s cutoff starting in T4-T5 went unseen in 21 of
+200 chains (up to 73 Hz off), a 0.1 s cutoff after T5 in 18 of 200 (up to
+108 Hz off), and a 1 s cutoff after T5 in every chain (63 of 200 within,
+up to 60 Hz off). The later handoff (0.505 s after T5 rather than 0.2 s)
+lets a late cutoff go further, and the specification keeps T2 to the
+handoff clear of planned events.
+
+### Checks and not run
+
+P1 and P3 passed every check. P2 failed steady at 27.5 dB-Hz on both gaps,
+and P4 steady at 30 dB-Hz (10.8 s gap), throttle at 30 dB-Hz (1 s gap),
+steady at 27.5 dB-Hz on both gaps and the detection check at 27.5 dB-Hz (38
+of 40 detected at T0). The checks are those of the earlier drafts, which
+were seen failing on a planted fault (below). The cutoff and the throttle
+at 27.5 dB-Hz were not run with data bits. The top-level handoff test runs
+this procedure through the RTL at 45 dB-Hz (run record "Handoff at the top
+level").
+
+## Four snapshots before the handoff (earlier draft)
 
 With three snapshots a throttle change is missed at 35 dB-Hz, because J_e of
 three points has a noise of `sqrt(6) sigma` and falls under the switch in
