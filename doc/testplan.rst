@@ -2092,12 +2092,13 @@ testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles) takes
 30 to 60 minutes. The smoke set (25 tests) took 12 minutes in CI on a loaded
 machine. With the board event tests it has 29, and ``make toptb-smoke`` took
 7 minutes 23 seconds on the shared build machine (883 s of test time, two at
-a time), of which the four board event tests took 262 s. The full set has 67
-tests now. Before the board event tests it had 62, which with the stall
-identity took 141 minutes with coverage, seven at a time, in the release run
-of commit 38ae1ff beside place and route and the model runs, where
-snapshot_stamp alone took 134 minutes, and every test passed (Top-level
-testbench, full set, in the run records).
+a time), of which the four board event tests took 262 s. The full set has 73
+tests now. With the two stall identities it took 88 minutes with coverage,
+seven at a time, in the release run of commit 282238d beside place and
+route and the model runs, where snapshot_stamp alone took 78 minutes, and
+every test passed (Top-level testbench, full set, in the run records).
+Release 1.0's full set of 62 tests took 141 minutes on a more loaded
+machine.
 
 The capture tests add 275 s of test time to the smoke set (capture_short
 68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset

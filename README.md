@@ -120,12 +120,16 @@ What a chip or board team takes over, and where it is:
 
 ## Status
 
-### Since release 1.0
+### Release 1.1
 
-The main branch holds the jerk term and the release 1.0 findings. They are
-not yet a release: `make release` has not been run on them, so release 1.0
-below is still the last release, and the figures of this section come from
-development runs, each named with its commit.
+Release 1.1 is commit 282238d. `make release` ran once on a fresh clone of
+it with an empty build folder, in 93 minutes on 15 cores, and ended
+`release: 21 passed, 2 failed` (runs/release/release-1.1.md, which gives
+the tools, every part's verdict, figure and time). Every figure of the
+tables below comes from that run unless its row names another. The two
+failures are the handoff parts, whose checks at 30 and 27.5 dB-Hz fail
+(known issue 17); every check at 40 and 35 dB-Hz passed. The commits after
+282238d change records and documents only.
 
 Changes since release 1.0:
 
@@ -155,41 +159,13 @@ Changes since release 1.0:
   .ci/run also calls), rumur among them.
 - New tests: lock_drop, pin_reset, reset_cause, adc_absent (smoke) and
   usb_clk_stop; jerk_job and jerk_errors (smoke), jerk_long,
-  jerk_long_stall, jerk_stall_identity and ascent; the jerk generator and
-  lane unit tests and the column check in the control test; the model's
-  jerk tests and the jerk-signs, cn0cal and jerk-loss runs. Planted faults
-  M08 to M12 were drawn on the jerk term's lines.
+  jerk_long_stall, jerk_stall_identity, ascent and handoff_third; the jerk
+  generator and lane unit tests and the column check in the control test;
+  the model's jerk tests and the jerk-signs, cn0cal and jerk-loss runs.
+  Planted faults M08 to M12 were drawn on the jerk term's lines.
 
-Development figures:
-
-| Item | Figure | Run |
-|---|---|---|
-| Place and route of the jerk RTL (d30ed60) | closure PASS: clk_core 68.21, 73.28, 63.19, 64.11 MHz and clk_sram 136.65, 134.34, 143.37, 130.53 MHz on seeds 1 to 4; hold met (worst 0.359 ns); crossings worst 1.43 ns; 59,885 LUT4 before packing, 64,671 TRELLIS_COMB, 45,935 FF, 155 DP16KD, 120 MULT18X18D | runs/pnr/full-device.md |
-| Lane and generator out of context (d30ed60) | lane 80.88, 90.79, 97.15 MHz on seeds 1 to 3, trajectory generator 251.07 to 260.82 MHz (65 MHz target) | runs/ooc/lane.md |
-| Netlist smoke test (RTL of d30ed60) | `2 passed, 0 failed`, registers and a full pass | runs/toptb/netlist-smoke.md |
-| Top-level jerk tests | jerk_job, jerk_errors, jerk_long, jerk_long_stall, jerk_stall_identity and ascent pass bit-exact (ascent: the right entry wins by 0.72 and 0.53 dB) | runs/toptb/jerk.md |
-| Board event tests | lock_drop, pin_reset, reset_cause, adc_absent and usb_clk_stop pass | doc/testplan.rst |
-| Full set with coverage (4a2f939) | `74 passed, 0 failed` (73 tests and two stall identities) in 49 minutes; line coverage 97.3 % (2,802 of 2,880 lines) | runs/toptb/full-set.md, runs/toptb/coverage.md |
-| Jerk loss (ef02d3e) | fixed-point loss 0.02 to 0.03 dB against the twin on ascent-profile signals; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry table | runs/model/jerk-loss.md |
-| Handoff, four snapshots and T5 captured twice (7b85bee) | every steady and throttle handoff within 12.5 Hz at 40 and 35 dB-Hz (200/200 windowed, 80/80 from a full search with data bits); 200/200 windowed at 30 dB-Hz, 79/80 steady and 76/80 throttle from a full search; 198/200 and 72/76 steady at 27.5 dB-Hz | runs/model/handoff.md |
-| CI on a clean clone | `21 passed, 0 failed` in 10.9 minutes on a clean clone of 747ff99 | runs/ci/clean-clone.md |
-
-### Release 1.0
-
-Release 1.0 is commit 38ae1ff. `make release` ran once on a fresh clone of
-it with an empty build folder, in 154 minutes on 15 cores, and ended
-`release: 17 passed, 3 failed` (runs/release/release-1.0.md, which gives
-the tools, every part's verdict, figure and time). Every figure of the table
-below comes from that run, apart from the CI time of the last row, which
-comes from a clean clone on its own (the release run's CI part also ended
-`21 passed, 0 failed`, in 27 minutes under nice beside the rest). The three failures are the two handoff parts,
-whose checks at 30 and 27.5 dB-Hz fail (known issue 17), and the floorplan
-part, which failed on a fault in mk/floorplan.mk. That fault is fixed in
-f6be9fd, and the floorplan tables were made from the run's routed design by
-the fixed target. The commits after 38ae1ff change that make file and
-records and documents only.
-
-Changes since the previous landing:
+Release 1.0 (commit 38ae1ff, runs/release/release-1.0.md) changed, against
+the landing before it:
 
 - usb_rst_n follows the reset pin alone. It was released by a usb_clk
   synchronizer fed by the pin and PLL lock, so a bridge that stops its clock
@@ -214,31 +190,31 @@ Changes since the previous landing:
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, STOP, resets of each domain and the handoff's refine jobs; all 62 tests of the full set pass | runs/release/release-1.0.md, runs/toptb/full-set.md |
-| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | capture_slow, capture_fast, snapshot_stamp in runs/release/release-1.0.md |
-| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz | stall_identity in runs/release/release-1.0.md |
-| Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in runs/release/release-1.0.md |
-| Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials) | detection part of runs/release/release-1.0.md; runs/model/detection.md |
-| Fixed-point loss at most 1 dB (deflection) | at most 0.03 dB from 25 to 45 dB-Hz (60 trials each) | model runs part of runs/release/release-1.0.md |
-| Handoff within half a fine cell (12.5 Hz) at 35 dB-Hz and above | every handoff within: windowed 200 of 200 at 40 and 35 dB-Hz (worst 4.74 and 9.46 Hz), from a full search with data bits 40 of 40 (worst 6.93 and 8.60 Hz), jerk included; below 35 dB-Hz see Open | handoff parts of runs/release/release-1.0.md; runs/model/handoff.md |
-| Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias within +-0.79 Hz over +-1,500 Hz/s | model runs part of runs/release/release-1.0.md |
-| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge at -1 % and +1 % drift, a 0.95 us stop not flagged, the next capture valid and bit-exact | clock_loss_slow, clock_loss_fast in runs/release/release-1.0.md |
-| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, no sample dropped | capture_priority in runs/release/release-1.0.md |
-| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream | trace_drain in runs/release/release-1.0.md |
-| Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in runs/release/release-1.0.md |
-| Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset | runs/release/release-1.0.md |
-| SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in runs/release/release-1.0.md; doc/io_timing.rst |
-| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins | protocol models and usb_* in runs/release/release-1.0.md |
-| Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist, same cycle count as the RTL; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of runs/release/release-1.0.md |
-| MULT18X18D at most 140 | 120 | prepare part of runs/release/release-1.0.md |
-| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error | protocol models part of runs/release/release-1.0.md |
-| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of runs/release/release-1.0.md |
-| Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of runs/release/release-1.0.md |
-| SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in runs/release/release-1.0.md |
-| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 94.82 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of runs/release/release-1.0.md |
-| Full-size place and route: every clock met on four seeds, hold too | clk_core 60.03 to 67.07 MHz, clk_sram 136.86 to 145.31 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.76 ns); bitstream packs | runs/release/release-1.0.md, runs/pnr/full-device.md, runs/pnr/hold.md |
-| Line coverage 90 % | 97.1 % (2,755 of 2,838 lines) over the whole full set | runs/release/release-1.0.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 14 minutes on a clean clone of dc7d0c6 (the release records on top of 38ae1ff) | runs/ci/clean-clone.md |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain and the handoff's refine jobs; all 73 tests of the full set pass | runs/release/release-1.1.md, runs/toptb/full-set.md |
+| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | capture_slow, capture_fast, snapshot_stamp in the release run |
+| Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz, with and without jerk entries | stall_identity, jerk_stall_identity in the release run |
+| Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in the release run |
+| Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials) | detection part of the release run; runs/model/detection.md |
+| Fixed-point loss at most 1 dB (deflection) | at most 0.03 dB from 25 to 45 dB-Hz (60 trials each), and 0.02 to 0.03 dB on ascent-profile signals with jerk and cutoff; the J = 0 entries lose 0.03 to 0.07 dB against the 15-entry launch table | model runs and jerk loss parts of the release run; runs/model/jerk-loss.md |
+| Handoff within half a fine cell (12.5 Hz) at 35 dB-Hz and above | every handoff within, steady burn and throttle change: windowed 200 of 200 each at 40 and 35 dB-Hz (worst 4.00 and 6.33 Hz), from a full search with data bits 80 of 80 each (worst 6.42 and 10.51 Hz); below 35 dB-Hz see Open | handoff parts of the release run; runs/model/handoff.md |
+| Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias within +-0.79 Hz over +-1,500 Hz/s | model runs part of the release run; runs/model/rate-bias.md |
+| Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge, a 0.95 us stop not flagged, the next capture valid and bit-exact | clock_loss_slow, clock_loss_fast in the release run |
+| SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, no sample dropped | capture_priority in the release run |
+| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream | trace_drain in the release run |
+| Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in the release run |
+| Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset, a loss of PLL lock and a pin reset mid-job with RESET_CAUSE | the release run; doc/testplan.rst |
+| SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in the release run; doc/io_timing.rst |
+| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins | protocol models and usb_* in the release run |
+| Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of the release run; runs/toptb/netlist-smoke.md |
+| MULT18X18D at most 140 | 120 | prepare part of the release run |
+| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error | protocol models part of the release run |
+| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of the release run |
+| Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of the release run |
+| SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in the release run |
+| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 80.88 MHz, trajectory generator 251.07 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
+| Full-size place and route: every clock met on four seeds, hold too | clk_core 63.19 to 73.28 MHz, clk_sram 130.53 to 143.37 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.43 ns); bitstream packs | runs/release/release-1.1.md, runs/pnr/full-device.md, runs/pnr/hold.md |
+| Line coverage 90 % | 97.3 % (2,802 of 2,880 lines) over the whole full set | runs/release/release-1.1.md, runs/toptb/coverage.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 20 minutes in the release run's CI part, under nice beside the rest | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 
@@ -247,41 +223,41 @@ no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 60.53 | 60.03 | 65.24 | 67.07 |
-| clk_sram | 98.304 | 136.86 | 145.31 | 138.37 | 138.99 |
-| usb_clk | 66.67 | 225.73 | 207.81 | 213.72 | 193.72 |
-| adc_clk | 8.192 | 172.38 | 158.33 | 154.94 | 181.09 |
+| clk_core | 49.152 | 68.21 | 73.28 | 63.19 | 64.11 |
+| clk_sram | 98.304 | 136.65 | 134.34 | 143.37 | 130.53 |
+| usb_clk | 66.67 | 219.39 | 190.66 | 226.09 | 225.38 |
+| adc_clk | 8.192 | 189.90 | 164.55 | 178.64 | 188.86 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns inside clk_core and 8.035 ns from clk_core to
+worst slack is 0.317 ns inside clk_core and 8.033 ns from clk_core to
 clk_sram. Every clock crossing starts at a flop and its worst routed delay is
-1.76 ns, against bounds of 10.17 ns and more. The worst clk_core path is on
-every seed the lane's segment store address (14.91 to 16.66 ns against
-20.35 ns, 86 % routing), which the floorplan document names as the first
-path to constrain.
+1.43 ns, against bounds of 10.17 ns and more. The worst clk_core path is the
+replica store's read into a lane's replica multiply on seeds 1, 3 and 4
+(14.66 to 15.82 ns against 20.35 ns, about half of it routing) and the
+segment store address path on seed 2; the floorplan document names the
+constraint to try first for each.
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 58,162 LUT4 before packing (62,888 TRELLIS_COMB after it), 44,967 FF, 155 DP16KD in release 1.0 (runs/release/release-1.0.md); 59,885 LUT4 with the jerk term (d30ed60, runs/pnr/full-device.md) | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Handoff within half a fine cell below 35 dB-Hz | four snapshots and T5 captured twice (7b85bee): 200 of 200 windowed at 30 dB-Hz and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits; three attempts made (known issue 17) |
-| Jerk term, release 1.1 | built and tested in development runs (above); `make release` not yet run on it | the release run |
+| About 48,000 LUTs | 59,885 LUT4 before packing (64,671 TRELLIS_COMB after it), 45,935 FF, 155 DP16KD in release 1.1; release 1.0 had 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Handoff within half a fine cell below 35 dB-Hz | release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; three attempts made (known issue 17) |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 58,162 LUT4 before packing, 62,888 TRELLIS_COMB after it (release
-   run), and 59,885 and 64,671 with the jerk term (place and route of
-   d30ed60; its generators and wider descriptors take about 1,000 LUT4 in
-   synthesis). By the floorplan tables (doc/floorplan.rst, cells given to units by
-   name) the two lanes take 19,021 and 18,624 LUT4 against 23,600 for the
-   row of both: four radix-2 transforms at about 4,950 each, the Horner banks
-   with the replica multiply and back end about 7,000 each, the front ends
-   about 1,800. The accumulator takes 9,862 against 6,000, the peak search
-   2,792 against 2,500, and the register file, sequencer and SPI 3,159 with
-   the USB bridge 486 against 3,000 for their row; capture (944), the SRAM
-   controller (908) and trace (2,317) are under theirs. One area pass was
+   LUTs: 59,885 LUT4 before packing, 64,671 TRELLIS_COMB after it (release
+   1.1 run; release 1.0 had 58,162 and 62,888, and the jerk term's
+   generators and wider descriptors take about 1,000 LUT4 in synthesis). By
+   the floorplan tables (doc/floorplan.rst, cells given to units by name) the
+   two lanes take 19,447 and 19,461 LUT4 against 23,600 for the row of both:
+   four radix-2 transforms at 4,944 to 5,182 each, the Horner banks with the
+   replica multiply and back end about 6,800 each, the front ends about
+   2,400. The accumulator takes 9,811 against 6,000, the peak search 2,859
+   against 2,500, and the register file, sequencer and SPI 3,559 with the
+   USB bridge 475 against 3,000 for their row; capture (980), the SRAM
+   controller (920) and trace (2,309) are under theirs. One area pass was
    made on the transforms (7,240 to 5,700 TRELLIS_COMB each) and one on the
    accumulator. Routing still closes, and the design was neither padded nor
    cut to the estimate.
@@ -347,10 +323,10 @@ path to constrain.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set takes about 80 minutes with eight tests at a time on a
-    lightly loaded machine and took 141 minutes within the release run,
+11. The full set takes about 50 minutes with eight tests at a time on a
+    lightly loaded machine and took 88 minutes within the release 1.1 run,
     because the whole-capture tests simulate 200 ms (9.8 M core cycles) each
-    and snapshot_stamp two captures (134 minutes there); it is not in CI.
+    and snapshot_stamp two captures (78 minutes there); it is not in CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write; the host sees every record the bridge had taken and
     then the job-end record with ERROR 2.

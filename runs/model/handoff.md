@@ -123,6 +123,15 @@ up to 60 Hz off). The later handoff (0.505 s after T5 rather than 0.2 s)
 lets a late cutoff go further, and the specification keeps T2 to the
 handoff clear of planned events.
 
+### Release run
+
+`make release` on commit 282238d (runs/release/release-1.1.md) ran
+`make model-handoff` (windowed, 100 trials, `16 passed, 2 failed`) and
+`make model-handoff-search` (40 trials with its own T0 searches,
+`173 passed, 5 failed`) from an empty build folder. Every count and worst
+error of the tables above came out again, so the T0 cache of P3 and P4
+changed nothing.
+
 ### Checks and not run
 
 P1 and P3 passed every check. P2 failed steady at 27.5 dB-Hz on both gaps,

@@ -14,19 +14,25 @@ build/model/acqruns --threads 3 ratebias build/model/runs
 
 | Rate (Hz/s) | Bias (Hz) | Max error (Hz) |
 |---|---|---|
-| -1500 | +0.54 | 0.99 |
-| -1250 | -0.79 | 1.14 |
+| -1500 | +0.56 | 0.99 |
+| -1250 | -0.79 | 1.22 |
 | -1000 | +0.05 | 0.50 |
-| -750 | +0.11 | 0.59 |
-| -500 | +0.30 | 0.79 |
-| -250 | -0.32 | 0.73 |
-| 0 | +0.01 | 0.50 |
-| +250 | +0.11 | 0.59 |
-| +500 | -0.56 | 0.93 |
-| +750 | -0.09 | 0.54 |
-| +1000 | -0.09 | 0.44 |
-| +1250 | +0.77 | 1.28 |
-| +1500 | -0.58 | 0.93 |
+| -750 | +0.09 | 0.59 |
+| -500 | +0.32 | 0.79 |
+| -250 | -0.34 | 0.73 |
+| 0 | +0.03 | 0.50 |
+| +250 | +0.16 | 0.59 |
+| +500 | -0.58 | 0.93 |
+| +750 | -0.13 | 0.54 |
+| +1000 | -0.05 | 0.44 |
+| +1250 | +0.75 | 1.28 |
+| +1500 | -0.58 | 1.03 |
+
+The table is from the release run of commit 282238d. The first version of
+this record, made on the model of commit 36e6937, had figures up to 0.08 Hz
+different. The model of release 1.0 (38ae1ff), built and run again for this
+comparison, gives the release 1.1 figures exactly, so a model change before
+release 1.0 moved them and the record was not rewritten then.
 
 The bias is the mean error of the five Doppler values. It stays under 0.8 Hz
 over the span, and no single error reaches 1.3 Hz. The largest values are at

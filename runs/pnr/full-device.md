@@ -1,5 +1,48 @@
 # Full-device place and route
 
+## Release run, commit 282238d
+
+`make pnr` as a part of `make release` (runs/release/release-1.1.md), from a
+fresh clone of commit 282238d with an empty build folder, yosys 0.69
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
+(committed) to 4 side by side, no allow-fail or allow-unconstrained option.
+It took 51 minutes after 4 minutes of synthesis. The RTL is that of d30ed60,
+and every figure equals that development run's.
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 68.21 | 73.28 | 63.19 | 64.11 |
+| clk_sram | 98.304 | 136.65 | 134.34 | 143.37 | 130.53 |
+| usb_clk | 66.67 | 219.39 | 190.66 | 226.09 | 225.38 |
+| adc_clk | 8.192 | 189.90 | 164.55 | 178.64 | 188.86 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (OpenSTA, 0 violating endpoints, worst 0.317 ns
+inside clk_core, runs/pnr/hold.md). Every crossing starts at a flop and its
+worst routed delay is 1.43 ns (`u_core.u_capture.count_held[13]`, adc_clk to
+clk_core), against bounds of 10.17 ns and more. The bitstream of seed 1
+packs (1,694,636 bytes).
+
+| Cell | Release 1.1 (282238d) | Release 1.0 (38ae1ff) | Available |
+|---|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 59,885 | 58,162 | 83,640 |
+| TRELLIS_COMB | 64,671 | 62,888 | 83,640 |
+| TRELLIS_FF | 45,935 | 44,967 | 83,640 |
+| DP16KD | 155 | 155 | 208 |
+| MULT18X18D | 120 | 120 | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| IOLOGIC plus SIOLOGIC | 102 | 102 | 365 |
+| EHXPLLL | 1 | 1 | 4 |
+
+The worst clk_core path is the replica store's read into a lane's replica
+multiply on seeds 1, 3 and 4 (14.66, 15.82 and 15.60 ns, about half of it
+routing) and release 1.0's segment store address path on seed 2 (13.65 ns).
+The worst seed's clk_core rose from 60.03 to 63.19 MHz against release 1.0,
+so the jerk term did not shrink the margin. The floorplan document names the
+first constraint to try if a later change does.
+
+
 ## Jerk term, RTL of commit d30ed60
 
 `make pnr` in the development checkout on the RTL of d30ed60 (the jerk term

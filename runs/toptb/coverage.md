@@ -1,8 +1,17 @@
 # Line coverage of the RTL
 
+## Release run, commit 282238d
+
+The full set of the release run (73 tests, runs/release/release-1.1.md):
+97.3 % (2,802 of 2,880 lines) against the 90 % target, with the same files
+below 100 % and the same counts as on commit 4a2f939 below. The handoff
+tests added no line, because their jobs are refine jobs that other tests
+already run.
+
+
 ## Commit 4a2f939 (jerk term, RESET_CAUSE)
 
-The full set of commit 4a2f939 (73 tests, runs/toptb/full-set.md) in the
+The full set of commit 4a2f939 (72 tests, runs/toptb/full-set.md) in the
 development checkout, not a release run: 97.3 % (2,802 of 2,880 lines)
 against the 90 % target. The files below 100 %:
 

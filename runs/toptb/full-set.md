@@ -1,11 +1,37 @@
 # Top-level testbench, full set
 
+## Release run, commit 282238d
+
+The full set as a part of `make release` (runs/release/release-1.1.md), from
+an empty build folder, with line coverage (`make toptb-coverage
+TOPTB_JOBS=7`, runs/toptb/coverage.md), every test against the reference
+model. It ended `75 passed, 0 failed` (73 tests and the two stall
+identities) after 88 minutes with its build, with 97.3 % line coverage
+(2,802 of 2,880 lines). The longest test was snapshot_stamp (4,666 s). The
+handoff tests run the release 1.1 procedure (runs/toptb/handoff.md), and
+handoff_third is new:
+
+| Test | Verdict | Checks | Wall time | Core cycles/s |
+|---|---|---|---|---|
+| handoff_refine | PASS | 153 passed, 0 failed | 1,238 s | 5,917 |
+| handoff_third | PASS | 169 passed, 0 failed | 1,308 s | 5,949 |
+| ascent | PASS | 61 passed, 0 failed | 2,174 s | 1,927 |
+| jerk_long | PASS | 64 passed, 0 failed | 2,819 s | 2,069 |
+| jerk_long_stall | PASS | 65 passed, 0 failed | 2,848 s | 2,048 |
+| jerk_job | PASS | 32 passed, 0 failed | 229 s | 5,639 |
+| jerk_errors | PASS | 42 passed, 0 failed | 27 s | 8,025 |
+
+    PASS stall_identity: records and 1 grids identical
+    PASS jerk_stall_identity: records and 14 grids identical
+    75 passed, 0 failed
+
+
 ## Jerk term and board event tests, commit 4a2f939
 
 `make toptb-coverage TOPTB_JOBS=8` in the development checkout on commit
 4a2f939 (its RTL is that of d30ed60, and the RTL, testbench and model are
 unchanged up to the commit of this record), beside CI on a clean clone for
-its first twelve minutes. It ended `74 passed, 0 failed` (73 tests and the
+its first twelve minutes. It ended `74 passed, 0 failed` (72 tests and the
 two stall identities) at 19:38 after 49 minutes with its build, and line
 coverage of 97.3 % (2,802 of 2,880 lines, runs/toptb/coverage.md). The
 longest test was snapshot_stamp (2,885 s). This is not a release run. The

@@ -15,6 +15,11 @@ window now carries the 51.5 Hz/s x g term for a throttle change in the gap,
 +-1,168 Hz at g = 10.8 s instead of +-612 Hz, and the job takes 7 passes
 instead of 4.
 
+In the release run of commit 282238d (runs/release/release-1.1.md, full
+set with coverage) handoff_refine passed 153 checks in 1,238 s and
+handoff_third, the runner's entry with `+force_third=1`, 169 checks in
+1,308 s, with the handoff errors below.
+
 The runs used the driver of this change on top of commit 7b85bee, with no
 RTL change. The binary rebuilt after the planted faults were taken out is
 byte-identical to the one that ran. Four runs shared the machine, so the

@@ -1,5 +1,16 @@
 # Netlist smoke test
 
+## Release run, commit 282238d
+
+`make netlist-smoke NETLIST_JOBS=2` as a part of `make release`
+(runs/release/release-1.1.md), on the netlist of the release's own
+synthesis, from an empty build folder: `2 passed, 0 failed` in 35 minutes
+with the build. registers passed 77 checks (87 s, 905 core cycles/s) and
+single_pass 23 checks (457 s, 1,003 core cycles/s), every record and all
+65,536 cells of the pass equal to the model. The jerk entries were not run
+on the netlist.
+
+
 ## Jerk term, RTL of commit d30ed60
 
 `make netlist-smoke` in the development checkout on the netlist that the
