@@ -501,7 +501,7 @@ the rows below, and every row changed the specification.
      - The budget's latency of 0.2 s (x = 1.2 s with three snapshots) needs
        the last refine to end within 0.1 s. At x = 1.4 s the gains are 1.15
        and 1.96 sigma.
-     - The PRN count for which it holds is stated (6 in the prototype, 24 at
+     - The PRN count for which it holds is stated (5 in the prototype, 21 at
        the silicon clock), and the error is taken at the actual time.
      - specification only
    * - J5

@@ -735,7 +735,10 @@ handoff uses a pair of snapshots 1 s apart to find the rate and four more,
    T5's), is refined about p(T5c), and of the three frequencies, each taken
    back to T5 by subtracting ``p(t) - f_5``, the two that agree best are
    kept. If T5c finds nothing above the threshold, the one of f_5 and f_5b
-   with the larger rank-0 best is kept.
+   with the larger rank-0 best is kept. A T5b or T5c refine below the
+   threshold is first run again with every rate entry about the same
+   prediction. If T5b still finds nothing, the fit takes T2 to T5 alone, and
+   the handoff stays 0.2 s after T5b's epoch.
 5. The kept frequencies of T2 to T5 and their measured epochs (the
    snapshot time stamps, plus 0.1 s) give the least-squares line and the
    least-squares parabola, with time taken from the mean epoch. The jerk
@@ -767,8 +770,9 @@ sits above the switch for a throttle change (26 Hz/s^2) by more than eight
 times its noise at 35 dB-Hz (sigma 2.8 Hz, threshold 6.8 Hz/s^2) and by
 about three and a half at 30 dB-Hz (sigma 5.0 Hz, threshold 12.1 Hz/s^2).
 The latency of 0.2 s holds while the last refine ends within 0.1 s of its
-capture, which allows 6 PRNs at the prototype's clock and 24 at the silicon
-clock (two passes per PRN). The T5b refine must also end before T5c would
+capture. A pass takes about 453,000 core cycles (9.2 ms at the prototype's
+clock), so that allows 5 PRNs at the prototype's clock and 21 at the
+silicon clock (two passes per PRN). The T5b refine must also end before T5c would
 start (103 ms after T5b's capture), or firmware captures T5c anyway and
 drops it when the pair agrees. The epochs must be taken from the time
 stamps, because a slip of 10 ms at 460 Hz/s already moves the line by about
@@ -796,7 +800,7 @@ in mid-segment, and the parabola carries T5's error into the handoff with a
 gain of 1.17 (3 of 160 full-search handoffs at 40 dB-Hz were over). The
 second capture of T5 meets that case. Its bit edges are 5 ms from T5's, so
 at most one of the two has edges near mid-segment, and a mismatch against
-the prediction (noise about 1.5 sigma, limit 5.7 sigma) calls for the third.
+the prediction (noise about 1.8 sigma, limit 5.7 sigma) calls for the third.
 
 The model's handoff runs draw the Doppler in +-50 kHz and the rate in
 +-1,500 Hz/s, with the refine pair 1 s after T0 and T2 1 s or 10.8 s after
@@ -828,11 +832,11 @@ With the steady burn and with a throttle change every handoff is within
 the limit in every trial, and its misses are the parabola's and the line's
 noise (1.03 and 0.75 sigma, with sigma 5.0 Hz at 30 dB-Hz and 6.6 Hz at
 27.5 dB-Hz, more with data bits) and the refines off the signal. At
-40 dB-Hz a cutoff between T1 and T4 was caught and handed off within 7 Hz,
-apart from 2 of 1,400 chains that gave up after three restarts. A 1 s
-cutoff that starts between T4 and T5 went unseen in 21 of 200 chains, and
-one after T5 in 218 of 400, and these were handed off up to 108 Hz off, as
-stated above. The run record
+40 dB-Hz a cutoff that starts between T1 and T4 was handed off within 7 Hz
+in 1,198 of 1,200 chains, and 2 gave up after three restarts. A 1 s cutoff
+that starts between T4 and T5 went unseen in 21 of 200 chains, and one after
+T5 in 218 of 400, and these were handed off up to 108 Hz off, as stated
+above. The run record
 "Handoff over random Doppler, rate and jerk" gives the errors of every
 step, the C/N0 estimate behind sigma_e and the runs of the earlier
 procedures.

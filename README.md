@@ -127,8 +127,9 @@ it with an empty build folder, in 93 minutes on 15 cores, and ended
 `release: 21 passed, 2 failed` (runs/release/release-1.1.md, which gives
 the tools, every part's verdict, figure and time). Every figure of the
 tables below comes from that run unless its row names another. The two
-failures are the handoff parts, whose checks at 30 and 27.5 dB-Hz fail
-(known issue 17); every check at 40 and 35 dB-Hz passed. The commits after
+failures are the handoff parts, whose checks below 35 dB-Hz fail (the
+windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and
+35 dB-Hz passed. The commits after
 282238d change records and documents only.
 
 Changes since release 1.0:
@@ -214,7 +215,7 @@ the landing before it:
 | Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 80.88 MHz, trajectory generator 251.07 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 63.19 to 73.28 MHz, clk_sram 130.53 to 143.37 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.43 ns); bitstream packs | runs/release/release-1.1.md, runs/pnr/full-device.md, runs/pnr/hold.md |
 | Line coverage 90 % | 97.3 % (2,802 of 2,880 lines) over the whole full set | runs/release/release-1.1.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 20 minutes in the release run's CI part, under nice beside the rest | runs/ci/clean-clone.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 11.0 minutes on a clean clone of d83f8d6 (the release run's CI part also passed, in 20 minutes under nice) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 
@@ -242,7 +243,7 @@ constraint to try first for each.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 59,885 LUT4 before packing (64,671 TRELLIS_COMB after it), 45,935 FF, 155 DP16KD in release 1.1; release 1.0 had 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Handoff within half a fine cell below 35 dB-Hz | release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; three attempts made (known issue 17) |
+| Handoff within half a fine cell below 35 dB-Hz | release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
 
 ## Known issues
 
@@ -338,8 +339,9 @@ constraint to try first for each.
 14. Planted fault M02 (reset value of the segment store's write address) is
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
-15. The netlist smoke test runs only registers and single_pass (about 250
-    core cycles/s, so a whole-capture test would take about 11 hours). The
+15. The netlist smoke test runs only registers and single_pass (about 1,000
+    core cycles/s in the release 1.1 run, so a whole-capture test would take
+    about 2.7 hours). The
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
     there, and the block RAM and multiplier models it uses were written for
@@ -354,10 +356,10 @@ constraint to try first for each.
     twice in its count of timing faults. Only that count is affected, and a
     passing run has none.
 17. The handoff stays within half a fine cell in every trial only down to
-    35 dB-Hz. Three attempts were made: refine 2's windows widen with the
-    gap, a weak refine 1 is rerun over all rates, and a third snapshot before
-    the handoff lowers the noise of the line from 1.22 to 1.03 sigma. The
-    procedure now has four snapshots and T5 captured twice, which gave
+    35 dB-Hz. Four attempts were made: refine 2's windows widen with the
+    gap, a weak refine 1 is rerun over all rates, a third snapshot before
+    the handoff lowers the noise of the line from 1.22 to 1.03 sigma, and
+    the present procedure has four snapshots and T5 captured twice, which gave
     200/200 windowed handoffs within 12.5 Hz at 30 dB-Hz (steady and
     throttle) and 198/200 at 27.5 dB-Hz, and from a full search with data
     bits 79/80 steady and 76/80 throttle at 30 dB-Hz and 72/76 at 27.5 dB-Hz
@@ -385,7 +387,10 @@ constraint to try first for each.
     checks caught. With the present procedure a planted sign error in the
     T5b prediction's jerk was not caught, because at 0.86 Hz/s^2 it moves
     T5b's window by under 0.1 Hz, and the branch that keeps one of T5 and
-    T5b when T5c finds nothing was not run (runs/toptb/handoff.md).
+    T5b when T5c finds nothing was not run. The test's driver also has no
+    rerun over every rate entry for a weak T5b or T5c refine, and it stops
+    where the specification would hand off on T2 to T5 alone
+    (runs/toptb/handoff.md).
 21. The floorplan tables give a unit its cells by name, and synthesis named
     most of the Horner bank's logic after lane nets, so the Horner rows
     undercount and the lane's "multiply, back end, control" row holds the
@@ -394,9 +399,10 @@ constraint to try first for each.
     three snapshots (198 of 200 windowed, 78 of 80 from a full search),
     because the jerk estimate fell under its switch, and with four snapshots
     at 40 dB-Hz with data bits (3 of 160), because a bit edge in
-    mid-segment put one refine 11.5 to 14.5 Hz off. The third attempt,
-    T5 captured again 305 ms later with its bit edges 5 ms on, and a third
-    capture on a mismatch, meets it at 35 dB-Hz and above (commit 7b85bee).
+    mid-segment put one refine 11.5 to 14.5 Hz off. The third attempt at
+    the throttle change, T5 captured again 305 ms later with its bit edges
+    5 ms on and a third capture on a mismatch, meets it at 35 dB-Hz and
+    above (commit 7b85bee, repeated by the release 1.1 run).
     With data bits the throttle is still missed at 30 dB-Hz (76 of 80). A
     cutoff is not seen when its ramp ends after T5, and such handoffs were
     up to 108 Hz off at 40 dB-Hz, because the handoff is now 0.505 s after

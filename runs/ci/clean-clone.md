@@ -1,5 +1,38 @@
 # CI on a clean clone
 
+## Commit d83f8d6 (release 1.1 and its records)
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+d83f8d6 (release 1.1, commit 282238d, with its run records on top), 00:41 to
+00:52 (11.0 minutes) on an otherwise idle machine apart from one read-only
+review. It ended `21 passed, 0 failed`. Later commits change only records
+and documents.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   flow self-test (7 s)
+ok   four-state run (7 s)
+ok   lint (12 s)
+ok   reference model (14 s)
+ok   fft unit (11 s)
+ok   infrastructure unit (42 s)
+ok   model tests (30 s)
+ok   lane trace probe (54 s)
+ok   control unit (96 s)
+ok   peak search unit (9 s)
+ok   capture unit (38 s)
+ok   accumulator unit (91 s)
+ok   lane unit (136 s)
+ok   synthesis (251 s)
+ok   resources (0 s)
+ok   pack (20 s)
+ok   netlist cell models (26 s)
+ok   planted faults (399 s)
+ok   top-level smoke (557 s)
+21 passed, 0 failed
+```
+
 ## Commit 747ff99
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit

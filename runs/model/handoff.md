@@ -100,12 +100,15 @@ cn0 40.0 trial 37 steady, T2 - T1 = 1.0 s: doppler -2347.4 rate -431.4 jerk +0.8
 ```
 
 With data bits T5c was taken in 10 of 160 chains at 40 dB-Hz and 5 of 160
-at 35 dB-Hz, and in the windowed run (no data bits) in one chain of 1,200.
-Every throttle chain from 30 dB-Hz up took the parabola, and at most 3 of 80
-steady chains did. The refine errors had 1.2 to 2.2 Hz rms without data bits
+at 35 dB-Hz, and in the windowed run (no data bits) in none of the 1,200 steady and
+throttle chains.
+Every throttle chain from 30 dB-Hz up took the parabola. Of the steady
+chains 6 of 80 did at 40 dB-Hz with data bits and at most one of 80 or 200
+elsewhere. The refine errors had 1.2 to 2.2 Hz rms without data bits
 and 2.4 to 3.9 Hz with them at 40 and 35 dB-Hz, so sigma_e (1.57 and
-2.8 Hz) underestimates the data-bit case at 40 dB-Hz, where the T5b limit
-then sits at about 2.3 times the mismatch's noise.
+2.8 Hz) underestimates the data-bit case at 40 dB-Hz. The mismatch has a
+noise of about 1.8 times the refine error (the prediction's 1.5 and T5b's
+own), so the T5b limit of 8.9 Hz there sits at 1.7 to 2.1 times it.
 
 The misses at 30 and 27.5 dB-Hz with data bits are the parabola's and the
 line's own noise on refine errors of 5.5 to 8.4 Hz rms, and at 27.5 dB-Hz
@@ -113,10 +116,11 @@ also refines run again over every rate (21 fallbacks) and nine restarts. One
 chain at 27.5 dB-Hz took the parabola on a J_e just over its switch and was
 32.5 Hz off.
 
-The cutoff (P1, 40 dB-Hz, no data bits) is caught between T1 and T4, 1,398
-of 1,400 chains within 7 Hz and 2 chains without a handoff after three
-restarts, both 1 s cutoffs in T1-T2 after the 10.8 s gap. A 0.1 s cutoff in
-T4-T5 is always caught. A 1 s cutoff starting in T4-T5 went unseen in 21 of
+The cutoff (P1, 40 dB-Hz, no data bits) starting between T1 and T4 was
+handed off within 7 Hz in 1,198 of 1,200 chains (one 0.1 s cutoff in T1-T2
+after the 10.8 s gap without a restart, 0.30 Hz off), and 2 chains gave up
+after three restarts, both 1 s cutoffs in T1-T2 after the 10.8 s gap. A
+0.1 s cutoff in T4-T5 was always caught. A 1 s cutoff starting in T4-T5 went unseen in 21 of
 200 chains (up to 73 Hz off), a 0.1 s cutoff after T5 in 18 of 200 (up to
 108 Hz off), and a 1 s cutoff after T5 in every chain (63 of 200 within,
 up to 60 Hz off). The later handoff (0.505 s after T5 rather than 0.2 s)

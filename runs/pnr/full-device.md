@@ -241,7 +241,7 @@ pins) are listed by the script without a bound.
 ![placement](placement-seed1.png)
 
 Seed 1, one pixel block per tile: lane 0 red, lane 1 green, accumulator
-yellow, peak search orange, trace unit purple, sequencer cyan, register file
+yellow, peak search orange, trace unit cyan, sequencer purple, register file
 magenta, capture lime, SRAM controller pink, USB bridge teal, replica store
 maroon, I/O brown, and cells whose names lost their hierarchy in synthesis
 blue.

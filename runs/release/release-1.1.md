@@ -37,13 +37,13 @@ Tools, as the run printed them:
 | protocol models | pass | 2 min | `3 passed, 0 failed`: 429,009, 1,111,728 and 1,555,021 states |
 | transforms out of context | pass | 3 min | forward 149.57 MHz, inverse 139.43 MHz (65 MHz target) |
 | lane out of context | pass | 7 min | 80.88 MHz (65 MHz target) |
-| trajectory generator out of context | pass | 0.5 min | 251.07 MHz (65 MHz target) |
+| trajectory generator out of context | pass | under 1 min | 251.07 MHz (65 MHz target) |
 | accumulator out of context | pass | 3 min | 85.84 MHz (65 MHz target) |
 | peak search out of context | pass | 1 min | 118.29 MHz (65 MHz target) |
-| SRAM controller out of context | pass | 0.5 min | clk_sram 176.06 / 181.32 / 168.44 MHz on seeds 1 to 3 (130 MHz target) |
-| capture out of context | pass | 0.5 min | clk_core 95.01 MHz (65 MHz target), clk_adc 216.40 MHz |
+| SRAM controller out of context | pass | under 1 min | clk_sram 176.06 / 181.32 / 168.44 MHz on seeds 1 to 3 (130 MHz target) |
+| capture out of context | pass | under 1 min | clk_core 95.01 MHz (65 MHz target), clk_adc 216.40 MHz |
 | trace out of context | pass | 1 min | 98.40 / 95.36 MHz on seeds 1 and 2 (65 MHz target) |
-| bitstream | pass | 0.5 min | 1,694,636 bytes from seed 1 |
+| bitstream | pass | under 1 min | 1,694,636 bytes from seed 1 |
 | placement and floorplan | pass | 1 min | picture drawn; floorplan tables written; self-check caught its planted faults |
 
 ## The two failures
@@ -58,9 +58,10 @@ there took its T0 searches from a cache and here searched them afresh.
 
 ## Against the development runs
 
-Place and route, the out-of-context parts, the netlist smoke test, the
-full set's coverage and the jerk loss gave the figures of the development
-runs of the same RTL (d30ed60 and 4a2f939) exactly. The full set has one
+Place and route, the out-of-context parts, the full set's coverage and the
+jerk loss gave the figures of the development runs of the same RTL
+(d30ed60 and 4a2f939) exactly, and the netlist smoke test the same checks
+and results at a similar speed. The full set has one
 test more than there, handoff_third, and handoff_refine now runs the release
 1.1 handoff procedure (runs/toptb/handoff.md). The rate-bias run's figures
 differ by up to 0.08 Hz from its record, which was made on the first model;

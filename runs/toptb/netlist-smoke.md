@@ -19,8 +19,8 @@ RESET_CAUSE), testbench of commit 4a2f939 with the board event taps left out
 (`TOPTB_NO_BOARD_TAPS`): `2 passed, 0 failed`. registers passed 77 checks
 (77 s, 1,014 core cycles/s) and single_pass 23 checks (465 s, 984 core
 cycles/s), every record and all 65,536 cells of the pass equal to the model.
-The machine was lightly loaded, which explains the five times higher speed
-than in the release run. This is not a release run, and the jerk entries
+That is the speed of the release 1.1 run too; release 1.0's run, on a
+loaded machine, was five times slower. This is not a release run, and the jerk entries
 were not run on the netlist.
 
 
