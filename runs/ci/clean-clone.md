@@ -5,8 +5,9 @@
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
 d83f8d6 (release 1.1, commit 282238d, with its run records on top), 00:41 to
 00:52 (11.0 minutes) on an otherwise idle machine apart from one read-only
-review. It ended `21 passed, 0 failed`. Later commits change only records
-and documents.
+review. It ended `21 passed, 0 failed`. A second fresh clone, of commit
+2a6ee74 (document and record fixes on top), ended `21 passed, 0 failed` in
+10.5 minutes at 01:07. Later commits change only this record.
 
 ```
 ok   constraints (0 s)
