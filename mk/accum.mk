@@ -71,6 +71,7 @@ accum-peak-ooc: $(ACCUM_BUILD)/ooc/acq_peak.report.json
 # Planted faults: every one must make its unit test fail
 ACCUM_MUTANTS := accum_forward accum_interlock accum_clear accum_conflict accum_saturate accum_early_scan \
 	accum_held_blocks accum_later_start accum_clear_accept accum_skid accum_one_port \
+	accum_live_walk accum_live_walk_wait accum_walk_any_update accum_walk_early_load \
 	peak_tie peak_zone peak_clamp peak_checksum peak_sort_tie
 
 ACCUM_MUTANT_FILE_accum_forward := acq_accum.v
@@ -95,6 +96,14 @@ ACCUM_MUTANT_FILE_accum_later_start := acq_accum.v
 ACCUM_MUTANT_SED_accum_later_start := s|wire \[10:0\] behind1 = next_row - start_row1;|wire [10:0] behind1 = next_row - scan_start;|
 ACCUM_MUTANT_FILE_accum_one_port := acq_accum.v
 ACCUM_MUTANT_SED_accum_one_port := s|assign grant\[1\] = eligible\[1\] & .*|assign grant[1] = eligible[1] \& ~eligible[0];|
+ACCUM_MUTANT_FILE_accum_live_walk := acq_accum.v
+ACCUM_MUTANT_SED_accum_live_walk := s|s_dmax    <= scan_dmax;|s_dmax    <= seg_dmax;|;s|s_dmin    <= scan_dmin;|s_dmin    <= seg_dmin;|
+ACCUM_MUTANT_FILE_accum_live_walk_wait := acq_accum.v
+ACCUM_MUTANT_SED_accum_live_walk_wait := s|scan_dmax <= pass_dmax;|scan_dmax <= seg_dmax;|;s|scan_dmin <= pass_dmin;|scan_dmin <= seg_dmin;|
+ACCUM_MUTANT_FILE_accum_walk_any_update := acq_accum.v
+ACCUM_MUTANT_SED_accum_walk_any_update := s|if (accept\[0\] && u_last\[0\]) begin|if (accept[0]) begin|
+ACCUM_MUTANT_FILE_accum_walk_early_load := acq_accum.v
+ACCUM_MUTANT_SED_accum_walk_early_load := s|if (scan_state == SC_WAIT && cooldown == 5'd0) begin|if (scan_state == SC_WAIT) begin|
 ACCUM_MUTANT_FILE_peak_tie := acq_peak.v
 ACCUM_MUTANT_SED_peak_tie := s|((b_best == best) & (b_row < best_row))|1'b0|
 ACCUM_MUTANT_FILE_peak_zone := acq_peak.v

@@ -324,7 +324,9 @@ module acq_accum (
         end else begin
             scan_row <= next_row;
         end
-        if (scan_state == SC_WAIT) begin
+        // The last words of the previous scan read scan_dmax on their way
+        // out, so the next pass's values wait for the end of the cooldown.
+        if (scan_state == SC_WAIT && cooldown == 5'd0) begin
             scan_dmax <= pass_dmax;
             scan_dmin <= pass_dmin;
         end

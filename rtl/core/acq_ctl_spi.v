@@ -46,6 +46,7 @@ module acq_ctl_spi (
     localparam HEADER = 2'd0, TURN = 2'd1, DATA = 2'd2;
 
     reg        active;
+    reg        cs_seen_high;
     reg [1:0]  phase;
     reg [4:0]  count;
     reg        reading;
@@ -62,6 +63,7 @@ module acq_ctl_spi (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active    <= 1'b0;
+            cs_seen_high <= 1'b0;
             phase     <= HEADER;
             count     <= 5'd0;
             reading   <= 1'b0;
@@ -79,11 +81,15 @@ module acq_ctl_spi (
                 rd_pend <= 1'b0;
             end
 
+            // A falling CS counts only after CS was seen high out of reset. With
+            // clk_core stopped in reset, the synchronizer can still hold a fall
+            // from the middle of a frame at the first cycle after the release.
             if (cs_high) begin
                 active <= 1'b0;
+                cs_seen_high <= 1'b1;
                 phase  <= HEADER;
                 count  <= 5'd0;
-            end else if (cs_fall) begin
+            end else if (cs_fall && cs_seen_high) begin
                 active <= 1'b1;
                 phase  <= HEADER;
                 count  <= 5'd0;

@@ -2,9 +2,9 @@
 //
 // The issuer walks the blocks of a pass, computes each block's start from the
 // slip generator, sends its SRAM request and queues a block record. The
-// chirp, column and delay generators step once per segment. The column and
-// delay values travel with the record, and the sampler picks up the chirp at
-// a segment's first block. The sampler takes one record at a time and makes
+// chirp, column and delay generators step once per segment. Their values
+// travel with the record, and the sampler loads the chirp and the NCO start
+// at a segment's first block. The sampler takes one record at a time and makes
 // 2048 samples: snapshot samples mixed with the dechirping NCO, C/A samples
 // for a replica block, or zeros for the flush and padding blocks at the end
 // of a job. The issuer holds a pass's parameters until the sampler has taken
@@ -108,8 +108,8 @@ module acq_lane_frontend #(
     reg [18:0] issue_start;
     reg        issue_first;
 
-    // Block record queue, one entry: {kind, first of pass, segment, block, odd start, dd, dcol}
-    localparam RECW = 2 + 1 + 5 + 4 + 1 + 11 + 8;
+    // Block record queue, one entry: {kind, first of pass, segment, block, odd start, dd, dcol, chirp}
+    localparam RECW = 2 + 1 + 5 + 4 + 1 + 11 + 8 + 32;
     reg            queue_valid;
     reg [RECW-1:0] queue_record;
     wire           queue_pop;
@@ -193,25 +193,6 @@ module acq_lane_frontend #(
         .rounded(delay_rounded)
     );
 
-    // Segment chirp and NCO start frequency, two register stages behind the
-    // chirp generator. The sampler reads them at a segment's first block.
-    // That comes at least a block after the step inside a pass, and at the
-    // earliest in the third cycle after SETUP at a pass start, which is
-    // exactly when the second stage has caught up.
-    reg  [31:0] segment_chirp;
-    reg  [47:0] segment_freq0;
-    wire [47:0] chirp48 = {{16{segment_chirp[31]}}, segment_chirp};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            segment_chirp <= 32'd0;
-            segment_freq0 <= 48'd0;
-        end else if (gen) begin
-            segment_chirp <= chirp_rounded;
-            segment_freq0 <= cur_freq - (chirp48 << 13) - (chirp48 << 11);
-        end
-    end
-
     // Block start, clamped to the snapshot
     wire [25:0] start_raw = {7'd0, issue_base} + {{2{slip_rounded[23]}}, slip_rounded};
     wire [18:0] start_clamped = start_raw[25] ? 19'd0 :
@@ -234,8 +215,11 @@ module acq_lane_frontend #(
 
     wire [1:0] push_kind = push_data ? KIND_DATA : push_replica ? KIND_REPLICA :
                            issue_state == ISSUE_FLUSH ? KIND_FLUSH : KIND_PAD;
+    // The segment's chirp rides with each of its records, so the sampler
+    // starts the NCO from the value of that very segment however far the
+    // issuer runs ahead
     wire [RECW-1:0] push_record = {push_kind, issue_first, issue_segment, issue_block, issue_start[0],
-                                   delay_rounded[10:0], column_offset};
+                                   delay_rounded[10:0], column_offset, chirp_rounded};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -405,6 +389,9 @@ module acq_lane_frontend #(
     wire [1:0]  queue_kind = queue_record[RECW-1 -: 2];
     wire        queue_first = queue_record[RECW-3];
     wire [3:0]  queue_block = queue_record[RECW-9 -: 4];
+    wire [31:0] queue_chirp = queue_record[31:0];
+    wire [47:0] chirp48 = {{16{queue_chirp[31]}}, queue_chirp};
+    wire [47:0] segment_freq0 = cur_freq - (chirp48 << 13) - (chirp48 << 11);
 
     wire is_data = run_kind == KIND_DATA;
     wire sample_ready = active && (!is_data || hold_valid || rd_valid);
@@ -488,7 +475,7 @@ module acq_lane_frontend #(
                 active <= 1'b1;
                 sample_index <= 11'd0;
                 {run_kind, run_segment, run_block, run_odd, run_dd, run_dcol} <=
-                    {queue_kind, queue_record[RECW-4:0]};
+                    {queue_kind, queue_record[RECW-4:32]};
                 code_phase <= 11'd0;
                 if (queue_first) begin
                     run_tag <= cur_tag;

@@ -517,6 +517,7 @@ struct Directed {
     std::vector<Offer> lane[2];
     std::vector<Offer> dirty[2];   // sent before a clear_req and never scanned
     int passes = 1;
+    std::vector<std::pair<int, int>> walk;   // dmax and dmin of each pass, 0 when empty
 };
 
 struct DirectedResult {
@@ -530,6 +531,9 @@ struct DirectedResult {
     int64_t cycles = 0;
     bool finished = false;
     int order_errors = 0;
+    int walk_errors = 0;             // scan words whose s_dmax or s_dmin is not their pass's
+    int live_differs = 0;            // scan words out while seg_dmax or seg_dmin was not their pass's
+    std::vector<int64_t> scan_last;  // cycle of each pass's last scan word
 };
 
 std::mt19937_64 g_directed_rng(3);
@@ -559,9 +563,9 @@ void last_segment(std::vector<Offer>& v, int pass, int tag, int start, int col, 
 
 // A segment over every row, so that the next pass cannot reach its last
 // segment before the scan of this one has ended
-void full_segment(std::vector<Offer>& v, int pass, int tag, int col) {
-    for (int row = 0; row < kRows; ++row)
-        v.push_back({0, cell_update(row, col, true, false), tag, pass});
+void full_segment(std::vector<Offer>& v, int pass, int tag, int col, int start = 0) {
+    for (int i = 0; i < kRows; ++i)
+        v.push_back({0, cell_update((start + i) % kRows, col, true, false), tag, pass});
 }
 
 DirectedResult run_directed(const Directed& d, int64_t limit = 400000) {
@@ -605,6 +609,9 @@ DirectedResult run_directed(const Directed& d, int64_t limit = 400000) {
     top->seg_dmax = 0;
     top->seg_dmin = 0;
     top->s_ready = 1;
+    auto walk_of = [&](int pass) {
+        return d.walk.empty() ? std::pair<int, int>(0, 0) : d.walk[size_t(pass)];
+    };
     top->clear_req = 0;
     drive(0, nullptr);
     drive(1, nullptr);
@@ -650,6 +657,15 @@ DirectedResult run_directed(const Directed& d, int64_t limit = 400000) {
             bool offer = next[lane] < d.lane[lane].size() && d.lane[lane][next[lane]].at <= c;
             drive(lane, offer ? &d.lane[lane][next[lane]] : nullptr);
         }
+
+        // The lane holds seg_dmax and seg_dmin until its next last segment,
+        // but the port promises them only while u_last updates are sent. They
+        // change here as soon as lane 0 moves on to the next pass.
+        if (!d.lane[0].empty()) {
+            int pass = d.lane[0][std::min(next[0], d.lane[0].size() - 1)].pass;
+            top->seg_dmax = uint32_t(walk_of(pass).first) & 63;
+            top->seg_dmin = uint32_t(walk_of(pass).second) & 63;
+        }
         top->eval();
 
         if (c > 0) {
@@ -678,6 +694,18 @@ DirectedResult run_directed(const Directed& d, int64_t limit = 400000) {
                     s.clear_edge[cell] = g_edge - 1;
                 }
                 ++s.words;
+                uint32_t dmax = uint32_t(walk_of(scan_index).first) & 63;
+                uint32_t dmin = uint32_t(walk_of(scan_index).second) & 63;
+                if (top->s_dmax != dmax || top->s_dmin != dmin) {
+                    auto walk6 = [](uint32_t v) { return int(v & 31) - int(v & 32); };
+                    if (r.walk_errors < 3)
+                        std::printf("  scan word %d of pass %d: dmax %d dmin %d, pass %d %d\n", word, scan_index,
+                                    walk6(top->s_dmax), walk6(top->s_dmin), walk6(dmax), walk6(dmin));
+                    ++r.walk_errors;
+                }
+                r.live_differs += top->seg_dmax != dmax || top->seg_dmin != dmin;
+                if (top->s_last)
+                    r.scan_last.push_back(c);
             }
             ++word;
             last_activity = c;
@@ -705,9 +733,9 @@ DirectedResult run_directed(const Directed& d, int64_t limit = 400000) {
 }
 
 bool scans_match(const DirectedResult& r, int passes) {
-    if (!r.finished || r.order_errors != 0 || int(r.scans.size()) != passes) {
-        std::printf("  run finished %d after %lld cycles, %d order errors, %zu scans\n", r.finished,
-                    (long long)r.cycles, r.order_errors, r.scans.size());
+    if (!r.finished || r.order_errors != 0 || r.walk_errors != 0 || int(r.scans.size()) != passes) {
+        std::printf("  run finished %d after %lld cycles, %d order errors, %d walk errors, %zu scans\n", r.finished,
+                    (long long)r.cycles, r.order_errors, r.walk_errors, r.scans.size());
         return false;
     }
     bool ok = true;
@@ -874,6 +902,66 @@ void acc_held_no_block() {
           (long long)(written - r.base - accepted));
 }
 
+void acc_walk_held() {
+    // Largest lane skew: lane 0 sends all of pass 0 while lane 1 has not
+    // started its last segment, then waits with pass 1's first update on the
+    // scan's last row, so seg_dmax and seg_dmin carry pass 1's walk for the
+    // whole scan of pass 0. Lane 1 writes its last segment at 12 cycles a row.
+    Directed t;
+    t.passes = 2;
+    t.walk = {{5, -6}, {1, 0}};
+    first_segment(t.lane[0], 0, 0, {{30, 8}, {31, 9}});
+    last_segment(t.lane[0], 0, 0, 0, 6);
+    full_segment(t.lane[0], 1, 1, 8, kRows - 1);
+    last_segment(t.lane[0], 1, 1, 0, 6);
+    first_segment(t.lane[1], 0, 0, {{30, 18}});
+    last_segment(t.lane[1], 0, 0, 0, 20, 4000, 12);
+    full_segment(t.lane[1], 1, 1, 18);
+    last_segment(t.lane[1], 1, 1, 0, 20);
+    DirectedResult r = run_directed(t, 200000);
+    bool ok = scans_match(r, 2) && r.scan_last.size() == 2;
+
+    // Lane 0 may hold two pass 1 updates at its head, and the third shows it moving again
+    size_t pass0 = 2 + kRows;
+    int64_t lane0_done = r.accept[0].size() > pass0 ? r.accept[0][pass0 - 1] : -1;
+    int64_t lane1_first = r.accept[1].size() > 1 ? r.accept[1][1] : -1;
+    int64_t lane1_done = r.accept[1].size() > pass0 - 1 ? r.accept[1][pass0 - 2] : -1;
+    int64_t lane0_third = r.accept[0].size() > pass0 + 2 ? r.accept[0][pass0 + 2] : -1;
+    int64_t scan_end = r.scan_last.empty() ? -1 : r.scan_last[0];
+    ok = ok && lane0_done < lane1_first && lane0_third > lane1_done && r.live_differs >= kScanWords;
+    check(ok, "acc_walk_held: lane 0 done with pass 0 at cycle %lld, lane 1's last segment from %lld to %lld, "
+              "lane 0's third pass 1 update taken at %lld, last scan word of pass 0 at %lld, pass 1's walk on "
+              "seg_dmax during %d scan words, %d words with a wrong dmax or dmin",
+          (long long)lane0_done, (long long)lane1_first, (long long)lane1_done, (long long)lane0_third,
+          (long long)scan_end, r.live_differs, r.walk_errors);
+}
+
+void acc_walk_next_pass() {
+    // Passes of two segments with the lanes in step: pass 1's first segment
+    // follows the scan of pass 0 row by row, so its last segment reaches the
+    // accumulator while the last words of that scan are still on their way out.
+    Directed t;
+    t.passes = 2;
+    t.walk = {{5, -6}, {1, 0}};
+    first_segment(t.lane[0], 0, 0, {{30, 8}, {31, 9}});
+    last_segment(t.lane[0], 0, 0, 0, 6);
+    full_segment(t.lane[0], 1, 1, 8);
+    last_segment(t.lane[0], 1, 1, 0, 6);
+    first_segment(t.lane[1], 0, 0, {{30, 18}});
+    last_segment(t.lane[1], 0, 0, 0, 20);
+    full_segment(t.lane[1], 1, 1, 18);
+    last_segment(t.lane[1], 1, 1, 0, 20);
+    DirectedResult r = run_directed(t, 200000);
+    bool ok = scans_match(r, 2) && r.scan_last.size() == 2;
+    size_t last1 = 2 + 2 * kRows;
+    int64_t lane0_last1 = r.accept[0].size() > last1 ? r.accept[0][last1] : -1;
+    int64_t scan_end = r.scan_last.empty() ? -1 : r.scan_last[0];
+    ok = ok && lane0_last1 >= 0 && lane0_last1 < scan_end;
+    check(ok, "acc_walk_next_pass: lane 0's first pass 1 update of its last segment taken at cycle %lld, last scan "
+              "word of pass 0 at %lld, %d words with a wrong dmax or dmin",
+          (long long)lane0_last1, (long long)scan_end, r.walk_errors);
+}
+
 void acc_clear_hold() {
     Directed t;
     for (int i = 0; i < 300; ++i) {
@@ -940,6 +1028,8 @@ int main(int argc, char** argv) {
     acc_hold_next();
     acc_start_offset();
     acc_held_no_block();
+    acc_walk_held();
+    acc_walk_next_pass();
     acc_clear_hold();
 #endif
 
