@@ -24,7 +24,7 @@ STAGES = [
     ("infrastructure unit", "infra-test", []),
     ("control unit", "control-test", []),
     ("capture unit", "capture-test", ["reference model"]),
-    ("top-level smoke", "toptb-smoke", ["reference model"]),
+    ("top-level smoke", "toptb-smoke TOPTB_JOBS=4", ["reference model"]),
     ("four-state run", "fourstate", []),
     ("synthesis", "synth", []),
     ("resources", "resources", ["synthesis"]),
@@ -35,10 +35,11 @@ STAGES = [
 
 
 def run_stage(name, target):
-    log = os.path.join(BUILD, "ci", target + ".log")
+    words = target.split()
+    log = os.path.join(BUILD, "ci", words[0] + ".log")
     start = time.time()
     with open(log, "w") as out:
-        result = subprocess.run(["make", target, f"BUILD={BUILD}"], stdout=out, stderr=subprocess.STDOUT)
+        result = subprocess.run(["make", *words, f"BUILD={BUILD}"], stdout=out, stderr=subprocess.STDOUT)
     return name, result.returncode, time.time() - start, log
 
 

@@ -18,6 +18,12 @@ TOPTB_MODEL_OBJECTS := $(MODEL_LIB)
 # Jerk term tests
 TOPTB_CPP += tb/top/toptb_jerk.cpp
 
+# Loss of PLL lock with a capture, a job or a trace shot in flight
+TOPTB_CPP += tb/top/toptb_lock.cpp
+
+# SPI frames across a reset release and a stopped usb_clk
+TOPTB_CPP += tb/top/toptb_release.cpp
+
 .PHONY: toptb-build toptb-smoke toptb-full
 
 toptb-build: $(TOPTB_BIN)

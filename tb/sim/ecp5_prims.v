@@ -66,13 +66,18 @@ module EHXPLLL #(
   integer override;
 
   // A testbench drops LOCK by setting lock_lost through a hierarchical
-  // reference. The outputs run on meanwhile, and LOCK returns when it clears.
+  // reference, and LOCK returns when it clears. While LOCK is low the outputs
+  // follow unlock_mode: 0 run on, 1 CLKOP 1.5 times fast and CLKOS/CLKOS2
+  // with phase jumps and runt pulses, 2 stopped low.
   reg locked = 1'b0;
   reg lock_lost = 1'b0;
+  reg [1:0] unlock_mode = 2'd0;
   assign LOCK = locked & ~lock_lost;
+  integer unlock_edges [0:2];
 
   initial begin
     CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0;
+    unlock_edges[0] = 0; unlock_edges[1] = 0; unlock_edges[2] = 0;
   end
 
   always @(posedge CLKI) begin
@@ -82,22 +87,64 @@ module EHXPLLL #(
     edges = edges + 1;
   end
 
+  task automatic set_clock(input integer which, input bit level);
+    case (which)
+      0: CLKOP = level;
+      1: CLKOS = level;
+      default: CLKOS2 = level;
+    endcase
+  endtask
+
   task automatic run_clock(input integer which, input time period, input time offset);
+    time high, low, origin, phase;
+    integer count;
+    bit moved;
     begin
+      count = 0;
+      moved = 1'b0;
       #(offset);
+      origin = $time;
       forever begin
-        case (which)
-          0: CLKOP = 1'b1;
-          1: CLKOS = 1'b1;
-          default: CLKOS2 = 1'b1;
-        endcase
-        #(period / 2);
-        case (which)
-          0: CLKOP = 1'b0;
-          1: CLKOS = 1'b0;
-          default: CLKOS2 = 1'b0;
-        endcase
-        #(period - period / 2);
+        high = period / 2;
+        low = period - period / 2;
+
+        // Relock: every output returns to its own edge grid, so the set
+        // phases between the outputs hold again once LOCK is high
+        if (moved && !lock_lost) begin
+          phase = ($time - origin) % period;
+          if (phase != 0)
+            #(period - phase);
+          moved = 1'b0;
+        end
+
+        if (lock_lost && unlock_mode == 2'd2) begin
+          moved = 1'b1;
+          wait (!(lock_lost && unlock_mode == 2'd2));
+          phase = ($time - origin) % period;
+          if (phase != 0)
+            #(period - phase);
+        end else if (lock_lost && unlock_mode == 2'd1) begin
+          moved = 1'b1;
+          count = count + 1;
+          unlock_edges[which] = unlock_edges[which] + 1;
+          if (which == 0) begin
+            high = period / 3;
+            low = period * 2 / 3 - period / 3;
+          end else if (count % 7 == 0) begin
+            // runt pulse, then a phase jump of a third of a period
+            set_clock(which, 1'b1);
+            #(period / 8);
+            set_clock(which, 1'b0);
+            #(period / 8);
+            low = low + period / 3;
+          end else if (count % 5 == 0) begin
+            low = low + period / 4;
+          end
+        end
+        set_clock(which, 1'b1);
+        #(high);
+        set_clock(which, 1'b0);
+        #(low);
       end
     end
   endtask

@@ -94,6 +94,19 @@ TESTS = [
     # Handoff procedure, T0 to T5b, and again with the third capture of T5
     ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
     ("handoff_third", "full", ["+test=handoff_refine", "+force_third=1"], 7200),
+    # T5c captures noise alone, so the one of T5 and T5b with the larger best is kept
+    ("handoff_keep_one", "full",
+     ["+test=handoff_refine", "+force_third=1", "+force_miss=t5c", "+expect_third=1", "+expect_points=4"], 7200),
+    # T5b captures noise alone, so the fit takes T2 to T5 and the handoff stays 0.2 s after T5b
+    ("handoff_t5b_miss", "full",
+     ["+test=handoff_refine", "+force_miss=t5b", "+expect_third=0", "+expect_points=4"], 7200),
+    # T5b and T5c taken as weak and run again over every rate entry of the table
+    ("handoff_rerun", "full",
+     ["+test=handoff_refine", "+force_third=1", "+force_weak=t5b,t5c", "+expect_third=1", "+expect_points=5"], 7200),
+    # Throttle change of -25.8 Hz/s^2 from 0.5 s before T2, where a sign error of J_4 forces a third capture
+    ("handoff_jerk_sign", "full",
+     ["+test=handoff_refine", "+case=tests/cases/handoff_throttle.case", "+expect_third=0", "+expect_points=5"],
+     7200),
     # SPI port at the edges of its timing budget over a core cycle of SCK phases, and one step outside
     ("spi_timing", "smoke full", ["+test=spi_timing"], 900),
     ("spi_outside_high", "smoke full", ["+test=spi_outside_high", "+spi_phases=16"], 600),
@@ -107,6 +120,18 @@ TESTS = [
     ("reset_cause", "smoke full", ["+test=reset_cause"], 300),
     ("adc_absent", "smoke full", ["+test=adc_absent", "+adc_absent=1", "+watch_release=1"], 900),
     ("usb_clk_stop", "full", ["+test=usb_clk_stop"], 1800),
+    # Loss of lock with the PLL outputs off frequency and glitching, or stopped, while unlocked, and with a
+    # capture, a job or a trace shot in flight
+    ("lock_drop_fast", "smoke full", ["+test=lock_drop", "+unlock_mode=1"], 900),
+    ("lock_drop_stopped", "smoke full", ["+test=lock_drop", "+unlock_mode=2"], 900),
+    ("lock_capture", "smoke full", ["+test=lock_capture", "+unlock_mode=2"], 900),
+    ("lock_trace_single", "smoke full", ["+test=lock_trace_single"], 900),
+    ("lock_trace_continuous", "smoke full", ["+test=lock_trace_continuous", "+unlock_mode=1"], 900),
+    # SPI frames across the release of the pin reset and of a loss of lock, a usb reset and a trace shot
+    # while usb_clk is stopped
+    ("spi_release", "smoke full", ["+test=spi_release"], 900),
+    ("usb_reset_stopped", "smoke full", ["+test=usb_reset_stopped"], 300),
+    ("usb_stop_trace", "smoke full", ["+test=usb_stop_trace"], 900),
     # SRAM read data window at both ends of the I/O timing budget, and 0.1 ns inside its edges
     ("sram_window_late", "full", ["+test=job", "+case=" + SINGLE, "+io_fwd_out_ps=4500", "+delayg_step_ps=35"], 1800),
     ("sram_window_late_edge", "full",

@@ -38,6 +38,7 @@ module tb_top (
     input  wire spi_mosi,
     input  wire [1:0] mark_slot_valid,
     input  wire lock_drop,
+    input  wire [1:0] unlock_mode,
     input  wire release_watch,
     output wire spi_miso,
     output wire irq_n,
@@ -48,7 +49,16 @@ module tb_top (
     output reg  [63:0] lane_wait_inner_1,
     output wire [47:0] held_stamp,
     output wire        held_stamp_ok,
-    output wire        miso_driven
+    output wire        miso_driven,
+    output reg  [63:0] fwd_edges,
+    output reg  [63:0] fwd_swallowed,
+    output wire        usb_reset_n,
+    output wire        usb_stream_n,
+    output wire        usb_released,
+    output wire        usb_write_n,
+    output reg  [63:0] usb_edges,
+    output reg  [63:0] usb_edge_ps,
+    output reg  [63:0] usb_reset_fall_ps
 );
 
     import "DPI-C" function void toptb_core_tick();
@@ -192,6 +202,8 @@ module tb_top (
     // PLL lock, dropped by the driver while the PLL's outputs run on
     always @(lock_drop)
         `TOPTB_PLL.lock_lost = lock_drop;
+    always @(unlock_mode)
+        `TOPTB_PLL.unlock_mode = unlock_mode;
 
     // Release order. The edges of each clock are counted from the rise of
     // rst_async_n, or of the reset that a step waits for, and each step is
@@ -215,6 +227,23 @@ module tb_top (
     wire [17:0] usb_hiz = dut.usb_pads_hiz;
     wire        miso_hiz = dut.u_miso.T;
     assign miso_driven = !miso_hiz;
+
+    // usb domain resets and bridge pins, with the time of the last usb_clk edge
+    assign usb_reset_n  = `TOPTB_CORE.rst_usb_n;
+    assign usb_stream_n = `TOPTB_CORE.u_usb.rst_n;
+    assign usb_released = &usb_hiz[15:0];
+    assign usb_write_n  = usb_wr_n;
+    initial begin
+        usb_edges = 64'd0;
+        usb_edge_ps = 64'd0;
+        usb_reset_fall_ps = 64'd0;
+    end
+    always @(posedge usb_clk) begin
+        usb_edges <= usb_edges + 64'd1;
+        usb_edge_ps <= $time;
+    end
+    always @(negedge `TOPTB_CORE.rst_usb_n)
+        usb_reset_fall_ps <= $time;
     genvar dq_bit;
     generate
         for (dq_bit = 0; dq_bit < 36; dq_bit = dq_bit + 1) begin : g_dq_hiz
@@ -394,7 +423,7 @@ module tb_top (
         if (!(sram_ce_n && sram_we_n)) faults = faults | 1;
         if (sram_seen[2] && (|sram_bw_n)) faults = faults | 2048;
         if (sram_seen[2] && sram_oe_n) faults = faults | 2;
-        if (sram_a != 19'd0) faults = faults | 4;
+        if (sram_since_reset >= 16'd2 && sram_a != 19'd0) faults = faults | 4;
         if (sram_adv || sram_cen_n || sram_zz) faults = faults | 8;
         if (!(&dq_hiz)) faults = faults | 16;
         if (usb_seen[3] && (|usb_hiz)) faults = faults | 32;
@@ -406,14 +435,72 @@ module tb_top (
         return faults;
     endfunction
 
+    // clk_sram edges since rst_async_n last fell, counted on through the
+    // release, so sram_a is checked only once clk_sram has run after a stop
+    reg [15:0] sram_since_reset = 16'd0;
+    always @(negedge rst_async_n)
+        sram_since_reset = 16'd0;
+    always @(posedge clk_sram)
+        if (~&sram_since_reset)
+            sram_since_reset = sram_since_reset + 16'd1;
+
     // The asynchronous presets act within the pads' 3.5 ns, then every
-    // sram_clk edge is sampled, the address from the second edge on
+    // sram_clk edge is sampled, the address from the second edge on. A 10 ns
+    // grid samples them as well, so a reset with the PLL outputs stopped is
+    // seen too.
+    import "DPI-C" function void toptb_cause_sample(input int faults);
+    import "DPI-C" function void toptb_reset_pin_change(input int pin);
     reg [15:0] reset_edges = 16'd0;
+    reg        presets_settled = 1'b0;
     always @(negedge rst_async_n) begin
+        presets_settled = 1'b0;
         #5000;
-        if (!rst_async_n)
-            toptb_port_sample(0, reset_faults(1'b0));
+        presets_settled = !rst_async_n;
+        while (!rst_async_n) begin
+            toptb_port_sample(0, reset_faults(sram_since_reset >= 16'd2));
+            toptb_cause_sample({30'd0, !rst_n_pin && !`TOPTB_CORE.u_regs.cause_pin,
+                                !dut.pll_lock && !`TOPTB_CORE.u_regs.cause_lock});
+            #10000;
+        end
     end
+    always @(posedge rst_async_n)
+        presets_settled = 1'b0;
+    initial begin
+        #5000;
+        presets_settled = !rst_async_n;
+    end
+
+    // Any change of a control output in reset once the presets have acted,
+    // by pin: 0 CE#, 1 WE#, 2 OE#, 3 BW#, 4 ADV, CEN# or ZZ, 5 sram_dq drive,
+    // 6 usb_d drive, 7 usb_wr_n, 8 other bridge strobes, 9 MISO drive,
+    // 10 irq_n, 11 sram_a to a value other than 0
+    always @(sram_ce_n)    if (presets_settled) toptb_reset_pin_change(0);
+    always @(sram_we_n)    if (presets_settled) toptb_reset_pin_change(1);
+    always @(sram_oe_n)    if (presets_settled) toptb_reset_pin_change(2);
+    always @(sram_bw_n)    if (presets_settled) toptb_reset_pin_change(3);
+    always @(sram_adv or sram_cen_n or sram_zz) if (presets_settled) toptb_reset_pin_change(4);
+    always @(dq_hiz)       if (presets_settled) toptb_reset_pin_change(5);
+    always @(usb_hiz)      if (presets_settled) toptb_reset_pin_change(6);
+    always @(usb_wr_n)     if (presets_settled) toptb_reset_pin_change(7);
+    always @(usb_rd_n or usb_oe_n or usb_wakeup_n) if (presets_settled) toptb_reset_pin_change(8);
+    always @(miso_hiz)     if (presets_settled) toptb_reset_pin_change(9);
+    always @(irq_n)        if (presets_settled) toptb_reset_pin_change(10);
+    always @(sram_a)       if (presets_settled && sram_a != 19'd0) toptb_reset_pin_change(11);
+
+    // Rising edges of clk_fwd, and those that follow a low time shorter than
+    // the ODDR's pad delay, which swallows them
+    time fwd_fell = 0;
+    initial begin
+        fwd_edges = 64'd0;
+        fwd_swallowed = 64'd0;
+    end
+    always @(posedge `TOPTB_PLL.CLKOS2) begin
+        fwd_edges <= fwd_edges + 64'd1;
+        if ($time - fwd_fell < 64'd3500)
+            fwd_swallowed <= fwd_swallowed + 64'd1;
+    end
+    always @(negedge `TOPTB_PLL.CLKOS2)
+        fwd_fell = $time;
     always @(posedge sram_clk) begin
         if (rst_async_n) begin
             reset_edges <= 16'd0;
@@ -422,11 +509,23 @@ module tb_top (
         end else begin
             if (~&reset_edges)
                 reset_edges <= reset_edges + 16'd1;
-            toptb_port_sample(0, reset_faults(reset_edges >= 16'd2));
+            if (presets_settled)
+                toptb_port_sample(0, reset_faults(reset_edges >= 16'd2));
         end
     end
 `else
     assign miso_driven = 1'b0;
+    assign usb_reset_n = 1'b1;
+    assign usb_stream_n = 1'b1;
+    assign usb_released = 1'b0;
+    assign usb_write_n = usb_wr_n;
+    initial begin
+        usb_edges = 64'd0;
+        usb_edge_ps = 64'd0;
+        usb_reset_fall_ps = 64'd0;
+        fwd_edges = 64'd0;
+        fwd_swallowed = 64'd0;
+    end
 `endif
 
     // Core cycles and the accumulator's scan stream

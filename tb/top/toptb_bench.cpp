@@ -334,6 +334,8 @@ Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
     top->spi_mosi = 0;
     top->mark_slot_valid = 0;
     top->lock_drop = 0;
+    unlock_mode = int(option_int("unlock_mode", 0) & 3);
+    top->unlock_mode = unlock_mode;
     top->release_watch = option_int("watch_release", 0) != 0;
     adc.held = option_int("adc_absent", 0) != 0;
     clear_release();
@@ -343,6 +345,13 @@ Bench::Bench(int argc, char** argv) : context(new VerilatedContext) {
 void Bench::clear_release() {
     for (int& edge : release_edge)
         edge = -1;
+}
+
+uint64_t ResetWatch::total() const {
+    uint64_t sum = 0;
+    for (uint64_t c : changes)
+        sum += c;
+    return sum;
 }
 
 Bench::~Bench() {
@@ -991,4 +1000,17 @@ void toptb_port_sample(int after_release, int faults) {
     for (int rule = 0; rule < toptb::kPortRules; ++rule)
         if ((faults >> rule) & 1)
             ++bench->ports.faults[phase][rule];
+}
+
+void toptb_cause_sample(int faults) {
+    if (!bench)
+        return;
+    ++bench->reset_watch.cause_samples;
+    if (faults)
+        ++bench->reset_watch.cause_faults;
+}
+
+void toptb_reset_pin_change(int pin) {
+    if (bench && pin >= 0 && pin < toptb::kResetPins)
+        ++bench->reset_watch.changes[pin];
 }

@@ -251,6 +251,20 @@ struct PortWatch {
     uint64_t faults[2][kPortRules] = {};
 };
 
+// Control outputs that change in reset once the presets have acted, and the
+// RESET_CAUSE flop of each active source, sampled on a 10 ns grid in reset
+enum ResetPin {
+    kPinCe, kPinWe, kPinOe, kPinBw, kPinConstant, kPinDq, kPinUsbD, kPinUsbWr, kPinUsbStrobes, kPinMiso, kPinIrq,
+    kPinAddress, kResetPins
+};
+
+struct ResetWatch {
+    uint64_t changes[kResetPins] = {};
+    uint64_t cause_samples = 0;
+    uint64_t cause_faults = 0;
+    uint64_t total() const;
+};
+
 struct ModelPass {
     acq::PassInfo info;
     acq::PassResult result;
@@ -374,6 +388,8 @@ public:
     int release_edge[kReleaseSteps];
     void clear_release();
     PortWatch ports;
+    ResetWatch reset_watch;
+    int unlock_mode = 0;
     ScanMonitor scan;
     std::vector<std::string> events;
 
@@ -400,6 +416,11 @@ const std::vector<ResetValue>& register_resets();
 // Release order after rst_async_n rises, against the clock and reset plan: the
 // core, sram and usb steps, or the adc steps once the ADC clock runs
 void check_release_steps(Bench& b, const std::string& name, bool adc);
+
+// sram_clk against the PLL's clk_fwd, the control outputs and RESET_CAUSE
+// LOCK_LOSS, from the counts at the loss of lock to now
+void check_lock_reset(Bench& b, const std::string& name, uint64_t sram_before, uint64_t fwd_before,
+                      uint64_t swallowed_before, int microseconds);
 
 // Port levels in reset or after the release (clock and reset plan), from the samples since Bench::ports was cleared
 void check_port_rules(Bench& b, const std::string& name, bool after_release);

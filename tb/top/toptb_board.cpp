@@ -15,7 +15,7 @@ namespace toptb {
 namespace {
 
 constexpr uint32_t kIdValue = 0x41435131;
-constexpr uint32_t kVersionValue = 0x00010100;
+constexpr uint32_t kVersionValue = 0x00010200;
 constexpr uint64_t kUs = 1000000;
 constexpr uint64_t kMs = 1000000000;
 constexpr double kPassCycles = 409600.0;
@@ -108,7 +108,7 @@ const char* const kRuleNames[2][kPortRules] = {
      "usb_rd_n, usb_oe_n and usb_wakeup_n high", "usb_rst_n follows the pin", "spi_miso released", "irq_n high",
      "sram_bw_n high"},
     {"sram_ce_n and sram_we_n high before the first access", "sram_oe_n low once the SRAM controller runs",
-     "sram_a 0 before the first access",
+     "sram_a 0 before the first access once clk_sram has run",
      "sram_adv, sram_cen_n and sram_zz low", "sram_dq released", "usb_d and usb_be driven once the usb stream runs",
      "usb_wr_n high before the first word", "usb_rd_n, usb_oe_n and usb_wakeup_n high", "usb_rst_n high",
      "spi_miso released while spi_cs_n is high", "irq_n high while no enabled IRQ bit is set",
@@ -127,6 +127,60 @@ void check_ports(Bench& b, const std::string& name, int phase) {
         b.check(faults == 0, name + text(": %s %s (%llu of %llu samples wrong)", kRuleNames[phase][rule], when,
                                          (unsigned long long)faults, (unsigned long long)samples));
     }
+}
+
+// sram_clk follows clk_fwd in reset, whatever the PLL does while unlocked:
+// at the nominal rate (mode 0), off frequency with the pulses that the pad's
+// delay swallows left out (mode 1), or not at all (mode 2)
+void check_clocks_in_reset(Bench& b, const std::string& name, uint64_t sram_before, uint64_t fwd_before,
+                           uint64_t swallowed_before, int microseconds, int mode) {
+    int64_t sram_edges = int64_t(b.top->sram_edges - sram_before);
+    int64_t fwd_edges = int64_t(b.top->fwd_edges - fwd_before);
+    int64_t passed = fwd_edges - int64_t(b.top->fwd_swallowed - swallowed_before);
+    if (b.spoiled("follow"))
+        passed += 5;
+    b.check(sram_edges >= passed - 1 && sram_edges <= passed + 1,
+            name + text(": sram_clk follows clk_fwd in reset (%lld sram_clk edges, %lld clk_fwd edges, %lld of "
+                        "them too close to pass the pad)", (long long)sram_edges, (long long)fwd_edges,
+                        (long long)(fwd_edges - passed + (b.spoiled("follow") ? 5 : 0))));
+    int64_t nominal = int64_t(microseconds) * 98;
+    bool rate = !b.spoiled("rate");
+    if (mode == 0)
+        b.check((sram_edges >= nominal - nominal / 30) == rate,
+                name + text(": sram_clk runs at its rate in reset (%lld edges in %d us)", (long long)sram_edges,
+                            microseconds));
+    else if (mode == 1)
+        b.check((fwd_edges >= nominal / 2 && b.top->fwd_swallowed > swallowed_before) == rate,
+                name + text(": PLL outputs glitch while unlocked (%lld clk_fwd edges in %d us, %llu runt "
+                            "pulses)", (long long)fwd_edges, microseconds,
+                            (unsigned long long)(b.top->fwd_swallowed - swallowed_before)));
+    else
+        b.check((fwd_edges == 0 && sram_edges <= 1) == rate,
+                name + text(": PLL outputs stopped while unlocked (%lld clk_fwd edges, %lld sram_clk edges, one "
+                            "allowed inside the pad delay)", (long long)fwd_edges, (long long)sram_edges));
+}
+
+// Control outputs held at their reset levels, and RESET_CAUSE set by its source
+// on the 10 ns grid, from the presets on
+void check_reset_watch(Bench& b, const std::string& name, bool lock) {
+    static const char* const pins[kResetPins] = {
+        "sram_ce_n", "sram_we_n", "sram_oe_n", "sram_bw_n", "sram_adv/sram_cen_n/sram_zz", "sram_dq drive",
+        "usb_d drive", "usb_wr_n", "usb_rd_n/usb_oe_n/usb_wakeup_n", "spi_miso drive", "irq_n", "sram_a"};
+    ResetWatch watch = b.reset_watch;
+    if (b.spoiled("held"))
+        ++watch.changes[kPinWe];
+    std::string changed;
+    for (int pin = 0; pin < kResetPins; ++pin)
+        if (watch.changes[pin])
+            changed += text(" %s %llu", pins[pin], (unsigned long long)watch.changes[pin]);
+    b.check(watch.total() == 0,
+            name + text(": no control output leaves its reset level in reset, no SRAM strobe, sram_a only to 0 "
+                        "(%llu changes%s)", (unsigned long long)watch.total(), changed.c_str()));
+    uint64_t faults = watch.cause_faults + (b.spoiled("causeheld") ? 1 : 0);
+    b.check(watch.cause_samples >= 10 && faults == 0,
+            name + text(": RESET_CAUSE %s set all through the reset (%llu of %llu samples clear)",
+                        lock ? "LOCK_LOSS" : "PIN", (unsigned long long)faults,
+                        (unsigned long long)watch.cause_samples));
 }
 
 uint32_t wait_idle(Bench& b) {
@@ -189,6 +243,8 @@ struct Cut {
     uint64_t sram_reads = 0;
     uint64_t sram_writes = 0;
     uint64_t sram_edges = 0;
+    uint64_t fwd_edges = 0;
+    uint64_t fwd_swallowed = 0;
     uint64_t bad_records = 0;
     uint64_t partial_dropped = 0;
 };
@@ -241,6 +297,9 @@ void test_board_reset(Bench& b, Source source) {
         cut.sram_reads = b.sram_reads;
         cut.sram_writes = b.sram_writes;
         cut.sram_edges = b.top->sram_edges;
+        cut.fwd_edges = b.top->fwd_edges;
+        cut.fwd_swallowed = b.top->fwd_swallowed;
+        b.reset_watch = ResetWatch();
         cut.bad_records = b.usb.bad_records;
         cut.partial_dropped = b.usb.partial_dropped;
         b.ports = PortWatch();
@@ -260,9 +319,8 @@ void test_board_reset(Bench& b, Source source) {
     // Held for 20 us, the read frame ending inside it
     b.run_until(cut.time_ps + 20 * kUs);
     check_ports(b, name, 0);
-    uint64_t sram_edges = b.top->sram_edges - cut.sram_edges;
-    b.check(sram_edges >= 1900, name + text(": sram_clk runs in reset (%llu edges in 20 us)",
-                                            (unsigned long long)sram_edges));
+    check_clocks_in_reset(b, name, cut.sram_edges, cut.fwd_edges, cut.fwd_swallowed, 20, lock ? b.unlock_mode : 0);
+    check_reset_watch(b, name, lock);
     b.check(b.sram_reads == cut.sram_reads && b.sram_writes == cut.sram_writes && b.usb.words == cut.usb_words,
             name + text(": no SRAM access and no usb word in reset (%llu reads, %llu writes, %llu words)",
                         (unsigned long long)(b.sram_reads - cut.sram_reads),
@@ -632,6 +690,12 @@ bool run_board_test(Bench& b, const std::string& test) {
 
 void check_port_rules(Bench& b, const std::string& name, bool after_release) {
     check_ports(b, name, after_release ? 1 : 0);
+}
+
+void check_lock_reset(Bench& b, const std::string& name, uint64_t sram_before, uint64_t fwd_before,
+                      uint64_t swallowed_before, int microseconds) {
+    check_clocks_in_reset(b, name, sram_before, fwd_before, swallowed_before, microseconds, b.unlock_mode);
+    check_reset_watch(b, name, true);
 }
 
 void check_release_steps(Bench& b, const std::string& name, bool adc) {

@@ -26,26 +26,53 @@ std::string text(const char* format, double a, double b = 0, double c = 0) {
     return line;
 }
 
-// The case's signal moved on by its true motion, times from T0's reference epoch
+// The case's signal moved on by its true motion, times from T0's reference epoch. An event in the case
+// ramps the rate by event_rate over event_duration from event_time, as the signal generator makes it.
 struct Truth {
     acq::SignalConfig config;
 
     const acq::SignalSpec& start() const { return config.signals.at(0); }
 
+    double event_frequency(double t) const {
+        const acq::SignalSpec& s = start();
+        double x = t - s.event_time;
+        if (s.event_duration <= 0 || x <= 0)
+            return 0;
+        if (x < s.event_duration)
+            return s.event_rate * x * x / (2 * s.event_duration);
+        return s.event_rate * (x - s.event_duration / 2);
+    }
+
+    double event_cycles(double t) const {
+        const acq::SignalSpec& s = start();
+        double x = t - s.event_time;
+        if (s.event_duration <= 0 || x <= 0)
+            return 0;
+        if (x < s.event_duration)
+            return s.event_rate * x * x * x / (6 * s.event_duration);
+        double after = x - s.event_duration;
+        return s.event_rate * (s.event_duration * s.event_duration / 6 + s.event_duration * after / 2 +
+                               after * after / 2);
+    }
+
     double cycles(double t) const {
         const acq::SignalSpec& s = start();
-        return s.doppler * t + s.rate * t * t / 2 + s.jerk * t * t * t / 6;
+        return s.doppler * t + s.rate * t * t / 2 + s.jerk * t * t * t / 6 + event_cycles(t) - event_cycles(0) -
+               event_frequency(0) * t;
     }
 
     double doppler(double t) const {
         const acq::SignalSpec& s = start();
-        return s.doppler + s.rate * t + s.jerk * t * t / 2;
+        return s.doppler + s.rate * t + s.jerk * t * t / 2 + event_frequency(t) - event_frequency(0);
     }
+
+    double rate(double t) const { return (doppler(t + 1e-3) - doppler(t - 1e-3)) / 2e-3; }
 
     double delay(double t) const { return start().delay - cycles(t) / acq::kCarrierL1 * acq::kSampleRate; }
 
-    // Each snapshot has its own noise
-    acq::Snapshot snapshot(double t, int index) const {
+    // Each snapshot has its own noise. Without the signal it is noise alone, a capture that finds nothing.
+    // The generator adds the event's own rate about the snapshot's epoch, so the rate given is the base one.
+    acq::Snapshot snapshot(double t, int index, bool signal = true) const {
         acq::SignalConfig moved = config;
         acq::SignalSpec& s = moved.signals[0];
         double phase = start().phase + cycles(t);
@@ -53,7 +80,10 @@ struct Truth {
         s.doppler = doppler(t);
         s.rate = start().rate + start().jerk * t;
         s.delay = delay(t);
+        s.event_time = start().event_time - t;
         moved.seed = config.seed + uint64_t(index);
+        if (!signal)
+            moved.signals.clear();
         return acq::generate_snapshot(moved);
     }
 };
@@ -122,7 +152,7 @@ uint16_t next_sequence(const Bench& b) {
 
 // One job through SPI and USB, checked against the model, then its rank 0 against the truth
 Found run_step(Bench& b, const std::string& name, const acq::JobConfig& job, const acq::Snapshot& snap,
-               const Truth& truth, double epoch) {
+               const Truth& truth, double epoch, bool signal = true) {
     b.preload(job.slot, snap);
     b.mark_valid(job.slot);
     Expected expected = b.expect(job, snap, next_sequence(b));
@@ -162,6 +192,11 @@ Found run_step(Bench& b, const std::string& name, const acq::JobConfig& job, con
     b.check(found.doppler == model_doppler,
             name + text(": firmware Doppler %.3f Hz, model's rank 0 %.3f Hz", found.doppler, model_doppler));
 
+    if (!signal) {
+        std::printf("%s: entry %d row %d best %u, Doppler %.2f Hz, snapshot without the signal\n", name.c_str(),
+                    found.entry, found.row, found.best, found.doppler);
+        return found;
+    }
     double true_doppler = truth.doppler(epoch);
     if (b.spoiled("truth"))
         true_doppler += acq::kFineCellHz;
@@ -297,6 +332,9 @@ void test_handoff_refine(Bench& b) {
     std::printf("%s: PRN %d, Doppler %.2f Hz, rate %.2f Hz/s, jerk %.2f Hz/s^2 at T0, C/N0 %.1f dB-Hz, "
                 "T2 - T1 %.1f s\n",
                 name.c_str(), s.prn, s.doppler, s.rate, s.jerk, s.cn0, pair_gap);
+    if (s.event_duration > 0)
+        std::printf("%s: jerk %+.2f Hz/s^2 more from %.2f s to %.2f s\n", name.c_str(),
+                    s.event_rate / s.event_duration, s.event_time, s.event_time + s.event_duration);
 
     // Search at T0 on slot 0
     double t1 = kStep;
@@ -362,68 +400,128 @@ void test_handoff_refine(Bench& b) {
 
     // Prediction from T5 with the jerk of the four-point parabola
     double j4 = least_squares(run, 2).jerk();
-    double rate5 = (f5 - f4) / (t5 - t4) + j4 * (t5 - t4) / 2;
-    auto predict = [&](double t) { return f5 + rate5 * (t - t5) + j4 * (t - t5) * (t - t5) / 2; };
+    double jerk_term = b.spoiled("jerk_sign") ? -j4 : j4;
+    double rate5 = (f5 - f4) / (t5 - t4) + jerk_term * (t5 - t4) / 2;
+    auto predict = [&](double t) { return f5 + rate5 * (t - t5) + jerk_term * (t - t5) * (t - t5) / 2; };
     std::printf("%s: J_4 %.2f Hz/s^2, rate at T5 %.2f Hz/s, error %+.2f Hz/s\n", name.c_str(), j4, rate5,
-                rate5 - (s.rate + s.jerk * t5));
+                rate5 - truth.rate(t5));
+    double four_cn0 = 0;
+    double four_sigma = sigma_e(mean_best(run), &four_cn0);
+    double prediction_limit = 4 * std::sqrt(2.0) * four_sigma;
+
+    // T5b and T5c at a_01 about the prediction, and once more over every rate entry of the table when the
+    // rank 0 is below the threshold. force_weak takes a refine as weak whatever its best, and force_miss
+    // captures noise alone, so that the refine and its rerun find nothing.
+    std::string weak_steps = "," + b.option("force_weak") + ",";
+    std::string miss_steps = "," + b.option("force_miss") + ",";
+    auto refine_last = [&](const std::string& label, int slot, int job_id, int rerun_id, double t, int index) {
+        std::string step = name + " refine " + label;
+        double centre = predict(t);
+        double error = centre - truth.doppler(t);
+        std::printf("%s: prediction %.2f Hz +- 125 Hz, error %+.2f Hz\n", step.c_str(), centre, error);
+        b.check(std::fabs(error) <= prediction_limit,
+                step + text(": prediction error %+.2f Hz within 4 sqrt(2) sigma_e = %.2f Hz (sigma_e at %.1f dB-Hz)",
+                            error, prediction_limit, four_cn0));
+
+        std::string key = label;
+        key[0] = 't';
+        bool signal = miss_steps.find("," + key + ",") == std::string::npos;
+        acq::Snapshot snap = truth.snapshot(t, index, signal);
+        Found found = run_step(b, step, centred_job(file.job, slot, job_id, a01, centre, 125), snap, truth, t, signal);
+        bool weak = !found.ok || found.best < kThreshold;
+        bool forced = !weak && weak_steps.find("," + key + ",") != std::string::npos;
+        if (!weak && !forced)
+            return found;
+        std::printf("%s: rank 0 best %u%s, run again over every rate entry\n", step.c_str(), found.best,
+                    forced ? ", taken as below the threshold by force_weak" : " below the threshold");
+
+        std::vector<double> rates = search_rates;
+        if (b.spoiled("rerun_rates"))
+            rates.pop_back();
+        double rerun_centre = b.spoiled("rerun_centre") ? centre + 500 : centre;
+        acq::JobConfig job = refine_job(file.job, slot, rerun_id, rates, rerun_centre, 0, 125);
+        b.check(rates == search_rates,
+                step + text(": rerun over %.0f rate entries, the table has %.0f", double(rates.size()),
+                            double(search_rates.size())));
+        Found again = run_step(b, step + " rerun", job, snap, truth, t, signal);
+        if (again.ok)
+            std::printf("%s rerun: rank 0 from entry %d (%.0f Hz/s), best %u\n", step.c_str(), again.entry,
+                        rates.at(size_t(again.entry)), again.best);
+        return again;
+    };
 
     // Second capture of T5 on slot 0
     double t5b = t5 + kSecondCapture;
-    std::printf("%s refine T5b: prediction %.2f Hz +- 125 Hz, error %+.2f Hz\n", name.c_str(), predict(t5b),
-                predict(t5b) - truth.doppler(t5b));
-    Found second = run_step(b, name + " refine T5b",
-                            centred_job(file.job, 0, file.job.job_id + 6, a01, predict(t5b), 125),
-                            truth.snapshot(t5b, 6), truth, t5b);
-    if (!second.ok)
-        return;
+    Found second = refine_last("T5b", 0, file.job.job_id + 6, file.job.job_id + 8, t5b, 6);
     Point p5 = run[3];
-    Point p5b{t5b, second.doppler, second.best};
-    double mismatch = p5b.doppler - predict(t5b);
-    double pair_cn0 = 0;
-    double pair_sigma = sigma_e(mean_best({p5, p5b}), &pair_cn0);
-    double mismatch_limit = 4 * std::sqrt(2.0) * pair_sigma;
-    bool agree = std::fabs(mismatch) <= mismatch_limit;
-    std::printf("%s: mismatch %+.2f Hz, limit %.2f Hz (sigma_e %.2f Hz at %.1f dB-Hz)%s\n", name.c_str(), mismatch,
-                mismatch_limit, pair_sigma, pair_cn0,
-                agree ? (force_third ? ", taken as mismatched by force_third" : "") : ", mismatched");
-
     std::vector<Point> kept(run.begin(), run.begin() + 3);
     double last_epoch = t5b;
-    if (agree && !force_third) {
+    bool third_taken = false;
+    if (!second.ok || second.best < kThreshold) {
         kept.push_back(p5);
-        kept.push_back(p5b);
+        std::printf("%s: T5b below %u over every rate entry, fit over T2 to T5 alone\n", name.c_str(), kThreshold);
     } else {
-        // Third capture on slot 1, then the two of three that agree best, each referred to T5
-        double t5c = t5b + kThirdCapture;
-        last_epoch = t5c;
-        std::printf("%s refine T5c: prediction %.2f Hz +- 125 Hz, error %+.2f Hz\n", name.c_str(), predict(t5c),
-                    predict(t5c) - truth.doppler(t5c));
-        Found third = run_step(b, name + " refine T5c",
-                               centred_job(file.job, 1, file.job.job_id + 7, a01, predict(t5c), 125),
-                               truth.snapshot(t5c, 7), truth, t5c);
-        if (third.ok && third.best >= kThreshold) {
-            Point p5c{t5c, third.doppler, third.best};
-            Point candidates[3] = {p5, p5b, p5c};
-            double referred[3];
-            for (int i = 0; i < 3; ++i)
-                referred[i] = candidates[i].doppler - (predict(candidates[i].epoch) - f5);
-            int pairs_of[3][2] = {{0, 1}, {0, 2}, {1, 2}};
-            int closest = 0;
-            for (int i = 1; i < 3; ++i)
-                if (std::fabs(referred[pairs_of[i][0]] - referred[pairs_of[i][1]]) <
-                    std::fabs(referred[pairs_of[closest][0]] - referred[pairs_of[closest][1]]))
-                    closest = i;
-            const char* label[3] = {"T5", "T5b", "T5c"};
-            std::printf("%s: referred to T5 %.2f, %.2f, %.2f Hz, kept %s and %s\n", name.c_str(), referred[0],
-                        referred[1], referred[2], label[pairs_of[closest][0]], label[pairs_of[closest][1]]);
-            kept.push_back(candidates[pairs_of[closest][0]]);
-            kept.push_back(candidates[pairs_of[closest][1]]);
+        Point p5b{t5b, second.doppler, second.best};
+        double mismatch = p5b.doppler - predict(t5b);
+        double pair_cn0 = 0;
+        double pair_sigma = sigma_e(mean_best({p5, p5b}), &pair_cn0);
+        double mismatch_limit = 4 * std::sqrt(2.0) * pair_sigma;
+        bool agree = std::fabs(mismatch) <= mismatch_limit;
+        std::printf("%s: mismatch %+.2f Hz, limit %.2f Hz (sigma_e %.2f Hz at %.1f dB-Hz)%s\n", name.c_str(),
+                    mismatch, mismatch_limit, pair_sigma, pair_cn0,
+                    agree ? (force_third ? ", taken as mismatched by force_third" : "") : ", mismatched");
+
+        if (agree && !force_third) {
+            kept.push_back(p5);
+            kept.push_back(p5b);
         } else {
-            kept.push_back(p5b.best > p5.best ? p5b : p5);
-            std::printf("%s: T5c below %u, kept %s alone\n", name.c_str(), kThreshold,
-                        p5b.best > p5.best ? "T5b" : "T5");
+            // Third capture on slot 1, then the two of three that agree best, each referred to T5
+            double t5c = t5b + kThirdCapture;
+            last_epoch = t5c;
+            third_taken = true;
+            Found third = refine_last("T5c", 1, file.job.job_id + 7, file.job.job_id + 9, t5c, 7);
+            if (third.ok && third.best >= kThreshold) {
+                Point p5c{t5c, third.doppler, third.best};
+                Point candidates[3] = {p5, p5b, p5c};
+                double referred[3];
+                for (int i = 0; i < 3; ++i)
+                    referred[i] = candidates[i].doppler - (predict(candidates[i].epoch) - f5);
+                int pairs_of[3][2] = {{0, 1}, {0, 2}, {1, 2}};
+                int closest = 0;
+                for (int i = 1; i < 3; ++i)
+                    if (std::fabs(referred[pairs_of[i][0]] - referred[pairs_of[i][1]]) <
+                        std::fabs(referred[pairs_of[closest][0]] - referred[pairs_of[closest][1]]))
+                        closest = i;
+                const char* label[3] = {"T5", "T5b", "T5c"};
+                std::printf("%s: referred to T5 %.2f, %.2f, %.2f Hz, kept %s and %s\n", name.c_str(), referred[0],
+                            referred[1], referred[2], label[pairs_of[closest][0]], label[pairs_of[closest][1]]);
+                kept.push_back(candidates[pairs_of[closest][0]]);
+                kept.push_back(candidates[pairs_of[closest][1]]);
+            } else {
+                bool second_kept = p5b.best > p5.best;
+                if (b.spoiled("kept"))
+                    second_kept = !second_kept;
+                Point one = second_kept ? p5b : p5;
+                kept.push_back(one);
+                std::printf("%s: T5c below %u over every rate entry, kept %s alone\n", name.c_str(), kThreshold,
+                            second_kept ? "T5b" : "T5");
+                b.check(one.best == std::max(p5.best, p5b.best),
+                        name + text(": kept point's best %.0f is the larger of T5's %.0f and T5b's %.0f",
+                                    double(one.best), double(p5.best), double(p5b.best)));
+            }
         }
     }
+
+    // Outcome that the case and its options call for
+    std::string expect_third = b.option("expect_third");
+    if (!expect_third.empty())
+        b.check(third_taken == (expect_third != "0"),
+                name + (third_taken ? ": third capture taken" : ": no third capture") + ", expected " +
+                    (expect_third != "0" ? "one" : "none"));
+    long long expect_points = b.option_int("expect_points", 0);
+    if (expect_points > 0)
+        b.check(kept.size() == size_t(expect_points),
+                name + text(": %.0f points in the fit, expected %.0f", double(kept.size()), double(expect_points)));
 
     // Line and parabola over the kept points
     Fit line = least_squares(kept, 1);

@@ -21,6 +21,8 @@ bool run_bridge_test(Bench& b, const std::string& test);
 bool run_trace_reset_test(Bench& b, const std::string& test);
 bool run_handoff_test(Bench& b, const std::string& test);
 bool run_board_test(Bench& b, const std::string& test);
+bool run_lock_test(Bench& b, const std::string& test);
+bool run_release_test(Bench& b, const std::string& test);
 
 const std::vector<ResetValue>& register_resets() {
     static const std::vector<ResetValue> table = {
@@ -168,7 +170,7 @@ void test_job(Bench& b) {
 // Register port
 void test_registers(Bench& b) {
     b.check(b.read(kId) == kIdValue, "registers: ID reads " + hex(b.read(kId)));
-    b.check(b.read(kVersion) == 0x00010100, "registers: VERSION reads " + hex(b.read(kVersion)));
+    b.check(b.read(kVersion) == 0x00010200, "registers: VERSION reads " + hex(b.read(kVersion)));
 
     for (const ResetValue& r : register_resets()) {
         uint32_t value = b.read(r.address);
@@ -1274,7 +1276,8 @@ int main(int argc, char** argv) {
         else if (test == "selftest")
             test_selftest(b);
         else if (!run_trace_test(b, test) && !run_bridge_test(b, test) && !run_trace_reset_test(b, test) &&
-                 !run_spi_test(b, test) && !run_handoff_test(b, test) && !run_board_test(b, test))
+                 !run_spi_test(b, test) && !run_handoff_test(b, test) && !run_board_test(b, test) &&
+                 !run_lock_test(b, test) && !run_release_test(b, test))
             b.check(false, "unknown test '" + test + "'");
         b.run_ps(1000000);
         b.check_monitors(test);
