@@ -35,6 +35,7 @@ PARTS = [
     ("jerk loss", ["model-jerk-loss", "MODEL_RUNS_THREADS=3"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 120, True),
     ("CI", ["ci", "BUILD={build}/ci-release", "CI_JOBS=4"], [], [r"^\d+ passed, \d+ failed$"], 120, True),
     ("lane jerk tests, full form", ["lane-jerk-full"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
+    ("accumulator planted faults", ["accum-mutants", "-j3"], ["prepare"], [r"^\d+ planted faults caught$"], 60, True),
     ("netlist cell models", ["netlist-cells", "netlist-cells-selfcheck"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
     ("protocol models", ["model"], [], [r"^(PASS|FAIL) ", r"^\d+ passed, \d+ failed$"], 90, True),
     ("transforms out of context", ["fft-ooc"], [], [r"Max frequency"], 120, True),

@@ -66,13 +66,16 @@ MODEL_HANDOFF_SNAPSHOTS ?= 4
 MODEL_HANDOFF_LAST_PAIR ?= 1
 MODEL_HANDOFF_PROCEDURE = --snapshots $(MODEL_HANDOFF_SNAPSHOTS) $(if $(filter 1,$(MODEL_HANDOFF_LAST_PAIR)),--last-pair)
 MODEL_JERK_LOSS_TRIALS ?= 60
-MODEL_BASIC_RUNS := signs jerk-signs speed scaling loss cn0cal boundary ratebias
+MODEL_BASIC_RUNS := signs jerk-signs speed scaling loss cn0cal boundary ratebias cubic
+# Extra cases or other bounds for the cubic-term run, which can only add failures (--cubic-jerk J,
+# --cubic-bounds RAD,SAMPLES)
+MODEL_CUBIC_FLAGS ?=
 MODEL_DETECT_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_DETECT_THREADS) detect $(MODEL_RUNS_DIR)
 MODEL_HANDOFF_SEARCH_RUN = $(MODEL_BUILD)/acqdetect --threads $(MODEL_HANDOFF_THREADS) handoff $(MODEL_RUNS_DIR) \
 	--trials $(MODEL_HANDOFF_SEARCH_TRIALS) --cn0 $(MODEL_HANDOFF_CN0) --throttle-cn0 $(MODEL_HANDOFF_THROTTLE_CN0) \
 	--cutoff-cn0 $(MODEL_HANDOFF_SEARCH_CUTOFF_CN0) $(MODEL_HANDOFF_PROCEDURE)
 
-.PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff model-jerk-loss
+.PHONY: model-detect model-detect-steps model-handoff-search model-runs-basic model-handoff model-jerk-loss model-cubic
 
 model-detect: $(MODEL_BUILD)/acqdetect
 	$(MODEL_DETECT_RUN)
@@ -95,10 +98,13 @@ model-handoff: $(MODEL_BUILD)/acqruns
 model-jerk-loss: $(MODEL_BUILD)/acqruns
 	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) jerk-loss $(MODEL_RUNS_DIR) $(MODEL_JERK_LOSS_TRIALS)
 
+model-cubic: $(MODEL_BUILD)/acqruns
+	$(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) $(MODEL_CUBIC_FLAGS) cubic $(MODEL_RUNS_DIR)
+
 # Every run goes to its end, and the target fails if any of them failed
 model-runs-basic: $(MODEL_BUILD)/acqruns
 	status=0; for run in $(MODEL_BASIC_RUNS); do \
-	  $(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) $$run $(MODEL_RUNS_DIR) || status=1; done; \
+	  $(MODEL_BUILD)/acqruns --threads $(MODEL_RUNS_THREADS) $(MODEL_CUBIC_FLAGS) $$run $(MODEL_RUNS_DIR) || status=1; done; \
 	exit $$status
 
 model-runs: $(MODEL_BUILD)/acqruns $(MODEL_BUILD)/acqdetect

@@ -269,8 +269,17 @@ struct FloatCandidate {
 FloatPassResult peak_search_float(const double* grid, int dmax, int dmin);
 using FloatPassCallback =
     std::function<void(const PassInfo& pass, const double* grid, const FloatPassResult& result)>;
+// Cubic terms of the entry's jerk that the datapath leaves out, off unless asked for
+struct FloatOptions {
+    bool cubic_phase = false;                      // 2 pi J tau^3 / 6 in each segment's dechirp
+    bool cubic_delay = false;                      // (fs/f_L1) J (t_m - t_ref)^3 / 6 added to dd_m
+};
 std::vector<FloatCandidate> run_job_float(const JobConfig& job, const Snapshot& snap,
-                                          const FloatPassCallback& on_pass = nullptr);
+                                          const FloatPassCallback& on_pass = nullptr,
+                                          const FloatOptions& options = FloatOptions());
+double entry_jerk(int32_t jchirp);                 // J in Hz/s^2 that JCHIRP stands for
+double cubic_phase_rad(double jerk, int q);        // at sample q = 2048 j + n of a segment
+double cubic_delay_samples(double jerk, int m);    // of segment m, in rows
 
 // Snapshot files: 409,600 pairs of int8 (I, Q), no header
 Snapshot read_snapshot(const std::string& path);   // throws std::runtime_error

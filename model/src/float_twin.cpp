@@ -36,10 +36,26 @@ void transform(std::vector<Complex>& x, int sign) {
 struct FloatLane {
     const Snapshot& snap;
     const std::vector<Complex>& replica_conj;
+    FloatOptions options;
 
     void segment(const LaneParams& lane, int lane_index, int m, std::vector<double>& grid) const {
         std::vector<Complex> corr(kSegmentSamples);
         std::vector<Complex> x(kBlock);
+        const double jerk = entry_jerk(lane.jchirp);
+
+        // The cubic delay moves the whole segment by a fraction of a row, so it is applied to the
+        // product spectrum as a linear phase. The Nyquist bin takes the real part of its rotation.
+        std::vector<Complex> delay_ramp;
+        if (options.cubic_delay) {
+            double delay = cubic_delay_samples(jerk, m);
+            delay_ramp.resize(kBlock);
+            for (int i = 0; i < kBlock; ++i) {
+                int k = i < kBlock / 2 ? i : i - kBlock;
+                delay_ramp[i] = i == kBlock / 2 ? Complex(std::cos(kPi * delay), 0.0)
+                                                : std::polar(1.0, -2.0 * kPi * k * delay / kBlock);
+            }
+        }
+
         // The segment's chirp is kept unrounded, in 2^-56 cycle/sample^2, and the phase is exact
         // modulo 2^56. With JCHIRP = 0 it is the NCO's phase times 256, so the angle is the same.
         const uint64_t mask56 = (uint64_t(1) << 56) - 1;
@@ -53,11 +69,16 @@ struct FloatLane {
                 uint64_t q = uint64_t(j) * kBlock + uint64_t(n);
                 uint64_t phase = (q * freq + uint64_t(chirp) * (q * (q - 1) / 2)) & mask56;
                 double angle = 2.0 * kPi * double(phase) * cycles_per_count;
+                if (options.cubic_phase)
+                    angle += cubic_phase_rad(jerk, int(q));
                 x[n] = Complex(s.i, s.q) * std::polar(1.0, -angle);
             }
             transform(x, -1);
             for (int i = 0; i < kBlock; ++i)
                 x[i] *= replica_conj[i];
+            if (options.cubic_delay)
+                for (int i = 0; i < kBlock; ++i)
+                    x[i] *= delay_ramp[i];
             transform(x, +1);
             for (int d = 0; d < kBlock; ++d)
                 corr[j * kBlock + d] = x[d];
@@ -88,6 +109,20 @@ int row_distance(int a, int b) {
 }
 
 }  // namespace
+
+double entry_jerk(int32_t jchirp) {
+    return -double(jchirp) * kSampleRate * kSampleRate / (5e-3 * std::ldexp(1.0, 56));
+}
+
+double cubic_phase_rad(double jerk, int q) {
+    double tau = (q - kSegmentSamples / 2) / kSampleRate;
+    return 2.0 * kPi * jerk * tau * tau * tau / 6.0;
+}
+
+double cubic_delay_samples(double jerk, int m) {
+    double dt = -u_of(m) * 5e-3;
+    return kSampleRate / kCarrierL1 * jerk * dt * dt * dt / 6.0;
+}
 
 FloatPassResult peak_search_float(const double* grid, int dmax, int dmin) {
     FloatPassResult result;
@@ -126,7 +161,7 @@ FloatPassResult peak_search_float(const double* grid, int dmax, int dmin) {
 }
 
 std::vector<FloatCandidate> run_job_float(const JobConfig& job, const Snapshot& snap,
-                                          const FloatPassCallback& on_pass) {
+                                          const FloatPassCallback& on_pass, const FloatOptions& options) {
     std::vector<FloatCandidate> out;
     if (job_error(job) != 0)
         return out;
@@ -143,7 +178,7 @@ std::vector<FloatCandidate> run_job_float(const JobConfig& job, const Snapshot& 
         transform(replica, -1);
         for (Complex& v : replica)
             v = std::conj(v);
-        FloatLane lane_model{snap, replica};
+        FloatLane lane_model{snap, replica, options};
         std::vector<FloatCandidate> passes;
 
         for (size_t rate = 0; rate < job.rates.size(); ++rate) {

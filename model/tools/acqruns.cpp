@@ -1,10 +1,11 @@
 // Model runs: track signs, jerk signs, speed, scaling, fixed-point loss, jerk loss, C/N0 calibration, handoff,
-// window boundary, rate bias
+// window boundary, rate bias, cubic terms
 #include "acq_model.h"
 #include "siggen.h"
 #include "handoff.h"
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <chrono>
 #include <cmath>
@@ -1016,6 +1017,181 @@ int run_rate_bias() {
     return failures;
 }
 
+// Cubic terms: the float twin with and without the cubic phase and delay of the entry's jerk, on
+// noiseless signals at the corners of the rate and jerk span and of the launch-vehicle table
+struct CubicBounds {
+    double phase_rad = 5.2e-4;
+    double delay_samples = 7.4e-4;
+    double jerk = 4000;
+};
+CubicBounds g_cubic_bounds;
+std::vector<double> g_cubic_planted_jerks;
+constexpr double kPi = 3.14159265358979323846;
+
+struct CubicPeak {
+    double best = 0, doppler = 0, delay = 0;
+    int row = 0, col = 0;
+};
+
+CubicPeak cubic_peak(const JobConfig& job, const Snapshot& snap, const FloatOptions& options) {
+    CubicPeak peak;
+    run_job_float(job, snap, [&](const PassInfo& pass, const double* grid, const FloatPassResult& r) {
+        peak.best = r.best;
+        peak.row = r.row;
+        peak.col = r.col;
+        peak.doppler = nco_to_hz(pass.freq_lane0) + (r.col - 10.5 + r.frac) * kFineCellHz;
+        double below = grid[((r.row - 1) & (kRows - 1)) * kColumns + r.col];
+        double above = grid[((r.row + 1) & (kRows - 1)) * kColumns + r.col];
+        double den = 2.0 * (2.0 * r.best - below - above);
+        peak.delay = r.row + (den > 0 ? (above - below) / den : 0.0);
+    }, options);
+    return peak;
+}
+
+double two_digits(double x) {
+    double scale = std::pow(10.0, std::floor(std::log10(std::fabs(x))) - 1);
+    return std::round(x / scale) * scale;
+}
+
+// Coherent gain of ten blocks of 1 ms at a frequency offset
+double segment_gain(double hz) {
+    double x = kPi * hz * 1e-3;
+    return std::fabs(x) < 1e-12 ? 1.0 : std::fabs(std::sin(10 * x) / (10 * std::sin(x)));
+}
+
+int run_cubic() {
+    const CubicBounds& bound = g_cubic_bounds;
+    const double half_segment = 5e-3;
+    const double chip_samples = kSampleRate / kChipRate;
+    say("# cubic terms: PRN 7, delay 1234.3, no noise, amplitude 100 LSB, one window about the signal; float twin "
+        "without and with the cubic phase and delay of the entry's jerk; bounds %.2g rad and %.2g samples at "
+        "%.0f Hz/s^2\n",
+        bound.phase_rad, bound.delay_samples, bound.jerk);
+    int failures = 0;
+
+    // The stated bounds from their own formulas at the stated jerk, to their two digits
+    double phase_at_bound = 2 * kPi * bound.jerk * std::pow(half_segment, 3) / 6;
+    double delay_at_bound = kSampleRate / kCarrierL1 * bound.jerk * std::pow(95e-3, 3) / 6;
+    bool stated = two_digits(phase_at_bound) == two_digits(bound.phase_rad) &&
+                  two_digits(delay_at_bound) == two_digits(bound.delay_samples);
+    failures += !check(stated);
+    say("bounds at %.0f Hz/s^2: cubic phase %.4g rad against %.2g stated, cubic delay %.4g samples against %.2g "
+        "stated %s\n",
+        bound.jerk, phase_at_bound, bound.phase_rad, delay_at_bound, bound.delay_samples,
+        stated ? "" : "FAIL (stated bound does not follow from its formula)");
+
+    // A segment holds the coherent amplitude to within the phase bound plus the delay bound over the
+    // correlation's slope, and it lands at most one fine cell and one row from the signal, so its
+    // amplitude there is at least the floor below
+    double change = bound.phase_rad + bound.delay_samples / chip_samples;
+    double floor = segment_gain(kFineCellHz) * (1 - 1 / chip_samples);
+    double loss_limit = 10 * std::log10(1 + 2 * change / floor);
+
+    // The best line through the cubic phase bound over a segment is a frequency, and the peak
+    // search's interpolation passes it on with at most the steepest slope it has on a segment's lobe
+    double fit_hz = bound.phase_rad * 3 / 5 / (2 * kPi * half_segment);
+    double slope = 0;
+    auto interpolated = [](double cells) {
+        double best = std::pow(segment_gain(cells * kFineCellHz), 2);
+        double below = std::pow(segment_gain((cells + 1) * kFineCellHz), 2);
+        double above = std::pow(segment_gain((cells - 1) * kFineCellHz), 2);
+        return (above - below) / (2 * (2 * best - below - above));
+    };
+    for (double cells = -0.5; cells < 0.5; cells += 0.01)
+        slope = std::max(slope, (interpolated(cells + 0.01) - interpolated(cells)) / 0.01);
+    double doppler_limit = fit_hz * slope;
+    say("limits: loss %.4f dB, Doppler shift %.4f Hz (%.4f Hz of the phase bound, interpolation slope %.3f), "
+        "delay shift %.2g samples and no change of the reported row\n",
+        loss_limit, doppler_limit, fit_hz, slope, bound.delay_samples);
+
+    struct Case {
+        const char* group;
+        double rate, jerk, entry_rate, entry_jerk;
+    };
+    std::vector<Case> cases;
+    for (double rate : {1500.0, -1500.0})
+        for (double jerk : {3000.0, -3000.0})
+            cases.push_back({"span corner", rate, jerk, rate, jerk});
+    for (double rate : {500.0, -500.0})
+        for (double jerk : {2000.0, -2000.0})
+            cases.push_back({"table corner", rate, jerk, rate, jerk});
+    for (double rate : {625.0, -625.0})
+        for (double jerk : {3000.0, -3000.0})
+            cases.push_back({"table edge", rate, jerk, rate > 0 ? 500.0 : -500.0, jerk > 0 ? 2000.0 : -2000.0});
+    for (double jerk : g_cubic_planted_jerks)
+        cases.push_back({"planted", 0, jerk, 0, jerk});
+
+    const FloatOptions variants[4] = {{false, false}, {true, false}, {false, true}, {true, true}};
+    std::vector<std::array<CubicPeak, 4>> peaks(cases.size());
+    std::vector<double> dopplers(cases.size()), jerks(cases.size());
+    parallel_for(int(cases.size()) * 4, [&](int i) {
+        const Case& c = cases[i / 4];
+        double doppler = c.rate > 0 ? 45003.3 : -44996.7;
+        SignalConfig config;
+        config.noise_sigma = 0;
+        config.signals.push_back({7, 1234.3, doppler, c.rate, 0, 100.0, 0.2, c.jerk});
+        Snapshot snap = generate_snapshot(config);
+        RateEntry base = make_rate_entry(c.entry_rate, c.entry_jerk, doppler - 300, doppler + 300);
+        JobConfig job = make_job(7, g_recommended);
+        job.rates.push_back(window_slice(base, window_of(base, doppler), 1));
+        peaks[i / 4][i % 4] = cubic_peak(job, snap, variants[i % 4]);
+        dopplers[i / 4] = doppler;
+        jerks[i / 4] = entry_jerk(job.rates[0].jchirp);
+    });
+
+    say("%-12s %6s %6s %6s %6s %9s %9s %9s %9s %9s %6s %9s %9s\n", "case", "a", "J", "a_e", "J_e", "phase",
+        "delay", "loss", "doppler", "phase-Dop", "row", "delay", "result");
+    say("%-12s %6s %6s %6s %6s %9s %9s %9s %9s %9s %6s %9s\n", "", "Hz/s", "Hz/s^2", "Hz/s", "Hz/s^2", "rad",
+        "samples", "dB", "Hz", "Hz", "rows", "samples");
+    for (size_t k = 0; k < cases.size(); ++k) {
+        const Case& c = cases[k];
+        const std::array<CubicPeak, 4>& p = peaks[k];
+        double jerk = jerks[k];
+
+        // Largest terms that the datapath leaves out, over the segment's samples and the segments
+        double phase = 0, delay = 0;
+        for (int q = 0; q < kSegmentSamples; ++q)
+            phase = std::max(phase, std::fabs(cubic_phase_rad(jerk, q)));
+        for (int m = 0; m < kSegments; ++m)
+            delay = std::max(delay, std::fabs(cubic_delay_samples(jerk, m)));
+
+        double loss = 10 * std::log10(p[3].best / p[0].best);
+        double doppler_shift = p[3].doppler - p[0].doppler;
+        int row_shift = p[3].row - p[0].row;
+        double delay_shift = p[3].delay - p[0].delay;
+
+        // The phase term alone must move the Doppler against the jerk, by at least half of its line's frequency
+        double phase_shift = p[1].doppler - p[0].doppler;
+        double expected = -jerk * half_segment * half_segment / 10;
+        bool phase_applied = phase_shift * expected > 0 && std::fabs(phase_shift) >= 0.5 * std::fabs(expected);
+        bool delay_applied = p[2].best != p[0].best;
+
+        std::string why;
+        auto require = [&](bool ok, const char* what) {
+            failures += !check(ok);
+            if (!ok)
+                why += std::string(why.empty() ? "" : ", ") + what;
+        };
+        require(phase <= bound.phase_rad, "cubic phase over the bound");
+        require(delay <= bound.delay_samples, "cubic delay over the bound");
+        require(std::fabs(loss) <= loss_limit, "loss over the limit");
+        require(std::fabs(doppler_shift) <= doppler_limit, "Doppler shift over the limit");
+        require(row_shift == 0 && p[3].col == p[0].col, "reported row or column moved");
+        require(std::fabs(delay_shift) <= bound.delay_samples, "delay shift over the limit");
+        require(phase_applied, "phase term not seen in the Doppler");
+        require(delay_applied, "delay term not seen in the peak");
+        say("%-12s %+6.0f %+6.0f %+6.0f %+6.0f %9.3e %9.3e %+9.2e %+9.2e %+9.2e %+6d %+9.2e %s\n", c.group, c.rate,
+            c.jerk, c.entry_rate, c.entry_jerk, phase, delay, loss, doppler_shift, phase_shift, row_shift, delay_shift,
+            why.empty() ? "pass" : ("FAIL (" + why + ")").c_str());
+        say("%-12s   Doppler %+.1f Hz, peak row %d col %d, interpolated %.4f Hz and %.5f rows without; loss of the "
+            "phase term alone %+.2e dB, of the delay term alone %+.2e dB\n",
+            "", dopplers[k], p[0].row, p[0].col, p[0].doppler, p[0].delay, 10 * std::log10(p[1].best / p[0].best),
+            10 * std::log10(p[2].best / p[0].best));
+    }
+    say("cubic terms: %d failed\n", failures);
+    return failures;
+}
+
 }  // namespace
 
 // Comma-separated C/N0 values, or "none"
@@ -1055,18 +1231,23 @@ int main(int argc, char** argv) {
             snapshots = std::atoi(argv[++i]);
         else if (!std::strcmp(argv[i], "--last-pair"))
             last_pair = true;
+        else if (!std::strcmp(argv[i], "--cubic-jerk") && i + 1 < argc)
+            g_cubic_planted_jerks.push_back(std::atof(argv[++i]));
+        else if (!std::strcmp(argv[i], "--cubic-bounds") && i + 1 < argc)
+            bad |= std::sscanf(argv[++i], "%lf,%lf", &g_cubic_bounds.phase_rad, &g_cubic_bounds.delay_samples) != 2;
         else if (argv[i][0] == '-')
             bad = true;
         else
             args.push_back(argv[i]);
     }
     const std::vector<std::string> names = {"signs", "jerk-signs", "speed", "scaling", "loss", "jerk-loss",
-                                            "cn0cal", "handoff", "boundary", "ratebias", "all"};
+                                            "cn0cal", "handoff", "boundary", "ratebias", "cubic", "all"};
     int trials = args.size() > 2 ? std::atoi(args[2].c_str()) : 0;
     if (bad || (snapshots != 3 && snapshots != 4) || (last_pair && snapshots != 4) || args.size() < 2 || args.size() > 3 || trials < 0 || (args.size() > 2 && trials == 0) ||
         std::find(names.begin(), names.end(), args[0]) == names.end()) {
         std::fprintf(stderr, "usage: acqruns [--threads N] [--cn0 LIST] [--throttle-cn0 LIST] [--cutoff-cn0 LIST] "
-                             "[--snapshots 3|4] [--last-pair] signs|jerk-signs|speed|scaling|loss|jerk-loss|cn0cal|handoff|boundary|ratebias|all "
+                             "[--snapshots 3|4] [--last-pair] [--cubic-jerk J] [--cubic-bounds RAD,SAMPLES] "
+                             "signs|jerk-signs|speed|scaling|loss|jerk-loss|cn0cal|handoff|boundary|ratebias|cubic|all "
                              "OUTDIR [trials]\n");
         return 2;
     }
@@ -1102,6 +1283,7 @@ int main(int argc, char** argv) {
         });
         run("boundary", [] { return run_boundary(); });
         run("ratebias", [] { return run_rate_bias(); });
+        run("cubic", [] { return run_cubic(); });
     } catch (const std::exception& e) {
         std::fprintf(stderr, "acqruns: %s\n", e.what());
         return 1;

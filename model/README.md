@@ -13,7 +13,10 @@ lane's updates of one segment in emission order for lane-level tests.
 `run_job_float` is the floating-point twin. It reads the same blocks, uses the
 same grid, track and peak search, and computes everything else in double
 precision without rounding or saturation. It is used to measure the
-fixed-point loss.
+fixed-point loss. Its `FloatOptions` can add the two cubic terms of the jerk
+that the datapath leaves out, the cubic phase in each segment's dechirp and
+the cubic delay of each segment (as a fraction of a row, through a linear
+phase on the product spectrum), and both are off by default.
 
 A rate entry can also carry a jerk. `make_rate_entry(a, J, f_lo, f_hi)` fills
 JCHIRP and KJERK and plans the windows from the column walk with the
@@ -99,10 +102,15 @@ the records are in `runs/model/`.
 | `jerk-loss` | fixed-point loss of the launch-vehicle table on ascent-profile signals, at most 1 dB, and the loss of its J = 0 entries alone |
 | `boundary` | reported Doppler across a window boundary |
 | `ratebias` | reported Doppler bias over the rate span |
+| `cubic` | the cubic phase and cubic delay that the datapath leaves out, against the specification's bounds, and the loss and peak shifts when the float twin includes them, at the corners of the rate and jerk span and of the launch-vehicle table |
 
 `build/model/acqruns --threads 3 RUN OUTDIR [TRIALS]` runs one of them.
-The `jerk-signs` run (about 5 s) is not yet part of `make model-runs` and is
-run this way.
+Every run but `handoff` and `jerk-loss` belongs to `make model-runs-basic`,
+which is part of both `make model-runs` and the release, and
+`make model-handoff` and `make model-jerk-loss` run those two. `make model-cubic` runs the `cubic` run
+alone in a few seconds. Its options `--cubic-jerk J` (one more case at
+a = 0 with jerk J) and `--cubic-bounds RAD,SAMPLES` (other bounds) can only
+make it fail, and make passes them in `MODEL_CUBIC_FLAGS`.
 
 ## Tools
 
