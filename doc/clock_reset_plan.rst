@@ -324,7 +324,9 @@ irq_n                          high                          high until an enabl
 spi_miso is driven only while the slave is inside a frame and the CS pin is
 low. The SPI pin synchronizers have no reset, so a frame whose CS fell before
 the release is not taken for a new one, and the slave waits for CS to rise
-and fall again. After the release every register reads its reset value from
+and fall again. The slave takes a falling CS only after it has seen CS high
+out of reset, because with clk_core stopped while CS fell the synchronizer
+can still hold the fall at the release. After the release every register reads its reset value from
 the register map, with three exceptions. With the ADC clock running, STATUS
 reads 0x2000 (ACC_CLEARING) until the accumulator clear is done. The rate
 table reads 0 during the sweep as it does after it. Without an ADC clock,
@@ -362,6 +364,39 @@ returns, until firmware writes 1 to it. PIN does not change. Firmware that
 cleared the register after setting up the subsystem therefore finds LOCK_LOSS
 set with every other register at its reset value (interface specification,
 Register map).
+
+The table gives what firmware and the host see when a request is in flight
+as the pin reset or a loss of lock comes. The pin reset acts the same way,
+except that it also takes usb_rst_n low and sets PIN instead of LOCK_LOSS.
+
+=================================  ================================================================
+Case                               Outcome
+=================================  ================================================================
+capture filling a slot             The capture ends at once with no capture-done IRQ. After the
+                                   release both slots read not valid, both stamps are invalid and
+                                   CAPTURE_ACTIVE is 0. The words already written stay in the
+                                   SRAM. A capture armed in the first frame after the release runs
+                                   as after power-up, bit-exact, and its stamp counts the ADC
+                                   samples from the adc domain's release.
+job on the other slot              Lost with no job-end record and no IRQ. The records the bridge
+                                   chip had accepted still reach the host. After the release a
+                                   job needs a new capture, because a job on a slot that is not
+                                   valid ends with ERROR 1.
+trace shot, single or continuous   Lost. At most one record is cut, the one on the USB pins, and
+                                   the host drops it on its checksum. No further trace record
+                                   comes, and TRACE_CTRL to TRACE_SENT read their reset values. An
+                                   ARM in the first frame after the release starts a shot of
+                                   parity 0 with the values of its write.
+SPI frame with CS_n low across     Ignored. None of its writes lands and MISO stays released
+the release                        until CS_n rises. The next frame whose CS_n falls after the
+                                   release is taken. This holds also when clk_core was stopped
+                                   while CS_n fell, because the slave takes a frame only after it
+                                   has seen CS_n high out of reset.
+PLL outputs off frequency,         Nothing depends on them. Every port stays at its reset level,
+glitching or stopped while LOCK    no SRAM cycle starts and RESET_CAUSE reads LOCK_LOSS. sram_clk
+is low                             follows the PLL as it runs. When LOCK rises the release counts
+                                   edges as after power-up, and a job then is bit-exact.
+=================================  ================================================================
 
 Reset of one domain
 -------------------
@@ -437,10 +472,23 @@ below show parts of them.
   not valid, and the capture run bit-exact once the clock starts, without a
   reset. usb_clk_stop (full set) stops usb_clk for 25 ms in mid-stream.
 
-Not exercised by any test: a usb reset written while usb_clk is stopped, a
-continuous trace shot through a usb_clk stop, a frame whose CS_n spans the
-release, a capture or trace shot running when LOCK drops, and PLL outputs
-running off frequency while unlocked (the PLL model keeps its clocks). The
+* The outcome table of the loss of lock is run in the smoke set. The PLL
+  model can run its outputs on while unlocked, run clk_core 1.5 times fast
+  with phase jumps and runt pulses on the SRAM clocks, or stop them all
+  (``+unlock_mode`` 0, 1 and 2), and returns each output to its edge grid at
+  relock. lock_drop_fast and lock_drop_stopped repeat lock_drop in modes 1
+  and 2, with the control outputs sampled every 10 ns as well as on the
+  clock edges. lock_capture drops LOCK while a capture fills slot 0 and a job
+  runs on slot 1, and lock_trace_single and lock_trace_continuous while a
+  shot streams. spi_release holds CS_n low across nine releases of the pin
+  reset and of a loss of lock, three of them with CS_n falling while clk_core
+  is stopped. usb_reset_stopped sets and clears RST_USB while usb_clk is
+  stopped, and usb_stop_trace stops usb_clk under a continuous shot. The
+  test plan gives their checks (Board event tests).
+
+Not exercised by any test: a whole 200 ms capture after a loss of lock with
+a job run on it (the tests use captures of a few milliseconds), and a candidate or job-end record
+on the USB pins when LOCK drops with the PLL outputs stopped. The
 RESET_CAUSE flops were also watched in one four-state run outside the
 repository: they become 1 on the first clk_core edge, when the reset
 synchronizers become 0, because the simulator misses the sources' time-zero

@@ -481,12 +481,14 @@ the rows below, and every row changed the specification.
        31 Hz off.
      - Step 3 reruns a failed refine over every entry, and an event (a
        refine that finds nothing, or ``|J_e| > 40 Hz/s^2``) restarts from
-       step 2. An event after T4, or one that leaves J_e in the throttle
-       range, is stated as not seen, and firmware keeps planned events out
-       of T2 to the handoff.
-     - model run ``handoff`` with a cutoff placed in each interval (caught
-       from T1 to T3 apart from 4 of 200 chains, not seen late in T3 to T4
-       or after T4, as stated)
+       step 2. An event late in T4 to T5 or after T5, or one that leaves
+       J_e in the throttle range, can go unseen, as the specification
+       states, and firmware keeps planned events out of T2 to the handoff.
+     - model run ``handoff``, windowed, in the release 1.1 run, with a
+       cutoff placed in each interval (from T1 to T4 within 7 Hz in 1,198
+       of 1,200 chains and 2 gave up, a 0.1 s cutoff in T4 to T5 always
+       caught, a 1 s one there unseen in 21 of 200 chains, cutoffs after T5
+       unseen in 218 of 400, as stated)
    * - J3
      - high
      - The formulas assumed epochs exactly 1 s apart, but T4 waits for the
@@ -530,8 +532,13 @@ the rows below, and every row changed the specification.
      - They belong to the pass and are kept for its scan (the RTL already
        did this).
      - top-level ``jerk_job`` (entries with different walks in one job,
-       with stalls); a planted live read was not caught, see the README's
-       known issues
+       with stalls), and the accumulator unit tests ``acc_walk_held`` and
+       ``acc_walk_next_pass``, which catch a planted live read at the
+       largest lane skew. At the top level the live read cannot show,
+       because lane 0 changes dmax only at the next pass's last segment,
+       at least 368,635 updates after the scan ends. The unit tests found
+       the scan taking the next pass's values into the last four words of a
+       two-segment pass, fixed in release 1.2
    * - J8
      - note
      - A job runs entries 0 to RATE_COUNT - 1 only, so a 39-entry search

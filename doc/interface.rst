@@ -82,7 +82,7 @@ Register map
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ====================================================
 0x000    ID                RO      0x41435131  "ACQ1"
-0x001    VERSION           RO      0x00010100
+0x001    VERSION           RO      0x00010200
 0x002    CONTROL           RW      0           0 START (write 1, reads 0), 1 STOP (write 1, reads 0),
                                                8 RST_CORE, 9 RST_SRAM, 10 RST_ADC, 11 RST_USB
                                                (domain held in reset while the bit is 1)
@@ -310,6 +310,9 @@ core reset                                      the unit is disarmed and empty, 
                                                 TRACE_LOST and TRACE_SENT read 0. A trace record
                                                 in the bridge is lost without a count. The TRACE_*
                                                 registers and IRQ_STATUS keep their values
+loss of PLL lock or pin reset                   the shot is lost and the registers read their
+                                                reset values. At most the record on the USB pins
+                                                is cut, and the host drops it on its checksum
 sram reset during a job                         sources 1 to 3 stop, events 4 and then 3 follow,
                                                 and the shot keeps its entries
 sram or adc reset during a capture              source 0 stops and event 8 comes with valid 0

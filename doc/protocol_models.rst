@@ -15,13 +15,16 @@ broken variants. Neither is part of CI.
 Model                   States      Time       Result
 ======================  ==========  =========  ======================================
 ``accum_pipeline.m``    429,009     98-109 s   no error, liveness proved
-``slot_protocol.m``     1,111,728   10-13 s    no error, both liveness properties
-``usb_bridge.m``        1,555,021   19-22 s    no error, liveness proved
+``slot_protocol.m``     1,111,728   10-11 s    no error, both liveness properties
+``usb_bridge.m``        1,555,021   19 s       no error, liveness proved
 ======================  ==========  =========  ======================================
 
-Times are for two verifier threads. Most of the accumulator's time goes into
-the liveness proof (about 18 s to explore, 80 s to prove). Every model is
-far below the five-minute limit, so nothing was cut for time.
+Times are for two verifier threads, over three runs of each of the first two
+models and one of the bridge model, as given in the run records
+"Accumulator pipeline model", "Slot handover model" and "USB bridge record
+protocol model". Most of the accumulator's time goes into the liveness proof
+(about 18 s to explore, the rest to prove). Every model is far below the
+five-minute limit, so nothing was cut for time.
 
 Every model file has a ``MUTANT`` constant. The value 0 is the design, and
 each other value breaks exactly one rule. ``formal/mutants.txt`` lists every

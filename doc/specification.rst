@@ -230,6 +230,9 @@ term ``KJERK x u_m^2``. Two smaller terms are left out.
   against a delay cell of one sample. No BETA-like coefficient could hold it
   in Q16 samples.
 
+The cubic-term run of the model runs checks both terms against these bounds
+at the corners of the rate and jerk span and of the launch-vehicle table.
+
 An entry fits the window when every dcol_m lies in -6 to 6. Since
 ``p(u) = KCOL u + KJERK u^2`` is 0 at u = 0, its largest magnitude over
 -19..19 is at u = 19 or u = -19, and rnd is monotonic, so it is enough to
@@ -834,9 +837,9 @@ noise (1.03 and 0.75 sigma, with sigma 5.0 Hz at 30 dB-Hz and 6.6 Hz at
 27.5 dB-Hz, more with data bits) and the refines off the signal. At
 40 dB-Hz a cutoff that starts between T1 and T4 was handed off within 7 Hz
 in 1,198 of 1,200 chains, and 2 gave up after three restarts. A 1 s cutoff
-that starts between T4 and T5 went unseen in 21 of 200 chains, and one after
-T5 in 218 of 400, and these were handed off up to 108 Hz off, as stated
-above. The run record
+that starts between T4 and T5 went unseen in 21 of 200 chains, and cutoffs
+of 0.1 s or 1 s after T5 in 218 of 400. These were handed off up to 108 Hz
+off, as stated above. The run record
 "Handoff over random Doppler, rate and jerk" gives the errors of every
 step, the C/N0 estimate behind sigma_e and the runs of the earlier
 procedures.

@@ -438,7 +438,10 @@ or on a ``+spoil``, except the ascent margin check, which failed with the
 1 dB threshold that came before the case was chosen. A fault that has the
 scan report lane 0's live dmax and dmin instead of the pass's was not
 caught, because in these runs lane 0 never finished the first segment of
-the next pass before the scan of the last one ended.
+the next pass before the scan of the last one ended. It cannot show at the
+top level at any skew, because lane 0 changes seg_dmax only in the next
+pass's last segment, and the accumulator unit test catches it (see Jerk
+term unit tests).
 
 Capture tests
 -------------
@@ -657,9 +660,12 @@ therefore 2.1 % and not the 0.52 % that four-word bursts would give.
 Results
 ~~~~~~~
 
-The capture tests ran on one binary of the RTL with the trace unit in, two or
-three at a time on the shared build machine, which was also running other
-simulations and place and route (3,400 to 5,200 core cycles per second).
+The figures below are those of the release 1.1 run of commit 282238d. The
+short forms ran in its CI part, two tests at a time, and the other tests in
+its full set, seven at a time. The wall times are those of an earlier run on
+the RTL of commit cad74bf, two or three tests at a time on the shared build
+machine (run record "Capture from the ADC pins at the top level"), which has
+none for the short forms and capture_priority.
 
 .. list-table::
    :header-rows: 1
@@ -673,20 +679,20 @@ simulations and place and route (3,400 to 5,200 core cycles per second).
      - pass
      - 6,278 words equal, start 1 sample after the ARM frame, SAMPLE_COUNT
        2 samples behind
-     - 68 s
+     -
    * - clock_loss_short
      - pass
-     - clock-lost IRQ 1.14, 1.16 and 1.14 us after the last edge for the
+     - clock-lost IRQ 1.13, 1.15 and 1.13 us after the last edge for the
        1,027 ns, 10 us and 1 ms stops, no IRQ for the four 946 ns stops
-     - 135 s
+     -
    * - capture_sram_reset
      - pass
      - next capture from word 0, 1,000 words equal
-     - 15 s
+     - 17 s
    * - capture_adc_reset
      - pass
      - start at ADC sample 2 after the reset in all four rounds, held stamp 2
-     - 57 s
+     -
    * - capture_slow
      - pass
      - start 584, SLOT0_STAMP 584, 204,800 words equal, job records and grid
@@ -694,14 +700,14 @@ simulations and place and route (3,400 to 5,200 core cycles per second).
      - 3,039 s
    * - capture_fast
      - pass
-     - as capture_slow at +1 %
+     - as capture_slow at +1 %, start 595
      - 2,952 s
    * - clock_loss_slow, clock_loss_fast
      - pass
      - IRQ 1.13 to 1.16 us after the last edge, last capture valid with
-       SLOT0_STAMP 7,185 and 7,281, stamp not valid and slot 0 still valid
+       SLOT0_STAMP 7,270 and 7,365, stamp not valid and slot 0 still valid
        after the 10 us stop that follows
-     - 2,498 s, 2,494 s
+     - 2,290 s, 2,319 s
    * - capture_adc_reset_full
      - pass
      - as capture_adc_reset, then SLOT0_STAMP 2 with 204,800 words equal,
@@ -716,7 +722,7 @@ simulations and place and route (3,400 to 5,200 core cycles per second).
      - pass
      - 200.7 MB/s, 53.1 % of the SRAM cycles, lanes waited 0 and 13 core
        cycles, none inside a block
-     - 145 s
+     -
 
 On an earlier RTL, capture_adc_reset failed in its third round ("capture adc
 reset 3: capture writes again (0 words)"). The ARM there brings the start
@@ -1035,13 +1041,10 @@ Plusarg                   Default   Meaning
 Results
 ~~~~~~~
 
-The trace tests ran on the first RTL with the trace unit in, one to three at
-a time on the shared build machine (3,000 to 4,800 core cycles per second).
-The wall times below are from one such run (trace_accum from a later one with
-its masked shot added, trace_job from the full set on commit 4a28718, where
-every trace test passes again). trace_queue, trace_force, trace_priority and
-trace_capture_end, and trace_trigger with its tighter FORCE check, ran later on
-the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
+The figures below are those of the release 1.1 run of commit 282238d, in its
+full set with coverage, seven tests at a time. The wall times are those of the
+full set on the RTL of commit 4a28718 (run record "Trace unit at the top
+level").
 
 .. list-table::
    :header-rows: 1
@@ -1062,18 +1065,18 @@ the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
      - 38 s
    * - trace_overflow
      - pass
-     - ``usb_txe_n`` high 1,747 us (99.5 us after TRIGGERED), 2,051 records
-       without a gap, then a gap of 255, 3,857 records, TRACE_LOST 16,623 =
-       20,480 - 3,857
-     - 39 s
+     - ``usb_txe_n`` high 1,758 us (99.5 us after TRIGGERED), 2,051 records
+       without a gap, then a gap of 255, 3,858 records, TRACE_LOST 16,622 =
+       20,480 - 3,858
+     - 34 s
    * - trace_pre
      - pass
      - 2 x 2048 records equal to the model's
-     - 49 s
+     - 43 s
    * - trace_correlation
      - pass
      - 2048 records equal to the model's
-     - 23 s
+     - 21 s
    * - trace_power
      - pass
      - 2048 records equal to the model's
@@ -1082,73 +1085,73 @@ the current RTL, up to four at a time (3,900 to 5,500 core cycles per second).
      - pass
      - 2048 records equal to the model's, then 200 and 124 records of both
        lanes (lanes out of step, no queue drop)
-     - 84 s
+     - 89 s
    * - trace_trigger
      - pass
-     - magnitude threshold 173 fires on item 2779, FORCE shot 2043 records
-       with no history, the trigger on delay 0 of a burst, event 5 argument
-       n - 3
-     - 80 s
+     - magnitude threshold 174 fires on item 2779, FORCE shot 2043 records
+       with no history, the trigger on delay 0 of its block, event 5
+       argument n - 1
+     - 64 s
    * - trace_rearm
      - pass
-     - shot A sent 875 of 2048 records, shot B's TRACE_LOST 1,173
-     - 46 s
+     - shot A sent 880 of 2048 records, shot B's TRACE_LOST 1,168
+     - 42 s
    * - trace_events
      - pass
-     - 10 events, event 5 argument n - 3
-     - 133 s
+     - 10 events, event 5 argument n - 1
+     - 120 s
    * - trace_usb_reset
      - pass
-     - first word 13 ``usb_clk`` cycles after each release, USB_DROPPED +2,
-       36,865 records, TRACE_SENT 36,867
-     - 138 s
+     - first word 14.7 and 13.8 ``usb_clk`` cycles after the two releases,
+       USB_DROPPED +2, 36,865 records, TRACE_SENT 36,867
+     - 127 s
    * - trace_job
      - pass
-     - records and grid match, 26,221 records follow the model's streams
-       (lane 0 26,126, lane 1 95), USB_DROPPED plus the records received
+     - records and grid match, 26,412 records follow the model's streams
+       (lane 0 26,299, lane 1 113), USB_DROPPED plus the records received
        equal TRACE_SENT
      - 128 s
    * - trace_capture
      - pass
      - 204,800 records equal to the model's capture words from SLOT0_STAMP,
        none lost; failed capture 306 records
-     - 2,264 s
+     - 2,662 s
    * - trace_queue
      - pass
      - TRACE_LOST 2,063 at the ARM (2,048 waiting, 15 queued); shot A sent
        619 records (618 before the ARM); shot B 2048 records, TRACE_SENT
        2,049, TRACE_LOST 4,110 = 2,063 + 2,047 in LOST gaps; shot C 400
        records for 404 core cycles, TRACE_LOST 402 with 371 in gaps; shot D
-       2,049 records after DISARM
-     - 28 s
+       2,049 records after DISARM (TRACE_SENT 618 to 2,667)
+     - 38 s
    * - trace_force
      - pass
      - trigger on record 402 for 404 core cycles from ARM to FORCE with lane
        0 alone (bound 408), on record 416 with both lanes (bound 424)
-     - 19 s
+     - 20 s
    * - trace_priority
      - pass
-     - 53,248 and 36,884 trace records; with the bridge held 3 trace records
+     - 53,248 and 36,883 trace records; with the bridge held 3 trace records
        finish before the candidate record; no trace record between the
        candidate and the job-end record in either job
-     - 236 s
+     - 252 s
    * - trace_capture_end
      - pass
      - entries 0x7000000000000001 (event 7, slot 1) and 0x8000000000000003
        (event 8, slot 1, valid, the trigger) equal to the model's, SLOT1_STAMP
        1,168
-     - 1,837 s
+     - 2,059 s
 
 The drain rate is the core side's limit of Trace rates in the specification,
 one word per core cycle and so one record every eight cycles, four times the
-24 MB/s that the requirements ask for. The four trace tests of the smoke set
-add about 115 s of test time, about 60 s to the smoke set at two tests at a
-time.
+24 MB/s that the requirements ask for. In the CI part of the release 1.1 run
+the trace tests of the smoke set (trace_selftest, trace_drain,
+trace_overflow, trace_queue and trace_reset_adc) took 73 s of test time.
 
 trace_job first failed in ``acq::check_trace_shot`` ("record 1989: index gap
 of 13 more entries than the model items missing there"). With both lanes on
 every row the input queue stays full, lane 0 takes each free place first, and
-lane 1 gets fewer than a hundred of its 409,600 entries through. The check
+lane 1 gets only about a hundred of its 409,600 entries through. The check
 charged each lane's missing items to the leftmost gaps since that lane's
 previous record and so used up gaps that held lane 1's drops before its first
 record. It now keeps the exact set of splits of the gaps between the two
@@ -1637,6 +1640,10 @@ Job   Slot   Epoch                  Rate entries          Windows               
                                                           +-125 Hz
 7     0      T5b = T5 + 0.305       a_01                  ``p(T5b) +- 125 Hz``                                1
 8     1      T5c = T5b + 0.303      a_01                  ``p(T5c) +- 125 Hz``, only on a mismatch            1
+9     0      T5b                    every table rate      ``p(T5b) +- 125 Hz`` for each entry, only when      3
+                                                          job 7 is below the threshold
+10    1      T5c                    every table rate      ``p(T5c) +- 125 Hz`` for each entry, only when      3
+                                                          job 8 is below the threshold
 ====  =====  =====================  ====================  ==================================================  ======
 
 Here ``a_01 = (f_1 - f_0) / (T1 - T0)``. The half span of job 3 is
@@ -1656,9 +1663,15 @@ a set of refines is
 where B is the mean rank 0 best of those refines (f_5 and f_5b for the
 mismatch). When ``|m| <= 4 sqrt(2) sigma_e`` both f_5 and f_5b are points of
 the fit. Otherwise job 8 runs, the three frequencies are referred to T5 by
-subtracting ``p(t) - f_5``, and the two that agree best are kept. If job 8
-has no rank 0 at or above the detection threshold of 610, only the one of
-f_5 and f_5b with the larger best is kept.
+subtracting ``p(t) - f_5``, and the two that agree best are kept.
+
+A T5b or T5c refine whose rank 0 is below the detection threshold of 610 is
+run again on the same snapshot (job 9 or 10) with every rate of the case's
+table, each entry about the same prediction. The table stands in for the
+full search's 13 entries, because the case searches only three. If T5c
+still finds nothing, only the one of f_5 and f_5b with the larger best is
+kept. If T5b still finds nothing, the fit takes T2 to T5 alone and the
+handoff stays 0.2 s after T5b.
 
 The final fit takes T2, T3, T4 and the kept T5 points, with time from their
 mean epoch. J_e is the second derivative of the least-squares parabola, and
@@ -1683,6 +1696,13 @@ signal and an event must not be seen:
   number) is at most 3 sigma_e,
 * the handoff frequency is within 12.5 Hz of the true Doppler at th.
 
+Before the T5b and T5c refines it checks that the prediction is within
+``4 sqrt(2) sigma_e`` of the true Doppler, with sigma_e from the mean best of
+T2 to T5. A rerun must hold every rate of the table. When T5c finds nothing,
+the kept point must have the larger best of T5 and T5b. The plusargs
+``expect_third`` and ``expect_points`` state the outcome that a case and its
+options call for, and the test checks it.
+
 The driver prints the prediction and its error before each refine, J_4,
 the mismatch and its limit, the points kept, sigma_e with its C/N0, J_e, the
 switch threshold, the residual and the handoff.
@@ -1697,20 +1717,53 @@ Plusarg            Default   Meaning
                              ``f_1 + a_01 x 0.2 s`` instead
 ``force_third``    0         1 treats T5 and T5b as mismatched, so job 8
                              runs whatever the mismatch
+``force_weak``               ``t5b``, ``t5c`` or both: the refine is taken
+                             as below the threshold whatever its best, so
+                             its rerun runs
+``force_miss``               ``t5b``, ``t5c`` or both: the snapshot holds
+                             noise alone, so the refine and its rerun find
+                             nothing
+``expect_third``             0 or 1: whether job 8 must run
+``expect_points``            number of points that the fit must take
 ``spoil``                    ``frac`` inverts the sign of frac in the
                              driver's arithmetic, ``truth`` moves the true
                              Doppler up by one fine cell in every Doppler
-                             check and in the handoff check
+                             check and in the handoff check, ``jerk_sign``
+                             inverts J_4 in the prediction, ``kept`` keeps
+                             the point with the smaller best,
+                             ``rerun_rates`` drops the table's last rate
+                             from a rerun and ``rerun_centre`` moves a
+                             rerun's windows up by 500 Hz
 =================  ========  ================================================
 
-The seven jobs take 17 passes and 7.3 M core cycles, and a third capture
-adds one pass. The full set runs the test twice, as handoff_refine and as
-handoff_third with ``+force_third=1``. Both pass on the RTL of this
-checkout, with handoff errors of +0.17 Hz and -0.24 Hz. Each of the three checks after the fit was seen to fail with a
-fault planted in the driver's arithmetic (run record "Handoff at the top
-level"). Not covered: capture from the pins and the stamps, measured epochs,
-a full search over the span at T0, navigation data bits, weak signals and
-events, which the model's handoff runs cover.
+The seven jobs take 17 passes and 7.3 M core cycles, a third capture adds
+one pass and each rerun three. The full set runs the test six times.
+
+=================  ================================================  ==============================  ==========
+Entry              Plusargs                                          Points after T5                 Handoff
+=================  ================================================  ==============================  ==========
+handoff_refine     none                                              T5, T5b                         +0.17 Hz
+handoff_third      ``force_third=1``                                 T5b, T5c                        -0.24 Hz
+handoff_keep_one   ``force_third=1 force_miss=t5c``, 4 points        T5b alone                       +0.19 Hz
+handoff_t5b_miss   ``force_miss=t5b``, no third capture, 4 points    T5 alone                        -0.36 Hz
+handoff_rerun      ``force_third=1 force_weak=t5b,t5c``, 5 points    T5b, T5c, both from reruns      -0.51 Hz
+handoff_jerk_sign  ``handoff_throttle.case``, no third capture,      T5, T5b                         -0.35 Hz
+                   5 points
+=================  ================================================  ==============================  ==========
+
+The case ``handoff_throttle.case`` adds the throttle change of the model's
+runs, a jerk of -25.8 Hz/s^2 from 0.5 s before T2 on. A sign error of J_4
+in the prediction moves T5b by ``0.398 J_4`` (9.9 Hz here) against a
+mismatch limit of 4.8 Hz, so it forces a third capture that the case does
+not need. Every entry passes on the RTL of this checkout, with the handoff
+errors in the table. The checks after the fit, the prediction, rerun and
+kept-point checks and the two outcome checks were each seen to fail on a
+fault planted in the driver or on a wrong expectation (run record "Handoff
+at the top level"). A sign error of the square term of the prediction alone moves
+T5b by at most 3.7 Hz within the 40 Hz/s^2 of the procedure and is not
+caught. Not covered: the reruns of steps 2 and 3, capture from the pins and
+the stamps, measured epochs, a full search over the span at T0, navigation
+data bits, weak signals and events, which the model's handoff runs cover.
 
 Board event tests
 -----------------
@@ -1751,6 +1804,22 @@ next START (or the ARM in adc_absent), it checks the "After release" column.
 Verilator resolves no high impedance at the pins, so a pad counts as released
 when its tristate input is set. The netlist build leaves this part of the
 wrapper out (``TOPTB_NO_BOARD_TAPS``), because the netlist lacks the names.
+
+While rst_async_n is low the wrapper also samples the ports on a 10 ns grid,
+so a reset with the PLL outputs stopped is sampled as well, and it reports
+every change of a control output (CE#, WE#, OE#, BW#, ADV, CEN#, ZZ, the
+sram_dq, usb_d and MISO drives, usb_wr_n, the other bridge strobes, irq_n)
+from 5 ns after the fall on, and every change of sram_a to a value other
+than 0. On the same grid it samples the RESET_CAUSE flop of each active
+source. sram_a is checked from the second clk_sram edge after rst_async_n
+last fell, through the release, because sram_a has no reset and holds its
+value while clk_sram is stopped. sram_clk is compared with the PLL's
+clk_fwd edge for edge, leaving out the clk_fwd pulses that follow a low time
+shorter than the ODDR's 3.5 ns output delay, which the pad swallows. The PLL
+model's ``unlock_mode`` (``+unlock_mode``) sets its outputs while LOCK is
+low: 0 runs them on, 1 runs clk_core 1.5 times fast and gives clk_sram and
+clk_fwd phase jumps and runt pulses, and 2 stops them low. After the relock
+every output returns to its edge grid.
 
 .. list-table::
    :header-rows: 1
@@ -1808,6 +1877,58 @@ wrapper out (``TOPTB_NO_BOARD_TAPS``), because the netlist lacks the names.
        the adc steps follow the plan, ADC_CLOCK_LOST clears, and 2 ms later
        the words, the held stamp and SAMPLE_COUNT are checked as in
        capture_short.
+   * - lock_drop_fast
+     - smoke
+     - lock_drop with ``+unlock_mode=1``. In reset sram_clk follows clk_fwd
+       apart from the swallowed runt pulses, no control output changes, no
+       SRAM strobe is driven and RESET_CAUSE LOCK_LOSS stays set on every
+       grid sample. The release, the first frame and the next job are checked
+       as in lock_drop.
+   * - lock_drop_stopped
+     - smoke
+     - lock_drop with ``+unlock_mode=2``. The same, with no clk_fwd edge and
+       at most one sram_clk edge (inside the pad delay) in reset, and sram_a
+       checked from the second clk_sram edge after the relock.
+   * - lock_capture
+     - smoke
+     - A capture into slot 0 fills for 3 ms while the single_pass job runs
+       on slot 1 (preloaded and marked valid), then LOCK drops for 20 us with
+       the PLL outputs stopped (``+unlock_mode=2``). In reset the ports,
+       sram_clk, the control outputs and RESET_CAUSE are checked as in
+       lock_drop_stopped, and the SRAM completes no command but those issued
+       before the presets acted. The first frame after the release reads ID,
+       VERSION, 0, 0x2000, 0, 0 and 0x2, so BUSY, DONE, CAPTURE_ACTIVE and
+       both valid bits are 0 and no IRQ is pending. JOB_CONFIG to USB_RESENT
+       read their reset values, both stamps are invalid, the release steps
+       and the ports after the release follow the plan, and 1 ms later no
+       record, IRQ or SRAM access has come. The words written before the loss
+       still equal the model's. A job on slot 1 then ends DONE with ERROR 1
+       and the model's job-end record with sequence number 0. A second loss
+       of lock in mid-capture is followed by ARM in the first frame after the
+       release, which runs with IF_FREQ 0 and CAP_SHIFT 4. Its first sample
+       lies within 24 samples of the ARM frame's end, counted from the adc
+       domain's release, its words equal the model's for 6 ms, and the held
+       stamp is that sample.
+   * - lock_trace_single
+     - smoke
+     - A single shot of lane 1's correlations (segment 1, block 5), armed
+       twice so that it has parity 1, streams from the single_pass job, and
+       LOCK drops with two to six words of a trace record on the pins. The
+       reset is checked as in lock_drop. ARM of a source-1 shot triggered on
+       the job start, with TRACE_SELECT to TRACE_VALUE_HI at their reset
+       value 0, is written in the first frame after the release. TRACE_CTRL
+       then holds the mode, TRACE_STATUS reads ARMED alone and the other
+       trace registers read 0, nothing drains, and the next job and its grid
+       match the model. The host drops exactly the cut record on its
+       checksum, receives the shot's first records before the loss equal to
+       the model's and none after it, and the new shot's 2,048 records of
+       parity 0 equal the model's, with TRACE_SENT 2048 and TRACE_LOST 0.
+   * - lock_trace_continuous
+     - smoke
+     - The same with a continuous shot of lane 0's fine-cell powers and
+       ``+unlock_mode=1``. The first frame after the release reads
+       TRACE_CTRL to TRACE_SENT as 0 and the ARM follows in the next frame.
+       The records before the loss follow the model's items.
    * - usb_clk_stop
      - full
      - The single_pass job's two records and the job-end records of 61 jobs
@@ -1822,6 +1943,50 @@ wrapper out (``TOPTB_NO_BOARD_TAPS``), because the netlist lacks the names.
        its checksum, equal to the model's, both grids match, USB_RESENT and
        USB_DROPPED are unchanged, and the shot's 2,048 records equal the
        model's with TRACE_SENT 2048 and TRACE_LOST 0.
+   * - spi_release
+     - smoke
+     - Nine burst writes from address 0 (16 words, the first 13 zero) with
+       CS_n low across a release: a pin reset that comes in mid-frame, CS_n
+       falling in a pin reset, CS_n falling 5 ns before the pin is released
+       (5 and 10 ns after a clk_core edge), CS_n falling during a loss of lock
+       with the PLL outputs running on, off frequency, and stopped
+       (``unlock_mode`` 2, released at bits 3, 101 and 299), and a loss of
+       lock with stopped outputs inside a frame begun before it. MISO stays
+       released from the reset or the release until CS_n rises, clk_core
+       counts no edge from CS_n falling to the release in the stopped cases,
+       and afterwards ID, VERSION, RESET_CAUSE (PIN or LOCK_LOSS), every
+       register of the reset table, the trace registers and all 256
+       rate-table words read their reset values. The next frames write
+       JOB_CONFIG to ALPHA_LANE, three rate-table words and IRQ_ENABLE and
+       read them back. Parsed from any of its first 390 bits, the burst reads
+       as a write whose words reach JOB_CONFIG and SCALE with 0.
+   * - usb_reset_stopped
+     - smoke
+     - Four job-end records wait behind a busy bridge, and usb_clk stops two
+       to four words into the first. RST_USB is set and cleared while the
+       clock is stopped. The usb and usb stream resets are asserted within
+       8 core cycles of the write's last SCK rising edge with no usb_clk
+       edge, stay asserted after the clear, and usb_d and usb_wr_n do not
+       move. After the restart the usb reset ends at the second usb_clk
+       rising edge and the stream reset at the fourth, the usb_d drive and
+       usb_wr_n change only within 5 ns after a rising edge, and usb_d is
+       released with usb_wr_n high from the first edge until the stream
+       runs. The cut record fails the host checksum once, all four arrive
+       whole and once, USB_RESENT rises by 1 and USB_DROPPED by 0.
+   * - usb_stop_trace
+     - smoke
+     - A continuous shot of lane 0's power, segment 2, from the single_pass
+       job's start, with the bridge always ready. usb_clk stops three to five
+       words into trace record 100 and stays stopped until WAITING reads
+       2,048 with LOST set, and 20 us more. No pin moves, and USB_RESENT and
+       USB_DROPPED stay put. After the restart and the job end, the job's
+       records equal the model's, every word lies in a record with a good
+       checksum and the record on the pins at the stop is whole, the shot
+       follows the model's entries with gaps only at LOST records, the first
+       LOST record comes after the records received before the stop plus
+       2,048 (at most 8 more), TRACE_LOST equals the model's entries not
+       received, TRACE_SENT equals the records received, and USB_RESENT and
+       USB_DROPPED are unchanged.
 
 A capture armed while the clock is lost is accepted (specification, Slot
 rules), and the slot protocol's decisions (protocol models) say that its
@@ -1834,22 +1999,20 @@ waits behind the candidate records, so WAITING reads 2,047 or 2,048. TXE
 stays low after the restart, so that no refused word restarts the stream and
 every lost trace record would be one lost to the stop.
 
-Not covered: a usb reset written while usb_clk is stopped, a continuous shot
-through a stop (trace_overflow covers the same drop rule with the bridge
-chip full), a frame whose CS_n falls before the release and rises after it,
-a capture or a trace shot running when LOCK drops, and PLL outputs that run
-off frequency or stop while LOCK is low.
+Not covered: a whole 200 ms capture after a loss of lock and a job run on
+it, and a candidate or job-end record on the USB pins when LOCK drops with
+the PLL outputs stopped. usb_reset_stopped sends only job-end records and no
+trace record, so USB_DROPPED is checked at 0 there, and USB_RESENT only for
+a cut job-end record.
 
 Results
 ~~~~~~~
 
-The five tests were run on the RTL of this checkout, the four of the smoke
-set within ``make toptb-smoke`` and usb_clk_stop with the runner beside it
-(6,600 to 7,800 core cycles per second). reset_cause and usb_clk_stop pass. lock_drop, pin_reset and
-adc_absent fail on one check each, "sram_bw_n high before the first access
-after the release". The SRAM controller drives BW# low from its first cycle
-out of reset, while the clock and reset plan gives sram_bw_n high until the
-first access. All their other checks pass.
+The figures below come from the full set of the release 1.2 run (commit
+5803264), where every board event test passed. lock_drop, pin_reset and
+adc_absent had failed one check each, "sram_bw_n high before the first
+access after the release", until the clock and reset plan was corrected to
+give sram_bw_n low once the SRAM controller runs.
 
 .. list-table::
    :header-rows: 1
@@ -1860,29 +2023,44 @@ first access. All their other checks pass.
      - Figures
      - Wall
    * - lock_drop
-     - 78 passed, 1 failed
-     - cut after one whole record and two words of the next, 1,967 port
-       samples in reset, CS_n 1.1 ns after clk_core edge 2, START 28,707 core
+     - 82 passed
+     - cut after one whole record and two words of the next, 3,966 port
+       samples in reset, CS_n 1.1 ns after clk_core edge 2, START 29,218 core
        cycles after the release, every step at the plan's edge
-     - 88 s
+     - 107 s
    * - pin_reset
-     - 79 passed, 1 failed
-     - the same cut, START 8,915 core cycles after the release
-     - 85 s
+     - 83 passed
+     - the same cut, START 9,426 core cycles after the release
+     - 105 s
    * - reset_cause
      - 22 passed
      - 14 reads of RESET_CAUSE after writes and resets
-     - 2 s
+     - 3 s
    * - adc_absent
-     - 81 passed, 1 failed
+     - 82 passed
      - ADC_CLOCK_LOST at edge 51 (1.04 us after the release), IRQ bit 1 at
        edge 54, first word from ADC sample 2
-     - 87 s
+     - 95 s
    * - usb_clk_stop
      - 37 passed
      - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
        WAITING 2,047, 16,798 words after it
-     - 261 s
+     - 302 s
+   * - spi_release
+     - 65 passed
+     - nine frames, register reset at clk_core edge 2 each time, MISO never
+       driven after a release
+     - 116 s
+   * - usb_reset_stopped
+     - 21 passed
+     - resets 4.0 core cycles after the last SCK edge, released at usb_clk
+       edges 2 and 4 after the restart, USB_RESENT +1
+     - 2 s
+   * - usb_stop_trace
+     - 23 passed
+     - stopped 106 us, 3,957 records, the first 2,151 without a gap,
+       TRACE_LOST 16,523
+     - 79 s
 
 Before the RESET_CAUSE register was in the RTL, its checks failed (the
 address read 0): nine in reset_cause and two in each of lock_drop and
@@ -1913,6 +2091,9 @@ a write of 1 to either RESET_CAUSE bit clears PIN           reset_cause: writing
                                                             leaves PIN
 RESET_CAUSE PIN cleared by the register reset               reset_cause: 7, every check that expects
                                                             PIN set
+SPI frame start without ``cs_seen_high``                    spi_release: 8, MISO after the release
+                                                            and the register map in the three
+                                                            stopped-clock cases and the 5 ns case
 =========================================================  ===========================================
 
 The spoil plusargs are ``release`` (every step expected two edges later, a
@@ -1926,9 +2107,24 @@ not cleared), ``sample`` (the first word expected from ADC sample 4 to 7),
 ``trace`` (one model trace record flipped and TRACE_LOST 1 expected),
 ``pins`` (one pin change expected) and ``counts`` (USB_RESENT one higher),
 together with the capture checks' ``word``, ``stamp`` and ``count``. The
-checks that did not fail on any of them are those of the shared helpers
+checks that did not fail on any of them are those of the common checking code
 (record and grid comparison, the job's own checks, the monitors), which
 selftest and the other tests cover.
+
+The five loss-of-lock tests passed on the RTL of commit 83db4b0 with 82
+(lock_drop_fast and lock_drop_stopped), 102 (lock_capture), 79
+(lock_trace_single) and 80 (lock_trace_continuous) checks, in 68 to 95 s
+each. Every check that they add was seen to fail on a spoil plusarg: ``quiet``,
+``first``, ``outcome``, ``lost``, ``error1``, ``count``, ``setup``,
+``sample``, ``capture``, ``next``, ``stream``, ``after``, ``cut``, ``follow``,
+``held``, ``causeheld`` and ``rate``, besides ``reset``, ``record``,
+``stamp`` and ``word`` above. Their run record (runs/toptb/board-events.md)
+lists the runs, the figures and the planted faults.
+
+spi_release, usb_reset_stopped and usb_stop_trace have spoils of their own,
+prefixed ``span_``, ``usb_`` and ``trace_`` (one per check or group of
+checks). One run of each with all of them set fails every new check of the
+test, and the run record gives the lists.
 
 Four-state run
 --------------
@@ -2042,11 +2238,29 @@ shared build machine, without their builds.
        only when RATE_COUNT is 3, and a failing entry 0 is caught as well.
        Every other job of the bench carries a JCHIRP of its own.
      - 13 s more in each of the two control runs (50 s against 37 s)
+   * - dmax and dmin of the scan (``accum_tb.cpp``, ``acc_walk_held`` and
+       ``acc_walk_next_pass``, in ``accum-test``)
+     - ``acq_accum`` alone with two passes whose walks are 5/-6 and 1/0.
+       seg_dmax and seg_dmin are valid only while lane 0 sends ``u_last``
+       updates, so the bench changes them to the next pass's walk as soon
+       as lane 0 has sent its last update of a pass (the lane itself holds
+       them until its next last segment). In ``acc_walk_held`` the lanes are
+       at the largest skew the interlock allows: lane 0 sends all of pass 0
+       before lane 1 begins its last segment and then waits with pass 1's
+       first update on the scan's last row until the scan ends, while lane
+       1 writes one row every 12 cycles. In ``acc_walk_next_pass`` the lanes
+       run in step and pass 1 has two segments, so its last segment reaches
+       the accumulator while the last words of pass 0's scan are still on
+       their way out. Every scan word must carry its own pass's dmax and
+       dmin, and both grids must equal the sums
+     - under 1 s each
 
 Both sums of the column check are multiples of 19, so no entry lies exactly
 on -425,984 or 425,983, and no test can tell whether the RTL compares with
 ``<`` or ``<=`` at those ends. The cubic phase and delay terms that the
-specification leaves out are not tested. The generator test runs lane index
+specification leaves out are not in the RTL, so no RTL test sees them. The
+model's cubic-term run checks their size, loss and peak shift against the
+specification's bounds in the floating-point twin (runs/model/cubic-terms.md). The generator test runs lane index
 0 only, because the generators do not depend on the lane.
 
 Each fault below was planted in a copy of the RTL, and each made its test
@@ -2075,6 +2289,16 @@ words 12 and 13 of an entry not writable                  acq_spi_regs.v       c
 The two NCO faults leave every result at J = 0 unchanged, because CHIRP_m
 equals CHIRP there, so only the jerk tests can catch them.
 
+``make accum-mutants`` plants four faults in the accumulator's dmax and
+dmin: the scan's output reads seg_dmax and seg_dmin live, the scan takes
+them live when it is armed, the pass's values follow every lane 0 update
+rather than the last segment's, and the scan takes the next pass's values
+while the last words of the scan before are still leaving. The last one is
+the RTL before the fix in the run record "Scan dmax and dmin at the largest
+lane skew". ``acc_walk_held`` fails on the first three and
+``acc_walk_next_pass`` on the first and the last. Of the accumulator's
+random runs, only the first fault fails them, in the last rows of a scan.
+
 Running
 -------
 
@@ -2084,24 +2308,35 @@ of the stall comparison are in ``build/toptb``. ``make toptb-coverage`` builds
 a second binary with line coverage, runs the full set with it and reports the
 RTL line coverage against the 90 % release target.
 
-On the shared build machine, with two tests at a time, the testbench runs
-5,500 to 9,500 core cycles per second (10,500 with one test alone), so a 200
-ms pass with its replica block, clear and flush (about 453,000 core cycles)
-takes 60 to 90 s. The DQ input delays of the SRAM read window slow the
-testbench by 20 to 30 %, and a whole 200 ms capture (9.8 M core cycles) takes
-30 to 60 minutes. The smoke set (25 tests) took 12 minutes in CI on a loaded
-machine. With the board event tests it has 29, and ``make toptb-smoke`` took
-7 minutes 23 seconds on the shared build machine (883 s of test time, two at
-a time), of which the four board event tests took 262 s. The full set has 73
-tests now. With the two stall identities it took 88 minutes with coverage,
-seven at a time, in the release run of commit 282238d beside place and
-route and the model runs, where snapshot_stamp alone took 78 minutes, and
-every test passed (Top-level testbench, full set, in the run records).
-Release 1.0's full set of 62 tests took 141 minutes on a more loaded
-machine.
+A 200 ms pass with its replica block, clear and flush (single_pass) is about
+458,000 core cycles. In the release 1.1 run of commit 282238d it took 77 s in
+the full set with coverage (5,946 core cycles per second, seven tests at a
+time) and 245 s in the CI part (1,873 core cycles per second, two tests at a
+time).
 
-The capture tests add 275 s of test time to the smoke set (capture_short
-68 s, clock_loss_short 135 s, capture_adc_reset 57 s, capture_sram_reset
-15 s), about 2.3 minutes at two tests at a time. Their full forms take
-about 5.1 hours of test time (18,330 s), most of it in the seven whole
-captures.
+The full set had 85 tests in the release 1.2 run of commit 5803264. With
+the two stall identities it took 117 minutes with coverage, seven tests at a
+time, and every test passed. Its whole-capture tests took 28 to 87 minutes,
+from trace_capture_end (1,683 s) to snapshot_stamp (5,228 s), slower than
+in release 1.1 because place and route, the detection and both handoff runs
+loaded the machine in the first hour. The smoke set has 39 tests since the
+board event tests of release 1.2, and ``make toptb-smoke TOPTB_JOBS=6``
+ended ``39 passed, 0 failed`` in the development checkout of commit
+d4422fc.
+
+The full set had 73 tests in the release 1.1 run of commit 282238d. With
+the two stall identities it took 88 minutes with coverage, seven tests at a
+time beside place and route and the model runs, and every test passed
+(Top-level testbench, full set, in the run records). There the tests that
+make a whole 200 ms capture (9.8 M core cycles) took 22 to 78 minutes, from
+trace_capture_end (1,328 s) to snapshot_stamp (4,666 s), which makes two of
+them. Release 1.0's full set of 62 tests took 141 minutes on a more loaded
+machine. The smoke set had 31 tests in the run record "Jerk term at the top
+level", where ``make toptb-smoke`` took 8 minutes 22 seconds at two tests at
+a time on the shared build machine.
+
+In the CI part of the release 1.1 run the four capture tests of the smoke
+set took 230 s of test time (capture_short 84 s, clock_loss_short 108 s,
+capture_adc_reset 30 s, capture_sram_reset 8 s). In the run on commit
+cad74bf (run record "Capture from the ADC pins at the top level") the six
+whole-capture tests took 17,785 s of test time, about 4.9 hours.

@@ -61,10 +61,13 @@ a reset of each domain, a short capture from the ADC pins with a drifting
 clock, clock loss, capture under sram and adc resets, five trace tests, two
 of the bridge's protocol tests, the SPI port at the edges of its timing
 budget with five runs one step outside it that must fail, a loss of PLL lock
-and a pin reset in mid-job with RESET_CAUSE, power-up without the ADC clock,
+and a pin reset in mid-job with RESET_CAUSE, a loss of lock with the PLL
+outputs off frequency or stopped and with a capture, a job or a trace shot
+in flight, SPI frames across the release, a usb reset and a trace shot
+while usb_clk is stopped, power-up without the ADC clock,
 and a job with jerk entries of both signs with the column check at START), a four-state
 Icarus run of the device top level (with a loss of PLL lock), the flow
-self-test (35 checks, among them a case built to violate hold), the
+self-test (34 checks, among them a case built to violate hold), the
 constraints check, synthesis of the whole design with the multiplier limit of
 140 MULT18X18D, nextpnr-ecp5 `--pack-only` with the real constraints and
 checks of the packed I/O cells against the pin plan (102 registered pins,
@@ -72,28 +75,27 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit 747ff99 it took 10.9 minutes and ended `21 passed, 0 failed`
+clone of commit b315435 it took 8 minutes and ended `21 passed, 0 failed`
 (runs/ci/clean-clone.md).
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 154 minutes on 15 cores for release 1.0). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
-| `make toptb-full` | every top-level test; the whole-capture tests take 45 to 80 minutes each |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 121 minutes on 15 cores for release 1.2). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
+| `make toptb-full` | every top-level test; the whole-capture tests took 28 to 87 minutes each in the release 1.2 run |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 75 minutes with its build); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 39 minutes with its build in the release 1.2 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
-| `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
+| `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
 | `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold from OpenSTA on nextpnr's SDF) and the crossing report |
 | `make hold-routed HOLD_FROM=<dir>` | the hold analysis alone on routed designs |
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
 | `make <unit>-ooc` | a unit alone, out of context (fft, lane, trajgen, accum, accum-peak, infra, capture, trace) |
-| `make lane-jerk-full` | the jerk lane test over nine entries per lane with stalls (a short form runs in CI) |
 | `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
-| `make lane-jerk-full` | every jerk entry of the lane test on both lanes, with stalls (about 20 s) |
-| `make lane-mutants`, `make control-selftest` | the planted faults that the lane and control unit tests must catch |
+| `make lane-jerk-full` | every jerk entry of the lane test on both lanes, with stalls (a short form runs in CI) |
+| `make lane-mutants`, `make control-selftest`, `make accum-mutants` | the planted faults that the lane, control and accumulator unit tests must catch (the release runs the accumulator's) |
 
 `build/` may be a link to a cache folder. Synthesis, packing and place and
 route redo their work only when the content of their inputs changes
@@ -120,19 +122,53 @@ What a chip or board team takes over, and where it is:
 
 ## Status
 
-### Release 1.1
+### Release 1.2
 
-Release 1.1 is commit 282238d. `make release` ran once on a fresh clone of
-it with an empty build folder, in 93 minutes on 15 cores, and ended
-`release: 21 passed, 2 failed` (runs/release/release-1.1.md, which gives
+Release 1.2 is commit 5803264. `make release` ran once on a fresh clone of
+it with an empty build folder, in 121 minutes on 15 cores, and ended
+`release: 22 passed, 2 failed` (runs/release/release-1.2.md, which gives
 the tools, every part's verdict, figure and time). Every figure of the
 tables below comes from that run unless its row names another. The two
 failures are the handoff parts, whose checks below 35 dB-Hz fail (the
 windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and
-35 dB-Hz passed. The commits after
-282238d change records and documents only.
+35 dB-Hz passed. The commits after 5803264 change records and documents
+only.
 
-Changes since release 1.0:
+Changes since release 1.1:
+
+- The lane front end carries each segment's chirp in its block record and
+  forms the NCO start when the sampler takes a segment's first block, so the
+  values belong to that block's pass and segment whatever the queue depth or
+  the issuer's lead. Before, the sampler read two registers behind the chirp
+  generator and relied on the one-record queue and on the first block coming
+  no earlier than the third cycle after SETUP. The lane has 48 flops fewer.
+- The SPI slave takes a falling CS_n only after it has seen CS_n high out of
+  reset. With clk_core stopped while the PLL is unlocked, a CS_n that fell
+  during the loss of lock was still in the pin synchronizer at the release,
+  and the slave took the rest of that frame as a new one, writing registers
+  from mid-frame bits (spi_release, on a copy without the fix).
+- The accumulator copies a pass's dmax and dmin for its scan only after the
+  previous scan's read-out has ended. Before, the last four words of a
+  two-segment pass's scan went out with the next pass's values (accumulator
+  unit test acc_walk_next_pass). Passes of the full design have 20 segments
+  and were not affected.
+- VERSION reads 0x00010200.
+- The clock and reset plan gives the outcome of a capture, a job, a trace
+  shot and an SPI frame in flight at a pin reset or loss of lock, and of PLL
+  outputs off frequency or stopped while unlocked.
+- New tests: lock_drop_fast, lock_drop_stopped, lock_capture,
+  lock_trace_single, lock_trace_continuous, spi_release, usb_reset_stopped
+  and usb_stop_trace (smoke set); handoff_keep_one, handoff_t5b_miss,
+  handoff_rerun and handoff_jerk_sign (full set); acc_walk_held and
+  acc_walk_next_pass in the accumulator unit test, with four planted live or
+  early reads of dmax and dmin that the release now runs; the model's
+  cubic-term run, part of `make model-runs`. The PLL simulation model runs
+  its outputs off frequency, glitching or stopped while unlocked
+  (`+unlock_mode`). Planted faults M13 to M15 were drawn on the new lines,
+  and M09 and M11 left the table with their registers.
+
+Release 1.1 (commit 282238d, runs/release/release-1.1.md) changed, against
+release 1.0:
 
 - The jerk term for launch-vehicle ascent (specification, Ascent dynamics
   and Jerk term). A rate entry names a rate and a jerk (words 12 JCHIRP and
@@ -191,7 +227,7 @@ the landing before it:
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain and the handoff's refine jobs; all 73 tests of the full set pass | runs/release/release-1.1.md, runs/toptb/full-set.md |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; all 85 tests of the full set pass | runs/release/release-1.2.md, runs/toptb/full-set.md |
 | Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | capture_slow, capture_fast, snapshot_stamp in the release run |
 | Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz, with and without jerk entries | stall_identity, jerk_stall_identity in the release run |
 | Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in the release run |
@@ -204,6 +240,8 @@ the landing before it:
 | Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream | trace_drain in the release run |
 | Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in the release run |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset, a loss of PLL lock and a pin reset mid-job with RESET_CAUSE | the release run; doc/testplan.rst |
+| Board events at the top level | a loss of lock with the PLL outputs running, off frequency and glitching, or stopped, with a capture, a job on the other slot or a trace shot (single and continuous) in flight, every outcome of the clock and reset plan's table and a bit-exact capture and shot after it; SPI frames with CS_n low across nine releases, none taken; a usb reset set and cleared while usb_clk is stopped; a continuous shot through a usb_clk stop | lock_*, spi_release, usb_reset_stopped, usb_stop_trace in the release run; runs/toptb/board-events.md |
+| Left-out cubic terms within the specification's bounds | at most 3.93e-4 rad and 5.57e-4 samples over the jerk span and the launch table, loss within 1.3e-4 dB, Doppler shift at most 0.007 Hz | model runs part of the release run; runs/model/cubic-terms.md |
 | SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in the release run; doc/io_timing.rst |
 | Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins | protocol models and usb_* in the release run |
 | Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of the release run; runs/toptb/netlist-smoke.md |
@@ -212,10 +250,10 @@ the landing before it:
 | No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of the release run |
 | Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of the release run |
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in the release run |
-| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 80.88 MHz, trajectory generator 251.07 MHz, accumulator 85.84 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
-| Full-size place and route: every clock met on four seeds, hold too | clk_core 63.19 to 73.28 MHz, clk_sram 130.53 to 143.37 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.43 ns); bitstream packs | runs/release/release-1.1.md, runs/pnr/full-device.md, runs/pnr/hold.md |
-| Line coverage 90 % | 97.3 % (2,802 of 2,880 lines) over the whole full set | runs/release/release-1.1.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 11.0 minutes on a clean clone of d83f8d6 (the release run's CI part also passed, in 20 minutes under nice) | runs/ci/clean-clone.md |
+| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
+| Full-size place and route: every clock met on four seeds, hold too | clk_core 57.44 to 68.90 MHz, clk_sram 122.37 to 136.65 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.88 ns); bitstream packs | runs/release/release-1.2.md, runs/pnr/full-device.md, runs/pnr/hold.md |
+| Line coverage 90 % | 97.4 % (2,800 of 2,875 lines) over the whole full set | runs/release/release-1.2.md, runs/toptb/coverage.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 8 minutes on a clean clone of b315435 (the release run's CI part also passed, in 25 minutes under nice) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 
@@ -224,44 +262,46 @@ no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 68.21 | 73.28 | 63.19 | 64.11 |
-| clk_sram | 98.304 | 136.65 | 134.34 | 143.37 | 130.53 |
-| usb_clk | 66.67 | 219.39 | 190.66 | 226.09 | 225.38 |
-| adc_clk | 8.192 | 189.90 | 164.55 | 178.64 | 188.86 |
+| clk_core | 49.152 | 64.47 | 57.44 | 68.90 | 63.68 |
+| clk_sram | 98.304 | 122.37 | 130.29 | 136.65 | 132.38 |
+| usb_clk | 66.67 | 194.59 | 182.92 | 194.89 | 201.86 |
+| adc_clk | 8.192 | 183.08 | 152.11 | 179.73 | 166.56 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns inside clk_core and 8.033 ns from clk_core to
+worst slack is 0.317 ns inside clk_core and 8.031 ns from clk_core to
 clk_sram. Every clock crossing starts at a flop and its worst routed delay is
-1.43 ns, against bounds of 10.17 ns and more. The worst clk_core path is the
-replica store's read into a lane's replica multiply on seeds 1, 3 and 4
-(14.66 to 15.82 ns against 20.35 ns, about half of it routing) and the
-segment store address path on seed 2; the floorplan document names the
-constraint to try first for each.
+1.88 ns, against bounds of 10.17 ns and more. The worst clk_core path is the
+replica store's read into lane 1's replica multiply on seeds 1 and 3 (15.51
+and 14.52 ns against 20.35 ns, about half of it routing) and the segment
+store address path on seeds 2 and 4 (17.41 and 15.71 ns, 87 % routing).
+Seed 2's 57.44 MHz is the lowest since release 1.0; the path's logic did not
+change in release 1.2, and the floorplan document names the constraint to
+try first for each path.
 
 ### Open
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 59,885 LUT4 before packing (64,671 TRELLIS_COMB after it), 45,935 FF, 155 DP16KD in release 1.1; release 1.0 had 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Handoff within half a fine cell below 35 dB-Hz | release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
+| About 48,000 LUTs | 59,900 LUT4 before packing (64,694 TRELLIS_COMB after it), 45,840 FF, 155 DP16KD in release 1.2; release 1.1 had 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Handoff within half a fine cell below 35 dB-Hz | release 1.2, the same as release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 59,885 LUT4 before packing, 64,671 TRELLIS_COMB after it (release
-   1.1 run; release 1.0 had 58,162 and 62,888, and the jerk term's
-   generators and wider descriptors take about 1,000 LUT4 in synthesis). By
-   the floorplan tables (doc/floorplan.rst, cells given to units by name) the
-   two lanes take 19,447 and 19,461 LUT4 against 23,600 for the row of both:
-   four radix-2 transforms at 4,944 to 5,182 each, the Horner banks with the
-   replica multiply and back end about 6,800 each, the front ends about
-   2,400. The accumulator takes 9,811 against 6,000, the peak search 2,859
-   against 2,500, and the register file, sequencer and SPI 3,559 with the
-   USB bridge 475 against 3,000 for their row; capture (980), the SRAM
-   controller (920) and trace (2,309) are under theirs. One area pass was
-   made on the transforms (7,240 to 5,700 TRELLIS_COMB each) and one on the
-   accumulator. Routing still closes, and the design was neither padded nor
-   cut to the estimate.
+   LUTs: 59,900 LUT4 before packing, 64,694 TRELLIS_COMB after it (release
+   1.2 run; release 1.1 had 59,885 and 64,671, release 1.0 58,162 and
+   62,888, and the jerk term's generators and wider descriptors took about
+   1,000 LUT4 in synthesis). By the floorplan tables (doc/floorplan.rst,
+   cells given to units by name) the two lanes take 19,640 and 19,313 LUT4
+   against 23,600 for the row of both: four radix-2 transforms at 4,946 to
+   4,991 each, the Horner banks with the replica multiply and back end about
+   6,800 to 7,000 each, the front ends about 2,400. The accumulator takes
+   9,845 against 6,000, the peak search 2,766 against 2,500, and the
+   register file, sequencer and SPI 3,654 with the USB bridge 480 against
+   3,000 for their row; capture (942), the SRAM controller (910) and trace
+   (2,294) are under theirs. One area pass was made on the transforms (7,240
+   to 5,700 TRELLIS_COMB each) and one on the accumulator. Routing still
+   closes, and the design was neither padded nor cut to the estimate.
 2. The transforms use 7 EBR each (28 in all), more than the architecture's
    rough share, and the replica store 10 against 8. The device total is 155
    of 208.
@@ -324,10 +364,11 @@ constraint to try first for each.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set takes about 50 minutes with eight tests at a time on a
-    lightly loaded machine and took 88 minutes within the release 1.1 run,
-    because the whole-capture tests simulate 200 ms (9.8 M core cycles) each
-    and snapshot_stamp two captures (78 minutes there); it is not in CI.
+11. The full set took 88 minutes within the release 1.1 run and 117
+    minutes within the release 1.2 run, whose other parts loaded the machine
+    more, because the whole-capture tests simulate 200 ms (9.8 M core
+    cycles) each and snapshot_stamp two captures (87 minutes in release
+    1.2); it is not in CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write; the host sees every record the bridge had taken and
     then the job-end record with ERROR 2.
@@ -340,7 +381,7 @@ constraint to try first for each.
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
 15. The netlist smoke test runs only registers and single_pass (about 1,000
-    core cycles/s in the release 1.1 run, so a whole-capture test would take
+    core cycles/s in the release 1.2 run, so a whole-capture test would take
     about 2.7 hours). The
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
@@ -348,10 +389,11 @@ constraint to try first for each.
     it and not checked against a vendor model. Its verdict fails on a planted
     twiddle ROM fault (1 record and 40,960 cells differ), a time-out and a
     missing tap; a second ROM fault is equivalent (runs/toptb/netlist-smoke.md).
-   The block RAM and multiplier models are now checked against their RTL
-   (runs/toptb/netlist-cells.md), in Icarus only, with the byte enables
-   driven together as the design drives them, and without the cross-port
-   collisions that the wrappers' bypass hides.
+
+    The block RAM and multiplier models are now checked against their RTL
+    (runs/toptb/netlist-cells.md), in Icarus only, with the byte enables
+    driven together as the design drives them, and without the cross-port
+    collisions that the wrappers' bypass hides.
 16. The testbench's SRAM model counts a write that breaks the hold time
     twice in its count of timing faults. Only that count is affected, and a
     passing run has none.
@@ -373,24 +415,34 @@ constraint to try first for each.
     and it cannot take a missing ADC clock: a run without it (tried outside
     the repository) leaves the ADC-side flops unknown from a time-zero race
     of the event-driven simulator. Those cases are run in the two-state
-    testbench instead (lock_drop, pin_reset, adc_absent; doc/testplan.rst).
-    Not run anywhere: a usb reset written while usb_clk is stopped, a
-    continuous trace shot through a usb_clk stop, a frame whose CS_n spans
-    the release, a capture or trace shot running when LOCK drops, and PLL
-    clocks off frequency while unlocked. RESET_CAUSE PIN has no power-up
-    value, so it is undefined after power-up unless the board held the pin
-    low.
-20. The top-level handoff test runs one case at 45 dB-Hz with nominal epochs
-    (no capture from the pins), once as it comes and once with the third
-    capture of T5 forced. With release 1.0's procedure its handoff check
-    alone missed a planted sign fault of frac, which the per-epoch Doppler
-    checks caught. With the present procedure a planted sign error in the
-    T5b prediction's jerk was not caught, because at 0.86 Hz/s^2 it moves
-    T5b's window by under 0.1 Hz, and the branch that keeps one of T5 and
-    T5b when T5c finds nothing was not run. The test's driver also has no
-    rerun over every rate entry for a weak T5b or T5c refine, and it stops
-    where the specification would hand off on T2 to T5 alone
-    (runs/toptb/handoff.md).
+    testbench instead (lock_drop, pin_reset, adc_absent and the board event
+    tests of release 1.2; doc/testplan.rst). Not run anywhere: a whole
+    200 ms capture after a loss of lock with a job on it (the tests capture a
+    few milliseconds), and a candidate or job-end record on the USB pins
+    when LOCK drops with the PLL outputs stopped. usb_reset_stopped checks
+    USB_DROPPED only at 0 and USB_RESENT only for a cut job-end record. A
+    CS_n that falls in the core cycle after a release cannot be told from
+    one just before it, so "falls after the release" holds to one core
+    cycle, and no test places CS_n there. The PLL model's behaviour while
+    unlocked (outputs running on, clk_core 1.5 times fast with phase jumps
+    and runt pulses on the SRAM clocks, or stopped) is three chosen
+    patterns, not a model of the device's PLL. RESET_CAUSE PIN has no
+    power-up value, so it is undefined after power-up unless the board held
+    the pin low.
+20. The top-level handoff test runs two cases at high C/N0 with nominal
+    epochs (no capture from the pins): a steady burn, run as it comes, with
+    the third capture forced, with T5c or T5b holding noise alone and with
+    weak T5b and T5c refines rerun over the rate table, and a throttle
+    change at -25.8 Hz/s^2, where a planted sign fault of the jerk term in
+    the T5b prediction moves the window by 10 Hz and is caught
+    (runs/toptb/handoff.md). A sign fault of the square term alone moves
+    it by at most 3.7 Hz within the specification's event bound, under the
+    4.4 Hz window, so no case can catch it. The driver has no rerun for a
+    weak refine of T1 to T5, its reruns use the case's three rates rather
+    than the full search's 13, and a forced weak refine already holds the
+    signal. In a planted-fault run a sidelobe 446 Hz off passed the
+    refine's threshold of 610 with a best of 627, as it would in firmware,
+    and only the testbench's truth check flagged it.
 21. The floorplan tables give a unit its cells by name, and synthesis named
     most of the Horner bank's logic after lane nets, so the Horner rows
     undercount and the lane's "multiply, back end, control" row holds the
@@ -419,16 +471,17 @@ constraint to try first for each.
     test had to use jerks 16,000 Hz/s^2 apart for the right entry to win by a
     clear margin.
 24. The cubic phase inside a segment and the cubic delay term are left out
-    (at most 5.2e-4 rad and 7.4e-4 samples at 4,000 Hz/s^2), and no test
-    checks those bounds. Planted faults M09 and M11 (reset values of the
-    segment chirp registers) are equivalent. A fault that makes the scan
-    read lane 0's live dmax and dmin instead of the pass's was not caught by
-    the top-level jerk tests, because the scan always ended before lane 0
-    finished the next pass's first segment; it is believed equivalent at the
-    skews the interlock allows but not shown.
-25. The front end reads a segment's chirp and NCO start from two registers
-    behind the chirp generator at the segment's first block. That relies on
-    the one-record block queue keeping the issuer less than a segment ahead,
-    and on the first block coming no earlier than the third cycle after a
-    pass's setup. No assertion checks it. The bit-exact jerk lane and
-    top-level tests, with stalls and a new entry at every pass, cover it.
+    of the RTL. The specification bounds them at 5.2e-4 rad and 7.4e-4
+    samples at 4,000 Hz/s^2, which its formulas give as 5.24e-4 and 7.43e-4.
+    The model's cubic-term run checks them in the floating-point twin at the
+    corners of the +-3,000 Hz/s^2 span and the launch table's extremes: at
+    most 3.93e-4 rad and 5.57e-4 samples, a loss within +-1.3e-4 dB, a
+    Doppler shift of at most 0.007 Hz and no change of row or column
+    (runs/model/cubic-terms.md). Its loss and shift limits are derived in
+    that record, because the specification states none, and only the phase
+    term's sign is checked against the signal generator. A scan that read
+    lane 0's live dmax and dmin instead of the pass's cannot show at the top
+    level, because lane 0 changes them only at the next pass's last segment,
+    at least 368,635 updates after the scan ends. That is an argument, not a
+    run. The accumulator unit test acc_walk_held catches such a read at the
+    largest skew the interlock allows (runs/toptb/scan-dmax.md).

@@ -27,6 +27,7 @@ replica write, and was not run.
 | 4 | enables closed in reset | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
 | 5 | back end registered after the inverse transform (commit 4a28718) | 94.82 | 12,225 | 3,417 | 20,933 | 14,148 | 35 | 56 |
 | 6 | jerk term (commit d30ed60) | 80.88 | 12,572 | 3,551 | 21,574 | 14,420 | 35 | 56 |
+| 7 | segment chirp in the block record (commit 83db4b0) | 92.83 | 12,678 | 3,550 | 21,672 | 14,372 | 35 | 56 |
 
 The transform sources were being changed between runs 1 and 3, so the LUT
 and EBR differences between those runs are not due to the lane changes alone.
@@ -136,6 +137,32 @@ Seed 3's worst path is in the replica multiply (10.29 ns). Every seed passes
 65 MHz, the lowest by 24 %. The target stops on a miss: with
 `LANE_OOC_FREQ=150` seed 9 ended with
 `ERROR: Max frequency for clock 'clk': 93.93 MHz (FAIL at 150.00 MHz)`.
+
+## Segment chirp in the block record
+
+The sampler used to take a segment's chirp and NCO start from two registers
+behind the chirp generator, read at the segment's first block. That held only
+because the block queue has one record and the first block of a pass comes no
+earlier than the third cycle after SETUP, and nothing checked it. We now put
+the generator's rounded chirp into the block record when the request is made,
+and the sampler forms the NCO start, ``cur_freq - 10240 chirp``, when it pops a
+data record of block 0. The issuer changes ``cur_freq`` only with the queue
+empty, so both values belong to the record's own pass and segment whatever
+the queue depth or the issuer's lead. The two segment registers (80 flops) are
+gone and the record is 32 bits wider, 48 flops fewer in all.
+
+`make lane-ooc LANE_OOC_SEEDS="1 2"` on commit 83db4b0:
+
+    seed 1: Info: Max frequency for clock 'clk': 92.83 MHz (PASS at 65.00 MHz)
+    seed 2: Info: Max frequency for clock 'clk': 90.17 MHz (PASS at 65.00 MHz)
+
+`make lane-test` and `make lane-jerk-full` pass unchanged (139 and 78
+checks). A copy with the chirp taken two register stages late, the old
+structure's margin, fails both (19 of 139 and 12 of 78 checks, among them
+"two passes, no stalls: update stream equals the model"). One stage late
+passes, because the generator holds its value from the cycle after SETUP.
+Planted faults M12 and M14 (draw 5, runs/mutants/draws.md) sit on the new
+lines and are caught by the lane test.
 
 ## Column generator alone
 

@@ -1,5 +1,50 @@
 # Full-device place and route
 
+## Release run, commit 5803264
+
+`make pnr` as a part of `make release` (runs/release/release-1.2.md), from a
+fresh clone of commit 5803264 with an empty build folder, yosys 0.69
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
+(committed) to 4 side by side, no allow-fail or allow-unconstrained option.
+It took 58 minutes after 4 minutes of synthesis, beside the full top-level
+set, the detection and the handoff runs.
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 64.47 | 57.44 | 68.90 | 63.68 |
+| clk_sram | 98.304 | 122.37 | 130.29 | 136.65 | 132.38 |
+| usb_clk | 66.67 | 194.59 | 182.92 | 194.89 | 201.86 |
+| adc_clk | 8.192 | 183.08 | 152.11 | 179.73 | 166.56 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (OpenSTA, 0 violating endpoints, worst 0.317 ns
+inside clk_core, runs/pnr/hold.md). Every crossing starts at a flop and its
+worst routed delay is 1.88 ns (`u_core.u_capture.count_held[36]`, adc_clk to
+clk_core), against bounds of 10.17 ns and more. The bitstream of seed 1
+packs (1,694,836 bytes).
+
+| Cell | Release 1.2 (5803264) | Release 1.1 (282238d) | Available |
+|---|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 59,900 | 59,885 | 83,640 |
+| TRELLIS_COMB | 64,694 | 64,671 | 83,640 |
+| TRELLIS_FF | 45,840 | 45,935 | 83,640 |
+| DP16KD | 155 | 155 | 208 |
+| MULT18X18D | 120 | 120 | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| IOLOGIC plus SIOLOGIC | 102 | 102 | 365 |
+| EHXPLLL | 1 | 1 | 4 |
+
+The RTL changes of release 1.2 (the segment chirp in the lane's block record,
+the SPI slave's frame start and the accumulator's copy of dmax and dmin) took
+95 flops out and added 15 LUT4. The worst clk_core path is the replica
+store's read into lane 1's replica multiply on seeds 1 and 3 (15.51 and
+14.52 ns) and the segment store address path on seeds 2 and 4 (17.41 and
+15.71 ns, 87 % routing). The worst seed fell from 63.19 to 57.44 MHz, on the
+segment store path, whose logic did not change, and clk_sram's worst from
+130.53 to 122.37 MHz. The floorplan document names the constraint to try
+first for each path.
+
 ## Release run, commit 282238d
 
 `make pnr` as a part of `make release` (runs/release/release-1.1.md), from a

@@ -117,7 +117,23 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
-The release run of commit 282238d (runs/release/release-1.1.md), worst hold
+The release run of commit 5803264 (runs/release/release-1.2.md), worst hold
+slack in ns, 0 violating endpoints on every seed:
+
+| Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | clk_core | 0.317 | 0.317 | 0.359 | 0.359 |
+| clk_sram | clk_sram | 0.359 | 0.359 | 0.359 | 0.359 |
+| clk_core | clk_sram | 8.035 | 8.170 | 8.031 | 8.041 |
+| clk_sram | clk_core | 2.955 | 2.952 | 2.955 | 2.945 |
+| adc_clk | adc_clk | 0.361 | 0.359 | 0.361 | 0.361 |
+| usb_clk | usb_clk | 0.361 | 0.359 | 0.359 | 0.359 |
+
+The worst on clk_core is an accumulator bank's operand index flop driving
+its block RAM's address on seeds 1 and 2 (0.317 ns), and a flop feeding its
+neighbour in lane 0 on seeds 3 and 4.
+
+Release 1.1, the release run of commit 282238d (runs/release/release-1.1.md), worst hold
 slack in ns, 0 violating endpoints on every seed:
 
 | Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |

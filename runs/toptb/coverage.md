@@ -1,5 +1,13 @@
 # Line coverage of the RTL
 
+## Release run, commit 5803264
+
+The full set of the release run (85 tests, runs/release/release-1.2.md):
+97.4 % (2,800 of 2,875 lines) against the 90 % target. acq_sequencer.v rose
+from 313 to 316 of 323 lines, and the lane front end has 241 lines after the
+segment registers left it, 2 of them not run. The other files below 100 %
+have the counts of release 1.1.
+
 ## Release run, commit 282238d
 
 The full set of the release run (73 tests, runs/release/release-1.1.md):

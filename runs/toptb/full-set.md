@@ -1,5 +1,39 @@
 # Top-level testbench, full set
 
+## Release run, commit 5803264
+
+The full set as a part of `make release` (runs/release/release-1.2.md), from
+an empty build folder, with line coverage (`make toptb-coverage
+TOPTB_JOBS=7`, runs/toptb/coverage.md), every test against the reference
+model. It ended `87 passed, 0 failed` (85 tests and the two stall
+identities) after 117 minutes with its build, with 97.4 % line coverage
+(2,800 of 2,875 lines). The longest test was snapshot_stamp (5,228 s).
+For its first hour the machine also ran place and route, the detection and
+handoff runs and other simulation work, so the whole-capture tests ran at
+1,800 to 2,800 core cycles/s against about 5,000 later. The new tests:
+
+| Test | Verdict | Checks | Wall time | Core cycles/s |
+|---|---|---|---|---|
+| lock_drop_fast | PASS | 82 passed, 0 failed | 109 s | 5,928 |
+| lock_drop_stopped | PASS | 82 passed, 0 failed | 105 s | 6,113 |
+| lock_capture | PASS | 102 passed, 0 failed | 78 s | 6,972 |
+| lock_trace_single | PASS | 79 passed, 0 failed | 86 s | 6,065 |
+| lock_trace_continuous | PASS | 80 passed, 0 failed | 85 s | 6,066 |
+| spi_release | PASS | 65 passed, 0 failed | 116 s | 7,431 |
+| usb_reset_stopped | PASS | 21 passed, 0 failed | 2 s | 5,562 |
+| usb_stop_trace | PASS | 23 passed, 0 failed | 79 s | 5,911 |
+| handoff_refine | PASS | 154 passed, 0 failed | 1,569 s | 4,668 |
+| handoff_third | PASS | 171 passed, 0 failed | 1,601 s | 4,861 |
+| handoff_keep_one | PASS | 193 passed, 0 failed | 1,759 s | 5,157 |
+| handoff_t5b_miss | PASS | 175 passed, 0 failed | 1,634 s | 5,270 |
+| handoff_rerun | PASS | 219 passed, 0 failed | 1,921 s | 5,392 |
+| handoff_jerk_sign | PASS | 156 passed, 0 failed | 1,369 s | 5,347 |
+
+    PASS stall_identity: records and 1 grids identical
+    PASS jerk_stall_identity: records and 14 grids identical
+    87 passed, 0 failed
+
+
 ## Release run, commit 282238d
 
 The full set as a part of `make release` (runs/release/release-1.1.md), from

@@ -1,5 +1,168 @@
 # Handoff at the top level
 
+## Fallbacks of T5b and T5c, and a throttle case
+
+The driver now follows the specification's fallbacks for the last
+captures. A T5b or T5c refine whose rank 0 is below 610 is run again on
+the same snapshot with every rate of the case's table (-750, -500 and
+-250 Hz/s), each entry about the same prediction. When T5c still finds
+nothing, the one of T5 and T5b with the larger best is kept, and when T5b
+still finds nothing, the fit takes T2 to T5 alone with the handoff 0.2 s
+after T5b. Two plusargs force these branches. `force_weak` takes a refine
+as below the threshold whatever its best, and `force_miss` builds the
+snapshot from noise alone, so the refine and its rerun find nothing on the
+RTL. The truth now takes the case's event ramp, as the signal generator
+makes it.
+
+New checks: before T5b and T5c the prediction must be within
+4 sqrt(2) sigma_e of the true Doppler (sigma_e from T2 to T5), a rerun must
+hold every table rate, the single kept point must have the larger best, and
+`expect_third` and `expect_points` state the outcome that the entry calls
+for.
+
+```
+make toptb-build BUILD=/var/cache/h16-build TOPTB_JOBS=4
+python3 tb/top/run_tests.py --bin /var/cache/h16-build/bin/r1 --out /var/cache/h16-build/runs1 --set full --only handoff_keep_one handoff_rerun handoff_jerk_sign --jobs 3
+python3 tb/top/run_tests.py --bin /var/cache/h16-build/bin/r1 --out /var/cache/h16-build/runs2 --set full --only handoff_refine handoff_third --jobs 2
+python3 tb/top/run_tests.py --bin /var/cache/h16-build/bin/r1 --out /var/cache/h16-build/runs3 --set full --only handoff_t5b_miss --jobs 1
+/var/cache/h16-build/bin/r1 +test=handoff_refine +case=tests/cases/handoff_throttle.case +expect_third=0 +expect_points=5 +spoil=jerk_sign
+/var/cache/h16-build/bin/r1 +test=handoff_refine +force_third=1 +force_miss=t5c +expect_third=1 +expect_points=5 +spoil=kept,rerun_rates
+/var/cache/h16-build/bin/r1 +test=handoff_refine +force_third=1 +force_weak=t5b,t5c +expect_third=1 +expect_points=5 +spoil=rerun_centre
+```
+
+```
+PASS handoff_jerk_sign: 156 checks passed, 0 failed, exit code 0 (1077 s, 6801 core cycles/s)
+PASS handoff_keep_one: 193 checks passed, 0 failed, exit code 0 (1323 s, 6855 core cycles/s)
+PASS handoff_rerun: 219 checks passed, 0 failed, exit code 0 (1508 s, 6866 core cycles/s)
+3 passed, 0 failed
+PASS handoff_refine: 154 checks passed, 0 failed, exit code 0 (1130 s, 6479 core cycles/s)
+PASS handoff_third: 171 checks passed, 0 failed, exit code 0 (1215 s, 6407 core cycles/s)
+2 passed, 0 failed
+PASS handoff_t5b_miss: 175 checks passed, 0 failed, exit code 0 (1210 s, 7113 core cycles/s)
+1 passed, 0 failed
+```
+
+Up to four of these runs shared the machine with other work. The binary
+was built from commit 5d908e6 (no RTL change), and a later edit to one
+comment of the driver was not run. Every job's records and pass grids, the
+reruns' included, equal the model's, and every refine of a snapshot with
+the signal is within -1.29 to +2.20 Hz of the truth.
+
+| Entry | Plusargs | Jobs, passes | Kept after T5 | Handoff | Error |
+|---|---|---|---|---|---|
+| handoff_refine | | 7, 17 | T5, T5b | line at 15.305 s | +0.17 Hz |
+| handoff_third | `force_third=1` | 8, 18 | T5b, T5c | line at 15.608 s | -0.24 Hz |
+| handoff_keep_one | `force_third=1 force_miss=t5c` | 9, 21 | T5b (best 45,451 against T5's 43,230) | line over 4 points at 15.608 s | +0.19 Hz |
+| handoff_t5b_miss | `force_miss=t5b` | 8, 20 | T5 alone | line over 4 points at 15.305 s | -0.36 Hz |
+| handoff_rerun | `force_third=1 force_weak=t5b,t5c` | 10, 24 | T5b and T5c, both from reruns | line at 15.608 s | -0.51 Hz |
+| handoff_jerk_sign | throttle case | 7, 17 | T5, T5b | parabola at 15.305 s | -0.35 Hz |
+
+### T5c finds nothing
+
+T5c's snapshot held noise alone. Its refine's rank 0 had a best of 426 and
+the rerun over the three rates 457, both under 610, so T5b was kept alone
+and the line went through T2, T3, T4 and T5b.
+
+```
+handoff refine T5c: rank 0 best 426 below the threshold, run again over every rate entry
+handoff refine T5c rerun: rank 0 from entry 0 (-750 Hz/s), best 457
+handoff: T5c below 610 over every rate entry, kept T5b alone
+handoff: 4 points, sigma_e 0.82 Hz at 45.7 dB-Hz, J_e +0.92 Hz/s^2, threshold 1.99 Hz/s^2, residual 1.15 Hz, limit 2.45 Hz
+handoff: line at 15.608 s = -32903.85 Hz, truth -32904.04 Hz, error +0.19 Hz
+```
+
+### T5b finds nothing
+
+With T5b's snapshot of noise alone, the refine's best was 407 and the
+rerun's 420, so no mismatch was formed and no third capture ran. The line
+through T2 to T5 was taken at T5b + 0.2 s.
+
+```
+handoff: T5b below 610 over every rate entry, fit over T2 to T5 alone
+handoff: 4 points, sigma_e 0.82 Hz at 45.6 dB-Hz, J_e +0.78 Hz/s^2, threshold 2.47 Hz/s^2, residual 1.22 Hz, limit 2.47 Hz
+handoff: line at 15.305 s = -32722.99 Hz, truth -32722.64 Hz, error -0.36 Hz
+```
+
+### Reruns over every rate entry
+
+With T5b and T5c taken as weak, each rerun took three passes
+(1,284,719 core cycles). Both found the signal in entry 1 (-500 Hz/s),
+T5b at -32,602.38 Hz (+0.47 Hz against +0.96 Hz from the a_01 refine) and
+T5c at -32,784.78 Hz (-0.46 Hz against -0.37 Hz). The changed f_5b moved
+the mismatch from +1.46 Hz to +0.98 Hz.
+
+### Throttle change and the sign of J_4
+
+The case `handoff_throttle.case` is the handoff case with the
+specification's throttle change added, a jerk of -25.8 Hz/s^2 from 0.5 s
+before T2 (11.3 s) to after the handoff, as in the model's throttle
+profile. With the steady 0.86 Hz/s^2 the jerk is -24.94 Hz/s^2 from T2 on,
+inside the 40 Hz/s^2 that step 6 of the procedure allows. We worked the
+arithmetic out before the run. With T5 - T4 = 1 s and a lead d after T5,
+J_4 enters the prediction as J_4 (d + d^2) / 2, so a sign error of J_4
+moves it by J_4 (d + d^2).
+
+| Sign error in | Shift at T5b (d = 0.305 s) | At T5c (d = 0.608 s) | At 0.86 Hz/s^2 | At 24.94 Hz/s^2 | At 40 Hz/s^2 |
+|---|---|---|---|---|---|
+| J_4 in the rate and the square term | 0.398 J_4 | 0.978 J_4 | 0.34 Hz | 9.93 Hz | 15.9 Hz |
+| the rate term alone | 0.305 J_4 | 0.608 J_4 | 0.26 Hz | 7.61 Hz | 12.2 Hz |
+| the square term alone | 0.093 J_4 | 0.370 J_4 | 0.08 Hz | 2.32 Hz | 3.72 Hz |
+
+The mismatch limit 4 sqrt(2) sigma_e is 4.4 Hz at the 46 dB-Hz that the
+case's bests show, 8.9 Hz at 40 dB-Hz and 15.8 Hz at 35 dB-Hz. A correct
+prediction has a noise of about 1.8 sigma_e against it. So a sign error of
+the whole jerk term forces a mismatch and a third capture at the throttle
+jerk while sigma_e is under about 1.8 Hz (38.7 dB-Hz), and at 40 Hz/s^2
+down to about 35 dB-Hz. A sign error of the square term alone moves T5b by
+3.7 Hz at most within the span, under the limit at any C/N0 up to
+47.6 dB-Hz, and no case in the span catches it by the outcome.
+
+The run agreed with the arithmetic. With J_4 = -25.44 Hz/s^2 the correct
+prediction was off by -0.44 Hz, the mismatch was +0.39 Hz against
+4.78 Hz and no third capture ran. With the sign of J_4 inverted in the
+prediction (`+spoil=jerk_sign`), the prediction moved by 10.13 Hz and T5c
+was taken, while the handoff itself stayed within the limit (-0.18 Hz),
+because T5 and T5b were still the pair that agreed best.
+
+```
+handoff refine T5b: prediction -32779.93 Hz +- 125 Hz, error +9.69 Hz
+FAIL: handoff refine T5b: prediction error +9.69 Hz within 4 sqrt(2) sigma_e = 4.81 Hz (sigma_e at 45.4 dB-Hz)
+handoff: mismatch -9.37 Hz, limit 4.81 Hz (sigma_e 0.85 Hz at 45.3 dB-Hz), mismatched
+FAIL: handoff refine T5c: prediction error +24.19 Hz within 4 sqrt(2) sigma_e = 4.81 Hz (sigma_e at 45.4 dB-Hz)
+FAIL: handoff: third capture taken, expected none
+handoff: parabola at 15.608 s = -33143.63 Hz, truth -33143.45 Hz, error -0.18 Hz
+170 passed, 3 failed
+```
+
+### Planted faults
+
+Each fault run used the same binary as the passing runs, with `+spoil=`
+names that exist only for this purpose, or a wrong expectation.
+
+| Run | Planted | Checks | Failed checks |
+|---|---|---|---|
+| handoff_jerk_sign, `spoil=jerk_sign` | J_4 inverted in the prediction | 170 passed, 3 failed | T5b and T5c prediction errors (+9.69 and +24.19 Hz against 4.81 Hz), third capture taken where none is expected |
+| handoff_keep_one, `spoil=kept,rerun_rates` and `expect_points=5` | T5c rerun without the table's last rate, the point with the smaller best kept, and one point too many expected | 187 passed, 3 failed | rerun over 2 rate entries of 3, kept best 43,230 where T5b had 45,451, 4 points in the fit where 5 were expected |
+| handoff_rerun, `spoil=rerun_centre` | both reruns' windows 500 Hz above the prediction | 216 passed, 4 failed | T5b rerun Doppler error +446.18 Hz, T5c rerun row 31.01 samples off and Doppler error +477.56 Hz, 4 points in the fit where 5 were expected |
+
+In the rerun_centre run the off-window T5b rerun still gave a rank 0 of 627
+at the signal's row, a sidelobe 446 Hz from the signal and just above the
+threshold of 610. The driver took it as found, as firmware would, and only
+the per-epoch truth check flagged it. The procedure itself recovered. The
+mismatch of +446.68 Hz called for T5c, its rerun found nothing, and T5 was
+kept alone with a handoff error of -0.86 Hz.
+
+### Not run
+
+The fallbacks of steps 2 and 3 (a weak refine at T1 to T5 run again over
+every rate entry) are still not in the driver. The reruns use the case's
+three table rates rather than the full search's 13, and a forced weak
+refine has the signal in its own windows, so no rerun was the only way to
+the signal. A refine at the threshold from a sidelobe, as in the
+rerun_centre run, is caught here only by the truth check, which firmware
+does not have. The jerk_sign case catches a sign error of the whole jerk
+term, and a sign error of the square term alone is not caught.
+
 ## Release 1.1 procedure
 
 The top-level handoff test (handoff_refine, test plan, Handoff test) still
