@@ -10,6 +10,17 @@ import subprocess
 import sys
 import time
 
+def background_group():
+    """Runs in a background part's child after setsid. With the kernel's autogroup scheduling on, each new
+    session is a group of its own and the groups share the cores equally whatever their tasks' nice
+    values, so a background part has to lower its group's weight as well."""
+    try:
+        with open("/proc/self/autogroup", "w") as group:
+            group.write("10")
+    except OSError:
+        pass  # no autogroup scheduling in this kernel: nice alone orders the parts
+
+
 # name, make arguments, parts it needs, figure lines (regular expressions), time-out in minutes, background.
 # Foreground parts hold the long single-threaded jobs (place and route seeds, the longest top-level
 # tests) and run at normal priority; background parts run under nice and take the cores left over,
@@ -178,7 +189,8 @@ def main():
             log = open(os.path.join(out, re.sub(r"\W+", "-", name).strip("-") + ".log"), "w")
             log.write(" ".join(command) + "\n")
             log.flush()
-            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True,
+                                       preexec_fn=background_group if parts[name][5] else None)
             running[name] = (process, time.monotonic(), log)
             state[name] = "running"
             print("start %s: %s" % (name, " ".join(command)), flush=True)
