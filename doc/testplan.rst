@@ -2009,7 +2009,7 @@ Results
 ~~~~~~~
 
 The figures below come from the full set of the release 1.2 run (commit
-5803264), where every board event test passed. lock_drop, pin_reset and
+25ece71), where every board event test passed. lock_drop, pin_reset and
 adc_absent had failed one check each, "sram_bw_n high before the first
 access after the release", until the clock and reset plan was corrected to
 give sram_bw_n low once the SRAM controller runs.
@@ -2027,40 +2027,40 @@ give sram_bw_n low once the SRAM controller runs.
      - cut after one whole record and two words of the next, 3,966 port
        samples in reset, CS_n 1.1 ns after clk_core edge 2, START 29,218 core
        cycles after the release, every step at the plan's edge
-     - 107 s
+     - 196 s
    * - pin_reset
      - 83 passed
      - the same cut, START 9,426 core cycles after the release
-     - 105 s
+     - 183 s
    * - reset_cause
      - 22 passed
      - 14 reads of RESET_CAUSE after writes and resets
-     - 3 s
+     - 5 s
    * - adc_absent
      - 82 passed
      - ADC_CLOCK_LOST at edge 51 (1.04 us after the release), IRQ bit 1 at
        edge 54, first word from ADC sample 2
-     - 95 s
+     - 163 s
    * - usb_clk_stop
      - 37 passed
      - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
        WAITING 2,047, 16,798 words after it
-     - 302 s
+     - 474 s
    * - spi_release
      - 65 passed
      - nine frames, register reset at clk_core edge 2 each time, MISO never
        driven after a release
-     - 116 s
+     - 233 s
    * - usb_reset_stopped
      - 21 passed
      - resets 4.0 core cycles after the last SCK edge, released at usb_clk
        edges 2 and 4 after the restart, USB_RESENT +1
-     - 2 s
+     - 4 s
    * - usb_stop_trace
      - 23 passed
      - stopped 106 us, 3,957 records, the first 2,151 without a gap,
        TRACE_LOST 16,523
-     - 79 s
+     - 163 s
 
 Before the RESET_CAUSE register was in the RTL, its checks failed (the
 address read 0): nine in reset_cause and two in each of lock_drop and
@@ -2111,10 +2111,10 @@ checks that did not fail on any of them are those of the common checking code
 (record and grid comparison, the job's own checks, the monitors), which
 selftest and the other tests cover.
 
-The five loss-of-lock tests passed on the RTL of commit 83db4b0 with 82
+The five loss-of-lock tests passed on commit 25ece71 with 82
 (lock_drop_fast and lock_drop_stopped), 102 (lock_capture), 79
-(lock_trace_single) and 80 (lock_trace_continuous) checks, in 68 to 95 s
-each. Every check that they add was seen to fail on a spoil plusarg: ``quiet``,
+(lock_trace_single) and 80 (lock_trace_continuous) checks, in 213 to 304 s
+each when run alone beside the release run. Every check that they add was seen to fail on a spoil plusarg: ``quiet``,
 ``first``, ``outcome``, ``lost``, ``error1``, ``count``, ``setup``,
 ``sample``, ``capture``, ``next``, ``stream``, ``after``, ``cut``, ``follow``,
 ``held``, ``causeheld`` and ``rate``, besides ``reset``, ``record``,
@@ -2314,15 +2314,17 @@ the full set with coverage (5,946 core cycles per second, seven tests at a
 time) and 245 s in the CI part (1,873 core cycles per second, two tests at a
 time).
 
-The full set had 85 tests in the release 1.2 run of commit 5803264. With
-the two stall identities it took 117 minutes with coverage, seven tests at a
-time, and every test passed. Its whole-capture tests took 28 to 87 minutes,
-from trace_capture_end (1,683 s) to snapshot_stamp (5,228 s), slower than
-in release 1.1 because place and route, the detection and both handoff runs
-loaded the machine in the first hour. The smoke set has 39 tests since the
-board event tests of release 1.2, and ``make toptb-smoke TOPTB_JOBS=6``
-ended ``39 passed, 0 failed`` in the development checkout of commit
-d4422fc.
+The full set had 85 tests in the release 1.2 run of commit 25ece71. With
+the two stall identities it took 222 minutes with coverage, seven tests at a
+time, and ended ``85 passed, 2 failed``: capture_slow and capture_fast timed
+out at 7,200 s, because the release's model runs held two thirds of the
+cores for its first two and a half hours (autogroup scheduling; Top-level
+testbench, full set, in the run records). Both passed when run alone on the
+same commit afterwards (2,449 and 2,324 s). Its other whole-capture tests
+took 48 to 171 minutes, from trace_capture_end (2,893 s) to snapshot_stamp
+(10,281 s). The smoke set has 39 tests since the board event tests of
+release 1.2, and the CI part of the same release run ended ``39 passed, 0
+failed`` for it.
 
 The full set had 73 tests in the release 1.1 run of commit 282238d. With
 the two stall identities it took 88 minutes with coverage, seven tests at a

@@ -82,10 +82,10 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 121 minutes on 15 cores for release 1.2). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
-| `make toptb-full` | every top-level test; the whole-capture tests took 28 to 87 minutes each in the release 1.2 run |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 237 minutes on 15 cores for release 1.2, see known issue 25). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
+| `make toptb-full` | every top-level test; a whole-capture test took 39 to 41 minutes alone at a whole core (capture_slow and capture_fast after the release 1.2 run) and 48 to 171 minutes within that run |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, about 39 minutes with its build in the release 1.2 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 95 minutes with its build in the release 1.2 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
@@ -124,15 +124,19 @@ What a chip or board team takes over, and where it is:
 
 ### Release 1.2
 
-Release 1.2 is commit 5803264. `make release` ran once on a fresh clone of
-it with an empty build folder, in 121 minutes on 15 cores, and ended
-`release: 22 passed, 2 failed` (runs/release/release-1.2.md, which gives
+Release 1.2 is commit 25ece71. `make release` ran once on a fresh clone of
+it with an empty build folder, in 237 minutes on 15 cores, and ended
+`release: 21 passed, 3 failed` (runs/release/release-1.2.md, which gives
 the tools, every part's verdict, figure and time). Every figure of the
-tables below comes from that run unless its row names another. The two
+tables below comes from that run unless its row names another. Two
 failures are the handoff parts, whose checks below 35 dB-Hz fail (the
 windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and
-35 dB-Hz passed. The commits after 5803264 change records and documents
-only.
+35 dB-Hz passed. The third is the full top-level set: capture_slow and
+capture_fast timed out at 7,200 s while the release's model runs held two
+thirds of the cores, and both passed when run alone on the same commit
+(known issue 25). The commits after 25ece71 change records and documents,
+and the release flow's scheduling of its background parts (commit 1607a3d,
+not yet run in a release).
 
 Changes since release 1.1:
 
@@ -227,8 +231,8 @@ the landing before it:
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; all 85 tests of the full set pass | runs/release/release-1.2.md, runs/toptb/full-set.md |
-| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | capture_slow, capture_fast, snapshot_stamp in the release run |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; 83 of the full set's 85 tests passed in the release run, and the two that timed out there passed alone on the same commit | runs/release/release-1.2.md, runs/toptb/full-set.md |
+| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | snapshot_stamp in the release run; capture_slow and capture_fast run alone on commit 25ece71 after they timed out in it (runs/toptb/full-set.md) |
 | Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz, with and without jerk entries | stall_identity, jerk_stall_identity in the release run |
 | Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in the release run |
 | Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials) | detection part of the release run; runs/model/detection.md |
@@ -252,7 +256,7 @@ the landing before it:
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in the release run |
 | Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 57.44 to 68.90 MHz, clk_sram 122.37 to 136.65 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.88 ns); bitstream packs | runs/release/release-1.2.md, runs/pnr/full-device.md, runs/pnr/hold.md |
-| Line coverage 90 % | 97.4 % (2,800 of 2,875 lines) over the whole full set | runs/release/release-1.2.md, runs/toptb/coverage.md |
+| Line coverage 90 % | 97.4 % (2,800 of 2,875 lines) over the full set without the two tests that timed out | runs/release/release-1.2.md, runs/toptb/coverage.md |
 | CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 8 minutes on a clean clone of b315435 (the release run's CI part also passed, in 25 minutes under nice) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
@@ -283,6 +287,7 @@ try first for each path.
 | Target | Best figure | What limits it |
 |---|---|---|
 | About 48,000 LUTs | 59,900 LUT4 before packing (64,694 TRELLIS_COMB after it), 45,840 FF, 155 DP16KD in release 1.2; release 1.1 had 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Every release part passing but the listed handoff miss | release 1.2: the full set ended `85 passed, 2 failed` on two time-outs, and both tests passed alone on the same commit | the release flow's background parts were not held back under autogroup scheduling; fixed in commit 1607a3d, not yet run in a release (known issue 25) |
 | Handoff within half a fine cell below 35 dB-Hz | release 1.2, the same as release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
 
 ## Known issues
@@ -364,11 +369,12 @@ try first for each path.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set took 88 minutes within the release 1.1 run and 117
-    minutes within the release 1.2 run, whose other parts loaded the machine
-    more, because the whole-capture tests simulate 200 ms (9.8 M core
-    cycles) each and snapshot_stamp two captures (87 minutes in release
-    1.2); it is not in CI.
+11. The full set took 88 minutes within the release 1.1 run and 222
+    minutes within the release 1.2 run (on a machine with slower cores, and
+    at half a core a test for two and a half hours, known issue 25), because
+    the whole-capture tests simulate 200 ms (9.8 M core cycles) each and
+    snapshot_stamp two captures (171 minutes in release 1.2); it is not in
+    CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write; the host sees every record the bridge had taken and
     then the job-end record with ERROR 2.
@@ -380,9 +386,9 @@ try first for each path.
 14. Planted fault M02 (reset value of the segment store's write address) is
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
-15. The netlist smoke test runs only registers and single_pass (about 1,000
-    core cycles/s in the release 1.2 run, so a whole-capture test would take
-    about 2.7 hours). The
+15. The netlist smoke test runs only registers and single_pass (about 400
+    core cycles/s in the release 1.2 run and 1,000 in release 1.1's, so a
+    whole-capture test would take 3 to 7 hours). The
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
     there, and the block RAM and multiplier models it uses were written for
@@ -485,3 +491,15 @@ try first for each path.
     at least 368,635 updates after the scan ends. That is an argument, not a
     run. The accumulator unit test acc_walk_held catches such a read at the
     largest skew the interlock allows (runs/toptb/scan-dmax.md).
+25. The release 1.2 run's full set failed on two time-outs, not on a check:
+    capture_slow and capture_fast were killed at 7,200 s. The machine's
+    kernel schedules by autogroup, the release flow starts each part in a
+    session of its own, and so the nice 10 of the background parts did not
+    hold them back: the detection and both handoff runs took about 10 of the
+    15 cores and the seven simulations of the full set ran at half a core
+    each. After the model runs' groups were set to nice 19 by hand, the rest
+    of the set ran at a whole core a test, and both tests passed alone on
+    the same commit (2,449 and 2,324 s, runs/toptb/full-set.md). Commit
+    1607a3d sets each background part's group to nice 10; no release has
+    run with it, so a release whose full set passes as a part is still to
+    be run.

@@ -18,7 +18,8 @@ make model-cubic BUILD=/var/cache/h14-build
 ```
 
 runs `acqruns --threads 3 cubic OUTDIR` in 2 s and ended
-`97 passed, 0 failed` on commit 19af3fd. The same run is part of
+`97 passed, 0 failed` in development. In the release run of commit 25ece71
+it ended the same with the figures below, in 10 s. The same run is part of
 `make model-runs-basic`, so `make model-runs` and the release's "model runs"
 part run it too.
 

@@ -66,13 +66,14 @@ segment's first block, at the earliest three cycles after the pass's setup,
 so their reset values never reach the mixer. They stay in the table marked
 `equivalent`, and M12 was drawn in their place from the same lines.
 
-Draw 5 follows the release 1.2 changes on commit 83db4b0. The lane front end
+Draw 5 follows the release 1.2 changes. The lane front end
 now carries the segment chirp in its block record, so the registers of M09
 and M11 are deleted and their rows are marked `removed-deleted`. M12's line
 was rewritten into the sampler's NCO start, and its fault follows it. The
 draw took three rows from the lines added since b79ba39 in the front end and
 the SPI slave (`flow/mutants.py draw --seed 21 --count 3 --new-since b79ba39`),
-and `flow/mutants.py run --only M12 M13 M14 M15` gave:
+and `flow/mutants.py run --build build --only M12 M13 M14 M15` on commit
+25ece71 gave `4 passed, 0 failed`:
 
 | Row | Fault | Check | Result |
 |---|---|---|---|

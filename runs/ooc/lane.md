@@ -27,7 +27,7 @@ replica write, and was not run.
 | 4 | enables closed in reset | 88.11 | 12,267 | 3,415 | 20,963 | 14,041 | 35 | 56 |
 | 5 | back end registered after the inverse transform (commit 4a28718) | 94.82 | 12,225 | 3,417 | 20,933 | 14,148 | 35 | 56 |
 | 6 | jerk term (commit d30ed60) | 80.88 | 12,572 | 3,551 | 21,574 | 14,420 | 35 | 56 |
-| 7 | segment chirp in the block record (commit 83db4b0) | 92.83 | 12,678 | 3,550 | 21,672 | 14,372 | 35 | 56 |
+| 7 | segment chirp in the block record (commit 100067c) | 92.83 | 12,678 | 3,550 | 21,672 | 14,372 | 35 | 56 |
 
 The transform sources were being changed between runs 1 and 3, so the LUT
 and EBR differences between those runs are not due to the lane changes alone.
@@ -151,7 +151,7 @@ empty, so both values belong to the record's own pass and segment whatever
 the queue depth or the issuer's lead. The two segment registers (80 flops) are
 gone and the record is 32 bits wider, 48 flops fewer in all.
 
-`make lane-ooc LANE_OOC_SEEDS="1 2"` on commit 83db4b0:
+`make lane-ooc LANE_OOC_SEEDS="1 2"` on commit 25ece71 (the lane RTL of 100067c):
 
     seed 1: Info: Max frequency for clock 'clk': 92.83 MHz (PASS at 65.00 MHz)
     seed 2: Info: Max frequency for clock 'clk': 90.17 MHz (PASS at 65.00 MHz)

@@ -1,13 +1,16 @@
 # Full-device place and route
 
-## Release run, commit 5803264
+## Release run, commit 25ece71
 
 `make pnr` as a part of `make release` (runs/release/release-1.2.md), from a
-fresh clone of commit 5803264 with an empty build folder, yosys 0.69
+fresh clone of commit 25ece71 with an empty build folder, yosys 0.69
 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
 (committed) to 4 side by side, no allow-fail or allow-unconstrained option.
-It took 58 minutes after 4 minutes of synthesis, beside the full top-level
-set, the detection and the handoff runs.
+It took 123 minutes after 8 minutes of synthesis, beside the full top-level
+set, the detection and the handoff runs, on a machine with 2.0 GHz cores
+that the release's parts loaded beyond its 15 cores (58 minutes for the same
+four seeds in an earlier run of the same files on another machine). Every
+figure below is the same as in that run.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -24,7 +27,7 @@ worst routed delay is 1.88 ns (`u_core.u_capture.count_held[36]`, adc_clk to
 clk_core), against bounds of 10.17 ns and more. The bitstream of seed 1
 packs (1,694,836 bytes).
 
-| Cell | Release 1.2 (5803264) | Release 1.1 (282238d) | Available |
+| Cell | Release 1.2 (25ece71) | Release 1.1 (282238d) | Available |
 |---|---|---|---|
 | LUT4 before packing (logic, carry, RAM) | 59,900 | 59,885 | 83,640 |
 | TRELLIS_COMB | 64,694 | 64,671 | 83,640 |

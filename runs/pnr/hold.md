@@ -117,7 +117,7 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
-The release run of commit 5803264 (runs/release/release-1.2.md), worst hold
+The release run of commit 25ece71 (runs/release/release-1.2.md), worst hold
 slack in ns, 0 violating endpoints on every seed:
 
 | Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |

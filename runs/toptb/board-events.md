@@ -11,21 +11,29 @@ lock_capture, lock_trace_single and lock_trace_continuous in
 (lock_drop_fast) and `+unlock_mode=2` (lock_drop_stopped). The test plan
 (Board event tests) gives what each one checks.
 
-Built with `make toptb-build BUILD=/var/cache/h17-build TOPTB_JOBS=4` on the
-RTL of commit 83db4b0 (unchanged on this branch) and run with
+The tests were written and first run on the RTL of release 1.2's lane
+change, before the SPI slave and accumulator fixes, in a history that was not
+kept. They were run again on commit 25ece71, the release 1.2 RTL, with
+`make toptb-build TOPTB_JOBS=4` and
 
 ```
 python3 tb/top/run_tests.py --bin build/toptb/obj/Vtb_top --out build/toptb/lock --set smoke --jobs 4 \
-  --only lock_drop_fast lock_drop_stopped lock_capture lock_trace_single lock_trace_continuous
+  --only lock_drop_fast lock_drop_stopped lock_capture lock_trace_single lock_trace_continuous \
+  spi_release usb_reset_stopped usb_stop_trace
 ```
 
+under nice beside the release run (hence 2,000 to 3,400 core cycles/s):
+
 ```
-PASS lock_capture: 102 checks passed, 0 failed, exit code 0 (68 s, 8009 core cycles/s)
-PASS lock_trace_single: 79 checks passed, 0 failed, exit code 0 (78 s, 6682 core cycles/s)
-PASS lock_drop_fast: 82 checks passed, 0 failed, exit code 0 (94 s, 6860 core cycles/s)
-PASS lock_drop_stopped: 82 checks passed, 0 failed, exit code 0 (95 s, 6723 core cycles/s)
-PASS lock_trace_continuous: 80 checks passed, 0 failed, exit code 0 (70 s, 7332 core cycles/s)
-5 passed, 0 failed
+PASS lock_capture: 102 checks passed, 0 failed, exit code 0 (224 s, 2427 core cycles/s)
+PASS lock_trace_single: 79 checks passed, 0 failed, exit code 0 (260 s, 2007 core cycles/s)
+PASS lock_drop_fast: 82 checks passed, 0 failed, exit code 0 (300 s, 2138 core cycles/s)
+PASS lock_drop_stopped: 82 checks passed, 0 failed, exit code 0 (304 s, 2112 core cycles/s)
+PASS usb_reset_stopped: 21 checks passed, 0 failed, exit code 0 (3 s, 3324 core cycles/s)
+PASS lock_trace_continuous: 80 checks passed, 0 failed, exit code 0 (213 s, 2411 core cycles/s)
+PASS usb_stop_trace: 23 checks passed, 0 failed, exit code 0 (182 s, 2556 core cycles/s)
+PASS spi_release: 65 checks passed, 0 failed, exit code 0 (254 s, 3394 core cycles/s)
+8 passed, 0 failed
 ```
 
 Some figures from the logs:
@@ -64,13 +72,15 @@ none of them in the RTL:
 ### Planted wrong expectations
 
 Each new check was seen to fail with `+spoil=` (a list of names), run once
-per test with all of its names:
+per test with all of its names. The figures are those of the runs on commit
+25ece71, with the `cut` spoil as corrected below (the first runs had one
+check fewer failing in each trace test):
 
 | Run | Result | Names |
 |---|---|---|
 | lock_capture `+unlock_mode=2` | 66 passed, 36 failed | quiet, first, outcome, reset, lost, record, error1, count, stamp, word, setup, sample, capture, follow, held, causeheld, rate |
-| lock_trace_single | 59 passed, 20 failed | quiet, outcome, lost, record, setup, next, stream, after, cut, follow, held, causeheld, rate, reset |
-| lock_trace_continuous `+unlock_mode=1` | 59 passed, 21 failed | the same |
+| lock_trace_single | 58 passed, 21 failed | quiet, outcome, lost, record, setup, next, stream, after, cut, follow, held, causeheld, rate, reset |
+| lock_trace_continuous `+unlock_mode=1` | 58 passed, 22 failed | the same |
 | lock_drop `+unlock_mode=1` | 78 passed, 4 failed | follow, held, causeheld, rate |
 
 In those runs only the shared checks still passed (port rules and release
@@ -113,10 +123,12 @@ under Board event tests) check the outcomes that the clock and reset plan
 gives for an SPI frame whose CS_n is low across the release of the pin reset
 or of a loss of lock, and those that the interface specification (USB bridge
 records) gives for a usb reset written while usb_clk is stopped and for a
-continuous trace shot running through a stop. They were run on the RTL of
-commit 83db4b0 with the testbench of this branch, alone and within the smoke
-set (`run_tests.py --set smoke --jobs 3`, 6,500 to 9,500 core cycles per
-second).
+continuous trace shot running through a stop. They were first run on the
+RTL of release 1.2's lane change, alone and within the smoke set
+(`run_tests.py --set smoke --jobs 3`, 6,500 to 9,500 core cycles per
+second), which is where the SPI slave's fault below was found; the wall times
+in the table are from those runs. On commit 25ece71 they passed with the
+same check counts and figures (run above).
 
 | Test | Result | Figures | Wall |
 |---|---|---|---|
@@ -133,7 +145,8 @@ passing as they did on the same binary without the new tests (`31 passed,
 
 A copy of `acq_ctl_spi.v` whose frame start drops `&& cs_seen_high` was built
 outside the checkout (`TOPTB_DESIGN` pointing at the copy, build folder of
-its own). spi_release fails 8 of its 65 checks on it: MISO and the register
+its own), last from the RTL of commit 25ece71. spi_release fails 8 of its 65
+checks on it: MISO and the register
 map in the three stopped-clock cases whose CS_n falls while clk_core is
 stopped, and in the pin case whose CS_n falls 5 ns before the release. The
 slave then starts a frame at the first clk_core cycle after the register

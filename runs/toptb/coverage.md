@@ -1,8 +1,9 @@
 # Line coverage of the RTL
 
-## Release run, commit 5803264
+## Release run, commit 25ece71
 
-The full set of the release run (85 tests, runs/release/release-1.2.md):
+The full set of the release run (83 of its 85 tests, runs/release/release-1.2.md;
+capture_slow and capture_fast timed out and wrote no coverage data):
 97.4 % (2,800 of 2,875 lines) against the 90 % target. acq_sequencer.v rose
 from 313 to 316 of 323 lines, and the lane front end has 241 lines after the
 segment registers left it, 2 of them not run. The other files below 100 %

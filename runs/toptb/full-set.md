@@ -1,37 +1,68 @@
 # Top-level testbench, full set
 
-## Release run, commit 5803264
+## Release run, commit 25ece71
 
 The full set as a part of `make release` (runs/release/release-1.2.md), from
 an empty build folder, with line coverage (`make toptb-coverage
 TOPTB_JOBS=7`, runs/toptb/coverage.md), every test against the reference
-model. It ended `87 passed, 0 failed` (85 tests and the two stall
-identities) after 117 minutes with its build, with 97.4 % line coverage
-(2,800 of 2,875 lines). The longest test was snapshot_stamp (5,228 s).
-For its first hour the machine also ran place and route, the detection and
-handoff runs and other simulation work, so the whole-capture tests ran at
-1,800 to 2,800 core cycles/s against about 5,000 later. The new tests:
+model. It ended `85 passed, 2 failed` (85 tests and the two stall
+identities) after 222 minutes with its build, with 97.4 % line coverage
+(2,800 of 2,875 lines). The two failures are time-outs, not failed checks:
+
+    FAIL capture_slow: time-out after 7200 s (7200 s)
+    FAIL capture_fast: time-out after 7200 s (7200 s)
+
+The cause is the release flow's scheduling on this machine, whose kernel has
+autogroup scheduling on. Every release part runs in a session of its own, so
+each is a scheduling group, and the groups share the cores equally whatever
+their nice values. The three model runs (detection and both handoff runs,
+under nice 10 with 3 to 6 threads each) thus held about 10 of the 15 cores,
+and the full set's seven simulations ran at about half a core each
+(1,200 core cycles/s for the first whole-capture tests against 3,000 to
+4,400 at a whole core). At 08:05, 2 hours 34 minutes into the run and after
+both captures had timed out, the three model runs' groups were set to nice 19
+by hand (`echo 19 > /proc/PID/autogroup`), and the simulations then ran at a
+whole core each. Commit 1607a3d makes the flow lower a background part's
+group as well; no release has run with it yet.
+
+Both tests were then run alone on the same RTL and testbench (commit 25ece71
+with documents changed only), two at a time beside the end of the release
+run, without coverage:
+
+    python3 tb/top/run_tests.py --bin build/toptb/obj/Vtb_top --out build/rerun/capture --set full --jobs 2 \
+      --only capture_slow capture_fast
+    PASS capture_fast: 30 checks passed, 0 failed, exit code 0 (2324 s, 4388 core cycles/s)
+    PASS capture_slow: 30 checks passed, 0 failed, exit code 0 (2449 s, 4244 core cycles/s)
+    2 passed, 0 failed
+
+These are the check counts of release 1.1's run. The coverage figure is
+without these two tests: a run killed at its time-out writes no coverage
+data.
+
+The other whole-capture tests took 2,893 s (trace_capture_end) to 10,281 s
+(snapshot_stamp, two captures) in the release run, most of it at half a
+core. The new tests of release 1.2:
 
 | Test | Verdict | Checks | Wall time | Core cycles/s |
 |---|---|---|---|---|
-| lock_drop_fast | PASS | 82 passed, 0 failed | 109 s | 5,928 |
-| lock_drop_stopped | PASS | 82 passed, 0 failed | 105 s | 6,113 |
-| lock_capture | PASS | 102 passed, 0 failed | 78 s | 6,972 |
-| lock_trace_single | PASS | 79 passed, 0 failed | 86 s | 6,065 |
-| lock_trace_continuous | PASS | 80 passed, 0 failed | 85 s | 6,066 |
-| spi_release | PASS | 65 passed, 0 failed | 116 s | 7,431 |
-| usb_reset_stopped | PASS | 21 passed, 0 failed | 2 s | 5,562 |
-| usb_stop_trace | PASS | 23 passed, 0 failed | 79 s | 5,911 |
-| handoff_refine | PASS | 154 passed, 0 failed | 1,569 s | 4,668 |
-| handoff_third | PASS | 171 passed, 0 failed | 1,601 s | 4,861 |
-| handoff_keep_one | PASS | 193 passed, 0 failed | 1,759 s | 5,157 |
-| handoff_t5b_miss | PASS | 175 passed, 0 failed | 1,634 s | 5,270 |
-| handoff_rerun | PASS | 219 passed, 0 failed | 1,921 s | 5,392 |
-| handoff_jerk_sign | PASS | 156 passed, 0 failed | 1,369 s | 5,347 |
+| lock_drop_fast | PASS | 82 passed, 0 failed | 178 s | 3,623 |
+| lock_drop_stopped | PASS | 82 passed, 0 failed | 216 s | 2,971 |
+| lock_capture | PASS | 102 passed, 0 failed | 171 s | 3,184 |
+| lock_trace_single | PASS | 79 passed, 0 failed | 172 s | 3,042 |
+| lock_trace_continuous | PASS | 80 passed, 0 failed | 172 s | 2,992 |
+| spi_release | PASS | 65 passed, 0 failed | 233 s | 3,714 |
+| usb_reset_stopped | PASS | 21 passed, 0 failed | 4 s | 3,224 |
+| usb_stop_trace | PASS | 23 passed, 0 failed | 163 s | 2,846 |
+| handoff_refine | PASS | 154 passed, 0 failed | 2,783 s | 2,632 |
+| handoff_third | PASS | 171 passed, 0 failed | 2,512 s | 3,099 |
+| handoff_keep_one | PASS | 193 passed, 0 failed | 2,672 s | 3,394 |
+| handoff_t5b_miss | PASS | 175 passed, 0 failed | 2,552 s | 3,374 |
+| handoff_rerun | PASS | 219 passed, 0 failed | 3,009 s | 3,442 |
+| handoff_jerk_sign | PASS | 156 passed, 0 failed | 2,110 s | 3,470 |
 
     PASS stall_identity: records and 1 grids identical
     PASS jerk_stall_identity: records and 14 grids identical
-    87 passed, 0 failed
+    85 passed, 2 failed
 
 
 ## Release run, commit 282238d

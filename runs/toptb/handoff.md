@@ -43,8 +43,10 @@ PASS handoff_t5b_miss: 175 checks passed, 0 failed, exit code 0 (1210 s, 7113 co
 ```
 
 Up to four of these runs shared the machine with other work. The binary
-was built from commit 5d908e6 (no RTL change), and a later edit to one
-comment of the driver was not run. Every job's records and pass grids, the
+was built in development on the RTL of release 1.1 (the handoff driver
+changed no RTL), and a later edit to one comment of the driver was not run.
+The four new tests passed again with the same check counts in the full set
+of the release run of commit 25ece71 (runs/toptb/full-set.md). Every job's records and pass grids, the
 reruns' included, equal the model's, and every refine of a snapshot with
 the signal is within -1.29 to +2.20 Hz of the truth.
 

@@ -1,13 +1,15 @@
 # Netlist smoke test
 
-## Release run, commit 5803264
+## Release run, commit 25ece71
 
 `make netlist-smoke NETLIST_JOBS=2` as a part of `make release`
 (runs/release/release-1.2.md), on the netlist of the release's own
-synthesis, from an empty build folder: `2 passed, 0 failed` in 39 minutes
-with the build. registers passed 77 checks (82 s, 956 core cycles/s) and
-single_pass 23 checks (467 s, 982 core cycles/s), every record and all
-65,536 cells of the pass equal to the model. The board event tests of
+synthesis, from an empty build folder: `2 passed, 0 failed` in 95 minutes
+with the build. registers passed 77 checks (177 s, 444 core cycles/s) and
+single_pass 23 checks (1,200 s, 382 core cycles/s), every record and all
+65,536 cells of the pass equal to the model. The machine of this run has
+2.0 GHz cores and was loaded beyond its 15 cores for most of the part; the
+release 1.1 figures below came from another machine. The board event tests of
 release 1.2 need testbench taps that the netlist lacks and were not run on
 it.
 

@@ -65,7 +65,7 @@ checking s_dmax and s_dmin on every scan word.
 
 ## The second path and its fix
 
-`acc_walk_next_pass` failed on the RTL of 6cf43d3:
+`acc_walk_next_pass` failed on the accumulator RTL of release 1.1 (commit b79ba39):
 
 ```
   scan word 16380 of pass 0: dmax 1 dmin 0, pass 5 -6
@@ -80,7 +80,7 @@ Both lanes' first pass 1 updates of segment 19 were granted two cycles after
 the scan's end, the scan was armed at once and copied pass 1's walk into
 scan_dmax, and the last four words of pass 0, still in the 9-stage read-out,
 left with it. The cooldown of 31 cycles delays only the scan's start. The
-copy now waits for the end of the cooldown as well (commit 99662fd), 32
+copy now waits for the end of the cooldown as well (commit 100067c), 32
 cycles after the scan's end. With 20 segments a pass this cannot happen in the integrated
 design, but the specification lets a pass have two segments, and the
 accumulator's own tests use such passes.
@@ -111,8 +111,8 @@ PASS jerk_stall_identity: records and 14 grids identical
 
 | Run | RTL | Result |
 |---|---|---|
-| accum-test, `acc_walk_held` | 6cf43d3 and fixed | pass, 0 words with a wrong dmax or dmin |
-| accum-test, `acc_walk_next_pass` | 6cf43d3 | fail, 4 words |
+| accum-test, `acc_walk_held` | b79ba39 and fixed | pass, 0 words with a wrong dmax or dmin |
+| accum-test, `acc_walk_next_pass` | b79ba39 | fail, 4 words |
 | accum-test | fixed | 66 passed, 0 failed (behavioural macro), 33 passed, 0 failed (prototype wrapper, no directed cases), 1.0 min with its builds |
 | accum-mutants | fixed | 20 planted faults caught, 4.4 min at three jobs |
 | toptb-smoke | fixed | 31 passed, 0 failed, 5.6 min at three tests at a time (jerk_job 187 s, 32 checks) |
