@@ -75,7 +75,7 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit b315435 it took 8 minutes and ended `21 passed, 0 failed`
+clone of commit d72094a it took 18 minutes and ended `21 passed, 0 failed`
 (runs/ci/clean-clone.md).
 
 Outside CI:
@@ -257,7 +257,7 @@ the landing before it:
 | Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 57.44 to 68.90 MHz, clk_sram 122.37 to 136.65 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.88 ns); bitstream packs | runs/release/release-1.2.md, runs/pnr/full-device.md, runs/pnr/hold.md |
 | Line coverage 90 % | 97.4 % (2,800 of 2,875 lines) over the full set without the two tests that timed out | runs/release/release-1.2.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 8 minutes on a clean clone of b315435 (the release run's CI part also passed, in 25 minutes under nice) | runs/ci/clean-clone.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 18 minutes on a clean clone of d72094a, on a machine with 2.0 GHz cores (the release run's CI part also passed, in 54 minutes under nice) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 

@@ -1,37 +1,36 @@
 # CI on a clean clone
 
-## Commit b315435 (release 1.2 and its records)
+## Commit d72094a (release 1.2 and its records)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
-b315435 (release 1.2, commit 5803264, with its run records on top), 05:04 to
-05:12 (8 minutes) on an otherwise idle machine. It ended `21 passed, 0
-failed`. The top-level smoke set now has 39 tests and runs four at a time
-(407 s). Later commits change only this record and the README. An earlier
-clean clone of commit 83db4b0, the first RTL change of release 1.2, ended
-`21 passed, 0 failed` in 16 minutes while four other simulations ran.
+d72094a (release 1.2, commit 25ece71, with the release flow's scheduling fix
+and the run records on top), 09:40 to 09:58 UTC (18 minutes) on an otherwise
+idle machine with 2.0 GHz cores. It ended `21 passed, 0 failed`. The
+top-level smoke set has 39 tests and runs four at a time (858 s). Later
+commits change only this record and the README.
 
 ```
 ok   constraints (0 s)
-ok   documents (1 s)
-ok   flow self-test (4 s)
-ok   four-state run (5 s)
-ok   lint (7 s)
-ok   reference model (9 s)
-ok   fft unit (8 s)
-ok   infrastructure unit (29 s)
-ok   model tests (21 s)
-ok   lane trace probe (36 s)
-ok   control unit (69 s)
-ok   peak search unit (5 s)
-ok   capture unit (27 s)
-ok   accumulator unit (70 s)
-ok   lane unit (97 s)
-ok   synthesis (181 s)
+ok   documents (2 s)
+ok   flow self-test (12 s)
+ok   lint (18 s)
+ok   four-state run (18 s)
+ok   reference model (26 s)
+ok   fft unit (22 s)
+ok   model tests (52 s)
+ok   infrastructure unit (82 s)
+ok   lane trace probe (106 s)
+ok   peak search unit (13 s)
+ok   control unit (209 s)
+ok   accumulator unit (166 s)
+ok   capture unit (73 s)
+ok   lane unit (261 s)
+ok   synthesis (454 s)
 ok   resources (0 s)
-ok   pack (15 s)
-ok   netlist cell models (20 s)
-ok   planted faults (332 s)
-ok   top-level smoke (407 s)
+ok   pack (37 s)
+ok   netlist cell models (51 s)
+ok   planted faults (917 s)
+ok   top-level smoke (858 s)
 21 passed, 0 failed
 ```
 
