@@ -497,7 +497,7 @@ try first for each path.
     session of its own, and so the nice 10 of the background parts did not
     hold them back: the detection and both handoff runs took about 10 of the
     15 cores and the seven simulations of the full set ran at half a core
-    each. After the model runs' groups were set to nice 19 by hand, the rest
+    each. After the model runs' groups were set to nice 19 outside the flow, the rest
     of the set ran at a whole core a test, and both tests passed alone on
     the same commit (2,449 and 2,324 s, runs/toptb/full-set.md). Commit
     1607a3d sets each background part's group to nice 10; no release has

@@ -61,7 +61,7 @@ parts had no effect between them. The detection and both handoff runs (3 to
 6 threads each) held about 10 of the 15 cores, and the full set's seven
 simulations ran at about half a core each, 1,200 core cycles/s in the first
 whole-capture tests. Both captures were killed at 7,200 s. At 08:05 the
-three model runs' groups were set to nice 19 by hand (`echo 19 >
+three model runs' groups were set to nice 19 outside the flow (`echo 19 >
 /proc/PID/autogroup`), which changes no result of theirs, and the remaining
 simulations ran at a whole core each (2,600 to 4,600 core cycles/s).
 

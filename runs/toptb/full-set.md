@@ -21,7 +21,7 @@ and the full set's seven simulations ran at about half a core each
 (1,200 core cycles/s for the first whole-capture tests against 3,000 to
 4,400 at a whole core). At 08:05, 2 hours 34 minutes into the run and after
 both captures had timed out, the three model runs' groups were set to nice 19
-by hand (`echo 19 > /proc/PID/autogroup`), and the simulations then ran at a
+outside the flow (`echo 19 > /proc/PID/autogroup`), and the simulations then ran at a
 whole core each. Commit 1607a3d makes the flow lower a background part's
 group as well; no release has run with it yet.
 
