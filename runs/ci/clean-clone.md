@@ -7,7 +7,7 @@ d72094a (release 1.2, commit 25ece71, with the release flow's scheduling fix
 and the run records on top), 09:40 to 09:58 UTC (18 minutes) on an otherwise
 idle machine with 2.0 GHz cores. It ended `21 passed, 0 failed`. The
 top-level smoke set has 39 tests and runs four at a time (858 s). Later
-commits change only this record and the README.
+commits change only run records and the README.
 
 ```
 ok   constraints (0 s)
