@@ -324,6 +324,7 @@ module acq_sequencer (
     wire running = state == CHECK || state == CLEAR || state == CLEAR_WAIT ||
                    state == PRN_FIND || state == REPLICA || state == LOAD ||
                    state == PASS || state == END_LANES || state == STOP_FLUSH || state == DRAIN;
+    wire ending  = state == JOB_END || state == SETTLE || state == PEAK_WAIT;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -675,8 +676,9 @@ module acq_sequencer (
                     state <= IDLE;
             endcase
 
-            // An sram reset aborts at once through a datapath reset
-            if (running && sram_reset) begin
+            // An sram reset aborts at once through a datapath reset, also once
+            // the job-end entry is queued, so records waiting on the host are dropped
+            if ((running || (ending && error != 4'd2)) && sram_reset) begin
                 error      <= 4'd2;
                 job_error <= 1'b1;
                 abort_req  <= 1'b1;
