@@ -665,7 +665,7 @@ module acq_sequencer (
                     state <= PEAK_WAIT;
 
                 PEAK_WAIT:
-                    if ((!fifo_pi_not_empty && !peak_busy) || error == 4'd2) begin
+                    if ((!fifo_pi_not_empty && !peak_busy && !sram_reset) || error == 4'd2) begin
                         busy    <= 1'b0;
                         done    <= 1'b1;
                         job_end <= 1'b1;
