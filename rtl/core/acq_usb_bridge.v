@@ -1,15 +1,11 @@
 // Record bridge from clk_core to a 245-style synchronous FIFO on clk_usb.
-// Candidate and job-end records are written into a core-side buffer and stay
-// there until the usb side has seen their last word accepted, which it
-// reports with a Gray count of completed records. A record is sent only once
-// its last word is in the buffer. Trace records come from the
-// trace unit's port and go straight into the word FIFO, only at a record
-// boundary with no candidate record waiting. They are never sent again: the
-// usb side counts the completed ones, and after a restart the core counts the
-// rest as lost. Words cross through a small FIFO; the usb side keeps the
-// words in flight and sends a rejected word again. A usb reset, or a word
-// accepted after a rejected one, restarts the stream from the first candidate
-// record not yet completed.
+// Candidate and job-end records wait in a core-side buffer until the usb side
+// reports their last word taken, and every trace record is copied into a
+// small store as it is pushed. The usb side drives one word at a time, only
+// once the word before it is resolved, so the chip can never take a word out
+// of order and a refused word is simply driven again. A usb reset that cuts a
+// record on the pins has the core push that record again first, and the usb
+// side skips the words the chip had already taken, so the host sees it whole.
 
 module acq_usb_bridge #(
     parameter BUF_DEPTH = 1024,
@@ -61,8 +57,15 @@ module acq_usb_bridge #(
   reg  [3:0]         trace_pushed;
   reg  [4:0]         lost_left;
   reg                fifo_enable;
+  reg  [2:0]         store_slot;
+  reg  [2:0]         store_word;
+  reg                replay;
+  reg  [2:0]         replay_slot;
+  reg  [3:0]         replay_word;
+  reg                replay_hold;
 
   wire [16:0] buf_rdata;
+  wire [15:0] store_rdata;
   wire        buf_read;
   wire        fifo_ready;
   wire        usb_up;
@@ -102,6 +105,11 @@ module acq_usb_bridge #(
   acq_sync2 #(.WIDTH(4)) u_trace_sync (.clk(clk_core), .rst_n(rst_core_n), .d(traces_gray), .q(traces_gray_sync));
   acq_sync2 #(.WIDTH(3)) u_res_sync (.clk(clk_core), .rst_n(rst_core_n), .d(resent_gray), .q(resent_gray_sync));
 
+  // cut record kind, settled before the stream is released and sampled only after usb_up rises
+  wire taken_trace;
+  wire cut_trace;
+  acq_sync2 u_cut_sync (.clk(clk_core), .rst_n(rst_core_n), .d(taken_trace), .q(cut_trace));
+
   genvar k;
   generate
     for (k = 0; k < CBITS; k = k + 1) begin : g_ack_bin
@@ -121,23 +129,43 @@ module acq_usb_bridge #(
   assign resent  = resent_done != resent_seen;
   assign dropped = lost_left != 5'd0;
 
-  // Record choice. A candidate record goes first whenever one waits, and a
-  // trace record starts only at a boundary with none waiting, while fewer
-  // than eight trace records are incomplete, so the 4-bit count never wraps.
+  // Record choice. A cut trace record pushed again goes first, then a
+  // candidate record whenever one waits. A trace record starts only at a
+  // boundary with none waiting, while fewer than eight trace records are
+  // incomplete, so the 4-bit count never wraps and no store slot is reused
+  // before its record is complete.
   wire [3:0] traces_open = trace_pushed - traces_done;
   wire       trace_room  = traces_open < 4'd8;
-  wire       boundary    = !in_trace && !hold_valid && (send_ptr == rec_end);
+  wire       boundary    = !in_trace && !hold_valid && !replay && (send_ptr == rec_end);
   wire       trace_start = boundary && tr_valid && sending && fifo_ready && trace_room;
   wire       trace_push  = in_trace && !trace_cut && sending && fifo_ready;
   wire       trace_drop  = in_trace && (trace_cut || !sending);
 
   assign tr_ready = trace_start || trace_push || trace_drop;
 
-  wire push_cand  = sending && hold_valid && fifo_ready && !in_trace;
+  // A cut trace record is replayed from the store once its last word is in
+  // it, so the record being framed is taken to its end first.
+  wire replay_go   = sending && replay && !in_trace;
+  wire push_replay = replay_go && replay_hold && fifo_ready;
+  wire store_read  = replay_go && !replay_word[3] && (!replay_hold || push_replay);
+
+  wire push_cand  = sending && hold_valid && fifo_ready && !in_trace && !replay;
   wire push_trace = tr_valid && (trace_start || trace_push);
-  wire push       = push_cand || push_trace;
+  wire push       = push_replay || push_cand || push_trace;
   assign buf_read = sending && (send_ptr != rec_end) && (!hold_valid || push_cand);
-  wire trace_end  = tr_valid && tr_ready && tr_last;
+  wire trace_take = tr_valid && tr_ready;
+  wire trace_end  = trace_take && tr_last;
+
+  // Trace record store, one slot per record by push count. Trace records
+  // are always eight words, so a replayed record ends at word 7.
+  wire [5:0] store_waddr = trace_start ? {trace_pushed[2:0], 3'd0} : {store_slot, store_word};
+
+  acq_sram_1r1w #(.WIDTH(16), .DEPTH(64), .ABITS(6)) u_store (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .wen(trace_take), .waddr(store_waddr), .wdata(tr_data),
+    .ren(store_read), .raddr({replay_slot, replay_word[2:0]}), .rdata(store_rdata));
+
+  wire [3:0] restart_pushed = traces_done + {3'd0, cut_trace};
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -156,6 +184,12 @@ module acq_usb_bridge #(
       trace_pushed <= 4'd0;
       lost_left    <= 5'd0;
       fifo_enable  <= 1'b0;
+      store_slot   <= 3'd0;
+      store_word   <= 3'd0;
+      replay       <= 1'b0;
+      replay_slot  <= 3'd0;
+      replay_word  <= 4'd0;
+      replay_hold  <= 1'b0;
     end else begin
       fifo_enable <= sending;
 
@@ -176,7 +210,7 @@ module acq_usb_bridge #(
         resent_seen <= resent_seen + 3'd1;
 
       // A trace record counts as pushed with its first word. One cut by a
-      // restart is still taken from the trace unit to its end, and dropped.
+      // usb reset is still taken from the trace unit to its end, and stored.
       if (trace_start && !tr_last)
         in_trace <= 1'b1;
       else if (trace_end)
@@ -186,19 +220,32 @@ module acq_usb_bridge #(
       else if (in_trace && !sending)
         trace_cut <= 1'b1;
 
+      if (trace_start) begin
+        store_slot <= trace_pushed[2:0];
+        store_word <= 3'd1;
+      end else if (trace_take) begin
+        store_word <= store_word + 3'd1;
+      end
+
       // Restart from the first candidate record not completed, once the usb
       // side is back and every completion it reported has been taken. The
-      // usb side releases its stream only after the words on the pins are
-      // resolved, so its counts are final before usb_up rises here. The
-      // trace records pushed and not completed are then lost.
+      // usb side releases its stream only after the word on the pins is
+      // resolved, so its counts and its cut record are final before usb_up
+      // rises here. A cut trace record is the oldest incomplete one, and the
+      // other trace records pushed and not completed are lost.
       if (!usb_up) begin
-        restart    <= 1'b1;
-        hold_valid <= 1'b0;
+        restart     <= 1'b1;
+        hold_valid  <= 1'b0;
+        replay      <= 1'b0;
+        replay_hold <= 1'b0;
       end else if (restart) begin
         if (!ack_pending) begin
           restart      <= 1'b0;
           send_ptr     <= free_ptr;
-          trace_pushed <= traces_done;
+          trace_pushed <= restart_pushed;
+          replay       <= cut_trace;
+          replay_slot  <= traces_done[2:0];
+          replay_word  <= 4'd0;
         end
       end else begin
         if (buf_read)
@@ -209,10 +256,19 @@ module acq_usb_bridge #(
           hold_valid <= 1'b0;
         if (trace_start)
           trace_pushed <= trace_pushed + 4'd1;
+
+        if (store_read)
+          replay_word <= replay_word + 4'd1;
+        if (store_read)
+          replay_hold <= 1'b1;
+        else if (push_replay)
+          replay_hold <= 1'b0;
+        if (push_replay && replay_word[3])
+          replay <= 1'b0;
       end
 
       if (usb_up && restart && !ack_pending)
-        lost_left <= lost_left - {4'd0, dropped} + {1'b0, trace_pushed - traces_done};
+        lost_left <= lost_left - {4'd0, dropped} + {1'b0, trace_pushed - restart_pushed};
       else if (dropped)
         lost_left <= lost_left - 5'd1;
     end
@@ -226,7 +282,8 @@ module acq_usb_bridge #(
   wire        word_valid;
   wire        word_take;
   wire [17:0] word;
-  wire [17:0] push_word = push_cand ? {1'b0, buf_rdata} : {1'b1, tr_last, tr_data};
+  wire [17:0] push_word = push_replay ? {1'b1, replay_word[3], store_rdata} :
+                          push_cand   ? {1'b0, buf_rdata} : {1'b1, tr_last, tr_data};
 
   // The write side is held in reset until the core has seen the stream go
   // down and restarted, so no word of a record cut by the reset gets in.
@@ -240,74 +297,73 @@ module acq_usb_bridge #(
 
   // usb side
 
-  // Completion counts and the words on the pins survive a usb reset and are
-  // cleared only with the core. The bridge chip is not reset with the usb
-  // domain, so it can still take the two words last driven, and they are
-  // resolved through the reset.
+  // Completion counts, the word on the pins and the words of its record
+  // that the chip has taken survive a usb reset and are cleared only with
+  // the core. The bridge chip is not reset with the usb domain, so it can
+  // still take the word last driven, and that word is resolved through the
+  // reset.
   wire keep_rst_n;
   acq_reset_sync u_keep (.clk(clk_usb), .rst_async_n(rst_core_n), .rst_n(keep_rst_n));
-
-  reg restart_pulse;
-  wire stream_rst_n = rst_usb_n && !restart_pulse;
 
   // The stream reset is held for two edges after its cause ends, which is
   // as long as the last word driven takes to be resolved.
   wire rst_n;
-  acq_reset_sync u_stream (.clk(clk_usb), .rst_async_n(stream_rst_n & rst_core_n), .rst_n(rst_n));
+  acq_reset_sync u_stream (.clk(clk_usb), .rst_async_n(rst_usb_n & rst_core_n), .rst_n(rst_n));
   assign stream_live = rst_n;
 
   wire stream_down;
   acq_sync2 #(.WIDTH(1), .RESET_VALUE(1'b1)) u_down (.clk(clk_usb), .rst_n(keep_rst_n), .d(!rst_n), .q(stream_down));
 
-  // words popped and not yet accepted
+  // words popped and not yet taken by the chip
   reg [17:0] queue [0:3];
   reg [1:0]  head;
   reg [2:0]  count;
-  reg [2:0]  sent;
 
-  // words on the pins, driven one and two edges ago
+  // head of the first record after the stream came up, and its words dropped
+  reg        first_record;
+  reg [4:0]  skipped;
+
+  // word on the pins, driven one and two edges ago
   reg [1:0]  flight;
-  reg [1:0]  tracked;
-  reg [1:0]  flight_last;
-  reg [1:0]  flight_trace;
-  reg        careful;
+  reg        flight_last;
+  reg        flight_trace;
 
-  // The word driven two edges ago is resolved with TXE# captured since. A
-  // word accepted behind a rejected one is out of order: it is never
-  // counted, and it restarts the stream.
-  wire       accepted = flight[1] && tracked[1] && !usb_txe_n_q;
-  wire       bounce   = flight[1] && !tracked[1] && !usb_txe_n_q;
-  wire       rejected = flight[1] && usb_txe_n_q;
-  wire       issue    = rst_n && (count > sent) && !usb_txe_n_q && !bounce &&
-                        (!careful || flight == 2'd0);
-  wire [1:0] issue_at = head + sent[1:0];
+  // words of the record on the pins at the host, for records up to 31 words
+  reg [4:0]  taken;
+  reg        taken_trace_q;
+
+  // The first record after a restart is the one a usb reset cut, if any,
+  // and the words of it that the chip already has are popped and dropped.
+  wire       skip     = first_record && (skipped < taken);
+  wire       accepted = flight[1] && !usb_txe_n_q;
+  wire       issue    = rst_n && (count != 3'd0) && !usb_txe_n_q && (flight == 2'd0);
   wire [2:0] count_after = count - {2'd0, accepted};
 
   assign word_take = word_valid && (count_after < 3'd4);
+  wire   word_keep = word_take && !skip;
 
   always @(posedge clk_usb)
-    if (word_take)
+    if (word_keep)
       queue[head + count[1:0]] <= word;
 
   always @(posedge clk_usb or negedge rst_n)
     if (!rst_n) begin
-      head  <= 2'd0;
-      count <= 3'd0;
-      sent  <= 3'd0;
+      head         <= 2'd0;
+      count        <= 3'd0;
+      first_record <= 1'b1;
+      skipped      <= 5'd0;
     end else begin
       if (accepted)
         head <= head + 2'd1;
-      count <= count_after + {2'd0, word_take};
+      count <= count_after + {2'd0, word_keep};
 
-      // A rejected word is sent again; the one behind it is already on the
-      // pins and no longer tracked.
-      if (rejected)
-        sent <= 3'd0;
-      else
-        sent <= sent - {2'd0, accepted} + {2'd0, issue};
+      if (word_take && skip)
+        skipped <= skipped + 5'd1;
+      if (word_keep)
+        first_record <= 1'b0;
     end
 
-  assign usb_d_o_d  = queue[issue_at][15:0];
+  assign usb_d_o_d  = queue[head][15:0];
   assign usb_wr_n_d = !issue;
   assign usb_d_oe_d = rst_n;
 
@@ -320,14 +376,15 @@ module acq_usb_bridge #(
   reg [2:0]       resent_gray_q;
   reg             partial;
 
-  wire accepted_last = accepted && flight_last[1];
+  wire accepted_last = accepted && flight_last;
 
   always @(posedge clk_usb or negedge keep_rst_n)
     if (!keep_rst_n) begin
       flight        <= 2'd0;
-      tracked       <= 2'd0;
-      flight_last   <= 2'd0;
-      flight_trace  <= 2'd0;
+      flight_last   <= 1'b0;
+      flight_trace  <= 1'b0;
+      taken         <= 5'd0;
+      taken_trace_q <= 1'b0;
       acks_bin      <= {CBITS{1'b0}};
       acks_gray_q   <= {CBITS{1'b0}};
       traces_bin    <= 4'd0;
@@ -335,47 +392,43 @@ module acq_usb_bridge #(
       resent_bin    <= 3'd0;
       resent_gray_q <= 3'd0;
       partial       <= 1'b0;
-      restart_pulse <= 1'b0;
-      careful       <= 1'b0;
     end else begin
-      flight       <= {flight[0], issue};
-      tracked      <= {tracked[0] && !rejected, 1'b1};
-      flight_last  <= {flight_last[0], queue[issue_at][16]};
-      flight_trace <= {flight_trace[0], queue[issue_at][17]};
+      flight <= {flight[0], issue};
+      if (issue) begin
+        flight_last  <= queue[head][16];
+        flight_trace <= queue[head][17];
+      end
 
-      restart_pulse <= bounce;
+      if (accepted) begin
+        taken         <= flight_last ? 5'd0 : taken + 5'd1;
+        taken_trace_q <= flight_trace && !flight_last;
+      end
 
-      // After a bounce the record is sent again one word at a time, so a
-      // TXE# that keeps toggling cannot stop it for ever.
-      if (bounce)
-        careful <= 1'b1;
-      else if (accepted_last)
-        careful <= 1'b0;
-
-      if (accepted_last && !flight_trace[1]) begin
+      if (accepted_last && !flight_trace) begin
         acks_bin    <= acks_bin + 1'b1;
         acks_gray_q <= (acks_bin + 1'b1) ^ ((acks_bin + 1'b1) >> 1);
       end
-      if (accepted_last && flight_trace[1]) begin
+      if (accepted_last && flight_trace) begin
         traces_bin    <= traces_bin + 4'd1;
         traces_gray_q <= (traces_bin + 4'd1) ^ ((traces_bin + 4'd1) >> 1);
       end
 
-      // A candidate word out of order leaves a fragment at the host. Trace
-      // records are not sent again, so their fragments are not counted here.
-      if (bounce)
-        partial <= !flight_trace[1];
-      else if (accepted)
-        partial <= !flight_last[1] && !flight_trace[1];
-      else if (stream_down && partial) begin
-        partial       <= 1'b0;
-        resent_bin    <= resent_bin + 3'd1;
-        resent_gray_q <= (resent_bin + 3'd1) ^ ((resent_bin + 3'd1) >> 1);
+      // A record cut by the reset counts as resent once its last word is
+      // taken after the release, however many resets it took.
+      if (accepted_last) begin
+        partial <= 1'b0;
+        if (partial) begin
+          resent_bin    <= resent_bin + 3'd1;
+          resent_gray_q <= (resent_bin + 3'd1) ^ ((resent_bin + 3'd1) >> 1);
+        end
+      end else if (stream_down && taken != 5'd0) begin
+        partial <= 1'b1;
       end
     end
 
   assign acks_gray   = acks_gray_q;
   assign traces_gray = traces_gray_q;
   assign resent_gray = resent_gray_q;
+  assign taken_trace = taken_trace_q;
 
 endmodule
