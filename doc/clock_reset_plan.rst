@@ -291,7 +291,9 @@ usb_clk, 2 after          usb stream and keep resets end. ``usb_d`` and ``usb_be
 clk_core 2                from the next edge, with usb_wr_n high until the first word.
 adc_clk 2                 adc reset ends. The FIFO's write side follows two ADC edges later and
                           its read side two core edges after the adc reset ends.
-adc_clk 5                 first settled sample pushed, tagged as the start of the time base
+adc_clk 5                 sample of count 2 pushed, the first that a capture armed before the
+                          clock started can take (count 0 is the sample that the input
+                          registers take at adc_clk 2)
 clk_core 51               without an ADC clock only, ADC_CLOCK_LOST is set (LOSS_CYCLES 48), and
                           IRQ_STATUS bit 1 three core edges later
 clk_core 258              rate-table sweep done (256 words, one per core cycle)
@@ -388,10 +390,11 @@ trace shot, single or continuous   Lost. At most one record is cut, the one on t
                                    ARM in the first frame after the release starts a shot of
                                    parity 0 with the values of its write.
 SPI frame with CS_n low across     Ignored. None of its writes lands and MISO stays released
-the release                        until CS_n rises. The next frame whose CS_n falls after the
-                                   release is taken. This holds also when clk_core was stopped
-                                   while CS_n fell, because the slave takes a frame only after it
-                                   has seen CS_n high out of reset.
+the release                        until CS_n rises. The next frame whose CS_n falls 24.75 ns or
+                                   more after the release is taken (External interface timing,
+                                   Reset pin). This holds also when clk_core was stopped while
+                                   CS_n fell, because the slave takes a frame only after it has
+                                   seen CS_n high out of reset.
 PLL outputs off frequency,         Nothing depends on them. Every port stays at its reset level,
 glitching or stopped while LOCK    no SRAM cycle starts and RESET_CAUSE reads LOCK_LOSS. sram_clk
 is low                             follows the PLL as it runs. When LOCK rises the release counts

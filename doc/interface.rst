@@ -111,11 +111,15 @@ Address  Name              Access  Reset       Fields
 0x016    SLOT1_STAMP_LO    RO      0
 0x017    SLOT1_STAMP_HI    RO      0
 0x018    SAMPLE_COUNT_LO   RO      0           current ADC sample count, latched when read
-0x019    SAMPLE_COUNT_HI   RO      0           15:0 count 47:32, 31 valid
+0x019    SAMPLE_COUNT_HI   RO      0           15:0 count 47:32, 31 valid (a count has crossed
+                                               from the adc side since the last adc reset,
+                                               0 while ADC_CLOCK_LOST is set)
 0x020    PASS_COUNT        RO      0           passes completed in this job
-0x021    STALL_LANE0       RO      0           lane 0 cycles held by the accumulator
-0x022    STALL_LANE1       RO      0
-0x023    TRACK_DROPS       RO      0           lane outputs outside the window
+0x021    STALL_LANE0       RO      0           lane 0 cycles held by the accumulator, from
+                                               the last accepted START
+0x022    STALL_LANE1       RO      0           the same for lane 1
+0x023    TRACK_DROPS       RO      0           lane outputs outside the window, from the
+                                               last accepted START
 0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
                                                reset or a stream restart (pin reset only)
 0x025    USB_RESENT        RO      0           candidate records sent again after a usb reset
@@ -137,6 +141,12 @@ Address  Name              Access  Reset       Fields
                                                saturating
 0x100+   RATE_TABLE        RW      0           entry r at 0x100 + 16 r, see below
 =======  ================  ======  ==========  ====================================================
+
+Bits outside the listed fields read 0 and ignore writes.
+
+CAPTURE_REFUSED gives the outcome of the last ARM. A refused ARM sets it and
+an accepted one clears it. ABORTED is set only by STOP, so a job ended by an
+sram reset reads DONE with ERROR 2 and ABORTED 0 (status byte 0x22).
 
 RESET_CAUSE tells firmware which of the two sources that reset every domain
 has done so since it last cleared the register. Its two flops are set
@@ -211,19 +221,24 @@ STOP while running                       the passes already issued finish, the r
                                          and the job ends with ABORTED, within two passes
                                          and the flush (about 17 ms), because each lane
                                          has already taken the next pass
-STOP while the job-end record is sent    nothing, the job ends DONE without ABORTED (its
-(BUSY still 1)                           job-end record already holds its status)
+STOP once the job's last pass has been   nothing, the job ends DONE without ABORTED (its
+scanned, while its candidate or job-end  job-end record already holds its status)
+records wait for room in the bridge
+(BUSY still 1)
 STOP while idle                          nothing
 RST_SRAM set while a job runs            the job ends with ERROR 2, and BUSY falls within
                                          1,200 core cycles even while the bridge is full;
                                          the job-end record follows when the bridge has
                                          room (see USB bridge records)
 START while RST_SRAM is 1                the job ends at once with ERROR 2, and BUSY does
-                                         not wait for room in the bridge
+                                         not wait for room in the bridge. The sequence
+                                         numbers go on, because only an sram reset that
+                                         aborts a job restarts them
 =======================================  ===============================================
 
 Every job end, normal, aborted or failed, clears BUSY, sets DONE and raises
-the job-done IRQ.
+the job-done IRQ. A job aborted by a core reset is the exception. It sends no
+job-end record, leaves DONE at 0 and raises no IRQ.
 
 Trace control
 -------------

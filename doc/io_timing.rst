@@ -335,9 +335,10 @@ adc                     122.07      122.3 to 248.7
 A domain whose clock does not run stays in reset, which for the adc domain
 means until ``adc_clk`` starts. The SPI synchronizers have no reset and
 follow the pins throughout. A frame is accepted if the first core edge that
-samples CS_n low is not earlier than the first one that samples the reset
-pin high, which holds when CS_n falls 4.4 ns or more after the pin rises. A
-frame begun earlier is ignored whole. After power-up the PLL must also have
+samples CS_n low is later than the first one that samples the reset pin
+high, which holds when CS_n falls 24.75 ns or more after the pin rises (one
+core period plus 4.4 ns). A frame whose CS_n is first seen low at that same
+edge or earlier is ignored whole. After power-up the PLL must also have
 locked, which the host can see by reading ID until it returns 0x41435131.
 
 irq_n

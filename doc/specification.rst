@@ -125,6 +125,9 @@ For window w and lane L::
     sigma_L = SIG0 + w x SIGSTEP + L x SIG_LANE
     alpha_L = ALPHA0 + w x ASTEP + L x ALPHA_LANE
 
+sigma_L and alpha_L are formed modulo 2^32 and read as signed, and F_L
+modulo 2^48.
+
 The hypothesis is a Doppler f(t) = f_ref + a (t - t_ref) + J (t - t_ref)^2 / 2
 about the reference epoch, with the rate a in Hz/s at t_ref and the jerk J in
 Hz/s^2. Each rate entry names one (a, J) pair, so the rate entry field of a
@@ -617,11 +620,13 @@ snapshot sample's overrange flag is the OR of both ADC flags over its seven
 taps. IF_FREQ and CAP_SHIFT are taken when the capture is armed.
 
 The snapshot is written from the slot's first word. An ADC sample counter
-(48 bits, adc domain, 0 at the first sample after an adc reset) runs while
-the ADC clock runs, and its value at the snapshot's first sample is latched
-as the slot's time stamp. The stamp's valid bit is set at capture done, and
-both stamps become invalid at a clock loss or an adc reset. SAMPLE_COUNT
-lags the ADC-side counter by up to six samples.
+(48 bits, adc domain) runs while the ADC clock runs, and its value at the
+snapshot's first sample is latched as the slot's time stamp. Count 0 is the
+sample that the ADC input registers take at the adc_clk edge that ends the
+adc reset. A capture armed before the clock starts begins at count 2, the
+first sample after the start synchronizer has settled. The stamp's valid bit
+is set at capture done, and both stamps become invalid at a clock loss or an
+adc reset. SAMPLE_COUNT lags the ADC-side counter by up to six samples.
 
 An ADC sample of the snapshot (any of its 1,638,403) that the full ADC FIFO
 refuses fails the capture, whatever the SRAM controller does. The ADC side
@@ -634,11 +639,12 @@ the capture-done IRQ raised. A refusal outside the snapshot's span, for
 example while the core domain is in reset and no capture runs, fails nothing.
 
 ARM is refused and sets CAPTURE_REFUSED when a capture is already active,
-when the slot is the one being searched, or while a software reset or an
-abort is asserted. The capture-done IRQ is raised at every capture end, and
-SLOTn_VALID gives the outcome. The slot valid bits, the stamps,
-CAPTURE_REFUSED and the clock monitor are reset only by the pin, so completed
-snapshots survive core, sram and adc resets.
+when the slot is the one being searched, or while RST_CORE, RST_SRAM or
+RST_ADC is 1 or the sequencer's abort after an sram reset is asserted.
+RST_USB does not refuse it. The capture-done IRQ is raised at every capture
+end, and SLOTn_VALID gives the outcome. The slot valid bits, the stamps,
+CAPTURE_REFUSED and the clock monitor are reset only by the pin, so
+completed snapshots survive core, sram and adc resets.
 
 Clock monitor
 ~~~~~~~~~~~~~
@@ -1008,14 +1014,14 @@ after the event 8 of its capture. A failed capture's entries are therefore
 the model's first words of that capture, and how many of them there are
 depends on timing.
 
-The argument of event 5 is the core's copy of the ADC sample count (the value
-that SAMPLE_COUNT reads) in the cycle the event is taken. The first sample
-after an adc reset has count 0, so with n samples taken before the clock
-stopped the last one has count n - 1. The copy lags the ADC side by up to six
-samples (see Capture) and stops changing once the clock has stopped, so the
-argument is between n - 7 and n - 1. Within the first eight samples after an
-adc reset the copy can still hold a count from before the reset, and the
-argument is then not defined.
+The argument of event 5 is the core's copy of the ADC sample count (the
+value that SAMPLE_COUNT reads) in the cycle the event is taken. With n
+samples taken from count 0 before the clock stopped, the last
+one has count n - 1. The copy lags the ADC side by up to six samples (see
+Capture) and stops changing once the clock has stopped, so the argument is
+between n - 7 and n - 1. Within the first eight samples after an adc reset
+the copy can still hold a count from before the reset, and the argument is
+then not defined.
 
 Trigger
 ~~~~~~~
@@ -1308,6 +1314,11 @@ clk_adc         daughtercard pin               8.192 MHz     ADC input registers
 clk_usb         bridge pin                     66.67 MHz     bridge FIFO read side, USB I/O
 ==============  =============================  ============  =====================================
 
+Candidate and job-end records and the accumulator contents do not depend on
+the frequencies of clk_sram, usb_clk and adc_clk relative to clk_core. In
+the device clk_sram is twice clk_core. With clk_sram below about 49 MHz the
+lanes wait for data, because they read 49.152 M words/s (see SRAM load).
+
 Each domain has its own active-low reset, asserted asynchronously and
 released synchronously, from the reset pin, PLL lock and the domain's
 software reset bit in ``CONTROL``. The register file and SPI slave are reset
@@ -1320,7 +1331,8 @@ survive the reset that they record (interface specification, Register map).
 =========  ============================================================================
 Reset      What it does alone
 =========  ============================================================================
-core       aborts a running job, resets lanes, accumulator, peak search and sequencer;
+core       aborts a running job with no job-end record, DONE left at 0 and no
+           job-done IRQ; resets lanes, accumulator, peak search and sequencer;
            the accumulator is cleared before the next job; a capture in progress
            fails (snapshot invalid), because the ADC FIFO stops taking samples;
            the trace unit restarts disarmed and empty
@@ -1366,6 +1378,7 @@ core to usb             asynchronous FIFO (record words, with a bit marking
 usb to core             Gray counter of acknowledged records, two flops
 usb to core             4-bit Gray counter of completed trace records, two
                         flops
+usb to core             3-bit Gray count of resent records, two flops
 pins to core            two-flop synchronizers (SPI, reset pin)
 pin, lock to core       asynchronous set of the two ``RESET_CAUSE`` flops,
                         released while the register port is still in reset

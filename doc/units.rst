@@ -61,8 +61,9 @@ adc_ovr_q              2      in
 usb_d_o_d              16     out  (clk_usb)
 usb_d_oe_d             1      out
 usb_wr_n_d             1      out
-usb_txe_n_q            1      in
-usb_rxf_n_q            1      in
+usb_txe_n_q,           1      in   output of the rising-edge fabric register
+usb_rxf_n_q                        that follows the falling-edge I/O-cell
+                                   register, both outside acq_core
 spi_sck, spi_cs_n,     1      in   raw pins, synchronized inside
 spi_mosi
 spi_miso, spi_miso_oe  1      out
