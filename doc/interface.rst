@@ -226,10 +226,12 @@ scanned, while its candidate or job-end  job-end record already holds its status
 records wait for room in the bridge
 (BUSY still 1)
 STOP while idle                          nothing
-RST_SRAM set while a job runs            the job ends with ERROR 2, and BUSY falls within
-                                         1,200 core cycles even while the bridge is full;
-                                         the job-end record follows when the bridge has
-                                         room (see USB bridge records)
+RST_SRAM set while BUSY is 1             the job ends with ERROR 2 (a job that already
+                                         ends with ERROR 2 is left alone), and BUSY falls
+                                         within 1,200 core cycles even while the bridge is
+                                         full. Records waiting are dropped, and the
+                                         job-end record follows when the bridge has room
+                                         (see USB bridge records)
 START while RST_SRAM is 1                the job ends at once with ERROR 2, and BUSY does
                                          not wait for room in the bridge. The sequence
                                          numbers go on, because only an sram reset that
@@ -402,11 +404,13 @@ timing, so a job's records are the same for every stall pattern and clock
 ratio.
 
 After an sram reset aborts a job, the host receives every record that the
-bridge had taken, then the job-end record with ERROR 2 and sequence number 0.
-A record that the peak search was writing when the reset came is finished
+bridge had taken, then the job-end record with ERROR 2 and sequence number
+0. A record that the peak search was writing when the reset came is finished
 first, because the abort waits for its last word. Candidate records that the
 peak search had not begun are lost, so that PRN's list ends early or is
-missing. The job-end record waits in the peak search until the bridge has
+missing, and so is a job-end record still waiting, the job's own when the
+reset comes after its last pass has been scanned or its START check has
+failed. The new job-end record waits in the peak search until the bridge has
 room, and BUSY does not wait for it. The wait for the last word is short
 because the bridge never refuses a word inside a record. It holds at most 64
 records in 1,024 words, and 64 records of at most 12 words take 768 words,

@@ -575,28 +575,32 @@ section. Lane 1 takes no pass of a new PRN before the replica is written.
 
 STOP lets the passes already issued to the lanes finish, issues no more, and
 ends the job with ABORTED. A lane takes the next pass's descriptor early so
-that passes follow without a gap, so the passes already issued are the one in
-progress and the next one, and STOP takes at most two passes and the flush,
-about 17 ms. An sram reset during a job cannot wait like that, because the SRAM
-reads in flight are lost, so it aborts the job at once: the sequencer holds
-the lanes, the accumulator and the peak search in reset for eight core cycles
-together with the sram domain, the accumulator clears itself after that
-reset, and the job ends with ERROR 2.
+that passes follow without a gap, so the passes already issued are the one
+in progress and the next one, and STOP takes at most two passes and the
+flush, about 17 ms. An sram reset while BUSY is 1 cannot wait like that,
+because the SRAM reads in flight are lost, so it aborts the job at once,
+also after the last pass has been scanned or the START check has failed.
+Only a job that already ends with ERROR 2 is left to end. The abort goes as
+follows: the sequencer holds the lanes, the accumulator and the peak search
+in reset for eight core cycles together with the sram domain, the
+accumulator clears itself after that reset, and the job ends with ERROR 2.
 
 This reset waits only for the peak search's output to reach a record
-boundary, so the host never sees a cut record. The wait is short, because the
-bridge never refuses a word inside a record (see USB bridge records in the
-interface specification) and the peak search writes at most four candidate
-records back to back (48 words). A job that ends with ERROR 2 clears BUSY as
-soon as its job-end record is queued for the peak search, without waiting
-for room in the bridge. BUSY therefore falls at most 1,200 core cycles after
-the control cycle that sets RST_SRAM, whatever the host does. The budget is
-up to 50 cycles for the record boundary, eight of reset, 1,024 for the
-accumulator clear and a few for sequencing, and the unit tests measure 1,046
-with no record under way. The peak search sends the job-end record once the
-bridge has room. The records that the peak search holds and has not begun are
-lost, and a later abort or a core reset also drops a job-end record that is
-still waiting.
+boundary, so the host never sees a cut record. The wait is short, because
+the bridge never refuses a word inside a record (see USB bridge records in
+the interface specification) and the peak search writes at most four
+candidate records back to back (48 words). A job that ends with ERROR 2
+clears BUSY as soon as its job-end record is queued for the peak search,
+without waiting for room in the bridge. BUSY therefore falls at most 1,200
+core cycles after the control cycle that sets RST_SRAM, in every state and
+whatever the host does. The budget is up to 50 cycles for the record
+boundary, eight of reset, 1,024 for the accumulator clear and a few for
+sequencing, and the unit tests measure 1,046 with no record under way. The
+peak search sends the job-end record once the bridge has room. The records
+waiting in the peak search are lost, the candidate records not begun and a
+job-end record waiting alike, and the job-end record with ERROR 2 and
+sequence number 0 comes instead. A later abort or a core reset also drops
+that job-end record while it still waits.
 
 The descriptor of pass n+1, or the end-of-job flush, is issued without
 waiting for pass n's scan or result, because segment 19 of pass n leaves the
@@ -997,15 +1001,17 @@ the lowest code leaves its register, as an entry if source 4 is selected, so
 events taken in the same cycle go in ascending code order. An event that
 finds its code still pending is dropped (and counted in TRACE_LOST while a
 source-4 shot is armed). Events of one code are a pass or more apart, except
-the clock events, which are at least LOSS_CYCLES apart, so a drop happens
-only when LOSS_CYCLES is set so low that a running ADC clock is flagged lost
-between its toggles. The rule keeps the
-causal order within the job events (1 to 4) and within the capture events
-(5 to 8). A job that fails its check gives 1, 4, 3, and a capture failed by a
-clock loss gives 5, then 8. The sequencer raises event 4 at least one
-control-phase cycle before event 3, because the job-end record lies between
-them, so the two are never taken in one cycle. The order of capture events
-against job events depends on timing.
+the clock events, which are at least LOSS_CYCLES apart, and the two events 4
+of a job aborted after a failed check, which are at least a control cycle
+apart and find nothing pending below them, so a drop happens only when
+LOSS_CYCLES is set so low that a running ADC clock is flagged lost between
+its toggles. The rule keeps the causal order within the job events (1 to 4)
+and within the capture events (5 to 8). A job that fails its check gives 1,
+4, 3, or 1, 4, 4, 3 when an sram reset aborts it before it ends, and a
+capture failed by a clock loss gives 5, then 8. The sequencer raises event 4
+at least one control-phase cycle before event 3, because the job-end record
+lies between them, so the two are never taken in one cycle. The order of
+capture events against job events depends on timing.
 
 An adc reset alone gives no clock events, because the toggle that the clock
 monitor watches is reset only by the pin and keeps running through it. A
@@ -1336,7 +1342,7 @@ core       aborts a running job with no job-end record, DONE left at 0 and no
            the accumulator is cleared before the next job; a capture in progress
            fails (snapshot invalid), because the ADC FIFO stops taking samples;
            the trace unit restarts disarmed and empty
-sram       aborts a running job (status error 2) and ends a capture in progress
+sram       aborts a job while BUSY is 1 (status error 2) and ends a capture in progress
            (snapshot invalid); the SRAM controller and its FIFOs restart empty;
            the trace unit only sees its sources stop and events 4, 3 and 8
 adc        ends a capture in progress (snapshot invalid), stamp invalid; the
