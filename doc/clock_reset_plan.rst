@@ -170,10 +170,11 @@ SRAM controller     u_core.u_sram_ctrl.u_rst  clk_sram  2 more  rst_sram_n or rs
 rst_adc_n           u_core.u_rst_adc          adc_clk   2       pin, lock, RST_ADC          sample counter, first-sample
                                                                                             tag, held count and stamp
 rst_usb_n           u_core.u_rst_usb          usb_clk   2       pin, lock, RST_USB          feeds the stream reset
-usb stream          u_core.u_usb.u_stream     usb_clk   2 more  rst_usb_n, rst_core_n,      words on the pins, ``usb_d``
-                                                                stream restart              drive
-usb keep            u_core.u_usb.u_keep       usb_clk   2       rst_core_n                  completion counts, words in
-                                                                                            flight
+usb stream          u_core.u_usb.u_stream     usb_clk   2 more  rst_usb_n, rst_core_n       word on the pins, ``usb_d``
+                                                                                            drive
+usb keep            u_core.u_usb.u_keep       usb_clk   2       rst_core_n                  completion counts, word in
+                                                                                            flight, words of a cut record
+                                                                                            taken
 usb_rst_n (pin)     none (acq_top)            --        0       pin only                    the bridge chip
 io_rst              none                      --        0       pin, lock                   I/O registers (below)
 ADC monitor toggle  none                      adc_clk   0       pin, lock                   the toggle flop
@@ -256,8 +257,8 @@ USB words         clk_core, rst_core_n        usb_clk, usb stream reset   16
 ================  ==========================  ==========================  =====
 
 There is one lane request FIFO and one read-data FIFO per lane. The USB word
-FIFO's write side is also held until the core has seen the stream restart,
-so no word of a record cut by a usb reset gets in.
+FIFO's write side is also held until the core has seen the stream come back
+after a usb reset, so no word of a record cut by it gets in out of turn.
 
 Release after power-up
 ----------------------

@@ -121,8 +121,10 @@ Address  Name              Access  Reset       Fields
 0x023    TRACK_DROPS       RO      0           lane outputs outside the window, from the
                                                last accepted START
 0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
-                                               reset or a stream restart (pin reset only)
-0x025    USB_RESENT        RO      0           candidate records sent again after a usb reset
+                                               reset with no word taken (pin reset only)
+0x025    USB_RESENT        RO      0           records cut on the pins by a usb reset and
+                                               finished after the release (candidate, job-end
+                                               and trace; pin reset only)
 0x030    TRACE_CTRL        RW      0           0 ARM, 1 DISARM, 2 FORCE (write 1, read 0),
                                                3 CONTINUOUS, 6:4 SOURCE, 9:8 TRIGGER, 15:12 EVENT
 0x031    TRACE_SELECT      RW      0           0 LANE, 1 BOTH_LANES (source 3), 12:8 SEGMENT,
@@ -317,9 +319,11 @@ continuous shot, buffer full                    the entry is dropped and counted
                                                 to the number dropped, up to 255
 two entries in one cycle (source 3, both        lane 0's first. An entry that finds the 16-entry
 lanes)                                          input queue full is dropped and counted
-usb reset or stream restart while trace         the trace records in flight are lost and added to
-records stream                                  USB_DROPPED once the stream is back. Candidate
-                                                records not yet acknowledged go first, then the
+usb reset while trace records stream            a trace record cut on the pins is finished first
+                                                after the release. The trace records handed to
+                                                the bridge after it are lost and added to
+                                                USB_DROPPED once the stream is back. Candidate
+                                                records not yet acknowledged go next, then the
                                                 drain resumes with the next waiting entry. A
                                                 single shot loses nothing else, and a continuous
                                                 shot drops entries if the buffer fills meanwhile
@@ -338,20 +342,29 @@ sram or adc reset during a capture              source 0 stops and event 8 comes
 USB bridge records
 ------------------
 
-The bridge is a 245-style synchronous FIFO. On every rising edge of usb_clk
-with ``usb_txe_n`` low and a word ready, the subsystem drives ``usb_d`` and
-``usb_wr_n`` low. A record is a sequence of 16-bit words, the last of which
-makes the 16-bit sum of the record zero.
+The bridge is a 245-style synchronous FIFO. The subsystem drives a word on
+``usb_d`` with ``usb_wr_n`` low on a rising edge of usb_clk, one word at a
+time. A record is a sequence of 16-bit words, the last of which makes the
+16-bit sum of the record zero.
 
 Because usb_txe_n passes an input register and the data an output register,
 the subsystem sees the bridge fill two clocks late. A word driven at edge e
-counts as accepted only if usb_txe_n, captured at edge e + 1, was low, and up
-to two words driven after the bridge filled are driven again. Every record,
-candidate and job-end alike, stays in the subsystem's buffer until all its
-words are accepted. A record cut by a usb reset is sent again whole under the
-same sequence number, and the host drops a record that fails its checksum.
-The bridge chip's reset pin follows the pin reset only, so the words the chip
-has accepted reach the host.
+counts as accepted only if usb_txe_n, captured at edge e + 1, was low. It is
+resolved at e + 2, and the next word can be driven at e + 3, so the bridge
+takes at most one word every three clocks. A refused word is driven again.
+The chip therefore takes the words in order, and backpressure never loses or
+repeats a record.
+
+Candidate and job-end records stay in the subsystem's buffer until all their
+words are accepted, and a copy of each incomplete trace record is kept. A
+usb reset never leaves a fragment. When it cuts a record on the pins, the
+stream after the release first finishes that record with the words that the
+chip had not taken, so the host receives it whole and once. Trace records
+handed to the bridge after the cut one are lost (USB_DROPPED). A core reset,
+the pin reset or a loss of PLL lock can still cut the record on the pins,
+and the host drops a record that fails its checksum. The bridge chip's reset
+pin follows the pin reset only, so the words the chip has accepted reach the
+host.
 
 The bridge chip may stop usb_clk, for example while its host is suspended.
 Nothing is dropped, counted or sent again for that. The words on the usb
@@ -373,7 +386,9 @@ The host finds records by scanning for a header word (0xA5C1, 0xA5C2 or
 0xA5C3), taking the length of that type (12, 6 or 8 words) and accepting the
 record only when its 16-bit sum is zero. Otherwise it resumes the scan at the
 word after the failed header. A data word can equal a header word, so the
-checksum, not the header alone, decides.
+checksum, not the header alone, decides. Under backpressure and usb resets
+the host sees only whole records, so it never has to resume after a failed
+header there.
 
 Candidate record, 12 words:
 
@@ -399,9 +414,9 @@ passes 31:16, passes 15:0, checksum. The status byte is taken at the job's end,
 so BUSY is 0 and DONE is 1 in it.
 
 Sequence numbers count records from the last core reset or job abort by an
-sram reset, so a record sent again after a usb reset has its old number. Candidate and job-end records carry nothing that depends on
-timing, so a job's records are the same for every stall pattern and clock
-ratio.
+sram reset, and a record finished after a usb reset keeps its number.
+Candidate and job-end records carry nothing that depends on timing, so a
+job's records are the same for every stall pattern and clock ratio.
 
 After an sram reset aborts a job, the host receives every record that the
 bridge had taken, then the job-end record with ERROR 2 and sequence number
@@ -435,14 +450,14 @@ Word  Content
 
 Trace records are framed only after the trigger and only while no candidate
 or job-end record waits. They have no sequence number, do not advance the
-candidate records' numbers, and are never sent again. A gap in the index with
-LOST set gives the entries dropped in the subsystem, and a gap without LOST
-gives trace records lost to a usb reset, unless a record with LOST set was
-among those lost. The host splits the two with the change of USB_DROPPED.
-The shot parity is 0 in the first shot after a core reset and toggles at
-every accepted ARM. For example, a source-4 shot
-triggered on a job start (JOB_ID 0x12, PRN_MASK 0x00000005) begins with the
-record 0xA5C3, 0x0000, 0x4100, 0x1120, 0x0000, 0x0000, 0x0005, 0x0818.
+candidate records' numbers, and reach the host at most once. A gap in the
+index with LOST set gives the entries dropped in the subsystem, and a gap
+without LOST gives trace records lost to a usb reset, unless a record with
+LOST set was among those lost. The host splits the two with the change of
+USB_DROPPED. The shot parity is 0 in the first shot after a core reset and
+toggles at every accepted ARM. For example, a source-4 shot triggered on a
+job start (JOB_ID 0x12, PRN_MASK 0x00000005) begins with the record 0xA5C3,
+0x0000, 0x4100, 0x1120, 0x0000, 0x0000, 0x0005, 0x0818.
 
 Ordering where requests meet
 ----------------------------
@@ -472,6 +487,8 @@ candidate or job-end record and trace   the candidate or job-end record goes fir
 record on the bridge                    record boundary; a trace record already begun is
                                         finished first (seven words at most); records never
                                         interleave
+record cut by a usb reset and the       the cut record is finished first after the release
+records behind it
 trace and long USB backpressure         trace records wait in the trace buffer and the
                                         sources never stall; a continuous shot drops entries
                                         once the buffer is full

@@ -226,8 +226,9 @@ acq_usb_bridge
 
 Core side ``rec_*`` as above (clk_core), usb side the pad signals of
 acq_core (clk_usb), plus ``resent`` and ``dropped`` pulses (clk_core) for the
-counters. Candidate records stay in a core-side buffer until the usb side
-acknowledges them and are sent again after a usb reset.
+counters. Candidate and job-end records stay in a core-side buffer until the
+usb side acknowledges them, and a copy of each incomplete trace record is
+kept, so a record cut by a usb reset is finished after the release.
 
 acq_trace
 ---------
