@@ -125,6 +125,9 @@ For window w and lane L::
     sigma_L = SIG0 + w x SIGSTEP + L x SIG_LANE
     alpha_L = ALPHA0 + w x ASTEP + L x ALPHA_LANE
 
+sigma_L and alpha_L are formed modulo 2^32 and read as signed, and F_L
+modulo 2^48.
+
 The hypothesis is a Doppler f(t) = f_ref + a (t - t_ref) + J (t - t_ref)^2 / 2
 about the reference epoch, with the rate a in Hz/s at t_ref and the jerk J in
 Hz/s^2. Each rate entry names one (a, J) pair, so the rate entry field of a
@@ -572,28 +575,32 @@ section. Lane 1 takes no pass of a new PRN before the replica is written.
 
 STOP lets the passes already issued to the lanes finish, issues no more, and
 ends the job with ABORTED. A lane takes the next pass's descriptor early so
-that passes follow without a gap, so the passes already issued are the one in
-progress and the next one, and STOP takes at most two passes and the flush,
-about 17 ms. An sram reset during a job cannot wait like that, because the SRAM
-reads in flight are lost, so it aborts the job at once: the sequencer holds
-the lanes, the accumulator and the peak search in reset for eight core cycles
-together with the sram domain, the accumulator clears itself after that
-reset, and the job ends with ERROR 2.
+that passes follow without a gap, so the passes already issued are the one
+in progress and the next one, and STOP takes at most two passes and the
+flush, about 17 ms. An sram reset while BUSY is 1 cannot wait like that,
+because the SRAM reads in flight are lost, so it aborts the job at once,
+also after the last pass has been scanned or the START check has failed.
+Only a job that already ends with ERROR 2 is left to end. The abort goes as
+follows: the sequencer holds the lanes, the accumulator and the peak search
+in reset for eight core cycles together with the sram domain, the
+accumulator clears itself after that reset, and the job ends with ERROR 2.
 
 This reset waits only for the peak search's output to reach a record
-boundary, so the host never sees a cut record. The wait is short, because the
-bridge never refuses a word inside a record (see USB bridge records in the
-interface specification) and the peak search writes at most four candidate
-records back to back (48 words). A job that ends with ERROR 2 clears BUSY as
-soon as its job-end record is queued for the peak search, without waiting
-for room in the bridge. BUSY therefore falls at most 1,200 core cycles after
-the control cycle that sets RST_SRAM, whatever the host does. The budget is
-up to 50 cycles for the record boundary, eight of reset, 1,024 for the
-accumulator clear and a few for sequencing, and the unit tests measure 1,046
-with no record under way. The peak search sends the job-end record once the
-bridge has room. The records that the peak search holds and has not begun are
-lost, and a later abort or a core reset also drops a job-end record that is
-still waiting.
+boundary, so the host never sees a cut record. The wait is short, because
+the bridge never refuses a word inside a record (see USB bridge records in
+the interface specification) and the peak search writes at most four
+candidate records back to back (48 words). A job that ends with ERROR 2
+clears BUSY as soon as its job-end record is queued for the peak search,
+without waiting for room in the bridge. BUSY therefore falls at most 1,200
+core cycles after the control cycle that sets RST_SRAM, in every state and
+whatever the host does. The budget is up to 50 cycles for the record
+boundary, eight of reset, 1,024 for the accumulator clear and a few for
+sequencing, and the unit tests measure 1,046 with no record under way. The
+peak search sends the job-end record once the bridge has room. The records
+waiting in the peak search are lost, the candidate records not begun and a
+job-end record waiting alike, and the job-end record with ERROR 2 and
+sequence number 0 comes instead. A later abort or a core reset also drops
+that job-end record while it still waits.
 
 The descriptor of pass n+1, or the end-of-job flush, is issued without
 waiting for pass n's scan or result, because segment 19 of pass n leaves the
@@ -617,11 +624,13 @@ snapshot sample's overrange flag is the OR of both ADC flags over its seven
 taps. IF_FREQ and CAP_SHIFT are taken when the capture is armed.
 
 The snapshot is written from the slot's first word. An ADC sample counter
-(48 bits, adc domain, 0 at the first sample after an adc reset) runs while
-the ADC clock runs, and its value at the snapshot's first sample is latched
-as the slot's time stamp. The stamp's valid bit is set at capture done, and
-both stamps become invalid at a clock loss or an adc reset. SAMPLE_COUNT
-lags the ADC-side counter by up to six samples.
+(48 bits, adc domain) runs while the ADC clock runs, and its value at the
+snapshot's first sample is latched as the slot's time stamp. Count 0 is the
+sample that the ADC input registers take at the adc_clk edge that ends the
+adc reset. A capture armed before the clock starts begins at count 2, the
+first sample after the start synchronizer has settled. The stamp's valid bit
+is set at capture done, and both stamps become invalid at a clock loss or an
+adc reset. SAMPLE_COUNT lags the ADC-side counter by up to six samples.
 
 An ADC sample of the snapshot (any of its 1,638,403) that the full ADC FIFO
 refuses fails the capture, whatever the SRAM controller does. The ADC side
@@ -634,11 +643,12 @@ the capture-done IRQ raised. A refusal outside the snapshot's span, for
 example while the core domain is in reset and no capture runs, fails nothing.
 
 ARM is refused and sets CAPTURE_REFUSED when a capture is already active,
-when the slot is the one being searched, or while a software reset or an
-abort is asserted. The capture-done IRQ is raised at every capture end, and
-SLOTn_VALID gives the outcome. The slot valid bits, the stamps,
-CAPTURE_REFUSED and the clock monitor are reset only by the pin, so completed
-snapshots survive core, sram and adc resets.
+when the slot is the one being searched, or while RST_CORE, RST_SRAM or
+RST_ADC is 1 or the sequencer's abort after an sram reset is asserted.
+RST_USB does not refuse it. The capture-done IRQ is raised at every capture
+end, and SLOTn_VALID gives the outcome. The slot valid bits, the stamps,
+CAPTURE_REFUSED and the clock monitor are reset only by the pin, so
+completed snapshots survive core, sram and adc resets.
 
 Clock monitor
 ~~~~~~~~~~~~~
@@ -991,15 +1001,17 @@ the lowest code leaves its register, as an entry if source 4 is selected, so
 events taken in the same cycle go in ascending code order. An event that
 finds its code still pending is dropped (and counted in TRACE_LOST while a
 source-4 shot is armed). Events of one code are a pass or more apart, except
-the clock events, which are at least LOSS_CYCLES apart, so a drop happens
-only when LOSS_CYCLES is set so low that a running ADC clock is flagged lost
-between its toggles. The rule keeps the
-causal order within the job events (1 to 4) and within the capture events
-(5 to 8). A job that fails its check gives 1, 4, 3, and a capture failed by a
-clock loss gives 5, then 8. The sequencer raises event 4 at least one
-control-phase cycle before event 3, because the job-end record lies between
-them, so the two are never taken in one cycle. The order of capture events
-against job events depends on timing.
+the clock events, which are at least LOSS_CYCLES apart, and the two events 4
+of a job aborted after a failed check, which are at least a control cycle
+apart and find nothing pending below them, so a drop happens only when
+LOSS_CYCLES is set so low that a running ADC clock is flagged lost between
+its toggles. The rule keeps the causal order within the job events (1 to 4)
+and within the capture events (5 to 8). A job that fails its check gives 1,
+4, 3, or 1, 4, 4, 3 when an sram reset aborts it before it ends, and a
+capture failed by a clock loss gives 5, then 8. The sequencer raises event 4
+at least one control-phase cycle before event 3, because the job-end record
+lies between them, so the two are never taken in one cycle. The order of
+capture events against job events depends on timing.
 
 An adc reset alone gives no clock events, because the toggle that the clock
 monitor watches is reset only by the pin and keeps running through it. A
@@ -1008,14 +1020,14 @@ after the event 8 of its capture. A failed capture's entries are therefore
 the model's first words of that capture, and how many of them there are
 depends on timing.
 
-The argument of event 5 is the core's copy of the ADC sample count (the value
-that SAMPLE_COUNT reads) in the cycle the event is taken. The first sample
-after an adc reset has count 0, so with n samples taken before the clock
-stopped the last one has count n - 1. The copy lags the ADC side by up to six
-samples (see Capture) and stops changing once the clock has stopped, so the
-argument is between n - 7 and n - 1. Within the first eight samples after an
-adc reset the copy can still hold a count from before the reset, and the
-argument is then not defined.
+The argument of event 5 is the core's copy of the ADC sample count (the
+value that SAMPLE_COUNT reads) in the cycle the event is taken. With n
+samples taken from count 0 before the clock stopped, the last
+one has count n - 1. The copy lags the ADC side by up to six samples (see
+Capture) and stops changing once the clock has stopped, so the argument is
+between n - 7 and n - 1. Within the first eight samples after an adc reset
+the copy can still hold a count from before the reset, and the argument is
+then not defined.
 
 Trigger
 ~~~~~~~
@@ -1109,13 +1121,12 @@ Framing and the bridge
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The framer sends the eight words of a record one per cycle on its record
-port, so a record leaves every eight cycles when the bridge takes a word in
-every cycle. The index in word 1 is 0 for the shot's first record, and each
-further record adds one plus its drop count, so a gap gives the number of
-entries dropped, up to 255. The LOST flag marks a nonzero drop count, the
-trigger flag marks the trigger entry, and the shot-end flag marks the last
-entry of a complete single shot. A shot closed by DISARM has no shot-end
-record, and DONE marks its end.
+port, so a record leaves every eight cycles at most. The index in word 1 is 0
+for the shot's first record, and each further record adds one plus its drop
+count, so a gap gives the number of entries dropped, up to 255. The LOST flag
+marks a nonzero drop count, the trigger flag marks the trigger entry, and the
+shot-end flag marks the last entry of a complete single shot. A shot closed
+by DISARM has no shot-end record, and DONE marks its end.
 
 The bridge feeds its word FIFO either from its candidate buffer or from the
 trace unit's record port, and it chooses only at a record boundary. It starts
@@ -1124,50 +1135,67 @@ buffer, so an abort can never leave a record cut, and it takes such a record
 whenever one waits, and a trace record only otherwise. A record is pushed
 whole before the next one starts, so at the FIFO's input a candidate record
 waits at most for the seven remaining words of a trace record. On the wire it
-also waits for the trace words already in the FIFO and on the usb side. Trace records do not enter the candidate buffer and are never
-sent again, and they take no candidate sequence number.
+also waits for the trace words already in the FIFO and on the usb side.
+Trace records do not enter the candidate buffer and take no candidate
+sequence number. The core side keeps a copy of every incomplete trace record
+instead, at most eight, for the usb reset below.
 
 Each word crosses to the usb side with a bit that marks trace words. The usb
-side counts the trace records whose last word the bridge chip accepted, in a
-4-bit Gray count that only a core reset clears, and the core side counts the
-trace records it has pushed. The core side starts a trace record only while
-fewer than eight of its pushed trace records are incomplete, so the
-difference of the two counts never wraps. The usb side restarts the stream
-when the chip accepts a word after rejecting an earlier one (a word accepted
-out of order), because the rejected word must be sent first. When the stream
-restarts, after a usb reset or after such a word, the core side waits until
-the count has crossed,
-takes the difference as the trace records lost, pulses ``dropped`` once for
-each (USB_DROPPED) and makes its own count equal. While the stream is down or
-restarting the bridge starts no trace record. A trace record that was already
-begun is taken to its end and discarded, so the framer always finishes its
-record, and that record counts as lost. A trace record counts as pushed at
-its first word. TRACE_SENT counts the records whose last word the framer has
-handed to the bridge, the discarded and lost ones included.
+side drives a word only when every word driven before it is resolved. It
+sees usb_txe_n two clocks late, so a word driven at edge e is resolved at
+e + 2 and the next word can be driven at e + 3. A refused word is driven
+again. The bridge chip therefore never takes a word out of order, and
+backpressure never restarts the stream or loses a record. The bridge moves
+one word every three usb_clk cycles at most (see Trace rates).
 
-The model checking of this protocol (see the protocol models) fixed three
-rules of the restart. The usb side goes on resolving the two words already
-driven on the pins through a usb reset, because the bridge chip is not reset
-and can still take them, and it leaves its stream reset only when both are
-resolved. The state that does this (the words in flight, their last-word and
-trace bits, and whether the stream is in order) is cleared only by the core
-reset. A word accepted behind a refused one is never counted, even during a
-reset. The word FIFO's write side stays in reset until the core side has seen
-the stream go down, so the core can never push the tail of an old record
-into a restarted stream. Word 2 of every trace record carries the shot's parity, which every
-accepted ARM toggles, so the records of an old shot still in flight after a
-new ARM can be told apart.
+The usb side counts the trace records whose last word the bridge chip
+accepted, in a 4-bit Gray count that only a core reset clears, and the core
+side counts the trace records it has pushed. A trace record counts as pushed
+at its first word. The core side starts a trace record only while fewer than
+eight of its pushed trace records are incomplete, so the difference of the
+two counts never wraps and the copies fit. TRACE_SENT counts the records
+whose last word the framer has handed to the bridge, the lost ones included.
+
+A usb reset never leaves a fragment. When it cuts a record on the pins, with
+1 to 11 of its words taken by the chip, the stream after the release first
+finishes that record. The core side pushes it again whole and first, a
+candidate or job-end record from the candidate buffer and a trace record from
+its copy, and the usb side drops the words that the chip had already taken
+and drives the rest. The host receives the record whole and once, and a
+candidate or job-end record keeps its sequence number. Whether the cut record
+is a trace record crosses to the core as one bit, which settles before the
+usb side releases its stream, and the core samples it only after it has seen
+the stream come back. The trace records pushed after the cut one, which had
+no word taken, are lost. For them the core side waits until the count has
+crossed, takes the difference as the trace records lost, pulses ``dropped``
+once for each (USB_DROPPED) and makes its own count equal. USB_RESENT counts
+the records of every kind that a usb reset cut and that were finished after
+the release. While the stream is down the bridge starts no trace record.
+
+The usb side goes on resolving the word on the pins through a usb reset,
+because the bridge chip is not reset and can still take it, and it leaves its
+stream reset only when that word is resolved. The state that does this, and
+the count of the cut record's words that the chip has taken, is cleared only
+by the core reset. The word FIFO's write side stays in reset until the core
+side has seen the stream go down, so the core can never push the tail of an
+old record into the stream after the release. A core reset, the pin reset or
+a loss of PLL lock can still cut the record on the pins, and the host drops
+it on its checksum. Word 2 of every trace record carries the shot's parity,
+which every accepted ARM toggles, so the records of an old shot still in
+flight after a new ARM can be told apart.
 
 Resets
 ~~~~~~
 
-A usb reset stops the drain. The trace records in flight are lost and counted
-as above. The usb reset does not reach the bridge chip (its reset pin follows
-the pin reset only), so the words that the chip has accepted are delivered. The entries in the trace buffer wait, and once the stream is back
-they follow the candidate records that are sent again, so the host sees a gap
-in the index without a LOST flag. A single shot loses nothing else. A
-continuous shot keeps storing while the stream is down and drops entries once
-the buffer is full.
+A usb reset stops the drain. A trace record cut on the pins is finished after
+the release, and the trace records pushed after it are lost and counted as
+above. The usb reset does not reach the bridge chip (its reset pin follows
+the pin reset only), so the words that the chip has accepted are delivered.
+The entries in the trace buffer wait, and once the stream is back they follow
+the cut record and the candidate records waiting, so the host sees a gap in
+the index without a LOST flag where trace records were lost. A single shot
+loses nothing else. A continuous shot keeps storing while the stream is down
+and drops entries once the buffer is full.
 
 A core reset resets the trace unit with the rest of the core. The unit
 restarts disarmed and empty, with TRACE_STATUS, TRACE_LOST, TRACE_SENT, the
@@ -1240,11 +1268,12 @@ Trace rates
 ~~~~~~~~~~~
 
 A trace record is eight words, 16 bytes, per entry. The framer sends one word
-per core cycle, so the trace can drain 49.152 M words/s, which is 6.144 M
-records/s or 98.3 MB/s. The bridge's raw rate is 66.67 MHz x 2 bytes =
-133.3 MB/s, so the core side sets the limit. The 24 MB/s that the trace must
-sustain is 1.5 M records/s (one every 32.8 core cycles), 24 % of the drain
-capacity and 18 % of the bridge, provided that the host takes it. Candidate
+per core cycle, 49.152 M words/s or 98.3 MB/s, but the bridge drives one word
+every three usb_clk cycles, 66.67 MHz / 3 = 22.2 M words/s or 44.4 MB/s, so
+the bridge sets the drain limit at 2.78 M records/s (one every 17.7 core
+cycles). The 24 MB/s that the trace must sustain is 1.5 M records/s (one
+every 32.8 core cycles), 54 % of the bridge, provided that the host takes
+it. Candidate
 records take a negligible share, at most 4 x 24 bytes per PRN and 12 bytes per
 job. A pass lasts 409,600 core cycles (8.3 ms) without stalls.
 
@@ -1266,27 +1295,28 @@ Source and selection                  Entries             Arrival
 Overflow matters only in continuous mode. With the buffer empty at the start
 of a burst of B entries at one per cycle, and a drain of one entry every k
 cycles, the buffer holds B (1 - 1/k) entries at the end of the burst, so it
-overflows when B > 2048 k / (k - 1). That is 2340 entries at the full drain
-rate (k = 8) and 2112 at 24 MB/s (k = 32.8). A full buffer empties in 2048 k
-cycles, 0.33 ms at the full rate and 1.37 ms at 24 MB/s. This gives the
+overflows when B > 2048 k / (k - 1). That is 2170 entries at the full drain
+rate (k = 17.7) and 2112 at 24 MB/s (k = 32.8). A full buffer empties in
+2048 k cycles, 0.74 ms at the full rate and 1.37 ms at 24 MB/s. This gives the
 following cases.
 
 * A whole capture streams without loss whenever the host takes 16.4 MB/s,
   which the 24 MB/s requirement covers. The buffer bridges a pause of the
   bridge, a usb reset for instance, of 2048 / 1.024 M/s = 2.0 ms.
 * One block of one segment (2048 entries a pass) never overflows when the
-  buffer holds at most 256 entries of history at the burst's start (2048 - 1792,
-  the burst's peak fill being 1792 at the full drain rate), and a single shot
-  with PRE = 0 triggered on its first entry holds it whole.
+  buffer holds at most 115 entries of history at the burst's start (2048 -
+  1933, the burst's peak fill being 2048 - 2048 / 17.7 = 1933 at the full
+  drain rate), and a single shot with PRE = 0 triggered on its first entry
+  holds it whole.
 * One block of every segment needs the buffer empty before the next burst,
-  which is an average of 0.1 entries per cycle, 78.6 MB/s. The core side can
-  drain that, but only a host that fast avoids loss. At 24 MB/s 625 of each
-  2048 entries are kept.
-* A whole segment (20,480 entries in a row) overflows after 2340 entries at
-  the full rate, and the rest of the segment is kept at one entry in eight.
+  which is an average of 0.1 entries per cycle, 78.6 MB/s, more than the
+  bridge's 44.4 MB/s. The bridge keeps 20,480 / 17.7 = 1157 of each 2048
+  entries, and 24 MB/s keeps 625.
+* A whole segment (20,480 entries in a row) overflows after 2170 entries at
+  the full rate, and the rest of the segment is kept at one entry in 17.7.
 * Source 3 with one lane and R rows is lossless when a burst fits,
   10 R <= 2048 k / (k - 1), and drains before the next one, 10 R k <= 20,480.
-  That allows R <= 234 at the full rate and R <= 62 at 24 MB/s.
+  That allows R <= 115 at the full rate and R <= 62 at 24 MB/s.
 * Source 3 with both lanes stores one entry per cycle. While both lanes are in
   the range together the input queue grows by one entry per cycle and is full
   after 16 cycles. With the lanes in step a one-row range (ten updates per
@@ -1308,6 +1338,11 @@ clk_adc         daughtercard pin               8.192 MHz     ADC input registers
 clk_usb         bridge pin                     66.67 MHz     bridge FIFO read side, USB I/O
 ==============  =============================  ============  =====================================
 
+Candidate and job-end records and the accumulator contents do not depend on
+the frequencies of clk_sram, usb_clk and adc_clk relative to clk_core. In
+the device clk_sram is twice clk_core. With clk_sram below about 49 MHz the
+lanes wait for data, because they read 49.152 M words/s (see SRAM load).
+
 Each domain has its own active-low reset, asserted asynchronously and
 released synchronously, from the reset pin, PLL lock and the domain's
 software reset bit in ``CONTROL``. The register file and SPI slave are reset
@@ -1320,20 +1355,22 @@ survive the reset that they record (interface specification, Register map).
 =========  ============================================================================
 Reset      What it does alone
 =========  ============================================================================
-core       aborts a running job, resets lanes, accumulator, peak search and sequencer;
+core       aborts a running job with no job-end record, DONE left at 0 and no
+           job-done IRQ; resets lanes, accumulator, peak search and sequencer;
            the accumulator is cleared before the next job; a capture in progress
            fails (snapshot invalid), because the ADC FIFO stops taking samples;
            the trace unit restarts disarmed and empty
-sram       aborts a running job (status error 2) and ends a capture in progress
+sram       aborts a job while BUSY is 1 (status error 2) and ends a capture in progress
            (snapshot invalid); the SRAM controller and its FIFOs restart empty;
            the trace unit only sees its sources stop and events 4, 3 and 8
 adc        ends a capture in progress (snapshot invalid), stamp invalid; the
            trace unit only sees source 0 stop and event 8
-usb        drops the word stream in flight; every record not yet acknowledged is
-           sent again from its start; trace records that were lost are counted
-           in ``USB_DROPPED``, and trace entries wait in the trace buffer. The
-           counts of completed records survive it (only a core reset clears
-           them), and the bridge chip is not reset
+usb        drops the word stream in flight except the record cut on the pins,
+           which is finished first after the release; candidate records not yet
+           acknowledged follow; trace records handed over after the cut one are
+           lost and counted in ``USB_DROPPED``, and trace entries wait in the
+           trace buffer. The counts of completed records survive it (only a
+           core reset clears them), and the bridge chip is not reset
 =========  ============================================================================
 
 The clock divider of the control phase is reset only by the pin and PLL
@@ -1366,6 +1403,10 @@ core to usb             asynchronous FIFO (record words, with a bit marking
 usb to core             Gray counter of acknowledged records, two flops
 usb to core             4-bit Gray counter of completed trace records, two
                         flops
+usb to core             3-bit Gray count of resent records, two flops
+usb to core             whether the record cut by a usb reset is a trace
+                        record, one bit, two flops, sampled once the core
+                        has seen the stream come back
 pins to core            two-flop synchronizers (SPI, reset pin)
 pin, lock to core       asynchronous set of the two ``RESET_CAUSE`` flops,
                         released while the register port is still in reset
