@@ -4,13 +4,15 @@
 #   run_model.sh TABLE WORKDIR
 #
 # Each table row is: model file, MUTANT value, then either "pass" or the text
-# the verifier must report for that broken variant.
+# the verifier must report for that broken variant. FORMAL_ONLY keeps only the
+# rows whose model path contains that text.
 set -u
 
 table=$1
 workdir=$2
 threads=${FORMAL_THREADS:-2}
 limit=${FORMAL_TIMEOUT:-300}
+only=${FORMAL_ONLY:-}
 
 for tool in rumur cc timeout; do
     if ! command -v "$tool" >/dev/null; then
@@ -25,6 +27,7 @@ passed=0
 failed=0
 while read -r model mutant expect; do
     case "$model" in ''|'#'*) continue ;; esac
+    case "$model" in *"$only"*) ;; *) continue ;; esac
     name=$(basename "$model" .m)_m$mutant
     source=$workdir/$name.m
     log=$workdir/$name.log
@@ -37,7 +40,12 @@ while read -r model mutant expect; do
     fi
     sed "s/^  MUTANT : 0;\$/  MUTANT : $mutant;/" "$model" > "$source"
 
-    if ! rumur --threads "$threads" --output "$workdir/$name.c" "$source" > "$log" 2>&1 \
+    # A broken variant can break more than one property, and with several
+    # threads the first one reported changes from run to run, so variants
+    # run on one thread.
+    verifier_threads=$threads
+    [ "$expect" = pass ] || verifier_threads=1
+    if ! rumur --threads "$verifier_threads" --output "$workdir/$name.c" "$source" > "$log" 2>&1 \
         || ! cc -O2 -mcx16 -o "$workdir/$name" "$workdir/$name.c" -lpthread >> "$log" 2>&1; then
         echo "FAIL $name: does not build, see $log"
         failed=$((failed + 1))

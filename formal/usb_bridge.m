@@ -4,10 +4,10 @@ const
   NCAND  : 3;   -- candidate and job-end records in a run
   NTRACE : 5;   -- trace records the framer offers
   CWORDS : 3;   -- words of a candidate record
-  TWORDS : 4;   -- words of a trace record
+  TWORDS : 3;   -- words of a trace record
   BUF    : 2;   -- candidate buffer, records
   FIFO   : 2;   -- core to usb word FIFO
-  QUEUE  : 4;   -- usb side, words taken and not yet accepted
+  QUEUE  : 2;   -- usb side, words taken and not yet accepted
   TMOD   : 4;   -- completed trace count modulus (scaled from 4 bits)
   TLIMIT : 2;   -- incomplete trace records the core may have (scaled from 8)
 
@@ -18,14 +18,16 @@ type
   cand_t  : 0..NCAND;
   trace_t : 0..NTRACE;
   id_t    : 0..4;
-  index_t : 0..3;
+  index_t : 0..2;
+  held_t  : 0..3;
   fifo_t  : 0..FIFO;
   queue_t : 0..QUEUE;
+  store_t : 0..TLIMIT;
   gray_t  : 0..TMOD-1;
   tally_t : 0..7;
 
   phase_t : enum { RUN, DOWN, WAIT };
-  push_t  : enum { BOUNDARY, CANDIDATE, TRACE };
+  push_t  : enum { BOUNDARY, CANDIDATE, TRACE, RESEND };
 
   word_t : record
     trace : boolean;
@@ -42,37 +44,46 @@ type
 
 var
   -- core side
-  written    : cand_t;   -- candidate records whole in the buffer
-  freed      : cand_t;   -- completions taken
-  send_ptr   : cand_t;   -- next candidate record to start
-  push       : push_t;
-  push_id    : id_t;
-  push_next  : index_t;
-  framer     : trace_t;  -- next trace record of the shot
-  pushed     : gray_t;   -- trace records started, modulo the count
-  trace_seen : gray_t;   -- completed trace count after the synchronizer
-  trace_sent : tally_t;  -- TRACE_SENT
-  dropped    : tally_t;  -- USB_DROPPED
-  phase      : phase_t;
-  down_flag  : boolean;  -- stream reset caught by the core's reset synchronizer
+  written     : cand_t;   -- candidate records whole in the buffer
+  freed       : cand_t;   -- completions taken
+  send_ptr    : cand_t;   -- next candidate record to start
+  push        : push_t;
+  push_id     : id_t;
+  push_next   : index_t;
+  framer      : trace_t;  -- next trace record of the shot
+  pushed      : gray_t;   -- trace records started, modulo the count
+  trace_seen  : gray_t;   -- completed trace count after the synchronizer
+  trace_sent  : tally_t;  -- TRACE_SENT
+  dropped     : tally_t;  -- USB_DROPPED
+  phase       : phase_t;
+  down_flag   : boolean;  -- stream reset caught by the core's reset synchronizer
+  store       : array [0..TLIMIT-1] of id_t;  -- incomplete trace records, oldest first
+  store_count : store_t;
+  resend      : boolean;  -- cut trace record still to be pushed again
 
   -- word FIFO
   fifo       : array [0..FIFO-1] of word_t;
   fifo_count : fifo_t;
 
-  -- usb side
+  -- usb side, stream state
   stream_up  : boolean;
   queue      : array [0..QUEUE-1] of word_t;
   count      : queue_t;
   sent       : queue_t;
-  flight     : array [0..1] of stage_t;
-  txe_low    : boolean;  -- usb_txe_n captured at the last edge
-  careful    : boolean;
-  cand_done  : cand_t;
-  trace_done : gray_t;
+  skip       : held_t;   -- words of the cut record still to drop
+
+  -- usb side, cleared only by the core reset
+  flight      : array [0..1] of stage_t;
+  txe_low     : boolean;  -- usb_txe_n captured at the last edge
+  careful     : boolean;  -- M14 only
+  cand_done   : cand_t;
+  trace_done  : gray_t;
+  held        : held_t;   -- words of the current record at the host
+  held_trace  : boolean;
+  partial     : boolean;  -- the current record was cut, USB_RESENT counts it at its end
 
   -- host
-  run_valid  : boolean;
+  run_open   : boolean;
   run        : word_t;   -- last word of the record being assembled
   host_cand  : cand_t;   -- next candidate record the host expects
   trace_next : trace_t;  -- lowest trace record the host may still take
@@ -81,6 +92,7 @@ var
   -- ghost state
   last_push  : word_t;
   unseen     : tally_t;  -- trace records counted by the core and not seen complete
+  cut_record : word_t;   -- record the host had in part at the last release
   replay     : boolean;  -- M1 only: the last trace record is offered again
   replay_id  : id_t;
 
@@ -89,6 +101,12 @@ begin
   -- M7 takes one bit off the count, so it wraps at the in-flight limit
   if MUTANT = 7 then return 2; endif;
   return TMOD;
+end;
+
+function store_size() : store_t;
+begin
+  if MUTANT = 21 then return TLIMIT - 1; endif;
+  return TLIMIT;
 end;
 
 function words(trace : boolean) : index_t;
@@ -112,8 +130,9 @@ end;
 
 function idle() : boolean;
 begin
-  return phase = RUN & !down_flag & stream_up & push = BOUNDARY & send_ptr = written
-       & fifo_count = 0 & count = 0 & !flight[0].valid & !flight[1].valid
+  return phase = RUN & !down_flag & stream_up & push = BOUNDARY & !resend
+       & send_ptr = written & fifo_count = 0 & count = 0
+       & !flight[0].valid & !flight[1].valid
        & freed = cand_done & trace_seen = trace_done;
 end;
 
@@ -134,6 +153,23 @@ begin
   fifo_count := fifo_count + 1;
 end;
 
+procedure store_pop();
+begin
+  for i := 1 to TLIMIT - 1 do
+    if isundefined(store[i]) then undefine store[i - 1]; else store[i - 1] := store[i]; endif;
+  endfor;
+  store_count := store_count - 1;
+  undefine store[store_count];
+end;
+
+procedure store_trace(id : id_t);
+begin
+  -- M21 keeps one record too few, and the newest overwrites the oldest
+  if store_count = store_size() then store_pop(); endif;
+  store[store_count] := id;
+  store_count := store_count + 1;
+end;
+
 procedure deliver(word : word_t);
 begin
   if word.trace then
@@ -146,31 +182,50 @@ begin
   endif;
 end;
 
--- the host takes a header's length of words and keeps the record only if
--- they are its own, in order
+-- the host takes every word as the next word of a record, with nothing
+-- of another record in between
 procedure host_receive(word : word_t);
 begin
-  if word.index = 0 then
-    run_valid := true;
-  elsif run_valid & word.trace = run.trace & word.id = run.id & word.index = run.index + 1 then
-    run_valid := true;
+  if run_open then
+    assert word.trace = run.trace & word.id = run.id & word.index = run.index + 1
+      "words at the host are not whole records back to back";
   else
-    run_valid := false;
+    assert word.index = 0 "words at the host are not whole records back to back";
   endif;
-  if run_valid then
+  if is_last(word) then
+    deliver(word);
+    run_open := false;
+    undefine run;
+  else
+    run_open := true;
     run := word;
-    if is_last(word) then
-      deliver(word);
-      run_valid := false;
-    endif;
   endif;
-  if !run_valid then undefine run; endif;
 end;
 
 procedure complete(word : word_t);
+var
+  cut    : boolean;
+  resent : boolean;
 begin
-  if !is_last(word) then return; endif;
+  if !is_last(word) then
+    held := held + 1;
+    held_trace := word.trace;
+    return;
+  endif;
+
+  -- USB_RESENT, M20 counts cut candidate records only
+  resent := partial & (MUTANT != 20 | !word.trace);
+  cut := false;
+  if !isundefined(cut_record.id) then
+    cut := cut_record.trace = word.trace & cut_record.id = word.id;
+  endif;
+  assert cut = resent "USB_RESENT does not count each cut record once";
+  if cut then undefine cut_record; endif;
+  partial := false;
+
   careful := false;
+  held := 0;
+  undefine held_trace;
   if word.trace then
     trace_done := (trace_done + 1) % modulus();
   elsif MUTANT != 5 then
@@ -187,7 +242,8 @@ begin
   undefine queue;
   count := 0;
   sent := 0;
-  -- M6 resets the acceptance tracking with the stream, as the bridge does today
+  skip := 0;
+  -- M6 resets the acceptance tracking with the stream
   if MUTANT = 6 then
     for i : 0..1 do
       if flight[i].valid then flight[i].tracked := false; endif;
@@ -205,7 +261,8 @@ begin
 end;
 
 rule "core starts a candidate record"
-  (push = BOUNDARY | (MUTANT = 4 & push = TRACE)) & send_ptr < written & can_push()
+  (push = BOUNDARY | (MUTANT = 4 & push = TRACE))
+  & (!resend | MUTANT = 18) & send_ptr < written & can_push()
 ==>
 begin
   push_word(false, send_ptr, 0);
@@ -215,8 +272,20 @@ begin
   send_ptr := send_ptr + 1;
 end;
 
+rule "core pushes the cut trace record again"
+  push = BOUNDARY & resend & can_push()
+  & (send_ptr = written | MUTANT != 18)
+==>
+begin
+  push_word(true, store[0], 0);
+  push := RESEND;
+  push_id := store[0];
+  push_next := 1;
+  resend := false;
+end;
+
 rule "core starts a trace record"
-  push = BOUNDARY
+  push = BOUNDARY & !resend
   & (send_ptr = written | MUTANT = 9)
   & (framer < NTRACE | replay)
   & (pushed + modulus() - trace_seen) % modulus() < TLIMIT
@@ -238,6 +307,7 @@ begin
     pushed := (pushed + 1) % modulus();
     unseen := unseen + 1;
   endif;
+  store_trace(id);
   push := TRACE;
   push_id := id;
   if can_push() then
@@ -253,10 +323,10 @@ rule "core pushes a word"
 ==>
 var trace : boolean;
 begin
-  trace := push = TRACE;
+  trace := push = TRACE | push = RESEND;
   push_word(trace, push_id, push_next);
   if push_next = words(trace) then
-    if trace then
+    if push = TRACE then
       trace_sent := trace_sent + 1;
       if MUTANT = 11 then
         pushed := (pushed + 1) % modulus();
@@ -277,11 +347,12 @@ rule "core sees the stream reset"
 begin
   down_flag := false;
   phase := DOWN;
-  -- the framer finishes a trace record already begun, and its words are dropped
+  -- the framer finishes a trace record already begun, into the store only
   if push = TRACE then trace_sent := trace_sent + 1; endif;
   push := BOUNDARY;
   undefine push_id;
   undefine push_next;
+  resend := false;
   undefine last_push;
 end;
 
@@ -292,21 +363,41 @@ begin
   phase := WAIT;
 end;
 
+-- The cut flag and the count of its words are read here directly. They are
+-- final once the stream is released and do not change until the first word
+-- after the restart is driven.
 rule "core restarts the stream"
   phase = WAIT & !down_flag & freed = cand_done
   & (trace_seen = trace_done | MUTANT = 2)
   & (pushed = trace_done | MUTANT != 10)
 ==>
-var lost : gray_t;
+var
+  open : gray_t;
+  keep : store_t;
 begin
-  lost := (pushed + modulus() - trace_seen) % modulus();
-  dropped := dropped + lost;
-  pushed := trace_seen;
-  unseen := 0;
+  open := (pushed + modulus() - trace_seen) % modulus();
+  keep := 0;
+  if held > 0 & held_trace & MUTANT != 14 then
+    assert open > 0 & store_count > 0 "cut trace record not in the store";
+    keep := 1;
+  endif;
+
+  -- M19 counts the cut trace record as lost as well
+  if MUTANT = 19 then
+    dropped := dropped + open;
+  else
+    dropped := dropped + open - keep;
+  endif;
+  pushed := (trace_seen + keep) % modulus();
+  unseen := keep;
+  store_count := keep;
+  for i := keep to TLIMIT - 1 do undefine store[i]; endfor;
+  resend := keep = 1;
   send_ptr := freed;
   phase := RUN;
+
   -- M1 keeps the last trace record pushed and sends it again
-  if MUTANT = 1 & !replay & framer > 0 & lost = 0 then
+  if MUTANT = 1 & !replay & framer > 0 & open = 0 then
     replay := true;
     replay_id := framer - 1;
   endif;
@@ -326,6 +417,7 @@ rule "trace completion crosses"
 begin
   trace_seen := (trace_seen + 1) % modulus();
   if unseen > 0 then unseen := unseen - 1; endif;
+  if store_count > 0 then store_pop(); endif;
 end;
 
 -- usb side
@@ -334,11 +426,18 @@ rule "usb side takes a word from the FIFO"
   stream_up & fifo_count > 0 & count < QUEUE
 ==>
 begin
-  queue[count] := fifo[0];
+  -- the first words of a cut record are at the host already
+  if skip > 0 then
+    skip := skip - 1;
+    -- M17 counts the skipped words down in the count of words at the host
+    if MUTANT = 17 then held := held - 1; endif;
+  else
+    queue[count] := fifo[0];
+    count := count + 1;
+  endif;
   for i := 1 to FIFO - 1 do fifo[i - 1] := fifo[i]; endfor;
   fifo_count := fifo_count - 1;
   undefine fifo[fifo_count];
-  count := count + 1;
 end;
 
 rule "usb reset"
@@ -348,13 +447,22 @@ begin
   stream_down();
 end;
 
--- the reset synchronizer holds the stream for two edges, so the words on
--- the pins are resolved before it is released
+-- The reset synchronizer holds the stream for two edges, so the word on the
+-- pins is resolved before it is released.
 rule "usb reset released"
   !stream_up & !flight[0].valid & !flight[1].valid
 ==>
 begin
   stream_up := true;
+  if held > 0 then partial := true; endif;
+  if run_open then
+    cut_record := run;
+    undefine cut_record.index;
+  endif;
+
+  skip := held;
+  if MUTANT = 14 | MUTANT = 15 then skip := 0; endif;
+  if MUTANT = 16 & held > 0 then skip := held + 1; endif;
 end;
 
 ruleset pin_low : boolean do
@@ -372,20 +480,20 @@ begin
   if flight[0].valid & pin_low then host_receive(flight[0].word); endif;
 
   -- the word driven two edges ago is resolved with the TXE captured at the
-  -- last edge, and one accepted behind a rejected word is out of order
+  -- last edge
   accepted := flight[1].valid & flight[1].tracked & txe_low;
   bounce := flight[1].valid & !flight[1].tracked & txe_low;
   rejected := flight[1].valid & !txe_low;
   issue := false;
 
   if stream_up then
+    -- one word on the pins at a time, M13 and M14 drive the next one at once
     issue := sent < count & txe_low & !bounce
-           & (!careful | (!flight[0].valid & !flight[1].valid));
+           & (!flight[0].valid & !flight[1].valid
+              | MUTANT = 13 | (MUTANT = 14 & !careful));
     if issue then word := queue[sent]; endif;
 
     if accepted then
-      assert queue[0].trace = flight[1].word.trace & queue[0].id = flight[1].word.id
-           & queue[0].index = flight[1].word.index "accepted word is not the oldest";
       complete(queue[0]);
       for i := 1 to QUEUE - 1 do queue[i - 1] := queue[i]; endfor;
       count := count - 1;
@@ -393,14 +501,13 @@ begin
       sent := sent - 1;
     endif;
 
-    -- a rejected word is driven again, and the one behind it is already out
-    -- M12 goes on with the next word instead
+    -- M12 goes on with the next word instead of driving a refused one again
     if rejected & MUTANT != 12 then sent := 0; endif;
     if issue then
       sent := sent + 1;
       if MUTANT = 5 & is_last(word) & !word.trace then cand_done := cand_done + 1; endif;
     endif;
-    if bounce then careful := true; endif;
+    if bounce & MUTANT = 14 then careful := true; endif;
   elsif accepted then
     complete(flight[1].word);
   endif;
@@ -419,8 +526,13 @@ begin
   endif;
   txe_low := pin_low;
 
-  -- a word accepted after a rejected one breaks the stream
-  if bounce & stream_up then stream_down(); endif;
+  -- M14 is the earlier rule, where a word accepted out of order restarts
+  -- the stream and no cut record is kept
+  if bounce & stream_up & MUTANT = 14 then
+    held := 0;
+    undefine held_trace;
+    stream_down();
+  endif;
 end;
 endruleset;
 
@@ -439,12 +551,16 @@ begin
   dropped := 0;
   phase := RUN;
   down_flag := false;
+  undefine store;
+  store_count := 0;
+  resend := false;
   undefine fifo;
   fifo_count := 0;
   stream_up := true;
   undefine queue;
   count := 0;
   sent := 0;
+  skip := 0;
   for i : 0..1 do
     undefine flight[i];
     flight[i].valid := false;
@@ -453,13 +569,17 @@ begin
   careful := false;
   cand_done := 0;
   trace_done := 0;
-  run_valid := false;
+  held := 0;
+  undefine held_trace;
+  partial := false;
+  run_open := false;
   undefine run;
   host_cand := 0;
   trace_next := 0;
   trace_got := 0;
   undefine last_push;
   unseen := 0;
+  undefine cut_record;
   replay := false;
   undefine replay_id;
 end;
@@ -473,5 +593,25 @@ invariant "trace records delivered and counted lost exceed TRACE_SENT"
 invariant "USB_DROPPED and the good trace records differ from TRACE_SENT when idle"
   idle() -> trace_got + dropped = trace_sent;
 
+invariant "fragment left at the host while the stream is idle"
+  idle() -> !run_open;
+
 liveness "every record ends delivered or counted"
   host_cand = NCAND & framer = NTRACE & !replay & trace_sent = NTRACE & idle();
+
+-- Collisions the design run must reach. A broken variant hits every cover
+-- at once, so a missed cover never hides the property it must break.
+cover "trace record cut"
+  MUTANT != 0 | (!stream_up & held > 0 & held_trace);
+
+cover "candidate record cut with two words at the host"
+  MUTANT != 0 | (!stream_up & held = 2 & !held_trace);
+
+cover "cut trace record cut again"
+  MUTANT != 0 | (!stream_up & partial & held > 0 & held_trace);
+
+cover "cut candidate record cut again"
+  MUTANT != 0 | (!stream_up & partial & held > 0 & !held_trace);
+
+cover "cut trace record pushed again while a candidate record waits"
+  MUTANT != 0 | (push = RESEND & send_ptr < written);

@@ -5,6 +5,7 @@ FORMAL_MODELS := formal/accum_pipeline.m formal/slot_protocol.m formal/usb_bridg
 
 .PHONY: model model-mutants formal-traces
 
+# FORMAL_ONLY=usb_bridge runs the rows of one model only
 model: $(FORMAL_MODELS) formal/models.txt
 	formal/run_model.sh formal/models.txt $(FORMAL_BUILD)
 
