@@ -16,20 +16,21 @@ Model                   States      Time       Result
 ======================  ==========  =========  ======================================
 ``accum_pipeline.m``    429,009     98-109 s   no error, liveness proved
 ``slot_protocol.m``     1,111,728   10-11 s    no error, both liveness properties
-``usb_bridge.m``        1,555,021   19 s       no error, liveness proved
+``usb_bridge.m``        615,969     6-7 s      no error, liveness proved
 ======================  ==========  =========  ======================================
 
-Times are for two verifier threads, over three runs of each of the first two
-models and one of the bridge model, as given in the run records
-"Accumulator pipeline model", "Slot handover model" and "USB bridge record
-protocol model". Most of the accumulator's time goes into the liveness proof
+Times are for two verifier threads, over three runs of each model, as given
+in the run records "Accumulator pipeline model", "Slot handover model" and
+"USB bridge record protocol model". Most of the accumulator's time goes into the liveness proof
 (about 18 s to explore, the rest to prove). Every model is far below the
 five-minute limit, so nothing was cut for time.
 
 Every model file has a ``MUTANT`` constant. The value 0 is the design, and
 each other value breaks exactly one rule. ``formal/mutants.txt`` lists every
 variant with the report it must end with, and ``make model-mutants`` fails
-unless each one ends that way. ``make formal-traces`` prints each
+unless each one ends that way. A broken variant runs on one verifier thread,
+because it can break more than one property and with several threads the
+first one reported changes from run to run. ``make formal-traces`` prints each
 counterexample as one line per step (``formal/trace_table.py``).
 
 Accumulator pipeline
@@ -278,33 +279,46 @@ edge.
 ==============  ==============================================================
 Item            Model
 ==============  ==============================================================
-Records         3 candidate records of 3 words and 5 trace records of 4
-                words, each word carrying (class, record, word index) as a
-                ghost identity
+Records         3 candidate records and 5 trace records of 3 words each, every
+                word carrying (class, record, word index) as a ghost identity
 Candidate       2 records, written whole (a record is started only when its
 buffer          last word is in the buffer), freed when the core takes a
                 completion
 Trace framer    always has the next record of the shot ready, finishes a
                 record once begun
+Trace store     a copy of every incomplete trace record, 2 records, oldest
+                first, freed by the completed trace count
 Word FIFO       2 words, flushed by a stream reset
-Usb side        4 words taken and not yet accepted, two words on the pins, the
-                resend after a rejected word, careful mode after a word
-                accepted out of order
+Usb side        2 words taken and not yet accepted, one word on the pins at a
+                time, a refused word driven again, the words of a cut record
+                at the host and its class kept through a usb reset
 Counts          completed candidate records, completed trace records modulo 4
                 (a 2-bit Gray count), each crossing one step at a time with
                 any delay
-Resets          a usb reset at any time, released once the words on the pins
-                are resolved. A word accepted out of order restarts the stream
-                in the same way
-Host            takes a header's length of words and keeps the record only
-                when they are its own words in order
+Resets          a usb reset at any time, released once the word on the pins
+                is resolved
+Host            takes every word as the next word of a record, and stops the
+                run at a word that is not
 ==============  ==============================================================
 
 A word driven at edge e is taken by the bridge chip when ``usb_txe_n`` is low
 at e + 1, and the usb side resolves it at e + 2 with that same value. The
-chip is never reset by the subsystem, and the output registers of
-``usb_wr_n`` and ``usb_d`` follow only the pin reset, so a word on the pins
-is taken or refused by the chip whatever the stream does.
+usb side drives the next word only at an edge where no word is on the pins,
+so it drives at most one word every three edges (22.2 Mwords/s, or 44.4 MB/s
+at 66.67 MHz, against the 24 MB/s of trace). The chip is never reset by the
+subsystem, and the output registers of ``usb_wr_n`` and ``usb_d`` follow only
+the pin reset, so a word on the pins is taken or refused by the chip whatever
+the stream does.
+
+A record is cut when a usb reset finds 1 to L - 1 of its L words at the
+host. For example, with the chip holding words 0 to 4 of a trace record when
+the reset comes, the usb side keeps k = 5 and the trace bit. Once the stream
+is back, the core pushes that record again whole from the trace store, ahead
+of any waiting candidate record, and the usb side drops the first five words
+it takes and drives words 5 to 7. A cut candidate or job-end record is the
+first one not completed in the candidate buffer, so the usual restart sends
+it first. Trace records pushed after the cut one never reached the chip, so
+they are lost and counted in USB_DROPPED.
 
 The trace count is scaled down with its limit. The core starts a trace record
 only while fewer than two of the records it counted are seen incomplete, and
@@ -313,12 +327,17 @@ count in the chip. With five trace records the count wraps in the model.
 
 The checks:
 
-* Every candidate record reaches the host whole, once and in order. The host
-  asserts the next sequence number at every good candidate record, and the
-  core asserts that the host has the record whole when it frees it.
-* Trace records reach the host at most once and in order.
+* The words at the host form whole records back to back. Every word is the
+  next word of the record it belongs to, so a fragment followed by another
+  record, or a word of another record inside a record, stops the run.
+* Once the stream is idle, the host holds no part of a record.
+* Every candidate record reaches the host whole, once and in order, and the
+  core frees it only after the host has it whole.
+* Trace records reach the host whole, at most once and in order.
 * USB_DROPPED plus the good trace records received never exceeds TRACE_SENT,
   and equals it whenever the stream is idle.
+* USB_RESENT counts a record when its last word is taken, exactly when that
+  record was cut, so once however many resets cut it.
 * No trace record is started while a candidate record waits, and the words
   pushed into the FIFO never mix two records.
 * The core never has more incomplete trace records than its count can tell
@@ -328,66 +347,95 @@ The checks:
   delivered and every trace record delivered or counted lost. The usb side may
   refuse words for ever, so this is "can always finish".
 
+The design run must also reach five cover properties, or it fails: a trace
+record cut, a candidate record cut with two words at the host, each of the
+two cut again before its replay ends, and a cut trace record pushed again
+while a candidate record waits.
+
 Decisions
 ~~~~~~~~~
 
-#. The usb side keeps resolving the two words on the pins through a stream
-   reset, and the reset is released only after both are resolved. This
-   is a change to the rule (see What was found). The flight bits, the
-   in-order bit of each stage and the last-word and trace bits of the driven
-   words belong to the part of the usb side that only the core reset clears.
-#. A word driven behind a rejected one is out of order, and its acceptance is
-   never counted, also while the stream is in reset. Our first version of
-   decision 1 missed this, and the model showed a candidate record freed
-   after only its last word had reached the host.
+#. The usb side drives a word only when no word is on the pins, and a refused
+   word is simply driven again. The chip can then never take a word out of
+   order, so backpressure never restarts the stream and never leaves a
+   fragment. Driving the next word before the last one is resolved puts a
+   word behind a refused one at the host (mutant 13).
+#. The count k of the current record's words at the host and its trace bit
+   belong to the part of the usb side that only the core reset clears,
+   together with the word on the pins, which is resolved through the reset
+   (mutant 6). The stream is released only after that word is resolved, so k
+   is final at the release.
+#. The usb side drops the first k words it takes after the release, without
+   driving them (mutants 15 and 16). Dropping a word leaves k as it is,
+   because the word is still at the host. A usb reset during the replay then
+   finds k unchanged or higher. Counting the dropped words off k loses the
+   record at a second reset (mutant 17).
+#. A cut trace record is pushed again before any waiting candidate record.
+   Otherwise the usb side drops the first k words of the candidate record
+   in its place (mutant 18). This is the one exception to candidate records
+   going first.
+#. The cut trace record is always the oldest incomplete one, so the store
+   holds as many records as the in-flight limit (8 in the chip) and is
+   indexed by the pushed count. A store one record short replays the wrong
+   record (mutant 21). A record is replayed only once its last word is in the
+   store, which the model assumes, because its framer finishes a record in
+   one step.
+#. The core reads the cut record's trace bit after the stream is back. The bit
+   cannot change from the release until the replay is driven, because the word
+   FIFO's write side stays in reset until the core has restarted, so a
+   two-flop synchronizer is enough.
+#. At the restart the core counts the incomplete trace records less the cut
+   one as lost, and the cut one stays counted as pushed and incomplete, so it
+   takes one place under the limit. Counting it lost as well breaks the sum
+   with TRACE_SENT (mutant 19). TRACE_SENT counts it once, when the framer
+   finishes it, and never for its replay.
+#. USB_RESENT is counted once per cut record, at the acceptance of its last
+   word. The usb side sets a flag at the release with k > 0, keeps it through
+   further resets and clears it with that last word. A rule that counts only
+   candidate records, as before, misses every cut trace record (mutant 20).
 #. The word FIFO's write side stays in reset from the stream reset until the
-   core side has restarted. Today the FIFO releases its write side about two
-   core cycles after a one-clock restart pulse, but the core sees the stream
-   go down only after four, so it can push the rest of the old record into the
-   new stream. The usb side then counts a record whose last word alone
-   reached the host (mutant 8).
+   core side has restarted. Otherwise the core pushes the rest of the old
+   record into the new stream, and the host gets its tail behind the fragment
+   (mutant 8).
 #. The core takes the lost count only after the completed trace count has
    crossed. The RTL gets this from timing. The stream comes back over four
    core flops and the count crosses over two, and the count does not change
-   once the words on the pins are resolved. The model states it as a guard
+   once the word on the pins is resolved. The model states it as a guard
    (mutant 2 drops it).
 #. A trace record counts as pushed when its first word is pushed, so a record
-   that the restart cuts and discards is counted lost (mutant 11).
-#. No trace record is started from the time the core sees the stream reset
-   until it has taken the lost count (mutant 3).
-#. Records in the model are at least three words long. With two-word records
-   the header left by a cut attempt and the second word of the next attempt,
-   accepted out of order, form a whole record, and the model reported it as a
-   duplicate. Real records are at least six words long and the stream stops
-   after one word out of order, so this cannot happen in the chip.
+   pushed before a reset with no word taken is counted lost (mutant 11). No
+   trace record is started from the time the core sees the stream reset until
+   it has taken the lost count (mutant 3).
 #. The in-flight rule of the trace count is "start a trace record only while
    fewer than 8 pushed trace records are seen incomplete", so at most 8 are
    incomplete. Any limit up to 15 is exact with the 4-bit count, and a count
    one bit short of the limit wraps (mutant 7).
+#. Records in the model are three words long. That is the shortest record
+   that can be cut after either of two words, and cut again after its replay
+   has put one more word at the host.
 
 What was found
 ~~~~~~~~~~~~~~
 
-The rule of the specification as written, where the acceptance of the words
-on the pins is reset with the stream (mutant 6, the bridge as it is today),
-fails. The counterexample:
+The earlier rule, with two words on the pins and a restart after a word taken
+out of order, fails the strict host (mutant 14). The counterexample:
 
-#. A trace record of four words is pushed, and ``usb_txe_n`` stays low.
-   Words 0 to 3 are driven at four edges in a row.
-#. The usb reset comes after the chip has taken word 2 and while word 3 is on
-   the pins. The stream reset clears the resolution of words 2 and 3.
-#. At the next edge the chip takes word 3, and the host has the record
-   whole.
-#. The usb side never counts it, so the core counts it lost.
-   USB_DROPPED rises by one although the host has the record, and the
-   host's check (USB_DROPPED plus the good trace records equals TRACE_SENT)
-   fails. With a candidate record in its place the record is sent again and
-   reaches the host twice under one sequence number, which a run of mutant 6
-   with no trace records shows (candidate record delivered twice or out of
-   order).
+#. Words 0 and 1 of a trace record are on the pins, and ``usb_txe_n`` is
+   high at the edge after word 0 and low at the next one.
+#. The chip refuses word 0 and takes word 1, and the host holds word 1 of a
+   record whose word 0 it never got.
+#. The earlier host dropped such a run and looked for the next header, so the
+   splice went unseen. A real host parser may instead take a spliced record
+   whose checksum happens to be zero.
 
-With decisions 1 to 8 the model has no error, no deadlock, and the run can
-always finish. The broken variants show what each rule protects:
+A usb reset in mid-record under the earlier rule leaves the same kind of
+fragment, because the record is sent again from word 0 (mutant 15). The
+earlier model had passed with both rules because its host kept a record only
+when all its words were its own, in order, and ignored the rest.
+
+With decisions 1 to 13 the model has no error, no deadlock, every cover is
+hit, and the run can always finish. The rules given to the RTL needed no
+change. The broken variants show what each rule protects:
 
 ======  ================================================  ==============================================================
 Mutant  Change                                            Report
@@ -398,29 +446,42 @@ Mutant  Change                                            Report
 3       trace record chosen while the core restarts       trace records delivered and counted lost exceed TRACE_SENT
 4       a waiting candidate cuts into a trace record      words of two records interleaved
 5       candidate complete when its last word is driven   candidate freed before the host had it whole
-6       acceptance on the pins reset with the stream      trace records delivered and counted lost exceed TRACE_SENT
+6       acceptance on the pins reset with the stream      fragment left at the host while the stream is idle
 7       trace count one bit short for the limit           more trace records in flight than the count can tell apart
-8       FIFO write side released before the core saw the  candidate freed before the host had it whole
+8       FIFO write side released before the core saw the  words at the host are not whole records back to back
         stream reset
 9       trace record chosen while a candidate waits       trace record started while a candidate record waits
 10      restart waits for every pushed trace record       liveness: every record ends delivered or counted
 11      trace record counted at its last word             USB_DROPPED and the good trace records differ from TRACE_SENT
                                                           when idle
-12      rejected word not driven again                    accepted word is not the oldest
+12      refused word not driven again                     words at the host are not whole records back to back
+13      next word driven before the last is resolved      words at the host are not whole records back to back
+14      earlier rule, restart after a word out of order   words at the host are not whole records back to back
+15      words of the cut record not skipped               words at the host are not whole records back to back
+16      one word too many skipped                         words at the host are not whole records back to back
+17      skipped words counted off k                       fragment left at the host while the stream is idle
+18      cut trace record waits behind candidate records   words at the host are not whole records back to back
+19      cut trace record also counted lost                trace records delivered and counted lost exceed TRACE_SENT
+20      cut trace records left out of USB_RESENT          USB_RESENT does not count each cut record once
+21      trace store one record short                      words at the host are not whole records back to back
 ======  ================================================  ==============================================================
+
+Mutants 13 and 14 end with the same counterexample, because the strict host
+stops at the word out of order, before the restart of mutant 14 matters.
 
 What is left out
 ~~~~~~~~~~~~~~~~
 
 Data, checksums and sequence numbers are not modeled. The host's parser sees
-only the ghost identity, so a data word that looks like a header and a broken
-record whose checksum happens to be zero are not covered. The chip is a wire
-from the pins to the host, with no depth of its own. The core reset,
-USB_RESENT and its fragment count, the trace buffer, drops before the framer,
-ARM and the shot parity bit are not modeled. Candidate records are written
-into the buffer as one step, so the rule that a record is started only when
-its last word is in the buffer is assumed, not checked. A usb reset is an
-event, and its duration shows only as the wait for the words on the pins.
+only the ghost identity, so it is stricter than a checksum parser, and a data
+word that looks like a header is not covered. The chip is a wire from the
+pins to the host, with no depth of its own. The core reset, drops before the
+framer, ARM and the shot parity bit are not modeled, and USB_RESENT is
+checked at each count rather than as a number. Candidate records are written
+into the buffer as one step and the framer finishes a trace record in one
+step, so the rules that a record is started, or replayed from the store, only
+when its last word is in place are assumed, not checked. A usb reset is an
+event, and its duration shows only as the wait for the word on the pins.
 
 Directed test cases
 -------------------
@@ -484,22 +545,23 @@ slot_stop_crossing  mutant 6    STOP written in each of the last 8 control-phase
                                 runs to DONE without ABORTED and sends the same records as
                                 without the STOP.
 usb_reset_on_pins   mutant 6,   Trace records stream with ``usb_txe_n`` low. RST_USB is
-                    decision 1  written so that the reset lands in each of the four usb_clk
+                    decision 2  written so that the reset lands in each of the four usb_clk
                                 cycles around the driving of a record's word 7, one run per
                                 cycle. The bridge chip model is not reset. The record reaches
-                                the host at most once, and once the bridge is idle the
+                                the host whole exactly once, and once the bridge is idle the
                                 increase of USB_DROPPED plus the good trace records equals
                                 TRACE_SENT. Repeat with a candidate record in that place,
-                                which the host must receive exactly once.
-usb_bounce_push     mutant 8,   The FIFO is held nearly full so that the core is still
-                    decision 3  pushing a candidate record when a word is accepted out of
-                                order (``usb_txe_n`` high for one edge, then low). No
-                                completion is counted for the cut record, it is sent again
-                                whole, and the host receives every candidate once.
+                                which the host must also receive exactly once.
+usb_bounce_push     mutants     The FIFO is held nearly full so that the core is still
+                    12 to 14    pushing a candidate record when ``usb_txe_n`` is high for
+                                one edge and then low. The refused word is driven again, no
+                                record is sent again, USB_RESENT does not change, and the
+                                host receives every candidate once, with no word between
+                                the records.
 usb_lost_count      mutants 2,  A usb reset in each of the 8 usb_clk cycles after the last
                     11,         word of a trace record is accepted, and again with a trace
-                    decision 5  record half pushed. USB_DROPPED rises by exactly the records
-                                the host did not receive.
+                    decision    record pushed and none of its words taken. USB_DROPPED
+                    11          rises by exactly the records the host did not receive.
 usb_trace_restart   mutants 1,  A usb reset while trace records wait and no candidate
                     3           record does. After the release the host sees no trace
                                 index twice, and the index gap without LOST equals the rise
@@ -511,12 +573,24 @@ usb_cand_priority   mutants 4,  A candidate record's last word enters the buffer
                                 the candidate record goes first.
 usb_last_rejected   mutants 5,  ``usb_txe_n`` rises so that a candidate record's last word
                     12          is refused, and a usb reset follows before it is driven
-                                again. The refused word is driven again first, the record
-                                is sent again whole, and the host receives it once.
-usb_restart_lost    mutant 10   A usb reset cuts two trace records in flight. The stream
-                                restarts with the candidate records not yet completed and
-                                then the next trace entry, without waiting for the cut
-                                records.
+                                again. The record is pushed again whole, only its last word
+                                is driven, and the host receives the record once.
+usb_restart_lost    mutant 10   A usb reset while two trace records are in flight and none
+                                of their words is taken. The stream restarts with the
+                                candidate records not yet completed and then the next trace
+                                entry, without waiting for the two records, which are
+                                counted lost.
+usb_cut_replay      mutants     A usb reset lands once k words of a trace record are taken,
+                    15, 16,     for k = 1 to 7, one run per k, with a candidate record
+                    18, 19, 21  waiting and the trace record being the oldest of eight
+                                incomplete ones. The trace record reaches the host whole
+                                once, before the candidate record, USB_DROPPED rises by
+                                seven and USB_RESENT by one. Repeat with a candidate record
+                                cut with k words taken, for k = 1 to 11.
+usb_cut_twice       mutants     A trace record is cut with two words taken. A second usb
+                    17, 20      reset lands while the usb side drops the first two words of
+                                its replay, and a third once four words are taken. The record
+                                reaches the host whole once, and USB_RESENT rises by one.
 ==================  ==========  ===============================================================
 
 The six accumulator cases run in the accumulator unit test (``make
@@ -526,4 +600,5 @@ SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
 in the control unit test (``make control-test``). The ``usb_*`` cases run in
 the top-level testbench under the same names, with job-end records in the
 place of candidate records (see the top-level test plan, Bridge protocol
-tests).
+tests), except ``usb_cut_replay`` and ``usb_cut_twice``, which are not yet
+written.
