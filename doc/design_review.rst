@@ -558,3 +558,91 @@ the rows below, and every row changed the specification.
      - One throttle change (51.5 Hz/s x g) is added, +-1,168 Hz after a full
        search.
      - model run ``handoff`` with the throttle profile
+
+Review of the bridge's one-word rule
+------------------------------------
+
+Two faults found at the pins led to a change of the USB bridge's rules. An
+sram reset was ignored once a job's last pass had been scanned, and a word
+that the bridge chip took out of order restarted the stream behind a
+fragment, which the host's parser could splice with the next record into a
+false record whose sum was zero. The bridge now drives one word at a time,
+so the chip takes the words in order, and a record cut by a usb reset is
+finished after the release instead of sent again. This change was reviewed
+while its RTL was written, by a reviewer who had only the requirements and
+the plan of the new rules. Rows U3 to U6 describe cases that the plan left
+out and the design already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The count of pushed trace records was not set back at the restart.
+       With T5 cut (3 words taken) and T6 in the FIFO, T5 is replayed, and a
+       second reset that cuts T7 then replays slot 6, T6's copy, behind
+       T7's first words. Lost records would also stay counted as incomplete
+       until no trace record could start.
+     - At the restart the count becomes the completed count, plus one when
+       a cut trace record is replayed.
+     - protocol model (broken variants 18 and 19); ``usb_cut_trace``,
+       ``usb_cut_twice``
+   * - U2
+     - high
+     - Only the kind of the record on the pins crossed to the core. A trace
+       record whose last word was taken just before the reset would be
+       replayed from a slot holding a record completed eight records
+       earlier.
+     - The bit that crosses is set only for a trace record with 1 to 7
+       words taken.
+     - protocol model; ``usb_cut_replay``
+   * - U3
+     - high
+     - A trace record started into a full word FIFO would lose words.
+     - None needed. The framer's ready follows the FIFO's room, so a word is
+       taken from the trace unit only when the FIFO takes it.
+     - ``trace_priority``, ``usb_cand_priority``
+   * - U4
+     - high
+     - A usb reset pulse shorter than a core cycle could be missed by the
+       core, and words pushed before the core saw the stream down could
+       stay in the flushed FIFO.
+     - None needed. The core sees the stream down through a reset
+       synchronizer that asserts at once, and the FIFO's write side stays
+       in reset from then until the core has restarted.
+     - protocol model (decision on the write side); ``usb_reset_stopped``
+   * - U5
+     - low
+     - The width of the ``usb_wr_n`` strobe was not stated; held over two
+       edges, a word would be taken twice.
+     - Stated in the interface specification: one edge per try.
+     - ``usb_last_rejected``
+   * - U6
+     - low
+     - The width of the candidate completion count was not stated; 6 bits
+       would read 64 records as none.
+     - None needed: the count has 7 bits for 64 records.
+     - ``usb_cand_priority``
+   * - U7
+     - low
+     - The drain rate's basis was not stated, and a word resolved at e + 2
+       could be followed by the next word at that edge, for one word every
+       two clocks (66.7 MB/s).
+     - The 24 MB/s requirement is read as record bytes (specification,
+       Trace rates). One word every three clocks (44.4 MB/s) is kept, the
+       timing the protocol model and the tests ran; the faster timing is
+       listed as an open item.
+     - ``trace_drain``
+   * - U8
+     - low
+     - A record cut again during its replay could be counted twice in
+       USB_RESENT.
+     - USB_RESENT counts a cut record when its last word is taken after
+       the release, however many resets it took.
+     - protocol model (broken variant 20); ``usb_cut_twice``

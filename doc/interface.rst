@@ -343,7 +343,7 @@ USB bridge records
 ------------------
 
 The bridge is a 245-style synchronous FIFO. The subsystem drives a word on
-``usb_d`` with ``usb_wr_n`` low on a rising edge of usb_clk, one word at a
+``usb_d`` with ``usb_wr_n`` low for one rising edge of usb_clk, one word at a
 time. A record is a sequence of 16-bit words, the last of which makes the
 16-bit sum of the record zero.
 
