@@ -591,7 +591,7 @@ out and the design already handled.
        until no trace record could start.
      - At the restart the count becomes the completed count, plus one when
        a cut trace record is replayed.
-     - protocol model (broken variants 18 and 19); ``usb_cut_trace``,
+     - protocol model (broken variant 19); ``usb_cut_trace``,
        ``usb_cut_twice``
    * - U2
      - high
