@@ -1380,10 +1380,74 @@ that has stopped fails in minutes rather than at the time-out.
        by 2
      - mutant 10
 
+   * - usb_abort_job_end
+     - smoke
+     - 64 jobs with RATE_COUNT 0 held in the bridge (the record buffer
+       full), then a 65th, whose job-end record waits (STATUS 0x31), then
+       RST_SRAM with ``usb_txe_n`` still high: the job-done IRQ within 1,200
+       core cycles of the frame's last SCK edge, STATUS DONE with ERROR 2,
+       and once the host drains the 64 records and then a job-end record
+       with ERROR 2 and sequence number 0, without the waiting one
+     - none
+   * - usb_abort_candidate
+     - full
+     - the same 64 records, then a one-pass job on slot 0 whose candidate
+       record cannot enter the buffer (STATUS 0x101, PASS_COUNT 1), then
+       RST_SRAM: as above, with no candidate record of the aborted job and
+       the ERROR 2 record carrying the one completed pass
+     - none
+   * - usb_cut_job_end
+     - smoke
+     - three job-end records held, the chip let through one edge at a time
+       until the first is cut after each of its words 1 to 5, then held, a
+       usb reset and the release: the host parser meets no failed header
+       and no word outside a record, the three records arrive once, whole
+       and in order, and USB_RESENT rises by one
+     - none
+   * - usb_cut_trace
+     - smoke
+     - the same with a capture shot, a trace record cut after each of its
+       words 1 to 7: no failed header, the cut record is received once, and
+       the per-shot rules hold
+     - none
+   * - usb_cut_candidate
+     - full
+     - a one-pass job with ``usb_txe_n`` high from before START, its
+       candidate record cut after word 7 (``+cut=``): no failed header, the
+       candidate and job-end records arrive once and whole with sequence
+       numbers 0 and 1, and USB_RESENT rises by one
+     - none
+   * - usb_backpressure_parse
+     - full
+     - a one-pass job with a continuous shot of lane 0's powers (source 2,
+       any segment and block) triggered by the job start, with the chip's
+       FIFO mode (``+fifo_seed=``). The interface's host parser, run over
+       every word the chip took, accepts only records that were sent:
+       every trace record's entry is one the lane made, in the model's
+       order, none twice, and the good ones plus the increase of
+       USB_DROPPED equal TRACE_SENT. The candidate and job-end records
+       arrive once and whole, and no word is taken behind a refused one
+     - none
+
 A refusal of a single edge makes the chip take the next word out of order,
 which restarts the stream, so usb_last_rejected holds ``usb_txe_n`` high for
 at least two cycles where the refused word must be driven again, and
 usb_bounce_push covers the single edge.
+
+The chip's FIFO mode models a 245 FIFO of eight words whose host takes one
+word with probability 0.5 in each ``usb_clk`` cycle. ``usb_txe_n`` rises when
+a taken word fills the FIFO and falls when a word is drained, so refusals come
+often and at every place in a record. The host parser of the abort, cut and
+backpressure tests is a function of its own that follows the interface
+exactly: it scans for a header word, takes that type's length and accepts the
+record only when the sum is zero, and otherwise resumes at the word after the
+header. It reports every failed header. The monitor of the board model is
+not used for these checks, because it knows where records were cut.
+
+A word taken out of order is found at the pins. Once the chip refuses a word,
+every word it takes before that word's value is taken is counted. A usb
+reset clears the refusal, since the trace record that it belongs to may be
+dropped.
 
 Results
 ~~~~~~~

@@ -91,6 +91,13 @@ TESTS = [
     ("usb_bounce_push", "full", ["+test=usb_bounce_push"], 600),
     ("usb_last_rejected", "full", ["+test=usb_last_rejected"], 600),
     ("usb_restart_lost", "full", ["+test=usb_restart_lost"], 600),
+    # sram abort with the bridge full, a record cut by a usb reset, and the host's parser under backpressure
+    ("usb_abort_candidate", "full", ["+test=usb_abort_candidate"], 900),
+    ("usb_abort_job_end", "smoke full", ["+test=usb_abort_job_end"], 600),
+    ("usb_cut_job_end", "smoke full", ["+test=usb_cut_job_end"], 600),
+    ("usb_cut_trace", "smoke full", ["+test=usb_cut_trace"], 600),
+    ("usb_cut_candidate", "full", ["+test=usb_cut_candidate"], 900),
+    ("usb_backpressure_parse", "full", ["+test=usb_backpressure_parse"], 1800),
     # Handoff procedure, T0 to T5b, and again with the third capture of T5
     ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
     ("handoff_third", "full", ["+test=handoff_refine", "+force_third=1"], 7200),

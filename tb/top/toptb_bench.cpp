@@ -41,6 +41,12 @@ uint16_t word_sum(const std::vector<uint16_t>& words) {
 
 void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
     ++words;
+    if (refusal_open_ && data == refused_data_) {
+        refusal_open_ = false;
+    } else if (refusal_open_) {
+        if (!out_of_order++)
+            first_out_of_order_ps = time_ps;
+    }
     if (keep_stream) {
         stream.push_back(data);
         stream_ps.push_back(time_ps);
@@ -130,13 +136,21 @@ void UsbMonitor::complete(uint64_t time_ps) {
     seen_[sequence] = w;
     next_sequence_ = sequence + 1;
     records.push_back({sequence, w, time_ps});
+    if (records.size() == restart_at_) {
+        restart_at_ = SIZE_MAX;
+        restart_sequence();
+    }
 }
 
 // A word that the chip takes after refusing an earlier one restarts the stream, and
 // the words taken out of order lie outside any record until the next good one
-void UsbMonitor::refused() {
+void UsbMonitor::refused(uint16_t data) {
     ++refused_words;
     after_refusal_ = true;
+    if (!refusal_open_) {
+        refusal_open_ = true;
+        refused_data_ = data;
+    }
 }
 
 void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
@@ -144,6 +158,9 @@ void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
         release_ps = time_ps;
         first_word_after_release_ps = 0;
     }
+    // A word refused before a usb reset may belong to a trace record that the reset drops
+    if (asserted)
+        refusal_open_ = false;
     if (asserted && !partial_.empty()) {
         ++partial_dropped;
         partial_.clear();
@@ -154,6 +171,13 @@ void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
 void UsbMonitor::restart_sequence() {
     seen_.clear();
     next_sequence_ = 0;
+}
+
+void UsbMonitor::restart_sequence_after(size_t count) {
+    if (records.size() >= count)
+        restart_sequence();
+    else
+        restart_at_ = count;
 }
 
 // usb_clk and usb_txe_n
@@ -171,11 +195,33 @@ int UsbBridgeTiming::half_period_ps(uint64_t now_ps) {
     return int(std::lround(period / 2));
 }
 
+void UsbBridgeTiming::configure_fifo(uint64_t seed, int depth, double drain) {
+    fifo_random_.seed(seed);
+    fifo_depth = depth;
+    fifo_drain_ = drain;
+    fifo_level = 0;
+}
+
 int UsbBridgeTiming::txe_n(bool in_reset) {
     ++cycles;
+    int taken = taken_;
+    taken_ = 0;
     if (in_reset || force_busy) {
         ++busy_cycles;
         return 1;
+    }
+
+    // Chip FIFO: the word taken at this edge goes in, then the host may take one out
+    if (fifo_depth > 0) {
+        fifo_level += taken;
+        if (fifo_level > 0 && std::bernoulli_distribution(fifo_drain_)(fifo_random_))
+            --fifo_level;
+        bool full = fifo_level >= fifo_depth;
+        if (full) {
+            ++busy_cycles;
+            ++fifo_full_cycles;
+        }
+        return full ? 1 : 0;
     }
     if (force_ready || !random_on_)
         return 0;
@@ -956,13 +1002,15 @@ void toptb_usb_pins_changed() {
 int toptb_usb_txe_n(int in_reset) { return bench ? bench->bridge.txe_n(in_reset != 0) : 1; }
 
 void toptb_usb_word(int data, int be) {
-    if (bench)
-        bench->usb.word(uint16_t(data), be, bench->now());
+    if (!bench)
+        return;
+    bench->bridge.taken();
+    bench->usb.word(uint16_t(data), be, bench->now());
 }
 
-void toptb_usb_refused() {
+void toptb_usb_refused(int data) {
     if (bench)
-        bench->usb.refused();
+        bench->usb.refused(uint16_t(data));
 }
 
 void toptb_usb_reset(int asserted) {

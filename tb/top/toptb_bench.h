@@ -108,14 +108,20 @@ public:
     bool keep_stream = false;         // every accepted word and its time, for the host parser
     std::vector<uint16_t> stream;
     std::vector<uint64_t> stream_ps;
-    void refused();                   // the chip refused a word
+    void refused(uint16_t data);      // the chip refused a word
     uint64_t refused_words = 0;
+    uint64_t out_of_order = 0;        // words taken while an earlier refused word was not yet taken
+    uint64_t first_out_of_order_ps = 0;
+    void restart_sequence_after(size_t count);  // once `count` records are in, as after an sram abort
 
 private:
     void frame(uint16_t data, uint64_t time_ps);
     void complete(uint64_t time_ps);
     bool resync_ = false;
     bool after_refusal_ = false;
+    bool refusal_open_ = false;
+    uint16_t refused_data_ = 0;
+    size_t restart_at_ = SIZE_MAX;
     std::vector<uint16_t> partial_;
     std::map<uint16_t, std::vector<uint16_t>> seen_;
     int next_sequence_ = 0;
@@ -128,6 +134,14 @@ public:
     int half_period_ps(uint64_t now_ps);
     int txe_n(bool in_reset);
     bool force_ready = false;
+
+    // Chip FIFO of `depth` words that its host drains by one word with the given
+    // probability in each usb_clk cycle, on when depth is not 0
+    void configure_fifo(uint64_t seed, int depth, double drain);
+    void taken() { ++taken_; }
+    int fifo_depth = 0;
+    int fifo_level = 0;
+    uint64_t fifo_full_cycles = 0;
     bool force_busy = false;
     bool stopped = false;             // usb_clk held at its level
     uint64_t last_toggle_ps = 0;
@@ -145,6 +159,9 @@ private:
     double drift_ = 0.002;
     double drift_period_ps_ = 200e6;
     double phase_ = 0;
+    std::mt19937_64 fifo_random_;
+    double fifo_drain_ = 0.5;
+    int taken_ = 0;
 };
 
 // ADC at the pins. The clock runs at 8.192 MHz with a static offset and a slow

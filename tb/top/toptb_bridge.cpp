@@ -859,6 +859,456 @@ void test_restart_lost(Bench& b) {
             name + text(": USB_DROPPED rises by %u for the two cut records", t.dropped));
 }
 
+// Host parser of the interface: a header word starts a record of its type's
+// length, accepted when the 16-bit sum is zero, and the scan resumes at the
+// word after a header that fails. It knows nothing else of the stream.
+struct HostRecord {
+    size_t offset = 0;
+    std::vector<uint16_t> words;
+};
+
+struct HostStream {
+    std::vector<HostRecord> records;
+    std::vector<size_t> failed;       // headers whose record failed, or ran past the last word
+    size_t outside = 0;               // words in no accepted record
+};
+
+HostStream host_parse(const std::vector<uint16_t>& stream, size_t from) {
+    HostStream parsed;
+    size_t i = from;
+    while (i < stream.size()) {
+        uint16_t w = stream[i];
+        size_t length = w == 0xA5C1 ? 12 : w == 0xA5C2 ? 6 : w == 0xA5C3 ? 8 : 0;
+        if (!length) {
+            ++parsed.outside;
+            ++i;
+            continue;
+        }
+        uint16_t sum = 0;
+        for (size_t k = 0; k < length && i + k < stream.size(); ++k)
+            sum = uint16_t(sum + stream[i + k]);
+        if (i + length > stream.size() || sum != 0) {
+            parsed.failed.push_back(i);
+            ++parsed.outside;
+            ++i;
+            continue;
+        }
+        parsed.records.push_back({i, std::vector<uint16_t>(stream.begin() + long(i), stream.begin() + long(i + length))});
+        i += length;
+    }
+    return parsed;
+}
+
+// Candidate and job-end records of a parse, in order
+std::vector<std::vector<uint16_t>> candidate_class(const HostStream& parsed) {
+    std::vector<std::vector<uint16_t>> out;
+    for (const HostRecord& r : parsed.records)
+        if (r.words[0] != acq::kTraceHeader)
+            out.push_back(r.words);
+    return out;
+}
+
+std::string failed_at(const HostStream& parsed, size_t base) {
+    std::string list;
+    for (size_t i = 0; i < parsed.failed.size() && i < 6; ++i)
+        list += text(" %zu", parsed.failed[i] - base);
+    return list;
+}
+
+// Records held in the bridge while an sram reset aborts the job. The bridge
+// chip takes nothing until the end, so 64 job-end records of ERROR 3 fill the
+// record buffer and the aborted job's records wait behind them.
+void test_abort_held(Bench& b, bool candidate) {
+    const std::string name = candidate ? "usb abort, candidate waiting" : "usb abort, job-end waiting";
+    Bridge br(b);
+    size_t base = b.usb.stream.size();
+    br.hold(true);
+    b.write(kIrqEnable, 0x9);
+
+    // 64 jobs with RATE_COUNT 0 on slot 0, which is not valid yet
+    constexpr int kBuffer = 64;
+    size_t first_record = b.usb.records.size();
+    std::vector<std::vector<uint16_t>> want;
+    int ended = 0;
+    for (int k = 0; k < kBuffer; ++k) {
+        b.write(kJobConfig, uint32_t(k + 1) << 8);
+        b.write(kControl, kStart);
+        uint32_t status = b.read(kStatus);
+        ended += (status & 0xFFF7) == (kDone | (3u << 4));
+        want.push_back(acq::encode_job_end(uint16_t(k), k + 1, acq::kStatusDone | (3 << 4), 0));
+    }
+    b.check(ended == kBuffer, name + text(": %d of %d jobs with RATE_COUNT 0 end at once with ERROR 3 and BUSY 0",
+                                          ended, kBuffer));
+    b.write(kIrqStatus, 0xF);
+
+    int job_id = 0x70;
+    uint32_t passes = 0;
+    uint32_t status = 0;
+    if (candidate) {
+        acq::CaseFile file = b.load_case("tests/cases/single_pass.case");
+        acq::Snapshot snap = b.snapshot(file);
+        file.job.job_id = job_id;
+        b.check(file.job.rates.size() == 1 && file.job.rates[0].nwin == 1 && __builtin_popcount(file.job.prn_mask) == 1,
+                name + ": one PRN and one rate entry with NWIN = 1");
+        b.preload(0, snap);
+        b.mark_valid(0);
+        b.program(file.job);
+        b.write(kIrqStatus, 0xF);
+        b.write(kControl, kStart);
+
+        // The pass runs and is scanned, and its candidate record cannot enter the full buffer
+        b.wait_for([&] { return b.read(kPassCount) >= 1; }, uint64_t(2 * 409600 * b.core_period_ps()), 100 * kUs);
+        b.run_ps(1000 * kUs);
+        passes = b.read(kPassCount);
+        status = b.read(kStatus) & 0xFFFF;
+        b.check(status == 0x101 && passes == 1,
+                name + text(": pass done and held behind the full buffer, STATUS 0x%03x, PASS_COUNT %u", status,
+                            passes));
+    } else {
+        job_id = kBuffer + 1;
+        b.write(kJobConfig, uint32_t(job_id) << 8);
+        b.write(kControl, kStart);
+        b.run_ps(20 * kUs);
+        status = b.read(kStatus) & 0xFFFF;
+        b.check(status == 0x31, name + text(": the 65th job-end record waits, STATUS 0x%03x", status));
+    }
+    b.write(kIrqStatus, 0xF);
+    b.check(!b.irq(), name + ": no job-done IRQ before the reset");
+
+    // BUSY falls with the job-done IRQ, timed from the RST_SRAM frame's last SCK edge
+    uint64_t set_cycle = 0;
+    br.write_timed(kControl, kRstSram, 0, [&] { set_cycle = b.core_cycles; });
+    bool fell = b.wait_for([&] { return b.irq(); }, uint64_t(3000 * b.core_period_ps()), 10 * kNs);
+    uint64_t cycles = b.core_cycles - set_cycle;
+    b.write(kControl, 0);
+    b.run_ps(100 * kUs);
+    uint32_t after = b.read(kStatus);
+    uint64_t budget = b.spoiled("abort") ? 0 : 1200;
+    b.check(fell && cycles <= budget,
+            name + text(": BUSY falls %s%llu core cycles after RST_SRAM with the bridge full (at most %llu)",
+                        fell ? "" : "not within ", (unsigned long long)cycles, (unsigned long long)budget));
+    b.check((after & 0xF7) == (kDone | (2u << 4)),
+            name + text(": job ends with DONE and ERROR 2 while usb_txe_n is high, STATUS 0x%03x", after & 0xFFFF));
+
+    // The host drains: the 64 records, then the job-end record of ERROR 2 numbered 0
+    want.push_back(acq::encode_job_end(0, job_id, acq::kStatusDone | (2 << 4), passes));
+    b.usb.restart_sequence_after(first_record + kBuffer);
+    br.hold(false);
+    bool arrived = b.wait_records(first_record + want.size(), 2000 * kUs);
+    br.wait_quiet(20 * kUs, 500 * kUs);
+    b.check(arrived, name + text(": %zu records arrive once the host drains", want.size()));
+    b.compare_records(name, first_record, want);
+
+    HostStream parsed = host_parse(b.usb.stream, base);
+    std::vector<std::vector<uint16_t>> got = candidate_class(parsed);
+    size_t candidates = size_t(std::count_if(got.begin(), got.end(), [](const std::vector<uint16_t>& w) {
+        return w[0] == 0xA5C1;
+    }));
+    const std::vector<uint16_t>* last = got.empty() ? nullptr : &got.back();
+    std::printf("%s: last record 0x%04x 0x%04x 0x%04x passes %u, %zu records, %zu candidate\n", name.c_str(),
+                last ? (*last)[0] : 0, last ? (*last)[1] : 0, last ? (*last)[2] : 0,
+                last && last->size() == 6 ? (uint32_t((*last)[3]) << 16 | (*last)[4]) : 0u, got.size(), candidates);
+    b.check(got == want && parsed.failed.empty() && candidates == 0,
+            name + text(": the host parser finds the 64 records of ERROR 3, no candidate record, then ERROR 2 with "
+                        "sequence number 0 (%zu records, %zu failed headers)",
+                        got.size(), parsed.failed.size()));
+}
+
+void test_abort_candidate(Bench& b) { test_abort_held(b, true); }
+void test_abort_job_end(Bench& b) { test_abort_held(b, false); }
+
+// A one-pass job with a continuous shot of lane 0's powers, drained through a
+// bridge chip whose 8-word FIFO its host empties at random
+void test_backpressure_parse(Bench& b) {
+    const std::string name = "usb backpressure parse";
+    Bridge br(b);
+    b.bridge.force_ready = false;
+    uint64_t seed = uint64_t(b.option_int("fifo_seed", 9));
+    b.bridge.configure_fifo(seed, 8, 0.5);
+    std::printf("%s: chip FIFO of 8 words drained with probability 0.5 per cycle, seed %llu\n", name.c_str(),
+                (unsigned long long)seed);
+
+    acq::CaseFile file = b.load_case(b.option("case", "tests/cases/single_pass.case"));
+    acq::Snapshot snap = b.snapshot(file);
+    b.preload(file.job.slot, snap);
+    b.mark_valid(file.job.slot);
+    Expected expected = b.expect(file.job, snap, 0);
+
+    acq::TraceConfig c;
+    c.source = acq::kTracePower;
+    c.lane = 0;
+    c.any_segment = true;
+    c.any_block = true;
+    c.continuous = true;
+    c.trigger = acq::kTriggerEvent;
+    c.event = acq::kEventJobStart;
+    acq::TraceStreams items = acq::trace_job(file.job, snap, c).items;
+    if (b.spoiled("entry") && items.stream[0].size() > 100)
+        items.stream[0][100] ^= 1;
+
+    size_t first_word = b.usb.stream.size();
+    size_t first_record = b.usb.records.size();
+    uint32_t dropped = b.read(kUsbDropped);
+    b.program(file.job);
+    acq::TraceRegisters r = acq::trace_registers(c);
+    b.write_burst(0x031, {r.select, r.range, r.pre, r.threshold, r.mask_lo, r.mask_hi, r.value_lo, r.value_hi});
+    b.write(kTraceCtrl, r.ctrl | kTraceArm);
+    b.write(kControl, kStart);
+
+    uint32_t status = b.wait_job_end(b.job_timeout_ps(expected));
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, name + text(": job ends DONE, STATUS 0x%08x", status));
+    b.wait_records(first_record + expected.records.size(), 5000 * kUs);
+    b.write(kTraceCtrl, r.ctrl | kTraceDisarm);
+    uint32_t s = 0;
+    bool done = b.wait_for([&] { return ((s = b.read(kTraceStatus)) & (kArmed | kShotDone)) == kShotDone; },
+                           5000 * kUs, 20 * kUs);
+    b.check(done, name + text(": DONE after DISARM once the shot has drained, TRACE_STATUS 0x%08x", s));
+    b.check(br.wait_quiet(50 * kUs, 5000 * kUs), name + ": bridge quiet after the shot");
+    uint32_t sent = b.read(kTraceSent);
+    uint32_t lost = b.read(kTraceLost);
+    uint32_t usb_dropped = b.read(kUsbDropped) - dropped;
+
+    // Every word the chip took, through the host's parser
+    HostStream parsed = host_parse(b.usb.stream, first_word);
+    std::vector<acq::TraceRecord> trace;
+    size_t foreign = 0, repeated = 0;
+    std::vector<std::vector<uint16_t>> others;
+    uint16_t next = 0;
+    for (const HostRecord& h : parsed.records) {
+        if (h.words[0] != acq::kTraceHeader) {
+            others.push_back(h.words);
+            continue;
+        }
+        acq::TraceRecord t;
+        if (!acq::decode_trace_record(h.words.data(), t) || t.source != c.source || t.parity) {
+            ++foreign;
+            continue;
+        }
+        repeated += !trace.empty() && uint16_t(t.index - next) >= 0x8000;
+        next = uint16_t(t.index + 1);
+        trace.push_back(t);
+    }
+
+    // A record that was never sent carries an entry that the lane never made
+    std::set<uint64_t> made(items.stream[0].begin(), items.stream[0].end());
+    size_t unknown = size_t(std::count_if(trace.begin(), trace.end(),
+                                          [&](const acq::TraceRecord& t) { return !made.count(t.entry); }));
+    acq::TraceCheckOptions options;
+    options.config = c;
+    options.start = {0, -1};
+    options.transit_gaps = true;
+    acq::TraceCheck result = acq::check_trace_shot(trace, items, options);
+    std::printf("%s: %zu words, %zu records accepted (%zu trace), %zu failed headers, %zu words outside, "
+                "TRACE_SENT %u, TRACE_LOST %u, USB_DROPPED +%u, chip full %.1f %% of cycles\n",
+                name.c_str(), b.usb.stream.size() - first_word, parsed.records.size(), trace.size(),
+                parsed.failed.size(), parsed.outside, sent, lost, usb_dropped,
+                100.0 * double(b.bridge.fifo_full_cycles) / double(std::max<uint64_t>(1, b.bridge.cycles)));
+
+    b.check(foreign == 0 && unknown == 0 && result.ok && !trace.empty(),
+            name + text(": every accepted trace record is one the lane made, in the model's order (%zu not from the "
+                        "shot, %zu with an entry never made)%s%s",
+                        foreign, unknown, result.ok ? "" : ", ", result.message.c_str()));
+    b.check(repeated == 0, name + text(": no trace record accepted twice (%zu)", repeated));
+    b.check(uint64_t(trace.size()) + usb_dropped == sent,
+            name + text(": %zu good trace records plus USB_DROPPED +%u equal TRACE_SENT %u", trace.size(),
+                        usb_dropped, sent));
+    b.check(others == expected.records,
+            name + text(": every candidate and job-end record accepted once and whole (%zu, model %zu)",
+                        others.size(), expected.records.size()));
+    b.compare_records(name, first_record, expected.records);
+    b.check(b.usb.out_of_order == 0,
+            name + text(": the chip never takes a word behind a refused one (%llu words, first at %.3f us, %llu "
+                        "refused)",
+                        (unsigned long long)b.usb.out_of_order, b.usb.first_out_of_order_ps * 1e-6,
+                        (unsigned long long)b.usb.refused_words));
+}
+
+// Where a usb reset cut a record held in the bridge: the words of the stream
+// taken from `base` on when the chip was held again
+struct Cut {
+    size_t base = 0;
+    size_t taken = 0;
+};
+
+// Words of the held stream let through one usb_clk edge at a time until
+// `target` are taken, then usb_txe_n high, a usb reset and the release
+Cut cut_held(Bench& b, Bridge& br, size_t base, size_t target) {
+    Cut cut;
+    cut.base = base;
+    br.hold(false);
+    uint64_t limit = br.edge() + 400;
+    while (b.usb.stream.size() - base < target && br.edge() < limit)
+        br.step_to(br.edge() + 1);
+    br.hold(true);
+    br.step_to(br.edge() + 6);
+    cut.taken = b.usb.stream.size() - base;
+    b.run_ps(2 * kUs);
+    b.write(kControl, kRstUsb);
+    b.run_ps(2 * kUs);
+    br.hold(false);
+    b.write(kControl, 0);
+    std::printf("usb reset with %zu words of the held stream taken (target %zu)\n", cut.taken, target);
+    return cut;
+}
+
+// No failed header after the cut, and every word in an accepted record
+void check_whole(Bench& b, const std::string& label, const HostStream& parsed, size_t base) {
+    b.check(parsed.failed.empty() && parsed.outside == 0,
+            label + text(": no fragment, %zu failed headers (at%s) and %zu words outside records", parsed.failed.size(),
+                         failed_at(parsed, base).c_str(), parsed.outside));
+}
+
+// Job-end records cut after each of their words 1 to 5
+void test_cut_job_end(Bench& b) {
+    const std::string name = "usb cut job-end";
+    Bridge br(b);
+    b.mark_valid(1);
+    std::set<size_t> seen;
+    for (size_t target = 1; target <= 9 && seen.size() < kJobEndWords - 1; ++target) {
+        size_t want_cut = target % kJobEndWords;
+        if (!want_cut || seen.count(want_cut))
+            continue;
+        std::string label = name + text(", reset after word %zu", target);
+        b.check(br.wait_idle(20), label + ": stream idle");
+        size_t base = b.usb.stream.size();
+        size_t first_record = b.usb.records.size();
+        size_t first_expected = br.expected.size();
+        uint32_t resent = b.read(kUsbResent);
+        br.hold(true);
+        br.job_id(0x50 + int(target));
+        for (int k = 0; k < 3; ++k)
+            br.bad_job();
+        b.run_ps(2 * kUs);
+        Cut cut = cut_held(b, br, base, target);
+        bool arrived = b.wait_records(first_record + 3, 500 * kUs);
+        br.wait_quiet(10 * kUs, 500 * kUs);
+        b.check(arrived, label + ": the three job-end records arrive");
+
+        HostStream parsed = host_parse(b.usb.stream, base);
+        check_whole(b, label, parsed, base);
+        std::vector<std::vector<uint16_t>> want = br.expected_from(first_expected);
+        if (b.spoiled("record"))
+            want[1][2] ^= 1;
+        b.check(candidate_class(parsed) == want,
+                label + text(": the host receives the three records once and whole, in order (%zu)",
+                             candidate_class(parsed).size()));
+        b.compare_records(label, first_record, want);
+        size_t within = cut.taken % kJobEndWords;
+        uint32_t rise = b.read(kUsbResent) - resent;
+        b.check(rise == (within ? 1u : 0u),
+                label + text(": USB_RESENT rises by %u with %zu words of the cut record taken", rise, within));
+        if (cut.taken < 3 * kJobEndWords && within)
+            seen.insert(within);
+    }
+    std::string list;
+    for (size_t k : seen)
+        list += text(" %zu", k);
+    b.check(seen.size() == kJobEndWords - 1, name + text(": cut after words 1 to 5 each seen (%s )", list.c_str()));
+    b.check(b.usb.out_of_order == 0, name + text(": no word taken behind a refused one (%llu)",
+                                                 (unsigned long long)b.usb.out_of_order));
+}
+
+// Trace records of a capture shot cut after each of their words 1 to 7
+void test_cut_trace(Bench& b) {
+    const std::string name = "usb cut trace";
+    Bridge br(b);
+    b.mark_valid(1);
+    br.start_capture(name);
+    std::set<size_t> seen;
+    for (int run = 0; run < 14 && seen.size() < kTraceWords - 1; ++run) {
+        size_t target = 1;
+        while (seen.count(target))
+            ++target;
+        std::string label = name + text(", reset after word %zu", target);
+        uint32_t resent = b.read(kUsbResent);
+        br.arm();
+        b.check(br.wait_trace(2), label + ": trace records flow");
+        b.check(br.wait_idle(20), label + ": stream idle between records");
+        size_t base = b.usb.stream.size();
+        br.hold(true);
+        b.run_ps(10 * kUs);
+        Received before = br.received();
+        uint16_t held = before.records.empty() ? 0 : uint16_t(before.records.back().index + 1);
+        Cut cut = cut_held(b, br, base, target);
+        b.run_ps(20 * kUs);
+        br.close(label);
+        br.check_chip(label);
+
+        size_t within = cut.taken % kTraceWords;
+        HostStream parsed = host_parse(b.usb.stream, br.shot_first);
+        check_whole(b, label, parsed, base);
+        Received got = br.received();
+        size_t copies = size_t(std::count_if(got.records.begin(), got.records.end(),
+                                             [&](const acq::TraceRecord& r) { return r.index == held; }));
+        if (b.spoiled("copies"))
+            ++copies;
+        if (cut.taken < kTraceWords && within) {
+            b.check(copies == 1, label + text(": record %u, cut after its word %zu, is received once and whole (%zu)",
+                                              held, within, copies));
+            seen.insert(within);
+        }
+        uint32_t rise = b.read(kUsbResent) - resent;
+        b.check(rise == (within ? 1u : 0u),
+                label + text(": USB_RESENT rises by %u with %zu words of the cut record taken", rise, within));
+        br.check_shot(label);
+    }
+    std::string list;
+    for (size_t k : seen)
+        list += text(" %zu", k);
+    b.check(seen.size() == kTraceWords - 1, name + text(": cut after words 1 to 7 each seen (%s )", list.c_str()));
+    b.check(b.usb.out_of_order == 0, name + text(": no word taken behind a refused one (%llu)",
+                                                 (unsigned long long)b.usb.out_of_order));
+}
+
+// A one-pass job's candidate record cut on the pins, then its job-end record
+void test_cut_candidate(Bench& b) {
+    const std::string name = "usb cut candidate";
+    Bridge br(b);
+    acq::CaseFile file = b.load_case(b.option("case", "tests/cases/single_pass.case"));
+    acq::Snapshot snap = b.snapshot(file);
+    b.preload(file.job.slot, snap);
+    b.mark_valid(file.job.slot);
+    Expected expected = b.expect(file.job, snap, 0);
+    b.check(expected.records.size() == 2 && expected.records[0].size() == 12,
+            name + text(": the model sends one candidate record and the job-end record (%zu)",
+                        expected.records.size()));
+
+    size_t base = b.usb.stream.size();
+    size_t first_record = b.usb.records.size();
+    br.hold(true);
+    b.program(file.job);
+    b.write(kControl, kStart);
+    uint32_t status = b.wait_job_end(b.job_timeout_ps(expected));
+    b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone,
+            name + text(": job ends DONE with its records held, STATUS 0x%08x", status));
+    b.run_ps(5 * kUs);
+
+    size_t target = size_t(b.option_int("cut", 7));
+    uint32_t resent = b.read(kUsbResent);
+    Cut cut = cut_held(b, br, base, target);
+    b.check(cut.taken >= 1 && cut.taken < expected.records[0].size(),
+            name + text(": candidate record cut after its word %zu on the pins", cut.taken));
+    b.run_ps(5 * kUs);
+    uint32_t rise = b.read(kUsbResent) - resent;
+    b.check(rise == 1, name + text(": USB_RESENT rises by %u", rise));
+
+    bool arrived = b.wait_records(first_record + 2, 500 * kUs);
+    br.wait_quiet(10 * kUs, 500 * kUs);
+    b.check(arrived, name + ": both records arrive");
+
+    HostStream parsed = host_parse(b.usb.stream, base);
+    check_whole(b, name, parsed, base);
+    std::vector<std::vector<uint16_t>> want = expected.records;
+    if (b.spoiled("record"))
+        want[0][5] ^= 1;
+    b.check(candidate_class(parsed) == want,
+            name + text(": the candidate and job-end records are received once and whole, numbered 0 and 1 (%zu)",
+                        candidate_class(parsed).size()));
+    b.compare_records(name, first_record, want);
+    b.check(b.usb.out_of_order == 0, name + text(": no word taken behind a refused one (%llu)",
+                                                 (unsigned long long)b.usb.out_of_order));
+}
+
 }  // namespace
 
 bool run_bridge_test(Bench& b, const std::string& test) {
@@ -867,6 +1317,12 @@ bool run_bridge_test(Bench& b, const std::string& test) {
         {"usb_lost_count", test_lost_count},       {"usb_trace_restart", test_trace_restart},
         {"usb_cand_priority", test_cand_priority}, {"usb_last_rejected", test_last_rejected},
         {"usb_restart_lost", test_restart_lost},
+        {"usb_abort_candidate", test_abort_candidate},
+        {"usb_abort_job_end", test_abort_job_end},
+        {"usb_backpressure_parse", test_backpressure_parse},
+        {"usb_cut_job_end", test_cut_job_end},
+        {"usb_cut_trace", test_cut_trace},
+        {"usb_cut_candidate", test_cut_candidate},
     };
     for (const auto& entry : tests)
         if (test == entry.first) {

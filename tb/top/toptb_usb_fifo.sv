@@ -19,7 +19,7 @@ module toptb_usb_fifo (
     import "DPI-C" function void toptb_usb_word(input int data, input int be);
     import "DPI-C" function void toptb_usb_reset(input int asserted);
     import "DPI-C" function void toptb_usb_event(input int kind);
-    import "DPI-C" function void toptb_usb_refused();
+    import "DPI-C" function void toptb_usb_refused(input int data);
     import "DPI-C" function int toptb_usb_running();
     import "DPI-C" function void toptb_usb_pins_changed();
 
@@ -50,7 +50,7 @@ module toptb_usb_fifo (
             toptb_usb_word({16'd0, usb_d}, {30'd0, usb_be});
         end
         if (!usb_wr_n && usb_txe_n && usb_rst_n)
-            toptb_usb_refused();
+            toptb_usb_refused({16'd0, usb_d});
         if (!usb_rd_n || !usb_oe_n)
             toptb_usb_event(1);
         if (!usb_wakeup_n)
