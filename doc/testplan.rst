@@ -1348,11 +1348,11 @@ that has stopped fails in minutes rather than at the time-out.
      - mutants 1 and 3
    * - usb_bounce_push
      - full
-     - eight job-end records held (the framer inside the fourth), then
-       ``usb_txe_n`` high for exactly one edge at each of words 1 to 14 of the
-       held stream: the refused word and the next one taken in its place are
-       seen at the pins, the cut record is sent again whole, and all eight
-       arrive once and equal the model's
+     - eight job-end records held, then the words let through one edge at a
+       time and ``usb_txe_n`` high from word 1 to 14 of the held stream until
+       a word is refused: the refused word is the next word taken, the stream
+       carries the eight records once with nothing in between, and all eight
+       equal the model's
      - mutant 8, decision 3
    * - usb_cand_priority
      - smoke
@@ -1364,12 +1364,12 @@ that has stopped fails in minutes rather than at the time-out.
      - mutants 4 and 9
    * - usb_last_rejected
      - full
-     - three job-end records, ``usb_txe_n`` high from the edge at which the
-       second record's last word would be taken, for 2, 3 and 4 cycles: the
-       refused word is the next word taken and the stream carries the three
-       records once with nothing in between. Then high until a usb reset:
-       the cut record is sent again whole from its header, USB_RESENT rises
-       by one, and every record arrives once
+     - three job-end records, ``usb_txe_n`` high once words 0 to 10 of the
+       held stream are taken, so the second record's last word is refused,
+       for 2, 3 and 4 more cycles: the refused word is the next word taken
+       and the stream carries the three records once with nothing in
+       between. Then high until a usb reset: the cut record is finished with
+       its last word, so the stream is the same, and USB_RESENT rises by one
      - mutants 5 and 12
    * - usb_restart_lost
      - full
@@ -1429,10 +1429,10 @@ that has stopped fails in minutes rather than at the time-out.
        arrive once and whole, and no word is taken behind a refused one
      - none
 
-A refusal of a single edge makes the chip take the next word out of order,
-which restarts the stream, so usb_last_rejected holds ``usb_txe_n`` high for
-at least two cycles where the refused word must be driven again, and
-usb_bounce_push covers the single edge.
+The bridge drives a word only once every earlier word is resolved, so a
+refusal never lets the chip take a later word first. usb_bounce_push and
+usb_last_rejected place their refusals by counting the words taken at the
+pins, because the edge at which a given word is driven depends on that rule.
 
 The chip's FIFO mode models a 245 FIFO of eight words whose host takes one
 word with probability 0.5 in each ``usb_clk`` cycle. ``usb_txe_n`` rises when
@@ -1445,9 +1445,9 @@ header. It reports every failed header. The monitor of the board model is
 not used for these checks, because it knows where records were cut.
 
 A word taken out of order is found at the pins. Once the chip refuses a word,
-every word it takes before that word's value is taken is counted. A usb
-reset clears the refusal, since the trace record that it belongs to may be
-dropped.
+every word it takes before that word's value is taken is counted, and after
+such a word the next refusal starts a new count. A usb reset clears the
+refusal, since the trace record that it belongs to may be dropped.
 
 Results
 ~~~~~~~

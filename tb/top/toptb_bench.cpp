@@ -46,6 +46,7 @@ void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
     } else if (refusal_open_) {
         if (!out_of_order++)
             first_out_of_order_ps = time_ps;
+        passed_refusal_ = true;
     }
     if (keep_stream) {
         stream.push_back(data);
@@ -147,8 +148,11 @@ void UsbMonitor::complete(uint64_t time_ps) {
 void UsbMonitor::refused(uint16_t data) {
     ++refused_words;
     after_refusal_ = true;
-    if (!refusal_open_) {
+    // The first refused word stays the one owed until it is driven again. Once a
+    // word has been taken past it, the next refusal starts a new count.
+    if (!refusal_open_ || passed_refusal_) {
         refusal_open_ = true;
+        passed_refusal_ = false;
         refused_data_ = data;
     }
 }

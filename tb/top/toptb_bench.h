@@ -120,6 +120,7 @@ private:
     bool resync_ = false;
     bool after_refusal_ = false;
     bool refusal_open_ = false;
+    bool passed_refusal_ = false;
     uint16_t refused_data_ = 0;
     size_t restart_at_ = SIZE_MAX;
     std::vector<uint16_t> partial_;

@@ -591,64 +591,61 @@ void test_trace_restart(Bench& b) {
     br.check_shot(label);
 }
 
-// Job-end records cut by a word accepted out of order while the core still pushes
+// Job-end records with one word refused while the core still pushes
 void test_bounce_push(Bench& b) {
     const std::string name = "usb bounce push";
     Bridge br(b);
     b.mark_valid(1);
-    for (int late = 3; late <= 16; ++late) {
-        std::string label = name + text(", refusal at word %d", late - 2);
+    std::set<size_t> refused_at;
+    for (size_t word = 1; word <= 14; ++word) {
+        std::string label = name + text(", refusal at word %zu", word);
         b.check(br.wait_idle(20), label + ": stream idle");
         size_t first_record = b.usb.records.size();
         size_t first_expected = br.expected.size();
         uint64_t duplicates = b.usb.duplicates;
         uint64_t refused = b.usb.refused_words;
+        uint64_t out_of_order = b.usb.out_of_order;
         br.hold(true);
-        br.job_id(0x80 + late);
+        br.job_id(0x80 + int(word));
         for (int k = 0; k < 8; ++k)
             br.bad_job();
         b.run_ps(2 * kUs);
 
-        // usb_txe_n low from chip edge r on, and high at edge r + late only
+        // Words let through one edge at a time, then usb_txe_n high until a word is refused
         size_t first = b.usb.stream.size();
-        uint64_t release = br.edge();
         br.hold(false);
-        uint64_t r = release + 2;
-        br.step_to(r + uint64_t(late) - 2);
+        uint64_t limit = br.edge() + 400;
+        while (b.usb.stream.size() - first < word && br.edge() < limit)
+            br.step_to(br.edge() + 1);
         br.hold(true);
-        br.step_to(r + uint64_t(late) - 1);
+        while (b.usb.refused_words == refused && br.edge() < limit)
+            br.step_to(br.edge() + 1);
+        size_t at = b.usb.stream.size() - first;
         br.hold(false);
-        br.step_to(r + uint64_t(late) + 4);
-
-        // Word late - 2 refused and word late - 1 taken in its place
-        std::vector<uint16_t> flat;
-        for (size_t i = first_expected; i < br.expected.size(); ++i)
-            flat.insert(flat.end(), br.expected[i].begin(), br.expected[i].end());
-        size_t at = first + size_t(late) - 2;
-        bool bounced = b.usb.refused_words == refused + (b.spoiled("bounce") ? 2 : 1) && b.usb.stream.size() > at &&
-                       std::equal(flat.begin(), flat.begin() + late - 2, b.usb.stream.begin() + long(first)) &&
-                       b.usb.stream[at] == flat[size_t(late) - 1];
-        b.check(bounced, label + text(": word %d refused and word %d taken after it (%llu refused)", late - 2,
-                                      late - 1, (unsigned long long)(b.usb.refused_words - refused)));
 
         bool arrived = b.wait_records(first_record + 8, 1000 * kUs);
         b.check(arrived, label + ": all eight job-end records arrive");
         br.wait_quiet(10 * kUs, 500 * kUs);
+        std::vector<uint16_t> flat;
+        for (size_t i = first_expected; i < br.expected.size(); ++i)
+            flat.insert(flat.end(), br.expected[i].begin(), br.expected[i].end());
+        if (b.spoiled("bounce"))
+            std::swap(flat[at], flat[at + 1]);
+        bool once = br.stream_equals(first, flat) && b.usb.stream.size() == first + flat.size();
+        b.check(b.usb.refused_words > refused && once && b.usb.out_of_order == out_of_order,
+                label + text(": word %zu refused (%llu refusals), then taken next, and the eight records go out once "
+                             "with nothing in between",
+                             at, (unsigned long long)(b.usb.refused_words - refused)));
         b.compare_records(label, first_record, br.expected_from(first_expected));
         b.check(b.usb.duplicates == duplicates,
                 label + text(": each received exactly once (%llu duplicates)",
                              (unsigned long long)(b.usb.duplicates - duplicates)));
-
-        // The cut record goes out again from its header after the restart
-        size_t cut = size_t(late - 2) / kJobEndWords;
-        std::vector<uint16_t> record = br.expected[first_expected + cut];
-        if (b.spoiled("cut"))
-            record[2] ^= 1;
-        size_t again = br.find(record, at);
-        b.check(again != std::string::npos,
-                label + text(": record %zu of the eight, cut at its word %zu, is sent again whole", cut,
-                             size_t(late - 2) % kJobEndWords));
+        refused_at.insert(at);
     }
+    size_t covered = size_t(std::count_if(refused_at.begin(), refused_at.end(), [](size_t w) {
+        return w >= 1 && w <= 14;
+    }));
+    b.check(covered == 14, name + text(": a refusal seen at each of words 1 to 14 (%zu)", covered));
 }
 
 // Job-end record arriving while the framer is held at each word of a trace record
@@ -729,8 +726,8 @@ void test_last_rejected(Bench& b) {
     Bridge br(b);
     b.mark_valid(1);
 
-    // usb_txe_n high from chip edge r + 13, where the second record's last word
-    // (word 11 of the held stream) would be taken, for `high` edges or until a reset
+    // usb_txe_n high once words 0 to 10 of the held stream are taken, so the
+    // second record's last word is refused, for `high` more edges or until a reset
     for (int high = 2; high <= 5; ++high) {
         bool reset = high == 5;
         std::string label = name + (reset ? std::string(", usb reset before it is driven again")
@@ -739,6 +736,7 @@ void test_last_rejected(Bench& b) {
         size_t first_record = b.usb.records.size();
         size_t first_expected = br.expected.size();
         uint64_t duplicates = b.usb.duplicates;
+        uint64_t refused = b.usb.refused_words;
         uint32_t resent = b.read(kUsbResent);
         br.hold(true);
         br.job_id(0x60 + high);
@@ -747,15 +745,14 @@ void test_last_rejected(Bench& b) {
         b.run_ps(2 * kUs);
 
         size_t first = b.usb.stream.size();
-        uint64_t release = br.edge();
         br.hold(false);
-        uint64_t r = release + 2;
-        std::vector<uint64_t> edge_ps;
-        while (br.edge() < r + 11) {
+        uint64_t limit = br.edge() + 400;
+        while (b.usb.stream.size() - first < 11 && br.edge() < limit)
             br.step_to(br.edge() + 1);
-            edge_ps.push_back(b.now());
-        }
         br.hold(true);
+        while (b.usb.refused_words == refused && br.edge() < limit)
+            br.step_to(br.edge() + 1);
+        size_t taken = b.usb.stream.size() - first;
         if (reset) {
             b.run_ps(2 * kUs);
             b.write(kControl, kRstUsb);
@@ -763,42 +760,27 @@ void test_last_rejected(Bench& b) {
             br.hold(false);
             b.write(kControl, 0);
         } else {
-            br.step_to(r + 11 + uint64_t(high));
+            br.step_to(br.edge() + uint64_t(high));
             br.hold(false);
         }
 
         bool arrived = b.wait_records(first_record + 3, 500 * kUs);
         b.check(arrived, label + ": the three job-end records arrive");
         br.wait_quiet(10 * kUs, 500 * kUs);
+        b.check(taken + (b.spoiled("placed") ? 1 : 0) == 11 && b.usb.refused_words > refused,
+                label + text(": words 0 to 10 taken, and word %zu refused", taken));
 
-        // Word 0 taken at chip edge r + 2 and word 10 at r + 12, then nothing until the refusal ends
-        const std::vector<uint64_t>& at = b.usb.stream_ps;
-        uint64_t word0_ps = edge_ps[size_t(r + 1 - release)];
-        bool placed = at.size() > first + 11 && at[first] <= word0_ps && word0_ps - at[first] <= 2 * kNs &&
-                      at[first + 10] - at[first] < uint64_t(10 * kUsbPeriodPs) + 5 * kNs &&
-                      at[first + 11] > at[first + 10] + uint64_t(high) * 14 * kNs + (b.spoiled("placed") ? kUs : 0);
-        b.check(placed, label + ": words 0 to 10 taken from the release on, and word 11 refused");
-
-        std::vector<uint16_t> je0 = br.expected[first_expected];
-        std::vector<uint16_t> je1 = br.expected[first_expected + 1];
-        std::vector<uint16_t> je2 = br.expected[first_expected + 2];
-        if (!reset) {
-            std::vector<uint16_t> whole = je0;
-            whole.insert(whole.end(), je1.begin(), je1.end());
-            whole.insert(whole.end(), je2.begin(), je2.end());
-            if (b.spoiled("resend"))
-                std::swap(whole[11], whole[12]);
-            b.check(br.stream_equals(first, whole) && b.usb.stream.size() == first + whole.size(),
-                    label + ": the refused last word is the next word taken, and nothing is sent twice");
-        } else {
-            std::vector<uint16_t> again = je0;
-            again.insert(again.end(), je1.begin(), je1.begin() + 5);
-            again.insert(again.end(), je1.begin(), je1.end());
-            again.insert(again.end(), je2.begin(), je2.end());
-            b.check(br.stream_equals(first, again) && b.usb.stream.size() == first + again.size(),
-                    label + ": after the reset the cut record is sent again whole from its header, then the next");
+        // The refused word is the next one taken, also across the reset, so the stream is the three records once
+        std::vector<uint16_t> whole = br.expected[first_expected];
+        for (size_t k = 1; k < 3; ++k)
+            whole.insert(whole.end(), br.expected[first_expected + k].begin(), br.expected[first_expected + k].end());
+        if (b.spoiled("resend"))
+            std::swap(whole[11], whole[12]);
+        b.check(br.stream_equals(first, whole) && b.usb.stream.size() == first + whole.size(),
+                label + ": the refused last word is the next word taken, and nothing is sent twice");
+        if (reset) {
             uint32_t rise = b.read(kUsbResent) - resent + (b.spoiled("resent") ? 1u : 0u);
-            b.check(rise == 1, label + text(": USB_RESENT rises by %u for the record sent again", rise));
+            b.check(rise == 1, label + text(": USB_RESENT rises by %u for the cut record", rise));
         }
         b.compare_records(label, first_record, br.expected_from(first_expected));
         b.check(b.usb.duplicates == duplicates,
