@@ -32,6 +32,10 @@ constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
 constexpr int64_t kUsbPeriodPs = 15000;
 
+// The bridge drives a word only once the one before it is resolved, so it
+// sends at most one word every three usb_clk cycles
+constexpr int64_t kWordCycles = 3;
+
 constexpr size_t kTraceWords = 8;
 constexpr size_t kJobEndWords = 6;
 
@@ -70,9 +74,8 @@ struct Landing {
     size_t first = 0;                 // first word after usb_txe_n went low
     int taken = 0;                    // words taken between that and the reset
     int span = 0;                     // usb_clk cycles from the first to the last of them
-    bool steady = false;              // one word in every cycle
+    bool steady = false;              // one word every kWordCycles cycles
     int count() const { return int(first - base) + taken; }     // words from base to the reset
-    int reach() const { return int(first - base) + span; }
     int last() const { return count() - 1; }
 };
 
@@ -333,11 +336,11 @@ public:
         l.taken = int(end - l.first);
         l.steady = true;
         for (size_t i = l.first + 1; i < end; ++i)
-            l.steady = l.steady && at[i] - at[i - 1] < uint64_t(kUsbPeriodPs * 3 / 2);
+            l.steady = l.steady && at[i] - at[i - 1] < uint64_t(kWordCycles * kUsbPeriodPs + kUsbPeriodPs / 2);
         l.span = l.taken ? int((at[end - 1] - at[l.first] + kUsbPeriodPs / 2) / kUsbPeriodPs) + 1 : 0;
         std::printf("usb reset landed after %d words taken over %d usb_clk cycles (%s), last word %d of the held "
                     "stream\n",
-                    l.taken, l.span, l.steady ? "one a cycle" : "with gaps", l.last());
+                    l.taken, l.span, l.steady ? "at the full rate" : "with gaps", l.last());
         return l;
     }
 
@@ -375,7 +378,7 @@ void sweep(Bench& b, const std::string& name, std::vector<int> wanted, const std
         if (l.taken == 0)
             offset -= 150 * int64_t(kNs);
         else
-            offset += int64_t(l.reach() - target) * kUsbPeriodPs + dither;
+            offset += int64_t(l.count() - target) * kWordCycles * kUsbPeriodPs + dither;
     }
     std::string left;
     for (int n : missing)
@@ -392,7 +395,9 @@ void test_reset_on_pins(Bench& b) {
     br.start_capture(name);
 
     // Trace records: the last word taken before the reset is word 6 or 7 of
-    // the first held record, or word 0 or 1 of the next
+    // the first held record, or word 0 or 1 of the next. A record cut on the
+    // pins is completed after the release, so the first one arrives once in
+    // every case.
     std::set<int> seen;
     sweep(b, name + ", trace", {7, 8, 9, 10}, [&](int64_t offset) {
         std::string label = name + text(", trace, release %+.1f ns", offset * 1e-3);
@@ -410,18 +415,18 @@ void test_reset_on_pins(Bench& b) {
         br.check_chip(label);
         Tally t = br.check_shot(label);
 
-        int cycle = l.last() - 7;
-        if (l.steady && l.taken > 0 && cycle >= -1 && cycle <= 2) {
+        int word = l.last() - 7;
+        if (l.steady && l.taken > 0 && word >= -1 && word <= 2) {
             Received got = br.received();
             size_t copies = 0;
             for (size_t i = 0; i < got.records.size(); ++i)
                 copies += got.records[i].index == held_index;
-            bool whole = (cycle >= 0) != b.spoiled("whole");
+            bool whole = !b.spoiled("whole");
             b.check(copies == (whole ? 1u : 0u),
-                    label + text(": reset %d cycles after word 7 was driven, record %u received %zu times (expected "
-                                 "%d), USB_DROPPED +%u",
-                                 cycle, held_index, copies, whole ? 1 : 0, t.dropped));
-            seen.insert(cycle);
+                    label + text(": reset %d words after word 7, record %u received %zu times (expected %d), "
+                                 "USB_DROPPED +%u",
+                                 word, held_index, copies, whole ? 1 : 0, t.dropped));
+            seen.insert(word);
         }
         return l;
     });
@@ -451,33 +456,36 @@ void test_reset_on_pins(Bench& b) {
                 label + text(": each received exactly once (%llu duplicates)",
                              (unsigned long long)(b.usb.duplicates - duplicates)));
 
-        // A record stopped on the wire is sent again and counted in USB_RESENT
+        // A record stopped on the wire is completed after the release and counted in USB_RESENT
         if (l.steady && l.taken > 0 && l.count() < int(3 * kJobEndWords)) {
             uint32_t fragments = l.count() % int(kJobEndWords) != 0 ? 1 : 0;
             uint32_t rise = b.read(kUsbResent) - resent + (b.spoiled("resent") ? 1u : 0u);
             b.check(rise == fragments,
                     label + text(": USB_RESENT rises by %u, the records cut on the wire %u", rise, fragments));
         }
-        // Cycle of the reset from the driving of the last word of the first or second record
+        // Words taken past the last word of the first or second record
         int last = l.last();
         int from_end = (last + 1) % int(kJobEndWords);
-        int cycle = from_end <= 2 ? from_end : from_end == 5 ? -1 : 9;
-        if (l.steady && l.taken > 0 && last >= 4 && last <= 13 && cycle <= 2)
-            cut.insert(cycle);
+        int word = from_end <= 2 ? from_end : from_end == 5 ? -1 : 9;
+        if (l.steady && l.taken > 0 && last >= 4 && last <= 13 && word <= 2)
+            cut.insert(word);
         return l;
     });
-    b.check(seen.size() == 4, name + text(": trace record cycles -1 to 2 around word 7 all seen (%zu)", seen.size()));
-    b.check(cut.size() == 4, name + text(": job-end cycles -1 to 2 around the last word all seen (%zu)", cut.size()));
+    b.check(seen.size() == 4, name + text(": resets after words 6 to 9 of the trace stream all seen (%zu)", seen.size()));
+    b.check(cut.size() == 4, name + text(": resets from one word before to two after a job-end record's last word all "
+                                         "seen (%zu)",
+                                         cut.size()));
 }
 
-// usb reset in each of the eight cycles after a trace record's last word is
-// accepted, and with the framer held inside a record
+// usb reset after a trace record's last word is accepted and after each word
+// of the next record, which spans the eight cycles in which the completion
+// crosses to the core, and with the framer held inside a record
 void test_lost_count(Bench& b) {
     const std::string name = "usb lost count";
     Bridge br(b);
     br.start_capture(name);
 
-    sweep(b, name, {9, 10, 11, 12, 13, 14, 15, 16}, [&](int64_t offset) {
+    sweep(b, name, {8, 9, 10, 11, 12, 13, 14, 15, 16}, [&](int64_t offset) {
         std::string label = name + text(", release %+.1f ns", offset * 1e-3);
         br.arm();
         b.check(br.wait_trace(2), label + ": trace records flow");
@@ -491,15 +499,15 @@ void test_lost_count(Bench& b) {
         b.run_ps(20 * kUs);
         br.close(label);
         Tally t = br.check_shot(label);
-        int cycle = l.last() - 7;
-        if (l.steady && cycle >= 1 && cycle <= 8) {
+        int word = l.last() - 7;
+        if (l.steady && word >= 0 && word <= 8) {
             Received got = br.received();
             bool whole = std::any_of(got.records.begin(), got.records.end(),
                                      [&](const acq::TraceRecord& r) { return r.index == held_index; });
             b.check(whole != b.spoiled("whole"),
-                    label + text(": reset %d cycles after record %u's last word was accepted, the record is "
+                    label + text(": reset %d words after record %u's last word was accepted, the record is "
                                  "received and USB_DROPPED rises by %u",
-                                 cycle, held_index, t.dropped));
+                                 word, held_index, t.dropped));
         }
         return l;
     });
@@ -1005,10 +1013,13 @@ void test_backpressure_parse(Bench& b) {
     const std::string name = "usb backpressure parse";
     Bridge br(b);
     b.bridge.force_ready = false;
+
+    // The host must drain slower than one word every three cycles, or the chip's FIFO never fills
     uint64_t seed = uint64_t(b.option_int("fifo_seed", 9));
-    b.bridge.configure_fifo(seed, 8, 0.5);
-    std::printf("%s: chip FIFO of 8 words drained with probability 0.5 per cycle, seed %llu\n", name.c_str(),
-                (unsigned long long)seed);
+    int drain = int(b.option_int("fifo_drain_pct", 25));
+    b.bridge.configure_fifo(seed, 8, drain * 0.01);
+    std::printf("%s: chip FIFO of 8 words drained with probability %.2f per cycle, seed %llu\n", name.c_str(),
+                drain * 0.01, (unsigned long long)seed);
 
     acq::CaseFile file = b.load_case(b.option("case", "tests/cases/single_pass.case"));
     acq::Snapshot snap = b.snapshot(file);
@@ -1103,6 +1114,27 @@ void test_backpressure_parse(Bench& b) {
                         "refused)",
                         (unsigned long long)b.usb.out_of_order, b.usb.first_out_of_order_ps * 1e-6,
                         (unsigned long long)b.usb.refused_words));
+
+    // The bridge sees usb_txe_n before it drives, so a full chip shows as a longer gap before a word, not as a
+    // refusal. Such stalls must come before each word of a trace record.
+    const std::vector<uint64_t>& at = b.usb.stream_ps;
+    uint64_t full_rate = uint64_t(kWordCycles * kUsbPeriodPs + kUsbPeriodPs / 2);
+    std::set<size_t> places;
+    size_t stalls = 0;
+    for (const HostRecord& h : parsed.records) {
+        if (h.words[0] != acq::kTraceHeader || h.offset == 0)
+            continue;
+        for (size_t k = 0; k < h.words.size(); ++k)
+            if (at[h.offset + k] - at[h.offset + k - 1] > full_rate) {
+                places.insert(k);
+                ++stalls;
+            }
+    }
+    if (b.spoiled("places"))
+        places.clear();
+    b.check(places.size() == kTraceWords,
+            name + text(": the stream stalls before each of the %zu words of a trace record (%zu places, %zu stalls)",
+                        kTraceWords, places.size(), stalls));
 }
 
 // Where a usb reset cut a record held in the bridge: the words of the stream
