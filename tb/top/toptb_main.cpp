@@ -514,11 +514,12 @@ void test_usb_record(Bench& b) {
     bool arrived = b.wait_records(first_record + expected.records.size(), 20000000000ull);
     b.check(arrived, "usb record: every record arrives after the reset");
     b.run_ps(2000000);
-    b.check(b.usb.bad_records > bad_before,
-            "usb record: the cut record stays in the chip and fails its checksum at the host, which resumes the scan");
+    b.check(b.usb.bad_records == bad_before,
+            "usb record: the cut record is finished after the release, so no record fails its checksum at the host (" +
+                std::to_string(b.usb.bad_records - bad_before) + ")");
     b.compare_records("usb record", first_record, expected.records);
     uint32_t resent = b.read(kUsbResent);
-    b.check(resent >= 1, "usb record: USB_RESENT counts " + std::to_string(resent));
+    b.check(resent == 1, "usb record: USB_RESENT counts " + std::to_string(resent) + ", the cut record once");
 }
 
 // Capture from the ADC pins

@@ -296,11 +296,17 @@ void test_usb_reset_stopped(Bench& b) {
         want.push_back(want.back());
     uint32_t resent = b.read(kUsbResent), dropped = b.read(kUsbDropped);
 
-    // usb_clk stops after the second to fourth word of the first record
+    // usb_clk stops after the second to fourth word of the first record, in a
+    // cycle that drives the next one. The bridge drives usb_wr_n low in one
+    // cycle out of three, and the pads hold the last word's usb_wr_n for
+    // 3.5 ns after the edge that took it, so the stop waits 5 ns past the edge.
     b.bridge.force_busy = false;
     b.bridge.force_ready = true;
-    b.wait_for([&] { size_t p = b.usb.partial_length(); return b.usb.records.empty() && p >= 2 && p <= 4; },
-               20 * kUs, 500);
+    b.wait_for([&] {
+        size_t p = b.usb.partial_length();
+        bool settled = b.now() >= b.top->usb_edge_ps + 5 * kNs;
+        return b.usb.records.empty() && p >= 2 && p <= 4 && settled && !b.top->usb_released && !b.top->usb_write_n;
+    }, 20 * kUs, 500);
     b.bridge.stopped = true;
     b.run_ps(100 * kNs);
     b.bridge.changes_while_stopped = 0;
@@ -386,15 +392,15 @@ void test_usb_reset_stopped(Bench& b) {
             name + text(": usb_d released and usb_wr_n high from the first usb_clk edge until the stream runs "
                         "(%d time slots wrong, %d at the first edge)", log.quiet_wrong, log.first_edge_wrong));
 
-    // Records sent again whole, the cut one dropped by the host
+    // The cut record is finished after the restart, so the host receives every record once and whole
     bool arrived = b.wait_records(want.size(), 200 * kUs);
     b.check(arrived, name + text(": %zu records arrive", want.size()));
     b.run_ps(5 * kUs);
     b.compare_records(name, 0, want);
     uint64_t failed = b.usb.bad_records - bad + (b.spoiled("usb_cut") ? 1 : 0);
-    b.check(failed == 1 && b.usb.duplicates == 0 && b.usb.partial_dropped == 0 && !b.usb.in_reset,
-            name + text(": the cut record fails the host checksum once, is sent again whole and is received once "
-                        "(%llu failed, %llu duplicates), usb_rst_n high",
+    b.check(failed == 0 && b.usb.duplicates == 0 && b.usb.partial_dropped == 0 && !b.usb.in_reset,
+            name + text(": the cut record is finished after the restart, no record fails the host checksum and each "
+                        "is received once (%llu failed, %llu duplicates), usb_rst_n high",
                         (unsigned long long)(b.usb.bad_records - bad), (unsigned long long)b.usb.duplicates));
     uint32_t resent_now = b.read(kUsbResent), dropped_now = b.read(kUsbDropped);
     uint32_t want_resent = resent + 1 + (b.spoiled("usb_counts") ? 1 : 0);
