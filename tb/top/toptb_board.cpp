@@ -247,6 +247,7 @@ struct Cut {
     uint64_t fwd_swallowed = 0;
     uint64_t bad_records = 0;
     uint64_t partial_dropped = 0;
+    uint64_t pipeline = 0;
 };
 
 void test_board_reset(Bench& b, Source source) {
@@ -307,6 +308,13 @@ void test_board_reset(Bench& b, Source source) {
         assert_source(b, source, true);
         cut.time_ps = b.now();
         b.usb.restart_sequence();
+
+        // The SRAM still completes, two edges later, the commands issued just before the assertion
+        uint64_t edges = b.top->sram_edges;
+        b.wait_for([&] { return b.top->sram_edges >= edges + 3; }, 40000, 100);
+        cut.pipeline = (b.sram_reads - cut.sram_reads) + (b.sram_writes - cut.sram_writes);
+        cut.sram_reads = b.sram_reads;
+        cut.sram_writes = b.sram_writes;
         std::printf("%s: source asserted at %.3f us, %zu words of a record on the pins\n", name.c_str(),
                     cut.time_ps * 1e-6, cut.partial);
     };
@@ -321,9 +329,12 @@ void test_board_reset(Bench& b, Source source) {
     check_ports(b, name, 0);
     check_clocks_in_reset(b, name, cut.sram_edges, cut.fwd_edges, cut.fwd_swallowed, 20, lock ? b.unlock_mode : 0);
     check_reset_watch(b, name, lock);
-    b.check(b.sram_reads == cut.sram_reads && b.sram_writes == cut.sram_writes && b.usb.words == cut.usb_words,
-            name + text(": no SRAM access and no usb word in reset (%llu reads, %llu writes, %llu words)",
-                        (unsigned long long)(b.sram_reads - cut.sram_reads),
+    uint64_t pipeline = b.spoiled("pipeline") ? 0 : 3;
+    b.check(cut.pipeline <= pipeline && b.sram_reads == cut.sram_reads && b.sram_writes == cut.sram_writes &&
+                b.usb.words == cut.usb_words,
+            name + text(": no SRAM access and no usb word in reset (%llu commands from before the assertion "
+                        "completed, then %llu reads, %llu writes, %llu words)",
+                        (unsigned long long)cut.pipeline, (unsigned long long)(b.sram_reads - cut.sram_reads),
                         (unsigned long long)(b.sram_writes - cut.sram_writes),
                         (unsigned long long)(b.usb.words - cut.usb_words)));
     if (lock)

@@ -1279,9 +1279,14 @@ void test_usb_reset(Bench& b) {
     t.arm(c);
     start_job(b, name);
 
-    // Hold the bridge from segment 17 to the job end, so candidates and trace wait together
-    bool late = b.wait_for([&] { return b.usb.trace_records >= 17 * 2048; }, t.cycles_ps(1.5 * kPassCycles), 5 * kUs);
-    b.check(late, name + text(": %llu trace records by segment 17", (unsigned long long)b.usb.trace_records));
+    // Hold the bridge from segment 17 of 20 to the job end, so candidates and trace wait together. The
+    // place is timed from START, because the records received by then depend on the bridge's rate.
+    uint64_t late_cycle = b.core_cycles + uint64_t((t.spoil == "late" ? 24 : 17) * kPassCycles / 20);
+    bool late = b.wait_for([&] { return b.core_cycles >= late_cycle; }, t.cycles_ps(1.5 * kPassCycles), 5 * kUs);
+    bool running = (b.read(kStatus) & kBusy) != 0;
+    b.check(late && running && b.usb.trace_records > 0,
+            name + text(": job still running at segment 17 with %llu trace records received",
+                        (unsigned long long)b.usb.trace_records));
     b.bridge.force_busy = true;
     uint32_t status = b.wait_job_end(t.cycles_ps(kPassCycles));
     b.check(status != 0xFFFFFFFFu && (status & 0xF7) == kDone, name + text(": job ends DONE, STATUS 0x%08x", status));
@@ -1903,10 +1908,13 @@ void test_priority(Bench& b) {
         start_job(b, label);
         size_t release_word = 0;
         if (hold) {
-            bool late = b.wait_for([&] { return b.usb.trace_records >= first_trace + 17 * 2048; },
-                                   t.cycles_ps(1.5 * kPassCycles), 5 * kUs);
-            b.check(late != wrong, label + text(": %llu trace records by segment 17",
-                                                (unsigned long long)(b.usb.trace_records - first_trace)));
+            uint64_t late_cycle = b.core_cycles + uint64_t(17 * kPassCycles / 20);
+            bool late = b.wait_for([&] { return b.core_cycles >= late_cycle; }, t.cycles_ps(1.5 * kPassCycles),
+                                   5 * kUs);
+            bool running = (b.read(kStatus) & kBusy) != 0;
+            b.check((late && running && b.usb.trace_records > first_trace) != wrong,
+                    label + text(": job still running at segment 17 with %llu trace records received",
+                                 (unsigned long long)(b.usb.trace_records - first_trace)));
             b.bridge.force_busy = true;
         }
         uint32_t status = b.wait_job_end(b.job_timeout_ps(expected));
