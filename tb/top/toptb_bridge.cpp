@@ -1061,8 +1061,16 @@ void test_backpressure_parse(Bench& b) {
     uint32_t lost = b.read(kTraceLost);
     uint32_t usb_dropped = b.read(kUsbDropped) - dropped;
 
-    // Every word the chip took, through the host's parser
-    HostStream parsed = host_parse(b.usb.stream, first_word);
+    // Every word the chip took, through the host's parser. The splice spoil puts
+    // eight words that sum to zero, a header and the start of a second record,
+    // in place of the 100th record, as a word taken out of order could.
+    std::vector<uint16_t> stream = b.usb.stream;
+    HostStream parsed = host_parse(stream, first_word);
+    if (b.spoiled("splice") && parsed.records.size() > 100) {
+        const uint16_t splice[kTraceWords] = {0xA5C3, 0xD231, 0x2200, 0x0000, 0xCC00, 0xA5C3, 0xD249, 0x2200};
+        std::copy(splice, splice + kTraceWords, stream.begin() + long(parsed.records[100].offset));
+        parsed = host_parse(stream, first_word);
+    }
     std::vector<acq::TraceRecord> trace;
     size_t foreign = 0, repeated = 0;
     std::vector<std::vector<uint16_t>> others;
