@@ -1015,7 +1015,7 @@ void test_backpressure_parse(Bench& b) {
     b.bridge.force_ready = false;
 
     // The host must drain slower than one word every three cycles, or the chip's FIFO never fills
-    uint64_t seed = uint64_t(b.option_int("fifo_seed", 9));
+    uint64_t seed = uint64_t(b.option_int("fifo_seed", 33));
     int drain = int(b.option_int("fifo_drain_pct", 25));
     b.bridge.configure_fifo(seed, 8, drain * 0.01);
     std::printf("%s: chip FIFO of 8 words drained with probability %.2f per cycle, seed %llu\n", name.c_str(),
