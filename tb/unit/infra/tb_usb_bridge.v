@@ -206,7 +206,8 @@ module tb_usb_bridge;
     // adjacent fragments merge at the host, so only bounds are checked
     check(fragments <= resent_count, "a resent pulse for every fragment");
     check(resent_count <= resets + bounces, "resent only after a reset or bounce");
-    check(seq > 3000, "enough records");
+    // The bridge sends one word every three usb_clk cycles, so about 1,800 records fit in the run
+    check(seq > 1500, "enough records");
     check(resent_count > 0, "resends seen");
     check(full_cycles > 10000, "record buffer filled by backpressure");
 
