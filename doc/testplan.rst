@@ -240,8 +240,9 @@ interface specification (I).
    * - usb_record
      - full
      - the bridge stalls mid-record and a usb reset cuts the record, then TXE
-       is low from the first cycle after the reset: every record still
-       arrives complete and in order, USB_RESENT counts the re-sent ones
+       is low from the first cycle after the reset: the cut record is
+       finished after the release, every record arrives complete and in
+       order, no record fails its checksum, and USB_RESENT reads 1
      - S: Clocks and resets; I: USB bridge records
    * - rate_track
      - full
@@ -429,9 +430,10 @@ jerk_stall_identity            pass
 ascent                 10      pass       4,178,591    624 s
 =====================  ======  =========  ===========  ======
 
-With the two jerk tests and the board event tests the smoke set has 31
-tests and took 8.4 minutes at two tests at a time on the loaded machine, of
-which the jerk tests took 212 s of test time. In the full set the five tests take about 43 minutes
+With the two jerk tests, the board event tests and the bridge tests the smoke
+set has 42 tests. On the bridge RTL of commit d2bc25f with the sequencer
+commits d104730 and 1e0b88a it took 8.5 minutes at four tests at a time on
+the loaded machine, of which jerk_job took 246 s. In the full set the five tests take about 43 minutes
 of test time.
 Every check was seen to fail once, on a fault planted in a copy of the RTL
 or on a ``+spoil``, except the ascent margin check, which failed with the
@@ -786,10 +788,10 @@ was either received or dropped, TRACE_LOST is checked exactly.
 
 The driver holds ``usb_txe_n`` low in the trace tests, except where a test
 holds it high on purpose and in trace_job, which keeps the random pattern of
-the other tests. With that pattern the chip sometimes takes a word after
-refusing the one before, which restarts the stream and loses the trace records
-in flight, so those losses show only in USB_DROPPED and a test that compares
-records one for one could not use it.
+the other tests. Before the bridge drove one word at a time, that pattern let
+the chip take a word after refusing the one before, which restarted the
+stream and lost the trace records in flight. The trace tests that compare
+records one for one still hold it low.
 
 For two lanes the testbench adds a lane check of its own. Each lane's records
 must be that lane's items in order, and the items a lane skips between two of
@@ -923,8 +925,9 @@ cannot place lane 1's drops after its last record (see the results).
    * - trace_usb_reset
      - full
      - source 1, lane 0, any segment, block 9, continuous, during the
-       single_pass job. The bridge is held busy from segment 17 to the job
-       end, then two usb resets with ``usb_txe_n`` low at the release, one 20
+       single_pass job. The bridge is held busy from 17/20 of a pass after
+       START (segment 17, with the job checked to be still running) to the
+       job end, then two usb resets with ``usb_txe_n`` low at the release, one 20
        words into the stream and one after the candidate records: no word is
        taken from 1 us into a reset to its release, words flow again after
        each release, every candidate and job-end record arrives
@@ -987,7 +990,8 @@ cannot place lane 1's drops after its last record (see the results).
        FORCE before START, so trace records always wait, over two single_pass
        jobs. With the bridge ready, every word at the pins lies in a whole
        record and the candidate and job-end records equal the model's. With
-       ``usb_txe_n`` high from segment 17 to 50 us after the job end, WAITING
+       ``usb_txe_n`` high from 17/20 of a pass after START (segment 17, the
+       job still running) to 50 us after the job end, WAITING
        reads 2048 and no candidate record has left at the release. Then at
        most the 8 trace records that may be pushed and incomplete finish
        before the candidate record, the candidate and job-end records leave
@@ -1035,7 +1039,9 @@ Plusarg                   Default   Meaning
                                     items flipped), ``valid``
                                     (trace_capture_end, event 8 expected
                                     without the valid bit and the other
-                                    expectations off by one)
+                                    expectations off by one), ``late``
+                                    (trace_usb_reset, the bridge held only
+                                    after the job end)
 ========================  ========  ============================================
 
 Results
@@ -1044,7 +1050,9 @@ Results
 The figures below are those of the release 1.1 run of commit 282238d, in its
 full set with coverage, seven tests at a time. The wall times are those of the
 full set on the RTL of commit 4a28718 (run record "Trace unit at the top
-level").
+level"). The rows of trace_drain, trace_usb_reset and trace_priority are from
+runs on the bridge RTL of commit d2bc25f with the sequencer commits d104730
+and 1e0b88a, four tests at a time.
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1068,9 @@ level").
      - 1 s
    * - trace_drain
      - pass
-     - 98.3 MB/s in the worst 1 ms window, 60 windows over 1.6 ms, 6.14 M
+     - 44.4 MB/s in the worst 1 ms window, 60 windows over 1.6 ms, 2.78 M
        records/s
-     - 38 s
+     - 28 s
    * - trace_overflow
      - pass
      - ``usb_txe_n`` high 1,758 us (99.5 us after TRIGGERED), 2,051 records
@@ -1102,9 +1110,9 @@ level").
      - 120 s
    * - trace_usb_reset
      - pass
-     - first word 14.7 and 13.8 ``usb_clk`` cycles after the two releases,
-       USB_DROPPED +2, 36,865 records, TRACE_SENT 36,867
-     - 127 s
+     - first word 21.4 and 21.9 ``usb_clk`` cycles after the two releases,
+       USB_DROPPED +6, 20,208 records, TRACE_SENT 20,214
+     - 100 s
    * - trace_job
      - pass
      - records and grid match, 26,412 records follow the model's streams
@@ -1131,10 +1139,10 @@ level").
      - 20 s
    * - trace_priority
      - pass
-     - 53,248 and 36,883 trace records; with the bridge held 3 trace records
-       finish before the candidate record; no trace record between the
-       candidate and the job-end record in either job
-     - 252 s
+     - 25,197 and 21,255 trace records; with the bridge held 3 trace records
+       finish before the candidate record and none comes between it and the
+       job-end record; with the bridge ready 217 come between them
+     - 175 s
    * - trace_capture_end
      - pass
      - entries 0x7000000000000001 (event 7, slot 1) and 0x8000000000000003
@@ -1142,9 +1150,10 @@ level").
        1,168
      - 2,059 s
 
-The drain rate is the core side's limit of Trace rates in the specification,
-one word per core cycle and so one record every eight cycles, four times the
-24 MB/s that the requirements ask for. In the CI part of the release 1.1 run
+The drain rate is now the bridge's, which drives one word every three
+``usb_clk`` cycles (66.67 MHz / 3 x 2 bytes = 44.4 MB/s), 1.85 times the
+24 MB/s that the requirements ask for. The core side would take one word per
+core cycle. In the CI part of the release 1.1 run
 the trace tests of the smoke set (trace_selftest, trace_drain,
 trace_overflow, trace_queue and trace_reset_adc) took 73 s of test time.
 
@@ -1291,9 +1300,9 @@ equals TRACE_SENT, the index gap without LOST equals that increase, no index
 arrives twice and TRACE_LOST is 0.
 
 The driver sets ``usb_txe_n`` edge by edge. A value chosen after edge n is
-seen by the chip at edge n + 2, so if r is the first edge at which the chip
-sees ``usb_txe_n`` low after a hold, word k of the held stream is driven at
-r + 1 + k and taken at r + 2 + k. After a hold of a few microseconds the bridge
+seen by the chip at edge n + 2. The bridge drives a word only once the word
+before it is resolved, so with ``usb_txe_n`` low the chip takes one word
+every three cycles. After a hold of a few microseconds the bridge
 holds 20 words (the 16-word crossing FIFO and 4 words on the usb side), which
 tells at which word the framer waits. usb_lost_count, usb_cand_priority and
 usb_restart_lost check the place against TRACE_SENT before they go on, and
@@ -1305,8 +1314,9 @@ depending on the phase of clk_core and of the control phase. The tests that
 need the reset in a given cycle therefore drive the RST_USB frame themselves
 and release ``usb_txe_n`` at an offset from its last SCK edge. Each run is
 classified from the pins by the last word taken before the stream stops (one
-word every cycle from the release), and the offset moves until every wanted
-cycle has been seen, with at most six runs per cycle. The sweep gives up
+word every three cycles from the release), and the offset moves by three
+cycles per word until every wanted word count has been seen, with at most
+six runs per count. The sweep gives up
 after four runs in a row in which no word left before the reset, so a bridge
 that has stopped fails in minutes rather than at the time-out.
 
@@ -1320,20 +1330,23 @@ that has stopped fails in minutes rather than at the time-out.
      - Model row
    * - usb_reset_on_pins
      - smoke
-     - trace records held, then the reset in each of the four cycles from
-       the one before word 7 of the first held record is driven to two after
-       it: the record reaches the host once if word 7 was driven and never
-       otherwise, and the per-shot rules hold. Three job-end records held,
-       then the reset in each of the four cycles around the last word of the
-       first or second: every record arrives once and equals the model's,
+     - trace records held, then the reset after each of words 6 to 9 of the
+       held stream (word 6 or 7 of the first held record, word 0 or 1 of the
+       next): the first record reaches the host once in every case, because
+       a record cut on the pins is finished after the release, and the
+       per-shot rules hold. Three job-end records held, then the reset from
+       one word before to two words after the last word of the first or
+       second: every record arrives once and equals the model's,
        ``usb_rst_n`` stays high, and USB_RESENT rises by one exactly when the
        stream stopped inside a record
      - mutant 6, decision 1
    * - usb_lost_count
      - full
-     - the reset in each of the eight cycles after the chip accepts the last
-       word of the first held record: that record is received, and the
-       increase of USB_DROPPED equals the records not received. Then the
+     - the reset after the chip takes the last word of the first held record
+       and after each word of the next, which spans the eight cycles in
+       which the completion crosses to the core: that record is received,
+       and the increase of USB_DROPPED equals the records not received. Then
+       the
        framer held after word 4 of the third record (TRACE_SENT shows two
        whole) and the reset with ``usb_txe_n`` still high: USB_DROPPED rises
        by 3
@@ -1421,12 +1434,14 @@ that has stopped fails in minutes rather than at the time-out.
      - full
      - a one-pass job with a continuous shot of lane 0's powers (source 2,
        any segment and block) triggered by the job start, with the chip's
-       FIFO mode (``+fifo_seed=``). The interface's host parser, run over
-       every word the chip took, accepts only records that were sent:
-       every trace record's entry is one the lane made, in the model's
-       order, none twice, and the good ones plus the increase of
-       USB_DROPPED equal TRACE_SENT. The candidate and job-end records
-       arrive once and whole, and no word is taken behind a refused one
+       FIFO mode (``+fifo_seed=``, default 33, ``+fifo_drain_pct=``,
+       default 25). The interface's host parser, run over every word the
+       chip took, accepts only records that were sent: every trace record's entry is
+       one the lane made, in the model's order, none twice, and the good
+       ones plus the increase of USB_DROPPED equal TRACE_SENT. The candidate
+       and job-end records arrive once and whole, no word is taken behind a
+       refused one, and the stream stalls before each of the eight words of
+       a trace record
      - none
 
 The bridge drives a word only once every earlier word is resolved, so a
@@ -1435,9 +1450,14 @@ usb_last_rejected place their refusals by counting the words taken at the
 pins, because the edge at which a given word is driven depends on that rule.
 
 The chip's FIFO mode models a 245 FIFO of eight words whose host takes one
-word with probability 0.5 in each ``usb_clk`` cycle. ``usb_txe_n`` rises when
-a taken word fills the FIFO and falls when a word is drained, so refusals come
-often and at every place in a record. The host parser of the abort, cut and
+word with probability 0.25 in each ``usb_clk`` cycle. ``usb_txe_n`` rises
+when a taken word fills the FIFO and falls when a word is drained. The host
+must drain more slowly than the bridge's one word every three cycles, or the
+FIFO never fills (at 0.5 it was never full on the present bridge). The bridge samples
+``usb_txe_n`` before it drives a word, and here only a taken word can raise
+it, so no word is refused and the backpressure shows as stalls, which the
+test requires before every word of a trace record. The earlier bridge drove
+words back to back and met refusals at every place in a record. The host parser of the abort, cut and
 backpressure tests is a function of its own that follows the interface
 exactly: it scans for a header word, takes that type's length and accepts the
 record only when the sum is zero, and otherwise resumes at the word after the
@@ -1452,11 +1472,11 @@ refusal, since the trace record that it belongs to may be dropped.
 Results
 ~~~~~~~
 
-All seven tests pass on the RTL of this checkout, four at a time on the
-shared build machine (5,500 to 6,100 core cycles per second, 18 s for the
-seven). They also pass with the second stall pattern, and with
-``+usb_drift_ppm=-3000 +usb_drift_period_us=40 +txe_seed=5``, where
-usb_lost_count needed 21 runs to see its eight cycles (of 48 allowed).
+The figures below are from runs on the bridge RTL of commit d2bc25f, which
+drives one word at a time and finishes a record cut by a usb reset, with the
+sequencer commits d104730 and 1e0b88a, four tests at a time on the shared
+build machine. Every test passed. The runs with the second stall pattern and
+with ``usb_clk`` drift were not repeated on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1467,36 +1487,61 @@ usb_lost_count needed 21 runs to see its eight cycles (of 48 allowed).
      - Figures
      - Wall
    * - usb_reset_on_pins
-     - 112
-     - 5 trace runs and 7 job-end runs to see the four cycles of each
-     - 11 s
+     - 169
+     - 8 trace runs and 11 job-end runs to see the four word counts of each
+     - 16 s
    * - usb_lost_count
-     - 144
-     - 14 runs for the eight cycles, USB_DROPPED + 2 or + 3 a run, + 3
-       with the framer held
-     - 18 s
+     - 152
+     - 15 runs for the nine word counts, USB_DROPPED + 3 with the framer
+       held after word 4
+     - 17 s
    * - usb_trace_restart
      - 32
-     - first free-running reset with none in flight, + 3 held, + 3 for two
-       resets
-     - 5 s
+     - first free-running reset with none in flight
+     - 3 s
    * - usb_bounce_push
-     - 106
+     - 93
      - 14 refusals, 112 job-end records, none twice
-     - 11 s
+     - 8 s
    * - usb_cand_priority
-     - 136
-     - 9 runs for the eight words, the job-end record at word 24 or 32 of
-       the held stream
+     - 122
+     - the framer held after each of the 8 words
      - 11 s
    * - usb_last_rejected
      - 37
      - 4 runs
-     - 3 s
+     - 2 s
    * - usb_restart_lost
      - 23
-     - first word 25.8 ``usb_clk`` cycles after the release
+     - USB_DROPPED + 2
      - 2 s
+   * - usb_abort_job_end
+     - 16
+     - BUSY falls 1,055 core cycles after RST_SRAM, 65 records, the last
+       with ERROR 2 and sequence number 0
+     - 14 s
+   * - usb_abort_candidate
+     - 18
+     - the same 1,055 core cycles, the ERROR 2 record with one pass
+     - 90 s
+   * - usb_cut_job_end
+     - 45
+     - cuts after words 1 to 5, each at its first target
+     - 4 s
+   * - usb_cut_trace
+     - 95
+     - cuts after words 1 to 7, each at its first target
+     - 10 s
+   * - usb_cut_candidate
+     - 19
+     - cut after word 7, USB_RESENT + 1
+     - 73 s
+   * - usb_backpressure_parse
+     - 20
+     - seed 33: 155,714 words, 19,462 trace records, no failed header,
+       chip full 22.8 % of the cycles, 39,178 stalls, no refusal,
+       USB_DROPPED + 0
+     - 83 s
 
 Each test was also run against a copy of the bridge RTL with the model's
 mutants written in and selected one at a time. The copy was built outside
@@ -1541,6 +1586,36 @@ Every check was also seen to fail with a spoil plusarg: ``sent``, ``gap``,
 ``waiting``, ``flight``, ``bounce``, ``cut``, ``placed``, ``resend``,
 ``restart``, ``first``, ``chip``, ``capture`` and ``quiet``. Each makes the
 check of its name expect a wrong value.
+
+The mutant runs and most of these spoils were made on the bridge before the
+one-word rule and were not repeated on the present RTL. There, the spoils of
+the tests that changed with the rule failed their checks: ``whole``
+(usb_reset_on_pins, 7 failed, and usb_lost_count, 13 failed), ``placed``
+(usb_last_rejected, 4), ``usb_cut`` and ``usb_setup`` (usb_reset_stopped),
+``pipeline`` (pin_reset) and ``late`` (trace_usb_reset). The new tests' spoils
+failed as well: ``abort`` (usb_abort_job_end and usb_abort_candidate, BUSY
+expected within 0 cycles), ``record`` (usb_cut_job_end, 10 failed, and
+usb_cut_candidate, 2), ``copies`` (usb_cut_trace, 7), and ``entry``,
+``places`` and ``splice`` (usb_backpressure_parse).
+
+On the bridge RTL before the rule (commit a8c5ead), usb_cut_trace failed 44
+of 179 checks. The words already taken were sent again, so every run cut at
+word 2 left a fragment ("1 failed headers (at 0) and 2 words outside
+records"), the cut record was never received whole, and USB_RESENT did not
+rise. usb_backpressure_parse failed only its order check there ("the chip
+never takes a word behind a refused one (69879 words ...)", 52,100 refused
+edges) at seed 9, with 7,622 failed headers, and usb_record failed its
+checksum check (one record failed). A false record takes a splice whose sum
+happens to be zero. Seeds 1 to 6, 8, 9, 16, 17 and 19 at a drain of 0.5 and
+seeds 7, 10 to 15, 18 and 20 to 32 at 0.25 gave none on that RTL. Seed 33 at
+0.25 did: the parser accepted record 2,207 with entry 0x10caa5c3afe62200,
+which holds a header word, so the check that every accepted record was sent
+failed beside the order check. Seed 33 is therefore the default. The
+``splice`` spoil plants such a record at any seed, with the eight words
+0xA5C3 0xD231 0x2200 0x0000 0xCC00 0xA5C3 0xD249 0x2200, which sum to zero, in
+place of the 100th record. The parser accepts them as a trace record whose
+entry the lane never made, and that check fails, as does the one against an
+index received twice.
 
 SPI timing tests
 ----------------
@@ -1900,7 +1975,9 @@ every output returns to its edge grid.
        LOCK drops once the first record has arrived whole and the second is
        two to four words along. LOCK stays low for 20 us, in which the read
        frame ends. In reset the ports follow the plan's column, sram_clk runs,
-       usb_rst_n stays high, and no SRAM access and no usb word happen. After
+       usb_rst_n stays high, and no usb word is taken. The SRAM completes at
+       most three commands issued before the drop within three SRAM edges
+       and then no access. After
        the release a burst read whose CS_n falls in the first core cycle after
        the register reset ends returns ID, VERSION, 0, 0x2000 (ACC_CLEARING
        alone), 0, 0 and RESET_CAUSE 0x2 (LOCK_LOSS, not PIN). The registers
@@ -2027,7 +2104,8 @@ every output returns to its edge grid.
    * - usb_reset_stopped
      - smoke
      - Four job-end records wait behind a busy bridge, and usb_clk stops two
-       to four words into the first. RST_USB is set and cleared while the
+       to four words into the first, in a cycle that drives the next word
+       (``usb_wr_n`` low, 5 ns after the edge). RST_USB is set and cleared while the
        clock is stopped. The usb and usb stream resets are asserted within
        8 core cycles of the write's last SCK rising edge with no usb_clk
        edge, stay asserted after the clear, and usb_d and usb_wr_n do not
@@ -2035,8 +2113,9 @@ every output returns to its edge grid.
        rising edge and the stream reset at the fourth, the usb_d drive and
        usb_wr_n change only within 5 ns after a rising edge, and usb_d is
        released with usb_wr_n high from the first edge until the stream
-       runs. The cut record fails the host checksum once, all four arrive
-       whole and once, USB_RESENT rises by 1 and USB_DROPPED by 0.
+       runs. The cut record is finished after the restart, so no record
+       fails the host checksum, all four arrive whole and once, USB_RESENT
+       rises by 1 and USB_DROPPED by 0.
    * - usb_stop_trace
      - smoke
      - A continuous shot of lane 0's power, segment 2, from the single_pass
@@ -2073,7 +2152,12 @@ Results
 ~~~~~~~
 
 The figures below come from the full set of the release 1.2 run (commit
-25ece71), where every board event test passed. lock_drop, pin_reset and
+25ece71), where every board event test passed. The rows of lock_drop,
+pin_reset, usb_clk_stop and usb_reset_stopped are from runs on the bridge RTL
+of commit d2bc25f with the sequencer commits d104730 and 1e0b88a, four tests
+at a time. lock_drop_fast, lock_drop_stopped, lock_capture, lock_trace_single,
+lock_trace_continuous, adc_absent, spi_release and usb_stop_trace passed
+there too. lock_drop, pin_reset and
 adc_absent had failed one check each, "sram_bw_n high before the first
 access after the release", until the clock and reset plan was corrected to
 give sram_bw_n low once the SRAM controller runs.
@@ -2088,14 +2172,16 @@ give sram_bw_n low once the SRAM controller runs.
      - Wall
    * - lock_drop
      - 82 passed
-     - cut after one whole record and two words of the next, 3,966 port
-       samples in reset, CS_n 1.1 ns after clk_core edge 2, START 29,218 core
-       cycles after the release, every step at the plan's edge
-     - 196 s
+     - cut after one whole record and two words of the next, 3 SRAM
+       commands completed after the drop, 3,966 port samples in reset, CS_n
+       1.1 ns after clk_core edge 2, START 29,219 core cycles after the
+       release, every step at the plan's edge
+     - 98 s
    * - pin_reset
      - 83 passed
-     - the same cut, START 9,426 core cycles after the release
-     - 183 s
+     - the same cut and 3 SRAM commands, START 9,427 core cycles after the
+       release
+     - 96 s
    * - reset_cause
      - 22 passed
      - 14 reads of RESET_CAUSE after writes and resets
@@ -2108,8 +2194,8 @@ give sram_bw_n low once the SRAM controller runs.
    * - usb_clk_stop
      - 37 passed
      - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
-       WAITING 2,047, 16,798 words after it
-     - 474 s
+       WAITING 2,047, 2,048 trace records equal to the model's after it
+     - 251 s
    * - spi_release
      - 65 passed
      - nine frames, register reset at clk_core edge 2 each time, MISO never
@@ -2117,9 +2203,9 @@ give sram_bw_n low once the SRAM controller runs.
      - 233 s
    * - usb_reset_stopped
      - 21 passed
-     - resets 4.0 core cycles after the last SCK edge, released at usb_clk
-       edges 2 and 4 after the restart, USB_RESENT +1
-     - 4 s
+     - resets 4.8 core cycles after the last SCK edge, released at usb_clk
+       edges 2 and 4 after the restart, no failed checksum, USB_RESENT +1
+     - 2 s
    * - usb_stop_trace
      - 23 passed
      - stopped 106 us, 3,957 records, the first 2,151 without a gap,
