@@ -24,6 +24,9 @@ TOPTB_CPP += tb/top/toptb_lock.cpp
 # SPI frames across a reset release and a stopped usb_clk
 TOPTB_CPP += tb/top/toptb_release.cpp
 
+# Records cut by a usb reset and pushed again
+TOPTB_CPP += tb/top/toptb_usb_cut.cpp
+
 .PHONY: toptb-build toptb-smoke toptb-full
 
 toptb-build: $(TOPTB_BIN)

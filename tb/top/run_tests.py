@@ -98,6 +98,8 @@ TESTS = [
     ("usb_cut_trace", "smoke full", ["+test=usb_cut_trace"], 600),
     ("usb_cut_candidate", "full", ["+test=usb_cut_candidate"], 900),
     ("usb_backpressure_parse", "full", ["+test=usb_backpressure_parse"], 1800),
+    ("usb_cut_replay", "full", ["+test=usb_cut_replay"], 900),
+    ("usb_cut_twice", "full", ["+test=usb_cut_twice"], 900),
     # Handoff procedure, T0 to T5b, and again with the third capture of T5
     ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
     ("handoff_third", "full", ["+test=handoff_refine", "+force_third=1"], 7200),
