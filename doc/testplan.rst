@@ -1542,6 +1542,100 @@ Every check was also seen to fail with a spoil plusarg: ``sent``, ``gap``,
 ``restart``, ``first``, ``chip``, ``capture`` and ``quiet``. Each makes the
 check of its name expect a wrong value.
 
+Cut-record replay tests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 55 23
+
+   * - Test
+     - Set
+     - Pass criteria
+     - Model row
+   * - usb_cut_replay
+     - full
+     - trace records held, the first held record cut with each of k = 1 to
+       7 of its words taken, and a job-end record written before the reset,
+       so that it waits behind the framer. The cut record is whole at the
+       cut and the job-end record follows it directly, the record is
+       received once, USB_RESENT rises by one and USB_DROPPED by the other
+       incomplete trace records (TRACE_SENT checked before the reset). Then
+       a job-end record held ahead of a shot, cut with k = 1 to 5 words
+       taken, and a second job-end record waiting: the two records, then
+       the next trace entry, USB_RESENT + 1, and USB_DROPPED rises by every
+       trace record pushed. The host parser accepts every word since the
+       board reset, and the per-shot rules hold
+     - usb_cut_replay
+   * - usb_cut_twice
+     - full
+     - a trace record cut with two words taken, a second usb reset placed
+       0 to 10 ``usb_clk`` edges after the replay can reach the usb side,
+       and a third once four words of the record are taken: the record is
+       whole at the cut and received once, USB_RESENT rises by one over the
+       three resets, the host parser accepts every word and the per-shot
+       rules hold
+     - usb_cut_twice
+
+The model's case wants the cut trace record to be the oldest of eight
+incomplete ones. With 20 words between the framer and the pins, a record cut
+with k words taken leaves 20 + k pushed words, so at most four trace records
+are incomplete at the reset. usb_cut_replay reaches three for k = 1 to 4 and
+four for k = 5 to 7, and USB_DROPPED rises by 2 and 3. With a job-end record
+cut, 14 + k trace words are pushed behind it, so two or three trace records
+are lost.
+
+A register write cannot place a reset inside the drop of two words, which
+takes two ``usb_clk`` cycles, because frames are 7.8 us apart. usb_cut_twice
+therefore stops ``usb_clk`` as soon as the stream reset ends, so the replay
+waits in the crossing FIFO, and starts it again shortly before the second
+reset lands. Each run is classified by the ``usb_clk`` edges from the restart
+to the fall of the stream reset, and the restart moves until 0 to 10 edges
+have been seen. In a copy of the bridge that prints every dropped word, no
+word was dropped before the reset with up to four edges, one with five and
+both with six or more, so the five-edge run is the one inside the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 58 12
+
+   * - Test
+     - Checks
+     - Figures
+     - Wall
+   * - usb_cut_replay
+     - 182
+     - 7 trace runs and 5 job-end runs, at most four trace records
+       incomplete
+     - 15 s
+   * - usb_cut_twice
+     - 191
+     - 18 runs to see 0 to 10 edges
+     - 28 s
+
+Both tests fail on the bridge RTL before the one-word rule (the host parser
+finds fragments, USB_RESENT stays 0 and the cut record is lost). They also
+fail on copies of the bridge with these faults, selected one at a time:
+
+======================================  =======================================
+Fault                                   Failed checks
+======================================  =======================================
+taken words of a cut record not         usb_cut_replay 41, usb_cut_twice 37
+dropped
+cut trace record pushed after the       usb_cut_replay 79
+waiting candidate records
+dropped words counted off k             usb_cut_twice 37
+cut trace records left out of           usb_cut_replay 7
+USB_RESENT
+USB_RESENT counted at every reset       usb_cut_twice 18
+that finds a cut record
+======================================  =======================================
+
+The spoil names of these tests are ``order``, ``copies``, ``resent``,
+``dropped``, ``record``, ``parse``, ``sent``, ``index``, ``placed``,
+``arrive``, ``refused``, ``capture``, ``landing``, ``quiet``, ``flow`` and
+``done``.
+
 SPI timing tests
 ----------------
 
