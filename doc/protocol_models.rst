@@ -600,5 +600,5 @@ SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
 in the control unit test (``make control-test``). The ``usb_*`` cases run in
 the top-level testbench under the same names, with job-end records in the
 place of candidate records (see the top-level test plan, Bridge protocol
-tests), except ``usb_cut_replay`` and ``usb_cut_twice``, which are not yet
-written.
+tests). ``usb_cut_replay`` reaches at most four incomplete trace records at
+the pins, because the word FIFO and the usb side hold about three records.

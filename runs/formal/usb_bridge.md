@@ -117,6 +117,6 @@ Data, checksums and sequence numbers, the chip's depth, the core reset, drops
 before the framer, ARM and the shot parity are not modeled. The framer
 finishes a trace record in one step, so the rule that a cut trace record is
 replayed only once its last word is in the store is assumed. The directed
-tests usb_cut_replay and usb_cut_twice are described in the protocol models
-document but not written, and the top-level usb_bounce_push test still
-checks for a word taken after a refused one, which the new rule rules out.
+tests usb_cut_replay and usb_cut_twice run at the top level (182 and 191
+checks), and usb_bounce_push checks that the refused word is the next one
+taken.
