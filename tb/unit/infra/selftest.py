@@ -47,7 +47,8 @@ MUTANTS = [
      "rtl/core/acq_sram_ctrl.v", "+ BURST + 2 <= RD_DEPTH", "+ 8 <= RD_DEPTH"),
     ("rejected word not sent again", "tb/unit/infra/tb_usb_bridge.v",
      ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
-     "rtl/core/acq_usb_bridge.v", "        sent  <= 3'd0;\n", "        sent  <= sent;\n"),
+     "rtl/core/acq_usb_bridge.v", "      if (accepted)\n        head <= head + 2'd1;",
+     "      if (flight[1])\n        head <= head + 2'd1;"),
     ("forwarded clock edge-aligned", "tb/unit/infra/tb_infra_top.sv", TOP,
      "rtl/fpga/acq_top.v", ".CLKOS_CPHASE(6),\n    .CLKOS_FPHASE(4),",
      ".CLKOS_CPHASE(5),\n    .CLKOS_FPHASE(0),"),
@@ -55,7 +56,7 @@ MUTANTS = [
      "rtl/core/acq_sram_ctrl.v", "      sram_ce_n_d <= 1'b1;\n", ""),
     ("restart from the send pointer", "tb/unit/infra/tb_usb_bridge.v",
      ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
-     "rtl/core/acq_usb_bridge.v", "send_ptr <= free_ptr;", "send_ptr <= send_ptr;"),
+     "rtl/core/acq_usb_bridge.v", "send_ptr     <= free_ptr;", "send_ptr     <= send_ptr;"),
 ]
 
 
