@@ -1,7 +1,7 @@
 # Hold check of routed designs: OpenSTA on nextpnr's SDF (flow/hold.py)
 
 HOLD_LIB := $(BUILD)/hold/ecp5_hold.lib
-HOLD_SCRIPTS := flow/hold.py flow/sta/hold.tcl
+HOLD_SCRIPTS := flow/hold.py flow/routed_sta.py flow/sta/hold.tcl
 HOLD_SEEDS := $(SEED) $(OTHER_SEEDS)
 
 .PHONY: hold-routed

@@ -1,7 +1,7 @@
-# Hold analysis of a routed design, on the inputs that flow/hold.py writes into HOLD_WORK
-set work $env(HOLD_WORK)
+# Hold analysis of a routed design, on the inputs that flow/hold.py writes into STA_WORK
+set work $env(STA_WORK)
 
-read_liberty $env(HOLD_LIBERTY)
+read_liberty $env(STA_LIBERTY)
 read_verilog $work/design.v
 link_design top
 read_sdf $work/design.sdf
