@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a hold-corner Liberty library of the ECP5 cells that nextpnr leaves in a routed design."""
+"""Write a Liberty library of the ECP5 cells that nextpnr leaves in a routed design, for hold or setup."""
 import argparse
 import json
 import os
@@ -49,9 +49,13 @@ IOLOGIC_UNTIMED = {"CLK", "ECLK", "PADDI", "IOLDOI", "IOLDO", "IOLDOD", "IOLTO",
 
 
 class Database:
-    def __init__(self, path):
+    def __init__(self, path, corner="min"):
         with open(path) as f:
             self.cells = json.load(f)
+        self.corner = corner
+
+    def pick(self, *values):
+        return min(values) if self.corner == "min" else max(values)
 
     def entries(self, prefix, kind):
         found = [e for name, data in self.cells.items() if name == prefix or name.startswith(prefix + ":")
@@ -61,12 +65,13 @@ class Database:
         return found
 
     def delay(self, cell, source, sink):
-        """Least delay in ns of every variant's arc source -> sink."""
-        values = [min(e["rising"][0], e["falling"][0]) for e in self.entries(cell, "IOPath")
+        """Least (or largest) delay in ns of every variant's arc source -> sink."""
+        index = 0 if self.corner == "min" else 2
+        values = [self.pick(e["rising"][index], e["falling"][index]) for e in self.entries(cell, "IOPath")
                   if pin_name(e["from_pin"]) == source and e["to_pin"] == sink]
         if not values:
             raise KeyError(f"{cell}: no delay {source} -> {sink}")
-        return min(values) / 1000.0
+        return self.pick(*values) / 1000.0
 
     def check(self, cell, clock, pin):
         """Largest hold and setup in ns of every variant's check of pin against the rising clock."""
@@ -115,13 +120,13 @@ def cell_arcs(db):
     for pin in "ABCD":
         add("TRELLIS_COMB", "F", [arc(pin, "combinational", lut[pin], "non_unate")])
         add("TRELLIS_COMB", "FCO", [arc(pin, "combinational",
-                                        min(db.delay("SCCU2C", pin + "0", "FCO"),
-                                            db.delay("SCCU2C", pin + "1", "FCO")), "non_unate")])
+                                        db.pick(db.delay("SCCU2C", pin + "0", "FCO"),
+                                                db.delay("SCCU2C", pin + "1", "FCO")), "non_unate")])
         add("TRELLIS_COMB", "OFX", [arc(pin, "combinational", db.delay("SLOGICB", pin + "0", "OFX0"),
                                         "non_unate")])
     add("TRELLIS_COMB", "F", [arc("FCI", "combinational",
-                                  min(db.delay("SCCU2C", "FCI", "F0"),
-                                      db.delay("SCCU2C", "FCI", "F1") - db.delay("SCCU2C", "FCI", "FCO")),
+                                  db.pick(db.delay("SCCU2C", "FCI", "F0"),
+                                          db.delay("SCCU2C", "FCI", "F1") - db.delay("SCCU2C", "FCI", "FCO")),
                                   "non_unate")])
     # The upper half of a carry pair passes FCI to FCO with no delay of its own in nextpnr.
     add("TRELLIS_COMB", "FCO", [arc("FCI", "combinational", 0.0, "non_unate")])
@@ -135,9 +140,16 @@ def cell_arcs(db):
                         ("WAD2", "WAD2"), ("WAD3", "WAD3")]:
         add("TRELLIS_COMB", pin, checks("WCK", *db.check("SDPRAME", "WCK", lookup)))
 
+    # nextpnr gives the RAM's write clock no arc to F, so a write reaches the read side untimed.
+    # Only the setup view has it. The read side waits for the FIFO pointer, so a hold check
+    # from the write has no meaning, and the hold view stays as nextpnr times the design.
+    if db.corner == "max":
+        add("TRELLIS_COMB", "F", [arc("WCK", "rising_edge",
+                                      db.pick(db.delay("SDPRAME", "WCK", "F0"), db.delay("SDPRAME", "WCK", "F1")))])
+
     # flip-flop, both halves of the slice
     add("TRELLIS_FF", "Q", [arc("CLK", "rising_edge",
-                                min(db.delay("SLOGICB", "CLK", "Q0"), db.delay("SLOGICB", "CLK", "Q1")))])
+                                db.pick(db.delay("SLOGICB", "CLK", "Q0"), db.delay("SLOGICB", "CLK", "Q1")))])
     for pin, lookups in [("DI", ["DI0", "DI1"]), ("M", ["M0", "M1"]), ("CE", ["CE"]), ("LSR", ["LSR"])]:
         hold = max(db.check("SLOGICB", "CLK", p)[0] for p in lookups)
         setup = max(db.check("SLOGICB", "CLK", p)[1] for p in lookups)
@@ -169,12 +181,12 @@ def cell_arcs(db):
     # multiplier without registers
     operands = " ".join(bits("A", 18) + bits("B", 18))
     for sink in bits("P", 36):
-        add("MULT18X18D", sink, [arc(operands, "combinational", min(db.delay("MULT18X18D:REGS=NONE", "A", "P"),
-                                                                    db.delay("MULT18X18D:REGS=NONE", "B", "P")),
-                                     "non_unate"),
+        add("MULT18X18D", sink, [arc(operands, "combinational",
+                                     db.pick(db.delay("MULT18X18D:REGS=NONE", "A", "P"),
+                                             db.delay("MULT18X18D:REGS=NONE", "B", "P")), "non_unate"),
                                  arc("SIGNEDA SIGNEDB", "combinational",
-                                     min(db.delay("MULT18X18D:REGS=NONE", "SIGNEDA", "P"),
-                                         db.delay("MULT18X18D:REGS=NONE", "SIGNEDB", "P")), "non_unate")])
+                                     db.pick(db.delay("MULT18X18D:REGS=NONE", "SIGNEDA", "P"),
+                                             db.delay("MULT18X18D:REGS=NONE", "SIGNEDB", "P")), "non_unate")])
 
     # I/O registers: every timed pin against CLK, as nextpnr has it, with the database's figures
     for cell in ("IOLOGIC", "SIOLOGIC"):
@@ -191,19 +203,20 @@ def cell_arcs(db):
         for pin in outputs:
             if pin in IOLOGIC_UNTIMED:
                 continue
-            # outputs without a figure get the least clock-to-output of the input registers
+            # outputs without a figure get the least (largest) clock-to-output of the input registers
             try:
                 value = db.delay("IOLOGIC", "CLK", pin)
             except KeyError:
-                value = min(db.delay("IOLOGIC", "CLK", p) for p in ("INFF", "RXDATA0"))
+                value = db.pick(*(db.delay("IOLOGIC", "CLK", p) for p in ("INFF", "RXDATA0")))
             add(cell, pin, [arc("CLK", "rising_edge", value)])
     return arcs
 
 
-def write(out, arcs, speed, source):
+def write(out, arcs, speed, source, corner="min"):
+    summary = "Least delays, largest hold times." if corner == "min" else "Largest delays and setup times."
     out.write(f"/* Generated by flow/sta/liberty.py from the Trellis timing database ({source}), "
-              f"speed grade {speed}; do not edit. Least delays, largest hold times. */\n")
-    out.write("library (ecp5_hold) {\n")
+              f"speed grade {speed}; do not edit. {summary} */\n")
+    out.write(f"library ({'ecp5_hold' if corner == 'min' else 'ecp5_setup'}) {{\n")
     for line in ['delay_model : table_lookup;', 'time_unit : "1ns";', 'voltage_unit : "1V";',
                  'current_unit : "1mA";', 'pulling_resistance_unit : "1kohm";', 'leakage_power_unit : "1nW";',
                  'capacitive_load_unit (1, pf);', 'nom_process : 1;', 'nom_voltage : 1.1;',
@@ -244,18 +257,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--speed", default="8")
     parser.add_argument("--database", help="Trellis cells.json of the speed grade")
+    parser.add_argument("--corner", choices=["min", "max"], default="min",
+                        help="min for the hold view, max for the setup view")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     candidates = [os.path.join(root, CELLS.format(speed=args.speed)) for root in DATABASES]
     path = args.database or next((p for p in candidates if os.path.isfile(p)), candidates[0])
     try:
-        db = Database(path)
+        db = Database(path, args.corner)
         arcs = cell_arcs(db)
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"liberty: cannot build the library from {path}: {error}")
     with open(args.out, "w") as out:
-        write(out, arcs, args.speed, path)
+        write(out, arcs, args.speed, path, args.corner)
     return 0
 
 
