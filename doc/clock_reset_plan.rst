@@ -259,6 +259,25 @@ There is one lane request FIFO and one read-data FIFO per lane. The USB word
 FIFO's write side is also held until the core has seen the stream restart,
 so no word of a record cut by a usb reset gets in.
 
+The array sits in distributed RAM and is read without a register, so a word
+written on the write clock reaches read-side logic through the RAM's output.
+nextpnr does not time this path, because it gives the RAM's write clock no
+arc to the output. We bound it by the pointer synchronizer instead. The
+write pointer leaves its flop on the same write edge that writes the word,
+so the first synchronizer flop cannot take the new pointer earlier than that
+edge. The second flop takes it one read edge later, and the read side can
+first use the word at the read edge after that, two read periods after the
+first flop took the pointer. We check only one of those periods: the arrival
+at the first read-clock register, measured from the write clock's source
+edge with its network delay, plus that register's setup time, must fit in
+one read period. The other period is kept for the difference between the
+read clock's delay at the synchronizer and at the register and for the
+pointer's own path. For example, a word of the lane read-data FIFO must
+reach clk_core logic within 20.345 ns of the clk_sram edge that wrote it,
+and a lane request within 10.173 ns of its clk_core edge. The check runs on
+every seed of the place-and-route run and lists the clock network delays of
+both sides next to each FIFO.
+
 Release after power-up
 ----------------------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 reports and hold results of several seeds and judge timing closure."""
+"""Summarize nextpnr-ecp5 reports, hold and FIFO path results of several seeds and judge timing closure."""
 import argparse
 import json
 import sys
@@ -30,6 +30,21 @@ def load_hold(path):
     return hold
 
 
+def load_fifo(path):
+    """Result of flow/fifo_paths.py: pass only with every FIFO of the RTL timed and inside its bound."""
+    with open(path) as f:
+        fifo = json.load(f)
+    entries = fifo.get("fifos")
+    if fifo.get("status") not in ("pass", "fail", "broken") or not isinstance(entries, list):
+        raise ValueError(f"{path}: not a FIFO path result")
+    if fifo["status"] == "pass":
+        timed = [e for e in entries if e.get("margin", -1) >= 0 and e.get("write_slack", -1) >= 0]
+        if (not entries or len(timed) != len(entries) or fifo.get("failures")
+                or sorted(e["instance"] for e in entries) != sorted(fifo.get("expected", []))):
+            raise ValueError(f"{path}: marked pass, but its FIFOs, margins or failures say otherwise")
+    return fifo
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed", required=True, help="seed of the committed build")
@@ -37,9 +52,12 @@ def main():
     parser.add_argument("reports", nargs="+", help="SEED=report.json")
     parser.add_argument("--hold", action="append", default=[], metavar="SEED=hold.json",
                         help="flow/hold.py result; every seed needs one")
+    parser.add_argument("--fifo", action="append", default=[], metavar="SEED=fifo.json",
+                        help="flow/fifo_paths.py result; every seed needs one")
     parser.add_argument("--out", help="Markdown summary")
     args = parser.parse_intermixed_args()
     holds = dict(item.partition("=")[::2] for item in args.hold)
+    fifos = dict(item.partition("=")[::2] for item in args.fifo)
 
     results = {}
     lines = []
@@ -89,6 +107,29 @@ def main():
             lines.append(f"\nHold {hold['status']}, {hold.get('violations')} violating endpoints"
                          + (f" ({hold['error']})" if hold.get("error") else ""))
         met &= bool(hold) and hold["status"] == "met"
+
+        try:
+            fifo = load_fifo(fifos[seed])
+        except KeyError:
+            lines.append(f"\nseed {seed}: no FIFO path result")
+            fifo = None
+        except (OSError, ValueError) as error:
+            lines.append(f"\nseed {seed}: no FIFO path result ({error})")
+            fifo = None
+        if fifo:
+            lines.append("\n| FIFO | Write clock | Read clock | RAM to register + setup ns | Bound ns | Margin ns "
+                         "| Write slack ns |\n|---|---|---|---|---|---|---|")
+            for entry in fifo["fifos"]:
+                figures = [f"{entry['arrival'] + entry['setup']:.3f}" if "arrival" in entry else "none"]
+                figures += [f"{entry[key]:.3f}" if key in entry else "none" for key in ("bound", "margin", "write_slack")]
+                lines.append(f"| {entry['instance']} | {entry.get('write_clock', '?')} | {entry.get('read_clock', '?')} | "
+                             + " | ".join(figures) + " |")
+            margins = [e["margin"] for e in fifo["fifos"] if "margin" in e]
+            lines.append(f"\nFIFO data paths {fifo['status']}, {len(fifo['fifos'])} FIFOs"
+                         + (f", least margin {min(margins):.3f} ns" if margins else "")
+                         + (f" ({fifo['error']})" if fifo.get("error") else "")
+                         + "".join(f"\n  {failure}" for failure in fifo.get("failures", [])[:10]))
+        met &= bool(fifo) and fifo["status"] == "pass"
         results[seed] = met
 
     committed = results.get(args.committed, False)

@@ -31,7 +31,7 @@ PARTS = [
     ("prepare", ["refmodel", "resources", "{build}/model/acqruns", "{build}/model/acqdetect",
                  "{build}/netlist/cells/cells_sim_ecp5.v"], [], [r"check_resources", r"LUT4"], 60, False),
     ("place and route", ["pnr"], ["prepare"],
-     [r"closure (PASS|FAIL)", r"^\| \$glbnet\$clk_(core|sram) \|", r"^Hold"], 300, False),
+     [r"closure (PASS|FAIL)", r"^\| \$glbnet\$clk_(core|sram) \|", r"^Hold", r"^FIFO data paths"], 300, False),
     ("top-level full set with coverage", ["toptb-coverage", "TOPTB_JOBS=7"], ["prepare"],
      [r"^\d+ passed, \d+ failed$", r"RTL line coverage"], 300, False),
     ("netlist smoke test", ["netlist-smoke", "NETLIST_JOBS=2"], ["prepare"],

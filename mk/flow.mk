@@ -47,13 +47,15 @@ pack: synth $(PACK_DIR)/.dir
 	$(PYTHON) tb/unit/infra/check_iologic.py $(PACK_DIR)/packed.json
 	$(PYTHON) flow/check_io.py $(PACK_DIR)/packed.json
 
-# Full-size place and route, four seeds side by side (outside CI), each judged on setup
-# and hold (mk/hold.mk). The verdict runs even when a seed's hold check fails.
+# Full-size place and route, four seeds side by side (outside CI), each judged on setup,
+# hold (mk/hold.mk) and the FIFO data paths (mk/pnr_fifo.mk). The verdict runs even when
+# a seed's hold or FIFO check fails.
 pnr: synth $(PNR_DIR)/.dir
 	$(MAKE) -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/done)
-	-$(MAKE) -k -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/hold.done)
+	-$(MAKE) -k -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/hold.done $(PNR_DIR)/seed$(s)/fifo.done)
 	$(PYTHON) flow/pnr_report.py --committed $(SEED) --expect-clocks 4 --out $(PNR_DIR)/summary.md \
-	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json --hold $(s)=$(PNR_DIR)/seed$(s)/hold.json)
+	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json --hold $(s)=$(PNR_DIR)/seed$(s)/hold.json \
+	    --fifo $(s)=$(PNR_DIR)/seed$(s)/fifo.json)
 	$(PYTHON) flow/crossings.py $(PNR_DIR)/seed$(SEED)/report.json $(PNR_DIR)/seed$(SEED)/routed.json \
 	  --out $(PNR_DIR)/crossings.md $(CROSSING_PERIODS)
 

@@ -19,16 +19,17 @@ $(PNR_DIR)/seed%/hold.done: $(PNR_DIR)/seed%/done $(HOLD_LIB) $(HOLD_SCRIPTS) $(
 	  --label "seed $*"
 	touch $@
 
-# Hold of the routed designs of an earlier run, which may lack an SDF. nextpnr reloads each
-# routed netlist and writes one without placing or routing again.
+# Hold and FIFO data paths of the routed designs of an earlier run, which may lack an SDF.
+# nextpnr reloads each routed netlist and writes one without placing or routing again.
 HOLD_FROM ?= $(PNR_DIR)
 HOLD_RUN := $(BUILD)/hold/run
 
 hold-routed: $(HOLD_LIB)
 	mkdir -p $(HOLD_RUN)
-	-$(MAKE) -k -j4 $(foreach s,$(HOLD_SEEDS),$(HOLD_RUN)/seed$(s)/hold.done)
+	-$(MAKE) -k -j4 $(foreach s,$(HOLD_SEEDS),$(HOLD_RUN)/seed$(s)/hold.done $(HOLD_RUN)/seed$(s)/fifo.done)
 	$(PYTHON) flow/pnr_report.py --committed $(SEED) --expect-clocks 4 --out $(HOLD_RUN)/summary.md \
-	  $(foreach s,$(HOLD_SEEDS),$(s)=$(HOLD_FROM)/seed$(s)/report.json --hold $(s)=$(HOLD_RUN)/seed$(s)/hold.json)
+	  $(foreach s,$(HOLD_SEEDS),$(s)=$(HOLD_FROM)/seed$(s)/report.json --hold $(s)=$(HOLD_RUN)/seed$(s)/hold.json \
+	    --fifo $(s)=$(HOLD_RUN)/seed$(s)/fifo.json)
 
 .SECONDARY: $(foreach s,$(HOLD_SEEDS),$(HOLD_RUN)/seed$(s)/routed.sdf)
 

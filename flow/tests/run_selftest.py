@@ -2,6 +2,7 @@
 """Run the flow's checkers on good and bad inputs; each bad input must fail."""
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -35,7 +36,17 @@ def main():
     json.dump({"status": "met", "violations": 0, "pairs": [dict(pair, slack=0.3)]}, open(hold_good, "w"))
     json.dump({"status": "violated", "violations": 1, "pairs": [dict(pair, slack=-0.2)]}, open(hold_bad, "w"))
     json.dump({"status": "met", "violations": 0, "pairs": [dict(pair, slack=-0.2)]}, open(hold_false, "w"))
-    holds = ["--hold", f"1={hold_good}", "--hold", f"2={hold_good}"]
+    fifo_entry = {"instance": "u_up", "rams": ["r"], "arrival": 2.0, "setup": 0.1, "bound": 10.0, "margin": 7.9,
+                  "write_slack": 5.0}
+    fifo_good = os.path.join(scratch, "fifo_good.json")
+    fifo_bad = os.path.join(scratch, "fifo_bad.json")
+    fifo_false = os.path.join(scratch, "fifo_false.json")
+    json.dump({"status": "pass", "expected": ["u_up"], "failures": [], "fifos": [fifo_entry]}, open(fifo_good, "w"))
+    json.dump({"status": "fail", "expected": ["u_up"], "failures": ["u_up: over"],
+               "fifos": [dict(fifo_entry, margin=-0.5)]}, open(fifo_bad, "w"))
+    json.dump({"status": "pass", "expected": ["u_up"], "failures": [], "fifos": [dict(fifo_entry, margin=-0.5)]},
+              open(fifo_false, "w"))
+    holds = ["--hold", f"1={hold_good}", "--hold", f"2={hold_good}", "--fifo", f"1={fifo_good}", "--fifo", f"2={fifo_good}"]
 
     # hold case routed twice, capture clock six LUTs late and on time. nextpnr's own hold check
     # blames the wrong flop of the late case and would stop the run, so it is let pass here.
@@ -53,6 +64,55 @@ def main():
              ["nextpnr-ecp5"] + device + ["--json", netlist, "--lpf", f"{CASES}/hold_skew.lpf", "--write", routed[name],
                                           "--sdf", routed[name] + ".sdf", "--timing-allow-fail", "--quiet",
                                           "--log", os.path.join(scratch, f"{name}.log")], 0)]
+
+    # FIFO case: dual-clock FIFOs between the PLL clocks and a port clock, routed once
+    fifo_rtl = [f"{CASES}/fifo_cross.v", "rtl/core/acq_async_fifo.v", "rtl/core/acq_sync2.v", "rtl/core/acq_reset_sync.v"]
+    fifo_netlist, fifo_routed = (os.path.join(scratch, f"fifo_cross.{ext}") for ext in ("json", "routed.json"))
+    build_steps += [
+        ("FIFO case synthesis", ["yosys", "-q", "-p", f"read_verilog {' '.join(fifo_rtl)}; "
+                                 f"synth_ecp5 -top fifo_cross -json {fifo_netlist}"], 0),
+        ("FIFO case place and route",
+         ["nextpnr-ecp5"] + device + ["--json", fifo_netlist, "--lpf", f"{CASES}/fifo_cross.lpf", "--write", fifo_routed,
+                                      "--sdf", fifo_routed + ".sdf", "--quiet",
+                                      "--log", os.path.join(scratch, "fifo_cross.log")], 0)]
+    setup_library = os.path.join(scratch, "ecp5_setup.lib")
+
+    def fifo(routed=fifo_routed, sdf=None, liberty=setup_library, name="fifo"):
+        return [PY, "flow/fifo_paths.py", "--routed", routed, "--sdf", sdf or routed + ".sdf",
+                "--lpf", f"{CASES}/fifo_cross.lpf", "--liberty", liberty, "--rtl"] + fifo_rtl + [
+                "--rtl-top", "fifo_cross", "--work", os.path.join(scratch, f"sta_{name}"),
+                "--out", os.path.join(scratch, f"{name}.json")]
+
+    # one read net of the core to sram FIFO 9 ns late, past the 10.17 ns read period
+    slow_sdf = os.path.join(scratch, "fifo_slow.sdf")
+
+    def slow_read_net():
+        with open(fifo_routed + ".sdf") as f:
+            text = f.read()
+        pattern = r"(\(INTERCONNECT u_up\.mem\.0\.0\\\$DPRAM_COMB0/F \S+) \((\d+):(\d+):(\d+)\) \([^)]*\)\)"
+        late, count = re.subn(pattern, lambda m: m.group(1) + " " + " ".join(
+            ["({0}:{1}:{2})".format(*(int(v) + 9000 for v in m.groups()[1:]))] * 2) + ")", text)
+        if not count:
+            raise OSError("no read net of u_up in the SDF")
+        open(slow_sdf, "w").write(late)
+
+    fifo_truncated = os.path.join(scratch, "fifo_truncated.sdf")
+
+    def truncate_fifo():
+        with open(fifo_routed + ".sdf") as f:
+            lines = f.readlines()
+        open(fifo_truncated, "w").writelines(lines[:len(lines) // 2])
+
+    # the RAM cells of the same FIFO renamed in both netlist and SDF, so they are lost to the check
+    lost_routed = os.path.join(scratch, "fifo_lost.routed.json")
+
+    def lose_rams():
+        for source, target in ((fifo_routed, lost_routed), (fifo_routed + ".sdf", lost_routed + ".sdf")):
+            with open(source) as f:
+                text = f.read()
+            if "u_up.mem" not in text:
+                raise OSError(f"no u_up.mem in {source}")
+            open(target, "w").write(text.replace("u_up.mem", "u_lost.mem"))
 
     def hold(name, sdf=None, lpf=f"{CASES}/hold_skew.lpf"):
         return [PY, "flow/hold.py", "--routed", routed[name], "--sdf", sdf or routed[name] + ".sdf", "--lpf", lpf,
@@ -80,6 +140,13 @@ def main():
         ("hold without an SDF", hold("late", sdf=os.path.join(scratch, "none.sdf")), 1),
         ("hold with a truncated SDF", hold("late", sdf=truncated), 1, truncate),
         ("hold with an LPF the PLL settings disagree with", hold("on_time", lpf=wrong_lpf), 1),
+        ("setup library from the Trellis database", [PY, "flow/sta/liberty.py", "--corner", "max",
+                                                     "--out", setup_library], 0),
+        ("FIFO paths within their bounds", fifo(), 0),
+        ("FIFO read net 9 ns late", fifo(sdf=slow_sdf, name="fifo_slow"), "violation", slow_read_net),
+        ("FIFO whose RAM cells are missing", fifo(routed=lost_routed, name="fifo_lost"), "violation", lose_rams),
+        ("FIFO paths on the hold library, which lacks the write clock arc", fifo(liberty=library, name="fifo_hold"), 1),
+        ("FIFO paths with a truncated SDF", fifo(sdf=fifo_truncated, name="fifo_truncated"), 1, truncate_fifo),
         ("resources at the limit", [PY, "flow/check_resources.py", f"{CASES}/stat_at_limit.json"], 0),
         ("141 multipliers", [PY, "flow/check_resources.py", f"{CASES}/stat_mult_over.json"], 1),
         ("truncated stat", [PY, "flow/check_resources.py", f"{CASES}/stat_truncated.json"], 1),
@@ -97,11 +164,19 @@ def main():
         ("only the committed seed met", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_miss}"] + holds, 1),
         ("missing report", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={scratch}/none.json"] + holds, 1),
         ("other seed's hold violated", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}",
-                                        "--hold", f"1={hold_good}", "--hold", f"2={hold_bad}"], 1),
+                                        "--hold", f"1={hold_good}", "--hold", f"2={hold_bad}"] + holds[4:], 1),
         ("seed without a hold result", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}",
-                                        "--hold", f"1={hold_good}"], 1),
+                                        "--hold", f"1={hold_good}"] + holds[4:], 1),
         ("hold result met with a negative slack", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
-                                                   f"2={report_good}", "--hold", f"1={hold_good}", "--hold", f"2={hold_false}"], 1),
+                                                   f"2={report_good}", "--hold", f"1={hold_good}", "--hold", f"2={hold_false}"] + holds[4:], 1),
+        ("other seed's FIFO paths over bound", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
+                                                f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}",
+                                                                                   "--fifo", f"2={fifo_bad}"], 1),
+        ("seed without a FIFO result", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
+                                        f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}"], 1),
+        ("FIFO result passed with a negative margin", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
+                                                       f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}",
+                                                                                          "--fifo", f"2={fifo_false}"], 1),
         ("documents", [PY, "flow/check_docs.py"] + sorted(__import__("glob").glob("doc/*.rst")), 0),
         ("malformed document", [PY, "flow/check_docs.py", f"{CASES}/bad_table.rst"], 1),
         ("crossing within bound", [PY, "flow/crossings.py", f"{CASES}/crossing_report.json",
