@@ -86,24 +86,26 @@ def clock_of(bit, top, driven, sources):
 
 
 def fifo_cells(top, prefix, driven, sources):
-    """RAM cells, pointer and synchronizer flops of one FIFO instance, and its two clocks."""
+    """RAM cells and write-pointer synchronizer flops of one FIFO instance, and its two clocks."""
     rams = sorted(name for name, cell in top["cells"].items()
                   if name.startswith(prefix + ".") and cell["type"] == "TRELLIS_COMB"
                   and str(cell["parameters"].get("MODE", "")).strip() == "DPRAM")
 
-    # nextpnr splits buses into nets of one bit each
+    # A flop is known by the net on its output, which nextpnr splits into one net per bit, or
+    # else by its own name, which yosys takes from that net. Either can be lost to an alias.
     def flops_on(net):
         pattern = re.compile(re.escape(f"{prefix}.{net}") + r"(\[\d+\])?")
         bits = {bit for name, info in top["netnames"].items() if pattern.fullmatch(name) for bit in info["bits"]}
-        return sorted(name for name, cell in top["cells"].items()
-                      if cell["type"] == "TRELLIS_FF" and set(cell["connections"].get("Q", [])) & bits)
+        named = re.compile(re.escape(f"{prefix}.{net}") + r"_TRELLIS_FF_Q(_\d+)?")
+        return sorted(name for name, cell in top["cells"].items() if cell["type"] == "TRELLIS_FF"
+                      and (set(cell["connections"].get("Q", [])) & bits or named.fullmatch(name)))
 
-    entry = {"instance": prefix, "rams": rams, "pointer": flops_on("w_gray"), "sync": flops_on("u_wsync.meta")}
+    entry = {"instance": prefix, "rams": rams, "sync": flops_on("u_wsync.meta")}
     problems = []
     if not rams:
         problems.append(f"{prefix}: no RAM cells in the routed design")
-    if not entry["pointer"] or not entry["sync"]:
-        problems.append(f"{prefix}: no write pointer or no synchronizer flops in the routed design")
+    if not entry["sync"]:
+        problems.append(f"{prefix}: no write-pointer synchronizer flops in the routed design")
     if problems:
         return entry, problems
 
@@ -147,7 +149,6 @@ def write_fifos(entries, top, path):
             out.write(f"set fifo_write({index}) {names(write_pins)}\n")
             sync_pins = [f"{name}/{pin}" for name in entry["sync"] for pin in ("DI", "M")
                          if top["cells"][name]["connections"].get(pin)]
-            out.write(f"set fifo_pointer({index}) {names(name + '/CLK' for name in entry['pointer'])}\n")
             out.write(f"set fifo_sync({index}) {names(sync_pins)}\n")
 
 
@@ -222,6 +223,9 @@ def judge(entry, work, index, periods):
         if worst["slack"] < 0:
             failures.append(f"{name}: write-side setup slack {worst['slack']:.3f} ns at {worst['endpoint']}")
 
+    stray = [p for p in pointer if p["launch"] != entry["write_clock"]]
+    if stray:
+        failures.append(f"{name}: synchronizer input {stray[0]['endpoint']} is launched on {stray[0]['launch']}")
     if not pointer:
         failures.append(f"{name}: no path from the write pointer to its synchronizer")
     elif "read_network" in entry:

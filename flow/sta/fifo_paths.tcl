@@ -26,8 +26,8 @@ for {set index 0} {$index < $fifo_count} {incr index} {
     -endpoint_path_count 1 -format full -digits 3 > $work/fifo$index.write.rpt
 
   # write pointer into its first synchronizer flop
-  report_checks -path_delay max -from [get_pins $fifo_pointer($index)] -to [get_pins $fifo_sync($index)] \
-    -group_path_count 100000 -endpoint_path_count 1 -format full -digits 3 > $work/fifo$index.pointer.rpt
+  report_checks -path_delay max -to [get_pins $fifo_sync($index)] -group_path_count 100000 \
+    -endpoint_path_count 1 -format full -digits 3 > $work/fifo$index.pointer.rpt
 }
 
 puts "fifo analysis done"
