@@ -59,7 +59,8 @@ infrastructure, control and capture, the top-level smoke set against the
 reference model (a full 200 ms pass compared cell by cell, registers, errors,
 a reset of each domain, a short capture from the ADC pins with a drifting
 clock, clock loss, capture under sram and adc resets, five trace tests, two
-of the bridge's protocol tests, the SPI port at the edges of its timing
+of the bridge's protocol tests, an sram reset with the bridge full after the
+last pass, records cut by a usb reset and finished after it, the SPI port at the edges of its timing
 budget with five runs one step outside it that must fail, a loss of PLL lock
 and a pin reset in mid-job with RESET_CAUSE, a loss of lock with the PLL
 outputs off frequency or stopped and with a capture, a job or a trace shot
@@ -67,7 +68,8 @@ in flight, SPI frames across the release, a usb reset and a trace shot
 while usb_clk is stopped, power-up without the ADC clock,
 and a job with jerk entries of both signs with the column check at START), a four-state
 Icarus run of the device top level (with a loss of PLL lock), the flow
-self-test (34 checks, among them a case built to violate hold), the
+self-test (45 checks, among them a case built to violate hold and a FIFO
+read path made late), the
 constraints check, synthesis of the whole design with the multiplier limit of
 140 MULT18X18D, nextpnr-ecp5 `--pack-only` with the real constraints and
 checks of the packed I/O cells against the pin plan (102 registered pins,
@@ -89,8 +91,8 @@ Outside CI:
 | `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
-| `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold from OpenSTA on nextpnr's SDF) and the crossing report |
-| `make hold-routed HOLD_FROM=<dir>` | the hold analysis alone on routed designs |
+| `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold and the dual-clock FIFOs' data paths from OpenSTA on nextpnr's SDF) and the crossing report |
+| `make hold-routed HOLD_FROM=<dir>` | the hold and FIFO data-path analyses alone on routed designs |
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
 | `make <unit>-ooc` | a unit alone, out of context (fft, lane, trajgen, accum, accum-peak, infra, capture, trace) |
 | `make lane-probe-selfcheck`, `make accum-probe-selfcheck` | the planted faults that the trace probe tests must catch |
