@@ -355,8 +355,10 @@ try first for each path.
    that leaves the queue, where the RTL counts it on the next entry to enter
    it; this touches only the generator's own shots.
 7. The bridge's limit of eight incomplete trace records never binds (the
-   word FIFO and queue hold about three records), so a fault in it is
-   equivalent and untestable in this configuration.
+   word FIFO and queue hold about three records, and usb_cut_replay reached
+   four incomplete), so a fault in it is equivalent and untestable in this
+   configuration. The same holds for the store of incomplete trace records,
+   whose eight slots are never all in use.
 8. The trace specification was clarified after trace_force failed on it: an
    entry is taken when it enters the input queue, and the trigger, a single
    shot's last entry and the drop count are decided there, as the RTL does.
@@ -365,8 +367,11 @@ try first for each path.
 9. The Murphi accumulator model uses (row + column) mod 2 as its bank map and
    three rows, and checks that every job can finish rather than finishes on
    every path (rumur has no fairness). The bridge model leaves out data,
-   checksums, the chip's depth, the core reset, USB_RESENT, the trace buffer
-   and ARM.
+   checksums and sequence numbers, the chip's depth, the core reset, drops
+   before the framer, ARM and the shot parity. Its framer finishes a trace
+   record in one step, so the rule that a cut trace record is replayed only
+   once its last word is in the store is assumed there and tested at the
+   pins (usb_cut_trace, usb_cut_replay).
 10. The detection figures resolve the 0.5 point of P_d only to a few tenths
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
@@ -378,8 +383,11 @@ try first for each path.
     snapshot_stamp two captures (171 minutes in release 1.2); it is not in
     CI.
 12. An sram-reset abort loses the candidate records the peak search had not
-    started to write; the host sees every record the bridge had taken and
-    then the job-end record with ERROR 2.
+    started to write, also when it comes after the job's last pass; the host
+    sees every record the bridge had taken and then the job-end record with
+    ERROR 2. A job-end record that the peak search was already writing when
+    the reset came is finished, so in that window of a few cycles the host
+    gets the job's own job-end record and then the one with ERROR 2.
 13. A rate-table read in the first SPI frame after the pin reset can meet
     the post-reset sweep and then reads the word's reset value 0, which is
     also what the sweep writes; the earliest write lands 376 core cycles
@@ -505,3 +513,27 @@ try first for each path.
     1607a3d sets each background part's group to nice 10; no release has
     run with it, so a release whose full set passes as a part is still to
     be run.
+26. The bridge drives one word every three usb_clk cycles (22.2 M words/s,
+    44.4 MB/s), so the chip takes the words in order. Before, it drove a word
+    on every edge and was limited by the core side's 98.3 MB/s, so a
+    continuous trace shot of a fast source now drops more entries (trace_drain
+    measures 44.4 MB/s in the worst 1 ms window, against 24 MB/s required). A
+    word resolved at edge e + 2 could be followed by the next word at that
+    edge, for 66.7 MB/s; that timing was not built, because the protocol
+    model and the tests ran the three-cycle one (design review U7).
+27. The dual-clock FIFOs' data paths are timed by OpenSTA on nextpnr's SDF
+    with the RAM's write-clock-to-output arc taken from the Trellis database
+    (0.717 ns at speed 8), because nextpnr has no such arc, and the setup
+    time of every endpoint is the database's 0. The bound is one read-clock
+    period, one less than the two-flop synchronizer allows, and the period
+    kept covers the clock network delays (0.15 to 0.55 ns in nextpnr's SDF)
+    and the pointer path. Skew inside a global clock network is not
+    modelled. If synthesis maps a FIFO's array to flops, the check fails with
+    "no RAM cells" rather than timing them.
+28. A core reset, the pin reset or a loss of PLL lock can still cut the
+    record on the USB pins. The host drops it on its checksum and then scans
+    the cut record's own words, where a data word equal to a header can start
+    a false record whose sum is zero, as the stream restarts under
+    backpressure did before the one-word rule (usb_backpressure_parse found
+    one at 1 of 28 seeds at its default drain on that RTL). Under backpressure and usb resets no word
+    is left outside a whole record.
