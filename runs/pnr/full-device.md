@@ -1,5 +1,84 @@
 # Full-device place and route
 
+## Release run, commit 5093122
+
+`make pnr` as a part of `make release` (runs/release/release-1.3.md), from a
+fresh clone of commit 5093122 with an empty build folder, yosys 0.69
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
+(committed) to 4 side by side, no allow-fail or allow-unconstrained option.
+It took 39 minutes after 5 minutes of synthesis, beside the release's other
+parts. The closure verdict now also needs the data paths of the dual-clock
+FIFOs on every seed (`flow/fifo_paths.py`, below).
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 69.22 | 73.58 | 72.99 | 63.67 |
+| clk_sram | 98.304 | 147.62 | 159.72 | 137.40 | 143.35 |
+| usb_clk | 66.67 | 195.43 | 197.98 | 196.81 | 202.47 |
+| adc_clk | 8.192 | 169.75 | 164.96 | 141.36 | 188.86 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (OpenSTA, 0 violating endpoints, worst 0.317 ns
+inside clk_core on seeds 1 and 2 and 0.359 ns on seeds 3 and 4). Every
+crossing of the net report starts at a flop, and its worst routed delay is
+1.72 ns (`u_core.u_capture.stamp_held[19]`, adc_clk to clk_core), against
+bounds of 10.17 ns and more; usb_clk to clk_core has 20 paths, one more than
+before, the cut-record bit of the bridge. The bitstream of seed 1 packs
+(1,711,639 bytes).
+
+The FIFO data paths of seed 1 (each seed's `fifo.md`):
+
+| FIFO | Write clock | Read clock | RAM cells | Worst write slack ns | RAM to register + setup ns | Bound ns | Margin ns |
+|---|---|---|---|---|---|---|---|
+| u_core.u_capture.u_fifo | adc_clk | clk_core | 24 | 116.315 | 6.192 + 0.000 | 20.345 | 14.153 |
+| u_core.u_sram_ctrl.g_lane_fifo[0].u_rd | clk_sram | clk_core | 64 | 4.401 | 4.386 + 0.000 | 20.345 | 15.959 |
+| u_core.u_sram_ctrl.g_lane_fifo[0].u_req | clk_core | clk_sram | 32 | 15.458 | 2.868 + 0.000 | 10.173 | 7.305 |
+| u_core.u_sram_ctrl.g_lane_fifo[1].u_rd | clk_sram | clk_core | 64 | 4.370 | 4.276 + 0.000 | 20.345 | 16.069 |
+| u_core.u_sram_ctrl.g_lane_fifo[1].u_req | clk_core | clk_sram | 32 | 14.674 | 2.275 + 0.000 | 10.173 | 7.898 |
+| u_core.u_sram_ctrl.u_cap | clk_core | clk_sram | 56 | 13.707 | 2.538 + 0.000 | 10.173 | 7.635 |
+| u_core.u_usb.u_words | clk_core | usb_clk | 20 | 11.513 | 1.790 + 0.000 | 14.999 | 13.209 |
+
+    fifo paths seed 1: pass
+
+The least margins of seeds 2 to 4 are 7.437, 7.502 and 7.627 ns, every one a
+request FIFO into clk_sram. The clock network delays in nextpnr's SDF are
+0.150 ns for the PLL clocks, 0.250 ns for adc_clk and 0.550 ns for usb_clk
+on every seed, far inside the read period that the bound keeps for them. The
+write side's worst slack is that of the RAM's data, address and enable pins
+against the write clock, a path that nextpnr also times.
+
+Before, the crossing report took crossings from nextpnr's detailed net
+report, which gives a distributed RAM's write clock no arc to its output, so
+only the pointer and toggle bits of these FIFOs were listed (22, 5, 19 and 23
+paths in the table of release 1.2) and their data paths were never bounded.
+The flow self-test's two planted faults (a FIFO read net 9 ns late, and a
+FIFO whose RAM cells are missing) make the check fail, and so did 12 ns added
+to one read net of a request FIFO on a full-size seed of the run below.
+
+| Cell | Release 1.3 (5093122) | Release 1.2 (25ece71) | Available |
+|---|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 60,152 | 59,900 | 83,640 |
+| TRELLIS_COMB | 64,966 | 64,694 | 83,640 |
+| TRELLIS_FF | 45,894 | 45,840 | 83,640 |
+| DP16KD | 155 | 155 | 208 |
+| MULT18X18D | 120 | 120 | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| IOLOGIC plus SIOLOGIC | 102 | 102 | 365 |
+| EHXPLLL | 1 | 1 | 4 |
+
+The bridge's store of incomplete trace records took 16 TRELLIS_DPR16X4 (96
+LUT4 by the count above), and the whole change 252 LUT4 and 54 flops. Every
+seed is faster than in release 1.2 (the worst clk_core seed 63.67 against
+57.44 MHz): the placement moved with the change, since the affected logic
+lies in the bridge and the sequencer, away from the worst paths.
+
+A development run of the same RTL before the VERSION change (commit ee4fcf7,
+`make pnr` in a clean checkout with an empty build folder, 36 minutes) also
+closed on four seeds (clk_core 64.80, 70.92, 59.72 and 62.57 MHz, clk_sram
+139.45 to 153.99 MHz, hold and the FIFO paths met) and was used to develop
+the FIFO check; its figures are not used elsewhere.
+
 ## Release run, commit 25ece71
 
 `make pnr` as a part of `make release` (runs/release/release-1.2.md), from a
