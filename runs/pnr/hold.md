@@ -117,6 +117,18 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
+The release run of commit 5093122 (runs/release/release-1.3.md), worst hold
+slack in ns, 0 violating endpoints on every seed:
+
+| Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | clk_core | 0.317 | 0.317 | 0.359 | 0.359 |
+| clk_sram | clk_sram | 0.359 | 0.359 | 0.359 | 0.359 |
+| clk_core | clk_sram | 8.038 | 8.038 | 8.035 | 8.035 |
+| clk_sram | clk_core | 2.947 | 2.945 | 2.945 | 2.945 |
+| adc_clk | adc_clk | 0.359 | 0.359 | 0.361 | 0.361 |
+| usb_clk | usb_clk | 0.359 | 0.359 | 0.359 | 0.361 |
+
 The release run of commit 25ece71 (runs/release/release-1.2.md), worst hold
 slack in ns, 0 violating endpoints on every seed:
 
