@@ -263,26 +263,34 @@ the landing before it:
 
 ### Full-size place and route
 
-From the release run (runs/pnr/full-device.md), four seeds, static placer,
-no allow-fail option:
+From the release 1.3 run (runs/pnr/full-device.md), four seeds, static
+placer, no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 64.47 | 57.44 | 68.90 | 63.68 |
-| clk_sram | 98.304 | 122.37 | 130.29 | 136.65 | 132.38 |
-| usb_clk | 66.67 | 194.59 | 182.92 | 194.89 | 201.86 |
-| adc_clk | 8.192 | 183.08 | 152.11 | 179.73 | 166.56 |
+| clk_core | 49.152 | 69.22 | 73.58 | 72.99 | 63.67 |
+| clk_sram | 98.304 | 147.62 | 159.72 | 137.40 | 143.35 |
+| usb_clk | 66.67 | 195.43 | 197.98 | 196.81 | 202.47 |
+| adc_clk | 8.192 | 169.75 | 164.96 | 141.36 | 188.86 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns inside clk_core and 8.031 ns from clk_core to
-clk_sram. Every clock crossing starts at a flop and its worst routed delay is
-1.88 ns, against bounds of 10.17 ns and more. The worst clk_core path is the
-replica store's read into lane 1's replica multiply on seeds 1 and 3 (15.51
-and 14.52 ns against 20.35 ns, about half of it routing) and the segment
-store address path on seeds 2 and 4 (17.41 and 15.71 ns, 87 % routing).
-Seed 2's 57.44 MHz is the lowest since release 1.0; the path's logic did not
-change in release 1.2, and the floorplan document names the constraint to
-try first for each path.
+worst slack is 0.317 ns inside clk_core and 8.035 ns from clk_core to
+clk_sram. Every crossing in nextpnr's net report starts at a flop, and its
+worst routed delay is 1.72 ns, against bounds of 10.17 ns and more. The data
+paths of the seven dual-clock FIFOs, which that report cannot show because
+nextpnr gives a distributed RAM's write clock no arc to its output, are
+timed by OpenSTA with the database's write-clock-to-output arc
+(`flow/fifo_paths.py`). The write pointer leaves its flop on the same write
+edge that writes the word, and the read side first uses the word two read
+edges after the first synchronizer flop takes the pointer. The check asks
+that the word reach the first read-clock register, measured from the write
+clock's source edge, within one read period, which keeps the second for the
+clock networks' skew and the pointer path. The least margin is 7.305 ns (a
+request FIFO into clk_sram, bound 10.17 ns), and every seed passes.
+The worst clk_core path on every seed is a replica store copy's block RAM
+into a lane's replica multiply (13.59 to 15.71 ns against 20.35 ns, about
+half of it routing), and the floorplan document names the constraint to try
+first.
 
 ### Open
 
@@ -295,20 +303,22 @@ try first for each path.
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 59,900 LUT4 before packing, 64,694 TRELLIS_COMB after it (release
-   1.2 run; release 1.1 had 59,885 and 64,671, release 1.0 58,162 and
-   62,888, and the jerk term's generators and wider descriptors took about
-   1,000 LUT4 in synthesis). By the floorplan tables (doc/floorplan.rst,
-   cells given to units by name) the two lanes take 19,640 and 19,313 LUT4
-   against 23,600 for the row of both: four radix-2 transforms at 4,946 to
-   4,991 each, the Horner banks with the replica multiply and back end about
-   6,800 to 7,000 each, the front ends about 2,400. The accumulator takes
-   9,845 against 6,000, the peak search 2,766 against 2,500, and the
-   register file, sequencer and SPI 3,654 with the USB bridge 480 against
-   3,000 for their row; capture (942), the SRAM controller (910) and trace
-   (2,294) are under theirs. One area pass was made on the transforms (7,240
-   to 5,700 TRELLIS_COMB each) and one on the accumulator. Routing still
-   closes, and the design was neither padded nor cut to the estimate.
+   LUTs: 60,152 LUT4 before packing, 64,966 TRELLIS_COMB after it (release
+   1.3 run; release 1.2 had 59,900 and 64,694, release 1.1 59,885 and
+   64,671, release 1.0 58,162 and 62,888; the jerk term's generators and
+   wider descriptors took about 1,000 LUT4 in synthesis, and the bridge's
+   store of incomplete trace records and one-word logic 252). By the
+   floorplan tables (doc/floorplan.rst, cells given to units by name) the
+   two lanes take 19,429 and 19,297 LUT4 against 23,600 for the row of both:
+   four radix-2 transforms at 4,947 to 4,990 each, the Horner banks with the
+   replica multiply and back end about 6,760 to 6,820 each, the front ends
+   about 2,300 to 2,400. The accumulator takes 9,881 against 6,000, the peak
+   search 2,708 against 2,500, and the register file, sequencer and SPI
+   3,735 with the USB bridge 709 against 3,000 for their row; capture
+   (1,083), the SRAM controller (944) and trace (2,317) are under theirs.
+   One area pass was made on the transforms (7,240 to 5,700 TRELLIS_COMB
+   each) and one on the accumulator. Routing still closes, and the design
+   was neither padded nor cut to the estimate.
 2. The transforms use 7 EBR each (28 in all), more than the architecture's
    rough share, and the replica store 10 against 8. The device total is 155
    of 208.
