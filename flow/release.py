@@ -23,8 +23,9 @@ def background_group():
 
 # name, make arguments, parts it needs, figure lines (regular expressions), time-out in minutes, background.
 # Foreground parts hold the long single-threaded jobs (place and route seeds, the longest top-level
-# tests) and run at normal priority; background parts run under nice and take the cores left over,
-# so they never stretch the longest path. Parts that share the model library or the synthesis
+# tests) and CI, whose tests have time-outs set for a whole core, and run at normal priority;
+# background parts run under nice and take the cores left over, so they never stretch the longest
+# path. Parts that share the model library or the synthesis
 # need "prepare", which builds them once, so two makes never write the same file. CI has a build
 # folder of its own.
 PARTS = [
@@ -44,7 +45,7 @@ PARTS = [
      [r"^\d+ passed, \d+ failed$"], 360, True),
     ("model runs", ["model-runs-basic", "MODEL_RUNS_THREADS=3"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 360, True),
     ("jerk loss", ["model-jerk-loss", "MODEL_RUNS_THREADS=3"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 120, True),
-    ("CI", ["ci", "BUILD={build}/ci-release", "CI_JOBS=4"], [], [r"^\d+ passed, \d+ failed$"], 120, True),
+    ("CI", ["ci", "BUILD={build}/ci-release", "CI_JOBS=4"], [], [r"^\d+ passed, \d+ failed$"], 120, False),
     ("lane jerk tests, full form", ["lane-jerk-full"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
     ("accumulator planted faults", ["accum-mutants", "-j3"], ["prepare"], [r"^\d+ planted faults caught$"], 60, True),
     ("netlist cell models", ["netlist-cells", "netlist-cells-selfcheck"], ["prepare"], [r"^\d+ passed, \d+ failed$"], 60, True),
