@@ -1237,11 +1237,13 @@ cycles after the release. The SPI port cannot act sooner.
        model's
    * - trace_reset_sram
      - RST_SRAM in segment 2's drain of a continuous source-1 shot (lane 0,
-       block 2, no drops). The entries waiting at the reset still drain, and
-       no entry is taken in 200 us of reset. The job ends with ERROR 2 and
-       the shot stays ARMED and TRIGGERED. Every record equals the model's
-       item, the count equals TRACE_SENT, and at least the entries waiting
-       just after the reset arrive after it.
+       block 2, which drops entries at the bridge's 44.4 MB/s). The entries
+       waiting at the reset still drain, and no entry is taken or dropped in
+       200 us of reset. The job ends with ERROR 2 and the shot stays ARMED
+       and TRIGGERED. Every record equals the model's item, the count equals
+       TRACE_SENT, every model entry not received is counted in TRACE_LOST,
+       and at least the entries waiting just after the reset arrive after
+       it.
      - source 3 single shot (lane 0, rows 100 to 159) on the next job's
        start, exact
    * - trace_reset_sram_events

@@ -983,7 +983,9 @@ void test_pre(Bench& b) {
     }, t.cycles_ps(4 * 20480 + 100000), 2 * kUs);
     b.check(full && !(s & kTriggered) && most == 2047,
             label + text(": WAITING reaches 2047 before the trigger and no more (%u), TRACE_STATUS 0x%08x", most, s));
-    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(3 * 20480), &s),
+    // A full shot of 2048 records takes 0.74 ms at the bridge's one word every three usb_clk cycles
+    const uint64_t drain_ps = 2048ull * 8 * 3 * 15000;
+    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(3 * 20480) + drain_ps, &s),
             label + text(": shot complete, TRACE_STATUS 0x%08x", s));
     b.check(t.wait_quiet(20 * kUs, 2 * kMs), label + ": bridge quiet after the shot");
     size_t second_word = b.usb.stream.size();
@@ -998,7 +1000,7 @@ void test_pre(Bench& b) {
     for (acq::TraceRecord& r : want_none.records)
         r.parity = true;
     t.arm(none);
-    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(6 * 20480), &s),
+    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(6 * 20480) + drain_ps, &s),
             label + text(": shot complete, TRACE_STATUS 0x%08x", s));
     b.check(t.wait_quiet(20 * kUs, 2 * kMs), label + ": bridge quiet after the shot");
 

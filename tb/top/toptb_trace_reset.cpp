@@ -423,13 +423,17 @@ void test_sram(Bench& b) {
     // The shot drains what it holds, and its source stays quiet while the reset is held
     bool drained = b.wait_for([&] { return waiting(t.status()) == 0; }, 5 * kMs, 10 * kUs);
     b.check(drained && t.wait_quiet(50 * kUs, 5 * kMs), name + ": stored entries drain in reset, then the bridge is quiet");
+    // The bridge's one word every three usb_clk cycles drops entries of this shot (SHOT_LOST), but none in reset
     uint64_t records_held = b.usb.trace_records;
+    uint32_t lost_before = b.read(kTraceLost);
     b.run_ps(200 * kUs);
     s = t.status();
     uint32_t sent_held = b.read(kTraceSent), lost_held = b.read(kTraceLost);
-    b.check((s & kShotBits) == (kArmed | kTriggered) && waiting(s) == 0 && b.usb.trace_records == records_held,
-            name + text(": shot still armed and triggered, no entry taken in 200 us of reset (%llu records), "
-                        "TRACE_STATUS 0x%08x", (unsigned long long)(b.usb.trace_records - records_held), s));
+    b.check((s & (kArmed | kTriggered | kShotDone)) == (kArmed | kTriggered) && waiting(s) == 0 &&
+                b.usb.trace_records == records_held && lost_held == lost_before,
+            name + text(": shot still armed and triggered, no entry taken in 200 us of reset (%llu records, "
+                        "TRACE_LOST %u then %u), TRACE_STATUS 0x%08x",
+                        (unsigned long long)(b.usb.trace_records - records_held), lost_before, lost_held, s));
 
     t.load(after);
     t.release_and_arm(name, after);
@@ -457,9 +461,10 @@ void test_sram(Bench& b) {
     acq::TraceCheck result = check_streams(b, name + ", streaming shot", old_shot, items, check);
     size_t after_reset = records_from(got, false, reset_word);
     uint32_t dropped_now = b.read(kUsbDropped);
-    b.check(old_shot.size() == sent_held && lost_held == 0 && dropped_now == dropped && result.missing[0] == 0,
-            name + text(": streaming shot sent %zu records, TRACE_SENT %u, TRACE_LOST %u, none missing", old_shot.size(),
-                        sent_held, lost_held));
+    b.check(old_shot.size() == sent_held && dropped_now == dropped && lost_held >= result.missing[0],
+            name + text(": streaming shot sent %zu records, TRACE_SENT %u, every entry missing from the model's "
+                        "(%llu) counted in TRACE_LOST %u", old_shot.size(), sent_held,
+                        (unsigned long long)result.missing[0], lost_held));
     b.check(after_reset >= waiting_at_reset && after_reset <= 2048,
             name + text(": %zu records follow the reset, at least the %u entries waiting a frame after it",
                         after_reset, waiting_at_reset));
