@@ -1,5 +1,12 @@
 # Line coverage of the RTL
 
+## Release run, commit 5093122
+
+The full set of the release run (all 93 tests, runs/release/release-1.3.md):
+97.4 % (2,824 of 2,899 lines) against the 90 % target. The bridge has 141
+lines, every one run, and the sequencer 316 of 323. The files below 100 %
+have the counts of release 1.2.
+
 ## Release run, commit 25ece71
 
 The full set of the release run (83 of its 85 tests, runs/release/release-1.2.md;

@@ -1,5 +1,36 @@
 # Top-level testbench, full set
 
+## Release run, commit 5093122
+
+The full set as a part of `make release` (runs/release/release-1.3.md), from
+an empty build folder, with line coverage (`make toptb-coverage
+TOPTB_JOBS=7`), every test against the reference model. It ended
+`93 passed, 2 failed` (93 tests and the two stall identities) after 88
+minutes with its build, with 97.4 % line coverage (2,824 of 2,899 lines).
+The whole-capture tests ran at a whole core each this time (capture_slow
+2,139 s, capture_fast 2,129 s, snapshot_stamp 3,553 s). The two failures are
+expectations of the bridge's old rate, not faults of the RTL:
+
+    FAIL trace_pre: 19 checks passed, 1 failed, exit code 1 (31 s, 5614 core cycles/s)
+    FAIL trace_reset_sram: 24 checks passed, 2 failed, exit code 1 (112 s, 5373 core cycles/s)
+
+trace_pre waited 3 x 20,480 core cycles for a 2048-record shot to complete,
+which at one word every three usb_clk cycles takes 0.74 ms more, and read
+TRACE_STATUS 0x07ff0001. trace_reset_sram's continuous source-1 shot now
+drops entries at the bridge (TRACE_LOST 2,554), which the test took for a
+fault twice, in the LOST status bit during the reset and in "none missing".
+Commit 721c020 adds the drain time to trace_pre's waits, and lets
+trace_reset_sram's shot drop entries as long as none is taken or dropped in
+reset and every entry missing from the model's is counted in TRACE_LOST
+(2,538 missing, TRACE_LOST 2,554). On the same RTL, with the testbench of
+721c020:
+
+    PASS trace_pre: 20 checks passed, 0 failed, exit code 0 (27 s, 6334 core cycles/s)
+    PASS trace_reset_sram: 26 checks passed, 0 failed, exit code 0 (86 s, 6998 core cycles/s)
+
+and with its `entry` spoil trace_reset_sram fails its record check. The
+verdict of the run's full-set part stays a failure.
+
 ## Release run, commit 25ece71
 
 The full set as a part of `make release` (runs/release/release-1.2.md), from

@@ -1,5 +1,15 @@
 # Netlist smoke test
 
+## Release run, commit 5093122
+
+`make netlist-smoke NETLIST_JOBS=2` as a part of `make release`
+(runs/release/release-1.3.md), on the netlist of the release's own
+synthesis, from an empty build folder: `2 passed, 0 failed` in 37 minutes
+with the build. registers passed 77 checks (93 s, 846 core cycles/s) and
+single_pass 23 checks (571 s, 804 core cycles/s), every record and all
+65,536 cells of the pass equal to the model. The registers test reads
+VERSION 0x00010300.
+
 ## Release run, commit 25ece71
 
 `make netlist-smoke NETLIST_JOBS=2` as a part of `make release`
