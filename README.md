@@ -124,23 +124,68 @@ What a chip or board team takes over, and where it is:
 
 ## Status
 
-### Release 1.2
+### Release 1.3
 
-Release 1.2 is commit 25ece71. `make release` ran once on a fresh clone of
-it with an empty build folder, in 237 minutes on 15 cores, and ended
-`release: 21 passed, 3 failed` (runs/release/release-1.2.md, which gives
-the tools, every part's verdict, figure and time). Every figure of the
-tables below comes from that run unless its row names another. Two
-failures are the handoff parts, whose checks below 35 dB-Hz fail (the
-windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and
-35 dB-Hz passed. The third is the full top-level set: capture_slow and
-capture_fast timed out at 7,200 s while the release's model runs held two
-thirds of the cores, and both passed when run alone on the same commit
-(known issue 25). The commits after 25ece71 change records and documents,
-and the release flow's scheduling of its background parts (commit 1607a3d,
-not yet run in a release).
+Release 1.3 is commit 5093122. `make release` ran once on a fresh clone of
+it with an empty build folder, in 120 minutes on 15 cores, and ended
+`release: 20 passed, 4 failed` (runs/release/release-1.3.md, which gives the tools,
+every part's verdict, figure and time). Every figure of the tables below
+comes from that run unless its row names another. Two failures are the handoff parts, whose checks below 35 dB-Hz fail (the
+windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and 35
+dB-Hz passed. The CI part hit two time-outs while it ran under nice beside
+the full set and place and route, and both tests passed alone on the same
+clone (known issue 25). In the full set trace_pre and trace_reset_sram kept
+expectations of the bridge's old rate; commit 721c020 changes them, and both
+pass on the same RTL. The commits
+after 5093122 change records and documents, the two tests above,
+and the release flow's scheduling of its CI part (commit cc305b3, not yet
+run in a release).
 
-Changes since release 1.1:
+Changes since release 1.2:
+
+- An sram reset aborts a job also once its last pass has been scanned or
+  its START check has failed, that is whenever BUSY is 1, unless the job
+  already ends with ERROR 2. Before, RST_SRAM did nothing in the sequencer's
+  last three states, so with the bridge full BUSY waited for the host, and
+  the waiting records went out under their old numbers (usb_abort_job_end,
+  usb_abort_candidate).
+- The USB bridge drives one word at a time, only once every earlier word is
+  resolved, so the chip takes the words in order. Before, a word that the
+  chip took after refusing the one before it restarted the stream behind a
+  fragment, and the host's parser could splice the fragment and the next
+  record into a false record whose sum was zero (usb_backpressure_parse,
+  seed 33). A record cut by a usb reset is finished after the release from
+  the words the chip had not taken, candidate, job-end and trace records
+  alike, the last from a new store of the incomplete trace records, so the
+  host never sees a fragment from backpressure or a usb reset. USB_RESENT
+  counts those cut records. The bridge's rate is one word every three
+  usb_clk cycles, 44.4 MB/s (known issue 26). The change was model-checked
+  first and reviewed (design review U1 to U8).
+- The crossing check bounds the data paths of the seven dual-clock FIFOs in
+  the routed design on every seed (`flow/fifo_paths.py`), which nextpnr's net
+  report could not show. Before, only their pointer and toggle bits were
+  listed.
+- VERSION reads 0x00010300.
+- The interface and the specification state the points that a reader had to
+  guess: unlisted register bits, CAPTURE_REFUSED, ABORTED, the counters'
+  clear at START, SAMPLE_COUNT_HI's valid bit, the sample count's origin,
+  sequence numbers after START in an sram reset, STOP after the last scan, a
+  core reset's missing job end, the modulo widths of sigma_L, alpha_L and
+  F_L, the clock-ratio independence, the usb_txe_n_q registers, the SPI
+  frame after a reset release (later than 24.75 ns), ARM's refusal and the
+  crossing table's resent count.
+- New tests: usb_abort_job_end, usb_cut_job_end and usb_cut_trace (smoke
+  set); usb_abort_candidate, usb_cut_candidate, usb_cut_replay,
+  usb_cut_twice and usb_backpressure_parse, whose bridge chip is an 8-word
+  FIFO drained at random and whose host parser follows the interface's rules
+  (full set); nine bridge, board and trace tests adapted to the one-word
+  rule (runs/toptb/bridge-mend.md); the flow self-test's FIFO cases.
+
+Release 1.2 (commit 25ece71, runs/release/release-1.2.md) ran `make release`
+in 237 minutes and ended `release: 21 passed, 3 failed`: the two handoff
+parts below 35 dB-Hz and the full set, whose capture_slow and capture_fast
+timed out under autogroup scheduling and passed alone on the same commit.
+It changed, against release 1.1:
 
 - The lane front end carries each segment's chirp in its block record and
   forms the NCO start when the sampler takes a segment's first block, so the
@@ -233,8 +278,8 @@ the landing before it:
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; 83 of the full set's 85 tests passed in the release run, and the two that timed out there passed alone on the same commit | runs/release/release-1.2.md, runs/toptb/full-set.md |
-| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | snapshot_stamp in the release run; capture_slow and capture_fast run alone on commit 25ece71 after they timed out in it (runs/toptb/full-set.md) |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; 91 of the full set's 93 tests passed in the release run, and the two that failed on the bridge's old rate passed on the same RTL with commit 721c020 | runs/release/release-1.3.md, runs/toptb/full-set.md |
+| Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | snapshot_stamp, capture_slow and capture_fast in the release run |
 | Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz, with and without jerk entries | stall_identity, jerk_stall_identity in the release run |
 | Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in the release run |
 | Detection loss against the float twin at most 1 dB | full search of one PRN with 50 bit/s data, P_fa 1 % per search: P_d reaches 0.5 at 25.5 dB-Hz bit-exact and 25.7 dB-Hz for the twin (1 dB steps, 60 and 40 trials) | detection part of the release run; runs/model/detection.md |
@@ -243,22 +288,23 @@ the landing before it:
 | Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias within +-0.79 Hz over +-1,500 Hz/s | model runs part of the release run; runs/model/rate-bias.md |
 | Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge, a 0.95 us stop not flagged, the next capture valid and bit-exact | clock_loss_slow, clock_loss_fast in the release run |
 | SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, no sample dropped | capture_priority in the release run |
-| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream | trace_drain in the release run |
+| Trace drains at 24 MB/s | 44.4 MB/s in the worst 1 ms window of a continuous stream, the bridge's one word every three usb_clk cycles (known issue 26) | trace_drain in the release run |
 | Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in the release run |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset, a loss of PLL lock and a pin reset mid-job with RESET_CAUSE | the release run; doc/testplan.rst |
 | Board events at the top level | a loss of lock with the PLL outputs running, off frequency and glitching, or stopped, with a capture, a job on the other slot or a trace shot (single and continuous) in flight, every outcome of the clock and reset plan's table and a bit-exact capture and shot after it; SPI frames with CS_n low across nine releases, none taken; a usb reset set and cleared while usb_clk is stopped; a continuous shot through a usb_clk stop | lock_*, spi_release, usb_reset_stopped, usb_stop_trace in the release run; runs/toptb/board-events.md |
 | Left-out cubic terms within the specification's bounds | at most 3.93e-4 rad and 5.57e-4 samples over the jerk span and the launch table, loss within 1.3e-4 dB, Doppler shift at most 0.007 Hz | model runs part of the release run; runs/model/cubic-terms.md |
 | SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in the release run; doc/io_timing.rst |
-| Bridge record protocol | model-checked (1,555,021 states), and the seven directed tests from its counterexamples pass at the pins | protocol models and usb_* in the release run |
+| Bridge record protocol | model-checked with a host that rejects any word outside its record (615,969 states, 21 broken variants caught), and the directed tests from its counterexamples pass at the pins; the host parser of the interface, run over a one-pass job with a continuous shot through an 8-word bridge FIFO drained at random, accepts no false record and receives every record; a record cut by a usb reset arrives whole and once | protocol models and usb_* in the release run; runs/formal/usb_bridge.md, runs/toptb/bridge-mend.md |
 | Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of the release run; runs/toptb/netlist-smoke.md |
 | MULT18X18D at most 140 | 120 | prepare part of the release run |
-| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,555,021 states, no error | protocol models part of the release run |
+| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 615,969 states, no error | protocol models part of the release run |
 | No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of the release run |
 | Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of the release run |
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in the release run |
 | Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
-| Full-size place and route: every clock met on four seeds, hold too | clk_core 57.44 to 68.90 MHz, clk_sram 122.37 to 136.65 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); crossings bounded (worst 1.88 ns); bitstream packs | runs/release/release-1.2.md, runs/pnr/full-device.md, runs/pnr/hold.md |
-| Line coverage 90 % | 97.4 % (2,800 of 2,875 lines) over the full set without the two tests that timed out | runs/release/release-1.2.md, runs/toptb/coverage.md |
+| Full-size place and route: every clock met on four seeds, hold too | clk_core 63.67 to 73.58 MHz, clk_sram 137.40 to 159.72 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); bitstream packs | runs/release/release-1.3.md, runs/pnr/full-device.md, runs/pnr/hold.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | the synchronized bits of nextpnr's net report start at flops, worst 1.72 ns against 10.17 ns and more; the data paths of the seven dual-clock FIFOs, from the write edge at the RAM to the first read-clock register, within one read period on every seed (least margin 7.305 ns) | runs/pnr/full-device.md |
+| Line coverage 90 % | 97.4 % (2,824 of 2,899 lines) over the full set | runs/release/release-1.3.md, runs/toptb/coverage.md |
 | CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 18 minutes on a clean clone of d72094a, on a machine with 2.0 GHz cores (the release run's CI part also passed, in 54 minutes under nice) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
@@ -296,9 +342,9 @@ first.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 59,900 LUT4 before packing (64,694 TRELLIS_COMB after it), 45,840 FF, 155 DP16KD in release 1.2; release 1.1 had 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Every release part passing but the listed handoff miss | release 1.2: the full set ended `85 passed, 2 failed` on two time-outs, and both tests passed alone on the same commit | the release flow's background parts were not held back under autogroup scheduling; fixed in commit 1607a3d, not yet run in a release (known issue 25) |
-| Handoff within half a fine cell below 35 dB-Hz | release 1.2, the same as release 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
+| About 48,000 LUTs | 60,152 LUT4 before packing (64,966 TRELLIS_COMB after it), 45,894 FF, 155 DP16KD in release 1.3; release 1.2 had 59,900, release 1.1 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Every release part passing but the listed handoff miss | release 1.3: the CI part `19 passed, 2 failed` on two time-outs under nice (both passed alone on the same clone), and the full set `93 passed, 2 failed` on two tests' old-rate expectations (both pass with commit 721c020); release 1.2 lost two full-set tests to time-outs | the CI part ran in the background beside the foreground parts; commit cc305b3 runs it in the foreground, not yet run in a release (known issue 25) |
+| Handoff within half a fine cell below 35 dB-Hz | release 1.3, the same as releases 1.2 and 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
 
 ## Known issues
 
@@ -386,12 +432,11 @@ first.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set took 88 minutes within the release 1.1 run and 222
-    minutes within the release 1.2 run (on a machine with slower cores, and
-    at half a core a test for two and a half hours, known issue 25), because
-    the whole-capture tests simulate 200 ms (9.8 M core cycles) each and
-    snapshot_stamp two captures (171 minutes in release 1.2); it is not in
-    CI.
+11. The full set took 88 minutes within the release 1.1 and 1.3 runs and
+    222 minutes within the release 1.2 run (at half a core a test for two
+    and a half hours, known issue 25), because the whole-capture tests
+    simulate 200 ms (9.8 M core cycles) each and snapshot_stamp two captures
+    (59 minutes in release 1.3); it is not in CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write, also when it comes after the job's last pass; the host
     sees every record the bridge had taken and then the job-end record with
@@ -406,9 +451,9 @@ first.
 14. Planted fault M02 (reset value of the segment store's write address) is
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
-15. The netlist smoke test runs only registers and single_pass (about 400
-    core cycles/s in the release 1.2 run and 1,000 in release 1.1's, so a
-    whole-capture test would take 3 to 7 hours). The
+15. The netlist smoke test runs only registers and single_pass (about 800
+    core cycles/s in the release 1.3 run, 400 in release 1.2's and 1,000 in
+    release 1.1's, so a whole-capture test would take 3 to 7 hours). The
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
     there, and the block RAM and multiplier models it uses were written for
@@ -511,18 +556,18 @@ first.
     at least 368,635 updates after the scan ends. That is an argument, not a
     run. The accumulator unit test acc_walk_held catches such a read at the
     largest skew the interlock allows (runs/toptb/scan-dmax.md).
-25. The release 1.2 run's full set failed on two time-outs, not on a check:
-    capture_slow and capture_fast were killed at 7,200 s. The machine's
-    kernel schedules by autogroup, the release flow starts each part in a
-    session of its own, and so the nice 10 of the background parts did not
-    hold them back: the detection and both handoff runs took about 10 of the
-    15 cores and the seven simulations of the full set ran at half a core
-    each. After the model runs' groups were set to nice 19 outside the flow, the rest
-    of the set ran at a whole core a test, and both tests passed alone on
-    the same commit (2,449 and 2,324 s, runs/toptb/full-set.md). Commit
-    1607a3d sets each background part's group to nice 10; no release has
-    run with it, so a release whose full set passes as a part is still to
-    be run.
+25. No release run has passed every part but the listed handoff miss. In
+    release 1.2 the full set's capture_slow and capture_fast were killed at
+    7,200 s: the kernel schedules by autogroup, the flow starts each part in
+    a session of its own, so nice alone did not hold the background model
+    runs back and the simulations ran at half a core (both passed alone on
+    the same commit). Commit 1607a3d then set each background part's group
+    to nice 10 as well, and in release 1.3 that held the model runs back but
+    starved the CI part, also in the background: beside the full set and
+    place and route its tests got about a tenth of a core, and jerk_job
+    (1,800 s) and planted fault M14's lane test timed out. Both passed alone
+    on the same clone (runs/release/release-1.3.md). Commit cc305b3 runs CI
+    in the foreground; no release has run with it.
 26. The bridge drives one word every three usb_clk cycles (22.2 M words/s,
     44.4 MB/s), so the chip takes the words in order. Before, it drove a word
     on every edge and was limited by the core side's 98.3 MB/s, so a
