@@ -84,10 +84,10 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 237 minutes on 15 cores for release 1.2, see known issue 25). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
-| `make toptb-full` | every top-level test; a whole-capture test took 39 to 41 minutes alone at a whole core (capture_slow and capture_fast after the release 1.2 run) and 48 to 171 minutes within that run |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 120 minutes on 15 cores for release 1.3, see known issue 25). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
+| `make toptb-full` | every top-level test; a whole-capture test took 35 to 36 minutes at a whole core within the release 1.3 run, and snapshot_stamp 59 minutes |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 95 minutes with its build in the release 1.2 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 37 minutes with its build in the release 1.3 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
