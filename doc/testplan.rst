@@ -1568,14 +1568,13 @@ Mutant  Change in the RTL                               Tests that fail
 ======  ==============================================  =====================================
 
 Mutant 8 is equivalent in this RTL at these clock rates. The crossing
-FIFO's own reset synchronizer still holds its write side for two core cycles
-after the stream reset ends, and a word accepted out of order holds the
-stream reset for three ``usb_clk`` cycles, so the write side comes back about
-four core cycles after the stream went down. The core sees the stream down
-after two, and until then the write side is already in reset and takes
-nothing. usb_bounce_push keeps the rule covered for a design in which that
-margin is gone. Mutants 1, 2, 3 and 7 were not written into the RTL. The
-bridge keeps no copy of a trace record that it could send again (1), the
+FIFO's own reset synchronizer holds its write side for two core cycles after
+the stream reset ends, and a usb reset holds the stream reset for at least
+two ``usb_clk`` cycles after its cause, so the write side comes back only
+after the core has seen the stream go down, and until then it takes
+nothing. Mutants 1, 2, 3 and 7 were not written into the RTL. The bridge
+offers a trace record again only when a usb reset cut it on the pins, and
+then from its store, which usb_cut_trace and usb_cut_replay check (1), the
 order of the lost count after the crossed count comes from the synchronizer
 depths and not from a condition that a mutant could drop (2), a trace record
 cannot start while the FIFO's write side is held (3), and with 20 words in
