@@ -472,9 +472,12 @@ edges exactly as the RTL's sample counter does. The input registers take the
 pins on a rising edge, and the next edge pushes that word into the crossing
 FIFO with the counter's value. The model therefore drives word 0 while the adc
 domain is in reset (it reads ``rst_adc_n`` of ``acq_capture``) and word k + 1
-before the edge that pushes word k. Sample 0 is then the word that the first
-edge out of reset pushes, and a counter that started anywhere else would show
-up as a stamp that differs from the data.
+before the edge that pushes word k. Sample 0 is the word that the input
+registers take at the adc_clk edge that ends the adc reset, which the first
+edge out of reset pushes, and a capture armed before the clock starts begins
+at sample 2, the first one pushed after the start synchronizer has settled
+(specification, Capture). A counter that started anywhere else would show up
+as a stamp that differs from the data.
 
 The daughtercard launches a word on the falling edge, 1.0 to 8.0 ns late,
 and the clock reaches the input registers 3.0 to 5.0 ns after the pin (I/O
