@@ -77,7 +77,7 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit d72094a it took 18 minutes and ended `21 passed, 0 failed`
+clone of commit b69f69d it took 9 minutes and ended `21 passed, 0 failed`
 (runs/ci/clean-clone.md).
 
 Outside CI:
@@ -305,7 +305,7 @@ the landing before it:
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 63.67 to 73.58 MHz, clk_sram 137.40 to 159.72 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); bitstream packs | runs/release/release-1.3.md, runs/pnr/full-device.md, runs/pnr/hold.md |
 | Every clock crossing listed, synchronized and bounded in the routed delays | the synchronized bits of nextpnr's net report start at flops, worst 1.72 ns against 10.17 ns and more; the data paths of the seven dual-clock FIFOs, from the write edge at the RAM to the first read-clock register, within one read period on every seed (least margin 7.305 ns) | runs/pnr/full-device.md |
 | Line coverage 90 % | 97.4 % (2,824 of 2,899 lines) over the full set | runs/release/release-1.3.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 18 minutes on a clean clone of d72094a, on a machine with 2.0 GHz cores (the release run's CI part also passed, in 54 minutes under nice) | runs/ci/clean-clone.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 9 minutes on a clean clone of b69f69d, on a machine with 2.0 GHz cores (the release run's CI part hit two time-outs under nice, known issue 25) | runs/ci/clean-clone.md |
 
 ### Full-size place and route
 

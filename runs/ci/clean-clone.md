@@ -1,5 +1,39 @@
 # CI on a clean clone
 
+## Commit b69f69d (release 1.3 and its records)
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+b69f69d (release 1.3, commit 5093122, with the two adapted full-set tests,
+the release flow's CI scheduling and the run records on top), 01:43 to
+01:52 UTC (9 minutes) on an otherwise idle machine with 2.0 GHz cores. It
+ended `21 passed, 0 failed`. The top-level smoke set has 42 tests and runs
+four at a time (466 s). Later commits change only documents and records.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   four-state run (6 s)
+ok   lint (12 s)
+ok   flow self-test (12 s)
+ok   reference model (13 s)
+ok   fft unit (12 s)
+ok   infrastructure unit (39 s)
+ok   model tests (29 s)
+ok   control unit (86 s)
+ok   lane trace probe (49 s)
+ok   peak search unit (8 s)
+ok   capture unit (34 s)
+ok   accumulator unit (86 s)
+ok   lane unit (124 s)
+ok   synthesis (248 s)
+ok   resources (0 s)
+ok   pack (21 s)
+ok   netlist cell models (26 s)
+ok   planted faults (411 s)
+ok   top-level smoke (466 s)
+21 passed, 0 failed
+```
+
 ## Commit d72094a (release 1.2 and its records)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
