@@ -37,7 +37,7 @@ module acq_core #(
     output [15:0] usb_d_o_d,
     output        usb_d_oe_d,
     output        usb_wr_n_d,
-    input         usb_txe_n_q,
+    input         usb_txe_n_f,  // usb_txe_n for this edge, from the falling-edge register
     input         usb_rxf_n_q,
 
     // SPI and interrupt
@@ -731,6 +731,7 @@ module acq_core #(
         .rst_core_n  (rst_core_n),
         .clk_usb     (clk_usb),
         .rst_usb_n   (rst_usb_n),
+        .rst_pin_n   (rst_pin_n),
         .rec_valid   (rec_valid),
         .rec_ready   (rec_ready),
         .rec_data    (rec_data),
@@ -742,7 +743,7 @@ module acq_core #(
         .usb_d_o_d   (usb_d_o_d),
         .usb_d_oe_d  (usb_d_oe_d),
         .usb_wr_n_d  (usb_wr_n_d),
-        .usb_txe_n_q (usb_txe_n_q),
+        .usb_txe_n_f (usb_txe_n_f),
         .resent      (usb_resent),
         .dropped     (usb_dropped)
     );

@@ -101,6 +101,10 @@ module acq_top (
   // a bidirectional pin takes the same one.
   wire io_rst = ~rst_async_n;
 
+  // The USB I/O registers follow the pin reset alone, like the bridge chip,
+  // so a record on the USB pins is finished through a loss of lock.
+  wire usb_io_rst = ~rst_n_pin;
+
   // core
   wire [18:0] sram_a_d;
   wire        sram_we_n_d, sram_ce_n_d, sram_adv_d, sram_oe_n_d;
@@ -112,7 +116,7 @@ module acq_top (
   wire [1:0]  adc_ovr_q;
   wire [15:0] usb_d_o_d;
   wire        usb_d_oe_d, usb_wr_n_d;
-  wire        usb_txe_n_q, usb_rxf_n_q;
+  wire        usb_txe_n_f, usb_rxf_n_q;
   wire        spi_miso_o, spi_miso_oe;
 
   acq_core u_core (
@@ -123,7 +127,7 @@ module acq_top (
     .sram_dq_o_d(sram_dq_o_d), .sram_dq_oe_d(sram_dq_oe_d), .sram_dq_i_q(sram_dq_i_q),
     .adc_i_q(adc_i_q), .adc_q_q(adc_q_q), .adc_ovr_q(adc_ovr_q),
     .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d),
-    .usb_txe_n_q(usb_txe_n_q), .usb_rxf_n_q(usb_rxf_n_q),
+    .usb_txe_n_f(usb_txe_n_f), .usb_rxf_n_q(usb_rxf_n_q),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
     .spi_miso(spi_miso_o), .spi_miso_oe(spi_miso_oe), .irq_n(irq_n));
 
@@ -187,9 +191,9 @@ module acq_top (
 
   generate
     for (n = 0; n < 18; n = n + 1) begin : g_usb_reg
-      OFS1P3DX u_out (.CD(io_rst), .D(usb_out_d[n]), .SP(1'b1), .SCLK(usb_clk), .Q(usb_pads_out[n]));
+      OFS1P3DX u_out (.CD(usb_io_rst), .D(usb_out_d[n]), .SP(1'b1), .SCLK(usb_clk), .Q(usb_pads_out[n]));
       (* keep *)
-      OFS1P3BX u_hiz (.PD(io_rst), .D(~usb_d_oe_d), .SP(1'b1), .SCLK(usb_clk), .Q(usb_pads_hiz[n]));
+      OFS1P3BX u_hiz (.PD(usb_io_rst), .D(~usb_d_oe_d), .SP(1'b1), .SCLK(usb_clk), .Q(usb_pads_hiz[n]));
     end
   endgenerate
 
@@ -207,33 +211,36 @@ module acq_top (
   // usb_clk reaches the I/O cells late through the global network, while
   // the bridge changes TXE# soon after its edge, so a rising-edge input
   // register would see the next cycle's flag. We take the flags on the
-  // falling edge in the I/O cell and move them to the rising edge in the
-  // fabric, which gives the core the value the bridge itself used.
+  // falling edge in the I/O cell. The bridge uses TXE# from there at the
+  // next rising edge, the edge at which the chip itself uses it, so it
+  // knows at each edge whether the word on the pins is taken. That path
+  // has half a usb_clk period. RXF# is moved to the rising edge in the
+  // fabric.
   wire [1:0] usb_flags_fall;
-  reg  [1:0] usb_flags_q;
+  reg        usb_rxf_q;
 
   // M stays open: nextpnr 0.11 aborts while packing this cell with M tied
   /* verilator lint_off PINMISSING */
   (* syn_useioff, ioff_dir = "input" *)
   TRELLIS_FF #(.GSR("ENABLED"), .CEMUX("1"), .CLKMUX("INV"), .LSRMUX("LSR"),
                .REGSET("SET"), .SRMODE("ASYNC")) u_usb_txe (
-    .CLK(usb_clk), .LSR(io_rst), .CE(1'b1), .DI(usb_txe_n), .Q(usb_flags_fall[0]));
+    .CLK(usb_clk), .LSR(usb_io_rst), .CE(1'b1), .DI(usb_txe_n), .Q(usb_flags_fall[0]));
 
   (* syn_useioff, ioff_dir = "input" *)
   TRELLIS_FF #(.GSR("ENABLED"), .CEMUX("1"), .CLKMUX("INV"), .LSRMUX("LSR"),
                .REGSET("SET"), .SRMODE("ASYNC")) u_usb_rxf (
-    .CLK(usb_clk), .LSR(io_rst), .CE(1'b1), .DI(usb_rxf_n), .Q(usb_flags_fall[1]));
+    .CLK(usb_clk), .LSR(usb_io_rst), .CE(1'b1), .DI(usb_rxf_n), .Q(usb_flags_fall[1]));
   /* verilator lint_on PINMISSING */
 
-  always @(posedge usb_clk or posedge io_rst)
-    if (io_rst)
-      usb_flags_q <= 2'b11;
+  always @(posedge usb_clk or posedge usb_io_rst)
+    if (usb_io_rst)
+      usb_rxf_q <= 1'b1;
     else
-      usb_flags_q <= usb_flags_fall;
+      usb_rxf_q <= usb_flags_fall[1];
 
-  assign usb_txe_n_q = usb_flags_q[0];
-  assign usb_rxf_n_q = usb_flags_q[1];
-  OFS1P3BX u_usb_wr  (.PD(io_rst), .D(usb_wr_n_d), .SP(1'b1), .SCLK(usb_clk), .Q(usb_wr_n));
+  assign usb_txe_n_f = usb_flags_fall[0];
+  assign usb_rxf_n_q = usb_rxf_q;
+  OFS1P3BX u_usb_wr  (.PD(usb_io_rst), .D(usb_wr_n_d), .SP(1'b1), .SCLK(usb_clk), .Q(usb_wr_n));
 
   assign usb_rd_n     = 1'b1;
   assign usb_oe_n     = 1'b1;
