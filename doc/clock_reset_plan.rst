@@ -170,13 +170,14 @@ SRAM controller     u_core.u_sram_ctrl.u_rst  clk_sram  2 more  rst_sram_n or rs
 rst_adc_n           u_core.u_rst_adc          adc_clk   2       pin, lock, RST_ADC          sample counter, first-sample
                                                                                             tag, held count and stamp
 rst_usb_n           u_core.u_rst_usb          usb_clk   2       pin, lock, RST_USB          feeds the stream reset
-usb stream          u_core.u_usb.u_stream     usb_clk   2 more  rst_usb_n, rst_core_n       word on the pins, ``usb_d``
-                                                                                            drive
-usb keep            u_core.u_usb.u_keep       usb_clk   2       rst_core_n                  completion counts, word in
-                                                                                            flight, words of a cut record
-                                                                                            taken
+usb stream          u_core.u_usb.u_stream     usb_clk   2 more  rst_usb_n, rst_core_n       word FIFO read side, takes
+                                                                                            the stream down
+usb keep            u_core.u_usb.u_keep       usb_clk   2       rst_core_n                  completion counts
+usb finisher        u_core.u_usb.u_fin        usb_clk   2       pin only                    record buffer, word on the
+                                                                                            pins, record in progress
 usb_rst_n (pin)     none (acq_top)            --        0       pin only                    the bridge chip
-io_rst              none                      --        0       pin, lock                   I/O registers (below)
+io_rst              none                      --        0       pin, lock                   SRAM I/O registers (below)
+usb_io_rst          none                      --        0       pin only                    USB I/O registers (below)
 ADC monitor toggle  none                      adc_clk   0       pin, lock                   the toggle flop
 RESET_CAUSE PIN     none (u_core.u_regs)      clk_core  0       pin                         sets the PIN flop (below)
 RESET_CAUSE         none (u_core.u_regs)      clk_core  0       lock                        sets the LOCK_LOSS flop
@@ -197,11 +198,13 @@ for MOSI) have no reset.
 Three reset paths have no synchronizer on purpose:
 
 * ``io_rst`` (``~rst_async_n``) presets or clears the I/O registers of
-  sram_ce_n, sram_we_n, sram_oe_n, sram_bw_n, the sram_dq output and
-  tristate registers and their input registers, the usb_d and usb_be output
-  and tristate registers, usb_wr_n, and the TXE# and RXF# registers. The
-  I/O cell has one set/reset net, so every register of a bidirectional pin
-  takes the same one. We release it asynchronously. This is safe because
+  sram_ce_n, sram_we_n, sram_oe_n, sram_bw_n, and the sram_dq output and
+  tristate registers and their input registers. ``usb_io_rst``
+  (``~rst_n_pin``) does the same for the usb_d and usb_be output and
+  tristate registers, usb_wr_n, and the TXE# and RXF# registers, so a record
+  on the USB pins is finished through a loss of lock. The I/O cell has one
+  set/reset net, so every register of a bidirectional pin takes the same
+  one. We release both asynchronously. This is safe because
   at its release the control and tristate registers already see their reset
   value at D, since the logic behind them stays in reset for at least two
   more edges of their clock. The data output registers may change at once,
@@ -253,12 +256,14 @@ ADC samples       adc_clk, rst_adc_n          clk_core, rst_core_n        8
 lane requests     clk_core, rst_dp_n          clk_sram, rst_sram_n        4
 lane read data    clk_sram, rst_sram_n        clk_core, rst_dp_n          32
 capture words     clk_core, rst_dp_n          clk_sram, rst_sram_n        8
-USB words         clk_core, rst_core_n        usb_clk, usb stream reset   16
+USB words         clk_core, rst_core_n        usb_clk, usb stream         16
 ================  ==========================  ==========================  =====
 
 There is one lane request FIFO and one read-data FIFO per lane. The USB word
 FIFO's write side is also held until the core has seen the stream come back
-after a usb reset, so no word of a record cut by it gets in out of turn.
+after a reset, so no word of a record cut by it gets in out of turn. The
+stream comes back only once the usb side has finished the record on the
+pins and its other words are dropped.
 
 The array sits in distributed RAM and is read without a register, so a word
 written on the write clock reaches read-side logic through the RAM's output.
@@ -307,8 +312,9 @@ clk_sram 2                sram reset ends
 clk_sram, 2 after         SRAM controller leaves reset. sram_oe_n goes low two clk_sram edges
 clk_core 2                later. CE#, WE# and BW# stay high until the first access.
 usb_clk 2                 usb reset ends
-usb_clk, 2 after          usb stream and keep resets end. ``usb_d`` and ``usb_be`` are driven
-clk_core 2                from the next edge, with usb_wr_n high until the first word.
+usb_clk, 2 after          usb stream and keep resets end, and the stream comes up one edge
+clk_core 2                later. ``usb_d`` and ``usb_be`` are driven from the next edge, with
+                          usb_wr_n high until the first word.
 adc_clk 2                 adc reset ends. The FIFO's write side follows two ADC edges later and
                           its read side two core edges after the adc reset ends.
 adc_clk 5                 sample of count 2 pushed, the first that a capture armed before the
@@ -334,8 +340,8 @@ sram_oe_n                      high (I/O preset)             low once the SRAM c
 sram_a                         0 once clk_sram runs          0 until the first access
 sram_adv, sram_cen_n, sram_zz  low                           low (constant)
 sram_dq                        high impedance                driven only for write data
-usb_d, usb_be                  high impedance                driven once the usb stream runs
-usb_wr_n                       high (I/O preset)             high until the first word
+usb_d, usb_be                  high impedance (pin only)     driven once the usb stream runs
+usb_wr_n                       high (I/O preset, pin only)   high until the first word
 usb_rd_n, usb_oe_n,            high                          high (constant)
 usb_wakeup_n
 usb_rst_n                      low while the pin is low      high with the pin, before lock
@@ -366,15 +372,19 @@ Loss of PLL lock
 ----------------
 
 When LOCK falls, ``rst_async_n`` falls and every domain is reset at once,
-exactly as by the pin. The ports go to their reset column within the
-propagation delay, because the I/O presets, irq_n and the MISO enable all
-act asynchronously. usb_rst_n stays high. Everything held in flops is lost
+exactly as by the pin. The ports other than the USB ones go to their reset
+column within the propagation delay, because the I/O presets, irq_n and the
+MISO enable all act asynchronously. usb_rst_n stays high, and the USB I/O
+registers, the usb side's record buffer and the word on the pins follow the
+pin alone. The stream goes down at once, so no new record starts. A record
+of which the bridge chip may have taken a word is driven on usb_clk to its
+last word while the PLL is unlocked, and then usb_wr_n stays high and usb_d
+is released, each at a usb_clk edge. Everything held in flops is lost
 except RESET_CAUSE: CONTROL, IRQ_STATUS and IRQ_ENABLE, the job and capture
 registers, the slot valid bits and stamps, a running job (no job-end record and no IRQ), a
 running capture and a trace shot. The bridge chip keeps the words it holds
 and sends them to the host. The SRAM keeps its contents, but both slots read as not
-valid. A record on the USB pins when lock falls is cut, and the host drops it
-on its checksum. The clocks from the PLL may run off frequency or stop while
+valid. The clocks from the PLL may run off frequency or stop while
 it is unlocked, and the last edges before LOCK falls may come faster than the
 timed period. Nothing relies on them, because whatever those edges write is
 cleared by the reset that follows. When LOCK rises again, the release follows the
@@ -389,7 +399,10 @@ Register map).
 
 The table gives what firmware and the host see when a request is in flight
 as the pin reset or a loss of lock comes. The pin reset acts the same way,
-except that it also takes usb_rst_n low and sets PIN instead of LOCK_LOSS.
+except that it also takes usb_rst_n low, resets the USB I/O registers and
+the record on the USB pins at once, and sets PIN instead of LOCK_LOSS. The
+host starts its scan anew after the bridge chip's reset (interface
+specification, USB bridge records).
 
 =================================  ================================================================
 Case                               Outcome
@@ -404,8 +417,8 @@ job on the other slot              Lost with no job-end record and no IRQ. The r
                                    chip had accepted still reach the host. After the release a
                                    job needs a new capture, because a job on a slot that is not
                                    valid ends with ERROR 1.
-trace shot, single or continuous   Lost. At most one record is cut, the one on the USB pins, and
-                                   the host drops it on its checksum. No further trace record
+trace shot, single or continuous   Lost. A record on the USB pins is finished after a loss of
+                                   lock and can be cut by the pin reset. No further trace record
                                    comes, and TRACE_CTRL to TRACE_SENT read their reset values. An
                                    ARM in the first frame after the release starts a shot of
                                    parity 0 with the values of its write.
@@ -434,16 +447,18 @@ on the domain's second clock edge after the write that clears it.
 Domain  Path and release                              Ports meanwhile
 ======  ============================================  ==============================================
 core    rst_core_n and rst_dp_n (2 clk_core edges),   SRAM controls high and sram_dq released from
-        then the SRAM controller (2 clk_sram edges)   the next clk_sram edge, usb_d released and
-        and the usb stream and keep resets (2         usb_wr_n high from the next usb_clk edge.
-        usb_clk edges)                                usb_rst_n, spi_miso and irq_n unaffected.
+        then the SRAM controller (2 clk_sram edges)   the next clk_sram edge. A record on the USB
+        and the usb stream and keep resets (2         pins is finished, then usb_d is released and
+        usb_clk edges)                                usb_wr_n high. usb_rst_n, spi_miso and irq_n
+                                                      unaffected.
 sram    rst_sram_n (2 clk_sram edges), then the SRAM  SRAM controls high and sram_dq released from
         controller (2 more). During a job the abort   the next clk_sram edge. USB and SPI pins
         also resets the datapath.                     unaffected.
 adc     rst_adc_n (2 adc_clk edges), so the release   none. The capture FIFO stays empty until the
         waits for the ADC clock                       release.
-usb     rst_usb_n (2 usb_clk edges), then the usb     usb_d released and usb_wr_n high from the next
-        stream reset (2 more)                         usb_clk edge. usb_rst_n stays high.
+usb     rst_usb_n (2 usb_clk edges), then the usb     a record on the USB pins is finished, then
+        stream reset (2 more)                         usb_d is released and usb_wr_n high.
+                                                      usb_rst_n stays high.
 ======  ============================================  ==============================================
 
 During a core reset STATUS reads BUSY, DONE, ABORTED and ERROR as 0 and

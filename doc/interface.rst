@@ -123,8 +123,8 @@ Address  Name              Access  Reset       Fields
 0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
                                                reset with no word taken (pin reset only)
 0x025    USB_RESENT        RO      0           records cut on the pins by a usb reset and
-                                               finished after the release (candidate, job-end
-                                               and trace; pin reset only)
+                                               finished by the bridge (candidate, job-end and
+                                               trace; pin reset only)
 0x030    TRACE_CTRL        RW      0           0 ARM, 1 DISARM, 2 FORCE (write 1, read 0),
                                                3 CONTINUOUS, 6:4 SOURCE, 9:8 TRIGGER, 15:12 EVENT
 0x031    TRACE_SELECT      RW      0           0 LANE, 1 BOTH_LANES (source 3), 12:8 SEGMENT,
@@ -319,10 +319,10 @@ continuous shot, buffer full                    the entry is dropped and counted
                                                 to the number dropped, up to 255
 two entries in one cycle (source 3, both        lane 0's first. An entry that finds the 16-entry
 lanes)                                          input queue full is dropped and counted
-usb reset while trace records stream            a trace record cut on the pins is finished first
-                                                after the release. The trace records handed to
-                                                the bridge after it are lost and added to
-                                                USB_DROPPED once the stream is back. Candidate
+usb reset while trace records stream            a trace record cut on the pins is finished
+                                                before the stream comes back. The trace records
+                                                handed to the bridge after it are lost and added
+                                                to USB_DROPPED once the stream is back. Candidate
                                                 records not yet acknowledged go next, then the
                                                 drain resumes with the next waiting entry. A
                                                 single shot loses nothing else, and a continuous
@@ -332,8 +332,10 @@ core reset                                      the unit is disarmed and empty, 
                                                 in the bridge is lost without a count. The TRACE_*
                                                 registers and IRQ_STATUS keep their values
 loss of PLL lock or pin reset                   the shot is lost and the registers read their
-                                                reset values. At most the record on the USB pins
-                                                is cut, and the host drops it on its checksum
+                                                reset values. A loss of lock lets the record on
+                                                the USB pins finish. A pin reset can cut it, and
+                                                the host starts its scan anew after the bridge
+                                                chip's reset
 sram reset during a job                         sources 1 to 3 stop, events 4 and then 3 follow,
                                                 and the shot keeps its entries
 sram or adc reset during a capture              source 0 stops and event 8 comes with valid 0
@@ -343,28 +345,37 @@ USB bridge records
 ------------------
 
 The bridge is a 245-style synchronous FIFO. The subsystem drives a word on
-``usb_d`` with ``usb_wr_n`` low for one rising edge of usb_clk, one word at a
-time. A record is a sequence of 16-bit words, the last of which makes the
-16-bit sum of the record zero.
+``usb_d`` with ``usb_wr_n`` low, and the chip takes it at a rising edge of
+usb_clk when its ``usb_txe_n`` is low for that edge. A record is a sequence of
+16-bit words, the last of which makes the 16-bit sum of the record zero.
 
-Because usb_txe_n passes an input register and the data an output register,
-the subsystem sees the bridge fill two clocks late. A word driven at edge e
-counts as accepted only if usb_txe_n, captured at edge e + 1, was low. It is
-resolved at e + 2, and the next word can be driven at e + 3, so the bridge
-takes at most one word every three clocks. A refused word is driven again.
-The chip therefore takes the words in order, and backpressure never loses or
-repeats a record.
+usb_txe_n is captured on the falling edge of usb_clk, half a period before
+the edge at which the chip uses it, so at each edge the subsystem knows
+whether the word on the pins is taken there. It then drives the next word,
+or the refused word again. The chip takes at most one word per edge, always
+in order, and backpressure never loses, repeats or reorders a word. With the
+chip always ready the bridge moves 66.67 M words/s (133.3 MB/s), more than
+the subsystem produces.
 
-Candidate and job-end records stay in the subsystem's buffer until all their
-words are accepted, and a copy of each incomplete trace record is kept. A
-usb reset never leaves a fragment. When it cuts a record on the pins, the
-stream after the release first finishes that record with the words that the
-chip had not taken, so the host receives it whole and once. Trace records
-handed to the bridge after the cut one are lost (USB_DROPPED). A core reset,
-the pin reset or a loss of PLL lock can still cut the record on the pins,
-and the host drops a record that fails its checksum. The bridge chip's reset
-pin follows the pin reset only, so the words the chip has accepted reach the
-host.
+The subsystem starts a record on the pins only once all its words are on the
+usb side, and it finishes every record of which the chip may have taken a
+word, whatever reset comes, except the pin reset. A usb reset, a core reset
+and a loss of PLL lock stop new records at once, but the record in progress
+is driven to its last word, each word again until the chip takes it, and
+only then does the stream restart. The USB I/O registers follow the pin reset
+alone, so they keep driving through a loss of lock. A record whose first word
+is refused as the stream goes down is withdrawn, because the chip has none of
+it. The host therefore never receives a fragment. After a usb reset the
+candidate and job-end records not yet finished are sent again, in order and
+with their sequence numbers, and the trace records handed to the bridge and
+not finished are lost (USB_DROPPED). After a core reset or a loss of lock the
+subsystem restarts empty behind the finished record.
+
+The pin reset also holds the bridge chip in reset (``usb_rst_n`` follows the
+pin reset alone), so the words on the pins and in the chip can be cut there.
+The host discards the words it has received before a bridge chip reset and
+starts its scan anew after it. A usb reset and a loss of lock do not reach
+the bridge chip, so the words it has accepted reach the host.
 
 The bridge chip may stop usb_clk, for example while its host is suspended.
 Nothing is dropped, counted or sent again for that. The words on the usb
@@ -386,9 +397,9 @@ The host finds records by scanning for a header word (0xA5C1, 0xA5C2 or
 0xA5C3), taking the length of that type (12, 6 or 8 words) and accepting the
 record only when its 16-bit sum is zero. Otherwise it resumes the scan at the
 word after the failed header. A data word can equal a header word, so the
-checksum, not the header alone, decides. Under backpressure and usb resets
-the host sees only whole records, so it never has to resume after a failed
-header there.
+checksum, not the header alone, decides. Under backpressure and every reset
+but the pin reset the host sees only whole records, so it never has to resume
+after a failed header there.
 
 Candidate record, 12 words:
 
@@ -414,7 +425,7 @@ passes 31:16, passes 15:0, checksum. The status byte is taken at the job's end,
 so BUSY is 0 and DONE is 1 in it.
 
 Sequence numbers count records from the last core reset or job abort by an
-sram reset, and a record finished after a usb reset keeps its number.
+sram reset, and a record finished through a usb reset keeps its number.
 Candidate and job-end records carry nothing that depends on timing, so a
 job's records are the same for every stall pattern and clock ratio.
 
@@ -487,8 +498,9 @@ candidate or job-end record and trace   the candidate or job-end record goes fir
 record on the bridge                    record boundary; a trace record already begun is
                                         finished first (seven words at most); records never
                                         interleave
-record cut by a usb reset and the       the cut record is finished first after the release
-records behind it
+record cut by a usb or core reset or    the cut record is finished before the stream
+a loss of lock, and the records behind  restarts, and the records behind it follow
+it
 trace and long USB backpressure         trace records wait in the trace buffer and the
                                         sources never stall; a continuous shot drops entries
                                         once the buffer is full

@@ -1135,61 +1135,63 @@ buffer, so an abort can never leave a record cut, and it takes such a record
 whenever one waits, and a trace record only otherwise. A record is pushed
 whole before the next one starts, so at the FIFO's input a candidate record
 waits at most for the seven remaining words of a trace record. On the wire it
-also waits for the trace words already in the FIFO and on the usb side.
-Trace records do not enter the candidate buffer and take no candidate
-sequence number. The core side keeps a copy of every incomplete trace record
-instead, at most eight, for the usb reset below.
+also waits for the trace words already in the 16-word FIFO and the 32-word
+record buffer on the usb side, six trace records at most. Trace records do
+not enter the candidate buffer and take no candidate sequence number.
 
-Each word crosses to the usb side with a bit that marks trace words. The usb
-side drives a word only when every word driven before it is resolved. It
-sees usb_txe_n two clocks late, so a word driven at edge e is resolved at
-e + 2 and the next word can be driven at e + 3. A refused word is driven
-again. The bridge chip therefore never takes a word out of order, and
-backpressure never restarts the stream or loses a record. The bridge moves
-one word every three usb_clk cycles at most (see Trace rates).
+Each word crosses to the usb side with a bit that marks trace words and one
+that marks a record's last word. The usb side collects the words in its
+record buffer and drives a record only once its last word is there. It takes
+usb_txe_n from the falling-edge input register, which holds the level that
+the chip uses at the next rising edge, so at each edge it knows whether the
+word on the pins is taken and drives the next word or the refused one again.
+The bridge chip therefore takes the words in order, at up to one per usb_clk
+edge, and backpressure never restarts the stream or loses a record. The path
+from that register to the output registers has half a usb_clk period (see
+the I/O timing document).
 
 The usb side counts the trace records whose last word the bridge chip
 accepted, in a 4-bit Gray count that only a core reset clears, and the core
 side counts the trace records it has pushed. A trace record counts as pushed
 at its first word. The core side starts a trace record only while fewer than
 eight of its pushed trace records are incomplete, so the difference of the
-two counts never wraps and the copies fit. TRACE_SENT counts the records
-whose last word the framer has handed to the bridge, the lost ones included.
+two counts never wraps. TRACE_SENT counts the records whose last word the
+framer has handed to the bridge, the lost ones included.
 
-A usb reset never leaves a fragment. When it cuts a record on the pins, with
-1 to 11 of its words taken by the chip, the stream after the release first
-finishes that record. The core side pushes it again whole and first, a
-candidate or job-end record from the candidate buffer and a trace record from
-its copy, and the usb side drops the words that the chip had already taken
-and drives the rest. The host receives the record whole and once, and a
-candidate or job-end record keeps its sequence number. Whether the cut record
-is a trace record crosses to the core as one bit, which settles before the
-usb side releases its stream, and the core samples it only after it has seen
-the stream come back. The trace records pushed after the cut one, which had
-no word taken, are lost. For them the core side waits until the count has
-crossed, takes the difference as the trace records lost, pulses ``dropped``
-once for each (USB_DROPPED) and makes its own count equal. USB_RESENT counts
-the records of every kind that a usb reset cut and that were finished after
-the release. While the stream is down the bridge starts no trace record.
+A record of which the chip may have taken a word is finished whatever reset
+comes, except the pin reset. The record buffer, the word on the pins and the
+USB I/O registers are cleared by the pin reset alone. A usb reset, a core
+reset or a loss of lock takes the stream down at once: the word FIFO is
+reset and the usb side takes no new words. It drives the record in progress
+to its last word, or withdraws its first word if the chip refuses that one
+as the stream goes down, then drops the rest of its buffer, and only then
+can the stream come back. The host receives the record whole and once.
 
-The usb side goes on resolving the word on the pins through a usb reset,
-because the bridge chip is not reset and can still take it, and it leaves its
-stream reset only when that word is resolved. The state that does this, and
-the count of the cut record's words that the chip has taken, is cleared only
-by the core reset. The word FIFO's write side stays in reset until the core
-side has seen the stream go down, so the core can never push the tail of an
-old record into the stream after the release. A core reset, the pin reset or
-a loss of PLL lock can still cut the record on the pins, and the host drops
-it on its checksum. Word 2 of every trace record carries the shot's parity,
-which every accepted ARM toggles, so the records of an old shot still in
-flight after a new ARM can be told apart.
+After a usb reset the finished record counts as completed, so a candidate or
+job-end record is freed and keeps its sequence number, and USB_RESENT counts
+it. The core side restarts from the first candidate record not completed,
+once the stream is back and every completion has crossed, which happens
+before the stream comes back. The trace records pushed and not completed are
+lost. For them the core side takes the difference of the two counts as the
+trace records lost, pulses ``dropped`` once for each (USB_DROPPED) and makes
+its own count equal. While the stream is down the bridge starts no trace
+record. After a core reset or a loss of lock the core side restarts empty,
+and the record that the usb side finishes is not counted. The usb side
+counts a completion again only once it has been seen between records after
+its counts were cleared.
+
+The word FIFO's write side stays in reset until the core side has seen the
+stream go down, so the core can never push the tail of an old record into
+the stream after the release. Word 2 of every trace record carries the
+shot's parity, which every accepted ARM toggles, so the records of an old
+shot still in flight after a new ARM can be told apart.
 
 Resets
 ~~~~~~
 
-A usb reset stops the drain. A trace record cut on the pins is finished after
-the release, and the trace records pushed after it are lost and counted as
-above. The usb reset does not reach the bridge chip (its reset pin follows
+A usb reset stops the drain. A trace record cut on the pins is finished
+before the stream comes back, and the trace records pushed after it are lost
+and counted as above. The usb reset does not reach the bridge chip (its reset pin follows
 the pin reset only), so the words that the chip has accepted are delivered.
 The entries in the trace buffer wait, and once the stream is back they follow
 the cut record and the candidate records waiting, so the host sees a gap in
@@ -1199,8 +1201,9 @@ and drops entries once the buffer is full.
 
 A core reset resets the trace unit with the rest of the core. The unit
 restarts disarmed and empty, with TRACE_STATUS, TRACE_LOST, TRACE_SENT, the
-pass counts and the pending events at 0, and a trace record in the bridge is
-lost without a count, because the bridge restarts too. The ``TRACE_*``
+pass counts and the pending events at 0. A trace record on the USB pins is
+finished, and the other trace records in the bridge are lost without a count,
+because the bridge restarts too. The ``TRACE_*``
 registers keep their values, because the register file is reset only by the
 pin. ARM, DISARM and FORCE written while RST_CORE is 1 are ignored.
 
@@ -1268,14 +1271,13 @@ Trace rates
 ~~~~~~~~~~~
 
 A trace record is eight words, 16 bytes, per entry. The framer sends one word
-per core cycle, 49.152 M words/s or 98.3 MB/s, but the bridge drives one word
-every three usb_clk cycles, 66.67 MHz / 3 = 22.2 M words/s or 44.4 MB/s, so
-the bridge sets the drain limit at 2.78 M records/s (one every 17.7 core
-cycles). The 24 MB/s that the trace must sustain is 1.5 M records/s (one
-every 32.8 core cycles), 54 % of the bridge, provided that the host takes
-it. Candidate
-records take a negligible share, at most 4 x 24 bytes per PRN and 12 bytes per
-job. A pass lasts 409,600 core cycles (8.3 ms) without stalls.
+per core cycle, so the trace can drain 49.152 M words/s, which is
+6.144 M records/s or 98.3 MB/s. The bridge moves up to one word per usb_clk
+edge, 66.67 M words/s or 133.3 MB/s, so the core side sets the limit. The
+24 MB/s that the trace must sustain is 1.5 M records/s (one every 32.8 core
+cycles), provided that the host takes it. Candidate records take a
+negligible share, at most 4 x 24 bytes per PRN and 12 bytes per job. A pass
+lasts 409,600 core cycles (8.3 ms) without stalls.
 
 ====================================  ==================  ==================================
 Source and selection                  Entries             Arrival
@@ -1295,28 +1297,27 @@ Source and selection                  Entries             Arrival
 Overflow matters only in continuous mode. With the buffer empty at the start
 of a burst of B entries at one per cycle, and a drain of one entry every k
 cycles, the buffer holds B (1 - 1/k) entries at the end of the burst, so it
-overflows when B > 2048 k / (k - 1). That is 2170 entries at the full drain
-rate (k = 17.7) and 2112 at 24 MB/s (k = 32.8). A full buffer empties in
-2048 k cycles, 0.74 ms at the full rate and 1.37 ms at 24 MB/s. This gives the
+overflows when B > 2048 k / (k - 1). That is 2340 entries at the full drain
+rate (k = 8) and 2112 at 24 MB/s (k = 32.8). A full buffer empties in 2048 k
+cycles, 0.33 ms at the full rate and 1.37 ms at 24 MB/s. This gives the
 following cases.
 
 * A whole capture streams without loss whenever the host takes 16.4 MB/s,
   which the 24 MB/s requirement covers. The buffer bridges a pause of the
   bridge, a usb reset for instance, of 2048 / 1.024 M/s = 2.0 ms.
 * One block of one segment (2048 entries a pass) never overflows when the
-  buffer holds at most 115 entries of history at the burst's start (2048 -
-  1933, the burst's peak fill being 2048 - 2048 / 17.7 = 1933 at the full
-  drain rate), and a single shot with PRE = 0 triggered on its first entry
-  holds it whole.
+  buffer holds at most 256 entries of history at the burst's start (2048 - 1792,
+  the burst's peak fill being 1792 at the full drain rate), and a single shot
+  with PRE = 0 triggered on its first entry holds it whole.
 * One block of every segment needs the buffer empty before the next burst,
-  which is an average of 0.1 entries per cycle, 78.6 MB/s, more than the
-  bridge's 44.4 MB/s. The bridge keeps 20,480 / 17.7 = 1157 of each 2048
-  entries, and 24 MB/s keeps 625.
-* A whole segment (20,480 entries in a row) overflows after 2170 entries at
-  the full rate, and the rest of the segment is kept at one entry in 17.7.
+  which is an average of 0.1 entries per cycle, 78.6 MB/s. The core side can
+  drain that, but only a host that fast avoids loss. At 24 MB/s 625 of each
+  2048 entries are kept.
+* A whole segment (20,480 entries in a row) overflows after 2340 entries at
+  the full rate, and the rest of the segment is kept at one entry in eight.
 * Source 3 with one lane and R rows is lossless when a burst fits,
   10 R <= 2048 k / (k - 1), and drains before the next one, 10 R k <= 20,480.
-  That allows R <= 115 at the full rate and R <= 62 at 24 MB/s.
+  That allows R <= 234 at the full rate and R <= 62 at 24 MB/s.
 * Source 3 with both lanes stores one entry per cycle. While both lanes are in
   the range together the input queue grows by one entry per cycle and is full
   after 16 cycles. With the lanes in step a one-row range (ten updates per

@@ -61,8 +61,10 @@ adc_ovr_q              2      in
 usb_d_o_d              16     out  (clk_usb)
 usb_d_oe_d             1      out
 usb_wr_n_d             1      out
-usb_txe_n_q,           1      in   output of the rising-edge fabric register
-usb_rxf_n_q                        that follows the falling-edge I/O-cell
+usb_txe_n_f            1      in   output of the falling-edge I/O-cell
+                                   register (half-cycle path to the rising edge)
+usb_rxf_n_q            1      in   output of the rising-edge fabric register
+                                   that follows the falling-edge I/O-cell
                                    register, both outside acq_core
 spi_sck, spi_cs_n,     1      in   raw pins, synchronized inside
 spi_mosi
@@ -226,9 +228,12 @@ acq_usb_bridge
 
 Core side ``rec_*`` as above (clk_core), usb side the pad signals of
 acq_core (clk_usb), plus ``resent`` and ``dropped`` pulses (clk_core) for the
-counters. Candidate and job-end records stay in a core-side buffer until the
-usb side acknowledges them, and a copy of each incomplete trace record is
-kept, so a record cut by a usb reset is finished after the release.
+counters and ``rst_pin_n``. Candidate and job-end records stay in a core-side
+buffer until the usb side acknowledges them. The usb side takes
+``usb_txe_n_f`` from the falling-edge input register, gathers each record in
+a 32-word buffer before driving it and finishes a record that the chip has
+started through a usb reset, a core reset and a loss of lock. Its buffer and
+the word on the pins are cleared by ``rst_pin_n`` alone.
 
 acq_trace
 ---------
