@@ -273,6 +273,16 @@ module acq_usb_bridge #(
   reg        cur_trace;
   reg [15:0] out_q;
   reg        live;
+  reg [5:0]  ep_d1;
+  reg [5:0]  ep_d2;
+
+  // The stream goes down asynchronously, so the I/O registers and on_pins
+  // could see it at different edges. The drive decision takes it through
+  // two flops instead (up), and a record may start only two edges after its
+  // last word came in (ep_d2), so a word popped as the word FIFO was reset
+  // is never driven. A record in progress needs no end pointer.
+  wire       up;
+  acq_sync2 u_live_sync (.clk(clk_usb), .rst_n(fin_rst_n), .d(live), .q(up));
 
   // At each edge the chip takes the word on the pins unless usb_txe_n was
   // high; a refused word stays on the pins. Otherwise the next word is the
@@ -283,15 +293,15 @@ module acq_usb_bridge #(
   wire [5:0]  nxt_idx  = rp + {5'd0, on_pins};
   wire [17:0] nxt      = wbuf[nxt_idx[4:0]];
   wire        nxt_mid  = on_pins ? !cur_last : mid;
-  wire        nxt_go   = (ep != nxt_idx) && (live || nxt_mid);
-  wire        drive    = hold ? (live || mid) : nxt_go;
+  wire        nxt_go   = nxt_mid || (up && (ep_d2 != nxt_idx));
+  wire        drive    = hold ? (up || mid) : nxt_go;
 
   // the stream may come back once no record is in progress and the buffer
   // is empty
-  wire        idle     = !mid && !on_pins && (wp == rp);
+  wire        idle     = !mid && !on_pins && (wp == rp) && (ep == rp);
   wire        room     = (wp - rp) != 6'd32;
 
-  assign word_take = live && word_valid && room;
+  assign word_take = live && up && word_valid && room;
 
   always @(posedge clk_usb)
     if (word_take)
@@ -317,6 +327,8 @@ module acq_usb_bridge #(
       cur_last    <= 1'b0;
       cur_trace   <= 1'b0;
       out_q       <= 16'd0;
+      ep_d1       <= 6'd0;
+      ep_d2       <= 6'd0;
       acc_last_q  <= 1'b0;
       acc_trace_q <= 1'b0;
     end else begin
@@ -331,22 +343,24 @@ module acq_usb_bridge #(
       end
       acc_last_q  <= acc && cur_last;
       acc_trace_q <= cur_trace;
+      ep_d1       <= ep;
+      ep_d2       <= ep_d1;
 
       // Words come in only while the stream is live. Once it is down and
       // no record is in progress, what is left in the buffer is dropped.
-      if (word_take) begin
+      if (!up && !mid && !on_pins) begin
+        wp <= rp;
+        ep <= rp;
+      end else if (word_take) begin
         wp <= wp + 6'd1;
         if (word[16])
           ep <= wp + 6'd1;
-      end else if (!live && !mid && !on_pins) begin
-        wp <= rp;
-        ep <= rp;
       end
     end
 
   assign usb_d_o_d  = hold ? out_q : nxt[15:0];
   assign usb_wr_n_d = !drive;
-  assign usb_d_oe_d = live || mid || on_pins;
+  assign usb_d_oe_d = up || mid || on_pins;
 
   // Completion counts. A record in progress when the core was reset is
   // finished but not counted: counting starts once the finisher has been
@@ -393,7 +407,7 @@ module acq_usb_bridge #(
           resent_bin    <= resent_bin + 3'd1;
           resent_gray_q <= (resent_bin + 3'd1) ^ ((resent_bin + 3'd1) >> 1);
         end
-      end else if (armed && !live && mid) begin
+      end else if (armed && !up && mid) begin
         partial <= 1'b1;
       end
     end
