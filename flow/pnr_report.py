@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 reports, hold and FIFO path results of several seeds and judge timing closure."""
+"""Summarize nextpnr-ecp5 reports, hold, FIFO and falling-edge path results of several seeds and judge closure."""
 import argparse
 import json
 import sys
@@ -45,6 +45,19 @@ def load_fifo(path):
     return fifo
 
 
+def load_txe(path):
+    """Result of flow/txe_path.py: pass only with every falling-edge register timed inside half a period."""
+    with open(path) as f:
+        txe = json.load(f)
+    entries = txe.get("registers")
+    if txe.get("status") not in ("pass", "fail", "broken") or not isinstance(entries, list):
+        raise ValueError(f"{path}: not a falling-edge path result")
+    if txe["status"] == "pass" and (not entries or txe.get("failures")
+                                    or any(e.get("margin", -1) < 0 for e in entries)):
+        raise ValueError(f"{path}: marked pass, but its registers, margins or failures say otherwise")
+    return txe
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed", required=True, help="seed of the committed build")
@@ -54,10 +67,13 @@ def main():
                         help="flow/hold.py result; every seed needs one")
     parser.add_argument("--fifo", action="append", default=[], metavar="SEED=fifo.json",
                         help="flow/fifo_paths.py result; every seed needs one")
+    parser.add_argument("--txe", action="append", default=[], metavar="SEED=txe.json",
+                        help="flow/txe_path.py result; every seed needs one")
     parser.add_argument("--out", help="Markdown summary")
     args = parser.parse_intermixed_args()
     holds = dict(item.partition("=")[::2] for item in args.hold)
     fifos = dict(item.partition("=")[::2] for item in args.fifo)
+    txes = dict(item.partition("=")[::2] for item in args.txe)
 
     results = {}
     lines = []
@@ -130,6 +146,27 @@ def main():
                          + (f" ({fifo['error']})" if fifo.get("error") else "")
                          + "".join(f"\n  {failure}" for failure in fifo.get("failures", [])[:10]))
         met &= bool(fifo) and fifo["status"] == "pass"
+
+        try:
+            txe = load_txe(txes[seed])
+        except KeyError:
+            lines.append(f"\nseed {seed}: no falling-edge path result")
+            txe = None
+        except (OSError, ValueError) as error:
+            lines.append(f"\nseed {seed}: no falling-edge path result ({error})")
+            txe = None
+        if txe:
+            lines.append("\n| Falling-edge register | Paths | Worst endpoint | Slack on a period ns | Half period ns "
+                         "| Margin ns |\n|---|---|---|---|---|---|")
+            for entry in txe["registers"]:
+                figures = [f"{entry[key]:.3f}" if key in entry else "none"
+                           for key in ("slack_full", "half_period", "margin")]
+                lines.append(f"| {entry['cell']} | {entry.get('paths', 0)} | {entry.get('endpoint', 'none')} | "
+                             + " | ".join(figures) + " |")
+            lines.append(f"\nFalling-edge paths {txe['status']}"
+                         + (f" ({txe['error']})" if txe.get("error") else "")
+                         + "".join(f"\n  {failure}" for failure in txe.get("failures", [])[:10]))
+        met &= bool(txe) and txe["status"] == "pass"
         results[seed] = met
 
     committed = results.get(args.committed, False)

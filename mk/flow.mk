@@ -48,14 +48,15 @@ pack: synth $(PACK_DIR)/.dir
 	$(PYTHON) flow/check_io.py $(PACK_DIR)/packed.json
 
 # Full-size place and route, four seeds side by side (outside CI), each judged on setup,
-# hold (mk/hold.mk) and the FIFO data paths (mk/pnr_fifo.mk). The verdict runs even when
+# hold (mk/hold.mk), the FIFO data paths and the falling-edge paths (mk/pnr_fifo.mk). The verdict runs even when
 # a seed's hold or FIFO check fails.
 pnr: synth $(PNR_DIR)/.dir
 	$(MAKE) -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/done)
-	-$(MAKE) -k -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/hold.done $(PNR_DIR)/seed$(s)/fifo.done)
+	-$(MAKE) -k -j4 $(foreach s,$(SEED) $(OTHER_SEEDS),$(PNR_DIR)/seed$(s)/hold.done $(PNR_DIR)/seed$(s)/fifo.done \
+	  $(PNR_DIR)/seed$(s)/txe.done)
 	$(PYTHON) flow/pnr_report.py --committed $(SEED) --expect-clocks 4 --out $(PNR_DIR)/summary.md \
 	  $(foreach s,$(SEED) $(OTHER_SEEDS),$(s)=$(PNR_DIR)/seed$(s)/report.json --hold $(s)=$(PNR_DIR)/seed$(s)/hold.json \
-	    --fifo $(s)=$(PNR_DIR)/seed$(s)/fifo.json)
+	    --fifo $(s)=$(PNR_DIR)/seed$(s)/fifo.json --txe $(s)=$(PNR_DIR)/seed$(s)/txe.json)
 	$(PYTHON) flow/crossings.py $(PNR_DIR)/seed$(SEED)/report.json $(PNR_DIR)/seed$(SEED)/routed.json \
 	  --out $(PNR_DIR)/crossings.md $(CROSSING_PERIODS)
 

@@ -46,7 +46,17 @@ def main():
                "fifos": [dict(fifo_entry, margin=-0.5)]}, open(fifo_bad, "w"))
     json.dump({"status": "pass", "expected": ["u_up"], "failures": [], "fifos": [dict(fifo_entry, margin=-0.5)]},
               open(fifo_false, "w"))
-    holds = ["--hold", f"1={hold_good}", "--hold", f"2={hold_good}", "--fifo", f"1={fifo_good}", "--fifo", f"2={fifo_good}"]
+    txe_entry = {"cell": "flag$tr_io$IOL", "paths": 1, "endpoint": "q/DI", "slack_full": 13.0, "half_period": 7.5,
+                 "margin": 5.5}
+    txe_good = os.path.join(scratch, "txe_good.json")
+    txe_bad = os.path.join(scratch, "txe_bad.json")
+    txe_false = os.path.join(scratch, "txe_false.json")
+    json.dump({"status": "pass", "failures": [], "registers": [txe_entry]}, open(txe_good, "w"))
+    json.dump({"status": "fail", "failures": ["over"], "registers": [dict(txe_entry, margin=-1.0)]}, open(txe_bad, "w"))
+    json.dump({"status": "pass", "failures": [], "registers": [dict(txe_entry, margin=-1.0)]}, open(txe_false, "w"))
+    txes = ["--txe", f"1={txe_good}", "--txe", f"2={txe_good}"]
+    holds = ["--hold", f"1={hold_good}", "--hold", f"2={hold_good}", "--fifo", f"1={fifo_good}",
+             "--fifo", f"2={fifo_good}"] + txes
 
     # hold case routed twice, capture clock six LUTs late and on time. nextpnr's own hold check
     # blames the wrong flop of the late case and would stop the run, so it is let pass here.
@@ -76,6 +86,25 @@ def main():
                                       "--sdf", fifo_routed + ".sdf", "--quiet",
                                       "--log", os.path.join(scratch, "fifo_cross.log")], 0)]
     setup_library = os.path.join(scratch, "ecp5_setup.lib")
+
+    # falling-edge case: a flag register in its I/O cell on the falling edge, directly and through 20 LUTs
+    falling = {}
+    for name, luts in (("direct", 0), ("late", 20)):
+        netlist, falling[name] = (os.path.join(scratch, f"falling_{name}.{ext}") for ext in ("json", "routed.json"))
+        build_steps += [
+            (f"falling-edge case synthesis, {name}",
+             ["yosys", "-q", "-p", f"read_verilog {CASES}/falling_edge.v; chparam -set LUTS {luts} falling_edge; "
+              f"synth_ecp5 -top falling_edge -json {netlist}"], 0),
+            (f"falling-edge case place and route, {name}",
+             ["nextpnr-ecp5"] + device + ["--json", netlist, "--lpf", f"{CASES}/falling_edge.lpf", "--write",
+                                          falling[name], "--sdf", falling[name] + ".sdf", "--quiet",
+                                          "--log", os.path.join(scratch, f"falling_{name}.log")], 0)]
+
+    def txe(name, expect=1):
+        return [PY, "flow/txe_path.py", "--routed", falling[name], "--sdf", falling[name] + ".sdf",
+                "--lpf", f"{CASES}/falling_edge.lpf", "--liberty", setup_library, "--expect", str(expect),
+                "--work", os.path.join(scratch, f"sta_falling_{name}_{expect}"),
+                "--out", os.path.join(scratch, f"falling_{name}.json")]
 
     def fifo(routed=fifo_routed, sdf=None, liberty=setup_library, name="fifo"):
         return [PY, "flow/fifo_paths.py", "--routed", routed, "--sdf", sdf or routed + ".sdf",
@@ -147,6 +176,9 @@ def main():
         ("FIFO whose RAM cells are missing", fifo(routed=lost_routed, name="fifo_lost"), "violation", lose_rams),
         ("FIFO paths on the hold library, which lacks the write clock arc", fifo(liberty=library, name="fifo_hold"), 1),
         ("FIFO paths with a truncated SDF", fifo(sdf=fifo_truncated, name="fifo_truncated"), 1, truncate_fifo),
+        ("falling-edge path within half a period", txe("direct"), 0),
+        ("falling-edge path through 20 LUTs, inside a period but not half", txe("late"), "violation"),
+        ("falling-edge registers fewer than expected", txe("direct", expect=2), 1),
         ("resources at the limit", [PY, "flow/check_resources.py", f"{CASES}/stat_at_limit.json"], 0),
         ("141 multipliers", [PY, "flow/check_resources.py", f"{CASES}/stat_mult_over.json"], 1),
         ("truncated stat", [PY, "flow/check_resources.py", f"{CASES}/stat_truncated.json"], 1),
@@ -170,13 +202,21 @@ def main():
         ("hold result met with a negative slack", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
                                                    f"2={report_good}", "--hold", f"1={hold_good}", "--hold", f"2={hold_false}"] + holds[4:], 1),
         ("other seed's FIFO paths over bound", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
-                                                f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}",
+                                                f"2={report_good}"] + holds[:4] + txes + ["--fifo", f"1={fifo_good}",
                                                                                    "--fifo", f"2={fifo_bad}"], 1),
         ("seed without a FIFO result", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
-                                        f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}"], 1),
+                                        f"2={report_good}"] + holds[:4] + txes + ["--fifo", f"1={fifo_good}"], 1),
         ("FIFO result passed with a negative margin", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
-                                                       f"2={report_good}"] + holds[:4] + ["--fifo", f"1={fifo_good}",
+                                                       f"2={report_good}"] + holds[:4] + txes + ["--fifo", f"1={fifo_good}",
                                                                                           "--fifo", f"2={fifo_false}"], 1),
+        ("other seed's falling-edge path over half a period",
+         [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}"] + holds[:8]
+         + ["--txe", f"1={txe_good}", "--txe", f"2={txe_bad}"], 1),
+        ("seed without a falling-edge result", [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}",
+                                                f"2={report_good}"] + holds[:8] + ["--txe", f"1={txe_good}"], 1),
+        ("falling-edge result passed with a negative margin",
+         [PY, "flow/pnr_report.py", "--committed", "1", f"1={report_good}", f"2={report_good}"] + holds[:8]
+         + ["--txe", f"1={txe_good}", "--txe", f"2={txe_false}"], 1),
         ("documents", [PY, "flow/check_docs.py"] + sorted(__import__("glob").glob("doc/*.rst")), 0),
         ("malformed document", [PY, "flow/check_docs.py", f"{CASES}/bad_table.rst"], 1),
         ("crossing within bound", [PY, "flow/crossings.py", f"{CASES}/crossing_report.json",
