@@ -351,7 +351,9 @@ usb_clk when its ``usb_txe_n`` is low for that edge. A record is a sequence of
 
 usb_txe_n is captured on the falling edge of usb_clk, half a period before
 the edge at which the chip uses it, so at each edge the subsystem knows
-whether the word on the pins is taken there. It then drives the next word,
+whether the word on the pins is taken there. This needs the chip to change
+usb_txe_n only after a rising edge, also when it stops usb_clk, as a
+synchronous FIFO does. It then drives the next word,
 or the refused word again. The chip takes at most one word per edge, always
 in order, and backpressure never loses, repeats or reorders a word. With the
 chip always ready the bridge moves 66.67 M words/s (133.3 MB/s), more than

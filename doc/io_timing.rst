@@ -217,10 +217,14 @@ registers. TXE# and RXF# change 1.0 to 7.0 ns after the bridge's edge, which is
 earlier than ``usb_clk`` reaches the FPGA's I/O cells, so a rising-edge input
 register would take the flag of the next cycle (hold slack
 1.0 + 0.5 - 0.5 - 5.0 - 0.8 = -4.8 ns). The flags are therefore taken on the
-falling edge in the I/O cell and moved to the rising edge by a fabric register,
-which nextpnr times as a half-cycle path. The core sees the TXE# that the
-bridge used at the edge just passed, which is what the bridge's write rule
-needs.
+falling edge in the I/O cell. That register holds, half a period before each
+rising edge, the TXE# that the bridge uses at that edge, and the bridge's
+logic takes it straight to its rising-edge registers (usb_wr_n, the data
+output registers and its pointers), so it knows at each edge whether the
+word on the pins is taken. These paths have half a period, 7.5 ns. nextpnr
+gives every I/O-cell register a rising clock edge and so checks them against
+a whole period, and ``flow/txe_path.py`` checks them again in OpenSTA on the
+routed design's SDF against half a period, on every seed of ``make pnr``.
 
 ===========================  =========================================  =======
 Path                         Budget                                     Slack
@@ -233,7 +237,7 @@ TXE#, RXF#: hold             T + 1.0 + 0.5 - (T/2 + 0.5 + 5.0) - 0.8    2.7
 
 ``usb_rst_n`` follows the reset pin through the buffers, with no register or
 synchronizer, because the bridge may stop ``usb_clk`` while it is held in
-reset. Nothing reads RXF#, so synthesis removes its register.
+reset. Nothing reads RXF#, so synthesis removes its registers.
 
 SPI register port
 -----------------
