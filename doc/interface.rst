@@ -365,9 +365,11 @@ word, whatever reset comes, except the pin reset. A usb reset, a core reset
 and a loss of PLL lock stop new records at once, but the record in progress
 is driven to its last word, each word again until the chip takes it, and
 only then does the stream restart. The USB I/O registers follow the pin reset
-alone, so they keep driving through a loss of lock. A record whose first word
-is refused as the stream goes down is withdrawn, because the chip has none of
-it. The host therefore never receives a fragment. After a usb reset the
+alone, so they keep driving through a loss of lock. The drive logic sees the
+stream go down through a two-flop synchronizer, so for two more usb_clk edges
+it can still start a record or hold a refused first word. A record whose
+first word the chip has not taken by then is withdrawn, because the chip has
+none of it. The host therefore never receives a fragment. After a usb reset the
 candidate and job-end records not yet finished are sent again, in order and
 with their sequence numbers, and the trace records handed to the bridge and
 not finished are lost (USB_DROPPED). After a core reset or a loss of lock the

@@ -1162,10 +1162,14 @@ A record of which the chip may have taken a word is finished whatever reset
 comes, except the pin reset. The record buffer, the word on the pins and the
 USB I/O registers are cleared by the pin reset alone. A usb reset, a core
 reset or a loss of lock takes the stream down at once: the word FIFO is
-reset and the usb side takes no new words. It drives the record in progress
-to its last word, or withdraws its first word if the chip refuses that one
-as the stream goes down, then drops the rest of its buffer, and only then
-can the stream come back. The host receives the record whole and once.
+reset and the usb side takes no new words. The drive logic sees this through
+a two-flop synchronizer, and a record may start only two edges after its
+last word came in, so a word taken from the FIFO as it was reset is never
+driven, and the usb_wr_n and tristate registers and the logic that tracks
+them always agree. The usb side then drives the record in progress to its
+last word, or withdraws a first word that the chip has not taken, drops the
+rest of its buffer, and only then can the stream come back. The host
+receives the record whole and once.
 
 After a usb reset the finished record counts as completed, so a candidate or
 job-end record is freed and keeps its sequence number, and USB_RESENT counts
