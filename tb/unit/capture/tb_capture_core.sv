@@ -66,7 +66,7 @@ module tb_capture_core;
         .usb_d_o_d    (usb_d_o_d),
         .usb_d_oe_d   (usb_d_oe_d),
         .usb_wr_n_d   (usb_wr_n_d),
-        .usb_txe_n_q  (1'b0),
+        .usb_txe_n_f  (1'b0),
         .usb_rxf_n_q  (1'b1),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),

@@ -59,7 +59,7 @@ module tb_core_smoke;
         .usb_d_o_d    (usb_d_o_d),
         .usb_d_oe_d   (usb_d_oe_d),
         .usb_wr_n_d   (usb_wr_n_d),
-        .usb_txe_n_q  (usb_txe_n),
+        .usb_txe_n_f  (usb_txe_n_f),
         .usb_rxf_n_q  (1'b1),
         .spi_sck      (spi_sck),
         .spi_cs_n     (spi_cs_n),
@@ -86,12 +86,41 @@ module tb_core_smoke;
         end
     endtask
 
-    // Words written to the bridge. While TXE# is high no word is taken.
+    // Pin registers and the bridge chip. The chip moves TXE# just after a
+    // rising edge, to the level that the test asks for, and takes the word
+    // on the pins at an edge where usb_wr_n and its TXE# are low.
+    reg [15:0] usb_d = 16'd0;
+    reg        usb_d_oe = 1'b0;
+    reg        usb_wr_n = 1'b1;
+    reg        txe_pin = 1'b1;
+    reg        usb_txe_n_f = 1'b1;
+    wire       usb_take = usb_wr_n === 1'b0 && usb_d_oe === 1'b1 && txe_pin === 1'b0;
+
+    always @(posedge clk_usb or negedge rst_async_n)
+        if (!rst_async_n) begin
+            usb_d_oe <= 1'b0;
+            usb_wr_n <= 1'b1;
+        end else begin
+            usb_d    <= usb_d_o_d;
+            usb_d_oe <= usb_d_oe_d;
+            usb_wr_n <= usb_wr_n_d;
+        end
+
+    always @(posedge clk_usb)
+        txe_pin <= #2000 usb_txe_n;
+
+    always @(negedge clk_usb or negedge rst_async_n)
+        if (!rst_async_n)
+            usb_txe_n_f <= 1'b1;
+        else
+            usb_txe_n_f <= txe_pin;
+
+    // Words taken by the chip. While TXE# is high no word is taken.
     reg [15:0] usb_words [0:255];
     integer    usb_count = 0;
     always @(posedge clk_usb)
-        if (rst_async_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
-            usb_words[usb_count & 255] <= usb_d_o_d;
+        if (rst_async_n && usb_take) begin
+            usb_words[usb_count & 255] <= usb_d;
             usb_count <= usb_count + 1;
         end
 
@@ -106,18 +135,18 @@ module tb_core_smoke;
     integer    good_candidates = 0;
     integer    bad_records = 0;
     always @(posedge clk_usb)
-        if (rst_async_n && !usb_wr_n_d && usb_d_oe_d && !usb_txe_n) begin
+        if (rst_async_n && usb_take) begin
             if (rec_left == 0) begin
-                rec_header = usb_d_o_d;
-                rec_left = usb_d_o_d == 16'hA5C1 ? 12 : usb_d_o_d == 16'hA5C2 ? 6 : 1;
+                rec_header = usb_d;
+                rec_left = usb_d == 16'hA5C1 ? 12 : usb_d == 16'hA5C2 ? 6 : 1;
                 rec_sum = 16'd0;
                 rec_word = 0;
             end
             if (rec_word == 1)
-                rec_sequence = usb_d_o_d;
+                rec_sequence = usb_d;
             if (rec_word == 2)
-                rec_status = usb_d_o_d;
-            rec_sum = rec_sum + usb_d_o_d;
+                rec_status = usb_d;
+            rec_sum = rec_sum + usb_d;
             rec_word = rec_word + 1;
             rec_left = rec_left - 1;
             if (rec_left == 0) begin

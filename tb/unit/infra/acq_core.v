@@ -24,7 +24,7 @@ module acq_core (
     output [15:0] usb_d_o_d,
     output        usb_d_oe_d,
     output        usb_wr_n_d,
-    input         usb_txe_n_q,
+    input         usb_txe_n_f,
     input         usb_rxf_n_q,
     input         spi_sck,
     input         spi_cs_n,
@@ -166,18 +166,18 @@ module acq_core (
 
   acq_usb_bridge u_usb (
     .clk_core(clk_core), .rst_core_n(rst_core_n),
-    .clk_usb(clk_usb), .rst_usb_n(rst_usb_n),
+    .clk_usb(clk_usb), .rst_usb_n(rst_usb_n), .rst_pin_n(rst_pin_n),
     .rec_valid(1'b1), .rec_ready(rec_ready), .rec_data(rec_word),
     .rec_last(rec_pos == 4'd11), .resent(resent), .dropped(dropped),
     .tr_valid(1'b0), .tr_ready(tr_ready), .tr_data(16'd0), .tr_last(1'b0),
     .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d),
-    .usb_txe_n_q(usb_txe_n_q));
+    .usb_txe_n_f(usb_txe_n_f));
 
   // the bridge never reads from the USB FIFO
   wire unused_rxf = usb_rxf_n_q;
 
   // no RESET_CAUSE register here
-  wire [1:0] unused_reset_sources = {rst_pin_n, pll_lock};
+  wire unused_lock = pll_lock;
 
   // SPI loop-back
   wire [2:0] spi_s;

@@ -6,6 +6,7 @@ module acq_usb_bridge (
     input         rst_core_n,
     input         clk_usb,
     input         rst_usb_n,
+    input         rst_pin_n,
     input         rec_valid,
     output        rec_ready,
     input  [15:0] rec_data,
@@ -17,7 +18,7 @@ module acq_usb_bridge (
     output [15:0] usb_d_o_d,
     output        usb_d_oe_d,
     output        usb_wr_n_d,
-    input         usb_txe_n_q,
+    input         usb_txe_n_f,
     output reg    resent,
     output reg    dropped
 );
