@@ -122,5 +122,5 @@ infra-pnr: infra-pack
 
 # each check above must fail on a copy with a planted bug
 infra-selftest:
-	$(call infra_run,$(PYTHON) $(INFRA_TB)/selftest.py,$(INFRA_BUILD)/selftest.log)
+	$(call infra_run,$(PYTHON) $(INFRA_TB)/selftest.py $(INFRA_BUILD)/selftest,$(INFRA_BUILD)/selftest.log)
 

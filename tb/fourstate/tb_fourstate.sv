@@ -83,11 +83,18 @@ module tb_fourstate;
     check(unknown == 0, $sformatf("%0d samples with an unknown control output", unknown));
     $display("%0d samples of the control outputs, %0d unknown", samples, unknown);
 
-    // Loss of PLL lock for 2 us: a reset like the pin's, except usb_rst_n
+    // Loss of PLL lock for 2 us: a reset like the pin's, except usb_rst_n.
+    // The USB I/O registers follow the pin reset alone, so usb_d is released
+    // at the next usb_clk edge and not with the pad delay (3.5 ns) alone. The
+    // loss comes 1 ns after a usb_clk edge to show the difference.
     samples = 0;
     clear_seen = 0;
+    check(usb_d !== 16'hzzzz && usb_wr_n === 1'b1, "stream up: usb_d driven, usb_wr_n high");
+    @(posedge usb_clk) #1000;
     force dut.pll_lock = 1'b0;
-    #100000;
+    #5000;
+    check(usb_d !== 16'hzzzz, "lock lost: usb_d held until the next usb_clk edge");
+    #94000;
     check_reset("lock lost");
     check(usb_rst_n === 1'b1, "lock lost: usb_rst_n stays high");
     #1900000;
@@ -100,8 +107,11 @@ module tb_fourstate;
     check(samples > 1000 && unknown == 0, $sformatf("lock back: %0d samples, %0d unknown", samples, unknown));
 
     // Pin reset for 2 us: the same, with usb_rst_n low
+    @(posedge usb_clk) #1000;
     rst_n_pin = 0;
-    #100000;
+    #5000;
+    check(usb_wr_n === 1'b1 && usb_d === 16'hzzzz && usb_rst_n === 1'b0, "pin reset: USB pins idle at once");
+    #94000;
     check_reset("pin reset");
     check(usb_rst_n === 1'b0, "pin reset: usb_rst_n low");
     #1900000;

@@ -8,12 +8,15 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-WORK = os.path.join(ROOT, "build", "infra", "selftest")
+WORK = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else os.path.join(ROOT, "build", "infra", "selftest")
 IVERILOG = ["iverilog", "-g2012", "-Wno-timescale"]
 
 CROSS = ["rtl/core/acq_async_fifo.v", "rtl/core/acq_sync2.v", "rtl/core/acq_reset_sync.v"]
 CELLS = ["rtl/fpga/acq_sram_1r1w.v", "rtl/fpga/acq_sram_1rw.v",
          "rtl/fpga/acq_icg.v", "rtl/fpga/acq_clkdiv2.v"]
+
+USB_TB = "tb/unit/infra/tb_usb_bridge.v"
+USB = ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS
 
 TOP = ["tb/sim/ecp5_prims.v", "tb/sim/zbt_sram.v", "rtl/fpga/acq_top.v",
        "rtl/fpga/acq_sram_1r1w.v", "rtl/core/acq_sram_ctrl.v", "rtl/core/acq_usb_bridge.v",
@@ -45,17 +48,30 @@ MUTANTS = [
     ("no room margin", "tb/unit/infra/tb_sram_ctrl.v",
      ["tb/sim/zbt_sram.v", "rtl/core/acq_sram_ctrl.v"] + CROSS,
      "rtl/core/acq_sram_ctrl.v", "+ BURST + 2 <= RD_DEPTH", "+ 8 <= RD_DEPTH"),
-    ("rejected word not sent again", "tb/unit/infra/tb_usb_bridge.v",
-     ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
-     "rtl/core/acq_usb_bridge.v", "      if (accepted)\n        head <= head + 2'd1;",
-     "      if (flight[1])\n        head <= head + 2'd1;"),
+    ("refused word not driven again", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v",
+     "  wire        hold     = on_pins && usb_txe_n_f;\n  wire        acc      = on_pins && !usb_txe_n_f;",
+     "  wire        hold     = 1'b0;\n  wire        acc      = on_pins;"),
+    ("refused header left on the pins when the stream goes down", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v", "wire        drive    = hold ? (live || mid) : nxt_go;",
+     "wire        drive    = hold ? 1'b1 : nxt_go;"),
+    ("record driven before its last word is in the buffer", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v", "        if (word[16])\n          ep <= wp + 6'd1;",
+     "        ep <= wp + 6'd1;"),
+    ("finisher reset by the core reset", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v", ".rst_async_n(rst_pin_n), .rst_n(fin_rst_n)",
+     ".rst_async_n(rst_pin_n & rst_core_n), .rst_n(fin_rst_n)"),
+    ("usb-side buffer kept through a usb reset", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v", "        wp <= rp;\n        ep <= rp;\n", ""),
+    ("record finished after a core reset counted", USB_TB, USB,
+     "rtl/core/acq_usb_bridge.v", "wire count_last = acc_last_q && armed;",
+     "wire count_last = acc_last_q;"),
     ("forwarded clock edge-aligned", "tb/unit/infra/tb_infra_top.sv", TOP,
      "rtl/fpga/acq_top.v", ".CLKOS_CPHASE(6),\n    .CLKOS_FPHASE(4),",
      ".CLKOS_CPHASE(5),\n    .CLKOS_FPHASE(0),"),
     ("chip enable not reset", "tb/unit/infra/tb_infra_top.sv", TOP,
      "rtl/core/acq_sram_ctrl.v", "      sram_ce_n_d <= 1'b1;\n", ""),
-    ("restart from the send pointer", "tb/unit/infra/tb_usb_bridge.v",
-     ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS,
+    ("restart from the send pointer", USB_TB, USB,
      "rtl/core/acq_usb_bridge.v", "send_ptr     <= free_ptr;", "send_ptr     <= send_ptr;"),
 ]
 

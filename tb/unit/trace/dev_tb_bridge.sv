@@ -29,16 +29,20 @@ module dev_tb_bridge;
     wire        resent, dropped;
     wire [15:0] usb_d_o_d;
     wire        usb_d_oe_d, usb_wr_n_d;
-    reg         usb_txe_n_q = 1;
+    reg         usb_txe_n_f = 1;
 
     acq_usb_bridge dut (
         .clk_core(clk_core), .rst_core_n(rst_core_n), .clk_usb(clk_usb), .rst_usb_n(rst_usb_n),
+        .rst_pin_n(1'b1),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data), .rec_last(rec_last),
         .tr_valid(tr_valid), .tr_ready(tr_ready), .tr_data(tr_data), .tr_last(tr_last),
         .resent(resent), .dropped(dropped),
-        .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d), .usb_txe_n_q(usb_txe_n_q));
+        .usb_d_o_d(usb_d_o_d), .usb_d_oe_d(usb_d_oe_d), .usb_wr_n_d(usb_wr_n_d), .usb_txe_n_f(usb_txe_n_f));
 
-    // Pin registers and the bridge chip, which a usb reset does not reach
+    // Pin registers and the bridge chip, which a usb reset does not reach.
+    // The chip moves TXE# 2 ns after a rising edge and takes the word on the
+    // pins at the next edge if TXE# and usb_wr_n are low there. The
+    // falling-edge register holds TXE# for the coming edge.
     reg  [15:0] pad_d = 0;
     reg         pad_wr_n = 1;
     reg         txe_n = 1;
@@ -50,10 +54,12 @@ module dev_tb_bridge;
             host[host_words] = pad_d;
             host_words = host_words + 1;
         end
-        pad_d       <= #1500 usb_d_o_d;
-        pad_wr_n    <= #1500 usb_wr_n_d;
-        usb_txe_n_q <= txe_n;
+        pad_d    <= usb_d_o_d;
+        pad_wr_n <= usb_wr_n_d;
     end
+
+    always @(negedge clk_usb)
+        usb_txe_n_f <= txe_n;
 
     integer txe_mode = 0, txe_left = 0;
     always @(posedge clk_usb) begin
@@ -94,7 +100,7 @@ module dev_tb_bridge;
             end
         end
         #1;
-        // One record start in 100 cycles leaves the bridge room for trace at one word every three usb_clk cycles
+        // One record start in 100 cycles, with trace words in every other cycle
         if (!rec_valid || rec_ready) begin
             rec_valid = cand_on && ($urandom % 100 < 1 || cand_pos != 0);
             case (cand_pos)
@@ -215,6 +221,7 @@ module dev_tb_bridge;
         check(dropped_count > 0 && trace_got > 500, "trace records both lost and received");
         check(late_trace == 0, $sformatf("no trace record started while a candidate record waits (%0d)", late_trace));
         check(open_max <= 8, $sformatf("at most eight incomplete trace records (%0d)", open_max));
+        check(skipped == 0, $sformatf("no word at the host outside a whole record (%0d)", skipped));
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
