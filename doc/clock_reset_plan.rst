@@ -461,15 +461,19 @@ below show parts of them.
 * ``make fourstate`` (Icarus, ``acq_top`` with the real core) samples the
   SRAM and USB control outputs and irq_n on every sram_clk edge from the
   pin release to 40 us after it, with every clock running, and checks that
-  none is unknown. It then forces the PLL's LOCK low for 2 us and checks
-  that every domain is in reset, that the SRAM controls, usb_wr_n and irq_n
-  are high, that spi_miso, usb_d and sram_dq are released and that usb_rst_n
-  stays high. 30 us after LOCK returns every domain is out of reset, the
-  accumulator has been cleared again, the SRAM controller runs and no
-  control output is unknown. A 2 us pin reset at the end must take
-  usb_rst_n low and release it with the pin. It ends ``16 passed,
-  0 failed``, and a copy of ``acq_top`` whose domains ignore LOCK fails four
-  of its checks, and one whose usb_rst_n follows LOCK fails one. It does not
+  none is unknown. It then forces the PLL's LOCK low for 2 us, 1 ns after a
+  usb_clk edge, and checks that usb_d is still driven 5 ns later, because
+  the USB I/O registers follow the pin reset alone. 100 ns after the loss
+  every domain must be in reset, the SRAM controls, usb_wr_n and irq_n
+  high, spi_miso, usb_d and sram_dq released and usb_rst_n still high. 30 us
+  after LOCK returns every domain is out of reset, the accumulator has been
+  cleared again, the SRAM controller runs and no control output is unknown.
+  A 2 us pin reset at the end must take usb_wr_n high, release usb_d and take
+  usb_rst_n low within 5 ns, and release usb_rst_n with the pin. It ends
+  ``19 passed, 0 failed``. A copy of ``acq_top`` whose domains ignore LOCK
+  fails four of its checks, one whose usb_rst_n follows LOCK fails one, one
+  whose USB I/O registers are reset by the loss of lock fails one, and one
+  whose USB I/O registers have no reset fails one. It does not
   look at the ports during the power-up reset, nor at the ports during a
   job, because no SPI frame is sent.
 * In the top-level testbench the reset is applied at the pin once, at the

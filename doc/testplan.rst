@@ -2385,6 +2385,16 @@ SRAM and USB control outputs and irq_n on every sram_clk edge, and then drops
 LOCK for 2 us and holds the pin low for 2 us. The clock and reset plan (What
 was run) lists its checks.
 
+The USB I/O registers follow the pin reset alone, so at a loss of lock the
+USB pins reach their idle levels at usb_clk edges rather than at once. The
+run drops LOCK and lowers the pin 1 ns after a usb_clk edge and looks 5 ns
+later, before the next edge and after the 3.5 ns pad delay of the I/O cell
+models. ``usb_d`` must still be driven after the loss of lock and must be
+released, with ``usb_wr_n`` high and ``usb_rst_n`` low, after the pin reset.
+The run ends ``19 passed, 0 failed``. A copy of ``acq_top`` whose USB I/O
+registers are reset by the loss of lock fails the first of these checks,
+and one whose USB I/O registers have no reset fails the second.
+
 It cannot take a missing ADC clock. Without adc_clk the ADC-side flops stay
 unknown from a race at time zero between their initial values and the
 asynchronous reset in the event-driven simulator, which says nothing about
@@ -2415,6 +2425,154 @@ a stopped usb_clk                                 usb_clk_stop
 the bridge refusing words (TXE high)              every test (random TXE), usb_record and
                                                   the bridge protocol tests
 ================================================  ==========================================
+
+USB bridge unit tests
+---------------------
+
+``make infra-test`` runs ``acq_usb_bridge`` alone in Icarus
+(``tb/unit/infra/tb_usb_bridge.v``) with clk_core at 49.15 MHz and usb_clk at
+66.67 MHz. The bench models the I/O registers of ``acq_top``, reset by the
+pin reset alone, and a 245 chip that moves TXE# 2 ns after a rising edge. The
+chip takes the word on the pins at an edge where the registered ``usb_wr_n``
+and its TXE# are low, and ``usb_txe_n_f`` is taken on the falling edge, as
+in the device. The host keeps every word taken and the time at which it was
+first offered on the pins.
+
+Candidate records are 6 to 20 words long (header A5C1, sequence number,
+length, payload, checksum) and trace records 8 words (header A5C3). A record
+cut at the source by a core reset is abandoned and its number is never used
+again. The run goes through these phases:
+
+#. trace records at one word per core cycle with the chip always ready
+   (40 us measured), then candidate records offered in every core cycle
+   (40 us measured)
+#. TXE# held high until the candidate buffer is full
+#. 60 intervals of 20 to 80 us with short, long (up to 3,000 cycles) and
+   single-cycle TXE# patterns, and a usb reset of 1 to 5 usb_clk cycles in
+   about half of them
+#. four usb resets and four core resets in mid-record, three of each with a
+   header refused on the pins and TXE# held high through the reset, and one
+   more core reset in mid-record followed by a second buffer fill
+#. a pin reset in mid-record, then a drain of 200 us.
+
+At the end the host scans its words the way the interface specification's
+parser does and starts anew after the pin reset, where the tail of the cut
+record is discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Check
+   * - Order and rate
+     - Records arrive in order with no word outside a whole record and none
+       repeated. A refused word is on the pins again at the next edge. Inside
+       a record a word is on the pins at every edge, and with TXE# low every
+       such edge takes one. Trace records leave at one per 8 core cycles
+       (within 2 %) and candidate words at one per core cycle (within 3 %,
+       with the buffer never full).
+   * - Whole records
+     - No record's first word is offered before its last word was taken by
+       the core side.
+   * - Usb reset
+     - The record on the pins is finished whole and the next record is the
+       one after it, which shows that the finished record counted as
+       complete and the rest were sent again. A refused header is withdrawn
+       and sent again whole. USB_RESENT pulses exactly once for each record
+       that a usb reset found on the pins.
+   * - Core reset
+     - The record on the pins is finished whole and is followed by the first
+       record sent after the reset. It raises no USB_RESENT. After such a
+       reset the buffer again takes exactly 1,024 words (BUF_DEPTH) with the
+       chip not ready. No record is lost except one sent before a core or
+       pin reset.
+   * - Stream down
+     - From the second edge after a usb or core reset no record starts, and
+       between records ``usb_wr_n`` is high and ``usb_d`` released. No record
+       word is taken in a core reset.
+   * - Pin reset
+     - ``usb_wr_n_d`` is high and ``usb_d_oe_d`` low at once and stay so
+       through the reset. The first record after it is the first sent
+       after it.
+
+The run ends ``231 passed, 0 failed`` in about 6 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Measured
+     - Value
+   * - Trace records, chip ready
+     - 246 in 1,966 core cycles (one per 7.99)
+   * - Candidate words, chip ready
+     - 1,969 in 1,966 core cycles (49.2 M words/s)
+   * - Edges inside a record that took a word, chip ready
+     - 1,720 of 1,720 (trace), 1,811 of 1,811 (candidates)
+   * - Buffer fill with TXE# high, after power-up and after a core reset in
+       mid-record
+     - 1,024 and 1,024 words
+   * - Candidate records sent and found
+     - 7,363 and 7,252 (the rest lost to core and pin resets)
+   * - Host words and fragment words
+     - 96,640 and 0
+   * - Usb resets, records cut on the pins, USB_RESENT pulses
+     - 32, 25 and 25
+   * - Words taken while the stream was down, headers withdrawn
+     - 33 and 10
+
+``make infra-selftest`` (outside CI) plants one fault at a time in a copy of
+the bridge and expects the bench to fail. Every fault below is caught, and
+the table gives the checks that fail.
+
+=============================================  ===============================================
+Fault in the bridge                            Failing checks (among others)
+=============================================  ===============================================
+refused word not driven again                  refused word driven again, fragments, order
+refused header left on the pins when the       ``usb_wr_n`` high while the stream is down,
+stream goes down                               USB_RESENT count, withdrawn record
+record driven before its last word is in the   record offered before its last word, a word at
+buffer                                         every edge inside a record
+finisher reset by the core reset               record cut by a core reset finished whole,
+                                               fragments
+finisher not reset by the pin                  bridge outputs idle in a pin reset, rates
+usb-side buffer kept through a usb reset       records after the reset, USB_RESENT count
+record finished after a core reset counted     first record after a core reset
+record finished after a usb reset not counted  records repeated, USB_RESENT count
+new record started while the stream is down    no record started while the stream is down,
+                                               ``usb_d`` released while the stream is down
+``usb_d`` driven while the stream is down      ``usb_d`` released while the stream is down,
+                                               bridge outputs idle in a pin reset
+record word taken in core reset                no word taken in core reset
+candidate word read every other cycle          candidate word rate, buffer fill
+one trace record open at a time                trace record rate
+USB_DROPPED raised without a loss              USB_DROPPED stays low
+trace record end lost in the crossing          every trace record arrived
+restart from the send pointer                  next record after a usb reset, fragments
+=============================================  ===============================================
+
+The bench has weaknesses. It runs one seed. It sends trace records only
+while no reset comes, so trace records cut by a reset and counted in
+USB_DROPPED are left to the trace bridge bench below and to the top-level
+trace tests. A loss of lock reaches the bridge as a usb and core reset
+together, and the bench does not apply that case, nor a usb reset and a core
+reset that overlap.
+
+``make trace-dev`` (outside CI) runs ``tb/unit/trace/dev_tb_bridge.sv`` in
+Verilator with the same chip model, 12-word candidate records, trace records
+at up to one word per core cycle and random usb resets. Beside the ordering
+and USB_DROPPED checks it requires that no word at the host lies outside a
+whole record. Its run ends ``7 passed, 0 failed`` with 770 of 770 candidate
+records received, 5,774 of 5,907 trace records received, 133 USB_DROPPED
+pulses, 29 USB_RESENT pulses in 35 resets and no skipped word. With the
+refused-word fault above it fails three checks, among them 23,085 skipped
+words.
+
+The core benches that see the USB pins (``tb_core_smoke.sv`` in ``make
+control-smoke`` and ``tb_capture_core.sv`` in ``make capture-test``) use the
+same rule. The smoke bench's chip takes words from the output registers with
+TXE# from the falling-edge register, and the capture bench keeps TXE# low.
 
 Jerk term unit tests
 --------------------
