@@ -369,7 +369,9 @@ alone, so they keep driving through a loss of lock. The drive logic sees the
 stream go down through a two-flop synchronizer, so for two more usb_clk edges
 it can still start a record or hold a refused first word. A record whose
 first word the chip has not taken by then is withdrawn, because the chip has
-none of it. The host therefore never receives a fragment. After a usb reset the
+none of it. The host therefore never receives a fragment. A record in
+progress holds the stream down until the chip has taken its last word, so
+with a chip that takes no more words only the pin reset ends it. After a usb reset the
 candidate and job-end records not yet finished are sent again, in order and
 with their sequence numbers, and the trace records handed to the bridge and
 not finished are lost (USB_DROPPED). After a core reset or a loss of lock the
