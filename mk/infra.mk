@@ -26,7 +26,7 @@ define infra_run
 endef
 
 .PHONY: infra-lint infra-test infra-pins infra-pins-check infra-pack infra-pnr infra-ooc infra-selftest
-.PHONY: infra-test-libcells infra-test-fifo infra-test-sram infra-test-usb infra-test-top
+.PHONY: infra-test-libcells infra-test-fifo infra-test-sram infra-test-usb infra-test-usb-rules infra-test-top
 
 lint: infra-lint
 unit: infra-test
@@ -39,7 +39,7 @@ infra-lint:
 	$(VERILATOR) --lint-only -Wall --timescale-override 1ps/1ps --top-module acq_top tb/sim/lint.vlt $(INFRA_TOP) \
 	  $(INFRA_CORE) tb/sim/ecp5_prims.v
 
-infra-test: infra-test-libcells infra-test-fifo infra-test-sram infra-test-usb infra-test-top
+infra-test: infra-test-libcells infra-test-fifo infra-test-sram infra-test-usb infra-test-usb-rules infra-test-top
 
 infra-test-libcells:
 	@mkdir -p $(INFRA_BUILD)/libcells
@@ -60,6 +60,22 @@ infra-test-usb:
 	@mkdir -p $(INFRA_BUILD)/usb
 	$(IVERILOG) -o $(INFRA_BUILD)/usb/tb.vvp $(INFRA_TB)/tb_usb_bridge.v $(INFRA_USB)
 	$(call infra_run,vvp -n $(INFRA_BUILD)/usb/tb.vvp,$(INFRA_BUILD)/usb/test.log)
+
+# The split case lands a usb reset 1 ns before an edge with 2 ns more route
+# to the I/O cells than to the bridge's own flops.
+INFRA_USB_RULES := cut_usb cut_usb+early cut_core+early lock+early pin stop_withdraw rate \
+                   stress+seed=1 stress_all+seed=2 split+route=2000
+
+infra-test-usb-rules:
+	@mkdir -p $(INFRA_BUILD)/usb_rules
+	$(IVERILOG) -o $(INFRA_BUILD)/usb_rules/tb.vvp $(INFRA_TB)/tb_usb_rules.v $(INFRA_USB)
+	@status=0; for run in $(INFRA_USB_RULES); do \
+	  args=$$(echo "+test=$$run" | sed 's/+\([a-z]\)/ +\1/g; s/^ //'); log=$(INFRA_BUILD)/usb_rules/$$(echo $$run | tr '+=' '__').log; \
+	  vvp -n $(INFRA_BUILD)/usb_rules/tb.vvp $$args > $$log 2>&1 || status=1; \
+	  printf '%-22s %s\n' "$$run" "$$(grep -E 'passed, [0-9]+ failed' $$log || echo 'no result line')"; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAILED: $(INFRA_BUILD)/usb_rules"; exit 1; fi
 
 # top level through the ECP5 models, at the nominal clocks and two other
 # ratios, and a short four-state run
