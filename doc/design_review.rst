@@ -646,3 +646,157 @@ out and the design already handled.
      - USB_RESENT counts a cut record when its last word is taken after
        the release, however many resets it took.
      - protocol model (broken variant 20); ``usb_cut_twice``
+
+Review of the bridge that drives one word per edge
+--------------------------------------------------
+
+The bridge now drives one word per usb_clk edge, decides at each edge from
+the falling-edge TXE# register whether the chip took the word on the pins,
+gathers each record whole in a 32-word buffer on the usb side and finishes a
+record that the chip has started through a usb reset, a core reset or a loss
+of lock. Its RTL, its use in the core and the USB I/O cells of the top level
+were read against these rules. Each suspected fault was then worked through
+in a directed simulation of the bridge alone (Icarus), with a chip model that
+takes the word on the pins at an edge with WR# low and TXE# low and checks at
+every edge that the bridge counted the same take. The cases that became tests
+run under ``infra-test-usb-rules``. Faults that can only appear through route
+skew were shown with a transport delay in the testbench or in a copy of the
+bridge, as noted in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - ``live`` is cleared by an asynchronous reset (a usb reset, a core
+       reset or a loss of lock, none of them timed to usb_clk) and feeds the
+       bridge's ``on_pins`` flop and, through the I/O cells, the usb_wr_n
+       and tristate registers. Their routes differ, so a reset that lands
+       just before an edge at which a first word is withdrawn or a record
+       starts can be seen by one side and not by the other. With the I/O
+       cells 2 ns further away and the reset 1 ns before the edge, the
+       header stays on the pins while the bridge withdraws it. The chip
+       takes it ("chip takes the word on the pins, the bridge counts it not
+       taken") and the host receives a stray header ahead of the resent
+       record (37 words for 36). With ``on_pins`` 2 ns further away instead
+       (a copy of the bridge), the pins withdraw the header while the bridge
+       counts it taken. The bridge then drives the other 11 words and counts
+       the record complete, so candidate record 0 reaches the host without
+       its header, is freed from the candidate buffer and is counted in
+       USB_RESENT. A split between the tristate and usb_wr_n registers puts
+       a word on the wire with usb_d released.
+     - Clear ``live`` only at a usb_clk edge, from the stream reset passed
+       through two flops that only the pin reset clears, so that every
+       register that follows it sees one value. The core's view of the
+       stream and the FIFO reset can keep the asynchronous path, because a
+       split there only touches a record still being gathered, which is
+       dropped before the stream comes back.
+     - ``infra-test-usb-rules`` run ``split``, fails on the bridge as built
+   * - B2
+     - medium
+     - The half-cycle path from the falling-edge TXE# register is not timed.
+       nextpnr gives every IOLOGIC register a rising clock edge whatever its
+       clock inversion, so the paths from the TXE# register are checked
+       against a full 15.0 ns. The path now runs through two LUT levels to
+       the 17 data and WR# output registers and about 30 fabric flops. An
+       out-of-context run of the bridge with the USB I/O cells of the top
+       level reports no falling-edge path at all. With the same register
+       left in the fabric, nextpnr reports 3.33, 3.41 and 3.71 ns against
+       7.5 ns on seeds 1 to 3. The figure in the full device is not known,
+       and the I/O timing budget (USB bridge) states that nextpnr times this
+       path as a half-cycle path.
+     - Check this path in the routed timing of every release against half
+       a period less the I/O register figures (for example by timing the
+       IOLOGIC register on the falling edge in the routed STA), and correct
+       the budget's text.
+     - out-of-context runs only
+   * - B3
+     - medium
+     - Lint and several testbenches still use the previous ports. ``make
+       infra-lint`` stops with "Pin not found: 'usb_txe_n_q'" in the core
+       stand-in and "Pin not found: 'usb_txe_n_f'" in acq_top, and
+       ``infra-test-usb`` does not elaborate ("port usb_txe_n_q is not a
+       port"). The control and capture testbenches that build acq_core, the
+       trace unit's bridge testbench and the control unit's bridge model
+       also connect ``usb_txe_n_q`` (read, not run). CI cannot pass.
+     - Move them to ``usb_txe_n_f`` and ``rst_pin_n``. The old bridge
+       testbench checks one word every three clocks and must be rewritten
+       to the new rules.
+     - ``infra-lint``, ``infra-test-usb``
+   * - B4
+     - medium
+     - The top-level bridge tests and the protocol model still describe the
+       previous rules. Of 14 top-level bridge tests run, 10 fail:
+       ``usb_cut_replay``, ``usb_cut_twice``, ``usb_cand_priority``,
+       ``usb_reset_on_pins``, ``usb_last_rejected``, ``usb_restart_lost``,
+       ``usb_cut_job_end``, ``usb_reset_stopped``, ``usb_cut_trace`` and
+       ``usb_lost_count``. The failures read are in the tests' own
+       assumptions (one word every three clocks, the old FIFO depth, the
+       replay of a cut record, usb_wr_n high at once in a usb reset), and
+       none was traced to a fault against the new rules. The bridge's
+       protocol model still resolves a word two edges late and replays cut
+       records, so the finishing rule was not model-checked before its RTL.
+     - Rewrite the tests and the model to the new rules, keeping each
+       earlier counterexample as a case.
+     - ``toptb-full``, ``make model``
+   * - B5
+     - low
+     - The TXE# register keeps the level it took at the last falling edge
+       before usb_clk stops. If the chip changes TXE# while usb_clk is
+       stopped after a falling edge, the first edge after the restart is
+       judged on the stale level. In a directed run with the first word
+       refused, the chip takes the header at that edge while the bridge
+       drives it again, so the host receives the header twice.
+     - The interface specification must state that TXE# changes only after
+       a rising usb_clk edge, a stop included, and the budget must list it
+       as an assumed figure of the chip. The bridge cannot see a stopped
+       clock, so there is no RTL fix.
+     - directed run only
+   * - B6
+     - low
+     - usb_d stays driven for one edge after a withdrawal, and after the
+       last word of a record finished while the stream is down, because the
+       tristate register follows ``live || mid || on_pins``. The chip never
+       drives usb_d (usb_oe_n is held high), so nothing contends.
+     - State the one-edge tail in the interface specification.
+     - ``infra-test-usb-rules`` run ``stop_withdraw`` (prints it)
+   * - B7
+     - low
+     - On the core side, ``fifo_ready`` falls through four asynchronous
+       clears after the clk_core register that requests a usb or core
+       reset. If that chain reached past the next clk_core edge, the trace
+       unit and the bridge could disagree about a handshake, which sends a
+       trace record without its first word or swallows the next one. The
+       constraints block reset paths, so nothing bounds the chain. This was
+       not demonstrated.
+     - Bound the chain in the routed checks, or take the drop of
+       ``fifo_ready`` from a register on clk_core.
+     - none
+   * - B8
+     - note
+     - A usb or core reset cannot clear a chip that never takes the word on
+       the pins, because the stream stays down until the record is
+       finished. Only the pin reset recovers it.
+     - State it in the specification with the reset rules.
+     - documents only
+   * - B9
+     - none
+     - No fault was found in these: order and completeness through usb
+       resets, core resets, losses of lock and stopped usb_clk with random
+       backpressure (six seeds of each random run, 13 to 37 usb resets and
+       up to 23 core resets each), the count widths (7-bit candidate count
+       for 64 records, 4-bit trace count with at most 8 open, 3-bit resent
+       count, 5-bit lost count with at most 8 added per restart), overflow
+       and deadlock of the 32-word buffer (records of at most 12 words, a
+       record still arriving is dropped before the stream returns), the
+       release order (the finisher two edges before the stream, counts
+       final two flops before the core sees the stream up) and the trace
+       rate (8.00 core cycles per record with the chip always ready).
+     - None needed.
+     - ``infra-test-usb-rules``
