@@ -65,7 +65,9 @@ module acq_usb_bridge #(
 
   wire [16:0] buf_rdata;
   wire        buf_read;
-  wire        fifo_ready;
+  reg         fifo_ready;
+  wire        fifo_w_ready;
+  wire [4:0]  fifo_used;
   wire        usb_up;
   wire        sending = usb_up && !restart;
 
@@ -158,8 +160,10 @@ module acq_usb_bridge #(
       trace_pushed <= 4'd0;
       lost_left    <= 5'd0;
       fifo_enable  <= 1'b0;
+      fifo_ready   <= 1'b0;
     end else begin
       fifo_enable <= sending;
+      fifo_ready  <= fifo_w_ready && (fifo_used <= 5'd14);
 
       if (accept)
         wr_ptr <= wr_ptr + 1'b1;
@@ -233,13 +237,15 @@ module acq_usb_bridge #(
 
   // The write side is held in reset until the core has seen the stream go
   // down and restarted, so no word of a record cut by the reset gets in.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // The usb side resets the FIFO at any time, so its ready can fall between
+  // two clk_core edges. The bridge and the trace unit act on a registered
+  // copy instead (room for two words), and a word pushed as the FIFO goes
+  // into reset belongs to a record that the reset cuts anyway.
   acq_async_fifo #(.WIDTH(18), .DEPTH(16), .ABITS(4)) u_words (
-    .wclk(clk_core), .wrst_n(rst_core_n && fifo_enable), .w_valid(push), .w_ready(fifo_ready), .w_data(push_word),
-    .w_used(),
+    .wclk(clk_core), .wrst_n(rst_core_n && fifo_enable), .w_valid(push), .w_ready(fifo_w_ready), .w_data(push_word),
+    .w_used(fifo_used),
     .rclk(clk_usb), .rrst_n(stream_live),
     .r_valid(word_valid), .r_ready(word_take), .r_data(word));
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // usb side
 
