@@ -691,13 +691,15 @@ bridge, as noted in each row.
        its header, is freed from the candidate buffer and is counted in
        USB_RESENT. A split between the tristate and usb_wr_n registers puts
        a word on the wire with usb_d released.
-     - Clear ``live`` only at a usb_clk edge, from the stream reset passed
-       through two flops that only the pin reset clears, so that every
-       register that follows it sees one value. The core's view of the
-       stream and the FIFO reset can keep the asynchronous path, because a
-       split there only touches a record still being gathered, which is
-       dropped before the stream comes back.
-     - ``infra-test-usb-rules`` run ``split``, fails on the bridge as built
+     - The drive decision, the tristate enable, the buffer drop and the
+       pops take ``live`` through two flops that only the pin reset clears
+       (``up``), so every register that follows it sees one value. A record
+       may start only two edges after its last word came in (``ep_d2``), so
+       a word popped as the FIFO is reset is never driven, and a record in
+       progress no longer reads the end pointer. The core's view of the
+       stream and the FIFO reset keep the asynchronous path.
+     - ``infra-test-usb-rules`` run ``split``, which fails on the bridge
+       without this fix and passes with it
    * - B2
      - medium
      - The half-cycle path from the falling-edge TXE# register is not timed.
@@ -711,11 +713,13 @@ bridge, as noted in each row.
        7.5 ns on seeds 1 to 3. The figure in the full device is not known,
        and the I/O timing budget (USB bridge) states that nextpnr times this
        path as a half-cycle path.
-     - Check this path in the routed timing of every release against half
-       a period less the I/O register figures (for example by timing the
-       IOLOGIC register on the falling edge in the routed STA), and correct
-       the budget's text.
-     - out-of-context runs only
+     - ``flow/txe_path.py`` times every path from each falling-edge input
+       register in OpenSTA on the routed SDF and requires the slack on a
+       whole period to cover the half period. It runs on every seed of
+       ``make pnr`` and is part of the closure verdict. The budget's text
+       says so.
+     - ``make pnr``, and the flow self-test's falling-edge case (20 LUTs
+       inside a period but not half)
    * - B3
      - medium
      - Lint and several testbenches still use the previous ports. ``make
@@ -725,9 +729,8 @@ bridge, as noted in each row.
        port"). The control and capture testbenches that build acq_core, the
        trace unit's bridge testbench and the control unit's bridge model
        also connect ``usb_txe_n_q`` (read, not run). CI cannot pass.
-     - Move them to ``usb_txe_n_f`` and ``rst_pin_n``. The old bridge
-       testbench checks one word every three clocks and must be rewritten
-       to the new rules.
+     - The testbenches use ``usb_txe_n_f`` and ``rst_pin_n``, and the
+       bridge testbench checks the new rules.
      - ``infra-lint``, ``infra-test-usb``
    * - B4
      - medium
@@ -742,8 +745,8 @@ bridge, as noted in each row.
        none was traced to a fault against the new rules. The bridge's
        protocol model still resolves a word two edges late and replays cut
        records, so the finishing rule was not model-checked before its RTL.
-     - Rewrite the tests and the model to the new rules, keeping each
-       earlier counterexample as a case.
+     - The tests and the model follow the new rules, and each earlier
+       counterexample is kept as a case or a variant.
      - ``toptb-full``, ``make model``
    * - B5
      - low
@@ -753,18 +756,18 @@ bridge, as noted in each row.
        judged on the stale level. In a directed run with the first word
        refused, the chip takes the header at that edge while the bridge
        drives it again, so the host receives the header twice.
-     - The interface specification must state that TXE# changes only after
-       a rising usb_clk edge, a stop included, and the budget must list it
-       as an assumed figure of the chip. The bridge cannot see a stopped
-       clock, so there is no RTL fix.
+     - The interface specification states that TXE# must change only after
+       a rising usb_clk edge, a stop included. The bridge cannot see a
+       stopped clock, so there is no RTL fix.
      - directed run only
    * - B6
      - low
-     - usb_d stays driven for one edge after a withdrawal, and after the
+     - usb_d stays driven for a few edges after a withdrawal, and after the
        last word of a record finished while the stream is down, because the
-       tristate register follows ``live || mid || on_pins``. The chip never
-       drives usb_d (usb_oe_n is held high), so nothing contends.
-     - State the one-edge tail in the interface specification.
+       tristate register follows ``up || mid || on_pins`` and ``up`` comes
+       through two flops. The chip never drives usb_d (usb_oe_n is held
+       high), so nothing contends.
+     - The interface specification states the window.
      - ``infra-test-usb-rules`` run ``stop_withdraw`` (prints it)
    * - B7
      - low
@@ -775,15 +778,17 @@ bridge, as noted in each row.
        trace record without its first word or swallows the next one. The
        constraints block reset paths, so nothing bounds the chain. This was
        not demonstrated.
-     - Bound the chain in the routed checks, or take the drop of
-       ``fifo_ready`` from a register on clk_core.
-     - none
+     - The bridge and the trace unit act on a registered copy of the FIFO's
+       ready, which holds whether the FIFO was out of reset with room for
+       two words a cycle earlier. A word pushed as the FIFO goes into reset
+       belongs to a record that the reset cuts.
+     - read only
    * - B8
      - note
      - A usb or core reset cannot clear a chip that never takes the word on
        the pins, because the stream stays down until the record is
        finished. Only the pin reset recovers it.
-     - State it in the specification with the reset rules.
+     - The interface specification states it with the bridge rules.
      - documents only
    * - B9
      - none
