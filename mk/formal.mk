@@ -9,7 +9,9 @@ FORMAL_MODELS := formal/accum_pipeline.m formal/slot_protocol.m formal/usb_bridg
 model: $(FORMAL_MODELS) formal/models.txt
 	formal/run_model.sh formal/models.txt $(FORMAL_BUILD)
 
-model-mutants: $(FORMAL_MODELS) formal/mutants.txt
+# the variants mean something only while the design itself passes
+model-mutants: $(FORMAL_MODELS) formal/models.txt formal/mutants.txt
+	formal/run_model.sh formal/models.txt $(FORMAL_BUILD)
 	formal/run_model.sh formal/mutants.txt $(FORMAL_BUILD)/mutants
 
 # one line per step of every counterexample left by model-mutants
