@@ -16,19 +16,21 @@ Model                   States      Time       Result
 ======================  ==========  =========  ======================================
 ``accum_pipeline.m``    429,009     98-109 s   no error, liveness proved
 ``slot_protocol.m``     1,111,728   10-11 s    no error, both liveness properties
-``usb_bridge.m``        615,969     6-7 s      no error, liveness proved
+``usb_bridge.m``        1,910,114   24-28 s    no error, liveness proved
 ======================  ==========  =========  ======================================
 
-Times are for two verifier threads, over three runs of each model, as given
-in the run records "Accumulator pipeline model", "Slot handover model" and
-"USB bridge record protocol model". Most of the accumulator's time goes into the liveness proof
-(about 18 s to explore, the rest to prove). Every model is far below the
-five-minute limit, so nothing was cut for time.
+Times are for two verifier threads, over three runs of each model (four of
+the USB bridge model), as given in the run records "Accumulator pipeline
+model", "Slot handover model" and "USB bridge record protocol model". Most of
+the time of the accumulator and USB bridge models goes into the liveness
+proof (about 18 s and 10 s to explore, the rest to prove). Every model is far
+below the five-minute limit, so nothing was cut for time.
 
 Every model file has a ``MUTANT`` constant. The value 0 is the design, and
 each other value breaks exactly one rule. ``formal/mutants.txt`` lists every
-variant with the report it must end with, and ``make model-mutants`` fails
-unless each one ends that way. A broken variant runs on one verifier thread,
+variant with the report it must end with. ``make model-mutants`` runs the
+designs first and then the variants, and fails unless every design passes and
+every variant ends that way. A broken variant runs on one verifier thread,
 because it can break more than one property and with several threads the
 first one reported changes from run to run. ``make formal-traces`` prints each
 counterexample as one line per step (``formal/trace_table.py``).
@@ -269,219 +271,233 @@ USB bridge
 What is modeled
 ~~~~~~~~~~~~~~~
 
-The model follows the record stream from the core side's choice of a record
-to the host's parser, with the rules of the specification's sections Framing
-and the bridge, Resets and Crossings. The core side and the usb side step
-independently, so every ratio of the two clocks is covered, and one rule of
-the usb side is one edge of usb_clk with ``usb_txe_n`` chosen freely at every
-edge.
+The model follows the record stream from the core side's choice of a record,
+through the word FIFO and the usb side's record buffer, to the bridge chip
+and the host's parser. The core side and the usb side step independently, so
+every ratio of the two clocks is covered. One rule of the usb side is one
+rising edge of usb_clk, with ``usb_txe_n`` chosen freely at every edge. The
+chip takes the word on the pins at an edge where that level is low, and the
+usb side sees the same level from the falling-edge input register, so at
+every edge both agree on whether the word was taken.
 
 ==============  ==============================================================
 Item            Model
 ==============  ==============================================================
-Records         3 candidate records and 5 trace records of 3 words each, every
-                word carrying (class, record, word index) as a ghost identity
-Candidate       2 records, written whole (a record is started only when its
-buffer          last word is in the buffer), freed when the core takes a
-                completion
-Trace framer    always has the next record of the shot ready, finishes a
-                record once begun
-Trace store     a copy of every incomplete trace record, 2 records, oldest
-                first, freed by the completed trace count
-Word FIFO       2 words, flushed by a stream reset
-Usb side        2 words taken and not yet accepted, one word on the pins at a
-                time, a refused word driven again, the words of a cut record
-                at the host and its class kept through a usb reset
+Records         3 candidate records of 3 words and 4 trace records of 2 words,
+                every word carrying (class, record, word index) as a ghost
+                identity
+Candidate       2 records, written whole, freed when the core takes a
+buffer          completion, emptied by a core reset
+Trace framer    always has the next record ready and finishes a record once
+                begun, also when the stream went down under it
+Word FIFO       2 words, flushed when the stream goes down
+Record buffer   4 words on the usb side, one word on the pins at a time, words
+                driven only from records whose last word is in
+Finisher        the word on the pins and the record in progress, cleared by
+                the pin reset alone
 Counts          completed candidate records, completed trace records modulo 4
                 (a 2-bit Gray count), each crossing one step at a time with
-                any delay
-Resets          a usb reset at any time, released once the word on the pins
-                is resolved
-Host            takes every word as the next word of a record, and stops the
-                run at a word that is not
+                any delay, and USB_RESENT, USB_DROPPED and TRACE_SENT
+Resets          usb resets at any time and of any length, and core resets,
+                losses of lock and pin resets at any time, three in all
+Host            takes every word as the next word of a record and stops the
+                run at a word that is not, and drops its partial record at a
+                pin reset
 ==============  ==============================================================
 
-A word driven at edge e is taken by the bridge chip when ``usb_txe_n`` is low
-at e + 1, and the usb side resolves it at e + 2 with that same value. The
-usb side drives the next word only at an edge where no word is on the pins,
-so it drives at most one word every three edges (22.2 Mwords/s, or 44.4 MB/s
-at 66.67 MHz, against the 24 MB/s of trace). The chip is never reset by the
-subsystem, and the output registers of ``usb_wr_n`` and ``usb_d`` follow only
-the pin reset, so a word on the pins is taken or refused by the chip whatever
-the stream does.
+In normal operation the usb side drives the first word of a record once the
+record's last word is in its buffer. At each edge it drives the same word
+again if the chip refused it, or else the next word, so with ``usb_txe_n``
+low a record of L words leaves in L edges. A record is in progress once the
+chip has taken one of its words.
 
-A record is cut when a usb reset finds 1 to L - 1 of its L words at the
-host. For example, with the chip holding words 0 to 4 of a trace record when
-the reset comes, the usb side keeps k = 5 and the trace bit. Once the stream
-is back, the core pushes that record again whole from the trace store, ahead
-of any waiting candidate record, and the usb side drops the first five words
-it takes and drives words 5 to 7. A cut candidate or job-end record is the
-first one not completed in the candidate buffer, so the usual restart sends
-it first. Trace records pushed after the cut one never reached the chip, so
-they are lost and counted in USB_DROPPED.
+A usb reset, a core reset and a loss of lock take the stream down at once.
+The FIFO's read side is reset, the usb side takes no new words and starts no
+new record, and the finisher drives the rest of a record in progress, each
+word again until it is taken. A first word still on the pins gets one more
+edge, and if the chip refuses it there it is withdrawn. Once no record is in
+progress the rest of the buffer is dropped, and the stream comes back at the
+next edge where no reset is asserted. For example, take a candidate record
+with words 0 and 1 taken and a trace record whole behind it when RST_USB is
+written. The finisher drives word 2 until the chip takes it, the trace
+record is dropped, and after the release the core restarts from the
+candidate record after the finished one and counts the trace record in
+USB_DROPPED.
+
+A record finished through a usb reset counts as completed, and USB_RESENT
+counts it too. A core reset or a loss of lock clears the counts together
+with the core, and the record finished after it counts nowhere, because the
+usb side counts again only once it has been between records. The pin reset
+clears everything, the bridge chip included, and the host starts its scan
+anew.
 
 The trace count is scaled down with its limit. The core starts a trace record
 only while fewer than two of the records it counted are seen incomplete, and
 the count has two bits, the same ratio as the limit of 8 against the 4-bit
-count in the chip. With five trace records the count wraps in the model.
+count in the chip.
+
+Core resets, losses of lock and pin resets are limited to three per run,
+because each of them clears a hung bridge, and the liveness check would pass
+a model that hangs as long as one more of them could come. A hang reached
+with fewer resets is also reached with the rest spent at the start, so the
+limit hides none. Usb resets are not limited, since the finisher and the
+counts run through them.
 
 The checks:
 
-* The words at the host form whole records back to back. Every word is the
-  next word of the record it belongs to, so a fragment followed by another
-  record, or a word of another record inside a record, stops the run.
+* The words at the host since its last pin reset form whole records back to
+  back. Every word is the next word of its record, so a repeated, lost or
+  reordered word, a fragment followed by another record, or a word of
+  another record inside a record stops the run.
 * Once the stream is idle, the host holds no part of a record.
-* Every candidate record reaches the host whole, once and in order, and the
-  core frees it only after the host has it whole.
+* Every candidate record written since the last core reset reaches the host
+  whole, once and in order, and all of them are there once the stream is
+  idle. The core frees a record only after the host has it whole.
+* A record from before a core reset reaches the host only if it was in
+  progress at the reset.
 * Trace records reach the host whole, at most once and in order.
 * USB_DROPPED plus the good trace records received never exceeds TRACE_SENT,
-  and equals it whenever the stream is idle.
-* USB_RESENT counts a record when its last word is taken, exactly when that
-  record was cut, so once however many resets cut it.
+  and equals it whenever the stream is idle. All three count from the last
+  core reset.
+* USB_RESENT counts a record at its completion exactly when the record was
+  on the pins when a usb reset came.
+* While the stream is down, a word is driven only within a record in
+  progress.
 * No trace record is started while a candidate record waits, and the words
   pushed into the FIFO never mix two records.
 * The core never has more incomplete trace records than its count can tell
   apart.
-* Deadlock: rumur's stuttering check.
-* Liveness: from every state the run can end with every candidate record
-  delivered and every trace record delivered or counted lost. The usb side may
-  refuse words for ever, so this is "can always finish".
+* Liveness: from every state the run can end with every record written and
+  framed and the stream idle. The chip may refuse words for ever, so this is
+  "can always finish".
 
-The design run must also reach five cover properties, or it fails: a trace
-record cut, a candidate record cut with two words at the host, each of the
-two cut again before its replay ends, and a cut trace record pushed again
-while a candidate record waits.
+The design run must also reach eight cover properties, or it fails: a
+candidate record and a trace record in progress through a usb reset, a
+record in progress through a core reset and through a loss of lock, a first
+word on the pins when the stream goes down, a record in progress with
+another whole record behind it while the stream is down, a usb reset and a
+core reset during one record, and a fragment at the host with a pin reset
+still to come.
 
 Decisions
 ~~~~~~~~~
 
-#. The usb side drives a word only when no word is on the pins, and a refused
-   word is simply driven again. The chip can then never take a word out of
-   order, so backpressure never restarts the stream and never leaves a
-   fragment. Driving the next word before the last one is resolved puts a
-   word behind a refused one at the host (mutant 13).
-#. The count k of the current record's words at the host and its trace bit
-   belong to the part of the usb side that only the core reset clears,
-   together with the word on the pins, which is resolved through the reset
-   (mutant 6). The stream is released only after that word is resolved, so k
-   is final at the release.
-#. The usb side drops the first k words it takes after the release, without
-   driving them (mutants 15 and 16). Dropping a word leaves k as it is,
-   because the word is still at the host. A usb reset during the replay then
-   finds k unchanged or higher. Counting the dropped words off k loses the
-   record at a second reset (mutant 17).
-#. A cut trace record is pushed again before any waiting candidate record.
-   Otherwise the usb side drops the first k words of the candidate record
-   in its place (mutant 18). This is the one exception to candidate records
-   going first.
-#. The cut trace record is always the oldest incomplete one, so the store
-   holds as many records as the in-flight limit (8 in the chip) and is
-   indexed by the pushed count. A store one record short replays the wrong
-   record (mutant 21). A record is replayed only once its last word is in the
-   store, which the model assumes, because its framer finishes a record in
-   one step.
-#. The core reads the cut record's trace bit after the stream is back. The bit
-   cannot change from the release until the replay is driven, because the word
-   FIFO's write side stays in reset until the core has restarted, so a
-   two-flop synchronizer is enough.
-#. At the restart the core counts the incomplete trace records less the cut
-   one as lost, and the cut one stays counted as pushed and incomplete, so it
-   takes one place under the limit. Counting it lost as well breaks the sum
-   with TRACE_SENT (mutant 19). TRACE_SENT counts it once, when the framer
-   finishes it, and never for its replay.
-#. USB_RESENT is counted once per cut record, at the acceptance of its last
-   word. The usb side sets a flag at the release with k > 0, keeps it through
-   further resets and clears it with that last word. A rule that counts only
-   candidate records, as before, misses every cut trace record (mutant 20).
-#. The word FIFO's write side stays in reset from the stream reset until the
-   core side has restarted. Otherwise the core pushes the rest of the old
-   record into the new stream, and the host gets its tail behind the fragment
-   (mutant 8).
-#. The core takes the lost count only after the completed trace count has
-   crossed. The RTL gets this from timing. The stream comes back over four
-   core flops and the count crosses over two, and the count does not change
-   once the word on the pins is resolved. The model states it as a guard
-   (mutant 2 drops it).
-#. A trace record counts as pushed when its first word is pushed, so a record
-   pushed before a reset with no word taken is counted lost (mutant 11). No
-   trace record is started from the time the core sees the stream reset until
-   it has taken the lost count (mutant 3).
-#. The in-flight rule of the trace count is "start a trace record only while
-   fewer than 8 pushed trace records are seen incomplete", so at most 8 are
-   incomplete. Any limit up to 15 is exact with the 4-bit count, and a count
-   one bit short of the limit wraps (mutant 7).
-#. Records in the model are three words long. That is the shortest record
-   that can be cut after either of two words, and cut again after its replay
-   has put one more word at the host.
+#. The usb side decides at each edge from the level of ``usb_txe_n`` that
+   the chip uses at that edge. Deciding from the level of the edge before
+   drives the next word before the last one is known taken, and the host
+   can get a word twice (mutant 1). Going on whatever the chip did loses a
+   refused word (mutant 15).
+#. A record is driven only once its last word is in the buffer. A record
+   whose tail is still in the FIFO when the stream goes down can otherwise
+   never be finished, and the stream never comes back (mutant 2). In the
+   design a record in progress therefore always has its next word on the
+   pins.
+#. The finisher is cleared by the pin reset alone. Clearing it with the core
+   reset, a loss of lock or the usb reset leaves a fragment at the host
+   (mutants 3 to 5).
+#. While the stream is down, a refused first word is withdrawn and no new
+   record is started (mutants 6 and 11). Otherwise the chip takes a record
+   that the core is about to send again or that a core reset discarded.
+#. The rest of the buffer is dropped once no record is in progress, and the
+   stream comes back only after that. Keeping the buffer sends records from
+   before the reset again (mutant 8). Coming back before the finish does the
+   same, and USB_RESENT then misses the finished record (mutant 9).
+#. The stream stays down until the core has seen it go down, and words
+   pushed in between are lost with the FIFO's write side. In the RTL this
+   follows from the length of the resets. RST_USB stays set until the next
+   CONTROL write, and a core reset or a loss of lock resets the write side
+   at once. Keeping the words pushed before the reset in the FIFO puts a
+   fragment in front of the next record (mutant 16).
+#. A record finished through a usb reset counts as completed, and the core
+   restarts only after that completion has crossed. Counting it nowhere
+   counts a delivered trace record as lost (mutant 12), and restarting early
+   sends a candidate record twice (mutant 13).
+#. After a core reset the usb side counts again only once it has been
+   between records. Counting the finished record frees a candidate record
+   the host never had, or puts a trace record into the counts that the
+   core never pushed (mutant 7).
+#. USB_RESENT is marked at every edge where the stream is down and a record
+   is in progress, and counted at that record's completion. Marking it only
+   when the reset comes misses a record whose first word was on the pins and
+   taken at the next edge (mutant 14). A record from before a core reset is
+   not counted even if a usb reset also cut it.
+#. The host drops its partial record at a pin reset (mutant 10). The bridge
+   chip is reset with the pin, so the words before it cannot be finished.
+#. The core side keeps its rules. A candidate record completes when its last
+   word is taken, not driven (mutant 17), and is never cut into by a trace
+   record or started inside one (mutants 18 and 19). The core takes the lost
+   count only after the completed trace count has crossed (mutant 20), which
+   the RTL gets from timing, because the count crosses in two core cycles
+   and the stream's return in four. No trace record is started while the
+   core restarts (mutant 21), the trace count is one bit wider than the
+   in-flight limit needs (mutant 22), the restart does not wait for trace
+   records that will never complete (mutant 23), and a trace record counts
+   as pushed with its first word (mutant 24).
 
 What was found
 ~~~~~~~~~~~~~~
 
-The earlier rule, with two words on the pins and a restart after a word taken
-out of order, fails the strict host (mutant 14). The counterexample:
+The rules of the RTL passed at the first run, with every cover hit. In the
+design a record in progress always has its next word on the pins, so the
+RTL's tests for a record in progress in its idle and drop conditions are
+implied by its buffer test. A variant that leaves them out is equivalent
+and is not listed.
 
-#. Words 0 and 1 of a trace record are on the pins, and ``usb_txe_n`` is
-   high at the edge after word 0 and low at the next one.
-#. The chip refuses word 0 and takes word 1, and the host holds word 1 of a
-   record whose word 0 it never got.
-#. The earlier host dropped such a run and looked for the next header, so the
-   splice went unseen. A real host parser may instead take a spliced record
-   whose checksum happens to be zero.
-
-A usb reset in mid-record under the earlier rule leaves the same kind of
-fragment, because the record is sent again from word 0 (mutant 15). The
-earlier model had passed with both rules because its host kept a record only
-when all its words were its own, in order, and ignored the rest.
-
-With decisions 1 to 13 the model has no error, no deadlock, every cover is
-hit, and the run can always finish. The rules given to the RTL needed no
-change. The broken variants show what each rule protects:
+The broken variants show what each rule protects:
 
 ======  ================================================  ==============================================================
 Mutant  Change                                            Report
 ======  ================================================  ==============================================================
-1       the last trace record pushed is offered again     trace record delivered twice or out of order
-        after a restart
-2       lost count taken before the count has crossed     trace records delivered and counted lost exceed TRACE_SENT
-3       trace record chosen while the core restarts       trace records delivered and counted lost exceed TRACE_SENT
-4       a waiting candidate cuts into a trace record      words of two records interleaved
-5       candidate complete when its last word is driven   candidate freed before the host had it whole
-6       acceptance on the pins reset with the stream      fragment left at the host while the stream is idle
-7       trace count one bit short for the limit           more trace records in flight than the count can tell apart
-8       FIFO write side released before the core saw the  words at the host are not whole records back to back
-        stream reset
-9       trace record chosen while a candidate waits       trace record started while a candidate record waits
-10      restart waits for every pushed trace record       liveness: every record ends delivered or counted
-11      trace record counted at its last word             USB_DROPPED and the good trace records differ from TRACE_SENT
+1       ``usb_txe_n`` seen one edge late                  words at the host are not whole records back to back
+2       record driven before its last word is in          liveness: every record ends delivered or counted
+3       finisher cleared by the core reset                fragment left at the host while the stream is idle
+4       finisher cleared by a loss of lock                fragment left at the host while the stream is idle
+5       finisher cleared by the usb reset                 fragment left at the host while the stream is idle
+6       refused first word not withdrawn                  word driven while the stream is down and no record is in
+                                                          progress
+7       record finished after a core reset counted        trace records delivered and counted lost exceed TRACE_SENT
+8       buffer not dropped after the finish               record from before a core reset delivered
+9       stream back before the record is finished         USB_RESENT does not count each cut record once
+10      host keeps its scan through a pin reset           fragment left at the host while the stream is idle
+11      new record started while the stream is down       word driven while the stream is down and no record is in
+                                                          progress
+12      record finished through a usb reset not counted   trace records delivered and counted lost exceed TRACE_SENT
+13      restart before the completions have crossed       candidate record lost, repeated or out of order
+14      USB_RESENT marked only when the reset comes       USB_RESENT does not count each cut record once
+15      refused word not driven again                     words at the host are not whole records back to back
+16      words pushed before the reset kept in the FIFO    words at the host are not whole records back to back
+17      candidate complete when its last word is driven   candidate freed before the host had it whole
+18      a waiting candidate cuts into a trace record      words of two records interleaved
+19      trace record chosen while a candidate waits       trace record started while a candidate record waits
+20      lost count taken before the count has crossed     trace records delivered and counted lost exceed TRACE_SENT
+21      trace record chosen while the core restarts       trace records delivered and counted lost exceed TRACE_SENT
+22      trace count one bit short for the limit           more trace records in flight than the count can tell apart
+23      restart waits for every pushed trace record       liveness: every record ends delivered or counted
+24      trace record counted at its last word             USB_DROPPED and the good trace records differ from TRACE_SENT
                                                           when idle
-12      refused word not driven again                     words at the host are not whole records back to back
-13      next word driven before the last is resolved      words at the host are not whole records back to back
-14      earlier rule, restart after a word out of order   words at the host are not whole records back to back
-15      words of the cut record not skipped               words at the host are not whole records back to back
-16      one word too many skipped                         words at the host are not whole records back to back
-17      skipped words counted off k                       fragment left at the host while the stream is idle
-18      cut trace record waits behind candidate records   words at the host are not whole records back to back
-19      cut trace record also counted lost                trace records delivered and counted lost exceed TRACE_SENT
-20      cut trace records left out of USB_RESENT          USB_RESENT does not count each cut record once
-21      trace store one record short                      words at the host are not whole records back to back
+25      last trace record pushed offered again after a    trace record delivered twice or out of order
+        restart
 ======  ================================================  ==============================================================
 
-Mutants 13 and 14 end with the same counterexample, because the strict host
-stops at the word out of order, before the restart of mutant 14 matters.
+Mutant 9 reports USB_RESENT first. With that check taken out, it ends with a
+record from before a core reset delivered, as mutant 8 does.
 
 What is left out
 ~~~~~~~~~~~~~~~~
 
 Data, checksums and sequence numbers are not modeled. The host's parser sees
-only the ghost identity, so it is stricter than a checksum parser, and a data
-word that looks like a header is not covered. The chip is a wire from the
-pins to the host, with no depth of its own. The core reset, drops before the
-framer, ARM and the shot parity bit are not modeled, and USB_RESENT is
-checked at each count rather than as a number. Candidate records are written
-into the buffer as one step and the framer finishes a trace record in one
-step, so the rules that a record is started, or replayed from the store, only
-when its last word is in place are assumed, not checked. A usb reset is an
-event, and its duration shows only as the wait for the word on the pins.
+only the ghost identity, so it is stricter than a checksum parser, and a
+data word that looks like a header is not covered. The chip is a wire from
+the pins to the host, with no depth of its own. Rates are not modeled, so
+the trace rate, the one word per edge and the wait of a candidate record
+behind the trace words in the FIFO and the buffer are not checked here. The
+output enable of ``usb_d``, usb_clk stopping, ARM, drops before the framer
+and the shot parity are left out. The usb side counts a completion at the
+edge where the last word is taken, one edge ahead of the RTL, and a reset is
+asserted or released at once, so the synchronizers' delays show only as the
+waits that the rules state. Candidate records are written into the buffer
+in one step and the framer finishes a cut trace record in one step. A hang
+that only a usb reset could clear would not fail the liveness check.
 
 Directed test cases
 -------------------
@@ -544,51 +560,51 @@ slot_stop_crossing  mutant 6    STOP written in each of the last 8 control-phase
                                 job, one run per cycle, then START at once. The second job
                                 runs to DONE without ABORTED and sends the same records as
                                 without the STOP.
-usb_reset_on_pins   mutant 6,   Trace records stream with ``usb_txe_n`` low. RST_USB is
-                    decision 2  written so that the reset lands in each of the four usb_clk
+usb_reset_on_pins   mutant 5,   Trace records stream with ``usb_txe_n`` low. RST_USB is
+                    decision 3  written so that the reset lands in each of the four usb_clk
                                 cycles around the driving of a record's word 7, one run per
                                 cycle. The bridge chip model is not reset. The record reaches
                                 the host whole exactly once, and once the bridge is idle the
                                 increase of USB_DROPPED plus the good trace records equals
                                 TRACE_SENT. Repeat with a candidate record in that place,
                                 which the host must also receive exactly once.
-usb_bounce_push     mutants     The FIFO is held nearly full so that the core is still
-                    12 to 14    pushing a candidate record when ``usb_txe_n`` is high for
+usb_bounce_push     mutants 1,  The FIFO is held nearly full so that the core is still
+                    15          pushing a candidate record when ``usb_txe_n`` is high for
                                 one edge and then low. The refused word is driven again, no
                                 record is sent again, USB_RESENT does not change, and the
                                 host receives every candidate once, with no word between
                                 the records.
-usb_lost_count      mutants 2,  A usb reset in each of the 8 usb_clk cycles after the last
-                    11,         word of a trace record is accepted, and again with a trace
+usb_lost_count      mutants     A usb reset in each of the 8 usb_clk cycles after the last
+                    20, 24,     word of a trace record is accepted, and again with a trace
                     decision    record pushed and none of its words taken. USB_DROPPED
                     11          rises by exactly the records the host did not receive.
-usb_trace_restart   mutants 1,  A usb reset while trace records wait and no candidate
-                    3           record does. After the release the host sees no trace
+usb_trace_restart   mutants     A usb reset while trace records wait and no candidate
+                    21, 25      record does. After the release the host sees no trace
                                 index twice, and the index gap without LOST equals the rise
                                 of USB_DROPPED.
-usb_cand_priority   mutants 4,  A candidate record's last word enters the buffer at each
-                    9           word of a trace record being pushed, one run per word. The
+usb_cand_priority   mutants     A candidate record's last word enters the buffer at each
+                    18, 19      word of a trace record being pushed, one run per word. The
                                 candidate record starts right after the trace record's last
                                 word and never inside it. With both waiting at a boundary,
                                 the candidate record goes first.
-usb_last_rejected   mutants 5,  ``usb_txe_n`` rises so that a candidate record's last word
-                    12          is refused, and a usb reset follows before it is driven
+usb_last_rejected   mutants     ``usb_txe_n`` rises so that a candidate record's last word
+                    15, 17      is refused, and a usb reset follows before it is driven
                                 again. The record is pushed again whole, only its last word
                                 is driven, and the host receives the record once.
-usb_restart_lost    mutant 10   A usb reset while two trace records are in flight and none
+usb_restart_lost    mutant 23   A usb reset while two trace records are in flight and none
                                 of their words is taken. The stream restarts with the
                                 candidate records not yet completed and then the next trace
                                 entry, without waiting for the two records, which are
                                 counted lost.
-usb_cut_replay      mutants     A usb reset lands once k words of a trace record are taken,
-                    15, 16,     for k = 1 to 7, one run per k, with a candidate record
-                    18, 19, 21  waiting and the trace record being the oldest of eight
+usb_cut_replay      mutants 5,  A usb reset lands once k words of a trace record are taken,
+                    8, 12       for k = 1 to 7, one run per k, with a candidate record
+                                waiting and the trace record being the oldest of eight
                                 incomplete ones. The trace record reaches the host whole
                                 once, before the candidate record, USB_DROPPED rises by
                                 seven and USB_RESENT by one. Repeat with a candidate record
                                 cut with k words taken, for k = 1 to 11.
-usb_cut_twice       mutants     A trace record is cut with two words taken. A second usb
-                    17, 20      reset lands while the usb side drops the first two words of
+usb_cut_twice       mutant 14   A trace record is cut with two words taken. A second usb
+                                reset lands while the usb side drops the first two words of
                                 its replay, and a third once four words are taken. The record
                                 reaches the host whole once, and USB_RESENT rises by one.
 ==================  ==========  ===============================================================
