@@ -2,121 +2,134 @@
 
 ```
 make model            # formal/run_model.sh formal/models.txt build/formal
-make model-mutants    # formal/run_model.sh formal/mutants.txt build/formal/mutants
+make model-mutants    # the same, then formal/run_model.sh formal/mutants.txt build/formal/mutants
 ```
 
 rumur v2025.02.02 (Debian 2025.02.02-1), verifier built with
 `cc -O2 -mcx16 ... -lpthread`, two threads for the design and one for each
-broken variant. Three candidate records and five trace records of three words
-each, a candidate buffer of two records, a trace store of two records, a word
-FIFO of two words, a usb side with two words taken and one on the pins, TXE
-free at every edge, both completion counts crossing with any delay, and a usb
-reset at any time. The trace count is 2 bits with at most two incomplete
-records, the same ratio as the design's 4 bits and eight, so the count wraps
-in the model. A state is 168 bits.
+broken variant. Three candidate records of three words and four trace
+records of two words, a candidate buffer of two records, a word FIFO of two
+words, a usb-side record buffer of four words, `usb_txe_n` free at every
+edge, both completion counts crossing with any delay, usb resets at any time,
+and three core resets, losses of lock or pin resets in all. The trace count
+is 2 bits with at most two incomplete records, the same ratio as the
+design's 4 bits and eight. A state is 173 bits.
 
 ```
-	cover "trace record cut" hit 109438 times
-	cover "candidate record cut with two words at the host" hit 41382 times
-	cover "cut trace record cut again" hit 63176 times
-	cover "cut candidate record cut again" hit 39524 times
-	cover "cut trace record pushed again while a candidate record waits" hit 11000 times
+	cover "candidate record finished through a usb reset" hit 222305 times
+	cover "trace record finished through a usb reset" hit 146988 times
+	cover "record finished through a core reset" hit 7364 times
+	cover "record finished through a loss of lock" hit 12110 times
+	cover "first word on the pins when the stream goes down" hit 211916 times
+	cover "record finished while another waits in the buffer" hit 176120 times
+	cover "usb reset and core reset during one record" hit 6055 times
+	cover "fragment at the host when the pin reset may come" hit 523714 times
 	No error found.
-	615969 states, 2869779 rules fired in 7s.
+	1910114 states, 13034800 rules fired in 26s.
 ```
 
-Three runs took 6, 7 and 7 s (one in `make model`, 1 min 44 s for the three
-models, and two with `FORMAL_ONLY=usb_bridge`).
+Four runs took 28, 28, 24 and 26 s (the first in `make model-mutants`, the
+others in `make model`, all with `FORMAL_ONLY=usb_bridge`). About 10 s of
+each goes into the search and the rest into the liveness proof. A fifth run
+took 34 s while another verifier shared the machine and is not counted.
 
 ## Why the model changed
 
-The bridge restarted its stream when the chip took a word out of order, and
-the words taken before stayed at the host as a fragment with the next record
-right behind it. The earlier model's host kept a record only when it got all
-of its own words in order and ignored everything else, so it passed with that
-rule. The host is now strict: every word must be the next word of its record,
-and no part of a record may be left once the stream is idle. The model
-follows the new rules. One word is on the pins at a time, a record cut by a
-usb reset is pushed again whole and first, and the usb side drops the words
-of it that the host already has. The cut trace record comes from a store of
-the incomplete trace records, and USB_RESENT counts each cut record once.
+The bridge now knows at each usb_clk edge whether the chip takes the word on
+the pins, gathers each record whole before driving it, and finishes a record
+that the chip has started through a usb reset, a core reset and a loss of
+lock. The core side no longer pushes a cut record again, so the trace store,
+the skipped words and the cut-record crossing of the earlier model are gone.
+The model now has a record buffer and a finisher on the usb side, core
+resets, losses of lock and pin resets beside the usb reset, and a host that
+drops its partial record at a pin reset. Ghost bases mark the records from
+before the last core reset, so the host accepts such a record only when it
+was in progress at the reset.
 
-Trace records were cut down from four words to three, and the usb side's
-queue from four words to two. Three words is the shortest record that can be
-cut after either of two words and cut again after its replay has put one more
-word at the host. The old model had 1,555,021 states in 19 s.
+The core resets, losses of lock and pin resets are limited to three in a
+run. Each of them clears a hung bridge, so without a limit the liveness
+check passes a model that hangs. Variant 2, whose finisher hangs, passed
+with no limit (run 8).
 
 ## Runs
 
 | Run | Result | Cause | Fix |
 |---|---|---|---|
-| 1 | read of undefined value in `store[i]` after 5,726 states | the store shift copied an empty slot | shift copies an empty slot as undefined |
-| 2 | no error, 661,778 states, 6 s | | |
-| 3 | no error, 615,969 states, 7 s | USB_RESENT moved to the end of the cut record, as the RTL counts it, with a ghost check at each count | |
-| 4 | `make model-mutants`, 33 passed, 2 failed | with two threads, mutant 17 reported the strict host's assertion in place of the fragment invariant, and mutant 10 reported a cover not hit in place of its liveness property | covers apply to the design only, and broken variants run on one thread |
-| 5 | `make model-mutants`, 35 passed, 0 failed, 6 min 23 s | | |
-| 6 | design and its 21 variants again (`FORMAL_ONLY=usb_bridge`), 22 passed, 1 min 11 s | mutant 20 moved out of the assertion into the count it breaks | same states for every row |
-
-The earlier runs of this model found two faults that still shape the design:
-a usb reset forgot the words on the pins, which the chip could still take, and
-the word FIFO's write side left reset before the core had seen the stream go
-down. Mutants 6 and 8 keep both.
+| 1 | no error, 1,057,186 states, 12 s, with two-word candidate records and two resets | | |
+| 2 | 25 variants, 23 failed and 2 passed | variant 11 had no switch yet, and variant 14 left on the completion term that stands for the RTL's one-edge delay, so its mark still came in time | 11 became "new record started while the stream is down", 14 switches off both marks |
+| 3 | in the same runs, variant 7 reported USB_RESENT in place of a count | a usb reset after a core reset marked the record from before it as cut, though that record counts nowhere | the usb reset marks a record as cut only if it is not from before a core reset |
+| 4 | no error, 1,496,682 states, 19 s, with three resets | | |
+| 5 | no error, 1,319,168 states, 18 s, with three-word candidate records | | |
+| 6 | no error, 1,910,114 states, 26 s, with both | | kept |
+| 7 | `make model-mutants FORMAL_ONLY=usb_bridge`, 1 passed then 25 passed, 0 failed, 3 min 49 s | | |
+| 8 | variant 2 with no limit on the resets: no error, 1,077,553 states, 18 s | a later reset clears the hung finisher | the limit stays |
 
 | | Before | After |
 |---|---|---|
-| Host | kept a record when its own words came in order | every word the next one of its record, no fragment at idle |
-| Words on the pins | two, restart after a word out of order | one, a refused word driven again |
-| Record cut by a usb reset | sent again from word 0 (candidate) or lost (trace) | pushed again whole and first, words at the host dropped |
-| States | 1,555,021 in 19 s | 615,969 in 6-7 s |
-| Broken variants | 12 | 21 |
+| Acceptance | `usb_txe_n` two edges late, one word every three edges | known at each edge, one word per edge |
+| Record cut by a usb reset | pushed again whole by the core, words at the host skipped | finished by the usb side, counted complete |
+| Resets | usb reset only | usb reset, core reset, loss of lock, pin reset |
+| Host | strict, never reset | strict, drops its partial record at a pin reset |
+| States | 615,969 in 6-7 s | 1,910,114 in 24-28 s |
+| Broken variants | 21 | 25 |
 
 ## Broken variants
 
 Each variant fails with the whole name of its property. The state counts are
-from run 5, with one verifier thread.
+from run 7, with one verifier thread.
 
 | Mutant | Change | Report | States |
 |---|---|---|---|
-| 1 | last trace record pushed is sent again after a restart | trace record delivered twice or out of order | 53,363 |
-| 2 | lost count taken before the completion count crossed | trace records delivered and counted lost exceed TRACE_SENT | 5,815 |
-| 3 | trace record chosen while restarting | trace records delivered and counted lost exceed TRACE_SENT | 222 |
-| 4 | a waiting candidate cuts into a trace record | words of two records interleaved | 28 |
-| 5 | candidate complete when its last word is driven | candidate freed before the host had it whole | 2,299 |
-| 6 | pin-word acceptance reset with the stream | fragment left at the host while the stream is idle | 1,028 |
-| 7 | trace count one bit short | more trace records in flight than the count can tell apart | 196 |
-| 8 | FIFO released before the core saw the reset | words at the host are not whole records back to back | 792 |
-| 9 | trace chosen while a candidate waits | trace record started while a candidate record waits | 7 |
-| 10 | restart waits for every pushed trace record | every record ends delivered or counted (liveness) | 97,210 |
-| 11 | trace record counted at its last word | USB_DROPPED and the good trace records differ from TRACE_SENT when idle | 215 |
-| 12 | refused word not driven again | words at the host are not whole records back to back | 776 |
-| 13 | next word driven before the last is resolved | words at the host are not whole records back to back | 452 |
-| 14 | earlier rule, restart after a word out of order | words at the host are not whole records back to back | 452 |
-| 15 | words of the cut record not skipped | words at the host are not whole records back to back | 2,174 |
-| 16 | one word too many skipped | words at the host are not whole records back to back | 4,221 |
-| 17 | skipped words counted off k | fragment left at the host while the stream is idle | 3,697 |
-| 18 | cut trace record waits behind candidate records | words at the host are not whole records back to back | 3,404 |
-| 19 | cut trace record also counted lost | trace records delivered and counted lost exceed TRACE_SENT | 2,583 |
-| 20 | cut trace records left out of USB_RESENT | USB_RESENT does not count each cut record once | 7,856 |
-| 21 | trace store one record short | words at the host are not whole records back to back | 5,794 |
+| 1 | `usb_txe_n` seen one edge late | words at the host are not whole records back to back | 1,605 |
+| 2 | record driven before its last word is in | every record ends delivered or counted (liveness) | 3,482,484 |
+| 3 | finisher cleared by the core reset | fragment left at the host while the stream is idle | 4,218 |
+| 4 | finisher cleared by a loss of lock | fragment left at the host while the stream is idle | 4,224 |
+| 5 | finisher cleared by the usb reset | fragment left at the host while the stream is idle | 4,963 |
+| 6 | refused first word not withdrawn | word driven while the stream is down and no record is in progress | 904 |
+| 7 | record finished after a core reset counted | trace records delivered and counted lost exceed TRACE_SENT | 9,221 |
+| 8 | buffer not dropped after the finish | record from before a core reset delivered | 3,497 |
+| 9 | stream back before the record is finished | USB_RESENT does not count each cut record once | 3,097 |
+| 10 | host keeps its scan through a pin reset | fragment left at the host while the stream is idle | 3,147 |
+| 11 | new record started while the stream is down | word driven while the stream is down and no record is in progress | 557 |
+| 12 | record finished through a usb reset not counted | trace records delivered and counted lost exceed TRACE_SENT | 10,399 |
+| 13 | restart before the completions have crossed | candidate record lost, repeated or out of order | 268,694 |
+| 14 | USB_RESENT marked only when the reset comes | USB_RESENT does not count each cut record once | 1,397 |
+| 15 | refused word not driven again | words at the host are not whole records back to back | 903 |
+| 16 | words pushed before the reset kept in the FIFO | words at the host are not whole records back to back | 7,230 |
+| 17 | candidate complete when its last word is driven | candidate freed before the host had it whole | 3,493 |
+| 18 | a waiting candidate cuts into a trace record | words of two records interleaved | 51 |
+| 19 | trace record chosen while a candidate waits | trace record started while a candidate record waits | 9 |
+| 20 | lost count taken before the count has crossed | trace records delivered and counted lost exceed TRACE_SENT | 8,895 |
+| 21 | trace record chosen while the core restarts | trace records delivered and counted lost exceed TRACE_SENT | 378 |
+| 22 | trace count one bit short | more trace records in flight than the count can tell apart | 150 |
+| 23 | restart waits for every pushed trace record | every record ends delivered or counted (liveness) | 932,842 |
+| 24 | trace record counted at its last word | USB_DROPPED and the good trace records differ from TRACE_SENT when idle | 952 |
+| 25 | last trace record pushed offered again after a restart | trace record delivered twice or out of order | 89,984 |
 
-Mutants 13 and 14 end with the same 452-state counterexample. The chip
-refuses word 0 of a trace record and takes word 1, and the strict host stops
-there, before the restart of mutant 14 matters.
+Variant 2 hangs with a record in progress whose last word never reaches the
+buffer, so the stream never comes back. With the USB_RESENT check taken out,
+variant 9 ends with "record from before a core reset delivered" after 4,640
+states.
 
 ## Checks seen to fail
 
-The new checks failed on purpose before they were trusted. A copy of the
-model with the usb reset rule disabled left all five covers not hit (30,096
-states). A copy that never wrote a trace record into the store failed with
-"cut trace record not in the store" (615 states). `FORMAL_ONLY=nomatch` ran no
-row and `run_model.sh` exited 1 with "0 passed, 0 failed".
+Every property of the model is the report of at least one variant above,
+except "candidate record missing at the host while the stream is idle". A
+copy whose core never let the last candidate record into the FIFO failed
+with it. A copy with a cover the design cannot reach failed with `cover
+"record finished through a loss of lock" not hit`, and `run_model.sh`
+reported FAIL for it. A table row that listed the design as a variant
+(MUTANT 99, no switch) failed with "exit 0 without". `make model-mutants`
+with that lost-record copy in place of the model stopped after the design
+row with Error 1 and ran no variant. A temporary invariant that a record in
+progress always has a word on the pins held over the whole state space.
 
 ## Not checked
 
-Data, checksums and sequence numbers, the chip's depth, the core reset, drops
-before the framer, ARM and the shot parity are not modeled. The framer
-finishes a trace record in one step, so the rule that a cut trace record is
-replayed only once its last word is in the store is assumed. The directed
-tests usb_cut_replay and usb_cut_twice run at the top level (182 and 191
-checks), and usb_bounce_push checks that the refused word is the next one
-taken.
+Data, checksums, sequence numbers, rates, the chip's depth, the output
+enable of `usb_d`, usb_clk stopping, ARM, drops before the framer and the
+shot parity are not modeled. Completions are counted one edge earlier than
+in the RTL, and resets are asserted and released at once. A hang that only a
+usb reset could clear would pass the liveness check. The directed tests have
+not been rerun against the new bridge here, and the variants 2 to 4, 6, 7,
+9 to 11, 13 and 16 have no directed test yet.
