@@ -339,10 +339,9 @@ count in the chip.
 Core resets, losses of lock and pin resets are limited to three per run,
 because each of them clears a hung bridge, and the liveness check would pass
 a model that hangs as long as one more of them could come (mutant 2 passes
-without the limit). A hang reached
-with fewer resets is also reached with the rest spent at the start, so the
-limit hides none. Usb resets are not limited, since the finisher and the
-counts run through them.
+without the limit). A hang reached with fewer resets is also reached with the
+rest spent at the start, so the limit hides none. Usb resets are not
+limited, since the finisher and the counts run through them.
 
 The checks:
 
