@@ -63,6 +63,7 @@ with no limit (run 8).
 | 6 | no error, 1,910,114 states, 26 s, with both | | kept |
 | 7 | `make model-mutants FORMAL_ONLY=usb_bridge`, 1 passed then 25 passed, 0 failed, 3 min 49 s | | |
 | 8 | variant 2 with no limit on the resets: no error, 1,077,553 states, 18 s | a later reset clears the hung finisher | the limit stays |
+| 9 | `make model-mutants` over all three models, 3 passed then 39 passed, 0 failed, 10 min 32 s | | |
 
 | | Before | After |
 |---|---|---|
