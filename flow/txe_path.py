@@ -12,7 +12,7 @@ import json
 import os
 import sys
 
-from fifo_paths import read_paths
+from fifo_paths import SETUP_ARCS, read_paths
 from routed_sta import (Broken, load_design, match_library, pll_clocks, port_clocks, read_liberty, read_lpf,
                         read_sdf, run_sta, write_clocks, write_netlist)
 
@@ -56,7 +56,7 @@ def main():
         top = load_design(args.routed)
         sdf_arcs, sdf_checks = read_sdf(args.sdf, os.path.join(args.work, "design.sdf"))
         library = read_liberty(args.liberty)
-        match_library(top, library, sdf_arcs, sdf_checks)
+        match_library(top, library, sdf_arcs, sdf_checks, SETUP_ARCS)
         write_netlist(top, sdf_arcs, os.path.join(args.work, "design.v"))
 
         lpf_ports, lpf_nets = read_lpf(args.lpf)
