@@ -122,9 +122,9 @@ Address  Name              Access  Reset       Fields
                                                last accepted START
 0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
                                                reset with no word taken (pin reset only)
-0x025    USB_RESENT        RO      0           records cut on the pins by a usb reset and
-                                               finished by the bridge (candidate, job-end and
-                                               trace; pin reset only)
+0x025    USB_RESENT        RO      0           records that the bridge finished after a usb
+                                               reset took its stream down (candidate, job-end
+                                               and trace; pin reset only)
 0x030    TRACE_CTRL        RW      0           0 ARM, 1 DISARM, 2 FORCE (write 1, read 0),
                                                3 CONTINUOUS, 6:4 SOURCE, 9:8 TRIGGER, 15:12 EVENT
 0x031    TRACE_SELECT      RW      0           0 LANE, 1 BOTH_LANES (source 3), 12:8 SEGMENT,
@@ -366,10 +366,11 @@ and a loss of PLL lock stop new records at once, but the record in progress
 is driven to its last word, each word again until the chip takes it, and
 only then does the stream restart. The USB I/O registers follow the pin reset
 alone, so they keep driving through a loss of lock. The drive logic sees the
-stream go down through a two-flop synchronizer, so for two more usb_clk edges
-it can still start a record or hold a refused first word. A record whose
-first word the chip has not taken by then is withdrawn, because the chip has
-none of it. The host therefore never receives a fragment. A record in
+stream go down through a two-flop synchronizer, at the second or third
+usb_clk edge after it, and until then it can still start a record or hold a
+refused first word. A record whose first word the chip has not taken by then
+is withdrawn, because the chip has none of it, and usb_d is released at the
+next edge once no record is in progress. The host therefore never receives a fragment. A record in
 progress holds the stream down until the chip has taken its last word, so
 with a chip that takes no more words only the pin reset ends it. After a usb reset the
 candidate and job-end records not yet finished are sent again, in order and
