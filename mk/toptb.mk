@@ -27,6 +27,9 @@ TOPTB_CPP += tb/top/toptb_release.cpp
 # Records cut by a usb reset and pushed again
 TOPTB_CPP += tb/top/toptb_usb_cut.cpp
 
+# Records finished on the pins through core, lock and pin resets, and the trace drain rate
+TOPTB_CPP += tb/top/toptb_usb_finish.cpp
+
 .PHONY: toptb-build toptb-smoke toptb-full
 
 toptb-build: $(TOPTB_BIN)

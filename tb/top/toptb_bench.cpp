@@ -147,6 +147,7 @@ void UsbMonitor::complete(uint64_t time_ps) {
 // the words taken out of order lie outside any record until the next good one
 void UsbMonitor::refused(uint16_t data) {
     ++refused_words;
+    last_refused = data;
     after_refusal_ = true;
     // The first refused word stays the one owed until it is driven again. Once a
     // word has been taken past it, the next refusal starts a new count.
@@ -165,6 +166,8 @@ void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
     // A word refused before a usb reset may belong to a trace record that the reset drops
     if (asserted)
         refusal_open_ = false;
+    if (asserted && !in_reset && keep_stream)
+        chip_resets.push_back(stream.size());
     if (asserted && !partial_.empty()) {
         ++partial_dropped;
         partial_.clear();
@@ -206,11 +209,17 @@ void UsbBridgeTiming::configure_fifo(uint64_t seed, int depth, double drain) {
     fifo_level = 0;
 }
 
+void UsbBridgeTiming::taken() {
+    ++taken_;
+    if (budget > 0)
+        --budget;
+}
+
 int UsbBridgeTiming::txe_n(bool in_reset) {
     ++cycles;
     int taken = taken_;
     taken_ = 0;
-    if (in_reset || force_busy) {
+    if (in_reset || force_busy || budget == 0) {
         ++busy_cycles;
         return 1;
     }
@@ -247,6 +256,38 @@ int UsbBridgeTiming::txe_n(bool in_reset) {
             longest_busy = busy_run_;
     }
     return busy_ ? 1 : 0;
+}
+
+// Host parser
+
+HostStream host_parse(const std::vector<uint16_t>& stream, size_t from, const std::vector<size_t>& resets) {
+    HostStream parsed;
+    size_t i = from;
+    while (i < stream.size()) {
+        size_t end = stream.size();
+        for (size_t r : resets)
+            if (r > i)
+                end = std::min(end, r);
+        uint16_t w = stream[i];
+        size_t length = w == 0xA5C1 ? 12 : w == 0xA5C2 ? 6 : w == 0xA5C3 ? 8 : 0;
+        if (!length) {
+            ++parsed.outside;
+            ++i;
+            continue;
+        }
+        uint16_t sum = 0;
+        for (size_t k = 0; k < length && i + k < end; ++k)
+            sum = uint16_t(sum + stream[i + k]);
+        if (i + length > end || sum != 0) {
+            parsed.failed.push_back(i);
+            ++parsed.outside;
+            ++i;
+            continue;
+        }
+        parsed.records.push_back({i, std::vector<uint16_t>(stream.begin() + long(i), stream.begin() + long(i + length))});
+        i += length;
+    }
+    return parsed;
 }
 
 // ADC pins

@@ -113,6 +113,8 @@ public:
     uint64_t out_of_order = 0;        // words taken while an earlier refused word was not yet taken
     uint64_t first_out_of_order_ps = 0;
     void restart_sequence_after(size_t count);  // once `count` records are in, as after an sram abort
+    std::vector<size_t> chip_resets;  // stream positions at which usb_rst_n fell, with keep_stream
+    uint16_t last_refused = 0;
 
 private:
     void frame(uint16_t data, uint64_t time_ps);
@@ -139,7 +141,8 @@ public:
     // Chip FIFO of `depth` words that its host drains by one word with the given
     // probability in each usb_clk cycle, on when depth is not 0
     void configure_fifo(uint64_t seed, int depth, double drain);
-    void taken() { ++taken_; }
+    void taken();
+    long long budget = -1;            // words the chip takes before it reports full, -1 for no limit
     int fifo_depth = 0;
     int fifo_level = 0;
     uint64_t fifo_full_cycles = 0;
@@ -164,6 +167,24 @@ private:
     double fifo_drain_ = 0.5;
     int taken_ = 0;
 };
+
+// Host parser of the interface: a header word starts a record of its type's
+// length, accepted when the 16-bit sum is zero, and the scan resumes at the
+// word after a header that fails. A bridge chip reset at one of `resets` (the
+// first word after it) discards the words before it that are not yet in a
+// record, and the scan starts anew there.
+struct HostRecord {
+    size_t offset = 0;
+    std::vector<uint16_t> words;
+};
+
+struct HostStream {
+    std::vector<HostRecord> records;
+    std::vector<size_t> failed;       // headers whose record failed, or ran past the last word or a chip reset
+    size_t outside = 0;               // words in no accepted record
+};
+
+HostStream host_parse(const std::vector<uint16_t>& stream, size_t from, const std::vector<size_t>& resets = {});
 
 // ADC at the pins. The clock runs at 8.192 MHz with a static offset and a slow
 // sinusoidal wander, both in ppm. Word n is the model's stimulus sample n,

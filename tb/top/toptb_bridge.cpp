@@ -849,46 +849,6 @@ void test_restart_lost(Bench& b) {
             name + text(": USB_DROPPED rises by %u for the two cut records", t.dropped));
 }
 
-// Host parser of the interface: a header word starts a record of its type's
-// length, accepted when the 16-bit sum is zero, and the scan resumes at the
-// word after a header that fails. It knows nothing else of the stream.
-struct HostRecord {
-    size_t offset = 0;
-    std::vector<uint16_t> words;
-};
-
-struct HostStream {
-    std::vector<HostRecord> records;
-    std::vector<size_t> failed;       // headers whose record failed, or ran past the last word
-    size_t outside = 0;               // words in no accepted record
-};
-
-HostStream host_parse(const std::vector<uint16_t>& stream, size_t from) {
-    HostStream parsed;
-    size_t i = from;
-    while (i < stream.size()) {
-        uint16_t w = stream[i];
-        size_t length = w == 0xA5C1 ? 12 : w == 0xA5C2 ? 6 : w == 0xA5C3 ? 8 : 0;
-        if (!length) {
-            ++parsed.outside;
-            ++i;
-            continue;
-        }
-        uint16_t sum = 0;
-        for (size_t k = 0; k < length && i + k < stream.size(); ++k)
-            sum = uint16_t(sum + stream[i + k]);
-        if (i + length > stream.size() || sum != 0) {
-            parsed.failed.push_back(i);
-            ++parsed.outside;
-            ++i;
-            continue;
-        }
-        parsed.records.push_back({i, std::vector<uint16_t>(stream.begin() + long(i), stream.begin() + long(i + length))});
-        i += length;
-    }
-    return parsed;
-}
-
 // Candidate and job-end records of a parse, in order
 std::vector<std::vector<uint16_t>> candidate_class(const HostStream& parsed) {
     std::vector<std::vector<uint16_t>> out;

@@ -20,6 +20,7 @@ bool run_trace_test(Bench& b, const std::string& test);
 bool run_bridge_test(Bench& b, const std::string& test);
 bool run_trace_reset_test(Bench& b, const std::string& test);
 bool run_usb_cut_test(Bench& b, const std::string& test);
+bool run_usb_finish_test(Bench& b, const std::string& test);
 bool run_handoff_test(Bench& b, const std::string& test);
 bool run_board_test(Bench& b, const std::string& test);
 bool run_lock_test(Bench& b, const std::string& test);
@@ -1278,7 +1279,7 @@ int main(int argc, char** argv) {
         else if (test == "selftest")
             test_selftest(b);
         else if (!run_trace_test(b, test) && !run_bridge_test(b, test) && !run_trace_reset_test(b, test) &&
-                 !run_usb_cut_test(b, test) &&
+                 !run_usb_cut_test(b, test) && !run_usb_finish_test(b, test) &&
                  !run_spi_test(b, test) && !run_handoff_test(b, test) && !run_board_test(b, test) &&
                  !run_lock_test(b, test) && !run_release_test(b, test))
             b.check(false, "unknown test '" + test + "'");
