@@ -1715,6 +1715,150 @@ The spoil names of these tests are ``order``, ``copies``, ``resent``,
 ``arrive``, ``refused``, ``capture``, ``landing``, ``quiet``, ``flow`` and
 ``done``.
 
+Record finished through a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+usb_finish_core cuts a record on the pins and then resets the core. After the
+power-up and the accumulator clear, a single source-4 shot with PRE 0 is armed
+on event 1 (job start). JOB_CONFIG is written with RATE_COUNT 0 and JOB_ID
+0xC8, PRN_MASK with 0xA5C3037A, and START follows. The job fails its check
+with ERROR 3, and its job-start trace record is::
+
+    A5C3 0000 4100 1C80 0000 A5C3 037A 5380
+
+The chip model takes exactly k words of it and then holds ``usb_txe_n`` high
+(``+taken=k``, 7 by default). CONTROL is written with RST_CORE and then 0, and
+from there the chip is always ready. A single source-4 shot is armed on event
+7 (capture start) and a capture into slot 1 is armed. We end the capture with
+a 10 us stop of the ADC clock, so the shot holds events 7, 5, 8 and 6 and the
+test takes seconds. With ``+capture_end=full`` the whole 200 ms snapshot is
+captured instead, and the shot holds events 7 and 8 (slot 1, valid).
+
+The checks are the following.
+
+* Word k of the record waits on the pins with ``usb_wr_n`` low while the chip
+  is full.
+* The words taken from the cut on are exactly the job-start record and then
+  the records of the capture shot, as the model builds them (the clock-lost
+  argument is taken as received and must lie within the last seven samples
+  before the stop).
+* The host parser, with every word the chip took, accepts no record that the
+  design did not frame as one, and it receives exactly the cut record once
+  and the capture-start and capture-end records.
+* USB_DROPPED and USB_RESENT stay 0, and TRACE_SENT equals the records of the
+  capture shot.
+
+On the previous bridge RTL (commit e97860a) the chip never got word 8, and with k = 7 the host parser
+built the false record ``A5C3 037A A5C3 0000 4100 7000 0000 0000`` from the
+tail of the fragment and the head of the capture-start record, which also
+lost the capture-start record.
+
+====================================  ==================================================  ==================
+Test                                  RTL of e97860a                                      RTL of 3bb1933
+====================================  ==================================================  ==================
+usb_finish_core (k = 7)               fail, 7 of 23 checks: the false record, 39 words    pass, 23 checks
+                                      taken, no capture-start record, no word 7 waiting
+usb_finish_core_1, _3, _5             fail, 4 of 23 checks: the cut record never          pass, 23 checks
+                                      whole, no word k waiting
+====================================  ==================================================  ==================
+
+Record finished through a loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+usb_finish_lock puts the same job-start record on the pins with six words
+taken (``+taken``) and the chip full, and then drops LOCK for 20 us
+(``+hold_us``). In usb_finish_lock the chip becomes ready 5 us after LOCK
+falls. In usb_finish_lock_relock (``+ready=relock``) it stays full until
+30 us after LOCK has risen again. After the release a source-4 shot is armed
+on event 1 and a job with JOB_ID 0x5A and PRN_MASK 0x21 fails its check, so
+that the host receives three trace records and a job-end record that differ
+from the cut one.
+
+The pins are sampled every 100 ps. While the chip is full the word after the
+taken ones stays on ``usb_d`` with ``usb_wr_n`` low. Once the chip is ready the
+other two words are taken and nothing more. In the unlocked case ``usb_wr_n``
+then goes high and ``usb_d`` is released, each change 3.0 to 4.5 ns after a
+``usb_clk`` rising edge (the I/O cell models give 3.5 ns), and both stay so up
+to the relock. In the relock case ``usb_wr_n`` stays high after the record
+and ``usb_d`` is driven again by the stream. The host parser must accept no
+false record and receive the cut record once and the four new records, and
+RESET_CAUSE must hold LOCK_LOSS.
+
+The last word of the record was taken 37.7 ns after the chip became ready.
+In the relock case ``usb_d`` was released for 18.3 ns between the end of the
+record and the return of the stream, which the rules allow because the
+stream comes back only after the record is finished and the buffer dropped.
+
+==========================  ==============================================  ==================
+Test                        RTL of e97860a                                  RTL of 3bb1933
+==========================  ==============================================  ==================
+usb_finish_lock             fail, 8 of 25 checks: usb_d released 3.4 ns     pass, 25 checks
+                            after LOCK falls, the record never finished
+usb_finish_lock_relock      fail, 7 of 25 checks, the same faults           pass, 25 checks
+==========================  ==============================================  ==================
+
+Record on the pins at a pin reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+usb_finish_pin puts the job-start record on the pins with six words taken and
+the chip full, and pulls the reset pin low for 2 us, 1 ns after a ``usb_clk``
+rising edge. ``usb_wr_n`` must be high and ``usb_d`` released within 4.5 ns
+and before the next rising edge, and stay so with ``usb_rst_n`` low through
+the reset. After the release and the lock, no further word of the cut record
+may arrive, and the job with JOB_ID 0x5A is sent as in usb_finish_lock. The
+host parser starts its scan anew at the first word after the bridge chip
+reset, so the six words are dropped, and it must receive exactly the four new
+records. A further check feeds the parser the six words followed by the
+record's last two words, with the reset between them, and it must accept
+nothing.
+
+The pins went idle 3.5 ns after the reset pin fell, with no ``usb_clk`` edge
+between. Without the reset rule the parser would have accepted the same four
+records here, with two failed headers, so the rule is checked by the parser
+check above rather than by this stream.
+
+The pin reset behaves as it did before commit 3bb1933. On the previous RTL the test fails
+only its first check (no word waits on the pins while the chip is full, 1 of
+23), and every check of the pin reset passes there.
+
+Trace drain at the framer's rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+trace_drain_full runs the one-pass job of single_pass.case at the rated clocks
+with a continuous source-1 shot of lane 0, ANY_SEGMENT and ANY_BLOCK, triggered
+by the job start, and ``usb_txe_n`` low throughout. The lane makes one
+correlation per core cycle, so the trace buffer stays full and the bridge
+sets the rate. Each record's place in the pass comes from its entry
+(20,480 m + 2048 j + d).
+
+The record interval is measured from 1 ms to 3 ms after the first record
+(``+steady_from_us``, ``+steady_to_us``) and must be 8 core cycles within 1 %.
+The framer's eight words per record give exactly 8 cycles while the buffer
+holds entries, and the timing error over 2 ms is one ``usb_clk`` period, so the
+1 % only allows for the odd lost cycle. Over the first segment the buffer
+fills after 2048 k / (k - 1) = 2340.6 entries for k = 8, and then one entry
+in 8 is kept. Both are checked within 1 %.
+
+==============================  =====================  ==================
+Figure                          RTL of e97860a         RTL of 3bb1933
+==============================  =====================  ==================
+record interval (core cycles)   17.694                 8.000
+records per second              2.778 M                6.144 M
+trace rate                      44.4 MB/s              98.3 MB/s
+entries before the first loss   2173                   2341
+entries kept after it           one in 17.69           one in 8.00
+checks                          fail, 3 of 18          pass, 18
+wall time                       94 s                   109 s
+==============================  =====================  ==================
+
+The spoil names of these tests are ``record``, ``splice``, ``chip_reset``,
+``pad``, ``edge``, ``interval`` and ``fill``, which plant a wrong value, and
+``clear``, ``error``, ``taken``, ``waiting``, ``capture``, ``ended``,
+``argument``, ``copies``, ``arrive``, ``counted``, ``sent``, ``done``,
+``held``, ``finished``, ``idle``, ``full``, ``stream``, ``id``, ``cause``,
+``reset``, ``nothing``, ``case``, ``job``, ``txe`` and ``order``, which turn
+one check round.
+
 SPI timing tests
 ----------------
 

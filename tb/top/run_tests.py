@@ -102,15 +102,15 @@ TESTS = [
     ("usb_cut_twice", "full", ["+test=usb_cut_twice"], 900),
     # Records finished on the pins through a core reset, a loss of lock and a pin reset, and the trace drain
     # with the chip always ready
-    ("usb_finish_core", "smoke full", ["+test=usb_finish_core", "+taken=7"], 600),
-    ("usb_finish_core_1", "full", ["+test=usb_finish_core", "+taken=1"], 600),
-    ("usb_finish_core_3", "full", ["+test=usb_finish_core", "+taken=3"], 600),
-    ("usb_finish_core_5", "full", ["+test=usb_finish_core", "+taken=5"], 600),
+    ("usb_finish_core", "smoke full", ["+test=usb_finish_core", "+taken=7"], 300),
+    ("usb_finish_core_1", "smoke full", ["+test=usb_finish_core", "+taken=1"], 300),
+    ("usb_finish_core_3", "smoke full", ["+test=usb_finish_core", "+taken=3"], 300),
+    ("usb_finish_core_5", "smoke full", ["+test=usb_finish_core", "+taken=5"], 300),
     ("usb_finish_core_capture", "full", ["+test=usb_finish_core", "+taken=7", "+capture_end=full"], 7200),
-    ("usb_finish_lock", "smoke full", ["+test=usb_finish_lock", "+taken=6"], 600),
-    ("usb_finish_lock_relock", "full", ["+test=usb_finish_lock", "+taken=6", "+ready=relock"], 600),
-    ("usb_finish_pin", "smoke full", ["+test=usb_finish_pin", "+taken=6"], 600),
-    ("trace_drain_full", "full", ["+test=trace_drain_full"], 1800),
+    ("usb_finish_lock", "smoke full", ["+test=usb_finish_lock", "+taken=6"], 300),
+    ("usb_finish_lock_relock", "smoke full", ["+test=usb_finish_lock", "+taken=6", "+ready=relock"], 300),
+    ("usb_finish_pin", "smoke full", ["+test=usb_finish_pin", "+taken=6"], 300),
+    ("trace_drain_full", "full", ["+test=trace_drain_full"], 900),
     # Handoff procedure, T0 to T5b, and again with the third capture of T5
     ("handoff_refine", "full", ["+test=handoff_refine"], 7200),
     ("handoff_third", "full", ["+test=handoff_refine", "+force_third=1"], 7200),

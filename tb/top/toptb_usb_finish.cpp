@@ -449,11 +449,11 @@ void test_finish_lock(Bench& b) {
         uint64_t ready_ps = b.now();
         PinLog finish = watch_pins(b, 2 * kUs);
         bool finished = b.usb.stream.size() == words + rest;
-        uint64_t last_ps = b.usb.stream_ps.empty() ? 0 : b.usb.stream_ps.back();
+        double last_ns = b.usb.stream.size() > words ? (b.usb.stream_ps.back() - ready_ps) * 1e-3 : 0;
         expect(b, "finished", finished,
                name + text(": the chip takes the other %zu words of the record while the PLL is unlocked, the last "
                            "%.1f ns after it becomes ready, and nothing more (%zu)",
-                           rest, (last_ps - ready_ps) * 1e-3, b.usb.stream.size() - words));
+                           rest, last_ns, b.usb.stream.size() - words));
         b.check(finish.changes > 0 && finish.off_edge == 0 && b.top->usb_write_n && b.top->usb_released,
                 name + text(": usb_wr_n and usb_d go idle at a usb_clk rising edge after the record (%llu changes, "
                             "%llu of them not 3.0 to 4.5 ns after a rising edge)",
@@ -596,6 +596,16 @@ void test_finish_pin(Bench& b) {
     expect(b, "arrive", fresh_got == want.size(),
            name + text(": the %zu records of the job after the release arrive once each (%zu)", want.size(),
                        fresh_got));
+
+    // The reset rule on the words taken before the reset, followed by the rest of the cut record
+    Words joined(b.usb.stream.begin() + long(cut.base), b.usb.stream.begin() + long(std::min(words, cut.base + taken)));
+    joined.insert(joined.end(), f.record.begin() + long(taken), f.record.end());
+    std::vector<size_t> marks = {b.spoiled("chip_reset") ? joined.size() : taken};
+    HostStream rule = host_parse(joined, 0, marks);
+    b.check(joined.size() == kTraceWords && rule.records.empty(),
+            name + text(": the host parser drops the %zu words taken before the chip reset, even where the words "
+                        "after it would complete the record (%zu accepted)",
+                        taken, rule.records.size()));
 
     // The same stream without the reset rule, for comparison only
     HostStream plain = host_parse(f.stream_from(cut.base), 0);
