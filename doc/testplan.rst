@@ -1748,10 +1748,10 @@ The checks are the following.
 * USB_DROPPED and USB_RESENT stay 0, and TRACE_SENT equals the records of the
   capture shot.
 
-On the previous bridge RTL (commit e97860a) the chip never got word 8, and with k = 7 the host parser
-built the false record ``A5C3 037A A5C3 0000 4100 7000 0000 0000`` from the
-tail of the fragment and the head of the capture-start record, which also
-lost the capture-start record.
+On the previous bridge RTL (commit e97860a) the rest of the cut record never
+came. With k = 7 the host parser built the false record
+``A5C3 037A A5C3 0000 4100 7000 0000 0000`` from the tail of the fragment and
+the head of the capture-start record, which lost the capture-start record.
 
 ====================================  ==================================================  ==================
 Test                                  RTL of e97860a                                      RTL of 3bb1933
