@@ -1760,6 +1760,8 @@ usb_finish_core (k = 7)               fail, 7 of 23 checks: the false record, 39
                                       taken, no capture-start record, no word 7 waiting
 usb_finish_core_1, _3, _5             fail, 4 of 23 checks: the cut record never          pass, 23 checks
                                       whole, no word k waiting
+usb_finish_core_capture               fail, 7 of 22 checks: the same false record         pass, 22 checks,
+                                                                                          1,475 s
 ====================================  ==================================================  ==================
 
 Record finished through a loss of lock
