@@ -239,7 +239,7 @@ HostCheck check_host(Bench& b, Finisher& f, const std::string& name, size_t base
     Words stream = f.stream_from(base);
     std::vector<size_t> resets = f.resets_from(base);
 
-    // The false record that a cut job-start record made with the capture-start record before the mend
+    // The false record that a cut job-start record made with the capture-start record before commit 3bb1933
     if (b.spoiled("splice")) {
         const Words splice = {0xA5C3, 0x037A, 0xA5C3, 0x0000, 0x4100, 0x7000, 0x0000, 0x0000};
         stream.insert(stream.begin(), splice.begin(), splice.end());
