@@ -82,7 +82,7 @@ Register map
 Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ====================================================
 0x000    ID                RO      0x41435131  "ACQ1"
-0x001    VERSION           RO      0x00010300
+0x001    VERSION           RO      0x00010400
 0x002    CONTROL           RW      0           0 START (write 1, reads 0), 1 STOP (write 1, reads 0),
                                                8 RST_CORE, 9 RST_SRAM, 10 RST_ADC, 11 RST_USB
                                                (domain held in reset while the bit is 1)

@@ -278,7 +278,7 @@ module acq_spi_regs (
     wire [31:0] page0 [0:31];
     wire [31:0] page1 [0:31];
     assign page0[5'h00] = 32'h4143_5131;
-    assign page0[5'h01] = 32'h0001_0300;
+    assign page0[5'h01] = 32'h0001_0400;
     assign page0[5'h02] = {20'd0, rst_bits, 8'd0};
     assign page0[5'h03] = status;
     assign page0[5'h04] = {26'd0, irq_status};

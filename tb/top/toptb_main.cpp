@@ -172,7 +172,7 @@ void test_job(Bench& b) {
 // Register port
 void test_registers(Bench& b) {
     b.check(b.read(kId) == kIdValue, "registers: ID reads " + hex(b.read(kId)));
-    b.check(b.read(kVersion) == 0x00010300, "registers: VERSION reads " + hex(b.read(kVersion)));
+    b.check(b.read(kVersion) == 0x00010400, "registers: VERSION reads " + hex(b.read(kVersion)));
 
     for (const ResetValue& r : register_resets()) {
         uint32_t value = b.read(r.address);

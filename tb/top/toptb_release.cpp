@@ -14,7 +14,7 @@ namespace toptb {
 namespace {
 
 constexpr uint32_t kIdValue = 0x41435131;
-constexpr uint32_t kVersionValue = 0x00010300;
+constexpr uint32_t kVersionValue = 0x00010400;
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
 constexpr uint64_t kMs = 1000000000;

@@ -23,7 +23,7 @@ std::string format(const char* fmt, ...) {
 }
 
 constexpr uint32_t kIdValue = 0x41435131;
-constexpr uint32_t kVersionValue = 0x00010300;
+constexpr uint32_t kVersionValue = 0x00010400;
 
 // The budget's MISO allowance (I/O timing budget, SPI register port): SCK
 // trace, input path and synchronizer setup, output path, MISO trace and the
