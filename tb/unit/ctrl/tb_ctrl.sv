@@ -783,7 +783,7 @@ module tb_ctrl;
     initial begin
         nregs = 0;
         add_reg(12'h000, 32'h4143_5131, 32'h0);
-        add_reg(12'h001, 32'h0001_0300, 32'h0);
+        add_reg(12'h001, 32'h0001_0400, 32'h0);
         add_reg(12'h003, 32'h0,         32'h0);
         add_reg(12'h004, 32'h0,         32'h0);
         add_reg(12'h005, 32'h0,         32'h0000_003F);
@@ -954,7 +954,7 @@ module tb_ctrl;
         expect_reg(12'h00A, 32'h02AA_0124, "burst cut in its second word drops it");
         tx[0] = 8'h80; tx[1] = 8'h00;
         spi_frame(30, 1'b0);
-        expect_reg(12'h001, 32'h0001_0300, "read after a cut read frame");
+        expect_reg(12'h001, 32'h0001_0400, "read after a cut read frame");
         check_eq(oe_errors, 0, "MISO released while CS is high");
 
         // ---------------------------------------------------------------
