@@ -225,6 +225,8 @@ module tb_usb_bridge;
   integer     down_edges = 0;
   integer     up_edges = 100;
   integer     quiet_edges = 0;
+  integer     usb_edges = 100;
+  reg         usb_down_before = 0;
   integer     last_cut = -1;
   integer     resent_expected = 0;
 
@@ -239,6 +241,7 @@ module tb_usb_bridge;
   integer     idle_inside = 0;
   integer     refused_lost = 0;
   integer     started_down = 0;
+  integer     started_window = 0;
   integer     driven_down = 0;
   integer     oe_down = 0;
   integer     withdrawn = 0;
@@ -261,6 +264,8 @@ module tb_usb_bridge;
       down_edges = 0;
       up_edges = up_edges + 1;
     end
+    usb_edges = (!rst_usb_n && !usb_down_before) ? 1 : usb_edges + 1;
+    usb_down_before = !rst_usb_n;
 
     if (rst_pin_n) begin
       // inside a record a word is on the pins at every edge
@@ -276,13 +281,18 @@ module tb_usb_bridge;
           refused_lost = refused_lost + 1;
       end
 
-      // while the stream is down only a record in progress is driven on
-      if (down_edges >= 2 && chip_pos == 0 && pad_wr_n !== 1'b1)
+      // While the stream is down only a record in progress is driven on.
+      // Every reset here lands clear of a usb_clk edge, so the drive logic
+      // sees it at the second edge and can still put a first word on the
+      // pins there, which the chip may take at the third.
+      if (down_edges >= 4 && chip_pos == 0 && pad_wr_n !== 1'b1)
         driven_down = driven_down + 1;
-      if (down_edges >= 2 && chip_pos == 0 && take)
+      if (down_edges >= 4 && chip_pos == 0 && take)
         started_down = started_down + 1;
+      if (down_edges >= 1 && down_edges <= 3 && chip_pos == 0 && take)
+        started_window = started_window + 1;
       quiet_edges = (chip_pos == 0 && pad_wr_n === 1'b1) ? quiet_edges + 1 : 0;
-      if (down_edges >= 3 && quiet_edges >= 2 && pad_oe !== 1'b0)
+      if (down_edges >= 4 && quiet_edges >= 2 && pad_oe !== 1'b0)
         oe_down = oe_down + 1;
       if (take && pad_oe !== 1'b1)
         oe_down = oe_down + 1;
@@ -336,8 +346,11 @@ module tb_usb_bridge;
       end
     end
 
-    // a record that a usb reset finds on the pins counts as resent
-    cut_now = !rst_usb_n && rst_core_n && chip_pos > 0 && chip_ord != last_cut;
+    // A record counts as resent if it is in progress once the drive logic
+    // has seen a usb reset, at its second edge, including one whose first
+    // word the chip takes at the third edge.
+    cut_now = rst_core_n && chip_pos > 0 && chip_ord != last_cut && usb_edges >= 2 &&
+              (!rst_usb_n || usb_edges <= 3);
     if (cut_now) begin
       resent_expected = resent_expected + 1;
       last_cut = chip_ord;
@@ -417,10 +430,6 @@ module tb_usb_bridge;
     begin
       @(posedge clk_usb) #(1000 + $urandom % 6000);
       rst_usb_n = 0;
-      if (chip_pos > 0 && chip_ord != last_cut) begin
-        resent_expected = resent_expected + 1;
-        last_cut = chip_ord;
-      end
       repeat (1 + $urandom % 5) @(posedge clk_usb);
       #1 rst_usb_n = 1;
     end
@@ -444,7 +453,7 @@ module tb_usb_bridge;
   task wait_mid_record;
     begin
       timeout = 0;
-      while (!(chip_pos >= 2 && chip_pos < chip_len - 1 && chip_head == 16'ha5c1) && timeout < 40000) begin
+      while (!(chip_pos >= 2 && chip_pos < chip_len - 3 && chip_head == 16'ha5c1) && timeout < 40000) begin
         @(posedge clk_usb) #3000;
         timeout = timeout + 1;
       end
@@ -581,6 +590,8 @@ module tb_usb_bridge;
       wait_mid_record;
       usb_reset;
       resets = resets + 1;
+      repeat (3) @(posedge clk_usb);
+      #1;
       check(resent_expected == resent_before + 1, "usb reset found a record in progress");
       wait_records(2);
       check(rec_good[cut_ord] && rec_seq[cut_ord] == cut_seq, "record cut by a usb reset finished whole");
@@ -673,8 +684,8 @@ module tb_usb_bridge;
              seq, found, trace_found, fragments, host_words);
     $display("%0d usb resets, %0d resent pulses for %0d records cut on the pins, %0d buffer-full cycles",
              resets, resent_count, resent_expected, full_cycles);
-    $display("%0d words taken while the stream was down, %0d refused headers withdrawn",
-             finished_down, withdrawn);
+    $display("%0d words taken while the stream was down, %0d refused headers withdrawn, %0d records started in the window",
+             finished_down, withdrawn, started_window);
     check(fragments == 0, "no word outside a whole record");
     check(duplicates == 0, "no record repeated or out of order");
     check(missing_bad == 0, "no record lost except by a core reset");
