@@ -66,6 +66,51 @@ module tb_usb_rules;
   // the host drops what it received before a bridge chip reset
   always @(negedge rst_pin_n) host_words = 0;
 
+  // The end pointer reaches the drive logic through two flops, so the I/O
+  // registers take a record's first word at the third edge after the edge
+  // that wrote its last word into the record buffer, or later. Each slot
+  // keeps the edge at which its word came in and a running word number, so
+  // a start can be traced to its record's last word, and a start with a
+  // word missing counts as early.
+  integer edges_usb = 0, words_in = 0, starts = 0, early_starts = 0, start_gap_min = 1000;
+  integer start_gap, slot, first_number, m;
+  integer slot_edge [0:31];
+  integer slot_number [0:31];
+  reg     slot_last [0:31];
+  initial
+    for (m = 0; m < 32; m = m + 1) begin
+      slot_edge[m] = 0;
+      slot_number[m] = -100;
+      slot_last[m] = 1'b0;
+    end
+
+  always @(posedge clk_usb)
+    if (rst_pin_n) begin
+      edges_usb = edges_usb + 1;
+      if (dut.word_take === 1'b1) begin
+        slot_edge[dut.wp[4:0]] = edges_usb;
+        slot_number[dut.wp[4:0]] = words_in;
+        slot_last[dut.wp[4:0]] = dut.word[16];
+        words_in = words_in + 1;
+      end
+
+      if (dut.drive === 1'b1 && dut.hold === 1'b0 && dut.nxt_mid === 1'b0) begin
+        slot = dut.nxt_idx[4:0];
+        first_number = slot_number[slot];
+        start_gap = -1;
+        for (m = 0; m < 32 && start_gap < 0; m = m + 1)
+          if (slot_number[(slot + m) % 32] != first_number + m)
+            start_gap = 0;
+          else if (slot_last[(slot + m) % 32])
+            start_gap = edges_usb - slot_edge[(slot + m) % 32];
+        starts = starts + 1;
+        if (start_gap < 3)
+          early_starts = early_starts + 1;
+        if (start_gap < start_gap_min)
+          start_gap_min = start_gap;
+      end
+    end
+
   // candidate source: A5C1, seq, 12, eight payload words, checksum
   integer cand_seq = 0, cand_pos = 0, cand_limit = 0; reg [15:0] cand_sum = 0;
   always @(posedge clk_core) begin
@@ -170,7 +215,7 @@ module tb_usb_rules;
   reg [3:0] cut_word = 4;
   reg early = 0;
   integer seed, kind, usb_resets = 0, core_resets = 0, stress_rounds = 40;
-  reg txe_random = 0, cand_feed = 0;
+  reg txe_random = 0, cand_feed = 0, released;
 
   // candidate records now and then
   always begin
@@ -272,11 +317,19 @@ module tb_usb_rules;
       @(negedge clk_usb) #1000 usb_run = 0;
       #200000 rst_usb_n = 0;
       #200000 usb_run = 1;
-      for (k = 0; k < 3; k = k + 1) begin
+
+      // The drive logic sees the reset at the second edge, withdraws the
+      // word at the third and releases usb_d at the fourth.
+      released = 1;
+      for (k = 1; k <= 5; k = k + 1) begin
         @(posedge clk_usb) #100;
-        $display("edge %0d after the restart: usb_wr_n %b, usb_d %s", k + 1, pad_wr_n, pad_oe ? "driven" : "released");
+        $display("edge %0d after the restart: usb_wr_n %b, usb_d %s", k, pad_wr_n, pad_oe ? "driven" : "released");
+        if (k == 3)
+          check(pad_wr_n === 1'b1, "refused word withdrawn at the third edge");
+        if (k >= 4 && pad_oe !== 1'b0)
+          released = 0;
       end
-      check(pad_wr_n === 1'b1 && pad_oe === 1'b0, "usb_d released after the withdrawal");
+      check(released, "usb_d released after the withdrawal");
       @(posedge clk_usb) #1 rst_usb_n = 1;
       txe_pin = 0;
       #(20 * 1000000);
@@ -376,6 +429,9 @@ module tb_usb_rules;
       end
     end
     $display("%0d disagreements, %0d floating words", disagree, floating);
+    $display("%0d record starts, the earliest %0d edges after the record's last word came in",
+             starts, start_gap_min);
+    check(starts > 0 && early_starts == 0, "no record on the pins before the third edge after its last word");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
