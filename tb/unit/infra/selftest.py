@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -16,13 +17,15 @@ CELLS = ["rtl/fpga/acq_sram_1r1w.v", "rtl/fpga/acq_sram_1rw.v",
          "rtl/fpga/acq_icg.v", "rtl/fpga/acq_clkdiv2.v"]
 
 USB_TB = "tb/unit/infra/tb_usb_bridge.v"
+RULES_TB = "tb/unit/infra/tb_usb_rules.v"
 USB = ["rtl/core/acq_usb_bridge.v", "rtl/fpga/acq_sram_1r1w.v"] + CROSS
 
 TOP = ["tb/sim/ecp5_prims.v", "tb/sim/zbt_sram.v", "rtl/fpga/acq_top.v",
        "rtl/fpga/acq_sram_1r1w.v", "rtl/core/acq_sram_ctrl.v", "rtl/core/acq_usb_bridge.v",
        "tb/unit/infra/acq_core.v"] + CROSS
 
-# name, testbench, sources, file to break, text, replacement
+# name, testbench, sources, file to break, text, replacement and, for the
+# rules bench, the run
 MUTANTS = [
     ("1r1w without bypass", "tb/unit/infra/tb_libcells.v", CELLS,
      "rtl/fpga/acq_sram_1r1w.v", "bypass_sel <= collide;", "bypass_sel <= 1'b0;"),
@@ -53,7 +56,7 @@ MUTANTS = [
      "  wire        hold     = on_pins && usb_txe_n_f;\n  wire        acc      = on_pins && !usb_txe_n_f;",
      "  wire        hold     = 1'b0;\n  wire        acc      = on_pins;"),
     ("refused header left on the pins when the stream goes down", USB_TB, USB,
-     "rtl/core/acq_usb_bridge.v", "wire        drive    = hold ? (live || mid) : nxt_go;",
+     "rtl/core/acq_usb_bridge.v", "wire        drive    = hold ? (up || mid) : nxt_go;",
      "wire        drive    = hold ? 1'b1 : nxt_go;"),
     ("record driven before its last word is in the buffer", USB_TB, USB,
      "rtl/core/acq_usb_bridge.v", "        if (word[16])\n          ep <= wp + 6'd1;",
@@ -70,9 +73,10 @@ MUTANTS = [
      "rtl/core/acq_usb_bridge.v", "wire count_last = acc_last_q && armed;",
      "wire count_last = acc_last_q && armed && !partial;"),
     ("new record started while the stream is down", USB_TB, USB,
-     "rtl/core/acq_usb_bridge.v", "(ep != nxt_idx) && (live || nxt_mid);", "(ep != nxt_idx);"),
+     "rtl/core/acq_usb_bridge.v", "nxt_mid || (up && (ep_d2 != nxt_idx));",
+     "nxt_mid || (ep_d2 != nxt_idx);"),
     ("usb_d driven while the stream is down", USB_TB, USB,
-     "rtl/core/acq_usb_bridge.v", "assign usb_d_oe_d = live || mid || on_pins;",
+     "rtl/core/acq_usb_bridge.v", "assign usb_d_oe_d = up || mid || on_pins;",
      "assign usb_d_oe_d = 1'b1;"),
     ("finisher not reset by the pin", USB_TB, USB,
      "rtl/core/acq_usb_bridge.v", ".rst_async_n(rst_pin_n), .rst_n(fin_rst_n)",
@@ -96,10 +100,18 @@ MUTANTS = [
      "rtl/core/acq_sram_ctrl.v", "      sram_ce_n_d <= 1'b1;\n", ""),
     ("restart from the send pointer", USB_TB, USB,
      "rtl/core/acq_usb_bridge.v", "send_ptr     <= free_ptr;", "send_ptr     <= send_ptr;"),
+    ("record started on the undelayed end pointer", RULES_TB, USB,
+     "rtl/core/acq_usb_bridge.v", "(up && (ep_d2 != nxt_idx))", "(up && (ep != nxt_idx))",
+     ["+test=cut_usb"]),
+    ("drive decision on the unsynchronized stream state", RULES_TB, USB,
+     "rtl/core/acq_usb_bridge.v",
+     "nxt_mid || (up && (ep_d2 != nxt_idx));\n  wire        drive    = hold ? (up || mid) : nxt_go;",
+     "nxt_mid || (live && (ep_d2 != nxt_idx));\n  wire        drive    = hold ? (live || mid) : nxt_go;",
+     ["+test=split", "+route=2000"]),
 ]
 
 
-def run_mutant(index, name, bench, sources, target, text, replacement):
+def run_mutant(index, name, bench, sources, target, text, replacement, args=()):
     folder = os.path.join(WORK, str(index))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -117,9 +129,13 @@ def run_mutant(index, name, bench, sources, target, text, replacement):
     if build.returncode != 0:
         print(f"FAIL {name}: the broken copy does not build\n{build.stderr}")
         return False
-    result = subprocess.run(["vvp", "-n", vvp, "+run_us=100"], capture_output=True, text=True,
-                            timeout=600)
-    caught = result.returncode != 0 and " 0 failed" not in result.stdout
+    result = subprocess.run(["vvp", "-n", vvp, "+run_us=100"] + list(args), capture_output=True,
+                            text=True, timeout=600)
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(result.stdout)
+    # the rules bench ends with status 0 whatever its result
+    failures = [int(count) for count in re.findall(r"^\d+ passed, (\d+) failed$", result.stdout, re.M)]
+    caught = ((result.returncode != 0 or any(failures)) and " 0 failed" not in result.stdout)
     print(f"{'caught' if caught else 'FAIL missed'}: {name}")
     return caught
 
