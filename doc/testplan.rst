@@ -2480,7 +2480,10 @@ record is discarded.
        one after it, which shows that the finished record counted as
        complete and the rest were sent again. A refused header is withdrawn
        and sent again whole. USB_RESENT pulses exactly once for each record
-       that a usb reset found on the pins.
+       that is in progress at the second edge after a usb reset asserts, or
+       whose first word the chip takes at the third edge. A record whose
+       last word the chip takes at the first or second edge counts as
+       completed in the ordinary way.
    * - Core reset
      - The record on the pins is finished whole and is followed by the first
        record sent after the reset. It raises no USB_RESENT. After such a
@@ -2488,15 +2491,21 @@ record is discarded.
        chip not ready. No record is lost except one sent before a core or
        pin reset.
    * - Stream down
-     - From the second edge after a usb or core reset no record starts, and
-       between records ``usb_wr_n`` is high and ``usb_d`` released. No record
-       word is taken in a core reset.
+     - Every reset of the bench lands clear of a usb_clk edge, so the drive
+       logic sees it at the second edge after it. Until then a first word
+       can still go onto the pins, and the chip can take it at the third
+       edge. From the fourth edge no first word is taken and between records
+       ``usb_wr_n`` is high. From the fourth edge, once ``usb_wr_n`` has
+       been high for two edges, ``usb_d`` is released. No record word is
+       taken in a core reset. Moved one edge earlier, the start and
+       ``usb_wr_n`` bounds fail on the current bridge. The release bound
+       still passes there, because the two quiet edges hold it back.
    * - Pin reset
      - ``usb_wr_n_d`` is high and ``usb_d_oe_d`` low at once and stay so
        through the reset. The first record after it is the first sent
        after it.
 
-The run ends ``231 passed, 0 failed`` in about 6 s.
+The run ends ``224 passed, 0 failed`` in about 8 s.
 
 .. list-table::
    :header-rows: 1
@@ -2509,29 +2518,65 @@ The run ends ``231 passed, 0 failed`` in about 6 s.
    * - Candidate words, chip ready
      - 1,969 in 1,966 core cycles (49.2 M words/s)
    * - Edges inside a record that took a word, chip ready
-     - 1,720 of 1,720 (trace), 1,811 of 1,811 (candidates)
+     - 1,722 of 1,722 (trace), 1,811 of 1,811 (candidates)
    * - Buffer fill with TXE# high, after power-up and after a core reset in
        mid-record
      - 1,024 and 1,024 words
    * - Candidate records sent and found
-     - 7,363 and 7,252 (the rest lost to core and pin resets)
+     - 7,273 and 7,165 (the rest lost to core and pin resets)
    * - Host words and fragment words
-     - 96,640 and 0
+     - 95,634 and 0
    * - Usb resets, records cut on the pins, USB_RESENT pulses
-     - 32, 25 and 25
-   * - Words taken while the stream was down, headers withdrawn
-     - 33 and 10
+     - 41, 35 and 35
+   * - Words taken while the stream was down, headers withdrawn, records
+       started at the third edge after a reset
+     - 53, 7 and 5
+
+``make infra-test-usb-rules`` runs the bridge alone in ten runs of
+``tb/unit/infra/tb_usb_rules.v``: records cut by a usb reset, a core reset
+and a loss of lock, a pin reset, a withdrawal with usb_clk stopped, the trace
+rate, two random stress runs and the route split of a usb reset. Its chip
+model checks at every edge that the bridge counts the same take as the
+chip. Two of its checks follow the drive logic's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Check
+     - Measured
+   * - ``stop_withdraw``
+     - A first word is refused, usb_clk stops, a usb reset asserts and
+       usb_clk starts again. The word must be withdrawn (``usb_wr_n`` high)
+       at the third edge after the restart, and ``usb_d`` must be released
+       at the fourth and fifth.
+     - ``usb_wr_n`` low at edges 1 and 2, high from edge 3, ``usb_d``
+       released from edge 4
+   * - every run
+     - The end pointer reaches the drive logic through two flops, so the
+       I/O registers must take a record's first word no earlier than the
+       third edge after the edge that wrote its last word into the record
+       buffer. The bench traces each start to its record's last word by
+       the edge and a running word number kept for each buffer slot, and a
+       start with a word missing counts as early.
+     - 3 edges at the earliest in every run, over 3 to 844 starts per run
+
+All ten runs pass, with 3 to 6 checks each. Copies of the bridge with the
+withdrawal one edge late, with ``usb_d`` released one edge late and with the
+end pointer through one flop fail these checks.
 
 ``make infra-selftest`` (outside CI) plants one fault at a time in a copy of
-the bridge and expects the bench to fail. Every fault below is caught, and
-the table gives the checks that fail.
+the bridge and expects the bench to fail, or for the last two faults the
+rules bench run given. Every fault below is caught, and the table gives the
+checks that fail.
 
 =============================================  ===============================================
 Fault in the bridge                            Failing checks (among others)
 =============================================  ===============================================
 refused word not driven again                  refused word driven again, fragments, order
 refused header left on the pins when the       ``usb_wr_n`` high while the stream is down,
-stream goes down                               USB_RESENT count, withdrawn record
+stream goes down                               USB_RESENT count, record after a withdrawn one
 record driven before its last word is in the   record offered before its last word, a word at
 buffer                                         every edge inside a record
 finisher reset by the core reset               record cut by a core reset finished whole,
@@ -2540,8 +2585,8 @@ finisher not reset by the pin                  bridge outputs idle in a pin rese
 usb-side buffer kept through a usb reset       records after the reset, USB_RESENT count
 record finished after a core reset counted     first record after a core reset
 record finished after a usb reset not counted  records repeated, USB_RESENT count
-new record started while the stream is down    no record started while the stream is down,
-                                               ``usb_d`` released while the stream is down
+new record started while the stream is down    ``usb_wr_n`` high and ``usb_d`` released while
+                                               the stream is down, fragments, order
 ``usb_d`` driven while the stream is down      ``usb_d`` released while the stream is down,
                                                bridge outputs idle in a pin reset
 record word taken in core reset                no word taken in core reset
@@ -2550,6 +2595,10 @@ one trace record open at a time                trace record rate
 USB_DROPPED raised without a loss              USB_DROPPED stays low
 trace record end lost in the crossing          every trace record arrived
 restart from the send pointer                  next record after a usb reset, fragments
+record started on the undelayed end pointer    rules run ``cut_usb``: a record on the pins
+                                               one edge after its last word came in
+drive decision on the unsynchronized stream    rules run ``split`` with 2 ns of route: chip
+state                                          and bridge disagree at one edge, a stray word
 =============================================  ===============================================
 
 The bench has weaknesses. It runs one seed. It sends trace records only
@@ -2557,7 +2606,10 @@ while no reset comes, so trace records cut by a reset and counted in
 USB_DROPPED are left to the trace bridge bench below and to the top-level
 trace tests. A loss of lock reaches the bridge as a usb and core reset
 together, and the bench does not apply that case, nor a usb reset and a core
-reset that overlap.
+reset that overlap. Its resets all land clear of a usb_clk edge, so the drive
+logic always sees them at the second edge. The third edge, which the
+interface specification allows for a reset near an edge, is never
+exercised, and a bridge that always took three edges would fail here.
 
 ``make trace-dev`` (outside CI) runs ``tb/unit/trace/dev_tb_bridge.sv`` in
 Verilator with the same chip model, 12-word candidate records, trace records
