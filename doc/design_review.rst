@@ -768,7 +768,7 @@ bridge, as noted in each row.
        through two flops. The chip never drives usb_d (usb_oe_n is held
        high), so nothing contends.
      - The interface specification states the window.
-     - ``infra-test-usb-rules`` run ``stop_withdraw`` (prints it)
+     - ``infra-test-usb-rules`` run ``stop_withdraw``
    * - B7
      - low
      - On the core side, ``fifo_ready`` falls through four asynchronous

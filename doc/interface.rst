@@ -122,9 +122,10 @@ Address  Name              Access  Reset       Fields
                                                last accepted START
 0x024    USB_DROPPED       RO      0           trace records handed to the bridge and lost to a usb
                                                reset with no word taken (pin reset only)
-0x025    USB_RESENT        RO      0           records that the bridge finished after a usb
-                                               reset took its stream down (candidate, job-end
-                                               and trace; pin reset only)
+0x025    USB_RESENT        RO      0           records in progress on the pins when the drive
+                                               logic saw a usb reset take the stream down, and
+                                               finished (candidate, job-end and trace; pin
+                                               reset only)
 0x030    TRACE_CTRL        RW      0           0 ARM, 1 DISARM, 2 FORCE (write 1, read 0),
                                                3 CONTINUOUS, 6:4 SOURCE, 9:8 TRIGGER, 15:12 EVENT
 0x031    TRACE_SELECT      RW      0           0 LANE, 1 BOTH_LANES (source 3), 12:8 SEGMENT,

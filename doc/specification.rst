@@ -1173,7 +1173,8 @@ receives the record whole and once.
 
 After a usb reset the finished record counts as completed, so a candidate or
 job-end record is freed and keeps its sequence number, and USB_RESENT counts
-it, also when it started in the synchronizer's window after the reset. The core side restarts from the first candidate record not completed,
+it when the drive logic's synchronized view of the stream was down while the
+record was in progress, also when it started in the synchronizer's window. The core side restarts from the first candidate record not completed,
 once the stream is back and every completion has crossed, which happens
 before the stream comes back. The trace records pushed and not completed are
 lost. For them the core side takes the difference of the two counts as the
