@@ -58,7 +58,8 @@ module tb_top (
     output wire        usb_write_n,
     output reg  [63:0] usb_edges,
     output reg  [63:0] usb_edge_ps,
-    output reg  [63:0] usb_reset_fall_ps
+    output reg  [63:0] usb_reset_fall_ps,
+    output reg  [63:0] usb_reset_edge_ps
 );
 
     import "DPI-C" function void toptb_core_tick();
@@ -237,10 +238,16 @@ module tb_top (
         usb_edges = 64'd0;
         usb_edge_ps = 64'd0;
         usb_reset_fall_ps = 64'd0;
+        usb_reset_edge_ps = 64'd0;
     end
+
+    // The first rising edge after rst_usb_n falls takes the word that was on
+    // the pins when the reset came. Later words of the record are the finish.
     always @(posedge usb_clk) begin
         usb_edges <= usb_edges + 64'd1;
         usb_edge_ps <= $time;
+        if (usb_reset_fall_ps > usb_edge_ps)
+            usb_reset_edge_ps <= $time;
     end
     always @(negedge `TOPTB_CORE.rst_usb_n)
         usb_reset_fall_ps <= $time;
@@ -523,6 +530,7 @@ module tb_top (
         usb_edges = 64'd0;
         usb_edge_ps = 64'd0;
         usb_reset_fall_ps = 64'd0;
+        usb_reset_edge_ps = 64'd0;
         fwd_edges = 64'd0;
         fwd_swallowed = 64'd0;
     end

@@ -32,18 +32,17 @@ constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
 constexpr int64_t kUsbPeriodPs = 15000;
 
-// The bridge drives a word only once the one before it is resolved, so it
-// sends at most one word every three usb_clk cycles
-constexpr int64_t kWordCycles = 3;
+// The bridge drives a word at every usb_clk edge while the chip takes them
+constexpr int64_t kWordCycles = 1;
 
 constexpr size_t kTraceWords = 8;
 constexpr size_t kJobEndWords = 6;
 
 // Words the bridge holds between the framer and the pins once usb_txe_n has
-// been high for a while: the 16-word crossing FIFO and the 4 words of the usb
-// side. It only places the stimulus, and the tests that hold the framer
-// inside a trace record check the place through TRACE_SENT.
-constexpr size_t kInFlight = 20;
+// been high for a while: the 16-word crossing FIFO and the 32-word record
+// buffer of the usb side. It only places the stimulus, and the tests that
+// hold the framer inside a trace record check the place through TRACE_SENT.
+constexpr size_t kInFlight = 48;
 
 std::string text(const char* fmt, ...) {
     char buffer[1024];
@@ -72,11 +71,19 @@ struct Tally {
 struct Landing {
     size_t base = 0;                  // record boundary before the stream was held
     size_t first = 0;                 // first word after usb_txe_n went low
-    int taken = 0;                    // words taken between that and the reset
+    int taken = 0;                    // words taken up to the first usb_clk edge after the reset
+    int finished = 0;                 // words taken after that and before the release
+    bool on_pins = false;             // the last counted word was on the pins when the reset came
     int span = 0;                     // usb_clk cycles from the first to the last of them
     bool steady = false;              // one word every kWordCycles cycles
     int count() const { return int(first - base) + taken; }     // words from base to the reset
     int last() const { return count() - 1; }
+
+    // Words of the record in progress that the bridge still owes
+    int rest(size_t length) const {
+        int within = count() % int(length);
+        return within ? int(length) - within : 0;
+    }
 };
 
 class Bridge {
@@ -98,6 +105,15 @@ public:
     }
 
     void hold(bool busy) { b.bridge.force_busy = busy; }
+
+    // usb_txe_n low at exactly `edges` edges of the chip, then high again. It
+    // is set just after an edge, so the chip sees it from the second edge on.
+    void open_for(uint64_t edges) {
+        step_to(edge() + 1);
+        hold(false);
+        step_to(edge() + edges);
+        hold(true);
+    }
 
     // No word taken for `quiet` edges
     bool wait_idle(uint64_t quiet, uint64_t timeout = 20000) {
@@ -247,7 +263,12 @@ public:
         return b.wait_for([&] { return b.usb.trace_records >= target; }, timeout_ps, 200 * kNs);
     }
 
+    // TRACE_LOST is read before DISARM, which counts the entries in the input
+    // queue at that cycle as lost. With source 0 one can be there by chance.
+    uint32_t lost_at_close = 0;
+
     void close(const std::string& name) {
+        lost_at_close = b.read(kTraceLost);
         b.write(kTraceCtrl, kTraceContinuous | kTraceDisarm);
         uint32_t s = 0;
         bool done = b.wait_for([&] { return ((s = b.read(kTraceStatus)) & (kArmed | kShotDone)) == kShotDone; },
@@ -304,9 +325,9 @@ public:
         b.check(!records.empty() && repeated == 0 && other_source == 0,
                 name + text(": %zu source-0 records, no index received twice or out of order (%zu)", records.size(),
                             repeated));
-        b.check(flagged == 0 && lost == 0,
-                name + text(": no entry dropped in the subsystem (TRACE_LOST %u, %zu records with LOST)", lost,
-                            flagged));
+        b.check(flagged == 0 && lost_at_close == 0,
+                name + text(": no entry dropped in the subsystem (TRACE_LOST %u before DISARM, %u after, %zu records "
+                            "with LOST)", lost_at_close, lost, flagged));
         uint64_t gap = t.gap + (b.spoiled("gap") ? 1 : 0);
         b.check(gap == t.dropped,
                 name + text(": index gap without LOST %llu equals the increase of USB_DROPPED %u",
@@ -327,21 +348,38 @@ public:
         write_timed(kControl, kRstUsb, offset_ps, [&] { hold(false); });
         b.run_ps(2 * kUs);
         uint64_t clear_ps = b.now();
+        uint64_t reset_edge_ps = b.top->usb_reset_edge_ps;
         b.write(kControl, 0);
 
+        // The word on the pins when the reset came is taken at the first edge
+        // after it, and the record it belongs to is finished from there
         const std::vector<uint64_t>& at = b.usb.stream_ps;
         size_t end = l.first;
-        while (end < at.size() && at[end] < clear_ps)
+        while (end < at.size() && at[end] <= reset_edge_ps)
             ++end;
+        size_t release = end;
+        while (release < at.size() && at[release] < clear_ps)
+            ++release;
         l.taken = int(end - l.first);
+        l.finished = int(release - end);
+        l.on_pins = end > l.first && at[end - 1] + uint64_t(kUsbPeriodPs / 2) > reset_edge_ps;
         l.steady = true;
-        for (size_t i = l.first + 1; i < end; ++i)
+        for (size_t i = l.first + 1; i < release; ++i)
             l.steady = l.steady && at[i] - at[i - 1] < uint64_t(kWordCycles * kUsbPeriodPs + kUsbPeriodPs / 2);
         l.span = l.taken ? int((at[end - 1] - at[l.first] + kUsbPeriodPs / 2) / kUsbPeriodPs) + 1 : 0;
         std::printf("usb reset landed after %d words taken over %d usb_clk cycles (%s), last word %d of the held "
-                    "stream\n",
-                    l.taken, l.span, l.steady ? "at the full rate" : "with gaps", l.last());
+                    "stream, %d words finished in reset%s\n",
+                    l.taken, l.span, l.steady ? "at the full rate" : "with gaps", l.last(), l.finished,
+                    l.on_pins ? ", the last of them on the pins at the reset" : "");
         return l;
+    }
+
+    // The record in progress is finished in reset, and nothing after it
+    void check_finish(const std::string& label, const Landing& l, size_t length) {
+        int want = l.rest(length) + (b.spoiled("finish") ? 1 : 0);
+        b.check(l.finished == want,
+                label + text(": %d words taken in reset after word %d of the held stream, the rest of its record (%d)",
+                             l.finished, l.last(), want));
     }
 
     void check_chip(const std::string& name) {
@@ -396,8 +434,7 @@ void test_reset_on_pins(Bench& b) {
 
     // Trace records: the last word taken before the reset is word 6 or 7 of
     // the first held record, or word 0 or 1 of the next. A record cut on the
-    // pins is completed after the release, so the first one arrives once in
-    // every case.
+    // pins is finished in reset, so the first one arrives once in every case.
     std::set<int> seen;
     sweep(b, name + ", trace", {7, 8, 9, 10}, [&](int64_t offset) {
         std::string label = name + text(", trace, release %+.1f ns", offset * 1e-3);
@@ -410,6 +447,7 @@ void test_reset_on_pins(Bench& b) {
         Received before = br.received();
         uint16_t held_index = before.records.empty() ? 0 : uint16_t(before.records.back().index + 1);
         Landing l = br.land_reset(base, offset);
+        br.check_finish(label, l, kTraceWords);
         b.run_ps(20 * kUs);
         br.close(label);
         br.check_chip(label);
@@ -447,6 +485,7 @@ void test_reset_on_pins(Bench& b) {
             br.bad_job();
         b.run_ps(2 * kUs);
         Landing l = br.land_reset(base, offset);
+        br.check_finish(label, l, kJobEndWords);
         bool arrived = b.wait_records(first_record + 3, 500 * kUs);
         b.check(arrived, label + ": the three job-end records arrive after the release");
         br.wait_quiet(10 * kUs, 500 * kUs);
@@ -456,9 +495,11 @@ void test_reset_on_pins(Bench& b) {
                 label + text(": each received exactly once (%llu duplicates)",
                              (unsigned long long)(b.usb.duplicates - duplicates)));
 
-        // A record stopped on the wire is completed after the release and counted in USB_RESENT
+        // A record stopped on the wire is finished in reset and counted in
+        // USB_RESENT. That includes a record whose last word was on the pins
+        // when the reset came, because the chip takes that word afterwards.
         if (l.steady && l.taken > 0 && l.count() < int(3 * kJobEndWords)) {
-            uint32_t fragments = l.count() % int(kJobEndWords) != 0 ? 1 : 0;
+            uint32_t fragments = l.on_pins ? 1 : 0;
             uint32_t rise = b.read(kUsbResent) - resent + (b.spoiled("resent") ? 1u : 0u);
             b.check(rise == fragments,
                     label + text(": USB_RESENT rises by %u, the records cut on the wire %u", rise, fragments));
@@ -496,6 +537,7 @@ void test_lost_count(Bench& b) {
         Received before = br.received();
         uint16_t held_index = before.records.empty() ? 0 : uint16_t(before.records.back().index + 1);
         Landing l = br.land_reset(base, offset);
+        br.check_finish(label, l, kTraceWords);
         b.run_ps(20 * kUs);
         br.close(label);
         Tally t = br.check_shot(label);
@@ -512,7 +554,9 @@ void test_lost_count(Bench& b) {
         return l;
     });
 
-    // Framer held inside the third record, then the reset with usb_txe_n still high
+    // Four words of the first held record taken, which holds the framer inside
+    // the seventh, then the reset with usb_txe_n still high. The first record is
+    // finished once usb_txe_n falls, and the rest are lost.
     const std::string held = name + ", record half pushed";
     br.arm();
     b.check(br.wait_trace(2), held + ": trace records flow");
@@ -520,6 +564,8 @@ void test_lost_count(Bench& b) {
     size_t base = b.usb.stream.size();
     br.hold(true);
     b.run_ps(10 * kUs);
+    br.open_for(4);
+    br.step_to(br.edge() + 6);
     size_t taken = b.usb.stream.size() - base;
     Received before = br.received();
     uint32_t sent = b.read(kTraceSent);
@@ -536,9 +582,12 @@ void test_lost_count(Bench& b) {
     br.close(held);
     Tally t = br.check_shot(held);
     uint32_t in_flight = uint32_t((pushed + kTraceWords - 1) / kTraceWords);
-    b.check(t.dropped == in_flight + (b.spoiled("dropped") ? 1u : 0u),
-            held + text(": USB_DROPPED rises by %u, the %u records in flight with the one half pushed", t.dropped,
-                        in_flight));
+    uint32_t started = uint32_t((taken + kTraceWords - 1) / kTraceWords);
+    uint32_t lost = in_flight - started;
+    b.check(t.dropped == lost + (b.spoiled("dropped") ? 1u : 0u),
+            held + text(": USB_DROPPED rises by %u, the %u records in flight with the one half pushed, less the %u "
+                        "started at the pins (%zu words taken)",
+                        t.dropped, lost, started, taken));
 }
 
 // usb resets while trace records wait and no candidate record does
@@ -619,13 +668,13 @@ void test_bounce_push(Bench& b) {
             br.bad_job();
         b.run_ps(2 * kUs);
 
-        // Words let through one edge at a time, then usb_txe_n high until a word is refused
+        // usb_txe_n low for `word` edges, then high until a word is refused. The
+        // first word is refused on the pins all through the hold and until the
+        // chip sees usb_txe_n low, so the refusals are counted from the closing.
         size_t first = b.usb.stream.size();
-        br.hold(false);
+        br.open_for(word);
+        refused = b.usb.refused_words;
         uint64_t limit = br.edge() + 400;
-        while (b.usb.stream.size() - first < word && br.edge() < limit)
-            br.step_to(br.edge() + 1);
-        br.hold(true);
         while (b.usb.refused_words == refused && br.edge() < limit)
             br.step_to(br.edge() + 1);
         size_t at = b.usb.stream.size() - first;
@@ -673,12 +722,11 @@ void test_cand_priority(Bench& b) {
         b.check(br.wait_trace(2), name + ": trace records flow");
         b.check(br.wait_idle(20), name + ": stream idle between records");
 
-        // Let `target` words of the next record through, then hold the bridge
+        // Hold the bridge until the next record is on the pins, then let `target` of its words through
         size_t base = b.usb.stream.size();
-        uint64_t limit = br.edge() + 400;
-        while (b.usb.stream.size() - base < size_t(target) && br.edge() < limit)
-            br.step_to(br.edge() + 1);
         br.hold(true);
+        b.run_ps(10 * kUs);
+        br.open_for(uint64_t(target));
         br.step_to(br.edge() + 4);
         size_t taken = b.usb.stream.size() - base;
         b.run_ps(10 * kUs);
@@ -753,11 +801,9 @@ void test_last_rejected(Bench& b) {
         b.run_ps(2 * kUs);
 
         size_t first = b.usb.stream.size();
-        br.hold(false);
+        br.open_for(11);
+        refused = b.usb.refused_words;
         uint64_t limit = br.edge() + 400;
-        while (b.usb.stream.size() - first < 11 && br.edge() < limit)
-            br.step_to(br.edge() + 1);
-        br.hold(true);
         while (b.usb.refused_words == refused && br.edge() < limit)
             br.step_to(br.edge() + 1);
         size_t taken = b.usb.stream.size() - first;
@@ -797,7 +843,7 @@ void test_last_rejected(Bench& b) {
     }
 }
 
-// usb reset cutting two trace records in flight behind a job-end record
+// usb reset cutting six trace records in flight behind a job-end record
 void test_restart_lost(Bench& b) {
     const std::string name = "usb restart lost";
     Bridge br(b);
@@ -817,7 +863,7 @@ void test_restart_lost(Bench& b) {
     uint32_t sent = b.read(kTraceSent);
     size_t trace_words = kInFlight - kJobEndWords;
     uint32_t cut = uint32_t((trace_words + kTraceWords - 1) / kTraceWords);
-    b.check(sent == trace_words / kTraceWords + (b.spoiled("stall") ? 1u : 0u) && cut == 2,
+    b.check(sent == trace_words / kTraceWords + (b.spoiled("stall") ? 1u : 0u) && cut == 6,
             name + text(": held with the job-end record and %u trace records in flight, TRACE_SENT %u", cut, sent));
 
     b.write(kControl, kRstUsb);
@@ -846,7 +892,7 @@ void test_restart_lost(Bench& b) {
     b.compare_records(name, first_record, br.expected_from(br.expected.size() - 1));
     Tally t = br.check_shot(name);
     b.check(t.dropped == cut + (b.spoiled("dropped") ? 1u : 0u),
-            name + text(": USB_DROPPED rises by %u for the two cut records", t.dropped));
+            name + text(": USB_DROPPED rises by %u for the six cut records", t.dropped));
 }
 
 // Host parser of the interface: a header word starts a record of its type's
@@ -1014,7 +1060,7 @@ void test_backpressure_parse(Bench& b) {
     Bridge br(b);
     b.bridge.force_ready = false;
 
-    // The host must drain slower than one word every three cycles, or the chip's FIFO never fills
+    // The host must drain slower than the bridge's one word per cycle, or the chip's FIFO never fills
     uint64_t seed = uint64_t(b.option_int("fifo_seed", 33));
     int drain = int(b.option_int("fifo_drain_pct", 25));
     b.bridge.configure_fifo(seed, 8, drain * 0.01);
@@ -1117,14 +1163,14 @@ void test_backpressure_parse(Bench& b) {
             name + text(": every candidate and job-end record accepted once and whole (%zu, model %zu)",
                         others.size(), expected.records.size()));
     b.compare_records(name, first_record, expected.records);
-    b.check(b.usb.out_of_order == 0,
-            name + text(": the chip never takes a word behind a refused one (%llu words, first at %.3f us, %llu "
-                        "refused)",
+    b.check(b.usb.out_of_order == 0 && b.usb.refused_words > 0,
+            name + text(": the chip refuses words and never takes a word behind a refused one (%llu words, first at "
+                        "%.3f us, %llu refused)",
                         (unsigned long long)b.usb.out_of_order, b.usb.first_out_of_order_ps * 1e-6,
                         (unsigned long long)b.usb.refused_words));
 
-    // The bridge sees usb_txe_n before it drives, so a full chip shows as a longer gap before a word, not as a
-    // refusal. Such stalls must come before each word of a trace record.
+    // A full chip refuses the word on the pins, which is taken at a later edge, so the stream shows a gap before
+    // it. Such stalls must come before each word of a trace record.
     const std::vector<uint64_t>& at = b.usb.stream_ps;
     uint64_t full_rate = uint64_t(kWordCycles * kUsbPeriodPs + kUsbPeriodPs / 2);
     std::set<size_t> places;
@@ -1157,11 +1203,7 @@ struct Cut {
 Cut cut_held(Bench& b, Bridge& br, size_t base, size_t target) {
     Cut cut;
     cut.base = base;
-    br.hold(false);
-    uint64_t limit = br.edge() + 400;
-    while (b.usb.stream.size() - base < target && br.edge() < limit)
-        br.step_to(br.edge() + 1);
-    br.hold(true);
+    br.open_for(target);
     br.step_to(br.edge() + 6);
     cut.taken = b.usb.stream.size() - base;
     b.run_ps(2 * kUs);
