@@ -1,4 +1,4 @@
-// Directed tests of a record cut by a usb reset and pushed again
+// Directed tests of a record cut by a usb reset and finished by the bridge
 #include "toptb_bench.h"
 
 #include "Vtb_top.h"
@@ -35,9 +35,9 @@ constexpr size_t kTraceWords = 8;
 constexpr size_t kJobEndWords = 6;
 
 // Words held between the framer and the pins once usb_txe_n has been high
-// for a few microseconds (16 in the crossing FIFO, 4 on the usb side). The
-// tests check the place it gives through TRACE_SENT.
-constexpr size_t kInFlight = 20;
+// for a few microseconds (16 in the crossing FIFO, 32 in the record buffer of
+// the usb side). The tests check the place it gives through TRACE_SENT.
+constexpr size_t kInFlight = 48;
 
 std::string text(const char* fmt, ...) {
     char buffer[1024];
@@ -110,15 +110,22 @@ public:
         return false;
     }
 
-    // Words let through one usb_clk edge at a time until `count` are taken
-    // from `base` on, then usb_txe_n high again
+    // usb_txe_n low for as many edges as words are missing to `count` from
+    // `base` on, then high again. The bridge drives a word at every edge, and
+    // the chip sees a flag set just after an edge from the second edge on.
     size_t let_through(size_t base, size_t count) {
+        size_t missing = count - std::min(count, b.usb.stream.size() - base);
+        step_to(edge() + 1);
         hold(false);
-        uint64_t limit = edge() + 400;
-        while (b.usb.stream.size() - base < count && edge() < limit)
-            step_to(edge() + 1);
+        step_to(edge() + missing);
         hold(true);
         step_to(edge() + 6);
+        return b.usb.stream.size() - base;
+    }
+
+    // Words taken from `base` on while the usb reset is still asserted
+    size_t finished_in_reset(size_t base) {
+        b.run_ps(kUs);
         return b.usb.stream.size() - base;
     }
 
@@ -205,7 +212,12 @@ public:
         return b.wait_for([&] { return b.usb.trace_records >= target; }, 100 * kUs, 200 * kNs);
     }
 
+    // TRACE_LOST is read before DISARM, which counts the entries in the input
+    // queue at that cycle as lost. With source 0 one can be there by chance.
+    uint32_t lost_at_close = 0;
+
     void close(const std::string& name) {
+        lost_at_close = b.read(kTraceLost);
         b.write(kTraceCtrl, kTraceContinuous | kTraceDisarm);
         uint32_t s = 0;
         uint32_t want = b.spoiled("done") ? kArmed : kShotDone;
@@ -283,10 +295,10 @@ public:
             other += s.record.source != acq::kTraceCapture;
             next = uint16_t(s.record.index + 1);
         }
-        b.check(!got.empty() && repeated == 0 && other == 0 && flagged == 0 && lost == 0,
+        b.check(!got.empty() && repeated == 0 && other == 0 && flagged == 0 && lost_at_close == 0,
                 label + text(": %zu source-0 records, none twice or out of order (%zu), none with LOST (%zu), "
-                             "TRACE_LOST %u",
-                             got.size(), repeated, flagged, lost));
+                             "TRACE_LOST %u before DISARM (%u after)",
+                             got.size(), repeated, flagged, lost_at_close, lost));
         b.check(gap == dropped && dropped + got.size() == sent,
                 label + text(": index gap %llu and USB_DROPPED +%u, which plus %zu good records equals TRACE_SENT %u",
                              (unsigned long long)gap, dropped, got.size(), sent));
@@ -321,7 +333,9 @@ std::string list(const std::set<size_t>& values) {
 }
 
 // Trace record cut after k words with a job-end record waiting, then a
-// job-end record cut after k words with trace records behind it
+// job-end record cut after k words with trace records behind it. The bridge
+// finishes the cut record in reset, and the core sends the job-end records
+// not yet complete again after the release.
 void test_cut_replay(Bench& b) {
     const std::string name = "usb cut replay";
     Cutter c(b);
@@ -367,6 +381,10 @@ void test_cut_replay(Bench& b) {
         b.write(kControl, kRstUsb);
         b.run_ps(2 * kUs);
         c.hold(false);
+        size_t in_reset = c.finished_in_reset(base) + (b.spoiled("finish") ? 1 : 0);
+        b.check(in_reset == kTraceWords,
+                label + text(": record %u finished in reset, %zu words from the cut on taken before the release",
+                             held, in_reset));
         b.write(kControl, 0);
         bool arrived = b.wait_records(first_record + 1 + (b.spoiled("arrive") ? 1 : 0), 500 * kUs);
         b.check(arrived, label + ": the job-end record arrives");
@@ -436,6 +454,10 @@ void test_cut_replay(Bench& b) {
         b.write(kControl, kRstUsb);
         b.run_ps(2 * kUs);
         c.hold(false);
+        size_t in_reset = c.finished_in_reset(base) + (b.spoiled("finish") ? 1 : 0);
+        b.check(in_reset == kJobEndWords,
+                label + text(": the cut record finished in reset, %zu words from the cut on taken before the release",
+                             in_reset));
         b.write(kControl, 0);
         bool arrived = b.wait_records(first_record + 2 + (b.spoiled("arrive") ? 1 : 0), 500 * kUs);
         b.check(arrived, label + ": both job-end records arrive");
@@ -468,8 +490,9 @@ void test_cut_replay(Bench& b) {
             name + text(": no word taken behind a refused one (%llu)", (unsigned long long)b.usb.out_of_order));
 }
 
-// Trace record cut after two words, cut again while its replay drops those
-// two, and once more when four of its words are at the host
+// Trace record cut after two words with the chip refusing the third, a
+// second usb reset while the bridge still owes the rest, and a third once
+// four of its words are at the host. The bridge finishes it in the last one.
 void test_cut_twice(Bench& b) {
     const std::string name = "usb cut twice";
     Cutter c(b);
@@ -478,11 +501,11 @@ void test_cut_twice(Bench& b) {
     b.check(b.read(kStatus) & (b.spoiled("capture") ? kCaptureRefused : kCaptureActive),
             name + ": capture into slot 0 runs as the trace source");
 
-    // usb_clk stops as the stream comes back from the first reset, so the
-    // replay waits in the crossing FIFO, and starts again shortly before the
-    // second reset lands. A run is classified by the usb_clk edges between the
-    // restart and the fall of the stream reset, and the restart offset moves
-    // until every wanted count has been seen.
+    // usb_clk stops as the stream reset ends after the first reset, with word
+    // 2 of the cut record refused on the pins, and starts again shortly before
+    // the second reset lands. A run is classified by the usb_clk edges between
+    // the restart and the fall of the stream reset, and the restart offset
+    // moves until every wanted count has been seen.
     std::set<size_t> wanted = {0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
     if (b.spoiled("landing"))
         wanted.insert(99);
@@ -542,6 +565,10 @@ void test_cut_twice(Bench& b) {
         b.write(kControl, kRstUsb);
         b.run_ps(2 * kUs);
         c.hold(false);
+        size_t in_reset = c.finished_in_reset(base) + (b.spoiled("finish") ? 1 : 0);
+        b.check(in_reset == kTraceWords,
+                label + text(": record %u finished in the third reset, %zu words from the cut on taken before the "
+                             "release", held, in_reset));
         b.write(kControl, 0);
         b.run_ps(20 * kUs);
         c.close(label);
