@@ -41,6 +41,7 @@ uint16_t word_sum(const std::vector<uint16_t>& words) {
 
 void UsbMonitor::word(uint16_t data, int be, uint64_t time_ps) {
     ++words;
+    last_word_ps = time_ps;
     if (refusal_open_ && data == refused_data_) {
         refusal_open_ = false;
     } else if (refusal_open_) {
@@ -175,6 +176,20 @@ void UsbMonitor::reset(bool asserted, uint64_t time_ps) {
 void UsbMonitor::restart_sequence() {
     seen_.clear();
     next_sequence_ = 0;
+}
+
+size_t UsbMonitor::owed() const {
+    if (partial_.empty())
+        return 0;
+    size_t length = partial_[0] == 0xA5C1 ? 12 : partial_[0] == 0xA5C3 ? 8 : 6;
+    return length - partial_.size();
+}
+
+void UsbMonitor::restart_sequence_after_finish() {
+    if (!partial_.empty() && partial_[0] != 0xA5C3)
+        restart_sequence_after(records.size() + 1);
+    else
+        restart_sequence();
 }
 
 void UsbMonitor::restart_sequence_after(size_t count) {
@@ -593,6 +608,22 @@ SramLoad Bench::load_now() const {
     now.lane_wait_inner[0] = top->lane_wait_inner_0;
     now.lane_wait_inner[1] = top->lane_wait_inner_1;
     return now;
+}
+
+// In a loss of lock with the pin high, the bridge finishes the record on the
+// USB pins and then goes idle at usb_clk edges. usb_d and usb_wr_n are
+// excused while the host still waits for words of that record, and for
+// `settle_edges` usb_clk periods and the pads' delay after the last word or
+// the loss.
+bool Bench::usb_finishing(uint64_t settle_edges) {
+    if (!top->lock_drop || !top->rst_n_pin) {
+        lock_loss_ps = 0;
+        return false;
+    }
+    if (!lock_loss_ps)
+        lock_loss_ps = now();
+    uint64_t since = std::max(lock_loss_ps, usb.last_word_ps);
+    return usb.owed() > 0 || now() <= since + settle_edges * 15100 + 5000;
 }
 
 bool Bench::spoiled(const std::string& name) const {
@@ -1049,6 +1080,12 @@ void toptb_port_sample(int after_release, int faults) {
         return;
     int phase = after_release ? 1 : 0;
     ++bench->ports.samples[phase];
+    bool driven = bench->usb_finishing(2);
+    bool writing = bench->usb_finishing(1);
+    if (!phase && driven) {
+        ++bench->ports.finishing;
+        faults &= ~((1 << toptb::kRuleUsbD) | (writing ? 1 << toptb::kRuleUsbWr : 0));
+    }
     for (int rule = 0; rule < toptb::kPortRules; ++rule)
         if ((faults >> rule) & 1)
             ++bench->ports.faults[phase][rule];
@@ -1063,6 +1100,10 @@ void toptb_cause_sample(int faults) {
 }
 
 void toptb_reset_pin_change(int pin) {
+    if (pin == toptb::kPinUsbD && bench && bench->usb_finishing(2))
+        return;
+    if (pin == toptb::kPinUsbWr && bench && bench->usb_finishing(1))
+        return;
     if (bench && pin >= 0 && pin < toptb::kResetPins)
         ++bench->reset_watch.changes[pin];
 }

@@ -104,6 +104,8 @@ public:
     uint64_t release_ps = 0;
     uint64_t first_word_after_release_ps = 0;
     size_t partial_length() const { return partial_.size(); }
+    size_t owed() const;              // words still to come of the record in progress
+    uint64_t last_word_ps = 0;
     uint64_t trace_records = 0;       // good trace records, kept out of records
     bool keep_stream = false;         // every accepted word and its time, for the host parser
     std::vector<uint16_t> stream;
@@ -113,6 +115,7 @@ public:
     uint64_t out_of_order = 0;        // words taken while an earlier refused word was not yet taken
     uint64_t first_out_of_order_ps = 0;
     void restart_sequence_after(size_t count);  // once `count` records are in, as after an sram abort
+    void restart_sequence_after_finish();       // after the candidate-class record in progress, if any
 
 private:
     void frame(uint16_t data, uint64_t time_ps);
@@ -267,6 +270,7 @@ enum PortRule {
 struct PortWatch {
     uint64_t samples[2] = {0, 0};
     uint64_t faults[2][kPortRules] = {};
+    uint64_t finishing = 0;           // samples in a loss of lock with the USB pins excused
 };
 
 // Control outputs that change in reset once the presets have acted, and the
@@ -407,6 +411,8 @@ public:
     void clear_release();
     PortWatch ports;
     ResetWatch reset_watch;
+    bool usb_finishing(uint64_t settle_edges);
+    uint64_t lock_loss_ps = 0;        // first look at the current loss of lock, 0 while locked
     int unlock_mode = 0;
     ScanMonitor scan;
     std::vector<std::string> events;

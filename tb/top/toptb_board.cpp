@@ -119,7 +119,10 @@ void check_ports(Bench& b, const std::string& name, int phase) {
     const char* when = phase ? "after the release" : "in reset";
     uint64_t samples = b.ports.samples[phase];
     uint64_t least = b.spoiled("port") ? UINT64_MAX : 10;
-    b.check(samples >= least, name + text(": ports sampled %llu times %s", (unsigned long long)samples, when));
+    b.check(samples >= least, name + text(": ports sampled %llu times %s (%llu of them with usb_d and usb_wr_n excused "
+                                          "while a record is finished)",
+                                          (unsigned long long)samples, when,
+                                          (unsigned long long)(phase ? 0 : b.ports.finishing)));
     for (int rule = 0; rule < kPortRules; ++rule) {
         uint64_t faults = b.ports.faults[phase][rule];
         if (b.spoiled("port"))
@@ -237,6 +240,7 @@ struct Cut {
     bool miso = false;
     bool irq = false;
     size_t partial = 0;
+    size_t owed = 0;
     size_t records = 0;
     uint64_t time_ps = 0;
     uint64_t usb_words = 0;
@@ -292,6 +296,7 @@ void test_board_reset(Bench& b, Source source) {
         }, 5 * kUs, 500);
         cut.seen = true;
         cut.partial = b.usb.partial_length();
+        cut.owed = b.usb.owed();
         cut.records = b.usb.records.size();
         cut.irq = b.irq();
         cut.usb_words = b.usb.words;
@@ -307,7 +312,10 @@ void test_board_reset(Bench& b, Source source) {
         b.clear_release();
         assert_source(b, source, true);
         cut.time_ps = b.now();
-        b.usb.restart_sequence();
+        if (source == Source::Lock)
+            b.usb.restart_sequence_after_finish();
+        else
+            b.usb.restart_sequence();
 
         // The SRAM still completes, two edges later, the commands issued just before the assertion
         uint64_t edges = b.top->sram_edges;
@@ -329,12 +337,16 @@ void test_board_reset(Bench& b, Source source) {
     check_ports(b, name, 0);
     check_clocks_in_reset(b, name, cut.sram_edges, cut.fwd_edges, cut.fwd_swallowed, 20, lock ? b.unlock_mode : 0);
     check_reset_watch(b, name, lock);
+    // A loss of lock leaves the record on the pins to be finished on usb_clk, the pin reset cuts it
     uint64_t pipeline = b.spoiled("pipeline") ? 0 : 3;
+    uint64_t finish = lock ? cut.owed : 0;
     b.check(cut.pipeline <= pipeline && b.sram_reads == cut.sram_reads && b.sram_writes == cut.sram_writes &&
-                b.usb.words == cut.usb_words,
-            name + text(": no SRAM access and no usb word in reset (%llu commands from before the assertion "
-                        "completed, then %llu reads, %llu writes, %llu words)",
-                        (unsigned long long)cut.pipeline, (unsigned long long)(b.sram_reads - cut.sram_reads),
+                b.usb.words == cut.usb_words + finish,
+            name + text(": no SRAM access in reset and no usb word beyond the %llu owed of the record on the pins "
+                        "(%llu commands from before the assertion completed, then %llu reads, %llu writes, %llu "
+                        "words)",
+                        (unsigned long long)finish, (unsigned long long)cut.pipeline,
+                        (unsigned long long)(b.sram_reads - cut.sram_reads),
                         (unsigned long long)(b.sram_writes - cut.sram_writes),
                         (unsigned long long)(b.usb.words - cut.usb_words)));
     if (lock)
@@ -432,23 +444,27 @@ void test_board_reset(Bench& b, Source source) {
     b.compare_records(name, first_record, expected.records);
     b.compare_grids(name, first_pass, expected);
 
-    // Host side: the records before the cut are whole, the cut one is dropped,
-    // and nothing of the old job follows
+    // Host side: the records before the cut are whole, and after a loss of
+    // lock the one on the pins as well. The pin reset drops that one, and
+    // nothing of the old job follows.
+    size_t before = cut.records + (lock ? 1 : 0);
     size_t whole = 0;
-    for (size_t k = 0; k < cut.records && k < b.usb.records.size(); ++k)
+    for (size_t k = 0; k < before && k < b.usb.records.size(); ++k)
         whole += b.usb.records[k].words == acq::encode_job_end(uint16_t(k), 0, acq::kStatusDone | (3 << 4), 0);
     if (b.spoiled("cut"))
         ++whole;
-    b.check(cut.records >= 1 && cut.records < 3 && whole == cut.records,
-            name + text(": %zu job-end records with ERROR 3 whole before the cut, the rest lost", cut.records));
+    b.check(cut.records >= 1 && cut.records < 3 && whole == before,
+            name + text(": %zu job-end records with ERROR 3 whole before the %s, the rest lost", whole,
+                        lock ? "loss of lock, the one on the pins finished" : "cut"));
     uint64_t bad = b.usb.bad_records - cut.bad_records;
     uint64_t dropped = b.usb.partial_dropped - cut.partial_dropped;
     if (b.spoiled("cut"))
         ++bad;
     if (lock)
-        b.check(bad == 1 && dropped == 0,
-                name + text(": the cut record fails its checksum at the host and is dropped (%llu dropped on the "
-                            "checksum)", (unsigned long long)bad));
+        b.check(bad == 0 && dropped == 0,
+                name + text(": the record on the pins is finished, none fails its checksum at the host (%llu "
+                            "dropped on the checksum, %llu cut)", (unsigned long long)bad,
+                            (unsigned long long)dropped));
     else
         b.check(bad + dropped == 1, name + text(": the cut record is dropped (%llu with the bridge chip's reset, "
                                                 "%llu on the checksum)", (unsigned long long)dropped,

@@ -81,6 +81,7 @@ struct Drop {
     uint64_t bad_records = 0;
     size_t stream = 0;
     size_t partial = 0;
+    size_t owed = 0;
     uint64_t pipeline = 0;
 };
 
@@ -97,13 +98,14 @@ Drop drop_lock(Bench& b, const std::string& name) {
     d.bad_records = b.usb.bad_records;
     d.stream = b.usb.stream.size();
     d.partial = b.usb.partial_length();
+    d.owed = b.usb.owed();
     b.ports = PortWatch();
     b.reset_watch = ResetWatch();
     b.clear_release();
     b.top->lock_drop = 1;
     b.top->eval();
     d.time_ps = b.now();
-    b.usb.restart_sequence();
+    b.usb.restart_sequence_after_finish();
 
     // The SRAM completes, two edges later, the commands of the two edges
     // before the loss and of one edge inside the pads' 3.5 ns, or after the
@@ -124,9 +126,10 @@ void hold_and_release(Bench& b, const std::string& name, const Drop& d, int micr
     check_port_rules(b, name, false);
     check_lock_reset(b, name, d.sram_edges, d.fwd_edges, d.fwd_swallowed, microseconds);
     expect(b, "quiet", d.pipeline <= 3 && b.sram_reads == d.sram_reads && b.sram_writes == d.sram_writes &&
-                           b.usb.words == d.usb_words,
-           name + text(": no SRAM access and no usb word while LOCK is low (%llu commands from before the presets "
-                       "completed, then %llu reads, %llu writes, %llu words)", (unsigned long long)d.pipeline,
+                           b.usb.words == d.usb_words + d.owed,
+           name + text(": no SRAM access while LOCK is low, and no usb word but the %zu owed of the record on the "
+                       "pins (%llu commands from before the presets completed, then %llu reads, %llu writes, %llu "
+                       "words)", d.owed, (unsigned long long)d.pipeline,
                        (unsigned long long)(b.sram_reads - d.sram_reads),
                        (unsigned long long)(b.sram_writes - d.sram_writes),
                        (unsigned long long)(b.usb.words - d.usb_words)));
@@ -528,17 +531,18 @@ void test_trace(Bench& b, bool continuous) {
     b.compare_records(name + ", next job", first_record, expected.records);
     b.compare_grids(name + ", next job", first_pass, expected);
 
-    // Host side: the streaming shot up to the loss of lock, its cut record
-    // dropped on the checksum, and nothing of it after
+    // Host side: the streaming shot up to the loss of lock, the record on the
+    // pins finished whole, and nothing of it after
     Received got = parse(b, first_word);
     std::vector<acq::TraceRecord> old_shot = of_parity(got, true, first_word);
     size_t late = of_parity(got, true, d.stream).size();
     std::printf("%s: %zu records of the streaming shot, %zu words outside good records\n", name.c_str(),
                 old_shot.size(), got.skipped);
     uint64_t bad = b.usb.bad_records - d.bad_records;
-    expect(b, "cut", bad == 1 && got.skipped == d.partial,
-           name + text(": the record on the pins is cut and fails its checksum at the host (%llu dropped, %zu words "
-                       "outside good records, %zu were on the pins)", (unsigned long long)bad, got.skipped, d.partial));
+    expect(b, "cut", d.owed > 0 && bad == 0 && got.skipped == 0,
+           name + text(": the record on the pins (%zu words taken, %zu owed) is finished, and none fails its checksum "
+                       "at the host (%llu dropped, %zu words outside good records)",
+                       d.partial, d.owed, (unsigned long long)bad, got.skipped));
     expect(b, "cut", late == 0, name + text(": no record of the streaming shot after the loss of lock (%zu)", late));
     if (continuous) {
         acq::TraceCheckOptions check;

@@ -275,8 +275,9 @@ struct PinLog {
     int driven_edge = -1;
     int first_word_edge = -1;
     int off_edge = 0;                 // pin changes away from a rising edge
-    int quiet_wrong = 0;              // usb_d driven or usb_wr_n low between the first edge and the stream release
+    int quiet_wrong = 0;              // usb_d or usb_wr_n not as the finish of the cut record gives them
     int first_edge_wrong = 0;
+    int finish_words = -1;            // words taken up to the edge after the cut record's last
 };
 
 void test_usb_reset_stopped(Bench& b) {
@@ -296,10 +297,9 @@ void test_usb_reset_stopped(Bench& b) {
         want.push_back(want.back());
     uint32_t resent = b.read(kUsbResent), dropped = b.read(kUsbDropped);
 
-    // usb_clk stops after the second to fourth word of the first record, in a
-    // cycle that drives the next one. The bridge drives usb_wr_n low in one
-    // cycle out of three, and the pads hold the last word's usb_wr_n for
-    // 3.5 ns after the edge that took it, so the stop waits 5 ns past the edge.
+    // usb_clk stops after the second to fourth word of the first record, with
+    // the next one driven. The pads move usb_d and usb_wr_n 3.5 ns after an
+    // edge, so the stop waits 5 ns past the edge.
     b.bridge.force_busy = false;
     b.bridge.force_ready = true;
     b.wait_for([&] {
@@ -311,6 +311,7 @@ void test_usb_reset_stopped(Bench& b) {
     b.run_ps(100 * kNs);
     b.bridge.changes_while_stopped = 0;
     size_t partial = b.usb.partial_length();
+    int owed = int(b.usb.owed());
     uint64_t words = b.usb.words;
     uint64_t bad = b.usb.bad_records;
     uint64_t edges = b.top->usb_edges;
@@ -342,7 +343,11 @@ void test_usb_reset_stopped(Bench& b) {
                         (unsigned long long)b.bridge.changes_while_stopped,
                         (unsigned long long)(b.usb.words - words)));
 
-    // usb_clk runs again. Every time slot is stepped for 40 edges.
+    // usb_clk runs again. Every time slot is stepped for 40 edges. The chip
+    // takes the word on the pins at the first edge and the bridge finishes
+    // the record at one word per edge, so usb_wr_n rises with its last word
+    // (edge `owed`) and usb_d is released at the next edge, until the stream
+    // runs.
     PinLog log;
     uint64_t base = b.top->usb_edges;
     bool released = b.top->usb_released, write_n = b.top->usb_write_n;
@@ -366,11 +371,15 @@ void test_usb_reset_stopped(Bench& b) {
         if (b.top->usb_stream_n && log.stream_edge < 0)
             log.stream_edge = edge;
         bool settled = edge >= 1 && b.now() >= b.top->usb_edge_ps + 5 * kNs;
-        if (settled && log.stream_edge < 0 && !(released && write_n)) {
+        bool finishing_write = edge < owed;
+        bool finishing_drive = edge <= owed;
+        if (settled && log.stream_edge < 0 && (write_n == finishing_write || released == finishing_drive)) {
             ++log.quiet_wrong;
             if (edge == 1)
                 ++log.first_edge_wrong;
         }
+        if (settled && edge == owed + 1 && log.finish_words < 0)
+            log.finish_words = int(b.usb.words - words);
     }
     std::printf("%s: after the restart the usb reset ends at edge %d, the stream reset at edge %d, usb_d driven "
                 "from edge %d and the first usb_wr_n low at edge %d\n",
@@ -388,9 +397,14 @@ void test_usb_reset_stopped(Bench& b) {
     }
     b.check(log.off_edge == 0, name + text(": usb_d drive and usb_wr_n change only just after usb_clk rising edges "
                                            "(%d changes elsewhere)", log.off_edge));
+    int finish_words = log.finish_words + (b.spoiled("usb_finish") ? 1 : 0);
+    b.check(finish_words == owed,
+            name + text(": the %d words owed of the cut record are taken at the first %d edges after the restart "
+                        "(%d taken)", owed, owed, log.finish_words));
     b.check(log.quiet_wrong == 0,
-            name + text(": usb_d released and usb_wr_n high from the first usb_clk edge until the stream runs "
-                        "(%d time slots wrong, %d at the first edge)", log.quiet_wrong, log.first_edge_wrong));
+            name + text(": usb_d driven and usb_wr_n low while the cut record is finished, then usb_wr_n high and "
+                        "usb_d released until the stream runs (%d time slots wrong, %d at the first edge)",
+                        log.quiet_wrong, log.first_edge_wrong));
 
     // The cut record is finished after the restart, so the host receives every record once and whole
     bool arrived = b.wait_records(want.size(), 200 * kUs);
