@@ -616,7 +616,7 @@ SramLoad Bench::load_now() const {
 // `settle_edges` usb_clk periods and the pads' delay after the last word or
 // the loss.
 bool Bench::usb_finishing(uint64_t settle_edges) {
-    if (!top->lock_drop || !top->rst_n_pin) {
+    if (!top->lock_drop || !top->rst_n_pin || spoiled("excuse")) {
         lock_loss_ps = 0;
         return false;
     }

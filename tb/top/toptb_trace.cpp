@@ -983,9 +983,7 @@ void test_pre(Bench& b) {
     }, t.cycles_ps(4 * 20480 + 100000), 2 * kUs);
     b.check(full && !(s & kTriggered) && most == 2047,
             label + text(": WAITING reaches 2047 before the trigger and no more (%u), TRACE_STATUS 0x%08x", most, s));
-    // A full shot of 2048 records takes 0.74 ms at the bridge's one word every three usb_clk cycles
-    const uint64_t drain_ps = 2048ull * 8 * 3 * 15000;
-    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(3 * 20480) + drain_ps, &s),
+    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(3 * 20480), &s),
             label + text(": shot complete, TRACE_STATUS 0x%08x", s));
     b.check(t.wait_quiet(20 * kUs, 2 * kMs), label + ": bridge quiet after the shot");
     size_t second_word = b.usb.stream.size();
@@ -1000,7 +998,7 @@ void test_pre(Bench& b) {
     for (acq::TraceRecord& r : want_none.records)
         r.parity = true;
     t.arm(none);
-    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(6 * 20480) + drain_ps, &s),
+    b.check(t.wait_status(kArmed | kShotDone, kShotDone, t.cycles_ps(6 * 20480), &s),
             label + text(": shot complete, TRACE_STATUS 0x%08x", s));
     b.check(t.wait_quiet(20 * kUs, 2 * kMs), label + ": bridge quiet after the shot");
 
@@ -1061,6 +1059,12 @@ void test_drain(Bench& b) {
     b.check(rate.windows > 0 && rate.span_ms >= 1.0 && rate.lowest >= required,
             name + text(": at least %.0f MB/s of trace over every 1 ms window (worst %.1f MB/s)", required,
                         rate.lowest));
+
+    // The bridge outruns the framer, so the framer's one record every 8 core cycles (98.3 MB/s) is the rate
+    double framer = t.spoil == "rate" ? 983.0 : 98.0;
+    b.check(rate.lowest >= framer && rate.mean >= framer,
+            name + text(": the framer's rate of one record every 8 core cycles, at least %.1f MB/s over every 1 ms "
+                        "window (worst %.1f, mean %.1f MB/s)", framer, rate.lowest, rate.mean));
 
     acq::TraceCheckOptions check;
     check.config = c;

@@ -423,7 +423,6 @@ void test_sram(Bench& b) {
     // The shot drains what it holds, and its source stays quiet while the reset is held
     bool drained = b.wait_for([&] { return waiting(t.status()) == 0; }, 5 * kMs, 10 * kUs);
     b.check(drained && t.wait_quiet(50 * kUs, 5 * kMs), name + ": stored entries drain in reset, then the bridge is quiet");
-    // The bridge's one word every three usb_clk cycles drops entries of this shot (SHOT_LOST), but none in reset
     uint64_t records_held = b.usb.trace_records;
     uint32_t lost_before = b.read(kTraceLost);
     b.run_ps(200 * kUs);
@@ -461,10 +460,10 @@ void test_sram(Bench& b) {
     acq::TraceCheck result = check_streams(b, name + ", streaming shot", old_shot, items, check);
     size_t after_reset = records_from(got, false, reset_word);
     uint32_t dropped_now = b.read(kUsbDropped);
-    b.check(old_shot.size() == sent_held && dropped_now == dropped && lost_held >= result.missing[0],
-            name + text(": streaming shot sent %zu records, TRACE_SENT %u, every entry missing from the model's "
-                        "(%llu) counted in TRACE_LOST %u", old_shot.size(), sent_held,
-                        (unsigned long long)result.missing[0], lost_held));
+    b.check(old_shot.size() == sent_held && dropped_now == dropped && lost_held == 0 && result.missing[0] == 0,
+            name + text(": streaming shot sent %zu records, TRACE_SENT %u, none missing from the model's (%llu), "
+                        "TRACE_LOST %u", old_shot.size(), sent_held, (unsigned long long)result.missing[0],
+                        lost_held));
     b.check(after_reset >= waiting_at_reset && after_reset <= 2048,
             name + text(": %zu records follow the reset, at least the %u entries waiting a frame after it",
                         after_reset, waiting_at_reset));
