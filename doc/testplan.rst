@@ -847,7 +847,9 @@ cannot place lane 1's drops after its last record (see the results).
      - TRACE_CTRL to TRACE_SENT read 0 after reset. Source 1, lane 0, any
        segment and block (one entry a cycle), continuous, ARM with FORCE
        before START, bridge ready: at least 24 MB/s of trace in every 1 ms
-       window of 1.6 ms, the first record is the trigger with index 0, each
+       window of 1.6 ms, and at least 98.0 MB/s there and in the mean (the
+       framer's one record every 8 core cycles), the first record is the
+       trigger with index 0, each
        record is the model's next item or follows a LOST gap, the counters
        follow the per-shot rules, and DONE comes after DISARM once the shot
        has drained
@@ -868,7 +870,9 @@ cannot place lane 1's drops after its last record (see the results).
        trigger in segment 2: WAITING rises to 2047 and no further before the
        trigger, and the 2048 records equal the model's, the trigger entry last
        with the shot-end flag. Then PRE = 0 with a masked trigger in segment
-       5: the 2048 records equal the model's, the trigger entry first
+       5: the 2048 records equal the model's, the trigger entry first. The
+       shots must be complete within 3 x 20,480 and 6 x 20,480 core cycles
+       of their ARM, which holds at the framer's drain rate
      - S: Shots, Buffer; I: Trace control (PRE rows, more than 2048 entries
        before the trigger)
    * - trace_correlation
@@ -1053,9 +1057,10 @@ Results
 The figures below are those of the release 1.1 run of commit 282238d, in its
 full set with coverage, seven tests at a time. The wall times are those of the
 full set on the RTL of commit 4a28718 (run record "Trace unit at the top
-level"). The rows of trace_drain, trace_usb_reset and trace_priority are from
-runs on the bridge RTL of commit d2bc25f with the sequencer commits d104730
-and 1e0b88a, four tests at a time.
+level"). The rows of trace_drain and trace_pre are from runs on the bridge
+RTL of commit 3bb1933, four tests at a time. Those of trace_usb_reset and
+trace_priority are from runs on the bridge RTL of commit d2bc25f with the
+sequencer commits d104730 and 1e0b88a, four tests at a time.
 
 .. list-table::
    :header-rows: 1
@@ -1071,9 +1076,9 @@ and 1e0b88a, four tests at a time.
      - 1 s
    * - trace_drain
      - pass
-     - 44.4 MB/s in the worst 1 ms window, 60 windows over 1.6 ms, 2.78 M
-       records/s
-     - 28 s
+     - 98.3 MB/s in the worst 1 ms window and in the mean, 60 windows over
+       1.6 ms, 6.14 M records/s
+     - 21 s
    * - trace_overflow
      - pass
      - ``usb_txe_n`` high 1,758 us (99.5 us after TRIGGERED), 2,051 records
@@ -1083,7 +1088,7 @@ and 1e0b88a, four tests at a time.
    * - trace_pre
      - pass
      - 2 x 2048 records equal to the model's
-     - 43 s
+     - 28 s
    * - trace_correlation
      - pass
      - 2048 records equal to the model's
@@ -1153,10 +1158,11 @@ and 1e0b88a, four tests at a time.
        1,168
      - 2,059 s
 
-The drain rate is now the bridge's, which drives one word every three
-``usb_clk`` cycles (66.67 MHz / 3 x 2 bytes = 44.4 MB/s), 1.85 times the
-24 MB/s that the requirements ask for. The core side would take one word per
-core cycle. In the CI part of the release 1.1 run
+The bridge moves up to one word per ``usb_clk`` edge (66.67 M words/s,
+133.3 MB/s), so the framer's one word per core cycle sets the drain rate: one
+record every 8 core cycles, 6.144 M records/s or 98.3 MB/s, 4.1 times the
+24 MB/s that the requirements ask for. trace_drain requires both figures over
+every 1 ms window. In the CI part of the release 1.1 run
 the trace tests of the smoke set (trace_selftest, trace_drain,
 trace_overflow, trace_queue and trace_reset_adc) took 73 s of test time.
 
@@ -1176,7 +1182,9 @@ trace_rearm, ``sent`` for trace_usb_reset, ``lane`` for trace_accum and
 trace_job, ``stamp`` for trace_capture, ``entry`` for the others) and failed
 on the planted check. The four later tests and the FORCE check of
 trace_trigger were run with ``queue``, ``force``, ``priority`` and ``valid``,
-and every check that they add failed.
+and every check that they add failed. On the bridge RTL of commit 3bb1933,
+``rate`` fails both rate checks of trace_drain (240 and 983 MB/s asked,
+98.3 MB/s measured).
 
 trace_force first failed with both lanes, when the specification still said
 the trigger entry was the first one stored after FORCE: the trigger flag was
@@ -1240,13 +1248,12 @@ cycles after the release. The SPI port cannot act sooner.
        model's
    * - trace_reset_sram
      - RST_SRAM in segment 2's drain of a continuous source-1 shot (lane 0,
-       block 2, which drops entries at the bridge's 44.4 MB/s). The entries
-       waiting at the reset still drain, and no entry is taken or dropped in
-       200 us of reset. The job ends with ERROR 2 and the shot stays ARMED
-       and TRIGGERED. Every record equals the model's item, the count equals
-       TRACE_SENT, every model entry not received is counted in TRACE_LOST,
-       and at least the entries waiting just after the reset arrive after
-       it.
+       block 2, lossless at the framer's rate). The entries waiting at the
+       reset still drain, and no entry is taken or dropped in 200 us of
+       reset. The job ends with ERROR 2 and the shot stays ARMED and
+       TRIGGERED. Every record equals the model's item, none is missing, the
+       count equals TRACE_SENT, TRACE_LOST is 0, and at least the entries
+       waiting just after the reset arrive after it.
      - source 3 single shot (lane 0, rows 100 to 159) on the next job's
        start, exact
    * - trace_reset_sram_events
@@ -1302,14 +1309,19 @@ arms its own shot with FORCE and closes it with DISARM, and once the bridge is
 quiet the per-shot rules of the interface specification (Timing-dependent
 trace fields) are checked: the increase of USB_DROPPED plus the good records
 equals TRACE_SENT, the index gap without LOST equals that increase, no index
-arrives twice and TRACE_LOST is 0.
+arrives twice and TRACE_LOST is 0. TRACE_LOST is read before the DISARM,
+because DISARM counts an entry that happens to sit in the input queue as
+lost.
 
 The driver sets ``usb_txe_n`` edge by edge. A value chosen after edge n is
-seen by the chip at edge n + 2. The bridge drives a word only once the word
-before it is resolved, so with ``usb_txe_n`` low the chip takes one word
-every three cycles. After a hold of a few microseconds the bridge
-holds 20 words (the 16-word crossing FIFO and 4 words on the usb side), which
-tells at which word the framer waits. usb_lost_count, usb_cand_priority and
+seen by the chip at edge n + 2. The bridge drives a word at every edge and
+knows at each edge whether the chip took it, so with ``usb_txe_n`` low the
+chip takes one word per cycle, and a word driven while ``usb_txe_n`` is high
+is refused and driven again. To let exactly k words of a held stream through,
+a test sets ``usb_txe_n`` low for k edges once the first word is on the pins.
+After a hold of a few microseconds the bridge holds 48 words (the 16-word
+crossing FIFO and the 32-word record buffer of the usb side), which tells at
+which word the framer waits. usb_lost_count, usb_cand_priority and
 usb_restart_lost check the place against TRACE_SENT before they go on, and
 usb_bounce_push, which holds job-end records only, relies on it unchecked.
 
@@ -1317,13 +1329,16 @@ A register write cannot be placed to the ``usb_clk`` cycle, because the reset
 reaches the bridge some core cycles after the frame's last SCK edge,
 depending on the phase of clk_core and of the control phase. The tests that
 need the reset in a given cycle therefore drive the RST_USB frame themselves
-and release ``usb_txe_n`` at an offset from its last SCK edge. Each run is
-classified from the pins by the last word taken before the stream stops (one
-word every three cycles from the release), and the offset moves by three
-cycles per word until every wanted word count has been seen, with at most
-six runs per count. The sweep gives up
-after four runs in a row in which no word left before the reset, so a bridge
-that has stopped fails in minutes rather than at the time-out.
+and release ``usb_txe_n`` at an offset from its last SCK edge. A usb reset
+no longer stops the words at the pins, because the bridge finishes the record
+in progress, so each run is classified by the words taken up to the first
+``usb_clk`` edge after ``rst_usb_n`` falls (the testbench reports that edge).
+The word taken at that edge was on the pins when the reset came. The words
+taken after it and before the release must be exactly the rest of its record.
+The offset moves by one cycle per word until every wanted word count has been
+seen, with at most six runs per count. The sweep gives up after four runs in
+a row in which no word left before the reset, so a bridge that has stopped
+fails in minutes rather than at the time-out.
 
 .. list-table::
    :header-rows: 1
@@ -1335,26 +1350,29 @@ that has stopped fails in minutes rather than at the time-out.
      - Model row
    * - usb_reset_on_pins
      - smoke
-     - trace records held, then the reset after each of words 6 to 9 of the
-       held stream (word 6 or 7 of the first held record, word 0 or 1 of the
-       next): the first record reaches the host once in every case, because
-       a record cut on the pins is finished after the release, and the
-       per-shot rules hold. Three job-end records held, then the reset from
-       one word before to two words after the last word of the first or
-       second: every record arrives once and equals the model's,
-       ``usb_rst_n`` stays high, and USB_RESENT rises by one exactly when the
-       stream stopped inside a record
+     - trace records held, then the reset with each of words 6 to 9 of the
+       held stream on the pins (word 6 or 7 of the first held record, word 0
+       or 1 of the next): the rest of that record is taken in reset and
+       nothing more, the first record reaches the host once in every case,
+       and the per-shot rules hold. Three job-end records held, then the
+       reset from one word before to two words after the last word of the
+       first or second: the same finish in reset, every record arrives once
+       and equals the model's, ``usb_rst_n`` stays high, and USB_RESENT rises
+       by one exactly when a word on the pins at the reset was taken after
+       it (also the last word of a record)
      - mutant 6, decision 1
    * - usb_lost_count
      - full
      - the reset after the chip takes the last word of the first held record
        and after each word of the next, which spans the eight cycles in
-       which the completion crosses to the core: that record is received,
-       and the increase of USB_DROPPED equals the records not received. Then
-       the
-       framer held after word 4 of the third record (TRACE_SENT shows two
-       whole) and the reset with ``usb_txe_n`` still high: USB_DROPPED rises
-       by 3
+       which the completion crosses to the core: the record on the pins is
+       finished in reset, the first is received, and the increase of
+       USB_DROPPED equals the records not received. Then four words of the
+       first held record let through, which holds the framer after word 4 of
+       the seventh held record (TRACE_SENT counts six held records whole
+       beside those received), and the reset with
+       ``usb_txe_n`` still high: the started record is finished once
+       ``usb_txe_n`` falls and USB_DROPPED rises by the other 6
      - mutants 2 and 11, decision 5
    * - usb_trace_restart
      - full
@@ -1377,8 +1395,9 @@ that has stopped fails in minutes rather than at the time-out.
      - the framer held after each of words 0 to 7 of a trace record (0 is a
        boundary with entries waiting), checked by TRACE_SENT and WAITING,
        then a job-end record: it starts right after the record being pushed,
-       first at the boundary, between two whole trace records, every word at
-       the pins lies in a good record, and the per-shot rules hold
+       behind the 48 words in flight (word 48 of the held stream at the
+       boundary), between two whole trace records, every word at the pins
+       lies in a good record, and the per-shot rules hold
      - mutants 4 and 9
    * - usb_last_rejected
      - full
@@ -1392,10 +1411,10 @@ that has stopped fails in minutes rather than at the time-out.
    * - usb_restart_lost
      - full
      - a job-end record and then the first records of a shot held (TRACE_SENT
-       1, so two trace records in flight), then a usb reset: words flow
+       5, so six trace records in flight), then a usb reset: words flow
        within 100 ``usb_clk`` cycles of the release, the job-end record comes
-       first and then the trace record with index 2, and USB_DROPPED rises
-       by 2
+       first and then the trace record with index 6, and USB_DROPPED rises
+       by 6
      - mutant 10
 
    * - usb_abort_job_end
@@ -1416,9 +1435,10 @@ that has stopped fails in minutes rather than at the time-out.
      - none
    * - usb_cut_job_end
      - smoke
-     - three job-end records held, the chip let through one edge at a time
-       until the first is cut after each of its words 1 to 5, then held, a
-       usb reset and the release: the host parser meets no failed header
+     - three job-end records held, ``usb_txe_n`` low for as many edges as the
+       first is to be cut after (words 1 to 5), then held, a usb reset, the
+       chip ready again in reset and the release: the host parser meets no
+       failed header
        and no word outside a record, the three records arrive once, whole
        and in order, and USB_RESENT rises by one
      - none
@@ -1444,25 +1464,25 @@ that has stopped fails in minutes rather than at the time-out.
        chip took, accepts only records that were sent: every trace record's entry is
        one the lane made, in the model's order, none twice, and the good
        ones plus the increase of USB_DROPPED equal TRACE_SENT. The candidate
-       and job-end records arrive once and whole, no word is taken behind a
-       refused one, and the stream stalls before each of the eight words of
-       a trace record
+       and job-end records arrive once and whole, the chip refuses words and
+       takes none behind a refused one, and the stream stalls before each of
+       the eight words of a trace record
      - none
 
-The bridge drives a word only once every earlier word is resolved, so a
-refusal never lets the chip take a later word first. usb_bounce_push and
-usb_last_rejected place their refusals by counting the words taken at the
-pins, because the edge at which a given word is driven depends on that rule.
+The bridge drives a refused word again at the next edge, so a refusal never
+lets the chip take a later word first. usb_bounce_push and usb_last_rejected
+open ``usb_txe_n`` for as many edges as words are wanted and then count the
+refusals from the closing, because the first held word is refused all
+through the hold.
 
 The chip's FIFO mode models a 245 FIFO of eight words whose host takes one
 word with probability 0.25 in each ``usb_clk`` cycle. ``usb_txe_n`` rises
 when a taken word fills the FIFO and falls when a word is drained. The host
-must drain more slowly than the bridge's one word every three cycles, or the
-FIFO never fills (at 0.5 it was never full on the present bridge). The bridge samples
-``usb_txe_n`` before it drives a word, and here only a taken word can raise
-it, so no word is refused and the backpressure shows as stalls, which the
-test requires before every word of a trace record. The earlier bridge drove
-words back to back and met refusals at every place in a record. The host parser of the abort, cut and
+must drain more slowly than the bridge's one word per cycle, or the FIFO
+never fills. The bridge drives the next word at every edge, so a full chip
+refuses the word on the pins, and the backpressure shows as refusals and as
+stalls before the refused word is taken, which the test requires before
+every word of a trace record. The host parser of the abort, cut and
 backpressure tests is a function of its own that follows the interface
 exactly: it scans for a header word, takes that type's length and accepts the
 record only when the sum is zero, and otherwise resumes at the word after the
@@ -1477,11 +1497,11 @@ refusal, since the trace record that it belongs to may be dropped.
 Results
 ~~~~~~~
 
-The figures below are from runs on the bridge RTL of commit d2bc25f, which
-drives one word at a time and finishes a record cut by a usb reset, with the
-sequencer commits d104730 and 1e0b88a, four tests at a time on the shared
-build machine. Every test passed. The runs with the second stall pattern and
-with ``usb_clk`` drift were not repeated on this RTL.
+The figures below are from runs on the bridge RTL of commit 3bb1933, which
+drives one word per ``usb_clk`` edge and finishes a record that the chip has
+started through a usb reset, four tests at a time on the shared build
+machine. Every test passed. The runs with the second stall pattern and with
+``usb_clk`` drift were not repeated on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1492,18 +1512,19 @@ with ``usb_clk`` drift were not repeated on this RTL.
      - Figures
      - Wall
    * - usb_reset_on_pins
-     - 169
-     - 8 trace runs and 11 job-end runs to see the four word counts of each
-     - 16 s
+     - 237
+     - 14 trace runs and 9 job-end runs to see the four word counts of each,
+       the rest of the record in progress finished in reset in every run
+     - 26 s
    * - usb_lost_count
-     - 152
-     - 15 runs for the nine word counts, USB_DROPPED + 3 with the framer
-       held after word 4
-     - 17 s
+     - 167
+     - 15 runs for the nine word counts, USB_DROPPED + 6 with the framer
+       held after word 4 and four words of the first record taken
+     - 21 s
    * - usb_trace_restart
      - 32
      - first free-running reset with none in flight
-     - 3 s
+     - 5 s
    * - usb_bounce_push
      - 93
      - 14 refusals, 112 job-end records, none twice
@@ -1511,24 +1532,24 @@ with ``usb_clk`` drift were not repeated on this RTL.
    * - usb_cand_priority
      - 122
      - the framer held after each of the 8 words
-     - 11 s
+     - 9 s
    * - usb_last_rejected
      - 37
      - 4 runs
-     - 2 s
+     - 3 s
    * - usb_restart_lost
      - 23
-     - USB_DROPPED + 2
+     - USB_DROPPED + 6
      - 2 s
    * - usb_abort_job_end
      - 16
      - BUSY falls 1,055 core cycles after RST_SRAM, 65 records, the last
        with ERROR 2 and sequence number 0
-     - 14 s
+     - 13 s
    * - usb_abort_candidate
      - 18
      - the same 1,055 core cycles, the ERROR 2 record with one pass
-     - 90 s
+     - 85 s
    * - usb_cut_job_end
      - 45
      - cuts after words 1 to 5, each at its first target
@@ -1536,15 +1557,15 @@ with ``usb_clk`` drift were not repeated on this RTL.
    * - usb_cut_trace
      - 95
      - cuts after words 1 to 7, each at its first target
-     - 10 s
+     - 8 s
    * - usb_cut_candidate
      - 19
      - cut after word 7, USB_RESENT + 1
-     - 73 s
+     - 67 s
    * - usb_backpressure_parse
      - 20
-     - seed 33: 155,714 words, 19,462 trace records, no failed header,
-       chip full 22.8 % of the cycles, 39,178 stalls, no refusal,
+     - seed 33: 155,826 words, 19,476 trace records, no failed header,
+       chip full 68.0 % of the cycles, 468,478 refusals, 116,988 stalls,
        USB_DROPPED + 0
      - 83 s
 
@@ -1602,6 +1623,16 @@ expected within 0 cycles), ``record`` (usb_cut_job_end, 10 failed, and
 usb_cut_candidate, 2), ``copies`` (usb_cut_trace, 7), and ``entry``,
 ``places`` and ``splice`` (usb_backpressure_parse).
 
+The mutants and those spoils were not repeated on the bridge RTL of commit
+3bb1933, which drives one word per edge and finishes a cut record in reset.
+There, the checks added for the finish were seen to fail with the spoil
+``finish``, which expects one word more in reset (usb_reset_on_pins 23
+failed, usb_lost_count 15, usb_cut_replay 12 and usb_cut_twice 19), and
+``usb_finish`` (usb_reset_stopped, 1 failed). The check that the chip
+refuses words in usb_backpressure_parse fails when the chip's FIFO never
+fills (``+fifo_drain_pct=100``, 0 refusals, and the stall check fails as
+well).
+
 On the bridge RTL before the rule (commit a8c5ead), usb_cut_trace failed 44
 of 179 checks. The words already taken were sent again, so every run cut at
 word 2 left a fragment ("1 failed headers (at 0) and 2 words outside
@@ -1636,43 +1667,49 @@ Cut-record replay tests
      - full
      - trace records held, the first held record cut with each of k = 1 to
        7 of its words taken, and a job-end record written before the reset,
-       so that it waits behind the framer. The cut record is whole at the
-       cut and the job-end record follows it directly, the record is
-       received once, USB_RESENT rises by one and USB_DROPPED by the other
-       incomplete trace records (TRACE_SENT checked before the reset). Then
-       a job-end record held ahead of a shot, cut with k = 1 to 5 words
-       taken, and a second job-end record waiting: the two records, then
-       the next trace entry, USB_RESENT + 1, and USB_DROPPED rises by every
-       trace record pushed. The host parser accepts every word since the
-       board reset, and the per-shot rules hold
+       so that it waits behind the framer. The chip is ready again while
+       RST_USB is still set, and the bridge finishes the cut record then:
+       exactly its 8 words are taken from the cut on before the release. The
+       record is whole at the cut and the job-end record follows it
+       directly, the record is received once, USB_RESENT rises by one and
+       USB_DROPPED by the other incomplete trace records (TRACE_SENT checked
+       before the reset). Then a job-end record held ahead of a shot, cut
+       with k = 1 to 5 words taken and finished in reset in the same way,
+       and a second job-end record waiting: the two records, then the next
+       trace entry, USB_RESENT + 1, and USB_DROPPED rises by every trace
+       record pushed. The host parser accepts every word since the board
+       reset, and the per-shot rules hold
      - usb_cut_replay
    * - usb_cut_twice
      - full
-     - a trace record cut with two words taken, a second usb reset placed
-       0 to 10 ``usb_clk`` edges after the replay can reach the usb side,
-       and a third once four words of the record are taken: the record is
-       whole at the cut and received once, USB_RESENT rises by one over the
-       three resets, the host parser accepts every word and the per-shot
-       rules hold
+     - a trace record cut with two words taken and the chip refusing the
+       third through the first usb reset, a second usb reset placed 0 to 10
+       ``usb_clk`` edges after ``usb_clk`` restarts, and a third once four
+       words of the record are taken: nothing is taken while the chip
+       refuses, the record is finished in the third reset (8 words from the
+       cut on before the release), it is whole at the cut and received
+       once, USB_RESENT rises by one over the three resets, the host parser
+       accepts every word and the per-shot rules hold
      - usb_cut_twice
 
 The model's case wants the cut trace record to be the oldest of eight
-incomplete ones. With 20 words between the framer and the pins, a record cut
-with k words taken leaves 20 + k pushed words, so at most four trace records
-are incomplete at the reset. usb_cut_replay reaches three for k = 1 to 4 and
-four for k = 5 to 7, and USB_DROPPED rises by 2 and 3. With a job-end record
-cut, 14 + k trace words are pushed behind it, so two or three trace records
-are lost.
+incomplete ones. With 48 words between the framer and the pins, a record cut
+with k words taken leaves 48 + k pushed words, so at most seven trace records
+are incomplete at the reset. usb_cut_replay reaches seven for k = 1 to 7,
+and USB_DROPPED rises by 6. With a job-end record cut, 42 + k trace words are
+pushed behind it, so six trace records are lost.
 
-A register write cannot place a reset inside the drop of two words, which
-takes two ``usb_clk`` cycles, because frames are 7.8 us apart. usb_cut_twice
-therefore stops ``usb_clk`` as soon as the stream reset ends, so the replay
-waits in the crossing FIFO, and starts it again shortly before the second
-reset lands. Each run is classified by the ``usb_clk`` edges from the restart
-to the fall of the stream reset, and the restart moves until 0 to 10 edges
-have been seen. In a copy of the bridge that prints every dropped word, no
-word was dropped before the reset with up to four edges, one with five and
-both with six or more, so the five-edge run is the one inside the drop.
+The bridge finishes a record that the chip has started whatever usb reset
+comes, and its stream stays down until that record is finished. usb_cut_twice
+stops ``usb_clk`` as soon as the stream reset ends after the first reset,
+with the owed word refused on the pins, and starts it again shortly before
+the second reset lands. Each run is classified by the ``usb_clk`` edges from
+the restart to the fall of the stream reset, and the restart moves until 0 to
+10 edges have been seen. With the chip refusing, the second reset finds the
+record still owed at every one of those edges.
+
+The figures below are from a run on the bridge RTL of commit 3bb1933, four
+tests at a time, in which both tests passed.
 
 .. list-table::
    :header-rows: 1
@@ -1683,18 +1720,21 @@ both with six or more, so the five-edge run is the one inside the drop.
      - Figures
      - Wall
    * - usb_cut_replay
-     - 182
-     - 7 trace runs and 5 job-end runs, at most four trace records
-       incomplete
-     - 15 s
+     - 194
+     - 7 trace runs and 5 job-end runs, at most seven trace records
+       incomplete, USB_DROPPED + 6 in every run
+     - 16 s
    * - usb_cut_twice
-     - 191
-     - 18 runs to see 0 to 10 edges
-     - 28 s
+     - 220
+     - 19 runs to see 0 to 10 edges
+     - 30 s
 
-Both tests fail on the bridge RTL before the one-word rule (the host parser
-finds fragments, USB_RESENT stays 0 and the cut record is lost). They also
-fail on copies of the bridge with these faults, selected one at a time:
+Both tests failed on the bridge RTL before the one-word rule (the host
+parser found fragments, USB_RESENT stayed 0 and the cut record was lost). On
+the next bridge, which replayed the cut record from the core and dropped the
+words already taken, they also failed on copies with these faults, selected
+one at a time. The present bridge has no replay, so these faults do not
+apply to it and were not carried over:
 
 ======================================  =======================================
 Fault                                   Failed checks
@@ -1712,8 +1752,8 @@ that finds a cut record
 
 The spoil names of these tests are ``order``, ``copies``, ``resent``,
 ``dropped``, ``record``, ``parse``, ``sent``, ``index``, ``placed``,
-``arrive``, ``refused``, ``capture``, ``landing``, ``quiet``, ``flow`` and
-``done``.
+``arrive``, ``refused``, ``capture``, ``landing``, ``quiet``, ``flow``,
+``done`` and ``finish``.
 
 SPI timing tests
 ----------------
@@ -2073,7 +2113,11 @@ every output returns to its edge grid.
        LOCK drops once the first record has arrived whole and the second is
        two to four words along. LOCK stays low for 20 us, in which the read
        frame ends. In reset the ports follow the plan's column, sram_clk runs,
-       usb_rst_n stays high, and no usb word is taken. The SRAM completes at
+       usb_rst_n stays high, and the usb words taken are exactly those owed
+       of the record on the pins. usb_d and usb_wr_n are excused from their
+       reset levels while the host still waits for that record, and for one
+       (``usb_wr_n``) or two (``usb_d``) ``usb_clk`` periods plus the pad
+       delay after its last word or the drop. The SRAM completes at
        most three commands issued before the drop within three SRAM edges
        and then no access. After
        the release a burst read whose CS_n falls in the first core cycle after
@@ -2083,13 +2127,15 @@ every output returns to its edge grid.
        15 then read their reset values, and the job is programmed and
        started. Every release step, the ports after the release, and the job's
        records (sequence numbers from 0) and grid equal to the model's. The
-       host keeps the first job-end record, drops the cut one on its checksum
-       and gets nothing more of the aborted job or of the other records.
+       host keeps the first job-end record and the one finished on the pins,
+       none fails its checksum, and it gets nothing more of the aborted job
+       or of the other records.
    * - pin_reset
      - smoke
      - The same with the reset pin held low for 20 us instead, with usb_rst_n
-       low while the pin is low, the cut record dropped with the bridge
-       chip's reset and RESET_CAUSE 0x1 (PIN, not LOCK_LOSS). Here the job is
+       low while the pin is low, no usb word and the USB pins at their reset
+       levels in reset, the cut record dropped with the bridge chip's reset
+       and RESET_CAUSE 0x1 (PIN, not LOCK_LOSS). Here the job is
        programmed and started straight after the first read frame, and the
        other reset values (0x010 to 0x017, USB_DROPPED, USB_RESENT, the trace
        registers, entry 15 and words 14 and 15 of entry 0) are read while it
@@ -2158,9 +2204,10 @@ every output returns to its edge grid.
        value 0, is written in the first frame after the release. TRACE_CTRL
        then holds the mode, TRACE_STATUS reads ARMED alone and the other
        trace registers read 0, nothing drains, and the next job and its grid
-       match the model. The host drops exactly the cut record on its
-       checksum, receives the shot's first records before the loss equal to
-       the model's and none after it, and the new shot's 2,048 records of
+       match the model. The record on the pins is finished while LOCK is
+       low, so no record fails its checksum and every word lies in a good
+       record. The host receives the shot's first records up to the loss
+       equal to the model's and none after it, and the new shot's 2,048 records of
        parity 0 equal the model's, with TRACE_SENT 2048 and TRACE_LOST 0.
    * - lock_trace_continuous
      - smoke
@@ -2209,11 +2256,12 @@ every output returns to its edge grid.
        edge, stay asserted after the clear, and usb_d and usb_wr_n do not
        move. After the restart the usb reset ends at the second usb_clk
        rising edge and the stream reset at the fourth, the usb_d drive and
-       usb_wr_n change only within 5 ns after a rising edge, and usb_d is
-       released with usb_wr_n high from the first edge until the stream
-       runs. The cut record is finished after the restart, so no record
-       fails the host checksum, all four arrive whole and once, USB_RESENT
-       rises by 1 and USB_DROPPED by 0.
+       usb_wr_n change only within 5 ns after a rising edge, and the words
+       owed of the cut record are taken at the first edges, one per edge,
+       with usb_d driven and usb_wr_n low. usb_wr_n rises with the last of
+       them and usb_d is released at the next edge, until the stream runs.
+       No record fails the host checksum, all four arrive whole and once,
+       USB_RESENT rises by 1 and USB_DROPPED by 0.
    * - usb_stop_trace
      - smoke
      - A continuous shot of lane 0's power, segment 2, from the single_pass
@@ -2252,10 +2300,16 @@ Results
 The figures below come from the full set of the release 1.2 run (commit
 25ece71), where every board event test passed. The rows of lock_drop,
 pin_reset, usb_clk_stop and usb_reset_stopped are from runs on the bridge RTL
-of commit d2bc25f with the sequencer commits d104730 and 1e0b88a, four tests
-at a time. lock_drop_fast, lock_drop_stopped, lock_capture, lock_trace_single,
-lock_trace_continuous, adc_absent, spi_release and usb_stop_trace passed
-there too. lock_drop, pin_reset and
+of commit 3bb1933, four tests at a time. On that RTL lock_drop_fast,
+lock_drop_stopped, lock_capture, lock_trace_continuous, reset_cause,
+spi_release and usb_stop_trace passed too, and adc_absent was not run.
+lock_trace_single failed one check, "usb_d and usb_be driven from the next
+usb_clk edge, seen at edge 5". Its usb stream reset ended at edge 3 of the
+release, and this bridge drives usb_d two edges after the stream reset ends,
+because its stream comes back at the edge after that, once the usb side is
+idle. Every other run saw the stream reset end at edge 2 and usb_d driven at
+edge 4, inside the step's allowance of one edge. The step is left as the
+clock and reset plan gives it. Earlier, lock_drop, pin_reset and
 adc_absent had failed one check each, "sram_bw_n high before the first
 access after the release", until the clock and reset plan was corrected to
 give sram_bw_n low once the SRAM controller runs.
@@ -2270,16 +2324,17 @@ give sram_bw_n low once the SRAM controller runs.
      - Wall
    * - lock_drop
      - 82 passed
-     - cut after one whole record and two words of the next, 3 SRAM
-       commands completed after the drop, 3,966 port samples in reset, CS_n
-       1.1 ns after clk_core edge 2, START 29,219 core cycles after the
-       release, every step at the plan's edge
-     - 98 s
+     - LOCK drops after one whole record and two words of the next, the
+       other 4 words finished in reset, 1 SRAM command completed after the
+       drop, 3,966 port samples in reset (18 with the USB pins excused),
+       CS_n 1.0 ns after clk_core edge 2, START 29,219 core cycles after the
+       release, every step within one edge of the plan's
+     - 104 s
    * - pin_reset
      - 83 passed
-     - the same cut and 3 SRAM commands, START 9,427 core cycles after the
-       release
-     - 96 s
+     - the same cut, no word in reset, 1 SRAM command, START 9,427 core
+       cycles after the release
+     - 101 s
    * - reset_cause
      - 22 passed
      - 14 reads of RESET_CAUSE after writes and resets
@@ -2293,17 +2348,18 @@ give sram_bw_n low once the SRAM controller runs.
      - 37 passed
      - stopped 25.1 ms, PASS_COUNT 2 and BUSY at 1.4 times the job's length,
        WAITING 2,047, 2,048 trace records equal to the model's after it
-     - 251 s
+     - 276 s
    * - spi_release
      - 65 passed
      - nine frames, register reset at clk_core edge 2 each time, MISO never
        driven after a release
      - 233 s
    * - usb_reset_stopped
-     - 21 passed
-     - resets 4.8 core cycles after the last SCK edge, released at usb_clk
-       edges 2 and 4 after the restart, no failed checksum, USB_RESENT +1
-     - 2 s
+     - 22 passed
+     - resets 3.2 core cycles after the last SCK edge, released at usb_clk
+       edges 2 and 4 after the restart, the 4 owed words taken at edges 1
+       to 4, no failed checksum, USB_RESENT +1
+     - 1 s
    * - usb_stop_trace
      - 23 passed
      - stopped 106 us, 3,957 records, the first 2,151 without a gap,
@@ -2373,6 +2429,14 @@ spi_release, usb_reset_stopped and usb_stop_trace have spoils of their own,
 prefixed ``span_``, ``usb_`` and ``trace_`` (one per check or group of
 checks). One run of each with all of them set fails every new check of the
 test, and the run record gives the lists.
+
+The excusal of ``usb_d`` and ``usb_wr_n`` while a record is finished in a
+loss of lock can be turned off with the spoil ``excuse``. On the bridge RTL
+of commit 3bb1933, lock_drop then fails the two port rules in reset (15 and
+12 of 3,966 samples) and the reset-level watch (one change each of the
+``usb_d`` drive and ``usb_wr_n``), which are the failures that it showed
+before the tests followed the finish. ``usb_finish`` in usb_reset_stopped
+expects one owed word more.
 
 Four-state run
 --------------

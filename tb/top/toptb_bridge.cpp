@@ -585,9 +585,9 @@ void test_lost_count(Bench& b) {
     uint32_t started = uint32_t((taken + kTraceWords - 1) / kTraceWords);
     uint32_t lost = in_flight - started;
     b.check(t.dropped == lost + (b.spoiled("dropped") ? 1u : 0u),
-            held + text(": USB_DROPPED rises by %u, the %u records in flight with the one half pushed, less the %u "
+            held + text(": USB_DROPPED rises by %u, the %u records in flight with the one half pushed less the %u "
                         "started at the pins (%zu words taken)",
-                        t.dropped, lost, started, taken));
+                        t.dropped, in_flight, started, taken));
 }
 
 // usb resets while trace records wait and no candidate record does
