@@ -313,8 +313,9 @@ clk_sram, 2 after         SRAM controller leaves reset. sram_oe_n goes low two c
 clk_core 2                later. CE#, WE# and BW# stay high until the first access.
 usb_clk 2                 usb reset ends
 usb_clk, 2 after          usb stream and keep resets end, and the stream comes up one edge
-clk_core 2                later. ``usb_d`` and ``usb_be`` are driven from the next edge, with
-                          usb_wr_n high until the first word.
+clk_core 2                later. The drive logic sees it through two flops, and ``usb_d`` and
+                          ``usb_be`` are driven from the fourth edge after the stream reset
+                          ends, with usb_wr_n high until the first word.
 adc_clk 2                 adc reset ends. The FIFO's write side follows two ADC edges later and
                           its read side two core edges after the adc reset ends.
 adc_clk 5                 sample of count 2 pushed, the first that a capture armed before the
