@@ -403,18 +403,16 @@ first.
    at the pins (the next job start clears the counts as well), and in
    trace_clear nothing at the pins shows whether an update waited for its
    row to be cleared. The lane probe's planted
-   faults are run on lane 0 only. Bridge mutant 8 makes no difference in
-   this RTL (the FIFO's reset synchronizer keeps its write side in reset
-   longer than the core sees the stream down), and mutants 1, 2, 3 and 7 of
-   the protocol model were not put into the RTL tests. The testbench's
+   faults are run on lane 0 only. Not every broken variant of the bridge's
+   protocol model has a directed test at the pins (doc/protocol_models.rst
+   lists those that have). The testbench's
    self-test generator of two-lane shots counts a queue drop on the entry
    that leaves the queue, where the RTL counts it on the next entry to enter
    it; this touches only the generator's own shots.
-7. The bridge's limit of eight incomplete trace records never binds (the
-   word FIFO and queue hold about three records, and usb_cut_replay reached
-   four incomplete), so a fault in it is equivalent and untestable in this
-   configuration. The same holds for the store of incomplete trace records,
-   whose eight slots are never all in use.
+7. The bridge's limit of eight incomplete trace records was not seen to
+   bind. The word FIFO and the usb side's record buffer hold about six
+   records, and usb_cut_replay sees the cut record and five more incomplete,
+   so a fault in the limit is not caught by any test.
 8. The trace specification was clarified after trace_force failed on it: an
    entry is taken when it enters the input queue, and the trigger, a single
    shot's last entry and the drop count are decided there, as the RTL does.
@@ -568,14 +566,16 @@ first.
     (1,800 s) and planted fault M14's lane test timed out. Both passed alone
     on the same clone (runs/release/release-1.3.md). Commit cc305b3 runs CI
     in the foreground; no release has run with it.
-26. The bridge drives one word every three usb_clk cycles (22.2 M words/s,
-    44.4 MB/s), so the chip takes the words in order. Before, it drove a word
-    on every edge and was limited by the core side's 98.3 MB/s, so a
-    continuous trace shot of a fast source now drops more entries (trace_drain
-    measures 44.4 MB/s in the worst 1 ms window, against 24 MB/s required). A
-    word resolved at edge e + 2 could be followed by the next word at that
-    edge, for 66.7 MB/s; that timing was not built, because the protocol
-    model and the tests ran the three-cycle one (design review U7).
+26. The bridge decides at each usb_clk edge from the TXE# that its I/O cell
+    took on the falling edge before it. That needs the bridge chip to change
+    TXE# only after a rising edge, also across a stop of usb_clk, as the
+    interface specification states. A chip that changed TXE# while usb_clk
+    is stopped after a falling edge would have the first edge after the
+    restart judged on the stale level, and in a directed run the host then
+    received a refused header twice (design review B5). nextpnr gives the
+    I/O-cell register a rising edge, so the half-cycle path is checked only
+    by `flow/txe_path.py` in OpenSTA, with the same database delays and
+    without the skew inside the global clock network.
 27. The dual-clock FIFOs' data paths are timed by OpenSTA on nextpnr's SDF
     with the RAM's write-clock-to-output arc taken from the Trellis database
     (0.717 ns at speed 8), because nextpnr has no such arc, and the setup
@@ -585,10 +585,26 @@ first.
     and the pointer path. Skew inside a global clock network is not
     modelled. If synthesis maps a FIFO's array to flops, the check fails with
     "no RAM cells" rather than timing them.
-28. A core reset, the pin reset or a loss of PLL lock can still cut the
-    record on the USB pins. The host drops it on its checksum and then scans
-    the cut record's own words, where a data word equal to a header can start
-    a false record whose sum is zero, as the stream restarts under
-    backpressure did before the one-word rule (usb_backpressure_parse found
-    one at 1 of 28 seeds at its default drain on that RTL). Under backpressure and usb resets no word
-    is left outside a whole record.
+28. The pin reset also resets the bridge chip, which can hold the first words
+    of a record that the reset cuts on the pins. The subsystem cannot finish
+    such a record, so the interface asks the host to discard the words
+    received before a bridge chip reset and start its scan anew after it. A
+    host that keeps scanning across that reset can still take a fragment and
+    the next record for one record. A usb or core reset or a loss of lock no
+    longer leaves a fragment. A record in progress holds the stream down until
+    the chip has taken its last word, so with a chip that takes no more words
+    only the pin reset ends it (design review B8).
+29. The drive logic sees the stream go down through a two-flop synchronizer,
+    so a record can still start at the first two or three usb_clk edges after
+    a usb reset, a core reset or a loss of lock, and is then finished. After
+    a usb reset USB_RESENT counts it, although it was not on the pins when the
+    reset came. The bridge unit bench expects the second edge only, which the
+    specification does not fix. The split that the synchronizer removes
+    (design review B1) appears only with routing delays, so only the rules
+    bench's split run, with a modelled delay, shows it.
+30. The bridge's protocol model allows three core resets, losses of lock and
+    pin resets in all per run, because each clears a stuck bridge and the
+    liveness check would otherwise pass a bridge that hangs. It models no
+    data, checksums, rates, usb_d enable or stopped usb_clk, and counts a
+    completion one edge earlier than the RTL (runs/formal/usb_bridge.md).
+
