@@ -563,8 +563,9 @@ slot_stop_crossing  mutant 6    STOP written in each of the last 8 control-phase
 usb_reset_on_pins   mutant 5,   Trace records stream with ``usb_txe_n`` low. RST_USB is
                     decision 3  written so that the reset lands in each of the four usb_clk
                                 cycles around the driving of a record's word 7, one run per
-                                cycle. The bridge chip model is not reset. The record reaches
-                                the host whole exactly once, and once the bridge is idle the
+                                cycle. The bridge chip model is not reset. The record on the
+                                pins is finished in reset and reaches the host whole exactly
+                                once, and once the bridge is idle the
                                 increase of USB_DROPPED plus the good trace records equals
                                 TRACE_SENT. Repeat with a candidate record in that place,
                                 which the host must also receive exactly once.
@@ -588,9 +589,9 @@ usb_cand_priority   mutants     A candidate record's last word enters the buffer
                                 word and never inside it. With both waiting at a boundary,
                                 the candidate record goes first.
 usb_last_rejected   mutants     ``usb_txe_n`` rises so that a candidate record's last word
-                    15, 17      is refused, and a usb reset follows before it is driven
-                                again. The record is pushed again whole, only its last word
-                                is driven, and the host receives the record once.
+                    15, 17      is refused, and a usb reset follows before it is taken.
+                                The bridge drives the last word on through the reset until
+                                the chip takes it, and the host receives the record once.
 usb_restart_lost    mutant 23   A usb reset while two trace records are in flight and none
                                 of their words is taken. The stream restarts with the
                                 candidate records not yet completed and then the next trace
@@ -598,15 +599,16 @@ usb_restart_lost    mutant 23   A usb reset while two trace records are in fligh
                                 counted lost.
 usb_cut_replay      mutants 5,  A usb reset lands once k words of a trace record are taken,
                     8, 12       for k = 1 to 7, one run per k, with a candidate record
-                                waiting and the trace record being the oldest of eight
-                                incomplete ones. The trace record reaches the host whole
-                                once, before the candidate record, USB_DROPPED rises by
-                                seven and USB_RESENT by one. Repeat with a candidate record
-                                cut with k words taken, for k = 1 to 11.
+                                waiting and the trace record being the oldest of the
+                                incomplete ones. The trace record is finished in reset and
+                                reaches the host whole once, before the candidate record,
+                                USB_DROPPED rises by the other incomplete records and
+                                USB_RESENT by one. Repeat with a candidate record cut with
+                                k words taken, for k = 1 to 11.
 usb_cut_twice       mutant 14   A trace record is cut with two words taken. A second usb
-                                reset lands while the usb side drops the first two words of
-                                its replay, and a third once four words are taken. The record
-                                reaches the host whole once, and USB_RESENT rises by one.
+                                reset lands while the bridge finishes it, and a third once
+                                four words are taken. The record reaches the host whole
+                                once, and USB_RESENT rises by one.
 ==================  ==========  ===============================================================
 
 The six accumulator cases run in the accumulator unit test (``make
@@ -616,5 +618,6 @@ SRAM controller rather than at the top level, and ``slot_stop_crossing`` runs
 in the control unit test (``make control-test``). The ``usb_*`` cases run in
 the top-level testbench under the same names, with job-end records in the
 place of candidate records (see the top-level test plan, Bridge protocol
-tests). ``usb_cut_replay`` reaches at most four incomplete trace records at
-the pins, because the word FIFO and the usb side hold about three records.
+tests). ``usb_cut_replay`` reaches at most six incomplete trace records at
+the pins, because the word FIFO and the usb side's record buffer hold about
+six records.
