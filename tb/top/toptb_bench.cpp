@@ -653,18 +653,18 @@ SramLoad Bench::load_now() const {
 
 // In a loss of lock with the pin high, the bridge finishes the record on the
 // USB pins and then goes idle at usb_clk edges. usb_d and usb_wr_n are
-// excused while the host still waits for words of that record, and for
-// `settle_edges` usb_clk periods and the pads' delay after the last word or
-// the loss.
-bool Bench::usb_finishing(uint64_t settle_edges) {
+// excused while the host still waits for words of that record, for
+// `settle_edges` usb_clk periods and the pads' delay after its last word, and
+// for `loss_edges` periods and the pads' delay after the loss.
+bool Bench::usb_finishing(uint64_t settle_edges, uint64_t loss_edges) {
     if (!top->lock_drop || !top->rst_n_pin || spoiled("excuse")) {
         lock_loss_ps = 0;
         return false;
     }
     if (!lock_loss_ps)
         lock_loss_ps = now();
-    uint64_t since = std::max(lock_loss_ps, usb.last_word_ps);
-    return usb.owed() > 0 || now() <= since + settle_edges * 15100 + 5000;
+    bool settling = now() <= usb.last_word_ps + settle_edges * 15100 + 5000;
+    return usb.owed() > 0 || settling || now() <= lock_loss_ps + loss_edges * 15100 + 5000;
 }
 
 bool Bench::spoiled(const std::string& name) const {
@@ -1121,8 +1121,8 @@ void toptb_port_sample(int after_release, int faults) {
         return;
     int phase = after_release ? 1 : 0;
     ++bench->ports.samples[phase];
-    bool driven = bench->usb_finishing(2);
-    bool writing = bench->usb_finishing(1);
+    bool driven = bench->usb_finishing(2, toptb::kUsbDriveLossEdges);
+    bool writing = bench->usb_finishing(1, 1);
     if (!phase && driven) {
         ++bench->ports.finishing;
         faults &= ~((1 << toptb::kRuleUsbD) | (writing ? 1 << toptb::kRuleUsbWr : 0));
@@ -1141,9 +1141,11 @@ void toptb_cause_sample(int faults) {
 }
 
 void toptb_reset_pin_change(int pin) {
-    if (pin == toptb::kPinUsbD && bench && bench->usb_finishing(2))
+    if (pin == toptb::kPinUsbD && bench && bench->usb_finishing(2, toptb::kUsbDriveLossEdges)) {
+        bench->usb_drive_change_ps = bench->now() - bench->lock_loss_ps;
         return;
-    if (pin == toptb::kPinUsbWr && bench && bench->usb_finishing(1))
+    }
+    if (pin == toptb::kPinUsbWr && bench && bench->usb_finishing(1, 1))
         return;
     if (bench && pin >= 0 && pin < toptb::kResetPins)
         ++bench->reset_watch.changes[pin];

@@ -80,6 +80,12 @@ constexpr uint32_t kIrqJobDone = 1u << 0;
 constexpr uint32_t kIrqClockLost = 1u << 1;
 constexpr uint32_t kIrqCaptureDone = 1u << 2;
 
+// usb_clk edges after a loss of lock in which usb_d may stay driven with no
+// word owed. The drive logic sees the stream down at the third edge at the
+// latest, withdraws a refused first word at the fourth, and the tristate
+// register follows at the fifth.
+constexpr uint64_t kUsbDriveLossEdges = 5;
+
 struct Record {
     uint16_t sequence = 0;
     std::vector<uint16_t> words;
@@ -432,8 +438,9 @@ public:
     void clear_release();
     PortWatch ports;
     ResetWatch reset_watch;
-    bool usb_finishing(uint64_t settle_edges);
+    bool usb_finishing(uint64_t settle_edges, uint64_t loss_edges);
     uint64_t lock_loss_ps = 0;        // first look at the current loss of lock, 0 while locked
+    uint64_t usb_drive_change_ps = 0; // last excused change of usb_d's drive, from the loss
     int unlock_mode = 0;
     ScanMonitor scan;
     std::vector<std::string> events;

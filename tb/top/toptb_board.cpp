@@ -82,7 +82,7 @@ const Step kSteps[] = {
     {kStepUsb, 2, "usb_clk 2: usb reset ends"},
     {kStepUsbStream, 2, "usb_clk 2 after clk_core 2: usb stream reset ends"},
     {kStepUsbKeep, 2, "usb_clk 2 after clk_core 2: usb keep reset ends"},
-    {kStepUsbDriven, 3, "usb_d and usb_be driven from the next usb_clk edge"},
+    {kStepUsbDriven, 6, "usb_d and usb_be driven from the fourth usb_clk edge after the stream reset ends"},
 };
 
 const Step kAdcSteps[] = {
@@ -119,10 +119,13 @@ void check_ports(Bench& b, const std::string& name, int phase) {
     const char* when = phase ? "after the release" : "in reset";
     uint64_t samples = b.ports.samples[phase];
     uint64_t least = b.spoiled("port") ? UINT64_MAX : 10;
+    std::string settled;
+    if (!phase && b.usb_drive_change_ps)
+        settled = text(", usb_d's drive last changed %.1f ns after the loss was seen", b.usb_drive_change_ps * 1e-3);
     b.check(samples >= least, name + text(": ports sampled %llu times %s (%llu of them with usb_d and usb_wr_n excused "
-                                          "while a record is finished)",
+                                          "while a record is finished%s)",
                                           (unsigned long long)samples, when,
-                                          (unsigned long long)(phase ? 0 : b.ports.finishing)));
+                                          (unsigned long long)(phase ? 0 : b.ports.finishing), settled.c_str()));
     for (int rule = 0; rule < kPortRules; ++rule) {
         uint64_t faults = b.ports.faults[phase][rule];
         if (b.spoiled("port"))
@@ -309,6 +312,7 @@ void test_board_reset(Bench& b, Source source) {
         cut.bad_records = b.usb.bad_records;
         cut.partial_dropped = b.usb.partial_dropped;
         b.ports = PortWatch();
+        b.usb_drive_change_ps = 0;
         b.clear_release();
         assert_source(b, source, true);
         cut.time_ps = b.now();

@@ -100,6 +100,7 @@ Drop drop_lock(Bench& b, const std::string& name) {
     d.partial = b.usb.partial_length();
     d.owed = b.usb.owed();
     b.ports = PortWatch();
+    b.usb_drive_change_ps = 0;
     b.reset_watch = ResetWatch();
     b.clear_release();
     b.top->lock_drop = 1;
