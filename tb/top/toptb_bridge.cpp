@@ -39,10 +39,15 @@ constexpr size_t kTraceWords = 8;
 constexpr size_t kJobEndWords = 6;
 
 // Words the bridge holds between the framer and the pins once usb_txe_n has
-// been high for a while: the 16-word crossing FIFO and the 32-word record
-// buffer of the usb side. It only places the stimulus, and the tests that
-// hold the framer inside a trace record check the place through TRACE_SENT.
-constexpr size_t kInFlight = 48;
+// been high for a while: the crossing FIFO and the 32-word record buffer of
+// the usb side. It only places the stimulus, and the tests that hold the
+// framer inside a trace record check the place through TRACE_SENT.
+//
+// The core side pushes on a ready registered a cycle earlier, so a fill or
+// top-up without a pause ends with 16 words in the FIFO. When the chip has
+// taken a single word of the held stream the FIFO keeps 15, because one free
+// place is not room for two.
+size_t in_flight(size_t taken) { return taken == 1 ? 47 : 48; }
 
 std::string text(const char* fmt, ...) {
     char buffer[1024];
@@ -76,6 +81,7 @@ struct Landing {
     bool on_pins = false;             // the last counted word was on the pins when the reset came
     int span = 0;                     // usb_clk cycles from the first to the last of them
     bool steady = false;              // one word every kWordCycles cycles
+    std::vector<int> after;           // usb_clk edge of each finished word, counted from the reset's first edge
     int count() const { return int(first - base) + taken; }     // words from base to the reset
     int last() const { return count() - 1; }
 
@@ -362,6 +368,8 @@ public:
             ++release;
         l.taken = int(end - l.first);
         l.finished = int(release - end);
+        for (size_t i = end; i < release; ++i)
+            l.after.push_back(int((at[i] - reset_edge_ps + kUsbPeriodPs / 2) / kUsbPeriodPs));
         l.on_pins = end > l.first && at[end - 1] + uint64_t(kUsbPeriodPs / 2) > reset_edge_ps;
         l.steady = true;
         for (size_t i = l.first + 1; i < release; ++i)
@@ -374,12 +382,22 @@ public:
         return l;
     }
 
-    // The record in progress is finished in reset, and nothing after it
+    // The record in progress is finished in reset. The drive logic sees the
+    // stream go down through two flops, at the second or third edge after the
+    // reset, and a record it started until then is finished if the chip takes
+    // its first word at the next edge. So a whole record may follow whose
+    // first word came at most three edges after the reset's first edge.
     void check_finish(const std::string& label, const Landing& l, size_t length) {
-        int want = l.rest(length) + (b.spoiled("finish") ? 1 : 0);
-        b.check(l.finished == want,
-                label + text(": %d words taken in reset after word %d of the held stream, the rest of its record (%d)",
-                             l.finished, l.last(), want));
+        int rest = l.rest(length) + (b.spoiled("finish") ? 1 : 0);
+        int window = b.spoiled("window") ? 1 : 3;
+        int extra = l.finished - rest;
+        int start = extra > 0 && size_t(rest) < l.after.size() ? l.after[size_t(rest)] : -1;
+        bool next = extra == int(length) && start >= 1 && start <= window;
+        b.check(extra == 0 || next,
+                label + text(": %d words taken in reset after word %d of the held stream, the rest of its record "
+                             "(%d) and %d more from edge %d after the reset's first (none, or one whole record from "
+                             "edge %d at the latest)",
+                             l.finished, l.last(), rest, extra, start, window));
     }
 
     void check_chip(const std::string& name) {
@@ -569,7 +587,7 @@ void test_lost_count(Bench& b) {
     size_t taken = b.usb.stream.size() - base;
     Received before = br.received();
     uint32_t sent = b.read(kTraceSent);
-    size_t pushed = taken + kInFlight;
+    size_t pushed = taken + in_flight(taken);
     uint32_t whole = uint32_t(br.records_before(before, base) + pushed / kTraceWords);
     b.check(sent == whole + (b.spoiled("stall") ? 1u : 0u) && pushed % kTraceWords != 0,
             held + text(": the framer is held after word %zu of a record (TRACE_SENT %u, %u records handed whole)",
@@ -581,13 +599,13 @@ void test_lost_count(Bench& b) {
     b.run_ps(20 * kUs);
     br.close(held);
     Tally t = br.check_shot(held);
-    uint32_t in_flight = uint32_t((pushed + kTraceWords - 1) / kTraceWords);
+    uint32_t flight = uint32_t((pushed + kTraceWords - 1) / kTraceWords);
     uint32_t started = uint32_t((taken + kTraceWords - 1) / kTraceWords);
-    uint32_t lost = in_flight - started;
+    uint32_t lost = flight - started;
     b.check(t.dropped == lost + (b.spoiled("dropped") ? 1u : 0u),
             held + text(": USB_DROPPED rises by %u, the %u records in flight with the one half pushed less the %u "
                         "started at the pins (%zu words taken)",
-                        t.dropped, in_flight, started, taken));
+                        t.dropped, flight, started, taken));
 }
 
 // usb resets while trace records wait and no candidate record does
@@ -716,7 +734,7 @@ void test_cand_priority(Bench& b) {
     std::set<int> covered;
     for (int run = 0; run < 24 && covered.size() < kTraceWords; ++run) {
         int target = 0;
-        while (covered.count(int((size_t(target) + kInFlight) % kTraceWords)))
+        while (covered.count(int((size_t(target) + in_flight(size_t(target))) % kTraceWords)))
             ++target;
         br.arm();
         b.check(br.wait_trace(2), name + ": trace records flow");
@@ -730,7 +748,7 @@ void test_cand_priority(Bench& b) {
         br.step_to(br.edge() + 4);
         size_t taken = b.usb.stream.size() - base;
         b.run_ps(10 * kUs);
-        size_t pushed = taken + kInFlight;
+        size_t pushed = taken + in_flight(taken);
         int word = int(pushed % kTraceWords);
         std::string label = name + text(", framer held after word %d", word);
 
@@ -861,7 +879,7 @@ void test_restart_lost(Bench& b) {
     br.arm();
     b.run_ps(10 * kUs);
     uint32_t sent = b.read(kTraceSent);
-    size_t trace_words = kInFlight - kJobEndWords;
+    size_t trace_words = in_flight(0) - kJobEndWords;
     uint32_t cut = uint32_t((trace_words + kTraceWords - 1) / kTraceWords);
     b.check(sent == trace_words / kTraceWords + (b.spoiled("stall") ? 1u : 0u) && cut == 6,
             name + text(": held with the job-end record and %u trace records in flight, TRACE_SENT %u", cut, sent));

@@ -35,9 +35,14 @@ constexpr size_t kTraceWords = 8;
 constexpr size_t kJobEndWords = 6;
 
 // Words held between the framer and the pins once usb_txe_n has been high
-// for a few microseconds (16 in the crossing FIFO, 32 in the record buffer of
+// for a few microseconds (the crossing FIFO and 32 in the record buffer of
 // the usb side). The tests check the place it gives through TRACE_SENT.
-constexpr size_t kInFlight = 48;
+//
+// The core side pushes on a ready registered a cycle earlier, so a fill or
+// top-up without a pause ends with 16 words in the FIFO. When the chip has
+// taken a single word of the held stream the FIFO keeps 15, because one free
+// place is not room for two.
+size_t in_flight(size_t taken) { return taken == 1 ? 47 : 48; }
 
 std::string text(const char* fmt, ...) {
     char buffer[1024];
@@ -369,7 +374,7 @@ void test_cut_replay(Bench& b) {
         b.run_ps(2 * kUs);
 
         // Place of the framer: the cut record and every record started after it are incomplete
-        size_t pushed = taken + kInFlight;
+        size_t pushed = taken + in_flight(taken);
         size_t open = records_for(pushed);
         uint32_t sent = b.read(kTraceSent);
         bool placed = taken >= 1 && taken < kTraceWords &&
@@ -443,7 +448,7 @@ void test_cut_replay(Bench& b) {
         std::vector<uint16_t> waiting = c.bad_job();
         b.run_ps(2 * kUs);
 
-        size_t trace_words = kInFlight - kJobEndWords + taken;
+        size_t trace_words = in_flight(taken) - kJobEndWords + taken;
         size_t open = records_for(trace_words);
         uint32_t sent = b.read(kTraceSent);
         bool placed = taken >= 1 && taken < kJobEndWords &&
