@@ -1319,11 +1319,18 @@ knows at each edge whether the chip took it, so with ``usb_txe_n`` low the
 chip takes one word per cycle, and a word driven while ``usb_txe_n`` is high
 is refused and driven again. To let exactly k words of a held stream through,
 a test sets ``usb_txe_n`` low for k edges once the first word is on the pins.
-After a hold of a few microseconds the bridge holds 48 words (the 16-word
-crossing FIFO and the 32-word record buffer of the usb side), which tells at
-which word the framer waits. usb_lost_count, usb_cand_priority and
-usb_restart_lost check the place against TRACE_SENT before they go on, and
-usb_bounce_push, which holds job-end records only, relies on it unchecked.
+After a hold of a few microseconds the bridge holds 48 words (16 in the
+crossing FIFO and 32 in the record buffer of the usb side), which tells at
+which word the framer waits. The core side pushes on a FIFO ready registered
+a cycle earlier, so a fill without a pause ends with 16 words in the FIFO.
+When the chip then takes a single word, the FIFO is not topped up and the
+bridge holds 47 words. After 8 and 9 words the runs saw 48 again.
+usb_lost_count, usb_cand_priority and usb_restart_lost check the place
+against TRACE_SENT before they go on, and usb_bounce_push, which holds
+job-end records only, relies on it unchecked. Note that TRACE_SENT and the
+record boundaries tell 47 from 48 only when one of them plus the words taken
+is a multiple of 8, so for 2 to 7 words taken the place rests on the figure
+of 48.
 
 A register write cannot be placed to the ``usb_clk`` cycle, because the reset
 reaches the bridge some core cycles after the frame's last SCK edge,
@@ -1334,7 +1341,14 @@ no longer stops the words at the pins, because the bridge finishes the record
 in progress, so each run is classified by the words taken up to the first
 ``usb_clk`` edge after ``rst_usb_n`` falls (the testbench reports that edge).
 The word taken at that edge was on the pins when the reset came. The words
-taken after it and before the release must be exactly the rest of its record.
+taken after it and before the release must be the rest of its record. The
+drive logic sees the reset through two flops, at the second or third edge
+after it, and a record that it started until then is finished when the chip
+takes its first word at the next edge. So the rest may be followed by one
+whole record whose first word was taken at most three edges after the
+reset's first edge, and by nothing else. In every run that record followed
+exactly when at most one word of the record on the pins was left, which
+means the reset was seen at the second edge.
 The offset moves by one cycle per word until every wanted word count has been
 seen, with at most six runs per count. The sweep gives up after four runs in
 a row in which no word left before the reset, so a bridge that has stopped
@@ -1352,9 +1366,10 @@ fails in minutes rather than at the time-out.
      - smoke
      - trace records held, then the reset with each of words 6 to 9 of the
        held stream on the pins (word 6 or 7 of the first held record, word 0
-       or 1 of the next): the rest of that record is taken in reset and
-       nothing more, the first record reaches the host once in every case,
-       and the per-shot rules hold. Three job-end records held, then the
+       or 1 of the next): the rest of that record is taken in reset, and
+       one whole record more only if its first word came in the
+       synchronizer's window, the first record reaches the host once in
+       every case, and the per-shot rules hold. Three job-end records held, then the
        reset from one word before to two words after the last word of the
        first or second: the same finish in reset, every record arrives once
        and equals the model's, ``usb_rst_n`` stays high, and USB_RESENT rises
@@ -1366,8 +1381,8 @@ fails in minutes rather than at the time-out.
      - the reset after the chip takes the last word of the first held record
        and after each word of the next, which spans the eight cycles in
        which the completion crosses to the core: the record on the pins is
-       finished in reset, the first is received, and the increase of
-       USB_DROPPED equals the records not received. Then four words of the
+       finished in reset as in usb_reset_on_pins, the first is received,
+       and the increase of USB_DROPPED equals the records not received. Then four words of the
        first held record let through, which holds the framer after word 4 of
        the seventh held record (TRACE_SENT counts six held records whole
        beside those received), and the reset with
@@ -1395,7 +1410,7 @@ fails in minutes rather than at the time-out.
      - the framer held after each of words 0 to 7 of a trace record (0 is a
        boundary with entries waiting), checked by TRACE_SENT and WAITING,
        then a job-end record: it starts right after the record being pushed,
-       behind the 48 words in flight (word 48 of the held stream at the
+       behind the words in flight (word 48 of the held stream at the
        boundary), between two whole trace records, every word at the pins
        lies in a good record, and the per-shot rules hold
      - mutants 4 and 9
@@ -1500,8 +1515,15 @@ Results
 The figures below are from runs on the bridge RTL of commit 3bb1933, which
 drives one word per ``usb_clk`` edge and finishes a record that the chip has
 started through a usb reset, four tests at a time on the shared build
-machine. Every test passed. The runs with the second stall pattern and with
-``usb_clk`` drift were not repeated on this RTL.
+machine. Every test passed. The rows of usb_reset_on_pins, usb_lost_count
+and usb_cand_priority are from runs on the bridge RTL of commit 72b35b3,
+which takes the stream state through two flops and acts on a registered FIFO
+ready, six tests at a time. Before the checks followed those two changes,
+usb_reset_on_pins failed 7 checks and usb_lost_count 5, each with one whole
+record taken after the rest, and usb_cand_priority failed one, the job-end
+record at word 48 instead of 56 with one word taken. The runs with the
+second stall pattern and with ``usb_clk`` drift were not repeated on this
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1512,15 +1534,18 @@ machine. Every test passed. The runs with the second stall pattern and with
      - Figures
      - Wall
    * - usb_reset_on_pins
-     - 237
+     - 235
      - 14 trace runs and 9 job-end runs to see the four word counts of each,
-       the rest of the record in progress finished in reset in every run
-     - 26 s
+       the rest of the record in progress finished in reset in every run,
+       and one whole record more in 7 runs, its first word at edge 1 (rest
+       0) or 2 (rest 1) after the reset's first
+     - 19 s
    * - usb_lost_count
-     - 167
-     - 15 runs for the nine word counts, USB_DROPPED + 6 with the framer
-       held after word 4 and four words of the first record taken
-     - 21 s
+     - 255
+     - 24 runs for the nine word counts, a whole record more in 5 of them
+       (edges 1 and 2), USB_DROPPED + 6 with the framer held after word 4
+       and four words of the first record taken
+     - 22 s
    * - usb_trace_restart
      - 32
      - first free-running reset with none in flight
@@ -1531,8 +1556,9 @@ machine. Every test passed. The runs with the second stall pattern and with
      - 8 s
    * - usb_cand_priority
      - 122
-     - the framer held after each of the 8 words
-     - 9 s
+     - the framer held after each of the 8 words, after word 1 with nine
+       words taken, because one word taken leaves it at a boundary
+     - 10 s
    * - usb_last_rejected
      - 37
      - 4 runs
@@ -1628,8 +1654,13 @@ The mutants and those spoils were not repeated on the bridge RTL of commit
 There, the checks added for the finish were seen to fail with the spoil
 ``finish``, which expects one word more in reset (usb_reset_on_pins 23
 failed, usb_lost_count 15, usb_cut_replay 12 and usb_cut_twice 19), and
-``usb_finish`` (usb_reset_stopped, 1 failed). The check that the chip
-refuses words in usb_backpressure_parse fails when the chip's FIFO never
+``usb_finish`` (usb_reset_stopped, 1 failed). On the RTL of commit 72b35b3
+the finish check fails with ``finish`` (usb_reset_on_pins, 23 failed) and
+with ``window``, which allows the further record only from the first edge
+after the reset's first (usb_reset_on_pins 5, usb_lost_count 3). The place
+checks fail with ``order`` (usb_cand_priority, 8) and ``dropped``
+(usb_cut_replay, 12). The check that the chip refuses words in
+usb_backpressure_parse fails when the chip's FIFO never
 fills (``+fifo_drain_pct=100``, 0 refusals, and the stall check fails as
 well).
 
@@ -1695,8 +1726,10 @@ Cut-record replay tests
 The model's case wants the cut trace record to be the oldest of eight
 incomplete ones. With 48 words between the framer and the pins, a record cut
 with k words taken leaves 48 + k pushed words, so at most seven trace records
-are incomplete at the reset. usb_cut_replay reaches seven for k = 1 to 7,
-and USB_DROPPED rises by 6. With a job-end record cut, 42 + k trace words are
+are incomplete at the reset. With one word taken the bridge holds 47 (see
+the bridge tests), so 48 words are pushed, six records are incomplete and
+USB_DROPPED rises by 5. usb_cut_replay reaches seven for k = 2 to 7, and
+USB_DROPPED rises by 6. With a job-end record cut, 42 + k trace words are
 pushed behind it, so six trace records are lost.
 
 The bridge finishes a record that the chip has started whatever usb reset
@@ -1709,7 +1742,10 @@ the restart to the fall of the stream reset, and the restart moves until 0 to
 record still owed at every one of those edges.
 
 The figures below are from a run on the bridge RTL of commit 3bb1933, four
-tests at a time, in which both tests passed.
+tests at a time, in which both tests passed. The row of usb_cut_replay is
+from a run on the RTL of commit 72b35b3, where it failed one check before
+the place followed the registered FIFO ready ("USB_DROPPED rises by 5, the
+6 other incomplete trace records", k = 1).
 
 .. list-table::
    :header-rows: 1
@@ -1722,8 +1758,8 @@ tests at a time, in which both tests passed.
    * - usb_cut_replay
      - 194
      - 7 trace runs and 5 job-end runs, at most seven trace records
-       incomplete, USB_DROPPED + 6 in every run
-     - 16 s
+       incomplete, USB_DROPPED + 5 for k = 1 and + 6 in every other run
+     - 14 s
    * - usb_cut_twice
      - 220
      - 19 runs to see 0 to 10 edges
@@ -2263,7 +2299,11 @@ every output returns to its edge grid.
        of the record on the pins. usb_d and usb_wr_n are excused from their
        reset levels while the host still waits for that record, and for one
        (``usb_wr_n``) or two (``usb_d``) ``usb_clk`` periods plus the pad
-       delay after its last word or the drop. The SRAM completes at
+       delay after its last word. After the drop ``usb_wr_n`` is excused for
+       one period and ``usb_d`` for five, because the drive logic sees the
+       stream down at the third edge at the latest, withdraws a refused
+       first word at the next, and the tristate register follows one edge
+       later. The SRAM completes at
        most three commands issued before the drop within three SRAM edges
        and then no access. After
        the release a burst read whose CS_n falls in the first core cycle after
@@ -2459,6 +2499,21 @@ clock and reset plan gives it. Earlier, lock_drop, pin_reset and
 adc_absent had failed one check each, "sram_bw_n high before the first
 access after the release", until the clock and reset plan was corrected to
 give sram_bw_n low once the SRAM controller runs.
+
+On the RTL of commit 72b35b3 the drive logic takes the stream state through
+two flops, and the plan drives ``usb_d`` and ``usb_be`` from the fourth
+``usb_clk`` edge after the stream reset ends. The step now expects edge 6,
+with the same allowance. Before that, lock_drop, lock_drop_fast,
+lock_drop_stopped, pin_reset, lock_capture, lock_trace_single and
+lock_trace_continuous failed it ("seen at edge 6"), and lock_capture also
+failed the ``usb_d`` port rule in reset after its first loss and the
+reset-level watch after both, which came with no word owed. In the later runs ``usb_d``'s
+drive last changed 43.3 and 37.5 ns after the loss was seen, beyond the
+35.2 ns of two periods and the pad delay. With the step at edge 6 and five
+periods after the drop, all seven passed with 82, 82, 82, 83, 102, 79 and
+80 checks, every run seeing edge 6. The step check fails with the spoil
+``release`` (lock_capture, 17 failed, every step), and the excusal with
+``excuse`` (lock_capture, 4 failed).
 
 .. list-table::
    :header-rows: 1
