@@ -393,11 +393,14 @@ public:
         int extra = l.finished - rest;
         int start = extra > 0 && size_t(rest) < l.after.size() ? l.after[size_t(rest)] : -1;
         bool next = extra == int(length) && start >= 1 && start <= window;
+        std::string more = extra == 0 ? std::string(" and nothing more")
+                                      : text(" and %d more from edge %d after the reset's first (one whole record "
+                                             "from edge %d at the latest)",
+                                             extra, start, window);
         b.check(extra == 0 || next,
                 label + text(": %d words taken in reset after word %d of the held stream, the rest of its record "
-                             "(%d) and %d more from edge %d after the reset's first (none, or one whole record from "
-                             "edge %d at the latest)",
-                             l.finished, l.last(), rest, extra, start, window));
+                             "(%d)%s",
+                             l.finished, l.last(), rest, more.c_str()));
     }
 
     void check_chip(const std::string& name) {
