@@ -1375,7 +1375,7 @@ fails in minutes rather than at the time-out.
        and equals the model's, ``usb_rst_n`` stays high, and USB_RESENT rises
        by one exactly when a word on the pins at the reset was taken after
        it (also the last word of a record)
-     - mutant 6, decision 1
+     - mutant 5, decision 3
    * - usb_lost_count
      - full
      - the reset after the chip takes the last word of the first held record
@@ -1388,7 +1388,7 @@ fails in minutes rather than at the time-out.
        beside those received), and the reset with
        ``usb_txe_n`` still high: the started record is finished once
        ``usb_txe_n`` falls and USB_DROPPED rises by the other 6
-     - mutants 2 and 11, decision 5
+     - mutants 20 and 24, decision 11
    * - usb_trace_restart
      - full
      - resets in the free-running stream until one comes with no trace record
@@ -1396,7 +1396,7 @@ fails in minutes rather than at the time-out.
        a reset with the bridge held (the records in flight are lost); two
        resets one frame apart. No index arrives twice, and the gap without
        LOST equals the increase of USB_DROPPED
-     - mutants 1 and 3
+     - mutants 21 and 25
    * - usb_bounce_push
      - full
      - eight job-end records held, then the words let through one edge at a
@@ -1404,7 +1404,7 @@ fails in minutes rather than at the time-out.
        a word is refused: the refused word is the next word taken, the stream
        carries the eight records once with nothing in between, and all eight
        equal the model's
-     - mutant 8, decision 3
+     - mutants 1 and 15
    * - usb_cand_priority
      - smoke
      - the framer held after each of words 0 to 7 of a trace record (0 is a
@@ -1413,7 +1413,7 @@ fails in minutes rather than at the time-out.
        behind the words in flight (word 48 of the held stream at the
        boundary), between two whole trace records, every word at the pins
        lies in a good record, and the per-shot rules hold
-     - mutants 4 and 9
+     - mutants 18 and 19
    * - usb_last_rejected
      - full
      - three job-end records, ``usb_txe_n`` high once words 0 to 10 of the
@@ -1422,7 +1422,7 @@ fails in minutes rather than at the time-out.
        and the stream carries the three records once with nothing in
        between. Then high until a usb reset: the cut record is finished with
        its last word, so the stream is the same, and USB_RESENT rises by one
-     - mutants 5 and 12
+     - mutants 15 and 17
    * - usb_restart_lost
      - full
      - a job-end record and then the first records of a shot held (TRACE_SENT
@@ -1430,7 +1430,7 @@ fails in minutes rather than at the time-out.
        within 100 ``usb_clk`` cycles of the release, the job-end record comes
        first and then the trace record with index 6, and USB_DROPPED rises
        by 6
-     - mutant 10
+     - mutant 23
 
    * - usb_abort_job_end
      - smoke

@@ -599,9 +599,13 @@ first.
     a usb reset, a core reset or a loss of lock, and is then finished. After
     a usb reset USB_RESENT counts it, although it was not on the pins when the
     reset came. The bridge unit bench expects the second edge only, which the
-    specification does not fix. The split that the synchronizer removes
-    (design review B1) appears only with routing delays, so only the rules
-    bench's split run, with a modelled delay, shows it.
+    specification does not fix, and in the top-level tests the synchronizer
+    always sees the reset at the second edge, so the third is never
+    exercised. The lock tests excuse usb_wr_n low for one usb_clk period after
+    a loss of lock, which a refused first word held through the window would
+    exceed; no run has a refused first word at the loss. The split that the
+    synchronizer removes (design review B1) appears only with routing delays,
+    so only the rules bench's split run, with a modelled delay, shows it.
 30. The bridge's protocol model allows three core resets, losses of lock and
     pin resets in all per run, because each clears a stuck bridge and the
     liveness check would otherwise pass a bridge that hangs. It models no
