@@ -562,6 +562,11 @@ the rows below, and every row changed the specification.
 Review of the bridge's one-word rule
 ------------------------------------
 
+This bridge, which drove one word every three usb_clk cycles and had the core
+push a cut record again, was later replaced by the one reviewed in the next
+section, so the sequencer rows still hold and the bridge rows record an
+earlier design.
+
 Two faults found at the pins led to a change of the USB bridge's rules. An
 sram reset was ignored once a job's last pass had been scanned, and a word
 that the bridge chip took out of order restarted the stream behind a
