@@ -1,5 +1,85 @@
 # Full-device place and route
 
+## Release run, commit 8cffb6e
+
+`make pnr` as a part of `make release` (runs/release/release-1.4.md), from a
+fresh clone of commit 8cffb6e with an empty build folder, yosys 0.69
+`synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--placer static`, seeds 1
+(committed) to 4 side by side, no allow-fail or allow-unconstrained option.
+It took 53 minutes with synthesis, beside the release's other parts. The
+closure verdict now also needs the half-cycle paths from the falling-edge
+TXE# register on every seed (`flow/txe_path.py`, below).
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 49.152 | 59.65 | 77.41 | 72.60 | 74.19 |
+| clk_sram | 98.304 | 132.77 | 130.36 | 130.06 | 131.34 |
+| usb_clk | 66.67 | 170.62 | 160.26 | 159.74 | 172.32 |
+| adc_clk | 8.192 | 166.58 | 164.31 | 172.80 | 166.06 |
+
+    Committed seed 1: met; other seeds met: 2, 3, 4; closure PASS
+
+Hold is met on every seed (OpenSTA, 0 violating endpoints, worst 0.317 ns
+inside clk_core on seeds 1, 3 and 4 and 0.359 ns on seed 2). Every crossing
+of the net report starts at a flop, and its worst routed delay is 1.63 ns
+(`u_core.u_capture.count_held[36]`, adc_clk to clk_core), against bounds of
+10.17 ns and more; usb_clk to clk_core has 19 paths again, the bridge's
+cut-record bit being gone. The bitstream of seed 1 packs (1,707,033 bytes).
+
+The paths from the falling-edge TXE# register (each seed's `txe.md`), timed
+by OpenSTA against the whole period as nextpnr does and then held to the
+half period:
+
+| Seed | Paths | Worst endpoint | Arrival + setup ns | Slack on a period ns | Margin on the half period ns |
+|---|---|---|---|---|---|
+| 1 | 44 | usb_wr_n I/O register | 5.105 + 0.113 | 10.355 | 2.855 |
+| 2 | 44 | usb_d[5] I/O register | 4.184 + 0.113 | 11.276 | 3.776 |
+| 3 | 44 | usb_d[0] I/O register | 4.106 + 0.113 | 11.354 | 3.854 |
+| 4 | 44 | usb_wr_n I/O register | 4.563 + 0.113 | 10.897 | 3.397 |
+
+The 44 paths end at the usb_wr_n and 16 usb_d output registers and at
+fabric flops of the bridge that follow the word on the pins (synthesis names
+most of them after the record buffer's read data, which they sit behind). The
+flow self-test's falling-edge case (the flag through 20 LUTs, inside a period
+but not half) makes the check fail. A development run of commit 3bb1933,
+before the synchronizer of the drive decision, gave 3.28 to 3.45 ns on four
+seeds.
+
+The FIFO data paths of seed 1 (each seed's `fifo.md`):
+
+| FIFO | Write clock | Read clock | RAM cells | Worst write slack ns | Worst RAM to register + setup ns | Bound ns | Margin ns |
+|---|---|---|---|---|---|---|---|
+| u_core.u_capture.u_fifo | adc_clk | clk_core | 24 | 116.203 | 6.651 + 0.000 | 20.345 | 13.694 |
+| u_core.u_sram_ctrl.g_lane_fifo[0].u_rd | clk_sram | clk_core | 64 | 5.093 | 4.027 + 0.000 | 20.345 | 16.318 |
+| u_core.u_sram_ctrl.g_lane_fifo[0].u_req | clk_core | clk_sram | 32 | 14.479 | 2.750 + 0.000 | 10.173 | 7.423 |
+| u_core.u_sram_ctrl.g_lane_fifo[1].u_rd | clk_sram | clk_core | 64 | 4.348 | 3.875 + 0.000 | 20.345 | 16.470 |
+| u_core.u_sram_ctrl.g_lane_fifo[1].u_req | clk_core | clk_sram | 32 | 14.520 | 2.572 + 0.000 | 10.173 | 7.601 |
+| u_core.u_sram_ctrl.u_cap | clk_core | clk_sram | 56 | 15.133 | 2.546 + 0.000 | 10.173 | 7.627 |
+| u_core.u_usb.u_words | clk_core | usb_clk | 20 | 10.978 | 2.646 + 0.000 | 14.999 | 12.353 |
+
+    fifo paths seed 1: pass
+
+The least margins of seeds 2 to 4 are 7.414, 7.674 and 7.119 ns, every one a
+request FIFO into clk_sram.
+
+| Cell | Release 1.4 (8cffb6e) | Release 1.3 (5093122) | Available |
+|---|---|---|---|
+| LUT4 before packing (logic, carry, RAM) | 60,031 | 60,152 | 83,640 |
+| TRELLIS_COMB | 64,845 | 64,966 | 83,640 |
+| TRELLIS_FF | 45,878 | 45,894 | 83,640 |
+| DP16KD | 155 | 155 | 208 |
+| MULT18X18D | 120 | 120 | 156 |
+| TRELLIS_IO | 118 | 118 | 365 |
+| IOLOGIC plus SIOLOGIC | 102 | 102 | 365 |
+| EHXPLLL | 1 | 1 | 4 |
+
+The bridge lost its store of incomplete trace records and the core's replay
+of cut records, and gained the usb side's 32-word record buffer and the
+finisher, 121 LUT4 fewer in all. The worst clk_core seed fell from 63.67 to
+59.65 MHz: on three seeds the worst path is now a segment store's address
+step into a bank's bypass register, mostly routing, in logic that did not
+change (doc/floorplan.rst, Worst paths).
+
 ## Release run, commit 5093122
 
 `make pnr` as a part of `make release` (runs/release/release-1.3.md), from a
