@@ -60,7 +60,8 @@ reference model (a full 200 ms pass compared cell by cell, registers, errors,
 a reset of each domain, a short capture from the ADC pins with a drifting
 clock, clock loss, capture under sram and adc resets, five trace tests, two
 of the bridge's protocol tests, an sram reset with the bridge full after the
-last pass, records cut by a usb reset and finished after it, the SPI port at the edges of its timing
+last pass, records cut by a usb reset, a core reset, a loss of lock and the
+pin reset, the SPI port at the edges of its timing
 budget with five runs one step outside it that must fail, a loss of PLL lock
 and a pin reset in mid-job with RESET_CAUSE, a loss of lock with the PLL
 outputs off frequency or stopped and with a capture, a job or a trace shot
@@ -68,8 +69,8 @@ in flight, SPI frames across the release, a usb reset and a trace shot
 while usb_clk is stopped, power-up without the ADC clock,
 and a job with jerk entries of both signs with the column check at START), a four-state
 Icarus run of the device top level (with a loss of PLL lock), the flow
-self-test (45 checks, among them a case built to violate hold and a FIFO
-read path made late), the
+self-test (55 checks, among them a case built to violate hold, a FIFO
+read path made late and a falling-edge path longer than half a period), the
 constraints check, synthesis of the whole design with the multiplier limit of
 140 MULT18X18D, nextpnr-ecp5 `--pack-only` with the real constraints and
 checks of the packed I/O cells against the pin plan (102 registered pins,
@@ -77,7 +78,7 @@ every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
 flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit b69f69d it took 9 minutes and ended `21 passed, 0 failed`
+clone of commit @@CICOMMIT@@ it took @@CIMIN@@ minutes and ended `21 passed, 0 failed`
 (runs/ci/clean-clone.md).
 
 Outside CI:
@@ -89,9 +90,9 @@ Outside CI:
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
 | `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 37 minutes with its build in the release 1.3 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make release-tools` | the install step of `make release` alone |
-| `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` shows each broken variant fails |
+| `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` runs them and shows each broken variant fails (the release runs both) |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
-| `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold and the dual-clock FIFOs' data paths from OpenSTA on nextpnr's SDF) and the crossing report |
+| `make pnr` | full-size place and route, four seeds side by side, with the closure verdict (setup from nextpnr, hold, the dual-clock FIFOs' data paths and the half-cycle paths from the falling-edge TXE# register from OpenSTA on nextpnr's SDF) and the crossing report |
 | `make hold-routed HOLD_FROM=<dir>` | the hold and FIFO data-path analyses alone on routed designs |
 | `make bitstream`, `make placement`, `make floorplan` | bitstream of the committed seed, placement picture, floorplan tables (`FLOORPLAN_FROM=<seed folder>` on an earlier run) |
 | `make <unit>-ooc` | a unit alone, out of context (fft, lane, trajgen, accum, accum-peak, infra, capture, trace) |
@@ -124,24 +125,58 @@ What a chip or board team takes over, and where it is:
 
 ## Status
 
-### Release 1.3
+### Release 1.4
 
-Release 1.3 is commit 5093122. `make release` ran once on a fresh clone of
-it with an empty build folder, in 120 minutes on 15 cores, and ended
-`release: 20 passed, 4 failed` (runs/release/release-1.3.md, which gives the tools,
+Release 1.4 is commit 8cffb6e. `make release` ran once on a fresh clone of
+it with an empty build folder, in @@MIN@@ minutes on 15 cores, and ended
+`release: @@RESULT@@` (runs/release/release-1.4.md, which gives the tools,
 every part's verdict, figure and time). Every figure of the tables below
-comes from that run unless its row names another. Two failures are the handoff parts, whose checks below 35 dB-Hz fail (the
-windowed run's only at 27.5 dB-Hz, known issue 17); every check at 40 and 35
-dB-Hz passed. The CI part hit two time-outs while it ran under nice beside
-the full set and place and route, and both tests passed alone on the same
-clone (known issue 25). In the full set trace_pre and trace_reset_sram kept
-expectations of the bridge's old rate; commit 721c020 changes them, and both
-pass on the same RTL. The commits
-after 5093122 change records and documents, the two tests above,
-and the release flow's scheduling of its CI part (commit cc305b3, not yet
-run in a release).
+comes from that run unless its row names another. @@FAILS@@ The commits
+after 8cffb6e change records and documents only.
 
-Changes since release 1.2:
+No ECO or metal-change scripts exist: the layout of this release is a new
+place-and-route run of the whole device.
+
+Changes since release 1.3:
+
+- The USB bridge drives one word per usb_clk edge. It takes usb_txe_n from
+  the falling-edge I/O register, which holds the level that the chip uses
+  at the next rising edge, so it knows at each edge whether the word on the
+  pins is taken and drives the next word or the refused one again. The chip
+  takes the words in order, and the trace drains at the framer's rate again,
+  one record every 8 core cycles (98.3 MB/s, trace_drain_full), where the
+  one-word-at-a-time rule of release 1.3 gave 44.4 MB/s. The half-cycle
+  path from that register is checked on every seed (`flow/txe_path.py`).
+- The usb side gathers each record whole in a 32-word buffer before it
+  drives it, and finishes a record that the chip has started through a usb
+  reset, a core reset and a loss of lock. Its buffer, the word on the pins
+  and the USB I/O registers follow the pin reset alone, and the host starts
+  its scan anew after a bridge chip reset, which the pin reset causes.
+  Before, a core reset or a loss of lock left a fragment on the wire, and a
+  header value inside it let the host's scan take a false record
+  (usb_finish_core, which takes apart the record A5C3 0000 4100 1C80 0000
+  A5C3 037A 5380). The core side no longer pushes a cut record again, so its
+  store of incomplete trace records is gone.
+- The drive logic takes the stream state through a synchronizer, and the
+  core side acts on a registered copy of the word FIFO's ready, so an
+  asynchronous reset can no longer split a decision between two registers
+  (design review B1 and B7).
+- VERSION reads 0x00010400.
+- New tests: usb_finish_core with 1, 3, 5 and 7 words taken,
+  usb_finish_lock, usb_finish_lock_relock and usb_finish_pin (smoke set);
+  usb_finish_core_capture and trace_drain_full (full set); the bridge rules
+  bench (`make infra-test-usb-rules`), with a run that models a route delay,
+  and the rewritten bridge unit bench; the bridge's protocol model rewritten
+  with 25 broken variants, which the release now runs; the flow self-test's
+  falling-edge case. The bridge, board, lock and trace tests that encoded the
+  rules of release 1.3 were adapted (runs/toptb/bridge-finish.md).
+
+Release 1.3 (commit 5093122, runs/release/release-1.3.md) ran `make release`
+in 120 minutes on 15 cores and ended `release: 20 passed, 4 failed`: the
+two handoff parts below 35 dB-Hz, two time-outs of the CI part under nice
+(both passed alone on the same clone) and two full-set tests with
+expectations of the bridge's old rate (both pass with commit 721c020). It
+changed, against release 1.2:
 
 - An sram reset aborts a job also once its last pass has been scanned or
   its START check has failed, that is whenever BUSY is 1, unless the job
@@ -159,7 +194,7 @@ Changes since release 1.2:
   alike, the last from a new store of the incomplete trace records, so the
   host never sees a fragment from backpressure or a usb reset. USB_RESENT
   counts those cut records. The bridge's rate is one word every three
-  usb_clk cycles, 44.4 MB/s (known issue 26). The change was model-checked
+  usb_clk cycles, 44.4 MB/s. The change was model-checked
   first and reviewed (design review U1 to U8).
 - The crossing check bounds the data paths of the seven dual-clock FIFOs in
   the routed design on every seed (`flow/fifo_paths.py`), which nextpnr's net
@@ -309,20 +344,20 @@ the landing before it:
 
 ### Full-size place and route
 
-From the release 1.3 run (runs/pnr/full-device.md), four seeds, static
+From the release 1.4 run (runs/pnr/full-device.md), four seeds, static
 placer, no allow-fail option:
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_core | 49.152 | 69.22 | 73.58 | 72.99 | 63.67 |
-| clk_sram | 98.304 | 147.62 | 159.72 | 137.40 | 143.35 |
-| usb_clk | 66.67 | 195.43 | 197.98 | 196.81 | 202.47 |
-| adc_clk | 8.192 | 169.75 | 164.96 | 141.36 | 188.86 |
+| clk_core | 49.152 | 59.65 | 77.41 | 72.60 | 74.19 |
+| clk_sram | 98.304 | 132.77 | 130.36 | 130.06 | 131.34 |
+| usb_clk | 66.67 | 170.62 | 160.26 | 159.74 | 172.32 |
+| adc_clk | 8.192 | 166.58 | 164.31 | 172.80 | 166.06 |
 
 Hold is analysed by OpenSTA on the SDF of each seed (runs/pnr/hold.md); the
-worst slack is 0.317 ns inside clk_core and 8.035 ns from clk_core to
+worst slack is 0.317 ns inside clk_core and 8.031 ns from clk_core to
 clk_sram. Every crossing in nextpnr's net report starts at a flop, and its
-worst routed delay is 1.72 ns, against bounds of 10.17 ns and more. The data
+worst routed delay is 1.63 ns, against bounds of 10.17 ns and more. The data
 paths of the seven dual-clock FIFOs, which that report cannot show because
 nextpnr gives a distributed RAM's write clock no arc to its output, are
 timed by OpenSTA with the database's write-clock-to-output arc
@@ -331,12 +366,17 @@ edge that writes the word, and the read side first uses the word two read
 edges after the first synchronizer flop takes the pointer. The check asks
 that the word reach the first read-clock register, measured from the write
 clock's source edge, within one read period, which keeps the second for the
-clock networks' skew and the pointer path. The least margin is 7.305 ns (a
-request FIFO into clk_sram, bound 10.17 ns), and every seed passes.
-The worst clk_core path on every seed is a replica store copy's block RAM
-into a lane's replica multiply (13.59 to 15.71 ns against 20.35 ns, about
-half of it routing), and the floorplan document names the constraint to try
-first.
+clock networks' skew and the pointer path. The least margin is 7.119 ns (a
+request FIFO into clk_sram on seed 4, bound 10.17 ns), and every seed passes.
+The 44 paths from the falling-edge TXE# register to the bridge's rising-edge
+registers have half a usb_clk period, which nextpnr does not check because
+it gives an I/O-cell register a rising edge. OpenSTA holds them to 7.5 ns
+(`flow/txe_path.py`), and the least margin is 2.855 ns (seed 1, to the
+usb_wr_n output register). The worst clk_core path on seeds 1 to 3 is a
+segment store's address step into a bank's bypass register (12.92 to
+16.76 ns against 20.35 ns, about 80 % routing), and on seed 4 a replica
+store copy's block RAM into a lane's replica multiply (13.48 ns). The
+floorplan document names the constraint to try first.
 
 ### Open
 

@@ -117,6 +117,22 @@ those fails, and the self-test now takes about 11 s.
 
 ## Results
 
+The release run of commit 8cffb6e (runs/release/release-1.4.md), worst hold
+slack in ns, 0 violating endpoints on every seed:
+
+| Launch | Capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | clk_core | 0.317 | 0.359 | 0.317 | 0.317 |
+| clk_sram | clk_sram | 0.359 | 0.359 | 0.359 | 0.359 |
+| clk_core | clk_sram | 8.035 | 8.038 | 8.035 | 8.031 |
+| clk_sram | clk_core | 2.955 | 2.945 | 2.945 | 2.952 |
+| adc_clk | adc_clk | 0.361 | 0.361 | 0.359 | 0.359 |
+| usb_clk | usb_clk | 0.359 | 0.359 | 0.359 | 0.359 |
+
+The worst usb_clk hold path is a flop of a reset synchronizer feeding its
+neighbour (the bridge's finisher reset on seed 1). The half-cycle setup paths
+from the falling-edge TXE# register are in the place-and-route record.
+
 The release run of commit 5093122 (runs/release/release-1.3.md), worst hold
 slack in ns, 0 violating endpoints on every seed:
 
