@@ -60,6 +60,7 @@ PARTS = [
     ("SRAM controller out of context", ["infra-ooc"], [], [r"^seed \d", r"Max frequency"], 120, True),
     ("capture out of context", ["capture-ooc"], [], [r"Max frequency"], 120, True),
     ("trace out of context", ["trace-ooc"], [], [r"^seed \d"], 120, True),
+    ("USB bridge out of context", ["usb-ooc"], [], [r"^seed \d", r"Max frequency"], 60, True),
     ("bitstream", ["bitstream"], ["place and route"], [r"bitstream"], 30, False),
     ("placement and floorplan", ["placement", "floorplan", "floorplan-selfcheck"], ["place and route"], [r"placement|floorplan"], 30, False),
 ]

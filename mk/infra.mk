@@ -25,7 +25,7 @@ define infra_run
 	    echo "FAILED: $(2)"; exit 1; fi
 endef
 
-.PHONY: infra-lint infra-test infra-pins infra-pins-check infra-pack infra-pnr infra-ooc infra-selftest
+.PHONY: infra-lint infra-test infra-pins infra-pins-check infra-pack infra-pnr infra-ooc usb-ooc infra-selftest
 .PHONY: infra-test-libcells infra-test-fifo infra-test-sram infra-test-usb infra-test-usb-rules infra-test-top
 
 lint: infra-lint
@@ -127,6 +127,24 @@ infra-ooc:
 	    > $(INFRA_BUILD)/ooc/pnr$$seed.log 2>&1 & pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(INFRA_OOC_SEEDS); do echo "seed $$seed:"; grep -E 'Max frequency|ERROR' $(INFRA_BUILD)/ooc/pnr$$seed.log | tail -2; done; \
+	exit $$status
+
+# acq_usb_bridge alone, core side at 65 MHz and usb side a third above 66.67 MHz, seeds side by
+# side. The half-cycle path from usb_txe_n_f starts at a port here, so only make pnr times it.
+USB_OOC_SEEDS ?= 1 2
+
+usb-ooc:
+	@mkdir -p $(INFRA_BUILD)/usb_ooc
+	yosys -q -l $(INFRA_BUILD)/usb_ooc/synth.log -p "read_verilog $(INFRA_USB); \
+	  synth_ecp5 -nowidelut -top acq_usb_bridge -json $(INFRA_BUILD)/usb_ooc/bridge.json" > /dev/null
+	printf 'ctx.addClock("clk_core", 65)\nctx.addClock("clk_usb", 88.9)\n' > $(INFRA_BUILD)/usb_ooc/clocks.py
+	status=0; pids=; for seed in $(USB_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $$seed \
+	    --json $(INFRA_BUILD)/usb_ooc/bridge.json --pre-pack $(INFRA_BUILD)/usb_ooc/clocks.py \
+	    --report $(INFRA_BUILD)/usb_ooc/report$$seed.json --detailed-timing-report \
+	    > $(INFRA_BUILD)/usb_ooc/pnr$$seed.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(USB_OOC_SEEDS); do echo "seed $$seed:"; grep -E 'Max frequency|ERROR' $(INFRA_BUILD)/usb_ooc/pnr$$seed.log | tail -2; done; \
 	exit $$status
 
 # whole device with the core stand-in, placed and routed (outside CI)
