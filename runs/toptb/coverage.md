@@ -1,5 +1,11 @@
 # Line coverage of the RTL
 
+## Release run, commit 8cffb6e
+
+The full set of the release run (all 102 tests, runs/release/release-1.4.md):
+97.4 % (2,819 of 2,894 lines) against the 90 % target. The bridge has 136
+lines, every one run. The files below 100 % have the counts of release 1.3.
+
 ## Release run, commit 5093122
 
 The full set of the release run (all 93 tests, runs/release/release-1.3.md):

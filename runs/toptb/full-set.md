@@ -1,5 +1,18 @@
 # Top-level testbench, full set
 
+## Release run, commit 8cffb6e
+
+The full set as a part of `make release` (runs/release/release-1.4.md), from
+an empty build folder, with line coverage (`make toptb-coverage
+TOPTB_JOBS=7`), every test against the reference model. It ended
+`104 passed, 0 failed` (102 tests and the two stall identities) after 109
+minutes with its build, with 97.4 % line coverage (2,819 of 2,894 lines).
+The set has the nine tests of the finishing bridge more, usb_finish_core_capture
+(1,790 s) among them, and the bridge, board, lock and trace tests adapted to
+its rules (runs/toptb/bridge-finish.md). The whole-capture tests took
+capture_slow 2,495 s, capture_fast 2,489 s and snapshot_stamp 4,150 s, beside
+the release's model runs.
+
 ## Release run, commit 5093122
 
 The full set as a part of `make release` (runs/release/release-1.3.md), from
