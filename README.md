@@ -77,18 +77,18 @@ checks of the packed I/O cells against the pin plan (102 registered pins,
 every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
-flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
-clone of commit @@CICOMMIT@@ it took @@CIMIN@@ minutes and ended `21 passed, 0 failed`
-(runs/ci/clean-clone.md).
+flow/mutants.tsv. It closes with one `N passed, M failed` line. Within the
+release 1.4 run, from a fresh clone of commit 8cffb6e, it took 19 minutes
+and ended `21 passed, 0 failed` (runs/release/release-1.4.md).
 
 Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 120 minutes on 15 cores for release 1.3, see known issue 25). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
-| `make toptb-full` | every top-level test; a whole-capture test took 35 to 36 minutes at a whole core within the release 1.3 run, and snapshot_stamp 59 minutes |
+| `make release` | every result below from the committed files (CI, the full top-level set with coverage, the netlist smoke test and its cell models, the protocol models, the model runs, the accumulator's planted faults, every unit out of context, place and route on four seeds with hold, the bitstream, the placement picture and the floorplan tables), side by side: the long single-threaded parts at normal priority and the rest under nice; it ends with one line per part and its verdict, and a part whose needs failed fails unrun (flow/release.py; 134 minutes on 15 cores for release 1.4, see known issue 25). It starts with `flow/install_tools.sh release`, which installs every missing tool it uses from Debian's packages (rumur for the protocol models among them, which CI does not need) and fails if one is still missing; `make release-tools` is that step alone |
+| `make toptb-full` | every top-level test; a whole-capture test took 41 to 42 minutes within the release 1.4 run, and snapshot_stamp 69 minutes |
 | `make toptb-coverage` | the full set with line coverage of the RTL, failing if a test fails or coverage is under 90 % |
-| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 37 minutes with its build in the release 1.3 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
+| `make netlist-smoke` | the synthesized netlist under the top-level testbench (registers and a full pass, 42 minutes with its build in the release 1.4 run); `make netlist-cells` checks its block RAM and multiplier models against their RTL |
 | `make release-tools` | the install step of `make release` alone |
 | `make model` | the Murphi models (rumur), each under five minutes; `make model-mutants` runs them and shows each broken variant fails (the release runs both) |
 | `make model-runs` | the reference model's runs: `model-runs-basic` (scaling, fixed-point loss, window boundary, rate bias, signs, jerk signs, the left-out cubic terms, C/N0 calibration, speed), `model-handoff` (windowed handoff at 40 to 27.5 dB-Hz with the steady, throttle and cutoff profiles), `model-detect` and `model-detect-steps` (detection), `model-handoff-search` (handoff from a full search with data bits), `model-jerk-loss` (the launch-vehicle table on ascent-profile signals) |
@@ -128,10 +128,13 @@ What a chip or board team takes over, and where it is:
 ### Release 1.4
 
 Release 1.4 is commit 8cffb6e. `make release` ran once on a fresh clone of
-it with an empty build folder, in @@MIN@@ minutes on 15 cores, and ended
-`release: @@RESULT@@` (runs/release/release-1.4.md, which gives the tools,
+it with an empty build folder, in 134 minutes on 15 cores, and ended
+`release: 23 passed, 2 failed` (runs/release/release-1.4.md, which gives the tools,
 every part's verdict, figure and time). Every figure of the tables below
-comes from that run unless its row names another. @@FAILS@@ The commits
+comes from that run unless its row names another. The two failures are the
+handoff parts, whose checks below 35 dB-Hz fail (the windowed run's only at
+27.5 dB-Hz, known issue 17); every check at 40 and 35 dB-Hz passed, and every
+other part passed, the CI part among them. The commits
 after 8cffb6e change records and documents only.
 
 No ECO or metal-change scripts exist: the layout of this release is a new
@@ -313,7 +316,7 @@ the landing before it:
 
 | Target | Figure | Run |
 |---|---|---|
-| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; 91 of the full set's 93 tests passed in the release run, and the two that failed on the bridge's old rate passed on the same RTL with commit 721c020 | runs/release/release-1.3.md, runs/toptb/full-set.md |
+| Bit-exact to the reference model | a full 200 ms pass (65,536 cells) and all records equal; also a two-PRN job, a 1,000 Hz/s track, jobs with jerk entries of both signs, STOP, resets of each domain, the board events and the handoff's refine jobs; all 102 tests of the full set and both stall identities passed in the release run | runs/release/release-1.4.md, runs/toptb/full-set.md |
 | Capture bit-exact from the pins, with the ADC clock at -1 % and +1 % and wandering | every word of a 200 ms capture equal to the model's, the stamp exact, and a job on it matching the model's records and grid | snapshot_stamp, capture_slow and capture_fast in the release run |
 | Unchanged by stall pattern and clock ratio | records and grid byte-identical with another TXE pattern and the SRAM clock at 87.7 MHz, with and without jerk entries | stall_identity, jerk_stall_identity in the release run |
 | Accumulator stall budget (5 % of a pass) | 0.50 % per lane in the top level | single_pass in the release run |
@@ -323,24 +326,25 @@ the landing before it:
 | Window boundary and rate bias | worst 0.98 Hz over 145 positions; bias within +-0.79 Hz over +-1,500 Hz/s | model runs part of the release run; runs/model/rate-bias.md |
 | Clock loss flagged within 100 us, capture resumes without a reset | stops of 1.03 us, 10 us and 1 ms flagged 1.13 to 1.16 us after the last edge, a 0.95 us stop not flagged, the next capture valid and bit-exact | clock_loss_slow, clock_loss_fast in the release run |
 | SRAM load against 275 MB/s usable | 200.7 MB/s carried (lanes 196.6, capture 4.1), 53.1 % of the SRAM cycles, no sample dropped | capture_priority in the release run |
-| Trace drains at 24 MB/s | 44.4 MB/s in the worst 1 ms window of a continuous stream, the bridge's one word every three usb_clk cycles (known issue 26) | trace_drain in the release run |
+| Trace drains at 24 MB/s | 98.3 MB/s in the worst 1 ms window of a continuous stream and one record every 8.000 core cycles over 2 ms with the chip always ready, the framer's rate; the first loss of a whole segment after 2,341 entries (2,340.6 derived), then one entry in eight kept | trace_drain and trace_drain_full in the release run; runs/toptb/bridge-finish.md |
 | Trace tests at the top level | every source and trigger kind, overflow, the input queue, FORCE, candidate priority, a capture end, resets of the usb, core, sram and adc domains with ARM in the first frame after each, and a STOP mid-pass | trace_* in the release run |
 | Each reset alone, in mid-traffic, and an access in the first cycle after it | reset_core, reset_sram, reset_adc, reset_usb and their full versions, capture under sram and adc resets, trace under each reset, a loss of PLL lock and a pin reset mid-job with RESET_CAUSE | the release run; doc/testplan.rst |
 | Board events at the top level | a loss of lock with the PLL outputs running, off frequency and glitching, or stopped, with a capture, a job on the other slot or a trace shot (single and continuous) in flight, every outcome of the clock and reset plan's table and a bit-exact capture and shot after it; SPI frames with CS_n low across nine releases, none taken; a usb reset set and cleared while usb_clk is stopped; a continuous shot through a usb_clk stop | lock_*, spi_release, usb_reset_stopped, usb_stop_trace in the release run; runs/toptb/board-events.md |
 | Left-out cubic terms within the specification's bounds | at most 3.93e-4 rad and 5.57e-4 samples over the jerk span and the launch table, loss within 1.3e-4 dB, Doppler shift at most 0.007 Hz | model runs part of the release run; runs/model/cubic-terms.md |
 | SPI port within its timing budget | every read and write correct at SCK = core / 8 with the shortest SCK high and low times, CS_n setup and frame gap, over 64 SCK phases; each of five runs one step outside fails | spi_* in the release run; doc/io_timing.rst |
-| Bridge record protocol | model-checked with a host that rejects any word outside its record (615,969 states, 21 broken variants caught), and the directed tests from its counterexamples pass at the pins; the host parser of the interface, run over a one-pass job with a continuous shot through an 8-word bridge FIFO drained at random, accepts no false record and receives every record; a record cut by a usb reset arrives whole and once | protocol models and usb_* in the release run; runs/formal/usb_bridge.md, runs/toptb/bridge-mend.md |
+| Bridge record protocol | model-checked with a host that rejects any word outside its record, through usb resets, core resets, losses of lock and pin resets (1,910,114 states, 25 broken variants caught), and the directed tests from its counterexamples pass at the pins; the host parser of the interface accepts no false record and receives every record sent, through an 8-word bridge FIFO drained at random, and after a core reset, a loss of lock and a pin reset with a record cut on the pins (the core reset case with the words of the record that release 1.3 took apart) | protocol models, protocol model variants and usb_* in the release run; runs/formal/usb_bridge.md, runs/toptb/bridge-finish.md |
 | Netlist matches the model (smoke test) | registers and a full 200 ms pass (every record and all 65,536 cells) on the synthesized netlist; its block RAM and multiplier models equal their RTL (25 cases, 11 planted faults caught) | netlist parts of the release run; runs/toptb/netlist-smoke.md |
 | MULT18X18D at most 140 | 120 | prepare part of the release run |
-| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 615,969 states, no error | protocol models part of the release run |
-| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock, and a clean restart | CI part of the release run |
+| Protocol models | accumulator 429,009 states, slot protocol 1,111,728 states, USB bridge 1,910,114 states, no error; 39 broken variants of the three fail as intended | protocol models and protocol model variants parts of the release run |
+| No unknown control output after reset (four-state run) | Icarus, acq_top with the real core: no control output unknown after the pin reset, every domain reset and the outputs at their reset levels during a 2 us loss of PLL lock (the USB pins, which finish a record, still driven 5 ns after it), the USB pins idle within 5 ns of a pin reset, and a clean restart | CI part of the release run |
 | Every pin placed with its standard, drive, slew and pull, checked at pack | 118 pins against the pin plan, 102 registered in their I/O cells | CI part of the release run |
 | SRAM read window | a 65-step DELAYG on DQ leaves at least 1.13 ns of setup and hold slack with the assumed figures; the testbench passes at both ends of the window | doc/io_timing.rst; sram_window_* in the release run |
-| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target) | out-of-context parts of the release run |
-| Full-size place and route: every clock met on four seeds, hold too | clk_core 63.67 to 73.58 MHz, clk_sram 137.40 to 159.72 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); bitstream packs | runs/release/release-1.3.md, runs/pnr/full-device.md, runs/pnr/hold.md |
-| Every clock crossing listed, synchronized and bounded in the routed delays | the synchronized bits of nextpnr's net report start at flops, worst 1.72 ns against 10.17 ns and more; the data paths of the seven dual-clock FIFOs, from the write edge at the RAM to the first read-clock register, within one read period on every seed (least margin 7.305 ns) | runs/pnr/full-device.md |
-| Line coverage 90 % | 97.4 % (2,824 of 2,899 lines) over the full set | runs/release/release-1.3.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 9 minutes on a clean clone of b69f69d, on a machine with 2.0 GHz cores (the release run's CI part hit two time-outs under nice, known issue 25) | runs/ci/clean-clone.md |
+| Every unit a third faster than its clock out of context | transforms 149.57 and 139.43 MHz, lane 92.83 MHz, trajectory generator 251.07 MHz, accumulator 89.57 MHz, peak search 118.29 MHz, capture 95.01 MHz, trace 95.36 to 98.40 MHz (65 MHz target); SRAM controller 168.44 to 181.32 MHz on three seeds (130 MHz target); USB bridge 137.01 MHz core side (65 MHz target) and 192.42 MHz usb side (88.9 MHz target) on two seeds | out-of-context parts of the release run; the bridge's from runs/ooc/usb.md |
+| Full-size place and route: every clock met on four seeds, hold too | clk_core 59.65 to 77.41 MHz, clk_sram 130.06 to 132.77 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); the half-cycle paths from the falling-edge TXE# register within half a usb_clk period (least margin 2.855 ns); bitstream packs | runs/release/release-1.4.md, runs/pnr/full-device.md, runs/pnr/hold.md |
+| Every clock crossing listed, synchronized and bounded in the routed delays | the synchronized bits of nextpnr's net report start at flops, worst 1.63 ns against 10.17 ns and more; the data paths of the seven dual-clock FIFOs, from the write edge at the RAM to the first read-clock register, within one read period on every seed (least margin 7.119 ns) | runs/pnr/full-device.md |
+| Line coverage 90 % | 97.4 % (2,819 of 2,894 lines) over the full set, every line of the bridge | runs/release/release-1.4.md, runs/toptb/coverage.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 19 minutes within the release 1.4 run, from a fresh clone of 8cffb6e beside the release's other parts; the last run of `.ci/run` alone on a clean clone, of b69f69d, took 9 minutes | runs/release/release-1.4.md, runs/ci/clean-clone.md |
+| Every release part passing but the listed handoff miss | release 1.4: `release: 23 passed, 2 failed` in 134 minutes, the two failures the handoff parts below 35 dB-Hz (known issue 17); the CI part `21 passed, 0 failed` in the foreground | runs/release/release-1.4.md |
 
 ### Full-size place and route
 
@@ -382,29 +386,30 @@ floorplan document names the constraint to try first.
 
 | Target | Best figure | What limits it |
 |---|---|---|
-| About 48,000 LUTs | 60,152 LUT4 before packing (64,966 TRELLIS_COMB after it), 45,894 FF, 155 DP16KD in release 1.3; release 1.2 had 59,900, release 1.1 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
-| Every release part passing but the listed handoff miss | release 1.3: the CI part `19 passed, 2 failed` on two time-outs under nice (both passed alone on the same clone), and the full set `93 passed, 2 failed` on two tests' old-rate expectations (both pass with commit 721c020); release 1.2 lost two full-set tests to time-outs | the CI part ran in the background beside the foreground parts; commit cc305b3 runs it in the foreground, not yet run in a release (known issue 25) |
-| Handoff within half a fine cell below 35 dB-Hz | release 1.3, the same as releases 1.2 and 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
+| About 48,000 LUTs | 60,031 LUT4 before packing (64,845 TRELLIS_COMB after it), 45,878 FF, 155 DP16KD in release 1.4; release 1.3 had 60,152, release 1.2 59,900, release 1.1 59,885 and release 1.0 58,162 | the four transforms take about 5,000 each and the two Horner banks and lane back ends about 7,000 each; see known issue 1 |
+| Handoff within half a fine cell below 35 dB-Hz | release 1.4, the same as releases 1.3, 1.2 and 1.1: 200 of 200 windowed at 30 dB-Hz (steady and throttle) and 198 of 200 at 27.5 dB-Hz; from a full search with data bits 79 of 80 steady and 76 of 80 throttle at 30 dB-Hz, 72 of 76 at 27.5 dB-Hz; release 1.0 had 194/200, 185/200, 38/40 and 29/38 | the refines' interpolation noise with data bits and refines off the signal; four attempts made (known issue 17) |
 
 ## Known issues
 
 1. The design is larger than the requirements' estimate of about 48,000
-   LUTs: 60,152 LUT4 before packing, 64,966 TRELLIS_COMB after it (release
-   1.3 run; release 1.2 had 59,900 and 64,694, release 1.1 59,885 and
-   64,671, release 1.0 58,162 and 62,888; the jerk term's generators and
-   wider descriptors took about 1,000 LUT4 in synthesis, and the bridge's
-   store of incomplete trace records and one-word logic 252). By the
-   floorplan tables (doc/floorplan.rst, cells given to units by name) the
-   two lanes take 19,429 and 19,297 LUT4 against 23,600 for the row of both:
-   four radix-2 transforms at 4,947 to 4,990 each, the Horner banks with the
-   replica multiply and back end about 6,760 to 6,820 each, the front ends
-   about 2,300 to 2,400. The accumulator takes 9,881 against 6,000, the peak
-   search 2,708 against 2,500, and the register file, sequencer and SPI
-   3,735 with the USB bridge 709 against 3,000 for their row; capture
-   (1,083), the SRAM controller (944) and trace (2,317) are under theirs.
-   One area pass was made on the transforms (7,240 to 5,700 TRELLIS_COMB
-   each) and one on the accumulator. Routing still closes, and the design
-   was neither padded nor cut to the estimate.
+   LUTs: 60,031 LUT4 before packing, 64,845 TRELLIS_COMB after it (release
+   1.4 run; release 1.3 had 60,152 and 64,966, release 1.2 59,900 and
+   64,694, release 1.1 59,885 and 64,671, release 1.0 58,162 and 62,888; the
+   jerk term's generators and wider descriptors took about 1,000 LUT4 in
+   synthesis, and the bridge that finishes its records 121 fewer than the
+   one-word bridge of release 1.3). By the floorplan tables
+   (doc/floorplan.rst, cells given to units by name) the two lanes take
+   19,654 and 19,287 LUT4 against 23,600 for the row of both: four radix-2
+   transforms at 4,943 to 5,162 each, the Horner banks with the replica
+   multiply and back end about 6,760 to 6,820 each, the front ends about
+   2,300 to 2,500. The accumulator takes 9,752 against 6,000, the peak
+   search 2,859 against 2,500, and the register file, sequencer and SPI
+   3,607 with the USB bridge 581 against 3,000 for their row; capture (987),
+   the SRAM controller (909) and trace (2,335) are under theirs. Cells that
+   synthesis names after a parent's nets move between rows from one run to
+   the next. One area pass was made on the transforms (7,240 to 5,700
+   TRELLIS_COMB each) and one on the accumulator. Routing still closes, and
+   the design was neither padded nor cut to the estimate.
 2. The transforms use 7 EBR each (28 in all), more than the architecture's
    rough share, and the replica store 10 against 8. The device total is 155
    of 208.
@@ -470,11 +475,12 @@ floorplan document names the constraint to try first.
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
     jerk in the detection trials were not run.
-11. The full set took 88 minutes within the release 1.1 and 1.3 runs and
-    222 minutes within the release 1.2 run (at half a core a test for two
-    and a half hours, known issue 25), because the whole-capture tests
-    simulate 200 ms (9.8 M core cycles) each and snapshot_stamp two captures
-    (59 minutes in release 1.3); it is not in CI.
+11. The full set took 109 minutes within the release 1.4 run, 88 within the
+    release 1.1 and 1.3 runs and 222 within the release 1.2 run (at half a
+    core a test for two and a half hours, known issue 25), because the
+    whole-capture tests simulate 200 ms (9.8 M core cycles) each and
+    snapshot_stamp two captures (69 minutes in release 1.4); it is not in
+    CI.
 12. An sram-reset abort loses the candidate records the peak search had not
     started to write, also when it comes after the job's last pass; the host
     sees every record the bridge had taken and then the job-end record with
@@ -490,7 +496,7 @@ floorplan document names the constraint to try first.
     equivalent and stays listed; M03 hangs the simulation in reset and was
     taken out; see runs/mutants/draws.md.
 15. The netlist smoke test runs only registers and single_pass (about 800
-    core cycles/s in the release 1.3 run, 400 in release 1.2's and 1,000 in
+    core cycles/s in the release 1.3 and 1.4 runs, 400 in release 1.2's and 1,000 in
     release 1.1's, so a whole-capture test would take 3 to 7 hours). The
     netlist has no names for many of the testbench's taps, so the SRAM
     delivery check, the lane skew print and the slot-1 backdoor are off
@@ -594,18 +600,17 @@ floorplan document names the constraint to try first.
     at least 368,635 updates after the scan ends. That is an argument, not a
     run. The accumulator unit test acc_walk_held catches such a read at the
     largest skew the interlock allows (runs/toptb/scan-dmax.md).
-25. No release run has passed every part but the listed handoff miss. In
-    release 1.2 the full set's capture_slow and capture_fast were killed at
-    7,200 s: the kernel schedules by autogroup, the flow starts each part in
-    a session of its own, so nice alone did not hold the background model
-    runs back and the simulations ran at half a core (both passed alone on
-    the same commit). Commit 1607a3d then set each background part's group
-    to nice 10 as well, and in release 1.3 that held the model runs back but
-    starved the CI part, also in the background: beside the full set and
-    place and route its tests got about a tenth of a core, and jerk_job
-    (1,800 s) and planted fault M14's lane test timed out. Both passed alone
-    on the same clone (runs/release/release-1.3.md). Commit cc305b3 runs CI
-    in the foreground; no release has run with it.
+25. The release flow runs its parts side by side, and their times and
+    time-outs depend on how it shares the cores. In release 1.2 the full
+    set's capture_slow and capture_fast were killed at 7,200 s, because the
+    kernel schedules by autogroup and nice alone did not hold the background
+    model runs back. Commit 1607a3d set each background part's group to
+    nice 10 as well, and in release 1.3 that starved the CI part, then also in
+    the background, so jerk_job and planted fault M14's lane test timed out.
+    With CI in the foreground (commit cc305b3) release 1.4 passed every part
+    but the listed handoff miss, in 134 minutes with the whole-capture tests
+    at 0.6 to 0.7 of a core. A busier machine could still push a test past
+    its time-out.
 26. The bridge decides at each usb_clk edge from the TXE# that its I/O cell
     took on the falling edge before it. That needs the bridge chip to change
     TXE# only after a rising edge, also across a stop of usb_clk, as the
