@@ -1617,19 +1617,9 @@ Mutant  Change in the RTL                               Tests that fail
 12      rejected word not driven again                  usb_cand_priority, usb_last_rejected
 ======  ==============================================  =====================================
 
-Mutant 8 is equivalent in this RTL at these clock rates. The crossing
-FIFO's own reset synchronizer holds its write side for two core cycles after
-the stream reset ends, and a usb reset holds the stream reset for at least
-two ``usb_clk`` cycles after its cause, so the write side comes back only
-after the core has seen the stream go down, and until then it takes
-nothing. Mutants 1, 2, 3 and 7 were not written into the RTL. The bridge
-offers a trace record again only when a usb reset cut it on the pins, and
-then from its store, which usb_cut_trace and usb_cut_replay check (1), the
-order of the lost count after the crossed count comes from the synchronizer
-depths and not from a condition that a mutant could drop (2), a trace record
-cannot start while the FIFO's write side is held (3), and with 20 words in
-flight no more than four trace records are ever incomplete, so a count one
-bit short never wraps (7).
+The Model row names the broken variants of the bridge's protocol model whose
+counterexamples each test repeats at the pins (protocol models, Directed
+test cases). The other variants have no directed test at the pins.
 
 Every check was also seen to fail with a spoil plusarg: ``sent``, ``gap``,
 ``index`` (a record repeated), ``whole``, ``dropped``, ``stall``,

@@ -466,11 +466,8 @@ floorplan document names the constraint to try first.
 9. The Murphi accumulator model uses (row + column) mod 2 as its bank map and
    three rows, and checks that every job can finish rather than finishes on
    every path (rumur has no fairness). The bridge model leaves out data,
-   checksums and sequence numbers, the chip's depth, the core reset, drops
-   before the framer, ARM and the shot parity. Its framer finishes a trace
-   record in one step, so the rule that a cut trace record is replayed only
-   once its last word is in the store is assumed there and tested at the
-   pins (usb_cut_trace, usb_cut_replay).
+   checksums and sequence numbers, the chip's depth, drops before the
+   framer, ARM and the shot parity (known issue 30).
 10. The detection figures resolve the 0.5 point of P_d only to a few tenths
     of a dB (60 and 40 trials per step), and the twin's threshold rests on 20
     noise-only searches. The ratio statistic, other false-alarm rates and
