@@ -77,9 +77,9 @@ checks of the packed I/O cells against the pin plan (102 registered pins,
 every pin's site, direction, I/O standard, drive, slew and pull, one VCCIO
 per bank, the clock frequencies applied), the block RAM and multiplier models
 of the netlist test against their RTL, and the planted faults of
-flow/mutants.tsv. It closes with one `N passed, M failed` line. Within the
-release 1.4 run, from a fresh clone of commit 8cffb6e, it took 19 minutes
-and ended `21 passed, 0 failed` (runs/release/release-1.4.md).
+flow/mutants.tsv. It closes with one `N passed, M failed` line. On a clean
+clone of commit 79249ac it took 10 minutes and ended `21 passed, 0 failed`
+(runs/ci/clean-clone.md).
 
 Outside CI:
 
@@ -343,7 +343,7 @@ the landing before it:
 | Full-size place and route: every clock met on four seeds, hold too | clk_core 59.65 to 77.41 MHz, clk_sram 130.06 to 132.77 MHz on seeds 1 to 4; no hold violation on any seed (OpenSTA on nextpnr's SDF, worst 0.317 ns); the half-cycle paths from the falling-edge TXE# register within half a usb_clk period (least margin 2.855 ns); bitstream packs | runs/release/release-1.4.md, runs/pnr/full-device.md, runs/pnr/hold.md |
 | Every clock crossing listed, synchronized and bounded in the routed delays | the synchronized bits of nextpnr's net report start at flops, worst 1.63 ns against 10.17 ns and more; the data paths of the seven dual-clock FIFOs, from the write edge at the RAM to the first read-clock register, within one read period on every seed (least margin 7.119 ns) | runs/pnr/full-device.md |
 | Line coverage 90 % | 97.4 % (2,819 of 2,894 lines) over the full set, every line of the bridge | runs/release/release-1.4.md, runs/toptb/coverage.md |
-| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 19 minutes within the release 1.4 run, from a fresh clone of 8cffb6e beside the release's other parts; the last run of `.ci/run` alone on a clean clone, of b69f69d, took 9 minutes | runs/release/release-1.4.md, runs/ci/clean-clone.md |
+| CI on a clean clone within twenty minutes | `21 passed, 0 failed` in 10 minutes on a clean clone of 79249ac (release 1.4 with its records), on a machine with 2.0 GHz cores; 19 minutes within the release 1.4 run beside its other parts | runs/ci/clean-clone.md, runs/release/release-1.4.md |
 | Every release part passing but the listed handoff miss | release 1.4: `release: 23 passed, 2 failed` in 134 minutes, the two failures the handoff parts below 35 dB-Hz (known issue 17); the CI part `21 passed, 0 failed` in the foreground | runs/release/release-1.4.md |
 
 ### Full-size place and route

@@ -1,5 +1,38 @@
 # CI on a clean clone
 
+## Commit 79249ac (release 1.4 and its records)
+
+`bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
+79249ac (release 1.4, commit 8cffb6e, with its run records on top), 07:28 to
+07:38 UTC (10 minutes) on an otherwise idle machine with 2.0 GHz cores. It
+ended `21 passed, 0 failed`. The top-level smoke set has 49 tests and runs
+four at a time (505 s). Later commits change only documents and records.
+
+```
+ok   constraints (0 s)
+ok   documents (1 s)
+ok   four-state run (5 s)
+ok   lint (10 s)
+ok   reference model (11 s)
+ok   flow self-test (14 s)
+ok   fft unit (12 s)
+ok   model tests (25 s)
+ok   infrastructure unit (40 s)
+ok   control unit (82 s)
+ok   lane trace probe (49 s)
+ok   peak search unit (9 s)
+ok   capture unit (37 s)
+ok   accumulator unit (94 s)
+ok   lane unit (126 s)
+ok   synthesis (247 s)
+ok   resources (0 s)
+ok   pack (22 s)
+ok   netlist cell models (29 s)
+ok   planted faults (444 s)
+ok   top-level smoke (505 s)
+21 passed, 0 failed
+```
+
 ## Commit b69f69d (release 1.3 and its records)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
