@@ -135,7 +135,9 @@ comes from that run unless its row names another. The two failures are the
 handoff parts, whose checks below 35 dB-Hz fail (the windowed run's only at
 27.5 dB-Hz, known issue 17); every check at 40 and 35 dB-Hz passed, and every
 other part passed, the CI part among them. The commits
-after 8cffb6e change records and documents only.
+after 8cffb6e change records and documents, and add the USB bridge's
+out-of-context target (`make usb-ooc`, runs/ooc/usb.md) to the flow and the
+release's parts.
 
 No ECO or metal-change scripts exist: the layout of this release is a new
 place-and-route run of the whole device.

@@ -3,7 +3,8 @@
 ## Commit 79249ac (release 1.4 and its records)
 
 `bash .ci/run` with CI=true and an empty HOME on a fresh clone of commit
-79249ac (release 1.4, commit 8cffb6e, with its run records on top), 07:28 to
+79249ac (release 1.4, commit 8cffb6e, with its run records and the bridge's
+out-of-context target on top), 07:28 to
 07:38 UTC (10 minutes) on an otherwise idle machine with 2.0 GHz cores. It
 ended `21 passed, 0 failed`. The top-level smoke set has 49 tests and runs
 four at a time (505 s). Later commits change only documents and records.
